@@ -1,0 +1,224 @@
+RFI subtractor slice: interface
+===============================
+
+This document gives everything that is seen at the ports and registers of
+``rfi_slice``, fully enough to verify the block from. The arithmetic that
+produces the cleaned samples is in the specification
+(``doc/specification.rst``).
+
+Ports
+-----
+
+All ports on ``clk`` are sampled and launched on its rising edge. Inputs
+are driven by ``sg13g2_buf_4`` and every output drives 25 fF.
+
+======================= ===== ====== ===== ========= ==============================================
+Port                    Dir   Bits   Edge  Clock     Function
+======================= ===== ====== ===== ========= ==============================================
+``beam_ast_i``          in    16     west  ``clk``   Astronomy sample, I
+``beam_ast_q``          in    16     west  ``clk``   Astronomy sample, Q
+``beam_ref_i``          in    16     west  ``clk``   Reference sample, I
+``beam_ref_q``          in    16     west  ``clk``   Reference sample, Q
+``beam_chan``           in    8      west  ``clk``   Channel of the sample
+``beam_valid``          in    1      west  ``clk``   A sample is present
+``beam_sof``            in    1      west  ``clk``   The sample is the first of a spectrum
+``beamlet_in``          in    130    west  ``clk``   Channelizer beamlet bus
+``clean_i``             out   16     east  ``clk``   Cleaned sample, I
+``clean_q``             out   16     east  ``clk``   Cleaned sample, Q
+``clean_chan``          out   8      east  ``clk``   Channel of the cleaned sample
+``clean_valid``         out   1      east  ``clk``   A cleaned sample is present
+``clean_flag``          out   1      east  ``clk``   The sample left unmodified (bypass)
+``beamlet_out``         out   130    east  ``clk``   ``beamlet_in`` two cycles later
+``epoch``               in    1      south ``clk``   Epoch strobe, requests a bank swap
+``ahb_sel``             in    1      south ``hclk``  HSEL
+``ahb_addr``            in    12     south ``hclk``  HADDR
+``ahb_trans``           in    2      south ``hclk``  HTRANS
+``ahb_write``           in    1      south ``hclk``  HWRITE
+``ahb_size``            in    3      south ``hclk``  HSIZE
+``ahb_burst``           in    3      south ``hclk``  HBURST, not used
+``ahb_prot``            in    4      south ``hclk``  HPROT, not used
+``ahb_mastlock``        in    1      south ``hclk``  HMASTLOCK, not used
+``ahb_ready``           in    1      south ``hclk``  HREADY
+``ahb_wdata``           in    32     south ``hclk``  HWDATA
+``ahb_resetn``          in    1      south ``hclk``  HRESETn, fabric reset, active low
+``ahb_rdata``           out   32     south ``hclk``  HRDATA
+``ahb_readyout``        out   1      south ``hclk``  HREADYOUT
+``ahb_resp``            out   1      south ``hclk``  HRESP, 1 is ERROR
+``clk``                 in    1      south           Core clock, 137.5 MHz
+``rst_n``               in    1      south           Core reset, active low, asynchronous assert
+``hclk``                in    1      south           Fabric clock, 50 MHz
+``scan_en``             in    1      south           Scan shift enable, 0 in functional mode
+``test_mode``           in    1      south           Test mode, 0 in functional mode
+``scan_in``             in    8      south           Scan chain inputs
+``scan_out``            out   8      south           Scan chain outputs
+======================= ===== ====== ===== ========= ==============================================
+
+Beam port
+---------
+
+A sample is taken at every rising edge of ``clk`` at which ``beam_valid``
+is 1. Its cleaned output appears exactly 20 cycles later: if the sample
+is taken at edge ``t``, ``clean_valid`` is 1 with that sample's
+``clean_chan``, ``clean_i``, ``clean_q`` and ``clean_flag`` from edge
+``t + 20`` until edge ``t + 21``. Every sample gives exactly one output,
+in order. When no sample was taken at ``t``, ``clean_valid`` is 0 after
+``t + 20`` and the other east outputs are 0.
+
+``clean_flag`` is 0 when the output is the filter's error and 1 when it
+is the unmodified astronomy sample. It is 1 when:
+
+* the sample was refused an update slot (see the contract below);
+* the channel is set in the bypass mask;
+* the channel's history does not yet hold four consecutive stored samples
+  (after reset, after an initialization sweep, and after any refused
+  sample of that channel).
+
+The contract for ``LANES`` = 8 is 256 channels served and a minimum
+spacing of 12 cycles between granted samples. A sample is granted when
+the core is out of reset and not sweeping, its channel is below the
+served count, at least 12 cycles have passed since the last granted
+sample, and no granted sample of the same channel was taken in the last
+64 cycles. Refused samples update nothing, set the gap flag of their
+channel (except while sweeping or when the channel is out of range) and
+are counted in ``REFUSED``.
+
+``beam_sof`` is read only with ``beam_valid``. The steering evaluation
+and the bank swap act on every valid sample with ``beam_sof``, granted
+or not, while the core is out of reset.
+
+Beamlet bus
+-----------
+
+``beamlet_out`` equals ``beamlet_in`` two ``clk`` cycles earlier, every
+cycle, whatever the state of the update logic, the sweep or the AHB
+port. Only the core reset clears its two register stages, so
+``beamlet_out`` is 0 during the core reset and for two cycles after it.
+
+Epoch strobe and coefficient banks
+----------------------------------
+
+An ``epoch`` of 1 at any edge sets the swap request. Several strobes
+before the next ``beam_sof`` make one request. At the next valid sample
+with ``beam_sof`` (including one taken at the same edge as the strobe),
+the request is served and cleared:
+
+* if the inactive bank is ready, it becomes active, the steering
+  accumulators are loaded from it, and its ready bit is cleared, so that
+  it needs a new commit before it can be selected again;
+* otherwise nothing changes and ``SKIPPED`` counts one.
+
+Any write to a coefficient of a bank clears that bank's ready bit. A
+write to its ``COMMIT`` register sets it. A write to a coefficient or to
+the commit of the active bank is refused with ERROR and changes nothing.
+
+When a register write and a swap fall in the same ``clk`` cycle, the
+swap uses the ready bits and coefficients from before that cycle, and
+the write is judged against the bank that was active before that cycle.
+
+Registers
+---------
+
+The AHB port accepts a transfer when ``ahb_sel``, ``ahb_trans[1]`` and
+``ahb_ready`` are 1 at an edge of ``hclk``. ``ahb_burst``, ``ahb_prot``
+and ``ahb_mastlock`` are not used. IDLE and BUSY transfers get a
+zero-wait OKAY. Only 32-bit accesses at word addresses are served. A
+transfer with another ``ahb_size`` or with ``ahb_addr[1:0]`` not 0 gets
+ERROR. An ERROR response takes two cycles, as AHB-Lite defines it.
+
+``ID`` and ``BRIDGE`` are served in the ``hclk`` domain with no wait
+state. Every other address is served by the core, through the bridge,
+with wait states (``ahb_readyout`` low) until the core answers. While
+``BRIDGE.core_ready`` is 0 such a transfer gets ERROR at once and is not
+performed.
+
+======= ============ ====== ============ =================================================
+Offset  Name         Access Reset        Contents
+======= ============ ====== ============ =================================================
+0x000   ``ID``       R      0x52464931   Block identifier
+0x004   ``BRIDGE``   R      --           [0] ``core_ready``: core out of reset, sweep done
+0x010   ``CONTROL``  RW     0x00000008   [3:0] forgetting exponent ``k``; a value below
+                                         4 is stored as 4. [8] ``INIT``: writing 1 starts
+                                         an initialization sweep; reads as 0
+0x014   ``STATUS``   R      --           [0] active bank, [1] bank 0 ready, [2] bank 1
+                                         ready, [3] swap request pending,
+                                         [15:8] ``LANES``, [23:16] ``II``
+0x018   ``DELTA``    RW     0x00100000   [23:0] initial diagonal of P
+0x01C   ``FLOOR``    RW     0x00000080   [23:0] floor of the diagonal of P
+0x020   ``CHANNELS`` R      --           Channels served (256 for ``LANES`` = 8)
+0x030   ``SAMPLES``  R      0            Valid samples taken, modulo 2^32
+0x034   ``REFUSED``  R      0            Samples refused an update slot
+0x038   ``SKIPPED``  R      0            Swap requests skipped because the bank was not
+                                         ready
+0x03C   ``NEGALPHA`` R      0            Updates stopped by a negative alpha
+0x100   ``B0_T0``    RW     0            Bank 0 delay, constant term
+0x104   ``B0_T1``    RW     0            Bank 0 delay, first difference
+0x108   ``B0_T2``    RW     0            Bank 0 delay, second difference
+0x10C   ``B0_F0``    RW     0            Bank 0 Doppler phase, constant term
+0x110   ``B0_F1``    RW     0            Bank 0 Doppler phase, first difference
+0x114   ``B0_F2``    RW     0            Bank 0 Doppler phase, second difference
+0x118   ``B0_COMMIT`` RW    0            Write: sets bank 0 ready. Read: [0] ready
+0x120   ``B1_T0``    RW     0            Bank 1, as bank 0, up to 0x138
+0x200   ``BYPASS0``  RW     0            Bypass mask, channels 0 to 31 (bit n is
+                                         channel n); 0x204 to 0x21C channels 32 to 255
+0x220   ``FREEZE0``  RW     0            Freeze mask, as the bypass mask, up to 0x23C
+======= ============ ====== ============ =================================================
+
+A read of an unmapped address, or a write to an unmapped address or a
+read-only register, gets ERROR and changes nothing. Counters are cleared
+by the core reset only. ``INIT`` while a sweep runs is refused with
+ERROR, like every other core access then.
+
+A bypassed channel still stores its history and fill count. A frozen
+channel is filtered but its weights and matrix are not updated.
+
+Resets
+------
+
+``rst_n`` (core reset) and ``ahb_resetn`` (fabric reset) are independent.
+
+While ``rst_n`` is 0, and until the initialization sweep after it has
+finished:
+
+* samples are not granted, ``epoch`` and ``beam_sof`` are ignored while
+  ``rst_n`` is 0, and the east outputs are 0 while ``rst_n`` is 0;
+* the core registers take their reset values, the counters are cleared,
+  bank 0 is active and neither bank is ready;
+* every AHB transfer that needs the core gets ERROR and is not
+  performed. A core transfer already waiting on the bridge when the core
+  reset asserts completes with ERROR.
+
+Samples taken during the sweep are refused (flagged, not counted as
+gaps). ``BRIDGE.core_ready`` rises when the sweep has finished. The sweep
+after reset takes 256 cycles plus the reset synchronizer's two.
+
+While ``ahb_resetn`` is 0, ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY,
+``ahb_rdata`` is 0 and no transfer is taken. The fabric reset does not
+touch the core, the beam port or the beamlet bus. A core access already
+launched when the fabric reset asserts is performed at most once, and
+never with other data than its own. A transfer whose address phase falls
+in the first ``hclk`` cycle after ``ahb_resetn`` rises is served
+normally.
+
+Where requests meet
+-------------------
+
+=============================================== ==========================================================
+Case                                            Outcome
+=============================================== ==========================================================
+Epoch strobe and ``beam_sof`` at the same edge  The swap is decided at that sample.
+Epoch strobe against a bank write or commit     The swap uses the ready bits from before the cycle; a
+in the same cycle                               write to the bank that becomes active is still judged
+                                                against the old active bank.
+Two epoch strobes before one ``beam_sof``       One request, one swap or one skip.
+Sample of a channel whose update is in flight   Refused (64-cycle window), flagged, gap flag set.
+or waiting
+Sample during or after an ``INIT`` command      Refused until the sweep has finished; waiting and
+                                                in-flight updates are cancelled.
+Update write-back against an output-path read   The update owns two fixed frame cycles; the output
+of the same SRAM                                path reads in the first free cycle of three.
+AHB access during a core reset or a sweep       ERROR, not performed.
+AHB access during a fabric reset                Not taken.
+Mask write against a sample of that channel     The mask is read when the sample is taken; the order
+                                                against a write that the bridge delivers in the same
+                                                cycle is free.
+=============================================== ==========================================================

@@ -1,0 +1,457 @@
+RFI subtractor slice: specification
+====================================
+
+The slice removes the interference of one tracked satellite from 256
+channels of one polarization. Every channel delivers a complex astronomy
+sample and a complex reference sample every 25.6 us (39.0625 kS/s). The
+reference sample is rotated by a steering phase and appended to a
+four-sample history. A three-tap complex filter, adapted per channel by
+recursive least squares (RLS), predicts the interference in the astronomy
+sample, and the a priori error leaves as the cleaned output. A 130-bit
+beamlet bus from the channelizer passes through the slice in exactly two
+cycles. Control and status are reached over AHB-Lite on the fabric clock.
+
+The design is one flat level, ``rfi_slice``, on IHP SG13G2, at 137.5 MHz
+at the slow corner. The ports, registers and the behaviour seen at them
+are given in the interface description (``doc/interface.rst``). This
+document gives the arithmetic, the schedule, the memories, the clocks and
+the physical plan that you need to implement or verify the block.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Units
+-----
+
+============================= ==================================================================
+Module                        Function
+============================= ==================================================================
+``rfi_slice``                 Top level, SRAM instances, reset and clock-gate wrappers
+``beam_in``                   Beam port registers, contract decision, history gap flags
+``steering``                  Coefficient banks' evaluation, phase, sine and cosine, coarse delay
+``sine_rom``                  Quarter-wave sine table (257 entries)
+``lane_array``, ``mult_lane`` ``LANES`` signed 18x18 multipliers, two register stages each
+``operand_xbar``              Operand selection and pre-adders into the lanes
+``sum_tree``                  Post-adders, accumulation, rounding and saturation
+``reciprocal``                1/(lambda + alpha) by seed table and one Newton step
+``update_seq``                Frame counter, modulo schedule, SRAM port control, output path
+``state_init``                Initialization sweep of all SRAM words
+``clean_out``                 Output registers, bypass selection
+``beamlet_pipe``              Two-stage pass-through of the beamlet bus
+``ahb_slave``                 AHB-Lite slave on ``hclk``
+``ahb_bridge``                Four-phase request and acknowledge between ``hclk`` and ``clk``
+``reg_file``                  Configuration, masks and status counters on ``clk``
+``sram_256x64``               Wrapper of ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+``clock_gate``                Wrapper of ``sg13g2_slgcp_1``
+``sync_2ff``                  Two-stage synchronizer
+``reset_sync``                Reset synchronizer with scan bypass
+============================= ==================================================================
+
+The sizing parameter is ``LANES`` on ``rfi_slice``. Two lanes serve the
+output path (the filter lanes) and ``LANES`` - 2 serve the update.
+
+Number formats
+--------------
+
+All values are two's complement integers. The real value that each
+integer stands for is given by its scale. ``round(v, n)`` is
+``(v + 2^(n-1)) >> n`` and ``>>`` is an arithmetic shift (floor).
+``sat(v, b)`` clamps ``v`` to the range of a signed ``b``-bit integer.
+
+=================== ====== ============ =================================================
+Quantity            Bits   Scale        Notes
+=================== ====== ============ =================================================
+``d`` astronomy     16     1            I and Q
+``x`` reference     16     1            I and Q
+``x'`` rotated      16     1            stored in the history
+``e`` error         16     1            cleaned output
+``W`` weight        20     2^-18        stored, three complex taps
+``w17``             17     2^-15        ``W >> 3``, filter operand
+``P`` matrix term   24     2^-44        stored, upper triangle
+``P17``             17     2^-37        ``P >> 7``, update operand
+``pi17``            17     2^-28        gain vector after rounding
+``alpha``           38     2^-28        quadratic form, before the clamp
+``y1``              17     see below    reciprocal mantissa
+``k17``             17     2^-27        gain
+sine, cosine        16     2^-15        from the table, magnitude at most 32767
+=================== ====== ============ =================================================
+
+Every complex product of two complex operands uses operands of 17 bits,
+so that the three-product form (``c(a+b)``, ``a(d-c)``, ``b(c+d)``) fits
+the 18x18 lanes with its pre-adders. Its result equals the exact complex
+product of the 17-bit operands, so the bit-exact model computes the plain
+complex product.
+
+Steering
+--------
+
+Each of the two coefficient banks holds six 32-bit registers: the delay
+polynomial ``T0``, ``T1``, ``T2`` and the Doppler phase polynomial
+``F0``, ``F1``, ``F2``. The active bank is evaluated once per spectrum by
+forward differences. Four 32-bit accumulators hold ``tau``, ``dtau``,
+``phi`` and ``dphi``. At a valid sample with ``beam_sof`` set:
+
+* if the bank swaps at this sample (see the interface description),
+  ``tau = T0``, ``dtau = T1``, ``phi = F0``, ``dphi = F1`` of the newly
+  active bank;
+* otherwise ``tau += dtau``, ``dtau += T2``, ``phi += dphi`` and
+  ``dphi += F2``, all modulo 2^32, with ``T2`` and ``F2`` of the active
+  bank.
+
+The sample that carries ``beam_sof`` already uses the new values. After
+reset all accumulators and coefficients are zero and bank 0 is active.
+
+``tau`` is in samples with 24 fractional bits. The coarse delay is
+``c = tau[31:24]`` read as a signed integer and clamped to 0..2. The
+fraction ``f = tau[23:0]`` sets the phase slope across the channels. For
+a sample of channel ``n``, the phase in turns times 2^32 is::
+
+    phase = (phi + ((n * f) mod 2^24) * 2^8) mod 2^32
+    p     = phase[31:22]
+
+The quarter-wave table holds ``S[i] = round(32767 sin(2 pi i / 1024))``
+for ``i`` = 0..256 (``S[256]`` = 32767, Python rounding to nearest, ties
+to even). With ``q = p[9:8]`` and ``i = p[7:0]``::
+
+    sinv(p) = S[i], S[256-i], -S[i], -S[256-i]   for q = 0, 1, 2, 3
+    sin = sinv(p)
+    cos = sinv((p + 256) mod 1024)
+
+Rotation of the reference sample::
+
+    x'_I = sat(round(x_I cos - x_Q sin, 15), 16)
+    x'_Q = sat(round(x_I sin + x_Q cos, 15), 16)
+
+History and taps
+----------------
+
+The history word of a channel holds ``x'(n-1)`` to ``x'(n-4)``. With the
+new ``x'(n)`` in front, the five samples are ``h[0] = x'(n)`` to
+``h[4] = x'(n-4)``, and the taps are ``u_j = h[c + j]`` for ``j`` = 0, 1,
+2. After the sample is stored the word holds ``h[0]`` to ``h[3]``.
+
+Each channel also carries a fill count (0 to 4) of consecutive stored
+samples, in the weight word, and a gap flag in ``beam_in``. A sample
+whose update slot is refused sets the gap flag of its channel. When a
+sample is granted, its effective fill is 0 if the gap flag is set and the
+stored fill otherwise, and the gap flag is cleared. The sample is
+filtered only if its effective fill is 4, and the stored fill after it is
+``min(effective fill + 1, 4)``.
+
+Filter (output path)
+--------------------
+
+With the stored weights ``W_j`` and ``w17_j = W_j >> 3`` (I and Q
+separately)::
+
+    y   = sum over j of conj(w17_j) u_j          (exact, 37 bits)
+    e_I = sat(d_I - round(y_I, 15), 16)
+    e_Q = sat(d_Q - round(y_Q, 15), 16)
+
+The output path uses the weights as they are in the SRAM when the sample
+is read, which always includes the update of the previous granted sample
+of that channel (the contract guarantees it).
+
+RLS update
+----------
+
+The update is done for every granted sample whose output was filtered
+(effective fill 4, channel not masked by either mask). ``P17_ij`` is
+``P_ij >> 7`` of the stored upper triangle, with ``P17_ji =
+conj(P17_ij)`` and a real diagonal. ``k`` is the forgetting exponent, so
+that lambda = 1 - 2^-k.
+
+1. Gain vector, for ``i`` = 0..2::
+
+       pi_acc_i = sum over j of P17_ij u_j          (exact)
+       pi17_i   = sat(round(pi_acc_i, 9), 17)       (I and Q)
+
+2. Quadratic form::
+
+       alpha = sum over i of (u_i,I pi17_i,I + u_i,Q pi17_i,Q)
+
+   If ``alpha`` < 0, the update stops here: the weights are written back
+   unchanged, the matrix is written back as ``DELTA`` times the identity,
+   and the negative-alpha counter counts the event.
+
+3. Reciprocal of ``v = alpha + 2^28 - 2^(28-k)``::
+
+       L  = position of the leading one of v      (v >= 2^27)
+       m  = v >> (L - 16)                         (2^16 <= m < 2^17)
+       y0 = SEED[m[15:8]]
+       SEED[i] = round(2^33 / (2^16 + 256 i + 128))   (Python round)
+       t  = m y0
+       dl = (2^33 - t) >> 8
+       y1 = y0 + ((y0 dl) >> 25), clamped to 0..2^17-1
+
+   Then 1/(lambda + alpha) = ``y1 * 2^(11-L)``.
+
+4. Gain::
+
+       k17_i = sat(round(pi17_i y1, L - 10), 17)   (I and Q)
+
+5. Weights, for each tap::
+
+       W_j = sat(W_j + round(k17_j conj(e), 9), 20)   (I and Q)
+
+6. Matrix, for the upper triangle ``i <= j``::
+
+       T_ii = P_ii - round(k17_i,I pi17_i,I + k17_i,Q pi17_i,Q, 11)
+       T_ij = P_ij - round(k17_i conj(pi17_j), 11)      (I and Q, i < j)
+
+   Division by lambda is the series
+   ``D(T) = sum over s = 0..floor(23/k) of (T >> (s k))``. If ``D(T_ii)``
+   exceeds 2^23 - 1 for any ``i``, the division is skipped for the whole
+   matrix: ``P_ij = sat(T_ij, 24)``. Otherwise ``P_ij = sat(D(T_ij), 24)``.
+   Finally each diagonal term is raised to ``FLOOR`` if it is below it.
+
+A granted sample that is not updated (fill below 4, or masked) still
+writes the history and the fill count. Its weights and matrix stay as
+they are. A channel with the freeze mask set is filtered but not updated.
+
+Throughput and the update schedule
+----------------------------------
+
+The update of one sample needs 60 real 18x18 products: 24 for ``pi``
+(three real-by-complex and six complex-by-complex products), 6 for
+``alpha``, 6 for the gain, 9 for the weights and 15 for the matrix (three
+real diagonal terms of two products, three off-diagonal terms of three).
+The output path needs 12: 3 for the rotation and 9 for the filter.
+
+The update lanes run a static modulo schedule of ``II`` cycles, tied to a
+free-running frame counter. A granted sample's update starts at the first
+frame boundary at or after the cycle in which its ``x'`` and ``e`` are
+ready. It reads ``P``, ``W`` and the history at that boundary (cycle F)
+and writes them back no later than F + 36.
+
+====== ============ ====== ================= ================
+LANES  Update lanes II     Channels served   Minimum spacing
+====== ============ ====== ================= ================
+6      4            16     192               16
+7      5            13     256               13
+8      6            12     256               12
+9      6 (+1 idle)  12     256               12
+10     6 (+2 idle)  12     256               12
+====== ============ ====== ================= ================
+
+``II`` is at least 12 because the two filter lanes need an 11-cycle
+window per sample and the history and weight SRAMs three port cycles.
+Channels served is the largest multiple of 64 that 3,520 cycles per sample
+period allow. A ninth or tenth lane would stand idle, so the RTL accepts
+``LANES`` of 6, 7 and 8 and stops elaboration otherwise. The block is
+built with 8.
+
+The schedule for 8 lanes, in cycles after F (update lanes U0 to U5):
+
+===== ====================================================== ============
+Cycle Work                                                   Frame slot
+===== ====================================================== ============
+0     SRAM read of P, W and history                          0
+1     Read data in the pin registers                         1
+2-5   ``pi``: 24 products on U0-U5                           2-5
+9     ``alpha``: 6 products                                  9
+12-16 Reciprocal                                             --
+18    Gain: 6 products                                       6
+22-25 Weights and matrix: 24 products                        10, 11, 0, 1
+26-30 Post-adders, series division, ceiling, floor            --
+31    SRAM write of P, W and history                         7
+===== ====================================================== ============
+
+Ten of twelve slots of each update lane are used (60 of 72). The
+schedules for 6 and 7 lanes follow the same order, and the RTL's
+``update_seq`` carries them as tables.
+
+The filter lanes serve the output path of one granted sample within a
+window of at most 11 cycles, so that samples 12 or more cycles apart
+never meet on them.
+
+Latency
+-------
+
+Cycle 0 is the clock edge that samples ``beam_valid``. The cleaned
+output of every sample, filtered or bypassed, is on the east port after
+edge 20, so the latency is 20 cycles for every sample. The output path
+reads the history and weight SRAMs in the first of cycles 2, 3 and 4
+that the update does not use, and its timing holds for the last of them.
+
+Contract
+--------
+
+A valid sample is granted an update slot when all of these hold:
+
+* the core is out of reset and not sweeping;
+* its channel is below the served count;
+* at least ``II`` cycles have passed since the last granted sample;
+* no granted sample of the same channel arrived in the last 64 cycles.
+
+A granted sample reaches the update lanes, so its history is stored.
+Any other sample leaves at the normal latency as the unmodified
+astronomy sample with ``clean_flag`` set, updates nothing, sets its
+channel's gap flag (unless the core is sweeping, or the channel is out
+of range) and is counted. The window of 64 cycles covers the longest
+path from arrival to write-back (9 cycles to ``x'``, up to ``II`` - 1 to
+the frame boundary, 36 to write-back), so the output path of the next
+granted sample of a channel always reads the state that the previous one
+wrote.
+
+Memories
+--------
+
+Eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` instances stand behind
+``sram_256x64``. The address is the channel.
+
+============ ========================= =====================================================
+Word         Instances                 Layout (bit 0 is bit 0 of the first instance)
+============ ========================= =====================================================
+History      ``u_hist0``, ``u_hist1``  ``[32m+15:32m]`` I and ``[32m+31:32m+16]`` Q of
+                                       ``x'(n-1-m)``, m = 0..3
+Weights      ``u_wgt0``, ``u_wgt1``    ``[40j+19:40j]`` I and ``[40j+39:40j+20]`` Q of
+                                       ``W_j``; ``[122:120]`` fill count; rest 0
+Matrix       ``u_pmat0`` to            ``[23:0]`` P00, ``[47:24]`` P11, ``[71:48]`` P22,
+             ``u_pmat3``               then P01, P02, P12, each I then Q, 24 bits;
+                                       ``[255:216]`` 0
+============ ========================= =====================================================
+
+The wrapper ties the BIST pins off, ties ``A_DLY`` high and ``A_BM``
+high, and gates the macro clock with the enable. ``test_mode`` holds
+``A_MEN`` low. Every ``A_DOUT`` bit goes straight into a register inside
+the wrapper, with no logic between.
+
+The initialization sweep writes ``W = 0``, fill 0, ``P = DELTA I`` and a
+zero history to all 256 words, one word per cycle, with sole use of the
+SRAM ports. It starts after the core reset ends and on the ``INIT``
+command. On a command, the slice stops granting samples, cancels every
+waiting and in-flight update (no write-back), lets the output path of
+already granted samples finish, and then sweeps. The gap flags are
+cleared when the sweep starts.
+
+Clocks, resets and modes
+------------------------
+
+========= ======= ====================== ======== ==============================
+Clock     Port    ``func``               ``shift`` Uncertainty setup / hold
+========= ======= ====================== ======== ==============================
+``clk``   ``clk`` 7.272 ns (137.5 MHz)   40 ns    0.22 / 0.05 ns
+``hclk``  ``hclk`` 20 ns (50 MHz)        40 ns    0.60 / 0.05 ns
+========= ======= ====================== ======== ==============================
+
+The two clocks are asynchronous. The only crossings are the bridge's
+request and acknowledge (through ``sync_2ff``), the data that they
+qualify, and the core-ready flag. Crossings are bounded with
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period and
+``set_false_path -hold``.
+
+``rst_n`` is asserted asynchronously and released through ``reset_sync``
+on ``clk``. ``ahb_resetn`` drives the ``hclk`` flip-flops directly and is
+timed as recovery and removal. In ``shift``, ``scan_en`` and
+``test_mode`` are 1. ``test_mode`` bypasses the reset synchronizer and
+holds every SRAM disabled. ``scan_en`` drives every clock gate's test
+enable.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long side west to east, from a starting
+utilization of 52% (standard cells and macros over the core, at the
+first placement). The eight SRAMs (784.48 x 118.78 um, pins on the lower
+edge in R0) stand in four rows of two, pin edges facing the horizontal
+center line:
+
+======= =================================== ===========
+Row     West, east                          Orientation
+======= =================================== ===========
+North   ``u_pmat2``, ``u_pmat3``            R0
+2       ``u_pmat0``, ``u_pmat1``            R0
+3       ``u_hist0``, ``u_wgt0``             MX
+South   ``u_hist1``, ``u_wgt1``             MX
+======= =================================== ===========
+
+West macros are flush with the west core edge and east ones with the
+east edge, so that a spine runs north to south between them. The center
+band between rows 2 and 3 holds the lanes and crossbar, with steering
+and the history interface to the west and the weight interface and
+``clean_out`` to the east. West and east pins are on Metal3, south pins
+on Metal2. The beamlet bus enters and leaves at the height of the center
+band, and its two register stages stand within 100 um of their pins.
+
+The manufacturability rules are generated from the installed kit by the
+flow: the cells with five or more signal pins get one site of padding on
+each side, every fifth Metal5 track is a keep-out band 0.62 um wide, and
+clock nets above the leaf buffers route on Metal4 and Metal5 only.
+
+The power grid has Metal1 followpins, horizontal Metal5 straps and
+vertical TopMetal1 straps, which carry the block's supply pins. Metal5
+straps cross the SRAMs' Metal4 supply pins.
+
+Clock tree
+----------
+
+The ``clk`` root is the south pin in the spine. Leaf clusters hold at
+most 8 sinks. The SRAM clocks are taken 0.2 ns early, and the registers'
+spread is held within 0.4 ns, for a skew of 0.6 ns or less and an
+insertion delay of 2.7 ns or less.
+
+Test
+----
+
+Full scan with flip-flops of the ``sg13g2_sdfrbp`` family in eight chains balanced
+within 2%, ordered by placement. ``scan_in`` and ``scan_out`` are on the
+south edge. A chain crosses from ``hclk`` to ``clk`` only through a
+lockup latch, and no chain ends on a synchronizer's first stage.
+
+Internal interfaces
+-------------------
+
+Cycle ``n`` below is the ``n``-th rising edge of ``clk`` after the edge
+that took the sample at the beam port. Every signal is a register output
+valid after that edge.
+
+``beam_in`` to ``update_seq`` and ``clean_out``, cycle 1:
+
+=================== ==== ======================================================
+Signal              Bits Meaning
+=================== ==== ======================================================
+``smp_valid``       1    A sample was taken at cycle 0
+``smp_grant``       1    The sample is granted an update slot
+``smp_chan``        8    Channel
+``smp_ast_i/q``     16   Astronomy sample
+``smp_ref_i/q``     16   Reference sample
+``smp_gap``         1    The channel's gap flag was set, so its effective fill is 0
+``smp_bypass``      1    Bypass mask bit of the channel
+``smp_freeze``      1    Freeze mask bit of the channel
+=================== ==== ======================================================
+
+``steering`` to ``update_seq``, cycle 4: ``str_sin`` and ``str_cos``
+(16 bits, signed) and ``str_coarse`` (2 bits, 0 to 2) of the sample.
+
+``update_seq`` to ``clean_out``, cycle 19: ``res_valid`` (the sample was
+filtered) with ``res_i`` and ``res_q`` (the error ``e``). At cycle 20
+``clean_out`` drives the east port from the delayed cycle-1 record: the
+error with ``clean_flag`` 0 when ``res_valid`` is set, the astronomy
+sample with ``clean_flag`` 1 otherwise, and zeros when no sample was
+taken.
+
+``update_seq`` drives ``sweep_busy``, which is 1 from an ``INIT`` command
+or the end of the core reset until the sweep has written all 256 words,
+and ``neg_alpha_event``, a one-cycle pulse. ``reg_file`` drives
+``cfg_k``, ``cfg_delta``, ``cfg_floor`` and the one-cycle ``init_cmd``.
+
+The SRAM groups between ``update_seq`` and the wrappers are ``hist``,
+``wgt`` (128 bits each, bits 63:0 in ``u_hist0`` and ``u_wgt0``) and
+``pmat`` (256 bits, ``u_pmat0`` holds 63:0 up to ``u_pmat3`` with
+255:192). Each group has ``_en``, ``_we``, ``_addr``, ``_wdata`` and
+``_rdata``. Enable, write, address and write data are registers updated
+at edge ``t - 1``, the macro acts at edge ``t``, and read data is in the
+wrapper's pin register after edge ``t + 1``, where it holds until the
+next read.
+
+========================= ================================================================
+Wrapper                   Ports
+========================= ================================================================
+``sram_256x64``           ``clk``, ``test_mode``, ``scan_en``, ``en``, ``we``,
+                          ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+``clock_gate``            ``clk``, ``enable``, ``test_enable``, ``gclk``
+``sync_2ff``              ``clk``, ``rst_n``, ``d``, ``q``
+``reset_sync``            ``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_out``
+========================= ================================================================
