@@ -131,94 +131,94 @@ with wait states (``ahb_readyout`` low) until the core answers. While
 ``BRIDGE.core_ready`` is 0 such a transfer gets ERROR at once and is not
 performed.
 
-======= ============ ====== ============ =================================================
-Offset  Name         Access Reset        Contents
-======= ============ ====== ============ =================================================
-0x000   ``ID``       R      0x52464931   Block identifier
-0x004   ``BRIDGE``   R      --           [0] ``core_ready``: core out of reset, sweep done
-0x010   ``CONTROL``  RW     0x00000008   [3:0] forgetting exponent ``k``; a value below
-                                         4 is stored as 4. [8] ``INIT``: writing 1 starts
-                                         an initialization sweep; reads as 0
-0x014   ``STATUS``   R      --           [0] active bank, [1] bank 0 ready, [2] bank 1
-                                         ready, [3] swap request pending,
-                                         [15:8] ``LANES``, [23:16] ``II``
-0x018   ``DELTA``    RW     0x00100000   [23:0] initial diagonal of P
-0x01C   ``FLOOR``    RW     0x00000080   [23:0] floor of the diagonal of P
-0x020   ``CHANNELS`` R      --           Channels served (256 for ``LANES`` = 8)
-0x030   ``SAMPLES``  R      0            Valid samples taken, modulo 2^32
-0x034   ``REFUSED``  R      0            Samples refused an update slot
-0x038   ``SKIPPED``  R      0            Swap requests skipped because the bank was not
-                                         ready
-0x03C   ``NEGALPHA`` R      0            Updates stopped by a negative alpha
-0x100   ``B0_T0``    RW     0            Bank 0 delay, constant term
-0x104   ``B0_T1``    RW     0            Bank 0 delay, first difference
-0x108   ``B0_T2``    RW     0            Bank 0 delay, second difference
-0x10C   ``B0_F0``    RW     0            Bank 0 Doppler phase, constant term
-0x110   ``B0_F1``    RW     0            Bank 0 Doppler phase, first difference
-0x114   ``B0_F2``    RW     0            Bank 0 Doppler phase, second difference
-0x118   ``B0_COMMIT`` RW    0            Write: sets bank 0 ready. Read: [0] ready
-0x120   ``B1_T0``    RW     0            Bank 1, as bank 0, up to 0x138
-0x200   ``BYPASS0``  RW     0            Bypass mask, channels 0 to 31 (bit n is
-                                         channel n); 0x204 to 0x21C channels 32 to 255
-0x220   ``FREEZE0``  RW     0            Freeze mask, as the bypass mask, up to 0x23C
-======= ============ ====== ============ =================================================
+======= ============= ====== ============ =================================================
+Offset  Name          Access Reset        Contents
+======= ============= ====== ============ =================================================
+0x000   ``ID``        R      0x52464931   Block identifier
+0x004   ``BRIDGE``    R      --           [0] ``core_ready``: core out of reset, sweep done
+0x010   ``CONTROL``   RW     0x00000008   [3:0] forgetting exponent ``k``; a value below
+                                          4 is stored as 4. [8] ``INIT``: writing 1 starts
+                                          an initialization sweep; reads as 0
+0x014   ``STATUS``    R      --           [0] active bank, [1] bank 0 ready, [2] bank 1
+                                          ready, [3] swap request pending,
+                                          [15:8] ``LANES``, [23:16] ``II``
+0x018   ``DELTA``     RW     0x00100000   [23:0] initial diagonal of P
+0x01C   ``FLOOR``     RW     0x00000080   [23:0] floor of the diagonal of P
+0x020   ``CHANNELS``  R      --           Channels served (256 for ``LANES`` = 8)
+0x030   ``SAMPLES``   R      0            Valid samples taken, modulo 2^32
+0x034   ``REFUSED``   R      0            Samples refused an update slot
+0x038   ``SKIPPED``   R      0            Swap requests skipped because the bank was not
+                                          ready
+0x03C   ``NEGALPHA``  R      0            Updates stopped by a negative alpha
+0x100   ``B0_T0``     RW     0            Bank 0 delay, constant term
+0x104   ``B0_T1``     RW     0            Bank 0 delay, first difference
+0x108   ``B0_T2``     RW     0            Bank 0 delay, second difference
+0x10C   ``B0_F0``     RW     0            Bank 0 Doppler phase, constant term
+0x110   ``B0_F1``     RW     0            Bank 0 Doppler phase, first difference
+0x114   ``B0_F2``     RW     0            Bank 0 Doppler phase, second difference
+0x118   ``B0_COMMIT`` RW     0            Write: sets bank 0 ready. Read: [0] ready
+0x120   ``B1_T0``     RW     0            Bank 1, as bank 0, up to 0x138
+0x200   ``BYPASS0``   RW     0            Bypass mask, channels 0 to 31 (bit n is
+                                          channel n); 0x204 to 0x21C channels 32 to 255
+0x220   ``FREEZE0``   RW     0            Freeze mask, as the bypass mask, up to 0x23C
+======= ============= ====== ============ =================================================
 
 A read of an unmapped address, or a write to an unmapped address or a
-read-only register, gets ERROR and changes nothing. Counters are cleared
-by the core reset only. ``INIT`` while a sweep runs is refused with
-ERROR, like every other core access then.
+read-only register, g ets ERROR and changes nothing. Counters are cleared
+by the core reset onl y. ``INIT`` while a sweep runs is refused with
+ERROR, like every oth er core access then.
 
-A bypassed channel still stores its history and fill count. A frozen
-channel is filtered but its weights and matrix are not updated.
+A bypassed channel st ill stores its history and fill count. A frozen
+channel is filtered b ut its weights and matrix are not updated.
 
 Resets
 ------
 
-``rst_n`` (core reset) and ``ahb_resetn`` (fabric reset) are independent.
+``rst_n`` (core reset ) and ``ahb_resetn`` (fabric reset) are independent.
 
-While ``rst_n`` is 0, and until the initialization sweep after it has
+While ``rst_n`` is 0,  and until the initialization sweep after it has
 finished:
 
-* samples are not granted, ``epoch`` and ``beam_sof`` are ignored while
-  ``rst_n`` is 0, and the east outputs are 0 while ``rst_n`` is 0;
-* the core registers take their reset values, the counters are cleared,
-  bank 0 is active and neither bank is ready;
-* every AHB transfer that needs the core gets ERROR and is not
-  performed. A core transfer already waiting on the bridge when the core
-  reset asserts completes with ERROR.
+* samples are not gra nted, ``epoch`` and ``beam_sof`` are ignored while
+  ``rst_n`` is 0, and  the east outputs are 0 while ``rst_n`` is 0;
+* the core registers  take their reset values, the counters are cleared,
+  bank 0 is active an d neither bank is ready;
+* every AHB transfer  that needs the core gets ERROR and is not
+  performed. A core t ransfer already waiting on the bridge when the core
+  reset asserts compl etes with ERROR.
 
-Samples taken during the sweep are refused (flagged, not counted as
-gaps). ``BRIDGE.core_ready`` rises when the sweep has finished. The sweep
-after reset takes 256 cycles plus the reset synchronizer's two.
+Samples taken during  the sweep are refused (flagged, not counted as
+gaps). ``BRIDGE.core_ ready`` rises when the sweep has finished. The sweep
+after reset takes 256  cycles plus the reset synchronizer's two.
 
-While ``ahb_resetn`` is 0, ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY,
-``ahb_rdata`` is 0 and no transfer is taken. The fabric reset does not
-touch the core, the beam port or the beamlet bus. A core access already
-launched when the fabric reset asserts is performed at most once, and
-never with other data than its own. A transfer whose address phase falls
-in the first ``hclk`` cycle after ``ahb_resetn`` rises is served
+While ``ahb_resetn``  is 0, ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY,
+``ahb_rdata`` is 0 an d no transfer is taken. The fabric reset does not
+touch the core, the b eam port or the beamlet bus. A core access already
+launched when the fab ric reset asserts is performed at most once, and
+never with other data  than its own. A transfer whose address phase falls
+in the first ``hclk``  cycle after ``ahb_resetn`` rises is served
 normally.
 
 Where requests meet
 -------------------
 
-=============================================== ==========================================================
-Case                                            Outcome
-=============================================== ==========================================================
-Epoch strobe and ``beam_sof`` at the same edge  The swap is decided at that sample.
-Epoch strobe against a bank write or commit     The swap uses the ready bits from before the cycle; a
-in the same cycle                               write to the bank that becomes active is still judged
-                                                against the old active bank.
-Two epoch strobes before one ``beam_sof``       One request, one swap or one skip.
-Sample of a channel whose update is in flight   Refused (64-cycle window), flagged, gap flag set.
+===================== ========================== ==========================================================
+Case                                             Outcome
+===================== ========================== ==========================================================
+Epoch strobe and ``be am_sof`` at the same edge  The swap is decided at that sample.
+Epoch strobe against  a bank write or commit     The swap uses the ready bits from before the cycle; a
+in the same cycle                                write to the bank that becomes active is still judged
+                                                 against the old active bank.
+Two epoch strobes bef ore one ``beam_sof``       One request, one swap or one skip.
+Sample of a channel w hose update is in flight   Refused (64-cycle window), flagged, gap flag set.
 or waiting
-Sample during or after an ``INIT`` command      Refused until the sweep has finished; waiting and
-                                                in-flight updates are cancelled.
-Update write-back against an output-path read   The update owns two fixed frame cycles; the output
-of the same SRAM                                path reads in the first free cycle of three.
-AHB access during a core reset or a sweep       ERROR, not performed.
-AHB access during a fabric reset                Not taken.
-Mask write against a sample of that channel     The mask is read when the sample is taken; the order
-                                                against a write that the bridge delivers in the same
-                                                cycle is free.
-=============================================== ==========================================================
+Sample during or afte r an ``INIT`` command      Refused until the sweep has finished; waiting and
+                                                 in-flight updates are cancelled.
+Update write-back aga inst an output-path read   The update owns two fixed frame cycles; the output
+of the same SRAM                                 path reads in the first free cycle of three.
+AHB access during a c ore reset or a sweep       ERROR, not performed.
+AHB access during a f abric reset                Not taken.
+Mask write against a  sample of that channel     The mask is read when the sample is taken; the order
+                                                 against a write that the bridge delivers in the same
+                                                 cycle is free.
+===================== ========================== ==========================================================

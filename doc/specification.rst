@@ -329,12 +329,12 @@ cleared when the sweep starts.
 Clocks, resets and modes
 ------------------------
 
-========= ======= ====================== ======== ==============================
-Clock     Port    ``func``               ``shift`` Uncertainty setup / hold
-========= ======= ====================== ======== ==============================
-``clk``   ``clk`` 7.272 ns (137.5 MHz)   40 ns    0.22 / 0.05 ns
-``hclk``  ``hclk`` 20 ns (50 MHz)        40 ns    0.60 / 0.05 ns
-========= ======= ====================== ======== ==============================
+========= ========= ====================== ========= ==============================
+Clock     Port      ``func``               ``shift`` Uncertainty setup / hold
+========= ========= ====================== ========= ==============================
+``clk``   ``clk``   7.272 ns (137.5 MHz)   40 ns     0.22 / 0.05 ns
+``hclk``  ``hclk``  20 ns (50 MHz)         40 ns     0.60 / 0.05 ns
+========= ========= ====================== ========= ==============================
 
 The two clocks are asynchronous. The only crossings are the bridge's
 request and acknowledge (through ``sync_2ff``), the data that they

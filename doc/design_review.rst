@@ -1,0 +1,73 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work,
+by readers who had no part in it. Each row is a fault that a concrete
+case showed, with the fix that went into the specification and the test
+or run that covers it. Rows DR-1 to DR-9 come from the first review of
+the plan. Rows SR-1 to SR-5 come from a second review of the plan, and
+were checked against the specification before the RTL was written.
+
+============ ======== ================================================ ================================================ ================================================
+Case         Severity Failing case                                     Fix                                              Covered by
+============ ======== ================================================ ================================================ ================================================
+DR-1         high     Samples arrive 13 or 14 cycles apart, off any    Output path at a fixed latency on two filter     Bench runs ``spacing`` (12, 13, 14 and
+                      12-cycle grid. Updates started at arrival in a   lanes. The update waits for the next boundary    irregular spacing, bit-exact against the
+                      static table booked one lane twice and met a     of a free-running frame and owns two SRAM port   model); assertion in ``update_seq`` that no
+                      write-back with a read.                          cycles per frame. The output path reads in the   lane or SRAM port is booked twice.
+                                                                       first free cycle of three.
+DR-2         high     At 6 lanes the interval is 16 cycles, and a      Beam port contract per lane count. A sample      Bench run ``contract``; own simulation of the
+                      stream 13 or 14 cycles apart lost samples        outside it leaves unmodified at the normal       design built with 6 lanes (192 channels at
+                      without any output.                              latency with ``clean_flag`` set and is counted.  spacing 16, and a 256-channel stream).
+DR-3         high     A release synchronizer on the fabric reset lost  ``ahb_resetn`` drives the ``hclk`` flip-flops    Bench run ``fabric_reset``: write in the first
+                      a write in the first cycle after reset, which    directly and is timed as recovery and removal.   ``hclk`` cycle after release, read back.
+                      still completed with OKAY.
+DR-4         high     A reset in mid-handshake cleared the bridge's    Holding registers without reset, loaded only     Bench run ``handshake_reset``: each reset at
+                      holding registers: zeros read with OKAY, or an   while idle. The core side arms only after it     every phase of a read and a write.
+                      access at address 0 that nobody issued.          has seen the request low.
+DR-5         high     With a zero reference and k = 4 the diagonal of  Division by lambda skipped for the whole matrix  Bench run ``ceiling``: zero reference to the
+                      P saturated, P became indefinite and the gain    when any diagonal term would pass the ceiling.   ceiling, then a returning carrier that is
+                      reversed for good.                               Negative alpha handled as in SR-3.               cancelled again.
+DR-6         medium   An epoch strobe during a partial bank write      Ready bit per bank, cleared by any write to it,  Bench run ``banks``: strobe during a partial
+                      swapped in new delay with old Doppler.           set by a commit. A swap needs the inactive bank  write, two strobes in one spectrum.
+                                                                       ready, else it is skipped and counted.
+DR-7         high     TopVia1 landings next to a reserved Metal5       Reserved tracks are 0.62 um keep-out bands for   Rules report after routing and after every ECO.
+                      track left 0.01 um against the 0.21 um spacing   the router and the grid. Landings sit 0.84 um
+                      that a chip wire needs.                          or more from a band.
+DR-8         medium   An SRAM clock offset up to 0.4 ns left 0.2 ns    SRAM clocks 0.2 ns early, registers within       Own skew and insertion report after the clock
+                      for 4,500 registers, which need about 0.35.      0.4 ns. SRAM input hold met by delay cells.      tree and after routing; hold at both corners.
+DR-9         medium   ``LANES`` was to be set before 3,000 to 4,000    Cells counted at first synthesis and at first    Run records of the first synthesis and
+                      later cells existed, so 8 lanes landed at        placement, later cells estimated, then           placement.
+                      36,000 to 37,000 placed cells.                   ``LANES`` set.
+SR-1         high     A bank that became active stayed ready, so a     A bank's ready bit is cleared when the bank      Bench run ``banks``: two epochs with one commit,
+                      late software update let the next epoch swap     becomes active.                                  the second swap skipped and counted.
+                      polynomials from two epochs ago back in, and
+                      no skip was counted.
+SR-2         high     An ``INIT`` command blanked the beamlet bus and  Only the core reset clears the beamlet stages.   Bench run ``init_traffic``: beamlet unchanged,
+                      dropped about 18 cleaned outputs.                During a sweep every sample leaves through the   one output for every sample.
+                                                                       bypass at the normal latency, flagged.
+SR-3         high     Cutting P to 17-bit operands on a nearly         A negative alpha stops the update: weights       Bench run ``negalpha`` with a strong constant
+                      singular matrix gave a negative alpha, hidden    unchanged, P rewritten as ``DELTA`` times the    carrier; ``NEGALPHA`` counts.
+                      by the clamp, and the channel diverged.          identity, event counted.
+SR-4         high     A masked or refused sample left the history      Every granted sample stores its reference, also  Bench run ``history``: a channel masked and
+                      stale, so the filter used old taps after the     when masked. A refused sample sets a gap flag,   unmasked, and a refused sample followed by four
+                      mask with ``clean_flag`` clear.                  and the channel stays bypassed until four        flagged outputs.
+                                                                       consecutive samples are stored.
+SR-5         high     An update in flight wrote its old state back     ``INIT`` cancels every waiting and in-flight     Bench run ``init_phase``: ``INIT`` at several
+                      over the sweep, or took the SRAM port from it.   update and gives the sweep sole use of the SRAM  frame phases under traffic.
+                                                                       ports.
+============ ======== ================================================ ================================================ ================================================
+
+Changes after the review
+------------------------
+
+The specification departs from the plan in two places, and both were
+read again against the cases above.
+
+* The update uses three-product complex multiplications with 17-bit
+  operands throughout, so it needs 60 products. At 9 or 10 lanes the
+  extra lanes would stand idle, because the frame cannot be shorter than
+  12 cycles, so the RTL elaborates 6, 7 or 8 lanes.
+* The 64-cycle window of the contract replaces "in flight or waiting".
+  It depends on arrival times alone, so it is the same in the model and
+  the RTL whatever the frame phase.
