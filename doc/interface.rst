@@ -202,23 +202,23 @@ normally.
 Where requests meet
 -------------------
 
-===================== ========================== ==========================================================
+================================================ ==========================================================
 Case                                             Outcome
-===================== ========================== ==========================================================
-Epoch strobe and ``be am_sof`` at the same edge  The swap is decided at that sample.
-Epoch strobe against  a bank write or commit     The swap uses the ready bits from before the cycle; a
+================================================ ==========================================================
+Epoch strobe and ``beam_sof`` at the same edge   The swap is decided at that sample.
+Epoch strobe against a bank write or commit      The swap uses the ready bits from before the cycle, and a
 in the same cycle                                write to the bank that becomes active is still judged
                                                  against the old active bank.
-Two epoch strobes bef ore one ``beam_sof``       One request, one swap or one skip.
-Sample of a channel w hose update is in flight   Refused (64-cycle window), flagged, gap flag set.
+Two epoch strobes before one ``beam_sof``        One request, one swap or one skip.
+Sample of a channel whose update is in flight    Refused (64-cycle window), flagged, gap flag set.
 or waiting
-Sample during or afte r an ``INIT`` command      Refused until the sweep has finished; waiting and
+Sample during or after an ``INIT`` command       Refused until the sweep has finished. Waiting and
                                                  in-flight updates are cancelled.
-Update write-back aga inst an output-path read   The update owns two fixed frame cycles; the output
+Update write-back against an output-path read    The update owns two fixed frame cycles. The output
 of the same SRAM                                 path reads in the first free cycle of three.
-AHB access during a c ore reset or a sweep       ERROR, not performed.
-AHB access during a f abric reset                Not taken.
-Mask write against a  sample of that channel     The mask is read when the sample is taken; the order
-                                                 against a write that the bridge delivers in the same
-                                                 cycle is free.
-===================== ========================== ==========================================================
+AHB access during a core reset or a sweep        ERROR, not performed.
+AHB access during a fabric reset                 Not taken.
+Mask write against a sample of that channel      The mask is read when the sample is taken. Against a
+                                                 write that the bridge delivers in the same cycle the
+                                                 order is free.
+================================================ ==========================================================
