@@ -77,8 +77,8 @@ The contract for ``LANES`` = 8 is 256 channels served and a minimum
 spacing of 12 cycles between granted samples. A sample is granted when
 the core is out of reset and not sweeping, its channel is below the
 served count, at least 12 cycles have passed since the last granted
-sample, and no granted sample of the same channel was taken in the last
-64 cycles. Refused samples update nothing, set the gap flag of their
+sample, and the last granted sample of the same channel was taken 64 or
+more cycles earlier. Refused samples update nothing, set the gap flag of their
 channel (except while sweeping or when the channel is out of range) and
 are counted in ``REFUSED``.
 

@@ -283,7 +283,8 @@ A valid sample is granted an update slot when all of these hold:
 * the core is out of reset and not sweeping;
 * its channel is below the served count;
 * at least ``II`` cycles have passed since the last granted sample;
-* no granted sample of the same channel arrived in the last 64 cycles.
+* the last granted sample of the same channel, if any, was taken 64 or
+  more cycles earlier (a sample exactly 64 cycles after it is granted).
 
 A granted sample reaches the update lanes, so its history is stored.
 Any other sample leaves at the normal latency as the unmodified

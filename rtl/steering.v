@@ -1,0 +1,184 @@
+// Steering phase and coarse delay
+
+module steering (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        epoch,
+    input  wire        sof_taken,
+    input  wire [7:0]  smp_chan,
+    input  wire        coef_write,
+    input  wire        commit_write,
+    input  wire        coef_bank,
+    input  wire [2:0]  coef_index,
+    input  wire [31:0] coef_wdata,
+    output wire [31:0] coef_rdata,
+    output reg         bank_active,
+    output reg  [1:0]  bank_ready,
+    output reg         swap_pending,
+    output reg         skip_event,
+    output reg  [15:0] str_sin,
+    output reg  [15:0] str_cos,
+    output reg  [1:0]  str_coarse
+);
+
+    // Terms of a bank, 32 bits each: T0, T1, T2, F0, F1, F2
+    reg [191:0] bank0;
+    reg [191:0] bank1;
+
+    reg        epoch_seen;
+    reg [31:0] tau;
+    reg [31:0] delta_tau;
+    reg [31:0] phi;
+    reg [31:0] delta_phi;
+
+    // Register the epoch strobe with the beam port
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            epoch_seen <= 1'b0;
+        end else begin
+            epoch_seen <= epoch;
+        end
+    end
+
+    // Write and read the coefficients
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank0 <= 192'd0;
+            bank1 <= 192'd0;
+        end else if (coef_write && coef_bank) begin
+            bank1[32 * coef_index +: 32] <= coef_wdata;
+        end else if (coef_write) begin
+            bank0[32 * coef_index +: 32] <= coef_wdata;
+        end
+    end
+
+    // Pad to eight terms, so that the commit and unused slots read zero
+    wire [255:0] read_bank = coef_bank ? {64'd0, bank1} : {64'd0, bank0};
+
+    assign coef_rdata = read_bank[32 * coef_index +: 32];
+
+    // Decide a swap at a valid start of spectrum
+    wire [31:0] active_t2 = bank_active ? bank1[95:64] : bank0[95:64];
+    wire [31:0] active_f2 = bank_active ? bank1[191:160] : bank0[191:160];
+    wire [31:0] other_t0 = bank_active ? bank0[31:0] : bank1[31:0];
+    wire [31:0] other_t1 = bank_active ? bank0[63:32] : bank1[63:32];
+    wire [31:0] other_f0 = bank_active ? bank0[127:96] : bank1[127:96];
+    wire [31:0] other_f1 = bank_active ? bank0[159:128] : bank1[159:128];
+    wire        other_ready = bank_active ? bank_ready[0] : bank_ready[1];
+    wire        serve = sof_taken & (swap_pending | epoch_seen);
+    wire        swap = serve & other_ready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            swap_pending <= 1'b0;
+            skip_event <= 1'b0;
+            bank_active <= 1'b0;
+        end else begin
+            swap_pending <= ~sof_taken & (swap_pending | epoch_seen);
+            skip_event <= serve & ~other_ready;
+            bank_active <= bank_active ^ swap;
+        end
+    end
+
+    // Update the ready bits, a write after a swap in the same cycle
+    genvar b;
+    generate
+        for (b = 0; b < 2; b = b + 1) begin : ready
+            wire written = coef_write & (coef_bank == b);
+            wire committed = commit_write & (coef_bank == b);
+            wire selected = swap & (bank_active != b);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    bank_ready[b] <= 1'b0;
+                end else if (committed) begin
+                    bank_ready[b] <= 1'b1;
+                end else if (written || selected) begin
+                    bank_ready[b] <= 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    // Load or advance the forward differences
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tau <= 32'd0;
+            delta_tau <= 32'd0;
+            phi <= 32'd0;
+            delta_phi <= 32'd0;
+        end else if (swap) begin
+            tau <= other_t0;
+            delta_tau <= other_t1;
+            phi <= other_f0;
+            delta_phi <= other_f1;
+        end else if (sof_taken) begin
+            tau <= tau + delta_tau;
+            delta_tau <= delta_tau + active_t2;
+            phi <= phi + delta_phi;
+            delta_phi <= delta_phi + active_f2;
+        end
+    end
+
+    // Multiply the channel by the delay fraction, one nibble at a time
+    reg [23:0] product_low;
+    reg [19:0] product_high;
+    reg [23:0] phase_base;
+    reg [1:0]  coarse_2;
+
+    wire [23:0] fraction = tau[23:0];
+    wire        coarse_clamped = ~tau[31] & (tau[30:24] > 7'd1);
+
+    always @(posedge clk) begin
+        product_low <= {20'd0, smp_chan[3:0]} * fraction;
+        product_high <= {16'd0, smp_chan[7:4]} * fraction[19:0];
+        phase_base <= phi[31:8];
+        coarse_2 <= tau[31] ? 2'd0 : coarse_clamped ? 2'd2 : tau[25:24];
+    end
+
+    // Add the phase and fold it into the quarter wave
+    reg [8:1] sin_address;
+    reg [8:1] cos_address;
+    reg       address_lsb;
+    reg       sin_negative;
+    reg       cos_negative;
+    reg [1:0] coarse_3;
+
+    wire [23:0] phase = phase_base + product_low + {product_high, 4'd0};
+    wire [9:0]  turn = phase[23:14];
+    wire [8:0]  reflected = 9'd256 - {1'b0, turn[7:0]};
+    wire [8:1]  direct = {1'b0, turn[7:1]};
+
+    always @(posedge clk) begin
+        sin_address <= turn[8] ? reflected[8:1] : direct;
+        cos_address <= turn[8] ? direct : reflected[8:1];
+        address_lsb <= reflected[0];
+        sin_negative <= turn[9];
+        cos_negative <= turn[9] ^ turn[8];
+        coarse_3 <= coarse_2;
+    end
+
+    // Look up and sign the table values, whose addresses share bit 0
+    wire [14:0] sin_magnitude;
+    wire [14:0] cos_magnitude;
+
+    sine_rom u_sin_rom (
+        .address   ({sin_address, address_lsb}),
+        .magnitude (sin_magnitude)
+    );
+
+    sine_rom u_cos_rom (
+        .address   ({cos_address, address_lsb}),
+        .magnitude (cos_magnitude)
+    );
+
+    wire [15:0] sin_value = {1'b0, sin_magnitude};
+    wire [15:0] cos_value = {1'b0, cos_magnitude};
+
+    always @(posedge clk) begin
+        str_sin <= sin_negative ? 16'd0 - sin_value : sin_value;
+        str_cos <= cos_negative ? 16'd0 - cos_value : cos_value;
+        str_coarse <= coarse_3;
+    end
+
+endmodule
