@@ -1,0 +1,849 @@
+#!/usr/bin/env python3
+# Floorplan and scan target check
+
+import argparse
+import math
+import os
+import re
+import sys
+
+UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.02
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.01
+SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+BAND_WIDTH = 0.62
+BAND_EVERY = 5
+CHAINS = 8
+CHAIN_BALANCE = 0.02
+TOP_SIGNAL_LAYER = "Metal5"
+CLOCK_LAYERS = ("Metal4", "Metal5")
+
+# Macro rows from north to south, each as (west, east, orientation)
+MACRO_ROWS = [
+    ("u_pmat2", "u_pmat3", "N"),
+    ("u_pmat0", "u_pmat1", "N"),
+    ("u_hist0", "u_wgt0", "FS"),
+    ("u_hist1", "u_wgt1", "FS"),
+]
+
+# Pin edges and layers, first match wins
+PIN_RULES = [
+    (re.compile(r"^(beam_|beamlet_in)"), "west", "Metal3"),
+    (re.compile(r"^(clean_|beamlet_out)"), "east", "Metal3"),
+    (re.compile(r"."), "south", "Metal2"),
+]
+
+SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|[./])u_\w*sync\w*[./]stage1(_reg)?(\[|\$|$)")
+
+
+class ParseError(Exception):
+    pass
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def tokens_of(text):
+    text = re.sub(r"#[^\n]*", "", text)
+    return re.findall(r'"[^"]*"|[();]|[^\s();]+', text)
+
+
+def statements(tokens):
+    current = []
+    for token in tokens:
+        if token == ";":
+            yield current
+            current = []
+        else:
+            current.append(token)
+    if current:
+        yield current
+
+
+class Lef:
+    def __init__(self):
+        self.sizes = {}
+        self.classes = {}
+        self.pins = {}
+        self.layers = []
+        self.directions = {}
+        self.pitches = {}
+
+    def read(self, path):
+        macro = None
+        pin = None
+        layer = None
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                key = words[0]
+                if key in ("MACRO", "SITE") and macro is None and len(words) == 2:
+                    macro = words[1]
+                    self.pins[macro] = {}
+                    self.classes[macro] = "SITE" if key == "SITE" else ""
+                elif key == "LAYER" and macro is None and len(words) == 2:
+                    layer = words[1]
+                elif key == "TYPE" and layer and "ROUTING" in words and layer not in self.layers:
+                    self.layers.append(layer)
+                elif key == "DIRECTION" and layer and macro is None:
+                    self.directions[layer] = words[1]
+                elif key == "PITCH" and layer and macro is None:
+                    self.pitches[layer] = [float(value) for value in words[1:] if value != ";"]
+                elif key == "END" and len(words) > 1 and words[1] == layer:
+                    layer = None
+                elif macro is None:
+                    continue
+                elif key == "CLASS" and pin is None and self.classes[macro] != "SITE":
+                    self.classes[macro] = " ".join(word for word in words[1:] if word != ";")
+                elif key == "SIZE":
+                    self.sizes[macro] = (float(words[1]), float(words[3]))
+                elif key == "PIN":
+                    pin = words[1]
+                    self.pins[macro][pin] = {"direction": "", "use": "SIGNAL"}
+                elif key == "DIRECTION" and pin:
+                    self.pins[macro][pin]["direction"] = words[1]
+                elif key == "USE" and pin:
+                    self.pins[macro][pin]["use"] = words[1]
+                elif key == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif key == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+
+    def layer_index(self, name):
+        if name not in self.layers:
+            raise ParseError(f"layer {name} is not a routing layer of the technology LEF")
+        return self.layers.index(name)
+
+    def outputs(self, master):
+        return [pin for pin, info in self.pins.get(master, {}).items()
+                if info["direction"] == "OUTPUT" and info["use"] == "SIGNAL"]
+
+    def inputs(self, master):
+        return [pin for pin, info in self.pins.get(master, {}).items()
+                if info["direction"] == "INPUT" and info["use"] == "SIGNAL"]
+
+
+class Def:
+    def __init__(self, path):
+        self.path = path
+        self.units = None
+        self.die = None
+        self.rows = []
+        self.tracks = []
+        self.components = {}
+        self.pins = {}
+        self.blockages = []
+        self.nets = {}
+        self.routed_layers = {}
+        self.sections = set()
+        self.read()
+
+    def read(self):
+        with open(self.path, errors="replace") as handle:
+            text = handle.read()
+        section = None
+        for words in statements(tokens_of(text)):
+            while words and words[0] == "END" and len(words) > 1 and section and words[1] == section:
+                self.sections.add(section)
+                words = words[2:]
+                section = None
+            if not words:
+                continue
+            if section is None:
+                section = self.top_statement(words)
+            elif words[0] == "-":
+                self.section_statement(section, words)
+        if self.units is None or self.die is None:
+            raise ParseError(f"{self.path} has no UNITS or DIEAREA")
+        if "COMPONENTS" not in self.sections or "PINS" not in self.sections:
+            raise ParseError(f"{self.path} has no complete COMPONENTS or PINS section")
+
+    def number(self, word):
+        try:
+            return float(word) / self.units
+        except (TypeError, ValueError):
+            raise ParseError(f"{self.path}: '{word}' is not a number")
+
+    def points(self, words):
+        found = []
+        for index, word in enumerate(words):
+            if word == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                found.append((self.number(words[index + 1]), self.number(words[index + 2])))
+        return found
+
+    def top_statement(self, words):
+        key = words[0]
+        if key == "UNITS":
+            self.units = float(words[3])
+        elif key == "DIEAREA":
+            points = self.points(words)
+            if len(points) < 2:
+                raise ParseError(f"{self.path}: DIEAREA has fewer than two points")
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            self.die = (min(xs), min(ys), max(xs), max(ys))
+        elif key == "ROW":
+            site, x, y = words[2], self.number(words[3]), self.number(words[4])
+            count_x = int(words[words.index("DO") + 1]) if "DO" in words else 1
+            step_x = self.number(words[words.index("STEP") + 1]) if "STEP" in words else 0.0
+            self.rows.append((site, x, y, count_x, step_x))
+        elif key == "TRACKS":
+            layers = words[words.index("LAYER") + 1:]
+            start = self.number(words[2])
+            count = int(words[4])
+            step = self.number(words[6])
+            for layer in layers:
+                self.tracks.append((words[1], start, count, step, layer))
+        elif key in ("VIAS", "COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "SCANCHAINS",
+                     "PROPERTYDEFINITIONS", "NONDEFAULTRULES", "REGIONS", "GROUPS", "FILLS",
+                     "PINPROPERTIES", "STYLES"):
+            return key
+        return None
+
+    def section_statement(self, section, words):
+        if section == "COMPONENTS":
+            self.component(words)
+        elif section == "PINS":
+            self.pin(words)
+        elif section == "BLOCKAGES":
+            self.blockage(words)
+        elif section == "NETS":
+            self.net(words)
+
+    def component(self, words):
+        name, master = unescape(words[1]), words[2]
+        entry = {"master": master, "status": "UNPLACED", "at": None, "orient": "N", "halo": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER") and words[index - 1] == "+":
+                entry["status"] = word
+                entry["at"] = (self.number(words[index + 2]), self.number(words[index + 3]))
+                entry["orient"] = words[index + 5]
+            elif word == "HALO" and words[index - 1] == "+":
+                offset = index + 1
+                if words[offset] == "SOFT":
+                    offset += 1
+                entry["halo"] = tuple(self.number(value) for value in words[offset:offset + 4])
+        self.components[name] = entry
+
+    def pin(self, words):
+        name = unescape(words[1])
+        entry = {"net": None, "direction": "", "use": "SIGNAL", "special": "SPECIAL" in words,
+                 "layer": None, "shape": None, "at": None, "orient": "N"}
+        for index, word in enumerate(words):
+            if words[index - 1] != "+":
+                continue
+            if word == "NET":
+                entry["net"] = unescape(words[index + 1])
+            elif word == "DIRECTION":
+                entry["direction"] = words[index + 1]
+            elif word == "USE":
+                entry["use"] = words[index + 1]
+            elif word == "LAYER" and entry["layer"] is None:
+                entry["layer"] = words[index + 1]
+                corners = self.points(words[index + 2:index + 10])
+                if len(corners) != 2:
+                    raise ParseError(f"{self.path}: pin {name} has a LAYER without a rectangle")
+                entry["shape"] = corners
+            elif word in ("PLACED", "FIXED", "COVER") and entry["at"] is None:
+                entry["at"] = (self.number(words[index + 2]), self.number(words[index + 3]))
+                entry["orient"] = words[index + 5]
+        self.pins[name] = entry
+
+    def blockage(self, words):
+        kind = words[1]
+        layer = words[2] if kind == "LAYER" else None
+        corners = self.points(words)
+        if len(corners) % 2:
+            raise ParseError(f"{self.path}: a blockage has an odd number of corners")
+        for first, second in zip(corners[0::2], corners[1::2]):
+            box = (min(first[0], second[0]), min(first[1], second[1]),
+                   max(first[0], second[0]), max(first[1], second[1]))
+            self.blockages.append({"kind": kind, "layer": layer, "box": box})
+
+    def net(self, words):
+        name = unescape(words[1])
+        connections = []
+        index = 2
+        while index < len(words) and words[index] != "+":
+            if words[index] == "(":
+                close = words.index(")", index)
+                if close - index >= 3:
+                    connections.append((unescape(words[index + 1]), words[index + 2]))
+                index = close + 1
+            else:
+                index += 1
+        self.nets[name] = connections
+        layers = set()
+        for index, word in enumerate(words):
+            if word in ("ROUTED", "FIXED", "COVER", "NEW", "NOSHIELD") and index + 1 < len(words):
+                layers.add(words[index + 1])
+        if layers:
+            self.routed_layers[name] = layers
+
+
+def transform(rect, at, orient):
+    (x1, y1), (x2, y2) = rect
+    corners = []
+    for x, y in ((x1, y1), (x2, y2)):
+        if orient == "N":
+            point = (x, y)
+        elif orient == "S":
+            point = (-x, -y)
+        elif orient == "E":
+            point = (y, -x)
+        elif orient == "W":
+            point = (-y, x)
+        elif orient == "FN":
+            point = (-x, y)
+        elif orient == "FS":
+            point = (x, -y)
+        elif orient == "FE":
+            point = (y, x)
+        elif orient == "FW":
+            point = (-y, -x)
+        else:
+            raise ParseError(f"orientation {orient} is unknown")
+        corners.append((point[0] + at[0], point[1] + at[1]))
+    xs = [x for x, _ in corners]
+    ys = [y for _, y in corners]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def component_box(component, lef):
+    width, height = lef.sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["at"]
+    return (x, y, x + width, y + height)
+
+
+def gap(first, second):
+    return max(0.0, first[0] - second[2], second[0] - first[2], first[1] - second[3], second[1] - first[3])
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def tcl_settings(text):
+    found = {}
+    for match in re.finditer(r"^[ \t]*set[ \t]+(?:::)?(\w+)[ \t]+", text, re.MULTILINE):
+        start = match.end()
+        if text[start] == "{":
+            depth = 0
+            for index in range(start, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[index], 0)
+                if depth == 0:
+                    found[match.group(1)] = text[start + 1:index]
+                    break
+        else:
+            found[match.group(1)] = text[start:].split(None, 1)[0]
+    return found
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def result(self, check, ok, message):
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+        print(f"{'PASS' if ok else 'FAIL'} {check}: {message}", flush=True)
+
+
+class Checker:
+    def __init__(self, design, lef, settings, report):
+        self.design = design
+        self.lef = lef
+        self.settings = settings
+        self.report = report
+        self.row_height = self.site_height()
+        self.core = self.core_box()
+        self.input_ports = {pin["net"]: name for name, pin in design.pins.items()
+                            if pin["net"] and pin["direction"] == "INPUT"}
+        for net, pins in design.nets.items():
+            for instance, pin in pins:
+                if instance == "PIN" and design.pins.get(pin, {}).get("direction") == "INPUT":
+                    self.input_ports[net] = pin
+
+    def site_height(self):
+        heights = {self.lef.sizes.get(site, (0, 0))[1] for site, *_ in self.design.rows}
+        heights.discard(0)
+        if not heights:
+            raise ParseError("the DEF has no ROW on a site that the LEF defines")
+        return min(heights)
+
+    def core_box(self):
+        boxes = self.row_boxes()
+        return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+    def macros(self):
+        return {name: component for name, component in self.design.components.items()
+                if self.lef.classes.get(component["master"], "").startswith("BLOCK")}
+
+    def cells(self):
+        for name, component in self.design.components.items():
+            kind = self.lef.classes.get(component["master"])
+            if kind is None:
+                raise ParseError(f"component {name} has master {component['master']}, which no LEF defines")
+            if kind.startswith("CORE") and kind != "CORE SPACER":
+                yield name, component
+
+    # Check the utilization at the first placement
+    def utilization(self):
+        core_area = (self.core[2] - self.core[0]) * (self.core[3] - self.core[1])
+        cell_area = 0.0
+        unplaced = 0
+        for _, component in self.cells():
+            width, height = self.lef.sizes[component["master"]]
+            cell_area += width * height
+            unplaced += component["at"] is None
+        macro_area = sum(math.prod(self.lef.sizes[component["master"]]) for component in self.macros().values())
+        value = (cell_area + macro_area) / core_area
+        ok = abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE and unplaced == 0
+        self.report.result("utilization", ok,
+                           f"{value:.1%} of a {core_area / 1e6:.3f} mm2 core (cells {cell_area:.0f} um2, "
+                           f"macros {macro_area:.0f} um2, {unplaced} unplaced), "
+                           f"target {UTILIZATION:.0%} +/- {UTILIZATION_TOLERANCE:.0%}")
+
+    # Check the outline proportions
+    def outline(self):
+        x1, y1, x2, y2 = self.design.die
+        width, height = x2 - x1, y2 - y1
+        ratio = width / height if height else float("inf")
+        ok = width > height and abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE
+        self.report.result("outline", ok, f"die {width:.2f} x {height:.2f} um, west-east to south-north "
+                           f"{ratio:.3f}, target {ASPECT} within {ASPECT_TOLERANCE:.0%}")
+
+    # Check the macro rows, orientations and edges
+    def macro_rows(self):
+        macros = self.macros()
+        found = {}
+        ok = True
+        for row in MACRO_ROWS:
+            for name in row[:2]:
+                matches = [instance for instance in macros
+                           if instance == name or re.match(re.escape(name) + r"[./]", instance)]
+                if len(matches) != 1:
+                    self.report.result("macros", False, f"{name}: {len(matches)} macro instances")
+                    ok = False
+                    continue
+                component = macros[matches[0]]
+                if component["master"] != SRAM or component["at"] is None:
+                    self.report.result("macros", False, f"{name}: {component['master']} {component['status']}")
+                    ok = False
+                    continue
+                found[name] = component
+        if len(macros) != 2 * len(MACRO_ROWS):
+            self.report.result("macros", False, f"{len(macros)} macros, {2 * len(MACRO_ROWS)} expected")
+            ok = False
+        problems = []
+        for west, east, orient in MACRO_ROWS:
+            for name in (west, east):
+                if name in found and found[name]["orient"] != orient:
+                    problems.append(f"{name} is {found[name]['orient']}, not {orient}")
+        if not ok:
+            if problems:
+                self.report.result("macros", False, "; ".join(problems))
+            return
+        tolerance = self.row_height
+        tops = []
+        for west, east, orient in MACRO_ROWS:
+            west_box = component_box(found[west], self.lef)
+            east_box = component_box(found[east], self.lef)
+            if abs(west_box[0] - self.core[0]) > tolerance:
+                problems.append(f"{west} is {west_box[0] - self.core[0]:.2f} um from the west core edge")
+            if abs(east_box[2] - self.core[2]) > tolerance:
+                problems.append(f"{east} is {self.core[2] - east_box[2]:.2f} um from the east core edge")
+            if abs(west_box[1] - east_box[1]) > 0.01:
+                problems.append(f"{west} and {east} are not level")
+            tops.append((west_box[1], west_box[3]))
+        if abs(tops[0][1] - self.core[3]) > tolerance:
+            problems.append(f"the north row is {self.core[3] - tops[0][1]:.2f} um below the north core edge")
+        if abs(tops[-1][0] - self.core[1]) > tolerance:
+            problems.append(f"the south row is {tops[-1][0] - self.core[1]:.2f} um above the south core edge")
+        gaps = [upper[0] - lower[1] for upper, lower in zip(tops, tops[1:])]
+        if min(gaps) < 0:
+            problems.append("rows overlap or are out of order")
+        elif gaps[1] <= max(gaps[0], gaps[2]):
+            problems.append(f"the center band ({gaps[1]:.1f} um) is not the widest gap")
+        self.report.result("macros", not problems, "; ".join(problems) or
+                           f"four rows in order, channels {gaps[0]:.1f} and {gaps[2]:.1f} um, "
+                           f"center band {gaps[1]:.1f} um")
+
+    # Check the macro keep-outs
+    def macro_keepouts(self):
+        problems = []
+        widths = []
+        boxes = {}
+        rows = self.row_boxes()
+        for name, component in sorted(self.macros().items()):
+            if component["at"] is None:
+                problems.append(f"{name} is not placed")
+                continue
+            box = component_box(component, self.lef)
+            if component["halo"]:
+                width = min(component["halo"])
+                keepout = (box[0] - component["halo"][0], box[1] - component["halo"][1],
+                           box[2] + component["halo"][2], box[3] + component["halo"][3])
+            else:
+                width = min(gap(box, row) for row in rows)
+                keepout = (box[0] - width, box[1] - width, box[2] + width, box[3] + width)
+            if width <= 0:
+                problems.append(f"{name} has no halo and rows reach its outline")
+            widths.append(width)
+            boxes[name] = (keepout[0] + 0.001, keepout[1] + 0.001, keepout[2] - 0.001, keepout[3] - 0.001)
+        intruders = 0
+        for name, component in self.cells():
+            if component["at"] is None:
+                continue
+            box = component_box(component, self.lef)
+            intruders += any(overlap(box, keepout) for keepout in boxes.values())
+        if intruders:
+            problems.append(f"{intruders} cells inside macro keep-outs")
+        self.report.result("keepouts", not problems, "; ".join(problems) or
+                           f"{len(boxes)} macro keep-outs of {min(widths):.2f} um or more, no cell inside")
+        self.reserved_bands()
+
+    def row_boxes(self):
+        boxes = []
+        for site, x, y, count_x, step_x in self.design.rows:
+            width, height = self.lef.sizes[site]
+            boxes.append((x, y, x + (count_x - 1) * step_x + width, y + height))
+        return boxes
+
+    # Check the reserved Metal5 bands
+    def reserved_bands(self):
+        layer = TOP_SIGNAL_LAYER
+        if self.lef.directions.get(layer) != "HORIZONTAL":
+            raise ParseError(f"{layer} is not horizontal in the technology LEF")
+        pitch = self.lef.pitches[layer][-1]
+        origins = [start for axis, start, _, _, name in self.design.tracks if name == layer and axis == "Y"]
+        bands = {}
+        for block in self.design.blockages:
+            box = block["box"]
+            if block["layer"] == layer and abs((box[3] - box[1]) - BAND_WIDTH) < 0.011:
+                center = round((box[1] + box[3]) / 2, 3)
+                bands.setdefault(center, []).append((box[0], box[2]))
+        problems = []
+        if not origins:
+            problems.append(f"no {layer} tracks")
+        if not bands:
+            problems.append(f"no {layer} blockage {BAND_WIDTH} um tall")
+        if problems:
+            self.report.result("keepouts", False, "; ".join(problems))
+            return
+        centers = sorted(bands)
+        step = BAND_EVERY * pitch
+        off_grid = [center for center in centers
+                    if min(abs((center - origin) / pitch - round((center - origin) / pitch)) for origin in origins) > 0.02]
+        uneven = [second - first for first, second in zip(centers, centers[1:]) if abs(second - first - step) > 0.005]
+        short = 0
+        for center in centers:
+            spans = sorted(bands[center])
+            reach = spans[0][0]
+            for start, end in spans:
+                if start > reach + 0.005:
+                    break
+                reach = max(reach, end)
+            short += spans[0][0] > self.core[0] + 0.005 or reach < self.core[2] - 0.005
+        expected = int((self.core[3] - self.core[1]) // step)
+        if off_grid:
+            problems.append(f"{len(off_grid)} bands off the {layer} track grid (first at y = {off_grid[0]})")
+        if uneven:
+            problems.append(f"{len(uneven)} band spacings differ from {step:.2f} um")
+        if short:
+            problems.append(f"{short} bands do not span the core")
+        if len(centers) < expected:
+            problems.append(f"{len(centers)} bands where the core height holds {expected}")
+        self.report.result("keepouts", not problems, "; ".join(problems) or
+                           f"{len(centers)} {layer} bands {BAND_WIDTH} um tall every {step:.2f} um across the core")
+
+    # Check pin edges and layers
+    def pin_sides(self):
+        x1, y1, x2, y2 = self.design.die
+        problems = []
+        counts = {}
+        for name, pin in sorted(self.design.pins.items()):
+            if pin["special"] or pin["use"] in ("POWER", "GROUND"):
+                continue
+            if pin["at"] is None or pin["shape"] is None:
+                problems.append(f"{name} is not placed")
+                continue
+            box = transform(pin["shape"], pin["at"], pin["orient"])
+            edges = [side for side, touching in (("west", box[0] <= x1 + 0.001), ("east", box[2] >= x2 - 0.001),
+                                                  ("south", box[1] <= y1 + 0.001), ("north", box[3] >= y2 - 0.001))
+                     if touching]
+            for pattern, side, layer in PIN_RULES:
+                if pattern.search(name):
+                    break
+            if edges != [side]:
+                problems.append(f"{name} on {'/'.join(edges) or 'no edge'}, not {side}")
+            if pin["layer"] != layer:
+                problems.append(f"{name} on {pin['layer']}, not {layer}")
+            if name.startswith("beamlet_") and not self.in_center_band(box):
+                problems.append(f"{name} at y = {box[1]:.2f} is outside the center band")
+            counts[side] = counts.get(side, 0) + 1
+        if not counts:
+            problems.append("no signal pins")
+        summary = ", ".join(f"{count} {side}" for side, count in sorted(counts.items()))
+        shown = problems[:12] + ([f"and {len(problems) - 12} more"] if len(problems) > 12 else [])
+        self.report.result("pins", not problems, "; ".join(shown) or f"{summary}, layers and band as planned")
+
+    def in_center_band(self, box):
+        macros = self.macros()
+        rows = []
+        for index in (1, 2):
+            name = MACRO_ROWS[index][0]
+            matches = [component for instance, component in macros.items()
+                       if (instance == name or re.match(re.escape(name) + r"[./]", instance)) and component["at"]]
+            if not matches:
+                return False
+            rows.append(component_box(matches[0], self.lef))
+        return rows[1][3] <= box[1] and box[3] <= rows[0][1]
+
+    # Trace the scan chains
+    def scan_chains(self):
+        connections = {}
+        for net, pins in self.design.nets.items():
+            for instance, pin in pins:
+                connections[(instance, pin)] = net
+        ports = {}
+        for name, pin in self.design.pins.items():
+            if pin["net"]:
+                ports.setdefault(pin["net"], []).append(name)
+        for net, pins in self.design.nets.items():
+            ports.setdefault(net, []).extend(pin for instance, pin in pins if instance == "PIN")
+        ports = {net: sorted(set(names)) for net, names in ports.items()}
+        starts = {port: net for net, names in ports.items() for port in names}
+        flops = {name for name, component in self.design.components.items()
+                 if re.match(r"sg13g2_s?df", component["master"])}
+        plain = sorted(name for name in flops if not self.design.components[name]["master"].startswith("sg13g2_sdf"))
+        problems = []
+        lengths = {}
+        chained = set()
+        for index in range(CHAINS):
+            start = f"scan_in[{index}]"
+            if start not in self.design.pins:
+                problems.append(f"no port {start}")
+                continue
+            chain, end, error = self.trace(starts.get(start), connections, ports)
+            if error:
+                problems.append(f"chain {index}: {error}")
+                continue
+            if end != f"scan_out[{index}]":
+                problems.append(f"chain {index} ends at {end}")
+            members = [name for name, kind in chain if kind == "flop"]
+            lengths[index] = len(members)
+            chained.update(members)
+            if members and SYNCHRONIZER_FIRST_STAGE.search(members[-1]):
+                problems.append(f"chain {index} ends on synchronizer stage {members[-1]}")
+            problems.extend(f"chain {index}: {crossing}" for crossing in self.domain_hops(chain, connections))
+        if plain:
+            problems.append(f"{len(plain)} flip-flops without scan (first {plain[0]})")
+        left = sorted(flops - chained - set(plain))
+        if left:
+            problems.append(f"{len(left)} scan flip-flops on no chain (first {left[0]})")
+        if len(lengths) == CHAINS:
+            mean = sum(lengths.values()) / CHAINS
+            spread = max(lengths.values()) - min(lengths.values())
+            if spread > max(1.0, CHAIN_BALANCE * mean):
+                problems.append(f"lengths {min(lengths.values())} to {max(lengths.values())} differ by more "
+                                f"than {CHAIN_BALANCE:.0%} of {mean:.1f}")
+        shown = problems[:12] + ([f"and {len(problems) - 12} more"] if len(problems) > 12 else [])
+        self.report.result("scan", not problems, "; ".join(shown) or
+                           f"{CHAINS} chains of {min(lengths.values())} to {max(lengths.values())} flip-flops, "
+                           f"{len(chained)} in all")
+
+    def is_buffer(self, master):
+        return re.match(r"sg13g2_(buf|inv|dlygate)", master) is not None
+
+    def trace(self, net, connections, ports):
+        chain = []
+        seen = set()
+        while True:
+            if net is None or net in seen:
+                return chain, None, "loops back or leaves a pin unconnected"
+            seen.add(net)
+            ends = []
+            pending = [net]
+            while pending:
+                current = pending.pop()
+                for port in ports.get(current, []):
+                    if port.startswith("scan_out"):
+                        ends.append(("port", port, None))
+                for instance, pin in self.design.nets.get(current, []):
+                    if instance == "PIN":
+                        continue
+                    master = self.design.components.get(instance, {}).get("master", "")
+                    if self.is_buffer(master) and pin in self.lef.inputs(master):
+                        pending.append(connections.get((instance, self.lef.outputs(master)[0])))
+                    elif master.startswith("sg13g2_sdf") and pin == "SCD":
+                        ends.append(("flop", instance, master))
+                    elif master.startswith("sg13g2_dl") and pin == "D":
+                        ends.append(("latch", instance, master))
+            if len(ends) != 1:
+                where = chain[-1][0] if chain else "the input"
+                return chain, None, f"{len(ends)} scan successors after {where}"
+            kind, name, master = ends[0]
+            if kind == "port":
+                return chain, name, None
+            chain.append((name, kind))
+            output = "Q" if (name, "Q") in connections else "Q_N"
+            net = connections.get((name, output))
+
+    def clock_source(self, instance, connections, pin):
+        net = connections.get((instance, pin))
+        for _ in range(200):
+            if net is None:
+                return None
+            if net in self.input_ports:
+                return self.input_ports[net]
+            drivers = [(name, pin) for name, pin in self.design.nets.get(net, [])
+                       if name != "PIN" and pin in self.lef.outputs(self.design.components.get(name, {}).get("master"))]
+            if len(drivers) != 1:
+                return None
+            name, _ = drivers[0]
+            master = self.design.components[name]["master"]
+            if self.is_buffer(master):
+                net = connections.get((name, self.lef.inputs(master)[0]))
+            elif "gcp" in master:
+                net = connections.get((name, "CLK"))
+            else:
+                return None
+        return None
+
+    def domain_hops(self, chain, connections):
+        problems = []
+        previous = None
+        latch_between = False
+        for name, kind in chain:
+            if kind == "latch":
+                latch_between = True
+                continue
+            domain = self.clock_source(name, connections, "CLK")
+            if domain is None:
+                problems.append(f"clock of {name} not traced to a port")
+                return problems
+            if previous == "hclk" and domain == "clk" and not latch_between:
+                problems.append(f"hclk to clk without a lockup latch at {name}")
+            previous = domain
+            latch_between = False
+        return problems
+
+    # Hold the flow settings to the targets
+    def flow_settings(self):
+        values = {}
+        for _, text in self.settings:
+            values.update(tcl_settings(text))
+        rows = " ".join(f"{west} {east} {'R0' if orient == 'N' else 'MX'}" for west, east, orient in MACRO_ROWS)
+        expected = {
+            "start_utilization": lambda value: float(value) == UTILIZATION,
+            "aspect_ratio": lambda value: float(value) == ASPECT,
+            "reserved_layer": lambda value: value == TOP_SIGNAL_LAYER,
+            "reserved_every": lambda value: int(value) == BAND_EVERY,
+            "padding_sites": lambda value: int(value) >= 1,
+            "padding_min_signal_pins": lambda value: int(value) <= 5,
+            "side_pin_layer": lambda value: value == "Metal3",
+            "south_pin_layer": lambda value: value == "Metal2",
+            "scan_chain_count": lambda value: int(value) == CHAINS,
+            "scan_balance": lambda value: float(value) <= CHAIN_BALANCE,
+            "macro_rows": lambda value: re.sub(r"\b(north|second|third|south)\b|[{}]", " ", value).split()
+            == rows.split(),
+        }
+        problems = []
+        for name, test in expected.items():
+            if name not in values:
+                problems.append(f"{name} is not set")
+            elif not test(values[name].strip()):
+                problems.append(f"{name} is {' '.join(values[name].split())}")
+        self.report.result("settings", not problems, "; ".join(problems) or
+                           f"{len(expected)} settings agree with the targets")
+
+    # Check routing layers in the settings and the database
+    def routing_layers(self):
+        top = self.lef.layer_index(TOP_SIGNAL_LAYER)
+        problems = []
+        signal = []
+        clock = []
+        for path, text in self.settings:
+            values = tcl_settings(text)
+            if "top_signal_layer" in values:
+                signal.append(values["top_signal_layer"])
+            if "clock_layers" in values:
+                clock.extend(values["clock_layers"].split())
+            elif "clock_layer_count" in values and "top_signal_layer" in values:
+                level = self.lef.layer_index(values["top_signal_layer"])
+                clock.extend(self.lef.layers[level - int(values["clock_layer_count"]) + 1:level + 1])
+            for match in re.finditer(r"\bMAX_ROUTING_LAYER\b\s*(?:[:?+]?=|\))?\s*\"?(\w+)", text):
+                signal.append(match.group(1))
+            for match in re.finditer(r"set_routing_layers\b[^\n]*?-signal\s+\{?\$?(\w+)\}?-\{?\$?(\w+)", text):
+                signal.append(match.group(2))
+            for match in re.finditer(r"set_routing_layers\b[^\n]*?-clock\s+\{?(\w+)\}?-\{?(\w+)", text):
+                clock.extend(match.groups())
+            for match in re.finditer(r"\b(?:MIN|MAX)_CLK_ROUTING_LAYER\b\s*(?:[:?+]?=|\))?\s*\"?(\w+)", text):
+                clock.append(match.group(1))
+        if not signal:
+            problems.append("no signal routing layer found in the settings")
+        for layer in signal:
+            if self.lef.layer_index(layer) > top:
+                problems.append(f"signals may route on {layer}")
+        if not clock:
+            problems.append("no clock routing layers found in the settings")
+        for layer in clock:
+            if layer not in CLOCK_LAYERS:
+                problems.append(f"clock trunks may route on {layer}")
+        above = sorted(net for net, layers in self.design.routed_layers.items()
+                       if any(layer in self.lef.layers and self.lef.layer_index(layer) > top for layer in layers))
+        if above:
+            problems.append(f"{len(above)} signal nets routed above {TOP_SIGNAL_LAYER} (first {above[0]})")
+        self.report.result("layers", not problems, "; ".join(problems) or
+                           f"signals up to {max(signal, key=self.lef.layer_index)}, clock trunks on "
+                           f"{'/'.join(sorted(set(clock)))}, {len(self.design.routed_layers)} routed nets within")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan targets.")
+    parser.add_argument("def_file")
+    parser.add_argument("settings", nargs="+", help="flow settings files")
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    parser.add_argument("--lef", action="append", default=None, help="LEF files, technology first")
+    arguments = parser.parse_args()
+    lefs = arguments.lef or [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+                             os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+                             os.path.join(kit, "sg13g2_sram", "lef", SRAM + ".lef")]
+    report = Report()
+    try:
+        lef = Lef()
+        for path in lefs:
+            print(f"reading {path}", flush=True)
+            lef.read(path)
+        settings = []
+        for path in arguments.settings:
+            print(f"reading {path}", flush=True)
+            with open(path) as handle:
+                settings.append((path, handle.read()))
+        print(f"reading {arguments.def_file}", flush=True)
+        design = Def(arguments.def_file)
+        checker = Checker(design, lef, settings, report)
+        for check in (checker.utilization, checker.outline, checker.macro_rows, checker.macro_keepouts,
+                      checker.pin_sides, checker.scan_chains, checker.flow_settings, checker.routing_layers):
+            check()
+    except (ParseError, OSError, KeyError, IndexError, ValueError) as error:
+        report.result("parse", False, f"{type(error).__name__}: {error}")
+        print(f"{report.passed} passed, {report.failed} failed", flush=True)
+        return 2
+    print(f"{report.passed} passed, {report.failed} failed", flush=True)
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
