@@ -1,0 +1,235 @@
+# Floorplan
+
+source flow/settings.tcl
+source $build_dir/rules/rules.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_verilog $build_dir/synth.v
+link_design $design_top
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# Add up cells, the scan flops' growth and the SRAMs
+set cell_area 0.0
+set scan_growth 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set twin [$db findMaster [dict get $scan_twins [$master getName]]]
+        set scan_growth [expr {$scan_growth + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+    }
+}
+set placed_area [expr {$cell_area + $scan_growth + $macro_area}]
+set core_area [expr {$placed_area / $start_utilization}]
+
+# Size a 3:2 die around the core, on the row and site grid
+foreach lib [$db getLibs] {
+    if {[$lib findSite $site_name] ne "NULL"} {
+        set site [$lib findSite $site_name]
+    }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set core_x0 [expr {ceil($core_margin_x / $site_width - 1e-9) * $site_width}]
+set core_y0 [expr {ceil($core_margin_y / $row_height - 1e-9) * $row_height}]
+set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $core_y0}]
+set die_width [expr {$aspect_ratio * $die_height}]
+set core_width [expr {floor(($die_width - 2 * $core_x0) / $site_width + 1e-9) * $site_width}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set utilization [expr {$placed_area / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, SRAMs %.0f um2" \
+    $cell_area $scan_growth $macro_area]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, start utilization %.1f%%" \
+    $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site_name
+
+# Make tracks on the cells' grid, with the reserved tracks left out
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+set tech [ord::get_db_tech]
+set reserved [$tech findLayer $reserved_layer]
+odb::dbTrackGrid_destroy [$block findTrackGrid $reserved]
+set grid [odb::dbTrackGrid_create $block $reserved]
+set die_x1 [expr {round($die_width * $dbu)}]
+set die_y1 [expr {round($die_height * $dbu)}]
+set pitch_x [expr {round($track_pitch_x * $dbu)}]
+set pitch_y [expr {round($reserved_pitch * $dbu)}]
+set offset_y [expr {round($reserved_offset * $dbu)}]
+$grid addGridPatternX $pitch_x [expr {$die_x1 / $pitch_x}] $pitch_x
+for {set phase 0} {$phase < $reserved_every} {incr phase} {
+    if {$phase == $reserved_phase} {
+        continue
+    }
+    set origin [expr {$offset_y + $phase * $pitch_y}]
+    if {$origin == 0} {
+        incr origin [expr {$reserved_every * $pitch_y}]
+    }
+    set count [expr {($die_y1 - $origin) / ($reserved_every * $pitch_y) + 1}]
+    $grid addGridPatternY $origin $count [expr {$reserved_every * $pitch_y}]
+}
+
+# Block the reserved bands for the router and the grid
+set half_band [expr {round($reserved_band * $dbu / 2)}]
+set bands 0
+for {set y [expr {$offset_y + $reserved_phase * $pitch_y}]} {$y <= $die_y1} {incr y [expr {$reserved_every * $pitch_y}]} {
+    set band [odb::dbObstruction_create $block $reserved 0 [expr {max(0, $y - $half_band)}] \
+        $die_x1 [expr {min($die_y1, $y + $half_band)}]]
+    # The band already holds the spacing to a wire on the reserved track,
+    # so the neighbouring tracks need no further spacing to it.
+    $band setMinSpacing 0
+    incr bands
+}
+puts "floorplan: $bands reserved $reserved_layer bands"
+
+# Place the SRAMs by instance name, flush with the core edges
+if {[llength $macros] != 8} {
+    error "floorplan: found [llength $macros] SRAMs, expected 8"
+}
+set macro_master_db [$db findMaster $macro_master]
+set macro_width [um [$macro_master_db getWidth]]
+set macro_height [um [$macro_master_db getHeight]]
+set row_y [dict create \
+    north [expr {$core_y1 - $macro_height}] \
+    second [expr {$core_y1 - 2 * $macro_height - $macro_channel}] \
+    third [expr {$core_y0 + $macro_height + $macro_channel}] \
+    south $core_y0]
+set grid_step [expr {[$tech getManufacturingGrid] / double($dbu)}]
+foreach {row names orientation} $macro_rows {
+    foreach name $names x [list $core_x0 [expr {$core_x1 - $macro_width}]] {
+        set matches [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] $name.*]
+        if {[llength $matches] != 1} {
+            error "floorplan: no single SRAM under $name"
+        }
+        set x [expr {round($x / $grid_step) * $grid_step}]
+        set y [expr {round([dict get $row_y $row] / $grid_step) * $grid_step}]
+        place_macro -macro_name [lindex $matches 0] -location [list $x $y] -orientation $orientation -exact
+        [$block findInst [lindex $matches 0]] setPlacementStatus FIRM
+        puts [format "floorplan: %s at %.3f %.3f %s" [lindex $matches 0] $x $y $orientation]
+    }
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins by edge, beam and beamlet ports at the height of the center band
+set band_bottom [expr {[dict get $row_y third] + $macro_height + $pin_band_margin}]
+set band_top [expr {[dict get $row_y second] - $pin_band_margin}]
+set spine_left [expr {$core_x0 + $macro_width + $pin_band_margin}]
+set spine_right [expr {$core_x1 - $macro_width - $pin_band_margin}]
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region [format "left:%.2f-%.2f" $band_bottom $band_top]
+set_io_pin_constraint -pin_names [get_ports $east_pins] -region [format "right:%.2f-%.2f" $band_bottom $band_top]
+set_io_pin_constraint -pin_names [get_ports $south_pins] -region [format "bottom:%.2f-%.2f" $spine_left $spine_right]
+place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer -exclude top:*
+
+# Keep the beamlet registers near their pins
+proc port_registers {port_pattern direction} {
+    set registers {}
+    foreach port [get_ports $port_pattern] {
+        set net [[ord::get_db_block] findNet [get_full_name $port]]
+        set frontier [list $net]
+        for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set is_register [expr {[[$inst getMaster] isSequential]}]
+                    if {$direction eq "in" && [$iterm isInputSignal]} {
+                        if {$is_register} {
+                            lappend registers $inst
+                        } else {
+                            foreach output [$inst getITerms] {
+                                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                    lappend next [$output getNet]
+                                }
+                            }
+                        }
+                    } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+                        if {$is_register} {
+                            lappend registers $inst
+                        } else {
+                            foreach input [$inst getITerms] {
+                                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                                    lappend next [$input getNet]
+                                }
+                            }
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    return [lsort -unique $registers]
+}
+proc add_region {name x0 y0 x1 y1 members} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+        [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts "floorplan: [llength $members] registers in $name"
+}
+set beamlet_depth [expr {$beamlet_reach - $core_margin_x - $pin_band_margin}]
+set beamlet_bottom [expr {[dict get $row_y third] + $macro_height + $pin_register_depth}]
+set beamlet_top [expr {[dict get $row_y second] - $pin_register_depth}]
+add_region beamlet_west $core_x0 $beamlet_bottom [expr {$core_x0 + $beamlet_depth}] $beamlet_top \
+    [port_registers beamlet_in* in]
+add_region beamlet_east [expr {$core_x1 - $beamlet_depth}] $beamlet_bottom $core_x1 $beamlet_top \
+    [port_registers beamlet_out* out]
+
+# Keep each SRAM's read registers in a strip along its pin edge
+foreach macro $macros {
+    set registers {}
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+                lappend registers [$load getInst]
+            }
+        }
+    }
+    set box [$macro getBBox]
+    set x0 [um [$box xMin]]
+    set x1 [um [$box xMax]]
+    if {[$macro getOrient] eq "MX"} {
+        set y0 [um [$box yMax]]
+        set y1 [expr {$y0 + $pin_register_depth}]
+    } else {
+        set y1 [um [$box yMin]]
+        set y0 [expr {$y1 - $pin_register_depth}]
+    }
+    add_region [lindex [split [$macro getName] .] 0]_read $x0 $y0 $x1 $y1 [lsort -unique $registers]
+}
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

@@ -1,0 +1,95 @@
+# Flow settings
+
+set build_dir $::env(FLOW_BUILD)
+set design_top $::env(DESIGN_TOP)
+set thread_count $::env(FLOW_THREADS)
+set func_sdc $::env(FUNC_SDC)
+
+# Kit views
+set tech_lef $::env(TECH_LEF)
+set cell_lef $::env(CELL_LEF)
+set sram_lef $::env(SRAM_LEF)
+set slow_libs [list $::env(CELL_LIB_SLOW) $::env(SRAM_LIB_SLOW)]
+set wire_rc_file $::env(WIRE_RC_FILE)
+set site_name CoreSite
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set dont_use_cells {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold
+    sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*}
+
+# Synthesis
+set rtl_files $::env(RTL_FILES)
+set lanes $::env(LANES)
+set synth_dont_use [concat $dont_use_cells {sg13g2_IOPad* sg13g2_dlygate4sd* sg13g2_sdf*}]
+set synth_keep_modules {sync_2ff reset_sync}
+
+# Rules
+set padding_min_signal_pins 5
+set padding_sites 1
+set reserved_layer Metal5
+set reserved_every 5
+set reserved_phase 2
+set top_signal_layer Metal5
+set clock_layer_count 2
+
+# Floorplan
+set start_utilization 0.52
+set aspect_ratio 1.5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set core_margin_x 10.0
+set core_margin_y 10.0
+set macro_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_channel 100.0
+set macro_halo 4.8
+set pin_register_depth 24.0
+
+# Macro rows from north to south, pin edges toward the center line
+set macro_rows {
+    north  {u_pmat2 u_pmat3} R0
+    second {u_pmat0 u_pmat1} R0
+    third  {u_hist0 u_wgt0}  MX
+    south  {u_hist1 u_wgt1}  MX
+}
+
+# Pin layers and edges
+set side_pin_layer Metal3
+set south_pin_layer Metal2
+set west_pins {beam_* beamlet_in*}
+set east_pins {clean_* beamlet_out*}
+set south_pins {ahb_* epoch clk rst_n hclk scan_en test_mode scan_in* scan_out*}
+set pin_band_margin 20.0
+set beamlet_reach 100.0
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set landing_clearance 0.84
+
+# Keep the top straps' pitch a whole number of 0.48 um tracks
+set top_strap_pitch 75.84
+
+# Cross the SRAMs in every sixth gap between bands
+set macro_strap_width 1.2
+set macro_strap_bands 6
+
+# Scan
+set scan_chain_count 8
+set scan_balance 0.02
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set lockup_master sg13g2_dllrq_1
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set launch_clock_port hclk
+set capture_clock_port clk
+
+# Placement
+set place_density 0.62
+set held_at_zero {scan_en test_mode}
+set derate 0.05
