@@ -220,10 +220,8 @@ real diagonal terms of two products, three off-diagonal terms of three).
 The output path needs 12: 3 for the rotation and 9 for the filter.
 
 The update lanes run a static modulo schedule of ``II`` cycles, tied to a
-free-running frame counter. A granted sample's update starts at the first
-frame boundary at or after the cycle in which its ``x'`` and ``e`` are
-ready. It reads ``P``, ``W`` and the history at that boundary (cycle F)
-and writes them back no later than F + 36.
+free-running frame counter. An update reads ``P``, ``W`` and the history
+at a frame boundary (cycle F) and writes them back no later than F + 36.
 
 ====== ============ ====== ================= ================
 LANES  Update lanes II     Channels served   Minimum spacing
@@ -242,29 +240,128 @@ period allow. A ninth or tenth lane would stand idle, so the RTL accepts
 ``LANES`` of 6, 7 and 8 and stops elaboration otherwise. The block is
 built with 8.
 
-The schedule for 8 lanes, in cycles after F (update lanes U0 to U5):
+Cycles in this section count edges after F. An SRAM access at cycle t
+means that ``update_seq`` loads the port registers at edge t, so the macro
+acts at t + 1 and the read data is in the pin register after t + 2. The
+output path's cycles 2, 3 and 4 count the same way from the sample.
 
-===== ====================================================== ============
-Cycle Work                                                   Frame slot
-===== ====================================================== ============
-0     SRAM read of P, W and history                          0
-1     Read data in the pin registers                         1
-2-5   ``pi``: 24 products on U0-U5                           2-5
-9     ``alpha``: 6 products                                  9
-12-16 Reciprocal                                             --
-18    Gain: 6 products                                       6
-22-25 Weights and matrix: 24 products                        10, 11, 0, 1
-26-30 Post-adders, series division, ceiling, floor            --
-31    SRAM write of P, W and history                         7
-===== ====================================================== ============
+A granted sample's update starts at the first frame boundary at or after
+the sample's cycle 9, when ``x'`` is ready. Its ``e`` is ready at cycle 19
+and is taken at F + 11, which lies between cycles 20 and 19 + ``II`` for
+every such F. The update reads ``P``, ``W`` and the history at F. The new
+history word is complete at F + 3 and is written at F + ``WH``, and ``W``
+and ``P`` are written at F + ``WC``:
 
-Ten of twelve slots of each update lane are used (60 of 72). The
-schedules for 6 and 7 lanes follow the same order, and the RTL's
-``update_seq`` carries them as tables.
+====== ====== ========== ========== ===========
+LANES  II     ``WH``     ``WC``     Frame slots
+====== ====== ========== ========== ===========
+8      12     11         35         0 and 11
+7      13     9          35         0 and 9
+6      16     4          36         0 and 4
+====== ====== ========== ========== ===========
 
-The filter lanes serve the output path of one granted sample within a
-window of at most 11 cycles, so that samples 12 or more cycles apart
-never meet on them.
+Each SRAM is booked on two frame slots, so any three consecutive cycles
+hold one that the output path can use. At 8 lanes the two slots are
+adjacent. At 7 and 6 lanes the adjacent slots that come within F + 36
+(F + 25 and F + 27, or F + 31 and F + 33) come before the matrix is
+ready, so the write takes the slot shown. A sample that is granted but not
+updated writes its history at F + ``WH`` and its weight word, with the old
+weights and the new fill count, at F + ``WC``, and leaves ``P`` unwritten.
+
+The update runs through these steps, in cycles after F:
+
+================================== ========= ========= =========
+Step                               8 lanes   7 lanes   6 lanes
+================================== ========= ========= =========
+``pi`` products (24)               3-6       3-7       3-8
+``pi17`` formed                    9         9, 10     9, 11
+``alpha`` products (6)             10        9, 10     10, 11
+``v`` formed                       13        13        14
+Reciprocal                         14-18     14-18     15-19
+Gain products (6)                  19        20, 21    25, 27
+``k17`` formed                     22        23, 24    28, 30
+Matrix and weight products (24)    23-26     23-28     28-33
+``T_ii`` formed                    26        27        31, 33
+``D(T_ii)`` and the ceiling rule   27-29     28-30     32-35
+``T_ij`` and the new ``W`` formed  30        30, 31    32-36
+``D(T_ij)``                        31-34     31-34     33-36
+Write of ``P`` and ``W``           35        35        36
+================================== ========= ========= =========
+
+The taps come from the history's pin register at cycle 3 and from a copy
+of them after it. The reciprocal takes five cycles: normalization with the
+seed lookup, the low 26 bits of ``m y0`` as two rows, ``dl``, ``y0 dl`` as
+two rows, and the final add with its clamp. The division by lambda uses
+two units (three at 6 lanes) of two cycles each, diagonal terms first, and
+the write applies the ceiling rule, saturation and the floor as it loads
+the write data. At 7 and 6 lanes some products take ``pi17`` or ``k17`` in
+the cycle that forms it, and at 6 lanes the last two quotients go straight
+into the write data.
+
+The modulo reservation tables follow. A cell gives the kind of product and
+its cycle after F (p for ``pi``, a for ``alpha``, g for the gain, t for the
+matrix, w for the weights). An update issues a product of cycle c on its
+lane in slot c mod ``II``, so the same table serves the three updates that
+can be in flight. Each lane accumulates its products in an I and a Q
+register, and a result that spans lanes is summed from them.
+
+8 lanes, 60 of 72 slots:
+
+==== === === === == == == == === == == === ===
+Lane 0   1   2   3  4  5  6  7   8  9  10  11
+==== === === === == == == == === == == === ===
+U0   t24 t25 t26 p3 p4 p5 p6 g19 -- -- a10 t23
+U1   t24 t25 t26 p3 p4 p5 p6 g19 -- -- a10 t23
+U2   t24 t25 t26 p3 p4 p5 p6 g19 -- -- a10 t23
+U3   w24 w25 w26 p3 p4 p5 p6 g19 -- -- a10 t23
+U4   w24 w25 w26 p3 p4 p5 p6 g19 -- -- a10 t23
+U5   w24 w25 w26 p3 p4 p5 p6 g19 -- -- a10 t23
+==== === === === == == == == === == == === ===
+
+7 lanes, 60 of 65 slots:
+
+==== === === === == == == == === === == === === ===
+Lane 0   1   2   3  4  5  6  7   8   9  10  11  12
+==== === === === == == == == === === == === === ===
+U0   w26 w27 w28 p3 p4 p5 p6 p7  g21 -- a10 t24 w25
+U1   w26 w27 w28 p3 p4 p5 p6 p7  g21 a9 t23 t24 w25
+U2   t26 --  w28 p3 p4 p5 p6 p7  g21 a9 t23 t24 t25
+U3   t26 --  --  p3 p4 p5 p6 g20 g21 a9 t23 t24 t25
+U4   t26 t27 --  p3 p4 p5 p6 p7  g21 a9 a10 t24 t25
+==== === === === == == == == === === == === === ===
+
+6 lanes, 60 of 64 slots:
+
+==== === === == == == == == == == === === === === === === ===
+Lane 0   1   2  3  4  5  6  7  8  9   10  11  12  13  14  15
+==== === === == == == == == == == === === === === === === ===
+U0   w32 w33 -- p3 p4 p5 p6 p7 p8 g25 a10 a11 t28 t29 t30 t31
+U1   w32 w33 -- p3 p4 p5 p6 p7 p8 g25 a10 g27 t28 t29 t30 t31
+U2   w32 w33 -- p3 p4 p5 p6 p7 p8 g25 a10 a11 t28 t29 t30 t31
+U3   w32 w33 -- p3 p4 p5 p6 p7 p8 g25 a10 g27 t28 t29 t30 w31
+==== === === == == == == == == == === === === === === === ===
+
+The filter lanes F0 and F1 follow the sample, in the sample's cycles:
+
+===== ================================== ==================================
+Cycle F0                                 F1
+===== ================================== ==================================
+5     ``cos (x_I + x_Q)``                ``x_I (sin - cos)``
+6     ``x_Q (-(cos + sin))``             --
+11    --                                 ``w_I1 (u_Q1 - u_I1)``
+12    ``u_I1 (w_I1 - w_Q1)``             ``w_I2 (u_Q2 - u_I2)``
+13    ``u_I2 (w_I2 - w_Q2)``             ``w_Q2 (u_I2 + u_Q2)``
+14    ``w_Q1 (u_I1 + u_Q1)``             ``w_I0 (u_Q0 - u_I0)``
+15    ``u_I0 (w_I0 - w_Q0)``             ``w_Q0 (u_I0 + u_Q0)``
+===== ================================== ==================================
+
+Here ``w`` is ``w17``. ``x'`` is formed at cycle 9, ``d 2^15 + 2^14 - 1 - y``
+at cycle 18 and ``e`` with ``res_valid`` at cycle 19. The history and
+weights read in cycle 2, 3 or 4 are taken three cycles after the read, by
+cycle 7 in the latest case, and used from cycle 11. Each filter lane is
+busy within cycles 5 to 15, a window of 11 cycles, so samples ``II`` or
+more cycles apart never meet on them. ``update_seq`` asserts in simulation
+that no lane and no SRAM port is booked twice in a cycle.
 
 Latency
 -------

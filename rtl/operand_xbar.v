@@ -1,0 +1,576 @@
+// Operand selection and pre-adders for the lanes
+
+module operand_xbar #(
+    parameter integer                LANES       = 8,
+    parameter integer                II          = 12,
+    parameter integer                OFFS        = 49,
+    parameter [6*OFFS*16-1:0]        OP_TABLE    = {6*OFFS*16{1'b0}},
+    parameter [13*36-1:0]            MERGE_TABLE = {13*36{1'b0}},
+    parameter [6*9-1:0]              GAIN_TABLE  = {6*9{1'b0}}
+) (
+    input  wire                     clk,
+    input  wire                     rst_n,
+    input  wire [3:0]               slot,
+    input  wire [2:0]               lane_valid,
+    input  wire [19:2]              og,
+    input  wire                     capture,
+    input  wire [127:0]             hist_rdata,
+    input  wire [119:0]             wgt_rdata,
+    input  wire [215:0]             pmat_rdata,
+    input  wire [15:0]              wait_xi,
+    input  wire [15:0]              wait_xq,
+    input  wire [1:0]               wait_c,
+    input  wire [15:0]              ref_i,
+    input  wire [15:0]              ref_q,
+    input  wire [15:0]              sin_now,
+    input  wire [15:0]              cos_now,
+    input  wire [15:0]              sin,
+    input  wire [15:0]              cos,
+    input  wire [1:0]               coarse,
+    input  wire [15:0]              rot_i,
+    input  wire [15:0]              rot_q,
+    input  wire [15:0]              err_i,
+    input  wire [15:0]              err_q,
+    input  wire [101:0]             pi_comb,
+    input  wire [(LANES-2)*17-1:0]  k_comb,
+    input  wire [16:0]              y1,
+    output reg  [LANES*18-1:0]      op_a,
+    output reg  [LANES*18-1:0]      op_b,
+    output wire [LANES-1:0]         lane_load,
+    output wire [(LANES+1)/2-1:0]   pair_en,
+    output wire                     lane_clash
+);
+
+    localparam integer NU    = LANES - 2;
+    localparam integer NSRC  = 97;
+    localparam integer UPIN  = 0;
+    localparam integer UREG  = 15;
+    localparam integer PBASE = 30;
+    localparam integer PIB   = 45;
+    localparam integer KCOMB = 72;
+    localparam integer KREG  = 78;
+    localparam integer EB    = 90;
+    localparam integer Y1    = 96;
+
+    function [17:0] sx16;
+        input [15:0] x;
+        begin
+            sx16 = {{2{x[15]}}, x};
+        end
+    endfunction
+
+    function [17:0] sx17;
+        input [16:0] x;
+        begin
+            sx17 = {x[16], x};
+        end
+    endfunction
+
+    // Tap j of the history word with x' in front: h[c + j]
+    function [31:0] tap;
+        input [127:0] word;
+        input [31:0]  front;
+        input [1:0]   c;
+        input integer j;
+        reg   [191:0] h;
+        begin
+            h = {32'd0, word, front};
+            tap = h[32*({30'd0, c} + j) +: 32];
+        end
+    endfunction
+
+    // Offdiagonal P index of the pair i, j
+    function integer pair_index;
+        input integer i;
+        input integer j;
+        begin
+            pair_index = (i + j) - 1;
+        end
+    endfunction
+
+    // Source of operand A and B of an update op, by entry
+    function integer src_a;
+        input [10:0] entry;
+        integer op;
+        integer pv;
+        integer kv;
+        integer ev;
+        integer ub;
+        integer c;
+        integer i;
+        integer j;
+        integer q;
+        begin
+            op = {26'd0, entry[5:0]};
+            pv = PIB + 9 * {30'd0, entry[7:6]};
+            kv = entry[8] ? KREG : KCOMB;
+            ev = entry[9] ? EB + 3 : EB;
+            ub = entry[10] ? UREG : UPIN;
+            src_a = 0;
+            if (op >= 1 && op <= 18) begin
+                c = (op - 1) % 6;
+                i = (c < 2) ? 0 : (c < 4) ? 1 : 2;
+                j = (c == 0) ? 1 : (c == 1 || c == 3) ? 2 : (c == 2 || c == 4) ? 0 : 1;
+                q = pair_index(i, j);
+                if (op <= 6)
+                    src_a = ub + 5 * j;
+                else if (op <= 12)
+                    src_a = PBASE + 3 + 4 * q;
+                else
+                    src_a = PBASE + 4 + 4 * q;
+            end else if (op <= 24) begin
+                src_a = PBASE + (op - 19) / 2;
+            end else if (op <= 30) begin
+                src_a = UREG + 5 * ((op - 25) / 2) + (op - 25) % 2;
+            end else if (op <= 36) begin
+                src_a = pv + op - 31;
+            end else if (op <= 42) begin
+                src_a = kv + op - 37;
+            end else if (op <= 51) begin
+                q = (op - 43) % 3;
+                i = (q == 2) ? 1 : 0;
+                j = (q == 0) ? 1 : 2;
+                if (op <= 45)
+                    src_a = kv + 2 * i;
+                else if (op <= 48)
+                    src_a = pv + 2 * j;
+                else
+                    src_a = pv + 2 * j + 1;
+            end else if (op <= 60) begin
+                j = (op - 52) % 3;
+                if (op <= 54)
+                    src_a = kv + 2 * j;
+                else if (op <= 57)
+                    src_a = ev;
+                else
+                    src_a = ev + 1;
+            end
+        end
+    endfunction
+
+    function integer src_b;
+        input [9:0] entry;
+        integer op;
+        integer pv;
+        integer ev;
+        integer ub;
+        integer c;
+        integer i;
+        integer j;
+        integer q;
+        begin
+            op = {26'd0, entry[5:0]};
+            pv = PIB + 9 * {30'd0, entry[7:6]};
+            ev = entry[8] ? EB + 3 : EB;
+            ub = entry[9] ? UREG : UPIN;
+            src_b = 0;
+            if (op >= 1 && op <= 18) begin
+                c = (op - 1) % 6;
+                i = (c < 2) ? 0 : (c < 4) ? 1 : 2;
+                j = (c == 0) ? 1 : (c == 1 || c == 3) ? 2 : (c == 2 || c == 4) ? 0 : 1;
+                q = pair_index(i, j);
+                if (op <= 6)
+                    src_b = (i < j) ? PBASE + 5 + 4 * q : PBASE + 6 + 4 * q;
+                else if (op <= 12)
+                    src_b = ub + 5 * j + 2;
+                else
+                    src_b = (i < j) ? ub + 5 * j + 4 : ub + 5 * j + 3;
+            end else if (op <= 24) begin
+                src_b = ub + 5 * ((op - 19) / 2) + (op - 19) % 2;
+            end else if (op <= 30) begin
+                src_b = pv + op - 25;
+            end else if (op <= 36) begin
+                src_b = Y1;
+            end else if (op <= 42) begin
+                src_b = pv + op - 37;
+            end else if (op <= 51) begin
+                q = (op - 43) % 3;
+                i = (q == 2) ? 1 : 0;
+                j = (q == 0) ? 1 : 2;
+                if (op <= 45)
+                    src_b = pv + 6 + j;
+                else if (op <= 48)
+                    src_b = KREG + 6 + i;
+                else
+                    src_b = KREG + 9 + i;
+            end else if (op <= 60) begin
+                j = (op - 52) % 3;
+                if (op <= 54)
+                    src_b = ev + 2;
+                else if (op <= 57)
+                    src_b = KREG + 6 + j;
+                else
+                    src_b = KREG + 9 + j;
+            end
+        end
+    endfunction
+
+    // Offset of slot s in the update of age a
+    function integer offset_of;
+        input integer s;
+        input integer a;
+        begin
+            offset_of = (s == 0) ? (a + 1) * II : a * II + s;
+        end
+    endfunction
+
+    function hit;
+        input [3:0]   slot_now;
+        input [2:0]   valid;
+        input integer offset;
+        begin
+            hit = ({28'd0, slot_now} == offset % II) && valid[(offset - 1) / II];
+        end
+    endfunction
+
+    // Taps from the history read at F, and their copy for later products
+    wire [31:0] front = {wait_xq, wait_xi};
+    reg  [95:0] u_reg;
+    reg  [95:0] u_pin;
+    integer t;
+
+    always @(*) begin
+        for (t = 0; t < 3; t = t + 1)
+            u_pin[32*t +: 32] = tap(hist_rdata, front, wait_c, t);
+    end
+
+    always @(posedge clk) begin
+        if (hit(slot, lane_valid, 3))
+            u_reg <= u_pin;
+    end
+
+    // Copies of pi, k and e
+    wire [101:0] pi_r0;
+    wire [101:0] pi_r1;
+    wire [101:0] k_reg;
+    reg  [31:0]  e_r0;
+    reg  [31:0]  e_r1;
+
+    genvar g;
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : g_pi_copy
+            localparam integer PI_OFF = {26'd0, MERGE_TABLE[g*36+30 +: 6]};
+            reg [33:0] copy0;
+            reg [33:0] copy1;
+            always @(posedge clk) begin
+                if (hit(slot, lane_valid, PI_OFF + II))
+                    copy1 <= copy0;
+                if (hit(slot, lane_valid, PI_OFF))
+                    copy0 <= pi_comb[34*g +: 34];
+            end
+            assign pi_r0[34*g +: 34] = copy0;
+            assign pi_r1[34*g +: 34] = copy1;
+        end
+
+        for (g = 0; g < 6; g = g + 1) begin : g_k_copy
+            localparam integer K_LANE = {29'd0, GAIN_TABLE[g*9+6 +: 3]};
+            localparam integer K_OFF  = {26'd0, GAIN_TABLE[g*9 +: 6]};
+            reg [16:0] copy;
+            always @(posedge clk) begin
+                if (hit(slot, lane_valid, K_OFF))
+                    copy <= k_comb[17*K_LANE +: 17];
+            end
+            assign k_reg[17*g +: 17] = copy;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (hit(slot, lane_valid, 11 + II))
+            e_r1 <= e_r0;
+        if (hit(slot, lane_valid, 11))
+            e_r0 <= {err_q, err_i};
+    end
+
+    // Source bus
+    reg  [NSRC*18-1:0] src;
+    reg  [16:0]        p_re;
+    reg  [16:0]        p_im;
+    reg  [17:0]        x;
+    reg  [17:0]        y;
+    integer n;
+    integer v;
+
+    always @(*) begin
+        src = {NSRC*18{1'b0}};
+
+        // Taps and their sums, from the pin and from the copy
+        for (n = 0; n < 3; n = n + 1) begin
+            x = sx16(u_pin[32*n +: 16]);
+            y = sx16(u_pin[32*n+16 +: 16]);
+            src[(UPIN+5*n)*18 +: 18]   = x;
+            src[(UPIN+5*n+1)*18 +: 18] = y;
+            src[(UPIN+5*n+2)*18 +: 18] = y - x;
+            src[(UPIN+5*n+3)*18 +: 18] = x + y;
+            src[(UPIN+5*n+4)*18 +: 18] = -(x + y);
+            x = sx16(u_reg[32*n +: 16]);
+            y = sx16(u_reg[32*n+16 +: 16]);
+            src[(UREG+5*n)*18 +: 18]   = x;
+            src[(UREG+5*n+1)*18 +: 18] = y;
+            src[(UREG+5*n+2)*18 +: 18] = y - x;
+            src[(UREG+5*n+3)*18 +: 18] = x + y;
+            src[(UREG+5*n+4)*18 +: 18] = -(x + y);
+        end
+
+        // P17 = P >> 7 from the pin, with the sums of its parts
+        for (n = 0; n < 3; n = n + 1) begin
+            src[(PBASE+n)*18 +: 18] = sx17(pmat_rdata[24*n+7 +: 17]);
+            p_re = pmat_rdata[72+48*n+7 +: 17];
+            p_im = pmat_rdata[96+48*n+7 +: 17];
+            src[(PBASE+3+4*n)*18 +: 18] = sx17(p_re);
+            src[(PBASE+4+4*n)*18 +: 18] = sx17(p_im);
+            src[(PBASE+5+4*n)*18 +: 18] = sx17(p_re) + sx17(p_im);
+            src[(PBASE+6+4*n)*18 +: 18] = sx17(p_re) - sx17(p_im);
+        end
+
+        // pi as merged, and its two copies
+        for (v = 0; v < 3; v = v + 1) begin
+            for (n = 0; n < 6; n = n + 1) begin
+                if (v == 0)
+                    src[(PIB+n)*18 +: 18] = sx17(pi_comb[17*n +: 17]);
+                else if (v == 1)
+                    src[(PIB+9+n)*18 +: 18] = sx17(pi_r0[17*n +: 17]);
+                else
+                    src[(PIB+18+n)*18 +: 18] = sx17(pi_r1[17*n +: 17]);
+            end
+            for (n = 0; n < 3; n = n + 1) begin
+                if (v == 0)
+                    src[(PIB+6+n)*18 +: 18] = sx17(pi_comb[34*n +: 17]) - sx17(pi_comb[34*n+17 +: 17]);
+                else if (v == 1)
+                    src[(PIB+15+n)*18 +: 18] = sx17(pi_r0[34*n +: 17]) - sx17(pi_r0[34*n+17 +: 17]);
+                else
+                    src[(PIB+24+n)*18 +: 18] = sx17(pi_r1[34*n +: 17]) - sx17(pi_r1[34*n+17 +: 17]);
+            end
+        end
+
+        // k from the finishers and from its copy
+        for (n = 0; n < 6; n = n + 1) begin
+            src[(KCOMB+n)*18 +: 18] = sx17(k_comb[17*({29'd0, GAIN_TABLE[n*9+6 +: 3]} % NU) +: 17]);
+            src[(KREG+n)*18 +: 18]  = sx17(k_reg[17*n +: 17]);
+        end
+        for (n = 0; n < 3; n = n + 1) begin
+            src[(KREG+6+n)*18 +: 18] = sx17(k_reg[34*n+17 +: 17]) - sx17(k_reg[34*n +: 17]);
+            src[(KREG+9+n)*18 +: 18] = sx17(k_reg[34*n +: 17]) + sx17(k_reg[34*n+17 +: 17]);
+        end
+
+        // e and its difference
+        src[EB*18 +: 18]       = sx16(e_r0[15:0]);
+        src[(EB+1)*18 +: 18]   = sx16(e_r0[31:16]);
+        src[(EB+2)*18 +: 18]   = sx16(e_r0[15:0]) - sx16(e_r0[31:16]);
+        src[(EB+3)*18 +: 18]   = sx16(e_r1[15:0]);
+        src[(EB+4)*18 +: 18]   = sx16(e_r1[31:16]);
+        src[(EB+5)*18 +: 18]   = sx16(e_r1[15:0]) - sx16(e_r1[31:16]);
+
+        src[Y1*18 +: 18] = {1'b0, y1};
+    end
+
+    // Update lanes: one candidate per slot and age, selected by the records in flight
+    wire [NU-1:0] u_load;
+    wire [NU-1:0] u_clash;
+    wire [NU*18-1:0] u_a;
+    wire [NU*18-1:0] u_b;
+
+    genvar l;
+    genvar s;
+    genvar a;
+    generate
+        for (l = 0; l < NU; l = l + 1) begin : g_lane
+            wire [II*3-1:0]    hits;
+            wire [II*3*18-1:0] cand_a;
+            wire [II*3*18-1:0] cand_b;
+            wire [2:0]         booked;
+
+            for (s = 0; s < II; s = s + 1) begin : g_slot
+                for (a = 0; a < 3; a = a + 1) begin : g_age
+                    localparam [15:0] ENTRY = OP_TABLE[(l*OFFS + offset_of(s, a))*16 +: 16];
+                    localparam integer IA = src_a(ENTRY[10:0]);
+                    localparam integer IB = src_b({ENTRY[10:9], ENTRY[7:0]});
+                    if (ENTRY[5:0] != 6'd0) begin : g_op
+                        assign hits[s*3+a] = (slot == s) && lane_valid[a];
+                        assign cand_a[(s*3+a)*18 +: 18] = src[IA*18 +: 18];
+                        assign cand_b[(s*3+a)*18 +: 18] = src[IB*18 +: 18];
+                    end else begin : g_idle
+                        assign hits[s*3+a] = 1'b0;
+                        assign cand_a[(s*3+a)*18 +: 18] = 18'd0;
+                        assign cand_b[(s*3+a)*18 +: 18] = 18'd0;
+                    end
+                end
+            end
+
+            for (a = 0; a < 3; a = a + 1) begin : g_book
+                wire [II-1:0] per_slot;
+                for (s = 0; s < II; s = s + 1) begin : g_bit
+                    assign per_slot[s] = hits[s*3+a];
+                end
+                assign booked[a] = |per_slot;
+            end
+
+            reg [17:0] sel_a;
+            reg [17:0] sel_b;
+            integer m;
+            always @(*) begin
+                sel_a = 18'd0;
+                sel_b = 18'd0;
+                for (m = 0; m < II * 3; m = m + 1) begin
+                    if (hits[m]) begin
+                        sel_a = sel_a | cand_a[m*18 +: 18];
+                        sel_b = sel_b | cand_b[m*18 +: 18];
+                    end
+                end
+            end
+
+            assign u_load[l] = |hits;
+            assign u_clash[l] = (booked[0] & booked[1]) | (booked[0] & booked[2]) | (booked[1] & booked[2]);
+            assign u_a[l*18 +: 18] = sel_a;
+            assign u_b[l*18 +: 18] = sel_b;
+        end
+    endgenerate
+
+    // Filter lanes: capture taps and w17 from the output path's read
+    reg  [95:0]  cap_u;
+    reg  [101:0] cap_w;
+    reg  [1:0]   cap_c;
+
+    always @(posedge clk) begin : capture_taps
+        integer j;
+        if (capture) begin
+            for (j = 0; j < 3; j = j + 1) begin
+                cap_u[32*j +: 32] <= tap(hist_rdata, 32'd0, coarse, j);
+                cap_w[34*j +: 17] <= wgt_rdata[40*j+3 +: 17];
+                cap_w[34*j+17 +: 17] <= wgt_rdata[40*j+23 +: 17];
+            end
+            cap_c <= coarse;
+        end
+    end
+
+    // Tap 0 is x' itself when the coarse delay is 0
+    wire [31:0] fu0 = (cap_c == 2'd0) ? {rot_q, rot_i} : cap_u[31:0];
+    wire [17:0] fui [0:2];
+    wire [17:0] fuq [0:2];
+    wire [17:0] fwi [0:2];
+    wire [17:0] fwq [0:2];
+
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : g_ftap
+            wire [31:0] uu = (g == 0) ? fu0 : cap_u[32*g +: 32];
+            assign fui[g] = sx16(uu[15:0]);
+            assign fuq[g] = sx16(uu[31:16]);
+            assign fwi[g] = sx17(cap_w[34*g +: 17]);
+            assign fwq[g] = sx17(cap_w[34*g+17 +: 17]);
+        end
+    endgenerate
+
+    wire [17:0] xi = sx16(ref_i);
+    wire [17:0] xq = sx16(ref_q);
+    wire [17:0] cs_now = sx16(cos_now);
+    wire [17:0] sn_now = sx16(sin_now);
+    wire [17:0] cs = sx16(cos);
+    wire [17:0] sn = sx16(sin);
+
+    // Filter lane work by edge after the sample: rotation at 5 and 6, filter at 11 to 15
+    reg  [17:0] f0_a;
+    reg  [17:0] f0_b;
+    reg  [17:0] f1_a;
+    reg  [17:0] f1_b;
+    wire        f0_load = og[5] | og[6] | og[12] | og[13] | og[14] | og[15];
+    wire        f1_load = og[5] | og[11] | og[12] | og[13] | og[14] | og[15];
+
+    always @(*) begin
+        f0_a = 18'd0;
+        f0_b = 18'd0;
+        if (og[5]) begin
+            f0_a = cs_now;
+            f0_b = xi + xq;
+        end
+        if (og[6]) begin
+            f0_a = f0_a | xq;
+            f0_b = f0_b | (-(cs + sn));
+        end
+        if (og[12]) begin
+            f0_a = f0_a | fui[1];
+            f0_b = f0_b | (fwi[1] - fwq[1]);
+        end
+        if (og[13]) begin
+            f0_a = f0_a | fui[2];
+            f0_b = f0_b | (fwi[2] - fwq[2]);
+        end
+        if (og[14]) begin
+            f0_a = f0_a | fwq[1];
+            f0_b = f0_b | (fui[1] + fuq[1]);
+        end
+        if (og[15]) begin
+            f0_a = f0_a | fui[0];
+            f0_b = f0_b | (fwi[0] - fwq[0]);
+        end
+    end
+
+    always @(*) begin
+        f1_a = 18'd0;
+        f1_b = 18'd0;
+        if (og[5]) begin
+            f1_a = xi;
+            f1_b = sn_now - cs_now;
+        end
+        if (og[11]) begin
+            f1_a = f1_a | fwi[1];
+            f1_b = f1_b | (fuq[1] - fui[1]);
+        end
+        if (og[12]) begin
+            f1_a = f1_a | fwi[2];
+            f1_b = f1_b | (fuq[2] - fui[2]);
+        end
+        if (og[13]) begin
+            f1_a = f1_a | fwq[2];
+            f1_b = f1_b | (fui[2] + fuq[2]);
+        end
+        if (og[14]) begin
+            f1_a = f1_a | fwi[0];
+            f1_b = f1_b | (fuq[0] - fui[0]);
+        end
+        if (og[15]) begin
+            f1_a = f1_a | fwq[0];
+            f1_b = f1_b | (fui[0] + fuq[0]);
+        end
+    end
+
+    // Two samples on one filter lane in a cycle
+    wire [5:0] f0_book = {og[5], og[6], og[12], og[13], og[14], og[15]};
+    wire [5:0] f1_book = {og[5], og[11], og[12], og[13], og[14], og[15]};
+    wire       f_clash = ((f0_book & (f0_book - 6'd1)) != 6'd0) | ((f1_book & (f1_book - 6'd1)) != 6'd0);
+
+    assign lane_clash = f_clash | (|u_clash);
+
+    always @(*) begin
+        op_a = {u_a, f1_a, f0_a};
+        op_b = {u_b, f1_b, f0_b};
+    end
+
+    assign lane_load = {u_load, f1_load, f0_load};
+
+    // Sources and timing bits that a lane count leaves unused
+    wire unused_sources = &{1'b0, src, og[19:16], og[10:7], og[4:2]};
+
+    // Clock a lane pair for the operand, middle and product stages of every issue
+    reg  [LANES-1:0] load_d1;
+    reg  [LANES-1:0] load_d2;
+    wire [LANES-1:0] load_any = lane_load | load_d1 | load_d2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_d1 <= {LANES{1'b0}};
+            load_d2 <= {LANES{1'b0}};
+        end else begin
+            load_d1 <= lane_load;
+            load_d2 <= load_d1;
+        end
+    end
+
+    generate
+        for (g = 0; g < LANES / 2; g = g + 1) begin : g_pair
+            assign pair_en[g] = load_any[2*g] | load_any[2*g+1];
+        end
+        if (LANES % 2 == 1) begin : g_single
+            assign pair_en[LANES/2] = load_any[LANES-1];
+        end
+    endgenerate
+
+endmodule
