@@ -1,0 +1,1017 @@
+"""Test cases for the RFI subtractor slice testbench."""
+
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+from contextlib import contextmanager
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rfi_model as rm
+from rfi_model import Slice
+
+# command codes
+OP_END = 0x00
+OP_SAMPLE = 0x01
+OP_IDLE = 0x02
+OP_AHB = 0x03
+OP_RESET_ASSERT = 0x04
+OP_RESET_RELEASE = 0x05
+OP_FABRIC_RESET = 0x06
+OP_WAIT_READY = 0x07
+OP_BACKGROUND = 0x08
+OP_JOIN = 0x09
+OP_IDLE_HCLK = 0x0A
+OP_MARK = 0x0B
+OP_HEADER = 0x0F
+
+MAGIC = 0x52464943
+
+# output checks
+CHECK_EXACT = 0
+CHECK_INIT = 1
+CHECK_NONE = 2
+
+# response checks
+RESP_OKAY = 0
+RESP_ERROR = 1
+RESP_EITHER = 2
+RESP_NONE = 3
+
+# wait-state checks
+WAIT_ANY = 0
+WAIT_ZERO = 1
+WAIT_SOME = 2
+
+# transfer flags
+AHB_WRITE = 1
+AHB_NO_SELECT = 2
+AHB_NOT_READY = 4
+AHB_CHAINED = 8
+
+# marks
+MARK_SUSTAINED_START = 1
+MARK_SUSTAINED_END = 2
+MARK_POWER_START = 3
+MARK_POWER_END = 4
+MARK_RECOVERY_START = 5
+MARK_RECOVERY_END = 6
+
+TRANS_IDLE = 0
+TRANS_BUSY = 1
+TRANS_NONSEQ = 2
+
+GAP_AFTER_COMMAND = 1000
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+def u16(value):
+    return value & 0xFFFF
+
+
+def pack(ivalue, qvalue):
+    return (u16(ivalue) << 16) | u16(qvalue)
+
+
+def clip16(value):
+    return max(-32768, min(32767, int(round(value))))
+
+
+class Stream:
+    """Command stream with the model run alongside it."""
+
+    def __init__(self, name, lanes=8, seed=1):
+        self.name = name
+        self.lanes = lanes
+        self.model = Slice(lanes)
+        self.model.release()
+        self.rng = random.Random(seed)
+        self.words = []
+        self.cycle = 0
+        self.in_background = False
+        self.refused_known = True
+        self.pending_init = None
+        self.outputs = []
+        self.notes = []
+        rm.STATS.clear()
+
+    # encoding
+
+    def emit(self, op, count=0, chan=0, nibbles=(0, 0, 0, 0, 0), addr=0, data=(0, 0, 0, 0)):
+        word = op << 184 | (count & 0xFFFF) << 168 | (chan & 0xFF) << 160
+        for index, nibble in enumerate(nibbles):
+            word |= (nibble & 0xF) << (156 - 4 * index)
+        word |= (addr & 0xFFF) << 128
+        for index, value in enumerate(data):
+            word |= (value & 0xFFFFFFFF) << (96 - 32 * index)
+        self.words.append(word)
+        return len(self.words) - 1
+
+    def write_file(self, path):
+        header = OP_HEADER << 184 | (len(self.words) + 2) << 168 | MAGIC << 96 | self.lanes << 64
+        lines = ["%048x" % header] + ["%048x" % word for word in self.words] + ["%048x" % 0]
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        return len(lines)
+
+    # beam port
+
+    def sample(self, chan, ast, ref, delay=0, sof=0, epoch=0, check=CHECK_EXACT):
+        assert not self.in_background
+        assert 0 <= delay < 0x10000
+        self.cycle += delay + 1
+        out = self.model.sample(self.cycle, chan, ast, ref, sof, epoch)
+        if self.pending_init is None and check == CHECK_INIT:
+            raise ValueError("init window check outside a window")
+        self.outputs.append((out, ast, check))
+        self.emit(OP_SAMPLE, delay, chan, (sof | epoch << 1, check, out.flag, 0, 0),
+                  data=(pack(*ast), pack(*ref), pack(*out.value), 0))
+        return out
+
+    def idle(self, cycles, epoch=0):
+        assert cycles >= 1
+        self.cycle += cycles
+        if epoch:
+            self.model.epoch()
+        self.emit(OP_IDLE, cycles, 0, (epoch << 1, 0, 0, 0, 0))
+
+    # register port
+
+    def _transfer(self, write, addr, wdata, size, trans, flags, resp, wait, expect, alt, mask):
+        self.emit(OP_AHB, 0, 0, (flags | write, resp, wait, size, trans), addr,
+                  (wdata, expect, alt if alt is not None else expect, mask))
+        if not self.in_background:
+            self.cycle += GAP_AFTER_COMMAND
+
+    def _taken(self, trans, flags):
+        flags &= ~AHB_CHAINED
+        return trans >> 1 and not flags & (AHB_NO_SELECT | AHB_NOT_READY)
+
+    def _wait_rule(self, addr, error):
+        if error:
+            return WAIT_ANY
+        if addr in (rm.REG_ID, rm.REG_BRIDGE):
+            return WAIT_ZERO
+        return WAIT_SOME
+
+    def write(self, addr, data, size=2, trans=TRANS_NONSEQ, flags=0, chained=False):
+        flags |= AHB_CHAINED if chained else 0
+        if self._taken(trans, flags):
+            error = self.model.ahb_write(addr, data, size)
+            wait = self._wait_rule(addr, error)
+        else:
+            error = False
+            wait = WAIT_ZERO
+        self._transfer(AHB_WRITE, addr, data, size, trans, flags,
+                       RESP_ERROR if error else RESP_OKAY, wait, 0, 0, 0)
+        return error
+
+    def read(self, addr, size=2, trans=TRANS_NONSEQ, flags=0, mask=0xFFFFFFFF, chained=False):
+        flags |= AHB_CHAINED if chained else 0
+        if self._taken(trans, flags):
+            error, value = self.model.ahb_read(addr, size)
+            wait = self._wait_rule(addr, error)
+        else:
+            error, value, wait, mask = False, 0, WAIT_ZERO, 0
+        if addr == rm.REG_REFUSED and not self.refused_known:
+            mask = 0
+        self._transfer(0, addr, 0, size, trans, flags,
+                       RESP_ERROR if error else RESP_OKAY, wait, value, None, mask if not error else 0)
+        return value
+
+    def write_expect(self, addr, data, resp, wait=WAIT_ANY):
+        self._transfer(AHB_WRITE, addr, data, 2, TRANS_NONSEQ, 0, resp, wait, 0, 0, 0)
+
+    def read_expect(self, addr, resp, value=0, alt=None, mask=0xFFFFFFFF, wait=WAIT_ANY):
+        self._transfer(0, addr, 0, 2, TRANS_NONSEQ, 0, resp, wait, value, alt, mask)
+
+    # resets and sweeps
+
+    def core_reset(self, hold=12):
+        assert not self.in_background
+        self.emit(OP_RESET_ASSERT, hold)
+        self.model.core_reset()
+        self.cycle += GAP_AFTER_COMMAND
+
+    def core_release(self):
+        self.emit(OP_RESET_RELEASE)
+        self.model.release()
+        self.refused_known = True
+
+    def fabric_reset(self, hold=3, at_clk=False):
+        """Hold ahb_resetn low for `hold` hclk edges, asserted at an hclk edge or at the next clk edge."""
+        assert hold >= 1
+        self.emit(OP_FABRIC_RESET, hold, 0, (int(at_clk), 0, 0, 0, 0))
+
+    def wait_ready(self):
+        assert not self.in_background
+        self.emit(OP_WAIT_READY)
+        if self.pending_init is not None:
+            self.model.k = max(4, self.pending_init & 0xF)
+            self.model.start_sweep()
+            self.pending_init = None
+            self.refused_known = False
+        self.model.sweep_done()
+        self.cycle += GAP_AFTER_COMMAND
+
+    def init_sweep(self):
+        self.write(rm.REG_CONTROL, 0x100 | self.model.k)
+        self.wait_ready()
+
+    def background_init(self, delay_hclk=0):
+        """INIT written from the background thread while samples go on."""
+        assert self.model.core_ready
+        with self.background():
+            if delay_hclk:
+                self.idle_hclk(delay_hclk)
+            self._transfer(AHB_WRITE, rm.REG_CONTROL, 0x100 | self.model.k, 2, TRANS_NONSEQ, 0,
+                           RESP_OKAY, WAIT_SOME, 0, 0, 0)
+        self.pending_init = 0x100 | self.model.k
+
+    @contextmanager
+    def background(self):
+        assert not self.in_background
+        index = self.emit(OP_BACKGROUND)
+        start = len(self.words)
+        self.in_background = True
+        try:
+            yield
+        finally:
+            self.in_background = False
+            self.words[index] |= (len(self.words) - start) << 168
+
+    def join(self):
+        self.emit(OP_JOIN)
+
+    def idle_hclk(self, cycles):
+        self.emit(OP_IDLE_HCLK, cycles)
+
+    def mark(self, ident, chan=0, threshold=0):
+        self.emit(OP_MARK, 0, ident, data=(chan, threshold, 0, 0))
+
+    # common sequences
+
+    def load_bank(self, bank, coeffs, commit=True):
+        base = rm.bank_base(bank)
+        for index, value in enumerate(coeffs):
+            assert not self.write(base + 4 * index, value)
+        if commit:
+            assert not self.write(base + 0x18, 1)
+
+    def check_counters(self):
+        for addr in (rm.REG_SAMPLES, rm.REG_REFUSED, rm.REG_SKIPPED, rm.REG_NEGALPHA, rm.REG_STATUS):
+            self.read(addr)
+
+    def random_pair(self, scale=32767):
+        return (self.rng.randint(-scale - 1, scale), self.rng.randint(-scale - 1, scale))
+
+    def stats(self):
+        return dict(rm.STATS)
+
+
+class Carrier:
+    """Reference carrier of one channel and its copy in the astronomy beam."""
+
+    def __init__(self, rng, amplitude, gain, noise, modulation=0.0):
+        self.rng = rng
+        self.amplitude = amplitude
+        self.omega = rng.uniform(-math.pi, math.pi)
+        self.start = rng.uniform(-math.pi, math.pi)
+        self.gain = gain
+        self.noise = noise
+        self.modulation = modulation
+        self.history = [0j] * 4
+        self.count = 0
+        self.on = True
+
+    def next(self, stream, chan, sof=0, epoch=0):
+        """Return (ast, ref) of the next sample; the astronomy carries the steered reference."""
+        if self.on:
+            carrier = self.amplitude * cmath.exp(1j * (self.omega * self.count + self.start))
+            if self.modulation:
+                carrier *= 1 + self.modulation * complex(self.rng.gauss(0, 1), self.rng.gauss(0, 1))
+        else:
+            carrier = 0j
+        self.count += 1
+        ref = (clip16(carrier.real), clip16(carrier.imag))
+        phase_index, coarse = stream.model.peek(chan, sof, epoch)
+        steered = complex(*ref) * cmath.exp(2j * math.pi * phase_index / 1024)
+        taps = [steered] + self.history
+        self.history = taps[:4]
+        sky = complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise))
+        ast = self.gain * taps[coarse] + sky
+        return (clip16(ast.real), clip16(ast.imag)), ref
+
+
+def power_db(values):
+    total = sum(v[0] * v[0] + v[1] * v[1] for v in values)
+    return 10 * math.log10(max(total, 1) / max(len(values), 1))
+
+
+def rounds(stream, channels, count, carriers=None, spacing=12, sof_first=True, epoch_round=None,
+           random_data=None, check=CHECK_EXACT):
+    """Send `count` rounds over `channels`; spacing is an int, a list or a function of the index."""
+    outs = []
+    for r in range(count):
+        for index, chan in enumerate(channels):
+            sof = int(sof_first and index == 0)
+            epoch = int(epoch_round is not None and r == epoch_round and index == 0)
+            if callable(spacing):
+                gap = spacing(len(outs))
+            elif isinstance(spacing, list):
+                gap = spacing[len(outs) % len(spacing)]
+            else:
+                gap = spacing
+            if carriers is not None and chan in carriers:
+                ast, ref = carriers[chan].next(stream, chan, sof, epoch)
+            else:
+                scale = random_data if random_data else 20000
+                ast, ref = stream.random_pair(scale), stream.random_pair(scale)
+            outs.append(stream.sample(chan, ast, ref, delay=gap - 1, sof=sof, epoch=epoch, check=check))
+    return outs
+
+
+def start(stream, delta=None, k=None, floor=None):
+    stream.wait_ready()
+    if delta is not None:
+        assert not stream.write(rm.REG_DELTA, delta)
+    if floor is not None:
+        assert not stream.write(rm.REG_FLOOR, floor)
+    if k is not None:
+        assert not stream.write(rm.REG_CONTROL, k)
+    if delta is not None:
+        stream.init_sweep()
+
+
+def steer(stream, bank, coeffs):
+    """Load and commit a bank, then request the swap at the next start of spectrum."""
+    stream.load_bank(bank, coeffs)
+    stream.idle(1, epoch=1)
+
+
+# workload and throughput
+
+def case_workload():
+    s = Stream("workload", seed=11)
+    start(s, delta=0x40000, k=4)
+    s.read(rm.REG_CHANNELS)
+    s.read(rm.REG_STATUS)
+    steer(s, 1, [0x00400000, 0x00002000, 0x00000010, 0x12345678, 0x0A3D70A4, 0x00100000])
+
+    carriers = {}
+    for chan in range(256):
+        gain = cmath.rect(s.rng.uniform(0.3, 0.8), s.rng.uniform(-math.pi, math.pi))
+        carriers[chan] = Carrier(s.rng, s.rng.uniform(14000, 20000), gain, noise=16)
+    channels = list(range(256))
+
+    # sustained part at the minimum spacing, with a bank swap in the middle
+    outs = rounds(s, channels, 6, carriers, spacing=12)
+    s.mark(MARK_SUSTAINED_START)
+    outs += rounds(s, channels, 4, carriers, spacing=12)
+    with s.background():
+        s.load_bank(0, [0x00480000, 0x00001000, 0x00000008, 0x2468ACE0, 0x0A3D0000, 0x00080000])
+    outs += rounds(s, channels, 3, carriers, spacing=12)
+    s.join()
+    outs += rounds(s, channels, 1, carriers, spacing=12, epoch_round=0)
+    outs += rounds(s, channels, 8, carriers, spacing=12)
+    s.mark(MARK_SUSTAINED_END)
+
+    # arrivals 13 and 14 cycles apart, one skipped swap
+    outs += rounds(s, channels, 6, carriers, spacing=[13, 14])
+    outs += rounds(s, channels, 4, carriers, spacing=[14, 13, 13], epoch_round=0)
+    s.mark(MARK_POWER_START)
+    last = rounds(s, channels, 4, carriers, spacing=[13, 14])
+    s.mark(MARK_POWER_END)
+    outs += last
+    s.check_counters()
+    s.read(rm.REG_CHANNELS)
+
+    ast = [a for (o, a, c) in s.outputs[-len(last):]]
+    err = [o.value for o in last]
+    floor_db = 10 * math.log10(2 * 16 ** 2)
+    s.notes.append("carrier %.1f dB, residual %.1f dB, noise floor %.1f dB, cancellation %.1f dB"
+                   % (power_db(ast), power_db(err), floor_db, power_db(ast) - power_db(err)))
+    assert power_db(ast) - power_db(err) > 45, "workload does not converge"
+    assert all(not o.flag for o in last)
+    assert s.model.skipped == 1 and s.model.refused == 0
+    return s
+
+
+# arrival spacing, DR-1
+
+def case_arrivals():
+    s = Stream("arrivals", seed=21)
+    start(s)
+    # delay runs from -0.5 to 3.25 samples over six spectra, so the coarse tap moves through 0, 1 and 2
+    steer(s, 1, [0xFF800000, 0x00C00000, 0x00001000, 0x40000000, 0x01234567, 0x00010000])
+    channels = [0, 37, 91, 128, 200, 255]
+    carriers = {}
+    for chan in channels[:4]:
+        gain = cmath.rect(s.rng.uniform(0.4, 0.9), s.rng.uniform(-math.pi, math.pi))
+        carriers[chan] = Carrier(s.rng, s.rng.uniform(6000, 12000), gain, noise=8, modulation=0.2)
+    coarse = set()
+
+    def irregular(index):
+        return s.rng.choice([12, 12, 13, 14, 15, 17, 20, 23, 31, 45, 100])
+
+    for spacing in (12, 13, 14, irregular):
+        for _ in range(18):
+            rounds(s, channels, 1, carriers, spacing=spacing)
+            coarse.add(s.model.coarse())
+        s.check_counters()
+        # restart the delay polynomial for the next spacing
+        steer(s, 1 - s.model.active, [0xFF800000, 0x00C00000, 0x00000000, 0x40000000 + s.cycle,
+                                      0x01234567, 0x00010000])
+
+    # each channel again 65 cycles after its last sample, the shortest repeat the contract grants
+    rounds(s, channels[:5], 12, carriers, spacing=13)
+    s.check_counters()
+
+    # all 256 channels at irregular spacing
+    rounds(s, list(range(256)), 1, spacing=irregular, random_data=30000)
+    s.check_counters()
+    assert coarse == {0, 1, 2}, coarse
+    assert s.model.refused == 0
+    return s
+
+
+# contract, masks and gap flags, DR-2
+
+def case_contract():
+    s = Stream("contract", seed=31)
+    start(s)
+    channels = [5, 40, 77, 130, 200, 255]
+    carriers = {}
+    for chan in channels:
+        gain = cmath.rect(s.rng.uniform(0.4, 0.9), s.rng.uniform(-math.pi, math.pi))
+        carriers[chan] = Carrier(s.rng, s.rng.uniform(4000, 9000), gain, noise=8, modulation=0.3)
+    rounds(s, channels, 6, carriers)
+    s.check_counters()
+
+    def one(chan, delay, check=CHECK_EXACT):
+        ast, ref = carriers[chan].next(s, chan)
+        return s.sample(chan, ast, ref, delay=delay, check=check)
+
+    # too close: refused samples do not restart the spacing
+    assert one(5, 11).granted
+    assert not one(40, 4).granted
+    assert one(40, 6).granted
+    assert not one(77, 10).granted
+    assert one(77, 0).granted
+    assert not one(130, 0).granted
+    # same channel in flight or waiting
+    assert one(200, 19).granted
+    assert not one(200, 39).granted
+    assert one(255, 10).granted
+    assert not one(200, 11).granted
+    assert one(200, 1).granted
+    assert one(130, 11).granted
+    s.idle(100)
+    outs = []
+    for _ in range(5):
+        outs += rounds(s, channels, 1, carriers)
+    assert any(o.granted and o.flag for o in outs)
+    s.check_counters()
+
+    # gap flags hold until four samples in a row are stored
+    outs = rounds(s, channels, 6, carriers)
+    assert not any(o.flag for o in outs[-len(channels):])
+
+    # bypass and freeze masks
+    assert not s.write(rm.REG_BYPASS + 4 * (40 >> 5), 1 << (40 & 31))
+    assert not s.write(rm.REG_FREEZE + 4 * (130 >> 5), 1 << (130 & 31))
+    assert not s.write(rm.REG_BYPASS + 4 * (255 >> 5), 1 << 31)
+    assert not s.write(rm.REG_FREEZE + 4 * (255 >> 5), 1 << 31)
+    s.read(rm.REG_BYPASS + 4)
+    s.read(rm.REG_FREEZE + 16)
+    outs = rounds(s, channels, 8, carriers)
+    assert not any(o.updated for o in outs if o.chan in (40, 130, 255))
+    assert all(o.flag for o in outs if o.chan in (40, 255))
+    assert not any(o.flag for o in outs if o.chan == 130)
+    for addr in range(rm.REG_BYPASS, rm.REG_FREEZE + 0x20, 4):
+        assert not s.write(addr, 0)
+    outs = rounds(s, channels, 4, carriers)
+    assert not any(o.flag for o in outs)
+    s.check_counters()
+
+    # every channel in one spectrum with some too close
+    rounds(s, list(range(256)), 1, spacing=lambda i: 12 if i % 9 else 7, random_data=8000)
+    s.check_counters()
+    assert s.model.refused > 20
+    return s
+
+
+# core reset in traffic, DR-3 and DR-4 on the core side
+
+def case_core_reset():
+    s = Stream("core_reset", seed=41)
+    start(s, k=6)
+    assert not s.write(rm.REG_DELTA, 0x00123456)
+    assert not s.write(rm.REG_FLOOR, 0x00000345)
+    steer(s, 1, [0x00100000, 0x00010000, 0, 0x11111111, 0x02000000, 0x1000])
+    assert not s.write(rm.REG_BYPASS + 8, 0xFFFF0000)
+    channels = [3, 64, 99, 150, 201, 250]
+    rounds(s, channels, 8, random_data=12000)
+
+    # reset with samples in flight, refused core access during reset and sweep
+    rounds(s, channels, 1, random_data=12000, sof_first=False)
+    s.core_reset(hold=20)
+    s.read_expect(rm.REG_DELTA, RESP_ERROR, mask=0, wait=WAIT_ZERO)
+    s.read(rm.REG_ID)
+    s.read(rm.REG_BRIDGE)
+    s.core_release()
+    s.read_expect(rm.REG_DELTA, RESP_ERROR, mask=0, wait=WAIT_ZERO)
+    s.write_expect(rm.REG_FLOOR, 0x1234, RESP_ERROR, wait=WAIT_ZERO)
+    s.read(rm.REG_BRIDGE)
+
+    # samples during the sweep are refused; the swap request is still served
+    s.idle(8)
+    s.sample(7, s.random_pair(), s.random_pair(), delay=0, sof=1, epoch=1)
+    for chan in (8, 9, 7, 10):
+        s.sample(chan, s.random_pair(), s.random_pair(), delay=20)
+    s.wait_ready()
+    for addr in (rm.REG_CONTROL, rm.REG_DELTA, rm.REG_FLOOR, rm.REG_STATUS, rm.REG_BYPASS + 8,
+                 rm.REG_BANK1, rm.REG_BANK1 + 0x18):
+        s.read(addr)
+    s.check_counters()
+    assert s.model.skipped == 1 and s.model.refused == 5
+    rounds(s, channels, 6, random_data=12000)
+
+    # core reset at several phases of a read and of a write
+    for phase, write in [(d, w) for w in (0, 1) for d in (0, 1, 2, 3, 4, 6, 8, 11)]:
+        assert not s.write(rm.REG_DELTA, 0x00200000 + phase)
+        with s.background():
+            if write:
+                s.write_expect(rm.REG_FLOOR, 0x00000777, RESP_EITHER)
+            else:
+                s.read_expect(rm.REG_DELTA, RESP_EITHER, 0x00200000 + phase)
+        if phase:
+            s.idle(phase)
+        s.core_reset(hold=6)
+        s.core_release()
+        s.join()
+        s.wait_ready()
+        s.read(rm.REG_FLOOR)
+        s.read(rm.REG_DELTA)
+    rounds(s, channels, 6, random_data=12000)
+    s.check_counters()
+    return s
+
+
+# fabric reset in traffic, DR-3 and DR-4 on the bus side
+
+def case_fabric_reset():
+    s = Stream("fabric_reset", seed=51)
+    start(s)
+    channels = [2, 33, 66, 129, 190, 254]
+    carriers = {}
+    for chan in channels:
+        gain = cmath.rect(s.rng.uniform(0.4, 0.9), s.rng.uniform(-math.pi, math.pi))
+        carriers[chan] = Carrier(s.rng, s.rng.uniform(4000, 9000), gain, noise=8, modulation=0.3)
+    rounds(s, channels, 6, carriers)
+
+    # fabric reset while samples flow, access in the first cycle after it
+    spare = 1 - s.model.active
+    with s.background():
+        s.idle_hclk(5)
+        s.fabric_reset(hold=4)
+        assert not s.write(rm.bank_base(spare), 0x0BADF00D)
+        s.read(rm.bank_base(spare))
+        s.read(rm.REG_ID)
+        s.read(rm.REG_STATUS)
+        s.fabric_reset(hold=1)
+        s.read(rm.REG_BRIDGE)
+    rounds(s, channels, 3, carriers)
+    s.join()
+    rounds(s, channels, 2, carriers)
+    s.check_counters()
+
+    # first cycle after the fabric reset, with the bus idle
+    s.fabric_reset(hold=2)
+    assert not s.write(rm.REG_DELTA, 0x00054321)
+    s.read(rm.REG_DELTA)
+    s.fabric_reset(hold=1)
+    s.read(rm.REG_FLOOR)
+
+    # fabric reset at several phases of a write and of a read
+    before = {rm.REG_CONTROL: s.model.k, rm.REG_FLOOR: s.model.floor}
+    for phase in range(1, 9):
+        old = s.model.delta
+        new = 0x00300000 + phase
+        with s.background():
+            s._transfer(AHB_WRITE, rm.REG_DELTA, new, 2, TRANS_NONSEQ, 0, RESP_NONE, WAIT_ANY, 0, 0, 0)
+        s.idle_hclk(phase)
+        s.fabric_reset(hold=2)
+        s.join()
+        s.read_expect(rm.REG_DELTA, RESP_OKAY, old, new)
+        for addr, value in before.items():
+            s.read_expect(addr, RESP_OKAY, value)
+        assert not s.write(rm.REG_DELTA, 0x00010000 * phase + 0x11)
+        s.read(rm.REG_DELTA)
+    for phase in range(1, 9):
+        with s.background():
+            s._transfer(0, rm.REG_FLOOR, 0, 2, TRANS_NONSEQ, 0, RESP_NONE, WAIT_ANY, 0, 0, 0)
+        s.idle_hclk(phase)
+        s.fabric_reset(hold=1)
+        s.join()
+        s.read(rm.REG_DELTA)
+        s.read(rm.REG_CONTROL)
+
+    # short fabric reset pulses asserted between hclk edges, then an access in the first cycle
+    for write in (0, 1):
+        for phase in range(18):
+            old = s.model.delta
+            new = 0x00400000 + phase
+            with s.background():
+                if write:
+                    s._transfer(AHB_WRITE, rm.REG_DELTA, new, 2, TRANS_NONSEQ, 0, RESP_NONE, WAIT_ANY, 0, 0, 0)
+                else:
+                    s._transfer(0, rm.REG_FLOOR, 0, 2, TRANS_NONSEQ, 0, RESP_NONE, WAIT_ANY, 0, 0, 0)
+            if phase:
+                s.idle(phase)
+            s.fabric_reset(hold=1, at_clk=True)
+            s.join()
+            if write:
+                s.read_expect(rm.REG_DELTA, RESP_OKAY, old, new)
+                assert not s.write(rm.REG_DELTA, 0x00020000 * phase + 0x33)
+            s.read(rm.REG_DELTA)
+            s.read(rm.REG_CONTROL)
+    rounds(s, channels, 3, carriers)
+    s.check_counters()
+    return s
+
+
+# coefficient banks, DR-6 and the second swap without a commit
+
+def case_banks():
+    s = Stream("banks", seed=61)
+    start(s)
+    channels = [1, 50, 100, 150, 220, 251]
+    s.read(rm.REG_STATUS)
+    rounds(s, channels, 5, random_data=16000)
+
+    # first swap to bank 1
+    steer(s, 1, [0x00200000, 0x00100000, 0x00001000, 0x30000000, 0x00400000, 0x00002000])
+    s.read(rm.REG_STATUS)
+    rounds(s, channels, 3, random_data=16000)
+    s.read(rm.REG_STATUS)
+    assert s.model.active == 1
+
+    # active bank is refused
+    s.write(rm.REG_BANK1, 0x7777)
+    s.write(rm.REG_BANK1 + 0x18, 1)
+    s.read(rm.REG_BANK1)
+    s.read(rm.REG_BANK1 + 0x18)
+
+    # two strobes during a partial write of the committed inactive bank
+    assert not s.write(rm.REG_BANK0 + 0x18, 1)
+    s.read(rm.REG_STATUS)
+    s.load_bank(0, [0x01000000, 0x00200000], commit=False)
+    s.idle(3, epoch=1)
+    s.idle(2, epoch=1)
+    s.read(rm.REG_STATUS)
+    rounds(s, channels, 2, random_data=16000)
+    assert s.model.skipped == 1 and s.model.active == 1
+    s.read(rm.REG_STATUS)
+    for index, value in enumerate([0x0, 0x55555555, 0x00400000, 0x00000100]):
+        assert not s.write(rm.REG_BANK0 + 8 + 4 * index, value)
+    assert not s.write(rm.REG_BANK0 + 0x18, 1)
+    s.read(rm.REG_STATUS)
+
+    # two strobes in one spectrum make one swap
+    rounds(s, channels, 1, random_data=16000)
+    s.idle(2, epoch=1)
+    rounds(s, channels[:1], 1, random_data=16000, sof_first=False)
+    s.idle(5, epoch=1)
+    s.read(rm.REG_STATUS)
+    rounds(s, channels, 3, random_data=16000)
+    assert s.model.active == 0 and s.model.skipped == 1
+    s.check_counters()
+
+    # second swap with no new commit is skipped
+    s.idle(1, epoch=1)
+    rounds(s, channels, 2, random_data=16000)
+    assert s.model.active == 0 and s.model.skipped == 2
+
+    # strobe with the start-of-spectrum sample, then with a later sample
+    s.load_bank(1, [0x02400000, 0xFF000000, 0x00000100, 0x0F0F0F0F, 0x12345678, 0x00000001])
+    rounds(s, channels, 2, random_data=16000, epoch_round=1)
+    assert s.model.active == 1
+    s.load_bank(0, [0x00000000, 0x00000000, 0x00000000, 0x80000000, 0x40000000, 0x00000000])
+    for index, chan in enumerate(channels):
+        s.sample(chan, s.random_pair(16000), s.random_pair(16000), delay=11, sof=int(index == 0),
+                 epoch=int(index == 2))
+    s.read(rm.REG_STATUS)
+    rounds(s, channels, 3, random_data=16000)
+    assert s.model.active == 0
+    for addr in range(rm.REG_BANK0, rm.REG_BANK1 + 0x1C, 4):
+        s.read(addr)
+    s.check_counters()
+    return s
+
+
+# zero reference up to the matrix ceiling, then a returning carrier, DR-5
+
+def case_ceiling():
+    s = Stream("ceiling", seed=71)
+    start(s, k=4)
+    channels = [0, 1, 2, 3, 4, 5]
+    carriers = {}
+    for chan in channels:
+        gain = cmath.rect(s.rng.uniform(0.5, 0.8), s.rng.uniform(-math.pi, math.pi))
+        carriers[chan] = Carrier(s.rng, 12000, gain, noise=8)
+    rounds(s, channels, 12, carriers)
+    for carrier in carriers.values():
+        carrier.on = False
+    rm.STATS.clear()
+    zero_rounds = 0
+    while not rm.STATS.get("ceiling_skip") or zero_rounds < 50:
+        rounds(s, channels, 1, carriers)
+        zero_rounds += 1
+    s.check_counters()
+
+    for carrier in carriers.values():
+        carrier.on = True
+    threshold = int((12000 * 0.5) ** 2 / 1e4)
+    s.mark(MARK_RECOVERY_START, 0, threshold)
+    outs = rounds(s, channels, 20, carriers)
+    s.mark(MARK_RECOVERY_END)
+    s.check_counters()
+    recovery = next(i for i, o in enumerate(o for o in outs if o.chan == 0)
+                    if not o.flag and o.value[0] ** 2 + o.value[1] ** 2 < threshold)
+    s.notes.append("ceiling reached after %d zero-reference samples per channel, carrier cancelled "
+                   "40 dB again %d samples after it returns" % (zero_rounds, recovery + 1))
+    assert rm.STATS.get("ceiling_skip", 0) > 0
+    return s
+
+
+# negative alpha with a strong constant carrier
+
+def case_negalpha():
+    s = Stream("negalpha", seed=81)
+    start(s, delta=0x10000, k=8)
+    channels = [10, 20, 30, 40, 50, 60]
+    for _ in range(70):
+        for chan in channels:
+            ast = s.random_pair(20000)
+            ref = (32767, 32767) if chan != 60 else (-32768, 30000)
+            s.sample(chan, ast, ref, delay=11)
+        if s.model.negalpha:
+            break
+    for _ in range(12):
+        for chan in channels:
+            ref = (32767, 32767) if chan != 60 else (-32768, 30000)
+            s.sample(chan, s.random_pair(20000), ref, delay=11)
+    s.check_counters()
+    # a modulated reference afterwards shows the matrix restart in the outputs
+    rounds(s, channels, 10, random_data=9000)
+    s.check_counters()
+    assert s.model.negalpha > 0
+    s.notes.append("negative alpha %d times" % s.model.negalpha)
+    return s
+
+
+# register map, responses and wait states
+
+def case_registers():
+    s = Stream("registers", seed=91)
+    s.read(rm.REG_BRIDGE)
+    s.read(rm.REG_ID)
+    s.read_expect(rm.REG_CONTROL, RESP_ERROR, mask=0)
+    s.read(rm.REG_BRIDGE, chained=True)
+    s._transfer(AHB_WRITE, rm.REG_DELTA, 1, 2, TRANS_NONSEQ, AHB_CHAINED, RESP_ERROR, WAIT_ZERO, 0, 0, 0)
+    s._transfer(0, rm.REG_ID, 0, 2, TRANS_NONSEQ, AHB_CHAINED, RESP_OKAY, WAIT_ZERO, rm.ID_VALUE, None, 0xFFFFFFFF)
+    s.wait_ready()
+
+    # reset values
+    mapped = ([rm.REG_ID, rm.REG_BRIDGE, rm.REG_CONTROL, rm.REG_STATUS, rm.REG_DELTA, rm.REG_FLOOR,
+               rm.REG_CHANNELS, rm.REG_SAMPLES, rm.REG_REFUSED, rm.REG_SKIPPED, rm.REG_NEGALPHA]
+              + list(range(rm.REG_BANK0, rm.REG_BANK0 + 0x1C, 4)) + list(range(rm.REG_BANK1, rm.REG_BANK1 + 0x1C, 4))
+              + list(range(rm.REG_BYPASS, rm.REG_FREEZE + 0x20, 4)))
+    for addr in mapped:
+        s.read(addr)
+
+    # read and write back
+    for value in (0x00A5A5A5, 0x005A5A5A, 0x00000001, 0x007FFFFF):
+        assert not s.write(rm.REG_DELTA, value)
+        assert not s.write(rm.REG_FLOOR, value ^ 0x00FFFF00 & 0x7FFFFF)
+        s.read(rm.REG_DELTA)
+        s.read(rm.REG_FLOOR)
+    for k in (0, 3, 4, 9, 15, 8):
+        assert not s.write(rm.REG_CONTROL, k)
+        s.read(rm.REG_CONTROL)
+    for index, addr in enumerate(range(rm.REG_BYPASS, rm.REG_FREEZE + 0x20, 4)):
+        assert not s.write(addr, (0x9E3779B9 * (index + 1)) & 0xFFFFFFFF)
+    for addr in range(rm.REG_BYPASS, rm.REG_FREEZE + 0x20, 4):
+        s.read(addr)
+    for index, addr in enumerate(range(rm.REG_BANK1, rm.REG_BANK1 + 0x18, 4)):
+        assert not s.write(addr, 0x01020304 << index & 0xFFFFFFFF)
+        s.read(rm.REG_STATUS)
+    s.write(rm.REG_BANK1 + 0x18, 0xFFFFFFFF)
+    s.read(rm.REG_BANK1 + 0x18)
+    s.read(rm.REG_STATUS)
+
+    # unmapped addresses and read-only registers
+    for addr in (0x008, 0x00C, 0x024, 0x028, 0x02C, 0x040, 0x0FC, 0x11C, 0x13C, 0x140, 0x1FC, 0x240,
+                 0x800, 0xFFC):
+        assert s.write(addr, 0xFFFFFFFF)
+        s.read(addr)
+    for addr in (rm.REG_ID, rm.REG_BRIDGE, rm.REG_STATUS, rm.REG_CHANNELS, rm.REG_SAMPLES,
+                 rm.REG_REFUSED, rm.REG_SKIPPED, rm.REG_NEGALPHA):
+        assert s.write(addr, 0x00000001)
+        s.read(addr)
+
+    # active bank
+    assert s.write(rm.REG_BANK0 + 4, 0x1234)
+    assert s.write(rm.REG_BANK0 + 0x18, 1)
+    s.read(rm.REG_BANK0 + 4)
+    s.read(rm.REG_BANK0 + 0x18)
+
+    # sizes, alignment and transfer types
+    for size in (0, 1, 3, 4):
+        assert s.write(rm.REG_DELTA, 0x00111111, size=size)
+        s.read(rm.REG_DELTA, size=size)
+        s.read(rm.REG_ID, size=size)
+    for addr in (0x019, 0x01A, 0x01B, 0x002, 0x201):
+        assert s.write(addr, 0x00222222)
+        s.read(addr)
+    s.read(rm.REG_DELTA)
+    for trans in (TRANS_IDLE, TRANS_BUSY):
+        s.write(rm.REG_DELTA, 0x00333333, trans=trans)
+        s.read(rm.REG_DELTA, trans=trans)
+    s.write(rm.REG_DELTA, 0x00444444, flags=AHB_NO_SELECT)
+    s.write(rm.REG_FLOOR, 0x00444444, flags=AHB_NOT_READY)
+    s.read(rm.REG_DELTA)
+    s.read(rm.REG_FLOOR)
+
+    # transfers back to back, each address phase in the last cycle of the one before
+    assert not s.write(rm.REG_DELTA, 0x00123456)
+    s.read(rm.REG_DELTA, chained=True)
+    s.read(rm.REG_FLOOR, chained=True)
+    s.read(rm.REG_ID, chained=True)
+    s.read(rm.REG_CONTROL, chained=True)
+    s.write(rm.REG_FLOOR, 0x00000999, chained=True)
+    s.read(rm.REG_FLOOR, chained=True)
+    s.read(0x008, chained=True)
+    s.read(rm.REG_DELTA, chained=True)
+    s.write(rm.REG_STATUS, 0, chained=True)
+    s.write(rm.REG_DELTA, 0x00654321, chained=True)
+    s.read(rm.REG_BRIDGE, chained=True)
+    s.read(rm.REG_DELTA, chained=True)
+    s.read(rm.REG_STATUS, chained=True)
+    s.read(rm.REG_DELTA, trans=TRANS_IDLE, chained=True)
+    s.read(rm.REG_CHANNELS, chained=True)
+    s.read(rm.REG_FLOOR, size=1, chained=True)
+    s.read(rm.REG_FLOOR, chained=True)
+
+    # counters after traffic
+    rounds(s, [0, 255], 3, random_data=1000, spacing=[40, 12])
+    s.check_counters()
+    s.read(rm.REG_CHANNELS)
+    return s
+
+
+# initialization command in traffic
+
+def case_init():
+    s = Stream("init", seed=101)
+    start(s, delta=0x00080000, k=7)
+    channels = [4, 44, 88, 132, 176, 220, 240, 252]
+    carriers = {}
+    for chan in channels:
+        gain = cmath.rect(s.rng.uniform(0.4, 0.9), s.rng.uniform(-math.pi, math.pi))
+        carriers[chan] = Carrier(s.rng, s.rng.uniform(5000, 9000), gain, noise=8, modulation=0.3)
+    steer(s, 1, [0x00300000, 0x00001000, 0, 0x01000000, 0x00800000, 0x100])
+    rounds(s, channels, 6, carriers)
+
+    # sweep started while samples flow, at several phases
+    pattern = [12, 13, 12, 14]
+    for delay in range(9):
+        rounds(s, channels, 1, carriers, spacing=12)
+        s.idle(11)
+        s.background_init(delay)
+        rounds(s, channels, 2, carriers, spacing=lambda i: 1 if i == 0 else pattern[i % 4],
+               check=CHECK_INIT, sof_first=False)
+        s.join()
+        s.wait_ready()
+        s.read(rm.REG_SAMPLES)
+        outs = rounds(s, channels, 5, carriers)
+        assert all(o.flag for o in outs[:4 * len(channels)])
+        assert not any(o.flag for o in outs[4 * len(channels):])
+
+    # command while the sweep runs, and samples during the sweep
+    s.write(rm.REG_CONTROL, 0x100 | s.model.k)
+    s.write(rm.REG_CONTROL, 0x100 | s.model.k)
+    s.write(rm.REG_DELTA, 0x1)
+    for chan in channels[:5]:
+        s.sample(chan, s.random_pair(), s.random_pair(), delay=20)
+    s.wait_ready()
+    s.read(rm.REG_DELTA)
+    rounds(s, channels, 6, carriers)
+    s.check_counters()
+    return s
+
+
+# forgetting factors, saturation and floor
+
+def case_forgetting():
+    s = Stream("forgetting", seed=111)
+    start(s, k=15)
+    channels = [9, 59, 109, 159, 209, 249]
+    carriers = {}
+    for chan in channels:
+        gain = cmath.rect(s.rng.uniform(0.4, 0.9), s.rng.uniform(-math.pi, math.pi))
+        carriers[chan] = Carrier(s.rng, s.rng.uniform(3000, 9000), gain, noise=8, modulation=0.3)
+    rounds(s, channels, 12, carriers)
+    assert not s.write(rm.REG_CONTROL, 2)
+    s.read(rm.REG_CONTROL)
+    rounds(s, channels, 12, carriers)
+
+    # saturation: weak references let the weights run off, strong ones saturate the gain vector and error
+    start(s, delta=0x7FFFFF, k=4, floor=0x300)
+    rm.STATS.clear()
+    for r in range(40):
+        scale = 30000 if r % 7 == 6 else 100
+        for chan in channels:
+            s.sample(chan, s.random_pair(20000), s.random_pair(scale), delay=11)
+    for name in ("weight_saturated", "error_saturated", "pi_saturated", "ceiling_skip"):
+        assert rm.STATS.get(name), name
+
+    # a high floor holds the diagonal up
+    start(s, delta=0x1000, k=5, floor=0x200000)
+    rm.STATS.clear()
+    rounds(s, channels, 8, carriers)
+    assert rm.STATS.get("floor")
+
+    # rotation overflow at 45 degrees
+    steer(s, 1, [0, 0, 0, 0x20000000, 0, 0])
+    rm.STATS.clear()
+    for r in range(6):
+        for index, chan in enumerate(channels):
+            s.sample(chan, s.random_pair(), (-32768, -32768) if r % 2 else (32767, 32767), delay=11,
+                     sof=int(index == 0))
+    assert rm.STATS.get("rotation_saturated")
+    s.check_counters()
+    return s
+
+
+# LANES = 6: 192 channels at spacing 16, then a 256-channel stream at spacing 13
+
+def case_lanes6():
+    s = Stream("lanes6", lanes=6, seed=121)
+    start(s)
+    s.read(rm.REG_STATUS)
+    s.read(rm.REG_CHANNELS)
+    steer(s, 1, [0x00200000, 0x00001000, 0, 0x10000000, 0x00400000, 0x100])
+    channels = list(range(192))
+    rounds(s, channels, 6, spacing=16, random_data=12000)
+    s.check_counters()
+    assert s.model.refused == 0
+    outs = rounds(s, list(range(256)), 2, spacing=13, random_data=12000)
+    s.check_counters()
+    refused = [o for o in outs if not o.granted]
+    assert any(o.chan >= 192 for o in refused) and any(o.chan < 192 for o in refused)
+    rounds(s, channels, 6, spacing=[16, 17, 31], random_data=12000)
+    s.check_counters()
+    return s
+
+
+CASES = {
+    "workload": case_workload,
+    "arrivals": case_arrivals,
+    "contract": case_contract,
+    "core_reset": case_core_reset,
+    "fabric_reset": case_fabric_reset,
+    "banks": case_banks,
+    "ceiling": case_ceiling,
+    "negalpha": case_negalpha,
+    "registers": case_registers,
+    "init": case_init,
+    "forgetting": case_forgetting,
+    "lanes6": case_lanes6,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", default=CASES_DIR)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.names or CASES:
+        stream = CASES[name]()
+        lines = stream.write_file(os.path.join(args.out, name + ".hex"))
+        samples = sum(1 for _ in stream.outputs)
+        filtered = sum(1 for (o, a, c) in stream.outputs if not o.flag)
+        print("%-13s %6d commands %6d samples %6d filtered %5d refused" %
+              (name, lines, samples, filtered, stream.model.refused))
+        for note in stream.notes:
+            print("%-13s %s" % ("", note))
+
+
+if __name__ == "__main__":
+    main()

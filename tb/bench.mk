@@ -1,0 +1,55 @@
+# Testbench runs in Verilator
+
+BENCH_DIR := build/bench
+BENCH_THREADS := 4
+BENCH_PERIOD_NS := 7.272
+BENCH_TESTS := workload arrivals contract core_reset fabric_reset banks ceiling negalpha registers init forgetting
+
+BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_CELL_MODELS = -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                    -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+BENCH_CASES = $(addprefix tests/cases/,$(addsuffix .hex,$(BENCH_TESTS) lanes6))
+BENCH_VERILATOR = verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+                  -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -DFUNCTIONAL --timescale 1ns/1ps
+
+.PHONY: bench bench-lanes6 bench-cases
+
+# Regenerate the case files from the model
+bench-cases:
+	python3 model/gen_cases.py
+
+$(BENCH_DIR)/obj/Vrfi_slice_tb: tb/rfi_slice_tb.sv $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)
+	$(BENCH_VERILATOR) --top-module rfi_slice_tb -Mdir $(BENCH_DIR)/obj \
+	  tb/rfi_slice_tb.sv $(BENCH_RTL) $(BENCH_SRAM_MODELS) $(BENCH_CELL_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+$(BENCH_DIR)/lanes6/Vrfi_slice_lanes6_tb: tb/rfi_slice_tb.sv tb/rfi_slice_lanes6_tb.sv $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)/lanes6
+	$(BENCH_VERILATOR) --top-module rfi_slice_lanes6_tb -GLANES=6 -Mdir $(BENCH_DIR)/lanes6 \
+	  tb/rfi_slice_lanes6_tb.sv tb/rfi_slice_tb.sv $(BENCH_RTL) $(BENCH_SRAM_MODELS) $(BENCH_CELL_MODELS) \
+	  > $(BENCH_DIR)/lanes6/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/lanes6/build.log; exit 1; }
+
+# Run every case; a run passes only with BENCH PASS as its last line
+bench: $(BENCH_DIR)/obj/Vrfi_slice_tb $(BENCH_CASES)
+	@failed=0; start=$$(date +%s.%N); \
+	for test in $(BENCH_TESTS); do \
+	  begin=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/Vrfi_slice_tb +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/$$test.log | tail -n 1); \
+	  printf 'bench: %-14s %6.2f s  %s\n' $$test $$(echo "$$(date +%s.%N) - $$begin" | bc) "$$last"; \
+	  grep '^FIGURE' $(BENCH_DIR)/$$test.log | sed 's/^/bench:                 /'; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$$test.log; then \
+	    failed=$$((failed + 1)); grep -m 5 -e MISMATCH -e Error $(BENCH_DIR)/$$test.log; \
+	  fi; \
+	done; \
+	printf 'bench: %d runs, %d failed, %.1f s\n' $(words $(BENCH_TESTS)) $$failed $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	[ $$failed -eq 0 ]
+
+# The same bench on the design built with six lanes
+bench-lanes6: $(BENCH_DIR)/lanes6/Vrfi_slice_lanes6_tb tests/cases/lanes6.hex
+	@$(BENCH_DIR)/lanes6/Vrfi_slice_lanes6_tb +test=lanes6 +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/lanes6/lanes6.log 2>&1; \
+	last=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/lanes6/lanes6.log | tail -n 1); echo "bench-lanes6: $$last"; \
+	[ "$$last" = "BENCH PASS" ] || { grep -m 5 -e MISMATCH -e Error $(BENCH_DIR)/lanes6/lanes6.log; exit 1; }
