@@ -92,7 +92,9 @@ Beamlet bus
 ``beamlet_out`` equals ``beamlet_in`` two ``clk`` cycles earlier, every
 cycle, whatever the state of the update logic, the sweep or the AHB
 port. Only the core reset clears its two register stages, so
-``beamlet_out`` is 0 during the core reset and for two cycles after it.
+``beamlet_out`` is 0 during the core reset and until the fourth ``clk``
+edge after ``rst_n`` rises (two edges in the reset synchronizer, two in
+the pipeline).
 
 Epoch strobe and coefficient banks
 ----------------------------------
