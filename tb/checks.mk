@@ -1,0 +1,115 @@
+# Scan shift and unknown-output checks
+
+CHECKS_DIR := build/checks
+CHECKS_TIMEOUT := 600
+SCAN_NETLIST ?= build/flow/final.v
+SCAN_REPORT ?= build/flow/reports/scan_chains.rpt
+XCHECK_NETLIST ?= $(SCAN_NETLIST)
+
+CHECKS_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECKS_LIBRARIES = +define+FUNCTIONAL $(BENCH_SRAM_MODELS) $(BENCH_CELL_MODELS)
+
+.PHONY: scan-shift scan-shift-selftest xcheck xcheck-rtl xcheck-netlist xcheck-selftest
+
+# Copy a netlist and its chain report, so that a flow run cannot change them mid-check
+define checks_snapshot
+	@test -f $(1) || { echo "$(3): netlist $(1) is missing"; exit 1; }
+	@test -f $(2) || { echo "$(3): chain report $(2) is missing"; exit 1; }
+	@mkdir -p $(4)
+	@cp $(1) $(4)/netlist.v
+	@tail -n 2 $(4)/netlist.v | grep -q endmodule || { echo "$(3): netlist $(1) is incomplete"; exit 1; }
+	@cp $(2) $(4)/scan_chains.rpt
+endef
+
+# Turn a chain report into one +lengthN plusarg a chain, lockup latches left out
+checks_lengths = awk '$$2 !~ /^scan_lockup/ {count[$$1]++} END {for (chain in count) printf "+length%d=%d ", chain, count[chain]}' $(1)
+checks_longest = awk '$$2 !~ /^scan_lockup/ {count[$$1]++} END {longest = 0; for (chain in count) if (count[chain] > longest) longest = count[chain]; print longest}' $(1)
+
+# Run one simulation, showing its progress; it passes only with exit 0 and
+# its pass line last
+define checks_run
+	@mkdir -p $(dir $(2))
+	@echo "$(1): $(notdir $(2))"
+	@start=$$(date +%s); : > $(2); \
+	timeout $(CHECKS_TIMEOUT) $(3) > $(2) 2>&1 & pid=$$!; \
+	tail -n +1 --pid=$$pid -f $(2) | grep --line-buffered -e '^$(1): ' -e 'PASS$$' -e 'FAIL$$'; \
+	wait $$pid; status=$$?; \
+	last=$$(tail -n 1 $(2)); \
+	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && [ "$$last" = "$(4)" ]
+endef
+
+# Run a check on a bad input, expecting it to fail with every line of the
+# case's expect file in its log
+define checks_expect_failure
+	@mkdir -p $(dir $(2))
+	@echo "$(1): bad input, expecting a failure"
+	@if timeout $(CHECKS_TIMEOUT) $(3) > $(2) 2>&1; then \
+		echo "$(1): FAIL, the check passed a bad input"; exit 1; fi; \
+	missing=0; \
+	while IFS= read -r text; do \
+		if grep -qF -- "$$text" $(2); then \
+			echo "$(1): reported '$$text'"; \
+		else \
+			echo "$(1): did not report '$$text'"; missing=$$((missing + 1)); fi; \
+	done < $(4); \
+	if [ $$missing -eq 0 ]; then echo "$(1): PASS, the bad input failed as expected"; \
+	else echo "$(1): FAIL, the bad input failed for another reason (log $(2))"; exit 1; fi
+endef
+
+# Scan shift
+
+$(CHECKS_DIR)/scan_shift.f: tb/scan_shift_tb.sv
+	@mkdir -p $(CHECKS_DIR)
+	@echo tb/scan_shift_tb.sv $(CHECKS_DIR)/scan/netlist.v $(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
+
+$(CHECKS_DIR)/scan_shift_bad.f: tb/scan_shift_tb.sv
+	@mkdir -p $(CHECKS_DIR)
+	@echo tb/scan_shift_tb.sv $(CHECKS_DIR)/scan_bad/netlist.v $(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
+
+scan-shift: $(CHECKS_DIR)/scan_shift.f
+	$(call checks_snapshot,$(SCAN_NETLIST),$(SCAN_REPORT),scan-shift,$(CHECKS_DIR)/scan)
+	@echo "scan-shift: $(SCAN_NETLIST), chains $$($(call checks_lengths,$(CHECKS_DIR)/scan/scan_chains.rpt))"
+	@echo "scan-shift: lockup latch from hclk to clk in chains $$(awk '$$2 ~ /^scan_lockup/ {printf "%s ", $$1}' $(CHECKS_DIR)/scan/scan_chains.rpt)"
+	$(call checks_run,scan-shift,$(CHECKS_DIR)/scan/scan_shift.log,$(call checks_sim,$(CHECKS_DIR)/scan_shift.f,scan_shift_tb,$(CHECKS_SIM_NETLIST) $$($(call checks_lengths,$(CHECKS_DIR)/scan/scan_chains.rpt))),SCAN PASS)
+
+# Swap two flip-flops of chain 5 in a copy of the netlist
+scan-shift-selftest: $(CHECKS_DIR)/scan_shift_bad.f
+	$(call checks_snapshot,$(SCAN_NETLIST),$(SCAN_REPORT),scan-shift,$(CHECKS_DIR)/scan_bad)
+	@python3 tests/cases/scan_shift/swap_flops.py $(CHECKS_DIR)/scan_bad/netlist.v $(CHECKS_DIR)/scan_bad/scan_chains.rpt \
+		$(CHECKS_DIR)/scan_bad/netlist.v 5
+	$(call checks_expect_failure,scan-shift,$(CHECKS_DIR)/scan_bad/scan_shift.log,$(call checks_sim,$(CHECKS_DIR)/scan_shift_bad.f,scan_shift_tb,$(CHECKS_SIM_NETLIST) $$($(call checks_lengths,$(CHECKS_DIR)/scan_bad/scan_chains.rpt))),tests/cases/scan_shift/bad.expect)
+
+# Unknown outputs, on the RTL and on the netlist
+
+$(CHECKS_DIR)/xcheck_rtl.f: tb/xcheck_tb.sv design.json
+	@mkdir -p $(CHECKS_DIR)
+	@echo tb/xcheck_tb.sv $(CHECKS_RTL) $(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
+
+$(CHECKS_DIR)/xcheck_netlist.f: tb/xcheck_tb.sv
+	@mkdir -p $(CHECKS_DIR)
+	@echo tb/xcheck_tb.sv $(CHECKS_DIR)/xcheck/netlist.v $(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
+
+$(CHECKS_DIR)/xcheck_bad.f: tb/xcheck_tb.sv design.json
+	@mkdir -p $(CHECKS_DIR)
+	@echo tb/xcheck_tb.sv $(patsubst rtl/clean_out.v,$(CHECKS_DIR)/xcheck_bad/rtl/clean_out.v,$(CHECKS_RTL)) \
+		$(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl: $(CHECKS_DIR)/xcheck_rtl.f
+	$(call checks_run,xcheck,$(CHECKS_DIR)/xcheck/rtl.log,$(call checks_sim,$(CHECKS_DIR)/xcheck_rtl.f,xcheck_tb,),XCHECK PASS)
+
+# Flush the chains before scan_out is checked, since shift mode starts from
+# flip-flops that have no reset
+xcheck-netlist: $(CHECKS_DIR)/xcheck_netlist.f
+	$(call checks_snapshot,$(XCHECK_NETLIST),$(SCAN_REPORT),xcheck,$(CHECKS_DIR)/xcheck)
+	$(call checks_run,xcheck,$(CHECKS_DIR)/xcheck/netlist.log,$(call checks_sim,$(CHECKS_DIR)/xcheck_netlist.f,xcheck_tb,$(CHECKS_SIM_NETLIST) +flush=$$($(call checks_longest,$(CHECKS_DIR)/xcheck/scan_chains.rpt))),XCHECK PASS)
+
+# Take the reset off the sample valid line of the output port, in a copy
+xcheck-selftest: $(CHECKS_DIR)/xcheck_bad.f
+	@rm -rf $(CHECKS_DIR)/xcheck_bad
+	@mkdir -p $(CHECKS_DIR)/xcheck_bad/rtl
+	@cp rtl/clean_out.v $(CHECKS_DIR)/xcheck_bad/rtl/
+	@patch -s -p1 -d $(CHECKS_DIR)/xcheck_bad < tests/cases/xcheck/valid_line_reset.patch
+	$(call checks_expect_failure,xcheck,$(CHECKS_DIR)/xcheck_bad/rtl.log,$(call checks_sim,$(CHECKS_DIR)/xcheck_bad.f,xcheck_tb,),tests/cases/xcheck/bad.expect)
