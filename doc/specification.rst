@@ -273,50 +273,57 @@ The update runs through these steps, in cycles after F:
 ================================== ========= ========= =========
 Step                               8 lanes   7 lanes   6 lanes
 ================================== ========= ========= =========
-``pi`` products (24)               3-6       3-7       3-8
-``pi17`` formed                    9         9, 10     9, 11
-``alpha`` products (6)             10        9, 10     10, 11
-``v`` formed                       13        13        14
-Reciprocal                         14-18     14-18     15-19
-Gain products (6)                  19        20, 21    25, 27
-``k17`` formed                     22        23, 24    28, 30
-Matrix and weight products (24)    23-26     23-28     28-33
-``T_ii`` formed                    26        27        31, 33
-``D(T_ii)`` and the ceiling rule   27-29     28-30     32-35
-``T_ij`` and the new ``W`` formed  30        30, 31    32-36
-``D(T_ij)``                        31-34     31-34     33-36
+``pi`` products (24)               4-7       3-7       3-8
+``pi17`` formed                    10        9, 10     9, 11
+``alpha`` products (6)             11        9, 10     10, 11
+``v`` formed                       14        13        14
+Reciprocal                         15-19     14-18     15-19
+Gain products (6)                  20        20, 21    25, 27
+``k17`` formed                     23        23, 24    28, 30
+Matrix and weight products (24)    24-27     23-28     28-33
+``T_ii`` formed                    27        27        31, 33
+``D(T_ii)`` and the ceiling rule   28-30     28-30     32-35
+``T_ij`` and the new ``W`` formed  28-30     29-31     32-36
+``D(T_ij)``                        29-33     30-33     33-36
 Write of ``P`` and ``W``           35        35        36
 ================================== ========= ========= =========
 
-The taps come from the history's pin register at cycle 3 and from a copy
-of them after it. The reciprocal takes five cycles: normalization with the
-seed lookup, the low 26 bits of ``m y0`` as two rows, ``dl``, ``y0 dl`` as
-two rows, and the final add with its clamp. The division by lambda uses
-two units (three at 6 lanes) of two cycles each, diagonal terms first, and
-the write applies the ceiling rule, saturation and the floor as it loads
-the write data. At 7 and 6 lanes some products take ``pi17`` or ``k17`` in
-the cycle that forms it, and at 6 lanes the last two quotients go straight
-into the write data.
+The taps and ``P17`` are copied from the SRAM pin registers at cycle 3
+into registers next to the lanes. At 8 lanes every product takes them
+from these copies, so that no read data crosses the die and the crossbar
+in the same cycle. At 7 and 6 lanes the products of cycle 3 take them
+from the pin registers. The reciprocal takes five cycles: normalization
+with the seed lookup, the low 26 bits of ``m y0`` as two rows, ``dl``,
+``y0 dl`` as two rows, and the final add with its clamp. The division by
+lambda uses two units (three at 6 lanes) of two cycles each, diagonal
+terms first, and the write applies the ceiling rule, saturation and the
+floor as it loads the write data. At 7 and 6 lanes some products take
+``pi17`` or ``k17`` in the cycle that forms it, and at 6 lanes the last
+two quotients go straight into the write data.
 
-The modulo reservation tables follow. A cell gives the kind of product and
-its cycle after F (p for ``pi``, a for ``alpha``, g for the gain, t for the
-matrix, w for the weights). An update issues a product of cycle c on its
-lane in slot c mod ``II``, so the same table serves the three updates that
-can be in flight. Each lane accumulates its products in an I and a Q
-register, and a result that spans lanes is summed from them.
+The modulo reservation tables follow. A cell gives the kind of product
+and its cycle after F (p for ``pi``, a for ``alpha``, g for the gain, t
+for the matrix, w for the weights). An update issues a product of cycle c
+on its lane in slot c mod ``II``, so the same table serves the three
+updates that can be in flight. Each half of a result is bound to one of
+the accumulators (two per update lane), which adds the products of that
+half in the cycle that they arrive, from any lane, and gives the result
+from its adder in the cycle of the last product. At 8 lanes the three
+products of a matrix term or of a weight issue together, so six
+accumulators are used.
 
 8 lanes, 60 of 72 slots:
 
-==== === === === == == == == === == == === ===
-Lane 0   1   2   3  4  5  6  7   8  9  10  11
-==== === === === == == == == === == == === ===
-U0   t24 t25 t26 p3 p4 p5 p6 g19 -- -- a10 t23
-U1   t24 t25 t26 p3 p4 p5 p6 g19 -- -- a10 t23
-U2   t24 t25 t26 p3 p4 p5 p6 g19 -- -- a10 t23
-U3   w24 w25 w26 p3 p4 p5 p6 g19 -- -- a10 t23
-U4   w24 w25 w26 p3 p4 p5 p6 g19 -- -- a10 t23
-U5   w24 w25 w26 p3 p4 p5 p6 g19 -- -- a10 t23
-==== === === === == == == == === == == === ===
+==== === === === === == == == == === == == ===
+Lane 0   1   2   3   4  5  6  7  8   9  10 11
+==== === === === === == == == == === == == ===
+U0   t24 t25 t26 t27 p4 p5 p6 p7 g20 -- -- a11
+U1   t24 t25 t26 t27 p4 p5 p6 p7 g20 -- -- a11
+U2   t24 t25 t26 t27 p4 p5 p6 p7 g20 -- -- a11
+U3   t24 w25 w26 w27 p4 p5 p6 p7 g20 -- -- a11
+U4   t24 w25 w26 w27 p4 p5 p6 p7 g20 -- -- a11
+U5   t24 w25 w26 w27 p4 p5 p6 p7 g20 -- -- a11
+==== === === === === == == == == === == == ===
 
 7 lanes, 60 of 65 slots:
 

@@ -14,7 +14,7 @@ module mult_lane (
     reg  [35:0] mid_carry;
 
     // 3:2 compressor on whole rows
-    function [71:0] csa;
+    function automatic [71:0] csa;
         input [35:0] x;
         input [35:0] y;
         input [35:0] z;
@@ -28,7 +28,7 @@ module mult_lane (
     endfunction
 
     // Radix-4 Booth row for digit n of reg_b
-    function [35:0] booth_row;
+    function automatic [35:0] booth_row;
         input [17:0] a;
         input [2:0]  bits;
         input integer n;

@@ -5,7 +5,7 @@ module operand_xbar #(
     parameter integer                II          = 12,
     parameter integer                OFFS        = 49,
     parameter [6*OFFS*16-1:0]        OP_TABLE    = {6*OFFS*16{1'b0}},
-    parameter [13*36-1:0]            MERGE_TABLE = {13*36{1'b0}},
+    parameter [13*16-1:0]            MERGE_TABLE = {13*16{1'b0}},
     parameter [6*9-1:0]              GAIN_TABLE  = {6*9{1'b0}}
 ) (
     input  wire                     clk,
@@ -42,7 +42,7 @@ module operand_xbar #(
 );
 
     localparam integer NU    = LANES - 2;
-    localparam integer NSRC  = 97;
+    localparam integer NSRC  = 112;
     localparam integer UPIN  = 0;
     localparam integer UREG  = 15;
     localparam integer PBASE = 30;
@@ -51,36 +51,24 @@ module operand_xbar #(
     localparam integer KREG  = 78;
     localparam integer EB    = 90;
     localparam integer Y1    = 96;
+    localparam integer PREG  = 97;
 
-    function [17:0] sx16;
+    function automatic [17:0] sx16;
         input [15:0] x;
         begin
             sx16 = {{2{x[15]}}, x};
         end
     endfunction
 
-    function [17:0] sx17;
+    function automatic [17:0] sx17;
         input [16:0] x;
         begin
             sx17 = {x[16], x};
         end
     endfunction
 
-    // Tap j of the history word with x' in front: h[c + j]
-    function [31:0] tap;
-        input [127:0] word;
-        input [31:0]  front;
-        input [1:0]   c;
-        input integer j;
-        reg   [191:0] h;
-        begin
-            h = {32'd0, word, front};
-            tap = h[32*({30'd0, c} + j) +: 32];
-        end
-    endfunction
-
     // Offdiagonal P index of the pair i, j
-    function integer pair_index;
+    function automatic integer pair_index;
         input integer i;
         input integer j;
         begin
@@ -89,13 +77,14 @@ module operand_xbar #(
     endfunction
 
     // Source of operand A and B of an update op, by entry
-    function integer src_a;
+    function automatic integer src_a;
         input [10:0] entry;
         integer op;
         integer pv;
         integer kv;
         integer ev;
         integer ub;
+        integer pb;
         integer c;
         integer i;
         integer j;
@@ -106,6 +95,7 @@ module operand_xbar #(
             kv = entry[8] ? KREG : KCOMB;
             ev = entry[9] ? EB + 3 : EB;
             ub = entry[10] ? UREG : UPIN;
+            pb = entry[10] ? PREG : PBASE;
             src_a = 0;
             if (op >= 1 && op <= 18) begin
                 c = (op - 1) % 6;
@@ -115,11 +105,11 @@ module operand_xbar #(
                 if (op <= 6)
                     src_a = ub + 5 * j;
                 else if (op <= 12)
-                    src_a = PBASE + 3 + 4 * q;
+                    src_a = pb + 3 + 4 * q;
                 else
-                    src_a = PBASE + 4 + 4 * q;
+                    src_a = pb + 4 + 4 * q;
             end else if (op <= 24) begin
-                src_a = PBASE + (op - 19) / 2;
+                src_a = pb + (op - 19) / 2;
             end else if (op <= 30) begin
                 src_a = UREG + 5 * ((op - 25) / 2) + (op - 25) % 2;
             end else if (op <= 36) begin
@@ -148,12 +138,13 @@ module operand_xbar #(
         end
     endfunction
 
-    function integer src_b;
+    function automatic integer src_b;
         input [9:0] entry;
         integer op;
         integer pv;
         integer ev;
         integer ub;
+        integer pb;
         integer c;
         integer i;
         integer j;
@@ -163,6 +154,7 @@ module operand_xbar #(
             pv = PIB + 9 * {30'd0, entry[7:6]};
             ev = entry[8] ? EB + 3 : EB;
             ub = entry[9] ? UREG : UPIN;
+            pb = entry[9] ? PREG : PBASE;
             src_b = 0;
             if (op >= 1 && op <= 18) begin
                 c = (op - 1) % 6;
@@ -170,7 +162,7 @@ module operand_xbar #(
                 j = (c == 0) ? 1 : (c == 1 || c == 3) ? 2 : (c == 2 || c == 4) ? 0 : 1;
                 q = pair_index(i, j);
                 if (op <= 6)
-                    src_b = (i < j) ? PBASE + 5 + 4 * q : PBASE + 6 + 4 * q;
+                    src_b = (i < j) ? pb + 5 + 4 * q : pb + 6 + 4 * q;
                 else if (op <= 12)
                     src_b = ub + 5 * j + 2;
                 else
@@ -206,7 +198,7 @@ module operand_xbar #(
     endfunction
 
     // Offset of slot s in the update of age a
-    function integer offset_of;
+    function automatic integer offset_of;
         input integer s;
         input integer a;
         begin
@@ -214,7 +206,7 @@ module operand_xbar #(
         end
     endfunction
 
-    function hit;
+    function automatic hit;
         input [3:0]   slot_now;
         input [2:0]   valid;
         input integer offset;
@@ -223,20 +215,33 @@ module operand_xbar #(
         end
     endfunction
 
-    // Taps from the history read at F, and their copy for later products
-    wire [31:0] front = {wait_xq, wait_xi};
-    reg  [95:0] u_reg;
-    reg  [95:0] u_pin;
-    integer t;
+    // Taps u_j = h[c + j] from the history read at F, with x' in front, and their copy
+    wire [159:0] h_update = {hist_rdata, wait_xq, wait_xi};
+    reg  [95:0]  u_reg;
+    reg  [95:0]  u_pin;
 
     always @(*) begin
-        for (t = 0; t < 3; t = t + 1)
-            u_pin[32*t +: 32] = tap(hist_rdata, front, wait_c, t);
+        case (wait_c)
+            2'd0:    u_pin = h_update[95:0];
+            2'd1:    u_pin = h_update[127:32];
+            default: u_pin = h_update[159:64];
+        endcase
     end
 
-    always @(posedge clk) begin
-        if (hit(slot, lane_valid, 3))
+    // Retime P17 from the SRAM pin register next to the lanes, so that no read data crosses the die
+    // and the crossbar in one cycle
+    reg  [152:0] p_reg;
+
+    always @(posedge clk) begin : load_taps
+        integer n;
+        if (hit(slot, lane_valid, 3)) begin
             u_reg <= u_pin;
+            for (n = 0; n < 3; n = n + 1) begin
+                p_reg[17*n +: 17] <= pmat_rdata[24*n+7 +: 17];
+                p_reg[51+34*n +: 17] <= pmat_rdata[72+48*n+7 +: 17];
+                p_reg[68+34*n +: 17] <= pmat_rdata[96+48*n+7 +: 17];
+            end
+        end
     end
 
     // Copies of pi, k and e
@@ -249,7 +254,7 @@ module operand_xbar #(
     genvar g;
     generate
         for (g = 0; g < 3; g = g + 1) begin : g_pi_copy
-            localparam integer PI_OFF = {26'd0, MERGE_TABLE[g*36+30 +: 6]};
+            localparam integer PI_OFF = {26'd0, MERGE_TABLE[g*16+10 +: 6]};
             reg [33:0] copy0;
             reg [33:0] copy1;
             always @(posedge clk) begin
@@ -320,6 +325,13 @@ module operand_xbar #(
             src[(PBASE+4+4*n)*18 +: 18] = sx17(p_im);
             src[(PBASE+5+4*n)*18 +: 18] = sx17(p_re) + sx17(p_im);
             src[(PBASE+6+4*n)*18 +: 18] = sx17(p_re) - sx17(p_im);
+            src[(PREG+n)*18 +: 18] = sx17(p_reg[17*n +: 17]);
+            p_re = p_reg[51+34*n +: 17];
+            p_im = p_reg[68+34*n +: 17];
+            src[(PREG+3+4*n)*18 +: 18] = sx17(p_re);
+            src[(PREG+4+4*n)*18 +: 18] = sx17(p_im);
+            src[(PREG+5+4*n)*18 +: 18] = sx17(p_re) + sx17(p_im);
+            src[(PREG+6+4*n)*18 +: 18] = sx17(p_re) - sx17(p_im);
         end
 
         // pi as merged, and its two copies
@@ -430,11 +442,22 @@ module operand_xbar #(
     reg  [101:0] cap_w;
     reg  [1:0]   cap_c;
 
+    // Tap 0 at a coarse delay of 0 is x', which is not read, so it takes a zero here
+    reg  [95:0]  cap_taps;
+
+    always @(*) begin
+        case (coarse)
+            2'd0:    cap_taps = {hist_rdata[63:0], 32'd0};
+            2'd1:    cap_taps = hist_rdata[95:0];
+            default: cap_taps = hist_rdata[127:32];
+        endcase
+    end
+
     always @(posedge clk) begin : capture_taps
         integer j;
         if (capture) begin
+            cap_u <= cap_taps;
             for (j = 0; j < 3; j = j + 1) begin
-                cap_u[32*j +: 32] <= tap(hist_rdata, 32'd0, coarse, j);
                 cap_w[34*j +: 17] <= wgt_rdata[40*j+3 +: 17];
                 cap_w[34*j+17 +: 17] <= wgt_rdata[40*j+23 +: 17];
             end
@@ -466,71 +489,93 @@ module operand_xbar #(
     wire [17:0] cs = sx16(cos);
     wire [17:0] sn = sx16(sin);
 
-    // Filter lane work by edge after the sample: rotation at 5 and 6, filter at 11 to 15
+    // Filter lane work by edge after the sample: rotation at 5 and 6, filter at 11 to 15.
+    // Operand B is the sum of two selected terms, a difference taking the inverted term and a carry.
     reg  [17:0] f0_a;
-    reg  [17:0] f0_b;
+    reg  [17:0] f0_x;
+    reg  [17:0] f0_y;
     reg  [17:0] f1_a;
-    reg  [17:0] f1_b;
+    reg  [17:0] f1_x;
+    reg  [17:0] f1_y;
     wire        f0_load = og[5] | og[6] | og[12] | og[13] | og[14] | og[15];
     wire        f1_load = og[5] | og[11] | og[12] | og[13] | og[14] | og[15];
+    wire        f0_carry = og[12] | og[13] | og[15];
+    wire        f1_carry = og[5] | og[11] | og[12] | og[14];
+    wire [17:0] cs_sn_negated = -(cs + sn);
 
     always @(*) begin
         f0_a = 18'd0;
-        f0_b = 18'd0;
+        f0_x = 18'd0;
+        f0_y = 18'd0;
         if (og[5]) begin
             f0_a = cs_now;
-            f0_b = xi + xq;
+            f0_x = xi;
+            f0_y = xq;
         end
         if (og[6]) begin
             f0_a = f0_a | xq;
-            f0_b = f0_b | (-(cs + sn));
+            f0_x = f0_x | cs_sn_negated;
         end
         if (og[12]) begin
             f0_a = f0_a | fui[1];
-            f0_b = f0_b | (fwi[1] - fwq[1]);
+            f0_x = f0_x | fwi[1];
+            f0_y = f0_y | ~fwq[1];
         end
         if (og[13]) begin
             f0_a = f0_a | fui[2];
-            f0_b = f0_b | (fwi[2] - fwq[2]);
+            f0_x = f0_x | fwi[2];
+            f0_y = f0_y | ~fwq[2];
         end
         if (og[14]) begin
             f0_a = f0_a | fwq[1];
-            f0_b = f0_b | (fui[1] + fuq[1]);
+            f0_x = f0_x | fui[1];
+            f0_y = f0_y | fuq[1];
         end
         if (og[15]) begin
             f0_a = f0_a | fui[0];
-            f0_b = f0_b | (fwi[0] - fwq[0]);
+            f0_x = f0_x | fwi[0];
+            f0_y = f0_y | ~fwq[0];
         end
     end
 
     always @(*) begin
         f1_a = 18'd0;
-        f1_b = 18'd0;
+        f1_x = 18'd0;
+        f1_y = 18'd0;
         if (og[5]) begin
             f1_a = xi;
-            f1_b = sn_now - cs_now;
+            f1_x = sn_now;
+            f1_y = ~cs_now;
         end
         if (og[11]) begin
             f1_a = f1_a | fwi[1];
-            f1_b = f1_b | (fuq[1] - fui[1]);
+            f1_x = f1_x | fuq[1];
+            f1_y = f1_y | ~fui[1];
         end
         if (og[12]) begin
             f1_a = f1_a | fwi[2];
-            f1_b = f1_b | (fuq[2] - fui[2]);
+            f1_x = f1_x | fuq[2];
+            f1_y = f1_y | ~fui[2];
         end
         if (og[13]) begin
             f1_a = f1_a | fwq[2];
-            f1_b = f1_b | (fui[2] + fuq[2]);
+            f1_x = f1_x | fui[2];
+            f1_y = f1_y | fuq[2];
         end
         if (og[14]) begin
             f1_a = f1_a | fwi[0];
-            f1_b = f1_b | (fuq[0] - fui[0]);
+            f1_x = f1_x | fuq[0];
+            f1_y = f1_y | ~fui[0];
         end
         if (og[15]) begin
             f1_a = f1_a | fwq[0];
-            f1_b = f1_b | (fui[0] + fuq[0]);
+            f1_x = f1_x | fui[0];
+            f1_y = f1_y | fuq[0];
         end
     end
+
+    wire [17:0] f0_b = f0_x + f0_y + {17'd0, f0_carry};
+    wire [17:0] f1_b = f1_x + f1_y + {17'd0, f1_carry};
 
     // Two samples on one filter lane in a cycle
     wire [5:0] f0_book = {og[5], og[6], og[12], og[13], og[14], og[15]};

@@ -12,7 +12,7 @@ module reciprocal (
 );
 
     // Seed table, round(2^33 / (2^16 + 256 i + 128)); the divisor is 128 times an odd number, so no ties
-    function [256*32-1:0] seed_table;
+    function automatic [256*32-1:0] seed_table;
         input integer unused;
         integer i;
         integer odd;
@@ -27,7 +27,7 @@ module reciprocal (
 
     localparam [256*32-1:0] SEED = seed_table(0);
 
-    function [87:0] csa;
+    function automatic [87:0] csa;
         input [43:0] x;
         input [43:0] y;
         input [43:0] z;
@@ -40,7 +40,7 @@ module reciprocal (
         end
     endfunction
 
-    function [43:0] booth_row;
+    function automatic [43:0] booth_row;
         input [17:0] a;
         input [2:0]  bits;
         input integer n;
@@ -58,7 +58,7 @@ module reciprocal (
     endfunction
 
     // Sum of nine Booth rows, their sign corrections and one extra row, as two rows
-    function [87:0] booth_tree;
+    function automatic [87:0] booth_tree;
         input [17:0] a;
         input [17:0] b;
         input [43:0] extra;
@@ -129,7 +129,10 @@ module reciprocal (
         for (p = 1; p < 9; p = p + 1)
             if (v[27 + p])
                 lead_pos = p[3:0];
-        m_next = v[27 + lead_pos -: 17];
+        m_next = 17'd0;
+        for (p = 0; p < 9; p = p + 1)
+            if ({28'd0, lead_pos} == p)
+                m_next = v[27 + p -: 17];
     end
 
     wire [28:0] lambda_c = (29'd1 << 28) - (29'd1 << (5'd28 - {1'b0, cfg_k}));

@@ -40,22 +40,35 @@ module steering (
         end
     end
 
-    // Write and read the coefficients
-    always @(posedge clk or negedge rst_n) begin
+    // Write and read the coefficients through a decoded index, so that every slice is constant.
+    // A variable part-select here was elaborated differently by the sign-off mutant reader.
+    always @(posedge clk or negedge rst_n) begin : write_coefficient
+        integer term;
         if (!rst_n) begin
             bank0 <= 192'd0;
             bank1 <= 192'd0;
-        end else if (coef_write && coef_bank) begin
-            bank1[32 * coef_index +: 32] <= coef_wdata;
         end else if (coef_write) begin
-            bank0[32 * coef_index +: 32] <= coef_wdata;
+            for (term = 0; term < 6; term = term + 1) begin
+                if ({29'd0, coef_index} == term && coef_bank)
+                    bank1[32*term +: 32] <= coef_wdata;
+                if ({29'd0, coef_index} == term && !coef_bank)
+                    bank0[32*term +: 32] <= coef_wdata;
+            end
         end
     end
 
-    // Pad to eight terms, so that the commit and unused slots read zero
-    wire [255:0] read_bank = coef_bank ? {64'd0, bank1} : {64'd0, bank0};
+    // The commit and unused slots read zero
+    reg [31:0] read_word;
 
-    assign coef_rdata = read_bank[32 * coef_index +: 32];
+    always @(*) begin : read_coefficient
+        integer term;
+        read_word = 32'd0;
+        for (term = 0; term < 6; term = term + 1)
+            if ({29'd0, coef_index} == term)
+                read_word = coef_bank ? bank1[32*term +: 32] : bank0[32*term +: 32];
+    end
+
+    assign coef_rdata = read_word;
 
     // Decide a swap at a valid start of spectrum
     wire [31:0] active_t2 = bank_active ? bank1[95:64] : bank0[95:64];

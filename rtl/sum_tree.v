@@ -5,8 +5,8 @@ module sum_tree #(
     parameter integer          II          = 12,
     parameter integer          WC          = 35,
     parameter integer          OFFS        = 49,
-    parameter [6*OFFS*12-1:0]  ACC_TABLE   = {6*OFFS*12{1'b0}},
-    parameter [13*36-1:0]      MERGE_TABLE = {13*36{1'b0}},
+    parameter [12*OFFS*20-1:0] ACC_TABLE   = 0,
+    parameter [13*16-1:0]      MERGE_TABLE = {13*16{1'b0}},
     parameter [9*8-1:0]        DIV_TABLE   = {9*8{1'b0}}
 ) (
     input  wire                    clk,
@@ -38,50 +38,7 @@ module sum_tree #(
 
     localparam integer NU = LANES - 2;
 
-    function [79:0] csa;
-        input [39:0] x;
-        input [39:0] y;
-        input [39:0] z;
-        reg   [39:0] s;
-        reg   [38:0] c;
-        begin
-            s = x ^ y ^ z;
-            c = (x[38:0] & y[38:0]) | (x[38:0] & z[38:0]) | (y[38:0] & z[38:0]);
-            csa = {c, 1'b0, s};
-        end
-    endfunction
-
-    // Sum of thirteen terms: a carry-save tree and one carry-propagate add
-    function [39:0] sum13;
-        input [13*40-1:0] t;
-        reg   [79:0] a1;
-        reg   [79:0] a2;
-        reg   [79:0] a3;
-        reg   [79:0] a4;
-        reg   [79:0] b1;
-        reg   [79:0] b2;
-        reg   [79:0] b3;
-        reg   [79:0] c1;
-        reg   [79:0] c2;
-        reg   [79:0] d1;
-        reg   [79:0] e1;
-        begin
-            a1 = csa(t[0*40 +: 40], t[1*40 +: 40], t[2*40 +: 40]);
-            a2 = csa(t[3*40 +: 40], t[4*40 +: 40], t[5*40 +: 40]);
-            a3 = csa(t[6*40 +: 40], t[7*40 +: 40], t[8*40 +: 40]);
-            a4 = csa(t[9*40 +: 40], t[10*40 +: 40], t[11*40 +: 40]);
-            b1 = csa(a1[39:0], a1[79:40], a2[39:0]);
-            b2 = csa(a2[79:40], a3[39:0], a3[79:40]);
-            b3 = csa(a4[39:0], a4[79:40], t[12*40 +: 40]);
-            c1 = csa(b1[39:0], b1[79:40], b2[39:0]);
-            c2 = csa(b2[79:40], b3[39:0], b3[79:40]);
-            d1 = csa(c1[39:0], c1[79:40], c2[39:0]);
-            e1 = csa(d1[39:0], d1[79:40], c2[79:40]);
-            sum13 = e1[39:0] + e1[79:40];
-        end
-    endfunction
-
-    function [16:0] sat17;
+    function automatic [16:0] sat17;
         input [39:0] x;
         begin
             if (x[39] && !(&x[38:16]))
@@ -93,7 +50,7 @@ module sum_tree #(
         end
     endfunction
 
-    function [15:0] sat16;
+    function automatic [15:0] sat16;
         input [39:0] x;
         begin
             if (x[39] && !(&x[38:15]))
@@ -105,7 +62,7 @@ module sum_tree #(
         end
     endfunction
 
-    function [19:0] sat20;
+    function automatic [19:0] sat20;
         input [39:0] x;
         begin
             if (x[39] && !(&x[38:19]))
@@ -117,26 +74,19 @@ module sum_tree #(
         end
     endfunction
 
-    function [23:0] sat24;
-        input [26:0] x;
+    function automatic [23:0] sat24;
+        input [24:0] x;
         begin
-            if (x[26] && !(&x[25:23]))
+            if (x[24] && !x[23])
                 sat24 = 24'h800000;
-            else if (!x[26] && (|x[25:23]))
+            else if (!x[24] && x[23])
                 sat24 = 24'h7fffff;
             else
                 sat24 = x[23:0];
         end
     endfunction
 
-    function [39:0] sx36;
-        input [35:0] x;
-        begin
-            sx36 = {{4{x[35]}}, x};
-        end
-    endfunction
-
-    function integer offset_of;
+    function automatic integer offset_of;
         input integer s;
         input integer a;
         begin
@@ -144,7 +94,7 @@ module sum_tree #(
         end
     endfunction
 
-    function hit;
+    function automatic hit;
         input [3:0]   slot_now;
         input [2:0]   valid;
         input integer offset;
@@ -154,142 +104,122 @@ module sum_tree #(
     endfunction
 
     // Base of each result half: rounding constants, and P 2^11 + 2^10 - 1 or W 2^9 + 2^8 from the write data
-    wire [26*40-1:0] base;
-    wire [39:0]      lambda_c = (40'd1 << 28) - (40'd1 << (6'd28 - {2'd0, cfg_k}));
+    localparam integer AW = 36;
+
+    wire [26*AW-1:0] base;
+    wire [AW-1:0]    lambda_c = (36'd1 << 28) - (36'd1 << (6'd28 - {2'd0, cfg_k}));
 
     genvar r;
     generate
         for (r = 0; r < 13; r = r + 1) begin : g_base
             if (r < 3) begin : g_pi
-                assign base[80*r +: 80] = {40'd256, 40'd256};
+                assign base[2*AW*r +: 2*AW] = {36'd256, 36'd256};
             end else if (r == 3) begin : g_v
-                assign base[80*r +: 80] = {40'd0, lambda_c};
+                assign base[2*AW*r +: 2*AW] = {36'd0, lambda_c};
             end else if (r < 7) begin : g_tii
-                assign base[80*r +: 80] = {40'd0, {{5{p_old[24*(r-4)+23]}}, p_old[24*(r-4) +: 24], 11'd1023}};
+                assign base[2*AW*r +: 2*AW] = {36'd0, {p_old[24*(r-4)+23], p_old[24*(r-4) +: 24], 11'd1023}};
             end else if (r < 10) begin : g_tij
-                assign base[80*r +: 80] = {{{5{p_old[96+48*(r-7)+23]}}, p_old[96+48*(r-7) +: 24], 11'd1023},
-                                           {{5{p_old[72+48*(r-7)+23]}}, p_old[72+48*(r-7) +: 24], 11'd1023}};
+                assign base[2*AW*r +: 2*AW] = {{p_old[96+48*(r-7)+23], p_old[96+48*(r-7) +: 24], 11'd1023},
+                                               {p_old[72+48*(r-7)+23], p_old[72+48*(r-7) +: 24], 11'd1023}};
             end else begin : g_w
-                assign base[80*r +: 80] = {{{11{w_old[40*(r-10)+39]}}, w_old[40*(r-10)+20 +: 20], 9'd256},
-                                           {{11{w_old[40*(r-10)+19]}}, w_old[40*(r-10) +: 20], 9'd256}};
+                assign base[2*AW*r +: 2*AW] = {{{7{w_old[40*(r-10)+39]}}, w_old[40*(r-10)+20 +: 20], 9'd256},
+                                               {{7{w_old[40*(r-10)+19]}}, w_old[40*(r-10) +: 20], 9'd256}};
             end
         end
     endgenerate
 
-    // Update lane accumulators, written three cycles after their product's issue; T results subtract
-    wire [NU*40-1:0] acc_i;
-    wire [NU*40-1:0] acc_q;
+    // Whether a unit is used at all, whether it ever negates, and the lanes that it takes products from
+    function automatic [7:0] unit_uses;
+        input integer unit;
+        integer n;
+        begin
+            unit_uses = 8'd0;
+            for (n = 0; n < OFFS; n = n + 1)
+                unit_uses = unit_uses | {|ACC_TABLE[(unit*OFFS + n)*20 + 18 +: 2], ACC_TABLE[(unit*OFFS + n)*20 + 11],
+                                         ACC_TABLE[(unit*OFFS + n)*20 + 12 +: 6]};
+        end
+    endfunction
 
-    genvar l;
+    // Accumulator units: each adds the products of one result half as they arrive, three cycles
+    // after their issue, and its adder gives the result in the cycle of the merge
+    localparam integer ACC_UNITS = 2 * NU;
+
+    wire [ACC_UNITS*AW-1:0] unit_sum;
+
+    genvar u;
     genvar s;
     genvar a;
+    genvar l;
     generate
-        for (l = 0; l < NU; l = l + 1) begin : g_acc
-            wire [II*3*6-1:0]  modes;
-            wire [II*3*80-1:0] bases;
-            reg  [5:0]         mode;
-            reg  [79:0]        lane_base;
-            reg  [39:0]        sum_i;
-            reg  [39:0]        sum_q;
-            wire [39:0]        p = sx36(prod[(l+2)*36 +: 36]);
+        for (u = 0; u < ACC_UNITS; u = u + 1) begin : g_acc
+            localparam [7:0] USES = unit_uses(u);
+            if (USES[7]) begin : g_used
+                wire [II*3*20-1:0] entries;
+                wire [II*3*AW-1:0] bases;
+                reg  [19:0]        work;
+                reg  [AW-1:0]      start_base;
+                reg  [AW-1:0]      held;
+                reg  [AW-1:0]      total;
 
-            for (s = 0; s < II; s = s + 1) begin : g_slot
-                for (a = 0; a < 3; a = a + 1) begin : g_age
-                    localparam [11:0] M = ACC_TABLE[(l*OFFS + offset_of(s, a))*12 +: 12];
-                    localparam        SUB_I = (M[5:2] >= 4 && M[5:2] <= 9);
-                    localparam        SUB_Q = (M[11:8] >= 4 && M[11:8] <= 9);
-                    wire              on = (slot == s) && lane_valid[a];
-                    assign modes[(s*3+a)*6 +: 6] = on ? {SUB_Q, M[7:6], SUB_I, M[1:0]} : 6'd0;
-                    localparam integer BI = 80 * {28'd0, M[5:2]};
-                    localparam integer BQ = 80 * {28'd0, M[11:8]} + 40;
-                    assign bases[(s*3+a)*80 +: 40] = (on && M[1:0] == 2'd3) ? base[BI +: 40] : 40'd0;
-                    assign bases[(s*3+a)*80+40 +: 40] = (on && M[7:6] == 2'd3) ? base[BQ +: 40] : 40'd0;
+                for (s = 0; s < II; s = s + 1) begin : g_slot
+                    for (a = 0; a < 3; a = a + 1) begin : g_age
+                        localparam [19:0] E = ACC_TABLE[(u*OFFS + offset_of(s, a))*20 +: 20];
+                        localparam integer BASE_AT = AW * (2 * {28'd0, E[3:0]} + {31'd0, E[7]});
+                        wire on = (slot == s) && lane_valid[a];
+                        assign entries[(s*3+a)*20 +: 20] = on ? E : 20'd0;
+                        assign bases[(s*3+a)*AW +: AW] = (on && E[19:18] == 2'd1) ? base[BASE_AT +: AW] : {AW{1'b0}};
+                    end
                 end
-            end
 
-            integer m;
-            always @(*) begin
-                mode = 6'd0;
-                lane_base = 80'd0;
-                for (m = 0; m < II * 3; m = m + 1) begin
-                    mode = mode | modes[m*6 +: 6];
-                    lane_base = lane_base | bases[m*80 +: 80];
+                integer m;
+                integer n;
+                always @(*) begin
+                    work = 20'd0;
+                    start_base = {AW{1'b0}};
+                    for (m = 0; m < II * 3; m = m + 1) begin
+                        work = work | entries[m*20 +: 20];
+                        start_base = start_base | bases[m*AW +: AW];
+                    end
+                    total = ((work[19:18] == 2'd2) ? held : start_base) + {{(AW-3){1'b0}}, work[10:8]};
+                    for (n = 0; n < NU; n = n + 1)
+                        if (USES[n] && work[12+n])
+                            total = total + ((USES[6] && work[11]) ? ~prod[(n+2)*36 +: AW] : prod[(n+2)*36 +: AW]);
                 end
+
+                always @(posedge clk) begin
+                    if (work[19:18] != 2'd0)
+                        held <= total;
+                end
+
+                assign unit_sum[u*AW +: AW] = total;
+            end else begin : g_spare
+                assign unit_sum[u*AW +: AW] = {AW{1'b0}};
             end
-
-            wire [39:0] add_i = mode[2] ? ~p : p;
-            wire [39:0] add_q = mode[5] ? ~p : p;
-            wire [39:0] from_i = (mode[1:0] == 2'd2) ? sum_i : lane_base[39:0];
-            wire [39:0] from_q = (mode[4:3] == 2'd2) ? sum_q : lane_base[79:40];
-
-            always @(posedge clk) begin
-                if (mode[1:0] != 2'd0)
-                    sum_i <= from_i + add_i + {39'd0, mode[2]};
-                if (mode[4:3] != 2'd0)
-                    sum_q <= from_q + add_q + {39'd0, mode[5]};
-            end
-
-            assign acc_i[l*40 +: 40] = sum_i;
-            assign acc_q[l*40 +: 40] = sum_q;
         end
     endgenerate
 
-    // Terms of one half of a result: its home accumulator, other accumulators and products; T results subtract
-    function [12*40-1:0] terms;
-        input [29:0]         entry;
-        input                q_half;
-        input                invert;
-        input [NU*40-1:0]    acc_all;
-        input [LANES*36-1:0] prod_all;
-        integer n;
-        integer home;
-        reg   [5:0] use_acc;
-        reg   [5:0] use_prod;
-        begin
-            terms = {12*40{1'b0}};
-            home = q_half ? {29'd0, entry[2:0]} : {29'd0, entry[5:3]};
-            use_acc = q_half ? entry[17:12] : entry[29:24];
-            use_prod = q_half ? entry[11:6] : entry[23:18];
-            for (n = 0; n < NU; n = n + 1) begin
-                if (n == home || use_acc[n])
-                    terms[(2*n)*40 +: 40] = acc_all[n*40 +: 40];
-                if (use_prod[n])
-                    terms[(2*n+1)*40 +: 40] = invert ? ~sx36(prod_all[(n+2)*36 +: 36]) : sx36(prod_all[(n+2)*36 +: 36]);
-            end
-        end
-    endfunction
-
-    function [39:0] count_prods;
-        input [29:0] entry;
-        input        q_half;
-        integer n;
-        begin
-            count_prods = 40'd0;
-            for (n = 0; n < 6; n = n + 1)
-                if (q_half ? entry[6+n] : entry[18+n])
-                    count_prods = count_prods + 40'd1;
-        end
-    endfunction
-
-    // Merges
+    // Merges: a result is its units' sums in the cycle of its last product
     wire [13*40-1:0] merge_i;
     wire [13*40-1:0] merge_q;
     wire [12:0]      fire;
 
     generate
         for (r = 0; r < 13; r = r + 1) begin : g_merge
-            localparam [35:0] ENTRY  = MERGE_TABLE[r*36 +: 36];
-            localparam integer OFF   = {26'd0, ENTRY[35:30]};
-            localparam        NEGATE = (r >= 4 && r <= 9);
-            localparam [39:0] CI     = NEGATE ? count_prods(ENTRY[29:0], 1'b0) : 40'd0;
-            localparam [39:0] CQ     = NEGATE ? count_prods(ENTRY[29:0], 1'b1) : 40'd0;
-            wire [12*40-1:0] ti = terms(ENTRY[29:0], 1'b0, NEGATE, acc_i, prod);
-            wire [12*40-1:0] tq = terms(ENTRY[29:0], 1'b1, NEGATE, acc_q, prod);
-            wire [39:0]      base_i = (ENTRY[5:3] == 3'd7) ? base[80*r +: 40] : 40'd0;
-            wire [39:0]      base_q = (ENTRY[2:0] == 3'd7) ? base[80*r+40 +: 40] : 40'd0;
+            localparam [15:0] ENTRY = MERGE_TABLE[r*16 +: 16];
+            localparam integer OFF  = {26'd0, ENTRY[15:10]};
+            localparam integer UI   = {27'd0, ENTRY[9:5]};
+            localparam integer UQ   = {27'd0, ENTRY[4:0]};
 
-            assign merge_i[r*40 +: 40] = sum13({base_i + CI, ti});
-            assign merge_q[r*40 +: 40] = sum13({base_q + CQ, tq});
+            if (UI < ACC_UNITS) begin : g_i
+                assign merge_i[r*40 +: 40] = {{(40-AW){unit_sum[UI*AW+AW-1]}}, unit_sum[UI*AW +: AW]};
+            end else begin : g_no_i
+                assign merge_i[r*40 +: 40] = 40'd0;
+            end
+            if (UQ < ACC_UNITS) begin : g_q
+                assign merge_q[r*40 +: 40] = {{(40-AW){unit_sum[UQ*AW+AW-1]}}, unit_sum[UQ*AW +: AW]};
+            end else begin : g_no_q
+                assign merge_q[r*40 +: 40] = 40'd0;
+            end
             assign fire[r] = hit(slot, lane_valid, OFF);
         end
     endgenerate
@@ -316,37 +246,38 @@ module sum_tree #(
             v_start <= fire[3];
     end
 
-    // Gain finishers: k = sat(round(p y1, L - 10), 17), as ((p >> (L - 11)) + 1) >> 1, with L - 11 = 16 + lead
+    // Gain finishers: k = sat(round(p y1, L - 10), 17), as ((p >> (L - 11)) + 1) >> 1, with L - 11 = 16 + lead.
+    // The clamp is left out because it never acts: |pi17| <= 2^16 and y1 < 2^17 with a shift of at
+    // least 17 keep |k| at or below 2^16 - 1.
     generate
         for (l = 0; l < NU; l = l + 1) begin : g_gain
-            wire [19:0] coarse_part = prod[(l+2)*36+16 +: 20];
-            wire [19:0] shifted = $signed(coarse_part) >>> lead;
-            wire [19:0] halved = {shifted[19], shifted[19:1]} + {19'd0, shifted[0]};
-            wire [16:0] k = sat17({{20{halved[19]}}, halved});
-            assign k_comb[l*17 +: 17] = k;
+            wire [17:0] coarse_part = prod[(l+2)*36+16 +: 18];
+            wire [17:0] shifted = $signed(coarse_part) >>> lead;
+            wire [16:0] halved = shifted[17:1] + {16'd0, shifted[0]};
+            assign k_comb[l*17 +: 17] = halved;
         end
     endgenerate
 
-    // T merges: T = (P 2^11 + 2^10 - 1 - sum) >> 11
-    reg  [9*27-1:0] t_val;
+    // T merges: T = (P 2^11 + 2^10 - 1 - sum) >> 11, which with D(T) fits 25 bits
+    reg  [9*25-1:0] t_val;
 
     always @(posedge clk) begin : load_t
         integer n;
         for (n = 0; n < 3; n = n + 1)
             if (fire[4+n])
-                t_val[27*n +: 27] <= merge_i[(4+n)*40+11 +: 27];
+                t_val[25*n +: 25] <= merge_i[(4+n)*40+11 +: 25];
         for (n = 0; n < 3; n = n + 1) begin
             if (fire[7+n]) begin
-                t_val[27*(3+2*n) +: 27]   <= merge_i[(7+n)*40+11 +: 27];
-                t_val[27*(4+2*n) +: 27]   <= merge_q[(7+n)*40+11 +: 27];
+                t_val[25*(3+2*n) +: 25]   <= merge_i[(7+n)*40+11 +: 25];
+                t_val[25*(4+2*n) +: 25]   <= merge_q[(7+n)*40+11 +: 25];
             end
         end
     end
 
     // Weight merges: W = sat(W + round(k conj(e), 9), 20)
-    localparam integer W0_OFF = {26'd0, MERGE_TABLE[10*36+30 +: 6]};
-    localparam integer W1_OFF = {26'd0, MERGE_TABLE[11*36+30 +: 6]};
-    localparam integer W2_OFF = {26'd0, MERGE_TABLE[12*36+30 +: 6]};
+    localparam integer W0_OFF = {26'd0, MERGE_TABLE[10*16+10 +: 6]};
+    localparam integer W1_OFF = {26'd0, MERGE_TABLE[11*16+10 +: 6]};
+    localparam integer W2_OFF = {26'd0, MERGE_TABLE[12*16+10 +: 6]};
     localparam integer W0_AGE = (W0_OFF > 0) ? (W0_OFF - 1) / II : 0;
     localparam integer W1_AGE = (W1_OFF > 0) ? (W1_OFF - 1) / II : 0;
     localparam integer W2_AGE = (W2_OFF > 0) ? (W2_OFF - 1) / II : 0;
@@ -362,7 +293,7 @@ module sum_tree #(
 
     // Division by lambda: D(T) = sum over s of T >> sk, for sk up to 23
     // Units in use
-    function integer unit_count;
+    function automatic integer unit_count;
         input [9*8-1:0] table_bits;
         integer n;
         begin
@@ -375,17 +306,17 @@ module sum_tree #(
 
     localparam integer UNITS = unit_count(DIV_TABLE);
 
-    wire [UNITS*27-1:0] div_out;
+    wire [UNITS*25-1:0] div_out;
 
     // T >> nk for the amounts that k = 4 to 15 gives, and 0 past 23
-    function [26:0] shift_term;
-        input [26:0] t;
+    function automatic [24:0] shift_term;
+        input [24:0] t;
         input [3:0]  k;
         input integer n;
         integer amount;
         integer j;
         begin
-            shift_term = 27'd0;
+            shift_term = 25'd0;
             for (j = 4; j < 16; j = j + 1) begin
                 amount = n * j;
                 if ({28'd0, k} == j && amount <= 23)
@@ -394,34 +325,33 @@ module sum_tree #(
         end
     endfunction
 
-    function [53:0] csa27;
-        input [26:0] x;
-        input [26:0] y;
-        input [26:0] z;
-        reg   [26:0] bits;
-        reg   [25:0] carry;
+    function automatic [49:0] csa25;
+        input [24:0] x;
+        input [24:0] y;
+        input [24:0] z;
+        reg   [24:0] bits;
+        reg   [23:0] carry;
         begin
             bits = x ^ y ^ z;
-            carry = (x[25:0] & y[25:0]) | (x[25:0] & z[25:0]) | (y[25:0] & z[25:0]);
-            csa27 = {carry, 1'b0, bits};
+            carry = (x[23:0] & y[23:0]) | (x[23:0] & z[23:0]) | (y[23:0] & z[23:0]);
+            csa25 = {carry, 1'b0, bits};
         end
     endfunction
 
-    function [53:0] div_tree;
-        input [26:0] t;
+    function automatic [49:0] div_tree;
+        input [24:0] t;
         input [3:0]  k;
-        reg   [53:0] x1;
-        reg   [53:0] x2;
-        reg   [53:0] x3;
+        reg   [49:0] x1;
+        reg   [49:0] x2;
+        reg   [49:0] x3;
         begin
-            x1 = csa27(t, shift_term(t, k, 1), shift_term(t, k, 2));
-            x2 = csa27(shift_term(t, k, 3), shift_term(t, k, 4), shift_term(t, k, 5));
-            x3 = csa27(x1[26:0], x1[53:27], x2[26:0]);
-            div_tree = csa27(x3[26:0], x3[53:27], x2[53:27]);
+            x1 = csa25(t, shift_term(t, k, 1), shift_term(t, k, 2));
+            x2 = csa25(shift_term(t, k, 3), shift_term(t, k, 4), shift_term(t, k, 5));
+            x3 = csa25(x1[24:0], x1[49:25], x2[24:0]);
+            div_tree = csa25(x3[24:0], x3[49:25], x2[49:25]);
         end
     endfunction
 
-    genvar u;
     genvar x;
     generate
         for (u = 0; u < UNITS; u = u + 1) begin : g_unit
@@ -436,26 +366,26 @@ module sum_tree #(
                 end
             end
 
-            reg [26:0] pick;
+            reg [24:0] pick;
             integer n;
             always @(*) begin
-                pick = 27'd0;
+                pick = 25'd0;
                 for (n = 0; n < 9; n = n + 1)
                     if (starts[n])
-                        pick = pick | t_val[27*n +: 27];
+                        pick = pick | t_val[25*n +: 25];
             end
-            reg [53:0] rows;
+            reg [49:0] rows;
             always @(posedge clk) begin
                 if (|starts)
                     rows <= div_tree(pick, cfg_k);
             end
 
-            assign div_out[27*u +: 27] = rows[26:0] + rows[53:27];
+            assign div_out[25*u +: 25] = rows[24:0] + rows[49:25];
         end
     endgenerate
 
     // Quotients, and the final matrix with the ceiling rule and the floor (FLOOR is unsigned)
-    wire [9*27-1:0] d_use;
+    wire [9*25-1:0] d_use;
 
     generate
         for (x = 0; x < 9; x = x + 1) begin : g_quot
@@ -464,77 +394,81 @@ module sum_tree #(
 
             // A quotient finished at the write itself goes straight to the write data
             if (SOFF + 1 == WC) begin : g_bypass
-                assign d_use[27*x +: 27] = div_out[27*UNIT +: 27];
+                assign d_use[25*x +: 25] = div_out[25*UNIT +: 25];
             end else begin : g_held
-                reg [26:0] quotient;
+                reg [24:0] quotient;
                 always @(posedge clk) begin
                     if (hit(slot, lane_valid, SOFF + 1))
-                        quotient <= div_out[27*UNIT +: 27];
+                        quotient <= div_out[25*UNIT +: 25];
                 end
-                assign d_use[27*x +: 27] = quotient;
+                assign d_use[25*x +: 25] = quotient;
             end
         end
     endgenerate
 
-    wire ceiling = ($signed(d_use[26:0]) > 27'sd8388607) ||
-                   ($signed(d_use[53:27]) > 27'sd8388607) ||
-                   ($signed(d_use[80:54]) > 27'sd8388607);
+    wire ceiling = ($signed(d_use[24:0]) > 25'sd8388607) ||
+                   ($signed(d_use[49:25]) > 25'sd8388607) ||
+                   ($signed(d_use[74:50]) > 25'sd8388607);
     reg  [23:0] term;
 
     always @(*) begin
         for (i = 0; i < 9; i = i + 1) begin
-            term = sat24(ceiling ? t_val[27*i +: 27] : d_use[27*i +: 27]);
+            term = sat24(ceiling ? t_val[25*i +: 25] : d_use[25*i +: 25]);
             if (i < 3 && $signed({term[23], term}) < $signed({1'b0, cfg_floor}))
                 term = cfg_floor;
             p_final[24*i +: 24] = term;
         end
     end
 
-    // Filter lanes: accumulators by edge after the sample
-    wire [39:0] fp0 = sx36(prod[35:0]);
-    wire [39:0] fp1 = sx36(prod[71:36]);
-    reg  [39:0] f0_i;
-    reg  [39:0] f0_q;
-    reg  [39:0] f1_i;
-    reg  [39:0] f1_q;
+    // Filter lanes: one accumulator for each half, by edge after the sample. The rotation adds its
+    // products to 2^14; the filter starts from d 2^15 + 2^14 - 1 and subtracts its six products of
+    // each half as inverted terms, whose six carries the base holds.
+    localparam integer FW = 38;
+
+    wire [FW-1:0] fp0 = {{(FW-36){prod[35]}}, prod[35:0]};
+    wire [FW-1:0] fp1 = {{(FW-36){prod[71]}}, prod[71:36]};
+    wire          rotating = og[8] | og[9];
+    wire [FW-1:0] term0 = rotating ? fp0 : ~fp0;
+    wire [FW-1:0] term1 = rotating ? fp1 : ~fp1;
+    wire [FW-1:0] round_base = 38'd16384;
+    reg  [15:0]   d_i;
+    reg  [15:0]   d_q;
+    wire [FW-1:0] d_base_i = {{(FW-31){d_i[15]}}, d_i, 15'd16389};
+    wire [FW-1:0] d_base_q = {{(FW-31){d_q[15]}}, d_q, 15'd16389};
+    reg  [FW-1:0] f_acc_i;
+    reg  [FW-1:0] f_acc_q;
+
+    wire [FW-1:0] f_from_i = og[8] ? round_base : og[15] ? d_base_i : f_acc_i;
+    wire [FW-1:0] f_from_q = og[8] ? round_base : og[14] ? d_base_q : f_acc_q;
+    wire          take0_i = og[8] | og[9] | og[15] | og[16] | og[17] | og[18];
+    wire          take1_i = og[16] | og[18];
+    wire          take0_q = og[8] | og[15] | og[16] | og[18];
+    wire          take1_q = og[8] | og[14] | og[15] | og[17];
+    wire [FW-1:0] f_sum_i = f_from_i + (take0_i ? term0 : {FW{1'b0}}) + (take1_i ? term1 : {FW{1'b0}});
+    wire [FW-1:0] f_sum_q = f_from_q + (take0_q ? term0 : {FW{1'b0}}) + (take1_q ? term1 : {FW{1'b0}});
 
     always @(posedge clk) begin
-        if (og[8] | og[15]) begin
-            f0_i <= fp0;
-            f0_q <= fp0;
-        end else if (og[16]) begin
-            f0_i <= f0_i + fp0;
-            f0_q <= f0_q + fp0;
-        end else if (og[17]) begin
-            f0_i <= f0_i + fp0;
-        end
-        if (og[8] | og[14])
-            f1_q <= fp1;
-        else if (og[15] | og[17])
-            f1_q <= f1_q + fp1;
-        if (og[16])
-            f1_i <= fp1;
+        if (og[8] | og[15] | og[16] | og[17])
+            f_acc_i <= f_sum_i;
+        if (og[8] | og[14] | og[15] | og[16] | og[17])
+            f_acc_q <= f_sum_q;
     end
 
     // Rotation: x' = sat(round(x (cos + j sin), 15), 16)
-    wire [39:0] rot_sum_i = f0_i + fp0 + 40'd16384;
-    wire [39:0] rot_sum_q = f0_q + f1_q + 40'd16384;
-
     always @(posedge clk) begin
         if (og[9]) begin
-            rot_i <= sat16({{15{rot_sum_i[39]}}, rot_sum_i[39:15]});
-            rot_q <= sat16({{15{rot_sum_q[39]}}, rot_sum_q[39:15]});
+            rot_i <= sat16({{17{f_sum_i[FW-1]}}, f_sum_i[FW-1:15]});
+            rot_q <= sat16({{17{f_sum_q[FW-1]}}, f_sum_q[FW-1:15]});
         end
     end
 
-    // Error: e = sat(d - round(y, 15), 16) = sat((d 2^15 + 2^14 - 1 - y) >> 15, 16), y a sum of inverted terms
-    reg  [15:0] d_i;
-    reg  [15:0] d_q;
-    reg  [39:0] e_pre_i;
-    reg  [39:0] e_pre_q;
+    // Error: e = sat(d - round(y, 15), 16) = sat((d 2^15 + 2^14 - 1 - y) >> 15, 16)
+    reg  [FW-16:0] e_pre_i;
+    reg  [FW-16:0] e_pre_q;
 
     // Low bits that only carry into the ones kept, and timing bits this module does not use
-    wire unused_low = &{1'b0, rot_sum_i[14:0], rot_sum_q[14:0], e_pre_i[14:0], e_pre_q[14:0], og[13], og[11:10], og[7:2]};
+    wire unused_low = &{1'b0, f_sum_i[14:0], f_sum_q[14:0], og[13], og[11:10], og[7:2],
+                        base[7*AW +: AW], base[9*AW +: AW], base[11*AW +: AW], base[13*AW +: AW]};
 
     always @(posedge clk) begin
         if (og[12]) begin
@@ -542,12 +476,12 @@ module sum_tree #(
             d_q <= ast_q;
         end
         if (og[18]) begin
-            e_pre_i <= sum13({{{9{d_i[15]}}, d_i, 15'd16387}, 320'd0, ~f0_i, ~fp0, ~f1_i, ~fp1});
-            e_pre_q <= sum13({{{9{d_q[15]}}, d_q, 15'd16386}, 360'd0, ~f0_q, ~fp0, ~f1_q});
+            e_pre_i <= f_sum_i[FW-1:15];
+            e_pre_q <= f_sum_q[FW-1:15];
         end
         if (og[19]) begin
-            res_i <= sat16({{15{e_pre_i[39]}}, e_pre_i[39:15]});
-            res_q <= sat16({{15{e_pre_q[39]}}, e_pre_q[39:15]});
+            res_i <= sat16({{17{e_pre_i[FW-16]}}, e_pre_i});
+            res_q <= sat16({{17{e_pre_q[FW-16]}}, e_pre_q});
         end
     end
 

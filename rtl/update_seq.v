@@ -36,12 +36,12 @@ module update_seq #(
     output reg          wgt_en,
     output reg          wgt_we,
     output reg  [7:0]   wgt_addr,
-    output reg  [127:0] wgt_wdata,
+    output wire [127:0] wgt_wdata,
     input  wire [127:0] wgt_rdata,
     output reg          pmat_en,
     output reg          pmat_we,
     output reg  [7:0]   pmat_addr,
-    output reg  [255:0] pmat_wdata,
+    output wire [255:0] pmat_wdata,
     input  wire [255:0] pmat_rdata
 );
 
@@ -61,426 +61,11 @@ module update_seq #(
     localparam integer WH   = (SIZE == 6) ? 4 : (SIZE == 7) ? 9 : 11;
     localparam integer OFFS = 49;
 
-    // Update lane work by lane count, lane and offset from F: op code, pi, k, e and u copies
-    function [15:0] lane_op;
-        input integer lanes;
-        input integer lane;
-        input integer offset;
-        begin
-            case (lanes * 1024 + lane * 64 + offset)
-                6 * 1024 + 0 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd1};  // PI1(0)
-                6 * 1024 + 0 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd7};  // PI2(0)
-                6 * 1024 + 0 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd13};  // PI3(0)
-                6 * 1024 + 0 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd19};  // PD(0,0)
-                6 * 1024 + 0 * 64 +  7: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd5};  // PI1(4)
-                6 * 1024 + 0 * 64 +  8: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd23};  // PD(2,0)
-                6 * 1024 + 0 * 64 + 10: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd25};  // AL(0,0)
-                6 * 1024 + 0 * 64 + 11: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd29};  // AL(2,0)
-                6 * 1024 + 0 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd31};  // GA(0,0)
-                6 * 1024 + 0 * 64 + 28: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd2, 6'd37};  // TD(0,0)
-                6 * 1024 + 0 * 64 + 29: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd43};  // TO1(0)
-                6 * 1024 + 0 * 64 + 30: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd2, 6'd41};  // TD(2,0)
-                6 * 1024 + 0 * 64 + 31: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd45};  // TO1(2)
-                6 * 1024 + 0 * 64 + 32: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd55};  // W2(0)
-                6 * 1024 + 0 * 64 + 33: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd59};  // W3(1)
-                6 * 1024 + 1 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd2};  // PI1(1)
-                6 * 1024 + 1 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd8};  // PI2(1)
-                6 * 1024 + 1 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd14};  // PI3(1)
-                6 * 1024 + 1 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd20};  // PD(0,1)
-                6 * 1024 + 1 * 64 +  7: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd11};  // PI2(4)
-                6 * 1024 + 1 * 64 +  8: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd17};  // PI3(4)
-                6 * 1024 + 1 * 64 + 10: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd26};  // AL(0,1)
-                6 * 1024 + 1 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd32};  // GA(0,1)
-                6 * 1024 + 1 * 64 + 27: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd35};  // GA(2,0)
-                6 * 1024 + 1 * 64 + 28: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd2, 6'd38};  // TD(0,1)
-                6 * 1024 + 1 * 64 + 29: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd46};  // TO2(0)
-                6 * 1024 + 1 * 64 + 30: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd2, 6'd42};  // TD(2,1)
-                6 * 1024 + 1 * 64 + 31: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd48};  // TO2(2)
-                6 * 1024 + 1 * 64 + 32: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd58};  // W3(0)
-                6 * 1024 + 1 * 64 + 33: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd54};  // W1(2)
-                6 * 1024 + 2 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd3};  // PI1(2)
-                6 * 1024 + 2 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd9};  // PI2(2)
-                6 * 1024 + 2 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd15};  // PI3(2)
-                6 * 1024 + 2 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd21};  // PD(1,0)
-                6 * 1024 + 2 * 64 +  7: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd6};  // PI1(5)
-                6 * 1024 + 2 * 64 +  8: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd24};  // PD(2,1)
-                6 * 1024 + 2 * 64 + 10: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd27};  // AL(1,0)
-                6 * 1024 + 2 * 64 + 11: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd30};  // AL(2,1)
-                6 * 1024 + 2 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd33};  // GA(1,0)
-                6 * 1024 + 2 * 64 + 28: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd2, 6'd39};  // TD(1,0)
-                6 * 1024 + 2 * 64 + 29: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd49};  // TO3(0)
-                6 * 1024 + 2 * 64 + 30: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd47};  // TO2(1)
-                6 * 1024 + 2 * 64 + 31: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd51};  // TO3(2)
-                6 * 1024 + 2 * 64 + 32: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd53};  // W1(1)
-                6 * 1024 + 2 * 64 + 33: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd57};  // W2(2)
-                6 * 1024 + 3 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd4};  // PI1(3)
-                6 * 1024 + 3 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd10};  // PI2(3)
-                6 * 1024 + 3 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd16};  // PI3(3)
-                6 * 1024 + 3 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd22};  // PD(1,1)
-                6 * 1024 + 3 * 64 +  7: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd12};  // PI2(5)
-                6 * 1024 + 3 * 64 +  8: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd18};  // PI3(5)
-                6 * 1024 + 3 * 64 + 10: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd28};  // AL(1,1)
-                6 * 1024 + 3 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd34};  // GA(1,1)
-                6 * 1024 + 3 * 64 + 27: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd36};  // GA(2,1)
-                6 * 1024 + 3 * 64 + 28: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd2, 6'd40};  // TD(1,1)
-                6 * 1024 + 3 * 64 + 29: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd44};  // TO1(1)
-                6 * 1024 + 3 * 64 + 30: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd50};  // TO3(1)
-                6 * 1024 + 3 * 64 + 31: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd52};  // W1(0)
-                6 * 1024 + 3 * 64 + 32: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd56};  // W2(1)
-                6 * 1024 + 3 * 64 + 33: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd60};  // W3(2)
-                7 * 1024 + 0 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd1};  // PI1(0)
-                7 * 1024 + 0 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd7};  // PI2(0)
-                7 * 1024 + 0 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd13};  // PI3(0)
-                7 * 1024 + 0 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd19};  // PD(0,0)
-                7 * 1024 + 0 * 64 +  7: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd18};  // PI3(5)
-                7 * 1024 + 0 * 64 + 10: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd29};  // AL(2,0)
-                7 * 1024 + 0 * 64 + 21: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd32};  // GA(0,1)
-                7 * 1024 + 0 * 64 + 24: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd2, 6'd38};  // TD(0,1)
-                7 * 1024 + 0 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd52};  // W1(0)
-                7 * 1024 + 0 * 64 + 26: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd55};  // W2(0)
-                7 * 1024 + 0 * 64 + 27: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd58};  // W3(0)
-                7 * 1024 + 0 * 64 + 28: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd54};  // W1(2)
-                7 * 1024 + 1 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd2};  // PI1(1)
-                7 * 1024 + 1 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd8};  // PI2(1)
-                7 * 1024 + 1 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd14};  // PI3(1)
-                7 * 1024 + 1 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd20};  // PD(0,1)
-                7 * 1024 + 1 * 64 +  7: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd23};  // PD(2,0)
-                7 * 1024 + 1 * 64 +  9: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd25};  // AL(0,0)
-                7 * 1024 + 1 * 64 + 21: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd33};  // GA(1,0)
-                7 * 1024 + 1 * 64 + 23: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd2, 6'd37};  // TD(0,0)
-                7 * 1024 + 1 * 64 + 24: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd2, 6'd39};  // TD(1,0)
-                7 * 1024 + 1 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd53};  // W1(1)
-                7 * 1024 + 1 * 64 + 26: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd56};  // W2(1)
-                7 * 1024 + 1 * 64 + 27: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd59};  // W3(1)
-                7 * 1024 + 1 * 64 + 28: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd57};  // W2(2)
-                7 * 1024 + 2 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd3};  // PI1(2)
-                7 * 1024 + 2 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd9};  // PI2(2)
-                7 * 1024 + 2 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd15};  // PI3(2)
-                7 * 1024 + 2 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd21};  // PD(1,0)
-                7 * 1024 + 2 * 64 +  7: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd24};  // PD(2,1)
-                7 * 1024 + 2 * 64 +  9: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd26};  // AL(0,1)
-                7 * 1024 + 2 * 64 + 21: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd34};  // GA(1,1)
-                7 * 1024 + 2 * 64 + 23: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd2, 6'd43};  // TO1(0)
-                7 * 1024 + 2 * 64 + 24: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd2, 6'd40};  // TD(1,1)
-                7 * 1024 + 2 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd46};  // TO2(0)
-                7 * 1024 + 2 * 64 + 26: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd49};  // TO3(0)
-                7 * 1024 + 2 * 64 + 28: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd60};  // W3(2)
-                7 * 1024 + 3 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd4};  // PI1(3)
-                7 * 1024 + 3 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd10};  // PI2(3)
-                7 * 1024 + 3 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd16};  // PI3(3)
-                7 * 1024 + 3 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd22};  // PD(1,1)
-                7 * 1024 + 3 * 64 +  9: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd27};  // AL(1,0)
-                7 * 1024 + 3 * 64 + 20: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd31};  // GA(0,0)
-                7 * 1024 + 3 * 64 + 21: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd35};  // GA(2,0)
-                7 * 1024 + 3 * 64 + 23: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd44};  // TO1(1)
-                7 * 1024 + 3 * 64 + 24: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd2, 6'd41};  // TD(2,0)
-                7 * 1024 + 3 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd47};  // TO2(1)
-                7 * 1024 + 3 * 64 + 26: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd50};  // TO3(1)
-                7 * 1024 + 4 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd5};  // PI1(4)
-                7 * 1024 + 4 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd11};  // PI2(4)
-                7 * 1024 + 4 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd17};  // PI3(4)
-                7 * 1024 + 4 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd6};  // PI1(5)
-                7 * 1024 + 4 * 64 +  7: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd12};  // PI2(5)
-                7 * 1024 + 4 * 64 +  9: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd28};  // AL(1,1)
-                7 * 1024 + 4 * 64 + 10: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd30};  // AL(2,1)
-                7 * 1024 + 4 * 64 + 21: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd36};  // GA(2,1)
-                7 * 1024 + 4 * 64 + 24: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd2, 6'd42};  // TD(2,1)
-                7 * 1024 + 4 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd45};  // TO1(2)
-                7 * 1024 + 4 * 64 + 26: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd48};  // TO2(2)
-                7 * 1024 + 4 * 64 + 27: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd51};  // TO3(2)
-                8 * 1024 + 0 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd1};  // PI1(0)
-                8 * 1024 + 0 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd7};  // PI2(0)
-                8 * 1024 + 0 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd13};  // PI3(0)
-                8 * 1024 + 0 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd19};  // PD(0,0)
-                8 * 1024 + 0 * 64 + 10: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd25};  // AL(0,0)
-                8 * 1024 + 0 * 64 + 19: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd31};  // GA(0,0)
-                8 * 1024 + 0 * 64 + 23: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd37};  // TD(0,0)
-                8 * 1024 + 0 * 64 + 24: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd43};  // TO1(0)
-                8 * 1024 + 0 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd46};  // TO2(0)
-                8 * 1024 + 0 * 64 + 26: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd49};  // TO3(0)
-                8 * 1024 + 1 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd2};  // PI1(1)
-                8 * 1024 + 1 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd8};  // PI2(1)
-                8 * 1024 + 1 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd14};  // PI3(1)
-                8 * 1024 + 1 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd20};  // PD(0,1)
-                8 * 1024 + 1 * 64 + 10: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd26};  // AL(0,1)
-                8 * 1024 + 1 * 64 + 19: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd32};  // GA(0,1)
-                8 * 1024 + 1 * 64 + 23: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd38};  // TD(0,1)
-                8 * 1024 + 1 * 64 + 24: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd44};  // TO1(1)
-                8 * 1024 + 1 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd47};  // TO2(1)
-                8 * 1024 + 1 * 64 + 26: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd50};  // TO3(1)
-                8 * 1024 + 2 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd3};  // PI1(2)
-                8 * 1024 + 2 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd9};  // PI2(2)
-                8 * 1024 + 2 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd15};  // PI3(2)
-                8 * 1024 + 2 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd21};  // PD(1,0)
-                8 * 1024 + 2 * 64 + 10: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd27};  // AL(1,0)
-                8 * 1024 + 2 * 64 + 19: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd33};  // GA(1,0)
-                8 * 1024 + 2 * 64 + 23: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd39};  // TD(1,0)
-                8 * 1024 + 2 * 64 + 24: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd45};  // TO1(2)
-                8 * 1024 + 2 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd48};  // TO2(2)
-                8 * 1024 + 2 * 64 + 26: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd51};  // TO3(2)
-                8 * 1024 + 3 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd4};  // PI1(3)
-                8 * 1024 + 3 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd10};  // PI2(3)
-                8 * 1024 + 3 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd16};  // PI3(3)
-                8 * 1024 + 3 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd22};  // PD(1,1)
-                8 * 1024 + 3 * 64 + 10: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd28};  // AL(1,1)
-                8 * 1024 + 3 * 64 + 19: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd34};  // GA(1,1)
-                8 * 1024 + 3 * 64 + 23: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd40};  // TD(1,1)
-                8 * 1024 + 3 * 64 + 24: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd52};  // W1(0)
-                8 * 1024 + 3 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd55};  // W2(0)
-                8 * 1024 + 3 * 64 + 26: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd58};  // W3(0)
-                8 * 1024 + 4 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd5};  // PI1(4)
-                8 * 1024 + 4 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd11};  // PI2(4)
-                8 * 1024 + 4 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd17};  // PI3(4)
-                8 * 1024 + 4 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd23};  // PD(2,0)
-                8 * 1024 + 4 * 64 + 10: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd29};  // AL(2,0)
-                8 * 1024 + 4 * 64 + 19: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd35};  // GA(2,0)
-                8 * 1024 + 4 * 64 + 23: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd41};  // TD(2,0)
-                8 * 1024 + 4 * 64 + 24: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd53};  // W1(1)
-                8 * 1024 + 4 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd56};  // W2(1)
-                8 * 1024 + 4 * 64 + 26: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd59};  // W3(1)
-                8 * 1024 + 5 * 64 +  3: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd0, 6'd6};  // PI1(5)
-                8 * 1024 + 5 * 64 +  4: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd12};  // PI2(5)
-                8 * 1024 + 5 * 64 +  5: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd18};  // PI3(5)
-                8 * 1024 + 5 * 64 +  6: lane_op = {5'd0, 1'b1, 1'b0, 1'b0, 2'd0, 6'd24};  // PD(2,1)
-                8 * 1024 + 5 * 64 + 10: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd30};  // AL(2,1)
-                8 * 1024 + 5 * 64 + 19: lane_op = {5'd0, 1'b0, 1'b0, 1'b0, 2'd1, 6'd36};  // GA(2,1)
-                8 * 1024 + 5 * 64 + 23: lane_op = {5'd0, 1'b0, 1'b0, 1'b1, 2'd2, 6'd42};  // TD(2,1)
-                8 * 1024 + 5 * 64 + 24: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd54};  // W1(2)
-                8 * 1024 + 5 * 64 + 25: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd57};  // W2(2)
-                8 * 1024 + 5 * 64 + 26: lane_op = {5'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd60};  // W3(2)
-                default: lane_op = 16'd0;
-            endcase
-        end
-    endfunction
-
-    // Accumulator writes by lane count, lane and offset: result and mode of Q, then of I
-    // (mode 1 loads the product, 2 adds it, 3 loads it with the result base)
-    function [11:0] lane_acc;
-        input integer lanes;
-        input integer lane;
-        input integer offset;
-        begin
-            case (lanes * 1024 + lane * 64 + offset)
-                6 * 1024 + 0 * 64 +  6: lane_acc = {4'd0, 2'd3, 4'd0, 2'd3};
-                6 * 1024 + 0 * 64 +  7: lane_acc = {4'd0, 2'd2, 4'd0, 2'd0};
-                6 * 1024 + 0 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd0, 2'd2};
-                6 * 1024 + 0 * 64 + 10: lane_acc = {4'd2, 2'd3, 4'd2, 2'd3};
-                6 * 1024 + 0 * 64 + 13: lane_acc = {4'd0, 2'd0, 4'd3, 2'd3};
-                6 * 1024 + 1 * 64 +  6: lane_acc = {4'd0, 2'd1, 4'd0, 2'd1};
-                6 * 1024 + 1 * 64 +  7: lane_acc = {4'd0, 2'd2, 4'd0, 2'd0};
-                6 * 1024 + 1 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd0, 2'd2};
-                6 * 1024 + 1 * 64 + 10: lane_acc = {4'd2, 2'd1, 4'd0, 2'd0};
-                6 * 1024 + 1 * 64 + 13: lane_acc = {4'd0, 2'd0, 4'd3, 2'd1};
-                6 * 1024 + 2 * 64 +  6: lane_acc = {4'd1, 2'd3, 4'd1, 2'd3};
-                6 * 1024 + 2 * 64 +  7: lane_acc = {4'd1, 2'd2, 4'd0, 2'd0};
-                6 * 1024 + 2 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd1, 2'd2};
-                6 * 1024 + 2 * 64 + 10: lane_acc = {4'd2, 2'd1, 4'd2, 2'd1};
-                6 * 1024 + 2 * 64 + 13: lane_acc = {4'd0, 2'd0, 4'd3, 2'd1};
-                6 * 1024 + 2 * 64 + 35: lane_acc = {4'd11, 2'd3, 4'd11, 2'd3};
-                6 * 1024 + 3 * 64 +  6: lane_acc = {4'd1, 2'd1, 4'd1, 2'd1};
-                6 * 1024 + 3 * 64 +  7: lane_acc = {4'd1, 2'd2, 4'd0, 2'd0};
-                6 * 1024 + 3 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd1, 2'd2};
-                6 * 1024 + 3 * 64 + 10: lane_acc = {4'd2, 2'd1, 4'd0, 2'd0};
-                6 * 1024 + 3 * 64 + 13: lane_acc = {4'd0, 2'd0, 4'd3, 2'd1};
-                6 * 1024 + 3 * 64 + 32: lane_acc = {4'd8, 2'd3, 4'd8, 2'd3};
-                6 * 1024 + 3 * 64 + 34: lane_acc = {4'd10, 2'd3, 4'd10, 2'd3};
-                6 * 1024 + 3 * 64 + 35: lane_acc = {4'd11, 2'd1, 4'd0, 2'd0};
-                7 * 1024 + 0 * 64 +  6: lane_acc = {4'd0, 2'd3, 4'd0, 2'd3};
-                7 * 1024 + 0 * 64 +  7: lane_acc = {4'd0, 2'd2, 4'd0, 2'd0};
-                7 * 1024 + 0 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd0, 2'd2};
-                7 * 1024 + 0 * 64 + 28: lane_acc = {4'd10, 2'd3, 4'd10, 2'd3};
-                7 * 1024 + 0 * 64 + 29: lane_acc = {4'd10, 2'd2, 4'd0, 2'd0};
-                7 * 1024 + 0 * 64 + 30: lane_acc = {4'd0, 2'd0, 4'd10, 2'd2};
-                7 * 1024 + 1 * 64 +  6: lane_acc = {4'd0, 2'd1, 4'd0, 2'd1};
-                7 * 1024 + 1 * 64 +  7: lane_acc = {4'd0, 2'd2, 4'd0, 2'd0};
-                7 * 1024 + 1 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd0, 2'd2};
-                7 * 1024 + 1 * 64 + 12: lane_acc = {4'd0, 2'd0, 4'd3, 2'd3};
-                7 * 1024 + 1 * 64 + 26: lane_acc = {4'd0, 2'd0, 4'd4, 2'd3};
-                7 * 1024 + 1 * 64 + 28: lane_acc = {4'd11, 2'd3, 4'd11, 2'd3};
-                7 * 1024 + 1 * 64 + 29: lane_acc = {4'd11, 2'd2, 4'd0, 2'd0};
-                7 * 1024 + 1 * 64 + 30: lane_acc = {4'd0, 2'd0, 4'd11, 2'd2};
-                7 * 1024 + 2 * 64 +  6: lane_acc = {4'd1, 2'd3, 4'd1, 2'd3};
-                7 * 1024 + 2 * 64 +  7: lane_acc = {4'd1, 2'd2, 4'd0, 2'd0};
-                7 * 1024 + 2 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd1, 2'd2};
-                7 * 1024 + 2 * 64 + 12: lane_acc = {4'd0, 2'd0, 4'd3, 2'd1};
-                7 * 1024 + 2 * 64 + 26: lane_acc = {4'd7, 2'd3, 4'd7, 2'd3};
-                7 * 1024 + 2 * 64 + 28: lane_acc = {4'd7, 2'd2, 4'd0, 2'd0};
-                7 * 1024 + 2 * 64 + 29: lane_acc = {4'd0, 2'd0, 4'd7, 2'd2};
-                7 * 1024 + 3 * 64 +  6: lane_acc = {4'd1, 2'd1, 4'd1, 2'd1};
-                7 * 1024 + 3 * 64 +  7: lane_acc = {4'd1, 2'd2, 4'd0, 2'd0};
-                7 * 1024 + 3 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd1, 2'd2};
-                7 * 1024 + 3 * 64 + 12: lane_acc = {4'd0, 2'd0, 4'd3, 2'd1};
-                7 * 1024 + 3 * 64 + 26: lane_acc = {4'd8, 2'd3, 4'd8, 2'd3};
-                7 * 1024 + 3 * 64 + 28: lane_acc = {4'd8, 2'd2, 4'd0, 2'd0};
-                7 * 1024 + 3 * 64 + 29: lane_acc = {4'd0, 2'd0, 4'd8, 2'd2};
-                7 * 1024 + 4 * 64 +  6: lane_acc = {4'd2, 2'd3, 4'd2, 2'd3};
-                7 * 1024 + 4 * 64 +  7: lane_acc = {4'd2, 2'd2, 4'd0, 2'd0};
-                7 * 1024 + 4 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd2, 2'd2};
-                7 * 1024 + 4 * 64 +  9: lane_acc = {4'd2, 2'd2, 4'd2, 2'd2};
-                7 * 1024 + 4 * 64 + 12: lane_acc = {4'd0, 2'd0, 4'd3, 2'd1};
-                7 * 1024 + 4 * 64 + 28: lane_acc = {4'd9, 2'd3, 4'd9, 2'd3};
-                7 * 1024 + 4 * 64 + 29: lane_acc = {4'd9, 2'd2, 4'd0, 2'd0};
-                7 * 1024 + 4 * 64 + 30: lane_acc = {4'd0, 2'd0, 4'd9, 2'd2};
-                8 * 1024 + 0 * 64 +  6: lane_acc = {4'd0, 2'd3, 4'd0, 2'd3};
-                8 * 1024 + 0 * 64 +  7: lane_acc = {4'd0, 2'd2, 4'd0, 2'd0};
-                8 * 1024 + 0 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd0, 2'd2};
-                8 * 1024 + 0 * 64 + 27: lane_acc = {4'd7, 2'd3, 4'd7, 2'd3};
-                8 * 1024 + 0 * 64 + 28: lane_acc = {4'd7, 2'd2, 4'd0, 2'd0};
-                8 * 1024 + 0 * 64 + 29: lane_acc = {4'd0, 2'd0, 4'd7, 2'd2};
-                8 * 1024 + 1 * 64 +  6: lane_acc = {4'd0, 2'd1, 4'd0, 2'd1};
-                8 * 1024 + 1 * 64 +  7: lane_acc = {4'd0, 2'd2, 4'd0, 2'd0};
-                8 * 1024 + 1 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd0, 2'd2};
-                8 * 1024 + 1 * 64 + 27: lane_acc = {4'd8, 2'd3, 4'd8, 2'd3};
-                8 * 1024 + 1 * 64 + 28: lane_acc = {4'd8, 2'd2, 4'd0, 2'd0};
-                8 * 1024 + 1 * 64 + 29: lane_acc = {4'd0, 2'd0, 4'd8, 2'd2};
-                8 * 1024 + 2 * 64 +  6: lane_acc = {4'd1, 2'd3, 4'd1, 2'd3};
-                8 * 1024 + 2 * 64 +  7: lane_acc = {4'd1, 2'd2, 4'd0, 2'd0};
-                8 * 1024 + 2 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd1, 2'd2};
-                8 * 1024 + 2 * 64 + 27: lane_acc = {4'd9, 2'd3, 4'd9, 2'd3};
-                8 * 1024 + 2 * 64 + 28: lane_acc = {4'd9, 2'd2, 4'd0, 2'd0};
-                8 * 1024 + 2 * 64 + 29: lane_acc = {4'd0, 2'd0, 4'd9, 2'd2};
-                8 * 1024 + 3 * 64 +  6: lane_acc = {4'd1, 2'd1, 4'd1, 2'd1};
-                8 * 1024 + 3 * 64 +  7: lane_acc = {4'd1, 2'd2, 4'd0, 2'd0};
-                8 * 1024 + 3 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd1, 2'd2};
-                8 * 1024 + 3 * 64 + 27: lane_acc = {4'd10, 2'd3, 4'd10, 2'd3};
-                8 * 1024 + 3 * 64 + 28: lane_acc = {4'd10, 2'd2, 4'd0, 2'd0};
-                8 * 1024 + 3 * 64 + 29: lane_acc = {4'd0, 2'd0, 4'd10, 2'd2};
-                8 * 1024 + 4 * 64 +  6: lane_acc = {4'd2, 2'd3, 4'd2, 2'd3};
-                8 * 1024 + 4 * 64 +  7: lane_acc = {4'd2, 2'd2, 4'd0, 2'd0};
-                8 * 1024 + 4 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd2, 2'd2};
-                8 * 1024 + 4 * 64 + 27: lane_acc = {4'd11, 2'd3, 4'd11, 2'd3};
-                8 * 1024 + 4 * 64 + 28: lane_acc = {4'd11, 2'd2, 4'd0, 2'd0};
-                8 * 1024 + 4 * 64 + 29: lane_acc = {4'd0, 2'd0, 4'd11, 2'd2};
-                8 * 1024 + 5 * 64 +  6: lane_acc = {4'd2, 2'd1, 4'd2, 2'd1};
-                8 * 1024 + 5 * 64 +  7: lane_acc = {4'd2, 2'd2, 4'd0, 2'd0};
-                8 * 1024 + 5 * 64 +  8: lane_acc = {4'd0, 2'd0, 4'd2, 2'd2};
-                8 * 1024 + 5 * 64 + 27: lane_acc = {4'd12, 2'd3, 4'd12, 2'd3};
-                8 * 1024 + 5 * 64 + 28: lane_acc = {4'd12, 2'd2, 4'd0, 2'd0};
-                8 * 1024 + 5 * 64 + 29: lane_acc = {4'd0, 2'd0, 4'd12, 2'd2};
-                default: lane_acc = 12'd0;
-            endcase
-        end
-    endfunction
-
-    // Merges: offset, I from accumulators and from products, Q likewise, home lanes of I and Q
-    function [35:0] merge_at;
-        input integer lanes;
-        input integer result;
-        begin
-            case (lanes * 16 + result)
-                6 * 16 +  0: merge_at = {6'd9, 6'b000010, 6'b000001, 6'b000010, 6'b000010, 3'd0, 3'd0};  // PI0
-                6 * 16 +  1: merge_at = {6'd9, 6'b001000, 6'b000100, 6'b001000, 6'b001000, 3'd2, 3'd2};  // PI1
-                6 * 16 +  2: merge_at = {6'd11, 6'b000100, 6'b001011, 6'b001110, 6'b000100, 3'd0, 3'd0};  // PI2
-                6 * 16 +  3: merge_at = {6'd14, 6'b001110, 6'b000101, 6'b000000, 6'b000000, 3'd0, 3'd7};  // V
-                6 * 16 +  4: merge_at = {6'd31, 6'b000000, 6'b000011, 6'b000000, 6'b000000, 3'd7, 3'd7};  // TD0
-                6 * 16 +  5: merge_at = {6'd31, 6'b000000, 6'b001100, 6'b000000, 6'b000000, 3'd7, 3'd7};  // TD1
-                6 * 16 +  6: merge_at = {6'd33, 6'b000000, 6'b000011, 6'b000000, 6'b000000, 3'd7, 3'd7};  // TD2
-                6 * 16 +  7: merge_at = {6'd32, 6'b000000, 6'b000101, 6'b000000, 6'b000011, 3'd7, 3'd7};  // TO0
-                6 * 16 +  8: merge_at = {6'd33, 6'b000000, 6'b001000, 6'b000000, 6'b000100, 3'd3, 3'd3};  // TO1
-                6 * 16 +  9: merge_at = {6'd34, 6'b000000, 6'b000101, 6'b000000, 6'b000011, 3'd7, 3'd7};  // TO2
-                6 * 16 + 10: merge_at = {6'd35, 6'b000000, 6'b000010, 6'b000000, 6'b000001, 3'd3, 3'd3};  // W0
-                6 * 16 + 11: merge_at = {6'd36, 6'b000000, 6'b000001, 6'b001000, 6'b000000, 3'd2, 3'd2};  // W1
-                6 * 16 + 12: merge_at = {6'd36, 6'b000000, 6'b001010, 6'b000000, 6'b000110, 3'd7, 3'd7};  // W2
-                7 * 16 +  0: merge_at = {6'd9, 6'b000010, 6'b000001, 6'b000010, 6'b000010, 3'd0, 3'd0};  // PI0
-                7 * 16 +  1: merge_at = {6'd9, 6'b001000, 6'b000100, 6'b001000, 6'b001000, 3'd2, 3'd2};  // PI1
-                7 * 16 +  2: merge_at = {6'd10, 6'b000000, 6'b000011, 6'b000000, 6'b010100, 3'd4, 3'd4};  // PI2
-                7 * 16 +  3: merge_at = {6'd13, 6'b011100, 6'b010001, 6'b000000, 6'b000000, 3'd1, 3'd7};  // V
-                7 * 16 +  4: merge_at = {6'd27, 6'b000000, 6'b000001, 6'b000000, 6'b000000, 3'd1, 3'd7};  // TD0
-                7 * 16 +  5: merge_at = {6'd27, 6'b000000, 6'b000110, 6'b000000, 6'b000000, 3'd7, 3'd7};  // TD1
-                7 * 16 +  6: merge_at = {6'd27, 6'b000000, 6'b011000, 6'b000000, 6'b000000, 3'd7, 3'd7};  // TD2
-                7 * 16 +  7: merge_at = {6'd30, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 3'd2, 3'd2};  // TO0
-                7 * 16 +  8: merge_at = {6'd30, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 3'd3, 3'd3};  // TO1
-                7 * 16 +  9: merge_at = {6'd31, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 3'd4, 3'd4};  // TO2
-                7 * 16 + 10: merge_at = {6'd31, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 3'd0, 3'd0};  // W0
-                7 * 16 + 11: merge_at = {6'd31, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 3'd1, 3'd1};  // W1
-                7 * 16 + 12: merge_at = {6'd31, 6'b000000, 6'b000101, 6'b000000, 6'b000011, 3'd7, 3'd7};  // W2
-                8 * 16 +  0: merge_at = {6'd9, 6'b000010, 6'b000001, 6'b000010, 6'b000010, 3'd0, 3'd0};  // PI0
-                8 * 16 +  1: merge_at = {6'd9, 6'b001000, 6'b000100, 6'b001000, 6'b001000, 3'd2, 3'd2};  // PI1
-                8 * 16 +  2: merge_at = {6'd9, 6'b100000, 6'b010000, 6'b100000, 6'b100000, 3'd4, 3'd4};  // PI2
-                8 * 16 +  3: merge_at = {6'd13, 6'b000000, 6'b111111, 6'b000000, 6'b000000, 3'd7, 3'd7};  // V
-                8 * 16 +  4: merge_at = {6'd26, 6'b000000, 6'b000011, 6'b000000, 6'b000000, 3'd7, 3'd7};  // TD0
-                8 * 16 +  5: merge_at = {6'd26, 6'b000000, 6'b001100, 6'b000000, 6'b000000, 3'd7, 3'd7};  // TD1
-                8 * 16 +  6: merge_at = {6'd26, 6'b000000, 6'b110000, 6'b000000, 6'b000000, 3'd7, 3'd7};  // TD2
-                8 * 16 +  7: merge_at = {6'd30, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 3'd0, 3'd0};  // TO0
-                8 * 16 +  8: merge_at = {6'd30, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 3'd1, 3'd1};  // TO1
-                8 * 16 +  9: merge_at = {6'd30, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 3'd2, 3'd2};  // TO2
-                8 * 16 + 10: merge_at = {6'd30, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 3'd3, 3'd3};  // W0
-                8 * 16 + 11: merge_at = {6'd30, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 3'd4, 3'd4};  // W1
-                8 * 16 + 12: merge_at = {6'd30, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 3'd5, 3'd5};  // W2
-                default: merge_at = 36'd0;
-            endcase
-        end
-    endfunction
-
-    // Gain products: lane and offset of the finisher for k_i, I then Q
-    function [8:0] gain_at;
-        input integer lanes;
-        input integer index;
-        begin
-            case (lanes * 8 + index)
-                6 * 8 + 0: gain_at = {3'd0, 6'd28};
-                6 * 8 + 1: gain_at = {3'd1, 6'd28};
-                6 * 8 + 2: gain_at = {3'd2, 6'd28};
-                6 * 8 + 3: gain_at = {3'd3, 6'd28};
-                6 * 8 + 4: gain_at = {3'd1, 6'd30};
-                6 * 8 + 5: gain_at = {3'd3, 6'd30};
-                7 * 8 + 0: gain_at = {3'd3, 6'd23};
-                7 * 8 + 1: gain_at = {3'd0, 6'd24};
-                7 * 8 + 2: gain_at = {3'd1, 6'd24};
-                7 * 8 + 3: gain_at = {3'd2, 6'd24};
-                7 * 8 + 4: gain_at = {3'd3, 6'd24};
-                7 * 8 + 5: gain_at = {3'd4, 6'd24};
-                8 * 8 + 0: gain_at = {3'd0, 6'd22};
-                8 * 8 + 1: gain_at = {3'd1, 6'd22};
-                8 * 8 + 2: gain_at = {3'd2, 6'd22};
-                8 * 8 + 3: gain_at = {3'd3, 6'd22};
-                8 * 8 + 4: gain_at = {3'd4, 6'd22};
-                8 * 8 + 5: gain_at = {3'd5, 6'd22};
-                default: gain_at = 9'd0;
-            endcase
-        end
-    endfunction
-
-    // Division: unit and start offset for T00, T11, T22, T01, T02, T12 (I then Q)
-    function [7:0] divide_at;
-        input integer lanes;
-        input integer index;
-        begin
-            case (lanes * 16 + index)
-                6 * 16 + 0: divide_at = {2'd0, 6'd32};  // T00
-                6 * 16 + 1: divide_at = {2'd1, 6'd32};  // T11
-                6 * 16 + 2: divide_at = {2'd0, 6'd34};  // T22
-                6 * 16 + 3: divide_at = {2'd0, 6'd33};  // T01I
-                6 * 16 + 4: divide_at = {2'd1, 6'd33};  // T01Q
-                6 * 16 + 5: divide_at = {2'd1, 6'd34};  // T02I
-                6 * 16 + 6: divide_at = {2'd2, 6'd34};  // T02Q
-                6 * 16 + 7: divide_at = {2'd0, 6'd35};  // T12I
-                6 * 16 + 8: divide_at = {2'd1, 6'd35};  // T12Q
-                7 * 16 + 0: divide_at = {2'd0, 6'd28};  // T00
-                7 * 16 + 1: divide_at = {2'd1, 6'd28};  // T11
-                7 * 16 + 2: divide_at = {2'd0, 6'd29};  // T22
-                7 * 16 + 3: divide_at = {2'd0, 6'd31};  // T01I
-                7 * 16 + 4: divide_at = {2'd1, 6'd31};  // T01Q
-                7 * 16 + 5: divide_at = {2'd0, 6'd32};  // T02I
-                7 * 16 + 6: divide_at = {2'd1, 6'd32};  // T02Q
-                7 * 16 + 7: divide_at = {2'd0, 6'd33};  // T12I
-                7 * 16 + 8: divide_at = {2'd1, 6'd33};  // T12Q
-                8 * 16 + 0: divide_at = {2'd0, 6'd27};  // T00
-                8 * 16 + 1: divide_at = {2'd1, 6'd27};  // T11
-                8 * 16 + 2: divide_at = {2'd0, 6'd28};  // T22
-                8 * 16 + 3: divide_at = {2'd0, 6'd31};  // T01I
-                8 * 16 + 4: divide_at = {2'd1, 6'd31};  // T01Q
-                8 * 16 + 5: divide_at = {2'd0, 6'd32};  // T02I
-                8 * 16 + 6: divide_at = {2'd1, 6'd32};  // T02Q
-                8 * 16 + 7: divide_at = {2'd0, 6'd33};  // T12I
-                8 * 16 + 8: divide_at = {2'd1, 6'd33};  // T12Q
-                default: divide_at = 8'd0;
-            endcase
-        end
-    endfunction
+    // Schedule tables
+`include "rtl/update_schedule.vh"
 
     // Pack the tables for the crossbar and the sum tree
-    function [6*OFFS*16-1:0] pack_ops;
+    function automatic [6*OFFS*16-1:0] pack_ops;
         input integer lanes;
         integer l;
         integer o;
@@ -492,29 +77,29 @@ module update_seq #(
         end
     endfunction
 
-    function [6*OFFS*12-1:0] pack_acc;
+    function automatic [12*OFFS*20-1:0] pack_acc;
         input integer lanes;
-        integer l;
+        integer u;
         integer o;
         begin
-            pack_acc = {6*OFFS*12{1'b0}};
-            for (l = 0; l < 6; l = l + 1)
+            pack_acc = 0;
+            for (u = 0; u < 12; u = u + 1)
                 for (o = 0; o < OFFS; o = o + 1)
-                    pack_acc[(l*OFFS+o)*12 +: 12] = lane_acc(lanes, l, o);
+                    pack_acc[(u*OFFS+o)*20 +: 20] = unit_acc(lanes, u, o);
         end
     endfunction
 
-    function [13*36-1:0] pack_merge;
+    function automatic [13*16-1:0] pack_merge;
         input integer lanes;
         integer r;
         begin
-            pack_merge = {13*36{1'b0}};
+            pack_merge = {13*16{1'b0}};
             for (r = 0; r < 13; r = r + 1)
-                pack_merge[r*36 +: 36] = merge_at(lanes, r);
+                pack_merge[r*16 +: 16] = merge_at(lanes, r);
         end
     endfunction
 
-    function [6*9-1:0] pack_gain;
+    function automatic [6*9-1:0] pack_gain;
         input integer lanes;
         integer n;
         begin
@@ -524,7 +109,7 @@ module update_seq #(
         end
     endfunction
 
-    function [9*8-1:0] pack_div;
+    function automatic [9*8-1:0] pack_div;
         input integer lanes;
         integer n;
         begin
@@ -535,17 +120,17 @@ module update_seq #(
     endfunction
 
     localparam [6*OFFS*16-1:0] OP_TABLE    = pack_ops(SIZE);
-    localparam [6*OFFS*12-1:0] ACC_TABLE   = pack_acc(SIZE);
-    localparam [13*36-1:0]     MERGE_TABLE = pack_merge(SIZE);
+    localparam [12*OFFS*20-1:0] ACC_TABLE  = pack_acc(SIZE);
+    localparam [13*16-1:0]     MERGE_TABLE = pack_merge(SIZE);
     localparam [6*9-1:0]       GAIN_TABLE  = pack_gain(SIZE);
     localparam [9*8-1:0]       DIV_TABLE   = pack_div(SIZE);
 
-    localparam integer V_OFF   = {26'd0, MERGE_TABLE[3*36+30 +: 6]};
+    localparam integer V_OFF   = {26'd0, MERGE_TABLE[3*16+10 +: 6]};
     localparam integer NEG_OFF = V_OFF + 6;
     localparam integer XFER    = WC - II + 1;
 
     // An event at offset o of the update o cycles after its start
-    function hit;
+    function automatic hit;
         input [3:0]   slot_now;
         input [2:0]   valid;
         input integer offset;
@@ -794,7 +379,7 @@ module update_seq #(
     wire [119:0] w_new;
     wire [2:0]   w_load;
     wire [215:0] p_final;
-    wire [255:0] p_initial = {184'd0, cfg_delta, cfg_delta, cfg_delta};
+    wire [215:0] p_initial = {144'd0, cfg_delta, cfg_delta, cfg_delta};
 
     always @(posedge clk) begin
         if (hit(slot, rec_valid, 3))
@@ -812,27 +397,34 @@ module update_seq #(
             hist_wdata <= {hist_rdata[95:0], wait_xq, wait_xi};
     end
 
+    // Write data; the bits past the words' layout are tied to zero
+    reg  [122:0] wgt_word;
+    reg  [215:0] pmat_word;
+
     integer j;
     always @(posedge clk) begin
         if (sweep_write) begin
-            wgt_wdata <= 128'd0;
+            wgt_word <= 123'd0;
         end else if (hit(slot, rec_valid, XFER)) begin
-            wgt_wdata <= {5'd0, rec_fill[((XFER - 1) / II)*3 +: 3], w_stage1};
+            wgt_word <= {rec_fill[((XFER - 1) / II)*3 +: 3], w_stage1};
         end else begin
             for (j = 0; j < 3; j = j + 1)
                 if (w_load[j])
-                    wgt_wdata[40*j +: 40] <= w_new[40*j +: 40];
+                    wgt_word[40*j +: 40] <= w_new[40*j +: 40];
         end
     end
 
     always @(posedge clk) begin
         if (sweep_write)
-            pmat_wdata <= p_initial;
+            pmat_word <= p_initial;
         else if (hit(slot, lane_valid, XFER))
-            pmat_wdata <= {40'd0, p_stage};
+            pmat_word <= p_stage;
         else if (pmat_write)
-            pmat_wdata <= rec_neg[WC_AGE] ? p_initial : {40'd0, p_final};
+            pmat_word <= rec_neg[WC_AGE] ? p_initial : p_final;
     end
+
+    assign wgt_wdata = {5'd0, wgt_word};
+    assign pmat_wdata = {40'd0, pmat_word};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -934,8 +526,8 @@ module update_seq #(
         .cfg_k      (cfg_k),
         .cfg_floor  (cfg_floor),
         .lead       (lead),
-        .p_old      (pmat_wdata[215:0]),
-        .w_old      (wgt_wdata[119:0]),
+        .p_old      (pmat_word),
+        .w_old      (wgt_word[119:0]),
         .ast_i      (s_ast_i),
         .ast_q      (s_ast_q),
         .pi_comb    (pi_comb),
