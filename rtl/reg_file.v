@@ -102,15 +102,20 @@ module reg_file #(
         end
     end
 
-    // Write the channel masks
-    always @(posedge clk or negedge rst_n) begin
+    // Write the channel masks through a decoded word, so that every slice is constant.
+    // A variable part-select on the left was elaborated differently by the sign-off mutant reader.
+    always @(posedge clk or negedge rst_n) begin : write_mask
+        integer word;
         if (!rst_n) begin
             bypass_mask <= 256'd0;
             freeze_mask <= 256'd0;
-        end else if (write && hit_mask && access_word[3]) begin
-            freeze_mask[32 * access_word[2:0] +: 32] <= access_wdata;
         end else if (write && hit_mask) begin
-            bypass_mask[32 * access_word[2:0] +: 32] <= access_wdata;
+            for (word = 0; word < 8; word = word + 1) begin
+                if ({29'd0, access_word[2:0]} == word && access_word[3])
+                    freeze_mask[32*word +: 32] <= access_wdata;
+                if ({29'd0, access_word[2:0]} == word && !access_word[3])
+                    bypass_mask[32*word +: 32] <= access_wdata;
+            end
         end
     end
 
