@@ -166,39 +166,42 @@ Offset  Name          Access Reset        Contents
 ======= ============= ====== ============ =================================================
 
 A read of an unmapped address, or a write to an unmapped address or a
-read-only register, g ets ERROR and changes nothing. Counters are cleared
-by the core reset onl y. ``INIT`` while a sweep runs is refused with
-ERROR, like every oth er core access then.
+read-only register, gets ERROR and changes nothing. Counters are cleared
+by the core reset only. ``INIT`` while a sweep runs is refused with
+ERROR, like every other core access then.
 
-A bypassed channel st ill stores its history and fill count. A frozen
-channel is filtered b ut its weights and matrix are not updated.
+A bypassed channel still stores its history and fill count. A frozen
+channel is filtered but its weights and matrix are not updated.
 
 Resets
 ------
 
-``rst_n`` (core reset ) and ``ahb_resetn`` (fabric reset) are independent.
+``rst_n`` (core reset) and ``ahb_resetn`` (fabric reset) are independent.
 
-While ``rst_n`` is 0,  and until the initialization sweep after it has
+While ``rst_n`` is 0, and until the initialization sweep after it has
 finished:
 
-* samples are not gra nted, ``epoch`` and ``beam_sof`` are ignored while
-  ``rst_n`` is 0, and  the east outputs are 0 while ``rst_n`` is 0;
-* the core registers  take their reset values, the counters are cleared,
-  bank 0 is active an d neither bank is ready;
-* every AHB transfer  that needs the core gets ERROR and is not
-  performed. A core t ransfer already waiting on the bridge when the core
-  reset asserts compl etes with ERROR.
+* samples are not granted, ``epoch`` and ``beam_sof`` are ignored while
+  ``rst_n`` is 0, and the east outputs are 0 while ``rst_n`` is 0;
+* the core registers take their reset values, the counters are cleared,
+  bank 0 is active and neither bank is ready;
+* every AHB transfer that needs the core gets ERROR and is not
+  performed. The ``hclk`` side sees the core reset through a two-stage
+  synchronizer. A core transfer still waiting when it does completes with
+  ERROR. One that the core answered in the last three ``hclk`` cycles
+  before that completes with its normal response, although the reset
+  then clears what it wrote.
 
-Samples taken during  the sweep are refused (flagged, not counted as
-gaps). ``BRIDGE.core_ ready`` rises when the sweep has finished. The sweep
-after reset takes 256  cycles plus the reset synchronizer's two.
+Samples taken during the sweep are refused (flagged, not counted as
+gaps). ``BRIDGE.core_ready`` rises when the sweep has finished. The sweep
+after reset takes 256 cycles plus the reset synchronizer's two.
 
-While ``ahb_resetn``  is 0, ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY,
-``ahb_rdata`` is 0 an d no transfer is taken. The fabric reset does not
-touch the core, the b eam port or the beamlet bus. A core access already
-launched when the fab ric reset asserts is performed at most once, and
-never with other data  than its own. A transfer whose address phase falls
-in the first ``hclk``  cycle after ``ahb_resetn`` rises is served
+While ``ahb_resetn`` is 0, ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY,
+``ahb_rdata`` is 0 and no transfer is taken. The fabric reset does not
+touch the core, the beam port or the beamlet bus. A core access already
+launched when the fabric reset asserts is performed at most once, and
+never with other data than its own. A transfer whose address phase falls
+in the first ``hclk`` cycle after ``ahb_resetn`` rises is served
 normally.
 
 Where requests meet
