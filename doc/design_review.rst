@@ -71,3 +71,15 @@ read again against the cases above.
 * The 64-cycle window of the contract replaces "in flight or waiting".
   It depends on arrival times alone, so it is the same in the model and
   the RTL whatever the frame phase.
+* The block is larger than planned. At the first synthesis the full
+  RTL came to 67,900 cells against 33,000, and after the sum tree was
+  restructured to 58,500 (about 71,000 placed). The lanes are on plan
+  (14,100 cells). The excess lies in the accumulators and post-adders,
+  the crossbar, the steering with its two coefficient banks, and the
+  512 mask and 256 gap-flag bits, none of which scale with ``LANES``.
+  Six lanes would save about 3,500 cells (6%) and lose 64 channels, so
+  ``LANES`` stays at 8 and the planned size is corrected to the measured
+  count instead. The placed count is also above the ceiling of 66,000
+  cells that the locked limits name, while the sign-off size check (at
+  most 1.5 times that after synthesis) passes. Both misses stay listed
+  in the sign-off pending file.
