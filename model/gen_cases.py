@@ -26,6 +26,7 @@ OP_BACKGROUND = 0x08
 OP_JOIN = 0x09
 OP_IDLE_HCLK = 0x0A
 OP_MARK = 0x0B
+OP_TEST_MODE = 0x0C
 OP_HEADER = 0x0F
 
 MAGIC = 0x52464943
@@ -40,6 +41,7 @@ RESP_OKAY = 0
 RESP_ERROR = 1
 RESP_EITHER = 2
 RESP_NONE = 3
+RESP_CUT = 4
 
 # wait-state checks
 WAIT_ANY = 0
@@ -207,6 +209,11 @@ class Stream:
         assert hold >= 1
         self.emit(OP_FABRIC_RESET, hold, 0, (int(at_clk), 0, 0, 0, 0))
 
+    def test_mode(self, value):
+        assert not self.in_background
+        self.emit(OP_TEST_MODE, 0, 0, (value, 0, 0, 0, 0))
+        self.model.test_mode = bool(value)
+
     def wait_ready(self):
         assert not self.in_background
         self.emit(OP_WAIT_READY)
@@ -305,6 +312,24 @@ class Carrier:
         sky = complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise))
         ast = self.gain * taps[coarse] + sky
         return (clip16(ast.real), clip16(ast.imag)), ref
+
+
+def newton_edge(m):
+    """True where y0 dl of the reciprocal lies within y0 of a multiple of 2^25."""
+    y0 = rm.SEED[(m >> 8) & 0xFF]
+    dl = ((1 << 33) - m * y0) >> 8
+    rest = (y0 * dl) % (1 << 25)
+    return rest < y0 or rest >= (1 << 25) - y0
+
+
+def first_update_m(model, taps):
+    """Reciprocal mantissa of the first update after a sweep, while P is DELTA times I."""
+    scale = model.delta >> 7
+    alpha = 0
+    for tap in taps:
+        alpha += tap[0] * rm.sat(rm.rnd(scale * tap[0], 9), 17) + tap[1] * rm.sat(rm.rnd(scale * tap[1], 9), 17)
+    v = alpha + (1 << 28) - (1 << (28 - model.k))
+    return v >> (v.bit_length() - 17)
 
 
 def power_db(values):
@@ -427,8 +452,9 @@ def case_arrivals():
         steer(s, 1 - s.model.active, [0xFF800000, 0x00C00000, 0x00000000, 0x40000000 + s.cycle,
                                       0x01234567, 0x00010000])
 
-    # each channel again 65 cycles after its last sample, the shortest repeat the contract grants
+    # each channel again 65 cycles after its last sample, then 64, the shortest repeat the contract grants
     rounds(s, channels[:5], 12, carriers, spacing=13)
+    rounds(s, channels[:4], 12, carriers, spacing=16)
     s.check_counters()
 
     # all 256 channels at irregular spacing
@@ -484,18 +510,60 @@ def case_contract():
     # bypass and freeze masks
     assert not s.write(rm.REG_BYPASS + 4 * (40 >> 5), 1 << (40 & 31))
     assert not s.write(rm.REG_FREEZE + 4 * (130 >> 5), 1 << (130 & 31))
+    assert not s.write(rm.REG_FREEZE + 4 * (77 >> 5), 1 << (77 & 31))
     assert not s.write(rm.REG_BYPASS + 4 * (255 >> 5), 1 << 31)
     assert not s.write(rm.REG_FREEZE + 4 * (255 >> 5), 1 << 31)
     s.read(rm.REG_BYPASS + 4)
     s.read(rm.REG_FREEZE + 16)
     outs = rounds(s, channels, 8, carriers)
-    assert not any(o.updated for o in outs if o.chan in (40, 130, 255))
+    assert not any(o.updated for o in outs if o.chan in (40, 77, 130, 255))
     assert all(o.flag for o in outs if o.chan in (40, 255))
-    assert not any(o.flag for o in outs if o.chan == 130)
+    assert not any(o.flag for o in outs if o.chan in (77, 130))
     for addr in range(rm.REG_BYPASS, rm.REG_FREEZE + 0x20, 4):
         assert not s.write(addr, 0)
     outs = rounds(s, channels, 4, carriers)
     assert not any(o.flag for o in outs)
+    s.check_counters()
+
+    # window edge: a repeat 64 cycles after a grant is granted. Each pass makes six grants, so
+    # that over five passes the repeat meets each of the five recent grants that can block it.
+    for _ in range(5):
+        s.idle(70)
+        assert one(255, 0).granted
+        for chan in (40, 77, 130, 200):
+            assert one(chan, 11).granted
+        out = one(255, 15)
+        assert out.granted and not out.flag
+    s.check_counters()
+
+    # window edge: 63 cycles after a grant is refused and does not restart the window
+    order = [5, 40, 77, 130, 200, 255]
+    for first in order[:5]:
+        s.idle(70)
+        assert one(first, 0).granted
+        for chan in [c for c in order if c != first][:4]:
+            assert one(chan, 11).granted
+        out = one(first, 14)
+        assert not out.granted and out.flag
+        out = one(first, 0)
+        assert out.granted and out.flag
+    s.check_counters()
+    rounds(s, channels, 5, carriers)
+
+    # spacing edge on channels with a full history: II - 1 is refused, II is granted
+    s.idle(100)
+    assert one(40, 0).granted
+    out = one(77, s.model.ii - 2)
+    assert not out.granted and out.flag
+    out = one(130, 0)
+    assert out.granted and not out.flag
+    s.idle(100)
+    out = one(200, 0)
+    assert out.granted and not out.flag
+    out = one(255, s.model.ii - 1)
+    assert out.granted and not out.flag
+    outs = rounds(s, channels, 6, carriers)
+    assert not any(o.flag for o in outs[-len(channels):])
     s.check_counters()
 
     # every channel in one spectrum with some too close
@@ -517,8 +585,10 @@ def case_core_reset():
     channels = [3, 64, 99, 150, 201, 250]
     rounds(s, channels, 8, random_data=12000)
 
-    # reset with samples in flight, refused core access during reset and sweep
+    # reset with samples in flight, a bypassed output on the east port when it asserts
     rounds(s, channels, 1, random_data=12000, sof_first=False)
+    assert s.sample(90, s.random_pair(), s.random_pair(), delay=11).flag
+    s.idle(21)
     s.core_reset(hold=20)
     s.read_expect(rm.REG_DELTA, RESP_ERROR, mask=0, wait=WAIT_ZERO)
     s.read(rm.REG_ID)
@@ -541,14 +611,14 @@ def case_core_reset():
     assert s.model.skipped == 1 and s.model.refused == 5
     rounds(s, channels, 6, random_data=12000)
 
-    # core reset at several phases of a read and of a write
-    for phase, write in [(d, w) for w in (0, 1) for d in (0, 1, 2, 3, 4, 6, 8, 11)]:
+    # core reset at several phases of a read and of a write, some after the response
+    for phase, write in [(d, w) for w in (0, 1) for d in (0, 1, 2, 3, 4, 6, 8, 11, 14, 17, 20, 24)]:
         assert not s.write(rm.REG_DELTA, 0x00200000 + phase)
         with s.background():
             if write:
-                s.write_expect(rm.REG_FLOOR, 0x00000777, RESP_EITHER)
+                s.write_expect(rm.REG_FLOOR, 0x00000777, RESP_CUT)
             else:
-                s.read_expect(rm.REG_DELTA, RESP_EITHER, 0x00200000 + phase)
+                s.read_expect(rm.REG_DELTA, RESP_CUT, 0x00200000 + phase)
         if phase:
             s.idle(phase)
         s.core_reset(hold=6)
@@ -558,6 +628,19 @@ def case_core_reset():
         s.read(rm.REG_FLOOR)
         s.read(rm.REG_DELTA)
     rounds(s, channels, 6, random_data=12000)
+    s.check_counters()
+
+    # test mode bypasses the reset synchronizer, so the beamlet bus follows from the second edge,
+    # and holds the SRAMs disabled, so the sweep leaves every word as it was
+    s.idle(64)
+    s.test_mode(1)
+    s.core_reset(hold=6)
+    s.core_release()
+    s.wait_ready()
+    s.test_mode(0)
+    s.read(rm.REG_DELTA)
+    outs = rounds(s, channels, 3, random_data=12000)
+    assert not any(o.flag for o in outs)
     s.check_counters()
     return s
 
@@ -956,6 +1039,22 @@ def case_forgetting():
                      sof=int(index == 0))
     assert rm.STATS.get("rotation_saturated")
     s.check_counters()
+
+    # first updates at the rounding edges of the Newton step, then outputs with their weights
+    start(s, delta=0x100000, k=8)
+    edge_channels = list(range(16, 256, 10))
+    for _ in range(4):
+        for chan in edge_channels:
+            s.sample(chan, s.random_pair(4000), s.random_pair(4000), delay=11)
+    assert s.model.coarse() == 0
+    for chan in edge_channels:
+        history = s.model.chan_state[chan].hist
+        ref = s.random_pair(4000)
+        while not newton_edge(first_update_m(s.model, [s.model.rotate(chan, ref)] + history[:2])):
+            ref = s.random_pair(4000)
+        assert s.sample(chan, s.random_pair(4000), ref, delay=11).updated
+    rounds(s, edge_channels, 3, sof_first=False, random_data=4000)
+    s.check_counters()
     return s
 
 
@@ -976,6 +1075,33 @@ def case_lanes6():
     refused = [o for o in outs if not o.granted]
     assert any(o.chan >= 192 for o in refused) and any(o.chan < 192 for o in refused)
     rounds(s, channels, 6, spacing=[16, 17, 31], random_data=12000)
+    s.check_counters()
+
+    # window and spacing edges at II = 16
+    def one(chan, delay):
+        return s.sample(chan, s.random_pair(12000), s.random_pair(12000), delay=delay)
+
+    s.idle(100)
+    assert one(10, 0).granted
+    assert one(11, 15).granted
+    assert one(12, 15).granted
+    out = one(10, 30)
+    assert not out.granted and out.flag
+    out = one(10, 0)
+    assert out.granted and out.flag
+    s.idle(100)
+    assert one(13, 0).granted
+    for chan in (14, 15, 16):
+        assert one(chan, 15).granted
+    out = one(13, 15)
+    assert out.granted and not out.flag
+    s.idle(100)
+    assert one(20, 0).granted
+    out = one(21, s.model.ii - 2)
+    assert not out.granted and out.flag
+    out = one(22, 0)
+    assert out.granted and not out.flag
+    rounds(s, channels, 2, spacing=16, random_data=12000)
     s.check_counters()
     return s
 

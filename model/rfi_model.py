@@ -144,6 +144,7 @@ class Slice:
             self.ii = ii
         if channels is not None:
             self.channels = channels
+        self.test_mode = False
         self.core_reset()
 
     # core reset and sweep
@@ -175,7 +176,9 @@ class Slice:
     def start_sweep(self):
         self.sweeping = True
         self.gap = [0] * 256
-        self.chan_state = [Channel(self.delta) for _ in range(256)]
+        # test mode holds the SRAMs disabled, so the sweep writes nothing
+        if not self.test_mode:
+            self.chan_state = [Channel(self.delta) for _ in range(256)]
         self.last_grant = None
         self.chan_grant = [None] * 256
 
@@ -243,11 +246,8 @@ class Slice:
         if self.last_grant is not None and cycle - self.last_grant < self.ii:
             return False
         last = self.chan_grant[chan]
-        if last is not None:
-            if cycle - last == WINDOW:
-                raise ValueError("channel %d repeats exactly %d cycles apart" % (chan, WINDOW))
-            if cycle - last < WINDOW:
-                return False
+        if last is not None and cycle - last < WINDOW:
+            return False
         return True
 
     # one sample at the beam port

@@ -129,6 +129,7 @@ module rfi_slice_bench (
   localparam int QUEUE = 64;
   localparam int WATCHDOG = 60000;
   localparam int MAX_ERRORS = 20;
+  localparam real HCLK_HALF_NS = 10.0;
   localparam logic [31:0] MAGIC = 32'h52464943;
 
   // command codes
@@ -144,6 +145,7 @@ module rfi_slice_bench (
   localparam logic [7:0] OP_JOIN = 8'h09;
   localparam logic [7:0] OP_IDLE_HCLK = 8'h0A;
   localparam logic [7:0] OP_MARK = 8'h0B;
+  localparam logic [7:0] OP_TEST_MODE = 8'h0C;
   localparam logic [7:0] OP_HEADER = 8'h0F;
 
   localparam logic [3:0] CHECK_EXACT = 4'd0;
@@ -151,6 +153,7 @@ module rfi_slice_bench (
   localparam logic [3:0] RESP_OKAY = 4'd0;
   localparam logic [3:0] RESP_ERROR = 4'd1;
   localparam logic [3:0] RESP_NONE = 4'd3;
+  localparam logic [3:0] RESP_CUT = 4'd4;
   localparam logic [3:0] WAIT_ZERO = 4'd1;
   localparam logic [3:0] WAIT_SOME = 4'd2;
 
@@ -170,7 +173,7 @@ module rfi_slice_bench (
 
   initial begin
     hclk = 1'b0;
-    forever #10.0 hclk = ~hclk;
+    forever #(HCLK_HALF_NS) hclk = ~hclk;
   end
 
   // clk domain state
@@ -182,7 +185,7 @@ module rfi_slice_bench (
   bit     clk_aligned;
   bit     hclk_aligned;
   bit     hold_not_ready;
-  int     beamlet_grace;
+  int     beamlet_zero_checks;
   event   slot;
 
   // sample handed to the driver for the next slot
@@ -238,6 +241,12 @@ module rfi_slice_bench (
   logic    prev_resp;
   int      fabric_reset_age;
 
+  // core resets, counted on rst_n and as seen at the last three hclk edges
+  int      core_resets;
+  int      core_resets_hclk [3];
+  realtime core_reset_time;
+  realtime cut_lead_ns;
+
   assign ahb_ready = ahb_readyout & ~hold_not_ready;
 
   // report a mismatch, stop after too many
@@ -250,6 +259,17 @@ module rfi_slice_bench (
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  always @(negedge rst_n) begin
+    core_resets++;
+    core_reset_time = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    core_resets_hclk[2] <= core_resets_hclk[1];
+    core_resets_hclk[1] <= core_resets_hclk[0];
+    core_resets_hclk[0] <= core_resets;
+  end
 
   function automatic logic [129:0] random_beamlet();
     return {$urandom(), $urandom(), $urandom(), $urandom(), 2'($urandom())};
@@ -279,13 +299,14 @@ module rfi_slice_bench (
       return;
     end
 
-    // beamlet bus two cycles late
-    if (beamlet_out !== beamlet_prev2) begin
-      if (beamlet_grace == 0 || beamlet_out !== '0)
-        fail($sformatf("beamlet_out %h, expected %h", beamlet_out, beamlet_prev2));
+    // beamlet bus 0 up to the fourth edge after the core reset, then two cycles late
+    if (beamlet_zero_checks > 0) begin
+      if (beamlet_out !== '0)
+        fail($sformatf("beamlet_out %h before the fourth clk edge after the core reset", beamlet_out));
+      beamlet_zero_checks--;
+    end else if (beamlet_out !== beamlet_prev2) begin
+      fail($sformatf("beamlet_out %h, expected %h", beamlet_out, beamlet_prev2));
     end
-    if (beamlet_grace > 0)
-      beamlet_grace--;
 
     // cleaned output of the oldest waiting sample
     if (clean_valid === 1'b1) begin
@@ -466,7 +487,10 @@ module rfi_slice_bench (
   task automatic ahb_transfer(input bit write, input logic [2:0] size, input logic [1:0] trans,
                               input logic [11:0] addr, input logic [31:0] wdata, input bit no_select,
                               input bit not_ready, input bit chained, output logic [31:0] rdata,
-                              output bit error, output int waits, output bit aborted);
+                              output bit error, output int waits, output bit aborted, output bit cut);
+    int  resets_before;
+    bit  answered;
+
     // a chained transfer puts its address phase into the last cycle of the previous data phase
     if (!hclk_aligned && !chained)
       @(negedge hclk);
@@ -481,6 +505,9 @@ module rfi_slice_bench (
     ahb_burst = 3'b000;
     ahb_prot = 4'b0011;
     hold_not_ready = not_ready;
+    resets_before = core_resets;
+    cut = !rst_n;
+    cut_lead_ns = 0.0;
     @(negedge hclk);
 
     // data phase
@@ -493,7 +520,18 @@ module rfi_slice_bench (
     ahb_wdata = write ? wdata : $urandom();
     waits = 0;
     aborted = 1'b0;
-    while (ahb_resetn && ahb_readyout !== 1'b1) begin
+    answered = 1'b0;
+    forever begin
+      // note whether the hclk side saw the core reset, two edges after it asserted, before the response
+      if (!answered && (ahb_readyout === 1'b1 || ahb_resp === 1'b1)) begin
+        answered = 1'b1;
+        if (core_resets_hclk[2] != resets_before) begin
+          cut = 1'b1;
+          cut_lead_ns = $realtime - HCLK_HALF_NS - core_reset_time;
+        end
+      end
+      if (!ahb_resetn || ahb_readyout === 1'b1)
+        break;
       if (ahb_resp === 1'b0)
         waits++;
       @(negedge hclk);
@@ -509,7 +547,9 @@ module rfi_slice_bench (
     bit          write;
     bit          error;
     bit          aborted;
+    bit          cut;
     int          waits;
+    string       kind;
     logic [31:0] rdata;
     logic [3:0]  resp;
     logic [3:0]  wait_rule;
@@ -518,6 +558,7 @@ module rfi_slice_bench (
     logic [31:0] mask;
 
     write = word[156];
+    kind = write ? "write" : "read";
     resp = word[155:152];
     wait_rule = word[151:148];
     expected = word[95:64];
@@ -532,19 +573,22 @@ module rfi_slice_bench (
     end
 
     ahb_transfer(write, word[146:144], word[141:140], word[139:128], word[127:96], word[157], word[158],
-                 word[159], rdata, error, waits, aborted);
+                 word[159], rdata, error, waits, aborted, cut);
     if (!background)
       clk_aligned = 1'b0;
     if (resp == RESP_NONE)
       return;
+    if (resp == RESP_CUT)
+      resp = cut ? RESP_ERROR : RESP_OKAY;
     if (aborted) begin
       fail($sformatf("AHB transfer at 0x%03h cut by the fabric reset", word[139:128]));
       return;
     end
     if (resp == RESP_OKAY && error)
-      fail($sformatf("AHB %s at 0x%03h: ERROR, expected OKAY", write ? "write" : "read", word[139:128]));
+      fail($sformatf("AHB %s at 0x%03h: ERROR, expected OKAY", kind, word[139:128]));
     if (resp == RESP_ERROR && !error)
-      fail($sformatf("AHB %s at 0x%03h: OKAY, expected ERROR", write ? "write" : "read", word[139:128]));
+      fail($sformatf("AHB %s at 0x%03h: OKAY, expected ERROR%s", kind, word[139:128],
+                     cut ? $sformatf(" (core reset %0.1f ns before the response)", cut_lead_ns) : ""));
     if (!write && !error && (rdata & mask) !== (expected & mask) && (rdata & mask) !== (alternative & mask))
       fail($sformatf("AHB read at 0x%03h: %08h, expected %08h", word[139:128], rdata, expected & mask));
     if (wait_rule == WAIT_ZERO && waits != 0)
@@ -558,6 +602,7 @@ module rfi_slice_bench (
     logic [31:0] rdata;
     bit          error;
     bit          aborted;
+    bit          cut;
     int          waits;
     int          polls;
 
@@ -567,7 +612,7 @@ module rfi_slice_bench (
     clk_aligned = 1'b0;
     repeat (16) @(negedge hclk);
     for (polls = 0; polls < 400; polls++) begin
-      ahb_transfer(1'b0, 3'b010, 2'b10, 12'h004, 32'd0, 1'b0, 1'b0, 1'b0, rdata, error, waits, aborted);
+      ahb_transfer(1'b0, 3'b010, 2'b10, 12'h004, 32'd0, 1'b0, 1'b0, 1'b0, rdata, error, waits, aborted, cut);
       if (error || waits != 0)
         fail("BRIDGE read not served at once");
       if (rdata[0] === 1'b1)
@@ -634,13 +679,25 @@ module rfi_slice_bench (
         queue_count = 0;
         reset_since_sample = 1'b1;
         $display("clk cycle %0d: core reset asserted", cycle);
+
+        // check again a quarter cycle later, because the reset must clear the outputs without a clk edge
+        #(period_ns / 4.0);
+        if (clean_valid !== 1'b0 || clean_flag !== 1'b0 || clean_chan !== 8'd0 || clean_i !== 16'd0 ||
+            clean_q !== 16'd0 || beamlet_out !== '0)
+          fail("east outputs not 0 before the first clk edge of the core reset");
         repeat (int'(word[183:168])) @(slot);
       end
       OP_RESET_RELEASE: begin
         clk_align();
         rst_n = 1'b1;
-        beamlet_grace = 6;
-        $display("clk cycle %0d: core reset released", cycle);
+        // test mode bypasses the reset synchronizer, which leaves the two pipeline edges
+        beamlet_zero_checks = test_mode ? 1 : 3;
+        $display("clk cycle %0d: core reset released%s", cycle, test_mode ? " in test mode" : "");
+      end
+      OP_TEST_MODE: begin
+        clk_align();
+        test_mode = word[156];
+        $display("clk cycle %0d: test_mode %0d", cycle, test_mode);
       end
       OP_FABRIC_RESET: begin
         // assert either at an hclk edge or at a clk edge, so that the pulse can be shorter than a cycle
@@ -742,7 +799,7 @@ module rfi_slice_bench (
     clk_aligned = 1'b0;
     hclk_aligned = 1'b0;
     hold_not_ready = 1'b0;
-    beamlet_grace = 0;
+    beamlet_zero_checks = 0;
     next_valid = 1'b0;
     next_sof = 1'b0;
     next_epoch = 1'b0;
@@ -780,6 +837,10 @@ module rfi_slice_bench (
     prev_readyout = 1'b1;
     prev_resp = 1'b0;
     fabric_reset_age = 0;
+    core_resets = 0;
+    core_resets_hclk = '{0, 0, 0};
+    core_reset_time = 0.0;
+    cut_lead_ns = 0.0;
 
     // inputs at rest, both resets asserted
     rst_n = 1'b0;
@@ -826,7 +887,7 @@ module rfi_slice_bench (
     repeat (4) @(slot);
     started = 1'b1;
     rst_n = 1'b1;
-    beamlet_grace = 6;
+    beamlet_zero_checks = 3;
     clk_aligned = 1'b1;
 
     // run the commands
