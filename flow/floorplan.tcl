@@ -19,11 +19,14 @@ proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
 
-# Add up cells, the scan flops' growth and the SRAMs
+# Add up cells, the scan flops' growth, the tie cells that placement gives
+# each tie load, and the SRAMs
 set cell_area 0.0
 set scan_growth 0.0
+set tie_growth 0.0
 set macro_area 0.0
 set macros {}
+set tie_masters [list [lindex $tie_high 0] [lindex $tie_low 0]]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -37,8 +40,16 @@ foreach inst [$block getInsts] {
         set twin [$db findMaster [dict get $scan_twins [$master getName]]]
         set scan_growth [expr {$scan_growth + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
     }
+    if {[$master getName] in $tie_masters} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set loads [expr {[llength [[$iterm getNet] getITerms]] - 2}]
+                set tie_growth [expr {$tie_growth + max(0, $loads) * $area}]
+            }
+        }
+    }
 }
-set placed_area [expr {$cell_area + $scan_growth + $macro_area}]
+set placed_area [expr {$cell_area + $scan_growth + $tie_growth + $macro_area}]
 set core_area [expr {$placed_area / $start_utilization}]
 
 # Size a 3:2 die around the core, on the row and site grid
@@ -59,8 +70,8 @@ set core_width [expr {floor(($die_width - 2 * $core_x0) / $site_width + 1e-9) * 
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set utilization [expr {$placed_area / ($core_width * $core_height)}]
-puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, SRAMs %.0f um2" \
-    $cell_area $scan_growth $macro_area]
+puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, tie cells %.0f um2, SRAMs %.0f um2" \
+    $cell_area $scan_growth $tie_growth $macro_area]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, start utilization %.1f%%" \
     $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
@@ -136,6 +147,28 @@ foreach {row names orientation} $macro_rows {
     }
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Thin out the cells at the SRAMs' corners on the spine, where the read
+# data and the channels' traffic turn into the spine and global routing
+# runs short of tracks
+set corner_size [expr {round($corner_blockage_size * $dbu)}]
+set die_center_x [expr {round($die_width * $dbu / 2)}]
+set core_box [$block getCoreArea]
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMax] < $die_center_x} {
+        set x0 [$box xMax]
+    } else {
+        set x0 [expr {[$box xMin] - $corner_size}]
+    }
+    foreach y0 [list [$box yMax] [expr {[$box yMin] - $corner_size}]] {
+        if {$y0 < [$core_box yMin] || $y0 + $corner_size > [$core_box yMax]} {
+            continue
+        }
+        set blockage [odb::dbBlockage_create $block $x0 $y0 [expr {$x0 + $corner_size}] [expr {$y0 + $corner_size}]]
+        $blockage setMaxDensity $corner_blockage_density
+    }
+}
 
 # Pins by edge, beam and beamlet ports at the height of the center band
 set band_bottom [expr {[dict get $row_y third] + $macro_height + $pin_band_margin}]

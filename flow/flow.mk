@@ -6,6 +6,7 @@ DESIGN_TOP := rfi_slice
 LANES ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 SDC_HELPER_DIR := /opt/signoff
 
 # Kit views, read where they are installed
@@ -17,15 +18,25 @@ CELL_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 CELL_LIB_SLOW := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB_SLOW := $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+CELL_LIB_FAST := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIB_FAST := $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 WIRE_RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CELL_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+CORNER_VIEWS := $(KIT_VIEWS) $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 
-export FLOW_BUILD FLOW_THREADS DESIGN_TOP LANES RTL_FILES FUNC_SDC SDC_HELPER_DIR
-export TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW WIRE_RC_FILE
+export FLOW_BUILD FLOW_THREADS DESIGN_TOP LANES RTL_FILES FUNC_SDC SHIFT_SDC SDC_HELPER_DIR
+export TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW CELL_LIB_FAST SRAM_LIB_FAST WIRE_RC_FILE EXTRACTION_RULES
 
 PICTURE_WIDTH := 1600
+FINAL_PICTURE_WIDTH := 800
 
-.PHONY: rules synth floorplan scan pdn place flow-clean FORCE
+.PHONY: rules synth floorplan scan pdn place cts grt route finish gds flow-clean FORCE
+.PHONY: rules-report rules-report-selftest clock-report clock-report-selftest current-density current-density-selftest
+.PHONY: layout-checks layout-checks-selftest
 
 rules: $(FLOW_BUILD)/rules/rules.tcl
 synth: $(FLOW_BUILD)/synth.v
@@ -33,6 +44,11 @@ floorplan: $(FLOW_BUILD)/floorplan.odb
 scan: $(FLOW_BUILD)/scan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.png
+cts: $(FLOW_BUILD)/cts.odb
+grt: $(FLOW_BUILD)/grt.odb
+route: $(FLOW_BUILD)/route.odb
+finish: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.png
+gds: $(FLOW_BUILD)/final.gds
 
 # Record the content of each stage's inputs. A stamp is rewritten only
 # when that content changes, so a stage reruns when what it reads changes
@@ -61,6 +77,18 @@ $(FLOW_BUILD)/stamps/pdn.sum: FORCE
 $(FLOW_BUILD)/stamps/place.sum: FORCE
 	$(call input_stamp,flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS))
 
+$(FLOW_BUILD)/stamps/cts.sum: FORCE
+	$(call input_stamp,flow/cts.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
+
+$(FLOW_BUILD)/stamps/grt.sum: FORCE
+	$(call input_stamp,flow/grt.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
+
+$(FLOW_BUILD)/stamps/route.sum: FORCE
+	$(call input_stamp,flow/route.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
+
+$(FLOW_BUILD)/stamps/finish.sum: FORCE
+	$(call input_stamp,flow/finish.tcl flow/timing.tcl $(SHIFT_SDC) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS))
+
 # Stages, each from the last one's database
 $(FLOW_BUILD)/rules/rules.tcl: $(FLOW_BUILD)/stamps/rules.sum
 	$(call pnr_run,flow/rules.tcl,rules)
@@ -80,6 +108,34 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/scan.odb $(FLOW_BUILD)/stamps/pdn.sum
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/stamps/place.sum
 	$(call pnr_run,flow/place.tcl,place)
 
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/stamps/cts.sum
+	$(call pnr_run,flow/cts.tcl,cts)
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/stamps/grt.sum
+	$(call pnr_run,flow/grt.tcl,grt)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/stamps/route.sum
+	$(call pnr_run,flow/route.tcl,route)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/stamps/finish.sum
+	$(call pnr_run,flow/finish.tcl,finish)
+
+# Layout with the kit's cells and SRAMs
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS)
+	@echo "flow: gds (KLayout, log $(FLOW_BUILD)/logs/gds.log)"
+	@set -o pipefail; start=$$(date +%s); \
+		python3 flow/gds.py --def $(FLOW_BUILD)/final.def --top $(DESIGN_TOP) --map $(LAYER_MAP) \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --cells $(CELL_GDS) --cells $(SRAM_GDS) \
+		--out $@ 2>&1 | tee $(FLOW_BUILD)/logs/gds.log; \
+		echo "flow: gds took $$(( $$(date +%s) - start )) s"
+
+# Picture of the routed block
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/picture.tcl
+	@echo "flow: drawing $@"
+	@PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(FINAL_PICTURE_WIDTH) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(FLOW_BUILD)/logs/final_picture.log 2>&1
+
 # Netlist for the equivalence check, without the scan outputs
 $(FLOW_BUILD)/place_equiv.v: $(FLOW_BUILD)/place.odb flow/equiv_netlist.tcl
 	$(call pnr_run,flow/equiv_netlist.tcl,equiv_netlist)
@@ -93,4 +149,72 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/rules $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports \
-		$(FLOW_BUILD)/stages $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.png
+		$(FLOW_BUILD)/stages $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.png \
+		$(FLOW_BUILD)/*.gds $(FLOW_BUILD)/*.sdc
+
+# Own layout checks, on the final layout unless told another
+LAYOUT_DEF ?= $(FLOW_BUILD)/final.def
+CHECK_DIR := $(BUILD)/back/checks
+CLOCK_SKEW_LIMIT := 0.6
+CLOCK_INSERTION_LIMIT := 2.7
+
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb ;
+
+layout-checks: rules-report clock-report current-density
+layout-checks-selftest: rules-report-selftest clock-report-selftest current-density-selftest
+
+# Run one check that must fail on its bad input, with every line of the
+# case's .expect file among its FAIL lines
+define expect_failure
+	@mkdir -p $(CHECK_DIR)
+	@echo "$(1): bad input $(2)"
+	@if $(3) > $(CHECK_DIR)/$(1)_bad.log 2>&1; then \
+		echo "  FAIL $(1) passed a bad input"; exit 1; fi; \
+	missing=0; \
+	while IFS= read -r text; do \
+		if grep -F "FAIL" $(CHECK_DIR)/$(1)_bad.log | grep -qF -- "$$text"; then \
+			echo "  PASS $(1) reported '$$text'"; \
+		else \
+			echo "  FAIL $(1) did not report '$$text'"; missing=$$((missing + 1)); fi; \
+	done < $(2:.def=.expect); \
+	test $$missing -eq 0
+endef
+
+# Show a check's own lines and keep its whole log
+define check_run
+	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	@set -o pipefail; $(2) 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | awk '/^[a-z]+: |^Error/ {print; fflush()}'
+endef
+
+rules_report_run = openroad -python -no_init -no_splash -exit scripts/rules_report.py \
+	--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --def $(1) --rules $(2) --settings $(3) --report $(4)
+
+rules-report: $(LAYOUT_DEF) $(FLOW_BUILD)/rules/rules.tcl
+	$(call check_run,rules_report,$(call rules_report_run,$(LAYOUT_DEF),$(FLOW_BUILD)/rules/rules.tcl,flow/settings.tcl,$(FLOW_BUILD)/reports/rules_report.rpt))
+
+rules-report-selftest:
+	$(call expect_failure,rules-report,tests/cases/rules_report/bad.def,$(call rules_report_run,tests/cases/rules_report/bad.def,tests/cases/rules_report/rules.tcl,tests/cases/rules_report/settings.tcl,$(CHECK_DIR)/rules_bad.rpt))
+
+clock_report_run = CLOCK_DEF=$(1) FUNC_SDC=$(2) CLOCK_REPORT=$(3) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) openroad -no_init -no_splash -threads $(FLOW_THREADS) \
+	-exit scripts/clock_report.tcl
+
+clock-report: $(LAYOUT_DEF)
+	$(call check_run,clock_report,$(call clock_report_run,$(LAYOUT_DEF),$(FUNC_SDC),$(FLOW_BUILD)/reports/clock_report.rpt))
+
+clock-report-selftest:
+	$(call expect_failure,clock-report,tests/cases/clock_report/bad.def,$(call clock_report_run,tests/cases/clock_report/bad.def,tests/cases/clock_report/bad.sdc,$(CHECK_DIR)/clock_bad.rpt))
+
+# Current density from the sign-off run's grid currents, which it writes
+# but does not judge
+IR_DIR ?= $(BUILD)/signoff/rfi_slice/ir
+SUPPLY_CURRENTS = $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv
+
+current_density_run = openroad -python -no_init -no_splash -exit scripts/current_density.py \
+	--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --def $(1) --currents $(2) --report $(3)
+
+current-density: $(LAYOUT_DEF)
+	$(call check_run,current_density,$(call current_density_run,$(LAYOUT_DEF),$(SUPPLY_CURRENTS),$(FLOW_BUILD)/reports/current_density.rpt))
+
+current-density-selftest:
+	$(call expect_failure,current-density,tests/cases/current_density/bad.def,$(call current_density_run,tests/cases/current_density/bad.def,tests/cases/current_density/VDD.current.csv,$(CHECK_DIR)/current_bad.rpt))

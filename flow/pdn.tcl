@@ -65,6 +65,36 @@ set half_strap [expr {round($macro_strap_width * $dbu / 2)}]
 set metal5 [$tech findLayer Metal5]
 set macro_straps 0
 set macro_vias 0
+
+# Join the straps to the pins by arrays of two rows of cuts, one via each.
+# The pins are wider than 1.4 um, so the minimum cut rule counts the cuts
+# of one via and fails single cuts however close they stand.
+proc via4_array {columns} {
+    set name macro_via4_2x$columns
+    set via [$::block findVia $name]
+    if {$via ne "NULL"} {
+        return $via
+    }
+    set via [odb::dbVia_create $::block $name]
+    set params [odb::dbViaParams]
+    $params setBottomLayer [$::tech findLayer Metal4]
+    $params setCutLayer [$::tech findLayer Via4]
+    $params setTopLayer [$::tech findLayer Metal5]
+    set cut [expr {round(0.19 * $::dbu)}]
+    set spacing [expr {$::via4_cut_pitch - $cut}]
+    set enclosure [expr {round(0.05 * $::dbu)}]
+    $params setXCutSize $cut
+    $params setYCutSize $cut
+    $params setXCutSpacing $spacing
+    $params setYCutSpacing $spacing
+    foreach side {XBottom YBottom XTop YTop} {
+        $params set${side}Enclosure $enclosure
+    }
+    $params setNumCutRows 2
+    $params setNumCutCols $columns
+    $via setViaParams $params
+    return $via
+}
 foreach net_name {VDD VSS} {
     set top_straps($net_name) {}
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -117,14 +147,8 @@ foreach inst [$block getInsts] {
                 continue
             }
             set count [expr {($x1 - $x0 - $via4_cut_pitch / 2) / $via4_cut_pitch}]
-            set start [expr {($x0 + $x1) / 2 - ($count - 1) * $via4_cut_pitch / 2}]
-            for {set cut 0} {$cut < $count} {incr cut} {
-                set x [expr {$start + $cut * $via4_cut_pitch}]
-                foreach offset [list [expr {-$via4_cut_pitch / 2}] [expr {$via4_cut_pitch / 2}]] {
-                    odb::dbSBox_create $macro_wire($net_name) [$tech findVia Via4_YX] $x [expr {$y + $offset}] STRIPE
-                    incr macro_vias
-                }
-            }
+            odb::dbSBox_create $macro_wire($net_name) [via4_array $count] [expr {($x0 + $x1) / 2}] $y STRIPE
+            incr macro_vias [expr {2 * $count}]
         }
         foreach strap $top_straps($net_name) {
             set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
@@ -181,7 +205,7 @@ foreach net_name {VDD VSS} {
         set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
         set track [expr {round(($y / double($dbu) - $reserved_offset) / $reserved_pitch)}]
         set shift ""
-        foreach candidate {0 1 -1 2 -2} {
+        foreach candidate {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
             set phase [expr {($track + $candidate - $reserved_phase) % $reserved_every}]
             set landing [expr {$y + $candidate * $pitch_y}]
             if {min($phase, $reserved_every - $phase) >= $clearance_tracks &&

@@ -4,12 +4,14 @@ set build_dir $::env(FLOW_BUILD)
 set design_top $::env(DESIGN_TOP)
 set thread_count $::env(FLOW_THREADS)
 set func_sdc $::env(FUNC_SDC)
+set shift_sdc $::env(SHIFT_SDC)
 
 # Kit views
 set tech_lef $::env(TECH_LEF)
 set cell_lef $::env(CELL_LEF)
 set sram_lef $::env(SRAM_LEF)
 set slow_libs [list $::env(CELL_LIB_SLOW) $::env(SRAM_LIB_SLOW)]
+set fast_libs [list $::env(CELL_LIB_FAST) $::env(SRAM_LIB_FAST)]
 set wire_rc_file $::env(WIRE_RC_FILE)
 set site_name CoreSite
 set tie_high {sg13g2_tiehi L_HI}
@@ -43,6 +45,8 @@ set macro_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_channel 100.0
 set macro_halo 4.8
 set pin_register_depth 24.0
+set corner_blockage_size 30.0
+set corner_blockage_density 40
 
 # Macro rows from north to south, pin edges toward the center line
 set macro_rows {
@@ -91,5 +95,28 @@ set capture_clock_port clk
 
 # Placement
 set place_density 0.62
-set held_at_zero {scan_en test_mode}
+set held_at_zero {scan_en test_mode scan_in*}
 set derate 0.05
+
+# Clock tree
+set signal_layers Metal1-Metal5
+set clock_cluster_size 8
+set clock_max_skew 0.3
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_offset 0.2
+set sram_delay_buffer sg13g2_buf_1
+set hold_uncertainty 0.05
+set sram_hold_margin 0.1
+set hold_margin 0.05
+set setup_margin 0.2
+
+# Global route
+set layer_adjustments {Metal1 0.1 Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set slew_margin 10
+set cap_margin 10
+
+# Finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(EXTRACTION_RULES)

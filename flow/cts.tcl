@@ -1,0 +1,116 @@
+# Clock tree
+
+source flow/settings.tcl
+source $build_dir/rules/rules.tcl
+file mkdir $build_dir/reports
+
+source flow/timing.tcl
+read_stage $build_dir/place.odb 0
+set block [ord::get_db_block]
+
+# Keep the trunk on the clock layers and estimate it there. Nets that reach
+# a register or SRAM clock pin may leave them for the last hop.
+set_routing_layers -signal $signal_layers -clock [join $clock_layers -]
+set_wire_rc -clock -layers [lreverse $clock_layers]
+
+# Build both trees from their south pins
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
+    -buf_list $clock_buffers -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Take each SRAM clock the offset ahead of the registers' mean arrival at
+# the slow corner. The tree builder ignores clock latencies set on pins, so
+# each SRAM clock gate is moved up the tree to the deepest net that is early
+# enough and has room for one more load, and buffers ahead of its clock pin
+# make up the rest.
+proc register_mean_arrival {clock_name} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock_name -edge_triggered] -filter "is_register_clock"] {
+        if {[get_property [get_property $pin instance] ref_name] eq $::macro_master} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+proc late_arrival {pin_name} {
+    return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+set register_mean [register_mean_arrival clk]
+set sram_target [expr {$register_mean - $sram_clock_offset}]
+set tolerance 0.04
+foreach clock_pin [lmap pin [get_pins */A_CLK] {get_full_name $pin}] {
+    set gate_output [get_pins -of_objects [get_nets -of_objects [get_pins $clock_pin]] -filter "direction == output"]
+    set gate [get_full_name [get_property $gate_output instance]]
+    set gate_clock [$block findITerm $gate/CLK]
+
+    # Climb from the gate's own net while the SRAM comes too late
+    set net [$gate_clock getNet]
+    while {[late_arrival $clock_pin] > $sram_target + $tolerance} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+        if {$loads < $clock_cluster_size} {
+            $gate_clock disconnect
+            $gate_clock connect $net
+            estimate_parasitics -placement
+        }
+    }
+    set chosen [$gate_clock getNet]
+
+    # Delay the gate's clock pin up to the target
+    set buffers 0
+    while {[late_arrival $clock_pin] < $sram_target - $tolerance && $buffers < 8} {
+        insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins $gate/CLK] \
+            -buffer_name sram_clock_delay -net_name sram_clock_delay
+        estimate_parasitics -placement
+        incr buffers
+    }
+    puts [format "cts: %s on %s with %d buffers, %.3f ns ahead of the registers" $clock_pin \
+        [$chosen getName] $buffers [expr {$register_mean - [late_arrival $clock_pin]}]]
+}
+
+# Hold the trunk nets to the clock layers
+source flow/clock_trunks.tcl
+puts "cts: [hold_clock_trunks $clock_layers] trunk nets held to [join $clock_layers { and }]"
+
+# Time the port budgets from the built tree
+read_modes 1
+estimate_parasitics -placement
+report_clock_latency > $build_dir/reports/cts_latency.rpt
+
+# Repair setup, then hold with more margin into the SRAM inputs, in both
+# modes at both corners
+repair_timing -setup -setup_margin $setup_margin
+hold_sram_margin
+repair_timing -hold -hold_margin $hold_margin
+read_modes 1
+global_connect
+
+# Legalize with the padding rule
+set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
+detailed_placement
+set placement_fault [catch {check_placement -verbose -report_file_name $build_dir/reports/cts_legality.rpt} placement_message]
+
+# Report timing in both modes at both corners
+estimate_parasitics -placement
+report_clock_skew > $build_dir/reports/cts_skew.rpt
+report_stage cts
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
+
+if {$placement_fault} {
+    error "cts: illegal placement: $placement_message"
+}
