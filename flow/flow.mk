@@ -63,7 +63,7 @@ $(FLOW_BUILD)/stamps/rules.sum: FORCE
 	$(call input_stamp,flow/rules.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEF))
 
 $(FLOW_BUILD)/stamps/synth.sum: FORCE
-	$(call input_stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl $(KIT_VIEWS),$(LANES))
+	$(call input_stamp,$(RTL_FILES) $(wildcard rtl/*.vh) $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl $(KIT_VIEWS),$(LANES))
 
 $(FLOW_BUILD)/stamps/floorplan.sum: FORCE
 	$(call input_stamp,flow/floorplan.tcl flow/settings.tcl $(KIT_VIEWS))
