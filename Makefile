@@ -24,7 +24,7 @@ help:
 
 # Run the landing checks
 ci: bench signoff-ci xcheck-rtl place check-targets check-targets-selftest equiv signoff-early \
-    layout-checks-selftest scan-shift-selftest xcheck-selftest
+    layout-checks-selftest xcheck-selftest
 	@echo "ci: all steps passed"
 
 # Run the whole sign-off on the layout rebuilt from this checkout. The own
@@ -42,4 +42,4 @@ signoff: gds
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)
 
-own-checks: layout-checks scan-shift xcheck check-targets
+own-checks: layout-checks scan-shift xcheck check-targets scan-shift-selftest

@@ -8,9 +8,9 @@ TARGET_CASES = $(sort $(wildcard tests/cases/targets/*.def))
 
 .PHONY: signoff-ci signoff-early check-targets check-targets-selftest
 
-# Run the landing checks of the sources
+# Run the landing checks of the sources, coverage included from RTL freeze on
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Hold the constraints of the placed design to the limits
 signoff-early: $(PLACED_DEF)
