@@ -13,7 +13,7 @@ include tb/bench.mk
 include tb/checks.mk
 include signoff/signoff.mk
 
-.PHONY: help ci signoff signoff-run own-checks
+.PHONY: help ci signoff signoff-run own-checks doc-picture
 
 help:
 	@echo "make ci        bench, mutants, flow through placement, equivalence, early sign-off, target checks"
@@ -43,3 +43,8 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)
 
 own-checks: layout-checks scan-shift xcheck check-targets scan-shift-selftest
+
+# Draw the README's layout picture from the routed design
+doc-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=480 \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/doc_picture.log 2>&1

@@ -60,3 +60,7 @@ In scan shift, hold ``scan_en`` and ``test_mode`` at 1 and run both
 clocks at 25 MHz. The eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``. ``test_mode`` also bypasses the reset synchronizer and
 holds every SRAM disabled.
+
+Outside scan test, tie ``scan_in`` low and hold ``scan_en`` and
+``test_mode`` at 0. The functional constraints hold ``scan_in`` at 0 by
+case analysis, so its paths are not timed in the ``func`` mode.
