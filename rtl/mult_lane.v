@@ -11,7 +11,8 @@ module mult_lane (
     reg  [17:0] reg_a;
     reg  [17:0] reg_b;
     reg  [35:0] mid_sum;
-    reg  [35:0] mid_carry;
+    reg  [35:7] mid_carry;
+    reg  [2:0]  mid_carry_odd;
 
     // 3:2 compressor on whole rows
     function automatic [71:0] csa;
@@ -78,15 +79,18 @@ module mult_lane (
     assign l4a = csa(l3a[35:0], l3a[71:36], l2b[71:36]);
     assign l5a = csa(l4a[35:0], l4a[71:36], row[9]);
 
-    // Operands load only when issued, so the product holds until the next issue
+    // Operands load only when issued, so the product holds until the next issue.
+    // Carry columns 0, 2, 4 and 6 are zero for every pair of operands, because
+    // too few rows meet there, so only the odd ones of the low seven are registered.
     always @(posedge gclk) begin
         if (load) begin
             reg_a <= op_a;
             reg_b <= op_b;
         end
-        mid_sum   <= l5a[35:0];
-        mid_carry <= l5a[71:36];
-        prod      <= mid_sum + mid_carry;
+        mid_sum       <= l5a[35:0];
+        mid_carry     <= l5a[71:43];
+        mid_carry_odd <= {l5a[41], l5a[39], l5a[37]};
+        prod          <= mid_sum + {mid_carry, 1'b0, mid_carry_odd[2], 1'b0, mid_carry_odd[1], 1'b0, mid_carry_odd[0], 1'b0};
     end
 
 endmodule
