@@ -1,6 +1,8 @@
 # Place and route with laypnr
 
 PNR_EXE := laypnr
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
 
 # Run one flow script and show its own progress lines; the whole log is kept
 define pnr_run
