@@ -1,5 +1,7 @@
 # Clock trunk nets
 
+source $::env(PNR_HOOKS)
+
 # Hold every clock net above the leaf buffers, one that reaches no register,
 # clock gate or SRAM, to the clock layers
 proc hold_clock_trunks {layers} {
@@ -17,7 +19,7 @@ proc hold_clock_trunks {layers} {
             }
         }
         if {!$leaf} {
-            set_net_routing -layers [join $layers -] [$net getName]
+            hold_net_layers [$net getName] $layers
             incr count
         }
     }
