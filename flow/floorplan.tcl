@@ -19,8 +19,8 @@ proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
 
-# Add up cells, the scan flops' growth, the tie cells that placement gives
-# each tie load, and the SRAMs
+# Add up cells, the scan flops' growth, the tie cells that placement
+# shares among the tie loads, and the SRAMs
 set cell_area 0.0
 set scan_growth 0.0
 set tie_growth 0.0
@@ -43,40 +43,27 @@ foreach inst [$block getInsts] {
     if {[$master getName] in $tie_masters} {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set loads [expr {[llength [[$iterm getNet] getITerms]] - 2}]
-                set tie_growth [expr {$tie_growth + max(0, $loads) * $area}]
+                set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+                set shared [expr {int(ceil($loads / double($tie_max_fanout)))}]
+                set tie_growth [expr {$tie_growth + max(0, $shared - 1) * $area}]
             }
         }
     }
 }
 set placed_area [expr {$cell_area + $scan_growth + $tie_growth + $macro_area}]
-set core_area [expr {$placed_area / $start_utilization}]
 
-# Size a 3:2 die around the core, on the row and site grid
-foreach lib [$db getLibs] {
-    if {[$lib findSite $site_name] ne "NULL"} {
-        set site [$lib findSite $site_name]
-    }
-}
-set site_width [um [$site getWidth]]
-set row_height [um [$site getHeight]]
-set core_x0 [expr {ceil($core_margin_x / $site_width - 1e-9) * $site_width}]
-set core_y0 [expr {ceil($core_margin_y / $row_height - 1e-9) * $row_height}]
-set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_y0}]
-set die_width [expr {$aspect_ratio * $die_height}]
-set core_width [expr {floor(($die_width - 2 * $core_x0) / $site_width + 1e-9) * $site_width}]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
+# Take the outline fixed at RTL freeze
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+lassign $die_box die_x0 die_y0 die_width die_height
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set utilization [expr {$placed_area / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, tie cells %.0f um2, SRAMs %.0f um2" \
     $cell_area $scan_growth $tie_growth $macro_area]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, start utilization %.1f%%" \
     $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site_name
+initialize_floorplan -die_area $die_box -core_area $core_box -site $site_name
 
 # Make tracks on the cells' grid, with the reserved tracks left out
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -230,7 +217,7 @@ proc add_region {name x0 y0 x1 y1 members} {
     }
     puts "floorplan: [llength $members] registers in $name"
 }
-set beamlet_depth [expr {$beamlet_reach - $core_margin_x - $pin_band_margin}]
+set beamlet_depth [expr {$beamlet_reach - $core_x0 - $pin_band_margin}]
 set beamlet_bottom [expr {[dict get $row_y third] + $macro_height + $pin_register_depth}]
 set beamlet_top [expr {[dict get $row_y second] - $pin_register_depth}]
 add_region beamlet_west $core_x0 $beamlet_bottom [expr {$core_x0 + $beamlet_depth}] $beamlet_top \

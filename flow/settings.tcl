@@ -34,13 +34,12 @@ set reserved_phase 2
 set top_signal_layer Metal5
 set clock_layer_count 2
 
-# Floorplan
-set start_utilization 0.52
-set aspect_ratio 1.5
+# Floorplan. The outline was fixed at RTL freeze: 3:2, long side west to
+# east, 52% start utilization on the frozen RTL.
+set die_box {0 0 2302.02 1534.68}
+set core_box {10.08 11.34 2291.52 1523.34}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
-set core_margin_x 10.0
-set core_margin_y 10.0
 set macro_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_channel 100.0
 set macro_halo 4.8
@@ -95,6 +94,11 @@ set capture_clock_port clk
 
 # Placement
 set place_density 0.62
+
+# Tie cells: the Liberty's default fanout limit, and a box of loads that
+# average register density fills with that many tie loads
+set tie_max_fanout 8
+set tie_reach 60.0
 set held_at_zero {scan_en test_mode scan_in*}
 set derate 0.05
 

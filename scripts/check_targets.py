@@ -11,6 +11,7 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
+FROZEN_DIE = (2302.02, 1534.68)
 SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 BAND_WIDTH = 0.62
 BAND_EVERY = 5
@@ -419,9 +420,11 @@ class Checker:
         x1, y1, x2, y2 = self.design.die
         width, height = x2 - x1, y2 - y1
         ratio = width / height if height else float("inf")
-        ok = width > height and abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE
+        frozen = abs(width - FROZEN_DIE[0]) < 0.005 and abs(height - FROZEN_DIE[1]) < 0.005
+        ok = width > height and abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE and frozen
         self.report.result("outline", ok, f"die {width:.2f} x {height:.2f} um, west-east to south-north "
-                           f"{ratio:.3f}, target {ASPECT} within {ASPECT_TOLERANCE:.0%}")
+                           f"{ratio:.3f}, target {ASPECT} within {ASPECT_TOLERANCE:.0%}, frozen outline "
+                           f"{FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
 
     # Check the macro rows, orientations and edges
     def macro_rows(self):
@@ -746,8 +749,7 @@ class Checker:
             values.update(tcl_settings(text))
         rows = " ".join(f"{west} {east} {'R0' if orient == 'N' else 'MX'}" for west, east, orient in MACRO_ROWS)
         expected = {
-            "start_utilization": lambda value: float(value) == UTILIZATION,
-            "aspect_ratio": lambda value: float(value) == ASPECT,
+            "die_box": lambda value: [float(number) for number in value.split()] == [0.0, 0.0, *FROZEN_DIE],
             "reserved_layer": lambda value: value == TOP_SIGNAL_LAYER,
             "reserved_every": lambda value: int(value) == BAND_EVERY,
             "padding_sites": lambda value: int(value) >= 1,

@@ -87,3 +87,9 @@ max = 1.0
 [[goal]]
 figure = "bench_clean_latency_cycles"
 max = 24
+
+# outline fixed at RTL freeze: 3:2, long side west to east, 52% start utilization on the frozen RTL (2,302.02 x 1,534.68 um)
+[[goal]]
+figure = "die_area_um2"
+min = 3532800
+max = 3532900

@@ -1,7 +1,6 @@
 # Flow settings with targets missed
 
-set start_utilization 0.60
-set aspect_ratio 2.0
+set die_box {0 0 2400.00 1534.68}
 set reserved_layer Metal5
 set reserved_every 4
 set padding_sites 0
