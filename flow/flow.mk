@@ -75,7 +75,7 @@ $(FLOW_BUILD)/stamps/pdn.sum: FORCE
 	$(call input_stamp,flow/pdn.tcl flow/settings.tcl)
 
 $(FLOW_BUILD)/stamps/place.sum: FORCE
-	$(call input_stamp,flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS))
+	$(call input_stamp,flow/place.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS))
 
 $(FLOW_BUILD)/stamps/cts.sum: FORCE
 	$(call input_stamp,flow/cts.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))

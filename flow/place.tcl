@@ -33,11 +33,9 @@ source flow/scan_stitch.tcl
 # the timer says about them
 tee -variable sdc_messages [list read_sdc $func_sdc]
 
-# Give each tie load its own cell, then spread the cells again with timing
+# Share tie cells among nearby loads, then spread the cells again with timing
+source flow/tie_cells.tcl
 global_connect
-foreach tie [list $tie_high $tie_low] {
-    repair_tie_fanout -separation 1 [join $tie /]
-}
 global_placement -density $place_density -timing_driven -incremental
 
 # Buffer every port and the high-fanout nets, scan enable and resets among
