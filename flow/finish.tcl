@@ -37,10 +37,8 @@ foreach obstruction [$block getObstructions] {
 }
 puts "finish: $narrowed reserved tracks handed over as [format %.2f [expr {2 * $half_wire / double($dbu)}]] um obstructions"
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-write_sdc $build_dir/final.sdc
+write_db $build_dir/finish.odb
+write_def $build_dir/finish.def
 
 # Time the extracted layout in both modes at both corners
 set_extraction_rules_file $extraction_rules

@@ -34,7 +34,7 @@ export TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW CELL_LIB_FAST SRAM
 PICTURE_WIDTH := 1600
 FINAL_PICTURE_WIDTH := 800
 
-.PHONY: rules synth floorplan scan pdn place cts grt route finish gds flow-clean FORCE
+.PHONY: rules synth floorplan scan pdn place cts grt route finish eco gds flow-clean FORCE
 .PHONY: rules-report rules-report-selftest clock-report clock-report-selftest current-density current-density-selftest
 .PHONY: layout-checks layout-checks-selftest
 
@@ -47,7 +47,8 @@ place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.png
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
-finish: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.png
+finish: $(FLOW_BUILD)/finish.odb
+eco: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.png
 gds: $(FLOW_BUILD)/final.gds
 
 # Record the content of each stage's inputs. A stamp is rewritten only
@@ -78,16 +79,19 @@ $(FLOW_BUILD)/stamps/place.sum: FORCE
 	$(call input_stamp,flow/place.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS))
 
 $(FLOW_BUILD)/stamps/cts.sum: FORCE
-	$(call input_stamp,flow/cts.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
+	$(call input_stamp,flow/cts.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
 
 $(FLOW_BUILD)/stamps/grt.sum: FORCE
-	$(call input_stamp,flow/grt.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
+	$(call input_stamp,flow/grt.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
 
 $(FLOW_BUILD)/stamps/route.sum: FORCE
-	$(call input_stamp,flow/route.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
+	$(call input_stamp,flow/route.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
 
 $(FLOW_BUILD)/stamps/finish.sum: FORCE
 	$(call input_stamp,flow/finish.tcl flow/timing.tcl $(SHIFT_SDC) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS))
+
+$(FLOW_BUILD)/stamps/eco.sum: FORCE
+	$(call input_stamp,flow/eco.tcl flow/timing.tcl flow/clock_trunks.tcl $(PNR_HOOKS) $(SHIFT_SDC) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS) scripts/rules_report.py)
 
 # Stages, each from the last one's database
 $(FLOW_BUILD)/rules/rules.tcl: $(FLOW_BUILD)/stamps/rules.sum
@@ -117,8 +121,14 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/stamps/grt.sum
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/stamps/route.sum
 	$(call pnr_run,flow/route.tcl,route)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/stamps/finish.sum
+$(FLOW_BUILD)/finish.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/stamps/finish.sum
 	$(call pnr_run,flow/finish.tcl,finish)
+
+# The ECO stage repairs the routed layout and gives the hand-off database,
+# which the rules report then checks
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/finish.odb $(FLOW_BUILD)/stamps/eco.sum
+	$(call pnr_run,flow/eco.tcl,eco)
+	$(call check_run,rules_report,$(call rules_report_run,$(FLOW_BUILD)/final.def,$(FLOW_BUILD)/rules/rules.tcl,flow/settings.tcl,$(FLOW_BUILD)/reports/rules_report.rpt))
 
 # Layout with the kit's cells and SRAMs
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS)
