@@ -99,6 +99,7 @@ set place_density 0.62
 # average register density fills with that many tie loads
 set tie_max_fanout 8
 set tie_reach 60.0
+set tie_own_pins {A_BIST_EN A_BIST_CLK A_BIST_MEN A_BIST_WEN A_BIST_REN A_DLY}
 set held_at_zero {scan_en test_mode scan_in*}
 set derate 0.05
 

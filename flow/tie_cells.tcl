@@ -4,6 +4,10 @@
 # $tie_reach on a side, and stands at the box's center, so no load lies
 # further than $tie_reach from it along the wires. Sourced by the placement
 # stage after a first global placement, which gives the loads their places.
+# The tie nets are marked dont_touch, because the later repairs would
+# otherwise give every SRAM pin its own tie cell again. The SRAM's mode
+# pins keep a tie cell each, so that no coupling onto a shared wire can
+# glitch a macro into its test mode.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,7 +46,8 @@ foreach tie [list $tie_high $tie_low] {
         lappend old_nets $net
         foreach iterm [$net getITerms] {
             if {$iterm ne $output} {
-                lappend loads [list {*}[tie_load_place $iterm] $iterm]
+                set alone [expr {[[$iterm getMTerm] getName] in $tie_own_pins}]
+                lappend loads [list {*}[tie_load_place $iterm] $iterm $alone]
             }
         }
     }
@@ -57,14 +62,14 @@ foreach tie [list $tie_high $tie_low] {
         if {![lindex $free $seed]} {
             continue
         }
-        lassign [lindex $loads $seed] seed_x seed_y
+        lassign [lindex $loads $seed] seed_x seed_y seed_iterm seed_alone
         set candidates {}
         for {set other [expr {$seed + 1}]} {$other < $load_count} {incr other} {
-            lassign [lindex $loads $other] x y
-            if {$x - $seed_x > $reach} {
+            lassign [lindex $loads $other] x y iterm alone
+            if {$seed_alone || $x - $seed_x > $reach} {
                 break
             }
-            if {[lindex $free $other] && abs($y - $seed_y) <= $reach} {
+            if {[lindex $free $other] && !$alone && abs($y - $seed_y) <= $reach} {
                 lappend candidates [list [expr {$x - $seed_x + abs($y - $seed_y)}] $other]
             }
         }
@@ -102,13 +107,14 @@ foreach tie [list $tie_high $tie_low] {
     set index 0
     foreach group $groups {
         lassign $group x y members
-        set name "tie_${port_name}_$index"
-        set inst [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set level [string tolower [string range $port_name 2 end]]
+        set inst [odb::dbInst_create $block $master "tie_cell_${level}_$index"]
+        set net [odb::dbNet_create $block "tie_${level}_$index"]
         [$inst findITerm $port_name] connect $net
         foreach member $members {
             [lindex [lindex $loads $member] 2] connect $net
         }
+        $net setDoNotTouch 1
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $inst setPlacementStatus PLACED
         incr index
