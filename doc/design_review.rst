@@ -6,12 +6,13 @@ by readers who had no part in it. Each row is a fault that a concrete
 case showed, with the fix that went into the specification and the test
 or run that covers it. Rows DR-1 to DR-9 come from the first review of
 the plan. Rows SR-1 to SR-5 come from a second review of the plan, and
-were checked against the specification before the RTL was written.
+were checked against the specification before the RTL was written. Rows
+CR-1 to CR-3 are faults found in closing the frozen design.
 
 ============ ======== ================================================ ================================================ ================================================
 Case         Severity Failing case                                     Fix                                              Covered by
 ============ ======== ================================================ ================================================ ================================================
-DR-1         high     Samples arrive 13 or 14 cycles apart, off any    Output path at a fixed latency on two filter     Bench runs ``spacing`` (12, 13, 14 and
+DR-1         high     Samples arrive 13 or 14 cycles apart, off any    Output path at a fixed latency on two filter     Bench run ``arrivals`` (12, 13, 14 and
                       12-cycle grid. Updates started at arrival in a   lanes. The update waits for the next boundary    irregular spacing, bit-exact against the
                       static table booked one lane twice and met a     of a free-running frame and owns two SRAM port   model); assertion in ``update_seq`` that no
                       write-back with a read.                          cycles per frame. The output path reads in the   lane or SRAM port is booked twice.
@@ -22,8 +23,8 @@ DR-2         high     At 6 lanes the interval is 16 cycles, and a      Beam port
 DR-3         high     A release synchronizer on the fabric reset lost  ``ahb_resetn`` drives the ``hclk`` flip-flops    Bench run ``fabric_reset``: write in the first
                       a write in the first cycle after reset, which    directly and is timed as recovery and removal.   ``hclk`` cycle after release, read back.
                       still completed with OKAY.
-DR-4         high     A reset in mid-handshake cleared the bridge's    Holding registers without reset, loaded only     Bench run ``handshake_reset``: each reset at
-                      holding registers: zeros read with OKAY, or an   while idle. The core side arms only after it     every phase of a read and a write.
+DR-4         high     A reset in mid-handshake cleared the bridge's    Holding registers without reset, loaded only     Bench runs ``core_reset`` and ``fabric_reset``:
+                      holding registers: zeros read with OKAY, or an   while idle. The core side arms only after it     each reset at phases of a read and a write.
                       access at address 0 that nobody issued.          has seen the request low.
 DR-5         high     With a zero reference and k = 4 the diagonal of  Division by lambda skipped for the whole matrix  Bench run ``ceiling``: zero reference to the
                       P saturated, P became indefinite and the gain    when any diagonal term would pass the ceiling.   ceiling, then a returning carrier that is
@@ -43,25 +44,34 @@ SR-1         high     A bank that became active stayed ready, so a     A bank's 
                       late software update let the next epoch swap     becomes active.                                  the second swap skipped and counted.
                       polynomials from two epochs ago back in, and
                       no skip was counted.
-SR-2         high     An ``INIT`` command blanked the beamlet bus and  Only the core reset clears the beamlet stages.   Bench run ``init_traffic``: beamlet unchanged,
+SR-2         high     An ``INIT`` command blanked the beamlet bus and  Only the core reset clears the beamlet stages.   Bench run ``init``: beamlet unchanged,
                       dropped about 18 cleaned outputs.                During a sweep every sample leaves through the   one output for every sample.
                                                                        bypass at the normal latency, flagged.
 SR-3         high     Cutting P to 17-bit operands on a nearly         A negative alpha stops the update: weights       Bench run ``negalpha`` with a strong constant
                       singular matrix gave a negative alpha, hidden    unchanged, P rewritten as ``DELTA`` times the    carrier; ``NEGALPHA`` counts.
                       by the clamp, and the channel diverged.          identity, event counted.
-SR-4         high     A masked or refused sample left the history      Every granted sample stores its reference, also  Bench run ``history``: a channel masked and
+SR-4         high     A masked or refused sample left the history      Every granted sample stores its reference, also  Bench run ``contract``: a channel masked and
                       stale, so the filter used old taps after the     when masked. A refused sample sets a gap flag,   unmasked, and a refused sample followed by four
                       mask with ``clean_flag`` clear.                  and the channel stays bypassed until four        flagged outputs.
                                                                        consecutive samples are stored.
-SR-5         high     An update in flight wrote its old state back     ``INIT`` cancels every waiting and in-flight     Bench run ``init_phase``: ``INIT`` at several
+SR-5         high     An update in flight wrote its old state back     ``INIT`` cancels every waiting and in-flight     Bench run ``init``: ``INIT`` at several
                       over the sweep, or took the SRAM port from it.   update and gives the sweep sole use of the SRAM  frame phases under traffic.
                                                                        ports.
+CR-1         high     A DELTA or FLOOR with bit 23 set gave a negative DELTA and FLOOR are 23-bit fields. Bit 23 reads  Bench run ``registers`` (read-back with bit 23
+                      diagonal of P, since the stored diagonal is read as 0 and ignores writes, so every diagonal of P  written), DELTA and FLOOR cases of the bench.
+                      as signed. The model read both as unsigned.      stays positive.
+CR-2         low      32 flip-flops in the multiplier lanes held carry Only the live carry columns are registered.      SAT proof on the lanes' reduction tree; tie
+                      columns that are zero for every pair of                                                           record of run r04.
+                      operands, and each took a tie cell.
+CR-3         medium   Placement gave each of 7,650 tie loads its own   Tie cells shared by up to 8 loads in a 60 um     Sign-off fanout and capacitance checks; run r04.
+                      tie cell (55,557 um2), a tenth of the placed     box. The SRAM mode pins keep one each.
+                      cells.
 ============ ======== ================================================ ================================================ ================================================
 
 Changes after the review
 ------------------------
 
-The specification departs from the plan in two places, and both were
+The specification departs from the plan in three places, and each was
 read again against the cases above.
 
 * The update uses three-product complex multiplications with 17-bit
