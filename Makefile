@@ -9,6 +9,7 @@ THREADS ?= 8
 
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
+include flow/views.mk
 include tb/bench.mk
 include tb/checks.mk
 include signoff/signoff.mk
@@ -20,15 +21,17 @@ help:
 	@echo "make bench     testbench runs on the RTL"
 	@echo "make place     synthesis, floorplan, grid, scan and placement"
 	@echo "make gds       the whole layout flow to the GDS"
-	@echo "make signoff   the layout from this checkout to GDS, the sign-off run and the own checks"
+	@echo "make views     the block's views for the chip from the routed layout"
+	@echo "make signoff   the layout from this checkout to GDS, the sign-off run, the own checks and the views"
 
 # Run the landing checks
 ci: bench signoff-ci xcheck-rtl place check-targets check-targets-selftest equiv signoff-early \
-    layout-checks-selftest xcheck-selftest
+    layout-checks-selftest xcheck-selftest views-check-selftest
 	@echo "ci: all steps passed"
 
-# Run the whole sign-off on the layout rebuilt from this checkout. The own
-# checks run even when the sign-off run fails, and any failure fails the target.
+# Run the whole sign-off on the layout rebuilt from this checkout, then
+# build the views. The own checks and the views run even when the sign-off
+# run fails, and any failure fails the target.
 SIGNOFF_OUT := $(BUILD)/signoff/rfi_slice
 SIGNOFF_RECORD ?=
 
@@ -36,7 +39,8 @@ signoff: gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: sign-off run and own checks passed"; else echo "signoff: failures above"; fi; \
+	$(MAKE) --no-print-directory views || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: sign-off run, own checks and views passed"; else echo "signoff: failures above"; fi; \
 	exit $$status
 
 signoff-run:

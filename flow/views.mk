@@ -1,0 +1,135 @@
+# Block views for the chip
+
+VIEWS_DIR := $(FLOW_BUILD)/views
+VIEWS_CORNERS := slow typ fast
+CELL_LIB_TYP := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_LIB_TYP := $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+VIEWS_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+VIEWS_LIBS_typ := $(CELL_LIB_TYP) $(SRAM_LIB_TYP)
+VIEWS_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
+
+# The routed layout as sign-off reads it. These files are read, never
+# made here: a view rule that named them as prerequisites would run the
+# flow's stages in a build folder that may be someone else's.
+VIEWS_LAYOUT := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/rules/rules.tcl
+
+VIEWS_SDC := $(FUNC_SDC) $(SHIFT_SDC)
+VIEWS_SOURCED := $(sort $(shell sed -n 's/^[[:space:]]*source[[:space:]][[:space:]]*\([^[:space:];]*\).*/\1/p' $(VIEWS_SDC)))
+VIEWS_SDC_COPIES := $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_SDC) $(VIEWS_SOURCED)))
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rfi_slice_$(corner).spef)
+VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rfi_slice_$(corner).lib)
+VIEWS_FILES := $(VIEWS_DIR)/rfi_slice.gds $(VIEWS_DIR)/rfi_slice.lef $(VIEWS_DIR)/rfi_slice_pins.csv \
+	$(VIEWS_LIB) $(VIEWS_DIR)/rfi_slice.v $(VIEWS_DIR)/rfi_slice_pg.v $(VIEWS_SPEF) $(VIEWS_SDC_COPIES)
+
+export VIEWS_DIR
+
+.PHONY: views views-check views-check-selftest views-ports
+
+views: $(VIEWS_DIR)/manifest.txt views-check
+	@echo "views: all views in $(VIEWS_DIR), listed in $(VIEWS_DIR)/manifest.txt"
+
+# Record the layout's content, so that the views follow a new layout
+$(VIEWS_DIR)/stamps/layout.sum: FORCE
+	@for file in $(VIEWS_LAYOUT); do \
+		test -f $$file || { echo "views: no $$file, so build the layout first (make gds)"; exit 1; }; done
+	$(call input_stamp,$(VIEWS_LAYOUT))
+
+# GDS as signed off
+$(VIEWS_DIR)/rfi_slice.gds: $(VIEWS_DIR)/stamps/layout.sum
+	@start=$$(date +%s); cp $(FLOW_BUILD)/final.gds $@; \
+		echo "views: gds copied in $$(( $$(date +%s) - start )) s"
+
+# Abstract, with the obstructions rewritten for the reserved tracks
+$(VIEWS_DIR)/rfi_slice.lef: $(VIEWS_DIR)/stamps/layout.sum flow/views_lef.tcl flow/settings.tcl
+	$(call pnr_run,flow/views_lef.tcl,views_lef)
+
+$(VIEWS_DIR)/rfi_slice_pins.csv: $(VIEWS_DIR)/rfi_slice.lef ;
+
+# Netlists with and without the supplies
+$(VIEWS_DIR)/rfi_slice.v $(VIEWS_DIR)/rfi_slice_pg.v &: $(VIEWS_DIR)/stamps/layout.sum flow/views_netlist.tcl \
+		flow/settings.tcl $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+	$(call pnr_run,flow/views_netlist.tcl,views_netlist)
+
+# Parasitics, one extraction for all corners
+$(VIEWS_SPEF) &: $(VIEWS_DIR)/stamps/layout.sum flow/views_spef.tcl flow/settings.tcl $(EXTRACTION_RULES)
+	$(call pnr_run,flow/views_spef.tcl,views_spef)
+
+# Functional constraints for the timing models, without the driving cells
+$(VIEWS_DIR)/work/func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	@removed=$$(grep -c '^[[:space:]]*set_driving_cell' $<); \
+	if [ $$removed -eq 0 ] || grep -q 'set_driving_cell' $@; then \
+		echo "views: FAIL $< must set its driving cells on lines of their own"; rm -f $@; exit 1; fi; \
+	echo "views: $(@F) from $<, $$removed set_driving_cell lines left out"
+
+# Timing models, each corner in a session of its own
+$(VIEWS_DIR)/rfi_slice_%.lib: export VIEWS_CORNER = $*
+$(VIEWS_DIR)/rfi_slice_%.lib: export VIEWS_LIBS = $(VIEWS_LIBS_$*)
+$(VIEWS_DIR)/rfi_slice_%.lib: $(VIEWS_DIR)/rfi_slice_%.spef $(VIEWS_DIR)/work/func_model.sdc flow/views_timing.tcl \
+		flow/settings.tcl $(VIEWS_LIBS_slow) $(VIEWS_LIBS_typ) $(VIEWS_LIBS_fast)
+	$(call pnr_run,flow/views_timing.tcl,views_lib_$*)
+
+# Constraints of both modes as signed off, with the files that they source
+$(VIEWS_SDC_COPIES) &: $(VIEWS_SDC) $(VIEWS_SOURCED)
+	@mkdir -p $(VIEWS_DIR)
+	@start=$$(date +%s); cp $(VIEWS_SDC) $(VIEWS_SOURCED) $(VIEWS_DIR)/; \
+		echo "views: $(notdir $(VIEWS_SDC) $(VIEWS_SOURCED)) copied in $$(( $$(date +%s) - start )) s"
+
+# List every view with what it serves. The layout must not have changed
+# since the views were started.
+$(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
+	@if ! grep -v '^$$' $(VIEWS_DIR)/stamps/layout.sum | sha256sum --quiet -c - > /dev/null 2>&1; then \
+		echo "views: FAIL the layout in $(FLOW_BUILD) changed while the views were built; run make views again"; \
+		exit 1; fi
+	@{ echo "# Views of $(DESIGN_TOP), from the layout below"; \
+	   grep -v '^$$' $(VIEWS_DIR)/stamps/layout.sum | sed 's/^/# /'; \
+	   printf '%-26s %11s  %-64s  %s\n' file bytes sha256 serves; \
+	   for file in $(VIEWS_FILES); do \
+		name=$$(basename $$file); \
+		case $$name in \
+			*.gds) serves="layout as signed off, SRAMs and cells merged";; \
+			*.lef) serves="abstract: pins, obstructions, reserved Metal5 tracks open";; \
+			*_pins.csv) serves="signal pins by side, layer and position";; \
+			*_pg.v) serves="netlist with supplies, for LVS";; \
+			*.v) serves="netlist without supplies, for timing and simulation";; \
+			*_slow.lib|*_typ.lib|*_fast.lib) corner=$${name#rfi_slice_}; serves="timing model, func mode, $${corner%.lib} corner";; \
+			*.spef) corner=$${name#rfi_slice_}; serves="parasitics, $${corner%.spef} corner";; \
+			*.sdc) serves="constraints, $${name%.sdc} mode";; \
+			*) serves="sourced by the constraints";; \
+		esac; \
+		printf '%-26s %11s  %-64s  %s\n' $$name $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) "$$serves"; \
+	   done; } > $@
+	@echo "views: manifest of $(words $(VIEWS_FILES)) files written"
+
+# Read the abstract back and hold it to the reserved tracks and the supply layer
+VIEWS_LIMITS := signoff/rfi_slice.limits.toml
+abstract_check_run = openroad -python -no_init -no_splash -exit scripts/check_abstract.py --tech-lef $(TECH_LEF) \
+	--lef $(1) --macro $(2) --settings $(3) --rules $(4) --limits $(VIEWS_LIMITS)
+
+views-check: $(VIEWS_DIR)/rfi_slice.lef
+	$(call check_run,views_check,$(call abstract_check_run,$<,$(DESIGN_TOP),flow/settings.tcl,$(FLOW_BUILD)/rules/rules.tcl))
+
+views-check-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@echo "views-check: bad input tests/cases/views/bad.lef"
+	@if $(call abstract_check_run,tests/cases/views/bad.lef,rfi_slice_bad,tests/cases/views/settings.tcl,tests/cases/views/rules.tcl) \
+		> $(CHECK_DIR)/views_check_bad.log 2>&1; then echo "  FAIL views-check passed a bad input"; exit 1; fi; \
+	missing=0; \
+	while IFS= read -r text; do \
+		if grep -F "FAIL" $(CHECK_DIR)/views_check_bad.log | grep -qF -- "$$text"; then \
+			echo "  PASS views-check reported '$$text'"; \
+		else \
+			echo "  FAIL views-check did not report '$$text'"; missing=$$((missing + 1)); fi; \
+	done < tests/cases/views/bad.expect; \
+	test $$missing -eq 0
+
+# Slack left at each port group over its budget, every corner alone
+VIEWS_PORT_REPORTS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/ports_$(corner).rpt)
+
+views-ports: $(VIEWS_PORT_REPORTS)
+
+$(VIEWS_DIR)/reports/ports_%.rpt: export VIEWS_CORNER = $*
+$(VIEWS_DIR)/reports/ports_%.rpt: export VIEWS_LIBS = $(VIEWS_LIBS_$*)
+$(VIEWS_DIR)/reports/ports_%.rpt: $(VIEWS_DIR)/rfi_slice_%.spef flow/views_ports.tcl $(FUNC_SDC) $(VIEWS_SOURCED)
+	$(call pnr_run,flow/views_ports.tcl,views_ports_$*)

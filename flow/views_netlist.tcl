@@ -1,0 +1,14 @@
+# Netlists
+
+source flow/settings.tcl
+set views_dir $::env(VIEWS_DIR)
+
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $build_dir/final.odb
+
+# Leave the fill cells out of the logical netlist; they have no pins but the supplies
+write_verilog -remove_cells $fill_cells $views_dir/rfi_slice.v
+write_verilog -include_pwr_gnd $views_dir/rfi_slice_pg.v
+puts "views: netlists written, $views_dir/rfi_slice.v without and $views_dir/rfi_slice_pg.v with the supplies"
