@@ -2,65 +2,335 @@ Integration notes
 =================
 
 ``rfi_slice`` is one of four slices on the RFI-mitigation chip. Each
-slice cleans 256 channels of one polarization. This page tells you what
-the chip must provide around a slice and what it can rely on.
+slice cleans 256 channels of one polarization. The block is a hard macro
+of 2,302.02 x 1,534.68 um on IHP SG13G2, routed on Metal1 to Metal5, with
+its supply pins on TopMetal1. This page tells you what the chip must
+provide around a slice, which views you place, route, time and test it
+with, and what the block leaves to you.
 
-Clocks and resets
------------------
+Every figure names its source. ``r02`` is the first sign-off run, on
+commit 754b99d, recorded in the run table. ``dev`` is a development
+build on top of commit c930f72, measured with the command given beside
+it. A ``dev`` figure is not signed off, and the release run will give
+its own.
 
-Feed ``clk`` (137.5 MHz) and ``hclk`` (50 MHz) from the south edge, at
-the pins in the spine. The two clocks are asynchronous, and the block
-carries its own synchronizers for every crossing between them. The
-block's ``clk`` tree starts at the pin. Its insertion delay and skew are
-given in the README's table of results, and the port budgets of the
-specification count from the mean arrival of ``clk`` at the registers.
+Pins
+----
 
-``rst_n`` may be asserted at any time. It is released inside the block
-through a two-stage synchronizer, and the block then sweeps its state
-memories for 256 cycles before it takes samples or core register
-accesses. ``ahb_resetn`` must be released on an ``hclk`` edge, within the
-AHB input budget, because it reaches the ``hclk`` flip-flops without a
-release synchronizer.
+Signal pins lie on three edges, and the north edge has none. Every pin
+is a minimum-width wire end at the die edge.
 
-Port budgets
-------------
+====== ============================================ ===== ======== ================ ================== =====
+Edge   Ports                                        Pins  Layer    Shape (um)       Span (um, ``dev``) Pitch
+====== ============================================ ===== ======== ================ ================== =====
+West   ``beam_*``, ``beamlet_in``                   204   Metal3   0.72 x 0.20      y 369.18 to 753.90 0.84
+East   ``clean_*``, ``beamlet_out``                 172   Metal3   0.72 x 0.20      y 417.06 to 643.86 0.84
+South  ``ahb_*``, ``epoch``, ``clk``, ``rst_n``,    117   Metal2   0.20 x 0.72      x 814.56 to        0.96
+       ``hclk``, ``scan_en``, ``test_mode``,                                        1,486.56
+       ``scan_in``, ``scan_out``
+====== ============================================ ===== ======== ================ ================== =====
 
-================================ ======== ================= =================
-Ports                            Clock    Input delay (ns)  Output delay (ns)
-================================ ======== ================= =================
-``beam_*``                       ``clk``  2.6
-``beamlet_in``, ``beamlet_out``  ``clk``  2.9               3.3
-``clean_*``                      ``clk``                    3.6
-``epoch``                        ``clk``  3.3
-``ahb_*``                        ``hclk`` 9.0               9.0
-================================ ======== ================= =================
+The spans and the least pitch come from ``make views`` (``dev``). The
+floorplan gives each edge a region and the pin placer orders the pins
+inside it by wire length, so the position of a single pin can change
+from one layout to the next. The regions are fixed:
 
-Minimum delays are 0 ns. Every input is assumed to be driven by
-``sg13g2_buf_4``, and every output drives 25 fF.
+* West and east pins stay between y = 368.90 and 1,165.78 um, the
+  height of the center band between the second and third SRAM rows, less
+  20 um at each end.
+* South pins stay between x = 814.56 and 1,487.04 um, the spine between
+  the west and east SRAM columns, less 20 um at each side.
 
-Latency
--------
+Take the positions from the abstract or from ``rfi_slice_pins.csv`` of
+the release views, never from this page. The ports, their directions and
+their clocks are listed in the interface description, section Ports.
+
+Supplies
+--------
+
+The block has two supply pins, ``VDD`` and ``VSS``. Each is a set of
+vertical TopMetal1 straps over the whole core height, and every strap is
+a port of the pin in the abstract. The SRAMs' ``VDD!``, ``VDDARRAY!``
+and ``VSS!`` are joined to ``VDD`` and ``VSS`` inside the block.
+
+====== ========= ====== ========= ================= ========= ====================
+Net    Layer     Straps Width     First center (x)  Pitch     Extent (y)
+====== ========= ====== ========= ================= ========= ====================
+VDD    TopMetal1 30     2.20 um   29.28 um          75.84 um  11.34 to 1,523.34 um
+VSS    TopMetal1 30     2.20 um   67.20 um          75.84 um  11.34 to 1,523.34 um
+====== ========= ====== ========= ================= ========= ====================
+
+The straps are read from the abstract of the ``dev`` build and follow
+from the fixed core, so they are the same in ``r02``. TopMetal1 holds
+nothing else, and TopMetal2 is left to the chip. Run your TopMetal2
+straps east to west across the block and join them to every TopMetal1
+strap that they cross with TopVia2. The block's drop was computed with
+every strap fed as a source, so the chip must feed every strap.
+
+The supply limit is a static drop of 3% per rail. The block uses 0.32%
+of it, which leaves 2.68% (32 mV of 1.20 V) to the chip's grid from its
+supply to the TopMetal1 straps (``r02``). At the workload the block
+draws 88.1 mW at the typical corner (``r02``), which is 73 mA on each
+rail at 1.20 V. The current density of the block's own grid is 55% of
+the kit's DC limit at most (``r02``).
+
+Reserved Metal5 tracks
+----------------------
+
+One horizontal Metal5 track in five is kept free of block wiring over the
+whole width of the block, so that the chip can route east to west across
+it.
+
+============================== =========================================
+Property                       Value
+============================== =========================================
+Layer, direction               Metal5, horizontal
+Pitch                          2.10 um (every fifth track of 0.42 um)
+First track                    0.84 um above the block's lower edge
+Count                          731 (``r02``)
+Open band on each track        0.62 um, centered on the track
+Wire on a track                0.20 um, the layer's minimum width
+============================== =========================================
+
+The band is one minimum wire and its minimum spacing of 0.21 um on each
+side, and no block shape lies inside one (``r02``, the rules report).
+The die height is a whole number of 0.42 um tracks and the tracks lie
+symmetrically, so in R0 and MX alike a reserved track falls on y = 0.84
++ 2.10 k from the block's lower edge. Place the block with its lower
+edge on your Metal5 track grid and the reserved tracks are tracks of
+yours.
+
+In the abstract, Metal5 is obstructed only between the bands. These
+obstructions carry ``DESIGNRULEWIDTH 0.20``, so that your router spaces
+a wire on a track by the minimum spacing and not by the wide-metal
+spacing of 0.24 um. That is safe because the block's signal wires all
+have the minimum width, and its wider supply shapes keep the wide
+spacing from a wire on any track. ``make views`` checks both on the
+layout. Route straight across, because a via has no room in the band.
+
+The layout itself carries a 0.20 um obstruction on every reserved track,
+which hands the tracks over for the block's own checks. These are left
+out of the abstract.
+
+Clocks
+------
+
+Feed ``clk`` (137.5 MHz) and ``hclk`` (50 MHz) at their south pins. The
+two clocks are asynchronous, and the block carries its own
+synchronizers for every crossing between them. Each tree starts at its
+pin.
+
+========== =============== =========== ======= ====================================
+Clock      Insertion delay Skew        Source  Notes
+========== =============== =========== ======= ====================================
+``clk``    1.675 ns        0.320 ns    r02     Every sink, SRAM clock pins included
+``clk``    --              0.182 ns    r02     Sign-off, registers only
+``hclk``   0.756 ns        0.061 ns    dev     ``make clock-report``
+========== =============== =========== ======= ====================================
+
+The insertion delays are the latest arrival at a sink at the slow
+corner. The SRAM clocks are taken about 0.2 ns ahead of the registers,
+so that read data has time to reach its pin register. In the ``dev``
+build the eight SRAM clock pins lead the mean register arrival by 0.125
+to 0.224 ns (``make clock-report``). The timing models carry each tree's
+delay as clock-tree arcs, so your tree can balance against the block's
+latency at each corner.
+
+The port budgets of the specification count from the mean arrival of
+``clk`` or ``hclk`` at the block's registers. Minimum delays are 0 ns,
+every input is assumed to be driven by ``sg13g2_buf_4``, and every output
+drives 25 fF. The slack left over each budget is in the last columns, at
+the slow corner for setup and at the fast corner for hold (``dev``,
+``make views-ports``).
+
+================================ ======== ============ ============= ========== =========
+Ports                            Clock    Input (ns)   Output (ns)   Setup (ns) Hold (ns)
+================================ ======== ============ ============= ========== =========
+``beam_*``                       ``clk``  2.6                        3.119      0.046
+``beamlet_in``                   ``clk``  2.9                        3.159      0.070
+``beamlet_out``                  ``clk``               3.3           2.635      0.167
+``clean_*``                      ``clk``               3.6           2.275      0.168
+``epoch``                        ``clk``  3.3                        2.596      0.162
+``ahb_*`` inputs                 ``hclk`` 9.0                        5.853      0.090
+``ahb_*`` outputs                ``hclk``              9.0           8.522      0.218
+================================ ======== ============ ============= ========== =========
+
+Over the whole block the sign-off run met setup by 0.100 ns (``func``,
+slow corner) and hold by 0.080 ns (``shift``, fast corner) (``r02``).
 
 The cleaned output of every sample leaves exactly 20 cycles after the
 sample is taken, whether it was filtered or bypassed, so the correlator
 can align the four slices on a fixed offset. The beamlet bus takes
 exactly two cycles.
 
-Power
------
+Resets
+------
 
-The block's supply pins are the vertical TopMetal1 straps, ``VDD`` and
-``VSS``. TopMetal2 is free for the chip. One Metal5 track in five is
-kept free of block wiring for the chip's own routes.
+``rst_n`` (core reset) and ``ahb_resetn`` (fabric reset) are independent.
+You can assert either one alone, and the other domain goes on working.
+The behaviour at the ports is given in the interface description,
+section Resets.
+
+========================= ========================================= ==========================================
+                          Core reset, ``rst_n`` low                 Fabric reset, ``ahb_resetn`` low
+========================= ========================================= ==========================================
+Assertion                 At any time, without a clock              At any time, without a clock
+Release                   At any time. The block releases it        On an ``hclk`` edge, within the AHB
+                          through a two-stage synchronizer on       input budget, because it reaches the
+                          ``clk``                                   ``hclk`` flip-flops without a
+                                                                    synchronizer
+East port, beamlet bus    ``clean_*`` and ``beamlet_out`` are 0.    Unaffected
+                          ``beamlet_out`` follows again from the
+                          fourth ``clk`` edge after release
+Beam port, ``epoch``      Ignored                                   Unaffected
+AHB port                  ``ID`` and ``BRIDGE`` answer. Every       ``ahb_readyout`` 1, ``ahb_resp`` OKAY,
+                          other access gets ERROR until the sweep   ``ahb_rdata`` 0, and no transfer is
+                          after release has finished                taken
+Ready again               When ``BRIDGE.core_ready`` rises, 258     In the first ``hclk`` cycle after
+                          ``clk`` cycles after release and two      release
+                          ``hclk`` cycles of synchronizer later
+========================= ========================================= ==========================================
+
+Outside scan test, the chip must hold ``test_mode``, ``scan_en`` and
+``scan_in`` at 0 while either reset is asserted, as in functional
+operation. Keep
+``clk`` running through the release of the core reset and the sweep
+after it, and ``hclk`` running whenever the fabric side must see the
+core become ready. Poll ``BRIDGE.core_ready`` before the first core
+access after a core reset.
 
 Test
 ----
 
-In scan shift, hold ``scan_en`` and ``test_mode`` at 1 and run both
-clocks at 25 MHz. The eight chains run from ``scan_in[i]`` to
-``scan_out[i]``. ``test_mode`` also bypasses the reset synchronizer and
-holds every SRAM disabled.
+The block has full scan. Every flip-flop is a scan flip-flop of the
+``sg13g2_sdfrbp`` family, stitched into eight chains balanced within 2%
+and ordered by placement. The scan ports are on the south edge.
 
-Outside scan test, tie ``scan_in`` low and hold ``scan_en`` and
-``test_mode`` at 0. The functional constraints hold ``scan_in`` at 0 by
-case analysis, so its paths are not timed in the ``func`` mode.
+================ ============================================================
+Port             Use
+================ ============================================================
+``test_mode``    1 in scan test. Bypasses the core reset synchronizer, so
+                 that ``rst_n`` acts directly, and holds every SRAM disabled
+``scan_en``      1 in shift. Opens every clock gate through its test enable
+``scan_in[i]``   Head of chain i. Tie low outside scan test
+``scan_out[i]``  Tail of chain i
+================ ============================================================
+
+In shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
+25 MHz from the same tester edge. The ``shift`` constraints time exactly
+this. Outside scan test, hold ``scan_en`` and ``test_mode`` at 0 and tie
+``scan_in`` low. The functional constraints hold all three by case
+analysis, so their paths are not timed in ``func``.
+
+============ ========================= =======================================
+Chain        Length (``dev``)          Lockup latch
+============ ========================= =======================================
+0, 1, 2, 4   989 flip-flops each
+3            989 flip-flops            ``scan_lockup_3`` (``sg13g2_dllrq_1``)
+5, 6, 7      988 flip-flops each
+============ ========================= =======================================
+
+The lengths come from ``build/flow/reports/scan_chains.rpt`` of ``make
+place`` (``dev``), 7,909 flip-flops in all. Chain 3 holds the ``hclk``
+flip-flops and passes from ``hclk`` to ``clk`` through its lockup latch.
+No other chain crosses a clock domain, and no chain ends on the first
+stage of a synchronizer.
+
+The SRAMs have no test access from the chip. Their BIST pins are tied
+inside the block: ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,
+``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and
+``A_BIST_BM`` to 0, and ``A_DLY`` and every bit of ``A_BM`` to 1. The
+BIST enable, clock and strobes and ``A_DLY`` have a tie cell of their
+own beside the pin. Because ``test_mode`` disables the SRAMs, scan does
+not reach them. The SRAMs are exercised only by functional traffic
+through the ports.
+
+Fill and checks
+---------------
+
+The rows are filled with filler cells, but the block has no metal or
+active fill. Density is therefore checked at chip level after your fill,
+and the sign-off run checked DRC without the density rules (``r02``).
+The eight SRAMs are black boxes in DRC and LVS, and their timing rests on
+the kit's Liberty at each corner (``r02``). The sign-off run passed DRC
+and LVS with these exceptions, and the router left no violation
+(``r02``).
+
+Views
+-----
+
+``make gds`` builds the layout, and ``make views`` then writes every
+view into ``build/flow/views`` from the routed layout that sign-off
+reads. It never runs a layout stage itself. If the layout changes while
+the views are written, ``make views`` fails and must be run again. To
+build from another folder, give ``BUILD=DIR`` to both.
+
+======================== ================================================== ===================
+File                     View                                               Corner or mode
+======================== ================================================== ===================
+``rfi_slice.gds``        Layout as signed off, with the kit's cells and     --
+                         SRAMs merged in under their own names
+``rfi_slice.lef``        Abstract: pins, obstructions, supply pins on       --
+                         TopMetal1, reserved Metal5 tracks open
+``rfi_slice_pins.csv``   Signal pins with edge, layer and position          --
+``rfi_slice.v``          Netlist without supplies and without filler        --
+                         cells, for timing and simulation
+``rfi_slice_pg.v``       Netlist with supplies and every cell, for LVS      --
+``rfi_slice_slow.lib``   Timing model, 1.08 V, 125 C                        slow, ``func``
+``rfi_slice_typ.lib``    Timing model, 1.20 V, 25 C                         typical, ``func``
+``rfi_slice_fast.lib``   Timing model, 1.32 V, -40 C (SRAMs -55 C)          fast, ``func``
+``rfi_slice_slow.spef``  Parasitics, capacitance times 1.12                 slow
+``rfi_slice_typ.spef``   Parasitics, nominal                                typical
+``rfi_slice_fast.spef``  Parasitics, capacitance times 0.88                 fast
+``func.sdc``             Constraints as signed off                          ``func``
+``shift.sdc``            Constraints as signed off                          ``shift``
+``sdc.tcl``              Port budget helper that both constraint files      both
+                         source
+``manifest.txt``         Every file above with its size, checksum and use,  --
+                         and the checksums of the layout it came from
+======================== ================================================== ===================
+
+Besides the views you receive the routed database (``final.def``), the
+GDS and the rules report (``build/flow/reports/rules_report.rpt``).
+
+==================================== ================================================
+Target                               What it does
+==================================== ================================================
+``make gds``                         The layout, from the RTL to the GDS
+``make views``                       Every view above, and the check of the abstract
+``make views-check``                 The check of the abstract alone
+``make views-ports``                 Slack over each port budget, at each corner
+``make views-check-selftest``        The abstract check on a bad case, which it must
+                                     fail
+``make clock-report``                Insertion delay and skew of both clocks
+==================================== ================================================
+
+The abstract check reads the LEF back, confirms that every reserved
+track is free of obstruction over the block's width with the spacing
+that a wire on it needs, that the supply pins are on TopMetal1 and not
+covered by an obstruction there, and that nothing of the block lies
+above TopMetal1.
+
+Note the following when you use the views:
+
+* Each timing model is written in a session that loads its own corner
+  only. With several corners loaded, the fast model would take the slow
+  clock-to-output and hide hold misses at the chip.
+* The models are written from the ``func`` constraints without their
+  ``set_driving_cell`` lines, because the driver would otherwise be
+  counted into every arc from an input. Put your own drivers on the
+  block's inputs.
+* The models include the block's 5% on-chip-variation derates. Do not
+  derate the model cell again.
+* The models leave out the exceptions that end on a port or a clock (the
+  bound on ``scan_out`` and the crossings' bounds), so they are tighter
+  there than the sign-off. Time ``shift`` and the scan ports flat, with
+  ``rfi_slice.v``, the SPEF and ``shift.sdc``.
+* The kit gives one set of extraction rules, the nominal one. The slow
+  and fast SPEF files scale every capacitance through their unit line,
+  as the sign-off does for its maximum and minimum RC corners.
+  Resistance is nominal in all three.
+* ``func.sdc`` and ``shift.sdc`` source ``sdc.tcl`` by its installed path
+  (``/opt/signoff/sdc.tcl``). Point that line at the copy beside them.
+  The port budgets then count from the mean clock arrival that the
+  helper finds in the block.
