@@ -10,6 +10,7 @@ THREADS ?= 8
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
 include flow/views.mk
+include flow/census.mk
 include tb/bench.mk
 include tb/checks.mk
 include signoff/signoff.mk

@@ -1,0 +1,276 @@
+# Cell census of a layout
+
+source flow/settings.tcl
+
+set def_file $::env(CENSUS_DEF)
+set report_file $::env(CENSUS_REPORT)
+
+foreach lef [list $tech_lef $cell_lef $sram_lef] {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+puts "census: reading $def_file"
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Name stems that the flow's stages give the cells they add. A buffer or
+# logic cell with none of them must carry a synthesis name, so a cell from
+# a step that is not listed here fails the census.
+set stem_kinds {
+    input repair  output repair  fanout repair  load_slew repair  max_cap repair
+    max_length repair  rebuffer repair  split repair
+    remap logic  clone logic
+    hold hold
+    scan_lockup_ lockup
+    clkbuf clock  clkload clock  sram_clock_delay clock
+}
+
+proc name_stem {name} {
+    if {[regexp {^([A-Za-z_]+?)\d+$} $name -> stem]} {
+        return $stem
+    }
+    return ""
+}
+
+# Synthesis names its own cells _N_ and keeps the RTL path in the others
+proc synthesis_name {name} {
+    return [expr {[regexp {^_\d+_$} $name] || [string first . $name] >= 0}]
+}
+
+# Find the edge-triggered registers
+set edge_triggered [dict create]
+foreach cell [all_registers -edge_triggered -cells] {
+    dict set edge_triggered [sta::sta_to_db_inst $cell] 1
+}
+
+# Describe each master once from its LEF class, pins and timing view
+proc master_traits {master} {
+    global traits
+    set name [$master getName]
+    if {[info exists traits($name)]} {
+        return $traits($name)
+    }
+    set inputs {}
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            lappend inputs [$mterm getName]
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            incr outputs
+        }
+    }
+    set trait [dict create class [$master getType] block [$master isBlock] inputs $inputs outputs $outputs \
+        timed 0 buffer 0 inverter 0 sequential 0 clock_gate 0 clock_pins {}]
+    set lib_cell [get_lib_cells -quiet */$name]
+    if {[llength $lib_cell] == 1} {
+        dict set trait timed 1
+        foreach property {is_buffer is_inverter is_sequential is_clock_gate} key {buffer inverter sequential clock_gate} {
+            dict set trait $key [get_property $lib_cell $property]
+        }
+        foreach lib_pin [get_lib_pins -quiet -of_objects $lib_cell] {
+            if {[get_property $lib_pin direction] eq "input" && [get_property $lib_pin is_clock]} {
+                dict lappend trait clock_pins [get_name $lib_pin]
+            }
+        }
+    }
+    set traits($name) $trait
+    return $trait
+}
+
+# Find the clock nets: back from every clock pin of a register, clock gate
+# or SRAM, through buffers, inverters and clock gates
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+set pending {}
+foreach inst [$block getInsts] {
+    set trait [master_traits [$inst getMaster]]
+    if {![dict get $trait sequential] && ![dict get $trait block] && ![dict get $trait clock_gate]} {
+        continue
+    }
+    foreach pin [dict get $trait clock_pins] {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            lappend pending $net
+        }
+    }
+}
+set clock_nets [dict create]
+while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    if {[dict exists $clock_nets $net]} {
+        continue
+    }
+    dict set clock_nets $net 1
+    set driver [driver_inst $net]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set trait [master_traits [$driver getMaster]]
+    if {[dict get $trait buffer] || [dict get $trait inverter]} {
+        set upstream [dict get $trait inputs]
+    } elseif {[dict get $trait clock_gate]} {
+        set upstream [dict get $trait clock_pins]
+    } else {
+        continue
+    }
+    foreach pin $upstream {
+        set input_net [[$driver findITerm $pin] getNet]
+        if {$input_net ne "NULL"} {
+            lappend pending $input_net
+        }
+    }
+}
+puts "census: [dict size $clock_nets] clock nets"
+
+# Sort every cell into one kind, or note why it fits none
+proc classify {inst} {
+    global stem_kinds fill_cells clock_nets edge_triggered
+    set master [$inst getMaster]
+    set trait [master_traits $master]
+    set name [$inst getName]
+    set stem [name_stem $name]
+    set named_kind [expr {[dict exists $stem_kinds $stem] ? [dict get $stem_kinds $stem] : ""}]
+    set class [dict get $trait class]
+
+    if {[dict get $trait block]} {
+        return macro
+    }
+    switch -glob -- $class {
+        CORE_SPACER {
+            return [expr {[$master getName] in $fill_cells ? "fill" : "decap"}]
+        }
+        CORE_WELLTAP - ENDCAP* {
+            return tap
+        }
+        CORE_ANTENNACELL {
+            return antenna
+        }
+    }
+    if {![dict get $trait timed]} {
+        error "no timing view for [$master getName]"
+    }
+    if {[llength [dict get $trait inputs]] == 0 && [dict get $trait outputs] > 0} {
+        return tie
+    }
+    if {[dict get $trait clock_gate]} {
+        return clock_gate
+    }
+    if {[dict get $trait sequential]} {
+        if {[dict exists $edge_triggered $inst]} {
+            return flop
+        }
+        if {$named_kind eq "lockup"} {
+            return lockup
+        }
+        error "latch outside the scan stitch"
+    }
+    if {[dict get $trait buffer] || [dict get $trait inverter]} {
+        set input_net [[$inst findITerm [lindex [dict get $trait inputs] 0]] getNet]
+        if {$input_net ne "NULL" && [dict exists $clock_nets $input_net]} {
+            return clock
+        }
+        if {$named_kind eq "clock"} {
+            error "clock tree buffer off the clock nets"
+        }
+        if {$named_kind in {repair hold logic}} {
+            return $named_kind
+        }
+        if {[synthesis_name $name]} {
+            return logic
+        }
+        error "buffer that no stage of the flow names so"
+    }
+    if {$named_kind eq "logic" || ($named_kind eq "" && [synthesis_name $name])} {
+        return logic
+    }
+    error "logic cell that no stage of the flow names so"
+}
+
+set kinds {
+    logic       "logic"
+    flop        "flip-flops"
+    tie         "tie cells"
+    clock       "clock tree buffers and inverters"
+    hold        "hold delay cells"
+    repair      "repair buffers"
+    lockup      "lockup latches"
+    clock_gate  "clock gates"
+    macro       "SRAM macros"
+    fill        "fill"
+    tap         "tap"
+    decap       "decap"
+    antenna     "antenna diodes"
+}
+set placed_kinds {logic flop tie clock hold repair lockup clock_gate}
+foreach kind [dict keys $kinds] {
+    set count($kind) 0
+    set area($kind) 0.0
+}
+set failures {}
+foreach inst [$block getInsts] {
+    if {[catch {classify $inst} kind]} {
+        lappend failures "[$inst getName] ([[$inst getMaster] getName]): $kind"
+        continue
+    }
+    set master [$inst getMaster]
+    incr count($kind)
+    set area($kind) [expr {$area($kind) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    dict incr masters($kind) [$master getName]
+}
+
+# Print the table and write it with each kind's masters
+set placed 0
+set placed_area 0.0
+set lines {}
+foreach {kind label} $kinds {
+    lappend lines [format "%-34s %8d %12.0f" $label $count($kind) $area($kind)]
+    if {$kind in $placed_kinds} {
+        incr placed $count($kind)
+        set placed_area [expr {$placed_area + $area($kind)}]
+    }
+    if {$kind eq "clock_gate"} {
+        lappend lines [format "%-34s %8d %12.0f" "placed cells" $placed $placed_area]
+    }
+}
+set report [open $report_file w]
+puts $report "layout $def_file"
+puts $report [format "%-34s %8s %12s" kind cells area_um2]
+foreach line $lines {
+    puts $report $line
+    puts "census: $line"
+}
+foreach {kind label} $kinds {
+    if {![info exists masters($kind)]} {
+        continue
+    }
+    puts $report "\n$label"
+    foreach {master number} [lsort -stride 2 -index 1 -integer -decreasing $masters($kind)] {
+        puts $report [format "  %-32s %8d" $master $number]
+    }
+}
+foreach failure $failures {
+    puts $report "unclassified $failure"
+}
+close $report
+
+foreach failure [lrange $failures 0 19] {
+    puts "census: FAIL $failure"
+}
+if {[llength $failures] > 0} {
+    puts "census: FAIL [llength $failures] cells fit no kind"
+    exit 1
+}
+puts "census: $placed placed cells, every cell classified"
