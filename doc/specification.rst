@@ -51,6 +51,72 @@ Module                        Function
 The sizing parameter is ``LANES`` on ``rfi_slice``. Two lanes serve the
 output path (the filter lanes) and ``LANES`` - 2 serve the update.
 
+The planned size is the measured size of the frozen RTL at 8 lanes
+(run r03, size record), which replaces the requirement's estimate of
+about 33,000 placed cells. Cells after synthesis are counted with every
+module kept, which gives 58,472 cells against 58,025 in the flat netlist:
+
+=================================== ======== ======== ===========
+Group                               Estimate Planned  Flip-flops
+=================================== ======== ======== ===========
+Lanes                               14,000   14,029   1,120
+Operand registers and crossbar      6,500    21,838   1,847
+Reciprocal, steering and interfaces 7,000    14,866   3,057
+Control                             5,500    7,739    1,887
+Total after synthesis               33,000   58,472   7,911
+=================================== ======== ======== ===========
+
+The lanes are ``mult_lane`` and ``lane_array``. The operand registers
+and crossbar are ``operand_xbar`` (7,363) and ``sum_tree`` (14,475). The
+third group holds ``reciprocal`` (4,503), ``steering`` (4,228), the two
+sine tables (1,195), ``beam_in`` (2,593), ``clean_out`` (868),
+``beamlet_pipe`` (260), the AHB slave and bridge (454), the
+synchronizers (13) and the SRAM wrappers (752). Control is
+``update_seq`` (4,469), ``reg_file`` (3,105), ``state_init`` (51), the
+clock gates (20) and the top level (94).
+
+The lanes are on plan, and no excess scales with ``LANES``:
+
+* The sum tree holds six 36-bit accumulator units, each adding up to six
+  lane products by a table of 12 slots and three ages, nine ``T`` terms
+  and nine held quotients of 25 bits, two division units for every ``k``
+  from 4 to 15, the filter accumulators, six gain finishers and the
+  ceiling, saturation and floor of nine terms. The crossbar holds 835
+  operand bits next to the lanes (``P17``, taps, weights, two copies of
+  ``pi17``, ``k17`` and the error) with the operand selection and the
+  pre-adders of eight lanes.
+* The reciprocal takes 4,503 cells on its own. Steering holds two banks
+  of six 32-bit coefficients (384 bits) and four 32-bit accumulators.
+  Sine and cosine each have their own table. ``beam_in`` holds 256 gap
+  flags, ``clean_out`` delays the sample record through 18 stages of 41
+  bits (738 flip-flops), and the SRAM wrappers hold 475 read-data
+  registers.
+* ``reg_file`` holds the 512 mask bits with their read multiplexer and
+  four 32-bit counters. ``update_seq`` holds 1,179 flip-flops, most of
+  them the SRAM write data of the matrix, weights and history.
+
+Placement adds tie cells and repair buffers and removes some of the
+synthesis buffers, and the clock tree and hold repair follow:
+
+=============================== ========== ==========
+Kind                            Placed     Routed
+=============================== ========== ==========
+Logic                           47,281     46,797
+Flip-flops (scan)               7,911      7,911
+Tie cells                       1,026      1,026
+Clock tree buffers, inverters   0          1,241
+Hold delay cells                10         875
+Repair buffers                  7,562      8,778
+Lockup latches and clock gates  21         21
+Total                           63,811     66,649
+=============================== ========== ==========
+
+Fill and antenna cells and the SRAMs are not counted. ``make census``
+gives these figures for a layout. At 7 lanes the block would have 218
+fewer placed cells, since the sum tree grows by more than the seventh
+lane's saving, and at 6 lanes 5,002 fewer while serving only 192
+channels, so ``LANES`` stays at 8.
+
 Number formats
 --------------
 
@@ -457,9 +523,29 @@ enable.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, long side west to east, from a starting
-utilization of 52% (standard cells and macros over the core, at the
-first placement). The eight SRAMs (784.48 x 118.78 um, pins on the lower
+The outline is a 3:2 rectangle, long side west to east, fixed at RTL
+freeze (commit 4bcebdd) from a starting utilization of 52% (standard
+cells and macros over the core, at the first placement). It was derived
+from the frozen RTL as follows:
+
+=================================== ================
+Item                                Value
+=================================== ================
+Cells after synthesis               863,433 um2
+Growth of the scan flip-flops       115,294 um2
+Tie cells, one for each tie load    55,557 um2
+Eight SRAMs                         745,444 um2
+Placed area                         1,779,728 um2
+Core at 52%                         3,422,554 um2
+Core, 400 rows of 3.78 um at 3:2    2,281.44 x 1,512.00 um
+Die, 10.08 and 11.34 um margins     2,302.02 x 1,534.68 um
+=================================== ================
+
+The die and core now stand as fixed figures in the flow settings, so a
+later change in synthesis or tie handling no longer moves them. The
+floorplan stage prints the starting utilization that results on each
+run. Tie cells are now shared among up to eight loads each, so the
+current RTL starts near 50%. The eight SRAMs (784.48 x 118.78 um, pins on the lower
 edge in R0) stand in four rows of two, pin edges facing the horizontal
 center line:
 
