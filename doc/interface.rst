@@ -113,9 +113,17 @@ Any write to a coefficient of a bank clears that bank's ready bit. A
 write to its ``COMMIT`` register sets it. A write to a coefficient or to
 the commit of the active bank is refused with ERROR and changes nothing.
 
-When a register write and a swap fall in the same ``clk`` cycle, the
-swap uses the ready bits and coefficients from before that cycle, and
-the write is judged against the bank that was active before that cycle.
+The swap of a sample taken at edge ``t`` is decided in the cycle that
+ends at edge ``t + 1``, and a register write acts at its core edge ``W``
+(see Registers). A start-of-spectrum sample taken at ``W`` or later sees
+the write. For one taken at ``W - 1`` the swap and the write fall in the
+same cycle: the swap uses the ready bits and coefficients from before
+the write, the write is judged against the bank that was active before
+that cycle, and it acts after the swap. A commit of the bank that
+becomes active in that cycle therefore leaves it ready, and a
+coefficient written to it lands in the active bank. A sample taken at
+``W - 2`` or earlier has swapped before the write, so a write to the
+bank that it made active gets ERROR.
 
 Registers
 ---------
@@ -133,6 +141,12 @@ with wait states (``ahb_readyout`` low) until the core answers. While
 ``BRIDGE.core_ready`` is 0 such a transfer gets ERROR at once and is not
 performed.
 
+The core performs an access at one ``clk`` edge, called ``W`` in this
+document: the third rising edge of ``clk`` after the rising edge of
+``hclk`` that ends the first cycle of the data phase. A write takes
+effect at ``W``. The request crosses a two-stage synchronizer, so on
+silicon a first stage that resolves late moves ``W`` one edge later.
+
 ======= ============= ====== ============ =================================================
 Offset  Name          Access Reset        Contents
 ======= ============= ====== ============ =================================================
@@ -144,8 +158,10 @@ Offset  Name          Access Reset        Contents
 0x014   ``STATUS``    R      --           [0] active bank, [1] bank 0 ready, [2] bank 1
                                           ready, [3] swap request pending,
                                           [15:8] ``LANES``, [23:16] ``II``
-0x018   ``DELTA``     RW     0x00100000   [23:0] initial diagonal of P
-0x01C   ``FLOOR``     RW     0x00000080   [23:0] floor of the diagonal of P
+0x018   ``DELTA``     RW     0x00100000   [22:0] initial diagonal of P. Bits 31:23
+                                          read as 0 and are not written
+0x01C   ``FLOOR``     RW     0x00000080   [22:0] floor of the diagonal of P, as
+                                          ``DELTA``
 0x020   ``CHANNELS``  R      --           Channels served (256 for ``LANES`` = 8)
 0x030   ``SAMPLES``   R      0            Valid samples taken, modulo 2^32
 0x034   ``REFUSED``   R      0            Samples refused an update slot
@@ -170,8 +186,22 @@ read-only register, gets ERROR and changes nothing. Counters are cleared
 by the core reset only. ``INIT`` while a sweep runs is refused with
 ERROR, like every other core access then.
 
+``DELTA`` and ``FLOOR`` are unsigned, so every diagonal term of P lies
+in 0 to 2^23 - 1.
+
 A bypassed channel still stores its history and fill count. A frozen
-channel is filtered but its weights and matrix are not updated.
+channel is filtered but its weights and matrix are not updated. The
+mask bits of a sample are read in the cycle after the edge that takes
+it, so a mask write at edge ``W`` applies to samples taken at ``W`` or
+later, and a sample taken at ``W - 1`` uses the mask from before the
+write.
+
+An ``INIT`` written at edge ``W`` takes effect at edge ``W + 1``. A
+sample taken at ``W`` is still granted and leaves as usual, but it
+updates nothing. Samples taken from ``W + 1`` on are refused until the
+sweep has finished. Updates still waiting or in flight are cancelled as
+the specification describes, so ``NEGALPHA`` counts only an update
+whose write-back came before the command took effect.
 
 Resets
 ------
@@ -211,19 +241,21 @@ Where requests meet
 Case                                             Outcome
 ================================================ ==========================================================
 Epoch strobe and ``beam_sof`` at the same edge   The swap is decided at that sample.
-Epoch strobe against a bank write or commit      The swap uses the ready bits from before the cycle, and a
-in the same cycle                                write to the bank that becomes active is still judged
-                                                 against the old active bank.
+Bank write or commit at edge ``W`` against       Taken at ``W`` or later, the swap sees the write. Taken at
+a start-of-spectrum sample                       ``W - 1``, the swap uses the ready bits and coefficients
+                                                 from before the write, which is judged against the old
+                                                 active bank and acts after the swap. Taken earlier, a
+                                                 write to the bank just made active gets ERROR.
 Two epoch strobes before one ``beam_sof``        One request, one swap or one skip.
 Sample of a channel whose update is in flight    Refused (64-cycle window), flagged, gap flag set.
 or waiting
-Sample during or after an ``INIT`` command       Refused until the sweep has finished. Waiting and
+Sample against ``INIT`` written at edge ``W``    Granted up to ``W`` (without an update), refused from
+                                                 ``W + 1`` until the sweep has finished. Waiting and
                                                  in-flight updates are cancelled.
 Update write-back against an output-path read    The update owns two fixed frame cycles. The output
 of the same SRAM                                 path reads in the first free cycle of three.
 AHB access during a core reset or a sweep        ERROR, not performed.
 AHB access during a fabric reset                 Not taken.
-Mask write against a sample of that channel      The mask is read when the sample is taken. Against a
-                                                 write that the bridge delivers in the same cycle the
-                                                 order is free.
+Mask write at edge ``W`` against a sample of     A sample taken at ``W`` or later uses the new mask, one
+that channel                                     taken at ``W - 1`` or earlier the old one.
 ================================================ ==========================================================

@@ -272,6 +272,14 @@ that lambda = 1 - 2^-k.
    matrix: ``P_ij = sat(T_ij, 24)``. Otherwise ``P_ij = sat(D(T_ij), 24)``.
    Finally each diagonal term is raised to ``FLOOR`` if it is below it.
 
+``DELTA`` and ``FLOOR`` are 23-bit unsigned values, bits 22:0 of their
+registers, so a diagonal term of P never goes negative. Its ``T_ii`` is
+at most ``P_ii``, because ``k17_i`` has the sign of ``pi17_i``, and at
+least -2^22, because ``|k17|`` and ``|pi17|`` are at most 2^16. Neither
+``T_ii`` nor ``D(T_ii)`` then leaves the 24-bit range, so ``sat`` never
+acts on a diagonal term. It can act on an off-diagonal term, which is
+bounded by the diagonal terms only while P is positive semi-definite.
+
 A granted sample that is not updated (fill below 4, or masked) still
 writes the history and the fill count. Its weights and matrix stay as
 they are. A channel with the freeze mask set is filtered but not updated.
@@ -496,6 +504,19 @@ command. On a command, the slice stops granting samples, cancels every
 waiting and in-flight update (no write-back), lets the output path of
 already granted samples finish, and then sweeps. The gap flags are
 cleared when the sweep starts.
+
+The command takes effect in the cycle after the core performs the
+``CONTROL`` write at edge W (the interface description gives W for a
+transfer). From edge W + 1 on no sample is granted and no update starts,
+so a sample taken at edge W is granted and leaves as usual but is not
+updated. An update that started at a frame boundary F keeps each write
+whose port load falls at edge W + 1 or earlier: the history at
+F + ``WH`` and the weights and matrix at F + ``WC``. Every later write of
+it is dropped. A negative alpha is counted with the write of the matrix, so it reaches
+``NEGALPHA`` only when F + ``WC`` <= W + 1. Frame boundaries fall on the
+third ``clk`` edge after ``rst_n`` rises and then every ``II`` edges (on
+the first edge when ``test_mode`` bypasses the reset synchronizer). An
+``INIT`` does not move them.
 
 Clocks, resets and modes
 ------------------------

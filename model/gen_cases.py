@@ -2,6 +2,7 @@
 
 import argparse
 import cmath
+import copy
 import math
 import os
 import random
@@ -27,6 +28,8 @@ OP_JOIN = 0x09
 OP_IDLE_HCLK = 0x0A
 OP_MARK = 0x0B
 OP_TEST_MODE = 0x0C
+OP_RACE_WRITE = 0x0D
+OP_RACE_SAMPLE = 0x0E
 OP_HEADER = 0x0F
 
 MAGIC = 0x52464943
@@ -68,6 +71,12 @@ TRANS_NONSEQ = 2
 
 GAP_AFTER_COMMAND = 1000
 
+# raced writes: any frame phase, and the edges from a write to the end of an update it cancels
+ANY_PHASE = 0xFF
+WINDOW_LEAD = rm.WINDOW + 1
+FIRST_GRANT = 9
+WRITE_BACK = 35
+
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 
@@ -97,6 +106,8 @@ class Stream:
         self.in_background = False
         self.refused_known = True
         self.pending_init = None
+        self.race_state = None
+        self.race_error = None
         self.outputs = []
         self.notes = []
         rm.STATS.clear()
@@ -253,6 +264,68 @@ class Stream:
 
     def join(self):
         self.emit(OP_JOIN)
+
+    # register writes raced against samples
+
+    @contextmanager
+    def race(self, addr, data, first, phase=ANY_PHASE, seen_from=0):
+        """Write a register at the core edge W while the samples of the block go at offsets from W.
+
+        first is the lowest offset used, phase the wanted (W - F) mod II for a frame boundary F, and
+        seen_from the first offset whose sample sees the write (0, or 1 for INIT).
+        """
+        assert not self.in_background and self.race_state is None
+        # keep the first sample 64 cycles or more from the last one, as the bench may start a cycle early
+        lead = max(2, WINDOW_LEAD - first)
+        index = self.emit(OP_RACE_WRITE, lead, phase, (AHB_WRITE, RESP_OKAY, WAIT_ANY, 2, TRANS_NONSEQ), addr,
+                          (data, 0, 0, 0))
+        self.race_state = {"index": index, "addr": addr, "data": data, "base": self.cycle + lead,
+                           "first": first, "last": first - 1, "phase": phase, "seen_from": seen_from,
+                           "done": False, "active": None}
+        try:
+            yield
+        finally:
+            self._race_write()
+            self.cycle = self.race_state["base"] + self.race_state["last"]
+            self.race_state = None
+            self.join()
+            self.idle(70)
+
+    def _race_write(self):
+        race = self.race_state
+        if race["done"]:
+            return
+        race["done"] = True
+        error = self.model.ahb_write(race["addr"], race["data"], active=race["active"])
+        self.race_error = error
+        word = self.words[race["index"]]
+        word &= ~(0xFF << 148)
+        word |= (RESP_ERROR if error else RESP_OKAY) << 152 | (WAIT_ANY if error else WAIT_SOME) << 148
+        self.words[race["index"]] = word
+
+    def frame_offset(self, offset, phase):
+        """F - W of the update of a sample granted at W + offset, where (W - F) mod II is phase."""
+        assert phase != ANY_PHASE
+        earliest = offset + FIRST_GRANT
+        return earliest + (-phase - earliest) % self.model.ii
+
+    def race_sample(self, offset, chan, ast, ref, sof=0, epoch=0, check=CHECK_EXACT):
+        race = self.race_state
+        assert offset > race["last"] and offset >= race["first"]
+        race["last"] = offset
+        if offset >= race["seen_from"]:
+            self._race_write()
+        elif offset == race["seen_from"] - 1:
+            # a swap of this sample falls in the cycle of the write, which is judged against the bank before it
+            race["active"] = self.model.active
+        cancelled = False
+        if race["addr"] == rm.REG_CONTROL and race["data"] >> 8 & 1 and offset < race["seen_from"]:
+            cancelled = self.frame_offset(offset, race["phase"]) + WRITE_BACK > race["seen_from"]
+        out = self.model.sample(race["base"] + offset, chan, ast, ref, sof, epoch, cancelled=cancelled)
+        self.outputs.append((out, ast, check))
+        self.emit(OP_RACE_SAMPLE, offset, chan, (sof | epoch << 1, check, out.flag, 0, 0),
+                  data=(pack(*ast), pack(*ref), pack(*out.value), 0))
+        return out
 
     def idle_hclk(self, cycles):
         self.emit(OP_IDLE_HCLK, cycles)
@@ -570,7 +643,37 @@ def case_contract():
     rounds(s, list(range(256)), 1, spacing=lambda i: 12 if i % 9 else 7, random_data=8000)
     s.check_counters()
     assert s.model.refused > 20
+
+    race_masks(s, channels, carriers)
     return s
+
+
+def race_masks(s, channels, carriers):
+    """A mask write at every edge of the bridge's window around a sample of its channel. A sample at
+    offset -1 has its mask bits read in the cycle of the write. The next sample of the channel shows
+    whether the raced one updated the weights."""
+    chan = 77
+    rounds(s, channels, 5, carriers)
+    seen = {}
+    for name, base, before, after in (("bypass set", rm.REG_BYPASS, 0, 1), ("bypass cleared", rm.REG_BYPASS, 1, 0),
+                                      ("freeze set", rm.REG_FREEZE, 0, 1), ("freeze cleared", rm.REG_FREEZE, 1, 0)):
+        addr = base + 4 * (chan >> 5)
+        for offset in RACE_OFFSETS:
+            others = s.rng.getrandbits(32) & ~(1 << (chan & 31))
+            assert not s.write(addr, others | before << (chan & 31))
+            with s.race(addr, others | after << (chan & 31), RACE_OFFSETS[0]):
+                ast, ref = carriers[chan].next(s, chan)
+                out = s.race_sample(offset, chan, ast, ref)
+            seen.setdefault(name, []).append("%+d %s" % (offset, "bypassed" if out.flag else
+                                                         "frozen" if not out.updated else "updated"))
+            ast, ref = carriers[chan].next(s, chan)
+            s.sample(chan, ast, ref)
+        assert not s.write(addr, 0)
+    for name, outcomes in seen.items():
+        s.notes.append("%s raced against a sample: %s" % (name, ", ".join(outcomes)))
+    assert {"-1 updated", "+0 bypassed"} <= set(seen["bypass set"])
+    assert {"-1 frozen", "+0 updated"} <= set(seen["freeze cleared"])
+    s.check_counters()
 
 
 # core reset in traffic, DR-3 and DR-4 on the core side
@@ -794,7 +897,53 @@ def case_banks():
     for addr in range(rm.REG_BANK0, rm.REG_BANK1 + 0x1C, 4):
         s.read(addr)
     s.check_counters()
+
+    race_banks(s, channels)
     return s
+
+
+RACE_OFFSETS = range(-8, 9)
+
+
+def random_bank(s):
+    return [s.rng.randrange(0, 0x02000000), s.rng.randrange(0, 0x00100000), s.rng.randrange(0, 0x1000),
+            s.rng.getrandbits(32), s.rng.getrandbits(32), s.rng.getrandbits(20)]
+
+
+def race_banks(s, channels):
+    """A bank write or commit at every edge of the bridge's window around a start-of-spectrum sample
+    that carries the epoch strobe. A sample at offset -1 has its swap decided in the cycle of the write."""
+    outcomes = {}
+    for kind in ("commit", "term", "recommit"):
+        for offset in RACE_OFFSETS:
+            spare = 1 - s.model.active
+            base = rm.bank_base(spare)
+            if kind == "commit":
+                s.load_bank(spare, random_bank(s), commit=False)
+                addr, data = base + 0x18, 1
+            else:
+                s.load_bank(spare, random_bank(s))
+                addr, data = (base + 8, s.rng.getrandbits(12)) if kind == "term" else (base + 0x18, 1)
+            s.read(rm.REG_STATUS)
+            active = s.model.active
+            skipped = s.model.skipped
+            with s.race(addr, data, RACE_OFFSETS[0]):
+                s.race_sample(offset, channels[0], s.random_pair(16000), s.random_pair(16000), sof=1, epoch=1)
+            outcomes.setdefault(kind, set()).add((offset, s.race_error, s.model.active != active,
+                                                  s.model.skipped != skipped, s.model.ready[s.model.active]))
+            s.read(rm.REG_STATUS)
+            rounds(s, channels, 1, random_data=16000)
+            rounds(s, channels, 1, random_data=16000, sof_first=False)
+    s.read(rm.REG_STATUS)
+    s.check_counters()
+    for kind, seen in outcomes.items():
+        s.notes.append("%s raced against a swap: %s" % (kind, ", ".join(
+            "%+d %s%s%s" % (offset, "ERROR " if error else "", "swap" if swapped else "skip" if skip else "none",
+                            " ready" if ready else "")
+            for offset, error, swapped, skip, ready in sorted(seen))))
+    assert outcomes["term"] >= {(-2, True, True, False, 0), (-1, False, True, False, 0), (0, False, False, True, 0)}
+    assert (-1, False, True, False, 1) in outcomes["recommit"]
+    assert (-1, False, False, True, 0) in outcomes["commit"] and (0, False, True, False, 0) in outcomes["commit"]
 
 
 # zero reference up to the matrix ceiling, then a returning carrier, DR-5
@@ -829,6 +978,26 @@ def case_ceiling():
     s.notes.append("ceiling reached after %d zero-reference samples per channel, carrier cancelled "
                    "40 dB again %d samples after it returns" % (zero_rounds, recovery + 1))
     assert rm.STATS.get("ceiling_skip", 0) > 0
+
+    # Random references can leave P indefinite, with off-diagonal terms far above the diagonal. A zero
+    # reference then scales every term by 1/lambda, so the off-diagonal terms saturate at both ends before
+    # the diagonal reaches the ceiling. Seed 18 was picked by a search over the references' seeds.
+    assert not s.write(rm.REG_DELTA, 0x100000)
+    s.init_sweep()
+    references = random.Random(18)
+    channels = [10, 11, 12, 13, 14, 15]
+    rm.STATS.clear()
+    for _ in range(20):
+        for chan in channels:
+            ref = (references.randint(-32767, 32767), references.randint(-32767, 32767))
+            s.sample(chan, s.random_pair(8000), ref, delay=11)
+    for _ in range(120):
+        for chan in channels:
+            s.sample(chan, s.random_pair(8000), (0, 0), delay=11)
+    s.check_counters()
+    s.notes.append("matrix terms saturated %d times high and %d times low"
+                   % (rm.STATS.get("matrix_saturated_high", 0), rm.STATS.get("matrix_saturated_low", 0)))
+    assert rm.STATS.get("matrix_saturated_high") and rm.STATS.get("matrix_saturated_low")
     return s
 
 
@@ -879,7 +1048,7 @@ def case_registers():
         s.read(addr)
 
     # read and write back
-    for value in (0x00A5A5A5, 0x005A5A5A, 0x00000001, 0x007FFFFF):
+    for value in (0x00A5A5A5, 0x005A5A5A, 0x00000001, 0x007FFFFF, 0x00FFFFFF, 0xFF800001, 0x00800000):
         assert not s.write(rm.REG_DELTA, value)
         assert not s.write(rm.REG_FLOOR, value ^ 0x00FFFF00 & 0x7FFFFF)
         s.read(rm.REG_DELTA)
@@ -996,7 +1165,77 @@ def case_init():
     s.read(rm.REG_DELTA)
     rounds(s, channels, 6, carriers)
     s.check_counters()
+
+    race_init(s)
     return s
+
+
+def negative_next(model, chan, ast, ref):
+    """True when the next sample of a channel would stop its update on a negative alpha."""
+    trial = copy.deepcopy(model)
+    before = trial.negalpha
+    trial.sample(trial.last_grant + 100, chan, ast, ref)
+    return trial.negalpha > before
+
+
+def race_init(s):
+    """INIT against negative-alpha updates at every stage and every arrival phase within the frame.
+
+    With a tiny DELTA and a full-scale constant reference the sixth sample of a channel after a sweep
+    stops on a negative alpha, so an update that completes leaves its count in NEGALPHA. Four such
+    updates 12 cycles apart go with each command, and the first is placed so that the command takes
+    effect sigma cycles after its frame boundary, for sigma 26 to 37, which with the other three covers
+    -10 to 37. The arrival phase alpha is F - t - 9 for a sample taken at t.
+    """
+    assert not s.write(rm.REG_DELTA, 0x100)
+    assert not s.write(rm.REG_CONTROL, 8)
+    s.init_sweep()
+    channels = [8, 72, 136, 200, 24, 88]
+    strong = (32767, 32767)
+    completed = 0
+    cancelled = 0
+    refused = 0
+    for arrival in range(s.model.ii):
+        for sigma in range(26, 38):
+            for _ in range(5):
+                for chan in channels:
+                    s.sample(chan, s.random_pair(20000), strong, delay=11)
+            first = -8 - arrival - sigma
+            phase = (-arrival - first - FIRST_GRANT) % s.model.ii
+            negalpha = s.model.negalpha
+            with s.race(rm.REG_CONTROL, 0x100 | s.model.k, first, phase=phase, seen_from=1):
+                for index, chan in enumerate(channels[:4]):
+                    offset = first + 12 * index
+                    ast = s.random_pair(20000)
+                    assert negative_next(s.model, chan, ast, strong)
+                    frame = s.frame_offset(offset, phase)
+                    assert frame - offset - FIRST_GRANT == arrival
+                    out = s.race_sample(offset, chan, ast, strong)
+                    assert out.granted == (offset < 1)
+                    if not out.granted:
+                        refused += 1
+                    elif frame + WRITE_BACK <= 1:
+                        completed += 1
+                    else:
+                        cancelled += 1
+                # one sample in the cycle of the write, one in the cycle that takes the command, one after
+                s.race_sample(max(-1, offset + 1), channels[4], s.random_pair(20000), strong)
+                s.race_sample(max(0, offset + 2), channels[5], s.random_pair(20000), strong)
+                out = s.race_sample(max(1, offset + 3), 250, s.random_pair(20000), strong)
+                assert not out.granted
+            s.wait_ready()
+            assert s.model.negalpha - negalpha == sum(
+                1 for index in range(4) if s.frame_offset(first + 12 * index, phase) + WRITE_BACK <= 1)
+            s.read(rm.REG_NEGALPHA)
+    s.notes.append("INIT against %d negative-alpha samples: %d updates completed, %d cancelled, %d samples refused"
+                   % (completed + cancelled + refused, completed, cancelled, refused))
+    assert completed and cancelled
+
+    # every word of every channel as the last sweep left it
+    assert not s.write(rm.REG_DELTA, rm.RESET_DELTA)
+    s.init_sweep()
+    rounds(s, list(range(256)), 6, random_data=12000)
+    s.check_counters()
 
 
 # forgetting factors, saturation and floor
@@ -1029,6 +1268,18 @@ def case_forgetting():
     rm.STATS.clear()
     rounds(s, channels, 8, carriers)
     assert rm.STATS.get("floor")
+
+    # DELTA and FLOOR written with bit 23 set keep bits 22:0, so the diagonal stays positive
+    for delta, floor, floored in ((0x00C00000, 0x00C00000, True), (0x00FFFFFF, 0x00400000, False),
+                                  (0x80A00000, 0x00FFFFFF, True)):
+        start(s, delta=delta, k=6, floor=floor)
+        assert s.model.delta == delta & 0x7FFFFF and s.model.floor >= 1 << 22
+        s.read(rm.REG_DELTA)
+        s.read(rm.REG_FLOOR)
+        rm.STATS.clear()
+        rounds(s, channels, 8, carriers)
+        assert bool(rm.STATS.get("floor")) == floored and not s.model.negalpha
+        s.check_counters()
 
     # rotation overflow at 45 degrees
     steer(s, 1, [0, 0, 0, 0x20000000, 0, 0])

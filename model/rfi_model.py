@@ -32,6 +32,7 @@ RESET_DELTA = 0x00100000
 RESET_FLOOR = 0x00000080
 
 MASK32 = 0xFFFFFFFF
+MATRIX_FIELD = 0x7FFFFF
 
 
 # arithmetic events, counted for the case generator
@@ -47,6 +48,8 @@ def sat(value, bits, event=None):
     top = (1 << (bits - 1)) - 1
     if event and not -top - 1 <= value <= top:
         STATS[event] = STATS.get(event, 0) + 1
+        side = event + ("_high" if value > top else "_low")
+        STATS[side] = STATS.get(side, 0) + 1
     return max(-top - 1, min(top, value))
 
 
@@ -252,7 +255,8 @@ class Slice:
 
     # one sample at the beam port
 
-    def sample(self, cycle, chan, ast, ref, sof=0, epoch=0):
+    def sample(self, cycle, chan, ast, ref, sof=0, epoch=0, cancelled=False):
+        """A cancelled sample's update and state writes are dropped by an INIT; its output stands."""
         assert not self.in_reset
         if epoch:
             self.epoch()
@@ -287,6 +291,8 @@ class Slice:
             out = Output(chan, 0, error, True, True, updated)
         else:
             out = Output(chan, 1, ast, True, False, False)
+        if cancelled:
+            return out
         if updated:
             self.update(state, taps, error)
 
@@ -420,8 +426,10 @@ class Slice:
             return self.freeze[(addr - REG_FREEZE) >> 2]
         return None
 
-    def ahb_write(self, addr, data, size=2):
-        """Return True for an ERROR response."""
+    def ahb_write(self, addr, data, size=2, active=None):
+        """Return True for an ERROR response; active is the bank that a bank write is judged against."""
+        if active is None:
+            active = self.active
         data &= MASK32
         if size != 2 or addr & 3:
             return True
@@ -435,15 +443,15 @@ class Slice:
                 self.start_sweep()
             return False
         if addr == REG_DELTA:
-            self.delta = data & 0xFFFFFF
+            self.delta = data & MATRIX_FIELD
             return False
         if addr == REG_FLOOR:
-            self.floor = data & 0xFFFFFF
+            self.floor = data & MATRIX_FIELD
             return False
         for bank in (0, 1):
             offset = addr - bank_base(bank)
             if 0 <= offset <= 0x18:
-                if bank == self.active:
+                if bank == active:
                     return True
                 if offset == 0x18:
                     self.ready[bank] = 1

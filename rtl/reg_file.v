@@ -28,8 +28,8 @@ module reg_file #(
     output wire         coef_bank,
     output wire [2:0]   coef_index,
     output reg  [3:0]   cfg_k,
-    output reg  [23:0]  cfg_delta,
-    output reg  [23:0]  cfg_floor,
+    output reg  [22:0]  cfg_delta,
+    output reg  [22:0]  cfg_floor,
     output reg          init_cmd,
     output reg  [255:0] bypass_mask,
     output reg  [255:0] freeze_mask
@@ -85,18 +85,18 @@ module reg_file #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_k <= 4'd8;
-            cfg_delta <= 24'h100000;
-            cfg_floor <= 24'h000080;
+            cfg_delta <= 23'h100000;
+            cfg_floor <= 23'h000080;
             init_cmd <= 1'b0;
         end else begin
             if (write && hit_control) begin
                 cfg_k <= k_written;
             end
             if (write && hit_delta) begin
-                cfg_delta <= access_wdata[23:0];
+                cfg_delta <= access_wdata[22:0];
             end
             if (write && hit_floor) begin
-                cfg_floor <= access_wdata[23:0];
+                cfg_floor <= access_wdata[22:0];
             end
             init_cmd <= write & hit_control & access_wdata[8];
         end
@@ -149,8 +149,8 @@ module reg_file #(
 
     assign access_rdata = ({32{hit_control}} & control_value)
                         | ({32{hit_status}} & status_value)
-                        | ({32{hit_delta}} & {8'd0, cfg_delta})
-                        | ({32{hit_floor}} & {8'd0, cfg_floor})
+                        | ({32{hit_delta}} & {9'd0, cfg_delta})
+                        | ({32{hit_floor}} & {9'd0, cfg_floor})
                         | ({32{hit_channels}} & CHANNELS_VALUE)
                         | ({32{hit_counter}} & counter_value)
                         | ({32{hit_term}} & coef_rdata)

@@ -149,8 +149,8 @@ module rfi_slice #(
 
     // Update and filter
     wire [3:0]   cfg_k;
-    wire [23:0]  cfg_delta;
-    wire [23:0]  cfg_floor;
+    wire [22:0]  cfg_delta;
+    wire [22:0]  cfg_floor;
     wire         init_cmd;
     wire         res_valid;
     wire [15:0]  res_i;

@@ -17,7 +17,7 @@ module sum_tree #(
     input  wire [19:2]             og,
     input  wire [LANES*36-1:0]     prod,
     input  wire [3:0]              cfg_k,
-    input  wire [23:0]             cfg_floor,
+    input  wire [22:0]             cfg_floor,
     input  wire [3:0]              lead,
     input  wire [215:0]            p_old,
     input  wire [119:0]            w_old,
@@ -384,7 +384,7 @@ module sum_tree #(
         end
     endgenerate
 
-    // Quotients, and the final matrix with the ceiling rule and the floor (FLOOR is unsigned)
+    // Quotients, and the final matrix with the ceiling rule and the floor
     wire [9*25-1:0] d_use;
 
     generate
@@ -414,8 +414,8 @@ module sum_tree #(
     always @(*) begin
         for (i = 0; i < 9; i = i + 1) begin
             term = sat24(ceiling ? t_val[25*i +: 25] : d_use[25*i +: 25]);
-            if (i < 3 && $signed({term[23], term}) < $signed({1'b0, cfg_floor}))
-                term = cfg_floor;
+            if (i < 3 && $signed(term) < $signed({1'b0, cfg_floor}))
+                term = {1'b0, cfg_floor};
             p_final[24*i +: 24] = term;
         end
     end

@@ -20,8 +20,8 @@ module update_seq #(
     input  wire [15:0]  str_cos,
     input  wire [1:0]   str_coarse,
     input  wire [3:0]   cfg_k,
-    input  wire [23:0]  cfg_delta,
-    input  wire [23:0]  cfg_floor,
+    input  wire [22:0]  cfg_delta,
+    input  wire [22:0]  cfg_floor,
     input  wire         init_cmd,
     output reg          res_valid,
     output wire [15:0]  res_i,
@@ -379,7 +379,7 @@ module update_seq #(
     wire [119:0] w_new;
     wire [2:0]   w_load;
     wire [215:0] p_final;
-    wire [215:0] p_initial = {144'd0, cfg_delta, cfg_delta, cfg_delta};
+    wire [215:0] p_initial = {144'd0, 1'b0, cfg_delta, 1'b0, cfg_delta, 1'b0, cfg_delta};
 
     always @(posedge clk) begin
         if (hit(slot, rec_valid, 3))

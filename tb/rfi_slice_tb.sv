@@ -130,6 +130,7 @@ module rfi_slice_bench (
   localparam int WATCHDOG = 60000;
   localparam int MAX_ERRORS = 20;
   localparam real HCLK_HALF_NS = 10.0;
+  localparam longint HCLK_PERIOD_PS = 20000;
   localparam logic [31:0] MAGIC = 32'h52464943;
 
   // command codes
@@ -146,6 +147,8 @@ module rfi_slice_bench (
   localparam logic [7:0] OP_IDLE_HCLK = 8'h0A;
   localparam logic [7:0] OP_MARK = 8'h0B;
   localparam logic [7:0] OP_TEST_MODE = 8'h0C;
+  localparam logic [7:0] OP_RACE_WRITE = 8'h0D;
+  localparam logic [7:0] OP_RACE_SAMPLE = 8'h0E;
   localparam logic [7:0] OP_HEADER = 8'h0F;
 
   localparam logic [3:0] CHECK_EXACT = 4'd0;
@@ -156,6 +159,7 @@ module rfi_slice_bench (
   localparam logic [3:0] RESP_CUT = 4'd4;
   localparam logic [3:0] WAIT_ZERO = 4'd1;
   localparam logic [3:0] WAIT_SOME = 4'd2;
+  localparam logic [7:0] ANY_PHASE = 8'hFF;
 
   logic [191:0] case_words [WORDS];
   string        test;
@@ -187,6 +191,13 @@ module rfi_slice_bench (
   bit     hold_not_ready;
   int     beamlet_zero_checks;
   event   slot;
+
+  // frame boundaries and the core edge of a raced register write
+  longint frame_origin;
+  int     frame_length;
+  longint write_edge;
+  int     races;
+  int     races_same_cycle;
 
   // sample handed to the driver for the next slot
   bit           next_valid;
@@ -660,6 +671,82 @@ module rfi_slice_bench (
     endcase
   endtask
 
+  // count the clk rising edges up to a time in ps; the first one is half a period in
+  function automatic longint clk_edges_by(input longint time_ps);
+    longint period_ps;
+    period_ps = longint'(period_ns * 1000.0);
+    return (2 * time_ps + period_ps) / (2 * period_ps);
+  endfunction
+
+  // Plan a register write against samples. The core performs it at the third clk edge after the
+  // hclk edge that ends the first cycle of the data phase, so the address phase is started at the
+  // first hclk falling edge that puts that edge at least the lead ahead and at the asked frame phase.
+  task automatic run_race_write(input int index);
+    logic [191:0] word;
+    longint       start_ps;
+    longint       edge_number;
+
+    word = case_words[index];
+    clk_align();
+    start_ps = (longint'($realtime * 1000.0) / HCLK_PERIOD_PS + 1) * HCLK_PERIOD_PS;
+    forever begin
+      edge_number = clk_edges_by(start_ps + 3 * HCLK_PERIOD_PS / 2) + 3;
+      if (edge_number >= cycle + longint'(word[183:168]) &&
+          (word[167:160] == ANY_PHASE || (edge_number - frame_origin) % frame_length == longint'(word[167:160])))
+        break;
+      start_ps += HCLK_PERIOD_PS;
+    end
+    write_edge = edge_number;
+    races++;
+    background_busy = 1'b1;
+    fork
+      race_transfer(index, start_ps);
+    join_none
+  endtask
+
+  task automatic race_transfer(input int index, input longint start_ps);
+    #((start_ps - 1000) / 1000.0 - $realtime);
+    hclk_aligned = 1'b0;
+    fork
+      begin
+        // check the plan at the hclk edge that ends the first cycle of the data phase
+        @(negedge hclk);
+        repeat (2) @(posedge hclk);
+        if (cycle + 3 != write_edge)
+          fail($sformatf("raced write planned for clk edge %0d, hclk edge seen before edge %0d",
+                         write_edge, cycle + 1));
+      end
+    join_none
+    run_ahb(case_words[index], 1'b1);
+    background_busy = 1'b0;
+  endtask
+
+  // drive a sample at a signed offset from the edge of the raced write
+  task automatic run_race_sample(input logic [191:0] word);
+    longint take;
+    clk_align();
+    take = write_edge + longint'($signed(word[183:168]));
+    // the core reads the masks and decides a swap in the cycle after the edge that takes the sample
+    if (take + 1 == write_edge)
+      races_same_cycle++;
+    if (take < cycle + 2) begin
+      fail($sformatf("raced sample for clk edge %0d is too late", take));
+      return;
+    end
+    while (cycle < take - 2)
+      @(slot);
+    next_chan = word[167:160];
+    next_sof = word[156];
+    next_epoch = word[157];
+    next_check = word[155:152];
+    next_flag = word[148];
+    next_ast = word[127:96];
+    next_ref = word[95:64];
+    next_expect = word[63:32];
+    next_valid = 1'b1;
+    @(slot);
+  endtask
+
   task automatic run_command(input int index, input bit background);
     logic [191:0] word;
     word = case_words[index];
@@ -692,6 +779,7 @@ module rfi_slice_bench (
         rst_n = 1'b1;
         // test mode bypasses the reset synchronizer, which leaves the two pipeline edges
         beamlet_zero_checks = test_mode ? 1 : 3;
+        frame_origin = cycle + (test_mode ? 1 : 3);
         $display("clk cycle %0d: core reset released%s", cycle, test_mode ? " in test mode" : "");
       end
       OP_TEST_MODE: begin
@@ -730,6 +818,10 @@ module rfi_slice_bench (
       end
       OP_MARK:
         run_mark(word);
+      OP_RACE_WRITE:
+        run_race_write(index);
+      OP_RACE_SAMPLE:
+        run_race_sample(word);
       default:
         fail($sformatf("command %0d: unknown code %02h", index, word[191:184]));
     endcase
@@ -765,6 +857,14 @@ module rfi_slice_bench (
       end
     end
     $display("%0d commands, %0d outputs checked, %0d clk cycles", commands, outputs_seen, cycle);
+    if (races > 0) begin
+      $display("%0d register writes raced against samples, %0d samples read in the cycle of the write",
+               races, races_same_cycle);
+      if (races_same_cycle == 0) begin
+        errors++;
+        $display("MISMATCH: no raced sample was read in the cycle of its write");
+      end
+    end
     if (outputs_seen > 0)
       $display("latency %0d to %0d cycles", latency_min, latency_max);
     if (errors == 0) begin
@@ -841,6 +941,10 @@ module rfi_slice_bench (
     core_resets_hclk = '{0, 0, 0};
     core_reset_time = 0.0;
     cut_lead_ns = 0.0;
+    frame_origin = 0;
+    write_edge = 0;
+    races = 0;
+    races_same_cycle = 0;
 
     // inputs at rest, both resets asserted
     rst_n = 1'b0;
@@ -880,6 +984,11 @@ module rfi_slice_bench (
       $finish;
     end
     $display("case %s: %0d commands, clk period %0.3f ns", test, words - 2, period_ns);
+    case (int'(word[95:64]))
+      6: frame_length = 16;
+      7: frame_length = 13;
+      default: frame_length = 12;
+    endcase
 
     // release the fabric reset, then the core reset
     repeat (3) @(negedge hclk);
@@ -888,6 +997,7 @@ module rfi_slice_bench (
     started = 1'b1;
     rst_n = 1'b1;
     beamlet_zero_checks = 3;
+    frame_origin = cycle + 3;
     clk_aligned = 1'b1;
 
     // run the commands
