@@ -27,7 +27,7 @@ help:
 
 # Run the landing checks
 ci: bench signoff-ci xcheck-rtl place check-targets check-targets-selftest equiv signoff-early \
-    layout-checks-selftest xcheck-selftest views-check-selftest
+    layout-checks-selftest xcheck-selftest views-check-selftest reciprocal-sweep reciprocal-sweep-selftest
 	@echo "ci: all steps passed"
 
 # Run the whole sign-off on the layout rebuilt from this checkout, then

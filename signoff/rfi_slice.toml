@@ -107,6 +107,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released through u_reset_sync"
 
+# Coverage
+[[coverage.exclude]]
+module = "reciprocal"
+text = ["if (y_scaled[18])", "else if (y_scaled[17])"]
+reason = "the clamp of y1 cannot act: y1 depends on v only through the 17-bit mantissa m, and all 131,072 values of m driven through reciprocal by make reciprocal-sweep leave y_scaled[18:17] at 0 (Verification, Known limits)"
+
 # Power
 [power]
 workload = "test=workload"

@@ -53,3 +53,28 @@ bench-lanes6: $(BENCH_DIR)/lanes6/Vrfi_slice_lanes6_tb tests/cases/lanes6.hex
 	@$(BENCH_DIR)/lanes6/Vrfi_slice_lanes6_tb +test=lanes6 +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/lanes6/lanes6.log 2>&1; \
 	last=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/lanes6/lanes6.log | tail -n 1); echo "bench-lanes6: $$last"; \
 	[ "$$last" = "BENCH PASS" ] || { grep -m 5 -e MISMATCH -e Error $(BENCH_DIR)/lanes6/lanes6.log; exit 1; }
+
+# Sweep every mantissa through the reciprocal: the clamp of y1 must never
+# act, which the coverage exclusion of its branches rests on. The self-test
+# holds the sweep to a bound that every mantissa breaks.
+SWEEP_DIR := build/checks/sweep
+
+.PHONY: reciprocal-sweep reciprocal-sweep-selftest
+
+$(SWEEP_DIR)/obj/Vreciprocal_sweep_tb: tb/reciprocal_sweep_tb.sv rtl/reciprocal.v
+	@mkdir -p $(SWEEP_DIR)
+	$(BENCH_VERILATOR) --top-module reciprocal_sweep_tb -Mdir $(SWEEP_DIR)/obj \
+	  tb/reciprocal_sweep_tb.sv rtl/reciprocal.v > $(SWEEP_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(SWEEP_DIR)/build.log; exit 1; }
+
+reciprocal-sweep: $(SWEEP_DIR)/obj/Vreciprocal_sweep_tb
+	@$< > $(SWEEP_DIR)/sweep.log 2>&1; status=$$?; grep '^sweep:' $(SWEEP_DIR)/sweep.log; \
+	last=$$(grep -v -e '^- ' $(SWEEP_DIR)/sweep.log | tail -n 1); echo "reciprocal-sweep: $$last"; \
+	[ $$status -eq 0 ] && [ "$$last" = "SWEEP PASS" ]
+
+reciprocal-sweep-selftest: $(SWEEP_DIR)/obj/Vreciprocal_sweep_tb
+	@echo "reciprocal-sweep: bound of 2^16, expecting a failure"
+	@if $< +limit_bits=16 > $(SWEEP_DIR)/sweep_bad.log 2>&1; then \
+	  echo "reciprocal-sweep: FAIL, the sweep passed a bound that every mantissa breaks"; exit 1; fi; \
+	grep -q 'SWEEP FAIL' $(SWEEP_DIR)/sweep_bad.log && grep -q 'reaches 2^16' $(SWEEP_DIR)/sweep_bad.log \
+	  && echo "reciprocal-sweep: PASS, the bad bound failed as expected"
