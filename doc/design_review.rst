@@ -83,13 +83,21 @@ read again against the cases above.
   the RTL whatever the frame phase.
 * The block is larger than planned. At the first synthesis the full
   RTL came to 67,900 cells against 33,000, and after the sum tree was
-  restructured to 58,500 (about 71,000 placed). The lanes are on plan
-  (14,100 cells). The excess lies in the accumulators and post-adders,
-  the crossbar, the steering with its two coefficient banks, and the
-  512 mask and 256 gap-flag bits, none of which scale with ``LANES``.
-  Six lanes would save about 3,500 cells (6%) and lose 64 channels, so
-  ``LANES`` stays at 8 and the planned size is corrected to the measured
-  count instead. The placed count is also above the ceiling of 66,000
-  cells that the locked limits name, while the sign-off size check (at
-  most 1.5 times that after synthesis) passes. Both misses stay listed
-  in the sign-off pending file.
+  restructured to 58,500. The size record of the frozen RTL (run r03)
+  gives 58,472 cells with every module kept. The lanes are on plan
+  (14,029 cells). The excess lies in the accumulators and post-adders of
+  the sum tree and the crossbar (21,838 against 6,500), the reciprocal,
+  steering with its two coefficient banks, the sine tables and the port
+  units (14,866 against 7,000), and the 512 mask bits, counters and SRAM
+  write data of control (7,739 against 5,500), none of which scale with
+  ``LANES``. Seven lanes would save 218 placed cells, since the sum tree
+  then uses all its accumulators, and six lanes 5,002 (7.8%) while
+  serving 192 channels, so ``LANES`` stays at 8 and the planned size is
+  corrected to the measured count instead. Placement adds about 7,500
+  repair buffers, most of them for the Liberty's fanout limit of 8, and
+  the clock trees and hold cells follow. With shared tie cells the
+  routed block has 66,563 placed cells (run r04), still twice the
+  requirement's figure and just above the ceiling of 66,000 cells that
+  the locked limits name, while the sign-off size check (at most 1.5
+  times that after synthesis) passes. The miss stays listed in the
+  sign-off pending file.
