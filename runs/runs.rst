@@ -14,4 +14,5 @@ r01   a510428  place        -0.510   -3.277   --       --       --    1,163,299 
 r02   754b99d  sign-off     +0.100   0        +0.080   0        0     1,107,815    ``r02_first_signoff``
 r03   c930f72  place        +0.532   0        --       --       --    1,008,554    ``r03_size_record``
 r04   c930f72  eco          +0.644   0        +0.093   0        0     1,053,248    ``r04_ties_and_eco``
+r05   23ec1ba  sign-off     +0.644   0        +0.093   0        0     1,053,248    ``r05_closure_signoff``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
