@@ -11,6 +11,7 @@ include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
 include flow/views.mk
 include flow/census.mk
+include formal/formal.mk
 include tb/bench.mk
 include tb/checks.mk
 include signoff/signoff.mk
@@ -27,7 +28,8 @@ help:
 
 # Run the landing checks
 ci: bench signoff-ci xcheck-rtl place check-targets check-targets-selftest equiv signoff-early \
-    layout-checks-selftest xcheck-selftest views-check-selftest reciprocal-sweep reciprocal-sweep-selftest
+    layout-checks-selftest xcheck-selftest views-check-selftest reciprocal-sweep reciprocal-sweep-selftest \
+    proofs proofs-selftest
 	@echo "ci: all steps passed"
 
 # Run the whole sign-off on the layout rebuilt from this checkout, then

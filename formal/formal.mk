@@ -1,0 +1,54 @@
+# Mutant proofs
+
+FORMAL_RUN := formal/run_proof.sh
+
+# Proofs of equivalence, as proof:mutant, and the properties of the
+# surroundings that they assume
+FORMAL_PROOFS := \
+	beam_in_reset:beam_in_live2 \
+	beam_in_reset:beam_in_live3 \
+	sram_pins:sram_test_enable \
+	sram_pins:sram_write_load \
+	sram_pins:sram_clock_inverted \
+	pmat_reads:pmat_reads \
+	sum_tree_dq:sum_tree_dq \
+	sample_spacing:sample_spacing \
+	ahb_bridge:ahb_bridge_arm
+
+# Mutants that change an output, on the miters above: each must fail
+FORMAL_SELFTESTS := \
+	beam_in_reset:beam_in_channel \
+	sram_pins:sram_pin_stuck \
+	sum_tree_dq:sum_tree_dq_swap \
+	ahb_bridge:ahb_bridge_ready
+
+# Surviving mutants that change an output: their counterexamples are tests to add
+FORMAL_COUNTEREXAMPLES := \
+	state_init_drain:state_init_drain \
+	ahb_slave_rdata:ahb_slave_rdata \
+	ahb_bridge_long:ahb_bridge_launch \
+	ahb_bridge_long:ahb_bridge_strobe
+
+define formal_run_list
+	@passed=0; failed=0; \
+	for item in $(1); do \
+	    if $(FORMAL_RUN) $${item%%:*} $${item#*:} $(2); then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "proofs: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+.PHONY: proofs proofs-selftest proofs-counterexamples
+
+proofs:
+	$(call formal_run_list,$(FORMAL_PROOFS),pass)
+
+proofs-selftest:
+	$(call formal_run_list,$(FORMAL_SELFTESTS),fail)
+
+proofs-counterexamples:
+	$(call formal_run_list,$(FORMAL_COUNTEREXAMPLES),fail)
