@@ -164,42 +164,131 @@ Known limits
   taken out of the set condition of ``pending`` alone, a sample granted
   at ``W`` or earlier sets ``pending`` during the sweep, which clears it
   again in the next cycle and blocks every start until the sweep ends.
-* These surviving mutants are judged equivalent, without a proof:
+* The survivors that were once judged equivalent without a proof have
+  each been proved equivalent, shown to change an output, or left open.
 
-  - ``recent[n].live`` of ``beam_in`` without its reset. After a core
-    reset the entry expires within 63 cycles, and the sweep refuses every
-    sample for 258.
-  - The clock of an SRAM macro inverted. The macro acts half a cycle
-    early, and no access of the ``pmat`` SRAMs follows a read in the next
-    cycle, so the pin register takes the same data.
-  - A pin register's clock gate enabled in every cycle (test enable
-    inverted, or ``read_pending`` also set by writes). The macro model
-    changes ``A_DOUT`` only on a read.
-  - ``hist_en`` stuck at 1. The extra reads repeat the last address, and
-    their data reach the pin register only after the capture of the read
-    before them.
-  - Bit 2 of the sweep's drain count stuck at 0, which shortens the drain
-    from 8 to 4 cycles. The sweep still starts after the last output path
-    read of a sample granted before the command.
-  - ``ports_busy`` stuck at 0 in the output path's read issue, and
-    ``og[2]`` stuck at 1 in its read request. An extra read either loses
-    the port to the update or reads the word of the same channel, and the
-    capture of the last read is the one used.
-  - The load condition of ``d_q`` in ``sum_tree`` inverted. The
-    astronomy sample that it copies holds until the next granted sample,
-    at least ``II`` cycles later, which is after its use.
-  - The sweep's write strobe lost on the history SRAM. A channel is
-    filtered only after four new samples have replaced every word of its
-    history.
-  - A constant in the clamp of ``y1``. The clamp cannot act for a
-    non-negative alpha (see below), and for a negative alpha ``y1`` is
-    not used.
-  - The load condition of ``ahb_rdata`` stuck at 1 while a core transfer
-    waits. ``ahb_rdata`` then changes during wait states, where AHB-Lite
-    gives it no meaning.
-  - Three mutants of the bridge (the acknowledge guard when a request is
-    launched, and the arming logic in two places), found by earlier hand
-    probes, are judged equivalent at the specified clock ratio.
+  .. rubric:: Proofs of the surviving mutants
+
+  Each mutant is a patch in ``tests/cases/mutants`` against the frozen
+  RTL. A proof puts the original unit and the mutated one side by side on
+  the same inputs (a miter) and shows by k-induction that every output is
+  equal in every cycle, from a start with equal registers. You run them
+  with ``make proofs``, the self-test with ``make proofs-selftest`` (four
+  mutants that change an output, one on each miter, must each give a
+  counterexample) and the counterexamples below with ``make
+  proofs-counterexamples``. A proof passes only when it finishes, and a
+  time-out or an undecided induction fails. The times are from one run,
+  one core each.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 24 10 30 36
+
+     * - Mutant
+       - Where
+       - Verdict
+       - Assumptions
+     * - ``recent[2].live`` and ``recent[3].live`` never reset (draws 2
+         and 1)
+       - ``beam_in``
+       - Proved equivalent, ``beam_in_reset``, 4 s and 3 s
+       - Starts in a core reset. ``core_ready`` comes from the real
+         ``reg_file`` and ``state_init``.
+     * - Macro clock inverted at its clock gate (draw 1, ``u_pmat0``)
+       - ``sram_256x64``
+       - Proved equivalent, ``sram_pins``, under 1 s
+       - No ``pmat`` read in the cycle after a ``pmat`` read, proved on
+         ``update_seq`` by ``pmat_reads`` (2 s). Both macros return the
+         same word for the same access in the same order (abstract macro,
+         ``A_DOUT`` changes on a read only). ``scan_en`` and
+         ``test_mode`` are 0. The macro starts idle.
+     * - Test enable of the pin register's clock gate inverted (draw 2,
+         ``u_pmat3``), and ``~we`` stuck at 1 in ``read_pending`` (draw
+         4, ``u_pmat3``)
+       - ``sram_256x64``
+       - Proved equivalent, ``sram_pins``, 1 s or less each
+       - Abstract macro as above, ``scan_en`` and ``test_mode`` 0. The
+         pin register starts equal to ``A_DOUT``, as from zeros.
+     * - Load condition of ``d_q`` inverted (draw 3)
+       - ``sum_tree``
+       - Proved equivalent, ``sum_tree_dq``, 2 s
+       - ``og[n]`` is ``og[2]`` delayed, grants are at least ``II``
+         cycles apart, ``s_ast_q`` changes only after ``og[2]`` and
+         ``k`` is at least 4, all proved on ``beam_in``, ``update_seq``
+         and ``reg_file`` by ``sample_spacing`` (2 s). Only ``rot_q`` and
+         ``res_q`` depend on ``d_q``, which the proof checks on the
+         netlist before it compares those two.
+     * - ``!request_sync`` stuck at 1 in the arming of the bridge
+       - ``ahb_slave`` and ``ahb_bridge``
+       - Proved equivalent, ``ahb_bridge``, 14 s
+       - ``clk`` and ``hclk`` at 137.5 and 50 MHz exactly, at any phase.
+         AHB inputs change at ``hclk`` edges and the register file's at
+         ``clk`` edges. ``core_ready`` is 0 in a core reset. Both resets
+         are asserted at power-up.
+     * - Bit 2 of the next drain count stuck at 0 (draw 2)
+       - ``state_init``
+       - Changes an output, ``state_init_drain``, 78 s
+       - None. Test to add: with ``init_cmd`` high in cycle ``T`` and no
+         sweep running, the sweep writes from ``T`` + 5 instead of
+         ``T`` + 9 and ``sweep_busy`` falls at ``T`` + 261 instead of
+         ``T`` + 265. A sample on ``beam_valid`` in cycles ``T`` + 260 to
+         ``T`` + 263 is granted by the mutant and refused by the RTL, so
+         ``REFUSED`` differs by one and ``BRIDGE.core_ready`` reads 1
+         four ``clk`` cycles early.
+     * - ``core_done`` stuck at 1 in the load condition of ``ahb_rdata``
+       - ``ahb_slave``
+       - Changes an output, ``ahb_slave_rdata``, under 1 s
+       - None. Test to add: read ``BLOCK_ID`` (0x000), then a core
+         register after a core read that returned another value. In the
+         wait states of the second read the RTL holds 0x52464931 on
+         ``ahb_rdata`` and the mutant shows the earlier core read data.
+         ``ahb_rdata`` must not change while ``ahb_readyout`` is 0.
+     * - ``~acknowledge_sync`` stuck at 1 in the launch of a request
+       - ``ahb_slave`` and ``ahb_bridge``
+       - Changes an output, ``ahb_bridge_long``, 68 s
+       - Clocks as above, core reset pulses of two ``hclk`` periods at
+         least. Test to add: a core transfer ends with ERROR because the
+         core reset was seen, and the core still acknowledges its
+         request. A core transfer issued right after it is launched by
+         the mutant while that acknowledge is still in the synchronizer,
+         so it is performed and answered one ``hclk`` cycle earlier than
+         in the RTL.
+     * - ``armed`` stuck at 1 in ``access_strobe``
+       - ``ahb_slave`` and ``ahb_bridge``
+       - Changes an output, ``ahb_bridge_long``, 33 s
+       - As above. Test to add: write ``k`` = 15 to ``CONTROL``, read
+         ``CONTROL``, and assert ``rst_n`` for a few ``clk`` cycles after
+         the core has performed the read but before the ``hclk`` side
+         sees the reset. The RTL answers 0x0000000F. The mutant keeps
+         taking the request during the reset and answers ``CONTROL``'s
+         reset value, 0x00000008.
+     * - ``hist_en`` stuck at 1 (draw 4), ``ports_busy`` stuck at 0 in
+         the output path's read issue (draw 2), ``og[2]`` stuck at 1 in
+         its read request, ``sweep_write`` stuck at 0 in ``hist_we``
+         (draw 3)
+       - ``update_seq``
+       - Unproven
+       - Each changes the SRAM requests, so a miter needs the sequencer,
+         the output path and models of the SRAMs that hold their words.
+         It was not built.
+     * - Bit 0 of the upper clamp value of ``y1``
+       - ``reciprocal``
+       - Unproven
+       - The miter of ``reciprocal`` timed out after 300 s on its two
+         multipliers. The sweep of all mantissas shows that the clamp
+         cannot act, which makes every clamp constant unused, but it is
+         a simulation and not a run on the mutant.
+
+  Two weaknesses were found on the way. A core reset pulse shorter than
+  about one ``hclk`` period can be missed by the core-alive
+  synchronizer. A core read that was waiting then completes with OKAY and
+  the data of the last performed access, although the interface
+  description gives ERROR for every transfer that needs the core while
+  ``rst_n`` is 0. It gives no minimum width for ``rst_n``, so the two
+  bridge counterexamples assume two ``hclk`` periods. The proofs also
+  start from equal registers (``sram_pins`` from a pin register equal to
+  ``A_DOUT``), which power-up does not give, and the bridge proof takes
+  the bus signals as free inputs, not as a bus with other slaves.
 
 * Two survivors of the draws with seeds 3 and 4 are equivalent, by the
   proofs below. Applied by hand, each passes every run.
