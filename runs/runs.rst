@@ -15,4 +15,5 @@ r02   754b99d  sign-off     +0.100   0        +0.080   0        0     1,107,815 
 r03   c930f72  place        +0.532   0        --       --       --    1,008,554    ``r03_size_record``
 r04   c930f72  eco          +0.644   0        +0.093   0        0     1,053,248    ``r04_ties_and_eco``
 r05   23ec1ba  sign-off     +0.644   0        +0.093   0        0     1,053,248    ``r05_closure_signoff``
+r06   6c24d45  release      +0.644   0        +0.093   0        0     1,053,248    ``r06_release``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================

@@ -1,0 +1,74 @@
+Release 1.0
+===========
+
+Release 1.0 of ``rfi_slice`` is commit 6c24d45. Its design files are
+those of commit 23ec1ba, from whose clean checkout ``make signoff`` gave
+SIGNOFF PASS with every own check passing (run r05), and the release run
+(``signoff run --release``, run r06) gave SIGNOFF PASS on 6c24d45 with
+30 checks. Later commits change only documents and tests.
+
+Contents
+--------
+
+The release holds the RTL at 8 lanes with its testbench, model and
+cases, the constraints of the ``func`` and ``shift`` modes, the layout
+flow from synthesis to GDS with the ECO stage on the routed database,
+the sign-off configuration, and the documents. ``make signoff`` rebuilds
+from a checkout the hand-off that chip integration receives:
+
+================================== =====================================================
+Item                               Where it is built
+================================== =====================================================
+Routed database                    ``build/flow/final.odb`` and ``final.def``
+GDS                                ``build/flow/final.gds``
+Constraints                        ``constraints/func.sdc``, ``constraints/shift.sdc``
+Rules report                       ``build/flow/reports/rules_report.rpt``
+Views (LEF, Liberty, netlists,     ``build/flow/views``, listed in ``manifest.txt``
+SPEF, SDC)
+================================== =====================================================
+
+The integration notes tell which view serves which corner and mode.
+
+Figures
+-------
+
+=================================== ===================== ==========================
+Target                              Specification         Release 1.0 (r05, r06)
+=================================== ===================== ==========================
+Setup, every mode and corner        >= 0 ns               +0.644 ns
+Hold, every mode and corner         >= 0 ns               +0.093 ns
+Clock skew and insertion, ``clk``   <= 0.6 and 2.7 ns     0.351 and 1.601 ns
+Rules report, three counts          0                     0
+Static IR drop per rail             <= 3%                 0.35%
+Outline                             fixed at RTL freeze   2,302.02 x 1,534.68 um
+Placed cells                        about 33,000          66,563
+=================================== ===================== ==========================
+
+Pending
+-------
+
+``signoff/pending`` holds one row, ``placed_cells``: 66,563 placed cells
+against about 33,000 in the requirement, and just above the 66,000
+ceiling of the limits. The sum tree and crossbar, the reciprocal,
+steering, tables and ports, and the buffers that the Liberty's fanout
+limit of 8 needs make up the excess (runs r03 and r04). The release
+bars do not judge this row, which is the project's own.
+
+What was not run
+----------------
+
+* The SRAMs are black boxes in DRC and LVS, and their timing and power
+  rest on the kit's Liberty views, which are abstract models. Figures
+  that involve the SRAMs' timing are therefore estimates.
+* The block has no metal or active fill, so the density rules were not
+  checked. The release run left out the kit's extra DRC rules, as its
+  bars do for a block of this size, and run r05 ran them.
+* Power is taken at the typical corner from a simulation without cell
+  delays, so glitch power is left out. The static IR drop assumes ideal
+  supplies at the TopMetal1 pins.
+* The rtl check rests on random cycles for 62 of 26,197 compare points.
+* No crosstalk or noise analysis was run.
+* The timing models cover the ``func`` mode only, and no chip-level
+  router has been tried on the abstract.
+* Surviving mutants that are neither proved nor killed, and the other
+  limits of the verification, are listed in the verification document.
