@@ -8,11 +8,9 @@ its supply pins on TopMetal1. This page tells you what the chip must
 provide around a slice, which views you place, route, time and test it
 with, and what the block leaves to you.
 
-Every figure names its source. ``r02`` is the first sign-off run, on
-commit 754b99d, recorded in the run table. ``dev`` is a development
-build on top of commit c930f72, measured with the command given beside
-it. A ``dev`` figure is not signed off, and the release run will give
-its own.
+Every figure comes from run r05, the sign-off of the design of release
+1.0 (commit 23ec1ba), unless it names another source. Figures given with
+a ``make`` target were measured by that target on the r05 layout.
 
 Pins
 ----
@@ -21,7 +19,7 @@ Signal pins lie on three edges, and the north edge has none. Every pin
 is a minimum-width wire end at the die edge.
 
 ====== ============================================ ===== ======== ================ ================== =====
-Edge   Ports                                        Pins  Layer    Shape (um)       Span (um, ``dev``) Pitch
+Edge   Ports                                        Pins  Layer    Shape (um)       Span (um)          Pitch
 ====== ============================================ ===== ======== ================ ================== =====
 West   ``beam_*``, ``beamlet_in``                   204   Metal3   0.72 x 0.20      y 369.18 to 753.90 0.84
 East   ``clean_*``, ``beamlet_out``                 172   Metal3   0.72 x 0.20      y 417.06 to 643.86 0.84
@@ -30,7 +28,7 @@ South  ``ahb_*``, ``epoch``, ``clk``, ``rst_n``,    117   Metal2   0.20 x 0.72  
        ``scan_in``, ``scan_out``
 ====== ============================================ ===== ======== ================ ================== =====
 
-The spans and the least pitch come from ``make views`` (``dev``). The
+The spans and the least pitch come from ``make views``. The
 floorplan gives each edge a region and the pin placer orders the pins
 inside it by wire length, so the position of a single pin can change
 from one layout to the next. The regions are fixed:
@@ -60,19 +58,19 @@ VDD    TopMetal1 30     2.20 um   29.28 um          75.84 um  11.34 to 1,523.34 
 VSS    TopMetal1 30     2.20 um   67.20 um          75.84 um  11.34 to 1,523.34 um
 ====== ========= ====== ========= ================= ========= ====================
 
-The straps are read from the abstract of the ``dev`` build and follow
-from the fixed core, so they are the same in ``r02``. TopMetal1 holds
+The straps are read from the abstract and follow from the fixed core.
+TopMetal1 holds
 nothing else, and TopMetal2 is left to the chip. Run your TopMetal2
 straps east to west across the block and join them to every TopMetal1
 strap that they cross with TopVia2. The block's drop was computed with
 every strap fed as a source, so the chip must feed every strap.
 
-The supply limit is a static drop of 3% per rail. The block uses 0.32%
-of it, which leaves 2.68% (32 mV of 1.20 V) to the chip's grid from its
-supply to the TopMetal1 straps (``r02``). At the workload the block
-draws 88.1 mW at the typical corner (``r02``), which is 73 mA on each
-rail at 1.20 V. The current density of the block's own grid is 55% of
-the kit's DC limit at most (``r02``).
+The supply limit is a static drop of 3% per rail. The block uses 0.35%
+of it (4.2 mV), which leaves 2.65% (31.8 mV of 1.20 V) to the chip's grid
+from its supply to the TopMetal1 straps. At the workload the block draws
+87.2 mW at the typical corner, which is 73 mA on each rail at 1.20 V.
+The current density of the block's own grid is 41% of the kit's DC
+limit at most.
 
 Reserved Metal5 tracks
 ----------------------
@@ -87,13 +85,13 @@ Property                       Value
 Layer, direction               Metal5, horizontal
 Pitch                          2.10 um (every fifth track of 0.42 um)
 First track                    0.84 um above the block's lower edge
-Count                          731 (``r02``)
+Count                          731
 Open band on each track        0.62 um, centered on the track
 Wire on a track                0.20 um, the layer's minimum width
 ============================== =========================================
 
 The band is one minimum wire and its minimum spacing of 0.21 um on each
-side, and no block shape lies inside one (``r02``, the rules report).
+side, and no block shape lies inside one (the rules report).
 The die height is a whole number of 0.42 um tracks and the tracks lie
 symmetrically, so in R0 and MX alike a reserved track falls on y = 0.84
 + 2.10 k from the block's lower edge. Place the block with its lower
@@ -123,16 +121,16 @@ pin.
 ========== =============== =========== ======= ====================================
 Clock      Insertion delay Skew        Source  Notes
 ========== =============== =========== ======= ====================================
-``clk``    1.675 ns        0.320 ns    r02     Every sink, SRAM clock pins included
-``clk``    --              0.182 ns    r02     Sign-off, registers only
-``hclk``   0.756 ns        0.061 ns    dev     ``make clock-report``
+``clk``    1.601 ns        0.351 ns    r05     Every sink, SRAM clock pins included
+``clk``    --              0.176 ns    r05     Sign-off, registers only
+``hclk``   0.594 ns        0.045 ns    r05     ``make clock-report``
 ========== =============== =========== ======= ====================================
 
 The insertion delays are the latest arrival at a sink at the slow
 corner. The SRAM clocks are taken about 0.2 ns ahead of the registers,
-so that read data has time to reach its pin register. In the ``dev``
-build the eight SRAM clock pins lead the mean register arrival by 0.125
-to 0.224 ns (``make clock-report``). The timing models carry each tree's
+so that read data has time to reach its pin register. The eight SRAM
+clock pins lead the mean register arrival by 0.145 to 0.261 ns (``make
+clock-report``). The timing models carry each tree's
 delay as clock-tree arcs, so your tree can balance against the block's
 latency at each corner.
 
@@ -140,23 +138,26 @@ The port budgets of the specification count from the mean arrival of
 ``clk`` or ``hclk`` at the block's registers. Minimum delays are 0 ns,
 every input is assumed to be driven by ``sg13g2_buf_4``, and every output
 drives 25 fF. The slack left over each budget is in the last columns, at
-the slow corner for setup and at the fast corner for hold (``dev``,
-``make views-ports``).
+the slow corner for setup and at the fast corner for hold (``make
+views-ports``, which times each corner in a session of its own, as the
+timing models are written, so that its hold figures can lie some tens
+of ps from the sign-off run's).
 
 ================================ ======== ============ ============= ========== =========
 Ports                            Clock    Input (ns)   Output (ns)   Setup (ns) Hold (ns)
 ================================ ======== ============ ============= ========== =========
-``beam_*``                       ``clk``  2.6                        3.119      0.046
-``beamlet_in``                   ``clk``  2.9                        3.159      0.070
-``beamlet_out``                  ``clk``               3.3           2.635      0.167
-``clean_*``                      ``clk``               3.6           2.275      0.168
-``epoch``                        ``clk``  3.3                        2.596      0.162
-``ahb_*`` inputs                 ``hclk`` 9.0                        5.853      0.090
-``ahb_*`` outputs                ``hclk``              9.0           8.522      0.218
+``beam_*``                       ``clk``  2.6                        2.706      0.100
+``beamlet_in``                   ``clk``  2.9                        3.068      0.069
+``beamlet_out``                  ``clk``               3.3           2.680      0.122
+``clean_*``                      ``clk``               3.6           2.418      0.133
+``epoch``                        ``clk``  3.3                        2.559      0.146
+``ahb_*`` inputs                 ``hclk`` 9.0                        6.824      0.096
+``ahb_*`` outputs                ``hclk``              9.0           8.959      0.191
 ================================ ======== ============ ============= ========== =========
 
-Over the whole block the sign-off run met setup by 0.100 ns (``func``,
-slow corner) and hold by 0.080 ns (``shift``, fast corner) (``r02``).
+Over the whole block the sign-off run met setup by 0.644 ns (``func``,
+slow corner) and hold by 0.093 ns (both modes, fast corner, at the
+``beamlet_in`` registers).
 
 The cleaned output of every sample leaves exactly 20 cycles after the
 sample is taken, whether it was filtered or bypassed, so the correlator
@@ -223,7 +224,7 @@ this. Outside scan test, hold ``scan_en`` and ``test_mode`` at 0 and tie
 analysis, so their paths are not timed in ``func``.
 
 ============ ========================= =======================================
-Chain        Length (``dev``)          Lockup latch
+Chain        Length                    Lockup latch
 ============ ========================= =======================================
 0, 1, 2, 4   989 flip-flops each
 3            989 flip-flops            ``scan_lockup_3`` (``sg13g2_dllrq_1``)
@@ -231,7 +232,7 @@ Chain        Length (``dev``)          Lockup latch
 ============ ========================= =======================================
 
 The lengths come from ``build/flow/reports/scan_chains.rpt`` of ``make
-place`` (``dev``), 7,909 flip-flops in all. Chain 3 holds the ``hclk``
+place``, 7,909 flip-flops in all. Chain 3 holds the ``hclk``
 flip-flops and passes from ``hclk`` to ``clk`` through its lockup latch.
 No other chain crosses a clock domain, and no chain ends on the first
 stage of a synchronizer.
@@ -250,11 +251,11 @@ Fill and checks
 
 The rows are filled with filler cells, but the block has no metal or
 active fill. Density is therefore checked at chip level after your fill,
-and the sign-off run checked DRC without the density rules (``r02``).
-The eight SRAMs are black boxes in DRC and LVS, and their timing rests on
-the kit's Liberty at each corner (``r02``). The sign-off run passed DRC
-and LVS with these exceptions, and the router left no violation
-(``r02``).
+and the sign-off run checked DRC without the density rules. The eight
+SRAMs are black boxes in DRC and LVS, and their timing rests on the
+kit's Liberty at each corner. The sign-off run passed DRC, the kit's
+extra rules included, and LVS with these exceptions, and the router and
+the ECO stage left no violation.
 
 Views
 -----
