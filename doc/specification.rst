@@ -101,15 +101,19 @@ synthesis buffers, and the clock tree and hold repair follow:
 =============================== ========== ==========
 Kind                            Placed     Routed
 =============================== ========== ==========
-Logic                           47,281     46,797
-Flip-flops (scan)               7,911      7,911
-Tie cells                       1,026      1,026
-Clock tree buffers, inverters   0          1,241
-Hold delay cells                10         875
-Repair buffers                  7,562      8,778
+Logic                           47,564     47,175
+Flip-flops (scan)               7,909      7,909
+Tie cells                       1,022      1,022
+Clock tree buffers, inverters   0          1,280
+Hold delay cells                9          1,185
+Repair buffers                  7,464      7,971
 Lockup latches and clock gates  21         21
-Total                           63,811     66,649
+Total                           63,989     66,563
 =============================== ========== ==========
+
+These are the counts of the released layout (run r05, 8 threads); the
+size record (run r03) gives the same breakdown at 4 threads within a
+few hundred cells.
 
 Fill and antenna cells and the SRAMs are not counted. ``make census``
 gives these figures for a layout. At 7 lanes the block would have 218
