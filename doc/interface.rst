@@ -139,7 +139,9 @@ ERROR. An ERROR response takes two cycles, as AHB-Lite defines it.
 state. Every other address is served by the core, through the bridge,
 with wait states (``ahb_readyout`` low) until the core answers. While
 ``BRIDGE.core_ready`` is 0 such a transfer gets ERROR at once and is not
-performed.
+performed. During the wait states of a transfer (``ahb_readyout`` 0 with
+OKAY), ``ahb_rdata`` holds the value that it had in the cycle before the
+data phase. It changes only at the edge that ends the wait states.
 
 The core performs an access at one ``clk`` edge, called ``W`` in this
 document: the third rising edge of ``clk`` after the rising edge of
@@ -207,6 +209,9 @@ Resets
 ------
 
 ``rst_n`` (core reset) and ``ahb_resetn`` (fabric reset) are independent.
+``rst_n`` must stay low for at least two ``hclk`` periods (40 ns). The
+behaviour of the AHB port after a shorter core reset pulse is not
+specified.
 
 While ``rst_n`` is 0, and until the initialization sweep after it has
 finished:
@@ -224,7 +229,10 @@ finished:
 
 Samples taken during the sweep are refused (flagged, not counted as
 gaps). ``BRIDGE.core_ready`` rises when the sweep has finished. The sweep
-after reset takes 256 cycles plus the reset synchronizer's two.
+after reset takes 256 cycles plus the reset synchronizer's two. After an
+``INIT`` written at edge ``W``, the slice waits 8 cycles for the output
+path and then sweeps, so samples taken up to edge ``W + 264`` are refused
+and a sample taken at ``W + 265`` is granted.
 
 While ``ahb_resetn`` is 0, ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY,
 ``ahb_rdata`` is 0 and no transfer is taken. The fabric reset does not

@@ -55,7 +55,9 @@ Run              What it shows                                                  
                  an access in the first cycle after the sweep, reset at 12
                  phases of a read and of a write (ERROR when the response
                  comes after the second ``hclk`` edge that follows the reset,
-                 the normal response before it), a reset and sweep in test
+                 the normal response before it), a core read chained to one
+                 that the reset cut, a read of ``k`` = 15 with the reset at
+                 every edge up to its answer, a reset and sweep in test
                  mode that leave every SRAM word as it was
 ``fabric_reset`` Fabric reset in traffic, a write in the first ``hclk`` cycle     DR-3, DR-4, resets
                  after it read back, reset at several phases of a read and a
@@ -71,14 +73,16 @@ Run              What it shows                                                  
 ``negalpha``     Strong constant reference giving a negative quadratic form       SR-3
 ``registers``    Reset values, read-back (``DELTA`` and ``FLOOR`` also with bits  AHB
                  31:23 set), every ERROR rule, sizes, transfer types, wait
-                 states
+                 states, core reads after ``ID`` with ``ahb_rdata`` held
+                 through the wait states
 ``init``         ``INIT`` at several frame phases under traffic and during a      SR-2, SR-5
                  sweep, beamlet unchanged, one output for every sample. 144
                  ``INIT`` commands raced against four negative-alpha updates
                  each, at all 12 arrival phases in the frame and every stage
                  from 10 cycles before the frame boundary to 37 after it,
                  ``NEGALPHA`` read after each sweep. All 256 channels after
-                 the last sweep
+                 the last sweep. A sample at every edge from ``W`` + 259 to
+                 ``W`` + 270 after ``INIT``, ``REFUSED`` read after each
 ``forgetting``   ``k`` of 15 and 4, saturation of weights, error and gain,        arithmetic limits
                  diagonal floor, rotation overflow, first updates at values of
                  ``m`` where ``y0 dl`` lies within ``y0`` of a multiple of 2^25.
@@ -152,7 +156,11 @@ Known limits
   may not reach inside ``dut``, and its gate-level runs have a flat
   netlist in which that strobe has no name. The cases therefore also hold
   the bridge to its stated latency, and a late first synchronizer stage,
-  which only silicon shows, is not simulated.
+  which only silicon shows, is not simulated. The stated edge ``W``
+  holds only when the bridge is idle: a core transfer that starts within
+  about one ``hclk`` period of the previous core answer is held back by
+  one ``hclk`` period, which the interface description does not yet
+  state, so the raced cases leave the bridge idle before each race.
 * The ``INIT`` race sees a cancelled update only through ``NEGALPHA`` and
   through the outputs after the sweep. It checks the stored words of the
   six channels that it uses by their outputs after each sweep and of all
@@ -227,41 +235,43 @@ Known limits
          are asserted at power-up.
      * - Bit 2 of the next drain count stuck at 0 (draw 2)
        - ``state_init``
-       - Changes an output, ``state_init_drain``, 78 s
-       - None. Test to add: with ``init_cmd`` high in cycle ``T`` and no
-         sweep running, the sweep writes from ``T`` + 5 instead of
-         ``T`` + 9 and ``sweep_busy`` falls at ``T`` + 261 instead of
-         ``T`` + 265. A sample on ``beam_valid`` in cycles ``T`` + 260 to
-         ``T`` + 263 is granted by the mutant and refused by the RTL, so
-         ``REFUSED`` differs by one and ``BRIDGE.core_ready`` reads 1
-         four ``clk`` cycles early.
+       - Changes an output, ``state_init_drain``, 78 s. Killed by run
+         ``init``
+       - None. The sweep ends four cycles early, so a sample taken from
+         ``W`` + 261 to ``W`` + 264 after an ``INIT`` at ``W`` is granted
+         and ``REFUSED`` reads one less. The run places a sample at every
+         edge from ``W`` + 259 to ``W`` + 270 and reads ``REFUSED`` after
+         each sweep.
      * - ``core_done`` stuck at 1 in the load condition of ``ahb_rdata``
        - ``ahb_slave``
-       - Changes an output, ``ahb_slave_rdata``, under 1 s
-       - None. Test to add: read ``BLOCK_ID`` (0x000), then a core
-         register after a core read that returned another value. In the
-         wait states of the second read the RTL holds 0x52464931 on
-         ``ahb_rdata`` and the mutant shows the earlier core read data.
-         ``ahb_rdata`` must not change while ``ahb_readyout`` is 0.
+       - Changes an output, ``ahb_slave_rdata``, under 1 s. Killed by
+         run ``registers`` (and by every other run)
+       - None. In the wait states of a core read after a read of ``ID``
+         the RTL holds 0x52464931 on ``ahb_rdata`` and the mutant shows
+         the data of the last core read. Every run checks that
+         ``ahb_rdata`` holds through OKAY wait states.
      * - ``~acknowledge_sync`` stuck at 1 in the launch of a request
        - ``ahb_slave`` and ``ahb_bridge``
-       - Changes an output, ``ahb_bridge_long``, 68 s
+       - Changes an output, ``ahb_bridge_long``, 68 s. Not killed: run
+         ``core_reset`` chains a core read to one cut by the core reset
+         at six phases and passes on the mutant
        - Clocks as above, core reset pulses of two ``hclk`` periods at
-         least. Test to add: a core transfer ends with ERROR because the
-         core reset was seen, and the core still acknowledges its
-         request. A core transfer issued right after it is launched by
-         the mutant while that acknowledge is still in the synchronizer,
-         so it is performed and answered one ``hclk`` cycle earlier than
-         in the RTL.
+         least. In the miter the second transfer is launched while the
+         late acknowledge is still in the synchronizer. In the slice,
+         ``BRIDGE.core_ready`` falls in the same ``hclk`` cycle as the
+         core-alive flag, and the sweep after the reset holds it low for
+         258 cycles, so the second transfer gets ERROR at once and is
+         never launched. The miter leaves ``core_ready`` free after the
+         reset, which the slice never does.
      * - ``armed`` stuck at 1 in ``access_strobe``
        - ``ahb_slave`` and ``ahb_bridge``
-       - Changes an output, ``ahb_bridge_long``, 33 s
-       - As above. Test to add: write ``k`` = 15 to ``CONTROL``, read
-         ``CONTROL``, and assert ``rst_n`` for a few ``clk`` cycles after
-         the core has performed the read but before the ``hclk`` side
-         sees the reset. The RTL answers 0x0000000F. The mutant keeps
-         taking the request during the reset and answers ``CONTROL``'s
-         reset value, 0x00000008.
+       - Changes an output, ``ahb_bridge_long``, 33 s. Killed by run
+         ``core_reset``
+       - As above. The mutant keeps taking the request during the core
+         reset and answers ``CONTROL``'s reset value, 0x00000008, where
+         the RTL answers 0x0000000F. The run resets the core at every
+         ``clk`` edge from 6 to 22 cycles after the read of ``k`` = 15
+         starts.
      * - ``hist_en`` stuck at 1 (draw 4), ``ports_busy`` stuck at 0 in
          the output path's read issue (draw 2), ``og[2]`` stuck at 1 in
          its read request, ``sweep_write`` stuck at 0 in ``hist_we``

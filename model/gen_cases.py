@@ -77,6 +77,9 @@ WINDOW_LEAD = rm.WINDOW + 1
 FIRST_GRANT = 9
 WRITE_BACK = 35
 
+# an INIT written at W takes effect at W + 1, drains for 8 cycles and writes 256 words
+SWEEP_END = 1 + 8 + 256
+
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 
@@ -268,11 +271,12 @@ class Stream:
     # register writes raced against samples
 
     @contextmanager
-    def race(self, addr, data, first, phase=ANY_PHASE, seen_from=0):
+    def race(self, addr, data, first, phase=ANY_PHASE, seen_from=0, sweep_end=None):
         """Write a register at the core edge W while the samples of the block go at offsets from W.
 
         first is the lowest offset used, phase the wanted (W - F) mod II for a frame boundary F, and
-        seen_from the first offset whose sample sees the write (0, or 1 for INIT).
+        seen_from the first offset whose sample sees the write (0, or 1 for INIT). For INIT, sweep_end
+        is the first offset whose sample finds the sweep finished.
         """
         assert not self.in_background and self.race_state is None
         # keep the first sample 64 cycles or more from the last one, as the bench may start a cycle early
@@ -281,7 +285,7 @@ class Stream:
                           (data, 0, 0, 0))
         self.race_state = {"index": index, "addr": addr, "data": data, "base": self.cycle + lead,
                            "first": first, "last": first - 1, "phase": phase, "seen_from": seen_from,
-                           "done": False, "active": None}
+                           "sweep_end": sweep_end, "done": False, "active": None}
         try:
             yield
         finally:
@@ -318,6 +322,8 @@ class Stream:
         elif offset == race["seen_from"] - 1:
             # a swap of this sample falls in the cycle of the write, which is judged against the bank before it
             race["active"] = self.model.active
+        if race["sweep_end"] is not None and offset >= race["sweep_end"]:
+            self.model.sweep_done()
         cancelled = False
         if race["addr"] == rm.REG_CONTROL and race["data"] >> 8 & 1 and offset < race["seen_from"]:
             cancelled = self.frame_offset(offset, race["phase"]) + WRITE_BACK > race["seen_from"]
@@ -733,6 +739,33 @@ def case_core_reset():
     rounds(s, channels, 6, random_data=12000)
     s.check_counters()
 
+    # a core read chained to one that the core reset cut, while that answer may still be on its way
+    for phase in range(6):
+        with s.background():
+            s.read_expect(rm.REG_DELTA, RESP_ERROR, mask=0)
+            s._transfer(0, rm.REG_FLOOR, 0, 2, TRANS_NONSEQ, AHB_CHAINED, RESP_ERROR, WAIT_ZERO, 0, 0, 0)
+        if phase:
+            s.idle(phase)
+        s.core_reset(hold=6)
+        s.core_release()
+        s.join()
+        s.wait_ready()
+        s.read(rm.REG_FLOOR)
+
+    # core reset at every edge from the read of k = 15 to its answer
+    for phase in range(6, 23):
+        assert not s.write(rm.REG_CONTROL, 15)
+        with s.background():
+            s.read_expect(rm.REG_CONTROL, RESP_CUT, 15)
+        s.idle(phase)
+        s.core_reset(hold=6)
+        s.core_release()
+        s.join()
+        s.wait_ready()
+        s.read(rm.REG_CONTROL)
+    rounds(s, channels, 6, random_data=12000)
+    s.check_counters()
+
     # test mode bypasses the reset synchronizer, so the beamlet bus follows from the second edge,
     # and holds the SRAMs disabled, so the sweep leaves every word as it was
     s.idle(64)
@@ -1120,6 +1153,15 @@ def case_registers():
     s.read(rm.REG_FLOOR, size=1, chained=True)
     s.read(rm.REG_FLOOR, chained=True)
 
+    # a core read after ID, with other data left by the core read before it
+    assert not s.write(rm.REG_DELTA, 0x00345678)
+    s.read(rm.REG_DELTA)
+    s.read(rm.REG_ID)
+    s.read(rm.REG_FLOOR)
+    s.read(rm.REG_DELTA, chained=True)
+    s.read(rm.REG_ID, chained=True)
+    s.read(rm.REG_CONTROL, chained=True)
+
     # counters after traffic
     rounds(s, [0, 255], 3, random_data=1000, spacing=[40, 12])
     s.check_counters()
@@ -1167,7 +1209,30 @@ def case_init():
     s.check_counters()
 
     race_init(s)
+    race_sweep_end(s)
     return s
+
+
+def race_sweep_end(s):
+    """A sample at every edge around the end of the sweep that INIT starts, then REFUSED."""
+    offsets = range(SWEEP_END - 6, SWEEP_END + 6)
+    granted = []
+
+    # clear REFUSED, which the INIT commands under traffic left unknown
+    s.idle(64)
+    s.core_reset(hold=6)
+    s.core_release()
+    s.wait_ready()
+    s.read(rm.REG_REFUSED)
+    for offset in offsets:
+        # let the answer to the last read clear the bridge, which would otherwise hold the write back
+        s.idle(32)
+        with s.race(rm.REG_CONTROL, 0x100 | s.model.k, offset, seen_from=1, sweep_end=SWEEP_END):
+            out = s.race_sample(offset, 60, s.random_pair(12000), s.random_pair(12000))
+        granted.append(out.granted)
+        s.wait_ready()
+        s.read(rm.REG_REFUSED)
+    assert granted == [offset >= SWEEP_END for offset in offsets]
 
 
 def negative_next(model, chan, ast, ref):

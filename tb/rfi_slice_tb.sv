@@ -501,6 +501,7 @@ module rfi_slice_bench (
                               output bit error, output int waits, output bit aborted, output bit cut);
     int  resets_before;
     bit  answered;
+    logic [31:0] rdata_held;
 
     // a chained transfer puts its address phase into the last cycle of the previous data phase
     if (!hclk_aligned && !chained)
@@ -519,6 +520,7 @@ module rfi_slice_bench (
     resets_before = core_resets;
     cut = !rst_n;
     cut_lead_ns = 0.0;
+    rdata_held = ahb_rdata;
     @(negedge hclk);
 
     // data phase
@@ -543,8 +545,13 @@ module rfi_slice_bench (
       end
       if (!ahb_resetn || ahb_readyout === 1'b1)
         break;
-      if (ahb_resp === 1'b0)
+      if (ahb_resp === 1'b0) begin
         waits++;
+        // read data holds through OKAY wait states
+        if (ahb_rdata !== rdata_held)
+          fail($sformatf("AHB transfer at 0x%03h: ahb_rdata %08h in wait state %0d, held %08h before it",
+                         addr, ahb_rdata, waits, rdata_held));
+      end
       @(negedge hclk);
     end
     aborted = !ahb_resetn;
@@ -688,7 +695,8 @@ module rfi_slice_bench (
 
     word = case_words[index];
     clk_align();
-    start_ps = (longint'($realtime * 1000.0) / HCLK_PERIOD_PS + 1) * HCLK_PERIOD_PS;
+    // keep the start at least 1 ns ahead, since the transfer task wakes 1 ns before it
+    start_ps = ((longint'($realtime * 1000.0) + 1000) / HCLK_PERIOD_PS + 1) * HCLK_PERIOD_PS;
     forever begin
       edge_number = clk_edges_by(start_ps + 3 * HCLK_PERIOD_PS / 2) + 3;
       if (edge_number >= cycle + longint'(word[183:168]) &&
