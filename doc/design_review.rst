@@ -7,7 +7,10 @@ case showed, with the fix that went into the specification and the test
 or run that covers it. Rows DR-1 to DR-9 come from the first review of
 the plan. Rows SR-1 to SR-5 come from a second review of the plan, and
 were checked against the specification before the RTL was written. Rows
-CR-1 to CR-3 are faults found in closing the frozen design.
+CR-1 to CR-3 are faults found in closing the frozen design. Rows AR-1
+to AR-6 come from the review of the area plan for release 1.1 (the
+specification's area plan), by a reader who had only the requirements
+and the plan, before its RTL was written.
 
 ============ ======== ================================================ ================================================ ================================================
 Case         Severity Failing case                                     Fix                                              Covered by
@@ -66,6 +69,27 @@ CR-2         low      32 flip-flops in the multiplier lanes held carry Only the 
 CR-3         medium   Placement gave each of 7,650 tie loads its own   Tie cells shared by up to 8 loads in a 60 um     Sign-off fanout and capacitance checks; run r04.
                       tie cell (55,557 um2), a tenth of the placed     box. The SRAM mode pins keep one each.
                       cells.
+AR-1         high     An INIT performed at W = 120 lets the update     No second matrix read from edge W + 1 until the  Bench run ``init`` (INIT at every frame phase);
+                      started at F = 120 run. Its second read of the   sweep ends; that update's matrix write is        SRAM port assertion in ``update_seq``.
+                      matrix at F + 13 = 133 meets the sweep, which    dropped by the INIT anyway.
+                      writes word 4 there.
+AR-2         high     SRAM clocks 0.4 ns ahead of the registers' mean  Change dropped; the SRAM clocks stay 0.2 ns      Own clock report and sign-off skew on the
+                      with a register spread of 0.4 ns can give 0.75   ahead. A trial on the 1.0 layout saved only 164  release run.
+                      ns of skew against 0.6 ns.                       hold cells.
+AR-3         medium   The shared reciprocal tree can only remove the m Estimate set to -1,200 cells until measured.     Size record of the release 1.1 RTL.
+                      y0 tree, which is narrower than a full product,
+                      so -1,800 cells overstated the saving.
+AR-4         medium   Two 18x9 partial products need two 27-bit carry  Kept on the measured trial of one lane (-110     Size record; placed slack of every run.
+                      chains in the first stage, so the lane may grow  cells); the saving is taken only if the size
+                      instead of shrink.                               record confirms it, and the first stage is timed
+                                                                       at placement.
+AR-5         medium   A granted sample at edge 100 and a refused one   The phase that addresses the shared table is     Bench runs ``contract`` and ``arrivals``
+                      at edge 101: with the phase loaded every cycle,  loaded only for a granted sample.                (refused samples next to granted ones).
+                      the granted sample's cosine is read with the
+                      refused sample's phase.
+AR-6         medium   The floor table of what the function needs       Table completed and balanced to the plan's       The specification's area plan.
+                      summed to 48,900 against the planned 54,553 and  total.
+                      left out the reciprocal, steering and bus units.
 ============ ======== ================================================ ================================================ ================================================
 
 Changes after the review

@@ -121,6 +121,126 @@ fewer placed cells, since the sum tree grows by more than the seventh
 lane's saving, and at 6 lanes 5,002 fewer while serving only 192
 channels, so ``LANES`` stays at 8.
 
+Area plan for release 1.1
+-------------------------
+
+Release 1.0 has 66,563 placed cells against the requirement's figure of
+about 33,000. The plan below recovers area at the same function: every
+output stays as it is, bit for bit and cycle for cycle, with the same
+ports, schedule figures, ``LANES`` range, clocks, modes, constraints,
+scan structure and outline. Internal pipelines and module ports may
+change. Each change is judged by the 1.0 testbench unchanged, by the
+equivalence of the placed netlist with its RTL, and by the per-unit
+count of ``make size-record`` and the census of ``make census``.
+
+The estimates start from the size record (run r03) and the layout of
+release 1.0. A flip-flop costs about 1.3 placed cells (its share of the
+scan-enable, reset and clock trees), and a net with more than eight
+loads a buffer for every seven loads past eight, because the library's
+fanout limit is 8.
+
+================ ========================== ======================================================== ========= =========
+Change           Unit (1.0 cells)           What is restructured                                     Synthesis Placed
+================ ========================== ======================================================== ========= =========
+A1 reciprocal    ``reciprocal`` (4,503)     One Booth tree serves both products (``m y0`` in stage   -1,200    -1,300
+                                            2, ``y0 dl`` in stage 4), rows cut to the bits kept
+A2 sum tree      ``sum_tree`` (14,475)      Accumulator units take as many input ports as products   -3,000    -3,500
+                                            arrive in one cycle, fed by multiplexers and bound by
+                                            the schedule generator; widths cut to the reachable
+                                            range; division units, held quotients and T terms
+                                            narrowed or finished into the write word
+A3 crossbar      ``operand_xbar`` (7,363)   Each lane decodes its select once per slot and chooses   -1,500    -1,800
+                                            among its distinct sources only
+A4 lanes         ``mult_lane`` x8 (14,005)  Two 18x9 partial products registered in place of the     -880      -1,000
+                                            Booth sum and carry rows (126 flip-flops, from 140)
+A5 sine table    ``sine_rom`` x2 (1,195)    One table read twice, sine and cosine in consecutive     -550      -600
+                                            cycles of a granted sample
+A6 matrix stage  ``update_seq`` (4,469)     ``p_stage`` (216 bits) replaced by a second read of the  -250      -330
+                                            matrix word on a free SRAM cycle
+B1 synthesis     all                        Synthesis at high effort in place of medium              -1,700    -1,800
+B2 port buffers  placement                  No blanket buffer on every port. The ports are           0         -480
+                                            registered next to their pins, but for ``scan_en``,
+                                            ``test_mode`` and ``ahb_resetn``, whose trees the
+                                            repair builds.
+Total                                                                                                -9,080    -10,810
+================ ========================== ======================================================== ========= =========
+
+The A4 figure comes from a trial synthesis of one lane on its own
+(1,731 cells with 140 flip-flops against 1,621 with 126). A5 and A6 are
+estimated from the cells of the table and of the staging register. A
+third back-end change, SRAM clocks 0.4 ns ahead of the registers' mean
+in place of 0.2 ns, was tried on the 1.0 layout and dropped: it saved
+164 hold cells but used the skew budget, as the review showed (row
+AR-2 of the design review).
+
+Why each change is exact:
+
+* A1. Updates start at most once per interval (12, 13 or 16 cycles), and
+  one update uses the tree in two cycles that are two stages apart, so
+  the two uses never meet. The tree computes the same products.
+* A2 and A3. Every product still reaches the same result half in the
+  same cycle, and every operand the same lane in the same cycle. Only
+  the multiplexing in front of the adders and the lanes changes. Widths
+  are cut only where the specification's ranges bound the value. The
+  accumulator of ``alpha`` keeps six ports at 8 lanes, because its six
+  products arrive in one cycle.
+* A4. The sum of the two partial products, the high one shifted left by
+  9 bits, equals the 36-bit product, in the same cycle.
+* A5. Only granted samples use ``str_sin`` and ``str_cos`` (rotation at
+  cycles 5 and 6), and granted samples are at least ``II`` cycles apart,
+  so the table is free in the second cycle. The phase that addresses the
+  table is loaded only for a granted sample, so that a refused sample in
+  the next cycle cannot change the cosine's address. The unit asserts in
+  simulation that two granted samples never share the table.
+* A6. The matrix SRAMs serve only the update, with one read and one
+  write a frame. The second read of the same word falls on a slot that
+  no update's read or write uses, and its data reaches the transfer in
+  the same cycle as ``p_stage`` did. No second read is issued from edge
+  ``W + 1`` of an ``INIT`` until its sweep ends: the update that it
+  belongs to would write its matrix after ``W + 1``, which the ``INIT``
+  drops anyway, and the sweep owns the port. ``update_seq``'s assertion
+  that no SRAM port is booked twice covers the new read.
+
+Schedule and timing. No change moves a product, a merge, a write or the
+output. A1 adds a multiplexer in front of the shared tree, inside a
+stage with about 2 ns of slack. A4 puts a 27-bit carry chain into the
+lanes' first stage. A5 moves the phase addition one cycle earlier, into
+the cycle of the channel product. A2 and A3 add a multiplexer level but
+remove adder inputs and OR trees. The critical paths of release 1.0
+(``rec_update`` to the lane operand registers, 0.64 ns of slack after
+routing) are watched at every placement and must stay positive.
+
+What the function needs. The plan leaves the routed block near 56,000
+cells, above the requirement's 33,000 and above 50,000. The rest is
+what the function needs at 137.5 MHz in this library, unit by unit,
+with the plan's changes made:
+
+=========================== ========= ==============================================================
+Unit                        Placed    Why it cannot be shared or time-multiplexed in 12 cycles
+=========================== ========= ==============================================================
+Lanes (8)                   13,400    60 update products in 12 cycles need 5 lanes at full use, and
+                                      the fixed 20-cycle latency needs both filter lanes. 7 lanes
+                                      save only 218 placed cells (run r03), because the sum tree
+                                      grows at 13 cycles. An 18x18 product takes about 1,600 cells
+                                      here, since the library has no full adder.
+Sum tree and crossbar       18,300    Three updates are in flight, so pi, k, e and P17 of each are
+                                      held until used. Six accumulators run in every cycle of the
+                                      table, and nine quotients fall in the last 8 cycles.
+Reciprocal, steering, sine  7,600     The reciprocal needs its Newton step within 5 cycles. Steering
+                                      holds 12 coefficient words and four forward differences,
+                                      which the bus reads and the epoch swaps.
+Sample path                 3,800     ``clean_out`` holds 18 records of 41 bits, since samples can
+                                      arrive in every cycle. ``beam_in`` holds 256 gap flags, which
+                                      change on refused samples in any cycle.
+Registers, bus and control  6,300     512 mask bits and the coefficient words are read over the bus
+                                      at fixed wait states. The SRAM pin registers and write words
+                                      hold one bit each.
+Back end                    6,600     About 5,000 buffers are the minimum that the fanout limit of 8
+                                      needs on this netlist (scan enable 1,130, reset and data nets
+                                      3,900), plus the clock tree and hold cells.
+Total                       56,000
+=========================== ========= ==============================================================
+
 Number formats
 --------------
 
