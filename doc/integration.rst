@@ -266,30 +266,30 @@ reads. It never runs a layout stage itself. If the layout changes while
 the views are written, ``make views`` fails and must be run again. To
 build from another folder, give ``BUILD=DIR`` to both.
 
-======================== ================================================== ===================
-File                     View                                               Corner or mode
-======================== ================================================== ===================
-``rfi_slice.gds``        Layout as signed off, with the kit's cells and     --
-                         SRAMs merged in under their own names
-``rfi_slice.lef``        Abstract: pins, obstructions, supply pins on       --
-                         TopMetal1, reserved Metal5 tracks open
-``rfi_slice_pins.csv``   Signal pins with edge, layer and position          --
-``rfi_slice.v``          Netlist without supplies and without filler        --
-                         cells, for timing and simulation
-``rfi_slice_pg.v``       Netlist with supplies and every cell, for LVS      --
-``rfi_slice_slow.lib``   Timing model, 1.08 V, 125 C                        slow, ``func``
-``rfi_slice_typ.lib``    Timing model, 1.20 V, 25 C                         typical, ``func``
-``rfi_slice_fast.lib``   Timing model, 1.32 V, -40 C (SRAMs -55 C)          fast, ``func``
-``rfi_slice_slow.spef``  Parasitics, capacitance times 1.12                 slow
-``rfi_slice_typ.spef``   Parasitics, nominal                                typical
-``rfi_slice_fast.spef``  Parasitics, capacitance times 0.88                 fast
-``func.sdc``             Constraints as signed off                          ``func``
-``shift.sdc``            Constraints as signed off                          ``shift``
-``sdc.tcl``              Port budget helper that both constraint files      both
-                         source
-``manifest.txt``         Every file above with its size, checksum and use,  --
-                         and the checksums of the layout it came from
-======================== ================================================== ===================
+=========================== ================================================== ===================
+File                        View                                               Corner or mode
+=========================== ================================================== ===================
+``rfi_slice.gds``           Layout as signed off, with the kit's cells and     --
+                            SRAMs merged in under their own names
+``rfi_slice.lef``           Abstract: pins, obstructions, supply pins on       --
+                            TopMetal1, reserved Metal5 tracks open
+``rfi_slice_pins.csv``      Signal pins with edge, layer and position          --
+``rfi_slice.v``             Netlist without supplies and without filler        --
+                            cells, for timing and simulation
+``rfi_slice_pg.v``          Netlist with supplies and every cell, for LVS      --
+``rfi_slice_slow.lib``      Timing model, 1.08 V, 125 C                        slow, ``func``
+``rfi_slice_typ.lib``       Timing model, 1.20 V, 25 C                         typical, ``func``
+``rfi_slice_fast.lib``      Timing model, 1.32 V, -40 C (SRAMs -55 C)          fast, ``func``
+``rfi_slice_slow.spef``     Parasitics, capacitance times 1.12                 slow
+``rfi_slice_typ.spef``      Parasitics, nominal                                typical
+``rfi_slice_fast.spef``     Parasitics, capacitance times 0.88                 fast
+``rfi_slice_func_*.sdc``    Constraints as signed off, port budgets as plain   slow, typical and
+                            delays on the propagated clocks                    fast, ``func``
+``rfi_slice_shift_*.sdc``   Constraints as signed off, port budgets as plain   slow, typical and
+                            delays on the propagated clocks                    fast, ``shift``
+``manifest.txt``            Every file above with its size, checksum and use,  --
+                            and the checksums of the layout it came from
+=========================== ================================================== ===================
 
 Besides the views you receive the routed database (``final.def``), the
 GDS and the rules report (``build/flow/reports/rules_report.rpt``).
@@ -326,12 +326,23 @@ Note the following when you use the views:
 * The models leave out the exceptions that end on a port or a clock (the
   bound on ``scan_out`` and the crossings' bounds), so they are tighter
   there than the sign-off. Time ``shift`` and the scan ports flat, with
-  ``rfi_slice.v``, the SPEF and ``shift.sdc``.
+  ``rfi_slice.v``, the SPEF and ``rfi_slice_shift_*.sdc``.
 * The kit gives one set of extraction rules, the nominal one. The slow
   and fast SPEF files scale every capacitance through their unit line,
   as the sign-off does for its maximum and minimum RC corners.
   Resistance is nominal in all three.
-* ``func.sdc`` and ``shift.sdc`` source ``sdc.tcl`` by its installed path
-  (``/opt/signoff/sdc.tcl``). Point that line at the copy beside them.
-  The port budgets then count from the mean clock arrival that the
-  helper finds in the block.
+* The constraint files are written by the timer from the routed layout,
+  one for each mode and corner, and read nothing else. In the block's
+  own constraints a port budget counts from a register near the mean
+  clock arrival. Each hand-off file gives it as a plain delay on the
+  propagated clock instead: the budget plus that register's late
+  arrival for an input's maximum delay and its early arrival for the
+  minimum, the budget less the early arrival for an output's maximum
+  delay and less the late arrival for the minimum. Use the file of the
+  corner that you time, with its model and SPEF.
+* The plain delays drop the common clock path between that register
+  and the port's own register, so the ports time up to 0.11 ns worse
+  than at sign-off and never better. ``make views`` times every file
+  again and fails if a port slack rises above its signed-off value or
+  falls more than 0.15 ns below it, and shows that check failing on a
+  file with an optimistic budget.

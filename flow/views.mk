@@ -13,19 +13,18 @@ VIEWS_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 # flow's stages in a build folder that may be someone else's.
 VIEWS_LAYOUT := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/rules/rules.tcl
 
-VIEWS_SDC := $(FUNC_SDC) $(SHIFT_SDC)
-VIEWS_SOURCED := $(sort $(shell sed -n 's/^[[:space:]]*source[[:space:]][[:space:]]*\([^[:space:];]*\).*/\1/p' $(VIEWS_SDC)))
-VIEWS_SDC_COPIES := $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_SDC) $(VIEWS_SOURCED)))
+VIEWS_MODES := func shift
+VIEWS_SDC_FILES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rfi_slice_$(mode)_$(corner).sdc))
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rfi_slice_$(corner).spef)
 VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rfi_slice_$(corner).lib)
 VIEWS_FILES := $(VIEWS_DIR)/rfi_slice.gds $(VIEWS_DIR)/rfi_slice.lef $(VIEWS_DIR)/rfi_slice_pins.csv \
-	$(VIEWS_LIB) $(VIEWS_DIR)/rfi_slice.v $(VIEWS_DIR)/rfi_slice_pg.v $(VIEWS_SPEF) $(VIEWS_SDC_COPIES)
+	$(VIEWS_LIB) $(VIEWS_DIR)/rfi_slice.v $(VIEWS_DIR)/rfi_slice_pg.v $(VIEWS_SPEF) $(VIEWS_SDC_FILES)
 
 export VIEWS_DIR
 
-.PHONY: views views-check views-check-selftest views-ports
+.PHONY: views views-check views-check-selftest views-ports views-sdc-selftest
 
-views: $(VIEWS_DIR)/manifest.txt views-check
+views: $(VIEWS_DIR)/manifest.txt views-check views-sdc-selftest
 	@echo "views: all views in $(VIEWS_DIR), listed in $(VIEWS_DIR)/manifest.txt"
 
 # Record the layout's content, so that the views follow a new layout
@@ -70,11 +69,39 @@ $(VIEWS_DIR)/rfi_slice_%.lib: $(VIEWS_DIR)/rfi_slice_%.spef $(VIEWS_DIR)/work/fu
 		flow/settings.tcl $(VIEWS_LIBS_slow) $(VIEWS_LIBS_typ) $(VIEWS_LIBS_fast)
 	$(call pnr_run,flow/views_timing.tcl,views_lib_$*)
 
-# Constraints of both modes as signed off, with the files that they source
-$(VIEWS_SDC_COPIES) &: $(VIEWS_SDC) $(VIEWS_SOURCED)
-	@mkdir -p $(VIEWS_DIR)
-	@start=$$(date +%s); cp $(VIEWS_SDC) $(VIEWS_SOURCED) $(VIEWS_DIR)/; \
-		echo "views: $(notdir $(VIEWS_SDC) $(VIEWS_SOURCED)) copied in $$(( $$(date +%s) - start )) s"
+# Constraints of each mode and corner as the timer holds them on the
+# routed layout, port budgets resolved to plain delays, then timed again
+# and held to the signed-off port slacks
+define views_sdc_rule
+$(VIEWS_DIR)/rfi_slice_$(1)_$(2).sdc: export VIEWS_MODE = $(1)
+$(VIEWS_DIR)/rfi_slice_$(1)_$(2).sdc: export VIEWS_CORNER = $(2)
+$(VIEWS_DIR)/rfi_slice_$(1)_$(2).sdc: export VIEWS_LIBS = $(VIEWS_LIBS_$(2))
+$(VIEWS_DIR)/rfi_slice_$(1)_$(2).sdc: $(VIEWS_DIR)/rfi_slice_$(2).spef $(FUNC_SDC) $(SHIFT_SDC) \
+		flow/views_sdc.tcl flow/views_sdc_check.tcl flow/settings.tcl
+	$$(call pnr_run,flow/views_sdc.tcl,views_sdc_$(1)_$(2))
+	$$(call pnr_run,flow/views_sdc_check.tcl,views_sdc_check_$(1)_$(2)) || { rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
+
+# Show the constraint check failing on a file with a budget made optimistic
+# and the sign-off helper sourced again
+views-sdc-selftest: export VIEWS_MODE = func
+views-sdc-selftest: export VIEWS_CORNER = slow
+views-sdc-selftest: export VIEWS_LIBS = $(VIEWS_LIBS_slow)
+views-sdc-selftest: $(VIEWS_DIR)/rfi_slice_func_slow.sdc
+	@mkdir -p $(VIEWS_DIR)/selftest/work
+	@cp $(VIEWS_DIR)/rfi_slice_slow.spef $(VIEWS_DIR)/work/func_slow_slacks.txt $(VIEWS_DIR)/selftest/
+	@mv $(VIEWS_DIR)/selftest/func_slow_slacks.txt $(VIEWS_DIR)/selftest/work/
+	@awk 'BEGIN { done = 0 } !done && /^set_input_delay .* -max / { $$2 = sprintf("%.4f", $$2 - 0.5); done = 1 } { print }' \
+		$(VIEWS_DIR)/rfi_slice_func_slow.sdc > $(VIEWS_DIR)/selftest/rfi_slice_func_slow.sdc
+	@echo "source /opt/signoff/sdc.tcl" >> $(VIEWS_DIR)/selftest/rfi_slice_func_slow.sdc
+	@echo "views-sdc: bad input $(VIEWS_DIR)/selftest/rfi_slice_func_slow.sdc"
+	@if VIEWS_DIR=$(VIEWS_DIR)/selftest $(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) flow/views_sdc_check.tcl \
+		> $(VIEWS_DIR)/selftest/check.log 2>&1; then echo "  FAIL the check passed a bad input"; exit 1; fi
+	@grep -q "FAIL .* above the signed-off" $(VIEWS_DIR)/selftest/check.log && echo "  PASS optimistic budget reported" \
+		|| { echo "  FAIL optimistic budget not reported"; exit 1; }
+	@grep -q "FAIL .* still sources a file" $(VIEWS_DIR)/selftest/check.log && echo "  PASS sourced file reported" \
+		|| { echo "  FAIL sourced file not reported"; exit 1; }
 
 # List every view with what it serves. The layout must not have changed
 # since the views were started.
@@ -95,8 +122,9 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
 			*.v) serves="netlist without supplies, for timing and simulation";; \
 			*_slow.lib|*_typ.lib|*_fast.lib) corner=$${name#rfi_slice_}; serves="timing model, func mode, $${corner%.lib} corner";; \
 			*.spef) corner=$${name#rfi_slice_}; serves="parasitics, $${corner%.spef} corner";; \
-			*.sdc) serves="constraints, $${name%.sdc} mode";; \
-			*) serves="sourced by the constraints";; \
+			*.sdc) mode_corner=$${name#rfi_slice_}; mode_corner=$${mode_corner%.sdc}; \
+				serves="constraints, $${mode_corner%_*} mode, $${mode_corner#*_} corner, plain port delays";; \
+			*) serves="unknown"; echo "views: FAIL no entry for $$name"; exit 1;; \
 		esac; \
 		printf '%-26s %11s  %-64s  %s\n' $$name $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) "$$serves"; \
 	   done; } > $@
@@ -131,5 +159,5 @@ views-ports: $(VIEWS_PORT_REPORTS)
 
 $(VIEWS_DIR)/reports/ports_%.rpt: export VIEWS_CORNER = $*
 $(VIEWS_DIR)/reports/ports_%.rpt: export VIEWS_LIBS = $(VIEWS_LIBS_$*)
-$(VIEWS_DIR)/reports/ports_%.rpt: $(VIEWS_DIR)/rfi_slice_%.spef flow/views_ports.tcl $(FUNC_SDC) $(VIEWS_SOURCED)
+$(VIEWS_DIR)/reports/ports_%.rpt: $(VIEWS_DIR)/rfi_slice_%.spef flow/views_ports.tcl $(FUNC_SDC)
 	$(call pnr_run,flow/views_ports.tcl,views_ports_$*)
