@@ -149,6 +149,15 @@ document: the third rising edge of ``clk`` after the rising edge of
 effect at ``W``. The request crosses a two-stage synchronizer, so on
 silicon a first stage that resolves late moves ``W`` one edge later.
 
+``W`` is counted this way only while the bridge is idle. The bridge
+launches a request at an ``hclk`` edge only when the acknowledge of the
+previous core transfer has returned low through its two-stage
+synchronizer on ``hclk``. At 137.5 MHz and 50 MHz that takes about one
+``hclk`` period after the previous core transfer completed. A core
+transfer whose data phase starts within that time is launched one
+``hclk`` edge later, and its ``W`` follows one ``hclk`` period later
+than counted above.
+
 ======= ============= ====== ============ =================================================
 Offset  Name          Access Reset        Contents
 ======= ============= ====== ============ =================================================

@@ -159,8 +159,8 @@ Known limits
   which only silicon shows, is not simulated. The stated edge ``W``
   holds only when the bridge is idle: a core transfer that starts within
   about one ``hclk`` period of the previous core answer is held back by
-  one ``hclk`` period, which the interface description does not yet
-  state, so the raced cases leave the bridge idle before each race.
+  one ``hclk`` period, as the interface description states, so the
+  raced cases leave the bridge idle before each race.
 * The ``INIT`` race sees a cancelled update only through ``NEGALPHA`` and
   through the outputs after the sweep. It checks the stored words of the
   six channels that it uses by their outputs after each sweep and of all
