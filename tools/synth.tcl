@@ -28,7 +28,7 @@ read_sdc -read_dir $::env(SDC_HELPER_DIR) $func_sdc
 
 # Build and keep the stages for the equivalence check
 file delete -force $build_dir/stages
-synthesize -stages $build_dir/stages
+synthesize -effort high -stages $build_dir/stages
 
 report_results > $build_dir/reports/synth_results.rpt
 report_cell_usage -flat > $build_dir/reports/synth_cells.rpt
