@@ -128,6 +128,7 @@ module update_seq #(
     localparam integer V_OFF   = {26'd0, MERGE_TABLE[3*16+10 +: 6]};
     localparam integer NEG_OFF = V_OFF + 6;
     localparam integer XFER    = WC - II + 1;
+    localparam integer REREAD  = XFER - 3;
 
     // An event at offset o of the update o cycles after its start
     function automatic hit;
@@ -235,13 +236,20 @@ module update_seq #(
     localparam integer WH_AGE = (WH - 1) / II;
     localparam integer WC_AGE = (WC - 1) / II;
 
+    localparam integer REREAD_AGE = (REREAD - 1) / II;
+
+    // The second read of W and P takes slot REREAD % II. With the start and
+    // the write-back slots it never makes three busy cycles in a row, so the
+    // output path still finds a free cycle among 2, 3 and 4.
     wire hist_write = hit(slot, rec_valid, WH);
     wire wide_write = hit(slot, rec_valid, WC);
     wire pmat_write = wide_write && rec_update[WC_AGE];
+    wire reread = hit(slot, rec_valid, REREAD);
+    wire pmat_reread = reread && rec_update[REREAD_AGE];
     reg  oread_wait;
     reg  [3:1] ocap;
     wire oread_want = og[2] | oread_wait;
-    wire ports_busy = sweep_write | start | hist_write | wide_write;
+    wire ports_busy = sweep_write | start | hist_write | wide_write | reread;
     wire oread_issue = oread_want && !ports_busy;
     wire oread_late = oread_want && ports_busy && og[4];
     wire capture = ocap[3];
@@ -327,9 +335,10 @@ module update_seq #(
         end
     end
 
-    // SRAM port requests
+    // SRAM port requests. The update reads its weight word at REREAD only.
     wire [7:0] wh_chan = rec_chan[WH_AGE*8 +: 8];
     wire [7:0] wc_chan = rec_chan[WC_AGE*8 +: 8];
+    wire [7:0] reread_chan = rec_chan[REREAD_AGE*8 +: 8];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -345,9 +354,9 @@ module update_seq #(
         end else begin
             hist_en <= sweep_write | start | hist_write | oread_issue;
             hist_we <= sweep_write | hist_write;
-            wgt_en  <= sweep_write | start | wide_write | oread_issue;
+            wgt_en  <= sweep_write | wide_write | reread | oread_issue;
             wgt_we  <= sweep_write | wide_write;
-            pmat_en <= sweep_write | start | pmat_write;
+            pmat_en <= sweep_write | start | pmat_write | pmat_reread;
             pmat_we <= sweep_write | pmat_write;
             if (sweep_write) begin
                 hist_addr <= sweep_addr;
@@ -355,7 +364,6 @@ module update_seq #(
                 pmat_addr <= sweep_addr;
             end else if (start) begin
                 hist_addr <= wait_chan;
-                wgt_addr  <= wait_chan;
                 pmat_addr <= wait_chan;
             end else begin
                 if (hist_write)
@@ -365,6 +373,9 @@ module update_seq #(
                 if (wide_write) begin
                     wgt_addr  <= wc_chan;
                     pmat_addr <= wc_chan;
+                end else if (reread) begin
+                    wgt_addr  <= reread_chan;
+                    pmat_addr <= reread_chan;
                 end else if (oread_issue) begin
                     wgt_addr <= og[2] ? smp_chan : s_chan;
                 end
@@ -372,23 +383,11 @@ module update_seq #(
         end
     end
 
-    // Staging of W and P and the write data
-    reg  [119:0] w_stage0;
-    reg  [119:0] w_stage1;
-    reg  [215:0] p_stage;
+    // Old W and P for the write data
     wire [119:0] w_new;
     wire [2:0]   w_load;
     wire [215:0] p_final;
     wire [215:0] p_initial = {144'd0, 1'b0, cfg_delta, 1'b0, cfg_delta, 1'b0, cfg_delta};
-
-    always @(posedge clk) begin
-        if (hit(slot, rec_valid, 3))
-            w_stage0 <= wgt_rdata[119:0];
-        if (hit(slot, rec_valid, II + 3))
-            w_stage1 <= w_stage0;
-        if (hit(slot, lane_valid, II + 2))
-            p_stage <= pmat_rdata[215:0];
-    end
 
     always @(posedge clk) begin
         if (sweep_write)
@@ -397,7 +396,11 @@ module update_seq #(
             hist_wdata <= {hist_rdata[95:0], wait_xq, wait_xi};
     end
 
-    // Write data; the bits past the words' layout are tied to zero
+    // Write data; the bits past the words' layout are tied to zero.
+    // The old W and P are read again at REREAD and reach the pin registers one
+    // cycle before the transfer. The 64-cycle grant window keeps every write of
+    // the channel out of the interval between the two reads. The next update
+    // takes P from the matrix pin at its offset 3, before the second read lands.
     reg  [122:0] wgt_word;
     reg  [215:0] pmat_word;
 
@@ -406,7 +409,7 @@ module update_seq #(
         if (sweep_write) begin
             wgt_word <= 123'd0;
         end else if (hit(slot, rec_valid, XFER)) begin
-            wgt_word <= {rec_fill[((XFER - 1) / II)*3 +: 3], w_stage1};
+            wgt_word <= {rec_fill[((XFER - 1) / II)*3 +: 3], wgt_rdata[119:0]};
         end else begin
             for (j = 0; j < 3; j = j + 1)
                 if (w_load[j])
@@ -418,7 +421,7 @@ module update_seq #(
         if (sweep_write)
             pmat_word <= p_initial;
         else if (hit(slot, lane_valid, XFER))
-            pmat_word <= p_stage;
+            pmat_word <= pmat_rdata[215:0];
         else if (pmat_write)
             pmat_word <= rec_neg[WC_AGE] ? p_initial : p_final;
     end
@@ -556,8 +559,11 @@ module update_seq #(
 
     // No lane and no SRAM port is booked twice in a cycle
     wire hist_clash = (sweep_write & (start | hist_write)) | (start & hist_write);
-    wire wide_clash = (sweep_write & (start | wide_write)) | (start & wide_write);
-    wire double_booked = lane_clash | hist_clash | wide_clash | oread_late;
+    wire wide_clash = (sweep_write & (start | wide_write | reread)) | (start & (wide_write | reread)) | (wide_write & reread);
+
+    // The youngest update reads its words again after this write-back
+    wire reread_stale = wide_write && rec_valid[0] && (rec_chan[7:0] == wc_chan);
+    wire double_booked = lane_clash | hist_clash | wide_clash | oread_late | reread_stale;
 
     reg checking;
 
