@@ -8,9 +8,11 @@ or run that covers it. Rows DR-1 to DR-9 come from the first review of
 the plan. Rows SR-1 to SR-5 come from a second review of the plan, and
 were checked against the specification before the RTL was written. Rows
 CR-1 to CR-3 are faults found in closing the frozen design. Rows AR-1
-to AR-6 come from the review of the area plan for release 1.1 (the
-specification's area plan), by a reader who had only the requirements
-and the plan, before its RTL was written.
+to AR-12 come from the reviews of the area plan for release 1.1 (the
+specification's area plan), by readers who had only the requirements
+and the plan, before its RTL was written. AR-7 to AR-12 concern the
+clock gates of change A7, which were added to the plan after the first
+review.
 
 ============ ======== ================================================ ================================================ ================================================
 Case         Severity Failing case                                     Fix                                              Covered by
@@ -90,6 +92,26 @@ AR-5         medium   A granted sample at edge 100 and a refused one   The phase
 AR-6         medium   The floor table of what the function needs       Table completed and balanced to the plan's       The specification's area plan.
                       summed to 48,900 against the planned 54,553 and  total.
                       left out the reciprocal, steering and bus units.
+AR-7         medium   A7 counted the enable buffers twice (-7,500      Placed estimate set to -6,800 and the totals     Census and size record of each A7 step.
+                      placed against -7,000 after synthesis) and left  restated; the census of each change measures it.
+                      out the leaf buffers that gated banks cannot
+                      share and the hold cells of copies that lose
+                      their multiplexer.
+AR-8         low      2.3 cells a bit over 3,500 bits less one gate a  Synthesis estimate set to 2.3 cells a bit over   Size record of each A7 step.
+                      bank does not give -7,000; the trial already     about 3,300 bits, gates included.
+                      counted its gate.
+AR-9         medium   The floor table's back-end row of 6,200 cannot   Back-end row raised to 7,900 and the total to    The specification's area plan; census of the
+                      hold 5,000 buffers, a clock tree of about 1,230  49,000.                                          release run.
+                      and about 1,185 hold cells.
+AR-10        medium   Registers that load one of several values        Such a register is gated with the OR of its      Bench runs (all), equivalence of each placed
+                      (``hist_wdata``, the steering accumulators,      conditions and keeps its data multiplexer.       netlist.
+                      ``ahb_rdata``) were neither in nor out of A7.
+AR-11        medium   A mask write's decode from the bridge's hclk     The crossing bounds are written from the holding Place stage checks in CI; sign-off crossings;
+                      holding registers now ends on a gate's enable    registers, so they cover the enable pin; the     bench run ``contract`` (mask write raced against
+                      pin, a new crossing endpoint.                    flow fails on any unconstrained endpoint.        samples).
+AR-12        low      The plan said the architecture names A7's        A7 is described as an extension of the required  The specification's area plan.
+                      gating; the requirements name gating on lane     clock gating.
+                      groups and SRAM enables only.
 ============ ======== ================================================ ================================================ ================================================
 
 Changes after the review

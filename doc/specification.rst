@@ -157,16 +157,32 @@ A5 sine table    ``sine_rom`` x2 (1,195)    One table read twice, sine and cosin
                                             cycles of a granted sample
 A6 matrix stage  ``update_seq`` (4,469)     ``p_stage`` (216 bits) replaced by a second read of the  -250      -330
                                             matrix word on a free SRAM cycle
+A7 clock gates   every unit (5,084 enabled  Every bank of 8 or more register bits that loads in the  -7,600    -6,800
+                 flip-flops)                same cycles is clocked through a clock gate in place of
+                                            a hold multiplexer on each bit
 B1 synthesis     all                        Synthesis at high effort in place of medium              -1,700    -1,800
 B2 port buffers  placement                  No blanket buffer on every port. The ports are           0         -480
                                             registered next to their pins, but for ``scan_en``,
                                             ``test_mode`` and ``ahb_resetn``, whose trees the
                                             repair builds.
-Total                                                                                                -9,080    -10,810
+Total                                                                                                -16,680   -17,610
 ================ ========================== ======================================================== ========= =========
 
 The A4 figure comes from a trial synthesis of one lane on its own
-(1,731 cells with 140 flip-flops against 1,621 with 126). A5 and A6 are
+(1,731 cells with 140 flip-flops against 1,621 with 126). The library
+has no flip-flop with an enable, so each of the 5,084 enabled flip-flops
+of release 1.0 takes a multiplexer and its share of the enable's buffer
+tree: a trial bank of 64 bits took 218 cells with an enable and 68 with
+a clock gate, 2.3 cells a bit with the gate counted. A7 counts 2.3
+cells for each of the about 3,300 bits in banks of 8 or more (the
+lanes' operand registers, the crossbar's copies, the sum tree's held
+terms, the write words, the masks, the coefficient banks, the
+reciprocal's stages and the bus registers). After placement it loses
+part of that again: a gated bank cannot share its leaf buffers with
+other registers, which costs about half a buffer a bank, and a copy
+from register to register that loses its multiplexer may need a hold
+cell. A7 extends the clock gating that the requirements name for the
+lane groups and the SRAM enables to every bank of staging registers. A5 and A6 are
 estimated from the cells of the table and of the staging register. A
 third back-end change, SRAM clocks 0.4 ns ahead of the registers' mean
 in place of 0.2 ns, was tried on the 1.0 layout and dropped: it saved
@@ -192,6 +208,15 @@ Why each change is exact:
   table is loaded only for a granted sample, so that a refused sample in
   the next cycle cannot change the cosine's address. The unit asserts in
   simulation that two granted samples never share the table.
+* A7. A gated register loads in exactly the cycles in which its enable
+  was true, so it holds the same value in every cycle. A register that
+  loads one of several values under several conditions is gated with
+  the OR of its conditions and keeps its data multiplexer among the
+  values. The gate is the
+  ``clock_gate`` wrapper, whose test enable is ``scan_en``, so every
+  gated bit stays on its scan chain and shifts with the gate open.
+  Bits with an enable of their own (the gap flags, single flags) keep
+  their multiplexer, since a gate per bit saves nothing.
 * A6. The matrix SRAMs serve only the update, with one read and one
   write a frame. The second read of the same word falls on a slot that
   no update's read or write uses, and its data reaches the transfer in
@@ -206,39 +231,49 @@ output. A1 adds a multiplexer in front of the shared tree, inside a
 stage with about 2 ns of slack. A4 puts a 27-bit carry chain into the
 lanes' first stage. A5 moves the phase addition one cycle earlier, into
 the cycle of the channel product. A2 and A3 add a multiplexer level but
-remove adder inputs and OR trees. The critical paths of release 1.0
+remove adder inputs and OR trees. A7 moves each enable from a
+multiplexer at the register to the gate, whose clock arrives earlier by
+the latency of the branch behind it, so an enable must settle that much
+sooner. The clock tree builder balances the gated branches against the
+rest, within the same skew budget. An enable that comes from the
+bridge's ``hclk`` holding registers (a mask or coefficient write) ends
+on a gate's enable pin in place of a register's data pin. The crossing
+constraints are written from those registers, so they bound the new
+endpoint as they bounded the old one. The critical paths of release 1.0
 (``rec_update`` to the lane operand registers, 0.64 ns of slack after
 routing) are watched at every placement and must stay positive.
 
-What the function needs. The plan leaves the routed block near 56,000
-cells, above the requirement's 33,000 and above 50,000. The rest is
+What the function needs. The plan leaves the routed block near 49,000
+cells, above the requirement's 33,000. The rest is
 what the function needs at 137.5 MHz in this library, unit by unit,
 with the plan's changes made:
 
 =========================== ========= ==============================================================
 Unit                        Placed    Why it cannot be shared or time-multiplexed in 12 cycles
 =========================== ========= ==============================================================
-Lanes (8)                   13,400    60 update products in 12 cycles need 5 lanes at full use, and
+Lanes (8)                   12,800    60 update products in 12 cycles need 5 lanes at full use, and
                                       the fixed 20-cycle latency needs both filter lanes. 7 lanes
                                       save only 218 placed cells (run r03), because the sum tree
                                       grows at 13 cycles. An 18x18 product takes about 1,600 cells
                                       here, since the library has no full adder.
-Sum tree and crossbar       18,300    Three updates are in flight, so pi, k, e and P17 of each are
+Sum tree and crossbar       14,800    Three updates are in flight, so pi, k, e and P17 of each are
                                       held until used. Six accumulators run in every cycle of the
                                       table, and nine quotients fall in the last 8 cycles.
-Reciprocal, steering, sine  7,600     The reciprocal needs its Newton step within 5 cycles. Steering
+Reciprocal, steering, sine  6,200     The reciprocal needs its Newton step within 5 cycles. Steering
                                       holds 12 coefficient words and four forward differences,
                                       which the bus reads and the epoch swaps.
-Sample path                 3,800     ``clean_out`` holds 18 records of 41 bits, since samples can
+Sample path                 3,700     ``clean_out`` holds 18 records of 41 bits, since samples can
                                       arrive in every cycle. ``beam_in`` holds 256 gap flags, which
                                       change on refused samples in any cycle.
-Registers, bus and control  6,300     512 mask bits and the coefficient words are read over the bus
+Registers, bus and control  3,600     512 mask bits and the coefficient words are read over the bus
                                       at fixed wait states. The SRAM pin registers and write words
-                                      hold one bit each.
-Back end                    6,600     About 5,000 buffers are the minimum that the fanout limit of 8
+                                      hold one flip-flop a bit.
+Back end                    7,900     About 5,000 buffers are the minimum that the fanout limit of 8
                                       needs on this netlist (scan enable 1,130, reset and data nets
-                                      3,900), plus the clock tree and hold cells.
-Total                       56,000
+                                      3,900), the clock tree about 1,400 with the gated branches,
+                                      and the hold cells about 1,200, most of them on the SRAM data
+                                      inputs.
+Total                       49,000
 =========================== ========= ==============================================================
 
 Number formats
