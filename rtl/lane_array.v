@@ -15,6 +15,7 @@ module lane_array #(
     localparam integer PAIRS = (LANES + 1) / 2;
 
     wire [PAIRS-1:0] gclk;
+    wire [LANES-1:0] operand_clk;
 
     genvar p;
     genvar l;
@@ -29,12 +30,19 @@ module lane_array #(
         end
 
         for (l = 0; l < LANES; l = l + 1) begin : g_lane
+            clock_gate u_operand_gate (
+                .clk         (clk),
+                .enable      (load[l]),
+                .test_enable (scan_en),
+                .gclk        (operand_clk[l])
+            );
+
             mult_lane u_lane (
-                .gclk (gclk[l/2]),
-                .load (load[l]),
-                .op_a (op_a[l*18 +: 18]),
-                .op_b (op_b[l*18 +: 18]),
-                .prod (prod[l*36 +: 36])
+                .gclk        (gclk[l/2]),
+                .operand_clk (operand_clk[l]),
+                .op_a        (op_a[l*18 +: 18]),
+                .op_b        (op_b[l*18 +: 18]),
+                .prod        (prod[l*36 +: 36])
             );
         end
     endgenerate
