@@ -178,22 +178,46 @@ module update_seq #(
     reg  [15:0] s_cos;
     reg  [1:0]  s_coarse;
 
+    wire sample_clk;
+    wire steer_clk;
+
+    clock_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (og[2]),
+        .test_enable (scan_en),
+        .gclk        (sample_clk)
+    );
+
+    clock_gate u_steer_gate (
+        .clk         (clk),
+        .enable      (og[5]),
+        .test_enable (scan_en),
+        .gclk        (steer_clk)
+    );
+
+    always @(posedge sample_clk) begin
+        s_chan  <= smp_chan;
+        s_ast_i <= smp_ast_i;
+        s_ref_i <= smp_ref_i;
+        s_ref_q <= smp_ref_q;
+    end
+
+    // Keep these on the free-running clock with an enable. The single-clock
+    // proofs read them (s_ast_q directly, the flags through the update
+    // records) and reject a register on a derived clock.
     always @(posedge clk) begin
         if (og[2]) begin
-            s_chan   <= smp_chan;
-            s_ast_i  <= smp_ast_i;
             s_ast_q  <= smp_ast_q;
-            s_ref_i  <= smp_ref_i;
-            s_ref_q  <= smp_ref_q;
             s_gap    <= smp_gap;
             s_bypass <= smp_bypass;
             s_freeze <= smp_freeze;
         end
-        if (og[5]) begin
-            s_sin    <= str_sin;
-            s_cos    <= str_cos;
-            s_coarse <= str_coarse;
-        end
+    end
+
+    always @(posedge steer_clk) begin
+        s_sin    <= str_sin;
+        s_cos    <= str_cos;
+        s_coarse <= str_coarse;
     end
 
     wire [1:0] coarse_now = og[5] ? str_coarse : s_coarse;
@@ -277,25 +301,44 @@ module update_seq #(
     wire [2:0] fill_next = (eff_fill >= 3'd4) ? 3'd4 : eff_fill + 3'd1;
 
     // Sample record for the update, taken at edge 8
+    wire record_clk;
+
+    clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (og[8]),
+        .test_enable (scan_en),
+        .gclk        (record_clk)
+    );
+
+    always @(posedge record_clk) begin
+        wait_chan <= s_chan;
+        wait_fill <= fill_next;
+        res_flag  <= filtered;
+    end
+
+    // Keep on the free-running clock, since the proof of the matrix reads
+    // follows it into the records
     always @(posedge clk) begin
-        if (og[8]) begin
-            wait_chan   <= s_chan;
+        if (og[8])
             wait_update <= filtered && !s_freeze;
-            wait_fill   <= fill_next;
-            res_flag    <= filtered;
-        end
     end
 
     // x' and coarse delay for the update, taken at edge 11
     wire [15:0] rot_i;
     wire [15:0] rot_q;
+    wire        rotated_clk;
 
-    always @(posedge clk) begin
-        if (og[11]) begin
-            wait_xi <= rot_i;
-            wait_xq <= rot_q;
-            wait_c  <= s_coarse;
-        end
+    clock_gate u_rotated_gate (
+        .clk         (clk),
+        .enable      (og[11]),
+        .test_enable (scan_en),
+        .gclk        (rotated_clk)
+    );
+
+    always @(posedge rotated_clk) begin
+        wait_xi <= rot_i;
+        wait_xq <= rot_q;
+        wait_c  <= s_coarse;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -325,14 +368,25 @@ module update_seq #(
         end
     end
 
+    wire frame_clk;
+
+    clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (frame_end),
+        .test_enable (scan_en),
+        .gclk        (frame_clk)
+    );
+
+    always @(posedge frame_clk) begin
+        rec_chan <= {rec_chan[15:0], wait_chan};
+        rec_fill <= {rec_fill[2:0], wait_fill};
+    end
+
     always @(posedge clk) begin
-        if (frame_end) begin
-            rec_chan <= {rec_chan[15:0], wait_chan};
-            rec_fill <= {rec_fill[2:0], wait_fill};
-            rec_neg  <= {rec_neg[1:0], 1'b0};
-        end else if (neg_event) begin
+        if (frame_end)
+            rec_neg <= {rec_neg[1:0], 1'b0};
+        else if (neg_event)
             rec_neg[NEG_AGE] <= recip_negative;
-        end
     end
 
     // SRAM port requests. The update reads its weight word at REREAD only.
@@ -340,17 +394,16 @@ module update_seq #(
     wire [7:0] wc_chan = rec_chan[WC_AGE*8 +: 8];
     wire [7:0] reread_chan = rec_chan[REREAD_AGE*8 +: 8];
 
+    wire [7:0] oread_chan = og[2] ? smp_chan : s_chan;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hist_en   <= 1'b0;
-            hist_we   <= 1'b0;
-            hist_addr <= 8'd0;
-            wgt_en    <= 1'b0;
-            wgt_we    <= 1'b0;
-            wgt_addr  <= 8'd0;
-            pmat_en   <= 1'b0;
-            pmat_we   <= 1'b0;
-            pmat_addr <= 8'd0;
+            hist_en <= 1'b0;
+            hist_we <= 1'b0;
+            wgt_en  <= 1'b0;
+            wgt_we  <= 1'b0;
+            pmat_en <= 1'b0;
+            pmat_we <= 1'b0;
         end else begin
             hist_en <= sweep_write | start | hist_write | oread_issue;
             hist_we <= sweep_write | hist_write;
@@ -358,29 +411,75 @@ module update_seq #(
             wgt_we  <= sweep_write | wide_write;
             pmat_en <= sweep_write | start | pmat_write | pmat_reread;
             pmat_we <= sweep_write | pmat_write;
-            if (sweep_write) begin
-                hist_addr <= sweep_addr;
-                wgt_addr  <= sweep_addr;
-                pmat_addr <= sweep_addr;
-            end else if (start) begin
-                hist_addr <= wait_chan;
-                pmat_addr <= wait_chan;
-            end else begin
-                if (hist_write)
-                    hist_addr <= wh_chan;
-                else if (oread_issue)
-                    hist_addr <= og[2] ? smp_chan : s_chan;
-                if (wide_write) begin
-                    wgt_addr  <= wc_chan;
-                    pmat_addr <= wc_chan;
-                end else if (reread) begin
-                    wgt_addr  <= reread_chan;
-                    pmat_addr <= reread_chan;
-                end else if (oread_issue) begin
-                    wgt_addr <= og[2] ? smp_chan : s_chan;
-                end
-            end
         end
+    end
+
+    // Address loads. The weight port takes no address at a start.
+    wire hist_addr_load = sweep_write | start | hist_write | oread_issue;
+    wire wgt_addr_load  = sweep_write | (!start && (wide_write | reread | oread_issue));
+    wire pmat_addr_load = sweep_write | start | wide_write | reread;
+    wire hist_addr_clk;
+    wire wgt_addr_clk;
+    wire pmat_addr_clk;
+
+    clock_gate u_hist_addr_gate (
+        .clk         (clk),
+        .enable      (hist_addr_load),
+        .test_enable (scan_en),
+        .gclk        (hist_addr_clk)
+    );
+
+    clock_gate u_wgt_addr_gate (
+        .clk         (clk),
+        .enable      (wgt_addr_load),
+        .test_enable (scan_en),
+        .gclk        (wgt_addr_clk)
+    );
+
+    clock_gate u_pmat_addr_gate (
+        .clk         (clk),
+        .enable      (pmat_addr_load),
+        .test_enable (scan_en),
+        .gclk        (pmat_addr_clk)
+    );
+
+    always @(posedge hist_addr_clk or negedge rst_n) begin
+        if (!rst_n)
+            hist_addr <= 8'd0;
+        else if (sweep_write)
+            hist_addr <= sweep_addr;
+        else if (start)
+            hist_addr <= wait_chan;
+        else if (hist_write)
+            hist_addr <= wh_chan;
+        else
+            hist_addr <= oread_chan;
+    end
+
+    always @(posedge wgt_addr_clk or negedge rst_n) begin
+        if (!rst_n)
+            wgt_addr <= 8'd0;
+        else if (sweep_write)
+            wgt_addr <= sweep_addr;
+        else if (wide_write)
+            wgt_addr <= wc_chan;
+        else if (reread)
+            wgt_addr <= reread_chan;
+        else
+            wgt_addr <= oread_chan;
+    end
+
+    always @(posedge pmat_addr_clk or negedge rst_n) begin
+        if (!rst_n)
+            pmat_addr <= 8'd0;
+        else if (sweep_write)
+            pmat_addr <= sweep_addr;
+        else if (start)
+            pmat_addr <= wait_chan;
+        else if (wide_write)
+            pmat_addr <= wc_chan;
+        else
+            pmat_addr <= reread_chan;
     end
 
     // Old W and P for the write data
@@ -389,10 +488,21 @@ module update_seq #(
     wire [215:0] p_final;
     wire [215:0] p_initial = {144'd0, 1'b0, cfg_delta, 1'b0, cfg_delta, 1'b0, cfg_delta};
 
-    always @(posedge clk) begin
+    // History word, cleared in the sweep and shifted at offset 3
+    wire hist_shift = hit(slot, rec_valid, 3);
+    wire hist_data_clk;
+
+    clock_gate u_hist_data_gate (
+        .clk         (clk),
+        .enable      (sweep_write | hist_shift),
+        .test_enable (scan_en),
+        .gclk        (hist_data_clk)
+    );
+
+    always @(posedge hist_data_clk) begin
         if (sweep_write)
             hist_wdata <= 128'd0;
-        else if (hit(slot, rec_valid, 3))
+        else
             hist_wdata <= {hist_rdata[95:0], wait_xq, wait_xi};
     end
 
@@ -401,28 +511,64 @@ module update_seq #(
     // cycle before the transfer. The 64-cycle grant window keeps every write of
     // the channel out of the interval between the two reads. The next update
     // takes P from the matrix pin at its offset 3, before the second read lands.
-    reg  [122:0] wgt_word;
+    wire         w_xfer = hit(slot, rec_valid, XFER);
+    wire         p_xfer = hit(slot, lane_valid, XFER);
+    reg  [2:0]   wgt_fill;
+    wire [119:0] wgt_taps;
+    wire [122:0] wgt_word = {wgt_fill, wgt_taps};
     reg  [215:0] pmat_word;
 
-    integer j;
-    always @(posedge clk) begin
-        if (sweep_write) begin
-            wgt_word <= 123'd0;
-        end else if (hit(slot, rec_valid, XFER)) begin
-            wgt_word <= {rec_fill[((XFER - 1) / II)*3 +: 3], wgt_rdata[119:0]};
-        end else begin
-            for (j = 0; j < 3; j = j + 1)
-                if (w_load[j])
-                    wgt_word[40*j +: 40] <= w_new[40*j +: 40];
-        end
-    end
-
+    // Fill count of the weight word
     always @(posedge clk) begin
         if (sweep_write)
+            wgt_fill <= 3'd0;
+        else if (w_xfer)
+            wgt_fill <= rec_fill[((XFER - 1) / II)*3 +: 3];
+    end
+
+    // One gate for each tap, which also loads its new weight alone
+    genvar j;
+    generate
+        for (j = 0; j < 3; j = j + 1) begin : g_tap
+            reg  [39:0] tap;
+            wire        tap_clk;
+
+            clock_gate u_tap_gate (
+                .clk         (clk),
+                .enable      (sweep_write | w_xfer | w_load[j]),
+                .test_enable (scan_en),
+                .gclk        (tap_clk)
+            );
+
+            always @(posedge tap_clk) begin
+                if (sweep_write)
+                    tap <= 40'd0;
+                else if (w_xfer)
+                    tap <= wgt_rdata[40*j +: 40];
+                else
+                    tap <= w_new[40*j +: 40];
+            end
+
+            assign wgt_taps[40*j +: 40] = tap;
+        end
+    endgenerate
+
+    // Matrix word
+    wire pmat_word_clk;
+
+    clock_gate u_pmat_word_gate (
+        .clk         (clk),
+        .enable      (sweep_write | p_xfer | pmat_write),
+        .test_enable (scan_en),
+        .gclk        (pmat_word_clk)
+    );
+
+    always @(posedge pmat_word_clk) begin
+        if (sweep_write)
             pmat_word <= p_initial;
-        else if (hit(slot, lane_valid, XFER))
+        else if (p_xfer)
             pmat_word <= pmat_rdata[215:0];
-        else if (pmat_write)
+        else
             pmat_word <= rec_neg[WC_AGE] ? p_initial : p_final;
     end
 
