@@ -133,60 +133,49 @@ module steering (
         end
     end
 
-    // Multiply the channel by the delay fraction, one nibble at a time
-    reg [23:0] product_low;
-    reg [19:0] product_high;
-    reg [23:0] phase_base;
-    reg [1:0]  coarse_2;
+    // Multiply the channel by the delay fraction and add the phase
+    reg [9:0] turn;
+    reg [1:0] coarse_2;
 
     wire [23:0] fraction = tau[23:0];
+    wire [23:0] phase = phi[31:8] + {16'd0, smp_chan} * fraction;
     wire        coarse_clamped = ~tau[31] & (tau[30:24] > 7'd1);
 
     always @(posedge clk) begin
-        product_low <= {20'd0, smp_chan[3:0]} * fraction;
-        product_high <= {16'd0, smp_chan[7:4]} * fraction[19:0];
-        phase_base <= phi[31:8];
+        turn <= phase[23:14];
         coarse_2 <= tau[31] ? 2'd0 : coarse_clamped ? 2'd2 : tau[25:24];
     end
 
-    // Add the phase and fold it into the quarter wave
-    reg [8:1] sin_address;
-    reg [8:1] cos_address;
-    reg       address_lsb;
+    // Fold the phase into the first eighth of the wave. An index past 128 in
+    // the quarter is read as 256 minus the index with sine and cosine swapped.
+    reg [7:0] octant_address;
+    reg       swap_outputs;
     reg       sin_negative;
     reg       cos_negative;
     reg [1:0] coarse_3;
 
-    wire [23:0] phase = phase_base + product_low + {product_high, 4'd0};
-    wire [9:0]  turn = phase[23:14];
-    wire [8:0]  reflected = 9'd256 - {1'b0, turn[7:0]};
-    wire [8:1]  direct = {1'b0, turn[7:1]};
+    wire [7:0] eighth = turn[7] ? 8'd0 - turn[7:0] : turn[7:0];
 
     always @(posedge clk) begin
-        sin_address <= turn[8] ? reflected[8:1] : direct;
-        cos_address <= turn[8] ? direct : reflected[8:1];
-        address_lsb <= reflected[0];
+        octant_address <= eighth;
+        swap_outputs <= turn[8] ^ turn[7];
         sin_negative <= turn[9];
         cos_negative <= turn[9] ^ turn[8];
         coarse_3 <= coarse_2;
     end
 
-    // Look up and sign the table values, whose addresses share bit 0
-    wire [14:0] sin_magnitude;
-    wire [14:0] cos_magnitude;
+    // Look up, swap and sign the table values
+    wire [14:0] table_sin;
+    wire [14:0] table_cos;
 
-    sine_rom u_sin_rom (
-        .address   ({sin_address, address_lsb}),
-        .magnitude (sin_magnitude)
+    sine_rom u_sine_rom (
+        .address (octant_address),
+        .sine    (table_sin),
+        .cosine  (table_cos)
     );
 
-    sine_rom u_cos_rom (
-        .address   ({cos_address, address_lsb}),
-        .magnitude (cos_magnitude)
-    );
-
-    wire [15:0] sin_value = {1'b0, sin_magnitude};
-    wire [15:0] cos_value = {1'b0, cos_magnitude};
+    wire [15:0] sin_value = {1'b0, swap_outputs ? table_cos : table_sin};
+    wire [15:0] cos_value = {1'b0, swap_outputs ? table_sin : table_cos};
 
     always @(posedge clk) begin
         str_sin <= sin_negative ? 16'd0 - sin_value : sin_value;
