@@ -103,7 +103,9 @@ module sum_tree #(
         end
     endfunction
 
-    // Base of each result half: rounding constants, and P 2^11 + 2^10 - 1 or W 2^9 + 2^8 from the write data
+    // Base of each result half: rounding constants, and P 2^11 + 2^10 - 1 or W 2^9 + 2^8 from the write data.
+    // A T unit adds its products to the inverted base and inverts its sum, which gives base - products
+    // without inverting each product.
     localparam integer AW = 36;
 
     wire [26*AW-1:0] base;
@@ -117,10 +119,10 @@ module sum_tree #(
             end else if (r == 3) begin : g_v
                 assign base[2*AW*r +: 2*AW] = {36'd0, lambda_c};
             end else if (r < 7) begin : g_tii
-                assign base[2*AW*r +: 2*AW] = {36'd0, {p_old[24*(r-4)+23], p_old[24*(r-4) +: 24], 11'd1023}};
+                assign base[2*AW*r +: 2*AW] = {36'd0, ~{p_old[24*(r-4)+23], p_old[24*(r-4) +: 24], 11'd1023}};
             end else if (r < 10) begin : g_tij
-                assign base[2*AW*r +: 2*AW] = {{p_old[96+48*(r-7)+23], p_old[96+48*(r-7) +: 24], 11'd1023},
-                                               {p_old[72+48*(r-7)+23], p_old[72+48*(r-7) +: 24], 11'd1023}};
+                assign base[2*AW*r +: 2*AW] = ~{{p_old[96+48*(r-7)+23], p_old[96+48*(r-7) +: 24], 11'd1023},
+                                                {p_old[72+48*(r-7)+23], p_old[72+48*(r-7) +: 24], 11'd1023}};
             end else begin : g_w
                 assign base[2*AW*r +: 2*AW] = {{{7{w_old[40*(r-10)+39]}}, w_old[40*(r-10)+20 +: 20], 9'd256},
                                                {{7{w_old[40*(r-10)+19]}}, w_old[40*(r-10) +: 20], 9'd256}};
@@ -128,20 +130,73 @@ module sum_tree #(
         end
     endgenerate
 
-    // Whether a unit is used at all, whether it ever negates, and the lanes that it takes products from
-    function automatic [7:0] unit_uses;
+    // Whether a unit is used at all, and whether it holds a T result
+    function automatic [1:0] unit_uses;
         input integer unit;
         integer n;
+        reg [19:0] e;
         begin
-            unit_uses = 8'd0;
-            for (n = 0; n < OFFS; n = n + 1)
-                unit_uses = unit_uses | {|ACC_TABLE[(unit*OFFS + n)*20 + 18 +: 2], ACC_TABLE[(unit*OFFS + n)*20 + 11],
-                                         ACC_TABLE[(unit*OFFS + n)*20 + 12 +: 6]};
+            unit_uses = 2'd0;
+            for (n = 0; n < OFFS; n = n + 1) begin
+                e = ACC_TABLE[(unit*OFFS + n)*20 +: 20];
+                if (e[19:18] != 2'd0)
+                    unit_uses = unit_uses | {1'b1, e[3:0] >= 4'd4 && e[3:0] < 4'd10};
+            end
+        end
+    endfunction
+
+    // Ports of a unit: the most products that arrive in one cycle
+    function automatic integer port_count;
+        input integer unit;
+        integer n;
+        integer b;
+        integer c;
+        begin
+            port_count = 0;
+            for (n = 0; n < OFFS; n = n + 1) begin
+                c = 0;
+                for (b = 0; b < 6; b = b + 1)
+                    c = c + ACC_TABLE[(unit*OFFS + n)*20 + 12 + b];
+                if (c > port_count)
+                    port_count = c;
+            end
+        end
+    endfunction
+
+    // Lane routing of one entry: port p takes the p-th lowest lane of the mask, bit 6p + lane
+    function automatic [35:0] route;
+        input [5:0] mask;
+        integer n;
+        integer p;
+        begin
+            route = 36'd0;
+            p = 0;
+            for (n = 0; n < 6; n = n + 1)
+                if (mask[n]) begin
+                    route[6*p + n] = 1'b1;
+                    p = p + 1;
+                end
+        end
+    endfunction
+
+    // Lanes that a port of a unit ever takes
+    function automatic [5:0] port_lanes;
+        input integer unit;
+        input integer port;
+        integer n;
+        reg [35:0] routed;
+        begin
+            port_lanes = 6'd0;
+            for (n = 0; n < OFFS; n = n + 1) begin
+                routed = route(ACC_TABLE[(unit*OFFS + n)*20 + 12 +: 6]);
+                port_lanes = port_lanes | routed[6*port +: 6];
+            end
         end
     endfunction
 
     // Accumulator units: each adds the products of one result half as they arrive, three cycles
-    // after their issue, and its adder gives the result in the cycle of the merge
+    // after their issue, and its adder gives the result in the cycle of the merge. Each port takes
+    // one product in a cycle, picked from the lanes that the table routes to it.
     localparam integer ACC_UNITS = 2 * NU;
 
     wire [ACC_UNITS*AW-1:0] unit_sum;
@@ -150,48 +205,78 @@ module sum_tree #(
     genvar s;
     genvar a;
     genvar l;
+    genvar p;
     generate
         for (u = 0; u < ACC_UNITS; u = u + 1) begin : g_acc
-            localparam [7:0] USES = unit_uses(u);
-            if (USES[7]) begin : g_used
-                wire [II*3*20-1:0] entries;
+            localparam [1:0]   USES  = unit_uses(u);
+            localparam integer PORTS = port_count(u);
+            if (USES[1]) begin : g_used
+                wire [II*3*3-1:0]  entries;
                 wire [II*3*AW-1:0] bases;
-                reg  [19:0]        work;
+                wire [II*3*36-1:0] routes;
+                reg  [2:0]         work;
                 reg  [AW-1:0]      start_base;
+                reg  [35:0]        lanes_now;
                 reg  [AW-1:0]      held;
                 reg  [AW-1:0]      total;
+                wire [PORTS*AW-1:0] port_in;
 
+                // Mode and inversion, lane routing and base of each slot and age
                 for (s = 0; s < II; s = s + 1) begin : g_slot
                     for (a = 0; a < 3; a = a + 1) begin : g_age
                         localparam [19:0] E = ACC_TABLE[(u*OFFS + offset_of(s, a))*20 +: 20];
                         localparam integer BASE_AT = AW * (2 * {28'd0, E[3:0]} + {31'd0, E[7]});
                         wire on = (slot == s) && lane_valid[a];
-                        assign entries[(s*3+a)*20 +: 20] = on ? E : 20'd0;
+                        assign entries[(s*3+a)*3 +: 3] = on ? {E[19:18], E[3:0] >= 4'd4 && E[3:0] < 4'd10} : 3'd0;
+                        assign routes[(s*3+a)*36 +: 36] = on ? route(E[17:12]) : 36'd0;
                         assign bases[(s*3+a)*AW +: AW] = (on && E[19:18] == 2'd1) ? base[BASE_AT +: AW] : {AW{1'b0}};
                     end
                 end
 
                 integer m;
-                integer n;
                 always @(*) begin
-                    work = 20'd0;
+                    work = 3'd0;
                     start_base = {AW{1'b0}};
+                    lanes_now = 36'd0;
                     for (m = 0; m < II * 3; m = m + 1) begin
-                        work = work | entries[m*20 +: 20];
+                        work = work | entries[m*3 +: 3];
+                        lanes_now = lanes_now | routes[m*36 +: 36];
                         start_base = start_base | bases[m*AW +: AW];
                     end
-                    total = ((work[19:18] == 2'd2) ? held : start_base) + {{(AW-3){1'b0}}, work[10:8]};
-                    for (n = 0; n < NU; n = n + 1)
-                        if (USES[n] && work[12+n])
-                            total = total + ((USES[6] && work[11]) ? ~prod[(n+2)*36 +: AW] : prod[(n+2)*36 +: AW]);
                 end
 
-                always @(posedge clk) begin
-                    if (work[19:18] != 2'd0)
-                        held <= total;
+                // Port multiplexers
+                for (p = 0; p < PORTS; p = p + 1) begin : g_port
+                    localparam [5:0] LANE_SET = port_lanes(u, p);
+                    reg [AW-1:0] pick;
+                    integer n;
+                    always @(*) begin
+                        pick = {AW{1'b0}};
+                        for (n = 0; n < NU; n = n + 1)
+                            if (LANE_SET[n] && lanes_now[6*p + n])
+                                pick = pick | prod[(n+2)*36 +: AW];
+                    end
+                    assign port_in[p*AW +: AW] = pick;
                 end
 
-                assign unit_sum[u*AW +: AW] = total;
+                integer k;
+                always @(*) begin
+                    total = (work[2:1] == 2'd2) ? held : start_base;
+                    for (k = 0; k < PORTS; k = k + 1)
+                        total = total + port_in[k*AW +: AW];
+                end
+
+                // Take the sum in every cycle. A sum is only added to in the cycle right after the one
+                // that formed it, so it needs no hold.
+                always @(posedge clk)
+                    held <= total;
+
+                // Invert a T sum, only in the bits that T keeps
+                if (USES[0]) begin : g_invert
+                    assign unit_sum[u*AW +: AW] = {total[AW-1:11] ^ {(AW-11){work[0]}}, total[10:0]};
+                end else begin : g_plain
+                    assign unit_sum[u*AW +: AW] = total;
+                end
             end else begin : g_spare
                 assign unit_sum[u*AW +: AW] = {AW{1'b0}};
             end
@@ -233,11 +318,9 @@ module sum_tree #(
         end
     end
 
-    // v = alpha + 2^28 - 2^(28-k) for the reciprocal
-    always @(posedge clk) begin
-        if (fire[3])
-            v <= merge_i[3*40 +: 38];
-    end
+    // v = alpha + 2^28 - 2^(28-k) for the reciprocal, which reads it only in the cycle after the merge
+    always @(posedge clk)
+        v <= merge_i[3*40 +: 38];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -259,20 +342,20 @@ module sum_tree #(
     endgenerate
 
     // T merges: T = (P 2^11 + 2^10 - 1 - sum) >> 11, which with D(T) fits 25 bits
-    reg  [9*25-1:0] t_val;
+    wire [9*25-1:0] t_merge;
+    wire [8:0]      t_fire;
 
-    always @(posedge clk) begin : load_t
-        integer n;
-        for (n = 0; n < 3; n = n + 1)
-            if (fire[4+n])
-                t_val[25*n +: 25] <= merge_i[(4+n)*40+11 +: 25];
-        for (n = 0; n < 3; n = n + 1) begin
-            if (fire[7+n]) begin
-                t_val[25*(3+2*n) +: 25]   <= merge_i[(7+n)*40+11 +: 25];
-                t_val[25*(4+2*n) +: 25]   <= merge_q[(7+n)*40+11 +: 25];
-            end
+    generate
+        for (r = 0; r < 3; r = r + 1) begin : g_t_diagonal
+            assign t_merge[25*r +: 25] = merge_i[(4+r)*40+11 +: 25];
+            assign t_fire[r] = fire[4+r];
         end
-    end
+        for (r = 0; r < 3; r = r + 1) begin : g_t_pair
+            assign t_merge[25*(3+2*r) +: 25] = merge_i[(7+r)*40+11 +: 25];
+            assign t_merge[25*(4+2*r) +: 25] = merge_q[(7+r)*40+11 +: 25];
+            assign t_fire[3+2*r +: 2] = {2{fire[7+r]}};
+        end
+    endgenerate
 
     // Weight merges: W = sat(W + round(k conj(e), 9), 20)
     localparam integer W0_OFF = {26'd0, MERGE_TABLE[10*16+10 +: 6]};
@@ -292,7 +375,6 @@ module sum_tree #(
     end
 
     // Division by lambda: D(T) = sum over s of T >> sk, for sk up to 23
-    // Units in use
     function automatic integer unit_count;
         input [9*8-1:0] table_bits;
         integer n;
@@ -304,24 +386,42 @@ module sum_tree #(
         end
     endfunction
 
+    // Cycle after the last diagonal quotient, when the ceiling rule is decided
+    function automatic integer ceiling_at;
+        input [9*8-1:0] table_bits;
+        integer n;
+        begin
+            ceiling_at = 0;
+            for (n = 0; n < 3; n = n + 1)
+                if ({26'd0, table_bits[n*8 +: 6]} + 1 > ceiling_at)
+                    ceiling_at = {26'd0, table_bits[n*8 +: 6]} + 1;
+        end
+    endfunction
+
     localparam integer UNITS = unit_count(DIV_TABLE);
+    localparam integer DECIDE = ceiling_at(DIV_TABLE);
 
     wire [UNITS*25-1:0] div_out;
 
-    // T >> nk for the amounts that k = 4 to 15 gives, and 0 past 23
+    // T >> nk for k = 4 to 15 while nk <= 23, else 0. The shift starts at 4n and adds n (k - 4) in
+    // stages, so only the stages that a valid k reaches are built.
     function automatic [24:0] shift_term;
         input [24:0] t;
         input [3:0]  k;
         input integer n;
-        integer amount;
-        integer j;
+        reg   [24:0] x;
+        reg   [3:0]  step;
+        integer b;
         begin
-            shift_term = 25'd0;
-            for (j = 4; j < 16; j = j + 1) begin
-                amount = n * j;
-                if ({28'd0, k} == j && amount <= 23)
-                    shift_term = $signed(t) >>> amount;
-            end
+            x = $signed(t) >>> (4 * n);
+            step = k - 4'd4;
+            for (b = 0; b < 4; b = b + 1)
+                if ((1 << b) <= 23 / n - 4 && step[b])
+                    x = $signed(x) >>> (n << b);
+            if (k >= 4'd4 && n * {28'd0, k} <= 23)
+                shift_term = x;
+            else
+                shift_term = 25'd0;
         end
     endfunction
 
@@ -352,68 +452,117 @@ module sum_tree #(
         end
     endfunction
 
+    // T registers, which the terms done at or after the ceiling decision share with their quotients
+    wire [9*25-1:0] t_val;
+
+    // Division units. A unit reads T from its register in the cycle after the start, while the
+    // register still holds T, and gives the quotient in that cycle. The pick follows the start slot
+    // alone, since only a valid update takes the quotient, and k is delayed to stay that of the start.
+    reg [8:0] takes;
+    reg [3:0] k_late;
+
     genvar x;
     generate
-        for (u = 0; u < UNITS; u = u + 1) begin : g_unit
-            wire [8:0] starts;
-            for (x = 0; x < 9; x = x + 1) begin : g_start
-                localparam integer UNIT = {30'd0, DIV_TABLE[x*8+6 +: 2]};
-                localparam integer SOFF = {26'd0, DIV_TABLE[x*8 +: 6]};
-                if (UNIT == u) begin : g_mine
-                    assign starts[x] = hit(slot, lane_valid, SOFF);
-                end else begin : g_other
-                    assign starts[x] = 1'b0;
-                end
-            end
+        for (x = 0; x < 9; x = x + 1) begin : g_take
+            localparam integer SOFF = {26'd0, DIV_TABLE[x*8 +: 6]};
+            always @(posedge clk)
+                takes[x] <= {28'd0, slot} == SOFF % II;
+        end
+    endgenerate
 
+    always @(posedge clk)
+        k_late <= cfg_k;
+
+    generate
+        for (u = 0; u < UNITS; u = u + 1) begin : g_unit
             reg [24:0] pick;
             integer n;
             always @(*) begin
                 pick = 25'd0;
                 for (n = 0; n < 9; n = n + 1)
-                    if (starts[n])
+                    if ({30'd0, DIV_TABLE[n*8+6 +: 2]} == u && takes[n])
                         pick = pick | t_val[25*n +: 25];
             end
-            reg [49:0] rows;
-            always @(posedge clk) begin
-                if (|starts)
-                    rows <= div_tree(pick, cfg_k);
-            end
 
+            wire [49:0] rows = div_tree(pick, k_late);
             assign div_out[25*u +: 25] = rows[24:0] + rows[49:25];
         end
     endgenerate
 
-    // Quotients, and the final matrix with the ceiling rule and the floor
+    // Ceiling rule, from the diagonal quotients in their registers or from the unit that finishes
+    // in the decision cycle
     wire [9*25-1:0] d_use;
+    wire [2:0]      over;
+
+    generate
+        for (x = 0; x < 3; x = x + 1) begin : g_over
+            localparam integer UNIT = {30'd0, DIV_TABLE[x*8+6 +: 2]};
+            localparam integer SOFF = {26'd0, DIV_TABLE[x*8 +: 6]};
+            wire [24:0] d_now = (SOFF + 1 == DECIDE) ? div_out[25*UNIT +: 25] : d_use[25*x +: 25];
+            assign over[x] = $signed(d_now) > 25'sd8388607;
+        end
+    endgenerate
+
+    wire ceiling_now = |over;
+    reg  ceiling_held;
+
+    always @(posedge clk) begin
+        if (hit(slot, lane_valid, DECIDE))
+            ceiling_held <= ceiling_now;
+    end
+
+    // Quotients. A term done before the decision holds its quotient, and the ceiling rule picks
+    // between it and T at the write. A later term takes its quotient into the T register unless the
+    // ceiling rule holds, and one done in the write cycle goes straight to the write data.
+    wire [9*25-1:0] t_use;
 
     generate
         for (x = 0; x < 9; x = x + 1) begin : g_quot
             localparam integer UNIT = {30'd0, DIV_TABLE[x*8+6 +: 2]};
             localparam integer SOFF = {26'd0, DIV_TABLE[x*8 +: 6]};
+            wire done = hit(slot, lane_valid, SOFF + 1);
+            wire [24:0] quotient_now = div_out[25*UNIT +: 25];
+            reg  [24:0] t_reg;
 
-            // A quotient finished at the write itself goes straight to the write data
-            if (SOFF + 1 == WC) begin : g_bypass
-                assign d_use[25*x +: 25] = div_out[25*UNIT +: 25];
-            end else begin : g_held
+            assign t_val[25*x +: 25] = t_reg;
+
+            if (SOFF + 1 < DECIDE) begin : g_held
                 reg [24:0] quotient;
                 always @(posedge clk) begin
-                    if (hit(slot, lane_valid, SOFF + 1))
-                        quotient <= div_out[25*UNIT +: 25];
+                    if (t_fire[x])
+                        t_reg <= t_merge[25*x +: 25];
+                    if (done)
+                        quotient <= quotient_now;
                 end
                 assign d_use[25*x +: 25] = quotient;
+                assign t_use[25*x +: 25] = ceiling_held ? t_reg : quotient;
+            end else if (SOFF + 1 < WC) begin : g_shared
+                wire ceiling = (SOFF + 1 == DECIDE) ? ceiling_now : ceiling_held;
+                always @(posedge clk) begin
+                    if (t_fire[x])
+                        t_reg <= t_merge[25*x +: 25];
+                    else if (done && !ceiling)
+                        t_reg <= quotient_now;
+                end
+                assign d_use[25*x +: 25] = 25'd0;
+                assign t_use[25*x +: 25] = t_reg;
+            end else begin : g_bypass
+                always @(posedge clk) begin
+                    if (t_fire[x])
+                        t_reg <= t_merge[25*x +: 25];
+                end
+                assign d_use[25*x +: 25] = 25'd0;
+                assign t_use[25*x +: 25] = ceiling_held ? t_reg : quotient_now;
             end
         end
     endgenerate
 
-    wire ceiling = ($signed(d_use[24:0]) > 25'sd8388607) ||
-                   ($signed(d_use[49:25]) > 25'sd8388607) ||
-                   ($signed(d_use[74:50]) > 25'sd8388607);
-    reg  [23:0] term;
+    // Saturation, and the floor of the diagonal terms
+    reg [23:0] term;
 
     always @(*) begin
         for (i = 0; i < 9; i = i + 1) begin
-            term = sat24(ceiling ? t_val[25*i +: 25] : d_use[25*i +: 25]);
+            term = sat24(t_use[25*i +: 25]);
             if (i < 3 && $signed(term) < $signed({1'b0, cfg_floor}))
                 term = {1'b0, cfg_floor};
             p_final[24*i +: 24] = term;
@@ -447,11 +596,11 @@ module sum_tree #(
     wire [FW-1:0] f_sum_i = f_from_i + (take0_i ? term0 : {FW{1'b0}}) + (take1_i ? term1 : {FW{1'b0}});
     wire [FW-1:0] f_sum_q = f_from_q + (take0_q ? term0 : {FW{1'b0}}) + (take1_q ? term1 : {FW{1'b0}});
 
+    // Take the sums in every cycle. Each read of an accumulator follows the cycle that formed its
+    // sum, and an idle cycle adds nothing to it.
     always @(posedge clk) begin
-        if (og[8] | og[15] | og[16] | og[17])
-            f_acc_i <= f_sum_i;
-        if (og[8] | og[14] | og[15] | og[16] | og[17])
-            f_acc_q <= f_sum_q;
+        f_acc_i <= f_sum_i;
+        f_acc_q <= f_sum_q;
     end
 
     // Rotation: x' = sat(round(x (cos + j sin), 15), 16)
@@ -470,14 +619,16 @@ module sum_tree #(
     wire unused_low = &{1'b0, f_sum_i[14:0], f_sum_q[14:0], og[13], og[11:10], og[7:2],
                         base[7*AW +: AW], base[9*AW +: AW], base[11*AW +: AW], base[13*AW +: AW]};
 
+    // Take the error in every cycle, since only the one formed at edge 18 is read
+    always @(posedge clk) begin
+        e_pre_i <= f_sum_i[FW-1:15];
+        e_pre_q <= f_sum_q[FW-1:15];
+    end
+
     always @(posedge clk) begin
         if (og[12]) begin
             d_i <= ast_i;
             d_q <= ast_q;
-        end
-        if (og[18]) begin
-            e_pre_i <= f_sum_i[FW-1:15];
-            e_pre_q <= f_sum_q[FW-1:15];
         end
         if (og[19]) begin
             res_i <= sat16({{17{e_pre_i[FW-16]}}, e_pre_i});

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Update schedule tables of update_seq."""
 
+import itertools
 import pathlib
 import sys
 
@@ -198,17 +199,14 @@ def derive(sc):
         for slot in span:
             busy[u][slot] = RESULT_NAMES[result]
 
-    # Accumulator work by unit and offset: mode, ports, negation and base
+    # Accumulator work by unit and offset: mode, lanes and base
     modes = {}
     for key, u in home.items():
         result, half = key
         first = min(t for t, _ in arrivals[key])
-        negate = R_TD <= result < R_W
         for t in range(first, merge[result] + 1):
-            lanes_now = sorted(lane for at, lane in arrivals[key] if at == t)
-            mask = sum(1 << lane for lane in lanes_now)
-            modes[(u, t)] = dict(mode=1 if t == first else 2, ports=mask, negate=negate and mask != 0,
-                                 correction=len(lanes_now) if negate else 0, half='IQ'.index(half), result=result)
+            mask = sum(1 << lane for at, lane in arrivals[key] if at == t)
+            modes[(u, t)] = dict(mode=1 if t == first else 2, ports=mask, half='IQ'.index(half), result=result)
 
     # Copies of pi, k and e, and the register that each operand comes from
     pi_merge = [merge[R_PI + i] for i in range(3)]
@@ -276,26 +274,75 @@ def derive(sc):
     if v_merge + 5 >= wc:
         errors.append('reciprocal ends after the write')
 
-    # Division units, diagonal terms first
+    # Division units. A quotient done before the last diagonal one, when the ceiling rule is decided,
+    # needs a register of its own. Every start of the diagonal terms is tried, the other terms are
+    # matched to the free starts, and the schedule with the fewest such quotients is kept, then the
+    # one with the fewest quotients done in the write cycle, then the earliest.
     t_ready = {'T00': merge[R_TD], 'T11': merge[R_TD + 1], 'T22': merge[R_TD + 2],
                'T01I': merge[R_TO], 'T01Q': merge[R_TO], 'T02I': merge[R_TO + 1], 'T02Q': merge[R_TO + 1],
                'T12I': merge[R_TO + 2], 'T12Q': merge[R_TO + 2]}
-    order = sorted(QUOTIENTS[:3], key=lambda t: t_ready[t]) + sorted(QUOTIENTS[3:], key=lambda t: t_ready[t])
-    divide = {}
-    booked = set()
-    for term in order:
-        start = t_ready[term] + 1
-        while True:
-            free = [u for u in range(sc['units']) if (u, start % ii) not in booked]
-            if free:
-                break
-            start += 1
-        divide[term] = (free[0], start)
-        booked.add((free[0], start % ii))
-        if start + 1 > wc: errors.append('division of %s ends after the write' % term)
-        if start > t_ready[term] + ii: errors.append('T of %s gone before its division' % term)
+
+    def starts(term, first, last):
+        return [(u, start) for start in range(max(first, t_ready[term] + 1), min(last, t_ready[term] + ii) + 1)
+                for u in range(sc['units'])]
+
+    def place_pairs(diagonal):
+        booked = {(u, start % ii) for u, start in diagonal.values()}
+        decide = max(start + 1 for _, start in diagonal.values())
+        pairs = sorted(QUOTIENTS[3:], key=lambda t: t_ready[t])
+        taken = {}
+
+        # Match the terms to free starts by augmenting paths, widening the starts in three steps:
+        # after the decision and before the write cycle, then in the write cycle, then before it
+        def augment(term, allowed, seen):
+            for u, start in starts(term, 0, wc - 1):
+                slot = (u, start % ii)
+                if not allowed(start) or slot in booked or slot in seen:
+                    continue
+                seen.add(slot)
+                if slot not in taken or augment(taken[slot][0], allowed, seen):
+                    taken[slot] = (term, start)
+                    return True
+            return False
+
+        for allowed in (lambda start: decide <= start + 1 < wc, lambda start: decide <= start + 1,
+                        lambda start: True):
+            for term in pairs:
+                if term not in [held for held, _ in taken.values()]:
+                    augment(term, allowed, set())
+        if len(taken) < len(pairs):
+            return None
+        divide = dict(diagonal)
+        divide.update({term: (u, start) for (u, _), (term, start) in taken.items()})
+        early = sum(1 for _, start in divide.values() if start + 1 < decide)
+        direct = sum(1 for _, start in divide.values() if start + 1 == wc)
+        return (early, direct, sum(start for _, start in divide.values())), divide
+
+    best = None
+    diagonal_starts = [starts(term, 0, wc - 2) for term in QUOTIENTS[:3]]
+    for choice in itertools.product(*diagonal_starts):
+        if len({(u, start % ii) for u, start in choice}) < 3:
+            continue
+        placed = place_pairs(dict(zip(QUOTIENTS[:3], choice)))
+        if placed and (best is None or placed[0] < best[0]):
+            best = placed
+    if best is None:
+        errors.append('no division schedule')
+        divide = {term: (0, wc) for term in QUOTIENTS}
+    else:
+        divide = best[1]
+    for term in QUOTIENTS:
+        if divide[term][1] + 1 > wc: errors.append('division of %s ends after the write' % term)
+        if divide[term][1] > t_ready[term] + ii: errors.append('T of %s gone before its division' % term)
     for term in QUOTIENTS[:3]:
         if divide[term][1] + 1 > wc - 1: errors.append('ceiling flag of %s late' % term)
+
+    # The T registers, the quotients and the ceiling flag hold from their loads to the write, and the
+    # next update's loads come after it
+    for term in QUOTIENTS:
+        if divide[term][1] + 1 + ii <= wc: errors.append('quotient of %s lost before the write' % term)
+    for result in range(R_TD, R_TO + 3):
+        if merge[result] + ii <= wc: errors.append('%s lost before the write' % RESULT_NAMES[result])
 
     # Write data transfer and merges against it
     transfer = wc - ii + 1
@@ -342,7 +389,7 @@ def render(schedules):
             '']
 
     out += ['// Accumulator work by lane count, unit and offset from F: mode (1 starts from the base,',
-            '// 2 adds to the sum), lanes whose products are added, negation and its correction, half and result',
+            '// 2 adds to the sum), lanes whose products are added, half and result',
             'function automatic [19:0] unit_acc;',
             '    input integer lanes;',
             '    input integer unit;',
@@ -353,9 +400,9 @@ def render(schedules):
         lanes = sc['update_lanes'] + 2
         for unit, offset in sorted(sc['modes']):
             entry = sc['modes'][(unit, offset)]
-            out.append("            %d * 1024 + %2d * 64 + %2d: unit_acc = {2'd%d, 6'b%s, 1'b%d, 3'd%d, 1'b%d, 3'd0, 4'd%d};"
-                       % (lanes, unit, offset, entry['mode'], format(entry['ports'], '06b'), entry['negate'],
-                          entry['correction'], entry['half'], entry['result']))
+            out.append("            %d * 1024 + %2d * 64 + %2d: unit_acc = {2'd%d, 6'b%s, 4'd0, 1'b%d, 3'd0, 4'd%d};"
+                       % (lanes, unit, offset, entry['mode'], format(entry['ports'], '06b'), entry['half'],
+                          entry['result']))
     out += ["            default: unit_acc = 20'd0;",
             '        endcase',
             '    end',
