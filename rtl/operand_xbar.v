@@ -10,6 +10,7 @@ module operand_xbar #(
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
+    input  wire                     scan_en,
     input  wire [3:0]               slot,
     input  wire [2:0]               lane_valid,
     input  wire [19:2]              og,
@@ -206,6 +207,50 @@ module operand_xbar #(
         end
     endfunction
 
+    // Entry that lane l issues at slot s, from the one age that books it
+    function automatic [15:0] slot_entry;
+        input integer l;
+        input integer s;
+        integer a;
+        begin
+            slot_entry = 16'd0;
+            for (a = 0; a < 3; a = a + 1)
+                if (OP_TABLE[(l*OFFS + offset_of(s, a))*16 +: 6] != 6'd0)
+                    slot_entry = OP_TABLE[(l*OFFS + offset_of(s, a))*16 +: 16];
+        end
+    endfunction
+
+    function automatic integer slot_books;
+        input integer l;
+        input integer s;
+        integer a;
+        begin
+            slot_books = 0;
+            for (a = 0; a < 3; a = a + 1)
+                if (OP_TABLE[(l*OFFS + offset_of(s, a))*16 +: 6] != 6'd0)
+                    slot_books = slot_books + 1;
+        end
+    endfunction
+
+    // Slot whose operands an idle slot takes, the nearest booked one in the select tree.
+    // A lane loads only in its booked slots, so what it sees in the others is free.
+    function automatic integer fill_slot;
+        input integer l;
+        input integer s;
+        integer d;
+        integer t;
+        begin
+            fill_slot = -1;
+            for (d = 0; d < 16; d = d + 1) begin
+                t = s ^ d;
+                if (fill_slot < 0 && t < II && slot_books(l, t) != 0)
+                    fill_slot = t;
+            end
+            if (fill_slot < 0)
+                fill_slot = 0;
+        end
+    endfunction
+
     function automatic hit;
         input [3:0]   slot_now;
         input [2:0]   valid;
@@ -214,6 +259,82 @@ module operand_xbar #(
             hit = ({28'd0, slot_now} == offset % II) && valid[(offset - 1) / II];
         end
     endfunction
+
+    // Load offsets of the held copies: taps and P17, pi, k, then e
+    localparam integer NLOAD = 15;
+
+    function automatic integer load_offset;
+        input integer n;
+        begin
+            if (n == 0)
+                load_offset = 3;
+            else if (n <= 3)
+                load_offset = {26'd0, MERGE_TABLE[(n-1)*16+10 +: 6]};
+            else if (n <= 6)
+                load_offset = {26'd0, MERGE_TABLE[(n-4)*16+10 +: 6]} + II;
+            else if (n <= 12)
+                load_offset = {26'd0, GAIN_TABLE[(n-7)*9 +: 6]};
+            else if (n == 13)
+                load_offset = 11;
+            else
+                load_offset = 11 + II;
+        end
+    endfunction
+
+    // First copy that loads at the same offset
+    function automatic integer load_owner;
+        input integer n;
+        integer m;
+        begin
+            load_owner = n;
+            for (m = n - 1; m >= 0; m = m - 1)
+                if (load_offset(m) == load_offset(n))
+                    load_owner = m;
+        end
+    endfunction
+
+    // Count the gated clocks below copy n, one per distinct offset
+    function automatic integer gate_count;
+        input integer n;
+        integer m;
+        begin
+            gate_count = 0;
+            for (m = 0; m < n; m = m + 1)
+                if (load_owner(m) == m)
+                    gate_count = gate_count + 1;
+        end
+    endfunction
+
+    function automatic integer gate_of;
+        input integer n;
+        begin
+            gate_of = gate_count(load_owner(n));
+        end
+    endfunction
+
+    localparam integer NGATE   = gate_count(NLOAD);
+    localparam integer TAP_CLK = gate_of(0);
+    localparam integer E0_CLK  = gate_of(13);
+    localparam integer E1_CLK  = gate_of(14);
+
+    // Gate the copies' clocks by load offset
+    wire [NGATE-1:0] copy_clk;
+
+    genvar g;
+    generate
+        for (g = 0; g < NLOAD; g = g + 1) begin : g_copy_gate
+            localparam integer OFFSET = load_offset(g);
+            localparam integer GATE   = gate_of(g);
+            if (load_owner(g) == g) begin : g_gate
+                clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (hit(slot, lane_valid, OFFSET)),
+                    .test_enable (scan_en),
+                    .gclk        (copy_clk[GATE])
+                );
+            end
+        end
+    endgenerate
 
     // Taps u_j = h[c + j] from the history read at F, with x' in front, and their copy
     wire [159:0] h_update = {hist_rdata, wait_xq, wait_xi};
@@ -232,15 +353,13 @@ module operand_xbar #(
     // and the crossbar in one cycle
     reg  [152:0] p_reg;
 
-    always @(posedge clk) begin : load_taps
+    always @(posedge copy_clk[TAP_CLK]) begin : load_taps
         integer n;
-        if (hit(slot, lane_valid, 3)) begin
-            u_reg <= u_pin;
-            for (n = 0; n < 3; n = n + 1) begin
-                p_reg[17*n +: 17] <= pmat_rdata[24*n+7 +: 17];
-                p_reg[51+34*n +: 17] <= pmat_rdata[72+48*n+7 +: 17];
-                p_reg[68+34*n +: 17] <= pmat_rdata[96+48*n+7 +: 17];
-            end
+        u_reg <= u_pin;
+        for (n = 0; n < 3; n = n + 1) begin
+            p_reg[17*n +: 17] <= pmat_rdata[24*n+7 +: 17];
+            p_reg[51+34*n +: 17] <= pmat_rdata[72+48*n+7 +: 17];
+            p_reg[68+34*n +: 17] <= pmat_rdata[96+48*n+7 +: 17];
         end
     end
 
@@ -251,39 +370,39 @@ module operand_xbar #(
     reg  [31:0]  e_r0;
     reg  [31:0]  e_r1;
 
-    genvar g;
     generate
         for (g = 0; g < 3; g = g + 1) begin : g_pi_copy
-            localparam integer PI_OFF = {26'd0, MERGE_TABLE[g*16+10 +: 6]};
+            localparam integer COPY0_CLK = gate_of(1 + g);
+            localparam integer COPY1_CLK = gate_of(4 + g);
             reg [33:0] copy0;
             reg [33:0] copy1;
-            always @(posedge clk) begin
-                if (hit(slot, lane_valid, PI_OFF + II))
-                    copy1 <= copy0;
-                if (hit(slot, lane_valid, PI_OFF))
-                    copy0 <= pi_comb[34*g +: 34];
+            always @(posedge copy_clk[COPY1_CLK]) begin
+                copy1 <= copy0;
+            end
+            always @(posedge copy_clk[COPY0_CLK]) begin
+                copy0 <= pi_comb[34*g +: 34];
             end
             assign pi_r0[34*g +: 34] = copy0;
             assign pi_r1[34*g +: 34] = copy1;
         end
 
         for (g = 0; g < 6; g = g + 1) begin : g_k_copy
-            localparam integer K_LANE = {29'd0, GAIN_TABLE[g*9+6 +: 3]};
-            localparam integer K_OFF  = {26'd0, GAIN_TABLE[g*9 +: 6]};
+            localparam integer K_LANE   = {29'd0, GAIN_TABLE[g*9+6 +: 3]};
+            localparam integer COPY_CLK = gate_of(7 + g);
             reg [16:0] copy;
-            always @(posedge clk) begin
-                if (hit(slot, lane_valid, K_OFF))
-                    copy <= k_comb[17*K_LANE +: 17];
+            always @(posedge copy_clk[COPY_CLK]) begin
+                copy <= k_comb[17*K_LANE +: 17];
             end
             assign k_reg[17*g +: 17] = copy;
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (hit(slot, lane_valid, 11 + II))
-            e_r1 <= e_r0;
-        if (hit(slot, lane_valid, 11))
-            e_r0 <= {err_q, err_i};
+    always @(posedge copy_clk[E1_CLK]) begin
+        e_r1 <= e_r0;
+    end
+
+    always @(posedge copy_clk[E0_CLK]) begin
+        e_r0 <= {err_q, err_i};
     end
 
     // Source bus
@@ -375,7 +494,8 @@ module operand_xbar #(
         src[Y1*18 +: 18] = {1'b0, y1};
     end
 
-    // Update lanes: one candidate per slot and age, selected by the records in flight
+    // Update lanes. A lane has at most one op per slot over the three ages in flight, and
+    // lane_valid only decides its load, so the slot alone can select the operands.
     wire [NU-1:0] u_load;
     wire [NU-1:0] u_clash;
     wire [NU*18-1:0] u_a;
@@ -386,25 +506,17 @@ module operand_xbar #(
     genvar a;
     generate
         for (l = 0; l < NU; l = l + 1) begin : g_lane
-            wire [II*3-1:0]    hits;
-            wire [II*3*18-1:0] cand_a;
-            wire [II*3*18-1:0] cand_b;
-            wire [2:0]         booked;
+            wire [II*3-1:0] hits;
+            wire [2:0]      booked;
 
             for (s = 0; s < II; s = s + 1) begin : g_slot
+                // Stop elaboration if two ages book this lane and slot
+                if (slot_books(l, s) > 1) begin : g_book_check
+                    lane_slot_booked_twice u_stop ();
+                end
                 for (a = 0; a < 3; a = a + 1) begin : g_age
                     localparam [15:0] ENTRY = OP_TABLE[(l*OFFS + offset_of(s, a))*16 +: 16];
-                    localparam integer IA = src_a(ENTRY[10:0]);
-                    localparam integer IB = src_b({ENTRY[10:9], ENTRY[7:0]});
-                    if (ENTRY[5:0] != 6'd0) begin : g_op
-                        assign hits[s*3+a] = (slot == s) && lane_valid[a];
-                        assign cand_a[(s*3+a)*18 +: 18] = src[IA*18 +: 18];
-                        assign cand_b[(s*3+a)*18 +: 18] = src[IB*18 +: 18];
-                    end else begin : g_idle
-                        assign hits[s*3+a] = 1'b0;
-                        assign cand_a[(s*3+a)*18 +: 18] = 18'd0;
-                        assign cand_b[(s*3+a)*18 +: 18] = 18'd0;
-                    end
+                    assign hits[s*3+a] = (ENTRY[5:0] != 6'd0) && (slot == s) && lane_valid[a];
                 end
             end
 
@@ -416,24 +528,55 @@ module operand_xbar #(
                 assign booked[a] = |per_slot;
             end
 
-            reg [17:0] sel_a;
-            reg [17:0] sel_b;
-            integer m;
-            always @(*) begin
-                sel_a = 18'd0;
-                sel_b = 18'd0;
-                for (m = 0; m < II * 3; m = m + 1) begin
-                    if (hits[m]) begin
-                        sel_a = sel_a | cand_a[m*18 +: 18];
-                        sel_b = sel_b | cand_b[m*18 +: 18];
+            // Select the operands. At twelve slots most lanes idle in two or more, and a select on the
+            // slot value alone is smaller; at 13 and 16 slots the OR over the booked candidates is.
+            if (II <= 12) begin : g_by_slot
+                wire [16*18-1:0] pick_a;
+                wire [16*18-1:0] pick_b;
+
+                // Idle slots repeat a booked one to shrink the select
+                for (s = 0; s < 16; s = s + 1) begin : g_pick
+                    localparam [15:0]  ENTRY = slot_entry(l, fill_slot(l, s));
+                    localparam integer IA    = src_a(ENTRY[10:0]);
+                    localparam integer IB    = src_b({ENTRY[10:9], ENTRY[7:0]});
+                    assign pick_a[s*18 +: 18] = src[IA*18 +: 18];
+                    assign pick_b[s*18 +: 18] = src[IB*18 +: 18];
+                end
+
+                assign u_a[l*18 +: 18] = pick_a[slot*18 +: 18];
+                assign u_b[l*18 +: 18] = pick_b[slot*18 +: 18];
+            end else begin : g_by_hit
+                wire [II*3*18-1:0] cand_a;
+                wire [II*3*18-1:0] cand_b;
+                reg  [17:0]        sel_a;
+                reg  [17:0]        sel_b;
+                integer m;
+
+                for (s = 0; s < II * 3; s = s + 1) begin : g_cand
+                    localparam [15:0]  ENTRY = OP_TABLE[(l*OFFS + offset_of(s / 3, s % 3))*16 +: 16];
+                    localparam integer IA    = src_a(ENTRY[10:0]);
+                    localparam integer IB    = src_b({ENTRY[10:9], ENTRY[7:0]});
+                    assign cand_a[s*18 +: 18] = (ENTRY[5:0] != 6'd0) ? src[IA*18 +: 18] : 18'd0;
+                    assign cand_b[s*18 +: 18] = (ENTRY[5:0] != 6'd0) ? src[IB*18 +: 18] : 18'd0;
+                end
+
+                always @(*) begin
+                    sel_a = 18'd0;
+                    sel_b = 18'd0;
+                    for (m = 0; m < II * 3; m = m + 1) begin
+                        if (hits[m]) begin
+                            sel_a = sel_a | cand_a[m*18 +: 18];
+                            sel_b = sel_b | cand_b[m*18 +: 18];
+                        end
                     end
                 end
+
+                assign u_a[l*18 +: 18] = sel_a;
+                assign u_b[l*18 +: 18] = sel_b;
             end
 
             assign u_load[l] = |hits;
             assign u_clash[l] = (booked[0] & booked[1]) | (booked[0] & booked[2]) | (booked[1] & booked[2]);
-            assign u_a[l*18 +: 18] = sel_a;
-            assign u_b[l*18 +: 18] = sel_b;
         end
     endgenerate
 
@@ -453,16 +596,23 @@ module operand_xbar #(
         endcase
     end
 
-    always @(posedge clk) begin : capture_taps
+    wire capture_clk;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (scan_en),
+        .gclk        (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin : capture_taps
         integer j;
-        if (capture) begin
-            cap_u <= cap_taps;
-            for (j = 0; j < 3; j = j + 1) begin
-                cap_w[34*j +: 17] <= wgt_rdata[40*j+3 +: 17];
-                cap_w[34*j+17 +: 17] <= wgt_rdata[40*j+23 +: 17];
-            end
-            cap_c <= coarse;
+        cap_u <= cap_taps;
+        for (j = 0; j < 3; j = j + 1) begin
+            cap_w[34*j +: 17] <= wgt_rdata[40*j+3 +: 17];
+            cap_w[34*j+17 +: 17] <= wgt_rdata[40*j+23 +: 17];
         end
+        cap_c <= coarse;
     end
 
     // Tap 0 is x' itself when the coarse delay is 0

@@ -613,6 +613,7 @@ module update_seq #(
     ) u_operand_xbar (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .slot       (slot),
         .lane_valid (lane_valid),
         .og         (og),
