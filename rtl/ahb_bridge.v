@@ -3,6 +3,7 @@
 module ahb_bridge (
     input  wire        hclk,
     input  wire        ahb_resetn,
+    input  wire        scan_en,
     input  wire        core_request,
     input  wire        core_write,
     input  wire [9:0]  core_word,
@@ -66,12 +67,19 @@ module ahb_bridge (
     end
 
     // Load the holding registers only while the handshake is idle
-    always @(posedge hclk) begin
-        if (launch) begin
-            held_write <= core_write;
-            held_word <= core_word;
-            held_wdata <= ahb_wdata;
-        end
+    wire held_gclk;
+
+    clock_gate u_held_gate (
+        .clk         (hclk),
+        .enable      (launch),
+        .test_enable (scan_en),
+        .gclk        (held_gclk)
+    );
+
+    always @(posedge held_gclk) begin
+        held_write <= core_write;
+        held_word <= core_word;
+        held_wdata <= ahb_wdata;
     end
 
     assign core_done = request & acknowledge_sync;
@@ -150,10 +158,17 @@ module ahb_bridge (
     // Load the read data only for a performed access, and the error bit
     // only out of reset, so that an answer already in the hclk
     // synchronizer keeps its own data through a core reset.
-    always @(posedge clk) begin
-        if (access_strobe) begin
-            result_rdata <= access_rdata;
-        end
+    wire result_gclk;
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (access_strobe),
+        .test_enable (scan_en),
+        .gclk        (result_gclk)
+    );
+
+    always @(posedge result_gclk) begin
+        result_rdata <= access_rdata;
     end
 
     always @(posedge clk) begin

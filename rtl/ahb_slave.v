@@ -3,6 +3,7 @@
 module ahb_slave (
     input  wire        hclk,
     input  wire        ahb_resetn,
+    input  wire        scan_en,
     input  wire        ahb_sel,
     input  wire [11:0] ahb_addr,
     input  wire [1:0]  ahb_trans,
@@ -77,22 +78,42 @@ module ahb_slave (
     assign core_request = state == WAIT;
 
     // Capture a core access
-    always @(posedge hclk) begin
-        if (accept) begin
-            core_word <= ahb_addr[11:2];
-            core_write <= ahb_write;
-        end
+    wire access_gclk;
+
+    clock_gate u_access_gate (
+        .clk         (hclk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gclk        (access_gclk)
+    );
+
+    always @(posedge access_gclk) begin
+        core_word <= ahb_addr[11:2];
+        core_write <= ahb_write;
     end
 
     // Drive the read data
     wire [31:0] local_value = ahb_addr[2] ? {31'd0, core_ready_sync} : BLOCK_ID;
 
-    always @(posedge hclk or negedge ahb_resetn) begin
+    wire local_load = accept & ~refused & local_read;
+    wire core_load = core_request & core_done & ~core_write;
+    wire rdata_gclk;
+
+    // Open the gate during the reset as well, so that the simulator sees an
+    // edge to load the reset value on even when the reset starts low.
+    clock_gate u_rdata_gate (
+        .clk         (hclk),
+        .enable      (local_load | core_load | ~ahb_resetn),
+        .test_enable (scan_en),
+        .gclk        (rdata_gclk)
+    );
+
+    always @(posedge rdata_gclk or negedge ahb_resetn) begin
         if (!ahb_resetn) begin
             ahb_rdata <= 32'd0;
-        end else if (accept && !refused && local_read) begin
+        end else if (local_load) begin
             ahb_rdata <= local_value;
-        end else if (core_request && core_done && !core_write) begin
+        end else begin
             ahb_rdata <= core_rdata;
         end
     end

@@ -6,6 +6,7 @@ module beam_in #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire [15:0]  beam_ast_i,
     input  wire [15:0]  beam_ast_q,
     input  wire [15:0]  beam_ref_i,
@@ -98,20 +99,38 @@ module beam_in #(
             reg [5:0] age;
             reg [7:0] chan;
 
+            wire load = grant & (next_entry == SLOT);
+            wire chan_gclk;
+
             assign recent_hit[e] = live & (chan == port_chan);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     live <= 1'b0;
                     age <= 6'd0;
-                    chan <= 8'd0;
-                end else if (grant && next_entry == SLOT) begin
+                end else if (load) begin
                     live <= 1'b1;
                     age <= 6'd1;
-                    chan <= port_chan;
                 end else if (live) begin
                     live <= age != 6'd63;
                     age <= age + 6'd1;
+                end
+            end
+
+            // Load the channel through its own gate, which also opens
+            // during the reset for the simulator's sake
+            clock_gate u_chan_gate (
+                .clk         (clk),
+                .enable      (load | ~rst_n),
+                .test_enable (scan_en),
+                .gclk        (chan_gclk)
+            );
+
+            always @(posedge chan_gclk or negedge rst_n) begin
+                if (!rst_n) begin
+                    chan <= 8'd0;
+                end else begin
+                    chan <= port_chan;
                 end
             end
         end

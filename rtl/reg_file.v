@@ -7,6 +7,7 @@ module reg_file #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         access_strobe,
     input  wire         access_write,
     input  wire [9:0]   access_word,
@@ -31,8 +32,8 @@ module reg_file #(
     output reg  [22:0]  cfg_delta,
     output reg  [22:0]  cfg_floor,
     output reg          init_cmd,
-    output reg  [255:0] bypass_mask,
-    output reg  [255:0] freeze_mask
+    output wire [255:0] bypass_mask,
+    output wire [255:0] freeze_mask
 );
 
     reg        sweep_started;
@@ -85,39 +86,85 @@ module reg_file #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_k <= 4'd8;
-            cfg_delta <= 23'h100000;
-            cfg_floor <= 23'h000080;
             init_cmd <= 1'b0;
         end else begin
             if (write && hit_control) begin
                 cfg_k <= k_written;
             end
-            if (write && hit_delta) begin
-                cfg_delta <= access_wdata[22:0];
-            end
-            if (write && hit_floor) begin
-                cfg_floor <= access_wdata[22:0];
-            end
             init_cmd <= write & hit_control & access_wdata[8];
         end
     end
 
-    // Write the channel masks through a decoded word, so that every slice is constant.
-    // A variable part-select on the left was elaborated differently by the sign-off mutant reader.
-    always @(posedge clk or negedge rst_n) begin : write_mask
-        integer word;
+    // Clock the wide words through gates on their writes. Open the gates
+    // during the reset too, because a reset that is already low at time zero
+    // gives the simulator no edge to load the reset values on.
+    wire resetting = ~rst_n;
+    wire delta_gclk;
+    wire floor_gclk;
+
+    clock_gate u_delta_gate (
+        .clk         (clk),
+        .enable      ((write & hit_delta) | resetting),
+        .test_enable (scan_en),
+        .gclk        (delta_gclk)
+    );
+
+    clock_gate u_floor_gate (
+        .clk         (clk),
+        .enable      ((write & hit_floor) | resetting),
+        .test_enable (scan_en),
+        .gclk        (floor_gclk)
+    );
+
+    always @(posedge delta_gclk or negedge rst_n) begin
         if (!rst_n) begin
-            bypass_mask <= 256'd0;
-            freeze_mask <= 256'd0;
-        end else if (write && hit_mask) begin
-            for (word = 0; word < 8; word = word + 1) begin
-                if ({29'd0, access_word[2:0]} == word && access_word[3])
-                    freeze_mask[32*word +: 32] <= access_wdata;
-                if ({29'd0, access_word[2:0]} == word && !access_word[3])
-                    bypass_mask[32*word +: 32] <= access_wdata;
-            end
+            cfg_delta <= 23'h100000;
+        end else begin
+            cfg_delta <= access_wdata[22:0];
         end
     end
+
+    always @(posedge floor_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_floor <= 23'h000080;
+        end else begin
+            cfg_floor <= access_wdata[22:0];
+        end
+    end
+
+    // Write the channel masks, each word of 32 bits through its own gate.
+    // Words 0 to 7 hold the bypass mask, words 8 to 15 the freeze mask.
+    wire [511:0] masks;
+
+    genvar word;
+    generate
+        for (word = 0; word < 16; word = word + 1) begin : mask_word
+            localparam [3:0] INDEX = word;
+
+            wire       gclk;
+            reg [31:0] bits;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((write & hit_mask & (access_word[3:0] == INDEX)) | resetting),
+                .test_enable (scan_en),
+                .gclk        (gclk)
+            );
+
+            always @(posedge gclk or negedge rst_n) begin
+                if (!rst_n) begin
+                    bits <= 32'd0;
+                end else begin
+                    bits <= access_wdata;
+                end
+            end
+
+            assign masks[32*word +: 32] = bits;
+        end
+    endgenerate
+
+    assign bypass_mask = masks[255:0];
+    assign freeze_mask = masks[511:256];
 
     // Count the status events
     always @(posedge clk or negedge rst_n) begin
@@ -143,7 +190,6 @@ module reg_file #(
     wire [31:0] control_value = {28'd0, cfg_k};
     wire [127:0] counters = {neg_alpha, skipped, refused, samples};
     wire [31:0] counter_value = counters[32 * access_word[1:0] +: 32];
-    wire [511:0] masks = {freeze_mask, bypass_mask};
     wire [31:0] mask_value = masks[32 * access_word[3:0] +: 32];
     wire [31:0] commit_value = {31'd0, bank_ready[access_word[3]]};
 

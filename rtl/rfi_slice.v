@@ -87,6 +87,7 @@ module rfi_slice #(
     ) u_beam_in (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .beam_ast_i  (beam_ast_i),
         .beam_ast_q  (beam_ast_q),
         .beam_ref_i  (beam_ref_i),
@@ -352,6 +353,7 @@ module rfi_slice #(
     ahb_slave u_ahb_slave (
         .hclk            (hclk),
         .ahb_resetn      (ahb_resetn),
+        .scan_en         (scan_en),
         .ahb_sel         (ahb_sel),
         .ahb_addr        (ahb_addr),
         .ahb_trans       (ahb_trans),
@@ -374,6 +376,7 @@ module rfi_slice #(
     ahb_bridge u_ahb_bridge (
         .hclk            (hclk),
         .ahb_resetn      (ahb_resetn),
+        .scan_en         (scan_en),
         .core_request    (core_request),
         .core_write      (core_write),
         .core_word       (core_word),
@@ -401,6 +404,7 @@ module rfi_slice #(
     ) u_reg_file (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .access_strobe   (access_strobe),
         .access_write    (access_write),
         .access_word     (access_word),

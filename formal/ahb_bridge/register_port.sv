@@ -33,6 +33,7 @@ module register_port (
 
     ahb_slave u_slave (
         .hclk            (hclk),
+        .scan_en         (1'b0),
         .ahb_resetn      (ahb_resetn),
         .ahb_sel         (ahb_sel),
         .ahb_addr        (ahb_addr),
@@ -59,6 +60,7 @@ module register_port (
     ahb_bridge u_bridge (
 `endif
         .hclk            (hclk),
+        .scan_en         (1'b0),
         .ahb_resetn      (ahb_resetn),
         .core_request    (core_request),
         .core_write      (core_write),

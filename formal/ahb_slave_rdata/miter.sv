@@ -22,6 +22,7 @@ module miter (
     ahb_slave original (
         .hclk            (hclk),
         .ahb_resetn      (ahb_resetn),
+        .scan_en         (1'b0),
         .ahb_sel         (ahb_sel),
         .ahb_addr        (ahb_addr),
         .ahb_trans       (ahb_trans),
@@ -44,6 +45,7 @@ module miter (
     ahb_slave_mutant mutant (
         .hclk            (hclk),
         .ahb_resetn      (ahb_resetn),
+        .scan_en         (1'b0),
         .ahb_sel         (ahb_sel),
         .ahb_addr        (ahb_addr),
         .ahb_trans       (ahb_trans),

@@ -39,6 +39,7 @@ module miter (
     reg_file u_reg_file (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (1'b0),
         .access_strobe   (access_strobe),
         .access_write    (access_write),
         .access_word     (access_word),
@@ -74,6 +75,7 @@ module miter (
     beam_in original (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .beam_ast_i  (beam_ast_i),
         .beam_ast_q  (beam_ast_q),
         .beam_ref_i  (beam_ref_i),
@@ -101,6 +103,7 @@ module miter (
     beam_in_mutant mutant (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .beam_ast_i  (beam_ast_i),
         .beam_ast_q  (beam_ast_q),
         .beam_ref_i  (beam_ref_i),
@@ -148,6 +151,30 @@ module miter (
     wire [5:0] age_original = original.recent[`ENTRY].age;
     wire [5:0] age_mutant = mutant.recent[`ENTRY].age;
     wire stale = live_mutant && !live_original;
+
+    // Step the clock every solver step, and change the inputs only at its rising edge
+    wire         step_first;
+    wire [255:0] was;
+
+    formal_past u_past (
+        .now   ({136'd0, clk, rst_n, beam_ast_i, beam_ast_q, beam_ref_i, beam_ref_q, beam_chan, beam_valid,
+                 beam_sof, access_strobe, access_write, access_word, access_wdata}),
+        .was   (was),
+        .first (step_first)
+    );
+
+    wire clk_was = was[119];
+
+    always @* begin
+        if (step_first) begin
+            assume (!clk);
+        end else begin
+            assume (clk == !clk_was);
+            if (!clk)
+                assume ({rst_n, beam_ast_i, beam_ast_q, beam_ref_i, beam_ref_q, beam_chan, beam_valid,
+                         beam_sof, access_strobe, access_write, access_word, access_wdata} == was[118:0]);
+        end
+    end
 
     always @* begin
         if (first) begin

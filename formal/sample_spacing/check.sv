@@ -39,6 +39,7 @@ module check (
     beam_in u_beam_in (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .beam_ast_i  (beam_ast_i),
         .beam_ast_q  (beam_ast_q),
         .beam_ref_i  (beam_ref_i),
@@ -66,6 +67,7 @@ module check (
     reg_file u_reg_file (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (1'b0),
         .access_strobe   (access_strobe),
         .access_write    (access_write),
         .access_word     (access_word),
