@@ -27,24 +27,6 @@ module reciprocal (
 
     localparam [256*32-1:0] SEED = seed_table(0);
 
-    // Signed Booth row of a
-    function automatic [18:0] booth_row;
-        input [16:0] a;
-        input [2:0]  bits;
-        input        flip;
-        reg   [17:0] mag;
-        reg          neg;
-        begin
-            case (bits)
-                3'b001, 3'b010, 3'b101, 3'b110: mag = {1'b0, a};
-                3'b011, 3'b100:                 mag = {a, 1'b0};
-                default:                        mag = 18'd0;
-            endcase
-            neg = bits[2] ^ flip;
-            booth_row = {neg, mag ^ {18{neg}}};
-        end
-    endfunction
-
     reg  [3:0]  stage;
     reg  [15:0] seed_low;
     reg  [17:0] multiplier;
@@ -99,38 +81,19 @@ module reciprocal (
     // Every seed lies between 2^16 and 2^17, so bit 16 is not stored
     wire [16:0] seed_y0 = {1'b1, seed_low};
 
-    // Form the Booth rows of y0 times the multiplier and the ones that
-    // complete the negative rows. The product is negated while stage[0] is
-    // set, so that the low bits of the sum give -t directly.
-    reg  [18:0]  digits;
-    reg  [18:0]  row;
-    reg  [395:0] rows;
-    reg  [43:0]  fix;
-    integer n;
-    always @(*) begin
-        digits = {multiplier, 1'b0};
-        fix = 44'd0;
-        for (n = 0; n < 9; n = n + 1) begin
-            row = booth_row(seed_y0, digits[2*n +: 3], stage[0]);
-            rows[44*n +: 44] = {{25{row[18]}}, row} << (2 * n);
-            fix[2*n] = row[18];
-        end
-    end
+    // Multiply y0 by the multiplier register, which holds -m in the first
+    // cycle after a start, so that the low bits give -t directly, and dl in
+    // the fourth. The y0 2^25 term completes y0 dl + y0 2^25 there.
+    wire [35:0] product = $signed(multiplier) * $signed({1'b0, seed_y0});
+    wire [43:0] y_total = {{8{product[35]}}, product} + {2'd0, seed_y0, 25'd0};
 
-    // Add the rows and y0 2^25 in one sum. It gives -m y0 + y0 2^25 in the
-    // first cycle after a start and y0 dl + y0 2^25 in the fourth. The
-    // synthesizer's own compressor tree for the sum is smaller than a
-    // hand-built one.
-    wire [43:0] y_total = rows[43:0] + rows[87:44] + rows[131:88] + rows[175:132] + rows[219:176]
-                        + rows[263:220] + rows[307:264] + rows[351:308] + rows[395:352]
-                        + fix + {2'd0, seed_y0, 25'd0};
-
-    // Load m at the start and dl = (2^33 - t) >> 8 one cycle later. 2^33 - t
+    // Load -m at the start, which fits 18 signed bits since m is below 2^17,
+    // and dl = (2^33 - t) >> 8 one cycle later. 2^33 - t
     // fits 26 signed bits, so the low bits of -t give it. The y0 2^25 term
     // adds y0[0] to bit 25 and nothing below, so bit 25 takes it back out.
     always @(posedge clk) begin
         if (start)
-            multiplier <= {1'b0, m_next};
+            multiplier <= 18'd0 - {1'b0, m_next};
         else if (stage[0])
             multiplier <= {y_total[25] ^ seed_y0[0], y_total[24:8]};
     end
