@@ -27,7 +27,7 @@ help:
 	@echo "make signoff   the layout from this checkout to GDS, the sign-off run, the own checks and the views"
 
 # Run the landing checks
-ci: bench signoff-ci xcheck-rtl place check-targets check-targets-selftest equiv signoff-early \
+ci: bench bench-alpha signoff-ci xcheck-rtl place check-targets check-targets-selftest equiv signoff-early \
     layout-checks-selftest xcheck-selftest views-check-selftest reciprocal-sweep reciprocal-sweep-selftest \
     proofs proofs-selftest
 	@echo "ci: all steps passed"

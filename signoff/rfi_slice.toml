@@ -116,3 +116,10 @@ reason = "the clamp of y1 cannot act: y1 depends on v only through the 17-bit ma
 # Power
 [power]
 workload = "test=workload"
+
+# A bench of its own for the negative-alpha decision at k = 15: zero alpha
+# must not count as negative, which no run of the main bench reaches
+[[extra_bench]]
+top = "rfi_slice_alpha_tb"
+files = ["tb/rfi_slice_alpha_tb.sv"]
+plusargs = ["+run=alpha"]

@@ -14,7 +14,7 @@ BENCH_CASES = $(addprefix tests/cases/,$(addsuffix .hex,$(BENCH_TESTS) lanes6))
 BENCH_VERILATOR = verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
                   -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -DFUNCTIONAL --timescale 1ns/1ps
 
-.PHONY: bench bench-lanes6 bench-cases
+.PHONY: bench bench-lanes6 bench-alpha bench-cases
 
 # Regenerate the case files from the model
 bench-cases:
@@ -53,6 +53,19 @@ bench-lanes6: $(BENCH_DIR)/lanes6/Vrfi_slice_lanes6_tb tests/cases/lanes6.hex
 	@$(BENCH_DIR)/lanes6/Vrfi_slice_lanes6_tb +test=lanes6 +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/lanes6/lanes6.log 2>&1; \
 	last=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/lanes6/lanes6.log | tail -n 1); echo "bench-lanes6: $$last"; \
 	[ "$$last" = "BENCH PASS" ] || { grep -m 5 -e MISMATCH -e Error $(BENCH_DIR)/lanes6/lanes6.log; exit 1; }
+
+# The extra bench: zero alpha at k = 15 must not count as negative
+$(BENCH_DIR)/alpha/Vrfi_slice_alpha_tb: tb/rfi_slice_alpha_tb.sv $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)/alpha
+	$(BENCH_VERILATOR) --top-module rfi_slice_alpha_tb -Mdir $(BENCH_DIR)/alpha \
+	  tb/rfi_slice_alpha_tb.sv $(BENCH_RTL) $(BENCH_SRAM_MODELS) $(BENCH_CELL_MODELS) \
+	  > $(BENCH_DIR)/alpha/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/alpha/build.log; exit 1; }
+
+bench-alpha: $(BENCH_DIR)/alpha/Vrfi_slice_alpha_tb
+	@$(BENCH_DIR)/alpha/Vrfi_slice_alpha_tb +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/alpha/alpha.log 2>&1; \
+	grep '^bench:' $(BENCH_DIR)/alpha/alpha.log; \
+	last=$$(grep -v -e '^- ' $(BENCH_DIR)/alpha/alpha.log | tail -n 1); echo "bench-alpha: $$last"; \
+	[ "$$last" = "BENCH PASS" ] || { grep -m 5 'BENCH FAIL' $(BENCH_DIR)/alpha/alpha.log; exit 1; }
 
 # Sweep every mantissa through the reciprocal: the clamp of y1 must never
 # act, which the coverage exclusion of its branches rests on. The self-test
