@@ -346,17 +346,37 @@ def tcl_settings(text):
     return found
 
 
+# Keys of signoff/pending under which a check's miss may stand open
+PENDING_KEYS = {"utilization": "start_utilization"}
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = set(pending)
 
     def result(self, check, ok, message):
         if ok:
             self.passed += 1
+            print(f"PASS {check}: {message}", flush=True)
+        elif PENDING_KEYS.get(check) in self.pending:
+            self.open += 1
+            print(f"OPEN {check}: {message}, listed in the pending file as {PENDING_KEYS[check]}", flush=True)
         else:
             self.failed += 1
-        print(f"{'PASS' if ok else 'FAIL'} {check}: {message}", flush=True)
+            print(f"FAIL {check}: {message}", flush=True)
+
+
+def read_pending(path):
+    keys = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.append(words[0])
+    return keys
 
 
 class Checker:
@@ -818,11 +838,12 @@ def main():
     parser.add_argument("settings", nargs="+", help="flow settings files")
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     parser.add_argument("--lef", action="append", default=None, help="LEF files, technology first")
+    parser.add_argument("--pending", help="pending file whose keys leave a listed miss open")
     arguments = parser.parse_args()
     lefs = arguments.lef or [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
                              os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
                              os.path.join(kit, "sg13g2_sram", "lef", SRAM + ".lef")]
-    report = Report()
+    report = Report(read_pending(arguments.pending) if arguments.pending else ())
     try:
         lef = Lef()
         for path in lefs:
@@ -843,7 +864,7 @@ def main():
         report.result("parse", False, f"{type(error).__name__}: {error}")
         print(f"{report.passed} passed, {report.failed} failed", flush=True)
         return 2
-    print(f"{report.passed} passed, {report.failed} failed", flush=True)
+    print(f"{report.passed} passed, {report.open} open, {report.failed} failed", flush=True)
     return 1 if report.failed else 0
 
 

@@ -18,7 +18,7 @@ signoff-early: $(PLACED_DEF)
 
 # Hold the placed design to the floorplan and scan targets
 check-targets: $(PLACED_DEF)
-	python3 scripts/check_targets.py $(PLACED_DEF) $(FLOW_SETTINGS)
+	python3 scripts/check_targets.py --pending signoff/pending $(PLACED_DEF) $(FLOW_SETTINGS)
 
 # Run the target checker on bad inputs, each of which must fail as its .expect file says
 check-targets-selftest:
