@@ -30,7 +30,7 @@ Module                        Function
 ``rfi_slice``                 Top level, SRAM instances, reset and clock-gate wrappers
 ``beam_in``                   Beam port registers, contract decision, history gap flags
 ``steering``                  Coefficient banks' evaluation, phase, sine and cosine, coarse delay
-``sine_rom``                  Quarter-wave sine table (257 entries)
+``sine_rom``                  Sine and cosine over the first eighth of the wave (129 entries)
 ``lane_array``, ``mult_lane`` ``LANES`` signed 18x18 multipliers, two register stages each
 ``operand_xbar``              Operand selection and pre-adders into the lanes
 ``sum_tree``                  Post-adders, accumulation, rounding and saturation
@@ -343,6 +343,10 @@ to even). With ``q = p[9:8]`` and ``i = p[7:0]``::
     sin = sinv(p)
     cos = sinv((p + 256) mod 1024)
 
+The unit holds ``S[i]`` and ``S[256-i]`` for ``i`` = 0..128 in one table
+and reads an index ``i`` above 128 as ``256-i`` with sine and cosine
+swapped, which gives the same values.
+
 Rotation of the reference sample::
 
     x'_I = sat(round(x_I cos - x_Q sin, 15), 16)
@@ -481,9 +485,11 @@ output path's cycles 2, 3 and 4 count the same way from the sample.
 A granted sample's update starts at the first frame boundary at or after
 the sample's cycle 9, when ``x'`` is ready. Its ``e`` is ready at cycle 19
 and is taken at F + 11, which lies between cycles 20 and 19 + ``II`` for
-every such F. The update reads ``P``, ``W`` and the history at F. The new
-history word is complete at F + 3 and is written at F + ``WH``, and ``W``
-and ``P`` are written at F + ``WC``:
+every such F. The update reads ``P`` and the history at F, and reads
+``P`` and ``W`` again at F + ``WC`` - ``II`` - 2 for its write words,
+which take them from the pin registers one cycle later. The new history
+word is complete at F + 3 and is written at F + ``WH``, and ``W`` and
+``P`` are written at F + ``WC``:
 
 ====== ====== ========== ========== ===========
 LANES  II     ``WH``     ``WC``     Frame slots
@@ -493,9 +499,12 @@ LANES  II     ``WH``     ``WC``     Frame slots
 6      16     4          36         0 and 4
 ====== ====== ========== ========== ===========
 
-Each SRAM is booked on two frame slots, so any three consecutive cycles
-hold one that the output path can use. At 8 lanes the two slots are
-adjacent. At 7 and 6 lanes the adjacent slots that come within F + 36
+The history SRAMs are booked on the two frame slots shown, and the
+weight and matrix SRAMs also on the slot of the second read (9, 7 and 2
+at 8, 7 and 6 lanes). No three consecutive slots are booked, so any
+three consecutive cycles hold one that the output path can use. No
+second read is issued once an ``INIT`` has cancelled its update. At 8
+lanes the two write slots are adjacent. At 7 and 6 lanes the adjacent slots that come within F + 36
 (F + 25 and F + 27, or F + 31 and F + 33) come before the matrix is
 ready, so the write takes the slot shown. A sample that is granted but not
 updated writes its history at F + ``WH`` and its weight word, with the old
@@ -525,14 +534,18 @@ The taps and ``P17`` are copied from the SRAM pin registers at cycle 3
 into registers next to the lanes. At 8 lanes every product takes them
 from these copies, so that no read data crosses the die and the crossbar
 in the same cycle. At 7 and 6 lanes the products of cycle 3 take them
-from the pin registers. The reciprocal takes five cycles: normalization
-with the seed lookup, the low 26 bits of ``m y0`` as two rows, ``dl``,
-``y0 dl`` as two rows, and the final add with its clamp. The division by
-lambda uses two units (three at 6 lanes) of two cycles each, diagonal
-terms first, and the write applies the ceiling rule, saturation and the
-floor as it loads the write data. At 7 and 6 lanes some products take
-``pi17`` or ``k17`` in the cycle that forms it, and at 6 lanes the last
-two quotients go straight into the write data.
+from the pin registers. The reciprocal's result is ready four edges
+after its start. It normalizes and looks the seed up at the start, forms
+``-m y0`` in the next cycle and ``y0 dl`` three cycles later on the same
+multiplier, and clamps the result as it loads it. The division by lambda
+uses two units (three at 6 lanes), diagonal terms first. Each unit reads
+its ``T`` term from its register in the cycle after the start and
+finishes in that cycle. A quotient that finishes at or after the
+ceiling decision replaces its own ``T`` term unless the ceiling rule
+holds, and the others (one at 7 and 8 lanes, three at 6) are held in a
+register of their own. The write applies saturation and the floor as it
+loads the write data. At 7 and 6 lanes some products take ``pi17`` or
+``k17`` in the cycle that forms it.
 
 The modulo reservation tables follow. A cell gives the kind of product
 and its cycle after F (p for ``pi``, a for ``alpha``, g for the gain, t
@@ -762,6 +775,14 @@ The ``clk`` root is the south pin in the spine. Leaf clusters hold at
 most 8 sinks. The SRAM clocks are taken 0.2 ns early, and the registers'
 spread is held within 0.4 ns, for a skew of 0.6 ns or less and an
 insertion delay of 2.7 ns or less.
+
+Clock gates, all ``clock_gate`` wrappers with ``scan_en`` as their test
+enable, stand in front of each lane pair's product stages, each lane's
+operand registers, each SRAM macro and its pin registers, and every bank
+of 8 or more staging register bits that loads in the same cycles (area
+plan A7). A gate in front of a bank with an asynchronous reset also
+opens while that reset is low, so that simulation loads the reset
+values even when the reset starts low.
 
 Test
 ----
