@@ -130,6 +130,7 @@ module rfi_slice #(
     steering u_steering (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .epoch        (epoch),
         .sof_taken    (sof_taken),
         .smp_chan     (smp_chan),

@@ -3,6 +3,7 @@
 module steering (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        epoch,
     input  wire        sof_taken,
     input  wire [7:0]  smp_chan,
@@ -22,8 +23,8 @@ module steering (
 );
 
     // Terms of a bank, 32 bits each: T0, T1, T2, F0, F1, F2
-    reg [191:0] bank0;
-    reg [191:0] bank1;
+    wire [191:0] bank0;
+    wire [191:0] bank1;
 
     reg        epoch_seen;
     reg [31:0] tau;
@@ -40,24 +41,50 @@ module steering (
         end
     end
 
-    // Write and read the coefficients through a decoded index, so that every slice is constant.
-    // A variable part-select here was elaborated differently by the sign-off mutant reader.
-    always @(posedge clk or negedge rst_n) begin : write_coefficient
-        integer term;
-        if (!rst_n) begin
-            bank0 <= 192'd0;
-            bank1 <= 192'd0;
-        end else if (coef_write) begin
-            for (term = 0; term < 6; term = term + 1) begin
-                if ({29'd0, coef_index} == term && coef_bank)
-                    bank1[32*term +: 32] <= coef_wdata;
-                if ({29'd0, coef_index} == term && !coef_bank)
-                    bank0[32*term +: 32] <= coef_wdata;
+    // Clock the coefficient words and the forward differences through gates.
+    // Open the gates during the reset too, because a reset that is already low
+    // at time zero gives the simulator no edge to load the reset values on.
+    wire resetting = ~rst_n;
+
+    // Write each coefficient word through its own gate
+    genvar side;
+    genvar entry;
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : coefficient_bank
+            for (entry = 0; entry < 6; entry = entry + 1) begin : coefficient
+                localparam [0:0] BANK = side;
+                localparam [2:0] INDEX = entry;
+
+                wire       gclk;
+                reg [31:0] word;
+
+                clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      ((coef_write & (coef_index == INDEX) & (coef_bank == BANK)) | resetting),
+                    .test_enable (scan_en),
+                    .gclk        (gclk)
+                );
+
+                always @(posedge gclk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        word <= 32'd0;
+                    end else begin
+                        word <= coef_wdata;
+                    end
+                end
+
+                if (side == 0) begin : low
+                    assign bank0[32*entry +: 32] = word;
+                end else begin : high
+                    assign bank1[32*entry +: 32] = word;
+                end
             end
         end
-    end
+    endgenerate
 
-    // The commit and unused slots read zero
+    // Read through a decoded index, so that every slice is constant. A
+    // variable part-select here was elaborated differently by the sign-off
+    // mutant reader. The commit and unused slots read zero.
     reg [31:0] read_word;
 
     always @(*) begin : read_coefficient
@@ -113,8 +140,18 @@ module steering (
         end
     endgenerate
 
-    // Load or advance the forward differences
-    always @(posedge clk or negedge rst_n) begin
+    // Load or advance the forward differences. A swap comes only with a
+    // start of spectrum, so the start alone opens the gate.
+    wire differences_clk;
+
+    clock_gate u_differences_gate (
+        .clk         (clk),
+        .enable      (sof_taken | resetting),
+        .test_enable (scan_en),
+        .gclk        (differences_clk)
+    );
+
+    always @(posedge differences_clk or negedge rst_n) begin
         if (!rst_n) begin
             tau <= 32'd0;
             delta_tau <= 32'd0;
@@ -125,7 +162,7 @@ module steering (
             delta_tau <= other_t1;
             phi <= other_f0;
             delta_phi <= other_f1;
-        end else if (sof_taken) begin
+        end else begin
             tau <= tau + delta_tau;
             delta_tau <= delta_tau + active_t2;
             phi <= phi + delta_phi;
