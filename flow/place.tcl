@@ -38,13 +38,15 @@ source flow/tie_cells.tcl
 global_connect
 global_placement -density $place_density -timing_driven -incremental
 
-# Buffer the high-fanout nets, scan enable and resets among them. Ports
-# get no blanket buffer, since each is registered next to its pin. The
-# functional constraints hold scan_en at 0, and a net under case analysis
-# keeps all its loads, so the case is lifted for the repair.
+# Buffer every port and the high-fanout nets, scan enable and resets among
+# them. Sign-off wants a buffer between a port and any logic behind it.
+# The functional constraints hold scan_en at 0, a net under case analysis
+# keeps all its loads, and a port under it gets no buffer, so the case is
+# lifted for the repair.
 estimate_parasitics -placement
 set held_ports [get_ports -quiet $held_at_zero]
 unset_case_analysis $held_ports
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 $held_ports
 global_connect
