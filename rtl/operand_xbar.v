@@ -744,10 +744,13 @@ module operand_xbar #(
     // Sources and timing bits that a lane count leaves unused
     wire unused_sources = &{1'b0, src, og[19:16], og[10:7], og[4:2]};
 
-    // Clock a lane pair for the operand, middle and product stages of every issue
+    // Clock a lane pair for the two product stages after every issue. The
+    // pair's gate takes its enable from registers alone, because the issue
+    // decode is too late for the gate. The issue edge itself needs no pulse:
+    // the stages would only take again the values that they hold.
     reg  [LANES-1:0] load_d1;
     reg  [LANES-1:0] load_d2;
-    wire [LANES-1:0] load_any = lane_load | load_d1 | load_d2;
+    wire [LANES-1:0] load_any = load_d1 | load_d2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
