@@ -47,6 +47,10 @@ estimate_parasitics -placement
 set held_ports [get_ports -quiet $held_at_zero]
 unset_case_analysis $held_ports
 buffer_ports -inputs -outputs
+
+# Keep the input buffers, which setup repair would take out where that
+# gains time (it did on rst_n), since sign-off wants them
+set_dont_touch [get_cells -quiet input*]
 repair_design
 set_case_analysis 0 $held_ports
 global_connect
