@@ -147,3 +147,24 @@ read again against the cases above.
   the locked limits name, while the sign-off size check (at most 1.5
   times that after synthesis) passes. The miss stays listed in the
   sign-off pending file.
+
+The area plan for release 1.1 was built with four departures from it,
+each read again against the rows above.
+
+* A5 was built as one table of sine and cosine over the first eighth of
+  the wave, in place of one quarter-wave table read twice. It saves as
+  much (1,195 to 559 cells), and every output of steering stays as it
+  was for every sample, so the invariant that AR-5 asked for is not
+  needed.
+* A1 writes its shared product with the multiply operator, because the
+  equivalence check of the placed netlist gave no answer on the Booth
+  rows within 30 minutes (run r07). It costs about 650 placed cells.
+* A7 leaves the sum tree's T, quotient and filter registers, the
+  reciprocal's stages and the sweep address on their enables. Their
+  gates saved about 550 cells in trials, but the sum tree's gave no
+  answer in the equivalence check, and the formal proofs of 1.0's
+  mutants and the reciprocal's sweep bench read these modules on a
+  single clock.
+* B2 was taken back. The sign-off run on the 1.1 freeze (run r08)
+  failed its electrical check with 197 ports that meet logic with no
+  buffer between them, so every port is buffered again, as in 1.0.

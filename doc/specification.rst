@@ -168,7 +168,9 @@ B2 port buffers  placement                  No blanket buffer on every port. The
 Total                                                                                                -16,680   -17,610
 ================ ========================== ======================================================== ========= =========
 
-The A4 figure comes from a trial synthesis of one lane on its own
+B2 was taken back after the sign-off run on the 1.1 freeze, whose
+electrical check wants a buffer between a port and any logic behind it
+(run r08). The A4 figure comes from a trial synthesis of one lane on its own
 (1,731 cells with 140 flip-flops against 1,621 with 126). The library
 has no flip-flop with an enable, so each of the 5,084 enabled flip-flops
 of release 1.0 takes a multiplexer and its share of the enable's buffer

@@ -141,15 +141,52 @@ for the reason given under the known limits. Before the saturation case
 and the exclusion it reached 899 of 907 lines (99.1%) and 377 of 381
 branches (99.0%).
 
+The figures above were taken on the RTL of release 1.0. The RTL of
+release 1.1 (the specification's area plan) was judged with the same
+locked bench: every change passed the eleven runs and the 6-lane bench,
+and the sign-off run of the 1.1 freeze (run r08) gives the mutant and
+coverage figures of that RTL. Its default draw left one survivor that a
+test can catch, a bit of the lambda constant in ``reciprocal`` stuck at
+0, which counts a zero alpha at k = 15 as negative. No run of the
+locked bench uses k = 15 with a zero reference, so a bench of its own,
+``tb/rfi_slice_alpha_tb.sv`` (``make bench-alpha``, listed under
+``[[extra_bench]]``), fills 16 channels with a zero reference at k = 15,
+checks every cleaned output against the astronomy sample and reads
+``SAMPLES``, ``REFUSED`` and ``NEGALPHA``. It fails with ``NEGALPHA`` at
+32 on that mutant. An extra bench does not count at a release, so the
+release run judges the mutants with the locked bench alone.
+
+The analyses of single mutants below name the 1.0 RTL. Where release 1.1
+rewrote the code (the lanes' operand registers, the sum tree's
+accumulators, the reciprocal) the mutant no longer exists in that form.
+The formal proofs still apply their patches to the current RTL and give
+the same verdicts, with the clock gate wrapper read and ``multiclock``
+on where a gated register lies in the proof.
+
 Checks in the RTL
 -----------------
 
 ``update_seq`` carries an immediate assertion that no lane and no SRAM
-port is booked twice in a cycle. It fails any simulation, the bench's
-included, in which that happens.
+port is booked twice in a cycle, which covers the second read of the
+weight and matrix words, and one that fails if a write-back meets the
+channel of the youngest update between its two reads. ``reciprocal``
+asserts that its starts are at least four cycles apart. Each fails any
+simulation, the bench's included, in which that happens.
 
 Known limits
 ------------
+
+* Release 1.1 was simulated at 6 and 8 lanes in the repository. The
+  7-lane build ran only on cases that the model generated outside it.
+  Equivalence of the placed netlist with its RTL is proved at 8 lanes.
+  The restructured arithmetic (the lane product, the eighth-wave table,
+  the reciprocal) was compared with the 1.0 units on random inputs
+  outside the repository, and the reciprocal also by the sweep of every
+  mantissa and k, which is in CI.
+* A clock gate in front of a bank with an asynchronous reset also opens
+  while that reset is low, because a reset that starts low at time zero
+  gives the simulator no edge on which the bank would take its reset
+  values. In silicon the reset acts without the clock either way.
 
 * The raced cases place a write by the bridge timing that the interface
   description states, not by the core's write strobe. The sign-off bench
