@@ -1,5 +1,29 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``rfi_slice`` is commit e31f560. Its design files are
+those of commit c2bbf31, from whose clean checkout ``make signoff`` gave
+SIGNOFF PASS with every own check passing (run r08), and the release run
+(``signoff run --release``, run r09) gave SIGNOFF PASS on e31f560 with
+30 checks. Its function, ports, schedule, clocks, modes, constraints,
+scan structure and outline are those of release 1.0, and its testbench
+is the locked 1.0 bench. It recovers area by the specification's area
+plan (run r07): 50,531 placed cells against 66,563, setup +0.615 ns,
+hold +0.069 ns, skew 0.371 ns, insertion 1.725 ns, IR drop 0.46%, power
+59.4 mW. The views hand off each mode's constraints per corner as
+written by the timer, with plain port delays, and no file of the
+sign-off tool. ``signoff/pending`` holds ``placed_cells`` (50,531
+against about 33,000) and ``start_utilization`` (44.9% against 52% on
+the outline frozen for 1.0). An extra bench for zero alpha at k = 15
+covers a mutant that the locked bench misses; it does not count at a
+release. What was not run is as for release 1.0 below, except that the
+rtl check now rests on random cycles for 487 of 22,418 compare points.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``rfi_slice`` is commit 6c24d45. Its design files are
 those of commit 23ec1ba, from whose clean checkout ``make signoff`` gave
@@ -8,7 +32,7 @@ SIGNOFF PASS with every own check passing (run r05), and the release run
 30 checks. Later commits change only documents and tests.
 
 Contents
---------
+~~~~~~~~
 
 The release holds the RTL at 8 lanes with its testbench, model and
 cases, the constraints of the ``func`` and ``shift`` modes, the layout
@@ -30,7 +54,7 @@ SPEF, SDC)
 The integration notes tell which view serves which corner and mode.
 
 Figures
--------
+~~~~~~~
 
 =================================== ===================== ==========================
 Target                              Specification         Release 1.0 (r05, r06)
@@ -45,7 +69,7 @@ Placed cells                        about 33,000          66,563
 =================================== ===================== ==========================
 
 Pending
--------
+~~~~~~~
 
 ``signoff/pending`` holds one row, ``placed_cells``: 66,563 placed cells
 against about 33,000 in the requirement, and just above the 66,000
@@ -55,7 +79,7 @@ limit of 8 needs make up the excess (runs r03 and r04). The release
 bars do not judge this row, which is the project's own.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * The SRAMs are black boxes in DRC and LVS, and their timing and power
   rest on the kit's Liberty views, which are abstract models. Figures

@@ -72,7 +72,8 @@ Total                           58,472    43,513    7,911     6,638
 =============================== ========= ========= ========= =========
 
 The routed block went from 66,563 to 49,672 placed cells on the frozen
-outline (commit 09c6e82, ``make gds`` at 8 threads), with setup +0.396
+outline (commit 09c6e82, ``make gds`` at 8 threads; 50,531 in the
+signed-off layout of run r08, with the port buffers back), with setup +0.396
 ns and hold +0.057 ns after the ECO stage, both clocks within their skew
 and insertion targets and the rules report at zero.
 

@@ -16,4 +16,7 @@ r03   c930f72  place        +0.532   0        --       --       --    1,008,554 
 r04   c930f72  eco          +0.644   0        +0.093   0        0     1,053,248    ``r04_ties_and_eco``
 r05   23ec1ba  sign-off     +0.644   0        +0.093   0        0     1,053,248    ``r05_closure_signoff``
 r06   6c24d45  release      +0.644   0        +0.093   0        0     1,053,248    ``r06_release``
+r07   09c6e82  eco          +0.396   0        +0.057   0        0     835,058      ``r07_area_recovery``
+r08   c2bbf31  sign-off     +0.615   0        +0.069   0        0     844,289      ``r08_signoff_1_1``
+r09   e31f560  release      +0.615   0        +0.069   0        0     844,289      ``r09_release_1_1``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
