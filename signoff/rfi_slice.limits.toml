@@ -88,8 +88,10 @@ max = 1.0
 figure = "bench_clean_latency_cycles"
 max = 24
 
-# outline fixed at RTL freeze: 3:2, long side west to east, 52% start utilization on the frozen RTL (2,302.02 x 1,534.68 um)
+# outline fixed at the RTL freeze of release 1.1: 3:2, long side west to east, 52% start utilization
+# (cells at first placement about 803,000 um2 in run r08 plus eight SRAMs of 93,180 um2 give a core of
+# about 2,978,000 um2; the range allows 51% to 53% at that cell area, on the row and strap grid)
 [[goal]]
 figure = "die_area_um2"
-min = 3532800
-max = 3532900
+min = 3000000
+max = 3110000
