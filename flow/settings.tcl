@@ -36,8 +36,8 @@ set clock_layer_count 2
 
 # Floorplan. The outline was fixed at RTL freeze: 3:2, long side west to
 # east, 52% start utilization on the frozen RTL.
-set die_box {0 0 2302.02 1534.68}
-set core_box {10.08 11.34 2291.52 1523.34}
+set die_box {0 0 2143.26 1428.84}
+set core_box {10.08 11.34 2133.12 1417.50}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set macro_master RM_IHPSG13_1P_256x64_c2_bm_bist
