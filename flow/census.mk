@@ -33,3 +33,23 @@ repair-causes: $(CAUSES_DEF)
 fanout-floor: $(CAUSES_NETLIST)
 	$(call check_run,fanout_floor,CAUSES_NETLIST=$(CAUSES_NETLIST) CAUSES_REPORT=$(FANOUT_REPORT) \
 		$(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/fanout_floor.tcl)
+
+# Unit groups of a layout over the floorplan: where each group is placed
+# and how full each part of the core is. Give UNIT_MAP_GRID="COLUMNS ROWS"
+# for a plain grid instead of the regions between the SRAMs.
+UNIT_MAP_DEF ?= $(FLOW_BUILD)/place.def
+UNIT_MAP_REPORT ?= $(FLOW_BUILD)/reports/$(basename $(notdir $(UNIT_MAP_DEF)))_unit_map.rpt
+UNIT_MAP_PICTURE ?= $(UNIT_MAP_REPORT:.rpt=.png)
+UNIT_MAP_GRID ?=
+
+.PHONY: unit-map unit-map-selftest
+
+unit_map_run = openroad -python -no_init -no_splash -exit scripts/unit_map.py \
+	--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --def $(1) --report $(2) --picture $(3) \
+	$(if $(UNIT_MAP_GRID),--grid $(UNIT_MAP_GRID))
+
+unit-map: $(UNIT_MAP_DEF)
+	$(call check_run,unit_map,$(call unit_map_run,$(UNIT_MAP_DEF),$(UNIT_MAP_REPORT),$(UNIT_MAP_PICTURE)))
+
+unit-map-selftest:
+	$(call expect_failure,unit-map,tests/cases/unit_map/bad.def,$(call unit_map_run,tests/cases/unit_map/bad.def,$(CHECK_DIR)/unit_map_bad.rpt,$(CHECK_DIR)/unit_map_bad.png))

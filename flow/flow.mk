@@ -193,7 +193,7 @@ endef
 # Show a check's own lines and keep its whole log
 define check_run
 	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
-	@set -o pipefail; $(2) 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | awk '/^[a-z]+: |^Error/ {print; fflush()}'
+	@set -o pipefail; $(2) 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | awk '/^[a-z_]+: |^Error/ {print; fflush()}'
 endef
 
 rules_report_run = openroad -python -no_init -no_splash -exit scripts/rules_report.py \
