@@ -718,57 +718,215 @@ enable.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, long side west to east, fixed at RTL
-freeze (commit 4bcebdd) from a starting utilization of 52% (standard
-cells and macros over the core, at the first placement). It was derived
-from the frozen RTL as follows:
+Outline
+~~~~~~~
 
-=================================== ================
-Item                                Value
-=================================== ================
-Cells after synthesis               863,433 um2
-Growth of the scan flip-flops       115,294 um2
-Tie cells, one for each tie load    55,557 um2
-Eight SRAMs                         745,444 um2
-Placed area                         1,779,728 um2
-Core at 52%                         3,422,554 um2
-Core, 400 rows of 3.78 um at 3:2    2,281.44 x 1,512.00 um
-Die, 10.08 and 11.34 um margins     2,302.02 x 1,534.68 um
-=================================== ================
+The outline is a 3:2 rectangle, long side west to east, fixed at the
+RTL freeze of release 1.1 (commit dffec54) from a starting utilization
+of 52% (standard cells and macros over the core, at the first
+placement). Release 1.0 and 1.1 used an outline of 2,302.02 x
+1,534.68 um, fixed at the 1.0 freeze, on which the 1.1 RTL starts at
+44.9%. The outline of release 1.2 is derived from the first placement
+of the 1.1 RTL in run r08:
 
-The die and core now stand as fixed figures in the flow settings, so a
-later change in synthesis or tie handling no longer moves them. The
-floorplan stage prints the starting utilization that results on each
-run. Tie cells are now shared among up to eight loads each, so the
-current RTL starts near 50%. The eight SRAMs (784.48 x 118.78 um, pins on the lower
-edge in R0) stand in four rows of two, pin edges facing the horizontal
-center line:
+===================================== ==================================
+Item                                  Value
+===================================== ==================================
+Cells at first placement (run r08)    802,763 um2
+Eight SRAMs                           745,444 um2
+Core at 52%                           2,977,321 um2
+Core height, 372 rows of 3.78 um      1,406.16 um
+Core width, 4,423 tracks of 0.48 um   2,123.04 um
+Core area                             2,985,334 um2 (51.9% at r08)
+Margins west, east, south, north      10.08, 10.14, 11.34, 11.34 um
+Die                                   2,143.26 x 1,428.84 um
+Die area                              3,062,375 um2
+===================================== ==================================
 
-======= =================================== ===========
-Row     West, east                          Orientation
-======= =================================== ===========
-North   ``u_pmat2``, ``u_pmat3``            R0
-2       ``u_pmat0``, ``u_pmat1``            R0
-3       ``u_hist0``, ``u_wgt0``             MX
-South   ``u_hist1``, ``u_wgt1``             MX
-======= =================================== ===========
+With margins of 10.08 um and 11.34 um a 3:2 die has a core width of
+1.5 H + 13.86 um for a core height H. The product of the two equals the
+core at 52% for H = 1,404.2 um, which is rounded up to whole rows. The
+width is the largest whole number of vertical tracks that leaves at
+least 10.08 um on each side. The top straps' pitch of 75.84 um then
+gives 28 straps of each supply across the core. The die and core stand
+as fixed figures in the flow settings, and the target check holds them.
+The first placement of the frozen RTL on this outline uses 51.7% of the
+core (run r11).
 
-West macros are flush with the west core edge and east ones with the
-east edge, so that a spine runs north to south between them. The center
-band between rows 2 and 3 holds the lanes and crossbar, with steering
-and the history interface to the west and the weight interface and
-``clean_out`` to the east. West and east pins are on Metal3, south pins
-on Metal2. The beamlet bus enters and leaves at the height of the center
-band, and its two register stages stand within 100 um of their pins.
+Where the units are placed
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The manufacturability rules are generated from the installed kit by the
-flow: the cells with five or more signal pins get one site of padding on
-each side, every fifth Metal5 track is a keep-out band 0.62 um wide, and
-clock nets above the leaf buffers route on Metal4 and Metal5 only.
+``make unit-map`` labels every placed cell with its unit group (by the
+register names, and by the nearest register for the unnamed logic) and
+counts the cells in each region between the SRAMs. On the outline of
+release 1.1 (run r08), the logic crowded the spine between the west and
+east SRAM columns, and the west and east parts of the center band stood
+at 28% and 16% of their free area against 47% in the spine. The causes
+are the following:
 
-The power grid has Metal1 followpins, horizontal Metal5 straps and
-vertical TopMetal1 straps, which carry the block's supply pins. Metal5
-straps cross the SRAMs' Metal4 supply pins.
+* The lanes, crossbar and sum tree (29,000 cells) read and write all
+  eight SRAMs. The data pins of each SRAM are spread along its whole
+  784 um edge, with the address and enables in the middle, so the
+  barycenter of their nets is the middle of the block.
+* The SRAMs of the north and south rows reach the center band only
+  through their channel and the spine, because Metal2 and Metal4 are
+  blocked over every SRAM and Metal5 is horizontal. Each of them has 139
+  signal nets (64 read data from the pin registers, 64 write data, 8
+  address bits and 3 enables), and all of them leave the channel at
+  its mouth on the spine.
+* The reciprocal and the write side of the sum tree sit at the north
+  end of the spine, between the four P matrix SRAMs.
+* The register file and the bus interface sit at the south end of the
+  spine, at the bus pins. The beam input follows them there rather
+  than its west pins, because its contract check reads the 512 mask
+  bits of the register file.
+* The 130-bit beamlet bus never crosses the SRAMs. Its two register
+  stages are fenced within 100 um of the west and east pins, and the
+  hop between them runs on Metal3 and Metal5 across the center band.
+* The 1.0 outline left 1.0 mm2 of the center band unused, so the
+  placer's density target packed the logic around the barycenter and
+  left the outer parts empty.
+
+Candidates
+~~~~~~~~~~
+
+Five floorplans of the new outline were placed and globally routed from
+the same netlist (run r10). Four keep the rows of the plan and differ in
+the channel height, and one turns rows 2 and 3 back to back:
+
+================================= ======== ======== ======== ======== ========
+Figure at global route            100 um   56 um    48 um    Two      Chosen,
+                                                             bands    64 um
+================================= ======== ======== ======== ======== ========
+Wirelength (m)                    4.99     5.03     4.97     4.96     4.96
+Setup slack, slow corner (ns)     +0.549   +0.528   +0.572   +0.460   +0.468
+Share of the die above 100%       0.5%     0.2%     0.2%     0.4%     0.3%
+Hold delay cells                  1,309    1,190    1,146    1,206    1,124
+Placed cells                      50,332   50,157   49,967   50,672   50,240
+================================= ======== ======== ======== ======== ========
+
+The differences lie within the spread of the placer. The worst paths
+of every candidate are the same two, the steering phase adder and the
+lanes' product stage, which no floorplan shortens. In the two-band
+floorplan every SRAM's pins face one of two logic bands (the P matrix in
+the north band, histories and weights in the south band). It gains
+nothing measurable and would move the west and east pins to two heights
+and turn four SRAMs, which chip integration would have to follow, so it
+was not taken. The channel height is the one figure that the data flow
+decides, as derived below.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The eight SRAMs (784.48 x 118.78 um, pins on the lower edge in R0)
+stand in four rows of two, pin edges facing the horizontal center line.
+West SRAMs are flush with the west core edge and east ones with the
+east edge:
+
+======= =========================== =========== ==============
+Row     West, east                  Orientation y (um)
+======= =========================== =========== ==============
+North   ``u_pmat2``, ``u_pmat3``    R0          1,298.72
+2       ``u_pmat0``, ``u_pmat1``    R0          1,115.94
+3       ``u_hist0``, ``u_wgt0``     MX          194.12
+South   ``u_hist1``, ``u_wgt1``     MX          11.34
+======= =========================== =========== ==============
+
+A channel holds the pin registers of its outer row and carries that
+row's 139 nets of each SRAM to the spine. At the mouth they need
+horizontal tracks on Metal3 (0.42 um pitch) and Metal5 (four tracks in
+five), 4.3 tracks per micron of channel height. Where a TopMetal1 strap
+crosses the channel, each rail of the strap's net has a stack to it,
+which takes one Metal3 track and three Metal5 tracks, so the narrowest
+cross-section of the channel has 3.8 tracks per micron. The channel is
+sized so that the 139 nets fill no more than 60% of that, which gives
+62 um, and is set to 64 um. Channels of 48 and 56 um also routed
+without violation, the first with 16 of 19 Metal3 tracks taken in the
+busiest 8 um of its mouth (run r10). The center band between rows 2
+and 3 is then 803 um tall and the spine between the columns 554 um
+wide.
+
+Each SRAM has a halo of 4.8 um. At each mouth, the corner of the SRAM
+on the spine side has a 30 um square partial blockage (40% density), so
+that the turning nets find free tracks. Each SRAM's read registers are
+fenced into a 24 um strip along its pin edge, so that the 5.2 ns read
+path ends at the pin.
+
+Pins
+~~~~
+
+West pins (beam input and beamlet input, 204 bits) and east pins
+(cleaned output and beamlet output, 172 bits) are on Metal3 in the
+center band, 20 um clear of the SRAM rows. South pins (bus, epoch,
+clocks, resets and scan, 117 bits) are on Metal2 across the spine. The
+north edge has no pins. The beamlet registers are fenced within 100 um
+of their pins.
+
+No other fence or guide is set. The beam input's and the cleaned
+output's port paths keep more than 1.5 ns of slack where the placer
+puts them, and the worst paths of the block lie inside the lanes'
+product stages.
+
+Regions of the placed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first placement of release 1.2 (run r11) fills the center band
+across its width. Free area excludes the SRAMs:
+
+========================== ========== ========== =========================================
+Region                     Free area  Filled     Main groups (cells)
+========================== ========== ========== =========================================
+North channel, spine       31,028     57%        reciprocal 759, sum tree 572
+Rows 1 and 2, spine        131,628    45%        sum tree 2,202, reciprocal 1,825
+Center band, west          642,520    32%        lanes 6,159, sum tree 1,753, crossbar 872
+Center band, spine         453,814    50%        lanes 5,441, sum tree 3,144, crossbar 1,993
+Center band, east          642,520    31%        lanes 4,446, steering 2,664, sum tree 1,756
+Rows 3 and 4, spine        131,628    40%        beam input 1,519, registers and bus 907
+South channel, spine       31,028     41%        beam input 455, registers and bus 207
+Channels beside the SRAMs  175,724    8 to 21%   SRAM read registers, update control, ties
+Whole core                 2,239,890  36%        47,226 cells
+========================== ========== ========== =========================================
+
+Areas are in um2. The picture below shows the groups (``make
+unit-map``, drawn from that placement).
+
+.. image:: unit_map.png
+   :width: 100%
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules are generated from the installed kit by the flow. The 19
+library cells with five or more signal pins get one site of padding on each
+side from the first placement on. Every fifth Metal5 track is a
+keep-out band 0.62 um wide, 681 of them across the full width of the
+die. Clock nets above the leaf buffers route on Metal4 and Metal5 only.
+
+Power grid
+~~~~~~~~~~
+
+The power grid has Metal1 followpins, vertical TopMetal1 straps and
+horizontal Metal5 straps over the SRAMs. TopMetal1 straps are 2.2 um
+wide at a pitch of 75.84 um (158 tracks), VDD and VSS half a pitch
+apart, 28 of each across the new width, the first VDD strap 19.2 um
+from the west core edge and the last VSS strap 18.2 um from the east
+edge. They carry the block's supply pins. Each rail joins each strap of
+its net by a stack, and a stack whose TopVia1 landing would lie within
+0.84 um of a reserved track jogs on Metal2. Over each SRAM, Metal5
+straps 1.2 um wide cross its Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``, the first two joined to ``VDD``),
+alternately VDD and VSS. They lie in every sixth gap of the die's band
+grid (a pitch of 12.6 um), counted from each SRAM's lower edge, so no
+SRAM position can put one into a band, and each SRAM gets nine or ten.
+Arrays of Via4 cuts join them to the pins and TopVia1 to the straps
+above.
+
+The pitch is kept from release 1.1. The same current now flows on 17%
+less free area, so the current on each micron of rail and the drop in
+the rails grow, and the outermost 56 um of the VDD rails in the east
+and the VSS rails in the west are fed from one side. The sign-off run's
+static drop (run r11) stays far inside the 3% limit, and the current
+density within the kit's limits.
 
 Clock tree
 ----------

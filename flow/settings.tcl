@@ -41,7 +41,7 @@ set core_box {10.08 11.34 2133.12 1417.50}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set macro_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set macro_channel 56.0
+set macro_channel 64.0
 set macro_halo 4.8
 set pin_register_depth 24.0
 set corner_blockage_size 30.0
