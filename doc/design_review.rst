@@ -12,7 +12,10 @@ to AR-12 come from the reviews of the area plan for release 1.1 (the
 specification's area plan), by readers who had only the requirements
 and the plan, before its RTL was written. AR-7 to AR-12 concern the
 clock gates of change A7, which were added to the plan after the first
-review.
+review. Rows FR-1 to FR-4 come from the review of the floorplan of
+release 1.2 (the specification's floorplan section), by a reader who
+had only the requirements and that section, before the layout that is
+signed off was built.
 
 ============ ======== ================================================ ================================================ ================================================
 Case         Severity Failing case                                     Fix                                              Covered by
@@ -112,6 +115,27 @@ AR-11        medium   A mask write's decode from the bridge's hclk     The cross
 AR-12        low      The plan said the architecture names A7's        A7 is described as an extension of the required  The specification's area plan.
                       gating; the requirements name gating on lane     clock gating.
                       groups and SRAM enables only.
+FR-1         high     The 0.62 um band around a reserved track leaves  None needed. The band is a routing obstruction   Rules report (no block wire in a band); DRC of
+                      0.01 um to a wire on the next Metal5 track, so   with zero spacing to block wires, and already    the sign-off run r11; the abstract check of
+                      only two tracks in five would be usable and a    holds the chip wire's spacing, so a block wire   ``make views``.
+                      56 um mouth would be 75% full.                   on the next track is 0.22 um from a 0.20 um
+                                                                       wire on the reserved one. The routed 56 um
+                                                                       channel carries 60 Metal5 wires across a mouth
+                                                                       that two tracks in five could not hold.
+FR-2         medium   The channel was sized on the free tracks alone.  The channel is sized at a strap column, where    Run r10 (channels of 48, 56 and 64 um routed);
+                      At a TopMetal1 strap each rail's stack takes     each rail of the strap's net takes one Metal3    route of run r11 without violation.
+                      Metal3 and Metal5 tracks, and the 139 nets of a  and three Metal5 tracks: 3.8 tracks per micron,
+                      56 um channel fill well over 60% of what is      62 um at 60%, set to 64 um.
+                      left there.
+FR-3         low      The section gave ten Metal5 straps over every    The straps are placed in the gaps of the die's   Grid stage check (no Metal5 shape in a band);
+                      SRAM and named only two of its three supply      band grid, so no SRAM position puts one in a     rules report; grid and IR checks of run r11.
+                      pins. The SRAM rows sit at four phases of the    band. The section now gives nine or ten straps
+                      2.1 um band grid.                                and names ``VDDARRAY!``, which joins ``VDD``.
+FR-4         low      The reason for keeping the strap pitch had the   The reason now rests on the sign-off run's       IR check and ``make current-density`` of run
+                      effect backwards: the same current on 17% less   static drop and current density at the new       r11.
+                      free area raises the rail drop, and the last     density. The pitch is kept.
+                      56 um of the VDD rails in the east and the VSS
+                      rails in the west are fed from one side.
 ============ ======== ================================================ ================================================ ================================================
 
 Changes after the review
