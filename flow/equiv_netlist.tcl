@@ -1,8 +1,21 @@
-# Netlist for the equivalence check
+# Netlists for the equivalence check
 
 source flow/settings.tcl
 
-read_db $build_dir/place.odb
+# Read the synthesized netlist, or the placed design
+set stage $::env(EQUIV_STAGE)
+if {$stage eq "synth"} {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+    read_verilog $build_dir/synth.v
+    link_design $design_top
+} else {
+    read_db $build_dir/place.odb
+}
 set block [ord::get_db_block]
 
 # Take off the scan outputs, which the RTL ties low
@@ -14,8 +27,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {$removed != $scan_chain_count} {
-    error "equiv_netlist: removed $removed scan outputs, expected $scan_chain_count"
+    error "equiv_netlist: removed $removed scan outputs from the $stage netlist, expected $scan_chain_count"
 }
-puts "equiv_netlist: $removed scan outputs removed"
+puts "equiv_netlist: $removed scan outputs removed from the $stage netlist"
 
-write_verilog $build_dir/place_equiv.v
+write_verilog $build_dir/${stage}_equiv.v

@@ -146,9 +146,14 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/picture.tcl
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
 		> $(FLOW_BUILD)/logs/final_picture.log 2>&1
 
-# Netlist for the equivalence check, without the scan outputs
+# Netlists for the equivalence check, without the scan outputs
+$(FLOW_BUILD)/synth_equiv.v: export EQUIV_STAGE := synth
+$(FLOW_BUILD)/synth_equiv.v: $(FLOW_BUILD)/synth.v flow/equiv_netlist.tcl
+	$(call pnr_run,flow/equiv_netlist.tcl,equiv_netlist_synth)
+
+$(FLOW_BUILD)/place_equiv.v: export EQUIV_STAGE := place
 $(FLOW_BUILD)/place_equiv.v: $(FLOW_BUILD)/place.odb flow/equiv_netlist.tcl
-	$(call pnr_run,flow/equiv_netlist.tcl,equiv_netlist)
+	$(call pnr_run,flow/equiv_netlist.tcl,equiv_netlist_place)
 
 # Picture of the placed block
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
