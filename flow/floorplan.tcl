@@ -167,7 +167,9 @@ set_io_pin_constraint -pin_names [get_ports $east_pins] -region [format "right:%
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region [format "bottom:%.2f-%.2f" $spine_left $spine_right]
 place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer -exclude top:*
 
-# Keep the beamlet registers near their pins
+# Keep the port registers of the west and east edges near their pins:
+# both beamlet stages, the beam input registers and the cleaned output
+# registers
 proc port_registers {port_pattern direction} {
     set registers {}
     foreach port [get_ports $port_pattern] {
@@ -220,10 +222,10 @@ proc add_region {name x0 y0 x1 y1 members} {
 set beamlet_depth [expr {$beamlet_reach - $core_x0 - $pin_band_margin}]
 set beamlet_bottom [expr {[dict get $row_y third] + $macro_height + $pin_register_depth}]
 set beamlet_top [expr {[dict get $row_y second] - $pin_register_depth}]
-add_region beamlet_west $core_x0 $beamlet_bottom [expr {$core_x0 + $beamlet_depth}] $beamlet_top \
-    [port_registers beamlet_in* in]
-add_region beamlet_east [expr {$core_x1 - $beamlet_depth}] $beamlet_bottom $core_x1 $beamlet_top \
-    [port_registers beamlet_out* out]
+add_region ports_west $core_x0 $beamlet_bottom [expr {$core_x0 + $beamlet_depth}] $beamlet_top \
+    [lsort -unique [concat [port_registers beamlet_in* in] [port_registers beam_* in]]]
+add_region ports_east [expr {$core_x1 - $beamlet_depth}] $beamlet_bottom $core_x1 $beamlet_top \
+    [lsort -unique [concat [port_registers beamlet_out* out] [port_registers clean_* out]]]
 
 # Keep each SRAM's read registers in a strip along its pin edge
 foreach macro $macros {
