@@ -16,7 +16,7 @@ include tb/bench.mk
 include tb/checks.mk
 include signoff/signoff.mk
 
-.PHONY: help ci signoff signoff-run own-checks doc-picture
+.PHONY: help ci signoff signoff-run own-checks doc-picture doc-unit-map
 
 help:
 	@echo "make ci        bench, mutants, flow through placement, equivalence, early sign-off, target checks"
@@ -55,3 +55,7 @@ own-checks: layout-checks scan-shift xcheck check-targets scan-shift-selftest
 doc-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=480 \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/doc_picture.log 2>&1
+
+# Draw the specification's picture of the unit groups from the first placement
+doc-unit-map: $(FLOW_BUILD)/place.def scripts/unit_map.py
+	$(call check_run,unit_map,$(call unit_map_run,$(FLOW_BUILD)/place.def,$(FLOW_BUILD)/reports/place_unit_map.rpt,doc/unit_map.png))

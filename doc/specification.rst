@@ -750,8 +750,8 @@ width is the largest whole number of vertical tracks that leaves at
 least 10.08 um on each side. The top straps' pitch of 75.84 um then
 gives 28 straps of each supply across the core. The die and core stand
 as fixed figures in the flow settings, and the target check holds them.
-The first placement of the frozen RTL on this outline uses 51.7% of the
-core (run r11).
+The first placement of the frozen RTL on this outline uses 51.8% of the
+core (run r12).
 
 Where the units are placed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -859,32 +859,41 @@ West pins (beam input and beamlet input, 204 bits) and east pins
 (cleaned output and beamlet output, 172 bits) are on Metal3 in the
 center band, 20 um clear of the SRAM rows. South pins (bus, epoch,
 clocks, resets and scan, 117 bits) are on Metal2 across the spine. The
-north edge has no pins. The beamlet registers are fenced within 100 um
-of their pins.
+north edge has no pins.
 
-No other fence or guide is set. The beam input's and the cleaned
-output's port paths keep more than 1.5 ns of slack where the placer
-puts them, and the worst paths of the block lie inside the lanes'
-product stages.
+The registers at the west and east pins are fenced into strips 100 um
+deep along the west and east core edges, over the height of the center
+band: both beamlet stages (130 registers at each edge), the beam input
+registers (74) and the cleaned output registers (42). Without the fence
+for the last two, the placer put the cleaned output registers beside
+the filter in the west of the center band, 1.37 mm from their pins,
+and the beam input registers at the south end of the spine, which left
+1.20 ns of the output budget and 2.72 ns of the input budget at the
+slow corner (run r11). With it, 2.51 ns and 3.12 ns are left (run r12),
+and the long wires move into paths of a whole cycle inside the block.
+
+No other fence or guide is set. The worst paths of the block lie in the
+lanes' product stages, the update's operand select and the steering
+phase adder, which no placement region shortens.
 
 Regions of the placed design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first placement of release 1.2 (run r11) fills the center band
+The first placement of release 1.2 (run r12) fills the center band
 across its width. Free area excludes the SRAMs:
 
 ========================== ========== ========== =========================================
 Region                     Free area  Filled     Main groups (cells)
 ========================== ========== ========== =========================================
-North channel, spine       31,028     57%        reciprocal 759, sum tree 572
-Rows 1 and 2, spine        131,628    45%        sum tree 2,202, reciprocal 1,825
-Center band, west          642,520    32%        lanes 6,159, sum tree 1,753, crossbar 872
-Center band, spine         453,814    50%        lanes 5,441, sum tree 3,144, crossbar 1,993
-Center band, east          642,520    31%        lanes 4,446, steering 2,664, sum tree 1,756
-Rows 3 and 4, spine        131,628    40%        beam input 1,519, registers and bus 907
-South channel, spine       31,028     41%        beam input 455, registers and bus 207
-Channels beside the SRAMs  175,724    8 to 21%   SRAM read registers, update control, ties
-Whole core                 2,239,890  36%        47,226 cells
+North channel, spine       35,461     49%        sum tree 698, update control 260
+Rows 1 and 2, spine        131,628    38%        sum tree 2,536, lanes 911
+Center band, west          629,969    35%        lanes 5,221, reciprocal 2,428, sum tree 1,776
+Center band, spine         444,948    48%        lanes 7,035, sum tree 2,048, crossbar 1,608
+Center band, east          629,969    32%        lanes 3,010, steering 2,739, sum tree 2,437
+Rows 3 and 4, spine        131,628    39%        beam input 1,509, registers and bus 926
+South channel, spine       35,461     45%        beam input 596, registers and bus 238
+Channels beside the SRAMs  200,828    10 to 19%  SRAM read registers, update control, ties
+Whole core                 2,239,890  36%        47,566 cells
 ========================== ========== ========== =========================================
 
 Areas are in um2. The picture below shows the groups (``make
@@ -924,9 +933,10 @@ above.
 The pitch is kept from release 1.1. The same current now flows on 17%
 less free area, so the current on each micron of rail and the drop in
 the rails grow, and the outermost 56 um of the VDD rails in the east
-and the VSS rails in the west are fed from one side. The sign-off run's
-static drop (run r11) stays far inside the 3% limit, and the current
-density within the kit's limits.
+and the VSS rails in the west are fed from one side. The sign-off run
+gives a static drop of 0.40% at a beam input register on the west edge,
+against the limit of 3%, and the worst current density is 48% of the
+kit's limit, in a Metal1 VSS rail there (run r12).
 
 Clock tree
 ----------
