@@ -116,4 +116,5 @@ Not done
 --------
 
 The 100 um and two-band floorplans were not detail-routed. The hold and
-``scan_en`` counts of the chosen 64 um floorplan are in run r11.
+``scan_en`` counts of the chosen 64 um floorplan are in runs r11 and
+r12.

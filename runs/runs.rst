@@ -19,4 +19,7 @@ r06   6c24d45  release      +0.644   0        +0.093   0        0     1,053,248 
 r07   09c6e82  eco          +0.396   0        +0.057   0        0     835,058      ``r07_area_recovery``
 r08   c2bbf31  sign-off     +0.615   0        +0.069   0        0     844,289      ``r08_signoff_1_1``
 r09   e31f560  release      +0.615   0        +0.069   0        0     844,289      ``r09_release_1_1``
+r10   69aca45  grt          +0.468   0        --       0        --    839,630      ``r10_floorplan_1_2``
+r11   69aca45  sign-off     +0.546   0        +0.088   0        0     841,758      ``r11_signoff_1_2_first``
+r12   d5fa9e9  sign-off     +0.515   0        +0.074   0        0     841,114      ``r12_signoff_1_2``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================

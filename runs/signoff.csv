@@ -4,17 +4,17 @@ rfi_slice,bench_channels,256
 rfi_slice,bench_clean_latency_cycles,20
 rfi_slice,bench_recovery_samples,6
 rfi_slice,bench_update_cycles,12
-rfi_slice,cell_area_um2,844289
+rfi_slice,cell_area_um2,841114
 rfi_slice,channel_load,0.872727
-rfi_slice,core_area_um2,3.44954e+06
-rfi_slice,die_area_um2,3.53286e+06
+rfi_slice,core_area_um2,2.98533e+06
+rfi_slice,die_area_um2,3.06238e+06
 rfi_slice,excepted_endpoints,4220
 rfi_slice,exceptions,19
-rfi_slice,hold_slack_ns,0.068708
+rfi_slice,hold_slack_ns,0.07402
 rfi_slice,max_delays_ns,7.272
 rfi_slice,period_ns,7.272
-rfi_slice,power_mw,59.3632
-rfi_slice,setup_slack_ns,0.614715
+rfi_slice,power_mw,58.4801
+rfi_slice,setup_slack_ns,0.514809
 rfi_slice,synth_cells,42451
 rfi_slice,timed_endpoints,31738
-rfi_slice,wire_length_um,3.96001e+06
+rfi_slice,wire_length_um,3.92174e+06
