@@ -3,14 +3,43 @@ Integration notes
 
 ``rfi_slice`` is one of four slices on the RFI-mitigation chip. Each
 slice cleans 256 channels of one polarization. The block is a hard macro
-of 2,302.02 x 1,534.68 um on IHP SG13G2, routed on Metal1 to Metal5, with
+of 2,143.26 x 1,428.84 um on IHP SG13G2, routed on Metal1 to Metal5, with
 its supply pins on TopMetal1. This page tells you what the chip must
 provide around a slice, which views you place, route, time and test it
 with, and what the block leaves to you.
 
-Every figure comes from run r05, the sign-off of the design of release
-1.0 (commit 23ec1ba), unless it names another source. Figures given with
-a ``make`` target were measured by that target on the r05 layout.
+Every figure comes from run r12, the sign-off of the design of release
+1.2 (commit d5fa9e9), unless it names another source. Figures given with
+a ``make`` target were measured by that target on the r12 layout.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 has the RTL, ports, registers, clocks, modes, constraints
+and scan structure of release 1.1 on a smaller outline, fixed again at
+52% starting utilization. If you integrated release 1.1, redo the
+following:
+
+* The block's place on the chip. The die is 2,143.26 x 1,428.84 um
+  (3,062,375 um2) in place of 2,302.02 x 1,534.68 um, still 3:2 with the
+  long side west to east.
+* Every pin position. The pin regions moved with the SRAM rows (section
+  Pins). Take the new positions from the abstract.
+* The supply connection. There are 28 TopMetal1 straps of each net in
+  place of 30, at the same pitch and the same offsets from the west core
+  edge, and shorter (section Supplies). Place your TopVia2 arrays again,
+  and redo your static drop with the block's new current.
+* The reserved Metal5 tracks. There are 681 in place of 731, on the
+  same grid from the block's lower edge.
+* Every view (abstract, timing models, SPEF, netlists and the hand-off
+  constraints). The clock latencies and the slack over each port budget
+  changed (section Clocks), so time the chip again against the new
+  models.
+* The scan chains. The eight chains are ordered again by placement, so
+  test patterns for the chip must be generated again (section Test).
+
+The function, the registers, the port budgets, the resets and the clock
+frequencies do not change.
 
 Pins
 ----
@@ -21,10 +50,10 @@ is a minimum-width wire end at the die edge.
 ====== ============================================ ===== ======== ================ ================== =====
 Edge   Ports                                        Pins  Layer    Shape (um)       Span (um)          Pitch
 ====== ============================================ ===== ======== ================ ================== =====
-West   ``beam_*``, ``beamlet_in``                   204   Metal3   0.72 x 0.20      y 369.18 to 753.90 0.84
-East   ``clean_*``, ``beamlet_out``                 172   Metal3   0.72 x 0.20      y 417.06 to 643.86 0.84
+West   ``beam_*``, ``beamlet_in``                   204   Metal3   0.72 x 0.20      y 333.06 to 716.10 0.84
+East   ``clean_*``, ``beamlet_out``                 172   Metal3   0.72 x 0.20      y 336.42 to 853.86 0.84
 South  ``ahb_*``, ``epoch``, ``clk``, ``rst_n``,    117   Metal2   0.20 x 0.72      x 814.56 to        0.96
-       ``hclk``, ``scan_en``, ``test_mode``,                                        1,486.56
+       ``hclk``, ``scan_en``, ``test_mode``,                                        1,324.32
        ``scan_in``, ``scan_out``
 ====== ============================================ ===== ======== ================ ================== =====
 
@@ -33,10 +62,10 @@ floorplan gives each edge a region and the pin placer orders the pins
 inside it by wire length, so the position of a single pin can change
 from one layout to the next. The regions are fixed:
 
-* West and east pins stay between y = 368.90 and 1,165.78 um, the
+* West and east pins stay between y = 332.90 and 1,095.94 um, the
   height of the center band between the second and third SRAM rows, less
   20 um at each end.
-* South pins stay between x = 814.56 and 1,487.04 um, the spine between
+* South pins stay between x = 814.56 and 1,328.64 um, the spine between
   the west and east SRAM columns, less 20 um at each side.
 
 Take the positions from the abstract or from ``rfi_slice_pins.csv`` of
@@ -54,8 +83,8 @@ and ``VSS!`` are joined to ``VDD`` and ``VSS`` inside the block.
 ====== ========= ====== ========= ================= ========= ====================
 Net    Layer     Straps Width     First center (x)  Pitch     Extent (y)
 ====== ========= ====== ========= ================= ========= ====================
-VDD    TopMetal1 30     2.20 um   29.28 um          75.84 um  11.34 to 1,523.34 um
-VSS    TopMetal1 30     2.20 um   67.20 um          75.84 um  11.34 to 1,523.34 um
+VDD    TopMetal1 28     2.20 um   29.28 um          75.84 um  11.34 to 1,417.50 um
+VSS    TopMetal1 28     2.20 um   67.20 um          75.84 um  11.34 to 1,417.50 um
 ====== ========= ====== ========= ================= ========= ====================
 
 The straps are read from the abstract and follow from the fixed core.
@@ -65,11 +94,11 @@ straps east to west across the block and join them to every TopMetal1
 strap that they cross with TopVia2. The block's drop was computed with
 every strap fed as a source, so the chip must feed every strap.
 
-The supply limit is a static drop of 3% per rail. The block uses 0.35%
-of it (4.2 mV), which leaves 2.65% (31.8 mV of 1.20 V) to the chip's grid
+The supply limit is a static drop of 3% per rail. The block uses 0.40%
+of it (4.75 mV), which leaves 2.60% (31.2 mV of 1.20 V) to the chip's grid
 from its supply to the TopMetal1 straps. At the workload the block draws
-87.2 mW at the typical corner, which is 73 mA on each rail at 1.20 V.
-The current density of the block's own grid is 41% of the kit's DC
+58.5 mW at the typical corner, which is 49 mA on each rail at 1.20 V.
+The current density of the block's own grid is 48% of the kit's DC
 limit at most.
 
 Reserved Metal5 tracks
@@ -85,7 +114,7 @@ Property                       Value
 Layer, direction               Metal5, horizontal
 Pitch                          2.10 um (every fifth track of 0.42 um)
 First track                    0.84 um above the block's lower edge
-Count                          731
+Count                          681
 Open band on each track        0.62 um, centered on the track
 Wire on a track                0.20 um, the layer's minimum width
 ============================== =========================================
@@ -121,15 +150,15 @@ pin.
 ========== =============== =========== ======= ====================================
 Clock      Insertion delay Skew        Source  Notes
 ========== =============== =========== ======= ====================================
-``clk``    1.601 ns        0.351 ns    r05     Every sink, SRAM clock pins included
-``clk``    --              0.176 ns    r05     Sign-off, registers only
-``hclk``   0.594 ns        0.045 ns    r05     ``make clock-report``
+``clk``    1.707 ns        0.384 ns    r12     Every sink, SRAM clock pins included
+``clk``    --              0.250 ns    r12     Registers only, ``make clock-report``
+``hclk``   0.596 ns        0.075 ns    r12     ``make clock-report``
 ========== =============== =========== ======= ====================================
 
 The insertion delays are the latest arrival at a sink at the slow
 corner. The SRAM clocks are taken about 0.2 ns ahead of the registers,
 so that read data has time to reach its pin register. The eight SRAM
-clock pins lead the mean register arrival by 0.145 to 0.261 ns (``make
+clock pins lead the mean register arrival by 0.146 to 0.268 ns (``make
 clock-report``). The timing models carry each tree's
 delay as clock-tree arcs, so your tree can balance against the block's
 latency at each corner.
@@ -146,18 +175,18 @@ of ps from the sign-off run's).
 ================================ ======== ============ ============= ========== =========
 Ports                            Clock    Input (ns)   Output (ns)   Setup (ns) Hold (ns)
 ================================ ======== ============ ============= ========== =========
-``beam_*``                       ``clk``  2.6                        2.706      0.100
-``beamlet_in``                   ``clk``  2.9                        3.068      0.069
-``beamlet_out``                  ``clk``               3.3           2.680      0.122
-``clean_*``                      ``clk``               3.6           2.418      0.133
-``epoch``                        ``clk``  3.3                        2.559      0.146
-``ahb_*`` inputs                 ``hclk`` 9.0                        6.824      0.096
-``ahb_*`` outputs                ``hclk``              9.0           8.959      0.191
+``beam_*``                       ``clk``  2.6                        3.116      0.093
+``beamlet_in``                   ``clk``  2.9                        2.834      0.134
+``beamlet_out``                  ``clk``               3.3           2.640      0.094
+``clean_*``                      ``clk``               3.6           2.513      0.087
+``epoch``                        ``clk``  3.3                        2.502      0.157
+``ahb_*`` inputs                 ``hclk`` 9.0                        7.300      0.061
+``ahb_*`` outputs                ``hclk``              9.0           9.293      0.117
 ================================ ======== ============ ============= ========== =========
 
-Over the whole block the sign-off run met setup by 0.644 ns (``func``,
-slow corner) and hold by 0.093 ns (both modes, fast corner, at the
-``beamlet_in`` registers).
+Over the whole block the sign-off run met setup by 0.515 ns (``func``,
+slow corner) and hold by 0.074 ns (both modes, fast corner, at the
+``ahb_addr`` inputs).
 
 The cleaned output of every sample leaves exactly 20 cycles after the
 sample is taken, whether it was filtered or bypassed, so the correlator
@@ -226,13 +255,14 @@ analysis, so their paths are not timed in ``func``.
 ============ ========================= =======================================
 Chain        Length                    Lockup latch
 ============ ========================= =======================================
-0, 1, 2, 4   989 flip-flops each
-3            989 flip-flops            ``scan_lockup_3`` (``sg13g2_dllrq_1``)
-5, 6, 7      988 flip-flops each
+0, 1, 2      830 flip-flops each
+3            830 flip-flops            ``scan_lockup_3`` (``sg13g2_dllrq_1``)
+4, 5         830 flip-flops each
+6, 7         829 flip-flops each
 ============ ========================= =======================================
 
 The lengths come from ``build/flow/reports/scan_chains.rpt`` of ``make
-place``, 7,909 flip-flops in all. Chain 3 holds the ``hclk``
+place``, 6,638 flip-flops in all. Chain 3 holds the ``hclk``
 flip-flops and passes from ``hclk`` to ``clk`` through its lockup latch.
 No other chain crosses a clock domain, and no chain ends on the first
 stage of a synchronizer.

@@ -176,9 +176,15 @@ simulation, the bench's included, in which that happens.
 Known limits
 ------------
 
-* Release 1.1 was simulated at 6 and 8 lanes in the repository. The
+* Releases 1.1 and 1.2 were simulated at 6 and 8 lanes in the repository. The
   7-lane build ran only on cases that the model generated outside it.
-  Equivalence of the placed netlist with its RTL is proved at 8 lanes.
+  Equivalence of the placed netlist with its RTL is proved at 8 lanes,
+  from release 1.2 on in two steps through the synthesized netlist
+  (``make equiv``). The one-step proof on the placed netlist of the 1.2
+  floorplan gave no answer within 30 minutes on 49 bits of a product,
+  because the synthesis hints no longer matched the resized gates. The
+  two steps took 11 s and 1 s, and each was seen to fail on a netlist
+  with one gate changed.
   The restructured arithmetic (the lane product, the eighth-wave table,
   the reciprocal) was compared with the 1.0 units on random inputs
   outside the repository, and the reciprocal also by the sweep of every
