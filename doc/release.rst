@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``rfi_slice`` is commit 856407f. Its design files are
+those of commit d5fa9e9, from whose clean checkout ``make signoff`` gave
+SIGNOFF PASS with every own check passing (run r12), and the release run
+(``signoff run --release``, run r13) gave SIGNOFF PASS on 856407f. It is
+a derivative of release 1.1 with a smaller outline: the RTL, function,
+ports and their edges, clocks, modes, constraints, budgets and scan
+structure are those of 1.1, and its testbench is the locked bench with
+the alpha bench, which the lock now holds too.
+
+The outline is fixed again at the 1.1 RTL freeze, from the cells of its
+first placement (run r08) at 52% starting utilization: 2,143.26 x
+1,428.84 um in place of 2,302.02 x 1,534.68 um, 13% less area. The
+floorplan was designed for it from the placement of 1.1 by unit group
+(specification, Floorplan, and run r10). It keeps the four SRAM rows
+with their pins toward the center line, sizes the channels at 64 um from
+the nets at their mouths and the power stacks that cross them, and
+fences the beam input and cleaned output port registers at their pins
+with the beamlet stages. The design review of the floorplan gave rows
+FR-1 to FR-4.
+
+At the release, the block starts at 51.8% utilization and has 50,361
+placed cells, setup +0.515 ns, hold +0.074 ns, skew 0.384 ns, insertion
+1.707 ns, IR drop 0.40%, current density 48% of the kit's limit and
+power 58.5 mW. ``start_utilization`` left ``signoff/pending``, and
+``placed_cells`` stays there with its best figure. The equivalence of
+the placed netlist with the RTL is now proved in two steps through the
+synthesized netlist, because the single step gave no answer on the new
+layout (run r11). Chip integration must redo the block's place, pins,
+supply straps, reserved tracks, views and scan patterns, as the
+integration notes list. What was not run is as for release 1.0 below.
+
 Release 1.1
 -----------
 

@@ -896,11 +896,23 @@ Channels beside the SRAMs  200,828    10 to 19%  SRAM read registers, update con
 Whole core                 2,239,890  36%        47,566 cells
 ========================== ========== ========== =========================================
 
-Areas are in um2. The picture below shows the groups (``make
-unit-map``, drawn from that placement).
+Areas are in um2. The picture below shows the groups, drawn from that
+placement by ``make doc-unit-map``.
 
 .. image:: unit_map.png
    :width: 100%
+
+Hold cells and the scan enable tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan changes neither much. The routed layout of release 1.2
+has 763 hold cells on SRAM ``A_DIN`` pins (751 in release 1.1) and 1,183
+repair buffers on ``scan_en`` (1,172), by ``make repair-causes`` (run
+r12). The hold cells on ``A_DIN`` make up the SRAM's hold window of
+1.05 ns at the slow corner less the 0.2 ns early clock, which no
+placement of the write-data registers can give. The ``scan_en`` tree
+is set by 6,638 scan flip-flops and the fanout limit of 8, which needs
+at least 830 leaf buffers, and the shorter core does not change it.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -944,7 +956,13 @@ Clock tree
 The ``clk`` root is the south pin in the spine. Leaf clusters hold at
 most 8 sinks. The SRAM clocks are taken 0.2 ns early, and the registers'
 spread is held within 0.4 ns, for a skew of 0.6 ns or less and an
-insertion delay of 2.7 ns or less.
+insertion delay of 2.7 ns or less. Every clock net above the leaf
+buffers is held to Metal4 and Metal5 for the router, so that the trunk
+runs up the spine on Metal4 and across the center band on Metal5. On
+the 1.2 layout that is 310 nets, with no trunk wire on Metal1 to Metal3
+beyond pin access, a skew of 0.384 ns and an insertion delay of 1.707
+ns over all sinks, and SRAM clocks 0.146 to 0.268 ns ahead of the
+registers' mean (run r12).
 
 Clock gates, all ``clock_gate`` wrappers with ``scan_en`` as their test
 enable, stand in front of each lane pair's product stages, each lane's
