@@ -7,7 +7,8 @@ Release 1.2
 Release 1.2 of ``rfi_slice`` is commit 856407f. Its design files are
 those of commit d5fa9e9, from whose clean checkout ``make signoff`` gave
 SIGNOFF PASS with every own check passing (run r12), and the release run
-(``signoff run --release``, run r13) gave SIGNOFF PASS on 856407f. It is
+(``signoff run --release``, run r13) gave SIGNOFF PASS on 856407f with
+30 checks. It is
 a derivative of release 1.1 with a smaller outline: the RTL, function,
 ports and their edges, clocks, modes, constraints, budgets and scan
 structure are those of 1.1, and its testbench is the locked bench with

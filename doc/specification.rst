@@ -857,9 +857,13 @@ Pins
 
 West pins (beam input and beamlet input, 204 bits) and east pins
 (cleaned output and beamlet output, 172 bits) are on Metal3 in the
-center band, 20 um clear of the SRAM rows. South pins (bus, epoch,
-clocks, resets and scan, 117 bits) are on Metal2 across the spine. The
-north edge has no pins.
+center band, 20 um clear of the SRAM rows, because nothing can reach a
+pin beside an SRAM on Metal3. That band is 763 um tall, and the 204 west
+pins need 172 um of it at the 0.84 um pitch that the pin placer keeps,
+so it orders them by wire length within the band. South pins (bus,
+epoch, clocks, resets and scan, 117 bits) are on Metal2 across the
+spine, where the bus interface and the clock roots sit. The north edge
+has no pins.
 
 The registers at the west and east pins are fenced into strips 100 um
 deep along the west and east core edges, over the height of the center
