@@ -769,7 +769,7 @@ are the following:
   784 um edge, with the address and enables in the middle, so the
   barycenter of their nets is the middle of the block.
 * The SRAMs of the north and south rows reach the center band only
-  through their channel and the spine, because Metal2 and Metal4 are
+  through their channel and the spine, because Metal1 to Metal4 are
   blocked over every SRAM and Metal5 is horizontal. Each of them has 139
   signal nets (64 read data from the pin registers, 64 write data, 8
   address bits and 3 enables), and all of them leave the channel at
