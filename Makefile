@@ -29,7 +29,7 @@ help:
 # Run the landing checks
 ci: bench bench-alpha signoff-ci xcheck-rtl place check-targets check-targets-selftest equiv signoff-early \
     layout-checks-selftest xcheck-selftest views-check-selftest reciprocal-sweep reciprocal-sweep-selftest \
-    proofs proofs-selftest
+    proofs proofs-selftest census-selftest unit-map-selftest
 	@echo "ci: all steps passed"
 
 # Run the whole sign-off on the layout rebuilt from this checkout, then
