@@ -9,6 +9,7 @@ THREADS ?= 8
 
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
+include flow/eco1.mk
 include flow/views.mk
 include flow/census.mk
 include formal/formal.mk

@@ -1,0 +1,127 @@
+# First functional ECO on the routed release 1.2: the FLOORED counter
+#
+# The frozen design builds as before in $(FLOW_BUILD). The ECO patches a
+# copy of the sources, synthesizes it with the frozen settings and edits
+# the routed database of the frozen design. Its targets set FLOW_BUILD
+# for themselves only, so that the frozen design's stages, when make
+# builds them on the way, still run in their own folder.
+
+FLOW_BASE := $(FLOW_BUILD)
+ECO1_BUILD := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_BUILD)/src
+ECO1_FLOW := $(ECO1_BUILD)/flow
+ECO1_PATCHES := eco/rtl.patch eco/test.patch
+ECO1_CASES := $(sort $(wildcard eco/tests/cases/*.hex))
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_COPIED = $(RTL_FILES) $(wildcard rtl/*.vh) $(wildcard tb/*.sv) $(wildcard model/*.py) \
+	$(wildcard tests/cases/*.hex) tests/cases/README.rst design.json
+ECO1_CONFIG := signoff/rfi_slice_eco1.toml
+ECO1_SIGNOFF_OUT := $(BUILD)/signoff/rfi_slice_eco1
+ECO1_CHECKS := $(BUILD)/eco1/checks
+
+.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-signoff-ci eco1-signoff-run eco1-own-checks eco1-layout-checks
+.PHONY: eco1-views eco1-bench
+
+eco1-src: $(ECO1_BUILD)/design.json
+eco1-synth: $(ECO1_FLOW)/synth.v
+eco1: $(ECO1_FLOW)/final.odb $(ECO1_FLOW)/final.png
+eco1-gds: $(ECO1_FLOW)/final.gds
+
+# Copy the sources and apply the patches
+$(ECO1_BUILD)/stamps/src.sum: FORCE
+	$(call input_stamp,$(ECO1_COPIED) $(ECO1_PATCHES) $(ECO1_CASES) scripts/eco_design.py)
+
+$(ECO1_BUILD)/design.json: $(ECO1_BUILD)/stamps/src.sum
+	@echo "eco1: patched copy of the sources in $(ECO1_SRC)"
+	@rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	@cp --parents $(ECO1_COPIED) $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+		patch -s -p1 -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
+		echo "eco1: applied $$patch"; done
+	$(if $(ECO1_CASES),@cp $(ECO1_CASES) $(ECO1_SRC)/tests/cases/)
+	@python3 scripts/eco_design.py $(ECO1_SRC) $@
+
+# Synthesize the patched RTL with the frozen settings
+$(ECO1_FLOW)/stamps/synth.sum: $(ECO1_BUILD)/design.json FORCE
+	$(call input_stamp,$(ECO1_RTL) $(wildcard rtl/*.vh) $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl $(KIT_VIEWS),$(LANES))
+
+$(ECO1_FLOW)/synth.v: private export FLOW_BUILD := $(ECO1_FLOW)
+$(ECO1_FLOW)/synth.v: private export RTL_FILES := $(ECO1_RTL)
+$(ECO1_FLOW)/synth.v: $(ECO1_FLOW)/stamps/synth.sum
+	$(synth_run)
+
+# Edit the routed database of the frozen design
+$(ECO1_FLOW)/stamps/eco.sum: FORCE
+	$(call input_stamp,$(FLOW_BASE)/final.def $(ECO1_FLOW)/synth.v $(FLOW_BASE)/reports/scan_chains.rpt \
+		flow/eco1.tcl scripts/eco_cones.py flow/timing.tcl flow/clock_trunks.tcl $(PNR_HOOKS) $(SHIFT_SDC) \
+		flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS) scripts/rules_report.py)
+
+$(ECO1_FLOW)/final.odb: private export FLOW_BUILD := $(ECO1_FLOW)
+$(ECO1_FLOW)/final.odb: private export ECO_BASE := $(FLOW_BASE)
+$(ECO1_FLOW)/final.odb: $(FLOW_BASE)/final.odb $(ECO1_FLOW)/synth.v $(ECO1_FLOW)/stamps/eco.sum
+	@rm -rf $(ECO1_FLOW)/rules
+	@cp -r $(FLOW_BASE)/rules $(ECO1_FLOW)/rules
+	@mkdir -p $(ECO1_FLOW)/reports $(ECO1_FLOW)/logs
+	@set -o pipefail; python3 scripts/eco_cones.py --base $(FLOW_BASE)/final.v --patched $(ECO1_FLOW)/synth.v \
+		--lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) --out $(ECO1_FLOW)/reports/eco1_cones.tcl \
+		| tee $(ECO1_FLOW)/logs/eco1_cones.log
+	$(call pnr_run,flow/eco1.tcl,eco1)
+	$(call check_run,rules_report,$(call rules_report_run,$(ECO1_FLOW)/final.def,$(ECO1_FLOW)/rules/rules.tcl,flow/settings.tcl,$(ECO1_FLOW)/reports/rules_report.rpt))
+
+$(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v: $(ECO1_FLOW)/final.odb ;
+
+$(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.odb flow/gds.py $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS)
+	@echo "eco1: gds (KLayout, log $(ECO1_FLOW)/logs/gds.log)"
+	@set -o pipefail; start=$$(date +%s); \
+		python3 flow/gds.py --def $(ECO1_FLOW)/final.def --top $(DESIGN_TOP) --map $(LAYER_MAP) \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --cells $(CELL_GDS) --cells $(SRAM_GDS) \
+		--out $@ 2>&1 | tee $(ECO1_FLOW)/logs/gds.log; \
+		echo "eco1: gds took $$(( $$(date +%s) - start )) s"
+
+$(ECO1_FLOW)/final.png: $(ECO1_FLOW)/final.odb flow/picture.tcl
+	@echo "eco1: drawing $@"
+	@PICTURE_DEF=$(ECO1_FLOW)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(FINAL_PICTURE_WIDTH) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(ECO1_FLOW)/logs/final_picture.log 2>&1
+
+# Lock, design and bench of the patched copy, for the landing checks
+eco1-signoff-ci: $(ECO1_BUILD)/design.json
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/eco1_ci
+
+eco1-signoff-run: $(ECO1_FLOW)/final.gds
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO1_SIGNOFF_OUT)
+
+# Own checks on the ECO layout. The rules report runs with the ECO stage.
+ECO1_IR := $(ECO1_SIGNOFF_OUT)/ir
+
+eco1-layout-checks: private export FLOW_BUILD := $(ECO1_FLOW)
+eco1-layout-checks: $(ECO1_FLOW)/final.def
+	$(call check_run,rules_report,$(call rules_report_run,$(ECO1_FLOW)/final.def,$(ECO1_FLOW)/rules/rules.tcl,flow/settings.tcl,$(ECO1_FLOW)/reports/rules_report.rpt))
+	$(call check_run,clock_report,$(call clock_report_run,$(ECO1_FLOW)/final.def,$(FUNC_SDC),$(ECO1_FLOW)/reports/clock_report.rpt))
+	$(call check_run,current_density,$(call current_density_run,$(ECO1_FLOW)/final.def,$(ECO1_IR)/VDD.current.csv $(ECO1_IR)/VSS.current.csv,$(ECO1_FLOW)/reports/current_density.rpt))
+
+eco1-own-checks: $(ECO1_FLOW)/final.def $(ECO1_BUILD)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-layout-checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(ECO1_CHECKS) SCAN_NETLIST=$(ECO1_FLOW)/final.v \
+		SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.rpt || status=1; \
+	$(MAKE) --no-print-directory xcheck CHECKS_DIR=$(ECO1_CHECKS) CHECKS_RTL="$(ECO1_RTL)" \
+		XCHECK_NETLIST=$(ECO1_FLOW)/final.v SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.rpt || status=1; \
+	$(MAKE) --no-print-directory check-targets PLACED_DEF=$(ECO1_FLOW)/final.def || status=1; \
+	exit $$status
+
+# Views for the chip from the ECO database
+eco1-views: $(ECO1_FLOW)/final.gds
+	$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO1_FLOW)
+
+# Netlists of the ECO for the equivalence check, without the scan outputs
+$(ECO1_FLOW)/synth_equiv.v: private export FLOW_BUILD := $(ECO1_FLOW)
+$(ECO1_FLOW)/synth_equiv.v: private export EQUIV_STAGE := synth
+$(ECO1_FLOW)/synth_equiv.v: $(ECO1_FLOW)/synth.v flow/equiv_netlist.tcl
+	$(call pnr_run,flow/equiv_netlist.tcl,equiv_netlist_synth)
+
+$(ECO1_FLOW)/final_equiv.v: private export FLOW_BUILD := $(ECO1_FLOW)
+$(ECO1_FLOW)/final_equiv.v: private export EQUIV_STAGE := final
+$(ECO1_FLOW)/final_equiv.v: $(ECO1_FLOW)/final.odb flow/equiv_netlist.tcl
+	$(call pnr_run,flow/equiv_netlist.tcl,equiv_netlist_final)
