@@ -104,6 +104,7 @@ eco1-layout-checks: $(ECO1_FLOW)/final.def
 eco1-own-checks: $(ECO1_FLOW)/final.def $(ECO1_BUILD)/design.json
 	@status=0; \
 	$(MAKE) --no-print-directory eco1-layout-checks || status=1; \
+	$(MAKE) --no-print-directory equiv-eco1-layout || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(ECO1_CHECKS) SCAN_NETLIST=$(ECO1_FLOW)/final.v \
 		SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.rpt || status=1; \
 	$(MAKE) --no-print-directory xcheck CHECKS_DIR=$(ECO1_CHECKS) CHECKS_RTL="$(ECO1_RTL)" \

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 
-# Read the synthesized netlist, or the placed design
+# Read the synthesized netlist, or a placed or routed design
 set stage $::env(EQUIV_STAGE)
 if {$stage eq "synth"} {
     read_lef $tech_lef
@@ -14,7 +14,7 @@ if {$stage eq "synth"} {
     read_verilog $build_dir/synth.v
     link_design $design_top
 } else {
-    read_db $build_dir/place.odb
+    read_db $build_dir/$stage.odb
 }
 set block [ord::get_db_block]
 
