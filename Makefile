@@ -25,26 +25,29 @@ help:
 	@echo "make place     synthesis, floorplan, grid, scan and placement"
 	@echo "make gds       the whole layout flow to the GDS"
 	@echo "make views     the block's views for the chip from the routed layout"
-	@echo "make signoff   the layout from this checkout to GDS, the sign-off run, the own checks and the views"
+	@echo "make eco1      the functional ECO (FLOORED counter) on the routed layout"
+	@echo "make signoff   both layouts from this checkout, the sign-off runs, the own checks and the views"
 
-# Run the landing checks
+# Run the landing checks, the ECO's on its patched copy included
 ci: bench bench-alpha signoff-ci xcheck-rtl place check-targets check-targets-selftest equiv signoff-early \
     layout-checks-selftest xcheck-selftest views-check-selftest reciprocal-sweep reciprocal-sweep-selftest \
-    proofs proofs-selftest census-selftest unit-map-selftest
+    proofs proofs-selftest census-selftest unit-map-selftest eco1-signoff-ci equiv-eco1
 	@echo "ci: all steps passed"
 
-# Run the whole sign-off on the layout rebuilt from this checkout, then
-# build the views. The own checks and the views run even when the sign-off
-# run fails, and any failure fails the target.
+# Rebuild the routed release 1.2 and the ECO on it from this checkout, run
+# the sign-off on both, the own checks on the ECO layout, and build the
+# views from the ECO database. Every step runs even when one before it
+# fails, and any failure fails the target.
 SIGNOFF_OUT := $(BUILD)/signoff/rfi_slice
 SIGNOFF_RECORD ?=
 
-signoff: gds
+signoff: gds eco1-gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: sign-off run, own checks and views passed"; else echo "signoff: failures above"; fi; \
+	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-views || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: sign-off runs, own checks and views passed"; else echo "signoff: failures above"; fi; \
 	exit $$status
 
 signoff-run:
