@@ -26,9 +26,19 @@ set_keep_hierarchy {*}$synth_keep_modules
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $func_sdc
 
-# Build and keep the stages for the equivalence check
+# Build and keep the stages for the equivalence check. An ECO's synthesis
+# builds the operators as the frozen design's run did (SYNTH_LIKE), so that
+# the logic it does not change keeps its structure and stays provable
+# against the routed database.
 file delete -force $build_dir/stages
-synthesize -effort high -stages $build_dir/stages
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort high -stages $build_dir/stages {*}$like
+
+# Keep how the operators were built, for a later ECO's synthesis
+report_choices > $build_dir/reports/synth_choices.rpt
 
 report_results > $build_dir/reports/synth_results.rpt
 report_cell_usage -flat > $build_dir/reports/synth_cells.rpt
