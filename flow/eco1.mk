@@ -42,12 +42,15 @@ $(ECO1_BUILD)/design.json: $(ECO1_BUILD)/stamps/src.sum
 	$(if $(ECO1_CASES),@cp $(ECO1_CASES) $(ECO1_SRC)/tests/cases/)
 	@python3 scripts/eco_design.py $(ECO1_SRC) $@
 
-# Synthesize the patched RTL with the frozen settings
-$(ECO1_FLOW)/stamps/synth.sum: $(ECO1_BUILD)/design.json FORCE
-	$(call input_stamp,$(ECO1_RTL) $(wildcard rtl/*.vh) $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl $(KIT_VIEWS),$(LANES))
+# Synthesize the patched RTL with the frozen settings, its operators built
+# as the frozen design's synthesis built them
+$(ECO1_FLOW)/stamps/synth.sum: $(ECO1_BUILD)/design.json $(FLOW_BASE)/synth.v FORCE
+	$(call input_stamp,$(ECO1_RTL) $(wildcard rtl/*.vh) $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl $(KIT_VIEWS) \
+		$(FLOW_BASE)/reports/synth_choices.rpt,$(LANES))
 
 $(ECO1_FLOW)/synth.v: private export FLOW_BUILD := $(ECO1_FLOW)
 $(ECO1_FLOW)/synth.v: private export RTL_FILES := $(ECO1_RTL)
+$(ECO1_FLOW)/synth.v: private export SYNTH_LIKE := $(FLOW_BASE)/reports/synth_choices.rpt
 $(ECO1_FLOW)/synth.v: $(ECO1_FLOW)/stamps/synth.sum
 	$(synth_run)
 
@@ -109,7 +112,7 @@ eco1-own-checks: $(ECO1_FLOW)/final.def $(ECO1_BUILD)/design.json
 		SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.rpt || status=1; \
 	$(MAKE) --no-print-directory xcheck CHECKS_DIR=$(ECO1_CHECKS) CHECKS_RTL="$(ECO1_RTL)" \
 		XCHECK_NETLIST=$(ECO1_FLOW)/final.v SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.rpt || status=1; \
-	$(MAKE) --no-print-directory check-targets PLACED_DEF=$(ECO1_FLOW)/final.def || status=1; \
+	python3 scripts/check_targets.py --routed --pending signoff/pending $(ECO1_FLOW)/final.def $(FLOW_SETTINGS) || status=1; \
 	exit $$status
 
 # Views for the chip from the ECO database

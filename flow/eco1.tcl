@@ -260,16 +260,24 @@ foreach inst $new_insts {
     dict set position $name [list [expr {[tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
                                   [expr {[tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
 }
+
+# A new register follows its data input alone, so that it sits where its
+# value is formed and the wire after it gets the whole cycle
 set neighbours [dict create]
 dict for {name net} $new_nets {
-    set members [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
+    set members [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [$iterm isOutputSignal]}]
     if {[llength $members] > 2 * $max_fanout} {
         continue
     }
     foreach member $members {
+        lassign $member member_name drives
+        if {$drives && [[[$block findInst $member_name] getMaster] isSequential]} {
+            continue
+        }
         foreach other $members {
-            if {$other ne $member && [dict exists $position $other]} {
-                dict lappend neighbours $member $other
+            set other_name [lindex $other 0]
+            if {$other_name ne $member_name && [dict exists $position $other_name]} {
+                dict lappend neighbours $member_name $other_name
             }
         }
     }
@@ -304,7 +312,9 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 
-# Legalize the new cells with the padding rule, every start cell held
+# Spread the new cells into the free sites by wire length, every start
+# cell held, and legalize them with the padding rule
+set eco_place_density 0.8
 proc hold_start_cells {} {
     set ::locked {}
     foreach inst $::start_insts {
@@ -326,6 +336,7 @@ proc legalize {} {
     global_connect
 }
 hold_start_cells
+global_placement -density $eco_place_density -incremental
 legalize
 free_start_cells
 set spread 0.0
@@ -335,6 +346,19 @@ foreach inst $new_insts {
     set spread [expr {max($spread, (abs($now_x - $x) + abs($now_y - $y)) / double($dbu))}]
 }
 puts [format "eco1: %d new cells legalized, the farthest %.1f um from its planned point" [llength $new_insts] $spread]
+
+# Keep the new registers' clock pins apart, for leaf buffers of their own
+set clock_pins {}
+set data_pins {}
+foreach item $open_pins {
+    set iterm [lindex $item 0]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend clock_pins $iterm
+    } else {
+        lappend data_pins $item
+    }
+}
+set open_pins $data_pins
 
 # Connect each open pin to the nearest copy of its signal that has room
 # for another load: the net itself, the nets behind its buffers, or the
@@ -501,6 +525,126 @@ proc clock_gated {inst} {
 }
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
+# Clock the new registers from leaf buffers of their own. Every leaf net
+# near the counter already carries eight registers, the fanout limit, and
+# a far leaf breaks the clock pins' slew limit. Groups of at most eight
+# close registers each get a buffer on a net of the level above the leaves
+# that has room, so that their clock arrives as their neighbours' does.
+proc split_group {pins} {
+    if {[llength $pins] <= $::max_fanout} {
+        set xs [lmap iterm $pins {lindex [inst_centre [$iterm getInst]] 0}]
+        set ys [lmap iterm $pins {lindex [inst_centre [$iterm getInst]] 1}]
+        set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                              [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        if {$extent <= $::clock_group_extent * $::dbu || [llength $pins] == 1} {
+            return [list $pins]
+        }
+    }
+    set xs [lmap iterm $pins {lindex [inst_centre [$iterm getInst]] 0}]
+    set ys [lmap iterm $pins {lindex [inst_centre [$iterm getInst]] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -command [list compare_axis $axis] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
+}
+proc compare_axis {axis a b} {
+    return [expr {[lindex [inst_centre [$a getInst]] $axis] - [lindex [inst_centre [$b getInst]] $axis]}]
+}
+set clock_group_extent 120.0
+set groups [split_group $clock_pins]
+
+# Find the nets one level above the leaves of the free-running clk
+proc leaf_driver {inst} {
+    if {[[$inst getMaster] getName] ni $::clock_buffers} {
+        return 0
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isOutputSignal] && [[$load getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+            return [expr {[clock_port $load] eq $::capture_clock_port && ![clock_gated $load]}]
+        }
+    }
+    return 0
+}
+proc tree_depth {net} {
+    set depth 0
+    while {[llength [$net getBTerms]] == 0 && $depth < 32} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set next [[$iterm getInst] findITerm A]
+            }
+        }
+        if {$next eq "NULL" || [$next getNet] eq "NULL"} {
+            return -1
+        }
+        set net [$next getNet]
+        incr depth
+    }
+    return $depth
+}
+set parent_nets {}
+set depth_count [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [leaf_driver [$iterm getInst]]} {
+            set depth [tree_depth $net]
+            lappend parent_nets [list $net $depth]
+            dict incr depth_count $depth
+            break
+        }
+    }
+}
+
+# Hang the new leaves at the depth where most leaves hang, so that their
+# clock arrives about when the rest of the tree's does
+set usual_depth [lindex [lsort -integer -index 1 -decreasing [lmap {depth count} $depth_count {list $depth $count}]] 0 0]
+puts "eco1: nets above the leaves by depth in the tree: [lsort -integer -stride 2 $depth_count], new leaves at depth $usual_depth"
+set parent_nets [lmap entry $parent_nets {expr {[lindex $entry 1] == $usual_depth ? [lindex $entry 0] : [continue]}}]
+
+set buffer_index 0
+foreach group $groups {
+    set xs [lmap iterm $group {lindex [inst_centre [$iterm getInst]] 0}]
+    set ys [lmap iterm $group {lindex [inst_centre [$iterm getInst]] 1}]
+    set buffer [new_inst [expr {[llength $group] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] eco1_clock_leaf_$buffer_index]
+    set leaf_net [new_net eco1_net_clock_leaf_$buffer_index]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm X] connect $leaf_net
+    foreach iterm $group {
+        $iterm connect $leaf_net
+    }
+    set width [[$buffer getMaster] getWidth]
+    $buffer setOrient R0
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2)}] \
+                        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    set best NULL
+    foreach net $parent_nets {
+        if {[load_count $net] >= $max_fanout} {
+            continue
+        }
+        set length [distance $buffer $net]
+        if {$best eq "NULL" || $length < $best_length} {
+            set best $net
+            set best_length $length
+        }
+    }
+    if {$best eq "NULL"} {
+        error "eco1: no net above the clock leaves has room for another leaf buffer"
+    }
+    [$buffer findITerm A] connect $best
+    puts [format "eco1: clock leaf %d drives %d new registers from %s, %.1f um away" \
+        $buffer_index [llength $group] [$best getName] [expr {$best_length / double($dbu)}]]
+    incr buffer_index
+}
+hold_start_cells
+legalize
+free_start_cells
+
 # Read the chains, each from its scan input
 set chains [dict create]
 set report [open $base_dir/reports/scan_chains.rpt]
@@ -629,32 +773,51 @@ puts "eco1: [llength $rerouted] nets routed"
 extract_parasitics -for_timing
 report_stage eco1_patch
 
-# Repair what the patch broke, every start cell held in size and place.
-# The SRAM inputs' extra hold margin of the flow stays off: the patch
-# reaches no SRAM, and the routed release's own SRAM inputs lie inside it,
-# so that the repair would otherwise rework paths the patch never touched.
-set pins_before_repair [net_pins]
-set cells_before_repair [llength [$block getInsts]]
-global_route -start_incremental
-hold_start_cells
-foreach inst $start_insts {
-    $inst setDoNotTouch 1
-}
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-legalize
-foreach inst $start_insts {
-    $inst setDoNotTouch 0
-}
-free_start_cells
-set repaired [expr {[llength [$block getInsts]] - $cells_before_repair}]
-set rerouted_repair [route_changes $pins_before_repair $build_dir/reports/eco1_drc.rpt]
-puts "eco1: repair added $repaired cells and routed [llength $rerouted_repair] nets"
-foreach net $rerouted_repair {
-    if {$net ni $rerouted} {
-        lappend rerouted $net
+# Repair what the patch broke, every start cell held in size and place,
+# and route and extract again, until no path fails or three rounds are
+# done. The SRAM inputs' extra hold margin of the flow stays off: the
+# patch reaches no SRAM, and the routed release's own SRAM inputs lie
+# inside that margin, so that the repair would otherwise rework paths that
+# the patch never touched.
+proc worst_slacks {} {
+    set setup 1e9
+    set hold 1e9
+    foreach scene {slow fast shift_slow shift_fast} {
+        set setup [expr {min($setup, [sta::worst_slack -max -scene $scene])}]
+        set hold [expr {min($hold, [sta::worst_slack -min -scene $scene])}]
     }
+    return [list $setup $hold]
+}
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [worst_slacks] worst_setup worst_hold
+    if {$worst_setup >= 0 && $worst_hold >= 0} {
+        break
+    }
+    set pins_before_repair [net_pins]
+    set cells_before_repair [llength [$block getInsts]]
+    global_route -start_incremental
+    hold_start_cells
+    foreach inst $start_insts {
+        $inst setDoNotTouch 1
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    legalize
+    foreach inst $start_insts {
+        $inst setDoNotTouch 0
+    }
+    free_start_cells
+    set repaired [expr {[llength [$block getInsts]] - $cells_before_repair}]
+    set rerouted_repair [route_changes $pins_before_repair $build_dir/reports/eco1_drc.rpt]
+    puts "eco1: repair round $round added $repaired cells and routed [llength $rerouted_repair] nets"
+    foreach net $rerouted_repair {
+        if {$net ni $rerouted} {
+            lappend rerouted $net
+        }
+    }
+    extract_parasitics -for_timing
+    report_stage eco1_repair$round
 }
 
 # Cure any antenna that the new wires make

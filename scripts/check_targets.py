@@ -355,7 +355,12 @@ class Report:
         self.passed = 0
         self.failed = 0
         self.open = 0
+        self.skipped = 0
         self.pending = set(pending)
+
+    def skip(self, check, message):
+        self.skipped += 1
+        print(f"SKIP {check}: {message}", flush=True)
 
     def result(self, check, ok, message):
         if ok:
@@ -381,6 +386,7 @@ def read_pending(path):
 
 class Checker:
     def __init__(self, design, lef, settings, report):
+        self.routed = False
         self.design = design
         self.lef = lef
         self.settings = settings
@@ -546,6 +552,10 @@ class Checker:
     # Check the reserved Metal5 bands
     def reserved_bands(self):
         layer = TOP_SIGNAL_LAYER
+        if self.routed:
+            self.report.skip("keepouts", f"the reserved {layer} bands are blockages of the placed design only; "
+                             "on a routed layout the rules report checks them")
+            return
         if self.lef.directions.get(layer) != "HORIZONTAL":
             raise ParseError(f"{layer} is not horizontal in the technology LEF")
         pitch = self.lef.pitches[layer][-1]
@@ -839,6 +849,7 @@ def main():
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     parser.add_argument("--lef", action="append", default=None, help="LEF files, technology first")
     parser.add_argument("--pending", help="pending file whose keys leave a listed miss open")
+    parser.add_argument("--routed", action="store_true", help="the DEF is a routed layout, not the placed design")
     arguments = parser.parse_args()
     lefs = arguments.lef or [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
                              os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
@@ -857,6 +868,7 @@ def main():
         print(f"reading {arguments.def_file}", flush=True)
         design = Def(arguments.def_file)
         checker = Checker(design, lef, settings, report)
+        checker.routed = arguments.routed
         for check in (checker.utilization, checker.outline, checker.macro_rows, checker.macro_keepouts,
                       checker.pin_sides, checker.scan_chains, checker.flow_settings, checker.routing_layers):
             check()
@@ -864,7 +876,7 @@ def main():
         report.result("parse", False, f"{type(error).__name__}: {error}")
         print(f"{report.passed} passed, {report.failed} failed", flush=True)
         return 2
-    print(f"{report.passed} passed, {report.open} open, {report.failed} failed", flush=True)
+    print(f"{report.passed} passed, {report.open} open, {report.failed} failed, {report.skipped} skipped", flush=True)
     return 1 if report.failed else 0
 
 
