@@ -179,6 +179,8 @@ Offset  Name          Access Reset        Contents
 0x038   ``SKIPPED``   R      0            Swap requests skipped because the bank was not
                                           ready
 0x03C   ``NEGALPHA``  R      0            Updates stopped by a negative alpha
+0x040   ``FLOORED``   R      0            Updates whose matrix write-back raised a
+                                          diagonal term to ``FLOOR`` (from release 1.3)
 0x100   ``B0_T0``     RW     0            Bank 0 delay, constant term
 0x104   ``B0_T1``     RW     0            Bank 0 delay, first difference
 0x108   ``B0_T2``     RW     0            Bank 0 delay, second difference
@@ -199,6 +201,27 @@ ERROR, like every other core access then.
 
 ``DELTA`` and ``FLOOR`` are unsigned, so every diagonal term of P lies
 in 0 to 2^23 - 1.
+
+``FLOORED`` counts the updates whose matrix write-back raised at least
+one diagonal term of P to ``FLOOR``, that is, a term that was below
+``FLOOR`` after the division by lambda and the saturation (the
+specification, RLS update). An update counts once, however many of its
+three diagonal terms were raised, and a term equal to ``FLOOR`` is not
+raised. These write no floored matrix and are not counted:
+
+* an update stopped by a negative alpha, which writes ``DELTA`` times the
+  identity and counts in ``NEGALPHA``;
+* an update cancelled by ``INIT`` before its write-back;
+* a sample that is not updated: refused, bypassed, frozen, or with an
+  effective fill below 4;
+* the initialization sweep.
+
+A write-back counts at the ``clk`` edge at which its matrix word is
+written to the SRAM, one cycle after the write-back cycle. That is the
+edge at which ``NEGALPHA`` counts an update stopped by a negative alpha.
+A read performed at edge ``W`` returns the count of the write-backs
+counted at ``W - 1`` and before. In release 1.2 and earlier, 0x040 is
+unmapped.
 
 A bypassed channel still stores its history and fill count. A frozen
 channel is filtered but its weights and matrix are not updated. The
@@ -227,14 +250,19 @@ finished:
 
 * samples are not granted, ``epoch`` and ``beam_sof`` are ignored while
   ``rst_n`` is 0, and the east outputs are 0 while ``rst_n`` is 0;
-* the core registers take their reset values, the counters are cleared,
-  bank 0 is active and neither bank is ready;
+* the core registers take their reset values, the counters (``FLOORED``
+  with them) are cleared, bank 0 is active and neither bank is ready;
 * every AHB transfer that needs the core gets ERROR and is not
   performed. The ``hclk`` side sees the core reset through a two-stage
   synchronizer. A core transfer still waiting when it does completes with
   ERROR. One that the core answered in the last three ``hclk`` cycles
   before that completes with its normal response, although the reset
   then clears what it wrote.
+
+A core transfer whose address phase falls in the first ``hclk`` cycle
+after ``rst_n`` rises, a read of ``FLOORED`` or another counter among
+them, therefore gets ERROR. ``FLOORED`` reads 0 after the sweep until
+the first write-back that it counts.
 
 Samples taken during the sweep are refused (flagged, not counted as
 gaps). ``BRIDGE.core_ready`` rises when the sweep has finished. The sweep

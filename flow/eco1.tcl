@@ -205,6 +205,11 @@ dict for {name net} $new_nets {
     }
 }
 
+proc gap {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
 proc inst_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -528,31 +533,34 @@ set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 # Clock the new registers from leaf buffers of their own. Every leaf net
 # near the counter already carries eight registers, the fanout limit, and
 # a far leaf breaks the clock pins' slew limit. Groups of at most eight
-# close registers each get a buffer on a net of the level above the leaves
+# close registers, each grown from the one farthest out, get a buffer on a net of the level above the leaves
 # that has room, so that their clock arrives as their neighbours' does.
-proc split_group {pins} {
-    if {[llength $pins] <= $::max_fanout} {
-        set xs [lmap iterm $pins {lindex [inst_centre [$iterm getInst]] 0}]
-        set ys [lmap iterm $pins {lindex [inst_centre [$iterm getInst]] 1}]
-        set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-                              [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-        if {$extent <= $::clock_group_extent * $::dbu || [llength $pins] == 1} {
-            return [list $pins]
+proc clock_groups {pins} {
+    set groups {}
+    set left $pins
+    while {[llength $left] > 0} {
+        set xs [lmap iterm $left {lindex [inst_centre [$iterm getInst]] 0}]
+        set ys [lmap iterm $left {lindex [inst_centre [$iterm getInst]] 1}]
+        set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set seed [lindex [lsort -integer -decreasing -index 0 [lmap iterm $left {
+            list [gap [inst_centre [$iterm getInst]] $middle] $iterm
+        }]] 0 1]
+        set near [lsort -integer -index 0 [lmap iterm $left {
+            list [gap [inst_centre [$iterm getInst]] [inst_centre [$seed getInst]]] $iterm
+        }]]
+        set group {}
+        foreach entry $near {
+            if {[llength $group] < $::max_fanout && [lindex $entry 0] <= $::clock_group_extent * $::dbu} {
+                lappend group [lindex $entry 1]
+            }
         }
+        lappend groups $group
+        set left [lmap iterm $left {expr {$iterm in $group ? [continue] : $iterm}}]
     }
-    set xs [lmap iterm $pins {lindex [inst_centre [$iterm getInst]] 0}]
-    set ys [lmap iterm $pins {lindex [inst_centre [$iterm getInst]] 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -command [list compare_axis $axis] $pins]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
+    return $groups
 }
-proc compare_axis {axis a b} {
-    return [expr {[lindex [inst_centre [$a getInst]] $axis] - [lindex [inst_centre [$b getInst]] $axis]}]
-}
-set clock_group_extent 120.0
-set groups [split_group $clock_pins]
+set clock_group_extent 160.0
+set groups [clock_groups $clock_pins]
 
 # Find the nets one level above the leaves of the free-running clk
 proc leaf_driver {inst} {
@@ -657,11 +665,6 @@ proc flop_count {members} {
 }
 proc centre {name} {
     return [inst_centre [find_inst $name]]
-}
-proc gap {a b} {
-    lassign $a ax ay
-    lassign $b bx by
-    return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
 # Find the cheapest place for a new clk register in a chain: between two
@@ -774,8 +777,8 @@ extract_parasitics -for_timing
 report_stage eco1_patch
 
 # Repair what the patch broke, every start cell held in size and place,
-# and route and extract again, until no path fails or three rounds are
-# done. The SRAM inputs' extra hold margin of the flow stays off: the
+# and route and extract again, until every path keeps the flow's setup
+# margin and no hold fails, or three rounds are done. The SRAM inputs' extra hold margin of the flow stays off: the
 # patch reaches no SRAM, and the routed release's own SRAM inputs lie
 # inside that margin, so that the repair would otherwise rework paths that
 # the patch never touched.
@@ -788,9 +791,14 @@ proc worst_slacks {} {
     }
     return [list $setup $hold]
 }
+# The new paths are repaired to 0.4 ns, twice the flow's margin: on the
+# comparator's long wires the sign-off's maximum-RC corner read 0.24 ns
+# less than the flow's extraction. Every start path keeps at least that
+# slack, so the repair still reaches the new paths alone.
+set eco_setup_margin 0.4
 for {set round 1} {$round <= 3} {incr round} {
     lassign [worst_slacks] worst_setup worst_hold
-    if {$worst_setup >= 0 && $worst_hold >= 0} {
+    if {$worst_setup >= $setup_margin && $worst_hold >= 0} {
         break
     }
     set pins_before_repair [net_pins]
@@ -801,7 +809,7 @@ for {set round 1} {$round <= 3} {incr round} {
         $inst setDoNotTouch 1
     }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $hold_margin
     legalize
     foreach inst $start_insts {

@@ -12,14 +12,14 @@ synth = "$flow_build/synth.v"
 def = "$flow_build/final.def"
 gds = "$flow_build/final.gds"
 
-# What the ECO leaves as the routed release 1.2 has it. The 33 new
-# registers join the clock tree's leaf nets, which adds sinks to the tree
-# and changes nothing else in it.
+# What the ECO leaves as the routed release 1.2 has it. The clock tree
+# gains leaf buffers for the 33 new registers, hung from nets one level
+# above the leaves, and nothing else in it changes.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_reg_file.floored*", "u_update_seq.floor_event$_DFF_PN0_"]
-reason = "the FLOORED counter's 32 registers and the floor event register are new sinks of the clock tree's leaf nets; every other cell of the tree keeps its place and sinks"
+except = ["u_reg_file.floored*", "u_update_seq.floor_event$_DFF_PN0_", "eco1_clock_leaf_*"]
+reason = "the FLOORED counter's 32 registers and the floor event register are new sinks of the tree, and eco1_clock_leaf_* are the new leaf buffers that drive them; every start cell of the tree keeps its place and sinks"
 
 # Modes
 [[mode]]
