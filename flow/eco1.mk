@@ -115,9 +115,15 @@ eco1-own-checks: $(ECO1_FLOW)/final.def $(ECO1_BUILD)/design.json
 	python3 scripts/check_targets.py --routed --pending signoff/pending $(ECO1_FLOW)/final.def $(FLOW_SETTINGS) || status=1; \
 	exit $$status
 
-# Views for the chip from the ECO database
+# Views for the chip from the ECO database. The abstract and the pin list
+# must equal those of release 1.2, since the chip keeps them.
 eco1-views: $(ECO1_FLOW)/final.gds
 	$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO1_FLOW)
+	@$(MAKE) --no-print-directory $(FLOW_BASE)/views/rfi_slice.lef
+	@for view in rfi_slice.lef rfi_slice_pins.csv; do \
+		if cmp -s $(FLOW_BASE)/views/$$view $(ECO1_FLOW)/views/$$view; then \
+			echo "eco1-views: $$view equals release 1.2's"; \
+		else echo "eco1-views: FAIL $$view differs from release 1.2's"; exit 1; fi; done
 
 # Netlists of the ECO for the equivalence check, without the scan outputs
 $(ECO1_FLOW)/synth_equiv.v: private export FLOW_BUILD := $(ECO1_FLOW)
