@@ -20,7 +20,7 @@ ECO1_SIGNOFF_OUT := $(BUILD)/signoff/rfi_slice_eco1
 ECO1_CHECKS := $(BUILD)/eco1/checks
 
 .PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-signoff-ci eco1-signoff-run eco1-own-checks eco1-layout-checks
-.PHONY: eco1-views eco1-bench
+.PHONY: eco1-views eco1-cases
 
 eco1-src: $(ECO1_BUILD)/design.json
 eco1-synth: $(ECO1_FLOW)/synth.v
@@ -87,6 +87,17 @@ $(ECO1_FLOW)/final.png: $(ECO1_FLOW)/final.odb flow/picture.tcl
 	@PICTURE_DEF=$(ECO1_FLOW)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(FINAL_PICTURE_WIDTH) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
 		> $(ECO1_FLOW)/logs/final_picture.log 2>&1
+
+# Regenerate the cases that the test patch and eco/tests/cases hold, with
+# the patched model in a scratch copy, and hold them to the committed ones
+eco1-cases: $(ECO1_BUILD)/design.json
+	@rm -rf $(ECO1_BUILD)/cases && cp -r $(ECO1_SRC) $(ECO1_BUILD)/cases
+	@cd $(ECO1_BUILD)/cases && python3 model/gen_cases.py floor registers > ../cases.log 2>&1 \
+		|| { cat ../cases.log; exit 1; }
+	@for case in floor registers; do \
+		if cmp -s $(ECO1_BUILD)/cases/tests/cases/$$case.hex $(ECO1_SRC)/tests/cases/$$case.hex; then \
+			echo "eco1-cases: $$case.hex as the patched model writes it"; \
+		else echo "eco1-cases: FAIL $$case.hex differs from what the patched model writes"; exit 1; fi; done
 
 # Lock, design and bench of the patched copy, for the landing checks
 eco1-signoff-ci: $(ECO1_BUILD)/design.json
