@@ -35,6 +35,22 @@ proc name_stem {name} {
     return ""
 }
 
+# A functional ECO copies cones of the patched netlist under their
+# synthesis names behind eco<N>_cell_, adds its read path patch as
+# eco<N>_read_ and its leaf buffers as eco<N>_clock_leaf_
+proc eco_name {name} {
+    if {[regexp {^eco\d+_cell_(.+)$} $name -> copied]} {
+        return [list "" $copied]
+    }
+    if {[regexp {^eco\d+_read_} $name]} {
+        return [list logic $name]
+    }
+    if {[regexp {^eco\d+_clock_leaf_\d+$} $name]} {
+        return [list clock $name]
+    }
+    return [list "" $name]
+}
+
 # Synthesis names its own cells _N_ and keeps the RTL path in the others
 proc synthesis_name {name} {
     return [expr {[regexp {^_\d+_$} $name] || [string first . $name] >= 0}]
@@ -140,9 +156,9 @@ proc classify {inst} {
     global stem_kinds fill_cells clock_nets edge_triggered
     set master [$inst getMaster]
     set trait [master_traits $master]
-    set name [$inst getName]
+    lassign [eco_name [$inst getName]] eco_kind name
     set stem [name_stem $name]
-    set named_kind [expr {[dict exists $stem_kinds $stem] ? [dict get $stem_kinds $stem] : ""}]
+    set named_kind [expr {[dict exists $stem_kinds $stem] ? [dict get $stem_kinds $stem] : $eco_kind}]
     set class [dict get $trait class]
 
     if {[dict get $trait block]} {
