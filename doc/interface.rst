@@ -234,8 +234,8 @@ An ``INIT`` written at edge ``W`` takes effect at edge ``W + 1``. A
 sample taken at ``W`` is still granted and leaves as usual, but it
 updates nothing. Samples taken from ``W + 1`` on are refused until the
 sweep has finished. Updates still waiting or in flight are cancelled as
-the specification describes, so ``NEGALPHA`` counts only an update
-whose write-back came before the command took effect.
+the specification describes, so ``NEGALPHA`` and ``FLOORED`` count only
+an update whose write-back came before the command took effect.
 
 Resets
 ------
@@ -299,6 +299,8 @@ Sample against ``INIT`` written at edge ``W``    Granted up to ``W`` (without an
                                                  in-flight updates are cancelled.
 Update write-back against an output-path read    The update owns two fixed frame cycles. The output
 of the same SRAM                                 path reads in the first free cycle of three.
+Read of ``NEGALPHA`` or ``FLOORED`` at edge      The count includes a write-back whose SRAM write came at
+``W`` against a write-back                       ``W - 1`` or earlier.
 AHB access during a core reset or a sweep        ERROR, not performed.
 AHB access during a fabric reset                 Not taken.
 Mask write at edge ``W`` against a sample of     A sample taken at ``W`` or later uses the new mask, one

@@ -163,6 +163,79 @@ The formal proofs still apply their patches to the current RTL and give
 the same verdicts, with the clock gate wrapper read and ``multiclock``
 on where a gated register lies in the proof.
 
+The ECO of release 1.3
+----------------------
+
+The ECO's testbench is the locked bench with the patch of
+``eco/test.patch``, built and run on the patched copy of the sources
+(``make eco1-src``). The patch adds a plusarg ``+cases=DIR`` for the
+folder of the case files, because the copy lives under ``build/``, and
+prints ``FIGURE floored_updates N`` at the end of a passing ``floor``
+run, where ``N`` is the last ``FLOORED`` value read over AHB. The model
+counts floored updates and reads them at 0x040, and the case generator
+writes the new ``floor`` case (``eco/tests/cases/floor.hex``) and a
+``registers`` case in which 0x040 is a read-only register (0x044 takes
+its place among the unmapped addresses). Every other case is unchanged
+byte for byte. ``make eco1-cases`` regenerates both cases with the
+patched model and holds them to the committed ones.
+
+The locked ``registers`` case reads 0x040 as unmapped and expects ERROR.
+On the patched RTL it fails at that read alone (line 148 of the case,
+``AHB read at 0x040: OKAY, expected ERROR``), as the new register map
+requires. The ECO's bench therefore runs the regenerated case. The other
+ten runs of the locked bench run unchanged and pass.
+
+================ ================================================================ ======================
+Run              What it shows                                                    Cases covered
+================ ================================================================ ======================
+``floor``        ``FLOOR`` between reference levels that jump by factors of ten,  ``FLOORED``
+                 so that updates raise each single diagonal term, each pair, all
+                 three or none, and one keeps a term equal to ``FLOOR``. A
+                 frozen and a bypassed channel, ``FLOORED`` read every four
+                 rounds and once while samples flow, writes to it refused, the
+                 count taken past 2^11. ``DELTA`` below ``FLOOR`` up to negative
+                 alphas. ``INIT`` at ``W`` raced against floored updates. A core
+                 reset with a floored update in flight, ``FLOORED`` read in the
+                 first ``hclk`` cycle after it (ERROR), then 0 after the sweep
+================ ================================================================ ======================
+
+Every read of ``FLOORED`` is checked exactly against the model (77
+reads). In the first part 352 of 552 updates raise a term (term 0, 1 or
+2 alone 59, 51 and 52 times, two terms 41, 46 and 34 times, all three 69
+times), one keeps a term equal to ``FLOOR`` and is not counted, and 21
+samples of the frozen and bypassed channels would have floored without
+their masks. The count then passes 2^11 (2,180), so bits 0 to 11 of the
+counter are each read set. All four negative-alpha updates of the run
+had their three terms below ``FLOOR``, so counting a stopped update fails
+the run. Of 16 floored updates raced against ``INIT``, the 2 written back
+at ``W + 1`` are counted and the 14 cancelled ones are not. The run
+prints ``FIGURE floored_updates 22``, which the ECO's limits hold to at
+least 1 (``bench_floored_updates``). It fails at its first read of
+``FLOORED`` on the RTL of release 1.2, in Verilator and in the four-state
+simulator, and so does the regenerated ``registers`` case. The 12 runs
+take 2.95 s in the sign-off bench check. The alpha bench and the 6-lane
+bench pass on the patched RTL.
+
+Eight changes of the ECO's own lines, applied by hand, were each caught
+by the ``floor`` run: the negative-alpha term left out of
+``floor_event``, the write-back term left out, each of the three floor
+flags never set, the counter's reset lost, 0x040 writable, and negative
+alphas counted. Mutants and coverage run on the patched RTL in the ECO's
+sign-off: the default draw catches 29 of 30 over all modules (28 with
+the main bench alone, one only by the alpha bench) and 20 of 20 in
+control logic, and coverage reaches 841 of 841 lines and 331 of 331
+branches. The default draw places no mutant in the changed lines. Draws
+with seeds 1 to 4 did: ``floored[10]`` stuck at 0 survived a first
+version of the ``floor`` case, which stopped at a count of 373, and the
+count phase past 2^11 now catches it.
+
+The ECO's netlists are proved in two steps: the patched RTL against its
+synthesized netlist (``make equiv-eco1``, in CI) and that netlist
+against the netlist of the ECO database (``make equiv-eco1-layout``, in
+``make signoff``). The second step is the proof of the hand patch of the
+read path. The sign-off's own ``equiv`` and ``rtl`` checks compare the
+same pairs.
+
 Checks in the RTL
 -----------------
 
@@ -193,6 +266,23 @@ Known limits
   while that reset is low, because a reset that starts low at time zero
   gives the simulator no edge on which the bank would take its reset
   values. In silicon the reset acts without the clock either way.
+
+* Bits 12 to 31 of ``FLOORED`` are never seen set in a test: bit 12
+  needs 4,096 floored updates and bit 26 at least 805 million cycles, and
+  the counter cannot be preset. A mutant that holds one of them at 0
+  (seed 3, ``floored[26]``) survives. A mutant of the saturation constant
+  ``24'h800000`` in ``sum_tree`` (seed 2) changes no output, because a
+  saturated diagonal term is negative either way and so below any
+  ``FLOOR``. This is argued, not proved.
+* The edge at which a ``FLOORED`` count becomes visible to a read (the
+  interface description, Registers) is read from the RTL. No read of the
+  ``floor`` run lands within two cycles of a write-back, so simulation
+  does not pin that edge.
+* A mutant of the bridge drawn with seed 3 (``!core_request`` stuck at 0
+  in the request's release) passes every run when applied by hand. A
+  request that a fabric reset cut is acknowledged soon after, while
+  ``core_ready`` stays 0 for the sweep, so that no later transfer sees
+  it. This is argued, not proved, and the mutant lies outside the ECO.
 
 * The raced cases place a write by the bridge timing that the interface
   description states, not by the core's write strobe. The sign-off bench
