@@ -35,16 +35,19 @@ ci: bench bench-alpha signoff-ci xcheck-rtl place check-targets check-targets-se
 	@echo "ci: all steps passed"
 
 # Rebuild the routed release 1.2 and the ECO on it from this checkout, run
-# the sign-off on both, the own checks on the ECO layout, and build the
-# views from the ECO database. Every step runs even when one before it
+# the sign-off on both side by side, the own checks on the ECO layout, and
+# build the views from the ECO database. Every step runs even when one before it
 # fails, and any failure fails the target.
 SIGNOFF_OUT := $(BUILD)/signoff/rfi_slice
 SIGNOFF_RECORD ?=
 
 signoff: gds eco1-gds
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
+	@status=0; mkdir -p $(BUILD)/signoff; \
+	echo "signoff: both sign-off runs side by side, logs in $(BUILD)/signoff/rfi_slice.log and rfi_slice_eco1.log"; \
+	$(MAKE) --no-print-directory signoff-run > $(BUILD)/signoff/rfi_slice.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco1-signoff-run > $(BUILD)/signoff/rfi_slice_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	grep -h -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(BUILD)/signoff/rfi_slice.log $(BUILD)/signoff/rfi_slice_eco1.log; \
 	$(MAKE) --no-print-directory -k eco1-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-views || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: sign-off runs, own checks and views passed"; else echo "signoff: failures above"; fi; \

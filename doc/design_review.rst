@@ -192,3 +192,16 @@ each read again against the rows above.
 * B2 was taken back. The sign-off run on the 1.1 freeze (run r08)
   failed its electrical check with 197 ports that meet logic with no
   buffer between them, so every port is buffered again, as in 1.0.
+
+The functional ECO of release 1.3 (the specification, Functional ECO of
+release 1.3) adds the ``FLOORED`` counter. Its function changes nothing
+beyond the register file and the event path: ``sum_tree`` gains three
+floor flags taken from the floor comparison it already made,
+``update_seq`` gains one register beside ``neg_alpha_event``, and
+``reg_file`` gains the counter and word 0x010, which was unmapped. In the
+layout the read path of that word is patched in front of the bridge's
+held read data and error bit, the 33 new registers join the scan chains
+within their 2% balance, and six new leaf buffers clock them from nets
+one level above the existing leaves. No plan, budget or interface of the
+reviewed design changes, so the ECO has no row of its own. The faults
+met in building it are in run r14.

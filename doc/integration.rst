@@ -8,9 +8,43 @@ its supply pins on TopMetal1. This page tells you what the chip must
 provide around a slice, which views you place, route, time and test it
 with, and what the block leaves to you.
 
-Every figure comes from run r12, the sign-off of the design of release
-1.2 (commit d5fa9e9), unless it names another source. Figures given with
-a ``make`` target were measured by that target on the r12 layout.
+Release 1.3 is release 1.2 with the ``FLOORED`` counter added by a
+functional ECO on its routed database. Figures that the ECO changes
+come from run r15, its sign-off, and the section below lists them.
+Every other figure comes from run r12, the sign-off of the design of
+release 1.2 (commit d5fa9e9), unless it names another source. Figures
+given with a ``make`` target were measured by that target on the r12
+layout.
+
+Changes from release 1.2
+------------------------
+
+The ECO adds 33 registers, the logic of the counter, of the floor event
+and of its read, and six clock leaf buffers to the routed layout of
+release 1.2. No start cell moved, changed size or was removed, and the
+die, the pins and their order are as they were, which the sign-off's
+frozen check holds. If you integrated release 1.2, redo the following:
+
+* The register map. ``FLOORED`` is a read-only register at 0x040, which
+  was unmapped and gave ERROR (the interface description, Registers).
+  Software that read 0x040 to provoke an ERROR now reads the counter.
+* The timing views. Take the Liberty, SPEF and SDC of every corner and
+  mode from the ECO database (``build/eco1/flow/views``). The port
+  slacks in the sections below are those of release 1.2. Run r15 met
+  every port budget again, and ``make views`` timed the ECO's constraint
+  files against them.
+* The netlists, for timing, simulation and LVS, and the GDS.
+* The scan patterns. The chains are now 830, 830, 830, 834, 844, 845,
+  829 and 829 flip-flops long (6,671 in all), still within 2%. The new
+  registers sit in chains 3, 4 and 5 between registers of the
+  free-running ``clk``, and chain 3 keeps its one lockup latch.
+* The power and drop budget, for the block's new power at the workload
+  (section Supplies gives the figures of release 1.2).
+
+The abstract and the pin list are unchanged: ``make signoff`` writes
+both from the ECO database and compares them with those of release 1.2,
+and run r15 found them equal byte for byte. You keep the block's place,
+pins, supply straps and reserved tracks.
 
 Changes from release 1.1
 ------------------------
@@ -262,7 +296,9 @@ Chain        Length                    Lockup latch
 ============ ========================= =======================================
 
 The lengths come from ``build/flow/reports/scan_chains.rpt`` of ``make
-place``, 6,638 flip-flops in all. Chain 3 holds the ``hclk``
+place``, 6,638 flip-flops in all, and hold for release 1.2. Release 1.3
+adds 33 flip-flops to chains 3, 4 and 5 (section Changes from release
+1.2), as ``build/eco1/flow/reports/scan_chains.rpt`` lists. Chain 3 holds the ``hclk``
 flip-flops and passes from ``hclk`` to ``clk`` through its lockup latch.
 No other chain crosses a clock domain, and no chain ends on the first
 stage of a synchronizer.
@@ -322,7 +358,10 @@ File                        View                                               C
 =========================== ================================================== ===================
 
 Besides the views you receive the routed database (``final.def``), the
-GDS and the rules report (``build/flow/reports/rules_report.rpt``).
+GDS and the rules report (``build/flow/reports/rules_report.rpt``). For
+release 1.3, ``make signoff`` writes the views from the ECO database
+into ``build/eco1/flow/views``, and the database, GDS and rules report
+are those in ``build/eco1/flow``.
 
 ==================================== ================================================
 Target                               What it does
