@@ -338,6 +338,20 @@ index 72f9b5f..341c7bd 100644
        $finish;
      end
      $display("case %s: %0d commands, clk period %0.3f ns", test, words - 2, period_ns);
+diff --git a/tb/xcheck_tb.sv b/tb/xcheck_tb.sv
+index 857ae99..2ae1732 100644
+--- a/tb/xcheck_tb.sv
++++ b/tb/xcheck_tb.sv
+@@ -316,7 +316,8 @@ module xcheck_tb;
+     expect_read(12'h018, 32'h0010_0000, 1'b0);
+     expect_write(12'h200, 32'h0000_0004, 1'b0);
+     expect_read(12'h200, 32'h0000_0004, 1'b0);
+-    expect_read(12'h040, 32'h0000_0000, 1'b1);
++    expect_read(12'h040, 32'h0000_0000, 1'b0);
++    expect_read(12'h044, 32'h0000_0000, 1'b1);
+     expect_write(12'h000, 32'h0000_0000, 1'b1);
+ 
+     // Samples, then their outputs
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 index a770bc0..a5befb8 100644
 --- a/tests/cases/README.rst

@@ -20,7 +20,7 @@ ECO1_SIGNOFF_OUT := $(BUILD)/signoff/rfi_slice_eco1
 ECO1_CHECKS := $(BUILD)/eco1/checks
 
 .PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-signoff-ci eco1-signoff-run eco1-own-checks eco1-layout-checks
-.PHONY: eco1-views eco1-cases eco1-doc-picture
+.PHONY: eco1-views eco1-cases eco1-doc-picture eco1-xcheck
 
 eco1-src: $(ECO1_BUILD)/design.json
 eco1-synth: $(ECO1_FLOW)/synth.v
@@ -115,14 +115,28 @@ eco1-layout-checks: $(ECO1_FLOW)/final.def
 	$(call check_run,clock_report,$(call clock_report_run,$(ECO1_FLOW)/final.def,$(FUNC_SDC),$(ECO1_FLOW)/reports/clock_report.rpt))
 	$(call check_run,current_density,$(call current_density_run,$(ECO1_FLOW)/final.def,$(ECO1_IR)/VDD.current.csv $(ECO1_IR)/VSS.current.csv,$(ECO1_FLOW)/reports/current_density.rpt))
 
+# Unknown outputs after reset, with the patched copy's four-state bench,
+# which reads 0x040 as FLOORED, on the patched RTL and the ECO netlist
+$(ECO1_CHECKS)/xcheck_rtl.f: $(ECO1_BUILD)/design.json
+	@mkdir -p $(@D)
+	@echo $(ECO1_SRC)/tb/xcheck_tb.sv $(ECO1_RTL) $(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
+
+$(ECO1_CHECKS)/xcheck_netlist.f: $(ECO1_BUILD)/design.json
+	@mkdir -p $(@D)
+	@echo $(ECO1_SRC)/tb/xcheck_tb.sv $(ECO1_CHECKS)/xcheck/netlist.v $(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
+
+eco1-xcheck: $(ECO1_CHECKS)/xcheck_rtl.f $(ECO1_CHECKS)/xcheck_netlist.f $(ECO1_FLOW)/final.v
+	$(call checks_run,xcheck,$(ECO1_CHECKS)/xcheck/rtl.log,$(call checks_sim,$(ECO1_CHECKS)/xcheck_rtl.f,xcheck_tb,),XCHECK PASS)
+	$(call checks_snapshot,$(ECO1_FLOW)/final.v,$(ECO1_FLOW)/reports/scan_chains.rpt,xcheck,$(ECO1_CHECKS)/xcheck)
+	$(call checks_run,xcheck,$(ECO1_CHECKS)/xcheck/netlist.log,$(call checks_sim,$(ECO1_CHECKS)/xcheck_netlist.f,xcheck_tb,$(CHECKS_SIM_NETLIST) +flush=$$($(call checks_longest,$(ECO1_CHECKS)/xcheck/scan_chains.rpt))),XCHECK PASS)
+
 eco1-own-checks: $(ECO1_FLOW)/final.def $(ECO1_BUILD)/design.json
 	@status=0; \
 	$(MAKE) --no-print-directory eco1-layout-checks || status=1; \
 	$(MAKE) --no-print-directory equiv-eco1-layout || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(ECO1_CHECKS) SCAN_NETLIST=$(ECO1_FLOW)/final.v \
 		SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.rpt || status=1; \
-	$(MAKE) --no-print-directory xcheck CHECKS_DIR=$(ECO1_CHECKS) CHECKS_RTL="$(ECO1_RTL)" \
-		XCHECK_NETLIST=$(ECO1_FLOW)/final.v SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.rpt || status=1; \
+	$(MAKE) --no-print-directory eco1-xcheck || status=1; \
 	python3 scripts/check_targets.py --routed --pending signoff/pending $(ECO1_FLOW)/final.def $(FLOW_SETTINGS) || status=1; \
 	exit $$status
 
