@@ -183,7 +183,12 @@ The locked ``registers`` case reads 0x040 as unmapped and expects ERROR.
 On the patched RTL it fails at that read alone (line 148 of the case,
 ``AHB read at 0x040: OKAY, expected ERROR``), as the new register map
 requires. The ECO's bench therefore runs the regenerated case. The other
-ten runs of the locked bench run unchanged and pass.
+ten runs of the locked bench run unchanged and pass. The four-state
+check of unknown outputs (``tb/xcheck_tb.sv``) also read 0x040 as
+unmapped and failed on the patched RTL, so the test patch makes it read
+``FLOORED`` there (0 after the sweep) and take 0x044 as its unmapped
+address. ``make eco1-xcheck`` runs the patched bench on the patched RTL
+and on the ECO's netlist.
 
 ================ ================================================================ ======================
 Run              What it shows                                                    Cases covered
