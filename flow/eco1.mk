@@ -20,7 +20,7 @@ ECO1_SIGNOFF_OUT := $(BUILD)/signoff/rfi_slice_eco1
 ECO1_CHECKS := $(BUILD)/eco1/checks
 
 .PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-signoff-ci eco1-signoff-run eco1-own-checks eco1-layout-checks
-.PHONY: eco1-views eco1-cases eco1-doc-picture eco1-xcheck
+.PHONY: eco1-views eco1-cases eco1-doc-picture eco1-xcheck eco1-paths
 
 eco1-src: $(ECO1_BUILD)/design.json
 eco1-synth: $(ECO1_FLOW)/synth.v
@@ -165,3 +165,9 @@ $(ECO1_FLOW)/final_equiv.v: $(ECO1_FLOW)/final.odb flow/equiv_netlist.tcl
 eco1-doc-picture: $(ECO1_FLOW)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_FLOW)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=480 \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO1_FLOW)/logs/doc_picture.log 2>&1
+
+# Worst paths into, out of and behind the ECO's new logic, each scene
+eco1-paths: private export FLOW_BUILD := $(ECO1_FLOW)
+eco1-paths: private export ECO_PATHS_REPORT := $(ECO1_FLOW)/reports/eco1_paths.rpt
+eco1-paths: $(ECO1_FLOW)/final.odb
+	$(call pnr_run,scripts/eco_paths.tcl,eco1_paths)
