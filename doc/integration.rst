@@ -38,8 +38,9 @@ frozen check holds. If you integrated release 1.2, redo the following:
   829 and 829 flip-flops long (6,671 in all), still within 2%. The new
   registers sit in chains 3, 4 and 5 between registers of the
   free-running ``clk``, and chain 3 keeps its one lockup latch.
-* The power and drop budget, for the block's new power at the workload
-  (section Supplies gives the figures of release 1.2).
+* The power and drop budget, for the block's new power at the workload:
+  58.9 mW in run r15, where section Supplies gives the 58.5 mW of
+  release 1.2. The worst static drop stays at 0.40%.
 
 The abstract and the pin list are unchanged: ``make signoff`` writes
 both from the ECO database and compares them with those of release 1.2,

@@ -23,4 +23,6 @@ r10   69aca45  grt          +0.468   0        --       0        --    839,630   
 r11   69aca45  sign-off     +0.546   0        +0.088   0        0     841,758      ``r11_signoff_1_2_first``
 r12   d5fa9e9  sign-off     +0.515   0        +0.074   0        0     841,114      ``r12_signoff_1_2``
 r13   856407f  release      +0.515   0        +0.074   0        0     841,114      ``r13_release_1_2``
+r14   56d7e2f  eco          +0.270   0        +0.074   0        --    847,784      ``r14_eco_floored``
+r15   ef7a21b  sign-off     +0.270   0        +0.074   0        0     847,784      ``r15_signoff_1_3``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
