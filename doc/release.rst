@@ -1,6 +1,45 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ``rfi_slice`` is commit d3871b0. It is release 1.2
+with the read-only ``FLOORED`` counter at 0x040, which counts the updates
+whose matrix write-back raised a diagonal term of P to ``FLOOR`` (the
+interface description, Registers). The counter was added as a functional
+ECO on the routed database of release 1.2, whose RTL, constraints and
+flow are unchanged and whose database ``make gds`` still rebuilds. The
+ECO's RTL and test changes are the patches in ``eco/``, and its stage
+(``flow/eco1.tcl``) copies the new logic into the routed database by
+query, places it in free sites with every start cell held, clocks the
+new registers from six leaf buffers of their own, stitches them into the
+scan chains within the 2% balance, routes and repairs only what the
+patch touched, and writes the ECO's database (runs r14 and r15). Its own
+sign-off configuration, ``signoff/rfi_slice_eco1.toml``, has the same
+limits, a goal of at least one floored update read back by the
+testbench's floor run, and a frozen table that keeps the ports, pins,
+pin order, outline, placement and clock tree of release 1.2.
+
+A clean checkout of commit ef7a21b gave SIGNOFF PASS for both
+``rfi_slice`` and ``rfi_slice_eco1`` with every own check on the ECO
+layout and the views from the ECO database (run r15), and the release
+runs on d3871b0 gave SIGNOFF PASS for both, with 30 and 31 checks
+(run r16). Later commits change only documents and records. The ECO added 502 cells (33
+registers, 412 gates, 6 clock leaf buffers, 51 repair and hold cells),
+moved, resized and removed none, and routed 1,817 nets again. At the
+release the block has 50,863 placed cells, setup +0.270 ns, hold
++0.074 ns, skew 0.392 ns, insertion 1.717 ns, IR drop 0.40%, current
+density 48% of the kit's limit and power 58.9 mW. The rules
+report is clean, and the abstract and pin list equal release 1.2's
+byte for byte. The floor run reads ``FLOORED`` back as 22. Chip
+integration must take the new register map, netlists, timing views,
+SPEF, GDS and scan chain lengths, and keeps the block's place and pins
+(the integration notes, Changes from release 1.2). ``placed_cells``
+stays in ``signoff/pending`` with 50,863. The release's mutants are 28
+of 30 with the ECO's bench alone, as for release 1.2. What was not run
+is as for release 1.0 below.
+
 Release 1.2
 -----------
 

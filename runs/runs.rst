@@ -25,4 +25,5 @@ r12   d5fa9e9  sign-off     +0.515   0        +0.074   0        0     841,114   
 r13   856407f  release      +0.515   0        +0.074   0        0     841,114      ``r13_release_1_2``
 r14   56d7e2f  eco          +0.270   0        +0.074   0        --    847,784      ``r14_eco_floored``
 r15   ef7a21b  sign-off     +0.270   0        +0.074   0        0     847,784      ``r15_signoff_1_3``
+r16   d3871b0  release      +0.270   0        +0.074   0        0     847,784      ``r16_release_1_3``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
