@@ -234,6 +234,18 @@ with seeds 1 to 4 did: ``floored[10]`` stuck at 0 survived a first
 version of the ``floor`` case, which stopped at a count of 373, and the
 count phase past 2^11 now catches it.
 
+Bits 12 to 31 of the counter are out of reach of any simulation, so a
+property check stands in for them (``make eco1-proofs``, in CI). On the
+patched ``reg_file`` with the core reset held off and the counter
+starting from any value, it checks that two reads of ``FLOORED`` one
+``clk`` cycle apart differ by exactly the floor event of that cycle,
+whatever was written to 0x040 meanwhile, and that 0x040 accepts reads
+and refuses writes. Because the start state is free, a check of six
+solver steps covers every count. The same check on a copy with bit 26 of
+the count held at 0 (the mutant of the seed-3 draw,
+``eco/tests/cases/mutants/floored_bit26.patch``) must give a
+counterexample, and does in 1 s.
+
 The ECO's netlists are proved in two steps: the patched RTL against its
 synthesized netlist (``make equiv-eco1``, in CI) and that netlist
 against the netlist of the ECO database (``make equiv-eco1-layout``, in
@@ -272,10 +284,12 @@ Known limits
   gives the simulator no edge on which the bank would take its reset
   values. In silicon the reset acts without the clock either way.
 
-* Bits 12 to 31 of ``FLOORED`` are never seen set in a test: bit 12
-  needs 4,096 floored updates and bit 26 at least 805 million cycles, and
-  the counter cannot be preset. A mutant that holds one of them at 0
-  (seed 3, ``floored[26]``) survives. A mutant of the saturation constant
+* Bits 12 to 31 of ``FLOORED`` are never seen set in a simulation: bit
+  12 needs 4,096 floored updates and bit 26 at least 805 million cycles,
+  and the counter cannot be preset. A mutant that holds one of them at 0
+  (seed 3, ``floored[26]``) survives every run of the bench and is caught
+  only by the property check of ``make eco1-proofs``, which the sign-off's
+  mutant figure does not count. A mutant of the saturation constant
   ``24'h800000`` in ``sum_tree`` (seed 2) changes no output, because a
   saturated diagonal term is negative either way and so below any
   ``FLOOR``. This is argued, not proved.

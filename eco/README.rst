@@ -14,6 +14,9 @@ File                       Contents
 ``test.patch``             Testbench, model, case generator and the regenerated
                            ``registers`` case, with the new ``floor`` run
 ``tests/cases/floor.hex``  The ``floor`` case
+``tests/cases/mutants/``   A mutant of the ``FLOORED`` counter for the property
+                           check of ``make eco1-proofs`` (the property is in
+                           ``formal/floored_count``)
 ========================== =========================================================
 
 ``floor.hex`` and the ``registers.hex`` of ``test.patch`` are generated.

@@ -52,3 +52,20 @@ proofs-selftest:
 
 proofs-counterexamples:
 	$(call formal_run_list,$(FORMAL_COUNTEREXAMPLES),fail)
+
+# Counting property of FLOORED on the ECO's patched RTL, and the same
+# property on a copy with bit 26 of the count held at 0, which no
+# simulation reaches and which must give a counterexample
+ECO1_PROOF_MUTANT := $(ECO1_BUILD)/formal/floored_bit26
+
+.PHONY: eco1-proofs
+
+eco1-proofs: $(ECO1_BUILD)/design.json
+	@rm -rf $(ECO1_PROOF_MUTANT)
+	@mkdir -p $(ECO1_PROOF_MUTANT)
+	@cp -r $(ECO1_SRC)/rtl $(ECO1_PROOF_MUTANT)/
+	@patch -s -p1 -d $(ECO1_PROOF_MUTANT) < eco/tests/cases/mutants/floored_bit26.patch
+	@status=0; \
+	PROOF_RTL=$(ECO1_SRC)/rtl $(FORMAL_RUN) floored_count floored_count pass || status=1; \
+	PROOF_RTL=$(ECO1_PROOF_MUTANT)/rtl $(FORMAL_RUN) floored_count floored_bit26 fail || status=1; \
+	exit $$status

@@ -5,6 +5,7 @@
 # PATCH names tests/cases/mutants/PATCH.patch and defaults to PROOF. A proof
 # folder without proof.conf checks the RTL as it is and takes no patch.
 # EXPECT is pass, or fail where the mutant must give a counterexample.
+# PROOF_RTL names another RTL folder, such as an ECO's patched copy.
 set -u
 
 proof=$1
@@ -12,6 +13,7 @@ patch_name=${2:-$1}
 expect=${3:-pass}
 root=$(pwd)
 work=build/formal/proofs/$patch_name
+rtl_dir=$(cd "${PROOF_RTL:-rtl}" && pwd) || { echo "FAIL  $patch_name (no RTL folder ${PROOF_RTL:-rtl})"; exit 1; }
 
 echo "proof $proof: $patch_name"
 rm -rf "$work"
@@ -19,20 +21,20 @@ mkdir -p "$work/mutant/rtl"
 
 # Stage the proof beside links to the sources
 cp "formal/$proof"/* "$work/"
-ln -s "$root/rtl" "$work/rtl"
+ln -s "$rtl_dir" "$work/rtl"
 ln -s "$root/formal/common" "$work/common"
 ln -s "$root/formal" "$work/formal"
 
 if [ -f "formal/$proof/proof.conf" ]; then
     # Copy the RTL and apply the mutation
-    cp rtl/*.v rtl/*.vh "$work/mutant/rtl/"
+    cp "$rtl_dir"/*.v "$rtl_dir"/*.vh "$work/mutant/rtl/"
     if ! patch -s -d "$work/mutant" -p1 < "tests/cases/mutants/$patch_name.patch"; then
         echo "FAIL  $patch_name (the patch does not apply)"
         exit 1
     fi
 
     # Rename the mutated modules so that both units can stand in one miter
-    for module in $(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' rtl/*.v); do
+    for module in $(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$rtl_dir"/*.v); do
         sed -i "s/\b$module\b/${module}_mutant/g" "$work"/mutant/rtl/*.v
     done
 
