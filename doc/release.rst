@@ -25,7 +25,10 @@ A clean checkout of commit ef7a21b gave SIGNOFF PASS for both
 ``rfi_slice`` and ``rfi_slice_eco1`` with every own check on the ECO
 layout and the views from the ECO database (run r15), and the release
 runs on d3871b0 gave SIGNOFF PASS for both, with 30 and 31 checks
-(run r16). Later commits change only documents and records. The ECO added 502 cells (33
+(run r16). Later commits change documents and records, and add the
+property check of the counter (``make eco1-proofs``) to the landing
+checks, with no change to the design, the flow or the sign-off
+configuration. The ECO added 502 cells (33
 registers, 412 gates, 6 clock leaf buffers, 51 repair and hold cells),
 moved, resized and removed none, and routed 1,817 nets again. At the
 release the block has 50,863 placed cells, setup +0.270 ns, hold
