@@ -246,6 +246,19 @@ the count held at 0 (the mutant of the seed-3 draw,
 ``eco/tests/cases/mutants/floored_bit26.patch``) must give a
 counterexample, and does in 1 s.
 
+The draw with seed 2 left a mutant in the floor itself: bit 20 of the
+negative saturation value ``24'h800000`` inverted where the diagonal
+terms are saturated. A saturated diagonal term is negative either way
+and so below any ``FLOOR``, which replaces it. ``make eco1-proofs``
+proves this (``formal/sum_tree_floor``, patch
+``eco/tests/cases/mutants/sum_tree_floor_const.patch``). The script
+first checks that the block which saturates and floors the written terms
+drives nothing in ``sum_tree`` but the outputs ``p_final`` and
+``floored``, then cuts the block's input free and shows that both units
+give the same terms and flags for every quotient and floor (3 s). The
+same inversion on the off-diagonal terms, which are written as they are,
+gives a counterexample in 2 s.
+
 The ECO's netlists are proved in two steps: the patched RTL against its
 synthesized netlist (``make equiv-eco1``, in CI) and that netlist
 against the netlist of the ECO database (``make equiv-eco1-layout``, in
@@ -289,10 +302,7 @@ Known limits
   and the counter cannot be preset. A mutant that holds one of them at 0
   (seed 3, ``floored[26]``) survives every run of the bench and is caught
   only by the property check of ``make eco1-proofs``, which the sign-off's
-  mutant figure does not count. A mutant of the saturation constant
-  ``24'h800000`` in ``sum_tree`` (seed 2) changes no output, because a
-  saturated diagonal term is negative either way and so below any
-  ``FLOOR``. This is argued, not proved.
+  mutant figure does not count.
 * The edge at which a ``FLOORED`` count becomes visible to a read (the
   interface description, Registers) is read from the RTL. No read of the
   ``floor`` run lands within two cycles of a write-back, so simulation

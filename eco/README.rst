@@ -14,9 +14,11 @@ File                       Contents
 ``test.patch``             Testbench, model, case generator and the regenerated
                            ``registers`` case, with the new ``floor`` run
 ``tests/cases/floor.hex``  The ``floor`` case
-``tests/cases/mutants/``   A mutant of the ``FLOORED`` counter for the property
-                           check of ``make eco1-proofs`` (the property is in
-                           ``formal/floored_count``)
+``tests/cases/mutants/``   Mutants of the patched RTL for ``make eco1-proofs``:
+                           one of the ``FLOORED`` counter for its property
+                           (``formal/floored_count``), and one of the floor
+                           that is proved equivalent, with its self-test
+                           (``formal/sum_tree_floor``)
 ========================== =========================================================
 
 ``floor.hex`` and the ``registers.hex`` of ``test.patch`` are generated.

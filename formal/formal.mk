@@ -53,10 +53,12 @@ proofs-selftest:
 proofs-counterexamples:
 	$(call formal_run_list,$(FORMAL_COUNTEREXAMPLES),fail)
 
-# Counting property of FLOORED on the ECO's patched RTL, and the same
-# property on a copy with bit 26 of the count held at 0, which no
-# simulation reaches and which must give a counterexample
+# Proofs on the ECO's patched RTL: the counting property of FLOORED, on
+# the RTL and on a copy with bit 26 of the count held at 0, which no
+# simulation reaches and which must give a counterexample; and the
+# equivalence of a surviving mutant of the floor, with its self-test
 ECO1_PROOF_MUTANT := $(ECO1_BUILD)/formal/floored_bit26
+ECO1_PROOF_RUN := PROOF_RTL=$(ECO1_SRC)/rtl PROOF_PATCHES=eco/tests/cases/mutants $(FORMAL_RUN)
 
 .PHONY: eco1-proofs
 
@@ -66,6 +68,8 @@ eco1-proofs: $(ECO1_BUILD)/design.json
 	@cp -r $(ECO1_SRC)/rtl $(ECO1_PROOF_MUTANT)/
 	@patch -s -p1 -d $(ECO1_PROOF_MUTANT) < eco/tests/cases/mutants/floored_bit26.patch
 	@status=0; \
-	PROOF_RTL=$(ECO1_SRC)/rtl $(FORMAL_RUN) floored_count floored_count pass || status=1; \
+	$(ECO1_PROOF_RUN) floored_count floored_count pass || status=1; \
 	PROOF_RTL=$(ECO1_PROOF_MUTANT)/rtl $(FORMAL_RUN) floored_count floored_bit26 fail || status=1; \
+	$(ECO1_PROOF_RUN) sum_tree_floor sum_tree_floor_const pass || status=1; \
+	$(ECO1_PROOF_RUN) sum_tree_floor sum_tree_floor_offdiag fail || status=1; \
 	exit $$status

@@ -5,7 +5,8 @@
 # PATCH names tests/cases/mutants/PATCH.patch and defaults to PROOF. A proof
 # folder without proof.conf checks the RTL as it is and takes no patch.
 # EXPECT is pass, or fail where the mutant must give a counterexample.
-# PROOF_RTL names another RTL folder, such as an ECO's patched copy.
+# PROOF_RTL and PROOF_PATCHES name another RTL folder and patch folder,
+# such as an ECO's patched copy and its mutants.
 set -u
 
 proof=$1
@@ -14,6 +15,7 @@ expect=${3:-pass}
 root=$(pwd)
 work=build/formal/proofs/$patch_name
 rtl_dir=$(cd "${PROOF_RTL:-rtl}" && pwd) || { echo "FAIL  $patch_name (no RTL folder ${PROOF_RTL:-rtl})"; exit 1; }
+patch_dir=${PROOF_PATCHES:-tests/cases/mutants}
 
 echo "proof $proof: $patch_name"
 rm -rf "$work"
@@ -28,7 +30,7 @@ ln -s "$root/formal" "$work/formal"
 if [ -f "formal/$proof/proof.conf" ]; then
     # Copy the RTL and apply the mutation
     cp "$rtl_dir"/*.v "$rtl_dir"/*.vh "$work/mutant/rtl/"
-    if ! patch -s -d "$work/mutant" -p1 < "tests/cases/mutants/$patch_name.patch"; then
+    if ! patch -s -d "$work/mutant" -p1 < "$patch_dir/$patch_name.patch"; then
         echo "FAIL  $patch_name (the patch does not apply)"
         exit 1
     fi
