@@ -26,9 +26,10 @@ A clean checkout of commit ef7a21b gave SIGNOFF PASS for both
 layout and the views from the ECO database (run r15), and the release
 runs on d3871b0 gave SIGNOFF PASS for both, with 30 and 31 checks
 (run r16). Later commits change documents and records, and add the
-property check of the counter (``make eco1-proofs``) to the landing
-checks, with no change to the design, the flow or the sign-off
-configuration. The ECO added 502 cells (33
+ECO's proofs (``make eco1-proofs``: the counting property of
+``FLOORED`` and the equivalence of a surviving mutant of the floor) to
+the landing checks, with no change to the design, the flow or the
+sign-off configuration. The ECO added 502 cells (33
 registers, 412 gates, 6 clock leaf buffers, 51 repair and hold cells),
 moved, resized and removed none, and routed 1,817 nets again. At the
 release the block has 50,863 placed cells, setup +0.270 ns, hold
