@@ -31,7 +31,8 @@ help:
 # Run the landing checks, the ECO's on its patched copy included
 ci: bench bench-alpha signoff-ci xcheck-rtl place check-targets check-targets-selftest equiv signoff-early \
     layout-checks-selftest xcheck-selftest views-check-selftest reciprocal-sweep reciprocal-sweep-selftest \
-    proofs proofs-selftest census-selftest unit-map-selftest eco1-signoff-ci eco1-cases equiv-eco1 eco1-proofs
+    proofs proofs-selftest census-selftest unit-map-selftest eco1-signoff-ci eco1-cases equiv-eco1 eco1-proofs \
+    eco1-locked-registers
 	@echo "ci: all steps passed"
 
 # Rebuild the routed release 1.2 and the ECO on it from this checkout, run

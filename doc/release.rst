@@ -27,8 +27,9 @@ layout and the views from the ECO database (run r15), and the release
 runs on d3871b0 gave SIGNOFF PASS for both, with 30 and 31 checks
 (run r16). Later commits change documents and records, and add the
 ECO's proofs (``make eco1-proofs``: the counting property of
-``FLOORED`` and the equivalence of a surviving mutant of the floor) to
-the landing checks, with no change to the design, the flow or the
+``FLOORED`` and the equivalence of a surviving mutant of the floor) and
+the run of the locked ``registers`` case on the ECO design to the
+landing checks, with no change to the design, the flow or the
 sign-off configuration. The ECO added 502 cells (33
 registers, 412 gates, 6 clock leaf buffers, 51 repair and hold cells),
 moved, resized and removed none, and routed 1,817 nets again. At the
@@ -40,7 +41,9 @@ byte for byte. The floor run reads ``FLOORED`` back as 22. Chip
 integration must take the new register map, netlists, timing views,
 SPEF, GDS and scan chain lengths, and keeps the block's place and pins
 (the integration notes, Changes from release 1.2). ``placed_cells``
-stays in ``signoff/pending`` with 50,863. The release's mutants are 28
+stays in ``signoff/pending`` with 50,863, beside the locked
+``registers`` case, which reads 0x040 as unmapped and fails there on
+this release (``locked_registers_case``). The release's mutants are 28
 of 30 with the ECO's bench alone, as for release 1.2. What was not run
 is as for release 1.0 below.
 

@@ -182,8 +182,11 @@ patched model and holds them to the committed ones.
 The locked ``registers`` case reads 0x040 as unmapped and expects ERROR.
 On the patched RTL it fails at that read alone (line 148 of the case,
 ``AHB read at 0x040: OKAY, expected ERROR``), as the new register map
-requires. The ECO's bench therefore runs the regenerated case. The other
-ten runs of the locked bench run unchanged and pass. The four-state
+requires. The ECO's bench therefore runs the regenerated case. The
+locked case stays in as a listed miss (``locked_registers_case`` in
+``signoff/pending``): ``make eco1-locked-registers``, in CI, runs it on
+the patched design and passes only when its one mismatch is that read.
+The other ten runs of the locked bench run unchanged and pass. The four-state
 check of unknown outputs (``tb/xcheck_tb.sv``) also read 0x040 as
 unmapped and failed on the patched RTL, so the test patch makes it read
 ``FLOORED`` there (0 after the sweep) and take 0x044 as its unmapped

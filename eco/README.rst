@@ -7,19 +7,22 @@ frozen design's sources in ``rtl/``, ``tb/``, ``model/`` and
 a copy in ``build/`` by make. The specification describes the ECO stage
 (Functional ECO of release 1.3).
 
-========================== =========================================================
-File                       Contents
-========================== =========================================================
-``rtl.patch``              RTL of the ``FLOORED`` counter at 0x040 (release 1.3)
-``test.patch``             Testbench, model, case generator and the regenerated
-                           ``registers`` case, with the new ``floor`` run
-``tests/cases/floor.hex``  The ``floor`` case
-``tests/cases/mutants/``   Mutants of the patched RTL for ``make eco1-proofs``:
-                           one of the ``FLOORED`` counter for its property
-                           (``formal/floored_count``), and one of the floor
-                           that is proved equivalent, with its self-test
-                           (``formal/sum_tree_floor``)
-========================== =========================================================
+======================================= =========================================================
+File                                    Contents
+======================================= =========================================================
+``rtl.patch``                           RTL of the ``FLOORED`` counter at 0x040 (release 1.3)
+``test.patch``                          Testbench, model, case generator and the regenerated
+                                        ``registers`` case, with the new ``floor`` run
+``tests/cases/floor.hex``               The ``floor`` case
+``tests/cases/locked_registers.expect`` The one mismatch that the locked ``registers`` case
+                                        gives on the patched design (``make
+                                        eco1-locked-registers``)
+``tests/cases/mutants/``                Mutants of the patched RTL for ``make eco1-proofs``:
+                                        one of the ``FLOORED`` counter for its property
+                                        (``formal/floored_count``), and one of the floor
+                                        that is proved equivalent, with its self-test
+                                        (``formal/sum_tree_floor``)
+======================================= =========================================================
 
 ``floor.hex`` and the ``registers.hex`` of ``test.patch`` are generated.
 To write them again, run the patched generator in the patched copy::

@@ -171,3 +171,26 @@ eco1-paths: private export FLOW_BUILD := $(ECO1_FLOW)
 eco1-paths: private export ECO_PATHS_REPORT := $(ECO1_FLOW)/reports/eco1_paths.rpt
 eco1-paths: $(ECO1_FLOW)/final.odb
 	$(call pnr_run,scripts/eco_paths.tcl,eco1_paths)
+
+# The locked registers case on the patched design. It reads 0x040 as
+# unmapped and expects ERROR, which FLOORED now answers, so it must fail
+# at that read and nowhere else.
+ECO1_BENCH := $(ECO1_BUILD)/bench
+
+.PHONY: eco1-locked-registers
+
+$(ECO1_BENCH)/obj/Vrfi_slice_tb: $(ECO1_BUILD)/design.json
+	@mkdir -p $(ECO1_BENCH)
+	$(BENCH_VERILATOR) --top-module rfi_slice_tb -Mdir $(ECO1_BENCH)/obj \
+	  $(ECO1_SRC)/tb/rfi_slice_tb.sv $(ECO1_RTL) $(BENCH_SRAM_MODELS) $(BENCH_CELL_MODELS) > $(ECO1_BENCH)/build.log 2>&1 \
+	  || { tail -n 30 $(ECO1_BENCH)/build.log; exit 1; }
+
+eco1-locked-registers: $(ECO1_BENCH)/obj/Vrfi_slice_tb tests/cases/registers.hex eco/tests/cases/locked_registers.expect
+	@$(ECO1_BENCH)/obj/Vrfi_slice_tb +test=registers +cases=tests/cases +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(ECO1_BENCH)/locked_registers.log 2>&1 || true
+	@grep -e '^MISMATCH' -e '^BENCH ' $(ECO1_BENCH)/locked_registers.log > $(ECO1_BENCH)/locked_registers.seen || true
+	@if cmp -s $(ECO1_BENCH)/locked_registers.seen eco/tests/cases/locked_registers.expect; then \
+	  echo "eco1-locked-registers: the locked case fails at the read of 0x040 alone, as expected"; \
+	else \
+	  echo "eco1-locked-registers: FAIL, the locked case on the patched design gave:"; \
+	  cat $(ECO1_BENCH)/locked_registers.seen; exit 1; fi
