@@ -46,7 +46,8 @@
       "+test=negalpha",
       "+test=registers",
       "+test=init",
-      "+test=forgetting"
+      "+test=forgetting",
+      "+test=floor"
     ]
   },
   "spec": "doc/specification.rst",

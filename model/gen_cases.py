@@ -1074,7 +1074,7 @@ def case_registers():
 
     # reset values
     mapped = ([rm.REG_ID, rm.REG_BRIDGE, rm.REG_CONTROL, rm.REG_STATUS, rm.REG_DELTA, rm.REG_FLOOR,
-               rm.REG_CHANNELS, rm.REG_SAMPLES, rm.REG_REFUSED, rm.REG_SKIPPED, rm.REG_NEGALPHA]
+               rm.REG_CHANNELS, rm.REG_SAMPLES, rm.REG_REFUSED, rm.REG_SKIPPED, rm.REG_NEGALPHA, rm.REG_FLOORED]
               + list(range(rm.REG_BANK0, rm.REG_BANK0 + 0x1C, 4)) + list(range(rm.REG_BANK1, rm.REG_BANK1 + 0x1C, 4))
               + list(range(rm.REG_BYPASS, rm.REG_FREEZE + 0x20, 4)))
     for addr in mapped:
@@ -1101,12 +1101,12 @@ def case_registers():
     s.read(rm.REG_STATUS)
 
     # unmapped addresses and read-only registers
-    for addr in (0x008, 0x00C, 0x024, 0x028, 0x02C, 0x040, 0x0FC, 0x11C, 0x13C, 0x140, 0x1FC, 0x240,
+    for addr in (0x008, 0x00C, 0x024, 0x028, 0x02C, 0x044, 0x0FC, 0x11C, 0x13C, 0x140, 0x1FC, 0x240,
                  0x800, 0xFFC):
         assert s.write(addr, 0xFFFFFFFF)
         s.read(addr)
     for addr in (rm.REG_ID, rm.REG_BRIDGE, rm.REG_STATUS, rm.REG_CHANNELS, rm.REG_SAMPLES,
-                 rm.REG_REFUSED, rm.REG_SKIPPED, rm.REG_NEGALPHA):
+                 rm.REG_REFUSED, rm.REG_SKIPPED, rm.REG_NEGALPHA, rm.REG_FLOORED):
         assert s.write(addr, 0x00000001)
         s.read(addr)
 
@@ -1165,6 +1165,7 @@ def case_registers():
     # counters after traffic
     rounds(s, [0, 255], 3, random_data=1000, spacing=[40, 12])
     s.check_counters()
+    s.read(rm.REG_FLOORED)
     s.read(rm.REG_CHANNELS)
     return s
 
@@ -1374,6 +1375,170 @@ def case_forgetting():
     return s
 
 
+# diagonal floor and the FLOORED counter
+
+FLOOR_PATTERNS = ("0", "1", "2", "01", "02", "12", "012")
+
+
+def floors_next(model, chan, ast, ref):
+    """True when the next sample of a channel, with its mask bits cleared, would floor a diagonal term."""
+    saved = dict(rm.STATS)
+    trial = copy.deepcopy(model)
+    trial.bypass = [0] * 8
+    trial.freeze = [0] * 8
+    before = trial.floored
+    trial.sample((trial.last_grant or 0) + 100, chan, ast, ref)
+    rm.STATS.clear()
+    rm.STATS.update(saved)
+    return trial.floored > before
+
+
+def bursty_pair(s):
+    return s.random_pair(s.rng.choice([30000, 3000, 300, 30]))
+
+
+def case_floor():
+    s = Stream("floor", seed=131)
+    start(s, delta=0x10000, k=8, floor=0x4000)
+    s.read(rm.REG_FLOORED)
+    channels = [6, 47, 88, 129, 170, 211]
+    frozen, bypassed = 29, 252
+    assert not s.write(rm.REG_FREEZE + 4 * (frozen >> 5), 1 << (frozen & 31))
+    assert not s.write(rm.REG_BYPASS + 4 * (bypassed >> 5), 1 << (bypassed & 31))
+
+    # references that jump between four levels, so that one, two or three terms reach the floor
+    rm.STATS.clear()
+    masked = 0
+    for r in range(96):
+        for chan in channels + [frozen, bypassed]:
+            ast, ref = s.random_pair(20000), bursty_pair(s)
+            if chan in (frozen, bypassed) and s.model.chan_state[chan].fill == 4:
+                masked += floors_next(s.model, chan, ast, ref)
+            s.sample(chan, ast, ref, delay=11)
+        if r % 4 == 3:
+            s.read(rm.REG_FLOORED)
+    s.check_counters()
+    stats = s.stats()
+    s.notes.append("%d of %d updates floored, %d with a term left at the floor, %d masked samples would have"
+                   % (stats["floor"], stats["update"], stats.get("floor_equal", 0), masked))
+    s.notes.append("floored terms: " + ", ".join("%s %d" % (p, stats.get("floor_terms_" + p, 0))
+                                                  for p in FLOOR_PATTERNS))
+    assert all(stats.get("floor_terms_" + p) for p in FLOOR_PATTERNS)
+    assert stats["update"] > stats["floor"] and stats.get("floor_equal") and masked
+    assert s.model.floored >= 256
+
+    # a read while the masked channels take samples, then a refused write
+    s.idle(64)
+    floored = s.model.floored
+    with s.background():
+        s.read(rm.REG_FLOORED)
+    for _ in range(4):
+        for chan in (frozen, bypassed):
+            s.sample(chan, s.random_pair(20000), s.random_pair(30000), delay=35)
+    s.join()
+    assert s.model.floored == floored
+    assert s.write(rm.REG_FLOORED, 0)
+    assert s.write(rm.REG_FLOORED, 0xFFFFFFFF)
+    s.read(rm.REG_FLOORED)
+
+    # FLOOR far above the settled diagonal, so that every update floors and the count passes 2^11
+    assert not s.write(rm.REG_FLOOR, 0x40000)
+    for r in range(300):
+        for chan in channels:
+            s.sample(chan, s.random_pair(20000), s.random_pair(30000), delay=11)
+        if r % 8 == 7:
+            s.read(rm.REG_FLOORED)
+    s.read(rm.REG_FLOORED)
+    assert s.model.floored >= 2048 + 96
+
+    # DELTA below FLOOR: a full-scale constant reference floors twice, then stops on a negative alpha
+    assert not s.write(rm.REG_DELTA, 0x40)
+    assert not s.write(rm.REG_FLOOR, 0x80)
+    s.init_sweep()
+    s.read(rm.REG_FLOORED)
+    strong = (32767, 32767)
+    negalpha = s.model.negalpha
+    for _ in range(12):
+        for chan in channels:
+            ref = strong if chan in channels[:2] else bursty_pair(s)
+            s.sample(chan, s.random_pair(20000), ref, delay=11)
+    s.read(rm.REG_FLOORED)
+    s.read(rm.REG_NEGALPHA)
+    assert s.model.negalpha - negalpha >= 4
+
+    race_floor(s)
+
+    # core reset with a floored update in flight, then a read in the first cycle after it
+    for _ in range(5):
+        for chan in channels:
+            s.sample(chan, s.random_pair(20000), bursty_pair(s), delay=11)
+    assert floors_next(s.model, channels[0], (100, 100), strong)
+    s.sample(channels[0], (100, 100), strong, delay=11)
+    s.idle(5)
+    s.core_reset(hold=12)
+    s.core_release()
+    assert s.model.ahb_read(rm.REG_FLOORED)[0]
+    s.read_expect(rm.REG_FLOORED, RESP_ERROR, mask=0, wait=WAIT_ZERO)
+    s.wait_ready()
+    s.read(rm.REG_FLOORED)
+    assert s.model.floored == 0
+
+    # count again from zero
+    start(s, delta=0x10000, floor=0x4000)
+    for r in range(12):
+        for chan in channels:
+            s.sample(chan, s.random_pair(20000), bursty_pair(s), delay=11)
+        if r % 4 == 3:
+            s.read(rm.REG_FLOORED)
+    s.check_counters()
+    s.read(rm.REG_FLOORED)
+    assert s.model.floored
+    s.notes.append("FLOORED read back as %d at the end" % s.model.floored)
+    return s
+
+
+def race_floor(s):
+    """INIT at W against first updates after a sweep, each of which floors all three terms.
+
+    The first update of each race writes back at W + 36 - sigma, so it is counted for sigma 35 (W + 1)
+    and cancelled for sigma 34 (W + 2). The other three are cancelled.
+    """
+    channels = [8, 72, 136, 200, 24, 88]
+    completed = 0
+    cancelled = 0
+    s.init_sweep()
+    for arrival in (0, 7):
+        for sigma in (34, 35):
+            for _ in range(4):
+                for chan in channels:
+                    s.sample(chan, s.random_pair(20000), s.random_pair(30000), delay=11)
+            first = -8 - arrival - sigma
+            phase = (-arrival - first - FIRST_GRANT) % s.model.ii
+            floored = s.model.floored
+            done = 0
+            with s.race(rm.REG_CONTROL, 0x100 | s.model.k, first, phase=phase, seen_from=1):
+                for index, chan in enumerate(channels[:4]):
+                    offset = first + 12 * index
+                    ast, ref = s.random_pair(20000), s.random_pair(30000)
+                    assert floors_next(s.model, chan, ast, ref)
+                    frame = s.frame_offset(offset, phase)
+                    assert frame - offset - FIRST_GRANT == arrival
+                    assert s.race_sample(offset, chan, ast, ref).granted
+                    if frame + WRITE_BACK <= 1:
+                        done += 1
+                    else:
+                        cancelled += 1
+                s.race_sample(max(-1, offset + 1), channels[4], s.random_pair(20000), s.random_pair(30000))
+                s.race_sample(max(0, offset + 2), channels[5], s.random_pair(20000), s.random_pair(30000))
+                assert not s.race_sample(max(1, offset + 3), 250, s.random_pair(20000), s.random_pair(30000)).granted
+            s.wait_ready()
+            assert s.model.floored - floored == done == int(sigma >= 35)
+            completed += done
+            s.read(rm.REG_FLOORED)
+    s.notes.append("INIT against %d floored updates: %d completed, %d cancelled"
+                   % (completed + cancelled, completed, cancelled))
+
+
 # LANES = 6: 192 channels at spacing 16, then a 256-channel stream at spacing 13
 
 def case_lanes6():
@@ -1434,6 +1599,7 @@ CASES = {
     "registers": case_registers,
     "init": case_init,
     "forgetting": case_forgetting,
+    "floor": case_floor,
     "lanes6": case_lanes6,
 }
 

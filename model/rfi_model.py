@@ -22,6 +22,7 @@ REG_SAMPLES = 0x030
 REG_REFUSED = 0x034
 REG_SKIPPED = 0x038
 REG_NEGALPHA = 0x03C
+REG_FLOORED = 0x040
 REG_BANK0 = 0x100
 REG_BANK1 = 0x120
 REG_BYPASS = 0x200
@@ -166,6 +167,7 @@ class Slice:
         self.refused = 0
         self.skipped = 0
         self.negalpha = 0
+        self.floored = 0
         self.tau = 0
         self.dtau = 0
         self.phi = 0
@@ -372,8 +374,13 @@ class Slice:
         else:
             divide = lambda t: lambda_division(t, self.k)
         diag = [sat(divide(t), 24, "matrix_saturated") for t in t_diag]
-        if min(diag) < self.floor:
+        below = "".join(str(i) for i in range(TAPS) if diag[i] < self.floor)
+        if below:
             count("floor")
+            count("floor_terms_" + below)
+            self.floored = (self.floored + 1) & MASK32
+        elif self.floor in diag:
+            count("floor_equal")
         state.diag = [max(value, self.floor) for value in diag]
         state.offd = {key: (sat(divide(t[0]), 24, "matrix_saturated"), sat(divide(t[1]), 24, "matrix_saturated"))
                       for key, t in t_offd.items()}
@@ -411,6 +418,7 @@ class Slice:
             REG_REFUSED: self.refused,
             REG_SKIPPED: self.skipped,
             REG_NEGALPHA: self.negalpha,
+            REG_FLOORED: self.floored,
         }
         if addr in fixed:
             return fixed[addr]

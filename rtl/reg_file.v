@@ -20,6 +20,7 @@ module reg_file #(
     input  wire         sample_granted,
     input  wire         skip_event,
     input  wire         neg_alpha_event,
+    input  wire         floor_event,
     input  wire         bank_active,
     input  wire [1:0]   bank_ready,
     input  wire         swap_pending,
@@ -41,6 +42,7 @@ module reg_file #(
     reg [31:0] refused;
     reg [31:0] skipped;
     reg [31:0] neg_alpha;
+    reg [31:0] floored;
 
     // Hold the core ready from the first sweep on, in case the sweep flag
     // rises a cycle after the reset ends.
@@ -64,10 +66,11 @@ module reg_file #(
     wire hit_bank = (access_word[9:4] == 6'h04) & (access_word[2:0] != 3'd7);
     wire hit_commit = hit_bank & (access_word[2:0] == 3'd6);
     wire hit_term = hit_bank & ~hit_commit;
+    wire hit_floored = access_word == 10'h010;
     wire hit_mask = access_word[9:4] == 6'h08;
 
-    wire mapped = hit_control | hit_status | hit_delta | hit_floor | hit_channels | hit_counter | hit_bank | hit_mask;
-    wire read_only = hit_status | hit_channels | hit_counter;
+    wire mapped = hit_control | hit_status | hit_delta | hit_floor | hit_channels | hit_counter | hit_floored | hit_bank | hit_mask;
+    wire read_only = hit_status | hit_channels | hit_counter | hit_floored;
     wire active_bank = hit_bank & (access_word[3] == bank_active);
 
     // Refuse the access or perform it
@@ -173,11 +176,13 @@ module reg_file #(
             refused <= 32'd0;
             skipped <= 32'd0;
             neg_alpha <= 32'd0;
+            floored <= 32'd0;
         end else begin
             samples <= samples + {31'd0, sample_taken};
             refused <= refused + {31'd0, sample_taken & ~sample_granted};
             skipped <= skipped + {31'd0, skip_event};
             neg_alpha <= neg_alpha + {31'd0, neg_alpha_event};
+            floored <= floored + {31'd0, floor_event};
         end
     end
 
@@ -199,6 +204,7 @@ module reg_file #(
                         | ({32{hit_floor}} & {9'd0, cfg_floor})
                         | ({32{hit_channels}} & CHANNELS_VALUE)
                         | ({32{hit_counter}} & counter_value)
+                        | ({32{hit_floored}} & floored)
                         | ({32{hit_term}} & coef_rdata)
                         | ({32{hit_commit}} & commit_value)
                         | ({32{hit_mask}} & mask_value);

@@ -158,6 +158,7 @@ module rfi_slice #(
     wire [15:0]  res_i;
     wire [15:0]  res_q;
     wire         neg_alpha_event;
+    wire         floor_event;
     wire         hist_en;
     wire         hist_we;
     wire [7:0]   hist_addr;
@@ -202,6 +203,7 @@ module rfi_slice #(
         .res_q           (res_q),
         .sweep_busy      (sweep_busy),
         .neg_alpha_event (neg_alpha_event),
+        .floor_event     (floor_event),
         .hist_en         (hist_en),
         .hist_we         (hist_we),
         .hist_addr       (hist_addr),
@@ -418,6 +420,7 @@ module rfi_slice #(
         .sample_granted  (smp_grant),
         .skip_event      (skip_event),
         .neg_alpha_event (neg_alpha_event),
+        .floor_event     (floor_event),
         .bank_active     (bank_active),
         .bank_ready      (bank_ready),
         .swap_pending    (swap_pending),

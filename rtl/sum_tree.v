@@ -33,7 +33,8 @@ module sum_tree #(
     output reg  [15:0]             res_q,
     output reg  [119:0]            w_new,
     output wire [2:0]              w_load,
-    output reg  [215:0]            p_final
+    output reg  [215:0]            p_final,
+    output reg  [2:0]              floored
 );
 
     localparam integer NU = LANES - 2;
@@ -561,10 +562,13 @@ module sum_tree #(
     reg [23:0] term;
 
     always @(*) begin
+        floored = 3'd0;
         for (i = 0; i < 9; i = i + 1) begin
             term = sat24(t_use[25*i +: 25]);
-            if (i < 3 && $signed(term) < $signed({1'b0, cfg_floor}))
+            if (i < 3 && $signed(term) < $signed({1'b0, cfg_floor})) begin
                 term = {1'b0, cfg_floor};
+                floored[i] = 1'b1;
+            end
             p_final[24*i +: 24] = term;
         end
     end

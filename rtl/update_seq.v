@@ -28,6 +28,7 @@ module update_seq #(
     output wire [15:0]  res_q,
     output wire         sweep_busy,
     output reg          neg_alpha_event,
+    output reg          floor_event,
     output reg          hist_en,
     output reg          hist_we,
     output reg  [7:0]   hist_addr,
@@ -486,6 +487,7 @@ module update_seq #(
     wire [119:0] w_new;
     wire [2:0]   w_load;
     wire [215:0] p_final;
+    wire [2:0]   p_floored;
     wire [215:0] p_initial = {144'd0, 1'b0, cfg_delta, 1'b0, cfg_delta, 1'b0, cfg_delta};
 
     // History word, cleared in the sweep and shifted at offset 3
@@ -580,6 +582,14 @@ module update_seq #(
             neg_alpha_event <= 1'b0;
         else
             neg_alpha_event <= pmat_write && rec_neg[WC_AGE];
+    end
+
+    // Count a write-back that put the floor into a diagonal term
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            floor_event <= 1'b0;
+        else
+            floor_event <= pmat_write && !rec_neg[WC_AGE] && (|p_floored);
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -690,7 +700,8 @@ module update_seq #(
         .res_q      (res_q),
         .w_new      (w_new),
         .w_load     (w_load),
-        .p_final    (p_final)
+        .p_final    (p_final),
+        .floored    (p_floored)
     );
 
     reciprocal u_reciprocal (

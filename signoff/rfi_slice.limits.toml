@@ -95,3 +95,8 @@ max = 24
 figure = "die_area_um2"
 min = 3000000
 max = 3110000
+
+# FLOORED counter: the bench's floor run must reach the floor and read the counter back
+[[goal]]
+figure = "bench_floored_updates"
+min = 1

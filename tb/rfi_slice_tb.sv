@@ -163,6 +163,7 @@ module rfi_slice_bench (
 
   logic [191:0] case_words [WORDS];
   string        test;
+  string        cases;
   real          period_ns;
   int           errors;
   int           commands;
@@ -246,6 +247,8 @@ module rfi_slice_bench (
   int      init_granted;
   int      init_refused;
   bit      background_busy;
+  int      floored_reads;
+  logic [31:0] floored_last;
 
   // AHB response history for the protocol check
   logic    prev_readyout;
@@ -609,6 +612,10 @@ module rfi_slice_bench (
                      cut ? $sformatf(" (core reset %0.1f ns before the response)", cut_lead_ns) : ""));
     if (!write && !error && (rdata & mask) !== (expected & mask) && (rdata & mask) !== (alternative & mask))
       fail($sformatf("AHB read at 0x%03h: %08h, expected %08h", word[139:128], rdata, expected & mask));
+    if (!write && !error && word[139:128] == 12'h040) begin
+      floored_reads++;
+      floored_last = rdata;
+    end
     if (wait_rule == WAIT_ZERO && waits != 0)
       fail($sformatf("AHB transfer at 0x%03h: %0d wait states, expected none", word[139:128], waits));
     if (!error && wait_rule == WAIT_SOME && waits == 0)
@@ -876,6 +883,8 @@ module rfi_slice_bench (
     if (outputs_seen > 0)
       $display("latency %0d to %0d cycles", latency_min, latency_max);
     if (errors == 0) begin
+      if (test == "floor" && floored_reads > 0)
+        $display("FIGURE floored_updates %0d", floored_last);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
@@ -942,6 +951,8 @@ module rfi_slice_bench (
     init_granted = 0;
     init_refused = 0;
     background_busy = 1'b0;
+    floored_reads = 0;
+    floored_last = 32'd0;
     prev_readyout = 1'b1;
     prev_resp = 1'b0;
     fabric_reset_age = 0;
@@ -982,13 +993,15 @@ module rfi_slice_bench (
     // load the case
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    $readmemh({"tests/cases/", test, ".hex"}, case_words);
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+    $readmemh({cases, "/", test, ".hex"}, case_words);
     word = case_words[0];
     words = int'(word[183:168]);
     if (word[191:184] != OP_HEADER || word[127:96] != MAGIC || words < 2 || words > WORDS ||
         case_words[words - 1][191:184] != OP_END) begin
       $display("BENCH FAIL");
-      $error("tests/cases/%s.hex is missing or damaged", test);
+      $error("%s/%s.hex is missing or damaged", cases, test);
       $finish;
     end
     $display("case %s: %0d commands, clk period %0.3f ns", test, words - 2, period_ns);

@@ -316,7 +316,8 @@ module xcheck_tb;
     expect_read(12'h018, 32'h0010_0000, 1'b0);
     expect_write(12'h200, 32'h0000_0004, 1'b0);
     expect_read(12'h200, 32'h0000_0004, 1'b0);
-    expect_read(12'h040, 32'h0000_0000, 1'b1);
+    expect_read(12'h040, 32'h0000_0000, 1'b0);
+    expect_read(12'h044, 32'h0000_0000, 1'b1);
     expect_write(12'h000, 32'h0000_0000, 1'b1);
 
     // Samples, then their outputs
