@@ -9,7 +9,7 @@ THREADS ?= 8
 
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
-include flow/eco1.mk
+include flow/eco.mk
 include flow/views.mk
 include flow/census.mk
 include formal/formal.mk
@@ -25,33 +25,31 @@ help:
 	@echo "make place     synthesis, floorplan, grid, scan and placement"
 	@echo "make gds       the whole layout flow to the GDS"
 	@echo "make views     the block's views for the chip from the routed layout"
-	@echo "make eco1      the functional ECO (FLOORED counter) on the routed layout"
-	@echo "make signoff   both layouts from this checkout, the sign-off runs, the own checks and the views"
+	@echo "make signoff   the layout from this checkout, its sign-off run, the own checks and the views"
 
-# Run the landing checks, the ECO's on its patched copy included
+# Run the landing checks
 ci: bench bench-alpha signoff-ci xcheck-rtl place check-targets check-targets-selftest equiv signoff-early \
-    layout-checks-selftest xcheck-selftest views-check-selftest reciprocal-sweep reciprocal-sweep-selftest \
-    proofs proofs-selftest census-selftest unit-map-selftest eco1-signoff-ci eco1-cases equiv-eco1 eco1-proofs \
-    eco1-locked-registers
+    layout-checks-selftest xcheck-selftest views-check-selftest views-compare-selftest reciprocal-sweep \
+    reciprocal-sweep-selftest proofs proofs-selftest census-selftest unit-map-selftest eco-steps-check \
+    eco-steps-check-selftest
 	@echo "ci: all steps passed"
 
-# Rebuild the routed release 1.2 and the ECO on it from this checkout, run
-# the sign-off on both side by side, the own checks on the ECO layout, and
-# build the views from the ECO database. Every step runs even when one before it
-# fails, and any failure fails the target.
+# Rebuild the routed layout from this checkout, sign it off, run the own
+# checks on it, build its views and hold its abstract and pin list to
+# release 1.3's. Every step runs even when one before it fails, and any
+# failure fails the target.
 SIGNOFF_OUT := $(BUILD)/signoff/rfi_slice
 SIGNOFF_RECORD ?=
 
-signoff: gds eco1-gds
+signoff: gds
 	@status=0; mkdir -p $(BUILD)/signoff; \
-	echo "signoff: both sign-off runs side by side, logs in $(BUILD)/signoff/rfi_slice.log and rfi_slice_eco1.log"; \
-	$(MAKE) --no-print-directory signoff-run > $(BUILD)/signoff/rfi_slice.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco1-signoff-run > $(BUILD)/signoff/rfi_slice_eco1.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	grep -h -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(BUILD)/signoff/rfi_slice.log $(BUILD)/signoff/rfi_slice_eco1.log; \
-	$(MAKE) --no-print-directory -k eco1-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-views || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: sign-off runs, own checks and views passed"; else echo "signoff: failures above"; fi; \
+	echo "signoff: sign-off run, log in $(BUILD)/signoff/rfi_slice.log"; \
+	$(MAKE) --no-print-directory signoff-run > $(BUILD)/signoff/rfi_slice.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(BUILD)/signoff/rfi_slice.log; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-compare || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: sign-off run, own checks and views passed"; else echo "signoff: failures above"; fi; \
 	exit $$status
 
 signoff-run:

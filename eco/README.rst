@@ -1,36 +1,21 @@
 ECO patches
 ===========
 
-This folder holds the functional ECOs on the routed release 1.2. The
-frozen design's sources in ``rtl/``, ``tb/``, ``model/`` and
-``tests/cases/`` stay as they are, and each ECO's changes are applied to
-a copy in ``build/`` by make. The specification describes the ECO stage
-(Functional ECO of release 1.3).
+This folder holds the RTL and test patches of a functional ECO. Make
+applies them to a copy of the sources in ``build/``, so the base sources
+in ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` stay those of the
+routed database that the ECO edits (the specification, Functional ECO of
+release 1.3).
 
-======================================= =========================================================
-File                                    Contents
-======================================= =========================================================
-``rtl.patch``                           RTL of the ``FLOORED`` counter at 0x040 (release 1.3)
-``test.patch``                          Testbench, model, case generator and the regenerated
-                                        ``registers`` case, with the new ``floor`` run
-``tests/cases/floor.hex``               The ``floor`` case
-``tests/cases/locked_registers.expect`` The one mismatch that the locked ``registers`` case
-                                        gives on the patched design (``make
-                                        eco1-locked-registers``)
-``tests/cases/mutants/``                Mutants of the patched RTL for ``make eco1-proofs``:
-                                        one of the ``FLOORED`` counter for its property
-                                        (``formal/floored_count``), and one of the floor
-                                        that is proved equivalent, with its self-test
-                                        (``formal/sum_tree_floor``)
-======================================= =========================================================
+At release 1.4 the folder holds no patch. The ECO of release 1.3, which
+added the ``FLOORED`` counter by patches on release 1.2, has been taken
+into the base sources, and release 1.4 builds from them by the ordinary
+flow. Release 1.3 itself still builds from commit d3871b0: check out
+that commit and run ``make signoff`` there.
 
-``floor.hex`` and the ``registers.hex`` of ``test.patch`` are generated.
-To write them again, run the patched generator in the patched copy::
-
-    make eco1-src
-    cd build/eco1/src
-    python3 model/gen_cases.py floor registers
-
-then copy ``tests/cases/floor.hex`` here and remake ``test.patch`` from
-the copy. ``make eco1-cases`` checks that both files are what the patched
-generator writes.
+The steps that a later ECO reuses on the routed database are the procs
+of ``flow/eco_steps.tcl``: new cells and nets, the fan-in cones that
+``scripts/eco_cones.py`` finds, placement of the new cells, connection
+of open pins, clock leaf buffers, scan stitching, the routing of changed
+nets and the change log. ``make eco-steps-check`` loads the library and
+checks that every step is defined.

@@ -22,7 +22,7 @@ VIEWS_FILES := $(VIEWS_DIR)/rfi_slice.gds $(VIEWS_DIR)/rfi_slice.lef $(VIEWS_DIR
 
 export VIEWS_DIR
 
-.PHONY: views views-check views-check-selftest views-ports views-sdc-selftest
+.PHONY: views views-check views-check-selftest views-compare views-compare-selftest views-ports views-sdc-selftest
 
 views: $(VIEWS_DIR)/manifest.txt views-check views-sdc-selftest
 	@echo "views: all views in $(VIEWS_DIR), listed in $(VIEWS_DIR)/manifest.txt"
@@ -151,6 +151,51 @@ views-check-selftest:
 			echo "  FAIL views-check did not report '$$text'"; missing=$$((missing + 1)); fi; \
 	done < tests/cases/views/bad.expect; \
 	test $$missing -eq 0
+
+# Hold the abstract and the pin list to release 1.3's, whose checksums
+# are kept in tests/cases/views, since the chip keeps both views
+VIEWS_RELEASE := tests/cases/views/release_1_3.sha256
+VIEWS_COMPARE_DIR := $(BUILD)/views_compare
+
+define views_compare
+	test -s $(2) || { echo "views-compare: FAIL no checksums in $(2)"; exit 1; }; \
+	status=0; \
+	while read -r sum name; do \
+		if [ ! -f $(1)/$$name ]; then \
+			echo "views-compare: FAIL $$name is missing from $(1)"; status=1; \
+		elif echo "$$sum  $$name" | ( cd $(1) && sha256sum --status -c - ); then \
+			echo "views-compare: $$name equals release 1.3's"; \
+		else \
+			echo "views-compare: FAIL $$name differs from release 1.3's"; status=1; fi; \
+	done < $(2); \
+	test $$status -eq 0
+endef
+
+views-compare:
+	@$(call views_compare,$(VIEWS_DIR),$(VIEWS_RELEASE))
+
+# Change one byte of a copy of the abstract, then remove the pin list
+views-compare-selftest:
+	@rm -rf $(VIEWS_COMPARE_DIR) && mkdir -p $(VIEWS_COMPARE_DIR)
+	@cp tests/cases/views/bad.lef $(VIEWS_COMPARE_DIR)/rfi_slice.lef
+	@printf 'side,pin,direction,layer,x_um,y_um\n' > $(VIEWS_COMPARE_DIR)/rfi_slice_pins.csv
+	@cd $(VIEWS_COMPARE_DIR) && sha256sum rfi_slice.lef rfi_slice_pins.csv > release.sha256
+	@echo "views-compare: good input $(VIEWS_COMPARE_DIR)"
+	@( $(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256) ) \
+		&& echo "  PASS equal copies pass" || { echo "  FAIL equal copies failed"; exit 1; }
+	@printf 'X' | dd of=$(VIEWS_COMPARE_DIR)/rfi_slice.lef bs=1 seek=100 conv=notrunc status=none
+	@echo "views-compare: bad input, byte 100 of $(VIEWS_COMPARE_DIR)/rfi_slice.lef changed"
+	@if ( $(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256) ) > $(VIEWS_COMPARE_DIR)/changed.log 2>&1; then \
+		echo "  FAIL views-compare passed a changed abstract"; exit 1; fi
+	@grep -qx "views-compare: FAIL rfi_slice.lef differs from release 1.3's" $(VIEWS_COMPARE_DIR)/changed.log \
+		&& grep -qx "views-compare: rfi_slice_pins.csv equals release 1.3's" $(VIEWS_COMPARE_DIR)/changed.log \
+		&& echo "  PASS changed abstract reported" || { cat $(VIEWS_COMPARE_DIR)/changed.log; echo "  FAIL changed abstract not reported"; exit 1; }
+	@rm $(VIEWS_COMPARE_DIR)/rfi_slice_pins.csv
+	@echo "views-compare: bad input, $(VIEWS_COMPARE_DIR)/rfi_slice_pins.csv removed"
+	@if ( $(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256) ) > $(VIEWS_COMPARE_DIR)/missing.log 2>&1; then \
+		echo "  FAIL views-compare passed a missing pin list"; exit 1; fi
+	@grep -q "FAIL rfi_slice_pins.csv is missing" $(VIEWS_COMPARE_DIR)/missing.log \
+		&& echo "  PASS missing pin list reported" || { cat $(VIEWS_COMPARE_DIR)/missing.log; echo "  FAIL missing pin list not reported"; exit 1; }
 
 # Slack left at each port group over its budget, every corner alone
 VIEWS_PORT_REPORTS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/ports_$(corner).rpt)

@@ -1,2 +1,0 @@
-MISMATCH at clk cycle 3314: AHB read at 0x040: OKAY, expected ERROR
-BENCH FAIL
