@@ -15,7 +15,10 @@ clock gates of change A7, which were added to the plan after the first
 review. Rows FR-1 to FR-4 come from the review of the floorplan of
 release 1.2 (the specification's floorplan section), by a reader who
 had only the requirements and that section, before the layout that is
-signed off was built.
+signed off was built. Rows SP-1 to SP-9 come from the review of the
+spare cell field of release 1.4 (the specification, Spare cells), by a
+reader who had only the requirements and the specification's floorplan,
+clock and test sections, before the field was laid out.
 
 ============ ======== ================================================ ================================================ ================================================
 Case         Severity Failing case                                     Fix                                              Covered by
@@ -136,6 +139,52 @@ FR-4         low      The reason for keeping the strap pitch had the   The reaso
                       free area raises the rail drop, and the last     density. The pitch is kept.
                       56 um of the VDD rails in the east and the VSS
                       rails in the west are fed from one side.
+SP-1         high     Groups beside a 70 um port fence, 140 um apart   The sites are planned by covering every point of Target check ``spare_reach`` on the placed and
+                      as the plan said, leave a register at the east   a 10 um grid over the standard-cell area, fences routed layouts (run r18: farthest point 140.0
+                      core edge 154 um from the nearest group; each    included, so the groups beside each port fence   um), seen to fail with one group removed.
+                      such group covers only 112 um of the fence's     stand as close as that cover needs. The plan
+                      length.                                          text no longer gives a spacing.
+SP-2         high     The stated lattice cannot give 74 groups: at its Groups of 12 cells (one inverter). Groups may    ``spare_sites`` log and the target check
+                      best offset at least 82 are needed, and a greedy stand wholly inside the SRAM pin fences of the   ``spares`` and census (77 complete groups) of
+                      fill gave 88, which is 2.2% of the placed cells. center band. The site script drops redundant     run r18.
+                                                                       groups, merges pairs and moves groups, and the
+                                                                       count is the script's: 77 groups, 924 cells.
+SP-3         medium   The 2% limit had no stage or count: 962 spares   The share is taken against the placed cells of   ``make check-targets`` in CI and the routed
+                      against the 47,566 cells of the first placement  the layout, spares included, and the floorplan   target check of run r18.
+                      are 2.02%.                                       check of CI applies it at the first placement
+                                                                       too: 1.91% there and 1.80% routed.
+SP-4         medium   A used spare flip-flop meets hold only with      No delay cell is added, since it would take the  Specification, Spare cells. No ECO uses a spare
+                      0.166 ns of later capture clock (fast corner,    field over 2%. Every metal-only ECO times hold   in release 1.4.
+                      one ``nand2_1`` between registers), and a metal- at the fast corner in both modes; a path that
+                      only ECO cannot add a delay cell.                needs more than the group's buffer and inverter
+                                                                       (about 0.1 ns) needs the base layers. The ECO
+                                                                       moves ``D`` off its tie and ``RESET_B`` to a
+                                                                       reset net where needed.
+SP-5         medium   A fix at the far end of an SRAM channel needs up Fixes on cells more than about 140 um inside a   Specification, Spare cells.
+                      to 790 um of wire to the group at the mouth and  channel are listed as needing the base layers.
+                      back, which only the group's buffer drives
+                      within 0.727 ns, about 2 ns for the round trip.
+SP-6         medium   The reach of 140 um covers three nets in four    The reach is stated as the field's spacing, not  Specification, Spare cells.
+                      and budgets only the spare's output: a wider     a timing proof. Every metal-only ECO times the
+                      spread or the detour on the input net passes     transition of each net it changes against 0.727
+                      0.727 ns (0.80 ns for an ``o21ai_1`` on 260 um). ns at the slow corner, and setup and hold at
+                                                                       both corners.
+SP-7         low      The clock figures were low: 77 clock pins alone  The load, power and buffer counts are restated.  Census of runs r17 and r18 (clock tree and
+                      load the tree with 0.21 pF, the flip-flops' own                                                   repair cells).
+                      clock energy adds about 0.22 mW, and the scan
+                      enables need buffers that the cost left out.
+SP-8         medium   Removing one group cannot make the tie-load or   The target check's self-test adds a hand-written ``make check-targets-selftest`` (``bad_spares``
+                      keep-out checks fail, and may leave every point  layout that breaks each spare rule in turn (a    and the placed layout with one group removed),
+                      covered.                                         ninth tie load, a spare in a channel, a port     ``census-selftest`` and ``scan-shift-selftest``.
+                                                                       fence, a blockage and a halo, an open input, a
+                                                                       driven gate output). The removed group is the
+                                                                       one nearest the core's center, whose points no
+                                                                       other group reaches.
+SP-9         low      A fix register in a gated bank must hold its     Listed among the fixes that take more than one   Specification, Spare cells.
+                      value while the gate is closed, so it takes the  group or need the base layers.
+                      group's only multiplexer as a recirculating
+                      enable, and a second such register takes the
+                      next group's.
 ============ ======== ================================================ ================================================ ================================================
 
 Changes after the review

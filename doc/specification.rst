@@ -867,7 +867,7 @@ epoch, clocks, resets and scan, 117 bits) are on Metal2 across the
 spine, where the bus interface and the clock roots sit. The north edge
 has no pins.
 
-The registers at the west and east pins are fenced into strips 100 um
+The registers at the west and east pins are fenced into strips 70 um
 deep along the west and east core edges, over the height of the center
 band: both beamlet stages (130 registers at each edge), the beam input
 registers (74) and the cleaned output registers (42). Without the fence
@@ -955,6 +955,215 @@ and the VSS rails in the west are fed from one side. The sign-off run
 gives a static drop of 0.40% at a beam input register on the west edge,
 against the limit of 3%, and the worst current density is 48% of the
 kit's limit, in a Metal1 VSS rail there (run r12).
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the layout carries a field of spare cells, so that a
+later fix can be made in the metal and via layers alone. The field is
+77 groups of 12 cells, 924 cells in all, each group holding every kind
+below. Every point of the standard-cell area outside the SRAM channels
+lies within 140 um (Manhattan distance, which is what a wire runs) of
+the center of a group, the middle of the box around its cells. Every
+spare cell's name starts with ``spare_``, followed by its group
+(``spare_g12_nand2``), and the tie nets are named after their level
+(``spare_g12_low0``, ``spare_g12_high``).
+
+Fixes so far and what the field takes
+.....................................
+
+======================================= ====================================== =============================
+Fix                                     Cells it needed                        Metal layers alone
+======================================= ====================================== =============================
+Tie sharing of release 1.0              loads moved from 7,650 tie cells to    yes, when a tie with room
+                                        1,022 shared ones                      lies within reach
+Constant registers of release 1.0       32 ``mult_lane`` carry registers       yes, their cells stay in
+                                        taken out                              place unconnected
+``FLOORED`` read path of release 1.3    43 gates (32 ``a21o``), 75 cells of    no, about five groups lie
+                                        the spare kinds                        within reach of the bridge
+``FLOORED`` counter of release 1.3      33 registers, 369 gates, 6 clock leaf  no
+                                        buffers
+======================================= ====================================== =============================
+
+The field is sized for a fix of about one group's cells within each
+140 um of the block, such as an inverted condition, a gated or added
+term, a changed select, one added register stage on ``clk``, or an
+input moved to another tie. The 1.3 change is the upper bound of what
+the block has needed, and the field does not take it whole: its counter
+needs 33 registers near the register file, where the field holds one a
+group.
+
+A fix needs the base layers when it needs any of these:
+
+* more cells of a kind than the groups within reach hold, such as a
+  second register in a gated bank, which takes a group's multiplexer as
+  its recirculating enable;
+* a register on ``hclk``, since the field's flip-flops are on ``clk``;
+* a cell kind that the field lacks (an adder, a wider gate, a latch, a
+  delay cell);
+* a hold repair of more than about 0.1 ns, the delay of a group's
+  buffer and inverter;
+* a cell more than 140 um inside an SRAM channel (below);
+* a new port, SRAM or clock gate, or a change to the power grid.
+
+Group contents
+..............
+
+==================== ===== ====================================================
+Cell                 Count Inputs
+==================== ===== ====================================================
+``sg13g2_inv_1``     1     tied low
+``sg13g2_buf_2``     1     tied low
+``sg13g2_nand2_1``   1     tied low
+``sg13g2_nor2_1``    1     tied low
+``sg13g2_a21oi_1``   1     tied high
+``sg13g2_o21ai_1``   1     tied high
+``sg13g2_xnor2_1``   1     tied low
+``sg13g2_mux2_1``    1     tied low
+``sg13g2_sdfrbpq_1`` 1     ``D`` tied low, ``RESET_B`` tied high, ``CLK`` on
+                           the ``clk`` tree, ``SCD`` and ``SCE`` in a chain
+``sg13g2_tielo``     2     drive 6 inputs each
+``sg13g2_tiehi``     1     drives 7 inputs
+==================== ===== ====================================================
+
+Each tie drives at most 7 inputs, below the fanout limit of 8, so that
+each keeps room for a fix that moves an input to a constant. Gate outputs
+are left open. The flip-flop is the scan flip-flop with asynchronous
+reset that the design uses, and the only kind of the group with five or
+more signal pins (six), so it gets the padding rule's one site on each
+side. The gates and ties are ``dont_touch``, so that repair neither sizes
+nor removes them. The flip-flops are not, because the clock tree builder
+must connect them. A group has 170.6 um2 of cells in two rows, 23.5 um
+long at most.
+
+Reach
+.....
+
+A spare's output drives the wire from its group to the fix and on to the
+fix's sinks. A usual limit for data transitions is a tenth of the clock
+period, 0.727 ns at 137.5 MHz. At the slow corner, with an input
+transition of 0.33 ns, two sink pins and the flow's signal wire of
+0.173 fF/um, the weakest kind, ``sg13g2_o21ai_1``, reaches that
+transition at 229 um of wire, with a delay of 0.71 ns. The other kinds
+reach 276 um (``sg13g2_xnor2_1``) to 1,286 um (``sg13g2_buf_2``). The
+sinks of a net with two or more of them spread over 88 um or less
+(half-perimeter) on three quarters of the routed nets of release 1.4
+without spares (run r17). The distance from any point to a group is
+therefore at most 229 - 88 = 141 um, set to 140 um. ``make
+spare-reach`` prints these figures from the kit's Liberty, the flow's
+wire settings and a routed layout.
+
+The reach is a spacing for the field, not a timing proof of a fix. A
+fix whose sinks spread further, or whose input net also grows by the
+detour to the group, can pass the limit (an ``o21ai_1`` driving 260 um
+reaches 0.80 ns), so every metal-only ECO times the transitions of each
+net it changes against 0.727 ns, and setup and hold in both modes at
+both corners.
+
+Field
+.....
+
+``scripts/spare_sites.py`` plans the field from the DEF of the
+floorplan with its power grid. It finds the SRAMs, their halos, the
+channels between stacked SRAMs, the fences, the placement blockages,
+the rows and the vertical top straps by query. A group's two rows meet
+at a row boundary, and its cells are packed about a column so that no
+cell covers the supply stacks under a top strap, which the router needs
+(a cell there fails the placement check). The packed group's center then
+counts, not the column.
+
+A group may not stand in an SRAM or its halo, in a channel between
+stacked SRAMs (with the pin-register fence there), in a port fence, or
+in a placement blockage, and it needs both rows under it. In the pin
+fences of the center band (along the pin edges of ``u_pmat0``,
+``u_pmat1``, ``u_hist0`` and ``u_wgt0``) a group may stand if it lies
+wholly inside, and it then joins the fence. Points inside the fences
+are covered from groups outside or in them.
+
+The script lays a checkerboard lattice over the core, 280 um apart along
+a row and 140 um between rows, every second row shifted by 140 um, so
+that the diamonds of the groups tile the plane. A lattice point moves to
+the nearest allowed site within 70 um or is dropped. Groups are then
+added where most points are left uncovered, groups that others make
+redundant are dropped, pairs are merged where one site reaches what only
+the two reached, and groups are moved to where they make others
+redundant. It tries the lattice at 32 offsets and keeps the plan with
+the fewest groups. The rows along the port fences, the SRAM rows' pin
+edges and the ends of the spine take more groups than the lattice,
+because a group cannot stand in a fence or close to an edge.
+
+The channels between stacked SRAMs are kept for their routing, which
+reaches the rest of the block only through the mouth at the spine,
+since the SRAMs block Metal1 to Metal4 and no signal layer crosses them
+upright. Within about 140 um of a mouth the groups at the mouth serve a
+fix. Farther in, a fix needs both the signal's way to the group and back
+(up to 790 um each), which only the group's ``sg13g2_buf_2`` drives
+within the transition limit, at about 2 ns for the round trip at the
+slow corner. Such a fix needs the base layers.
+
+The spares are placed in the placement stage (``flow/spares.tcl``),
+after the first global placement and before the scan chains are
+stitched, at the places of the plan, and locked, so that the later
+placement steps move the design's cells around them. The flip-flop is
+joined to the ``clk`` net before the tree is built, so the tree builder
+balances it with the registers of its leaf cluster.
+
+Clocking and scan of the spare flip-flops
+.........................................
+
+The spare flip-flops are on the ``clk`` tree and balanced. Every leaf
+net near a fix already carries the fanout limit of eight registers (the
+1.3 ECO found no leaf with room near the register file), so a tied
+flip-flop would need the group's buffer as a new leaf hung from a net
+one level up, with its skew and hold judged again by hand, and would
+take the group's only buffer. On the tree, a used spare flip-flop has
+the skew of its cluster.
+
+Its hold is not given by the tree alone. At the fast corner a
+``sg13g2_sdfrbpq_1`` gives 0.089 ns from clock to output, a
+``nand2_1`` 0.030 ns, and the hold time of ``D`` is -0.097 ns, so a
+one-gate path into a used spare tolerates 0.166 ns of later capture
+clock less the hold uncertainty of 0.05 ns. That holds between
+registers of one leaf cluster, and not always between clusters. The
+ECO times hold at the fast corner in both modes, and a path that needs
+more than the group's buffer and inverter give needs the base layers.
+The ECO also moves ``D`` off its tie, and ``RESET_B`` to the reset net
+of its neighbours where the register needs a reset.
+
+The cost of the tree is 77 more sinks and, with every leaf full, about
+ten more leaf buffers. The 77 clock pins load the tree with 0.21 pF and
+take about 0.04 mW at 1.2 V, and the flip-flops' own clock energy of
+about 21 fJ a cycle each adds about 0.22 mW. Their scan enables need
+about ten more buffers in the ``scan_en`` tree.
+
+The spare flip-flops sit inside the scan chains, stitched by place like
+every other register. A used spare is then in a chain already, so the
+fix's register is tested by scan without any chain rewiring, and the
+chains test every spare flip-flop before it is used. The spare's ``Q``
+drives only the next register's ``SCD``, and its ``D`` is tied low, so
+in functional mode it holds 0 after the first clock and drives no
+logic. Chains grow by 77 registers, nine or ten each, within the
+balance of 2%.
+
+Cost and checks
+...............
+
+The field has 13,100 um2 of cells, 0.44 points of the core's
+utilization. Spare cells are counted against the placed cells of the
+layout, spares included. That share is 1.8% on the routed layout, and
+at the first placement, before the repair and hold cells, it is 1.9%.
+
+The census counts the spares apart from the design's cells. The scan
+check counts the spare flip-flops in the chains before it flushes them.
+The target check on the routed layout, and the floorplan check of CI on
+the placed one, hold the field to 77 complete groups, at most 2% of the
+placed cells, every point of the standard-cell area outside the
+channels within 140 um of a group's center, no spare in an SRAM halo,
+channel, port fence or blockage or across the edge of another fence,
+every input on a tie of its own group, open gate outputs, and at most 7
+loads on a spare tie. Each check is seen to fail on the layout with one
+group removed, and the target check also on a layout that breaks each
+of these rules in turn.
 
 Clock tree
 ----------

@@ -76,7 +76,7 @@ $(FLOW_BUILD)/stamps/pdn.sum: FORCE
 	$(call input_stamp,flow/pdn.tcl flow/settings.tcl)
 
 $(FLOW_BUILD)/stamps/place.sum: FORCE
-	$(call input_stamp,flow/place.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS))
+	$(call input_stamp,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS))
 
 $(FLOW_BUILD)/stamps/cts.sum: FORCE
 	$(call input_stamp,flow/cts.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
@@ -109,8 +109,15 @@ $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/stamps/scan.su
 $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/scan.odb $(FLOW_BUILD)/stamps/pdn.sum
 	$(call pnr_run,flow/pdn.tcl,pdn)
 
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/stamps/place.sum
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/reports/spare_sites.tcl $(FLOW_BUILD)/stamps/place.sum
 	$(call pnr_run,flow/place.tcl,place)
+
+# Sites and cell places of the spare groups, from the floorplan and its grid
+$(FLOW_BUILD)/reports/spare_sites.tcl: $(FLOW_BUILD)/pdn.odb scripts/spare_sites.py flow/settings.tcl
+	@mkdir -p $(@D) $(FLOW_BUILD)/logs
+	@echo "flow: spare sites (log $(FLOW_BUILD)/logs/spare_sites.log)"
+	@set -o pipefail; python3 scripts/spare_sites.py --def $(FLOW_BUILD)/pdn.def --settings flow/settings.tcl \
+		--lef $(CELL_LEF) --lef $(SRAM_LEF) --out $@ 2>&1 | tee $(FLOW_BUILD)/logs/spare_sites.log
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/stamps/cts.sum
 	$(call pnr_run,flow/cts.tcl,cts)
@@ -138,6 +145,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py $(LAYER_MAP) $(CELL
 		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --cells $(CELL_GDS) --cells $(SRAM_GDS) \
 		--out $@ 2>&1 | tee $(FLOW_BUILD)/logs/gds.log; \
 		echo "flow: gds took $$(( $$(date +%s) - start )) s"
+
+# Reach of a spare cell, for the specification's spare field
+.PHONY: spare-reach
+spare-reach: $(FLOW_BUILD)/final.def scripts/spare_reach.py
+	python3 scripts/spare_reach.py --lib $(CELL_LIB_SLOW) --wire-rc $(WIRE_RC_FILE) --def $(FLOW_BUILD)/final.def \
+		--settings flow/settings.tcl --period $$(sed -n 's/^create_clock -name clk -period \([0-9.]*\).*/\1/p' $(FUNC_SDC))
 
 # Picture of the routed block
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/picture.tcl

@@ -26,7 +26,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Spread the cells once, so that the chains can follow their places
 global_placement -density $place_density
 
-# Stitch the scan chains by the cells' places
+# Put in the spare cells, then stitch the scan chains by the cells' places
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # Read the constraints now that the lockup latches exist, and keep what

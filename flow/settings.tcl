@@ -95,6 +95,35 @@ set capture_clock_port clk
 # Placement
 set place_density 0.62
 
+# Spare cells: groups within reach of every point outside the SRAM
+# channels, two rows of cells each, every input tied below the fanout limit
+set spare_prefix spare_
+set spare_reach 140.0
+set spare_forbidden_fences {ports_*}
+set spare_tie_fanout 7
+set spare_groups 77
+set spare_lower_row {
+    tielo0 sg13g2_tielo     0
+    flop   sg13g2_sdfrbpq_1 1
+    tielo1 sg13g2_tielo     0
+    tiehi  sg13g2_tiehi     0
+}
+set spare_upper_row {
+    inv   sg13g2_inv_1   0
+    buf   sg13g2_buf_2   0
+    nand2 sg13g2_nand2_1 0
+    nor2  sg13g2_nor2_1  0
+    aoi21 sg13g2_a21oi_1 0
+    oai21 sg13g2_o21ai_1 0
+    xnor2 sg13g2_xnor2_1 0
+    mux2  sg13g2_mux2_1  0
+}
+set spare_ties {
+    tielo0 {inv buf nand2 nor2}
+    tielo1 {xnor2 mux2 flop.D}
+    tiehi  {aoi21 oai21 flop.RESET_B}
+}
+
 # Tie cells: the Liberty's default fanout limit, and a box of loads that
 # average register density fills with that many tie loads
 set tie_max_fanout 8

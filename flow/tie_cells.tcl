@@ -34,7 +34,7 @@ foreach tie [list $tie_high $tie_low] {
     set old_cells {}
     set old_nets {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master_name} {
+        if {[[$inst getMaster] getName] ne $master_name || [string match $spare_prefix* [$inst getName]]} {
             continue
         }
         lappend old_cells $inst
