@@ -13,8 +13,13 @@ census_run = CENSUS_DEF=$(1) CENSUS_REPORT=$(2) $(PNR_EXE) -exit -no_splash -thr
 census: $(CENSUS_DEF)
 	$(call check_run,census,$(call census_run,$(CENSUS_DEF),$(CENSUS_REPORT)))
 
-census-selftest:
+# The second case is the placed layout with one spare group removed
+census-selftest: $(FLOW_BUILD)/place.def
 	$(call expect_failure,census,tests/cases/cell_census/bad.def,$(call census_run,tests/cases/cell_census/bad.def,$(CHECK_DIR)/census_bad.rpt))
+	@mkdir -p $(CHECK_DIR)
+	@python3 tests/cases/spares/drop_group.py flow/settings.tcl $(FLOW_BUILD)/place.def $(CHECK_DIR)/census_missing_group.def
+	@cp tests/cases/spares/census.expect $(CHECK_DIR)/census_missing_group.expect
+	$(call expect_failure,census-spares,$(CHECK_DIR)/census_missing_group.def,$(call census_run,$(CHECK_DIR)/census_missing_group.def,$(CHECK_DIR)/census_missing_group.rpt))
 
 # Causes of the back end's cells: the least fanout buffers of the
 # synthesized netlist, the repair buffers of a layout by the tree they

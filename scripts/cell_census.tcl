@@ -51,6 +51,34 @@ proc eco_name {name} {
     return [list "" $name]
 }
 
+# Spare cells carry the field's prefix, their group and their kind, and
+# count apart from the design's cells
+foreach setting {spare_prefix spare_groups spare_lower_row spare_upper_row} {
+    if {![info exists $setting]} {
+        puts "census: FAIL $setting is not set in flow/settings.tcl"
+        exit 1
+    }
+}
+set spare_masters [dict create]
+foreach {kind master padded} [concat $spare_lower_row $spare_upper_row] {
+    dict set spare_masters $kind $master
+}
+
+proc spare_name {name master} {
+    global spare_prefix spare_masters
+    if {[string first $spare_prefix $name] != 0} {
+        return ""
+    }
+    if {![regexp {^g(\d+)_(\w+)$} [string range $name [string length $spare_prefix] end] -> group kind] ||
+            ![dict exists $spare_masters $kind]} {
+        error "spare cell of no kind of the group"
+    }
+    if {[dict get $spare_masters $kind] ne $master} {
+        error "spare $kind is not [dict get $spare_masters $kind]"
+    }
+    return [list g$group $kind]
+}
+
 # Synthesis names its own cells _N_ and keeps the RTL path in the others
 proc synthesis_name {name} {
     return [expr {[regexp {^_\d+_$} $name] || [string first . $name] >= 0}]
@@ -164,6 +192,9 @@ proc classify {inst} {
     if {[dict get $trait block]} {
         return macro
     }
+    if {[spare_name [$inst getName] [$master getName]] ne ""} {
+        return spare
+    }
     switch -glob -- $class {
         CORE_SPACER {
             return [expr {[$master getName] in $fill_cells ? "fill" : "decap"}]
@@ -224,13 +255,14 @@ set kinds {
     repair      "repair buffers"
     lockup      "lockup latches"
     clock_gate  "clock gates"
+    spare       "spare cells"
     macro       "SRAM macros"
     fill        "fill"
     tap         "tap"
     decap       "decap"
     antenna     "antenna diodes"
 }
-set placed_kinds {logic flop tie clock hold repair lockup clock_gate}
+set placed_kinds {logic flop tie clock hold repair lockup clock_gate spare}
 foreach kind [dict keys $kinds] {
     set count($kind) 0
     set area($kind) 0.0
@@ -245,6 +277,24 @@ foreach inst [$block getInsts] {
     incr count($kind)
     set area($kind) [expr {$area($kind) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     dict incr masters($kind) [$master getName]
+    if {$kind eq "spare"} {
+        lassign [spare_name [$inst getName] [$master getName]] group spare_kind
+        dict lappend spare_members $group $spare_kind
+        dict incr spare_kinds $spare_kind
+    }
+}
+
+# Count the complete spare groups
+set complete_groups 0
+set incomplete_groups {}
+if {[info exists spare_members]} {
+    dict for {group members} $spare_members {
+        if {[llength [lsort -unique $members]] == [dict size $spare_masters]} {
+            incr complete_groups
+        } else {
+            lappend incomplete_groups $group
+        }
+    }
 }
 
 # Print the table and write it with each kind's masters
@@ -258,6 +308,9 @@ foreach {kind label} $kinds {
         set placed_area [expr {$placed_area + $area($kind)}]
     }
     if {$kind eq "clock_gate"} {
+        lappend lines [format "%-34s %8d %12.0f" "placed cells without spares" $placed $placed_area]
+    }
+    if {$kind eq "spare"} {
         lappend lines [format "%-34s %8d %12.0f" "placed cells" $placed $placed_area]
     }
 }
@@ -277,16 +330,49 @@ foreach {kind label} $kinds {
         puts $report [format "  %-32s %8d" $master $number]
     }
 }
+puts $report "\nspare cells by kind"
+set by_kind {}
+foreach {kind master} $spare_masters {
+    set number [expr {[info exists spare_kinds] && [dict exists $spare_kinds $kind] ? [dict get $spare_kinds $kind] : 0}]
+    puts $report [format "  %-8s %-24s %8d" $kind $master $number]
+    lappend by_kind "$kind $number"
+}
+set spare_line "$complete_groups complete spare groups of [dict size $spare_masters] cells, $spare_groups stated"
+puts $report "$spare_line, [llength $incomplete_groups] incomplete"
 foreach failure $failures {
     puts $report "unclassified $failure"
 }
 close $report
+puts "census: spares by kind: [join $by_kind {, }]"
+puts "census: $spare_line, [llength $incomplete_groups] incomplete"
 
 foreach failure [lrange $failures 0 19] {
     puts "census: FAIL $failure"
 }
-if {[llength $failures] > 0} {
+set failed [expr {[llength $failures] > 0}]
+if {$failed} {
     puts "census: FAIL [llength $failures] cells fit no kind"
+}
+if {$complete_groups != $spare_groups} {
+    set absent {}
+    for {set number 0} {$number < $spare_groups} {incr number} {
+        if {![info exists spare_members] || ![dict exists $spare_members g$number] || "g$number" in $incomplete_groups} {
+            lappend absent ${spare_prefix}g$number
+        }
+    }
+    set named [join [lrange $absent 0 2] ", "]
+    if {[llength $absent] > 3} {
+        append named " and [expr {[llength $absent] - 3}] more"
+    }
+    puts "census: FAIL $complete_groups complete spare groups, $spare_groups stated[expr {[llength $absent] ? ", $named missing or incomplete" : ""}]"
+    set failed 1
+}
+if {[llength $incomplete_groups] > 0} {
+    set noun [expr {[llength $incomplete_groups] == 1 ? "group" : "groups"}]
+    puts "census: FAIL [llength $incomplete_groups] incomplete spare $noun (first ${spare_prefix}[lindex $incomplete_groups 0])"
+    set failed 1
+}
+if {$failed} {
     exit 1
 }
-puts "census: $placed placed cells, every cell classified"
+puts "census: $placed placed cells, $count(spare) of them spares, every cell classified"

@@ -2,6 +2,7 @@
 # Floorplan and scan target check
 
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -17,6 +18,10 @@ BAND_WIDTH = 0.62
 BAND_EVERY = 5
 CHAINS = 8
 CHAIN_BALANCE = 0.02
+SPARE_SHARE = 0.02
+SPARE_REACH = 140.0
+SPARE_TIE_FANOUT = 7
+SPARE_GRID = 10.0
 TOP_SIGNAL_LAYER = "Metal5"
 CLOCK_LAYERS = ("Metal4", "Metal5")
 
@@ -138,6 +143,7 @@ class Def:
         self.components = {}
         self.pins = {}
         self.blockages = []
+        self.regions = []
         self.nets = {}
         self.routed_layers = {}
         self.sections = set()
@@ -214,6 +220,8 @@ class Def:
             self.blockage(words)
         elif section == "NETS":
             self.net(words)
+        elif section == "REGIONS":
+            self.region(words)
 
     def component(self, words):
         name, master = unescape(words[1]), words[2]
@@ -264,6 +272,15 @@ class Def:
             box = (min(first[0], second[0]), min(first[1], second[1]),
                    max(first[0], second[0]), max(first[1], second[1]))
             self.blockages.append({"kind": kind, "layer": layer, "box": box})
+
+    def region(self, words):
+        corners = self.points(words)
+        if not corners or len(corners) % 2:
+            raise ParseError(f"{self.path}: region {words[1]} has no rectangle or an odd number of corners")
+        for first, second in zip(corners[0::2], corners[1::2]):
+            box = (min(first[0], second[0]), min(first[1], second[1]),
+                   max(first[0], second[0]), max(first[1], second[1]))
+            self.regions.append({"name": unescape(words[1]), "box": box})
 
     def net(self, words):
         name = unescape(words[1])
@@ -788,6 +805,8 @@ class Checker:
             "south_pin_layer": lambda value: value == "Metal2",
             "scan_chain_count": lambda value: int(value) == CHAINS,
             "scan_balance": lambda value: float(value) <= CHAIN_BALANCE,
+            "spare_reach": lambda value: float(value) <= SPARE_REACH,
+            "spare_tie_fanout": lambda value: int(value) <= SPARE_TIE_FANOUT,
             "macro_rows": lambda value: re.sub(r"\b(north|second|third|south)\b|[{}]", " ", value).split()
             == rows.split(),
         }
@@ -841,6 +860,216 @@ class Checker:
                            f"signals up to {max(signal, key=self.lef.layer_index)}, clock trunks on "
                            f"{'/'.join(sorted(set(clock)))}, {len(self.design.routed_layers)} routed nets within")
 
+    # Hold the spare cell field to its settings
+    def spares(self):
+        values = {}
+        for _, text in self.settings:
+            values.update(tcl_settings(text))
+        needed = ("spare_prefix", "spare_groups", "spare_reach", "spare_tie_fanout", "spare_lower_row",
+                  "spare_upper_row", "spare_forbidden_fences", "macro_halo")
+        missing = [name for name in needed if name not in values]
+        if missing:
+            self.report.result("spares", False, f"{', '.join(missing)} not set in the settings")
+            return
+        prefix = values["spare_prefix"]
+        kinds = {}
+        for row in ("spare_lower_row", "spare_upper_row"):
+            words = values[row].split()
+            if not words or len(words) % 3:
+                raise ParseError(f"{row} is not a list of kind, cell and padding")
+            kinds.update(zip(words[0::3], words[1::3]))
+
+        # Sort the spares into groups by name and master
+        placed = dict(self.cells())
+        spares = {name: component for name, component in placed.items() if name.startswith(prefix)}
+        groups = {}
+        strays = []
+        for name, component in sorted(spares.items()):
+            match = re.match(re.escape(prefix) + r"(g\d+)_(\w+)$", name)
+            if match is None or kinds.get(match.group(2)) != component["master"] or component["at"] is None:
+                strays.append(name)
+                continue
+            groups.setdefault(match.group(1), {})[match.group(2)] = name
+        complete = {group: members for group, members in groups.items() if len(members) == len(kinds)}
+        partial = sorted(set(groups) - set(complete), key=lambda group: int(group[1:]))
+
+        # Count the groups and their share of the placed cells
+        stated = int(values["spare_groups"])
+        share = len(spares) / len(placed) if placed else 1.0
+        problems = []
+        if len(complete) != stated:
+            numbers = {int(group[1:]) for group in complete}
+            absent = [f"{prefix}g{number}" for number in range(max(numbers | {stated - 1}) + 1) if number not in numbers]
+            named = ", ".join(absent[:3]) + (f" and {len(absent) - 3} more" if len(absent) > 3 else "")
+            problems.append(f"{len(complete)} complete groups, {stated} stated" +
+                            (f", {named} missing or incomplete" if absent else ""))
+        if partial:
+            lacking = sorted(set(kinds) - set(groups[partial[0]]))
+            problems.append(f"{len(partial)} incomplete group{'s' if len(partial) > 1 else ''} (first "
+                            f"{prefix}{partial[0]} without {' '.join(lacking)})")
+        if strays:
+            problems.append(f"{len(strays)} spare cells of no kind, master or place of a group (first {strays[0]})")
+        if share > SPARE_SHARE:
+            problems.append(f"spare cells over {SPARE_SHARE:.0%} of the placed cells")
+        figures = (f"{len(complete)} groups of {len(kinds)} cells, {len(spares)} cells, {share:.2%} of "
+                   f"{len(placed):,} placed cells")
+        self.report.result("spares", not problems, "; ".join(problems + [figures]))
+
+        # Find each complete group's center, the middle of the box around its cells
+        centers = []
+        for members in complete.values():
+            boxes = [component_box(placed[name], self.lef) for name in members.values()]
+            centers.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+        halos, channels = self.sram_keepouts(float(values["macro_halo"]))
+        self.spare_reach(centers, float(values["spare_reach"]), halos + channels)
+        if not spares:
+            self.report.skip("spare_keepouts", "no spare cells")
+            self.report.skip("spare_ties", "no spare cells")
+            return
+        forbidden = values["spare_forbidden_fences"].split()
+        self.spare_keepouts({name: component for name, component in spares.items() if component["at"]},
+                            halos, channels, forbidden)
+        self.spare_ties(prefix, spares, int(values["spare_tie_fanout"]))
+
+    # SRAMs with their halos, and the channels between stacked SRAMs
+    def sram_keepouts(self, halo):
+        srams = [component_box(component, self.lef) for component in self.macros().values() if component["at"]]
+        halos = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in srams]
+
+        # Only a gap lower than the SRAMs makes a channel, so that the
+        # center band between rows 2 and 3 stays standard-cell area
+        channels = []
+        for lower in srams:
+            for upper in srams:
+                span = min(lower[2], upper[2]) - max(lower[0], upper[0])
+                height = upper[1] - lower[3]
+                if span > 0 and 0 < height < min(lower[3] - lower[1], upper[3] - upper[1]):
+                    channels.append((max(self.core[0], min(lower[0], upper[0]) - halo), lower[3],
+                                     min(self.core[2], max(lower[2], upper[2]) + halo), upper[1]))
+        return halos, channels
+
+    # Check that every point of the standard-cell area has a group within reach
+    def spare_reach(self, centers, reach, excluded):
+        half = SPARE_GRID / 2
+        columns = math.ceil((self.core[2] - self.core[0] - half) / SPARE_GRID)
+        rows = math.ceil((self.core[3] - self.core[1] - half) / SPARE_GRID)
+        points = {}
+        for row in range(rows):
+            y = self.core[1] + half + row * SPARE_GRID
+            for column in range(columns):
+                x = self.core[0] + half + column * SPARE_GRID
+                if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in excluded):
+                    points[(column, row)] = (x, y)
+        if not points:
+            self.report.result("spare_reach", False, "no grid point in the standard-cell area")
+            return
+        distances = {cell: min((abs(x - cx) + abs(y - cy) for cx, cy in centers), default=math.inf)
+                     for cell, (x, y) in points.items()}
+        farthest = max(distances, key=distances.get)
+        where = f"farthest ({points[farthest][0]:.1f}, {points[farthest][1]:.1f}) um"
+        where += f" at {distances[farthest]:.1f} um" if centers else ", no complete group"
+        beyond = {cell for cell, distance in distances.items() if distance > reach}
+        if not beyond:
+            self.report.result("spare_reach", True,
+                               f"{len(points):,} points of a {SPARE_GRID:g} um grid over the standard-cell area "
+                               f"within {reach:g} um of a group, {where}")
+            return
+
+        # Join the points beyond reach into patches of touching grid cells
+        patches = []
+        left = set(beyond)
+        while left:
+            pending = [left.pop()]
+            patch = []
+            while pending:
+                column, row = pending.pop()
+                patch.append(points[(column, row)])
+                for step in ((1, 0), (-1, 0), (0, 1), (0, -1), (1, 1), (1, -1), (-1, 1), (-1, -1)):
+                    neighbour = (column + step[0], row + step[1])
+                    if neighbour in left:
+                        left.remove(neighbour)
+                        pending.append(neighbour)
+            patches.append(patch)
+        patches.sort(key=len, reverse=True)
+        shown = [f"{len(patch)} around ({sum(x for x, _ in patch) / len(patch):.0f}, "
+                 f"{sum(y for _, y in patch) / len(patch):.0f}) um" for patch in patches[:4]]
+        if len(patches) > 4:
+            shown.append(f"{sum(len(patch) for patch in patches[4:])} in {len(patches) - 4} more")
+        self.report.result("spare_reach", False,
+                           f"{len(beyond):,} of {len(points):,} points of the standard-cell area beyond {reach:g} um "
+                           f"of every complete group, in {len(patches)} patch{'es' if len(patches) > 1 else ''}: "
+                           f"{', '.join(shown)}; {where}")
+
+    # Keep the spares out of the SRAM halos, channels, port fences and
+    # blockages. A spare in another fence lies wholly inside it.
+    def spare_keepouts(self, spares, halos, channels, forbidden):
+        areas = [("an SRAM halo", box) for box in halos] + [("a channel", box) for box in channels]
+        shared = []
+        for region in self.design.regions:
+            if any(fnmatch.fnmatch(region["name"], pattern) for pattern in forbidden):
+                areas.append((f"fence {region['name']}", region["box"]))
+            else:
+                shared.append(region)
+        blockages = [block["box"] for block in self.design.blockages if block["kind"] == "PLACEMENT"]
+        areas += [("a placement blockage", box) for box in blockages]
+        intruders = []
+        for name, component in sorted(spares.items()):
+            box = component_box(component, self.lef)
+            intruders.extend(f"{name} in {area}" for area, box_of_area in areas if overlap(box, box_of_area))
+            for region in shared:
+                inner = region["box"]
+                if overlap(box, inner) and not (inner[0] <= box[0] and box[2] <= inner[2] and
+                                                inner[1] <= box[1] and box[3] <= inner[3]):
+                    intruders.append(f"{name} across the edge of fence {region['name']}")
+        shown = intruders[:12] + ([f"and {len(intruders) - 12} more"] if len(intruders) > 12 else [])
+        self.report.result("spare_keepouts", not intruders, "; ".join(shown) or
+                           f"{len(spares)} spare cells clear of {len(halos)} SRAM halos, {len(channels)} channels, "
+                           f"{len(self.design.regions)} fences and {len(blockages)} placement blockages")
+
+    # Check that the spare inputs are tied within their group and gate outputs are open
+    def spare_ties(self, prefix, spares, fanout):
+        connections = {}
+        for net, pins in self.design.nets.items():
+            for instance, pin in pins:
+                connections[(instance, pin)] = net
+        problems = []
+        tied = 0
+        most = 0
+        for name, component in sorted(spares.items()):
+            master = component["master"]
+            group = re.match(re.escape(prefix) + r"(g\d+)_", name)
+            flop = master.startswith("sg13g2_sdf")
+            for pin in self.lef.inputs(master):
+                if flop and pin in ("CLK", "SCD", "SCE"):
+                    continue
+                net = connections.get((name, pin))
+                if net is None:
+                    problems.append(f"{name}/{pin} is open")
+                    continue
+                drivers = [instance for instance, driver_pin in self.design.nets[net] if instance != "PIN" and
+                           driver_pin in self.lef.outputs(self.design.components.get(instance, {}).get("master"))]
+                tie = drivers[0] if len(drivers) == 1 else ""
+                if group is None or not tie.startswith(f"{prefix}{group.group(1)}_") or \
+                        self.lef.inputs(self.design.components[tie]["master"]):
+                    problems.append(f"{name}/{pin} on {net}, not on a tie of its group")
+                else:
+                    tied += 1
+            tie = not self.lef.inputs(master)
+            for pin in self.lef.outputs(master):
+                net = connections.get((name, pin))
+                loads = len(self.design.nets[net]) - 1 if net else 0
+                if tie:
+                    most = max(most, loads)
+                    if loads > fanout:
+                        problems.append(f"{name} drives {loads} loads, more than {fanout}")
+                elif not flop and loads:
+                    problems.append(f"{name}/{pin} drives {loads} pin{'s' if loads > 1 else ''}")
+        shown = problems[:12] + ([f"and {len(problems) - 12} more"] if len(problems) > 12 else [])
+        self.report.result("spare_ties", not problems, "; ".join(shown) or
+                           f"{tied} spare inputs on ties of their groups, at most {most} loads a tie, "
+                           f"gate outputs open")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan targets.")
@@ -870,7 +1099,8 @@ def main():
         checker = Checker(design, lef, settings, report)
         checker.routed = arguments.routed
         for check in (checker.utilization, checker.outline, checker.macro_rows, checker.macro_keepouts,
-                      checker.pin_sides, checker.scan_chains, checker.flow_settings, checker.routing_layers):
+                      checker.pin_sides, checker.scan_chains, checker.flow_settings, checker.routing_layers,
+                      checker.spares):
             check()
     except (ParseError, OSError, KeyError, IndexError, ValueError) as error:
         report.result("parse", False, f"{type(error).__name__}: {error}")

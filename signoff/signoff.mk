@@ -2,11 +2,12 @@
 
 SIGNOFF_CONFIG := signoff/rfi_slice.toml
 SIGNOFF_JOBS ?= 4
-PLACED_DEF ?= build/flow/place.def
+PLACED_DEF ?= $(BUILD)/flow/place.def
+ROUTED_DEF ?= $(BUILD)/flow/final.def
 FLOW_SETTINGS = $(sort $(wildcard flow/settings.*))
 TARGET_CASES = $(sort $(wildcard tests/cases/targets/*.def))
 
-.PHONY: signoff-ci signoff-early check-targets check-targets-selftest
+.PHONY: signoff-ci signoff-early check-targets check-targets-selftest check-targets-routed check-targets-routed-selftest
 
 # Run the landing checks of the sources, coverage included from RTL freeze on
 signoff-ci:
@@ -20,23 +21,45 @@ signoff-early: $(PLACED_DEF)
 check-targets: $(PLACED_DEF)
 	python3 scripts/check_targets.py --pending signoff/pending $(PLACED_DEF) $(FLOW_SETTINGS)
 
-# Run the target checker on bad inputs, each of which must fail as its .expect file says
-check-targets-selftest:
-	@mkdir -p build/targets
-	@passed=0; failed=0; \
-	for def in $(TARGET_CASES); do \
-	  case=$${def%.def}; name=$$(basename $$case); log=build/targets/$$name.log; \
-	  echo "check-targets-selftest: $$name"; \
-	  if python3 scripts/check_targets.py $$def tests/cases/targets/settings.tcl > $$log 2>&1; then \
-	    echo "  FAIL $$name: the checker passed a bad input"; failed=$$((failed + 1)); continue; \
-	  fi; \
+# Hold the routed layout to the same targets after sign-off
+check-targets-routed: $(ROUTED_DEF)
+	python3 scripts/check_targets.py --routed --pending signoff/pending $(ROUTED_DEF) $(FLOW_SETTINGS)
+
+# Run the routed checks with the own checks after sign-off
+own-checks: check-targets-routed check-targets-routed-selftest
+
+# Run the target checker on one bad input, which must fail with every
+# line of its expect file among the FAIL lines of its check
+define targets_case
+	echo "$@: $(1)"; \
+	if python3 scripts/check_targets.py $(2) > $(BUILD)/targets/$(1).log 2>&1; then \
+	  echo "  FAIL $(1): the checker passed a bad input"; failed=$$((failed + 1)); \
+	else \
 	  while IFS=$$'\t' read -r check text; do \
-	    if grep -F "FAIL $$check:" $$log | grep -qF -- "$$text"; then \
-	      echo "  PASS $$name: $$check, $$text"; passed=$$((passed + 1)); \
+	    if grep -F "FAIL $$check:" $(BUILD)/targets/$(1).log | grep -qF -- "$$text"; then \
+	      echo "  PASS $(1): $$check, $$text"; passed=$$((passed + 1)); \
 	    else \
-	      echo "  FAIL $$name: $$check did not report '$$text'"; failed=$$((failed + 1)); \
+	      echo "  FAIL $(1): $$check did not report '$$text'"; failed=$$((failed + 1)); \
 	    fi; \
-	  done < $$case.expect; \
-	done; \
+	  done < $(3); \
+	fi;
+endef
+
+# Run the hand-written bad cases and the placed layout with one spare group removed
+check-targets-selftest: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/targets
+	@python3 tests/cases/spares/drop_group.py flow/settings.tcl $(PLACED_DEF) $(BUILD)/targets/missing_group.def
+	@passed=0; failed=0; \
+	$(foreach def,$(TARGET_CASES),$(call targets_case,$(basename $(notdir $(def))),$(def) tests/cases/targets/settings.tcl,$(def:.def=.expect))) \
+	$(call targets_case,missing_group,--pending signoff/pending $(BUILD)/targets/missing_group.def $(FLOW_SETTINGS),tests/cases/spares/targets.expect) \
+	echo "$$passed passed, $$failed failed"; \
+	test $$passed -gt 0 -a $$failed -eq 0
+
+# Run the routed layout with one spare group removed
+check-targets-routed-selftest: $(ROUTED_DEF)
+	@mkdir -p $(BUILD)/targets
+	@python3 tests/cases/spares/drop_group.py flow/settings.tcl $(ROUTED_DEF) $(BUILD)/targets/missing_group_routed.def
+	@passed=0; failed=0; \
+	$(call targets_case,missing_group_routed,--routed --pending signoff/pending $(BUILD)/targets/missing_group_routed.def $(FLOW_SETTINGS),tests/cases/spares/targets.expect) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$passed -gt 0 -a $$failed -eq 0

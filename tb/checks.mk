@@ -25,6 +25,17 @@ endef
 checks_lengths = awk '$$2 !~ /^scan_lockup/ {count[$$1]++} END {for (chain in count) printf "+length%d=%d ", chain, count[chain]}' $(1)
 checks_longest = awk '$$2 !~ /^scan_lockup/ {count[$$1]++} END {longest = 0; for (chain in count) if (count[chain] > longest) longest = count[chain]; print longest}' $(1)
 
+# Count the spare flip-flops in a chain report against the stated groups
+CHECKS_SPARE_PREFIX := $(shell awk '$$1 == "set" && $$2 == "spare_prefix" {print $$3}' flow/settings.tcl)
+CHECKS_SPARE_GROUPS := $(shell awk '$$1 == "set" && $$2 == "spare_groups" {print $$3}' flow/settings.tcl)
+checks_spares = awk -v prefix=$(CHECKS_SPARE_PREFIX) -v stated=$(CHECKS_SPARE_GROUPS) \
+	'index($$2, prefix) == 1 {count++; seen[substr($$2, length(prefix) + 2) + 0] = 1} \
+	END {if (prefix == "" || stated == "") {print "scan-shift: FAIL no spare_prefix or spare_groups in flow/settings.tcl"; exit 1} \
+	printf "scan-shift: %d spare flip-flops in the chains\n", count; \
+	for (number = 0; number < stated; number++) if (!(number in seen) && ++missing <= 3) absent = absent " " prefix "g" number; \
+	if (missing > 3) absent = absent " and " missing - 3 " more"; \
+	if (count != stated) {printf "scan-shift: FAIL %d spare flip-flops in the chains, %d stated, none from%s\n", count, stated, absent; exit 1}}' $(1)
+
 # Run one simulation, showing its progress; it passes only with exit 0 and
 # its pass line last
 define checks_run
@@ -71,14 +82,20 @@ scan-shift: $(CHECKS_DIR)/scan_shift.f
 	$(call checks_snapshot,$(SCAN_NETLIST),$(SCAN_REPORT),scan-shift,$(CHECKS_DIR)/scan)
 	@echo "scan-shift: $(SCAN_NETLIST), chains $$($(call checks_lengths,$(CHECKS_DIR)/scan/scan_chains.rpt))"
 	@echo "scan-shift: lockup latch from hclk to clk in chains $$(awk '$$2 ~ /^scan_lockup/ {printf "%s ", $$1}' $(CHECKS_DIR)/scan/scan_chains.rpt)"
+	@$(call checks_spares,$(CHECKS_DIR)/scan/scan_chains.rpt)
 	$(call checks_run,scan-shift,$(CHECKS_DIR)/scan/scan_shift.log,$(call checks_sim,$(CHECKS_DIR)/scan_shift.f,scan_shift_tb,$(CHECKS_SIM_NETLIST) $$($(call checks_lengths,$(CHECKS_DIR)/scan/scan_chains.rpt))),SCAN PASS)
 
-# Swap two flip-flops of chain 5 in a copy of the netlist
+# Swap two flip-flops of chain 5 in a copy of the netlist, then drop one
+# spare group's flip-flop from a copy of the chain report
 scan-shift-selftest: $(CHECKS_DIR)/scan_shift_bad.f
 	$(call checks_snapshot,$(SCAN_NETLIST),$(SCAN_REPORT),scan-shift,$(CHECKS_DIR)/scan_bad)
 	@python3 tests/cases/scan_shift/swap_flops.py $(CHECKS_DIR)/scan_bad/netlist.v $(CHECKS_DIR)/scan_bad/scan_chains.rpt \
 		$(CHECKS_DIR)/scan_bad/netlist.v 5
 	$(call checks_expect_failure,scan-shift,$(CHECKS_DIR)/scan_bad/scan_shift.log,$(call checks_sim,$(CHECKS_DIR)/scan_shift_bad.f,scan_shift_tb,$(CHECKS_SIM_NETLIST) $$($(call checks_lengths,$(CHECKS_DIR)/scan_bad/scan_chains.rpt))),tests/cases/scan_shift/bad.expect)
+	@awk -v prefix=$(CHECKS_SPARE_PREFIX) 'index($$2, prefix) == 1 && !dropped {dropped = $$2; next} {print} \
+		END {print "scan-shift: dropped " dropped > "/dev/stderr"}' $(CHECKS_DIR)/scan_bad/scan_chains.rpt \
+		> $(CHECKS_DIR)/scan_bad/missing_group.rpt
+	$(call checks_expect_failure,scan-shift,$(CHECKS_DIR)/scan_bad/missing_group.log,$(call checks_spares,$(CHECKS_DIR)/scan_bad/missing_group.rpt),tests/cases/spares/scan.expect)
 
 # Unknown outputs, on the RTL and on the netlist
 

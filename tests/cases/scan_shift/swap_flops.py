@@ -22,7 +22,7 @@ with open(netlist_in) as source:
     text = source.read()
 scan_inputs = {}
 for name in (first, second):
-    instance = re.search(r"\\" + re.escape(name) + r" \s*\((.*?)\);", text, re.S)
+    instance = re.search(r"(?:\\" + re.escape(name) + r" |(?<=\s)" + re.escape(name) + r")\s*\((.*?)\);", text, re.S)
     if instance is None:
         sys.exit(f"swap_flops: {name} is not in {netlist_in}")
     pin = re.search(r"\.SCD\(([^()]*)\)", instance.group(1))
