@@ -28,7 +28,7 @@ help:
 	@echo "make signoff   the layout from this checkout, its sign-off run, the own checks and the views"
 
 # Run the landing checks
-ci: bench bench-alpha signoff-ci xcheck-rtl place check-targets check-targets-selftest equiv signoff-early \
+ci: bench bench-alpha bench-cases-check signoff-ci xcheck-rtl place check-targets check-targets-selftest equiv signoff-early \
     layout-checks-selftest xcheck-selftest views-check-selftest views-compare-selftest reciprocal-sweep \
     reciprocal-sweep-selftest proofs proofs-selftest census-selftest unit-map-selftest eco-steps-check \
     eco-steps-check-selftest

@@ -3,7 +3,7 @@
 BENCH_DIR := build/bench
 BENCH_THREADS := 4
 BENCH_PERIOD_NS := 7.272
-BENCH_TESTS := workload arrivals contract core_reset fabric_reset banks ceiling negalpha registers init forgetting
+BENCH_TESTS := workload arrivals contract core_reset fabric_reset banks ceiling negalpha registers init forgetting floor
 
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -14,11 +14,21 @@ BENCH_CASES = $(addprefix tests/cases/,$(addsuffix .hex,$(BENCH_TESTS) lanes6))
 BENCH_VERILATOR = verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
                   -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -DFUNCTIONAL --timescale 1ns/1ps
 
-.PHONY: bench bench-lanes6 bench-alpha bench-cases
+.PHONY: bench bench-lanes6 bench-alpha bench-cases bench-cases-check
 
 # Regenerate the case files from the model
 bench-cases:
 	python3 model/gen_cases.py
+
+# Regenerate the cases in a scratch copy and hold the committed ones to them
+bench-cases-check:
+	@rm -rf $(BENCH_DIR)/cases && mkdir -p $(BENCH_DIR)/cases
+	@cp -r model tests $(BENCH_DIR)/cases/
+	@cd $(BENCH_DIR)/cases && python3 model/gen_cases.py > ../cases.log 2>&1 || { cat ../cases.log; exit 1; }
+	@differ=0; for case in tests/cases/*.hex; do \
+		if cmp -s $$case $(BENCH_DIR)/cases/$$case; then echo "bench-cases-check: $$(basename $$case) as the model writes it"; \
+		else echo "bench-cases-check: FAIL $$(basename $$case) differs from what the model writes"; differ=1; fi; done; \
+		test $$differ -eq 0
 
 $(BENCH_DIR)/obj/Vrfi_slice_tb: tb/rfi_slice_tb.sv $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)
