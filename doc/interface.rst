@@ -180,7 +180,7 @@ Offset  Name          Access Reset        Contents
                                           ready
 0x03C   ``NEGALPHA``  R      0            Updates stopped by a negative alpha
 0x040   ``FLOORED``   R      0            Updates whose matrix write-back raised a
-                                          diagonal term to ``FLOOR`` (from release 1.3)
+                                          diagonal term to ``FLOOR``
 0x100   ``B0_T0``     RW     0            Bank 0 delay, constant term
 0x104   ``B0_T1``     RW     0            Bank 0 delay, first difference
 0x108   ``B0_T2``     RW     0            Bank 0 delay, second difference
@@ -220,7 +220,7 @@ A write-back counts at the ``clk`` edge at which its matrix word is
 written to the SRAM, one cycle after the write-back cycle. That is the
 edge at which ``NEGALPHA`` counts an update stopped by a negative alpha.
 A read performed at edge ``W`` returns the count of the write-backs
-counted at ``W - 1`` and before. In release 1.2 and earlier, 0x040 is
+counted at ``W - 1`` and before. Releases 1.2 and earlier leave 0x040
 unmapped.
 
 A bypassed channel still stores its history and fill count. A frozen
