@@ -238,29 +238,29 @@ version of the ``floor`` case, which stopped at a count of 373, and the
 count phase past 2^11 now catches it.
 
 Bits 12 to 31 of the counter are out of reach of any simulation, so a
-property check stands in for them (``make eco1-proofs``, in CI). On the
-patched ``reg_file`` with the core reset held off and the counter
+property check stands in for them (``formal/floored_count``, in ``make
+proofs``). On ``reg_file`` with the core reset held off and the counter
 starting from any value, it checks that two reads of ``FLOORED`` one
 ``clk`` cycle apart differ by exactly the floor event of that cycle,
 whatever was written to 0x040 meanwhile, and that 0x040 accepts reads
 and refuses writes. Because the start state is free, a check of six
-solver steps covers every count. The same check on a copy with bit 26 of
-the count held at 0 (the mutant of the seed-3 draw,
-``eco/tests/cases/mutants/floored_bit26.patch``) must give a
-counterexample, and does in 1 s.
+solver steps covers every count (1 s in ``make proofs``). The same check
+on a copy of the RTL with bit 26 of the count held at 0 (the mutant of
+the seed-3 draw, ``tests/cases/mutants/floored_bit26.patch``) must give
+a counterexample, and does in 1 s in ``make proofs-selftest``.
 
 The draw with seed 2 left a mutant in the floor itself: bit 20 of the
 negative saturation value ``24'h800000`` inverted where the diagonal
 terms are saturated. A saturated diagonal term is negative either way
-and so below any ``FLOOR``, which replaces it. ``make eco1-proofs``
-proves this (``formal/sum_tree_floor``, patch
-``eco/tests/cases/mutants/sum_tree_floor_const.patch``). The script
-first checks that the block which saturates and floors the written terms
+and so below any ``FLOOR``, which replaces it. ``make proofs`` proves
+this (``formal/sum_tree_floor``, patch
+``tests/cases/mutants/sum_tree_floor_const.patch``). The script first
+checks that the block which saturates and floors the written terms
 drives nothing in ``sum_tree`` but the outputs ``p_final`` and
 ``floored``, then cuts the block's input free and shows that both units
-give the same terms and flags for every quotient and floor (3 s). The
+give the same terms and flags for every quotient and floor (5 s). The
 same inversion on the off-diagonal terms, which are written as they are,
-gives a counterexample in 2 s.
+gives a counterexample in 3 s in ``make proofs-selftest``.
 
 The ECO's netlists are proved in two steps: the patched RTL against its
 synthesized netlist (``make equiv-eco1``, in CI) and that netlist
@@ -300,21 +300,41 @@ Known limits
   gives the simulator no edge on which the bank would take its reset
   values. In silicon the reset acts without the clock either way.
 
-* Bits 12 to 31 of ``FLOORED`` are never seen set in a simulation: bit
-  12 needs 4,096 floored updates and bit 26 at least 805 million cycles,
-  and the counter cannot be preset. A mutant that holds one of them at 0
-  (seed 3, ``floored[26]``) survives every run of the bench and is caught
-  only by the property check of ``make eco1-proofs``, which the sign-off's
-  mutant figure does not count.
-* The edge at which a ``FLOORED`` count becomes visible to a read (the
-  interface description, Registers) is read from the RTL. No read of the
-  ``floor`` run lands within two cycles of a write-back, so simulation
-  does not pin that edge.
-* A mutant of the bridge drawn with seed 3 (``!core_request`` stuck at 0
-  in the request's release) passes every run when applied by hand. A
-  request that a fabric reset cut is acknowledged soon after, while
-  ``core_ready`` stays 0 for the sweep, so that no later transfer sees
-  it. This is argued, not proved, and the mutant lies outside the ECO.
+* Bits 12 to 31 of ``FLOORED`` are never set in a simulation. Bit 12
+  needs 4,096 floored updates and bit 26 at least 805 million cycles, and
+  the counter cannot be preset. The property proof ``floored_count`` in
+  ``make proofs`` stands for these bits. A mutant that holds one of them
+  at 0 (seed 3, ``floored[26]``) survives every run of the bench and gives
+  a counterexample only in that proof (``make proofs-selftest``), which
+  the sign-off's mutant figure does not count.
+* No read of the ``floor`` run lands within two cycles of a write-back, so
+  simulation does not pin the edge at which a ``FLOORED`` count becomes
+  visible to a read (the interface description, Registers). The property
+  proof ``floored_edge`` in ``make proofs`` pins it. It holds
+  ``update_seq``, ``reg_file`` and ``ahb_bridge`` together with the core
+  reset held off and every register free, and names each cycle by the
+  ``clk`` edge that ends it. For every update whose write-back cycle ends
+  at edge ``E`` with a diagonal term floored and no negative alpha, it
+  shows that ``pmat_en`` and ``pmat_we`` write the matrix word at
+  ``E + 1`` and that the counter includes the update from ``E + 1`` on. A
+  read that the bridge performs at edge ``W`` returns the count of
+  ``W - 1`` and before. The proof closes by k-induction in 8 solver steps
+  (5 s in ``make proofs``). Two mutants move the edge, and each gives a
+  counterexample in ``make proofs-selftest``: the read data with the floor
+  event of its own cycle added (``floored_edge_early``, one cycle earlier,
+  4 s) and ``floor_event`` registered once more in ``update_seq``
+  (``floored_edge_late``, one cycle later, 2 s). The RTL agrees with the
+  interface description.
+* The bridge mutant of the seed-3 draw on the RTL of release 1.3
+  (``!core_request`` stuck at 0 in the request's release) passes every
+  run when applied by hand and is proved equivalent by
+  ``ahb_bridge_sweep`` in ``make proofs`` (see the table below). The
+  release by ``!core_request`` matters only when a core reset ends a
+  transfer whose request is still waiting for its acknowledge. The mutant
+  then holds the request until the late acknowledge after the reset. A
+  fabric reset clears the request in both designs. The sweep after the
+  core reset keeps ``core_ready`` at 0, so no transfer waits for the
+  core before the handshake has settled.
 
 * The raced cases place a write by the bridge timing that the interface
   description states, not by the core's write strobe. The sign-off bench
@@ -346,12 +366,14 @@ Known limits
   RTL. A proof puts the original unit and the mutated one side by side on
   the same inputs (a miter) and shows by k-induction that every output is
   equal in every cycle, from a start with equal registers. You run them
-  with ``make proofs``, the self-test with ``make proofs-selftest`` (four
-  mutants that change an output, one on each miter, must each give a
-  counterexample) and the counterexamples below with ``make
-  proofs-counterexamples``. A proof passes only when it finishes, and a
-  time-out or an undecided induction fails. The times are from one run,
-  one core each.
+  with ``make proofs``, the self-test with ``make proofs-selftest`` (a
+  mutant that changes an output on each miter, and the mutants that break
+  the ``FLOORED`` properties, must each give a counterexample) and the
+  counterexamples below with ``make proofs-counterexamples``. A proof
+  passes only when it finishes, and a time-out or an undecided induction
+  fails. The times are from one run, one core each, and those of
+  ``ahb_bridge_sweep`` and the ``FLOORED`` proofs from a later run of
+  ``make proofs`` and ``make proofs-selftest``.
 
   .. list-table::
      :header-rows: 1
@@ -398,6 +420,17 @@ Known limits
          AHB inputs change at ``hclk`` edges and the register file's at
          ``clk`` edges. ``core_ready`` is 0 in a core reset. Both resets
          are asserted at power-up.
+     * - ``!core_request`` stuck at 0 in the request's release (seed 3
+         on the RTL of release 1.3)
+       - ``ahb_slave`` and ``ahb_bridge``
+       - Proved equivalent, ``ahb_bridge_sweep``, 6 s
+       - Clocks, inputs and power-up as above. Core reset pulses of two
+         ``hclk`` periods at least, and ``core_ready`` 0 up to the 256th
+         ``clk`` edge after the reset synchronizer releases the core, as
+         the interface description states (Resets). The handshake
+         registers are left out of the state match. The miter shows that
+         where they differ no transfer waits and ``BRIDGE.core_ready`` is
+         0, and that they agree again within 64 edges of the sweep.
      * - Bit 2 of the next drain count stuck at 0 (draw 2)
        - ``state_init``
        - Changes an output, ``state_init_drain``, 78 s. Killed by run

@@ -1,9 +1,9 @@
 # Mutant proofs
 
-FORMAL_RUN := formal/run_proof.sh
+FORMAL_RUN := FORMAL_BUILD=$(BUILD)/formal/proofs formal/run_proof.sh
 
-# Proofs of equivalence, as proof:mutant, and the properties of the
-# surroundings that they assume
+# Proofs of equivalence, as proof:mutant, the properties of the
+# surroundings that they assume, and the properties of FLOORED
 FORMAL_PROOFS := \
 	beam_in_reset:beam_in_live2 \
 	beam_in_reset:beam_in_live3 \
@@ -13,14 +13,24 @@ FORMAL_PROOFS := \
 	pmat_reads:pmat_reads \
 	sum_tree_dq:sum_tree_dq \
 	sample_spacing:sample_spacing \
-	ahb_bridge:ahb_bridge_arm
+	ahb_bridge:ahb_bridge_arm \
+	ahb_bridge_sweep:ahb_bridge_release \
+	sum_tree_floor:sum_tree_floor_const \
+	floored_count:floored_count \
+	floored_edge:floored_edge
 
-# Mutants that change an output, on the miters above: each must fail
+# Mutants that change an output, on the miters and properties above:
+# each must fail
 FORMAL_SELFTESTS := \
 	beam_in_reset:beam_in_channel \
 	sram_pins:sram_pin_stuck \
 	sum_tree_dq:sum_tree_dq_swap \
-	ahb_bridge:ahb_bridge_ready
+	ahb_bridge:ahb_bridge_ready \
+	ahb_bridge_sweep:ahb_bridge_ready \
+	sum_tree_floor:sum_tree_floor_offdiag \
+	floored_count:floored_bit26 \
+	floored_edge:floored_edge_early \
+	floored_edge:floored_edge_late
 
 # Surviving mutants that change an output: their counterexamples are tests to add
 FORMAL_COUNTEREXAMPLES := \
@@ -52,24 +62,3 @@ proofs-selftest:
 
 proofs-counterexamples:
 	$(call formal_run_list,$(FORMAL_COUNTEREXAMPLES),fail)
-
-# Proofs on the ECO's patched RTL: the counting property of FLOORED, on
-# the RTL and on a copy with bit 26 of the count held at 0, which no
-# simulation reaches and which must give a counterexample; and the
-# equivalence of a surviving mutant of the floor, with its self-test
-ECO1_PROOF_MUTANT := $(ECO1_BUILD)/formal/floored_bit26
-ECO1_PROOF_RUN := PROOF_RTL=$(ECO1_SRC)/rtl PROOF_PATCHES=eco/tests/cases/mutants $(FORMAL_RUN)
-
-.PHONY: eco1-proofs
-
-eco1-proofs: $(ECO1_BUILD)/design.json
-	@rm -rf $(ECO1_PROOF_MUTANT)
-	@mkdir -p $(ECO1_PROOF_MUTANT)
-	@cp -r $(ECO1_SRC)/rtl $(ECO1_PROOF_MUTANT)/
-	@patch -s -p1 -d $(ECO1_PROOF_MUTANT) < eco/tests/cases/mutants/floored_bit26.patch
-	@status=0; \
-	$(ECO1_PROOF_RUN) floored_count floored_count pass || status=1; \
-	PROOF_RTL=$(ECO1_PROOF_MUTANT)/rtl $(FORMAL_RUN) floored_count floored_bit26 fail || status=1; \
-	$(ECO1_PROOF_RUN) sum_tree_floor sum_tree_floor_const pass || status=1; \
-	$(ECO1_PROOF_RUN) sum_tree_floor sum_tree_floor_offdiag fail || status=1; \
-	exit $$status

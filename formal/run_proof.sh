@@ -3,19 +3,19 @@
 
 # Usage: formal/run_proof.sh PROOF [PATCH [EXPECT]], from the project's root.
 # PATCH names tests/cases/mutants/PATCH.patch and defaults to PROOF. A proof
-# folder without proof.conf checks the RTL as it is and takes no patch.
+# folder with proof.conf is a miter of the RTL against the patched copy. A
+# folder without it checks a property, on the RTL as it is when PATCH is
+# PROOF and otherwise on a patched copy that stands in for the RTL.
 # EXPECT is pass, or fail where the mutant must give a counterexample.
-# PROOF_RTL and PROOF_PATCHES name another RTL folder and patch folder,
-# such as an ECO's patched copy and its mutants.
+# FORMAL_BUILD names the folder of the runs (build/formal/proofs).
 set -u
 
 proof=$1
 patch_name=${2:-$1}
 expect=${3:-pass}
 root=$(pwd)
-work=build/formal/proofs/$patch_name
-rtl_dir=$(cd "${PROOF_RTL:-rtl}" && pwd) || { echo "FAIL  $patch_name (no RTL folder ${PROOF_RTL:-rtl})"; exit 1; }
-patch_dir=${PROOF_PATCHES:-tests/cases/mutants}
+runs=${FORMAL_BUILD:-build/formal/proofs}
+work=$runs/$proof/$patch_name
 
 echo "proof $proof: $patch_name"
 rm -rf "$work"
@@ -23,20 +23,23 @@ mkdir -p "$work/mutant/rtl"
 
 # Stage the proof beside links to the sources
 cp "formal/$proof"/* "$work/"
-ln -s "$rtl_dir" "$work/rtl"
 ln -s "$root/formal/common" "$work/common"
 ln -s "$root/formal" "$work/formal"
 
-if [ -f "formal/$proof/proof.conf" ]; then
-    # Copy the RTL and apply the mutation
-    cp "$rtl_dir"/*.v "$rtl_dir"/*.vh "$work/mutant/rtl/"
-    if ! patch -s -d "$work/mutant" -p1 < "$patch_dir/$patch_name.patch"; then
+# Copy the RTL and apply the mutation
+if [ -f "formal/$proof/proof.conf" ] || [ "$patch_name" != "$proof" ]; then
+    cp rtl/*.v rtl/*.vh "$work/mutant/rtl/"
+    if ! patch -s -d "$work/mutant" -p1 < "tests/cases/mutants/$patch_name.patch"; then
         echo "FAIL  $patch_name (the patch does not apply)"
         exit 1
     fi
+fi
+
+if [ -f "formal/$proof/proof.conf" ]; then
+    ln -s "$root/rtl" "$work/rtl"
 
     # Rename the mutated modules so that both units can stand in one miter
-    for module in $(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$rtl_dir"/*.v); do
+    for module in $(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' rtl/*.v); do
         sed -i "s/\b$module\b/${module}_mutant/g" "$work"/mutant/rtl/*.v
     done
 
@@ -56,6 +59,11 @@ if [ -f "formal/$proof/proof.conf" ]; then
     fi
     set +f
     mv "$work/state_match.new" "$work/state_match.svh"
+elif [ "$patch_name" != "$proof" ]; then
+    # Check the property on the patched copy
+    ln -s mutant/rtl "$work/rtl"
+else
+    ln -s "$root/rtl" "$work/rtl"
 fi
 
 # Run the solver
@@ -63,7 +71,7 @@ start=$(date +%s)
 (cd "$work" && sby -f "$proof.sby" > sby.log 2>&1)
 status=$(sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p' "$work/sby.log" | tail -1)
 seconds=$(( $(date +%s) - start ))
-echo "$proof $patch_name ${status:-ERROR} $seconds" >> build/formal/proofs/times.txt
+echo "$proof $patch_name ${status:-ERROR} $seconds" >> "$runs/times.txt"
 
 # Judge the result; a time-out or an undecided induction is never a pass
 if [ "$expect" = pass ] && [ "$status" = PASS ]; then

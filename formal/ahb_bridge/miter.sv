@@ -116,6 +116,32 @@ module miter (
     wire clk_rose = !first && clk && !clk_was;
     wire hclk_rose = !first && hclk && !hclk_was;
 
+`ifdef CORE_SWEEP
+    // Core clock edges since the reset synchronizer released the core, up
+    // to CORE_SWEEP
+    reg  [8:0]   sweep_edges;
+    wire [255:0] sweep_was;
+    wire         sweep_first;
+
+    formal_past u_past_sweep (
+        .now   ({246'd0, core_rst_n, sweep_edges}),
+        .was   (sweep_was),
+        .first (sweep_first)
+    );
+
+    wire [8:0] sweep_edges_was = sweep_was[8:0];
+    wire       core_rst_n_was = sweep_was[9];
+
+    always @* begin
+        if (first || !core_rst_n)
+            sweep_edges = 9'd0;
+        else if (clk_rose)
+            sweep_edges = !core_rst_n_was ? 9'd0 : (sweep_edges_was == `CORE_SWEEP) ? `CORE_SWEEP : sweep_edges_was + 9'd1;
+        else
+            sweep_edges = sweep_edges_was;
+    end
+`endif
+
     always @* begin
         if (first) begin
             // Both resets asserted at power-up, with equal registers
@@ -147,6 +173,10 @@ module miter (
             // The register file refuses every access from a core reset until its sweep ends
             if (!core_rst_n || !original.u_bridge.core_alive)
                 assume (!core_ready);
+`ifdef CORE_SWEEP
+            if (sweep_edges != `CORE_SWEEP)
+                assume (!core_ready);
+`endif
 
             // The AHB outputs in every cycle, and every access that the register file performs
             assert (out_original[33:0] == out_mutant[33:0]);
@@ -159,5 +189,62 @@ module miter (
 `endif
         end
     end
+
+`ifdef CORE_SWEEP
+    // The handshake registers that proof.conf leaves out of the state match
+    wire handshake_equal = original.u_bridge.request == mutant.u_bridge.request
+        && original.u_bridge.u_request_sync.stage1 == mutant.u_bridge.u_request_sync.stage1
+        && original.u_bridge.u_request_sync.q == mutant.u_bridge.u_request_sync.q
+        && original.u_bridge.acknowledge == mutant.u_bridge.acknowledge
+        && original.u_bridge.u_acknowledge_sync.stage1 == mutant.u_bridge.u_acknowledge_sync.stage1
+        && original.u_bridge.u_acknowledge_sync.q == mutant.u_bridge.u_acknowledge_sync.q
+        && original.u_bridge.armed == mutant.u_bridge.armed;
+
+    wire [1:0] slave_state = original.u_slave.state;
+    wire       ready_synced = original.u_bridge.u_ready_sync.stage1 || original.u_bridge.u_ready_sync.q;
+    wire       alive_synced = original.u_bridge.u_alive_sync.stage1 && original.u_bridge.u_alive_sync.q;
+    wire       alive_any = original.u_bridge.u_alive_sync.stage1 || original.u_bridge.u_alive_sync.q;
+
+    always @* begin
+        if (first) begin
+            assume (handshake_equal);
+        end else begin
+            // Core side of the bridge through a reset and the sweep
+            if (core_rst_n && sweep_edges >= 9'd2)
+                assert (original.u_bridge.core_alive);
+            if (core_rst_n && sweep_edges != `CORE_SWEEP)
+                assert (!original.u_bridge.core_ready_flag && !ready_synced);
+            if (!rst_n && reset_units >= 8'd88)
+                assert (!ready_synced && !alive_any);
+            if (rst_n && !core_rst_n)
+                assert (!ready_synced && !alive_any);
+            if (core_rst_n && sweep_edges >= 9'd8)
+                assert (alive_synced);
+
+            // A request outlives its transfer only just after a core reset
+            if (handshake_equal && original.u_bridge.request && slave_state != 2'd1
+                    && !original.u_bridge.acknowledge_sync)
+                assert (!core_rst_n || sweep_edges < 9'd16);
+
+            // Where the units differ, no transfer waits and the mutant's late
+            // handshake runs out within the sweep
+            if (!handshake_equal) begin
+                assert (!original.u_bridge.request);
+                assert (slave_state != 2'd1);
+                assert (!core_rst_n || sweep_edges < 9'd64);
+                if (core_rst_n && sweep_edges >= 9'd24)
+                    assert (!mutant.u_bridge.request || mutant.u_bridge.acknowledge);
+                if (core_rst_n && sweep_edges >= 9'd40)
+                    assert (!mutant.u_bridge.request);
+                if (core_rst_n && sweep_edges >= 9'd48)
+                    assert (!mutant.u_bridge.u_request_sync.stage1 && !mutant.u_bridge.u_request_sync.q
+                            && !original.u_bridge.u_request_sync.stage1 && !original.u_bridge.u_request_sync.q);
+                if (core_rst_n && sweep_edges >= 9'd56)
+                    assert (!mutant.u_bridge.acknowledge && !original.u_bridge.acknowledge
+                            && mutant.u_bridge.armed && original.u_bridge.armed);
+            end
+        end
+    end
+`endif
 
 endmodule

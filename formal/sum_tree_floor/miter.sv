@@ -1,4 +1,4 @@
-// Miter of the saturation and floor of the patched sum_tree against a mutant
+// Miter of the saturation and floor of sum_tree against a mutant
 
 module miter (
     input wire         clk,
