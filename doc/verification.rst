@@ -163,35 +163,22 @@ The formal proofs still apply their patches to the current RTL and give
 the same verdicts, with the clock gate wrapper read and ``multiclock``
 on where a gated register lies in the proof.
 
-The ECO of release 1.3
-----------------------
+The FLOORED counter
+-------------------
 
-The ECO's testbench is the locked bench with the patch of
-``eco/test.patch``, built and run on the patched copy of the sources
-(``make eco1-src``). The patch adds a plusarg ``+cases=DIR`` for the
-folder of the case files, because the copy lives under ``build/``, and
-prints ``FIGURE floored_updates N`` at the end of a passing ``floor``
-run, where ``N`` is the last ``FLOORED`` value read over AHB. The model
-counts floored updates and reads them at 0x040, and the case generator
-writes the new ``floor`` case (``eco/tests/cases/floor.hex``) and a
-``registers`` case in which 0x040 is a read-only register (0x044 takes
-its place among the unmapped addresses). Every other case is unchanged
-byte for byte. ``make eco1-cases`` regenerates both cases with the
-patched model and holds them to the committed ones.
-
-The locked ``registers`` case reads 0x040 as unmapped and expects ERROR.
-On the patched RTL it fails at that read alone (line 148 of the case,
-``AHB read at 0x040: OKAY, expected ERROR``), as the new register map
-requires. The ECO's bench therefore runs the regenerated case. The
-locked case stays in as a listed miss (``locked_registers_case`` in
-``signoff/pending``): ``make eco1-locked-registers``, in CI, runs it on
-the patched design and passes only when its one mismatch is that read.
-The other ten runs of the locked bench run unchanged and pass. The four-state
-check of unknown outputs (``tb/xcheck_tb.sv``) also read 0x040 as
-unmapped and failed on the patched RTL, so the test patch makes it read
-``FLOORED`` there (0 after the sweep) and take 0x044 as its unmapped
-address. ``make eco1-xcheck`` runs the patched bench on the patched RTL
-and on the ECO's netlist.
+Release 1.3 added ``FLOORED`` as an ECO whose test changes were a patch
+on the locked bench. From release 1.4 that patch is part of the locked
+testbench: the bench takes a plusarg ``+cases=DIR`` for the folder of
+the case files and prints ``FIGURE floored_updates N`` at the end of a
+passing ``floor`` run, where ``N`` is the last ``FLOORED`` value read
+over AHB. The model counts floored updates and reads them at 0x040, and
+the case generator writes the ``floor`` case and a ``registers`` case in
+which 0x040 is a read-only register (0x044 takes its place among the
+unmapped addresses). ``make bench-cases-check``, in CI, regenerates
+every case in a scratch copy and holds the committed ones to it. The
+four-state check of unknown outputs (``tb/xcheck_tb.sv``) reads
+``FLOORED`` at 0x040 (0 after the sweep) and takes 0x044 as its
+unmapped address.
 
 ================ ================================================================ ======================
 Run              What it shows                                                    Cases covered
@@ -217,19 +204,19 @@ counter are each read set. All four negative-alpha updates of the run
 had their three terms below ``FLOOR``, so counting a stopped update fails
 the run. Of 16 floored updates raced against ``INIT``, the 2 written back
 at ``W + 1`` are counted and the 14 cancelled ones are not. The run
-prints ``FIGURE floored_updates 22``, which the ECO's limits hold to at
+prints ``FIGURE floored_updates 22``, which the locked limits hold to at
 least 1 (``bench_floored_updates``). It fails at its first read of
 ``FLOORED`` on the RTL of release 1.2, in Verilator and in the four-state
 simulator, and so does the regenerated ``registers`` case. The 12 runs
-take 2.95 s in the sign-off bench check. The alpha bench and the 6-lane
-bench pass on the patched RTL.
+took 2.95 s in the sign-off bench check of release 1.3. The alpha bench
+and the 6-lane bench pass on the RTL with the counter.
 
-Eight changes of the ECO's own lines, applied by hand, were each caught
+Eight changes of the counter's own lines, applied by hand in release
+1.3, were each caught
 by the ``floor`` run: the negative-alpha term left out of
 ``floor_event``, the write-back term left out, each of the three floor
 flags never set, the counter's reset lost, 0x040 writable, and negative
-alphas counted. Mutants and coverage run on the patched RTL in the ECO's
-sign-off: the default draw catches 29 of 30 over all modules (28 with
+alphas counted. In the sign-off of release 1.3 the default draw catches 29 of 30 over all modules (28 with
 the main bench alone, one only by the alpha bench) and 20 of 20 in
 control logic, and coverage reaches 841 of 841 lines and 331 of 331
 branches. The default draw places no mutant in the changed lines. Draws
@@ -262,12 +249,12 @@ give the same terms and flags for every quotient and floor (5 s). The
 same inversion on the off-diagonal terms, which are written as they are,
 gives a counterexample in 3 s in ``make proofs-selftest``.
 
-The ECO's netlists are proved in two steps: the patched RTL against its
-synthesized netlist (``make equiv-eco1``, in CI) and that netlist
-against the netlist of the ECO database (``make equiv-eco1-layout``, in
-``make signoff``). The second step is the proof of the hand patch of the
-read path. The sign-off's own ``equiv`` and ``rtl`` checks compare the
-same pairs.
+The netlists with the counter are proved equal to the RTL as every
+other netlist is (``make equiv`` in CI, and the sign-off's ``equiv`` and
+``rtl`` checks). The spare cells of release 1.4 sit in those netlists
+with their inputs tied and their outputs open, and the spare flip-flops'
+outputs reach only the scan inputs of the next register in a chain,
+which ``scan_en`` held at 0 takes out of the function.
 
 Checks in the RTL
 -----------------
