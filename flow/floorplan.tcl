@@ -162,10 +162,52 @@ set band_bottom [expr {[dict get $row_y third] + $macro_height + $pin_band_margi
 set band_top [expr {[dict get $row_y second] - $pin_band_margin}]
 set spine_left [expr {$core_x0 + $macro_width + $pin_band_margin}]
 set spine_right [expr {$core_x1 - $macro_width - $pin_band_margin}]
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region [format "left:%.2f-%.2f" $band_bottom $band_top]
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region [format "right:%.2f-%.2f" $band_bottom $band_top]
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region [format "bottom:%.2f-%.2f" $spine_left $spine_right]
-place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer -exclude top:*
+
+# Put every pin where release 1.3 has it, since the chip keeps the pins.
+# The list is that release's pin list. Each pin must lie on its edge's
+# band, and every port must have one.
+set tech [ord::get_db_tech]
+set pin_file [open $pin_list]
+gets $pin_file
+set listed [dict create]
+while {[gets $pin_file line] >= 0} {
+    lassign [split $line ,] side name direction layer_name x y
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "floorplan: $name of $pin_list is no port"
+    }
+    set on_edge 0
+    foreach pattern [set [dict get {west west_pins east east_pins south south_pins} $side]] {
+        if {[string match $pattern $name]} {
+            set on_edge 1
+        }
+    }
+    if {!$on_edge} {
+        error "floorplan: $name is listed on the $side edge"
+    }
+    if {($side eq "south" && ($x < $spine_left - 0.001 || $x > $spine_right + 0.001)) ||
+        ($side ne "south" && ($y < $band_bottom - 0.001 || $y > $band_top + 0.001))} {
+        error "floorplan: $name at $x $y lies outside its band"
+    }
+    set layer [$tech findLayer $layer_name]
+    set half_width [expr {[$layer getWidth] / 2}]
+    set half_length [expr {round($pin_length * $dbu / 2)}]
+    lassign [expr {$side eq "south" ? [list $half_width $half_length] : [list $half_length $half_width]}] half_x half_y
+    set center_x [expr {round($x * $dbu)}]
+    set center_y [expr {round($y * $dbu)}]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {$center_x - $half_x}] [expr {$center_y - $half_y}] \
+        [expr {$center_x + $half_x}] [expr {$center_y + $half_y}]
+    $bpin setPlacementStatus PLACED
+    dict set listed $name 1
+}
+close $pin_file
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+        error "floorplan: port [$bterm getName] has no pin in $pin_list"
+    }
+}
+puts "floorplan: [dict size $listed] pins placed from $pin_list"
 
 # Keep the port registers of the west and east edges near their pins:
 # both beamlet stages, the beam input registers and the cleaned output

@@ -67,7 +67,7 @@ $(FLOW_BUILD)/stamps/synth.sum: FORCE
 	$(call input_stamp,$(RTL_FILES) $(wildcard rtl/*.vh) $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl $(KIT_VIEWS),$(LANES))
 
 $(FLOW_BUILD)/stamps/floorplan.sum: FORCE
-	$(call input_stamp,flow/floorplan.tcl flow/settings.tcl $(KIT_VIEWS))
+	$(call input_stamp,flow/floorplan.tcl flow/settings.tcl flow/pins.csv $(KIT_VIEWS))
 
 $(FLOW_BUILD)/stamps/scan.sum: FORCE
 	$(call input_stamp,flow/scan_insert.tcl flow/settings.tcl)

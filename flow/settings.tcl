@@ -62,6 +62,11 @@ set west_pins {beam_* beamlet_in*}
 set east_pins {clean_* beamlet_out*}
 set south_pins {ahb_* epoch clk rst_n hclk scan_en test_mode scan_in* scan_out*}
 set pin_band_margin 20.0
+
+# Pins as release 1.3 has them: its pin list, written by the views of
+# commit d3871b0, and the length of a pin along its edge
+set pin_list flow/pins.csv
+set pin_length 0.72
 set beamlet_reach 100.0
 
 # Power grid
