@@ -92,10 +92,10 @@ South  ``ahb_*``, ``epoch``, ``clk``, ``rst_n``,    117   Metal2   0.20 x 0.72  
        ``scan_in``, ``scan_out``
 ====== ============================================ ===== ======== ================ ================== =====
 
-The spans and the least pitch come from ``make views``. The
-floorplan gives each edge a region and the pin placer orders the pins
-inside it by wire length, so the position of a single pin can change
-from one layout to the next. The regions are fixed:
+The spans and the least pitch come from ``make views``. Every pin
+stands where release 1.2 placed it, and releases 1.3 and 1.4 keep those
+places byte for byte in the abstract and the pin list. The regions that
+the pins were placed in are:
 
 * West and east pins stay between y = 332.90 and 1,095.94 um, the
   height of the center band between the second and third SRAM rows, less

@@ -861,10 +861,18 @@ West pins (beam input and beamlet input, 204 bits) and east pins
 center band, 20 um clear of the SRAM rows, because nothing can reach a
 pin beside an SRAM on Metal3. That band is 763 um tall, and the 204 west
 pins need 172 um of it at the 0.84 um pitch that the pin placer keeps,
-so it orders them by wire length within the band. South pins (bus,
+so it ordered them by wire length within the band. South pins (bus,
 epoch, clocks, resets and scan, 117 bits) are on Metal2 across the
 spine, where the bus interface and the clock roots sit. The north edge
 has no pins.
+
+From release 1.4 the pins no longer move with the netlist. The pin
+placer ordered them once, for release 1.2, and releases 1.2 and 1.3 keep
+that order. Release 1.4 places every pin from release 1.3's pin list
+(``flow/pins.csv``, as the views of commit d3871b0 wrote it), and the
+floorplan checks that every port has a pin on its edge's band. Without
+the list the placer ordered the pins again by the 1.4 netlist, and the
+abstract and pin list differed from 1.3's (run r19).
 
 The registers at the west and east pins are fenced into strips 70 um
 deep along the west and east core edges, over the height of the center

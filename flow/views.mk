@@ -153,47 +153,51 @@ views-check-selftest:
 	test $$missing -eq 0
 
 # Hold the abstract and the pin list to release 1.3's, whose checksums
-# are kept in tests/cases/views, since the chip keeps both views
+# are kept in tests/cases/views, since the chip keeps both views. The
+# abstract's antenna properties follow the block's own routes to its
+# pins, so they are compared apart from its shapes.
 VIEWS_RELEASE := tests/cases/views/release_1_3.sha256
 VIEWS_COMPARE_DIR := $(BUILD)/views_compare
-
-define views_compare
-	test -s $(2) || { echo "views-compare: FAIL no checksums in $(2)"; exit 1; }; \
-	status=0; \
-	while read -r sum name; do \
-		if [ ! -f $(1)/$$name ]; then \
-			echo "views-compare: FAIL $$name is missing from $(1)"; status=1; \
-		elif echo "$$sum  $$name" | ( cd $(1) && sha256sum --status -c - ); then \
-			echo "views-compare: $$name equals release 1.3's"; \
-		else \
-			echo "views-compare: FAIL $$name differs from release 1.3's"; status=1; fi; \
-	done < $(2); \
-	test $$status -eq 0
-endef
+views_compare = scripts/views_compare.sh $(1) $(2) $(3)
 
 views-compare:
-	@$(call views_compare,$(VIEWS_DIR),$(VIEWS_RELEASE))
+	@$(call views_compare,$(VIEWS_DIR),$(VIEWS_RELEASE),signoff/pending)
 
-# Change one byte of a copy of the abstract, then remove the pin list
+# Run the comparison on copies: equal, a changed shape, a changed antenna
+# property with and without its pending row, and a missing pin list
 views-compare-selftest:
 	@rm -rf $(VIEWS_COMPARE_DIR) && mkdir -p $(VIEWS_COMPARE_DIR)
 	@cp tests/cases/views/bad.lef $(VIEWS_COMPARE_DIR)/rfi_slice.lef
+	@printf '    ANTENNAGATEAREA 0.5 LAYER Metal2 ;\n' >> $(VIEWS_COMPARE_DIR)/rfi_slice.lef
 	@printf 'side,pin,direction,layer,x_um,y_um\n' > $(VIEWS_COMPARE_DIR)/rfi_slice_pins.csv
-	@cd $(VIEWS_COMPARE_DIR) && sha256sum rfi_slice.lef rfi_slice_pins.csv > release.sha256
+	@cd $(VIEWS_COMPARE_DIR) && { sha256sum rfi_slice_pins.csv; \
+		echo "$$(grep -v '^ *ANTENNA' rfi_slice.lef | sha256sum | cut -d' ' -f1)  rfi_slice.lef#shapes"; \
+		sha256sum rfi_slice.lef; } > release.sha256
+	@printf 'abstract_antenna  listed\n' > $(VIEWS_COMPARE_DIR)/pending
+	@: > $(VIEWS_COMPARE_DIR)/none
 	@echo "views-compare: good input $(VIEWS_COMPARE_DIR)"
-	@( $(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256) ) \
+	@$(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256,$(VIEWS_COMPARE_DIR)/none) \
 		&& echo "  PASS equal copies pass" || { echo "  FAIL equal copies failed"; exit 1; }
+	@sed -i 's/ANTENNAGATEAREA 0.5/ANTENNAGATEAREA 0.6/' $(VIEWS_COMPARE_DIR)/rfi_slice.lef
+	@echo "views-compare: bad input, an antenna property of $(VIEWS_COMPARE_DIR)/rfi_slice.lef changed"
+	@if $(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256,$(VIEWS_COMPARE_DIR)/none) \
+		> $(VIEWS_COMPARE_DIR)/antenna.log 2>&1; then echo "  FAIL views-compare passed a changed antenna property"; exit 1; fi
+	@grep -qx "views-compare: FAIL rfi_slice.lef differs from release 1.3's" $(VIEWS_COMPARE_DIR)/antenna.log \
+		&& echo "  PASS changed antenna property reported" || { cat $(VIEWS_COMPARE_DIR)/antenna.log; exit 1; }
+	@$(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256,$(VIEWS_COMPARE_DIR)/pending) \
+		> $(VIEWS_COMPARE_DIR)/listed.log 2>&1 && grep -q "OPEN rfi_slice.lef differs" $(VIEWS_COMPARE_DIR)/listed.log \
+		&& echo "  PASS changed antenna property open while listed" || { cat $(VIEWS_COMPARE_DIR)/listed.log; exit 1; }
 	@printf 'X' | dd of=$(VIEWS_COMPARE_DIR)/rfi_slice.lef bs=1 seek=100 conv=notrunc status=none
 	@echo "views-compare: bad input, byte 100 of $(VIEWS_COMPARE_DIR)/rfi_slice.lef changed"
-	@if ( $(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256) ) > $(VIEWS_COMPARE_DIR)/changed.log 2>&1; then \
-		echo "  FAIL views-compare passed a changed abstract"; exit 1; fi
-	@grep -qx "views-compare: FAIL rfi_slice.lef differs from release 1.3's" $(VIEWS_COMPARE_DIR)/changed.log \
+	@if $(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256,$(VIEWS_COMPARE_DIR)/pending) \
+		> $(VIEWS_COMPARE_DIR)/changed.log 2>&1; then echo "  FAIL views-compare passed a changed abstract"; exit 1; fi
+	@grep -qx "views-compare: FAIL rfi_slice.lef without its antenna properties differs from release 1.3's" $(VIEWS_COMPARE_DIR)/changed.log \
 		&& grep -qx "views-compare: rfi_slice_pins.csv equals release 1.3's" $(VIEWS_COMPARE_DIR)/changed.log \
-		&& echo "  PASS changed abstract reported" || { cat $(VIEWS_COMPARE_DIR)/changed.log; echo "  FAIL changed abstract not reported"; exit 1; }
+		&& echo "  PASS changed shape reported" || { cat $(VIEWS_COMPARE_DIR)/changed.log; echo "  FAIL changed shape not reported"; exit 1; }
 	@rm $(VIEWS_COMPARE_DIR)/rfi_slice_pins.csv
 	@echo "views-compare: bad input, $(VIEWS_COMPARE_DIR)/rfi_slice_pins.csv removed"
-	@if ( $(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256) ) > $(VIEWS_COMPARE_DIR)/missing.log 2>&1; then \
-		echo "  FAIL views-compare passed a missing pin list"; exit 1; fi
+	@if $(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256,$(VIEWS_COMPARE_DIR)/pending) \
+		> $(VIEWS_COMPARE_DIR)/missing.log 2>&1; then echo "  FAIL views-compare passed a missing pin list"; exit 1; fi
 	@grep -q "FAIL rfi_slice_pins.csv is missing" $(VIEWS_COMPARE_DIR)/missing.log \
 		&& echo "  PASS missing pin list reported" || { cat $(VIEWS_COMPARE_DIR)/missing.log; echo "  FAIL missing pin list not reported"; exit 1; }
 
