@@ -26,4 +26,8 @@ r13   856407f  release      +0.515   0        +0.074   0        0     841,114   
 r14   56d7e2f  eco          +0.270   0        +0.074   0        --    847,784      ``r14_eco_floored``
 r15   ef7a21b  sign-off     +0.270   0        +0.074   0        0     847,784      ``r15_signoff_1_3``
 r16   d3871b0  release      +0.270   0        +0.074   0        0     847,784      ``r16_release_1_3``
+r17   542e5c1  slack        +0.346   0        +0.072   0        --    844,369      ``r17_base_1_4``
+r18   9592ca9  slack        +0.476   0        +0.086   0        --    855,627      ``r18_spares``
+r19   775b12a  sign-off     +0.476   0        +0.086   0        0     855,627      ``r19_signoff_1_4_first``
+r20   be8b8d6  sign-off     +0.471   0        +0.078   0        0     856,194      ``r20_signoff_1_4``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
