@@ -8,47 +8,65 @@ its supply pins on TopMetal1. This page tells you what the chip must
 provide around a slice, which views you place, route, time and test it
 with, and what the block leaves to you.
 
-Release 1.3 is release 1.2 with the ``FLOORED`` counter added by a
-functional ECO on its routed database. Figures that the ECO changes
-come from run r15, its sign-off, and the section below lists them.
-Every other figure comes from run r12, the sign-off of the design of
-release 1.2 (commit d5fa9e9), unless it names another source. Figures
-given with a ``make`` target were measured by that target on the r12
-layout.
+Release 1.4 is a new layout of the block on the die, floorplan and pins
+of releases 1.2 and 1.3. Its RTL holds the ``FLOORED`` counter that 1.3
+added by an ECO, and the layout carries a field of spare cells. Every
+figure on this page comes from run r20, the sign-off of release 1.4
+(commit be8b8d6), unless it names another source, and figures given with
+a ``make`` target were measured by that target on the r20 layout.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-The ECO adds 33 registers, the logic of the counter, of the floor event
-and of its read, and six clock leaf buffers to the routed layout of
-release 1.2. No start cell moved, changed size or was removed, and the
-die, the pins and their order are as they were, which the sign-off's
-frozen check holds. If you integrated release 1.2, redo the following:
+The function, the registers (``FLOORED`` at 0x040 included), the
+ports, the pins, the clocks, the modes, the constraints and the port
+budgets are those of release 1.3. The cells and routes inside the block
+are new. If you integrated release 1.3, redo the following:
 
-* The register map. ``FLOORED`` is a read-only register at 0x040, which
-  was unmapped and gave ERROR (the interface description, Registers).
-  Software that read 0x040 to provoke an ERROR now reads the counter.
 * The timing views. Take the Liberty, SPEF and SDC of every corner and
-  mode from the ECO database (``build/eco1/flow/views``). The port
-  slacks in the sections below are those of release 1.2. Run r15 met
-  every port budget again, and ``make views`` timed the ECO's constraint
-  files against them.
+  mode from ``build/flow/views``. Clock latencies and port slacks
+  changed (section Clocks), so time the chip again.
 * The netlists, for timing, simulation and LVS, and the GDS.
-* The scan patterns. The chains are now 830, 830, 830, 834, 844, 845,
-  829 and 829 flip-flops long (6,671 in all), still within 2%. The new
-  registers sit in chains 3, 4 and 5 between registers of the
-  free-running ``clk``, and chain 3 keeps its one lockup latch.
-* The power and drop budget, for the block's new power at the workload:
-  58.9 mW in run r15, where section Supplies gives the 58.5 mW of
-  release 1.2. The worst static drop stays at 0.40%.
+* The scan patterns. The eight chains are ordered again by placement
+  and hold the spare flip-flops (section Test).
+* The power and drop budget, for the block's power at the workload
+  (section Supplies).
+* The chip's antenna check at the block's pins. The abstract equals
+  release 1.3's in every pin, shape and obstruction, and the pin list
+  byte for byte (``make views-compare``, run r20), but the antenna
+  properties of the pins (partial metal and cut areas, area ratios)
+  follow the new routes to them and changed.
 
-The abstract and the pin list are unchanged: ``make signoff`` writes
-both from the ECO database and compares them with those of release 1.2,
-and run r15 found them equal byte for byte. You keep the block's place,
-pins, supply straps and reserved tracks.
+If you integrated release 1.2, take the register map as well:
+``FLOORED`` is a read-only register at 0x040, which release 1.2 left
+unmapped with ERROR (the interface description, Registers).
+
+You keep the block's place, pins, supply straps and reserved tracks.
+
+Spare cells
+-----------
+
+The layout carries 77 groups of spare cells for metal-only fixes (the
+specification, Spare cells). Each group has one ``sg13g2_inv_1``,
+``buf_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``,
+``xnor2_1``, ``mux2_1`` and ``sdfrbpq_1`` and their own two
+``sg13g2_tielo`` and one ``sg13g2_tiehi``, 924 cells in all. The cells
+are named ``spare_g<N>_<kind>`` (``spare_g0`` in the south of the spine
+to ``spare_g76`` in the north, ordered by row), and their tie nets
+``spare_g<N>_low0``, ``low1`` and ``high``. Groups stand across the
+center band, the spine and beside the port fences, none in an SRAM
+channel or a port fence, and every point of the standard-cell area
+outside the channels is within 140 um of one. The spare gates have their
+inputs tied and their outputs open, so they take no part in the
+function. The spare flip-flops are clocked by ``clk``, sit in the scan
+chains and hold 0 in functional mode. The netlists and the LVS netlist
+hold every spare, and the timing views see only the flip-flops' clock
+and scan pins. Nothing at the chip connects to them.
 
 Changes from release 1.1
 ------------------------
+
+These held for release 1.2 and still hold for 1.3 and 1.4.
 
 Release 1.2 has the RTL, ports, registers, clocks, modes, constraints
 and scan structure of release 1.1 on a smaller outline, fixed again at
@@ -129,12 +147,12 @@ straps east to west across the block and join them to every TopMetal1
 strap that they cross with TopVia2. The block's drop was computed with
 every strap fed as a source, so the chip must feed every strap.
 
-The supply limit is a static drop of 3% per rail. The block uses 0.40%
-of it (4.75 mV), which leaves 2.60% (31.2 mV of 1.20 V) to the chip's grid
-from its supply to the TopMetal1 straps. At the workload the block draws
-58.5 mW at the typical corner, which is 49 mA on each rail at 1.20 V.
-The current density of the block's own grid is 48% of the kit's DC
-limit at most.
+The supply limit is a static drop of 3% per rail. The block uses 0.32%
+of it (3.78 mV on VSS), which leaves 2.68% (32.2 mV of 1.20 V) to the
+chip's grid from its supply to the TopMetal1 straps. At the workload the
+block draws 60.1 mW at the typical corner, which is 50 mA on each rail
+at 1.20 V. The current density of the block's own grid is 53% of the
+kit's DC limit at most, in a Metal1 VSS rail near the west edge.
 
 Reserved Metal5 tracks
 ----------------------
@@ -185,15 +203,15 @@ pin.
 ========== =============== =========== ======= ====================================
 Clock      Insertion delay Skew        Source  Notes
 ========== =============== =========== ======= ====================================
-``clk``    1.707 ns        0.384 ns    r12     Every sink, SRAM clock pins included
-``clk``    --              0.250 ns    r12     Registers only, ``make clock-report``
-``hclk``   0.596 ns        0.075 ns    r12     ``make clock-report``
+``clk``    1.758 ns        0.332 ns    r20     Every sink, SRAM clock pins included
+``clk``    --              0.205 ns    r20     Registers only, ``make clock-report``
+``hclk``   0.719 ns        0.057 ns    r20     ``make clock-report``
 ========== =============== =========== ======= ====================================
 
 The insertion delays are the latest arrival at a sink at the slow
 corner. The SRAM clocks are taken about 0.2 ns ahead of the registers,
 so that read data has time to reach its pin register. The eight SRAM
-clock pins lead the mean register arrival by 0.146 to 0.268 ns (``make
+clock pins lead the mean register arrival by 0.120 to 0.233 ns (``make
 clock-report``). The timing models carry each tree's
 delay as clock-tree arcs, so your tree can balance against the block's
 latency at each corner.
@@ -210,18 +228,17 @@ of ps from the sign-off run's).
 ================================ ======== ============ ============= ========== =========
 Ports                            Clock    Input (ns)   Output (ns)   Setup (ns) Hold (ns)
 ================================ ======== ============ ============= ========== =========
-``beam_*``                       ``clk``  2.6                        3.116      0.093
-``beamlet_in``                   ``clk``  2.9                        2.834      0.134
-``beamlet_out``                  ``clk``               3.3           2.640      0.094
-``clean_*``                      ``clk``               3.6           2.513      0.087
-``epoch``                        ``clk``  3.3                        2.502      0.157
-``ahb_*`` inputs                 ``hclk`` 9.0                        7.300      0.061
-``ahb_*`` outputs                ``hclk``              9.0           9.293      0.117
+``beam_*``                       ``clk``  2.6                        3.397      0.069
+``beamlet_in``                   ``clk``  2.9                        3.083      0.068
+``beamlet_out``                  ``clk``               3.3           2.649      0.112
+``clean_*``                      ``clk``               3.6           2.439      0.115
+``epoch``                        ``clk``  3.3                        2.697      0.127
+``ahb_*`` inputs                 ``hclk`` 9.0                        7.575      0.060
+``ahb_*`` outputs                ``hclk``              9.0           8.983      0.152
 ================================ ======== ============ ============= ========== =========
 
-Over the whole block the sign-off run met setup by 0.515 ns (``func``,
-slow corner) and hold by 0.074 ns (both modes, fast corner, at the
-``ahb_addr`` inputs).
+Over the whole block the sign-off run met setup by 0.471 ns (``func``,
+slow corner) and hold by 0.078 ns (fast corner).
 
 The cleaned output of every sample leaves exactly 20 cycles after the
 sample is taken, whether it was filtered or bypassed, so the correlator
@@ -290,16 +307,15 @@ analysis, so their paths are not timed in ``func``.
 ============ ========================= =======================================
 Chain        Length                    Lockup latch
 ============ ========================= =======================================
-0, 1, 2      830 flip-flops each
-3            830 flip-flops            ``scan_lockup_3`` (``sg13g2_dllrq_1``)
-4, 5         830 flip-flops each
-6, 7         829 flip-flops each
+0, 1, 2      844 flip-flops each
+3            844 flip-flops            ``scan_lockup_3`` (``sg13g2_dllrq_1``)
+4 to 7       843 flip-flops each
 ============ ========================= =======================================
 
 The lengths come from ``build/flow/reports/scan_chains.rpt`` of ``make
-place``, 6,638 flip-flops in all, and hold for release 1.2. Release 1.3
-adds 33 flip-flops to chains 3, 4 and 5 (section Changes from release
-1.2), as ``build/eco1/flow/reports/scan_chains.rpt`` lists. Chain 3 holds the ``hclk``
+place``, 6,748 flip-flops in all, of which 77 are the spare flip-flops
+(16, 5, 10, 7, 5, 8, 7 and 19 in chains 0 to 7), which shift like every
+other register. Chain 3 holds the ``hclk``
 flip-flops and passes from ``hclk`` to ``clk`` through its lockup latch.
 No other chain crosses a clock domain, and no chain ends on the first
 stage of a synchronizer.
@@ -359,10 +375,7 @@ File                        View                                               C
 =========================== ================================================== ===================
 
 Besides the views you receive the routed database (``final.def``), the
-GDS and the rules report (``build/flow/reports/rules_report.rpt``). For
-release 1.3, ``make signoff`` writes the views from the ECO database
-into ``build/eco1/flow/views``, and the database, GDS and rules report
-are those in ``build/eco1/flow``.
+GDS and the rules report (``build/flow/reports/rules_report.rpt``).
 
 ==================================== ================================================
 Target                               What it does

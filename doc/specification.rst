@@ -752,7 +752,7 @@ least 10.08 um on each side. The top straps' pitch of 75.84 um then
 gives 28 straps of each supply across the core. The die and core stand
 as fixed figures in the flow settings, and the target check holds them.
 The first placement of the frozen RTL on this outline uses 51.8% of the
-core (run r12).
+core (run r12). The RTL of release 1.4, with the spare field, uses 52.1% (run r20).
 
 Where the units are placed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1040,7 +1040,7 @@ reset that the design uses, and the only kind of the group with five or
 more signal pins (six), so it gets the padding rule's one site on each
 side. The gates and ties are ``dont_touch``, so that repair neither sizes
 nor removes them. The flip-flops are not, because the clock tree builder
-must connect them. A group has 170.6 um2 of cells in two rows, 23.5 um
+must connect them. A group has 165.1 um2 of cells in two rows, 23.5 um
 long at most.
 
 Reach
@@ -1141,7 +1141,9 @@ The cost of the tree is 77 more sinks and, with every leaf full, about
 ten more leaf buffers. The 77 clock pins load the tree with 0.21 pF and
 take about 0.04 mW at 1.2 V, and the flip-flops' own clock energy of
 about 21 fJ a cycle each adds about 0.22 mW. Their scan enables need
-about ten more buffers in the ``scan_en`` tree.
+about ten more buffers in the ``scan_en`` tree. Run r18 measured 43
+more clock tree cells and 99 more repair buffers than run r17 without
+spares, because the tree builder laid the whole tree out again.
 
 The spare flip-flops sit inside the scan chains, stitched by place like
 every other register. A used spare is then in a chain already, so the
@@ -1155,7 +1157,7 @@ balance of 2%.
 Cost and checks
 ...............
 
-The field has 13,100 um2 of cells, 0.44 points of the core's
+The field has 12,714 um2 of cells, 0.43 points of the core's
 utilization. Spare cells are counted against the placed cells of the
 layout, spares included. That share is 1.8% on the routed layout, and
 at the first placement, before the repair and hold cells, it is 1.9%.

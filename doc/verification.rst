@@ -269,6 +269,11 @@ simulation, the bench's included, in which that happens.
 Known limits
 ------------
 
+* The spare cells of release 1.4 are held to their count, reach, ties,
+  keep-outs and chains by the census, the scan check and the target
+  checks, but no fix has used one yet. Whether a used spare meets
+  timing, and the metal-only ECO flow itself, are left to the release
+  that first uses them (the specification, Spare cells and ECOs).
 * Releases 1.1 and 1.2 were simulated at 6 and 8 lanes in the repository. The
   7-lane build ran only on cases that the model generated outside it.
   Equivalence of the placed netlist with its RTL is proved at 8 lanes,
