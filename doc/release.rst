@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of ``rfi_slice`` is commit 476484b. It is a new base of the
+block: its RTL is the locked RTL of release 1.2 with the ``FLOORED``
+counter of release 1.3 in it, and the whole block is laid out again on
+the die, floorplan and pins of 1.2 and 1.3. Its constraints are those
+of 1.2, and its testbench is the bench of 1.3's ECO, with the ``floor``
+run and the ``registers`` case of the new register map. The counter's
+function and register map are those of release 1.3.
+
+The layout carries 77 groups of spare cells (924 cells, 1.80% of the
+placed cells), so that the next release can fix the block in metal
+alone. The specification derives their count, mix and 140 um spacing,
+and states which fixes they take and which need the base layers. The
+review of that plan gave rows SP-1 to SP-9 of the design review. The
+census, the scan check and the target checks hold the field, and each
+was seen to fail with one group removed. The ECO stage of release 1.3
+is kept as reusable steps (``flow/eco_steps.tcl``).
+
+A clean checkout of commit be8b8d6 gave SIGNOFF PASS with every own check
+and the views (run r20), and the release run on 476484b gave SIGNOFF PASS
+(run r21, 30 checks, every figure equal to the record). Later commits
+change documents and records only. At the release the block has 51,229 placed cells (50,305
+without the spares), setup +0.471 ns, hold +0.078 ns, skew 0.332 ns,
+insertion 1.758 ns, IR drop 0.32%, current density 53% of the kit's
+limit and power 60.1 mW. Setup is 0.044 ns short of release 1.2's,
+on a path from the update's slot counter into the sum tree that neither
+the counter nor the spares touch (run r20). The rules report is clean, and the floor
+run reads ``FLOORED`` back as 22. The pin list equals release 1.3's
+byte for byte and the abstract in every shape, but the abstract's
+antenna properties changed with the new routes (``abstract_antenna`` in
+``signoff/pending``). ``placed_cells`` stays in ``signoff/pending``.
+Chip integration must take the new netlists, timing views, SPEF, GDS
+and scan chains (the integration notes, Changes from release 1.3).
+What was not run is as for release 1.0 below.
+
 Release 1.3
 -----------
 
