@@ -10,11 +10,13 @@ THREADS ?= 8
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco2.mk
 include flow/views.mk
 include flow/census.mk
 include formal/formal.mk
 include tb/bench.mk
 include tb/checks.mk
+include tb/eco2_bench.mk
 include signoff/signoff.mk
 
 .PHONY: help ci signoff signoff-run own-checks doc-picture doc-unit-map

@@ -165,7 +165,9 @@ Offset  Name          Access Reset        Contents
 0x004   ``BRIDGE``    R      --           [0] ``core_ready``: core out of reset, sweep done
 0x010   ``CONTROL``   RW     0x00000008   [3:0] forgetting exponent ``k``; a value below
                                           4 is stored as 4. [8] ``INIT``: writing 1 starts
-                                          an initialization sweep; reads as 0
+                                          an initialization sweep; reads as 0.
+                                          [9] ``FREEZE_ALL``: 1 holds adaptation on every
+                                          channel (release 1.5 on)
 0x014   ``STATUS``    R      --           [0] active bank, [1] bank 0 ready, [2] bank 1
                                           ready, [3] swap request pending,
                                           [15:8] ``LANES``, [23:16] ``II``
@@ -230,6 +232,21 @@ it, so a mask write at edge ``W`` applies to samples taken at ``W`` or
 later, and a sample taken at ``W - 1`` uses the mask from before the
 write.
 
+``FREEZE_ALL`` holds adaptation on all 256 channels from one edge,
+which eight ``FREEZE`` writes cannot do. While it is 1, every sample is
+handled as if its channel's ``FREEZE`` bit were 1: it is filtered and
+leaves as usual, its history and fill count are stored, and its weights
+and matrix are not updated, so it counts in neither ``NEGALPHA`` nor
+``FLOORED``. The ``FREEZE`` and ``BYPASS`` masks keep their values, and
+a bypassed channel stays bypassed. The bit follows the masks' timing: a
+``CONTROL`` write at edge ``W`` applies to samples taken at ``W`` or
+later, a sample taken at ``W - 1`` uses the old value, and updates that
+are waiting or in flight at ``W`` complete. Every ``CONTROL`` write sets
+the bit from its write data, together with ``k`` and ``INIT``, so
+software that changes ``k`` must write the bit again with it. The bit
+reads back as written, and only the core reset clears it. Releases 1.4
+and earlier ignore bit 9 and read it as 0.
+
 An ``INIT`` written at edge ``W`` takes effect at edge ``W + 1``. A
 sample taken at ``W`` is still granted and leaves as usual, but it
 updates nothing. Samples taken from ``W + 1`` on are refused until the
@@ -251,7 +268,8 @@ finished:
 * samples are not granted, ``epoch`` and ``beam_sof`` are ignored while
   ``rst_n`` is 0, and the east outputs are 0 while ``rst_n`` is 0;
 * the core registers take their reset values, the counters (``FLOORED``
-  with them) are cleared, bank 0 is active and neither bank is ready;
+  with them) are cleared, ``FREEZE_ALL`` is 0, bank 0 is active and
+  neither bank is ready;
 * every AHB transfer that needs the core gets ERROR and is not
   performed. The ``hclk`` side sees the core reset through a two-stage
   synchronizer. A core transfer still waiting when it does completes with
@@ -273,7 +291,8 @@ and a sample taken at ``W + 265`` is granted.
 
 While ``ahb_resetn`` is 0, ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY,
 ``ahb_rdata`` is 0 and no transfer is taken. The fabric reset does not
-touch the core, the beam port or the beamlet bus. A core access already
+touch the core, the beam port or the beamlet bus, so ``CONTROL`` keeps
+``k`` and ``FREEZE_ALL``. A core access already
 launched when the fabric reset asserts is performed at most once, and
 never with other data than its own. A transfer whose address phase falls
 in the first ``hclk`` cycle after ``ahb_resetn`` rises is served
@@ -305,4 +324,14 @@ AHB access during a core reset or a sweep        ERROR, not performed.
 AHB access during a fabric reset                 Not taken.
 Mask write at edge ``W`` against a sample of     A sample taken at ``W`` or later uses the new mask, one
 that channel                                     taken at ``W - 1`` or earlier the old one.
+``CONTROL`` write of ``FREEZE_ALL`` at edge      A sample taken at ``W`` or later uses the new value, one
+``W`` against a sample                           taken at ``W - 1`` or earlier the old one. Updates waiting
+                                                 or in flight at ``W`` complete.
+``CONTROL`` write of ``FREEZE_ALL`` and          The sweep starts as for ``INIT`` alone, and the bit takes
+``INIT`` together                                the written value at ``W``. Samples granted after the
+                                                 sweep are held if it was written as 1.
+Core reset while ``FREEZE_ALL`` is 1             The bit is 0 after the reset, and samples granted after
+                                                 the sweep update again.
+Fabric reset alone while ``FREEZE_ALL`` is 1     The bit stays 1 and reads as 1 once the fabric is out of
+                                                 reset. Samples stay held.
 ================================================ ==========================================================
