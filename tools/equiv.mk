@@ -66,3 +66,45 @@ equiv: $(BUILD)/flow/synth_equiv.v $(BUILD)/flow/place_equiv.v
 	echo "equiv: $(EQUIV_EXE), the synthesized netlist against the placed one, scan_en held at 0"; \
 	( $(call equiv_run,$$work/place,placed netlist) ); \
 	echo "equiv: the placed netlist is equal to the RTL"
+
+# The metal-only ECO: the patched RTL against its synthesized netlist, for
+# the landing checks, and that netlist against the ECO database's. The
+# second proof matches the spare flip-flop that holds FREEZE_ALL to the
+# patched RTL's register by function, since the layout keeps its name.
+ECO2_EQUIV_DIR ?= $(BUILD)/eco2/flow/equiv
+ECO2_FINAL_EQUIV ?= $(BUILD)/eco2/flow/final_equiv.v
+
+.PHONY: equiv-eco2 equiv-eco2-layout
+
+equiv-eco2: $(BUILD)/eco2/flow/synth_equiv.v
+	@set -e; work=$$(realpath -m $(ECO2_EQUIV_DIR)); rm -rf $$work/synth; mkdir -p $$work/synth/in; \
+	echo "equiv-eco2: reference from the patched RTL without the scan outputs"; \
+	$(SYNTH_EXE) ref --top $(DESIGN_TOP) -G LANES=$(LANES) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+		--remove-port scan_out --findings $$work/synth/in/findings.txt -o $$work/synth/in/golden.v $(ECO2_RTL) \
+		> $$work/ref.log 2>&1 || { cat $$work/ref.log; exit 1; }; \
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case)[[:space:]]' $$work/synth/in/findings.txt; then \
+		golden_x=dont_care; \
+		echo "equiv-eco2: the RTL leaves values open, so an x of the reference may take any value"; \
+	fi; \
+	mv $$work/synth/in/golden.v.boxes $$work/synth/in/boxes; \
+	cp $(BUILD)/eco2/flow/synth_equiv.v $$work/synth/in/net.v; \
+	cp -r $(BUILD)/eco2/flow/stages $$work/synth/in/stages; \
+	$(call equiv_job,$$golden_x,hints) > $$work/synth/job.yaml; \
+	echo "equiv-eco2: $(EQUIV_EXE), the patched RTL against its synthesized netlist, scan_en held at 0"; \
+	( $(call equiv_run,$$work/synth,synthesized netlist) ); \
+	echo "equiv-eco2: the synthesized netlist is equal to the patched RTL"
+
+equiv-eco2-layout: $(BUILD)/eco2/flow/synth_equiv.v $(ECO2_FINAL_EQUIV)
+	@set -e; work=$$(realpath -m $(ECO2_EQUIV_DIR)); rm -rf $$work/final; mkdir -p $$work/final/in; \
+	echo "equiv-eco2: boxes of the SRAMs from the patched RTL"; \
+	$(SYNTH_EXE) ref --top $(DESIGN_TOP) -G LANES=$(LANES) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+		--remove-port scan_out -o $$work/final/reference.v $(ECO2_RTL) \
+		> $$work/final_ref.log 2>&1 || { cat $$work/final_ref.log; exit 1; }; \
+	mv $$work/final/reference.v.boxes $$work/final/in/boxes; \
+	cp $(BUILD)/eco2/flow/synth_equiv.v $$work/final/in/golden.v; \
+	cp $(ECO2_FINAL_EQUIV) $$work/final/in/net.v; \
+	$(call equiv_job,free,) > $$work/final/job.yaml; \
+	echo "equiv-eco2: $(EQUIV_EXE), the synthesized netlist against the ECO database's, scan_en held at 0"; \
+	( $(call equiv_run,$$work/final,ECO netlist) ); \
+	echo "equiv-eco2: the ECO database's netlist is equal to the patched RTL's synthesized one"
