@@ -11,8 +11,8 @@ proc eco_fail {text} {
 
 # Note the start cells and each net's pins, fill aside. New cells and nets
 # are named with the prefix, and no net may take more loads than the
-# fanout limit.
-proc eco_begin {prefix max_fanout} {
+# fanout limit. A metal-only ECO keeps the fill in place.
+proc eco_begin {prefix max_fanout {keep_fill 0}} {
     set ::eco_prefix $prefix
     set ::eco_max_fanout $max_fanout
     set ::eco_db [ord::get_db]
@@ -25,7 +25,9 @@ proc eco_begin {prefix max_fanout} {
     set ::eco_open_pins {}
     set ::eco_held {}
 
-    remove_fillers
+    if {!$keep_fill} {
+        remove_fillers
+    }
     set ::eco_start_insts {}
     set ::eco_start_cells [dict create]
     foreach inst [$::eco_block getInsts] {
@@ -798,7 +800,11 @@ proc write_change_log {log_file rerouted} {
         }
         dict unset before $name
     }
-    dict set changes removed [dict keys $before]
+    dict for {name was} $before {
+        if {[lindex $was 0] ni $::fill_cells} {
+            dict lappend changes removed $name
+        }
+    }
 
     set log [open $log_file w]
     dict for {kind names} $changes {
