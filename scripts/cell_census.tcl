@@ -4,6 +4,40 @@ source flow/settings.tcl
 
 set def_file $::env(CENSUS_DEF)
 set report_file $::env(CENSUS_REPORT)
+set changes_file [expr {[info exists ::env(CENSUS_CHANGES)] ? $::env(CENSUS_CHANGES) : ""}]
+
+# Read the spares that an ECO's change log names as used
+set used_spares [dict create]
+if {$changes_file ne ""} {
+    puts "census: reading $changes_file"
+    if {[catch {open $changes_file} changes]} {
+        puts "census: FAIL change log $changes_file cannot be read: $changes"
+        exit 1
+    }
+    set number 0
+    while {[gets $changes line] >= 0} {
+        incr number
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] == 0} {
+            continue
+        }
+        set verb [lindex $words 0]
+        if {$verb eq "used" && [llength $words] == 6 && [lindex $words 2] eq "group" && [lindex $words 4] eq "kind" &&
+                [string is digit -strict [lindex $words 3]]} {
+            if {[dict exists $used_spares [lindex $words 1]]} {
+                puts "census: FAIL change log line $number names [lindex $words 1] as used a second time"
+                exit 1
+            }
+            dict set used_spares [lindex $words 1] [list g[lindex $words 3] [lindex $words 5]]
+        } elseif {!(($verb in {rerouted added removed resized moved} && [llength $words] == 2) ||
+                    ($verb eq "connected" && [llength $words] == 3))} {
+            puts "census: FAIL change log line $number is no line of a change log: [string trim $line]"
+            exit 1
+        }
+    }
+    close $changes
+    puts "census: [dict size $used_spares] spare cells named as used"
+}
 
 foreach lef [list $tech_lef $cell_lef $sram_lef] {
     read_lef $lef
@@ -263,6 +297,20 @@ set kinds {
     antenna     "antenna diodes"
 }
 set placed_kinds {logic flop tie clock hold repair lockup clock_gate spare}
+
+# Count the used spares apart from the free ones, both among the placed cells
+if {$changes_file ne ""} {
+    set split_kinds {}
+    foreach {kind label} $kinds {
+        if {$kind eq "spare"} {
+            lappend split_kinds spare_used "used spare cells" spare "free spare cells"
+        } else {
+            lappend split_kinds $kind $label
+        }
+    }
+    set kinds $split_kinds
+    lappend placed_kinds spare_used
+}
 foreach kind [dict keys $kinds] {
     set count($kind) 0
     set area($kind) 0.0
@@ -274,13 +322,34 @@ foreach inst [$block getInsts] {
         continue
     }
     set master [$inst getMaster]
+    if {$kind eq "spare" && [dict exists $used_spares [$inst getName]]} {
+        set kind spare_used
+    }
     incr count($kind)
     set area($kind) [expr {$area($kind) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     dict incr masters($kind) [$master getName]
-    if {$kind eq "spare"} {
+    if {$kind in {spare spare_used}} {
         lassign [spare_name [$inst getName] [$master getName]] group spare_kind
         dict lappend spare_members $group $spare_kind
         dict incr spare_kinds $spare_kind
+        if {$kind eq "spare"} {
+            dict incr free_kinds $spare_kind
+        } else {
+            dict lappend used_groups $group $spare_kind
+        }
+    }
+}
+
+# Find each used spare of the change log in the layout, as the cell its name gives
+set used_failures {}
+dict for {name place} $used_spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend used_failures "$name is named as used but is not in the layout"
+    } elseif {[catch {spare_name $name [[$inst getMaster] getName]} named] || $named eq ""} {
+        lappend used_failures "$name is named as used but is no spare cell"
+    } elseif {$named ne $place} {
+        lappend used_failures "$name is named as used as the [lindex $place 1] of group [string range [lindex $place 0] 1 end]"
     }
 }
 
@@ -339,12 +408,51 @@ foreach {kind master} $spare_masters {
 }
 set spare_line "$complete_groups complete spare groups of [dict size $spare_masters] cells, $spare_groups stated"
 puts $report "$spare_line, [llength $incomplete_groups] incomplete"
+
+# List the used spares and the free field left
+if {$changes_file ne ""} {
+    puts $report "\nused spare cells by group (change log $changes_file)"
+    set used_names {}
+    foreach name [lsort -dictionary [dict keys $used_spares]] {
+        lassign [dict get $used_spares $name] group spare_kind
+        set inst [$block findInst $name]
+        set master [expr {$inst eq "NULL" ? "not in the layout" : [[$inst getMaster] getName]}]
+        puts $report [format "  %-5s %-8s %-24s %s" $group $spare_kind $master $name]
+        lappend used_names $name
+    }
+    puts $report "\nfree spare cells by kind"
+    set free_by_kind {}
+    foreach {spare_kind master} $spare_masters {
+        set number [expr {[info exists free_kinds] && [dict exists $free_kinds $spare_kind] ? [dict get $free_kinds $spare_kind] : 0}]
+        puts $report [format "  %-8s %-24s %8d" $spare_kind $master $number]
+        lappend free_by_kind "$spare_kind $number"
+    }
+    set free_groups 0
+    if {[info exists spare_members]} {
+        dict for {group members} $spare_members {
+            if {$group ni $incomplete_groups && !([info exists used_groups] && [dict exists $used_groups $group])} {
+                incr free_groups
+            }
+        }
+    }
+    set touched [expr {[info exists used_groups] ? [lsort -dictionary [dict keys $used_groups]] : {}}]
+    set free_line "$free_groups complete spare groups free of used cells, [llength $touched] with used cells"
+    puts $report "$free_line[expr {[llength $touched] ? " ([join $touched {, }])" : ""}]"
+    foreach failure $used_failures {
+        puts $report "change log: $failure"
+    }
+}
 foreach failure $failures {
     puts $report "unclassified $failure"
 }
 close $report
 puts "census: spares by kind: [join $by_kind {, }]"
 puts "census: $spare_line, [llength $incomplete_groups] incomplete"
+if {$changes_file ne ""} {
+    puts "census: used spares: [expr {[llength $used_names] ? [join $used_names {, }] : {none}}]"
+    puts "census: free spares by kind: [join $free_by_kind {, }]"
+    puts "census: $free_line"
+}
 
 foreach failure [lrange $failures 0 19] {
     puts "census: FAIL $failure"
@@ -372,7 +480,16 @@ if {[llength $incomplete_groups] > 0} {
     puts "census: FAIL [llength $incomplete_groups] incomplete spare $noun (first ${spare_prefix}[lindex $incomplete_groups 0])"
     set failed 1
 }
+foreach failure $used_failures {
+    puts "census: FAIL $failure"
+    set failed 1
+}
 if {$failed} {
     exit 1
 }
-puts "census: $placed placed cells, $count(spare) of them spares, every cell classified"
+if {$changes_file ne ""} {
+    puts "census: $placed placed cells, [expr {$count(spare) + $count(spare_used)}] of them spares\
+        ($count(spare_used) used, $count(spare) free), every cell classified"
+} else {
+    puts "census: $placed placed cells, $count(spare) of them spares, every cell classified"
+}

@@ -401,9 +401,48 @@ def read_pending(path):
     return keys
 
 
+class ChangeLog:
+    def __init__(self, path):
+        self.rerouted = []
+        self.used = {}
+        self.connected = []
+        self.cells = []
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "rerouted" and len(words) == 2:
+                    self.rerouted.append(unescape(words[1]))
+                elif words[0] == "used" and len(words) == 6 and words[2:5:2] == ["group", "kind"] and \
+                        words[3].isdigit():
+                    name = unescape(words[1])
+                    if name in self.used:
+                        raise ParseError(f"line {number} names {name} as used a second time")
+                    self.used[name] = (int(words[3]), words[5])
+                elif words[0] == "connected" and len(words) == 3 and "/" in words[1].strip("/"):
+                    instance, pin = unescape(words[1]).rsplit("/", 1)
+                    self.connected.append((instance, pin, unescape(words[2])))
+                elif words[0] in ("added", "removed", "resized", "moved") and len(words) == 2:
+                    self.cells.append((words[0], unescape(words[1])))
+                else:
+                    raise ParseError(f"line {number} is no line of a change log: {line.strip()}")
+
+    def summary(self):
+        cells = ", ".join(f"{verb} {name}" for verb, name in self.cells[:3]) or \
+            "no cell added, removed, resized or moved"
+        if len(self.cells) > 3:
+            cells += f" and {len(self.cells) - 3} more"
+        return (f"{len(self.rerouted)} nets routed again, {len(self.used)} spares used, "
+                f"{len(self.connected)} connections, {cells}")
+
+
 class Checker:
     def __init__(self, design, lef, settings, report):
         self.routed = False
+        self.changes_path = None
+        self.changes = None
+        self.changes_error = None
         self.design = design
         self.lef = lef
         self.settings = settings
@@ -916,21 +955,28 @@ class Checker:
         self.report.result("spares", not problems, "; ".join(problems + [figures]))
 
         # Find each complete group's center, the middle of the box around its cells
-        centers = []
-        for members in complete.values():
+        centers = {}
+        for group, members in complete.items():
             boxes = [component_box(placed[name], self.lef) for name in members.values()]
-            centers.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
-                            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+            centers[group] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                              (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
         halos, channels = self.sram_keepouts(float(values["macro_halo"]))
-        self.spare_reach(centers, float(values["spare_reach"]), halos + channels)
+        reach = float(values["spare_reach"])
+        self.spare_reach(list(centers.values()), reach, halos + channels)
         if not spares:
             self.report.skip("spare_keepouts", "no spare cells")
             self.report.skip("spare_ties", "no spare cells")
+            if self.changes_path:
+                self.spare_free_reach(kinds, complete, centers, set(), reach, halos + channels)
             return
         forbidden = values["spare_forbidden_fences"].split()
         self.spare_keepouts({name: component for name, component in spares.items() if component["at"]},
                             halos, channels, forbidden)
-        self.spare_ties(prefix, spares, int(values["spare_tie_fanout"]))
+        if self.changes_path is None:
+            self.spare_ties(prefix, spares, int(values["spare_tie_fanout"]))
+            return
+        free = self.spare_ties_used(prefix, spares, int(values["spare_tie_fanout"]))
+        self.spare_free_reach(kinds, complete, centers, free, reach, halos + channels)
 
     # SRAMs with their halos, and the channels between stacked SRAMs
     def sram_keepouts(self, halo):
@@ -949,8 +995,8 @@ class Checker:
                                      min(self.core[2], max(lower[2], upper[2]) + halo), upper[1]))
         return halos, channels
 
-    # Check that every point of the standard-cell area has a group within reach
-    def spare_reach(self, centers, reach, excluded):
+    # Lay the grid over the standard-cell area, outside the excluded boxes
+    def reach_points(self, excluded):
         half = SPARE_GRID / 2
         columns = math.ceil((self.core[2] - self.core[0] - half) / SPARE_GRID)
         rows = math.ceil((self.core[3] - self.core[1] - half) / SPARE_GRID)
@@ -961,6 +1007,11 @@ class Checker:
                 x = self.core[0] + half + column * SPARE_GRID
                 if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in excluded):
                     points[(column, row)] = (x, y)
+        return points
+
+    # Check that every point of the standard-cell area has a group within reach
+    def spare_reach(self, centers, reach, excluded):
+        points = self.reach_points(excluded)
         if not points:
             self.report.result("spare_reach", False, "no grid point in the standard-cell area")
             return
@@ -1027,48 +1078,178 @@ class Checker:
                            f"{len(spares)} spare cells clear of {len(halos)} SRAM halos, {len(channels)} channels, "
                            f"{len(self.design.regions)} fences and {len(blockages)} placement blockages")
 
-    # Check that the spare inputs are tied within their group and gate outputs are open
-    def spare_ties(self, prefix, spares, fanout):
+    def pin_nets(self):
         connections = {}
         for net, pins in self.design.nets.items():
             for instance, pin in pins:
                 connections[(instance, pin)] = net
+        return connections
+
+    # Find where one spare departs from a free one. The rules for a
+    # flip-flop's output and a tie's loads come apart, since only the ECO
+    # layout applies them.
+    def spare_pins(self, prefix, name, connections):
+        master = self.design.components[name]["master"]
+        group = re.match(re.escape(prefix) + r"(g\d+)_", name)
+        flop = master.startswith("sg13g2_sdf")
+        findings = []
+        extra = []
+        tied = 0
+        for pin in self.lef.inputs(master):
+            if flop and pin in ("CLK", "SCD", "SCE"):
+                continue
+            net = connections.get((name, pin))
+            if net is None:
+                findings.append((f"{pin} is open", f"{pin} open"))
+                continue
+            drivers = [instance for instance, driver_pin in self.design.nets[net] if instance != "PIN" and
+                       driver_pin in self.lef.outputs(self.design.components.get(instance, {}).get("master"))]
+            tie = drivers[0] if len(drivers) == 1 else ""
+            if group is None or not tie.startswith(f"{prefix}{group.group(1)}_") or \
+                    self.lef.inputs(self.design.components[tie]["master"]):
+                findings.append((f"{pin} on {net}, not on a tie of its group", f"{pin} on {net}"))
+            else:
+                tied += 1
+        tie_loads = []
+        for pin in self.lef.outputs(master):
+            net = connections.get((name, pin))
+            count = len(self.design.nets[net]) - 1 if net else 0
+            loads = [load for load in self.design.nets[net] if load != (name, pin)] if net else []
+            if not self.lef.inputs(master):
+                tie_loads.append(count)
+                outside = [f"{instance}/{load_pin}" for instance, load_pin in loads
+                           if group is None or not instance.startswith(f"{prefix}{group.group(1)}_")]
+                if outside:
+                    extra.append(f"{pin} drives {outside[0]}" +
+                                 (f" and {len(outside) - 1} more" if len(outside) > 1 else "") + " outside its group")
+            elif not flop and count:
+                text = f"{pin} drives {count} pin{'s' if count > 1 else ''}"
+                findings.append((text, text))
+            elif flop and len(loads) > 1:
+                extra.append(f"{pin} drives {len(loads)} pins, more than its chain's one")
+        return findings, extra, tied, tie_loads
+
+    # Check that the spare inputs are tied within their group and gate outputs are open
+    def spare_ties(self, prefix, spares, fanout):
+        connections = self.pin_nets()
         problems = []
         tied = 0
         most = 0
-        for name, component in sorted(spares.items()):
-            master = component["master"]
-            group = re.match(re.escape(prefix) + r"(g\d+)_", name)
-            flop = master.startswith("sg13g2_sdf")
-            for pin in self.lef.inputs(master):
-                if flop and pin in ("CLK", "SCD", "SCE"):
-                    continue
-                net = connections.get((name, pin))
-                if net is None:
-                    problems.append(f"{name}/{pin} is open")
-                    continue
-                drivers = [instance for instance, driver_pin in self.design.nets[net] if instance != "PIN" and
-                           driver_pin in self.lef.outputs(self.design.components.get(instance, {}).get("master"))]
-                tie = drivers[0] if len(drivers) == 1 else ""
-                if group is None or not tie.startswith(f"{prefix}{group.group(1)}_") or \
-                        self.lef.inputs(self.design.components[tie]["master"]):
-                    problems.append(f"{name}/{pin} on {net}, not on a tie of its group")
-                else:
-                    tied += 1
-            tie = not self.lef.inputs(master)
-            for pin in self.lef.outputs(master):
-                net = connections.get((name, pin))
-                loads = len(self.design.nets[net]) - 1 if net else 0
-                if tie:
-                    most = max(most, loads)
-                    if loads > fanout:
-                        problems.append(f"{name} drives {loads} loads, more than {fanout}")
-                elif not flop and loads:
-                    problems.append(f"{name}/{pin} drives {loads} pin{'s' if loads > 1 else ''}")
+        for name in sorted(spares):
+            findings, _, count, tie_loads = self.spare_pins(prefix, name, connections)
+            problems.extend(f"{name}/{full}" for full, _ in findings)
+            tied += count
+            for loads in tie_loads:
+                most = max(most, loads)
+                if loads > fanout:
+                    problems.append(f"{name} drives {loads} loads, more than {fanout}")
         shown = problems[:12] + ([f"and {len(problems) - 12} more"] if len(problems) > 12 else [])
         self.report.result("spare_ties", not problems, "; ".join(shown) or
                            f"{tied} spare inputs on ties of their groups, at most {most} loads a tie, "
                            f"gate outputs open")
+
+    # Hold the spares to the change log of an ECO. A spare that the log
+    # names as used is exempt from the tie rules but must be in use, every
+    # other spare must still be free, and every logged connection must be
+    # in the DEF. Returns the free spares.
+    def spare_ties_used(self, prefix, spares, fanout):
+        if self.changes is None:
+            self.report.result("spare_ties", False,
+                               f"change log {self.changes_path} cannot be read: {self.changes_error}")
+            return None
+        problems = []
+        for name, (number, kind) in sorted(self.changes.used.items()):
+            if name not in spares:
+                problems.append(f"{name} is logged as used but is no spare cell of the layout")
+            elif name != f"{prefix}g{number}_{kind}":
+                problems.append(f"{name} is logged as used as the {kind} of group {number}")
+
+        # Sort the spares into used and free
+        connections = self.pin_nets()
+        free = set()
+        used = 0
+        tied = 0
+        most = 0
+        for name in sorted(spares):
+            findings, extra, count, tie_loads = self.spare_pins(prefix, name, connections)
+            for loads in tie_loads:
+                most = max(most, loads)
+                if loads > fanout:
+                    problems.append(f"{name} drives {loads} loads, more than {fanout}")
+            departures = [short for _, short in findings] + extra
+            if name in self.changes.used:
+                if departures:
+                    used += 1
+                else:
+                    problems.append(f"{name} is logged as used but still free")
+            elif departures:
+                problems.append(f"{name} is neither free nor logged as used: {', '.join(departures)}")
+            else:
+                free.add(name)
+                tied += count
+
+        # Find every logged connection in the DEF
+        for instance, pin, net in self.changes.connected:
+            if (instance, pin) in self.design.nets.get(net, ()):
+                continue
+            if instance not in self.design.components:
+                where = "no such instance"
+            elif (instance, pin) in connections:
+                where = f"it is on {connections[(instance, pin)]}"
+            else:
+                where = "it is on no net"
+            problems.append(f"the DEF does not show {instance}/{pin} on {net}, {where}")
+        shown = problems[:12] + ([f"and {len(problems) - 12} more"] if len(problems) > 12 else [])
+        self.report.result("spare_ties", not problems, "; ".join(shown) or
+                           f"{used} spares logged as used and in use, {len(free)} free with {tied} inputs on "
+                           f"ties of their groups and gate outputs open, at most {most} loads a tie, "
+                           f"{len(self.changes.connected)} logged connections in the DEF")
+        return free
+
+    # Report how far the free cells of each kind reach, the groups whose
+    # cell of that kind is in use left out. A point beyond reach is a
+    # figure for the next fix, not a failure.
+    def spare_free_reach(self, kinds, complete, centers, free, reach, excluded):
+        if free is None:
+            self.report.result("spare_free_reach", False,
+                               f"change log {self.changes_path} cannot be read: {self.changes_error}")
+            return
+        points = self.reach_points(excluded)
+        if not points:
+            self.report.result("spare_free_reach", False, "no grid point in the standard-cell area")
+            return
+        figures = {}
+        known = {}
+        for kind in kinds:
+            groups = frozenset(group for group, members in complete.items() if members[kind] in free)
+            if not groups:
+                continue
+            if groups not in known:
+                near = [centers[group] for group in groups]
+                distances = {cell: min(abs(x - cx) + abs(y - cy) for cx, cy in near)
+                             for cell, (x, y) in points.items()}
+                farthest = max(distances, key=distances.get)
+                known[groups] = (points[farthest], distances[farthest],
+                                 sum(distance > reach for distance in distances.values()))
+            figures[kind] = (len(groups), *known[groups])
+            (x, y), distance, beyond = known[groups]
+            print(f"spare_free_reach {kind}: free in {len(groups)} of {len(complete)} groups, farthest "
+                  f"({x:.1f}, {y:.1f}) um at {distance:.1f} um, {beyond:,} of {len(points):,} points beyond "
+                  f"{reach:g} um", flush=True)
+        lacking = [kind for kind in kinds if kind not in figures]
+        if lacking:
+            self.report.result("spare_free_reach", False,
+                               f"no free {', '.join(lacking)} in any complete group")
+            return
+        worst = max(figures, key=lambda kind: figures[kind][2])
+        far = [f"{kind} {figures[kind][3]:,}" for kind in kinds if figures[kind][3]]
+        counts = [count for count, *_ in figures.values()]
+        spread = f"{min(counts)}" if min(counts) == max(counts) else f"{min(counts)} to {max(counts)}"
+        self.report.result("spare_free_reach", True,
+                           f"every kind free in {spread} of {len(complete)} groups, "
+                           + (f"points beyond {reach:g} um of a free cell by kind: {', '.join(far)}" if far
+                              else f"every point within {reach:g} um of a free cell of each kind")
+                           + f", farthest {figures[worst][2]:.1f} um ({worst})")
 
 
 def main():
@@ -1079,6 +1260,8 @@ def main():
     parser.add_argument("--lef", action="append", default=None, help="LEF files, technology first")
     parser.add_argument("--pending", help="pending file whose keys leave a listed miss open")
     parser.add_argument("--routed", action="store_true", help="the DEF is a routed layout, not the placed design")
+    parser.add_argument("--changes", metavar="LOG", help="change log of an ECO on the DEF, whose used spares "
+                        "are exempt from the tie rules")
     arguments = parser.parse_args()
     lefs = arguments.lef or [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
                              os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
@@ -1098,6 +1281,15 @@ def main():
         design = Def(arguments.def_file)
         checker = Checker(design, lef, settings, report)
         checker.routed = arguments.routed
+        if arguments.changes:
+            print(f"reading {arguments.changes}", flush=True)
+            checker.changes_path = arguments.changes
+            try:
+                checker.changes = ChangeLog(arguments.changes)
+                print(f"change log: {checker.changes.summary()}", flush=True)
+            except (ParseError, OSError, UnicodeDecodeError) as error:
+                checker.changes_error = getattr(error, "strerror", None) or str(error)
+                print(f"change log: {checker.changes_error}", flush=True)
         for check in (checker.utilization, checker.outline, checker.macro_rows, checker.macro_keepouts,
                       checker.pin_sides, checker.scan_chains, checker.flow_settings, checker.routing_layers,
                       checker.spares):
