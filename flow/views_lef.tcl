@@ -193,8 +193,26 @@ dict for {layer_name rects} $obstructions {
         lappend lines "      RECT  [join $rect { }] ;"
     }
 }
+# List the supply pins after the signal pins, whatever order the database
+# holds them in, so that a database read back from DEF gives the same file
+set pins_start [string first "\n  PIN " $text]
+if {$pins_start < 0 || $pins_start > $obs_start} {
+    error "views: no pins before the obstructions in the written abstract"
+}
+set signal_pins {}
+set supply_pins {}
+foreach pin [lrange [split [string map [list "\n  PIN " "\x01  PIN "] [string range $text $pins_start $obs_start]] \x01] 1 end] {
+    set pin [string trimright $pin \n]
+    if {[regexp {\n\s+USE (POWER|GROUND) ;} $pin]} {
+        lappend supply_pins $pin
+    } else {
+        lappend signal_pins $pin
+    }
+}
 set file [open $views_dir/rfi_slice.lef w]
-puts -nonewline $file [string range $text 0 $obs_start]
+puts -nonewline $file [string range $text 0 $pins_start]
+puts -nonewline $file [join [concat $signal_pins $supply_pins] \n]
+puts -nonewline $file \n
 puts -nonewline $file [join $lines \n]
 puts -nonewline $file [string range $text $obs_end end]
 close $file

@@ -1,14 +1,18 @@
 #!/bin/bash
 # Compare views with a release's checksums
 
-# Usage: scripts/views_compare.sh VIEWS_DIR SUMS [PENDING]. A name
-# ending in "#shapes" stands for the file without its antenna lines. A
-# file that differs only in those lines is an open miss where PENDING
-# lists the key abstract_antenna, and a failure otherwise.
+# Usage: scripts/views_compare.sh VIEWS_DIR SUMS RELEASE [PENDING [CHANGED...]].
+# A name ending in "#shapes" stands for the file without its antenna
+# lines. A file that differs only in those lines is an open miss where
+# PENDING lists the key abstract_antenna, and a failure otherwise. A file
+# named among CHANGED may differ, as a change of the design makes it do.
 set -u
 views=$1
 sums=$2
-pending=${3:-}
+release=$3
+pending=${4:-}
+shift $(( $# < 4 ? $# : 4 ))
+changed=" $* "
 
 if [ ! -s "$sums" ]; then
     echo "views-compare: FAIL no checksums in $sums"
@@ -35,13 +39,15 @@ while read -r sum name; do
     fi
 
     if [ "$found" = "$sum" ]; then
-        echo "views-compare: $what equals release 1.3's"
+        echo "views-compare: $what equals release $release's"
         [ "$name" != "$file" ] && shapes_equal[$file]=1
+    elif [[ "$changed" == *" $file "* ]]; then
+        echo "views-compare: $what differs from release $release's, as the change makes it"
     elif [ "$name" = "$file" ] && [ -n "${shapes_equal[$file]:-}" ] && [ -n "$pending" ] && \
             grep -q '^abstract_antenna ' "$pending"; then
-        echo "views-compare: OPEN $file differs from release 1.3's in its antenna properties alone (abstract_antenna in $pending)"
+        echo "views-compare: OPEN $file differs from release $release's in its antenna properties alone (abstract_antenna in $pending)"
     else
-        echo "views-compare: FAIL $what differs from release 1.3's"
+        echo "views-compare: FAIL $what differs from release $release's"
         status=1
     fi
 done < "$sums"
