@@ -18,7 +18,11 @@ had only the requirements and that section, before the layout that is
 signed off was built. Rows SP-1 to SP-9 come from the review of the
 spare cell field of release 1.4 (the specification, Spare cells), by a
 reader who had only the requirements and the specification's floorplan,
-clock and test sections, before the field was laid out.
+clock and test sections, before the field was laid out. Rows E2-1 to
+E2-10 come from the review of the plan of the metal-only ECO of release
+1.5 (the specification, Metal-only ECO of release 1.5), by a reader who
+had only the requirements, the Spare cells and ECO sections and the
+``FREEZE_ALL`` text of the interface description.
 
 ============ ======== ================================================ ================================================ ================================================
 Case         Severity Failing case                                     Fix                                              Covered by
@@ -185,6 +189,47 @@ SP-9         low      A fix register in a gated bank must hold its     Listed am
                       group's only multiplexer as a recirculating
                       enable, and a second such register takes the
                       next group's.
+E2-1         high     The field's checks (77 complete groups, every    With the ECO's change log the target check       ``make eco2-checks``: eco2-targets and
+                      input on a tie of its group, gate outputs open)  exempts the spares that the log names as used,   eco2-census on the 1.5 layout, and its
+                      fail on the 1.5 layout once its cells are used,  requires every other spare to be free and every  self-tests with a log that misses a used
+                      and the census counts used cells as spares.      logged connection to be in the layout, and       cell, names a free one, or logs a
+                                                                       reports the free field's reach by kind. The      connection the layout lacks
+                                                                       census lists used cells apart.
+E2-2         high     The new register is ``spare_g27_flop``, not its  Both proofs match registers by function: the     ``make equiv-eco2`` (CI) and
+                      RTL name. A check that pairs registers by name   patched RTL against its synthesized netlist,     ``equiv-eco2-layout`` with its self-test
+                      could leave ``FREEZE_ALL`` free and never prove  and that netlist against the ECO database's,     (an input of the used ``a21oi`` moved:
+                      its next state, so a wrong enable would pass.    with the used flip-flop's next state proved.     not equivalent); sign-off ``rtl`` on the
+                                                                                                                        eco2 configuration
+E2-3         medium   The RTL loads ``access_wdata[9]`` and the gates  None needed: ``access_wdata`` of the register    ``make equiv-eco2-layout``
+                      a copy of ``held_wdata[9]``; if they are other   file is the bridge's ``held_wdata``, which the
+                      nets, the proof fails.                           fabric launch group times with a maximum delay.
+E2-4         medium   The decoded address runs about 400 um to its     The address net is driven by an ``and2_1``; the  Sign-off ``electrical`` (slew, capacitance,
+                      new load, and a weak driver would pass the       ECO routes it 426 um with 7 pins, and sign-off   fanout) on the eco2 configuration;
+                      transition limit on it and its five old loads.   times its transition with the other nets.        ``make eco2-paths``
+E2-5         medium   A changed net that ran on ``Metal5`` in 1.4      The read function ORs into an input of the OR    Sign-off ``frozen`` (``Via4`` and every
+                      loses that wiring when it is routed again, and   gate, whose output net runs on ``Metal5``; the   layer above held) on the eco2
+                      the held masks change. The old read data bit 9   stage refuses a changed net with wiring on a     configuration; the stage's own check in
+                      did run on ``Metal5``.                           held layer and routes on ``Metal1`` to           ``flow/eco2.tcl``
+                                                                       ``Metal4`` alone.
+E2-6         medium   If the masks forwarded a write, ``FREEZE_ALL``   None needed: the register loads at ``W`` from    Bench run ``floor+freeze_all``: writes
+                      loaded at ``W`` would act one sample late.       the enable that loads ``k`` and the masks, which raced from ``W - 8`` to ``W + 8``
+                                                                       ``beam_in`` reads in the cycle after the edge    against samples, bit-exact with the model
+                                                                       that takes a sample.
+E2-7         medium   Test patterns of 1.4 no longer hold: the spare   The integration notes ask for the patterns to    doc/integration.rst; ``eco2-scan-shift``
+                      flip-flop captured 0 there and now captures the  be made again from the 1.5 netlist. Shift is     with the used flip-flop in chain 5
+                      write path, as do ``smp_freeze`` and the read    unchanged.
+                      register.
+E2-8         low      The plan gave no hold, recovery or removal       ``make eco2-paths`` reports the worst setup and  ``make eco2-paths`` (run r22)
+                      figure for the new paths.                        hold path through every used cell in each mode
+                                                                       and corner, and hold into the used flip-flop's
+                                                                       ``D``, ``SCD`` and ``RESET_B``.
+E2-9         low      The multiplexer of the read data relied on the   The read data function is an ``a21oi_1`` and an  ``make equiv-eco2-layout``
+                      old bit 9 being 0 whenever ``CONTROL`` is        ``inv_1`` that OR address AND ``FREEZE_ALL``
+                      addressed.                                       into the read data, with no condition.
+E2-10        low      The spare section's hold figures for a used      The ECO measures it: 0.420 ns into ``D`` and     ``make eco2-paths`` (run r22)
+                      flip-flop (0.089 ns clock to output) are below   0.219 ns into ``SCD`` at the fast corner, and
+                      the fast corner's Liberty (0.118 ns or more).    the same clock arrival as the seven other
+                                                                       registers of its leaf.
 ============ ======== ================================================ ================================================ ================================================
 
 Changes after the review

@@ -1136,6 +1136,9 @@ ECO times hold at the fast corner in both modes, and a path that needs
 more than the group's buffer and inverter give needs the base layers.
 The ECO also moves ``D`` off its tie, and ``RESET_B`` to the reset net
 of its neighbours where the register needs a reset.
+The first such ECO, in release 1.5, measured 0.420 ns of hold into the
+used flip-flop's ``D`` and the same clock arrival as the seven other
+registers of its leaf (Metal-only ECO of release 1.5).
 
 The cost of the tree is 77 more sinks and, with every leaf full, about
 ten more leaf buffers. The 77 clock pins load the tree with 0.21 pF and
@@ -1247,14 +1250,121 @@ Procedures                     Step
                                routed again
 ============================== ==============================================================
 
-The next release is a metal-only ECO on the 1.4 base, in the spare cell
-field (Floorplan, Spare cells). No cell is added, moved or resized
-there: the fix takes spare cells within reach, moves their inputs off
-their ties and their outputs onto the nets of the fix, and
-``route_changes`` routes the changed nets again. Its frozen table then
-keeps every cell, its place and the clock tree, and its sign-off and own
-checks run as for the base. Such a fix is timed as the
-spare cell section states before it is routed.
+Metal-only ECO of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds ``CONTROL[9]`` ``FREEZE_ALL`` (doc/interface.rst,
+Registers) to the routed database of release 1.4 in the metal and via
+layers alone. Every cell of 1.4 keeps its master, place and orientation,
+and the new logic is made of spare cells of the field (Floorplan, Spare
+cells). The RTL change is ``eco/rtl.patch``, the model, generator and
+bench change is ``eco/test.patch`` with the case
+``eco/tests/cases/freeze_all.hex``, and ``signoff/rfi_slice_eco2.toml``
+signs the result off against the block's limits and the frozen table.
+``make eco2-gds`` builds it from the base layout, and ``make signoff``
+builds and signs off both.
+
+The patched RTL adds one register to ``reg_file``, loaded with bit 9 of
+the write data by every ``CONTROL`` write and cleared by the core reset,
+one term in the ``CONTROL`` read data, and one term ORed into the freeze
+bit that ``beam_in`` registers for each sample. In gates that is three
+functions, each built from one group's cells:
+
+============ =========================== =====================================================
+Function     Spare cells                 Connections
+============ =========================== =====================================================
+Register     ``sdfrbpq_1``, ``mux2_1``   ``mux2`` ``S`` on the ``CONTROL`` write enable, ``A1``
+                                         on a copy of ``held_wdata[9]``, ``A0`` on the
+                                         flip-flop's ``Q``, ``X`` to its ``D``. ``RESET_B`` on
+                                         a copy of the synchronized core reset. ``Q`` is
+                                         ``FREEZE_ALL``.
+Read data    ``a21oi_1``, ``inv_1``      ``A1`` on the decoded ``CONTROL`` address, ``A2`` on
+                                         ``FREEZE_ALL``, ``B1`` on one input of the OR gate
+                                         that gives read data bit 9, the inverter's output
+                                         back into that input
+Freeze       ``nor2_1``, ``inv_1``       The old freeze bit and ``FREEZE_ALL`` into the
+decision                                 ``nor2``, the inverter's output to the ``D`` of
+                                         ``u_beam_in.smp_freeze``
+============ =========================== =====================================================
+
+The read data function ORs address AND ``FREEZE_ALL`` into one input
+of the last OR gate before ``u_ahb_bridge.result_rdata[9]``, not into
+that gate's output, because the output net reaches the register on
+``Metal5`` in release 1.4 and would have to be routed again. It holds
+whatever else the read data carries, so it needs no condition on the
+other terms. The equivalence check proves all three against the patched
+RTL.
+
+The ECO stage (``flow/eco2.tcl``) finds every net by query on the
+routed 1.4 database. ``scripts/eco2_nets.py`` simulates the base netlist
+with random register values and every value of ``held_word``, and takes
+the decoded address as the net that equals ``held_word`` = 4, and the
+write enable as the net in the fan-in of the ``INIT`` register that is
+true only at that address and gives that register's input when ANDed
+with ``held_wdata[8]``. The write data, reset and old bits are found
+from the registers that drive or take them, the synchronized reset by
+tracing the ``INIT`` register's reset up its buffers to the reset
+synchronizer, and each new load goes on the copy of its signal nearest
+to it that has room under the fanout limit of 8.
+
+A function takes the group nearest to the mean of the fixed cells it
+joins that still has the kinds it needs, the register first, then the
+read data, then the freeze decision. A group is passed over when a pin
+to be joined has no place for a via to ``Metal2`` that keeps the
+``Metal2`` spacing from the held wires. Spare inputs that shared a tie
+were joined on ``Metal1`` under other nets' ``Metal2``, and once on nets
+of their own each needs a via. The ``A0`` pin of ``sg13g2_mux2_1`` lies
+inside its ``A1`` pin, and in the first runs of the stage the router
+could not reach it in group 6, nor the ``A1`` pin of group 16's
+``a21oi_1`` (run r22).
+
+On the 1.4 layout the stage takes these groups and changes these nets
+(lengths are of routed wire, from run r22):
+
+============================== ======= ========= ========= =====================================
+Net                            Pins    Before um After um  Change
+============================== ======= ========= ========= =====================================
+``CONTROL`` write enable       4       13        55        gains the register ``mux2`` (group 27)
+Copy of ``held_wdata[9]``      7       245       359       gains the register ``mux2``
+Synchronized reset copy        7       46        69        gains the flip-flop's ``RESET_B``
+Flip-flop ``Q``, now           5       12        456       gains the ``mux2``, ``a21oi`` (group 6)
+``FREEZE_ALL``                                             and ``nor2`` (group 15)
+Decoded ``CONTROL`` address    7       259       426       gains the ``a21oi``
+OR input of read data bit 9    2       46        116       moves from the OR gate to the ``a21oi``
+Read data term from the        2       new       86        inverter to the OR gate
+inverter
+Old freeze bit                 2       127       205       moves from the register to the ``nor2``
+New freeze bit                 2       new       89        inverter to ``smp_freeze``
+Inner nets of the functions    2 each  new       8 to 26   ``mux2`` to flip-flop, ``a21oi`` and
+                                                           ``nor2`` to their inverters
+Tie nets of groups 6, 15, 27   3 to 7  13 to 31  13 to 26  lose the used inputs
+============================== ======= ========= ========= =====================================
+
+The spare flip-flop of group 27 hangs on ``clknet_leaf_264_clk``, the
+leaf of the ``INIT`` register, and all eight registers of that leaf
+have the same clock arrival (0.604 ns at the fast corner, 1.589 ns at
+the slow one). It stays in its scan chain at its place: ``SCD`` and
+``SCE`` keep their nets, and its ``Q`` net, which drives the next
+register's ``SCD``, gains three loads, so chain order and length do not
+change. Hold into its ``D`` is 0.420 ns at the fast corner, from its own
+``Q`` through the multiplexer, and 0.219 ns into ``SCD``.
+
+The stage routes only the 17 changed nets, with every other net held:
+a scratch session from the DEF makes every other routed net special,
+with its shapes as special wiring, which the router leaves alone. The
+changed nets are routed on ``Metal1`` to ``Metal4`` and spliced into the
+DEF of the base layout by ``scripts/def_splice.py``, and the stage stops
+if a changed net had wiring on a held layer. ``Via4``, ``Metal5``,
+``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2`` therefore keep
+the masks of release 1.4, and ``Metal1`` to ``Metal4`` and ``Via1`` to
+``Via3`` change. No clock or port net is routed again.
+
+Timing after the ECO, with extracted wires (run r22, ``make
+eco2-paths``): the freeze path from ``port_chan`` into ``smp_freeze``
+keeps 0.747 ns of setup slack at the slow corner (1.15 ns in release
+1.4), the read path 2.03 ns and the register's input 2.10 ns. Hold of
+every path through a used cell's output is 0.316 ns or more at the fast
+corner in both modes.
 
 Internal interfaces
 -------------------
