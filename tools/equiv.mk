@@ -74,7 +74,7 @@ equiv: $(BUILD)/flow/synth_equiv.v $(BUILD)/flow/place_equiv.v
 ECO2_EQUIV_DIR ?= $(BUILD)/eco2/flow/equiv
 ECO2_FINAL_EQUIV ?= $(BUILD)/eco2/flow/final_equiv.v
 
-.PHONY: equiv-eco2 equiv-eco2-layout
+.PHONY: equiv-eco2 equiv-eco2-layout equiv-eco2-reference
 
 equiv-eco2: $(BUILD)/eco2/flow/synth_equiv.v
 	@set -e; work=$$(realpath -m $(ECO2_EQUIV_DIR)); rm -rf $$work/synth; mkdir -p $$work/synth/in; \
@@ -108,3 +108,18 @@ equiv-eco2-layout: $(BUILD)/eco2/flow/synth_equiv.v $(ECO2_FINAL_EQUIV)
 	echo "equiv-eco2: $(EQUIV_EXE), the synthesized netlist against the ECO database's, scan_en held at 0"; \
 	( $(call equiv_run,$$work/final,ECO netlist) ); \
 	echo "equiv-eco2: the ECO database's netlist is equal to the patched RTL's synthesized one"
+
+# The reference of the ECO's sign-off, the base synthesis with the ECO's
+# cells, against the synthesized patched RTL
+equiv-eco2-reference: $(BUILD)/eco2/flow/synth_equiv.v $(BUILD)/eco2/flow/reference_equiv.v
+	@set -e; work=$$(realpath -m $(ECO2_EQUIV_DIR)); rm -rf $$work/reference; mkdir -p $$work/reference/in; \
+	$(SYNTH_EXE) ref --top $(DESIGN_TOP) -G LANES=$(LANES) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+		--remove-port scan_out -o $$work/reference/reference.v $(ECO2_RTL) \
+		> $$work/reference_ref.log 2>&1 || { cat $$work/reference_ref.log; exit 1; }; \
+	mv $$work/reference/reference.v.boxes $$work/reference/in/boxes; \
+	cp $(BUILD)/eco2/flow/synth_equiv.v $$work/reference/in/golden.v; \
+	cp $(BUILD)/eco2/flow/reference_equiv.v $$work/reference/in/net.v; \
+	$(call equiv_job,free,) > $$work/reference/job.yaml; \
+	echo "equiv-eco2: $(EQUIV_EXE), the synthesized netlist against the sign-off reference, scan_en held at 0"; \
+	( $(call equiv_run,$$work/reference,sign-off reference) ); \
+	echo "equiv-eco2: the sign-off reference is equal to the patched RTL's synthesized netlist"
