@@ -112,6 +112,21 @@ eco2-views: $(ECO2_FLOW)/final.gds
 eco2-views-compare:
 	@$(MAKE) --no-print-directory views-compare FLOW_BUILD=$(ECO2_FLOW) VIEWS_CHANGED="$(ECO2_VIEWS_CHANGED)"
 
+# Reference of the sign-off's equivalence check: the base synthesis with
+# the ECO's cells and connections from its change log. A synthesis of the
+# patched RTL builds lane 2's product stage otherwise, and the check then
+# leaves 50 product bits undecided (run r22). make equiv-eco2-reference
+# proves this netlist equal to that synthesis, which make equiv-eco2
+# proves equal to the patched RTL.
+$(ECO2_FLOW)/reference.v: $(FLOW_BASE)/synth.v $(ECO2_FLOW)/final.odb scripts/eco2_reference.py
+	@set -o pipefail; python3 scripts/eco2_reference.py --base $(FLOW_BASE)/synth.v --final $(ECO2_FLOW)/final.v \
+		--changes $(ECO2_FLOW)/reports/eco2_changes.rpt --out $@ 2>&1 | tee $(ECO2_FLOW)/logs/eco2_reference.log
+
+$(ECO2_FLOW)/reference_equiv.v: private export FLOW_BUILD := $(ECO2_FLOW)
+$(ECO2_FLOW)/reference_equiv.v: private export EQUIV_STAGE := reference
+$(ECO2_FLOW)/reference_equiv.v: $(ECO2_FLOW)/reference.v flow/equiv_netlist.tcl
+	$(call pnr_run,flow/equiv_netlist.tcl,equiv_netlist_reference)
+
 # Netlists of the ECO for the equivalence checks, without the scan outputs
 $(ECO2_FLOW)/synth_equiv.v: private export FLOW_BUILD := $(ECO2_FLOW)
 $(ECO2_FLOW)/synth_equiv.v: private export EQUIV_STAGE := synth
@@ -161,16 +176,17 @@ eco2-layout-checks: $(ECO2_FLOW)/final.def
 
 eco2-own-checks:
 	@status=0; \
-	for target in eco2-layout-checks eco2-checks equiv-eco2-layout equiv-eco2-layout-selftest eco2-paths eco2-mutants; do \
+	for target in eco2-layout-checks eco2-checks equiv-eco2 equiv-eco2-layout equiv-eco2-layout-selftest equiv-eco2-reference \
+			eco2-paths eco2-mutants; do \
 		$(MAKE) --no-print-directory $$target || { echo "eco2: $$target failed"; status=1; }; done; \
 	exit $$status
 
-eco2-signoff-run: $(ECO2_FLOW)/final.gds $(ECO2_FLOW)/synth.v
+eco2-signoff-run: $(ECO2_FLOW)/final.gds $(ECO2_FLOW)/reference.v
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO2_SIGNOFF_OUT)
 
 # Build the ECO on the base layout, sign it off, run its own checks and
 # build its views. Every step runs even when one before it fails.
-eco2-signoff: $(ECO2_FLOW)/final.gds $(ECO2_FLOW)/synth.v
+eco2-signoff: $(ECO2_FLOW)/final.gds $(ECO2_FLOW)/reference.v $(ECO2_FLOW)/synth.v
 	@status=0; mkdir -p $(BUILD)/signoff; \
 	echo "eco2-signoff: sign-off run, log in $(BUILD)/signoff/rfi_slice_eco2.log"; \
 	$(MAKE) --no-print-directory eco2-signoff-run > $(BUILD)/signoff/rfi_slice_eco2.log 2>&1 || status=1; \

@@ -4,14 +4,14 @@ source flow/settings.tcl
 
 # Read the synthesized netlist, or a placed or routed design
 set stage $::env(EQUIV_STAGE)
-if {$stage eq "synth"} {
+if {$stage in {synth reference}} {
     read_lef $tech_lef
     read_lef $cell_lef
     read_lef $sram_lef
     foreach lib $slow_libs {
         read_liberty $lib
     }
-    read_verilog $build_dir/synth.v
+    read_verilog $build_dir/$stage.v
     link_design $design_top
 } else {
     read_db $build_dir/$stage.odb

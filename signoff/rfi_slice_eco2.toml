@@ -1,16 +1,17 @@
 include = "signoff/rfi_slice_eco2.limits.toml"
 design = "build/eco2/design.json"
-patience = 4
 
-# The ECO's patched copy of the sources, its resynthesized reference
-# netlist and its database, which make builds from the routed release 1.4
-# (make eco2-gds)
+# The ECO's patched copy of the sources and its database, which make
+# builds from the routed release 1.4 (make eco2-gds)
 [vars]
 flow_build = "build/eco2/flow"
 cases = "build/eco2/src/tests/cases"
 
+# The equivalence reference is the base synthesis with the ECO's cells
+# (make equiv-eco2-reference proves it equal to the synthesized patched
+# RTL), since a new synthesis builds lane 2's products otherwise
 [files]
-synth = "$flow_build/synth.v"
+synth = "$flow_build/reference.v"
 def = "$flow_build/final.def"
 gds = "$flow_build/final.gds"
 
