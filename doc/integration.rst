@@ -8,12 +8,52 @@ its supply pins on TopMetal1. This page tells you what the chip must
 provide around a slice, which views you place, route, time and test it
 with, and what the block leaves to you.
 
-Release 1.4 is a new layout of the block on the die, floorplan and pins
-of releases 1.2 and 1.3. Its RTL holds the ``FLOORED`` counter that 1.3
-added by an ECO, and the layout carries a field of spare cells. Every
-figure on this page comes from run r20, the sign-off of release 1.4
-(commit be8b8d6), unless it names another source, and figures given with
-a ``make`` target were measured by that target on the r20 layout.
+Release 1.5 is release 1.4 with one register bit added by a metal-only
+ECO: the cells, their places, the pins and the abstract are those of
+release 1.4, and six spare cells are connected in Metal1 to Metal4. The
+sections below describe release 1.4 and hold for 1.5 unless the next
+section says otherwise. Their figures come from run r20, the sign-off of
+release 1.4 (commit be8b8d6), unless they name another source, and
+figures given with a ``make`` target were measured by that target on the
+r20 layout. Release 1.4 is a new layout of the block on the die,
+floorplan and pins of releases 1.2 and 1.3. Its RTL holds the
+``FLOORED`` counter that 1.3 added by an ECO, and the layout carries a
+field of spare cells.
+
+Changes from release 1.4
+------------------------
+
+For software, ``CONTROL`` (0x010) gains bit 9, ``FREEZE_ALL``. It is
+read and written, resets to 0 with the core reset and keeps its value
+through a fabric reset. While it is 1, every channel is filtered as
+usual but adapts as if its ``FREEZE`` bit were set, from the edge of the
+write on, and ``FLOORED`` and ``NEGALPHA`` stop counting. The masks keep
+their values. Every ``CONTROL`` write sets the bit from bit 9 of its
+data, so software that changes ``k`` or writes ``INIT`` must write bit 9
+with the value it wants. Software for release 1.4 that wrote bit 9 as 0
+runs unchanged. The interface description gives the timing and the
+cases where requests meet.
+
+For the chip, the block's place, pins, abstract and pin list are those
+of release 1.4 byte for byte, antenna properties included (``make
+eco2-views-compare``). The GDS changes in ``Metal1`` to ``Metal4`` and
+``Via1`` to ``Via3`` only: ``Via4``, ``Metal5``, ``TopVia1``,
+``TopMetal1``, ``TopVia2``, ``TopMetal2`` and every base layer keep
+their masks, as the sign-off's frozen check shows. Take these views from
+``build/eco2/flow/views`` again:
+
+* the netlists, in which six spare cells now drive logic, and the GDS;
+* the SPEF of each corner, for the 17 changed nets and their
+  neighbours' coupling;
+* the timing models and constraints of each corner. The port budgets
+  that the typical and fast constraints resolve moved by 1 ps at most,
+  and the slow corner's constraints are unchanged;
+* the scan patterns, made again from the 1.5 netlist. The chains keep
+  their order and length, but the used spare flip-flop in chain 5 now
+  captures the ``CONTROL`` write path, and ``smp_freeze`` and the read
+  data register capture through new gates.
+
+The block's power and drop budget are those of run r23.
 
 Changes from release 1.3
 ------------------------

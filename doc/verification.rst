@@ -256,6 +256,65 @@ with their inputs tied and their outputs open, and the spare flip-flops'
 outputs reach only the scan inputs of the next register in a chain,
 which ``scan_en`` held at 0 takes out of the function.
 
+The FREEZE_ALL ECO
+------------------
+
+Release 1.5 adds ``CONTROL[9]`` ``FREEZE_ALL`` by a metal-only ECO, and
+its test change is ``eco/test.patch`` on the locked bench, applied to a
+copy of the sources. The patched model holds the bit with the masks'
+timing, and the patched generator writes the ``freeze_all`` case
+(``eco/tests/cases/freeze_all.hex``) and marks each sample that the bit
+holds: taken with the bit at 1, its own ``FREEZE`` and ``BYPASS`` bits
+at 0 and an effective fill of 4 or more. The bench checks every output
+and register read of the case exactly against the model, counts the
+marked samples whose outputs it checked, fails when that count differs
+from the case's own, and prints ``FIGURE freeze_all_held N``. The
+sign-off tool takes twelve bench runs at most, and the base bench has
+twelve, so the patched bench plays ``floor`` and then ``freeze_all`` in
+one run (``+test=floor +then=freeze_all``) with both resets asserted
+between them, and every base case keeps its own run. ``make eco2-bench``
+gives ``FIGURE floored_updates 22`` and ``FIGURE freeze_all_held 224``,
+and ``make eco2-cases`` holds every case to what the patched generator
+writes.
+
+==================== ============================================================= =====================
+Run                  What it shows                                                 Cases covered
+==================== ============================================================= =====================
+``floor+freeze_all`` The floor run, then six channels filled and updated, the      ``FREEZE_ALL``
+                     bit set and read back with the masks, held samples that would
+                     have floored and counted negative alphas while ``FLOORED``
+                     and ``NEGALPHA`` stay, a frozen and a bypassed channel kept,
+                     other writes with bit 9 at 0, 34 ``CONTROL`` writes setting
+                     and clearing the bit raced against samples from ``W - 8`` to
+                     ``W + 8`` with updates in flight, ``INIT`` written with and
+                     without the bit, two fabric resets (the bit reads 1 in the
+                     first ``hclk`` cycle after each), a core reset with held
+                     samples in flight (ERROR in the first cycle, then 0 and
+                     updates again)
+==================== ============================================================= =====================
+
+The 13 mutants of the ECO's lines in ``tests/cases/mutants/eco2_*.patch``
+(the bit index, the enable, the reset value and its absence, the
+read-back position, the OR into the freeze decision replaced, dropped or
+moved to the bypass bit, the bit seen one edge early or late, ``INIT``
+clearing it) each fail the patched bench in ``make eco2-mutants``, which
+fails on a survivor. The sign-off's own mutants on the patched RTL give
+28 of 30 and 20 of 20 with the locked bench's survivors.
+
+The ECO netlist is proved equal to the patched RTL in two steps: the
+patched RTL against its synthesized netlist (``make equiv-eco2``, in
+CI), and that netlist against the ECO database's (``make
+equiv-eco2-layout``), with registers matched by function, since the new
+register keeps the spare's name. A self-test moves one input of the used
+``a21oi`` and the proof fails. The sign-off's equivalence check of the
+eco2 configuration compares the ECO netlist with the base synthesis plus
+the ECO's cells (``scripts/eco2_reference.py``), which ``make
+equiv-eco2-reference`` proves equal to the synthesized patched RTL. Its
+check against the new synthesis left 50 product bits of lane 2
+undecided, because that synthesis built two operators otherwise (run
+r22). The scan check passes with the used flip-flop in chain 5, and the
+four-state check passes on the patched RTL and the ECO netlist.
+
 Checks in the RTL
 -----------------
 
@@ -269,11 +328,23 @@ simulation, the bench's included, in which that happens.
 Known limits
 ------------
 
-* The spare cells of release 1.4 are held to their count, reach, ties,
-  keep-outs and chains by the census, the scan check and the target
-  checks, but no fix has used one yet. Whether a used spare meets
-  timing, and the metal-only ECO flow itself, are left to the release
-  that first uses them (the specification, Spare cells and ECOs).
+* The spare cells are held to their count, reach, ties, keep-outs and
+  chains by the census, the scan check and the target checks, and on the
+  ECO layout of release 1.5 to its change log. Release 1.5 is the first
+  fix that uses them. The free field then leaves points up to 279 um
+  from a free ``mux2_1`` or flip-flop near groups 27, 6 and 15 (``make
+  eco2-checks``).
+* The four-state check of release 1.5 uses the base bench, which never
+  sets ``CONTROL[9]``, so ``FREEZE_ALL`` at 1 is simulated in two states
+  only.
+* The interface description does not say which ``k`` an update in flight
+  uses when one ``CONTROL`` write changes ``k`` and ``FREEZE_ALL``
+  together. The races of the ``freeze_all`` case keep ``k`` fixed.
+* ``floor`` and ``freeze_all`` share one run, so a miss in the floor
+  part also hides the freeze-all figure.
+* The mutant that lets a ``CONTROL`` read load the bit is killed because
+  the bench drives random write data during reads. Another seed of that
+  data could let it pass a run.
 * Releases 1.1 and 1.2 were simulated at 6 and 8 lanes in the repository. The
   7-lane build ran only on cases that the model generated outside it.
   Equivalence of the placed netlist with its RTL is proved at 8 lanes,
