@@ -196,3 +196,9 @@ eco2-signoff: $(ECO2_FLOW)/final.gds $(ECO2_FLOW)/reference.v $(ECO2_FLOW)/synth
 	$(MAKE) --no-print-directory eco2-views-compare || status=1; \
 	if [ $$status -eq 0 ]; then echo "eco2-signoff: sign-off run, own checks and views passed"; else echo "eco2-signoff: failures above"; fi; \
 	exit $$status
+
+# Draw the README's layout picture from the ECO database
+.PHONY: eco2-doc-picture
+eco2-doc-picture: $(ECO2_FLOW)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_FLOW)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=480 \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO2_FLOW)/logs/doc_picture.log 2>&1
