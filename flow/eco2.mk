@@ -40,6 +40,11 @@ $(ECO2_BUILD)/design.json: $(ECO2_BUILD)/stamps/src.sum
 	$(if $(ECO2_CASES),@cp $(ECO2_CASES) $(ECO2_SRC)/tests/cases/)
 	@python3 scripts/eco_design.py $(ECO2_SRC) $@
 
+# The ECO's own file rules stand only where the flow's do not name the
+# same files, which they do when the views are built with FLOW_BUILD set
+# to the ECO's folder
+ifneq ($(FLOW_BUILD),$(ECO2_FLOW))
+
 # Synthesize the patched RTL with the base settings, its operators built
 # as the base synthesis built them. The netlist is the reference of the
 # equivalence checks, not a layout input.
@@ -53,9 +58,13 @@ $(ECO2_FLOW)/synth.v: private export SYNTH_LIKE := $(FLOW_BASE)/reports/synth_ch
 $(ECO2_FLOW)/synth.v: $(ECO2_FLOW)/stamps/synth.sum
 	$(synth_run)
 
+endif
+
 # Lock, design and bench of the patched copy, for the landing checks
 eco2-signoff-ci: $(ECO2_BUILD)/design.json
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/eco2_ci
+
+ifneq ($(FLOW_BUILD),$(ECO2_FLOW))
 
 # Find the decoded CONTROL address and the write enable in the routed
 # base netlist by their function
@@ -93,6 +102,8 @@ $(ECO2_FLOW)/final.gds: $(ECO2_FLOW)/final.odb flow/gds.py $(LAYER_MAP) $(CELL_G
 		--out $@ 2>&1 | tee $(ECO2_FLOW)/logs/gds.log; \
 		echo "eco2: gds took $$(( $$(date +%s) - start )) s"
 
+endif
+
 .PHONY: eco2 eco2-gds
 eco2: $(ECO2_FLOW)/final.odb
 eco2-gds: $(ECO2_FLOW)/final.gds
@@ -111,6 +122,8 @@ eco2-views: $(ECO2_FLOW)/final.gds
 
 eco2-views-compare:
 	@$(MAKE) --no-print-directory views-compare FLOW_BUILD=$(ECO2_FLOW) VIEWS_CHANGED="$(ECO2_VIEWS_CHANGED)"
+
+ifneq ($(FLOW_BUILD),$(ECO2_FLOW))
 
 # Reference of the sign-off's equivalence check: the base synthesis with
 # the ECO's cells and connections from its change log. A synthesis of the
@@ -137,6 +150,8 @@ $(ECO2_FLOW)/final_equiv.v: private export FLOW_BUILD := $(ECO2_FLOW)
 $(ECO2_FLOW)/final_equiv.v: private export EQUIV_STAGE := final
 $(ECO2_FLOW)/final_equiv.v: $(ECO2_FLOW)/final.odb flow/equiv_netlist.tcl
 	$(call pnr_run,flow/equiv_netlist.tcl,equiv_netlist_final)
+
+endif
 
 # Paths through the used spare cells, each scene, and the used flip-flop's
 # clock arrival and hold against the registers of its leaf

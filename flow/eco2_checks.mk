@@ -75,6 +75,7 @@ eco2-scan-shift:
 # Unknown outputs after reset, with the patched copy's four-state bench,
 # on the patched RTL and on the ECO netlist
 
+ifneq ($(CHECKS_DIR),$(ECO2_CHECKS))
 $(ECO2_CHECKS)/xcheck_rtl.f: $(ECO2_BUILD)/design.json
 	@mkdir -p $(@D)
 	@echo $(ECO2_SRC)/tb/xcheck_tb.sv $(ECO2_RTL) $(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
@@ -82,6 +83,7 @@ $(ECO2_CHECKS)/xcheck_rtl.f: $(ECO2_BUILD)/design.json
 $(ECO2_CHECKS)/xcheck_netlist.f: $(ECO2_BUILD)/design.json
 	@mkdir -p $(@D)
 	@echo $(ECO2_SRC)/tb/xcheck_tb.sv $(ECO2_CHECKS)/xcheck/netlist.v $(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
+endif
 
 eco2-xcheck: $(ECO2_CHECKS)/xcheck_rtl.f $(ECO2_CHECKS)/xcheck_netlist.f
 	$(call checks_run,xcheck,$(ECO2_CHECKS)/xcheck/rtl.log,$(call checks_sim,$(ECO2_CHECKS)/xcheck_rtl.f,xcheck_tb,),XCHECK PASS)
