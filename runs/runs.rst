@@ -32,4 +32,5 @@ r19   775b12a  sign-off     +0.476   0        +0.086   0        0     855,627   
 r20   be8b8d6  sign-off     +0.471   0        +0.078   0        0     856,194      ``r20_signoff_1_4``
 r21   476484b  release      +0.471   0        +0.078   0        0     856,194      ``r21_release_1_4``
 r22   3325a28  ECO sign-off +0.471   0        +0.078   0        0     856,194      ``r22_eco_1_5_bringup``
+r23   28aba04  sign-off     +0.471   0        +0.078   0        0     856,194      ``r23_signoff_1_5``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
