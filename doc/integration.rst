@@ -53,7 +53,8 @@ their masks, as the sign-off's frozen check shows. Take these views from
   captures the ``CONTROL`` write path, and ``smp_freeze`` and the read
   data register capture through new gates.
 
-The block's power and drop budget are those of run r23.
+The block's power at the workload (60.1 mW), its static drop (0.32%)
+and its current density are those of release 1.4 (run r23).
 
 Changes from release 1.3
 ------------------------

@@ -1177,6 +1177,18 @@ loads on a spare tie. Each check is seen to fail on the layout with one
 group removed, and the target check also on a layout that breaks each
 of these rules in turn.
 
+On an ECO layout the target check also reads the ECO's change log. A
+spare that the log names as used is exempt from the tie rules but must
+be in use, every other spare must still be free (a flip-flop's output
+with only its chain load, and each tie's loads within its group), and
+every logged connection must be in the layout. The check reports how
+far the free cells of each kind reach, and a point beyond 140 um is a
+figure for the next fix, not a failure. The census lists the used cells
+by group and kind apart from the free field, and the scan check requires
+each used flip-flop to stay in its chain. ``make eco2-checks`` runs
+these with the four-state check, and each is seen to fail on a bad log
+or chain report.
+
 Clock tree
 ----------
 
