@@ -1,6 +1,45 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of ``rfi_slice`` is commit 1c53d18. It adds
+``CONTROL[9]`` ``FREEZE_ALL`` to release 1.4 by a metal-only ECO on 1.4's
+routed database: while the bit is 1, every channel is filtered as usual
+and adapts as if its ``FREEZE`` bit were set, so one write holds
+adaptation on all 256 channels from one edge. The RTL and test changes
+are ``eco/rtl.patch`` and ``eco/test.patch`` on the locked sources of
+1.4, with the new ``freeze_all`` case, and the base design builds and
+signs off as before (``signoff/rfi_slice.toml``), next to the ECO
+(``signoff/rfi_slice_eco2.toml``).
+
+The ECO connects six spare cells of the 1.4 field (a flip-flop and a
+multiplexer of group 27, an ``a21oi`` and an inverter of group 6, a
+``nor2`` and an inverter of group 15) and routes 17 nets on Metal1 to
+Metal4 with every other wire held, so Via4, Metal5 and the top metals
+keep the masks of 1.4, and the abstract and pin list are 1.4's byte for
+byte, which closes ``abstract_antenna``. The review of the ECO's plan
+gave rows E2-1 to E2-10 of the design review. The first runs of the
+stage found spare pins that a held Metal2 wire covers, and a changed net
+on Metal5 (run r22), and the stage now avoids both by query.
+
+A clean checkout of commit 28aba04 gave SIGNOFF PASS for both
+configurations with every own check and the views (run r23), and the
+release runs on 1c53d18 gave SIGNOFF PASS for both (run r24).
+Later commits change documents and records only. The ECO adds no cell
+and routes again exactly the 17 nets of its change log. Setup is +0.471
+ns and hold +0.078 ns as in 1.4, the freeze path through the new gates
+keeps 0.747 ns, the used flip-flop holds by 0.420 ns with the clock
+arrival of its leaf, and skew, insertion delay, IR drop, current density
+and power are 1.4's. The patched bench holds 224 samples in its
+freeze-all run, and the 13 mutants of the ECO's lines fail it.
+``placed_cells`` stays in ``signoff/pending``. Chip integration takes
+new netlists, SPEF, timing views, GDS and scan patterns, and software
+gets one register bit (the integration notes, Changes from release
+1.4). Release 1.4 still builds from commit 476484b. What was not run is
+as for release 1.0 below.
+
 Release 1.4
 -----------
 

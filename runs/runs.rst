@@ -33,4 +33,5 @@ r20   be8b8d6  sign-off     +0.471   0        +0.078   0        0     856,194   
 r21   476484b  release      +0.471   0        +0.078   0        0     856,194      ``r21_release_1_4``
 r22   3325a28  ECO sign-off +0.471   0        +0.078   0        0     856,194      ``r22_eco_1_5_bringup``
 r23   28aba04  sign-off     +0.471   0        +0.078   0        0     856,194      ``r23_signoff_1_5``
+r24   1c53d18  release      +0.471   0        +0.078   0        0     856,194      ``r24_release_1_5``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
