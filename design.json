@@ -47,7 +47,7 @@
       "+test=registers",
       "+test=init",
       "+test=forgetting",
-      "+test=floor"
+      "+test=floor +then=freeze_all"
     ]
   },
   "spec": "doc/specification.rst",

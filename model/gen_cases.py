@@ -70,6 +70,7 @@ TRANS_BUSY = 1
 TRANS_NONSEQ = 2
 
 GAP_AFTER_COMMAND = 1000
+LATENCY = 20
 
 # raced writes: any frame phase, and the edges from a write to the end of an update it cancels
 ANY_PHASE = 0xFF
@@ -112,6 +113,8 @@ class Stream:
         self.race_state = None
         self.race_error = None
         self.outputs = []
+        self.held = 0
+        self.held_takes = []
         self.notes = []
         rm.STATS.clear()
 
@@ -128,7 +131,8 @@ class Stream:
         return len(self.words) - 1
 
     def write_file(self, path):
-        header = OP_HEADER << 184 | (len(self.words) + 2) << 168 | MAGIC << 96 | self.lanes << 64
+        header = (OP_HEADER << 184 | (len(self.words) + 2) << 168 | MAGIC << 96 | self.lanes << 64
+                  | self.held << 32)
         lines = ["%048x" % header] + ["%048x" % word for word in self.words] + ["%048x" % 0]
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -144,9 +148,15 @@ class Stream:
         if self.pending_init is None and check == CHECK_INIT:
             raise ValueError("init window check outside a window")
         self.outputs.append((out, ast, check))
-        self.emit(OP_SAMPLE, delay, chan, (sof | epoch << 1, check, out.flag, 0, 0),
+        self.emit(OP_SAMPLE, delay, chan, (sof | epoch << 1 | out.held << 2, check, out.flag, 0, 0),
                   data=(pack(*ast), pack(*ref), pack(*out.value), 0))
+        self._count_held(out, self.cycle)
         return out
+
+    def _count_held(self, out, take):
+        if out.held:
+            self.held += 1
+            self.held_takes.append((len(self.words) - 1, take))
 
     def idle(self, cycles, epoch=0):
         assert cycles >= 1
@@ -209,6 +219,12 @@ class Stream:
 
     def core_reset(self, hold=12):
         assert not self.in_background
+        # a held sample whose output the reset cuts is not checked, so its mark is taken back
+        for index, take in self.held_takes:
+            if take + LATENCY > self.cycle:
+                self.words[index] &= ~(1 << 158)
+                self.held -= 1
+        self.held_takes = []
         self.emit(OP_RESET_ASSERT, hold)
         self.model.core_reset()
         self.cycle += GAP_AFTER_COMMAND
@@ -233,6 +249,7 @@ class Stream:
         self.emit(OP_WAIT_READY)
         if self.pending_init is not None:
             self.model.k = max(4, self.pending_init & 0xF)
+            self.model.freeze_all = self.pending_init >> 9 & 1
             self.model.start_sweep()
             self.pending_init = None
             self.refused_known = False
@@ -329,8 +346,9 @@ class Stream:
             cancelled = self.frame_offset(offset, race["phase"]) + WRITE_BACK > race["seen_from"]
         out = self.model.sample(race["base"] + offset, chan, ast, ref, sof, epoch, cancelled=cancelled)
         self.outputs.append((out, ast, check))
-        self.emit(OP_RACE_SAMPLE, offset, chan, (sof | epoch << 1, check, out.flag, 0, 0),
+        self.emit(OP_RACE_SAMPLE, offset, chan, (sof | epoch << 1 | out.held << 2, check, out.flag, 0, 0),
                   data=(pack(*ast), pack(*ref), pack(*out.value), 0))
+        self._count_held(out, race["base"] + offset)
         return out
 
     def idle_hclk(self, cycles):
@@ -1539,6 +1557,210 @@ def race_floor(s):
                    % (completed + cancelled, completed, cancelled))
 
 
+# FREEZE_ALL, CONTROL bit 9, from release 1.5
+
+FREEZE_ALL = 0x200
+
+
+def counts_unheld(model, chan, ast, ref):
+    """FLOORED and NEGALPHA steps of the next sample of a channel if FREEZE_ALL were 0."""
+    saved = dict(rm.STATS)
+    trial = copy.deepcopy(model)
+    trial.freeze_all = 0
+    trial.sample((trial.last_grant or 0) + 100, chan, ast, ref)
+    rm.STATS.clear()
+    rm.STATS.update(saved)
+    return trial.floored - model.floored, trial.negalpha - model.negalpha
+
+
+def held_rounds(s, channels, count, reference):
+    """Send rounds 12 cycles apart while FREEZE_ALL is 1, and return the FLOORED and NEGALPHA steps that
+    the held samples would have made without it."""
+    assert s.model.freeze_all
+    floored = s.model.floored
+    negalpha = s.model.negalpha
+    would = [0, 0]
+    for _ in range(count):
+        for chan in channels:
+            ast, ref = s.random_pair(20000), reference()
+            steps = counts_unheld(s.model, chan, ast, ref)
+            out = s.sample(chan, ast, ref, delay=11)
+            if out.held:
+                would[0] += steps[0]
+                would[1] += steps[1]
+            assert not out.updated
+    assert s.model.floored == floored and s.model.negalpha == negalpha
+    return would
+
+
+def case_freeze_all():
+    s = Stream("freeze_all", seed=141)
+    start(s, delta=0x10000, k=8, floor=0x4000)
+    channels = [6, 47, 88, 129, 170, 211]
+    frozen, bypassed = 29, 252
+    everyone = channels + [frozen, bypassed]
+    freeze_word = rm.REG_FREEZE + 4 * (frozen >> 5)
+    bypass_word = rm.REG_BYPASS + 4 * (bypassed >> 5)
+    assert not s.write(freeze_word, 1 << (frozen & 31))
+    assert not s.write(bypass_word, 1 << (bypassed & 31))
+    s.read(rm.REG_CONTROL)
+
+    # fill the histories, with updates that floor
+    for _ in range(6):
+        for chan in everyone:
+            s.sample(chan, s.random_pair(20000), bursty_pair(s), delay=11)
+    s.read(rm.REG_FLOORED)
+    assert s.model.floored
+
+    # hold every channel from one write, the masks keeping their values
+    assert not s.write(rm.REG_CONTROL, FREEZE_ALL | 8)
+    s.read(rm.REG_CONTROL)
+    s.read(freeze_word)
+    s.read(bypass_word)
+    before = len(s.outputs)
+    would = held_rounds(s, everyone, 8, lambda: bursty_pair(s))
+    outs = [o for (o, a, c) in s.outputs[before:]]
+    assert all(o.flag and not o.held for o in outs if o.chan == bypassed)
+    assert all(o.filtered and not o.held for o in outs if o.chan == frozen)
+    assert all(o.held for o in outs if o.chan in channels)
+    assert would[0] > 0
+    s.notes.append("%d held samples would have floored" % would[0])
+    s.read(rm.REG_FLOORED)
+    s.read(rm.REG_NEGALPHA)
+    s.read(freeze_word)
+    s.read(bypass_word)
+
+    # writes to other registers leave the bit, with bit 9 of their data 0
+    assert not s.write(rm.REG_FREEZE + 12, 0)
+    assert not s.write(rm.REG_DELTA, 0x10000)
+    s.read(rm.REG_CONTROL)
+    held_rounds(s, everyone, 1, lambda: bursty_pair(s))
+
+    # every CONTROL write sets the bit with k, whatever the other bits
+    for data in (0xFFFFFEF6, 0x00000202):
+        assert not s.write(rm.REG_CONTROL, data)
+        s.read(rm.REG_CONTROL)
+        held_rounds(s, everyone, 1, lambda: bursty_pair(s))
+    assert not s.write(rm.REG_CONTROL, 0x0000000A)
+    s.read(rm.REG_CONTROL)
+    outs = rounds(s, everyone, 2, sof_first=False, random_data=20000)
+    assert all(o.updated for o in outs if o.chan in channels)
+
+    # a write elsewhere with bit 9 of its data 1 does not set the bit
+    assert not s.write(rm.REG_CONTROL, 8)
+    assert not s.write(rm.REG_BYPASS + 12, FREEZE_ALL)
+    s.read(rm.REG_CONTROL)
+    assert not s.write(rm.REG_BYPASS + 12, 0)
+    rounds(s, everyone, 1, sof_first=False, random_data=20000)
+    s.check_counters()
+    s.read(rm.REG_FLOORED)
+
+    race_freeze_all(s, channels[2], channels[:2])
+
+    # NEGALPHA held: a tiny DELTA, the reset FLOOR and a full-scale constant reference stop the second
+    # update after a sweep on a negative alpha. INIT without bit 9 clears the bit.
+    strong = (32767, 32767)
+    assert not s.write(rm.REG_DELTA, 0x100)
+    assert not s.write(rm.REG_FLOOR, rm.RESET_FLOOR)
+    assert not s.write(rm.REG_CONTROL, FREEZE_ALL | 8)
+    s.init_sweep()
+    s.read(rm.REG_CONTROL)
+    for _ in range(5):
+        for chan in channels:
+            s.sample(chan, s.random_pair(20000), strong, delay=11)
+    assert all(negative_next(s.model, chan, (0, 0), strong) for chan in channels)
+    negalpha = s.model.negalpha
+    assert not s.write(rm.REG_CONTROL, FREEZE_ALL | 8)
+    s.read(rm.REG_CONTROL)
+    would = held_rounds(s, channels, 4, lambda: strong)
+    assert would[1] == 4 * len(channels)
+    s.notes.append("%d held samples would have stopped on a negative alpha" % would[1])
+    s.read(rm.REG_NEGALPHA)
+    assert not s.write(rm.REG_CONTROL, 8)
+    for chan in channels:
+        s.sample(chan, s.random_pair(20000), strong, delay=11)
+    assert s.model.negalpha - negalpha == len(channels)
+    s.read(rm.REG_NEGALPHA)
+
+    # INIT written with bit 9: the sweep runs and the samples after it are held once their histories
+    # fill. FLOOR above DELTA would floor every update.
+    assert not s.write(rm.REG_DELTA, 0x10000)
+    assert not s.write(rm.REG_FLOOR, 0x40000)
+    assert not s.write(rm.REG_CONTROL, 0x100 | FREEZE_ALL | 8)
+    s.wait_ready()
+    s.read(rm.REG_CONTROL)
+    s.read(freeze_word)
+    outs = rounds(s, everyone, 4, sof_first=False, random_data=20000)
+    assert all(o.flag for o in outs if o.granted)
+    would = held_rounds(s, everyone, 6, lambda: bursty_pair(s))
+    assert would[0] > 0
+    s.notes.append("%d held samples after INIT with the bit would have floored" % would[0])
+    s.read(rm.REG_FLOORED)
+
+    # fabric reset alone while samples flow: the bit stays 1 and reads back in the first cycle after it
+    with s.background():
+        s.idle_hclk(5)
+        s.fabric_reset(hold=4)
+        s.read(rm.REG_CONTROL)
+    held_rounds(s, everyone, 3, lambda: bursty_pair(s))
+    s.join()
+    s.idle(rm.WINDOW)
+    s.fabric_reset(hold=2)
+    s.read(rm.REG_CONTROL)
+    s.read(bypass_word)
+    held_rounds(s, everyone, 2, lambda: bursty_pair(s))
+    s.check_counters()
+    s.read(rm.REG_FLOORED)
+
+    # core reset with held samples in flight, then an access in the first cycle after it
+    for chan in channels[:2]:
+        s.sample(chan, s.random_pair(20000), bursty_pair(s), delay=11)
+    s.idle(5)
+    s.core_reset(hold=12)
+    s.core_release()
+    s.read_expect(rm.REG_CONTROL, RESP_ERROR, mask=0, wait=WAIT_ZERO)
+    s.wait_ready()
+    s.read(rm.REG_CONTROL)
+    s.read(freeze_word)
+    s.read(bypass_word)
+    s.read(rm.REG_FLOORED)
+    assert s.model.freeze_all == 0 and s.model.floored == 0
+
+    # samples update and floor again after the reset
+    start(s, delta=0x10000, floor=0x4000)
+    outs = rounds(s, everyone, 8, sof_first=False, random_data=20000)
+    assert any(o.updated for o in outs) and not any(o.held for o in outs)
+    s.check_counters()
+    s.read(rm.REG_FLOORED)
+    assert s.model.floored
+    s.notes.append("%d samples held by FREEZE_ALL" % s.held)
+    return s
+
+
+def race_freeze_all(s, chan, others):
+    """A CONTROL write that sets or clears FREEZE_ALL at every edge from W - 8 to W + 8 against a sample
+    of one channel. Two other channels take samples 24 and 12 cycles earlier, so that their updates are
+    waiting or in flight at W. The next sample of the channel shows whether the raced one updated."""
+    seen = {}
+    for name, before, after in (("set", 0, FREEZE_ALL), ("cleared", FREEZE_ALL, 0)):
+        for offset in RACE_OFFSETS:
+            assert not s.write(rm.REG_CONTROL, before | s.model.k)
+            with s.race(rm.REG_CONTROL, after | s.model.k, RACE_OFFSETS[0] - 24):
+                for lead, other in zip((24, 12), others):
+                    out = s.race_sample(offset - lead, other, s.random_pair(20000), bursty_pair(s))
+                    assert out.held == bool(before)
+                out = s.race_sample(offset, chan, s.random_pair(20000), bursty_pair(s))
+            seen.setdefault(name, []).append("%+d %s" % (offset, "held" if out.held else "updated"))
+            s.sample(chan, s.random_pair(20000), bursty_pair(s))
+    for name, outcomes in seen.items():
+        s.notes.append("FREEZE_ALL %s raced against a sample: %s" % (name, ", ".join(outcomes)))
+    assert {"-1 updated", "+0 held"} <= set(seen["set"])
+    assert {"-1 held", "+0 updated"} <= set(seen["cleared"])
+    assert not s.write(rm.REG_CONTROL, s.model.k)
+    s.check_counters()
+    s.read(rm.REG_FLOORED)
+
+
 # LANES = 6: 192 channels at spacing 16, then a 256-channel stream at spacing 13
 
 def case_lanes6():
@@ -1600,6 +1822,7 @@ CASES = {
     "init": case_init,
     "forgetting": case_forgetting,
     "floor": case_floor,
+    "freeze_all": case_freeze_all,
     "lanes6": case_lanes6,
 }
 

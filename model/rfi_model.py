@@ -131,13 +131,14 @@ class Channel:
 class Output:
     """Expected east-port record of one sample."""
 
-    def __init__(self, chan, flag, value, granted, filtered, updated):
+    def __init__(self, chan, flag, value, granted, filtered, updated, held=False):
         self.chan = chan
         self.flag = flag
         self.value = value
         self.granted = granted
         self.filtered = filtered
         self.updated = updated
+        self.held = held
 
 
 class Slice:
@@ -155,6 +156,7 @@ class Slice:
 
     def core_reset(self):
         self.k = RESET_K
+        self.freeze_all = 0
         self.delta = RESET_DELTA
         self.floor = RESET_FLOOR
         self.banks = [[0] * 6, [0] * 6]
@@ -286,11 +288,12 @@ class Slice:
         bypass = (self.bypass[chan >> 5] >> (chan & 31)) & 1
         freeze = (self.freeze[chan >> 5] >> (chan & 31)) & 1
         filtered = fill == 4 and not bypass
-        updated = filtered and not freeze
+        updated = filtered and not freeze and not self.freeze_all
+        held = bool(filtered and not freeze and self.freeze_all and not cancelled)
 
         if filtered:
             error = self.filter(state, taps, ast)
-            out = Output(chan, 0, error, True, True, updated)
+            out = Output(chan, 0, error, True, True, updated, held)
         else:
             out = Output(chan, 1, ast, True, False, False)
         if cancelled:
@@ -409,7 +412,7 @@ class Slice:
 
     def read_core(self, addr):
         fixed = {
-            REG_CONTROL: self.k,
+            REG_CONTROL: self.k | self.freeze_all << 9,
             REG_STATUS: self.status(),
             REG_DELTA: self.delta,
             REG_FLOOR: self.floor,
@@ -447,6 +450,7 @@ class Slice:
             return True
         if addr == REG_CONTROL:
             self.k = max(4, data & 0xF)
+            self.freeze_all = data >> 9 & 1
             if data >> 8 & 1:
                 self.start_sweep()
             return False

@@ -18,6 +18,7 @@ module beam_in #(
     input  wire         sweep_busy,
     input  wire [255:0] bypass_mask,
     input  wire [255:0] freeze_mask,
+    input  wire         freeze_all,
     output wire         sof_taken,
     output reg          smp_valid,
     output reg          smp_grant,
@@ -170,7 +171,7 @@ module beam_in #(
             smp_grant <= grant;
             smp_gap <= gap_flags[port_chan] & in_range;
             smp_bypass <= bypass_mask[port_chan];
-            smp_freeze <= freeze_mask[port_chan];
+            smp_freeze <= freeze_mask[port_chan] | freeze_all;
         end
     end
 

@@ -33,6 +33,7 @@ module reg_file #(
     output reg  [22:0]  cfg_delta,
     output reg  [22:0]  cfg_floor,
     output reg          init_cmd,
+    output reg          freeze_all,
     output wire [255:0] bypass_mask,
     output wire [255:0] freeze_mask
 );
@@ -89,10 +90,12 @@ module reg_file #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_k <= 4'd8;
+            freeze_all <= 1'b0;
             init_cmd <= 1'b0;
         end else begin
             if (write && hit_control) begin
                 cfg_k <= k_written;
+                freeze_all <= access_wdata[9];
             end
             init_cmd <= write & hit_control & access_wdata[8];
         end
@@ -192,7 +195,7 @@ module reg_file #(
     localparam [31:0] CHANNELS_VALUE = CHANNELS[31:0];
 
     wire [31:0] status_value = {8'd0, II_FIELD, LANES_FIELD, 4'd0, swap_pending, bank_ready, bank_active};
-    wire [31:0] control_value = {28'd0, cfg_k};
+    wire [31:0] control_value = {22'd0, freeze_all, 5'd0, cfg_k};
     wire [127:0] counters = {neg_alpha, skipped, refused, samples};
     wire [31:0] counter_value = counters[32 * access_word[1:0] +: 32];
     wire [31:0] mask_value = masks[32 * access_word[3:0] +: 32];

@@ -69,6 +69,7 @@ module rfi_slice #(
     wire         sweep_busy;
     wire [255:0] bypass_mask;
     wire [255:0] freeze_mask;
+    wire         freeze_all;
     wire         sof_taken;
     wire         smp_valid;
     wire         smp_grant;
@@ -99,6 +100,7 @@ module rfi_slice #(
         .sweep_busy  (sweep_busy),
         .bypass_mask (bypass_mask),
         .freeze_mask (freeze_mask),
+        .freeze_all  (freeze_all),
         .sof_taken   (sof_taken),
         .smp_valid   (smp_valid),
         .smp_grant   (smp_grant),
@@ -434,7 +436,8 @@ module rfi_slice #(
         .cfg_floor       (cfg_floor),
         .init_cmd        (init_cmd),
         .bypass_mask     (bypass_mask),
-        .freeze_mask     (freeze_mask)
+        .freeze_mask     (freeze_mask),
+        .freeze_all      (freeze_all)
     );
 
 endmodule

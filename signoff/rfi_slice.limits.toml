@@ -100,3 +100,8 @@ max = 3110000
 [[goal]]
 figure = "bench_floored_updates"
 min = 1
+
+# FREEZE_ALL: the bench's freeze-all run must hold samples that would otherwise update
+[[goal]]
+figure = "bench_freeze_all_held"
+min = 1

@@ -163,6 +163,8 @@ module rfi_slice_bench (
 
   logic [191:0] case_words [WORDS];
   string        test;
+  string        then_test;
+  string        case_name;
   string        cases;
   real          period_ns;
   int           errors;
@@ -210,6 +212,7 @@ module rfi_slice_bench (
   logic [31:0]  next_expect;
   logic         next_flag;
   logic [3:0]   next_check;
+  logic         next_held;
 
   // samples waiting for their output
   longint       queue_take [QUEUE];
@@ -218,6 +221,7 @@ module rfi_slice_bench (
   logic [31:0]  queue_expect [QUEUE];
   logic         queue_flag [QUEUE];
   logic [3:0]   queue_check [QUEUE];
+  logic         queue_held [QUEUE];
   logic [2:0]   queue_tags [QUEUE];
   int           queue_head;
   int           queue_count;
@@ -249,6 +253,14 @@ module rfi_slice_bench (
   bit      background_busy;
   int      floored_reads;
   logic [31:0] floored_last;
+
+  // samples held by FREEZE_ALL, as the case marks them, and the figures of the cases played
+  int      held_expected;
+  int      held_seen;
+  bit      floored_figure;
+  logic [31:0] floored_updates;
+  bit      held_figure;
+  int      freeze_all_held;
 
   // AHB response history for the protocol check
   logic    prev_readyout;
@@ -347,6 +359,11 @@ module rfi_slice_bench (
                            queue_take[queue_head], queue_chan[queue_head], clean_chan, clean_flag,
                            $signed(clean_i), $signed(clean_q), queue_flag[queue_head],
                            $signed(queue_expect[queue_head][31:16]), $signed(queue_expect[queue_head][15:0])));
+          else if (queue_held[queue_head] && queue_flag[queue_head] !== 1'b0)
+            fail($sformatf("sample at cycle %0d channel %0d marked held with an unfiltered output",
+                           queue_take[queue_head], queue_chan[queue_head]));
+          else if (queue_held[queue_head])
+            held_seen++;
         end
         CHECK_INIT: begin
           if (!exact && !refused)
@@ -465,6 +482,7 @@ module rfi_slice_bench (
     queue_expect[tail] = next_expect;
     queue_flag[tail] = next_flag;
     queue_check[tail] = next_check;
+    queue_held[tail] = next_held;
     queue_tags[tail] = {in_recovery, in_power, in_sustained};
     queue_count++;
   endtask
@@ -660,6 +678,7 @@ module rfi_slice_bench (
     next_sof = word[156];
     next_epoch = word[157];
     next_check = word[155:152];
+    next_held = word[158];
     next_flag = word[148];
     next_ast = word[127:96];
     next_ref = word[95:64];
@@ -754,6 +773,7 @@ module rfi_slice_bench (
     next_sof = word[156];
     next_epoch = word[157];
     next_check = word[155:152];
+    next_held = word[158];
     next_flag = word[148];
     next_ast = word[127:96];
     next_ref = word[95:64];
@@ -872,19 +892,13 @@ module rfi_slice_bench (
       end
     end
     $display("%0d commands, %0d outputs checked, %0d clk cycles", commands, outputs_seen, cycle);
-    if (races > 0) begin
-      $display("%0d register writes raced against samples, %0d samples read in the cycle of the write",
-               races, races_same_cycle);
-      if (races_same_cycle == 0) begin
-        errors++;
-        $display("MISMATCH: no raced sample was read in the cycle of its write");
-      end
-    end
     if (outputs_seen > 0)
       $display("latency %0d to %0d cycles", latency_min, latency_max);
     if (errors == 0) begin
-      if (test == "floor" && floored_reads > 0)
-        $display("FIGURE floored_updates %0d", floored_last);
+      if (floored_figure)
+        $display("FIGURE floored_updates %0d", floored_updates);
+      if (held_figure)
+        $display("FIGURE freeze_all_held %0d", freeze_all_held);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
@@ -901,10 +915,6 @@ module rfi_slice_bench (
   endfunction
 
   initial begin
-    int          index;
-    int          words;
-    logic [191:0] word;
-
     // bench state
     errors = 0;
     commands = 0;
@@ -926,6 +936,7 @@ module rfi_slice_bench (
     next_expect = 32'd0;
     next_flag = 1'b0;
     next_check = 4'd0;
+    next_held = 1'b0;
     queue_head = 0;
     queue_count = 0;
     beamlet_prev1 = '0;
@@ -953,6 +964,12 @@ module rfi_slice_bench (
     background_busy = 1'b0;
     floored_reads = 0;
     floored_last = 32'd0;
+    held_expected = 0;
+    held_seen = 0;
+    floored_figure = 1'b0;
+    floored_updates = 32'd0;
+    held_figure = 1'b0;
+    freeze_all_held = 0;
     prev_readyout = 1'b1;
     prev_resp = 1'b0;
     fabric_reset_age = 0;
@@ -990,26 +1007,61 @@ module rfi_slice_bench (
     ahb_mastlock = 1'b0;
     ahb_wdata = 32'd0;
 
-    // load the case
+    // play the case, and a second one after a full reset if asked
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    if (!$value$plusargs("then=%s", then_test))
+      then_test = "";
     if (!$value$plusargs("cases=%s", cases))
       cases = "tests/cases";
-    $readmemh({cases, "/", test, ".hex"}, case_words);
+    play_case(test);
+    if (then_test != "") begin
+      clk_align();
+      rst_n = 1'b0;
+      ahb_resetn = 1'b0;
+      test_mode = 1'b0;
+      queue_count = 0;
+      reset_since_sample = 1'b1;
+      $display("clk cycle %0d: core and fabric resets asserted", cycle);
+      repeat (12) @(slot);
+      play_case(then_test);
+    end
+    finish_run();
+  end
+
+  // Load a case and run it from both resets asserted. The words are cleared first, since a missing
+  // file leaves the array as the case before filled it.
+  task automatic play_case(input string name);
+    int           index;
+    int           words;
+    logic [191:0] word;
+
+    case_name = name;
+    for (index = 0; index < WORDS; index++)
+      case_words[index] = '0;
+    $readmemh({cases, "/", name, ".hex"}, case_words);
     word = case_words[0];
     words = int'(word[183:168]);
     if (word[191:184] != OP_HEADER || word[127:96] != MAGIC || words < 2 || words > WORDS ||
         case_words[words - 1][191:184] != OP_END) begin
       $display("BENCH FAIL");
-      $error("%s/%s.hex is missing or damaged", cases, test);
+      $error("%s/%s.hex is missing or damaged", cases, name);
       $finish;
     end
-    $display("case %s: %0d commands, clk period %0.3f ns", test, words - 2, period_ns);
+    $display("case %s: %0d commands, clk period %0.3f ns", name, words - 2, period_ns);
     case (int'(word[95:64]))
       6: frame_length = 16;
       7: frame_length = 13;
       default: frame_length = 12;
     endcase
+    held_expected = int'(word[63:32]);
+    held_seen = 0;
+    races = 0;
+    races_same_cycle = 0;
+    floored_reads = 0;
+    floored_last = 32'd0;
+    hclk_aligned = 1'b0;
+    progress = cycle;
 
     // release the fabric reset, then the core reset
     repeat (3) @(negedge hclk);
@@ -1046,7 +1098,32 @@ module rfi_slice_bench (
     repeat (LATENCY + 4) @(slot);
     if (queue_count != 0)
       fail($sformatf("%0d samples without output", queue_count));
-    finish_run();
-  end
+    wait (!background_busy);
+
+    // report the raced writes and the held samples of the case
+    if (races > 0) begin
+      $display("%0d register writes raced against samples, %0d samples read in the cycle of the write",
+               races, races_same_cycle);
+      if (races_same_cycle == 0) begin
+        errors++;
+        $display("MISMATCH: no raced sample was read in the cycle of its write");
+      end
+    end
+    if (held_seen != held_expected) begin
+      errors++;
+      $display("MISMATCH: %0d outputs checked as held by FREEZE_ALL, the case marks %0d",
+               held_seen, held_expected);
+    end
+    if (name == "floor" && floored_reads > 0) begin
+      floored_figure = 1'b1;
+      floored_updates = floored_last;
+    end
+    if (name == "freeze_all") begin
+      $display("%0d samples held by FREEZE_ALL", held_seen);
+      held_figure = 1'b1;
+      freeze_all_held = held_seen;
+    end
+    $display("case %s: done at clk cycle %0d", name, cycle);
+  endtask
 
 endmodule
