@@ -27,12 +27,13 @@ census-selftest: $(FLOW_BUILD)/place.def
 CAUSES_DEF ?= $(FLOW_BUILD)/final.def
 CAUSES_NETLIST ?= $(FLOW_BUILD)/synth.v
 CAUSES_REPORT ?= $(FLOW_BUILD)/reports/$(basename $(notdir $(CAUSES_DEF)))_causes.rpt
+CAUSES_LOGS ?= $(wildcard $(addprefix $(FLOW_BUILD)/reports/,$(addsuffix _new_cells.txt,place cts grt eco)))
 FANOUT_REPORT ?= $(FLOW_BUILD)/reports/$(basename $(notdir $(CAUSES_NETLIST)))_fanout.rpt
 
 .PHONY: repair-causes fanout-floor
 
 repair-causes: $(CAUSES_DEF)
-	$(call check_run,repair_causes,CAUSES_DEF=$(CAUSES_DEF) CAUSES_REPORT=$(CAUSES_REPORT) \
+	$(call check_run,repair_causes,CAUSES_DEF=$(CAUSES_DEF) CAUSES_REPORT=$(CAUSES_REPORT) CAUSES_LOGS="$(CAUSES_LOGS)" \
 		$(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/repair_causes.tcl)
 
 fanout-floor: $(CAUSES_NETLIST)
@@ -58,3 +59,35 @@ unit-map: $(UNIT_MAP_DEF)
 
 unit-map-selftest:
 	$(call expect_failure,unit-map,tests/cases/unit_map/bad.def,$(call unit_map_run,tests/cases/unit_map/bad.def,$(CHECK_DIR)/unit_map_bad.rpt,$(CHECK_DIR)/unit_map_bad.png))
+
+# Power at the workload by class of cell, from the sign-off run's power of
+# each instance and the census's kind of each cell
+POWER_RUN ?= $(BUILD)/signoff/rfi_slice
+POWER_DEF ?= $(FLOW_BUILD)/final.def
+POWER_REPORT ?= $(FLOW_BUILD)/reports/power_classes.rpt
+POWER_CLASSES_LIST ?= $(FLOW_BUILD)/reports/power_classes_kinds.txt
+
+.PHONY: power-classes power-classes-selftest
+
+power_classes_run = python3 scripts/power_classes.py --instances $(1) --classes $(2) --total-mw $(3) --report $(4)
+
+power-classes: $(POWER_DEF)
+	@test -f $(POWER_RUN)/report.json || { echo "power: FAIL no sign-off run in $(POWER_RUN)"; exit 1; }
+	$(call check_run,census,CENSUS_CLASSES=$(POWER_CLASSES_LIST) $(call census_run,$(POWER_DEF),$(POWER_REPORT:.rpt=_census.rpt)))
+	@total=$$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" $(POWER_RUN)/report.json) || \
+		{ echo "power: FAIL no power figure in $(POWER_RUN)/report.json"; exit 1; }; \
+	$(call power_classes_run,$(POWER_RUN)/power/instances.tsv,$(POWER_CLASSES_LIST),$$total,$(POWER_REPORT))
+
+# The bad case's instances lack one cell of its census, and its total is
+# not the sum of its cells
+power-classes-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@echo "power-classes: bad input tests/cases/power_classes"
+	@if $(call power_classes_run,tests/cases/power_classes/instances.tsv,tests/cases/power_classes/kinds.txt,9.0,$(CHECK_DIR)/power_bad.rpt) \
+		> $(CHECK_DIR)/power_bad.log 2>&1; then echo "  FAIL power-classes passed a bad input"; exit 1; fi; \
+	missing=0; \
+	while IFS= read -r text; do \
+		if grep -F "FAIL" $(CHECK_DIR)/power_bad.log | grep -qF -- "$$text"; then echo "  PASS power-classes reported '$$text'"; \
+		else echo "  FAIL power-classes did not report '$$text'"; missing=$$((missing + 1)); fi; \
+	done < tests/cases/power_classes/bad.expect; \
+	test $$missing -eq 0

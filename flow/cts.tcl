@@ -7,6 +7,8 @@ file mkdir $build_dir/reports
 source flow/timing.tcl
 read_stage $build_dir/place.odb 0
 set block [ord::get_db_block]
+source flow/cell_log.tcl
+cell_log_start cts
 
 # Keep the trunk on the clock layers and estimate it there. Nets that reach
 # a register or SRAM clock pin may leave them for the last hop.
@@ -16,6 +18,7 @@ set_wire_rc -clock -layers [lreverse $clock_layers]
 # Build both trees from their south pins
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
     -buf_list $clock_buffers -apply_ndr none
+cell_log_step clock_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -81,6 +84,8 @@ foreach clock_pin [lmap pin [get_pins */A_CLK] {get_full_name $pin}] {
         [$chosen getName] $buffers [expr {$register_mean - [late_arrival $clock_pin]}]]
 }
 
+cell_log_step sram_clock
+
 # Hold the trunk nets to the clock layers
 source flow/clock_trunks.tcl
 puts "cts: [hold_clock_trunks $clock_layers] trunk nets held to [join $clock_layers { and }]"
@@ -93,8 +98,10 @@ report_clock_latency > $build_dir/reports/cts_latency.rpt
 # Repair setup, then hold with more margin into the SRAM inputs, in both
 # modes at both corners
 repair_timing -setup -setup_margin $setup_margin
+cell_log_step cts_setup
 hold_sram_margin
 repair_timing -hold -hold_margin $hold_margin
+cell_log_step cts_hold
 read_modes 1
 global_connect
 

@@ -18,6 +18,8 @@ report_stage eco_start
 
 # Note every cell's master and place, fill aside
 remove_fillers
+source flow/cell_log.tcl
+cell_log_start eco
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -27,9 +29,12 @@ foreach inst [$block getInsts] {
 # flow's margins, on the extracted wires
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+cell_log_step eco_design
 repair_timing -setup -setup_margin $setup_margin
+cell_log_step eco_setup
 hold_sram_margin
 repair_timing -hold -hold_margin $hold_margin
+cell_log_step eco_hold
 read_modes 1
 
 # Legalize with the padding rule
@@ -95,6 +100,7 @@ if {[dict size $touched_nets] > 0} {
     detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
     if {[check_antennas] > 0} {
         repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        cell_log_step eco_antenna
         global_connect
         detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
     }

@@ -76,13 +76,13 @@ $(FLOW_BUILD)/stamps/pdn.sum: FORCE
 	$(call input_stamp,flow/pdn.tcl flow/settings.tcl)
 
 $(FLOW_BUILD)/stamps/place.sum: FORCE
-	$(call input_stamp,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS))
+	$(call input_stamp,flow/place.tcl flow/cell_log.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS))
 
 $(FLOW_BUILD)/stamps/cts.sum: FORCE
-	$(call input_stamp,flow/cts.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
+	$(call input_stamp,flow/cts.tcl flow/cell_log.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
 
 $(FLOW_BUILD)/stamps/grt.sum: FORCE
-	$(call input_stamp,flow/grt.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
+	$(call input_stamp,flow/grt.tcl flow/cell_log.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
 
 $(FLOW_BUILD)/stamps/route.sum: FORCE
 	$(call input_stamp,flow/route.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
@@ -91,7 +91,7 @@ $(FLOW_BUILD)/stamps/finish.sum: FORCE
 	$(call input_stamp,flow/finish.tcl flow/timing.tcl $(SHIFT_SDC) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS))
 
 $(FLOW_BUILD)/stamps/eco.sum: FORCE
-	$(call input_stamp,flow/eco.tcl flow/timing.tcl flow/clock_trunks.tcl $(PNR_HOOKS) $(SHIFT_SDC) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS) scripts/rules_report.py)
+	$(call input_stamp,flow/eco.tcl flow/cell_log.tcl flow/timing.tcl flow/clock_trunks.tcl $(PNR_HOOKS) $(SHIFT_SDC) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS) scripts/rules_report.py)
 
 # Stages, each from the last one's database
 $(FLOW_BUILD)/rules/rules.tcl: $(FLOW_BUILD)/stamps/rules.sum

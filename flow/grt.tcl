@@ -7,6 +7,8 @@ file mkdir $build_dir/reports
 source flow/timing.tcl
 read_stage $build_dir/cts.odb 1
 set block [ord::get_db_block]
+source flow/cell_log.tcl
+cell_log_start grt
 
 # Route signals on Metal1 to Metal5 and the clock trunks on the clock layers
 set_routing_layers -signal $signal_layers -clock [join $clock_layers -]
@@ -19,15 +21,19 @@ global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -verb
 
 # Repair antennas with diodes on the global routes
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
+cell_log_step grt_antenna
 global_connect
 
 # Repair slew, setup and hold on the global routes, with the SRAM margin
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+cell_log_step grt_design
 repair_timing -setup -setup_margin $setup_margin
+cell_log_step grt_setup
 hold_sram_margin
 repair_timing -hold -hold_margin $hold_margin
+cell_log_step grt_hold
 read_modes 1
 set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
 detailed_placement

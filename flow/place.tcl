@@ -29,6 +29,8 @@ global_placement -density $place_density
 # Put in the spare cells, then stitch the scan chains by the cells' places
 source flow/spares.tcl
 source flow/scan_stitch.tcl
+source flow/cell_log.tcl
+cell_log_start place
 
 # Read the constraints now that the lockup latches exist, and keep what
 # the timer says about them
@@ -36,6 +38,7 @@ tee -variable sdc_messages [list read_sdc $func_sdc]
 
 # Share tie cells among nearby loads, then spread the cells again with timing
 source flow/tie_cells.tcl
+cell_log_step ties
 global_connect
 global_placement -density $place_density -timing_driven -incremental
 
@@ -48,17 +51,20 @@ estimate_parasitics -placement
 set held_ports [get_ports -quiet $held_at_zero]
 unset_case_analysis $held_ports
 buffer_ports -inputs -outputs
+cell_log_step ports
 
 # Keep the input buffers, which setup repair would take out where that
 # gains time (it did on rst_n), since sign-off wants them
 set_dont_touch [get_cells -quiet input*]
 repair_design
+cell_log_step place_design
 set_case_analysis 0 $held_ports
 global_connect
 
 # Repair setup with the constraints' derates
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
+cell_log_step place_setup
 global_connect
 
 # Legalize with the padding rule

@@ -315,6 +315,11 @@ foreach kind [dict keys $kinds] {
     set count($kind) 0
     set area($kind) 0.0
 }
+# Write each cell's kind for the power by class, when asked
+set classes_file ""
+if {[info exists ::env(CENSUS_CLASSES)] && $::env(CENSUS_CLASSES) ne ""} {
+    set classes_file [open $::env(CENSUS_CLASSES) w]
+}
 set failures {}
 foreach inst [$block getInsts] {
     if {[catch {classify $inst} kind]} {
@@ -327,6 +332,9 @@ foreach inst [$block getInsts] {
     }
     incr count($kind)
     set area($kind) [expr {$area($kind) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {$classes_file ne ""} {
+        puts $classes_file "[$inst getName] $kind"
+    }
     dict incr masters($kind) [$master getName]
     if {$kind in {spare spare_used}} {
         lassign [spare_name [$inst getName] [$master getName]] group spare_kind
@@ -446,6 +454,9 @@ foreach failure $failures {
     puts $report "unclassified $failure"
 }
 close $report
+if {$classes_file ne ""} {
+    close $classes_file
+}
 puts "census: spares by kind: [join $by_kind {, }]"
 puts "census: $spare_line, [llength $incomplete_groups] incomplete"
 if {$changes_file ne ""} {
