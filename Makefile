@@ -10,36 +10,33 @@ THREADS ?= 8
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
 include flow/eco.mk
-include flow/eco2.mk
 include flow/views.mk
 include flow/census.mk
 include formal/formal.mk
 include tb/bench.mk
 include tb/checks.mk
-include tb/eco2_bench.mk
-include flow/eco2_checks.mk
+include tb/mutants.mk
 include signoff/signoff.mk
 
 .PHONY: help ci signoff signoff-run own-checks doc-picture doc-unit-map
 
 help:
-	@echo "make ci        bench, mutants, flow through placement, equivalence, early sign-off, target checks, the ECO's patches"
+	@echo "make ci        bench, mutants, flow through placement, equivalence, early sign-off, target checks"
 	@echo "make bench     testbench runs on the RTL"
 	@echo "make place     synthesis, floorplan, grid, scan and placement"
 	@echo "make gds       the whole layout flow to the GDS"
 	@echo "make views     the block's views for the chip from the routed layout"
-	@echo "make signoff   the layout from this checkout and its ECO, their sign-off runs, own checks and views"
+	@echo "make signoff   the layout from this checkout, its sign-off run, own checks and views"
 
 # Run the landing checks
-ci: bench bench-alpha bench-cases-check signoff-ci xcheck-rtl place check-targets check-targets-selftest equiv signoff-early \
-    layout-checks-selftest xcheck-selftest views-check-selftest views-compare-selftest reciprocal-sweep \
-    reciprocal-sweep-selftest proofs proofs-selftest census-selftest unit-map-selftest eco-steps-check \
-    eco-steps-check-selftest eco2-signoff-ci eco2-cases equiv-eco2
+ci: bench bench-alpha bench-control bench-control-selftest bench-cases-check signoff-ci hand-mutants xcheck-rtl place \
+    check-targets check-targets-selftest equiv signoff-early layout-checks-selftest xcheck-selftest views-check-selftest \
+    views-compare-selftest reciprocal-sweep reciprocal-sweep-selftest proofs proofs-selftest census-selftest \
+    unit-map-selftest eco-steps-check eco-steps-check-selftest
 	@echo "ci: all steps passed"
 
 # Rebuild the routed layout from this checkout, sign it off, run the own
-# checks on it, build its views and hold them to release 1.4's, then do
-# the same for the metal-only ECO of release 1.5 on that layout. Every
+# checks on it, and build its views and hold them to release 1.4's. Every
 # step runs even when one before it fails, and any failure fails the
 # target.
 SIGNOFF_OUT := $(BUILD)/signoff/rfi_slice
@@ -53,8 +50,7 @@ signoff: gds
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-compare || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: sign-off runs, own checks and views passed"; else echo "signoff: failures above"; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff: sign-off run, own checks and views passed"; else echo "signoff: failures above"; fi; \
 	exit $$status
 
 signoff-run:

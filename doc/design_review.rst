@@ -22,7 +22,11 @@ clock and test sections, before the field was laid out. Rows E2-1 to
 E2-10 come from the review of the plan of the metal-only ECO of release
 1.5 (the specification, Metal-only ECO of release 1.5), by a reader who
 had only the requirements, the Spare cells and ECO sections and the
-``FREEZE_ALL`` text of the interface description.
+``FREEZE_ALL`` text of the interface description. The ``eco2`` targets
+and the eco2 configuration that rows E2-1 to E2-10 name stand in the
+commit of release 1.5, 1c53d18. From release 1.6 ``FREEZE_ALL`` is in the
+base RTL, and the bench run ``floor+freeze_all`` of row E2-6 is a run of
+the base bench.
 
 ============ ======== ================================================ ================================================ ================================================
 Case         Severity Failing case                                     Fix                                              Covered by

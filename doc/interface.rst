@@ -167,7 +167,7 @@ Offset  Name          Access Reset        Contents
                                           4 is stored as 4. [8] ``INIT``: writing 1 starts
                                           an initialization sweep; reads as 0.
                                           [9] ``FREEZE_ALL``: 1 holds adaptation on every
-                                          channel (release 1.5 on)
+                                          channel
 0x014   ``STATUS``    R      --           [0] active bank, [1] bank 0 ready, [2] bank 1
                                           ready, [3] swap request pending,
                                           [15:8] ``LANES``, [23:16] ``II``
@@ -246,6 +246,49 @@ the bit from its write data, together with ``k`` and ``INIT``, so
 software that changes ``k`` must write the bit again with it. The bit
 reads back as written, and only the core reset clears it. Releases 1.4
 and earlier ignore bit 9 and read it as 0.
+
+A new ``k`` takes effect at ``W`` for every step of an update that reads
+it from then on, and an update does not keep the ``k`` of its sample.
+The update of a sample taken at edge ``t`` starts at the frame boundary
+``F``, the first at or after ``t + 9``. Frame boundaries fall on the
+third ``clk`` edge after ``rst_n`` rises and then every 12 edges. The
+update reads ``k`` in seven cycles, and each step (the specification,
+RLS update) uses the value that ``k`` holds after the edge given here:
+
+========================================== ================
+Step of the update                         ``k`` after edge
+========================================== ================
+Sum ``v = alpha + lambda``                 ``F + 13``
+Sign test of ``alpha`` in the reciprocal   ``F + 14``
+Division of ``T_00``                       ``F + 27``
+Division of ``T_11`` and ``T_22``          ``F + 28``
+Division of ``T_01`` Q and ``T_02`` I      ``F + 29``
+Division of ``T_12`` I and Q               ``F + 30``
+Division of ``T_01`` I and ``T_02`` Q      ``F + 31``
+========================================== ================
+
+An update that starts at ``W - 13`` or later therefore uses the new
+``k`` throughout, one that starts at ``W - 32`` or earlier the old
+``k``, and one in between the old ``k`` in its earlier steps and the new
+one in its later steps. Such an update follows neither lambda exactly.
+When ``F = W - 14``, the sum is formed with the old lambda and tested
+against the new one, so a raised ``k`` stops an update whose ``alpha``
+is positive but below the difference of the two lambdas, as if
+``alpha`` were negative: the update counts in ``NEGALPHA`` and writes
+``DELTA`` times the identity. A lowered ``k`` lets a negative ``alpha``
+of that size through to the reciprocal.
+
+A write that sets ``FREEZE_ALL`` and changes ``k`` together holds every
+sample taken at ``W`` or later, and the updates of samples taken before
+``W`` complete by the rule above. The update of a sample taken at
+``W - 22`` or later starts at ``W - 13`` or later and uses the new
+``k``, and one of a sample taken at ``W - 52`` or earlier uses the old
+``k``. A write that clears ``FREEZE_ALL`` and changes ``k`` together
+gives the new ``k`` to every update of a sample taken at ``W`` or later.
+No update is in flight at that write once the bit has been 1 for 56
+``clk`` cycles, because an update writes back within 55 cycles of its
+sample. To change ``k`` without a mixed update, set ``FREEZE_ALL``,
+wait those 56 cycles, and write the new ``k`` with the bit at 0 or 1.
 
 An ``INIT`` written at edge ``W`` takes effect at edge ``W + 1``. A
 sample taken at ``W`` is still granted and leaves as usual, but it
@@ -330,6 +373,10 @@ that channel                                     taken at ``W - 1`` or earlier t
 ``CONTROL`` write of ``FREEZE_ALL`` and          The sweep starts as for ``INIT`` alone, and the bit takes
 ``INIT`` together                                the written value at ``W``. Samples granted after the
                                                  sweep are held if it was written as 1.
+``CONTROL`` write of ``k`` at edge ``W``,        Each step of an update reads ``k`` in its own cycle. An
+with or without ``FREEZE_ALL``, against          update that starts at ``W - 13`` or later uses the new
+updates waiting or in flight                     ``k``, one that starts at ``W - 32`` or earlier the old
+                                                 ``k``, and one in between both (Registers).
 Core reset while ``FREEZE_ALL`` is 1             The bit is 0 after the reset, and samples granted after
                                                  the sweep update again.
 Fabric reset alone while ``FREEZE_ALL`` is 1     The bit stays 1 and reads as 1 once the fabric is out of

@@ -388,7 +388,8 @@ RLS update
 ----------
 
 The update is done for every granted sample whose output was filtered
-(effective fill 4, channel not masked by either mask). ``P17_ij`` is
+(effective fill 4, channel not masked by either mask) and that was taken
+while ``FREEZE_ALL`` was 0. ``P17_ij`` is
 ``P_ij >> 7`` of the stored upper triangle, with ``P17_ji =
 conj(P17_ij)`` and a real diagonal. ``k`` is the forgetting exponent, so
 that lambda = 1 - 2^-k.
@@ -446,9 +447,11 @@ least -2^22, because ``|k17|`` and ``|pi17|`` are at most 2^16. Neither
 acts on a diagonal term. It can act on an off-diagonal term, which is
 bounded by the diagonal terms only while P is positive semi-definite.
 
-A granted sample that is not updated (fill below 4, or masked) still
-writes the history and the fill count. Its weights and matrix stay as
-they are. A channel with the freeze mask set is filtered but not updated.
+A granted sample that is not updated (fill below 4, masked, or held by
+``FREEZE_ALL``) still writes the history and the fill count. Its weights
+and matrix stay as they are. A channel with the freeze mask set is
+filtered but not updated, and so is every channel while ``FREEZE_ALL``
+is 1.
 
 Throughput and the update schedule
 ----------------------------------
@@ -692,6 +695,17 @@ it is dropped. A negative alpha is counted with the write of the matrix, so it r
 third ``clk`` edge after ``rst_n`` rises and then every ``II`` edges (on
 the first edge when ``test_mode`` bypasses the reset synchronizer). An
 ``INIT`` does not move them.
+
+A ``CONTROL`` write that changes ``k`` loads it at edge W, and an
+update holds no copy of ``k``. The sum ``v``, the reciprocal's sign test
+and each division unit read it in their own cycles: the sum in the cycle
+that forms ``v``, the sign test in the reciprocal's first cycle, and a
+division unit through a register one cycle before the cycle in which it
+finishes its term. An update in flight at W can therefore use both
+values, and one whose ``v`` is formed in the cycle that ends at W
+compares it, formed with the old lambda, against the new lambda in its
+sign test. The interface description (Registers) gives the edges, the rule
+with ``FREEZE_ALL`` and what software does to avoid a mixed update.
 
 Clocks, resets and modes
 ------------------------
@@ -1184,10 +1198,14 @@ with only its chain load, and each tie's loads within its group), and
 every logged connection must be in the layout. The check reports how
 far the free cells of each kind reach, and a point beyond 140 um is a
 figure for the next fix, not a failure. The census lists the used cells
-by group and kind apart from the free field, and the scan check requires
-each used flip-flop to stay in its chain. ``make eco2-checks`` runs
-these with the four-state check, and each is seen to fail on a bad log
-or chain report.
+by group and kind apart from the free field. The self-tests of the
+target check and the census in CI move one input of a spare inverter
+onto a signal net in a copy of the placed layout, as a metal-only fix
+would, and hold it to its change log (``tests/cases/spares/change_logs.py``).
+The log passes, and each check is seen to fail on a copy of the log that
+leaves the spare out, names a free spare as used, logs the connection on
+another net, holds a line of no known kind or names a spare beyond the
+field.
 
 Clock tree
 ----------
@@ -1229,12 +1247,15 @@ limits, a frozen table and its own targets. The frozen design's RTL and
 scripts stay as they are, so make still rebuilds its database.
 
 Release 1.3 added the ``FLOORED`` counter as a functional ECO on the
-routed database of release 1.2. Release 1.4 takes that change into its
-RTL and lays the block out again, so its sources hold no ECO. Release 1.3
-still builds from its own commit (d3871b0, ``make signoff`` there), and
-run r14 records how its ECO stage was built.
+routed database of release 1.2, and release 1.5 added ``CONTROL[9]``
+``FREEZE_ALL`` as a metal-only ECO on the routed database of release
+1.4. Release 1.4 takes the counter into its RTL, release 1.6 takes
+``FREEZE_ALL`` into its RTL, and each lays the block out again, so the
+sources hold no ECO. Release 1.3 still builds from its own commit
+(d3871b0) and release 1.5 from its own (1c53d18), with ``make signoff``
+there. Runs r14 and r22 record how their ECO stages were built.
 
-The steps of that stage that a later ECO can use again stand as
+The steps of those stages that a later ECO can use again stand as
 procedures in ``flow/eco_steps.tcl``, and ``make eco-steps-check`` loads
 them in CI:
 
@@ -1260,123 +1281,60 @@ Procedures                     Step
                                them again, incrementally
 ``write_change_log``           Log the cells added, removed, resized and moved and the nets
                                routed again
+``index_spares``,              Index the spare field by group and kind, and note the
+``spare_free``,                ``Metal2`` wiring over each group
+``group_centre``
+``via_site``, ``pin_cover``,   Take the free group nearest to a point that holds every kind
+``take_spare_group``           a function needs, with a via site clear of that wiring on
+                               every pin to be joined
+``join_pin``                   Move a pin to a net and log the connection, within the fanout
+                               limit
+``held_wiring``,               Take the wires off every changed net, and stop on one with
+``take_changed_wires``         wiring on a held layer, a clock net or a port net
+``hold_other_nets``,           Route the changed nets on the allowed layers with every other
+``route_held``,                routed net held as special wiring, which the router leaves
+``release_held_nets``          alone, in up to three detailed routing calls
+``splice_routed_nets``         Splice the routed changed nets into the DEF of the layout
+                               whose other nets are kept (``scripts/def_splice.py``)
 ============================== ==============================================================
+
+The check sources the library in a bare session, so a command outside a
+procedure fails it, and it compiles every procedure. It also splices the
+small case in ``tests/cases/def_splice`` through ``splice_routed_nets``
+and holds the result to the expected DEF, and the splice must refuse a
+routed DEF in which a held net has wiring. Its self-test gives it a
+library without ``stitch_registers``, one without ``hold_other_nets``,
+and that routed DEF in place of the good one, and each must fail.
 
 Metal-only ECO of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 adds ``CONTROL[9]`` ``FREEZE_ALL`` (doc/interface.rst,
-Registers) to the routed database of release 1.4 in the metal and via
-layers alone. Every cell of 1.4 keeps its master, place and orientation,
-and the new logic is made of spare cells of the field (Floorplan, Spare
-cells). The RTL change is ``eco/rtl.patch``, the model, generator and
-bench change is ``eco/test.patch`` with the case
-``eco/tests/cases/freeze_all.hex``, and ``signoff/rfi_slice_eco2.toml``
-signs the result off against the block's limits and the frozen table.
-``make eco2-gds`` builds it from the base layout, and ``make signoff``
-builds and signs off both.
+Release 1.5 made ``FREEZE_ALL`` from six spare cells of groups 27, 6 and
+15 in the metal and via layers alone, and every cell of release 1.4 kept
+its master, place and orientation. The register was a
+``sg13g2_sdfrbpq_1`` and a ``sg13g2_mux2_1``, loaded from a copy of
+``held_wdata[9]`` by the ``CONTROL`` write enable and cleared by a copy
+of the synchronized core reset. The read data was an ``sg13g2_a21oi_1``
+and an ``sg13g2_inv_1`` that ORed the decoded address AND ``FREEZE_ALL``
+into one input of the last OR gate before
+``u_ahb_bridge.result_rdata[9]``, and the freeze decision an
+``sg13g2_nor2_1`` and an ``sg13g2_inv_1`` in front of
+``u_beam_in.smp_freeze``. The stage found every net by query on the
+routed database, routed the 17 changed nets on ``Metal1`` to ``Metal4``
+with every other net held, and spliced them into the DEF of release 1.4,
+so ``Via4`` and every layer above kept their masks.
 
-The patched RTL adds one register to ``reg_file``, loaded with bit 9 of
-the write data by every ``CONTROL`` write and cleared by the core reset,
-one term in the ``CONTROL`` read data, and one term ORed into the freeze
-bit that ``beam_in`` registers for each sample. In gates that is three
-functions, each built from one group's cells:
-
-============ =========================== =====================================================
-Function     Spare cells                 Connections
-============ =========================== =====================================================
-Register     ``sdfrbpq_1``, ``mux2_1``   ``mux2`` ``S`` on the ``CONTROL`` write enable, ``A1``
-                                         on a copy of ``held_wdata[9]``, ``A0`` on the
-                                         flip-flop's ``Q``, ``X`` to its ``D``. ``RESET_B`` on
-                                         a copy of the synchronized core reset. ``Q`` is
-                                         ``FREEZE_ALL``.
-Read data    ``a21oi_1``, ``inv_1``      ``A1`` on the decoded ``CONTROL`` address, ``A2`` on
-                                         ``FREEZE_ALL``, ``B1`` on one input of the OR gate
-                                         that gives read data bit 9, the inverter's output
-                                         back into that input
-Freeze       ``nor2_1``, ``inv_1``       The old freeze bit and ``FREEZE_ALL`` into the
-decision                                 ``nor2``, the inverter's output to the ``D`` of
-                                         ``u_beam_in.smp_freeze``
-============ =========================== =====================================================
-
-The read data function ORs address AND ``FREEZE_ALL`` into one input
-of the last OR gate before ``u_ahb_bridge.result_rdata[9]``, not into
-that gate's output, because the output net reaches the register on
-``Metal5`` in release 1.4 and would have to be routed again. It holds
-whatever else the read data carries, so it needs no condition on the
-other terms. The equivalence check proves all three against the patched
-RTL.
-
-The ECO stage (``flow/eco2.tcl``) finds every net by query on the
-routed 1.4 database. ``scripts/eco2_nets.py`` simulates the base netlist
-with random register values and every value of ``held_word``, and takes
-the decoded address as the net that equals ``held_word`` = 4, and the
-write enable as the net in the fan-in of the ``INIT`` register that is
-true only at that address and gives that register's input when ANDed
-with ``held_wdata[8]``. The write data, reset and old bits are found
-from the registers that drive or take them, the synchronized reset by
-tracing the ``INIT`` register's reset up its buffers to the reset
-synchronizer, and each new load goes on the copy of its signal nearest
-to it that has room under the fanout limit of 8.
-
-A function takes the group nearest to the mean of the fixed cells it
-joins that still has the kinds it needs, the register first, then the
-read data, then the freeze decision. A group is passed over when a pin
-to be joined has no place for a via to ``Metal2`` that keeps the
-``Metal2`` spacing from the held wires. Spare inputs that shared a tie
-were joined on ``Metal1`` under other nets' ``Metal2``, and once on nets
-of their own each needs a via. The ``A0`` pin of ``sg13g2_mux2_1`` lies
-inside its ``A1`` pin, and in the first runs of the stage the router
-could not reach it in group 6, nor the ``A1`` pin of group 16's
-``a21oi_1`` (run r22).
-
-On the 1.4 layout the stage takes these groups and changes these nets
-(lengths are of routed wire, from run r22):
-
-============================== ======= ========= ========= =====================================
-Net                            Pins    Before um After um  Change
-============================== ======= ========= ========= =====================================
-``CONTROL`` write enable       4       13        55        gains the register ``mux2`` (group 27)
-Copy of ``held_wdata[9]``      7       245       359       gains the register ``mux2``
-Synchronized reset copy        7       46        69        gains the flip-flop's ``RESET_B``
-Flip-flop ``Q``, now           5       12        456       gains the ``mux2``, ``a21oi`` (group 6)
-``FREEZE_ALL``                                             and ``nor2`` (group 15)
-Decoded ``CONTROL`` address    7       259       426       gains the ``a21oi``
-OR input of read data bit 9    2       46        116       moves from the OR gate to the ``a21oi``
-Read data term from the        2       new       86        inverter to the OR gate
-inverter
-Old freeze bit                 2       127       205       moves from the register to the ``nor2``
-New freeze bit                 2       new       89        inverter to ``smp_freeze``
-Inner nets of the functions    2 each  new       8 to 26   ``mux2`` to flip-flop, ``a21oi`` and
-                                                           ``nor2`` to their inverters
-Tie nets of groups 6, 15, 27   3 to 7  13 to 31  13 to 26  lose the used inputs
-============================== ======= ========= ========= =====================================
-
-The spare flip-flop of group 27 hangs on ``clknet_leaf_264_clk``, the
-leaf of the ``INIT`` register, and all eight registers of that leaf
-have the same clock arrival (0.604 ns at the fast corner, 1.589 ns at
-the slow one). It stays in its scan chain at its place: ``SCD`` and
-``SCE`` keep their nets, and its ``Q`` net, which drives the next
-register's ``SCD``, gains three loads, so chain order and length do not
-change. Hold into its ``D`` is 0.420 ns at the fast corner, from its own
-``Q`` through the multiplexer, and 0.219 ns into ``SCD``.
-
-The stage routes only the 17 changed nets, with every other net held:
-a scratch session from the DEF makes every other routed net special,
-with its shapes as special wiring, which the router leaves alone. The
-changed nets are routed on ``Metal1`` to ``Metal4`` and spliced into the
-DEF of the base layout by ``scripts/def_splice.py``, and the stage stops
-if a changed net had wiring on a held layer. ``Via4``, ``Metal5``,
-``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2`` therefore keep
-the masks of release 1.4, and ``Metal1`` to ``Metal4`` and ``Via1`` to
-``Via3`` change. No clock or port net is routed again.
-
-Timing after the ECO, with extracted wires (run r22, ``make
-eco2-paths``): the freeze path from ``port_chan`` into ``smp_freeze``
-keeps 0.747 ns of setup slack at the slow corner (1.15 ns in release
-1.4), the read path 2.03 ns and the register's input 2.10 ns. Hold of
-every path through a used cell's output is 0.316 ns or more at the fast
-corner in both modes.
+Three findings of that stage (run r22) hold for the next metal-only ECO.
+A changed net cannot keep wiring on a held layer, so the read function
+joined an input of the OR gate and left its output, which ran on
+``Metal5``, as it was. Spare inputs that share a tie are joined on
+``Metal1`` under other nets' ``Metal2``, so a pin that gets a net of its
+own needs a via site clear of that wiring, and ``take_spare_group``
+passes over a group without one. The ``A0`` pin of ``sg13g2_mux2_1``
+lies inside its ``A1`` pin, and the router could not reach it in one
+group. The used flip-flop kept its place in its scan chain and had
+0.420 ns of hold into ``D`` at the fast corner, through its own
+multiplexer, and 0.219 ns into ``SCD``.
 
 Internal interfaces
 -------------------
@@ -1397,7 +1355,7 @@ Signal              Bits Meaning
 ``smp_ref_i/q``     16   Reference sample
 ``smp_gap``         1    The channel's gap flag was set, so its effective fill is 0
 ``smp_bypass``      1    Bypass mask bit of the channel
-``smp_freeze``      1    Freeze mask bit of the channel
+``smp_freeze``      1    Freeze mask bit of the channel, ORed with ``FREEZE_ALL``
 =================== ==== ======================================================
 
 ``steering`` to ``update_seq``, cycle 4: ``str_sin`` and ``str_cos``
@@ -1417,7 +1375,8 @@ and ``neg_alpha_event``, a one-cycle pulse. It also drives
 matrix word in which ``sum_tree`` raised a diagonal term to ``FLOOR``
 (and that no negative alpha stopped). ``reg_file`` counts it at the
 next edge, the one at which the SRAM takes the word. ``reg_file`` drives
-``cfg_k``, ``cfg_delta``, ``cfg_floor`` and the one-cycle ``init_cmd``.
+``cfg_k``, ``cfg_delta``, ``cfg_floor`` and the one-cycle ``init_cmd``,
+and ``freeze_all`` and the two masks to ``beam_in``.
 
 The SRAM groups between ``update_seq`` and the wrappers are ``hist``,
 ``wgt`` (128 bits each, bits 63:0 in ``u_hist0`` and ``u_wgt0``) and

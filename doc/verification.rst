@@ -11,7 +11,11 @@ cleaned output, every register read and the beamlet bus bit for bit.
 You run the bench with ``make bench`` (Verilator), ``make bench-sim4``
 (the four-state simulator) and ``make bench-lanes6`` (the design built
 with six lanes). ``make bench-cases`` regenerates the cases from the
-model.
+model, and ``make bench-cases-check`` holds the committed cases to it.
+Two benches of their own, ``make bench-alpha`` and ``make
+bench-control``, cover what the main bench cannot reach, and ``make
+hand-mutants`` runs the bench on the hand-written mutants of
+``FREEZE_ALL``.
 
 Runs
 ----
@@ -256,64 +260,119 @@ with their inputs tied and their outputs open, and the spare flip-flops'
 outputs reach only the scan inputs of the next register in a chain,
 which ``scan_en`` held at 0 takes out of the function.
 
-The FREEZE_ALL ECO
-------------------
+FREEZE_ALL
+----------
 
-Release 1.5 adds ``CONTROL[9]`` ``FREEZE_ALL`` by a metal-only ECO, and
-its test change is ``eco/test.patch`` on the locked bench, applied to a
-copy of the sources. The patched model holds the bit with the masks'
-timing, and the patched generator writes the ``freeze_all`` case
-(``eco/tests/cases/freeze_all.hex``) and marks each sample that the bit
-holds: taken with the bit at 1, its own ``FREEZE`` and ``BYPASS`` bits
-at 0 and an effective fill of 4 or more. The bench checks every output
-and register read of the case exactly against the model, counts the
-marked samples whose outputs it checked, fails when that count differs
-from the case's own, and prints ``FIGURE freeze_all_held N``. The
-sign-off tool takes twelve bench runs at most, and the base bench has
-twelve, so the patched bench plays ``floor`` and then ``freeze_all`` in
-one run (``+test=floor +then=freeze_all``) with both resets asserted
-between them, and every base case keeps its own run. ``make eco2-bench``
-gives ``FIGURE floored_updates 22`` and ``FIGURE freeze_all_held 224``,
-and ``make eco2-cases`` holds every case to what the patched generator
-writes.
+Release 1.5 added ``CONTROL[9]`` ``FREEZE_ALL`` by a metal-only ECO whose
+test change was a patch on the locked bench. From release 1.6 that patch
+is part of the locked testbench, as the counter's was at release 1.4. The
+model holds the bit with the masks' timing, and the case generator
+writes the ``freeze_all`` case and marks each sample that the bit holds:
+taken with the bit at 1, its own ``FREEZE`` and ``BYPASS`` bits at 0 and
+an effective fill of 4 or more. The bench checks every output and
+register read exactly against the model, counts the marked samples whose
+outputs it checked, fails when that count differs from the case's own,
+and prints ``FIGURE freeze_all_held N``, which the locked limits hold to
+at least 1 (``bench_freeze_all_held``).
 
-==================== ============================================================= =====================
-Run                  What it shows                                                 Cases covered
-==================== ============================================================= =====================
-``floor+freeze_all`` The floor run, then six channels filled and updated, the      ``FREEZE_ALL``
-                     bit set and read back with the masks, held samples that would
-                     have floored and counted negative alphas while ``FLOORED``
-                     and ``NEGALPHA`` stay, a frozen and a bypassed channel kept,
-                     other writes with bit 9 at 0, 34 ``CONTROL`` writes setting
-                     and clearing the bit raced against samples from ``W - 8`` to
-                     ``W + 8`` with updates in flight, ``INIT`` written with and
-                     without the bit, two fabric resets (the bit reads 1 in the
-                     first ``hclk`` cycle after each), a core reset with held
-                     samples in flight (ERROR in the first cycle, then 0 and
-                     updates again)
-==================== ============================================================= =====================
+The sign-off takes twelve bench runs at most, and the twelve of release
+1.4 stay, so the sign-off bench plays ``floor`` and then ``freeze_all``
+in one run (``+test=floor +then=freeze_all``) with both resets asserted
+between them. ``make bench`` also plays ``freeze_all`` in a run of its
+own and the ``freeze_k`` case below, 14 runs in all, and
+``signoff/rfi_slice.toml`` lists both as runs of an ``[[extra_bench]]``
+of the same bench, beside the alpha bench and the read-back bench below,
+so that the sign-off's coverage and mutants count them. An extra bench
+does not count at a release.
 
-The 13 mutants of the ECO's lines in ``tests/cases/mutants/eco2_*.patch``
+====================== =========================================================== =====================
+Run                    What it shows                                               Cases covered
+====================== =========================================================== =====================
+``floor+freeze_all``,  Six channels filled and updated, the bit set and read back  ``FREEZE_ALL``
+``freeze_all``         with the masks, held samples that would have floored and
+                       counted negative alphas while ``FLOORED`` and ``NEGALPHA``
+                       stay, a frozen and a bypassed channel kept, other writes
+                       with bit 9 at 0, 34 ``CONTROL`` writes setting and clearing
+                       the bit raced against samples from ``W - 8`` to ``W + 8``
+                       with updates in flight, ``INIT`` written with and without
+                       the bit, two fabric resets (the bit reads 1 in the first
+                       ``hclk`` cycle after each), a core reset with held samples
+                       in flight (ERROR in the first cycle, then 0 and updates
+                       again)
+``freeze_k``           48 ``CONTROL`` writes that change ``k`` between 5 and 14    ``k`` and
+                       and set or clear ``FREEZE_ALL`` in the same write, raced    ``FREEZE_ALL`` in one
+                       against four updates each, so that ``W - F`` takes every    write
+                       value from 0 to 47 with ``k`` raised and with it lowered.
+                       After each write ``CONTROL``, ``NEGALPHA`` and ``FLOORED``
+                       are read and the six channels go on, held and then updated
+``control``            The read-back bench (``make bench-control``): ``CONTROL``    ``CONTROL`` read-back
+                       written with bit 9 at 1 and at 0 and ``k`` above and
+                       below 4, each value read back twice with the other bit 9
+                       on the data bus of the read, and once after a write
+                       elsewhere with that bit
+====================== =========================================================== =====================
+
+The ``freeze_k`` case holds the slice to the rule of the interface
+description (Registers) for an update that a change of ``k`` overtakes:
+each of its steps reads ``k`` in its own cycle. The model takes the
+edges of those steps from that description (``K_EDGES``), and for a
+sample raced before a ``CONTROL`` write that changes ``k`` the generator
+gives it the new ``k`` at every edge from ``W`` on. Of the 96 overtaken
+updates 36 use both values, from ``W - F`` = 14 to 31, and the one at
+``W - F`` = 14 with ``k`` raised is stopped by the sign test and counted
+in ``NEGALPHA``. An update with a wrong ``k`` writes other weights,
+which the channel's next outputs show while ``FREEZE_ALL`` holds it, and
+another matrix, which its updates show once the bit is clear. A copy of
+the case written with the old ``k`` for every overtaken update fails the
+run at the next output of an overtaken channel, and the run stops at its
+limit of 20 mismatches. Two mutants of the RTL pick the other ``k`` at
+one step, and each fails the run: the division units reading ``k`` in
+the cycle of the division (``freeze_k_divide_early``) and the sign test
+reading the ``k`` of the sum (``freeze_k_sign_held``).
+
+The read-back bench (``tb/rfi_slice_control_tb.sv``) drives the data
+bus in the data phase of a read with the complement of bit 9, so a read
+that loaded the bit changes the next read-back whatever the bench's
+random data would have been. On the mutant in which a read of
+``CONTROL`` loads the bit (``freeze_all_read_enable``) it fails at its
+second read, which gives 0x00000208 for the reset value 0x00000008
+(``make bench-control-selftest``, in CI).
+
+The four-state check (``tb/xcheck_tb.sv``) writes ``CONTROL`` with bit
+9 at 1, reads it back, sends 36 samples over six channels, whose
+histories fill and whose later samples are filtered and held, reads
+``NEGALPHA`` and ``FLOORED``, and clears the bit before its other
+samples. Every output is checked for unknown bits in every cycle. Its
+self-test adds a copy of the RTL in which the freeze decision is unknown
+while the bit is 1 (``tests/cases/xcheck/freeze_all_unknown.patch``).
+It fails with ``clean_i`` unknown, and the check of release 1.5, which
+never set the bit, passes on it.
+
+The 13 mutants of the folded lines, ``tests/cases/mutants/freeze_all_*.patch``
 (the bit index, the enable, the reset value and its absence, the
 read-back position, the OR into the freeze decision replaced, dropped or
 moved to the bypass bit, the bit seen one edge early or late, ``INIT``
-clearing it) each fail the patched bench in ``make eco2-mutants``, which
-fails on a survivor. The sign-off's own mutants on the patched RTL give
-28 of 30 and 20 of 20 with the locked bench's survivors.
+clearing it), and the two ``freeze_k_*`` mutants apply to the base RTL.
+``make hand-mutants`` (in CI) builds the bench on each, two at a time,
+and plays ``freeze_all``, then ``freeze_k``, then every other run until
+one fails, and fails on a survivor. Each of the 13 fails ``freeze_all``
+and each ``freeze_k`` mutant fails ``freeze_k``. A build takes about
+12 s at 4 threads on an idle machine, and the whole target took 436 s
+on a machine that other jobs loaded.
 
-The ECO netlist is proved equal to the patched RTL in two steps: the
-patched RTL against its synthesized netlist (``make equiv-eco2``, in
-CI), and that netlist against the ECO database's (``make
-equiv-eco2-layout``), with registers matched by function, since the new
-register keeps the spare's name. A self-test moves one input of the used
-``a21oi`` and the proof fails. The sign-off's equivalence check of the
-eco2 configuration compares the ECO netlist with the base synthesis plus
-the ECO's cells (``scripts/eco2_reference.py``), which ``make
-equiv-eco2-reference`` proves equal to the synthesized patched RTL. Its
-check against the new synthesis left 50 product bits of lane 2
-undecided, because that synthesis built two operators otherwise (run
-r22). The scan check passes with the used flip-flop in chain 5, and the
-four-state check passes on the patched RTL and the ECO netlist.
+On the RTL of release 1.6 the sign-off's default draw catches 29 of 30
+over all modules (28 by the main bench alone, one only by the alpha
+bench) and 20 of 20 in control logic, in 292 s with the extra benches.
+The one left is ``recent[3].live`` never reset in ``beam_in``, which
+``beam_in_reset`` proves equivalent, and the draw places no mutant in
+the lines of ``FREEZE_ALL``. The proof's miter and the spacing property
+wire ``freeze_all`` from the register file into ``beam_in``, since a
+port left open gave each unit a value of its own.
+
+The netlists with ``FREEZE_ALL`` are proved equal to the RTL as every
+other netlist is (``make equiv`` in CI, and the sign-off's ``equiv`` and
+``rtl`` checks). The ECO's own proofs, which matched the spare flip-flop
+to the RTL's register by function, stand in the commit of release 1.5.
 
 Checks in the RTL
 -----------------
@@ -329,22 +388,33 @@ Known limits
 ------------
 
 * The spare cells are held to their count, reach, ties, keep-outs and
-  chains by the census, the scan check and the target checks, and on the
-  ECO layout of release 1.5 to its change log. Release 1.5 is the first
-  fix that uses them. The free field then leaves points up to 279 um
-  from a free ``mux2_1`` or flip-flop near groups 27, 6 and 15 (``make
-  eco2-checks``).
-* The four-state check of release 1.5 uses the base bench, which never
-  sets ``CONTROL[9]``, so ``FREEZE_ALL`` at 1 is simulated in two states
-  only.
-* The interface description does not say which ``k`` an update in flight
-  uses when one ``CONTROL`` write changes ``k`` and ``FREEZE_ALL``
-  together. The races of the ``freeze_all`` case keep ``k`` fixed.
-* ``floor`` and ``freeze_all`` share one run, so a miss in the floor
-  part also hides the freeze-all figure.
-* The mutant that lets a ``CONTROL`` read load the bit is killed because
-  the bench drives random write data during reads. Another seed of that
-  data could let it pass a run.
+  chains by the census, the scan check and the target checks. The rules
+  for an ECO's change log are tried only on a copy of the placed layout
+  with one spare inverter's input moved, not on a real fix. Release 1.5
+  used six spares of groups 27, 6 and 15, which left points up to 279 um
+  from a free ``mux2_1`` or flip-flop. Release 1.6 lays the block out
+  again from its RTL, so its field starts whole.
+* Release 1.5 listed three weaknesses of the ``FREEZE_ALL`` tests, and
+  release 1.6 closes each. The four-state check now sets the bit and
+  holds filtered samples with it, and is seen to fail on an unknown
+  freeze decision. The interface description now gives the ``k`` of an
+  update that a ``CONTROL`` write overtakes, and the ``freeze_k`` case
+  holds the RTL to it at every ``W - F`` from 0 to 47. The read-back
+  bench kills the mutant that lets a ``CONTROL`` read load the bit
+  whatever the random data of the main bench's reads.
+* An update that a change of ``k`` overtakes with
+  ``W - 31 <= F <= W - 14`` uses both values of ``k``, and at
+  ``F = W - 14`` its sign test compares a sum formed with the old lambda
+  against the new one. A
+  raised ``k`` can then stop an update with a small positive ``alpha``
+  and count it in ``NEGALPHA`` (once in the ``freeze_k`` case). The RTL
+  is locked, so this is specified and tested as it is, and the interface
+  description tells software to set ``FREEZE_ALL`` and wait 56 cycles
+  before it changes ``k``.
+* In the sign-off bench ``floor`` and ``freeze_all`` share one run, so a
+  miss in the floor part also hides the freeze-all figure. ``make
+  bench`` and the extra bench play ``freeze_all`` alone, but an extra
+  bench does not count at a release.
 * Releases 1.1 and 1.2 were simulated at 6 and 8 lanes in the repository. The
   7-lane build ran only on cases that the model generated outside it.
   Equivalence of the placed netlist with its RTL is proved at 8 lanes,

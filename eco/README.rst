@@ -1,37 +1,26 @@
 ECO patches
 ===========
 
-This folder holds the RTL and test patches of a functional ECO. Make
-applies them to a copy of the sources in ``build/``, so the base sources
-in ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` stay those of the
-routed database that the ECO edits (the specification, ECOs).
+This folder holds the RTL and test patches of a functional or metal-only
+ECO. Make applies them to a copy of the sources in ``build/``, so the
+base sources in ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` stay
+those of the routed database that the ECO edits (the specification,
+ECOs).
 
-At release 1.5 the folder holds the metal-only ECO that adds
-``CONTROL[9]`` ``FREEZE_ALL`` to the routed release 1.4:
+At release 1.6 the folder holds no patch. The ECO of release 1.3, which
+added the ``FLOORED`` counter on release 1.2, was taken into the base
+sources at release 1.4, and the metal-only ECO of release 1.5, which
+added ``CONTROL[9]`` ``FREEZE_ALL`` on release 1.4, at release 1.6. Each
+release builds from the base sources by the ordinary flow. Release 1.3
+still builds from commit d3871b0 and release 1.5 from commit 1c53d18:
+check out the commit and run ``make signoff`` there.
 
-==================================== ==========================================================
-File                                 Contents
-==================================== ==========================================================
-``rtl.patch``                        The register in ``reg_file``, its read-back in ``CONTROL``
-                                     and its term in the freeze bit of ``beam_in``
-``test.patch``                       The model, the case generator, the bench (``FIGURE
-                                     freeze_all_held``), the run list and the cases' README
-``tests/cases/freeze_all.hex``       The ``freeze_all`` case, written by the patched generator
-==================================== ==========================================================
-
-``make eco2-src`` makes the patched copy in ``build/eco2/src``, ``make
-eco2-bench`` runs its bench, ``make eco2-cases`` holds every case to
-what the patched generator writes, and ``make eco2-mutants`` runs the
-hand-written mutants of the ECO's lines in
-``tests/cases/mutants/eco2_*.patch`` against the patched bench. The
-layout change is the stage ``flow/eco2.tcl`` on the routed base
-database (``make eco2-gds``), and ``signoff/rfi_slice_eco2.toml`` signs
-it off. The base design builds as before, so ``make signoff`` signs off
-both.
-
-The ECO of release 1.3, which added the ``FLOORED`` counter by patches
-on release 1.2, was taken into the base sources at release 1.4. Release
-1.3 still builds from commit d3871b0 and release 1.4 from commit
-476484b: check out the commit and run ``make signoff`` there. The steps
-that a later ECO reuses on a routed database are the procs of
-``flow/eco_steps.tcl``, which ``make eco-steps-check`` loads in CI.
+The steps that a later ECO reuses on a routed database are the procs of
+``flow/eco_steps.tcl``: new cells and nets, the fan-in cones that
+``scripts/eco_cones.py`` finds, placement of new cells, connection of
+open pins, clock leaf buffers, scan stitching, the routing of changed
+nets and the change log, and for a metal-only ECO the choice of spare
+groups, the joining of their pins, routing with every other wire held
+and the splice of the routed nets into the base DEF
+(``scripts/def_splice.py``). ``make eco-steps-check`` loads the library
+in CI and checks that every step is defined.

@@ -7,19 +7,33 @@ CENSUS_REPORT ?= $(FLOW_BUILD)/reports/$(basename $(notdir $(CENSUS_DEF)))_censu
 
 $(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb ;
 
-census_run = CENSUS_DEF=$(1) CENSUS_REPORT=$(2) $(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) \
-	scripts/cell_census.tcl
+census_run = CENSUS_DEF=$(1) CENSUS_REPORT=$(2) $(if $(3),CENSUS_CHANGES=$(3)) $(PNR_EXE) -exit -no_splash \
+	-threads $(FLOW_THREADS) scripts/cell_census.tcl
 
 census: $(CENSUS_DEF)
 	$(call check_run,census,$(call census_run,$(CENSUS_DEF),$(CENSUS_REPORT)))
 
-# The second case is the placed layout with one spare group removed
+# The second case is the placed layout with one spare group removed, the
+# third that layout with one spare in use and a change log that names a
+# spare beyond the field. The same layout with its own log must pass.
+CENSUS_CHANGES_DIR := $(CHECK_DIR)/census_changes
+
 census-selftest: $(FLOW_BUILD)/place.def
 	$(call expect_failure,census,tests/cases/cell_census/bad.def,$(call census_run,tests/cases/cell_census/bad.def,$(CHECK_DIR)/census_bad.rpt))
 	@mkdir -p $(CHECK_DIR)
 	@python3 tests/cases/spares/drop_group.py flow/settings.tcl $(FLOW_BUILD)/place.def $(CHECK_DIR)/census_missing_group.def
 	@cp tests/cases/spares/census.expect $(CHECK_DIR)/census_missing_group.expect
 	$(call expect_failure,census-spares,$(CHECK_DIR)/census_missing_group.def,$(call census_run,$(CHECK_DIR)/census_missing_group.def,$(CHECK_DIR)/census_missing_group.rpt))
+	@python3 tests/cases/spares/change_logs.py flow/settings.tcl $(FLOW_BUILD)/place.def $(CENSUS_CHANGES_DIR)
+	@echo "census-changes: good input $(CENSUS_CHANGES_DIR)/changed.def with its change log"
+	@$(call census_run,$(CENSUS_CHANGES_DIR)/changed.def,$(CENSUS_CHANGES_DIR)/census.rpt,$(CENSUS_CHANGES_DIR)/good.rpt) \
+		> $(CENSUS_CHANGES_DIR)/census.log 2>&1 || { grep '^census:' $(CENSUS_CHANGES_DIR)/census.log; \
+		echo "  FAIL census-changes failed the layout with its own change log"; exit 1; }
+	@grep -q '^used spare cells by group' $(CENSUS_CHANGES_DIR)/census.rpt \
+		&& echo "  PASS census-changes lists the used spare apart" \
+		|| { echo "  FAIL census-changes lists no used spare"; exit 1; }
+	@cp $(CENSUS_CHANGES_DIR)/changed.def $(CENSUS_CHANGES_DIR)/absent.def
+	$(call expect_failure,census-changes,$(CENSUS_CHANGES_DIR)/absent.def,$(call census_run,$(CENSUS_CHANGES_DIR)/absent.def,$(CENSUS_CHANGES_DIR)/absent_census.rpt,$(CENSUS_CHANGES_DIR)/absent.rpt))
 
 # Causes of the back end's cells: the least fanout buffers of the
 # synthesized netlist, the repair buffers of a layout by the tree they

@@ -1,4 +1,4 @@
-# Steps of a functional ECO on the routed database
+# Steps of an ECO on the routed database
 
 # Report and fail under the ECO's name
 proc eco_say {text} {
@@ -24,6 +24,7 @@ proc eco_begin {prefix max_fanout {keep_fill 0}} {
     set ::eco_new_registers {}
     set ::eco_open_pins {}
     set ::eco_held {}
+    set ::eco_connections {}
 
     if {!$keep_fill} {
         remove_fillers
@@ -819,4 +820,372 @@ proc write_change_log {log_file rerouted} {
     close $log
     eco_say "[llength $rerouted] nets routed again"
     return $changes
+}
+
+# Index the spare field by group and kind, and note the wiring over each
+# group on the via layer's metal. Pins that sat on one tie were joined on
+# Metal1, under other nets' Metal2, so a pin that gets a net of its own
+# needs a via to Metal2 of its own. pins gives the pins to be joined of
+# each kind, spacing the via pad's clearance in um.
+proc index_spares {pins spacing {via_metal Metal2}} {
+    set ::eco_spares [dict create]
+    set ::eco_spare_pins $pins
+    set ::eco_via_spacing $spacing
+    set ::eco_used_groups {}
+    foreach inst [$::eco_block getInsts] {
+        if {[regexp "^${::spare_prefix}g(\\d+)_(\\w+)\$" [$inst getName] -> group kind]} {
+            dict set ::eco_spares $group $kind $inst
+        }
+    }
+    if {[dict size $::eco_spares] == 0} {
+        eco_fail "no spare cell named ${::spare_prefix}g*"
+    }
+
+    # Find each group's box
+    set boxes [dict create]
+    dict for {group cells} $::eco_spares {
+        set cell_boxes [lmap inst [dict values $cells] {$inst getBBox}]
+        dict set boxes $group [list [tcl::mathfunc::min {*}[lmap box $cell_boxes {$box xMin}]] \
+            [tcl::mathfunc::min {*}[lmap box $cell_boxes {$box yMin}]] \
+            [tcl::mathfunc::max {*}[lmap box $cell_boxes {$box xMax}]] \
+            [tcl::mathfunc::max {*}[lmap box $cell_boxes {$box yMax}]]]
+    }
+
+    # Note the shapes and vias on the metal over each group
+    set metal [[$::eco_db getTech] findLayer $via_metal]
+    if {$metal eq "NULL"} {
+        eco_fail "no layer $via_metal"
+    }
+    set ::eco_spare_wiring [dict create]
+    set walk [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$::eco_block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [string match "${::spare_prefix}*" [$net getName]]} {
+            continue
+        }
+        $walk begin $wire
+        while {[$walk next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL" || ([$via getBottomLayer] ne $metal && [$via getTopLayer] ne $metal)} {
+                    continue
+                }
+            } elseif {[$shape getTechLayer] ne $metal} {
+                continue
+            }
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            dict for {group area} $boxes {
+                if {[lindex $box 0] <= [lindex $area 2] && [lindex $box 2] >= [lindex $area 0] &&
+                        [lindex $box 1] <= [lindex $area 3] && [lindex $box 3] >= [lindex $area 1]} {
+                    dict lappend ::eco_spare_wiring $group [concat [list [$net getName]] $box]
+                }
+            }
+        }
+    }
+    eco_say "[dict size $::eco_spares] spare groups, [dict size $::eco_spare_wiring] of them under $via_metal wiring"
+    return [dict size $::eco_spares]
+}
+
+# Tell whether a spare is free: its inputs on its group's ties, and a
+# gate's output open
+proc spare_free {group kind} {
+    set inst [dict get $::eco_spares $group $kind]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$kind ne "flop" && $net ne "NULL"} {
+                return 0
+            }
+        } elseif {[$iterm getSigType] ni {POWER GROUND} && $net ne "NULL" &&
+                [[$iterm getMTerm] getName] ni {CLK SCD SCE}} {
+            if {![string match "${::spare_prefix}g${group}_*" [$net getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc group_centre {group} {
+    set boxes [lmap inst [dict values [dict get $::eco_spares $group]] {$inst getBBox}]
+    set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    return [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]
+}
+
+# Find a via site on a pin: a point of its shape where a via's pad, either
+# way round, keeps the spacing from every noted shape
+proc via_site {group inst pin} {
+    set step 20
+    set space [expr {round($::eco_via_spacing * $::eco_dbu)}]
+    set wires [expr {[dict exists $::eco_spare_wiring $group] ? [dict get $::eco_spare_wiring $group] : {}}]
+    set transform [$inst getTransform]
+    foreach mpin [[[$inst findITerm $pin] getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            set rect [$geometry getBox]
+            $transform apply $rect
+            set near {}
+            foreach wire $wires {
+                lassign $wire name x_min y_min x_max y_max
+                if {$x_min < [$rect xMax] + 145 + $space && $x_max > [$rect xMin] - 145 - $space &&
+                        $y_min < [$rect yMax] + 145 + $space && $y_max > [$rect yMin] - 145 - $space} {
+                    lappend near [list $x_min $y_min $x_max $y_max]
+                }
+            }
+            for {set x [$rect xMin]} {$x <= [$rect xMax]} {incr x $step} {
+                for {set y [$rect yMin]} {$y <= [$rect yMax]} {incr y $step} {
+                    foreach {pad_x pad_y} {100 145 145 100} {
+                        set clear 1
+                        foreach box $near {
+                            lassign $box x_min y_min x_max y_max
+                            if {$x_min < $x + $pad_x + $space && $x_max > $x - $pad_x - $space &&
+                                    $y_min < $y + $pad_y + $space && $y_max > $y - $pad_y - $space} {
+                                set clear 0
+                                break
+                            }
+                        }
+                        if {$clear} {
+                            return [list $x $y]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Name the first pin to be joined of a kind that has no via site
+proc pin_cover {group kind} {
+    set inst [dict get $::eco_spares $group $kind]
+    foreach pin [dict get $::eco_spare_pins $kind] {
+        if {[via_site $group $inst $pin] eq ""} {
+            return "$pin has no via site clear of other nets' wiring"
+        }
+    }
+    return ""
+}
+
+# Take the free group nearest to a point that holds every kind needed, with
+# a via site on every pin to be joined
+proc take_spare_group {function kinds point} {
+    set best ""
+    set passed {}
+    dict for {group cells} $::eco_spares {
+        if {$group in $::eco_used_groups} {
+            continue
+        }
+        set free 1
+        foreach kind $kinds {
+            if {![dict exists $cells $kind] || ![spare_free $group $kind]} {
+                set free 0
+            }
+        }
+        if {!$free} {
+            continue
+        }
+        set covered ""
+        foreach kind $kinds {
+            set cover [pin_cover $group $kind]
+            if {$cover ne ""} {
+                set covered "$kind $cover"
+                break
+            }
+        }
+        set length [gap [group_centre $group] $point]
+        if {$covered ne ""} {
+            lappend passed [list $length "group $group ($covered)"]
+            continue
+        }
+        if {$best eq "" || $length < $best_length} {
+            set best $group
+            set best_length $length
+        }
+    }
+    if {$best eq ""} {
+        eco_fail "no free group holds $kinds for $function"
+    }
+    foreach entry [lsort -real -index 0 $passed] {
+        if {[lindex $entry 0] < $best_length} {
+            eco_say "$function passes over [lindex $entry 1]"
+        }
+    }
+    lappend ::eco_used_groups $best
+    eco_say [format "%s takes group %s (%s), %.1f um from its anchor" $function $best $kinds \
+        [expr {$best_length / double($::eco_dbu)}]]
+    return $best
+}
+
+# Move a pin to a net and log the connection. dont_touch is lifted for the
+# move and set again, on the spare's own ties only; a net past the fanout
+# limit stops the ECO.
+proc join_pin {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set held_nets {}
+    foreach other [list [$iterm getNet] $net] {
+        if {$other ne "NULL" && [$other isDoNotTouch]} {
+            if {![string match "${::spare_prefix}*" [$other getName]]} {
+                eco_fail "net [$other getName] is dont_touch"
+            }
+            $other setDoNotTouch 0
+            lappend held_nets $other
+        }
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    $inst setDoNotTouch $touch
+    foreach other $held_nets {
+        $other setDoNotTouch 1
+    }
+    if {![$iterm isOutputSignal] && [load_count $net] > $::eco_max_fanout} {
+        eco_fail "net [$net getName] takes [load_count $net] loads"
+    }
+    lappend ::eco_connections [list [$inst getName] $pin [$net getName]]
+}
+
+# Tell whether a net has wiring on one of the layers
+proc held_wiring {net layers} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set walk [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $walk begin $wire
+    while {[$walk next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set shape_layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+        } else {
+            set shape_layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $shape_layers {
+            if {$layer in $layers} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Take the wires off every net whose pins changed since eco_begin and return
+# those nets. A metal-only change stops on a changed net with wiring on a
+# held layer, a clock net or a port net.
+proc take_changed_wires {held_layers} {
+    set changed {}
+    dict for {name pins} [net_pins] {
+        if {[dict exists $::eco_start_pins $name] && [dict get $::eco_start_pins $name] eq $pins} {
+            continue
+        }
+        set net [$::eco_block findNet $name]
+        lappend changed $net
+        if {[held_wiring $net $held_layers]} {
+            eco_fail "changed net $name has wiring on a held layer"
+        }
+        if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+            eco_fail "clock or port net $name changed"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $changed
+}
+
+# Turn every routed signal net but the changed ones into a special net with
+# the same shapes. The router leaves special wiring alone, so no neighbour
+# or clock trunk moves, which it would do to ordinary nets.
+proc hold_other_nets {block changed} {
+    set held {}
+    set shapes 0
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getName] in $changed} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        set walk [odb::dbWireShapeItr]
+        $walk begin $wire
+        while {[$walk next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set box [$via getBBox]
+                odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
+                    [expr {[$shape yMin] - [$box yMin]}] NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
+                    [$shape yMax] NONE
+            }
+            incr shapes
+        }
+        odb::dbWire_destroy $wire
+        $net setSpecial
+        lappend held $net
+    }
+    puts "eco_route: [llength $held] nets held as special wiring, $shapes shapes"
+    return $held
+}
+
+# Give the held nets back their ordinary state, without wires. Only the
+# changed nets' wiring is then taken from the database.
+proc release_held_nets {held} {
+    foreach net $held {
+        foreach special [$net getSWires] {
+            odb::dbSWire_destroy $special
+        }
+        $net clearSpecial
+    }
+}
+
+# Route the changed nets from the bottom to the top layer with every other
+# net held, after global routing on those layers. Route again from the wires
+# while the violations fall, as the router's own advice has it for a count
+# that falls too slowly, at most three times. Returns the violations left.
+proc route_held {block changed bottom top drc_report} {
+    set held [hold_other_nets $block $changed]
+    set_routing_layers -signal $bottom-$top
+    global_route -verbose
+    set violations -1
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+        set report [open $drc_report]
+        set left [regexp -all -line {^violation type} [read $report]]
+        close $report
+        puts "eco_route: call $call leaves $left routing violations"
+        if {$left == 0 || ($violations >= 0 && $left >= $violations)} {
+            set violations $left
+            break
+        }
+        set violations $left
+    }
+    release_held_nets $held
+    return $violations
+}
+
+# Splice the changed nets of the change log from the routed DEF into the
+# DEF whose other nets are kept (scripts/def_splice.py)
+proc splice_routed_nets {into routed changes out} {
+    if {[catch {exec python3 scripts/def_splice.py --into $into --routed $routed --changes $changes \
+            --out $out 2>@1} output]} {
+        error "eco_route: the splice failed: $output"
+    }
+    puts $output
+    return $out
 }

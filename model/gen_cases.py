@@ -330,6 +330,19 @@ class Stream:
         earliest = offset + FIRST_GRANT
         return earliest + (-phase - earliest) % self.model.ii
 
+    def _k_overtaken(self, offset):
+        """The k at each edge of the update of a sample taken before a CONTROL write that changes k.
+
+        The write at W sets k at W, so an edge F + e of the update reads the new k when F + e >= W.
+        """
+        race = self.race_state
+        old, new = self.model.k, max(4, race["data"] & 0xF)
+        if old == new:
+            return None
+        assert self.lanes == 8 and race["phase"] != ANY_PHASE
+        frame = self.frame_offset(offset, race["phase"])
+        return lambda edge: new if frame + edge >= 0 else old
+
     def race_sample(self, offset, chan, ast, ref, sof=0, epoch=0, check=CHECK_EXACT):
         race = self.race_state
         assert offset > race["last"] and offset >= race["first"]
@@ -344,7 +357,11 @@ class Stream:
         cancelled = False
         if race["addr"] == rm.REG_CONTROL and race["data"] >> 8 & 1 and offset < race["seen_from"]:
             cancelled = self.frame_offset(offset, race["phase"]) + WRITE_BACK > race["seen_from"]
-        out = self.model.sample(race["base"] + offset, chan, ast, ref, sof, epoch, cancelled=cancelled)
+        k_at = None
+        if race["addr"] == rm.REG_CONTROL and offset < race["seen_from"]:
+            k_at = self._k_overtaken(offset)
+        out = self.model.sample(race["base"] + offset, chan, ast, ref, sof, epoch, cancelled=cancelled,
+                                k_at=k_at)
         self.outputs.append((out, ast, check))
         self.emit(OP_RACE_SAMPLE, offset, chan, (sof | epoch << 1 | out.held << 2, check, out.flag, 0, 0),
                   data=(pack(*ast), pack(*ref), pack(*out.value), 0))
@@ -1761,6 +1778,82 @@ def race_freeze_all(s, chan, others):
     s.read(rm.REG_FLOORED)
 
 
+# CONTROL writes that change k and FREEZE_ALL together, against updates at every edge
+
+K_STEPS = (5, 14)
+
+
+def case_freeze_k():
+    s = Stream("freeze_k", seed=161)
+    start(s, delta=0x00020000, k=K_STEPS[0])
+    channels = [3, 45, 87, 129, 171, 213]
+    carriers = {}
+    for chan in channels:
+        gain = cmath.rect(s.rng.uniform(0.4, 0.9), s.rng.uniform(-math.pi, math.pi))
+        carriers[chan] = Carrier(s.rng, s.rng.uniform(300, 1500), gain, noise=6, modulation=0.3)
+    rounds(s, channels, 6, carriers)
+    s.read(rm.REG_CONTROL)
+
+    # k raised with the bit set, then lowered, for every phase of the write in the frame
+    overtaken = {}
+    for before, after in (K_STEPS, K_STEPS[::-1]):
+        for phase in range(s.model.ii):
+            edges = race_freeze_k(s, channels, carriers, before, after, phase)
+            for edge, mixed in edges.items():
+                overtaken.setdefault(edge, set()).add(mixed)
+    s.notes.append("updates overtaken by a k change at W - F = %d to %d, mixed from %d to %d"
+                   % (min(overtaken), max(overtaken), min(e for e, m in overtaken.items() if True in m),
+                      max(e for e, m in overtaken.items() if True in m)))
+    stats = s.stats()
+    s.notes.append("%d updates with both k values, %d of them counted as negative by the sign test's k"
+                   % (stats.get("k_mixed", 0), stats.get("negative_alpha_from_k", 0)))
+    assert set(range(0, 48)) <= set(overtaken)
+    assert stats.get("negative_alpha_from_k", 0) > 0
+    s.check_counters()
+    s.read(rm.REG_FLOORED)
+    return s
+
+
+def race_freeze_k(s, channels, carriers, before, after, phase):
+    """Set FREEZE_ALL and change k in one write at W, with four updates overtaken at W - F = phase,
+    phase + 12, phase + 24 and phase + 36, then clear the bit and change k back in one write. Returns
+    whether each overtaken update used both k values, by W - F."""
+    assert not s.write(rm.REG_CONTROL, before)
+    rounds(s, channels, 2, carriers)
+    arrival = phase * 7 % s.model.ii
+    edges = {}
+    first = -(phase + 36) - FIRST_GRANT - arrival
+    with s.race(rm.REG_CONTROL, FREEZE_ALL | after, first, phase=phase):
+        for index in range(4):
+            offset = first + 12 * index
+            assert s.frame_offset(offset, phase) == -(phase + 36 - 12 * index)
+            mixed = s.stats().get("k_mixed", 0)
+            ast, ref = carriers[channels[index]].next(s, channels[index])
+            out = s.race_sample(offset, channels[index], ast, ref)
+            assert out.updated
+            edges[phase + 36 - 12 * index] = s.stats().get("k_mixed", 0) > mixed
+        for chan in channels[4:]:
+            offset = max(-1, offset + 12) if offset < 0 else offset + 12
+            ast, ref = carriers[chan].next(s, chan)
+            out = s.race_sample(offset, chan, ast, ref)
+            assert out.held == (offset >= 0)
+    s.read(rm.REG_CONTROL)
+    rounds(s, channels, 1, carriers)
+    s.read(rm.REG_NEGALPHA)
+
+    # clear the bit and take k back against samples on both sides of the write
+    with s.race(rm.REG_CONTROL, before, -13, phase=phase):
+        for offset, chan in zip((-13, -1, 11, 23), channels):
+            ast, ref = carriers[chan].next(s, chan)
+            out = s.race_sample(offset, chan, ast, ref)
+            assert out.held == (offset < 0) and out.updated == (offset >= 0)
+    s.read(rm.REG_CONTROL)
+    rounds(s, channels, 3, carriers)
+    s.read(rm.REG_NEGALPHA)
+    s.read(rm.REG_FLOORED)
+    return edges
+
+
 # LANES = 6: 192 channels at spacing 16, then a 256-channel stream at spacing 13
 
 def case_lanes6():
@@ -1823,6 +1916,7 @@ CASES = {
     "forgetting": case_forgetting,
     "floor": case_floor,
     "freeze_all": case_freeze_all,
+    "freeze_k": case_freeze_k,
     "lanes6": case_lanes6,
 }
 

@@ -35,6 +35,16 @@ RESET_FLOOR = 0x00000080
 MASK32 = 0xFFFFFFFF
 MATRIX_FIELD = 0x7FFFFF
 
+# edges after an update's frame boundary F whose k the update uses, at 8 lanes (the interface
+# description, Registers): the sum alpha + lambda, the sign test of the reciprocal, and the division of
+# each diagonal term and of the I and Q halves of each off-diagonal term
+K_EDGES = {
+    "sum": 13,
+    "sign": 14,
+    "diagonal": (27, 28, 28),
+    "offdiagonal": {(0, 1): (31, 29), (0, 2): (29, 31), (1, 2): (30, 30)},
+}
+
 
 # arithmetic events, counted for the case generator
 STATS = {}
@@ -96,9 +106,14 @@ def cmul_conj(a, b):
     return (a[0] * b[0] + a[1] * b[1], a[0] * b[1] - a[1] * b[0])
 
 
+def lambda_constant(k):
+    """lambda = 1 - 2^-k in units of 2^-28."""
+    return (1 << 28) - (1 << (28 - k))
+
+
 def reciprocal(alpha, k):
     """Return (y1, L) with 1/(lambda + alpha) = y1 * 2^(11-L)."""
-    v = alpha + (1 << 28) - (1 << (28 - k))
+    v = alpha + lambda_constant(k)
     leading = v.bit_length() - 1
     m = v >> (leading - 16)
     y0 = SEED[(m >> 8) & 0xFF]
@@ -259,8 +274,12 @@ class Slice:
 
     # one sample at the beam port
 
-    def sample(self, cycle, chan, ast, ref, sof=0, epoch=0, cancelled=False):
-        """A cancelled sample's update and state writes are dropped by an INIT; its output stands."""
+    def sample(self, cycle, chan, ast, ref, sof=0, epoch=0, cancelled=False, k_at=None):
+        """A cancelled sample's update and state writes are dropped by an INIT; its output stands.
+
+        k_at gives the k in force at an edge after the update's frame boundary, for an update that a
+        CONTROL write overtakes; by default the update uses the present k throughout.
+        """
         assert not self.in_reset
         if epoch:
             self.epoch()
@@ -299,7 +318,7 @@ class Slice:
         if cancelled:
             return out
         if updated:
-            self.update(state, taps, error)
+            self.update(state, taps, error, k_at or (lambda edge: self.k))
 
         state.hist = history[:4]
         state.fill = min(fill + 1, 4)
@@ -326,7 +345,7 @@ class Slice:
         value = state.offd[(j, i)]
         return (value[0] >> 7, -(value[1] >> 7))
 
-    def update(self, state, taps, error):
+    def update(self, state, taps, error, k_at):
         # gain vector
         pi17 = []
         for i in range(TAPS):
@@ -338,16 +357,20 @@ class Slice:
                 acc_q += prod[1]
             pi17.append((sat(rnd(acc_i, 9), 17, "pi_saturated"), sat(rnd(acc_q, 9), 17, "pi_saturated")))
 
-        # quadratic form
+        # quadratic form, tested against lambda at the sign test's k
         alpha = sum(taps[i][0] * pi17[i][0] + taps[i][1] * pi17[i][1] for i in range(TAPS))
-        if alpha < 0:
+        k_sum = k_at(K_EDGES["sum"])
+        k_sign = k_at(K_EDGES["sign"])
+        if alpha + lambda_constant(k_sum) < lambda_constant(k_sign):
             count("negative_alpha")
+            if alpha >= 0:
+                count("negative_alpha_from_k")
             state.reset_matrix(self.delta)
             self.negalpha = (self.negalpha + 1) & MASK32
             return
 
         # reciprocal and gain
-        y1, leading = reciprocal(alpha, self.k)
+        y1, leading = reciprocal(alpha, k_sum)
         gain = [(sat(rnd(p[0] * y1, leading - 10), 17, "gain_saturated"),
                  sat(rnd(p[1] * y1, leading - 10), 17, "gain_saturated")) for p in pi17]
 
@@ -369,14 +392,18 @@ class Slice:
             prod = cmul_conj(pi17[j], gain[i])
             t_offd[(i, j)] = (value[0] - rnd(prod[0], 11), value[1] - rnd(prod[1], 11))
 
-        # division by lambda, ceiling skip, floor
-        ceiling = any(lambda_division(t, self.k) > (1 << 23) - 1 for t in t_diag)
+        # division by lambda, each term at its own k, ceiling skip, floor
+        k_diag = [k_at(edge) for edge in K_EDGES["diagonal"]]
+        k_offd = {key: [k_at(edge) for edge in edges] for key, edges in K_EDGES["offdiagonal"].items()}
+        if len(set(k_diag + sum(k_offd.values(), []) + [k_sum, k_sign])) > 1:
+            count("k_mixed")
+        ceiling = any(lambda_division(t, k) > (1 << 23) - 1 for t, k in zip(t_diag, k_diag))
         if ceiling:
             count("ceiling_skip")
-            divide = lambda t: t
+            divide = lambda t, k: t
         else:
-            divide = lambda t: lambda_division(t, self.k)
-        diag = [sat(divide(t), 24, "matrix_saturated") for t in t_diag]
+            divide = lambda_division
+        diag = [sat(divide(t, k), 24, "matrix_saturated") for t, k in zip(t_diag, k_diag)]
         below = "".join(str(i) for i in range(TAPS) if diag[i] < self.floor)
         if below:
             count("floor")
@@ -385,7 +412,8 @@ class Slice:
         elif self.floor in diag:
             count("floor_equal")
         state.diag = [max(value, self.floor) for value in diag]
-        state.offd = {key: (sat(divide(t[0]), 24, "matrix_saturated"), sat(divide(t[1]), 24, "matrix_saturated"))
+        state.offd = {key: (sat(divide(t[0], k_offd[key][0]), 24, "matrix_saturated"),
+                            sat(divide(t[1], k_offd[key][1]), 24, "matrix_saturated"))
                       for key, t in t_offd.items()}
         count("update")
 

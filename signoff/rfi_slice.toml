@@ -123,3 +123,18 @@ workload = "test=workload"
 top = "rfi_slice_alpha_tb"
 files = ["tb/rfi_slice_alpha_tb.sv"]
 plusargs = ["+run=alpha"]
+
+# A bench of its own for CONTROL's read-back: each read carries the other
+# value of bit 9 on the data bus, which a read must not load
+[[extra_bench]]
+top = "rfi_slice_control_tb"
+files = ["tb/rfi_slice_control_tb.sv"]
+plusargs = ["+run=control"]
+
+# The main bench on the cases that the sign-off bench has no run for: k and
+# FREEZE_ALL changed by one write against updates in flight, and FREEZE_ALL
+# in a run of its own
+[[extra_bench]]
+top = "rfi_slice_tb"
+files = ["tb/rfi_slice_tb.sv"]
+plusargs = ["+test=freeze_k", "+test=freeze_all"]

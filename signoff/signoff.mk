@@ -45,13 +45,24 @@ define targets_case
 	fi;
 endef
 
-# Run the hand-written bad cases and the placed layout with one spare group removed
+# Run the hand-written bad cases, the placed layout with one spare group
+# removed, and that layout with one spare in use against bad copies of its
+# change log, after its own log has passed
+TARGETS_CHANGES := $(BUILD)/targets/changes
+targets_changes_run = python3 scripts/check_targets.py --changes $(TARGETS_CHANGES)/$(1).rpt --pending signoff/pending \
+	$(TARGETS_CHANGES)/changed.def $(FLOW_SETTINGS)
+
 check-targets-selftest: $(PLACED_DEF)
 	@mkdir -p $(BUILD)/targets
 	@python3 tests/cases/spares/drop_group.py flow/settings.tcl $(PLACED_DEF) $(BUILD)/targets/missing_group.def
+	@python3 tests/cases/spares/change_logs.py flow/settings.tcl $(PLACED_DEF) $(TARGETS_CHANGES)
+	@echo "$@: changed layout with its own change log"
+	@$(call targets_changes_run,good) > $(TARGETS_CHANGES)/good.log 2>&1 \
+		|| { grep FAIL $(TARGETS_CHANGES)/good.log; echo "  FAIL the checker failed the change log of the layout"; exit 1; }
 	@passed=0; failed=0; \
 	$(foreach def,$(TARGET_CASES),$(call targets_case,$(basename $(notdir $(def))),$(def) tests/cases/targets/settings.tcl,$(def:.def=.expect))) \
 	$(call targets_case,missing_group,--pending signoff/pending $(BUILD)/targets/missing_group.def $(FLOW_SETTINGS),tests/cases/spares/targets.expect) \
+	$(foreach case,unlogged still_free unshown unknown_line,$(call targets_case,$(case),--changes $(TARGETS_CHANGES)/$(case).rpt --pending signoff/pending $(TARGETS_CHANGES)/changed.def $(FLOW_SETTINGS),$(TARGETS_CHANGES)/$(case).expect)) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$passed -gt 0 -a $$failed -eq 0
 

@@ -3,7 +3,8 @@
 BENCH_DIR := build/bench
 BENCH_THREADS := 4
 BENCH_PERIOD_NS := 7.272
-BENCH_TESTS := workload arrivals contract core_reset fabric_reset banks ceiling negalpha registers init forgetting floor
+BENCH_TESTS := workload arrivals contract core_reset fabric_reset banks ceiling negalpha registers init forgetting floor \
+               freeze_all freeze_k
 
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -14,7 +15,7 @@ BENCH_CASES = $(addprefix tests/cases/,$(addsuffix .hex,$(BENCH_TESTS) lanes6))
 BENCH_VERILATOR = verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
                   -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -DFUNCTIONAL --timescale 1ns/1ps
 
-.PHONY: bench bench-lanes6 bench-alpha bench-cases bench-cases-check
+.PHONY: bench bench-lanes6 bench-alpha bench-control bench-cases bench-cases-check
 
 # Regenerate the case files from the model
 bench-cases:
@@ -28,6 +29,9 @@ bench-cases-check:
 	@differ=0; for case in tests/cases/*.hex; do \
 		if cmp -s $$case $(BENCH_DIR)/cases/$$case; then echo "bench-cases-check: $$(basename $$case) as the model writes it"; \
 		else echo "bench-cases-check: FAIL $$(basename $$case) differs from what the model writes"; differ=1; fi; done; \
+	for case in $(BENCH_DIR)/cases/tests/cases/*.hex; do \
+		[ -f tests/cases/$$(basename $$case) ] \
+			|| { echo "bench-cases-check: FAIL $$(basename $$case) is written by the model but not committed"; differ=1; }; done; \
 		test $$differ -eq 0
 
 $(BENCH_DIR)/obj/Vrfi_slice_tb: tb/rfi_slice_tb.sv $(BENCH_RTL)
@@ -76,6 +80,20 @@ bench-alpha: $(BENCH_DIR)/alpha/Vrfi_slice_alpha_tb
 	grep '^bench:' $(BENCH_DIR)/alpha/alpha.log; \
 	last=$$(grep -v -e '^- ' $(BENCH_DIR)/alpha/alpha.log | tail -n 1); echo "bench-alpha: $$last"; \
 	[ "$$last" = "BENCH PASS" ] || { grep -m 5 'BENCH FAIL' $(BENCH_DIR)/alpha/alpha.log; exit 1; }
+
+# The extra bench of CONTROL's read-back, each read with the other value of
+# bit 9 on the data bus
+$(BENCH_DIR)/control/Vrfi_slice_control_tb: tb/rfi_slice_control_tb.sv $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)/control
+	$(BENCH_VERILATOR) --top-module rfi_slice_control_tb -Mdir $(BENCH_DIR)/control \
+	  tb/rfi_slice_control_tb.sv $(BENCH_RTL) $(BENCH_SRAM_MODELS) $(BENCH_CELL_MODELS) \
+	  > $(BENCH_DIR)/control/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/control/build.log; exit 1; }
+
+bench-control: $(BENCH_DIR)/control/Vrfi_slice_control_tb
+	@$(BENCH_DIR)/control/Vrfi_slice_control_tb +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/control/control.log 2>&1; \
+	grep '^bench:' $(BENCH_DIR)/control/control.log; \
+	last=$$(grep -v -e '^- ' $(BENCH_DIR)/control/control.log | tail -n 1); echo "bench-control: $$last"; \
+	[ "$$last" = "BENCH PASS" ] || { grep -m 5 'BENCH FAIL' $(BENCH_DIR)/control/control.log; exit 1; }
 
 # Sweep every mantissa through the reciprocal: the clamp of y1 must never
 # act, which the coverage exclusion of its branches rests on. The self-test

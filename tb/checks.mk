@@ -107,10 +107,13 @@ $(CHECKS_DIR)/xcheck_netlist.f: tb/xcheck_tb.sv
 	@mkdir -p $(CHECKS_DIR)
 	@echo tb/xcheck_tb.sv $(CHECKS_DIR)/xcheck/netlist.v $(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
 
-$(CHECKS_DIR)/xcheck_bad.f: tb/xcheck_tb.sv design.json
-	@mkdir -p $(CHECKS_DIR)
-	@echo tb/xcheck_tb.sv $(patsubst rtl/clean_out.v,$(CHECKS_DIR)/xcheck_bad/rtl/clean_out.v,$(CHECKS_RTL)) \
-		$(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
+# Patch a copy of the RTL with one bad case
+$(CHECKS_DIR)/xcheck_bad/%.f: tb/xcheck_tb.sv design.json $(CHECKS_RTL) tests/cases/xcheck/%.patch
+	@rm -rf $(CHECKS_DIR)/xcheck_bad/$*
+	@mkdir -p $(CHECKS_DIR)/xcheck_bad/$*
+	@cp --parents $(CHECKS_RTL) $(wildcard rtl/*.vh) $(CHECKS_DIR)/xcheck_bad/$*/
+	@patch -s -p1 -d $(CHECKS_DIR)/xcheck_bad/$* < tests/cases/xcheck/$*.patch
+	@echo tb/xcheck_tb.sv $(addprefix $(CHECKS_DIR)/xcheck_bad/$*/,$(CHECKS_RTL)) $(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
 
 xcheck: xcheck-rtl xcheck-netlist
 
@@ -123,10 +126,11 @@ xcheck-netlist: $(CHECKS_DIR)/xcheck_netlist.f
 	$(call checks_snapshot,$(XCHECK_NETLIST),$(SCAN_REPORT),xcheck,$(CHECKS_DIR)/xcheck)
 	$(call checks_run,xcheck,$(CHECKS_DIR)/xcheck/netlist.log,$(call checks_sim,$(CHECKS_DIR)/xcheck_netlist.f,xcheck_tb,$(CHECKS_SIM_NETLIST) +flush=$$($(call checks_longest,$(CHECKS_DIR)/xcheck/scan_chains.rpt))),XCHECK PASS)
 
-# Take the reset off the sample valid line of the output port, in a copy
-xcheck-selftest: $(CHECKS_DIR)/xcheck_bad.f
-	@rm -rf $(CHECKS_DIR)/xcheck_bad
-	@mkdir -p $(CHECKS_DIR)/xcheck_bad/rtl
-	@cp rtl/clean_out.v $(CHECKS_DIR)/xcheck_bad/rtl/
-	@patch -s -p1 -d $(CHECKS_DIR)/xcheck_bad < tests/cases/xcheck/valid_line_reset.patch
-	$(call checks_expect_failure,xcheck,$(CHECKS_DIR)/xcheck_bad/rtl.log,$(call checks_sim,$(CHECKS_DIR)/xcheck_bad.f,xcheck_tb,),tests/cases/xcheck/bad.expect)
+# Take the reset off the sample valid line of the output port, then make
+# the freeze decision unknown while FREEZE_ALL is 1, each in a copy
+XCHECK_BAD_CASES := valid_line_reset freeze_all_unknown
+xcheck_bad_run = $(call checks_expect_failure,xcheck,$(CHECKS_DIR)/xcheck_bad/$(1).log,$(call checks_sim,$(CHECKS_DIR)/xcheck_bad/$(1).f,xcheck_tb,),tests/cases/xcheck/$(1).expect)
+
+xcheck-selftest: $(foreach case,$(XCHECK_BAD_CASES),$(CHECKS_DIR)/xcheck_bad/$(case).f)
+	$(call xcheck_bad_run,valid_line_reset)
+	$(call xcheck_bad_run,freeze_all_unknown)

@@ -7,6 +7,8 @@ module xcheck_tb;
   localparam int RESET_CYCLES = 6;
   localparam int SWEEP_CYCLES = 300;
   localparam int SAMPLES = 48;
+  localparam int HELD_CHANNELS = 6;
+  localparam int HELD_ROUNDS = 6;
   localparam int SAMPLE_SPACING = 12;
   localparam int SHIFT_CYCLES = 64;
   localparam int TIMEOUT_CYCLES = 400;
@@ -236,14 +238,14 @@ module xcheck_tb;
       fail($sformatf("write 0x%03h gave response %b, expected %b", addr, resp, response));
   endtask
 
-  // Send samples 12 cycles apart across the channels
-  task automatic send_samples();
-    for (int sample = 0; sample < SAMPLES; sample++) begin
+  // Send samples 12 cycles apart, over the given number of channels in turn
+  task automatic send_samples(input int count, input int channels);
+    for (int sample = 0; sample < count; sample++) begin
       @(posedge clk);
       #0.5;
       beam_valid = 1'b1;
       beam_sof = sample == 0;
-      beam_chan = 8'(sample * 5);
+      beam_chan = 8'((sample % channels) * 5);
       beam_ast_i = 16'(sample * 977 + 13);
       beam_ast_q = 16'(sample * 331 + 7);
       beam_ref_i = 16'(sample * 1201 + 3);
@@ -320,13 +322,26 @@ module xcheck_tb;
     expect_read(12'h044, 32'h0000_0000, 1'b1);
     expect_write(12'h000, 32'h0000_0000, 1'b1);
 
-    // Samples, then their outputs
-    $display("xcheck: sending %0d samples", SAMPLES);
-    send_samples();
+    // Hold every channel with FREEZE_ALL while the histories fill and the
+    // samples are filtered, then clear it
+    expect_write(12'h010, 32'h0000_020a, 1'b0);
+    expect_read(12'h010, 32'h0000_020a, 1'b0);
+    $display("xcheck: FREEZE_ALL set, sending %0d samples to %0d channels", HELD_CHANNELS * HELD_ROUNDS,
+             HELD_CHANNELS);
+    send_samples(HELD_CHANNELS * HELD_ROUNDS, HELD_CHANNELS);
     repeat (40) @(posedge clk);
-    if (valid_outputs != SAMPLES)
-      fail($sformatf("%0d cleaned outputs for %0d samples", valid_outputs, SAMPLES));
-    expect_read(12'h030, SAMPLES, 1'b0);
+    expect_read(12'h03c, 32'h0000_0000, 1'b0);
+    expect_read(12'h040, 32'h0000_0000, 1'b0);
+    expect_write(12'h010, 32'h0000_000a, 1'b0);
+    expect_read(12'h010, 32'h0000_000a, 1'b0);
+
+    // Samples across the channels, then their outputs
+    $display("xcheck: sending %0d samples", SAMPLES);
+    send_samples(SAMPLES, SAMPLES);
+    repeat (40) @(posedge clk);
+    if (valid_outputs != HELD_CHANNELS * HELD_ROUNDS + SAMPLES)
+      fail($sformatf("%0d cleaned outputs for %0d samples", valid_outputs, HELD_CHANNELS * HELD_ROUNDS + SAMPLES));
+    expect_read(12'h030, HELD_CHANNELS * HELD_ROUNDS + SAMPLES, 1'b0);
 
     // Shift mode with both clocks at 40 ns, after flushing the chains
     @(negedge clk);

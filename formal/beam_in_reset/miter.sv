@@ -24,6 +24,7 @@ module miter (
     wire         init_cmd;
     wire [255:0] bypass_mask;
     wire [255:0] freeze_mask;
+    wire         freeze_all;
     wire         sweep_write;
     wire [7:0]   sweep_addr;
 
@@ -65,7 +66,8 @@ module miter (
         .cfg_floor       (),
         .init_cmd        (init_cmd),
         .bypass_mask     (bypass_mask),
-        .freeze_mask     (freeze_mask)
+        .freeze_mask     (freeze_mask),
+        .freeze_all      (freeze_all)
     );
 
     // Both units on the same inputs
@@ -87,6 +89,7 @@ module miter (
         .sweep_busy  (sweep_busy),
         .bypass_mask (bypass_mask),
         .freeze_mask (freeze_mask),
+        .freeze_all  (freeze_all),
         .sof_taken   (out_original[0]),
         .smp_valid   (out_original[1]),
         .smp_grant   (out_original[2]),
@@ -115,6 +118,7 @@ module miter (
         .sweep_busy  (sweep_busy),
         .bypass_mask (bypass_mask),
         .freeze_mask (freeze_mask),
+        .freeze_all  (freeze_all),
         .sof_taken   (out_mutant[0]),
         .smp_valid   (out_mutant[1]),
         .smp_grant   (out_mutant[2]),

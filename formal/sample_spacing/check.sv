@@ -25,6 +25,7 @@ module check (
     wire [3:0]   cfg_k;
     wire [255:0] bypass_mask;
     wire [255:0] freeze_mask;
+    wire         freeze_all;
     wire         smp_valid;
     wire         smp_grant;
     wire [7:0]   smp_chan;
@@ -51,6 +52,7 @@ module check (
         .sweep_busy  (sweep_busy),
         .bypass_mask (bypass_mask),
         .freeze_mask (freeze_mask),
+        .freeze_all  (freeze_all),
         .sof_taken   (),
         .smp_valid   (smp_valid),
         .smp_grant   (smp_grant),
@@ -93,7 +95,8 @@ module check (
         .cfg_floor       (),
         .init_cmd        (init_cmd),
         .bypass_mask     (bypass_mask),
-        .freeze_mask     (freeze_mask)
+        .freeze_mask     (freeze_mask),
+        .freeze_all      (freeze_all)
     );
 
     update_seq u_update_seq (
