@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD := build
-THREADS ?= 8
+THREADS ?= 4
 
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk

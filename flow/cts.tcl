@@ -17,7 +17,7 @@ set_wire_rc -clock -layers [lreverse $clock_layers]
 
 # Build both trees from their south pins
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
-    -buf_list $clock_buffers -apply_ndr none
+    -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer -apply_ndr none
 cell_log_step clock_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -96,11 +96,13 @@ estimate_parasitics -placement
 report_clock_latency > $build_dir/reports/cts_latency.rpt
 
 # Repair setup, then hold with more margin into the SRAM inputs, in both
-# modes at both corners
-repair_timing -setup -setup_margin $setup_margin
+# modes at both corners. Setup is repaired to a smaller margin here than
+# later, since the global routes read better than these estimates did in
+# every trial (run r25).
+repair_setup $clock_tree_setup_margin
 cell_log_step cts_setup
 hold_sram_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 cell_log_step cts_hold
 read_modes 1
 global_connect

@@ -20,94 +20,132 @@ report_stage eco_start
 remove_fillers
 source flow/cell_log.tcl
 cell_log_start eco
-set before [dict create]
+set first_state [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set first_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Repair slew, capacitance, setup and hold at both corners with the
-# flow's margins, on the extracted wires
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-cell_log_step eco_design
-repair_timing -setup -setup_margin $setup_margin
-cell_log_step eco_setup
-hold_sram_margin
-repair_timing -hold -hold_margin $hold_margin
-cell_log_step eco_hold
-read_modes 1
+# One round: repair on the extracted wires, legalize, and route again the
+# nets of every cell that changed. Hold goes first and setup last, so that
+# setup has the last word, and a round that leaves either short is followed
+# by another, since new wires move the slack of the paths beside them.
+proc eco_round {round} {
+    global block build_dir padding_masters padding_sites antenna_diode antenna_margin
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
 
-# Legalize with the padding rule
-set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
-detailed_placement
-global_connect
+    # Repair slew and capacitance, hold, then setup, at both corners
+    global_route -start_incremental
+    repair_nets -slew_margin $::slew_margin -cap_margin $::cap_margin
+    cell_log_step eco_design
+    hold_sram_margin
+    repair_hold
+    read_modes 1
+    cell_log_step eco_hold
+    repair_setup $::eco_setup_margin
+    cell_log_step eco_setup
+
+    # Legalize with the padding rule
+    set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
+    detailed_placement
+    global_connect
+
+    # Find the cells that this round touched
+    set touched_insts {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            lappend touched_insts $inst
+        }
+    }
+
+    # Take the wires off every net of a touched cell, and off nets that
+    # lost a cell, so that the router wires them again
+    set touched_nets {}
+    foreach inst $touched_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched_nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            dict set touched_nets [$net getName] $net
+        }
+    }
+    dict for {name net} $touched_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+
+    # Route the touched nets, and cure any antenna that the new wires make
+    set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
+    set violations 0
+    if {[dict size $touched_nets] > 0} {
+        detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+        if {[check_antennas] > 0} {
+            repair_antennas $antenna_diode -ratio_margin $antenna_margin
+            cell_log_step eco_antenna
+            global_connect
+            detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+        }
+        set report [open $build_dir/reports/eco_drc.rpt]
+        set violations [regexp -all -line {^violation type} [read $report]]
+        close $report
+    }
+    puts "eco: round $round, [llength $touched_insts] cells touched, [dict size $touched_nets] nets routed again, $violations violations left"
+    return $violations
+}
+
+# Repair until setup keeps its margin and hold is met in every mode and
+# corner on the extracted wires, or the rounds run out
+set round 0
+while {1} {
+    incr round
+    set violations [eco_round $round]
+    extract_parasitics -for_timing
+    set worst_setup [sta::worst_slack -max]
+    set worst_hold [sta::worst_slack -min]
+    foreach scene {slow fast shift_slow shift_fast} {
+        set worst_setup [expr {min($worst_setup, [sta::worst_slack -max -scene $scene])}]
+        set worst_hold [expr {min($worst_hold, [sta::worst_slack -min -scene $scene])}]
+    }
+    puts [format "eco: round %d leaves setup %.3f and hold %.3f ns" $round $worst_setup $worst_hold]
+    if {$violations > 0 || ($worst_setup >= $setup_margin && $worst_hold >= 0) || $round >= $eco_rounds} {
+        break
+    }
+}
 
 # Find the cells that were added, removed, resized or moved
 set added {}
 set resized {}
 set moved {}
-set touched_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name]} {
+    if {![dict exists $first_state $name]} {
         lappend added $name
-        lappend touched_insts $inst
         continue
     }
-    set was [dict get $before $name]
+    set was [dict get $first_state $name]
     if {[lindex $was 0] ne [lindex $now 0]} {
         lappend resized $name
-        lappend touched_insts $inst
     } elseif {$was ne $now} {
         lappend moved $name
-        lappend touched_insts $inst
     }
-    dict unset before $name
+    dict unset first_state $name
 }
-set removed [dict keys $before]
-
-# Take the wires off every net of a touched cell, and off nets that lost a
-# cell, so that the router wires them again
-set touched_nets {}
-foreach inst $touched_insts {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched_nets [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        dict set touched_nets [$net getName] $net
-    }
-}
-dict for {name net} $touched_nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-
-# Route the touched nets, and cure any antenna that the new wires make
-set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
-set violations 0
-if {[dict size $touched_nets] > 0} {
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-    if {[check_antennas] > 0} {
-        repair_antennas $antenna_diode -ratio_margin $antenna_margin
-        cell_log_step eco_antenna
-        global_connect
-        detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-    }
-    set report [open $build_dir/reports/eco_drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $report]]
-    close $report
-}
+set removed [dict keys $first_state]
 
 # Fill the rows again
 filler_placement $fill_cells
@@ -122,7 +160,7 @@ foreach {kind names} [list added $added removed $removed resized $resized moved 
         puts $log "$kind $name"
     }
 }
-puts "eco: [dict size $touched_nets] nets routed again, $violations violations left"
+puts "eco: $round rounds, $violations violations left"
 if {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved] == 0} {
     puts "eco: nothing changed"
     puts $log "nothing changed"

@@ -76,7 +76,7 @@ $(FLOW_BUILD)/stamps/pdn.sum: FORCE
 	$(call input_stamp,flow/pdn.tcl flow/settings.tcl)
 
 $(FLOW_BUILD)/stamps/place.sum: FORCE
-	$(call input_stamp,flow/place.tcl flow/cell_log.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS))
+	$(call input_stamp,flow/place.tcl flow/cell_log.tcl flow/timing.tcl $(PNR_HOOKS) flow/spares.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/load_trees.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS))
 
 $(FLOW_BUILD)/stamps/cts.sum: FORCE
 	$(call input_stamp,flow/cts.tcl flow/cell_log.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))

@@ -27,12 +27,16 @@ global_connect
 # Repair slew, setup and hold on the global routes, with the SRAM margin
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_nets -slew_margin $slew_margin -cap_margin $cap_margin
 cell_log_step grt_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 cell_log_step grt_setup
+
+# Size down the cells that have slack beyond the setup margin
+repair_timing -recover_power 100 -setup_margin $setup_margin
+cell_log_step grt_power
 hold_sram_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 cell_log_step grt_hold
 read_modes 1
 set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source $build_dir/rules/rules.tcl
+source flow/timing.tcl
 file mkdir $build_dir/reports
 
 foreach lib $slow_libs {
@@ -35,35 +36,52 @@ cell_log_start place
 # Read the constraints now that the lockup latches exist, and keep what
 # the timer says about them
 tee -variable sdc_messages [list read_sdc $func_sdc]
+optimization_settings
 
-# Share tie cells among nearby loads, then spread the cells again with timing
+# Share tie cells among nearby loads
 source flow/tie_cells.tcl
 cell_log_step ties
-global_connect
-global_placement -density $place_density -timing_driven -incremental
 
-# Buffer every port and the high-fanout nets, scan enable and resets among
-# them. Sign-off wants a buffer between a port and any logic behind it.
-# The functional constraints hold scan_en at 0, a net under case analysis
+# Build the scan enable tree from the loads' places at the fanout limit's
+# floor. Repairs that size for area would otherwise take its buffers out
+# and build it again with inverter pairs, so its cells and nets are held.
+source flow/load_trees.tcl
+set tree_nets [build_load_tree $scan_enable_port scan_enable_ $load_tree_fanout]
+set_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]
+set_dont_touch [get_cells scan_enable_*]
+cell_log_step scan_enable
+
+# Spread the cells again with timing. Placement weights the late nets but
+# keeps none of the buffers that it tries, which would buffer every net for
+# timing; repair then buffers the nets that need it.
+global_connect
+global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
+cell_log_step timed_placement
+
+# Buffer every port and the high-fanout nets, the resets among them.
+# Sign-off wants a buffer between a port and any logic behind it. The
+# functional constraints hold scan_en at 0, a net under case analysis
 # keeps all its loads, and a port under it gets no buffer, so the case is
 # lifted for the repair.
 estimate_parasitics -placement
 set held_ports [get_ports -quiet $held_at_zero]
 unset_case_analysis $held_ports
-buffer_ports -inputs -outputs
+with_cells_barred $tree_barred_cells {
+    buffer_ports -inputs -outputs
+}
 cell_log_step ports
 
 # Keep the input buffers, which setup repair would take out where that
 # gains time (it did on rst_n), since sign-off wants them
 set_dont_touch [get_cells -quiet input*]
-repair_design
+repair_nets
 cell_log_step place_design
 set_case_analysis 0 $held_ports
 global_connect
 
 # Repair setup with the constraints' derates
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_setup 0.0
 cell_log_step place_setup
 global_connect
 

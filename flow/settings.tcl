@@ -100,6 +100,10 @@ set capture_clock_port clk
 # Placement
 set place_density 0.62
 
+# Buffers of the scan enable tree by the span of their loads in um
+set load_tree_fanout 8
+set load_tree_buffers {120 sg13g2_buf_1 400 sg13g2_buf_2 1000 sg13g2_buf_4 100000 sg13g2_buf_8}
+
 # Spare cells: groups within reach of every point outside the SRAM
 # channels, two rows of cells each, every input tied below the fanout limit
 set spare_prefix spare_
@@ -141,13 +145,22 @@ set derate 0.05
 set signal_layers Metal1-Metal5
 set clock_cluster_size 8
 set clock_max_skew 0.3
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_leaf_buffer sg13g2_buf_2
 set sram_clock_offset 0.2
 set sram_delay_buffer sg13g2_buf_1
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
 set hold_margin 0.05
 set setup_margin 0.2
+set clock_tree_setup_margin 0.1
+
+# Repairs: hold with delay cells alone, nets with buffers and not
+# inverter pairs, and the routed stage to more setup margin, in rounds
+set hold_barred_cells {sg13g2_buf_*}
+set tree_barred_cells {sg13g2_inv_*}
+set eco_setup_margin 0.3
+set eco_rounds 3
 
 # Global route
 set layer_adjustments {Metal1 0.1 Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0}

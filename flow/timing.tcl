@@ -1,5 +1,7 @@
 # Timing views of the later stages
 
+source $::env(PNR_HOOKS)
+
 # Read both corners, the database, and both modes. The shift mode gets
 # scenes of its own, so that repairs also see the scan and reset paths
 # that the functional mode holds constant.
@@ -17,6 +19,7 @@ proc read_stage {db_file clock_tree_built} {
     define_scene shift_fast -mode shift -liberty $::fast_libs
     source $::wire_rc_file
     set_dont_use $::dont_use_cells
+    optimization_settings
 }
 
 # Read or read again both modes' constraints, functional mode last in force
@@ -24,6 +27,35 @@ proc read_modes {clock_tree_built} {
     set ::clock_tree_built $clock_tree_built
     read_sdc -mode func $::func_sdc
     read_sdc -mode shift $::shift_sdc
+}
+
+# Run a repair with some library cells barred, then free them again
+proc with_cells_barred {patterns script} {
+    set barred [get_lib_cells -quiet [lmap pattern $patterns {string cat */ $pattern}]]
+    if {[llength $barred] > 0} {
+        set_dont_use $barred
+    }
+    uplevel 1 $script
+    if {[llength $barred] > 0} {
+        unset_dont_use $barred
+    }
+    set_dont_use $::dont_use_cells
+}
+
+# Repair hold with delay cells alone, so that a pin that needs much delay
+# gets one cell and not a chain of small buffers
+proc repair_hold {} {
+    with_cells_barred $::hold_barred_cells {
+        repair_timing -hold -hold_margin $::hold_margin
+    }
+}
+
+# Repair slew, capacitance and fanout with buffers alone. An inverter pair
+# costs two cells where one buffer serves.
+proc repair_nets {args} {
+    with_cells_barred $::tree_barred_cells {
+        repair_design {*}$args
+    }
 }
 
 # Take the SRAM inputs' hold margin on top of the clock's

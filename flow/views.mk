@@ -152,18 +152,18 @@ views-check-selftest:
 	done < tests/cases/views/bad.expect; \
 	test $$missing -eq 0
 
-# Hold the views to release 1.4's, whose checksums are kept in
-# tests/cases/views. The chip keeps the abstract and the pin list. The
-# abstract's antenna properties follow the block's own routes to its
-# pins, so they are compared apart from its shapes.
-VIEWS_RELEASE := tests/cases/views/release_1_4.sha256
-VIEWS_RELEASE_NAME := 1.4
-VIEWS_CHANGED ?=
+# Hold the views to release 1.5's, whose checksums are kept in
+# tests/cases/views. The chip keeps the abstract's shapes and the pin
+# list. The abstract's antenna properties follow the block's own routes to
+# its pins, which a full-mask release routes again, so they may change.
+VIEWS_RELEASE := tests/cases/views/release_1_5.sha256
+VIEWS_RELEASE_NAME := 1.5
+VIEWS_CHANGED ?= rfi_slice.lef
 VIEWS_COMPARE_DIR := $(BUILD)/views_compare
-views_compare = scripts/views_compare.sh $(1) $(2) $(VIEWS_RELEASE_NAME) $(3) $(VIEWS_CHANGED)
+views_compare = scripts/views_compare.sh $(1) $(2) $(VIEWS_RELEASE_NAME) $(3) $(4)
 
 views-compare:
-	@$(call views_compare,$(VIEWS_DIR),$(VIEWS_RELEASE),signoff/pending)
+	@$(call views_compare,$(VIEWS_DIR),$(VIEWS_RELEASE),signoff/pending,$(VIEWS_CHANGED))
 
 # Run the comparison on copies: equal, a changed shape, a changed antenna
 # property with and without its pending row, and a missing pin list
@@ -184,7 +184,7 @@ views-compare-selftest:
 	@echo "views-compare: bad input, an antenna property of $(VIEWS_COMPARE_DIR)/rfi_slice.lef changed"
 	@if $(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256,$(VIEWS_COMPARE_DIR)/none) \
 		> $(VIEWS_COMPARE_DIR)/antenna.log 2>&1; then echo "  FAIL views-compare passed a changed antenna property"; exit 1; fi
-	@grep -qx "views-compare: FAIL rfi_slice.lef differs from release 1.4's" $(VIEWS_COMPARE_DIR)/antenna.log \
+	@grep -qx "views-compare: FAIL rfi_slice.lef differs from release 1.5's" $(VIEWS_COMPARE_DIR)/antenna.log \
 		&& echo "  PASS changed antenna property reported" || { cat $(VIEWS_COMPARE_DIR)/antenna.log; exit 1; }
 	@$(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256,$(VIEWS_COMPARE_DIR)/pending) \
 		> $(VIEWS_COMPARE_DIR)/listed.log 2>&1 && grep -q "OPEN rfi_slice.lef differs" $(VIEWS_COMPARE_DIR)/listed.log \
@@ -193,8 +193,8 @@ views-compare-selftest:
 	@echo "views-compare: bad input, byte 100 of $(VIEWS_COMPARE_DIR)/rfi_slice.lef changed"
 	@if $(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256,$(VIEWS_COMPARE_DIR)/pending) \
 		> $(VIEWS_COMPARE_DIR)/changed.log 2>&1; then echo "  FAIL views-compare passed a changed abstract"; exit 1; fi
-	@grep -qx "views-compare: FAIL rfi_slice.lef without its antenna properties differs from release 1.4's" $(VIEWS_COMPARE_DIR)/changed.log \
-		&& grep -qx "views-compare: rfi_slice_pins.csv equals release 1.4's" $(VIEWS_COMPARE_DIR)/changed.log \
+	@grep -qx "views-compare: FAIL rfi_slice.lef without its antenna properties differs from release 1.5's" $(VIEWS_COMPARE_DIR)/changed.log \
+		&& grep -qx "views-compare: rfi_slice_pins.csv equals release 1.5's" $(VIEWS_COMPARE_DIR)/changed.log \
 		&& echo "  PASS changed shape reported" || { cat $(VIEWS_COMPARE_DIR)/changed.log; echo "  FAIL changed shape not reported"; exit 1; }
 	@rm $(VIEWS_COMPARE_DIR)/rfi_slice_pins.csv
 	@echo "views-compare: bad input, $(VIEWS_COMPARE_DIR)/rfi_slice_pins.csv removed"

@@ -63,7 +63,7 @@ say "step logs: [dict size $step_of] added cells in [llength $log_files] files"
 read_def $def_file
 set block [ord::get_db_block]
 
-set repair_stems {input output fanout load_slew max_cap max_length rebuffer split}
+set repair_stems {input output fanout load_slew max_cap max_length rebuffer split scan_enable_}
 proc is_repair {inst} {
     return [expr {[name_stem [$inst getName]] in $::repair_stems}]
 }
@@ -159,7 +159,9 @@ proc tree_loads {root_net} {
 
 # Give each repair cell one cause: the port buffer itself, the tree of
 # scan_en or of a reset, timing repair, the least buffers that the fanout
-# limit needs on its tree, or slew and capacitance beyond that
+# limit needs on its tree, or slew and capacitance beyond that. Timing-
+# driven placement buffers every net for timing as well as for the limits,
+# so its cells beyond a tree's floor count as timing repair.
 set causes {ports scan_en resets fanout_limit slew_and_cap timing}
 foreach cause $causes {
     set by_cause($cause) 0
@@ -191,6 +193,8 @@ dict for {root_name members} $trees {
         } elseif {$design_cells < $floor} {
             incr by_cause(fanout_limit)
             incr design_cells
+        } elseif {$step eq "timed_placement"} {
+            incr by_cause(timing)
         } else {
             incr by_cause(slew_and_cap)
             incr design_cells
