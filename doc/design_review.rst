@@ -27,6 +27,11 @@ and the eco2 configuration that rows E2-1 to E2-10 name stand in the
 commit of release 1.5, 1c53d18. From release 1.6 ``FREEZE_ALL`` is in the
 base RTL, and the bench run ``floor+freeze_all`` of row E2-6 is a run of
 the base bench.
+Rows BR-1 to BR-8 come from the review of the back-end cells and power
+plan of release 1.6 (the specification's plan of that name), by a reader
+who had only the requirements, the specification's floorplan and clock
+tree sections and the plan, before the layout that is signed off was
+built.
 
 ============ ======== ================================================ ================================================ ================================================
 Case         Severity Failing case                                     Fix                                              Covered by
@@ -234,6 +239,41 @@ E2-10        low      The spare section's hold figures for a used      The ECO m
                       flip-flop (0.089 ns clock to output) are below   0.219 ns into ``SCD`` at the fast corner, and
                       the fast corner's Liberty (0.118 ns or more).    the same clock arrival as the seven other
                                                                        registers of its leaf.
+BR-1         medium   The floorplan budgets skew as the SRAM lead plus The lead stays at 0.2 ns, so the budget of 0.2   ``make clock-report`` (spread and each SRAM's
+                      the registers' spread, 0.2 + 0.4 ns. A lead of   ns of lead and 0.4 ns of spread holds. The       lead) and sign-off's clock check, run r26.
+                      0.25 ns, as the plan first proposed, leaves 0.35 trials at 0.25 and 0.3 ns stand in the plan as
+                      ns for a spread that the smaller sg13g2_buf_2    weighed and not taken.
+                      leaves widen by about 0.05 ns, and the plan set
+                      no limit on the spread.
+BR-2         medium   With a register at the pin one                   The plan gives one delay cell a pin as the floor ``make repair-causes`` (cells per pin by class),
+                      sg13g2_dlygate4sd3_1 covers an A_DIN window at   and the trials' count as the expected figure.    run r26.
+                      any lead from 0.2 to 0.35 ns, so a lead gains    Pins whose register stands away from the SRAM
+                      few cells, and the count the plan first expected take two cells.
+                      did not follow from one cell a pin over the 426
+                      pins that need one.
+BR-3         medium   One clock gate per SRAM: if it also clocks the   None needed. Each SRAM's gate drives A_CLK       Sign-off's electrical and clock checks, and the
+                      write-data registers, a lead taken before it     alone, so the lead moves the macro and not its   lead of each SRAM in ``make clock-report``, run
+                      moves them too and gains nothing at A_DIN, and   write registers, and the gate's load is one pin. r26.
+                      the gate is an X1 cell whose slew grows with its
+                      load.
+BR-4         medium   The plan's sums did not close: the design's own  Figures taken again from ``make census``, ``make The plan against the reports of run r25; the
+                      cells were given as 40,118 against 41,030, the   repair-causes`` and ``make power-classes`` of    power-class check fails when the classes do not
+                      power table left out the tie cells, and the      run r25, with the tie cells, the hold cells at   add up to the sign-off figure (self-test in CI).
+                      timing repair and hold lines did not add up.     output ports and the split of timing repair.
+BR-5         low      By the Liberty's energies sg13g2_buf_2 leaves    The tree takes sg13g2_buf_2 to sg13g2_buf_8 at   ``make power-classes`` on the sign-off run, run
+                      under release 1.5's upper tree save about 0.25   every level, with sg13g2_buf_2 leaves. Its clock r26.
+                      mW, not the 1.8 mW that the plan expected.       power was measured at 8.4 mW against 10.2 mW
+                                                                       (trial O), and the plan says so.
+BR-6         low      A used spare flip-flop's hold changes with the   No change: the tolerance is about 0.21 ns        The timing of used spares in any later ECO and
+                      new tree, and the spare section's 0.089 ns clock against a leaf spread of about 0.05 ns, and a    its sign-off hold.
+                      to output is below the Liberty's fast-corner     metal-only ECO measures the used flop's hold, as
+                      0.118 ns.                                        release 1.5 did (row E2-10).
+BR-7         low      The SRAM's fast Liberty is at -55 C while the    None needed: the slow corner binds the SRAM's    Sign-off hold at both corners.
+                      cells' is at -40 C.                              hold (1.05 ns against 0.41 ns).
+BR-8         low      Delay cells alone make hold steps coarse: a      No change: the routed stage repairs hold first   Sign-off setup in every mode and corner, run
+                      sg13g2_dlygate4sd1_1 costs 0.28 ns of setup for  and setup last, and repeats until setup keeps    r26.
+                      0.13 ns of fast-corner hold, which can take a    0.2 ns.
+                      path under the 0.2 ns setup margin.
 ============ ======== ================================================ ================================================ ================================================
 
 Changes after the review

@@ -278,6 +278,162 @@ Back end                    7,900     About 5,000 buffers are the minimum that t
 Total                       49,000
 =========================== ========= ==============================================================
 
+Back-end cells and power plan for release 1.6
+---------------------------------------------
+
+Release 1.6 keeps the RTL, constraints, clocks, outline and pins of
+release 1.5, with ``FREEZE_ALL`` in the base, and recovers cells and
+power in the back end alone. You can measure each class on any routed
+layout with ``make census``, ``make repair-causes`` and ``make
+power-classes`` (the last after a sign-off run). The flow logs the cells
+that each repair step adds (``build/flow/reports/*_new_cells.txt``), so
+that every repair buffer gets one cause and every hold cell the pin that
+it delays.
+
+Measured on release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The base layout of release 1.5 (run r23, rebuilt in run r25 with a DEF
+equal to r23's) has 41,030 cells of the design's own: 33,419 logic cells
+(1,104 of them synthesis buffers), 6,671 flip-flops, 852 tie cells, 87
+clock gates and one lockup latch. The back end adds 9,275: 6,547 repair
+buffers, 1,519 hold cells and 1,209 clock tree cells, which gives 50,305
+placed cells without the 924 spares.
+
+Power at the workload is the sign-off run's figure on the ``workload``
+bench run at the typical corner, split by class:
+
+=================================== ======= ========= =========== ========
+Class                               Cells   Internal  Switching   Total
+=================================== ======= ========= =========== ========
+Flip-flops and the lockup latch     6,672   27.12     3.74        30.86
+Clock tree buffers                  1,209   4.79      5.41        10.20
+Logic                               33,419  3.21      6.53        9.75
+Repair buffers                      6,547   0.64      3.93        4.57
+SRAM macros                         8       3.49      0.04        3.53
+Spare cells                         924     0.49      0.00        0.49
+Hold cells                          1,519   0.27      0.20        0.47
+Clock gates                         87      0.26      0.03        0.29
+Tie cells                           852     0.00      0.00        0.00
+All                                 51,237  40.26     19.87       60.15
+=================================== ======= ========= =========== ========
+
+Power is in mW, and leakage, 0.012 mW in all, is in the totals. The
+flip-flops' share is the internal power of their clock pins, which the
+RTL's clock gates set. The clock tree's switching power is mostly that
+of the registers' clock pins. Its internal power is that of its buffers,
+777 ``sg13g2_buf_4``, 380 ``sg13g2_buf_8`` and 50 ``sg13g2_buf_16``, and
+it is the largest share that the back end can change.
+
+Each repair buffer has one cause:
+
+========================= ====== ==================================================
+Cause                     Cells  What sets it
+========================= ====== ==================================================
+Ports                     481    One buffer on each port, which sign-off wants
+``scan_en``               1,207  6,835 loads, whose fanout floor is 976
+Resets                    354    The core reset's 1,942 loads (floor 277) and the
+                                 fabric reset's
+Fanout limit of 8         1,391  The floor of each data net's tree
+Slew and capacitance      194    Long nets, such as the SRAM addresses, beyond the
+                                 floor
+Timing repair             2,920  Setup repair (1,379) and the buffers that
+                                 timing-driven placement put on nets beyond their
+                                 floors (1,541 of its 4,035)
+========================= ====== ==================================================
+
+A tree of n loads needs at least (n - 8) / 7 buffers, rounded up, under
+the fanout limit of 8. The hold cells by the pin that they delay: 838 on
+SRAM ``A_DIN`` (426 pins, up to five cells a pin), 51 on the other SRAM
+inputs, 427 on register ``D`` pins, most of them behind the input ports,
+104 on scan inputs, 72 in front of output ports and 31 in front of
+buffers and inverters. 935 of them are ``sg13g2_buf_1``, which hold
+repair strung in chains.
+
+Changes
+~~~~~~~
+
+Each change below is made in the flow, the floorplan scripts or the
+clock tree. Each was judged on trial layouts of the 1.6 base (run r25)
+before the layout that is signed off was built, and the expected
+figures are those of the last trial.
+
+=============================== ============================================= ========================== ===============================
+Class                           Change                                        Floor                      Expected
+=============================== ============================================= ========================== ===============================
+Hold on SRAM inputs             Hold repair takes delay cells alone           One delay cell a pin       About 550 on ``A_DIN``, from
+                                (``sg13g2_dlygate4sd1_1`` to ``sd3_1``), no                              838
+                                chains of ``sg13g2_buf_1``. The SRAM clocks
+                                stay 0.2 ns ahead of the registers' mean.
+Hold on register and scan       Delay cells alone, as above. Chains keep      None: the ports' zero      About 600, from 681
+inputs and ports                their placement order.                        minimum delays and the
+                                                                              leaves' spread set it
+``scan_en`` tree                Built by the flow from the loads' places at   976                        978, from 1,207
+                                the floor, 8 loads a buffer, cells sized by
+                                the span of their loads, and held from later
+                                repairs.
+Long nets and timing repair     Timing-driven placement weights nets but      The fanout floor of each   Timing repair about 1,750, from
+                                keeps none of its buffers. Net repair uses    data net                   2,920
+                                buffers, not inverter pairs. Setup repair
+                                sizes and buffers without copying gates or
+                                building logic anew, and gives slack beyond
+                                its margin back for area. The clock tree
+                                stage repairs to 0.1 ns, since the global
+                                routes read better than its estimates.
+Over-sized cells                After setup repair on the global routes,      The setup margin           About 1,000 cells sized down
+                                cells with slack are sized down to the
+                                0.2 ns margin.
+Clock tree                      Leaf buffers are ``sg13g2_buf_2``, and the    One leaf buffer for 8      About 1,770 cells, from 1,209,
+                                tree takes ``sg13g2_buf_2`` to                sinks                      and clock tree power about 8.4
+                                ``sg13g2_buf_8``, without ``sg13g2_buf_16``.                             mW, from 10.2
+Closure on the routed layout    The routed stage repairs hold first and       Setup 0.2 ns, hold 0       One or two rounds
+                                setup last, to 0.3 ns, and repeats the round
+                                until setup keeps 0.2 ns and hold is met on
+                                the extracted wires, at most three times.
+=============================== ============================================= ========================== ===============================
+
+Expected totals against release 1.5's base, from the last trial (F1 of
+run r25):
+
+========================================= ============ ============ =============
+Figure                                    Release 1.5  Expected     Target
+========================================= ============ ============ =============
+Hold cells                                1,519        1,145        1,000 or less
+Repair buffers                            6,547        5,625        5,500 or less
+Clock tree cells                          1,209        1,766
+Placed cells without spares               50,305       50,237       48,800 or less
+Power at the workload (mW)                60.15        58.11        58.3 or less
+========================================= ============ ============ =============
+
+The smaller leaf buffers are the one change that moves power much. A
+``sg13g2_buf_2`` takes about half the internal energy of a
+``sg13g2_buf_4`` for each edge, and the registers' clock pins see a
+slower edge, which the library prices only a little higher. They cost
+cells, because a smaller buffer drives a shorter wire, so the tree has
+about 560 cells more. The placed-cell target is not in reach of the back
+end alone. The design's own cells are 41,030, and the floors of the
+ports, ``scan_en``, reset and data trees add about 2,400 more. The clock
+tree and one hold cell for each pin that needs one add about 2,700.
+That leaves about 2,700 cells for timing repair and long nets, against
+the 3,100 that the trials needed.
+
+Weighed and not taken:
+
+* SRAM clocks 0.25 or 0.3 ns ahead of the mean: 60 to 120 hold cells
+  fewer than at 0.2 ns, but the skew over all sinks rose to 0.549 ns at
+  0.3 ns (trial M), and the budget of 0.2 ns of lead and 0.4 ns of
+  spread no longer holds (design review BR-1).
+* Timing-driven placement's own buffers, with setup repair limited to
+  the failing paths: setup after the tree missed by up to 1.2 ns, and
+  the routed layout by 0.1 to 0.2 ns (trials D, E, J, K and Q).
+* ``sg13g2_buf_2`` leaves under a tree of ``sg13g2_buf_4`` to
+  ``sg13g2_buf_16``: about 210 clock cells fewer, but 0.5 mW more
+  (trial T).
+* A core reset tree built like the ``scan_en`` tree: 88 reset buffers
+  fewer, but 58.4 mW, over the target (trial F2).
+* No hold repair before global routing: 25 hold cells fewer, and hold
+  missed by 0.54 ns until then (trial U).
+
 Number formats
 --------------
 
@@ -940,6 +1096,9 @@ r12). The hold cells on ``A_DIN`` make up the SRAM's hold window of
 placement of the write-data registers can give. The ``scan_en`` tree
 is set by 6,638 scan flip-flops and the fanout limit of 8, which needs
 at least 830 leaf buffers, and the shorter core does not change it.
+From release 1.6 the flow builds the ``scan_en`` tree itself at that
+floor, and hold repair takes delay cells alone (see Back-end cells and
+power plan for release 1.6).
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~

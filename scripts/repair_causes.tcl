@@ -260,6 +260,9 @@ foreach inst [$block getInsts] {
         foreach kind [lsort -unique [lmap iterm $loads {pin_kind $iterm}]] {
             dict incr by_end $kind
         }
+        if {[llength [$output_net getBTerms]] > 0} {
+            dict incr by_end "output port"
+        }
         foreach iterm $loads {
             dict incr chains_by_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
