@@ -105,3 +105,16 @@ power-classes-selftest:
 		else echo "  FAIL power-classes did not report '$$text'"; missing=$$((missing + 1)); fi; \
 	done < tests/cases/power_classes/bad.expect; \
 	test $$missing -eq 0
+
+# The placed layout with an empty step log: no repair cell has a cause
+.PHONY: repair-causes-selftest
+repair-causes-selftest: $(FLOW_BUILD)/place.def
+	@mkdir -p $(CHECK_DIR)
+	@: > $(CHECK_DIR)/causes_empty_log.txt
+	@echo "repair-causes: bad input, $(FLOW_BUILD)/place.def with an empty step log"
+	@if CAUSES_DEF=$(FLOW_BUILD)/place.def CAUSES_REPORT=$(CHECK_DIR)/causes_bad.rpt CAUSES_LOGS=$(CHECK_DIR)/causes_empty_log.txt \
+		$(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) scripts/repair_causes.tcl > $(CHECK_DIR)/causes_bad.log 2>&1; then \
+		echo "  FAIL repair-causes passed a bad input"; exit 1; fi; \
+	grep -q "FAIL .* repair cells that no step log names" $(CHECK_DIR)/causes_bad.log \
+		&& echo "  PASS repair-causes reported repair cells that no step log names" \
+		|| { tail -5 $(CHECK_DIR)/causes_bad.log; echo "  FAIL repair-causes did not report the unlogged cells"; exit 1; }
