@@ -8,20 +8,58 @@ its supply pins on TopMetal1. This page tells you what the chip must
 provide around a slice, which views you place, route, time and test it
 with, and what the block leaves to you.
 
-Release 1.5 is release 1.4 with one register bit added by a metal-only
-ECO: the cells, their places, the pins and the abstract are those of
-release 1.4, and six spare cells are connected in Metal1 to Metal4. The
-sections below describe release 1.4 and hold for 1.5 unless the next
-section says otherwise. Their figures come from run r20, the sign-off of
-release 1.4 (commit be8b8d6), unless they name another source, and
-figures given with a ``make`` target were measured by that target on the
-r20 layout. Release 1.4 is a new layout of the block on the die,
-floorplan and pins of releases 1.2 and 1.3. Its RTL holds the
-``FLOORED`` counter that 1.3 added by an ECO, and the layout carries a
-field of spare cells.
+Release 1.6 is a new layout of the block on the die, floorplan, pins
+and pin order of releases 1.2 to 1.5. Its RTL holds ``CONTROL[9]``
+``FREEZE_ALL``, which release 1.5 added by a metal-only ECO, and its back
+end has fewer cells and takes less power. The next section gives what changes
+for you from release 1.5, with the figures of run r26, the sign-off of
+release 1.6 (commit dbb0e20). The sections from Pins on hold for
+release 1.6, but their figures come from run r20, the sign-off of the
+release 1.4 layout, unless they name another source: where the next
+section gives a figure of 1.6, take that one.
 
-Changes from release 1.4
+Changes from release 1.5
 ------------------------
+
+For software nothing changes from release 1.5. ``CONTROL[9]``
+``FREEZE_ALL`` is now a register of the block's RTL, with the function
+and timing that release 1.5 gave it. The interface description now also
+says which ``k`` an update in flight uses when one ``CONTROL`` write
+changes ``k``, and how software avoids an update that mixes two values
+of ``k``: set ``FREEZE_ALL``, wait 56 ``clk`` cycles, and write the new
+``k`` (the interface description, Registers).
+
+For the chip, release 1.6 is a full-mask release: every cell is placed
+and every net routed again, so every mask of the block changes. The
+block's place, outline, pins, pin order, supply straps and reserved
+tracks do not. Take every view from ``build/flow/views`` again:
+
+* the abstract. Its pins, shapes and obstructions equal release 1.5's
+  and the pin list is 1.5's byte for byte (``make views-compare``). The
+  antenna properties of 448 of its 484 pins changed with the new routes
+  to them. The largest area ratio is now 118.5 (``beam_chan[5]``),
+  against 180.2 (``beamlet_in[20]``) in release 1.5, and the largest
+  partial metal area 50.1 um2 (``scan_en``), against 19.7 um2
+  (``hclk``). Run the chip's antenna check at the block's pins again;
+* the netlists and the GDS;
+* the timing models, SPEF and constraints of each corner and mode. The
+  clock tree now ends on ``sg13g2_buf_2`` leaves, and the mean clock
+  arrival at the registers is 1.90 ns at the slow corner, against
+  about 1.7 ns in release 1.5, so time the chip again against the new
+  models;
+* the scan patterns. The eight chains are ordered again by placement and
+  hold the spare flip-flops of the new field, and ``scan_en`` has a tree
+  of its own at the fanout floor (978 buffers);
+* the power and drop budget. The block takes 58.1 mW at the workload,
+  against 60.1 mW, with a static drop of 0.31% and 45% of the kit's
+  current density limit.
+
+The spare field is laid again on the new placement to the same plan: 77
+groups of the same 12 cells and names, every point of the standard-cell
+area within 140 um of a group (section Spare cells).
+
+Changes from release 1.4 (release 1.5)
+--------------------------------------
 
 For software, ``CONTROL`` (0x010) gains bit 9, ``FREEZE_ALL``. It is
 read and written, resets to 0 with the core reset and keeps its value
@@ -36,11 +74,11 @@ cases where requests meet.
 
 For the chip, the block's place, pins, abstract and pin list are those
 of release 1.4 byte for byte, antenna properties included (``make
-eco2-views-compare``). The GDS changes in ``Metal1`` to ``Metal4`` and
+eco2-views-compare`` at commit 1c53d18). The GDS changes in ``Metal1`` to ``Metal4`` and
 ``Via1`` to ``Via3`` only: ``Via4``, ``Metal5``, ``TopVia1``,
 ``TopMetal1``, ``TopVia2``, ``TopMetal2`` and every base layer keep
-their masks, as the sign-off's frozen check shows. Take these views from
-``build/eco2/flow/views`` again:
+their masks, as the sign-off's frozen check shows. Its views, built from the ECO's
+database, changed in these:
 
 * the netlists, in which six spare cells now drive logic, and the GDS;
 * the SPEF of each corner, for the 17 changed nets and their
