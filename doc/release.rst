@@ -1,6 +1,68 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 of ``rfi_slice`` is commit 8de2e79. It takes ``CONTROL[9]``
+``FREEZE_ALL``, which release 1.5 added by a metal-only ECO, into the RTL
+with its bench, model and cases, and lays the block out again on the
+outline, floorplan, pins and pin order of release 1.5 with fewer
+back-end cells and less power. The function, registers, constraints and
+clocks are those of release 1.5. The ``rfi_slice_eco2`` configuration and
+the ECO's patches are retired, and release 1.5 still builds from commit
+1c53d18.
+
+The verification gains what release 1.5 listed as missing: the
+interface description says which ``k`` an update in flight uses when
+one ``CONTROL`` write changes ``k`` and ``FREEZE_ALL`` together, the
+``freeze_k`` case tests it, the four-state check writes ``CONTROL[9]``,
+and a read-back bench kills the read-enable mutant directly. The 13 hand
+mutants of the ECO's lines and two of the ``k`` rule fail the base bench
+(``make hand-mutants``).
+
+The back end was measured first (run r25) and the specification's
+back-end plan was reviewed (rows BR-1 to BR-8). Hold repair takes delay
+cells alone, ``scan_en`` has a tree of its own at the fanout floor,
+placement keeps none of the buffers that it tries, repairs use buffers
+and sizing without inverter pairs, copied gates or rebuilt logic, cells
+with slack are sized down, the clock tree ends on ``sg13g2_buf_2``
+leaves, and the routed stage repairs in rounds. Against release 1.5's
+base layout (run r23):
+
+=================================== ============ ============ ===============
+Figure                              1.5 (r23)    1.6 (r26)    Target
+=================================== ============ ============ ===============
+Power at the workload               60.1 mW      58.1 mW      58.3 mW or less
+Hold cells                          1,519        1,145        1,000 or less
+Repair buffers                      6,547        5,625        5,500 or less
+Clock tree cells                    1,209        1,766
+Placed cells without spares         50,305       50,237       48,800 or less
+Placed cells with spares            51,229       51,161
+Cell area (um2)                     856,194      850,643
+Setup, worst mode and corner        +0.471 ns    +0.245 ns    +0.2 ns or more
+Hold, worst mode and corner         +0.078 ns    +0.112 ns    0 or more
+Clock skew, all sinks               0.332 ns     0.427 ns     0.6 ns or less
+Insertion delay                     1.758 ns     2.079 ns     2.7 ns or less
+Static IR drop                      0.32%        0.31%        3% or less
+Current density, share of the limit 53%          45%          100% or less
+Wirelength                          3.99 m       4.07 m
+=================================== ============ ============ ===============
+
+A clean checkout of commit dbb0e20 gave SIGNOFF PASS with every own
+check and the views (run r26), and the release run on 8de2e79 gave
+SIGNOFF PASS with every figure of the record (run r27). Later commits
+change documents and records only. Power and setup meet the release's
+targets. The hold cells, repair buffers and placed cells without spares
+miss theirs and stand in ``signoff/pending`` with their figures and what limits
+them, as does ``placed_cells`` against the requirement's 33,000. The
+abstract's pins, shapes and obstructions and the pin list equal release
+1.5's, and the antenna properties of the pins follow the new routes
+(the integration notes, Changes from release 1.5). The release
+mutants with the locked bench alone stay 28 of 30, the survivors of 1.4
+and 1.5. Release 1.5 still builds from commit 1c53d18. The own checks
+and views were run in run r26 and not again in the release run.
+
 Release 1.5
 -----------
 

@@ -1380,6 +1380,14 @@ beyond pin access, a skew of 0.384 ns and an insertion delay of 1.707
 ns over all sinks, and SRAM clocks 0.146 to 0.268 ns ahead of the
 registers' mean (run r12).
 
+From release 1.6 the leaf buffers are ``sg13g2_buf_2`` and the tree is
+built of ``sg13g2_buf_2`` to ``sg13g2_buf_8`` (Back-end cells and power
+plan for release 1.6). On the 1.6 layout that is 1,766 cells and 457
+trunk nets, with no trunk wire on Metal1 to Metal3 beyond pin access, a
+registers' spread of 0.341 ns, a skew of 0.427 ns and an insertion delay
+of 2.079 ns over all sinks, and SRAM clocks 0.160 to 0.273 ns ahead of
+the registers' mean (run r26).
+
 Clock gates, all ``clock_gate`` wrappers with ``scan_en`` as their test
 enable, stand in front of each lane pair's product stages, each lane's
 operand registers, each SRAM macro and its pin registers, and every bank
