@@ -1,7 +1,11 @@
 # Functional mode constraints
 
 # Core clock
-create_clock -name clk -period 7.272 [get_ports clk]
+# The period is the speed grade's, which the sign-off configuration or the
+# flow passes in as CORE_PERIOD. Every bound below that follows from it
+# takes the same value.
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -70,14 +74,14 @@ set_output_delay {*}$fabric_clock -min 0.0 $ahb_outputs
 # rst_n is asserted without a clock and reaches only the reset synchronizer
 # in this mode. Bound its wire to one clk period and leave out hold, which
 # has no launching edge.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan outputs
 # scan_out shows the last flip-flop of each chain and has no receiver in
 # this mode, and a chain may end in either clock domain. Bound its wire like
 # an asynchronous pin and leave its hold to the shift mode.
-set_max_delay 7.272 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # Bridge crossings from hclk to clk
@@ -85,7 +89,7 @@ set_false_path -hold -to [get_ports scan_out*]
 # only after that synchronizer has passed the request. Bound both to one clk
 # period so that the held bits settle before the request is seen.
 set fabric_launch [get_cells {u_ahb_bridge.request* u_ahb_bridge.held_*}]
-set_max_delay 7.272 -ignore_clock_latency -from $fabric_launch -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $fabric_launch -to [get_clocks clk]
 set_false_path -hold -from $fabric_launch -to [get_clocks clk]
 
 # Bridge crossings from clk to hclk
@@ -94,7 +98,7 @@ set_false_path -hold -from $fabric_launch -to [get_clocks clk]
 # acknowledge has passed u_acknowledge_sync. The same one-period bound holds.
 set core_launch [get_cells {u_ahb_bridge.acknowledge* u_ahb_bridge.core_ready_flag* u_ahb_bridge.core_alive*
     u_ahb_bridge.result_*}]
-set_max_delay 7.272 -ignore_clock_latency -from $core_launch -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from $core_launch -to [get_clocks hclk]
 set_false_path -hold -from $core_launch -to [get_clocks hclk]
 
 # Scan lockup latches
@@ -102,6 +106,6 @@ set_false_path -hold -from $core_launch -to [get_clocks hclk]
 # check SCD whatever scan_en is, so this hop is bounded like a crossing.
 set lockup_latches [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" *]
 if {[llength $lockup_latches]} {
-    set_max_delay 7.272 -ignore_clock_latency -from $lockup_latches -to [get_clocks clk]
+    set_max_delay $core_period -ignore_clock_latency -from $lockup_latches -to [get_clocks clk]
     set_false_path -hold -from $lockup_latches -to [get_clocks clk]
 }

@@ -67,17 +67,20 @@ set_input_delay {*}$fabric_clock -min 0.0 $ahb_inputs
 set_output_delay {*}$fabric_clock -max 9.0 $ahb_outputs
 set_output_delay {*}$fabric_clock -min 0.0 $ahb_outputs
 
+# Functional core period of the speed grade, for the bridge bounds
+set core_period $::env(CORE_PERIOD)
+
 # Bridge crossings from hclk to clk
 # These paths end on functional D pins, which shift does not select, and
 # the two clocks are asynchronous in use. Keep the functional bound and
 # leave out hold, which the two trees' different latencies would break.
 set fabric_launch [get_cells {u_ahb_bridge.request* u_ahb_bridge.held_*}]
-set_max_delay 7.272 -ignore_clock_latency -from $fabric_launch -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $fabric_launch -to [get_clocks clk]
 set_false_path -hold -from $fabric_launch -to [get_clocks clk]
 
 # Bridge crossings from clk to hclk
 # As above, for the acknowledge, the two flags and the held result.
 set core_launch [get_cells {u_ahb_bridge.acknowledge* u_ahb_bridge.core_ready_flag* u_ahb_bridge.core_alive*
     u_ahb_bridge.result_*}]
-set_max_delay 7.272 -ignore_clock_latency -from $core_launch -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from $core_launch -to [get_clocks hclk]
 set_false_path -hold -from $core_launch -to [get_clocks hclk]

@@ -9,6 +9,15 @@ FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 SDC_HELPER_DIR := /opt/signoff
 
+# The layout is closed at the fastest speed grade, and each grade's
+# sign-off configuration gives the core period to the constraints
+FLOW_CONFIG := signoff/rfi_slice_150.toml
+grade_period = $(shell sed -n 's/^vars = { CORE_PERIOD = "\([0-9.]*\)" }$$/\1/p' $(1) | sort -u)
+CORE_PERIOD := $(call grade_period,$(FLOW_CONFIG))
+ifneq ($(words $(CORE_PERIOD)),1)
+$(error $(FLOW_CONFIG) gives no single core period)
+endif
+
 # Kit views, read where they are installed
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -28,7 +37,7 @@ EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 CORNER_VIEWS := $(KIT_VIEWS) $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 
-export FLOW_BUILD FLOW_THREADS DESIGN_TOP LANES RTL_FILES FUNC_SDC SHIFT_SDC SDC_HELPER_DIR
+export FLOW_BUILD FLOW_THREADS DESIGN_TOP LANES RTL_FILES FUNC_SDC SHIFT_SDC SDC_HELPER_DIR CORE_PERIOD
 export TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW CELL_LIB_FAST SRAM_LIB_FAST WIRE_RC_FILE EXTRACTION_RULES
 
 PICTURE_WIDTH := 1600
@@ -64,7 +73,7 @@ $(FLOW_BUILD)/stamps/rules.sum: FORCE
 	$(call input_stamp,flow/rules.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEF))
 
 $(FLOW_BUILD)/stamps/synth.sum: FORCE
-	$(call input_stamp,$(RTL_FILES) $(wildcard rtl/*.vh) $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl $(KIT_VIEWS),$(LANES))
+	$(call input_stamp,$(RTL_FILES) $(wildcard rtl/*.vh) $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl $(KIT_VIEWS),$(LANES) $(CORE_PERIOD))
 
 $(FLOW_BUILD)/stamps/floorplan.sum: FORCE
 	$(call input_stamp,flow/floorplan.tcl flow/settings.tcl flow/pins.csv $(KIT_VIEWS))
@@ -76,22 +85,22 @@ $(FLOW_BUILD)/stamps/pdn.sum: FORCE
 	$(call input_stamp,flow/pdn.tcl flow/settings.tcl)
 
 $(FLOW_BUILD)/stamps/place.sum: FORCE
-	$(call input_stamp,flow/place.tcl flow/cell_log.tcl flow/timing.tcl $(PNR_HOOKS) flow/spares.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/load_trees.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS))
+	$(call input_stamp,flow/place.tcl flow/cell_log.tcl flow/timing.tcl $(PNR_HOOKS) flow/spares.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/load_trees.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS),$(CORE_PERIOD))
 
 $(FLOW_BUILD)/stamps/cts.sum: FORCE
-	$(call input_stamp,flow/cts.tcl flow/cell_log.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
+	$(call input_stamp,flow/cts.tcl flow/cell_log.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS),$(CORE_PERIOD))
 
 $(FLOW_BUILD)/stamps/grt.sum: FORCE
-	$(call input_stamp,flow/grt.tcl flow/cell_log.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
+	$(call input_stamp,flow/grt.tcl flow/cell_log.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS),$(CORE_PERIOD))
 
 $(FLOW_BUILD)/stamps/route.sum: FORCE
-	$(call input_stamp,flow/route.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS))
+	$(call input_stamp,flow/route.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS),$(CORE_PERIOD))
 
 $(FLOW_BUILD)/stamps/finish.sum: FORCE
-	$(call input_stamp,flow/finish.tcl flow/timing.tcl $(SHIFT_SDC) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS))
+	$(call input_stamp,flow/finish.tcl flow/timing.tcl $(SHIFT_SDC) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS),$(CORE_PERIOD))
 
 $(FLOW_BUILD)/stamps/eco.sum: FORCE
-	$(call input_stamp,flow/eco.tcl flow/cell_log.tcl flow/timing.tcl flow/clock_trunks.tcl $(PNR_HOOKS) $(SHIFT_SDC) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS) scripts/rules_report.py)
+	$(call input_stamp,flow/eco.tcl flow/cell_log.tcl flow/timing.tcl flow/clock_trunks.tcl $(PNR_HOOKS) $(SHIFT_SDC) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS) scripts/rules_report.py,$(CORE_PERIOD))
 
 # Stages, each from the last one's database
 $(FLOW_BUILD)/rules/rules.tcl: $(FLOW_BUILD)/stamps/rules.sum
@@ -150,7 +159,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py $(LAYER_MAP) $(CELL
 .PHONY: spare-reach
 spare-reach: $(FLOW_BUILD)/final.def scripts/spare_reach.py
 	python3 scripts/spare_reach.py --lib $(CELL_LIB_SLOW) --wire-rc $(WIRE_RC_FILE) --def $(FLOW_BUILD)/final.def \
-		--settings flow/settings.tcl --period $$(sed -n 's/^create_clock -name clk -period \([0-9.]*\).*/\1/p' $(FUNC_SDC))
+		--settings flow/settings.tcl --period $(CORE_PERIOD)
 
 # Picture of the routed block
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/picture.tcl
