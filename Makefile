@@ -35,26 +35,28 @@ ci: bench bench-alpha bench-control bench-control-selftest bench-cases-check sig
     unit-map-selftest eco-steps-check eco-steps-check-selftest power-classes-selftest repair-causes-selftest
 	@echo "ci: all steps passed"
 
-# Rebuild the routed layout from this checkout, sign it off, run the own
-# checks on it, and build its views and hold them to release 1.4's. Every
-# step runs even when one before it fails, and any failure fails the
-# target.
-SIGNOFF_OUT := $(BUILD)/signoff/rfi_slice
+# Rebuild the routed layout from this checkout, sign it off under each
+# speed grade's configuration, run the own checks on it, and build its
+# views and hold them to release 1.6's. Every step runs even when one
+# before it fails, and any failure fails the target.
 SIGNOFF_RECORD ?=
 
 signoff: gds
 	@status=0; mkdir -p $(BUILD)/signoff; \
-	echo "signoff: sign-off run, log in $(BUILD)/signoff/rfi_slice.log"; \
-	$(MAKE) --no-print-directory signoff-run > $(BUILD)/signoff/rfi_slice.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(BUILD)/signoff/rfi_slice.log; \
+	for config in $(SIGNOFF_GRADES); do \
+		name=$$(basename $$config .toml); \
+		echo "signoff: sign-off run of $$name, log in $(BUILD)/signoff/$$name.log"; \
+		$(MAKE) --no-print-directory signoff-run SIGNOFF_RUN_CONFIG=$$config > $(BUILD)/signoff/$$name.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(BUILD)/signoff/$$name.log; \
+	done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-compare || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: sign-off run, own checks and views passed"; else echo "signoff: failures above"; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff: sign-off runs, own checks and views passed"; else echo "signoff: failures above"; fi; \
 	exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_RUN_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_RUN_CONFIG)))
 
 own-checks: layout-checks scan-shift xcheck check-targets scan-shift-selftest
 

@@ -76,7 +76,7 @@ unit-map-selftest:
 
 # Power at the workload by class of cell, from the sign-off run's power of
 # each instance and the census's kind of each cell
-POWER_RUN ?= $(BUILD)/signoff/rfi_slice
+POWER_RUN ?= $(BUILD)/signoff/rfi_slice_150
 POWER_DEF ?= $(FLOW_BUILD)/final.def
 POWER_REPORT ?= $(FLOW_BUILD)/reports/power_classes.rpt
 POWER_CLASSES_LIST ?= $(FLOW_BUILD)/reports/power_classes_kinds.txt
@@ -119,13 +119,14 @@ repair-causes-selftest: $(FLOW_BUILD)/place.def
 		&& echo "  PASS repair-causes reported repair cells that no step log names" \
 		|| { tail -5 $(CHECK_DIR)/causes_bad.log; echo "  FAIL repair-causes did not report the unlogged cells"; exit 1; }
 
-# Failing setup paths of a layout at the flow's core period, by start
-# unit, end unit and cause, on the parasitics of a sign-off run. The
+# Setup paths of a layout at the flow's core period that fail, or fall
+# below PATHS_SLACK_NS, by start unit, end unit and cause, on the parasitics of a sign-off run. The
 # Liberty is the one that sign-off reads, the flow platform's copy of the
 # kit's views, whose revision differs from the kit's own.
 PATHS_RUN ?= $(BUILD)/signoff/rfi_slice_150
 PATHS_DEF ?= $(FLOW_BUILD)/final.def
 PATHS_REPORT ?= $(FLOW_BUILD)/reports/path_groups.tsv
+PATHS_SLACK_NS ?= 0
 PATHS_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
@@ -135,5 +136,5 @@ path-groups: $(PATHS_DEF)
 	@test -f $(PATHS_RUN)/parasitics/slow_1p08V_125C.spef || { echo "path_groups: FAIL no parasitics in $(PATHS_RUN)"; exit 1; }
 	@mkdir -p $(dir $(PATHS_REPORT))
 	$(call check_run,path_groups,PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_RUN)/parasitics/slow_1p08V_125C.spef \
-		PATHS_REPORT=$(PATHS_REPORT) PATHS_LIBS="$(PATHS_LIBS)" $(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) \
+		PATHS_REPORT=$(PATHS_REPORT) PATHS_SLACK_NS=$(PATHS_SLACK_NS) PATHS_LIBS="$(PATHS_LIBS)" $(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) \
 		scripts/path_groups.tcl)

@@ -244,7 +244,7 @@ clock-report-selftest:
 
 # Current density from the sign-off run's grid currents, which it writes
 # but does not judge
-IR_DIR ?= $(BUILD)/signoff/rfi_slice/ir
+IR_DIR ?= $(BUILD)/signoff/rfi_slice_150/ir
 SUPPLY_CURRENTS = $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv
 
 current_density_run = openroad -python -no_init -no_splash -exit scripts/current_density.py \

@@ -3,6 +3,7 @@
 set def_file $::env(PATHS_DEF)
 set spef_file $::env(PATHS_SPEF)
 set report_file $::env(PATHS_REPORT)
+set slack_limit [expr {[info exists ::env(PATHS_SLACK_NS)] ? $::env(PATHS_SLACK_NS) : 0.0}]
 
 foreach lib $::env(PATHS_LIBS) {
     read_liberty $lib
@@ -40,11 +41,12 @@ proc is_repair_cell {name} {
     regexp {^(load_slew|rebuffer|split|max_cap|max_length|wire|fanout|input|output|place|hold|scan_enable)[0-9]*} $name
 }
 
-# Take the worst path into each failing endpoint
+# Take the worst path into each endpoint below the slack limit, which is
+# zero unless PATHS_SLACK_NS gives another
 set path_ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0]
+    -slack_max $slack_limit]
 if {[llength $path_ends] == 0} {
-    error "path_groups: no failing setup endpoint in $def_file"
+    error "path_groups: no setup endpoint below $slack_limit ns in $def_file"
 }
 
 set report [open $report_file w]
@@ -114,7 +116,7 @@ foreach path_end $path_ends {
     set start_ref [get_property [get_cells -quiet $start] ref_name]
     if {[string match RM_IHPSG13_* $start_ref]} {
         set cause sram_access
-    } elseif {$skew >= 0.15e-9 && $skew >= -0.5 * $slack} {
+    } elseif {$skew >= 0.15e-9 && $skew >= 0.5 * ($slack_limit * 1e-9 - $slack)} {
         set cause clock_skew
     } elseif {$repair_delay >= 0.2 * $data} {
         set cause fanout
@@ -128,7 +130,7 @@ foreach path_end $path_ends {
     set key [list [unit_of $start] [unit_of $end] $cause]
     dict update groups $key group {
         if {![info exists group]} {
-            set group [list 0 0.0 0.0]
+            set group [list 0 $slack 0.0]
         }
         lassign $group count worst sum
         set group [list [incr count] [expr {min($worst, $slack)}] [expr {$sum + $slack}]]
@@ -148,5 +150,5 @@ foreach row $rows {
     puts "path_groups: $count endpoints, worst [ns $worst], total [ns $sum] ns, $start_unit to $end_unit, $cause"
 }
 close $summary
-puts "path_groups: [llength $path_ends] failing endpoints, worst [ns [[lindex $path_ends 0] slack]] ns,\
+puts "path_groups: [llength $path_ends] endpoints below $slack_limit ns, worst [ns [[lindex $path_ends 0] slack]] ns,\
     total [ns $total] ns, listed in $report_file"

@@ -1,6 +1,7 @@
 # Sign-off and target checks
 
-SIGNOFF_CONFIG := signoff/rfi_slice.toml
+SIGNOFF_CONFIG := $(FLOW_CONFIG)
+SIGNOFF_GRADES := signoff/rfi_slice.toml signoff/rfi_slice_150.toml
 SIGNOFF_JOBS ?= 4
 PLACED_DEF ?= $(BUILD)/flow/place.def
 ROUTED_DEF ?= $(BUILD)/flow/final.def
@@ -9,9 +10,13 @@ TARGET_CASES = $(sort $(wildcard tests/cases/targets/*.def))
 
 .PHONY: signoff-ci signoff-early check-targets check-targets-selftest check-targets-routed check-targets-routed-selftest
 
-# Run the landing checks of the sources, coverage included from RTL freeze on
+# Run the landing checks of the sources, coverage included from RTL freeze
+# on, under the grade that the layout is closed at, and the lock and design
+# checks under the other
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run $(filter-out $(SIGNOFF_CONFIG),$(SIGNOFF_GRADES)) -j $(SIGNOFF_JOBS) --only lock,design \
+		--out build/signoff/ci_grades
 
 # Hold the constraints of the placed design to the limits
 signoff-early: $(PLACED_DEF)
