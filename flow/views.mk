@@ -13,8 +13,18 @@ VIEWS_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 # flow's stages in a build folder that may be someone else's.
 VIEWS_LAYOUT := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/rules/rules.tcl
 
+# Speed grades, each with the core period of its sign-off configuration
+VIEWS_GRADES := 150 137p5
+VIEWS_CONFIG_150 := signoff/rfi_slice_150.toml
+VIEWS_CONFIG_137p5 := signoff/rfi_slice.toml
+VIEWS_PERIOD_150 := $(call grade_period,signoff/rfi_slice_150.toml)
+VIEWS_PERIOD_137p5 := $(call grade_period,signoff/rfi_slice.toml)
+$(foreach grade,$(VIEWS_GRADES),$(if $(filter 1,$(words $(VIEWS_PERIOD_$(grade)))),,\
+	$(error $(VIEWS_CONFIG_$(grade)) gives no single core period)))
+
 VIEWS_MODES := func shift
-VIEWS_SDC_FILES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rfi_slice_$(mode)_$(corner).sdc))
+VIEWS_SDC_FILES := $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	$(VIEWS_DIR)/rfi_slice_$(grade)_$(mode)_$(corner).sdc)))
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rfi_slice_$(corner).spef)
 VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rfi_slice_$(corner).lib)
 VIEWS_FILES := $(VIEWS_DIR)/rfi_slice.gds $(VIEWS_DIR)/rfi_slice.lef $(VIEWS_DIR)/rfi_slice_pins.csv \
@@ -62,56 +72,78 @@ $(VIEWS_DIR)/work/func_model.sdc: $(FUNC_SDC)
 		echo "views: FAIL $< must set its driving cells on lines of their own"; rm -f $@; exit 1; fi; \
 	echo "views: $(@F) from $<, $$removed set_driving_cell lines left out"
 
-# Timing models, each corner in a session of its own
+# Timing models, each corner in a session of its own, under the flow's
+# core period
 $(VIEWS_DIR)/rfi_slice_%.lib: export VIEWS_CORNER = $*
 $(VIEWS_DIR)/rfi_slice_%.lib: export VIEWS_LIBS = $(VIEWS_LIBS_$*)
 $(VIEWS_DIR)/rfi_slice_%.lib: $(VIEWS_DIR)/rfi_slice_%.spef $(VIEWS_DIR)/work/func_model.sdc flow/views_timing.tcl \
 		flow/settings.tcl $(VIEWS_LIBS_slow) $(VIEWS_LIBS_typ) $(VIEWS_LIBS_fast)
 	$(call pnr_run,flow/views_timing.tcl,views_lib_$*)
 
-# Constraints of each mode and corner as the timer holds them on the
-# routed layout, port budgets resolved to plain delays, then timed again
-# and held to the signed-off port slacks
+# Constraints of each grade, mode and corner as the timer holds them on
+# the routed layout, port budgets resolved to plain delays, then timed
+# again and held to the signed-off port slacks. The grade's CORE_PERIOD is
+# private to each file, so that no view built on the way takes it in place
+# of the flow's period.
 define views_sdc_rule
-$(VIEWS_DIR)/rfi_slice_$(1)_$(2).sdc: export VIEWS_MODE = $(1)
-$(VIEWS_DIR)/rfi_slice_$(1)_$(2).sdc: export VIEWS_CORNER = $(2)
-$(VIEWS_DIR)/rfi_slice_$(1)_$(2).sdc: export VIEWS_LIBS = $(VIEWS_LIBS_$(2))
-$(VIEWS_DIR)/rfi_slice_$(1)_$(2).sdc: $(VIEWS_DIR)/rfi_slice_$(2).spef $(FUNC_SDC) $(SHIFT_SDC) \
+$(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: private export CORE_PERIOD = $(VIEWS_PERIOD_$(1))
+$(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: export VIEWS_GRADE = $(1)
+$(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: export VIEWS_MODE = $(2)
+$(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: export VIEWS_CORNER = $(3)
+$(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: export VIEWS_LIBS = $(VIEWS_LIBS_$(3))
+$(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: $(VIEWS_DIR)/rfi_slice_$(3).spef $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_CONFIG_$(1)) \
 		flow/views_sdc.tcl flow/views_sdc_check.tcl flow/settings.tcl
-	$$(call pnr_run,flow/views_sdc.tcl,views_sdc_$(1)_$(2))
-	$$(call pnr_run,flow/views_sdc_check.tcl,views_sdc_check_$(1)_$(2)) || { rm -f $$@; exit 1; }
+	$$(call pnr_run,flow/views_sdc.tcl,views_sdc_$(1)_$(2)_$(3))
+	$$(call pnr_run,flow/views_sdc_check.tcl,views_sdc_check_$(1)_$(2)_$(3))
 endef
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
+$(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	$(eval $(call views_sdc_rule,$(grade),$(mode),$(corner))))))
 
-# Show the constraint check failing on a file with a budget made optimistic
-# and the sign-off helper sourced again
+# Show the constraint check failing on a file of the 137.5 MHz grade with
+# a budget made optimistic, the sign-off helper sourced again, and the clk
+# period and path bounds of the 150 MHz grade
+VIEWS_SELFTEST_DIR := $(VIEWS_DIR)/selftest
+VIEWS_SELFTEST_SDC := rfi_slice_137p5_func_slow.sdc
+
+views-sdc-selftest: private export CORE_PERIOD = $(VIEWS_PERIOD_137p5)
+views-sdc-selftest: export VIEWS_GRADE = 137p5
 views-sdc-selftest: export VIEWS_MODE = func
 views-sdc-selftest: export VIEWS_CORNER = slow
 views-sdc-selftest: export VIEWS_LIBS = $(VIEWS_LIBS_slow)
-views-sdc-selftest: $(VIEWS_DIR)/rfi_slice_func_slow.sdc
-	@mkdir -p $(VIEWS_DIR)/selftest/work
-	@cp $(VIEWS_DIR)/rfi_slice_slow.spef $(VIEWS_DIR)/work/func_slow_slacks.txt $(VIEWS_DIR)/selftest/
-	@mv $(VIEWS_DIR)/selftest/func_slow_slacks.txt $(VIEWS_DIR)/selftest/work/
-	@awk 'BEGIN { done = 0 } !done && /^set_input_delay .* -max / { $$2 = sprintf("%.4f", $$2 - 0.5); done = 1 } { print }' \
-		$(VIEWS_DIR)/rfi_slice_func_slow.sdc > $(VIEWS_DIR)/selftest/rfi_slice_func_slow.sdc
-	@echo "source /opt/signoff/sdc.tcl" >> $(VIEWS_DIR)/selftest/rfi_slice_func_slow.sdc
-	@echo "views-sdc: bad input $(VIEWS_DIR)/selftest/rfi_slice_func_slow.sdc"
-	@if VIEWS_DIR=$(VIEWS_DIR)/selftest $(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) flow/views_sdc_check.tcl \
-		> $(VIEWS_DIR)/selftest/check.log 2>&1; then echo "  FAIL the check passed a bad input"; exit 1; fi
-	@grep -q "FAIL .* above the signed-off" $(VIEWS_DIR)/selftest/check.log && echo "  PASS optimistic budget reported" \
-		|| { echo "  FAIL optimistic budget not reported"; exit 1; }
-	@grep -q "FAIL .* still sources a file" $(VIEWS_DIR)/selftest/check.log && echo "  PASS sourced file reported" \
-		|| { echo "  FAIL sourced file not reported"; exit 1; }
+views-sdc-selftest: $(VIEWS_DIR)/$(VIEWS_SELFTEST_SDC)
+	@rm -rf $(VIEWS_SELFTEST_DIR) && mkdir -p $(VIEWS_SELFTEST_DIR)/work
+	@cp $(VIEWS_DIR)/rfi_slice_slow.spef $(VIEWS_SELFTEST_DIR)/
+	@cp $(VIEWS_DIR)/work/137p5_func_slow_slacks.txt $(VIEWS_SELFTEST_DIR)/work/
+	@awk -v period=$$(printf '%.4f' $(VIEWS_PERIOD_150)) 'BEGIN { done = 0 } \
+		!done && /^set_input_delay .* -max / { $$2 = sprintf("%.4f", $$2 - 0.5); done = 1 } \
+		/^create_clock -name clk / { $$5 = period } \
+		/^set_max_delay / { $$NF = period } { print }' \
+		$(VIEWS_DIR)/$(VIEWS_SELFTEST_SDC) > $(VIEWS_SELFTEST_DIR)/$(VIEWS_SELFTEST_SDC)
+	@echo "source /opt/signoff/sdc.tcl" >> $(VIEWS_SELFTEST_DIR)/$(VIEWS_SELFTEST_SDC)
+	@echo "views-sdc: bad input $(VIEWS_SELFTEST_DIR)/$(VIEWS_SELFTEST_SDC)"
+	@if VIEWS_DIR=$(VIEWS_SELFTEST_DIR) $(PNR_EXE) -exit -no_splash -threads $(FLOW_THREADS) flow/views_sdc_check.tcl \
+		> $(VIEWS_SELFTEST_DIR)/check.log 2>&1; then echo "  FAIL the check passed a bad input"; exit 1; fi
+	@missing=0; \
+	for text in "above the signed-off" "still sources a file" "clk period .*, not the core period" \
+			"set_max_delay bound .*, not the core period"; do \
+		if grep -q "FAIL .*$$text" $(VIEWS_SELFTEST_DIR)/check.log; then echo "  PASS reported: $$text"; \
+		else echo "  FAIL not reported: $$text"; missing=$$((missing + 1)); fi; \
+	done; \
+	test $$missing -eq 0
 
 # List every view with what it serves. The layout must not have changed
-# since the views were started.
+# since the views were started. Constraints named before the speed grades
+# are removed, so that no stale file is handed on with the views.
 $(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
 	@if ! grep -v '^$$' $(VIEWS_DIR)/stamps/layout.sum | sha256sum --quiet -c - > /dev/null 2>&1; then \
 		echo "views: FAIL the layout in $(FLOW_BUILD) changed while the views were built; run make views again"; \
 		exit 1; fi
-	@{ echo "# Views of $(DESIGN_TOP), from the layout below"; \
+	@rm -f $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rfi_slice_$(mode)_$(corner).sdc))
+	@declare -A period=( $(foreach grade,$(VIEWS_GRADES),[$(grade)]=$(VIEWS_PERIOD_$(grade))) ); \
+	{ echo "# Views of $(DESIGN_TOP), from the layout below"; \
 	   grep -v '^$$' $(VIEWS_DIR)/stamps/layout.sum | sed 's/^/# /'; \
-	   printf '%-26s %11s  %-64s  %s\n' file bytes sha256 serves; \
+	   $(foreach grade,$(VIEWS_GRADES),echo "# $(subst p,.,$(grade)) MHz grade: core period $(VIEWS_PERIOD_$(grade)) ns from $(VIEWS_CONFIG_$(grade))";) \
+	   printf '%-32s %11s  %-64s  %s\n' file bytes sha256 serves; \
 	   for file in $(VIEWS_FILES); do \
 		name=$$(basename $$file); \
 		case $$name in \
@@ -120,13 +152,15 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
 			*_pins.csv) serves="signal pins by side, layer and position";; \
 			*_pg.v) serves="netlist with supplies, for LVS";; \
 			*.v) serves="netlist without supplies, for timing and simulation";; \
-			*_slow.lib|*_typ.lib|*_fast.lib) corner=$${name#rfi_slice_}; serves="timing model, func mode, $${corner%.lib} corner";; \
+			*_slow.lib|*_typ.lib|*_fast.lib) corner=$${name#rfi_slice_}; \
+				serves="timing model, func mode at core period $(CORE_PERIOD) ns, $${corner%.lib} corner";; \
 			*.spef) corner=$${name#rfi_slice_}; serves="parasitics, $${corner%.spef} corner";; \
-			*.sdc) mode_corner=$${name#rfi_slice_}; mode_corner=$${mode_corner%.sdc}; \
-				serves="constraints, $${mode_corner%_*} mode, $${mode_corner#*_} corner, plain port delays";; \
+			*.sdc) IFS=_ read -r grade mode corner <<< "$${name:10:-4}"; \
+				if [ -z "$${period[$$grade]:-}" ]; then echo "views: FAIL no speed grade for $$name"; exit 1; fi; \
+				serves="constraints, $${grade/p/.} MHz grade at $${period[$$grade]} ns, $$mode mode, $$corner corner, plain port delays";; \
 			*) serves="unknown"; echo "views: FAIL no entry for $$name"; exit 1;; \
 		esac; \
-		printf '%-26s %11s  %-64s  %s\n' $$name $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) "$$serves"; \
+		printf '%-32s %11s  %-64s  %s\n' $$name $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) "$$serves"; \
 	   done; } > $@
 	@echo "views: manifest of $(words $(VIEWS_FILES)) files written"
 
@@ -152,12 +186,12 @@ views-check-selftest:
 	done < tests/cases/views/bad.expect; \
 	test $$missing -eq 0
 
-# Hold the views to release 1.5's, whose checksums are kept in
+# Hold the views to release 1.6's, whose checksums are kept in
 # tests/cases/views. The chip keeps the abstract's shapes and the pin
 # list. The abstract's antenna properties follow the block's own routes to
-# its pins, which a full-mask release routes again, so they may change.
-VIEWS_RELEASE := tests/cases/views/release_1_5.sha256
-VIEWS_RELEASE_NAME := 1.5
+# its pins, which every new layout routes again, so they may change.
+VIEWS_RELEASE := tests/cases/views/release_1_6.sha256
+VIEWS_RELEASE_NAME := 1.6
 VIEWS_CHANGED ?= rfi_slice.lef
 VIEWS_COMPARE_DIR := $(BUILD)/views_compare
 views_compare = scripts/views_compare.sh $(1) $(2) $(VIEWS_RELEASE_NAME) $(3) $(4)
@@ -184,7 +218,7 @@ views-compare-selftest:
 	@echo "views-compare: bad input, an antenna property of $(VIEWS_COMPARE_DIR)/rfi_slice.lef changed"
 	@if $(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256,$(VIEWS_COMPARE_DIR)/none) \
 		> $(VIEWS_COMPARE_DIR)/antenna.log 2>&1; then echo "  FAIL views-compare passed a changed antenna property"; exit 1; fi
-	@grep -qx "views-compare: FAIL rfi_slice.lef differs from release 1.5's" $(VIEWS_COMPARE_DIR)/antenna.log \
+	@grep -qx "views-compare: FAIL rfi_slice.lef differs from release $(VIEWS_RELEASE_NAME)'s" $(VIEWS_COMPARE_DIR)/antenna.log \
 		&& echo "  PASS changed antenna property reported" || { cat $(VIEWS_COMPARE_DIR)/antenna.log; exit 1; }
 	@$(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256,$(VIEWS_COMPARE_DIR)/pending) \
 		> $(VIEWS_COMPARE_DIR)/listed.log 2>&1 && grep -q "OPEN rfi_slice.lef differs" $(VIEWS_COMPARE_DIR)/listed.log \
@@ -193,8 +227,8 @@ views-compare-selftest:
 	@echo "views-compare: bad input, byte 100 of $(VIEWS_COMPARE_DIR)/rfi_slice.lef changed"
 	@if $(call views_compare,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_DIR)/release.sha256,$(VIEWS_COMPARE_DIR)/pending) \
 		> $(VIEWS_COMPARE_DIR)/changed.log 2>&1; then echo "  FAIL views-compare passed a changed abstract"; exit 1; fi
-	@grep -qx "views-compare: FAIL rfi_slice.lef without its antenna properties differs from release 1.5's" $(VIEWS_COMPARE_DIR)/changed.log \
-		&& grep -qx "views-compare: rfi_slice_pins.csv equals release 1.5's" $(VIEWS_COMPARE_DIR)/changed.log \
+	@grep -qx "views-compare: FAIL rfi_slice.lef without its antenna properties differs from release $(VIEWS_RELEASE_NAME)'s" $(VIEWS_COMPARE_DIR)/changed.log \
+		&& grep -qx "views-compare: rfi_slice_pins.csv equals release $(VIEWS_RELEASE_NAME)'s" $(VIEWS_COMPARE_DIR)/changed.log \
 		&& echo "  PASS changed shape reported" || { cat $(VIEWS_COMPARE_DIR)/changed.log; echo "  FAIL changed shape not reported"; exit 1; }
 	@rm $(VIEWS_COMPARE_DIR)/rfi_slice_pins.csv
 	@echo "views-compare: bad input, $(VIEWS_COMPARE_DIR)/rfi_slice_pins.csv removed"

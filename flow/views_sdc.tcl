@@ -1,7 +1,8 @@
-# Constraints of one mode and corner for the chip
+# Constraints of one grade, mode and corner for the chip
 
 source flow/settings.tcl
 set views_dir $::env(VIEWS_DIR)
+set grade $::env(VIEWS_GRADE)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 set mode_sdc [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
@@ -17,11 +18,11 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 
 # Write the constraints as the timer holds them
-set timer_sdc $views_dir/work/${mode}_${corner}_timer.sdc
+set timer_sdc $views_dir/work/${grade}_${mode}_${corner}_timer.sdc
 write_sdc $timer_sdc
 
 # Keep each port's slack for the check of the written file
-set slacks [open $views_dir/work/${mode}_${corner}_slacks.txt w]
+set slacks [open $views_dir/work/${grade}_${mode}_${corner}_slacks.txt w]
 foreach port [get_ports *] {
     puts $slacks [list [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]]
 }
@@ -74,10 +75,13 @@ if {$resolved == 0} {
     error "views: no port budget found in $timer_sdc"
 }
 
-set output [open $views_dir/rfi_slice_${mode}_${corner}.sdc w]
-puts $output "# rfi_slice, $mode mode, $corner corner: constraints as signed off, written by the timer"
-puts $output "# from the routed layout, with every port budget resolved to a plain delay on the"
-puts $output "# propagated clock. Use it with the $corner timing model and parasitics."
+# Write the file of this grade
+set grade_mhz [string map {p .} $grade]
+set output [open $views_dir/rfi_slice_${grade}_${mode}_${corner}.sdc w]
+puts $output "# rfi_slice, $grade_mhz MHz grade (core period $::env(CORE_PERIOD) ns), $mode mode, $corner corner:"
+puts $output "# constraints as signed off, written by the timer from the routed layout, with every"
+puts $output "# port budget resolved to a plain delay on the propagated clock. Use it with the"
+puts $output "# $corner timing model and parasitics."
 puts $output [join $lines \n]
 close $output
-puts "views: $mode $corner constraints written, $resolved port budgets resolved"
+puts "views: $grade_mhz MHz grade, $mode $corner constraints written at core period $::env(CORE_PERIOD) ns, $resolved port budgets resolved"

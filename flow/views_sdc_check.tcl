@@ -2,10 +2,11 @@
 
 source flow/settings.tcl
 set views_dir $::env(VIEWS_DIR)
+set grade $::env(VIEWS_GRADE)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
-set sdc_file $views_dir/rfi_slice_${mode}_${corner}.sdc
-set slack_file $views_dir/work/${mode}_${corner}_slacks.txt
+set sdc_file $views_dir/rfi_slice_${grade}_${mode}_${corner}.sdc
+set slack_file $views_dir/work/${grade}_${mode}_${corner}_slacks.txt
 
 foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
@@ -26,6 +27,33 @@ foreach word {-reference_pin at_mean_arrival mean_clock_arrival} {
     if {[string first $word $text] >= 0} {
         lappend failures "$sdc_file still names $word"
     }
+}
+
+# Hold the file to its grade's core period. The slacks below are taken
+# under the same period, so they cannot show a file of the wrong grade.
+# Every set_max_delay of both modes bounds a path to one core period.
+set core_period $::env(CORE_PERIOD)
+set grade_name "[string map {p .} $grade] MHz grade"
+if {$mode eq "func"} {
+    set clock_period [get_property [get_clocks clk] period]
+    if {abs($clock_period - $core_period) > 0.0005} {
+        lappend failures [format "%s: clk period %.4f, not the core period %.4f of the %s" \
+            $sdc_file $clock_period $core_period $grade_name]
+    }
+}
+set bounds 0
+foreach line [split [string map [list "\\\n" " "] $text] \n] {
+    if {![regexp {^\s*set_max_delay\s.*\s(\S+)\s*$} $line -> bound]} {
+        continue
+    }
+    incr bounds
+    if {![string is double -strict $bound] || abs($bound - $core_period) > 0.0005} {
+        lappend failures [format "%s: set_max_delay bound %s, not the core period %.4f of the %s" \
+            $sdc_file $bound $core_period $grade_name]
+    }
+}
+if {$bounds == 0} {
+    lappend failures "$sdc_file: no set_max_delay bound"
 }
 
 # Compare every port's slack with the signed-off constraints. The plain
@@ -71,7 +99,7 @@ if {[llength $failures] > 0} {
     foreach failure $failures {
         puts "views: FAIL $failure"
     }
-    error "views: $mode $corner constraints fail [llength $failures] checks"
+    error "views: $grade_name, $mode $corner constraints fail [llength $failures] checks"
 }
-puts [format "views: %s %s constraints pass, %d port slacks within %.3f ns below the signed-off ones" \
-    $mode $corner $checked $worst_credit]
+puts [format "views: %s, %s %s constraints pass, %d bounds at the core period %.4f ns, %d port slacks within %.3f ns below the signed-off ones" \
+    $grade_name $mode $corner $bounds $core_period $checked $worst_credit]
