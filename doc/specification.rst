@@ -434,6 +434,139 @@ Weighed and not taken:
 * No hold repair before global routing: 25 hold cells fewer, and hold
   missed by 0.54 ns until then (trial U).
 
+150 MHz speed grade
+-------------------
+
+From release 1.7 the block comes in two speed grades, one layout
+signed off under two configurations. The function, the ports and the
+cycle behavior at the ports are the same in both.
+
+=========================== ======================= =======================
+Figure                      137.5 MHz grade         150 MHz grade
+=========================== ======================= =======================
+Configuration               ``rfi_slice``           ``rfi_slice_150``
+Core period ``clk``         7.272 ns                6.666 ns
+Cycles per sample period    3,520                   3,840
+Channel load, 8 lanes       0.873                   0.80
+Hand-off constraints        ``rfi_slice_137p5_*``   ``rfi_slice_150_*``
+=========================== ======================= =======================
+
+Everything else is shared. Setup uncertainty is 0.22 ns, hold
+uncertainty 0.05 ns and the derates 5%, at the slow corner (1.08 V, 125
+C). The port budgets stay in ns (beam input 2.6 ns, beamlet bus 2.9 ns
+in and 3.3 ns out, cleaned output 3.6 ns, epoch 3.3 ns), ``hclk`` stays
+at 50 MHz with its AHB-Lite budgets of 9 ns, and scan shift stays at 25
+MHz on eight chains. The cleaned output leaves 20 cycles after its input
+and the beamlet bus takes two cycles in both grades, so both latencies
+are shorter in ns at 150 MHz.
+
+The constraints read the core period from ``CORE_PERIOD``. Each
+configuration gives it to its modes, and the flow takes it from
+``rfi_slice_150``, so that the layout is closed at 6.666 ns. The core
+clock and every bound that follows from it (the bridge crossings, the
+``rst_n`` bound, the ``scan_out`` bound and the lockup latch hop) take
+that value, in both modes. The power workload runs the bench at each
+grade's period.
+
+Measured on release 1.6 at 6.666 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed at 6.666 ns, the 1.6 layout misses setup in the functional mode
+at the slow corner by up to 0.361 ns, with a TNS of -36.7 ns over 308
+endpoints (run r28). Every other mode, corner and check passes. ``make
+path-groups`` gives the worst path into each failing endpoint, by unit
+and cause:
+
+=============================================== ========= ========== ========== ==============================
+Path group                                      Endpoints Worst (ns) TNS (ns)   Cause
+=============================================== ========= ========== ========== ==============================
+Slot counter to operands, taps and quotients    181       -0.361     -24.1      Decode of the frame slot, 20
+                                                                                to 28 stages, capture clock
+                                                                                0.2 to 0.3 ns early
+Lane products and sum tree, inside their units  77        -0.190     -5.7       Logic depth and capture clock
+Register file and operand crossbar to lanes     23        -0.300     -4.4       Forgetting-factor copies into
+                                                                                the lanes' operand registers
+Reciprocal and its neighbors                    19        -0.252     -1.7       Capture clock
+Steering and beam input                         9         -0.190     -1.0       Capture clock
+SRAM read paths                                 0         +0.43                 Clock to ``A_DOUT``, lead 0.2
+                                                                                ns
+=============================================== ========= ========== ========== ==============================
+
+Wires and fanout set no failing path (0.05 ns of wire delay and two
+repair buffers on a path on average). The paths are long, 28 stages on
+average, and on 298 of them the capture clock comes 0.15 ns or more
+before the launch clock. The cause that they share is the slack that
+the 1.6 flow gave back for power. At 7.272 ns all of them had between
++0.245 and +0.606 ns, because the flow repairs setup to its margins
+(0.2 ns at placement, 0.1 ns after the tree, 0.3 ns on the routed
+layout) and gives the rest back for area and power. Cutting 0.606 ns
+from the period takes that whole band below zero.
+
+Plan
+~~~~
+
+Each change below was weighed against the measured paths, and each was
+judged on a trial layout of the whole flow at 6.666 ns (run r29). The
+expected figures are those of trial P0.
+
+=============================== ============================================== ==================== ==================
+Area                            What the grade does                            Path groups          Expected
+=============================== ============================================== ==================== ==================
+Flow                            Closes the layout at 6.666 ns with the 1.6     All                  Setup +0.19 ns,
+                                flow as it is. The repair margins are in ns                         hold +0.10 ns
+                                and stay: they cover the uncertainty and the
+                                flow's estimate against the extracted wires,
+                                and neither changes with the period. The
+                                slack beyond the margins is still given back,
+                                because power is the binding target at 150
+                                MHz.
+RTL                             No change. Copies of the slot counter would    Slot counter         Not needed
+                                take the decode's load off ``slot[0]`` to
+                                ``slot[3]``, the start of every path within
+                                0.3 ns of the limit at 6.666 ns, but the flow
+                                closes them at +0.19 ns without.
+Floorplan                       No change. No failing path is set by wires,    None                 Wirelength as 1.6
+                                and the SRAM read paths keep +0.3 ns, so the
+                                units and the SRAMs stay where they are.
+Clock tree                      No change: ``sg13g2_buf_2`` leaves under       Capture clock        Power 63.3 mW
+                                ``sg13g2_buf_2`` to ``sg13g2_buf_8``, the                           of 64.0
+                                SRAM clocks 0.2 ns ahead of the registers'
+                                mean.
+=============================== ============================================== ==================== ==================
+
+The clock tree of release 1.5 (``sg13g2_buf_4`` leaves under
+``sg13g2_buf_4`` to ``sg13g2_buf_16``) was weighed in trial P1. It
+halves the registers' spread (0.217 ns against 0.398 ns) and gives 0.3
+ns less insertion delay, but setup improves only by 0.004 ns, since the
+flow sizes the paths to its margin either way, and hold is 0.02 ns
+worse. It costs 1.7 mW, which takes power to 64.98 mW, over the grade's
+64.0 mW. The smaller leaves therefore stay.
+
+Expected figures of the 150 MHz layout, from trial P0, against release
+1.6 at 137.5 MHz (run r26):
+
+========================================= ============ ============ =============
+Figure                                    Release 1.6  Expected     Target
+========================================= ============ ============ =============
+Setup at 6.666 ns, worst (ns)             -0.361       +0.190       +0.1 or more
+Hold, worst (ns)                          +0.112       +0.100       0 or more
+Clock skew, all sinks (ns)                0.427        0.482        0.6 or less
+Insertion delay (ns)                      2.079        1.905        2.7 or less
+Power at the workload (mW)                58.11        63.26        64.0 or less
+Static IR drop                            0.31%        0.33%        3% or less
+Current density, share of limit           45%          44%          100% or less
+Placed cells without spares               50,237       50,682       51,500 or less
+Cell area (um2)                           850,643      851,240      870,000 or less
+Hold cells                                1,145        1,022
+Repair buffers                            5,625        5,817
+Clock tree cells                          1,766        1,678
+========================================= ============ ============ =============
+
+Power at 150 MHz is 5.15 mW above release 1.6's at 137.5 MHz, about
+what the 9% higher frequency gives (5.3 mW), so the power target leaves
+0.74 mW of headroom. The 150 MHz layout also serves the 137.5 MHz grade,
+with 0.606 ns more setup slack and the same hold.
+
 Number formats
 --------------
 
@@ -870,6 +1003,7 @@ Clocks, resets and modes
 Clock     Port      ``func``               ``shift`` Uncertainty setup / hold
 ========= ========= ====================== ========= ==============================
 ``clk``   ``clk``   7.272 ns (137.5 MHz)   40 ns     0.22 / 0.05 ns
+                    or 6.666 ns (150 MHz)
 ``hclk``  ``hclk``  20 ns (50 MHz)         40 ns     0.60 / 0.05 ns
 ========= ========= ====================== ========= ==============================
 
