@@ -32,6 +32,16 @@ plan of release 1.6 (the specification's plan of that name), by a reader
 who had only the requirements, the specification's floorplan and clock
 tree sections and the plan, before the layout that is signed off was
 built.
+Rows SG-1 to SG-9 come from the review of the plan of the 150 MHz speed
+grade of release 1.7 (the specification, 150 MHz speed grade), by a
+reader who had only the requirements, the specification's sections on
+clocks, the floorplan, the clock tree, the back-end plan of release 1.6
+and the speed grade with its plan, before the layout that is signed off
+was built. The reader also worked the SRAM read paths (+0.47 ns by the
+Liberty against +0.43 ns measured), the bridge crossings (5.75 ns left
+for the synchronizer's first stage, the held data read two periods after
+the request), shift mode, power, and the latency and update schedule,
+which no stage change touches, and found them sound.
 
 ============ ======== ================================================ ================================================ ================================================
 Case         Severity Failing case                                     Fix                                              Covered by
@@ -274,6 +284,39 @@ BR-8         low      Delay cells alone make hold steps coarse: a      No change
                       sg13g2_dlygate4sd1_1 costs 0.28 ns of setup for  and setup last, and repeats until setup keeps    r26.
                       0.13 ns of fast-corner hold, which can take a    0.2 ns.
                       path under the 0.2 ns setup margin.
+SG-1         medium   The spare reach follows from a transition limit  The field keeps 77 groups and 140 um, since one  ``make spare-reach`` at both periods (121 um at
+                      of a tenth of the period. At 6.666 ns that is    layout serves both grades. The Spare cells       6.666 ns, 146 um at 7.272 ns), run r30; the
+                      0.667 ns, which sg13g2_o21ai_1 reaches at 204    section gives the 150 MHz reach, the kinds that  transitions of every net that a metal-only ECO
+                      um, so a group may stand only about 120 um from  reach further, the group's buffer for longer     changes, against 0.667 ns.
+                      the fix, and the plan did not mention the        wires, and the 0.667 ns limit for a metal-only
+                      spares.                                          ECO.
+SG-2         medium   The routed stage repeats until setup keeps 0.2   None needed in the flow: its rounds judge the    Sign-off setup at 6.666 ns and the flow's round
+                      ns, and sign-off's +0.190 ns on P0 is below it,  flow's own figure, +0.259 ns on P0, which met    count, run r30; the grade's setup target of +0.1
+                      so the plan's condition looked unmet, and the    0.2 ns after one round. The plan now gives both  ns.
+                      plan gave no setup target of its own.            figures and the grade's target of +0.1 ns, which
+                                                                       leaves room for a metal-only ECO.
+SG-3         low      The expected cells did not add up: the design's  The plan gives the design's own cells of both    ``make census`` of run r30 against the plan.
+                      own cells were not given, and 41,030 plus the    layouts (41,701 and 42,165). Synthesis runs at
+                      back end's classes fell 1,135 short of 50,682.   6.666 ns and maps 466 logic cells more.
+SG-4         low      Targets changed without reasons, and the 137.5   The table states which targets are the grade's   Both configurations' sign-off runs and the
+                      MHz grade's figures were missing.                and which stay open from release 1.6, and the    README's columns for both grades, run r30.
+                                                                       137.5 MHz grade's figures are given.
+SG-5         low      Current density and IR drop expected below 1.6's Measured on the new layout, per rail (0.33% and  Sign-off's ir check and ``make current-density``
+                      although the current rises by 8.9%.              0.31%, 44% and 40%). The worst segments are not  at the 150 MHz workload, run r30.
+                                                                       release 1.6's, so the figures do not scale.
+SG-6         low      The measured path groups add up to 309 endpoints The specification and run r28 give both counts:  ``make path-groups`` excerpt in run r28.
+                      and -36.9 ns, against 308 and -36.7 ns.          the script's 309 holds one endpoint at -0.0004
+                                                                       ns, which sign-off rounds to zero.
+SG-7         low      "In both modes" read as ``clk`` at 6.666 ns in   Reworded: the bounds take the core period in     Sign-off's sdc and slack checks in ``shift``;
+                      ``shift``, against the clock table's 40 ns.      both modes, and the ``shift`` clocks stay at 40  the hand-off constraint check of each grade,
+                                                                       ns.                                              which holds every bound to the grade's period.
+SG-8         low      The plan relied on the registers' spread and the Rows for both added. The spread of 0.398 ns      ``make clock-report`` (spread and each SRAM's
+                      SRAM lead without giving them, and P0's spread   keeps the 0.4 ns budget of BR-1 by 0.002 ns. A   lead), run r30; a used spare's hold in any later
+                      is 0.398 ns against 0.4 ns.                      used spare flip-flop fed from another leaf takes ECO, as in row BR-6.
+                                                                       its hold from the group's buffer.
+SG-9         low      The kit's fast SRAM view is at -55 C, the cells' None needed, as in row BR-7: the slow corner     Sign-off hold at both corners, run r30.
+                      at -40 C, so the SRAM hold figures rest on a     binds the SRAM's hold. The plan says which view
+                      colder model.                                    the fast figures rest on.
 ============ ======== ================================================ ================================================ ================================================
 
 Changes after the review

@@ -462,11 +462,12 @@ are shorter in ns at 150 MHz.
 
 The constraints read the core period from ``CORE_PERIOD``. Each
 configuration gives it to its modes, and the flow takes it from
-``rfi_slice_150``, so that the layout is closed at 6.666 ns. The core
-clock and every bound that follows from it (the bridge crossings, the
-``rst_n`` bound, the ``scan_out`` bound and the lockup latch hop) take
-that value, in both modes. The power workload runs the bench at each
-grade's period.
+``rfi_slice_150``, so that the layout is closed at 6.666 ns and
+synthesis maps the logic for that period. The core clock of ``func``
+takes that value, and so does every bound that follows from it (the
+bridge crossings, the ``rst_n`` bound, the ``scan_out`` bound and the
+lockup latch hop) in both modes. The clocks of ``shift`` stay at 40 ns.
+The power workload runs the bench at each grade's period.
 
 Measured on release 1.6 at 6.666 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,7 +476,8 @@ Timed at 6.666 ns, the 1.6 layout misses setup in the functional mode
 at the slow corner by up to 0.361 ns, with a TNS of -36.7 ns over 308
 endpoints (run r28). Every other mode, corner and check passes. ``make
 path-groups`` gives the worst path into each failing endpoint, by unit
-and cause:
+and cause. It finds 309 endpoints, one of them at -0.0004 ns, which
+sign-off rounds to zero, and its worst paths add up to -36.9 ns:
 
 =============================================== ========= ========== ========== ==============================
 Path group                                      Endpoints Worst (ns) TNS (ns)   Cause
@@ -507,7 +509,11 @@ Plan
 
 Each change below was weighed against the measured paths, and each was
 judged on a trial layout of the whole flow at 6.666 ns (run r29). The
-expected figures are those of trial P0.
+expected figures are those of trial P0. Sign-off's setup figure on P0
+is +0.190 ns, and the flow's own figure, on the kit's Liberty and the
+flow's extraction, is +0.259 ns. The routed stage's rounds stop when the
+flow's figure keeps 0.2 ns, which P0 did after one round. The grade's
+target is +0.1 ns, which keeps room for a later metal-only ECO.
 
 =============================== ============================================== ==================== ==================
 Area                            What the grade does                            Path groups          Expected
@@ -543,29 +549,48 @@ worse. It costs 1.7 mW, which takes power to 64.98 mW, over the grade's
 64.0 mW. The smaller leaves therefore stay.
 
 Expected figures of the 150 MHz layout, from trial P0, against release
-1.6 at 137.5 MHz (run r26):
+1.6 at 137.5 MHz (run r26), and the targets of release 1.7:
 
-========================================= ============ ============ =============
+========================================= ============ ============ ===============
 Figure                                    Release 1.6  Expected     Target
-========================================= ============ ============ =============
+========================================= ============ ============ ===============
 Setup at 6.666 ns, worst (ns)             -0.361       +0.190       +0.1 or more
 Hold, worst (ns)                          +0.112       +0.100       0 or more
 Clock skew, all sinks (ns)                0.427        0.482        0.6 or less
+Registers' spread (ns)                    0.341        0.398        0.4 or less
+SRAM lead over the registers' mean (ns)   0.160-0.273  0.102-0.286  0.2 planned
 Insertion delay (ns)                      2.079        1.905        2.7 or less
 Power at the workload (mW)                58.11        63.26        64.0 or less
-Static IR drop                            0.31%        0.33%        3% or less
-Current density, share of limit           45%          44%          100% or less
+Static IR drop, VDD and VSS               0.31%        0.33, 0.31%  3% or less
+Current density, VDD and VSS              45%          44, 40%      100% or less
+Design's own cells                        41,701       42,165
+Hold cells                                1,145        1,022        1,000 or less
+Repair buffers                            5,625        5,817        5,500 or less
+Clock tree cells                          1,766        1,678
 Placed cells without spares               50,237       50,682       51,500 or less
 Cell area (um2)                           850,643      851,240      870,000 or less
-Hold cells                                1,145        1,022
-Repair buffers                            5,625        5,817
-Clock tree cells                          1,766        1,678
-========================================= ============ ============ =============
+========================================= ============ ============ ===============
+
+The design's own cells are the logic, flip-flops, tie cells, clock gates
+and the lockup latch. Synthesis at 6.666 ns maps 466 logic cells more
+than at 7.272 ns (34,546 against 34,080), which is most of the rise of
+the placed cells. The hold-cell and repair-buffer targets are those of
+release 1.6's plan, which neither release meets, and they stay open.
+The power, cell and area targets are the grade's own: release 1.6's
+figures with room for the faster clock.
 
 Power at 150 MHz is 5.15 mW above release 1.6's at 137.5 MHz, about
 what the 9% higher frequency gives (5.3 mW), so the power target leaves
-0.74 mW of headroom. The 150 MHz layout also serves the 137.5 MHz grade,
-with 0.606 ns more setup slack and the same hold.
+0.74 mW of headroom. The current density and IR drop are measured on
+the new layout, whose worst grid segments are not those of release 1.6,
+so they do not scale with the power. The SRAM hold figures at the fast
+corner rest on the kit's fast SRAM view, which is given at -55 C only
+(design review BR-7).
+
+The 150 MHz layout also serves the 137.5 MHz grade, with 0.606 ns more
+setup slack, the same hold and about 58 mW at the workload. In that
+grade the transition limit of a metal-only ECO is 0.727 ns, and in the
+150 MHz grade 0.667 ns (Spare cells, Reach).
 
 Number formats
 --------------
@@ -1371,8 +1396,20 @@ The reach is a spacing for the field, not a timing proof of a fix. A
 fix whose sinks spread further, or whose input net also grows by the
 detour to the group, can pass the limit (an ``o21ai_1`` driving 260 um
 reaches 0.80 ns), so every metal-only ECO times the transitions of each
-net it changes against 0.727 ns, and setup and hold in both modes at
-both corners.
+net it changes against a tenth of the fastest grade's period, and setup
+and hold in both modes at both corners.
+
+From release 1.7 the layout also serves the 150 MHz grade, and the
+limit is 0.667 ns. ``sg13g2_o21ai_1`` then reaches 204 um, and with the
+sink spread of the 1.7 layout (82.7 um) a group may stand at most 121
+um from the fix. The field keeps its 77 groups and 140 um, because the
+layout and its plan are shared by both grades. At 150 MHz a fix more
+than 121 um from its group takes its ``o21ai_1`` function from a kind
+that reaches further (``sg13g2_nor2_1``, ``a21oi_1`` and ``xnor2_1``
+reach 247 to 256 um) or drives the wire through the group's
+``sg13g2_buf_2``. A spare gate added into a path costs about 0.7 ns, so
+at 150 MHz a fix in a path with less slack than that needs the base
+layers.
 
 Field
 .....
