@@ -155,11 +155,13 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py $(LAYER_MAP) $(CELL
 		--out $@ 2>&1 | tee $(FLOW_BUILD)/logs/gds.log; \
 		echo "flow: gds took $$(( $$(date +%s) - start )) s"
 
-# Reach of a spare cell, for the specification's spare field
+# Reach of a spare cell, for the specification's spare field, at the
+# flow's core period unless SPARE_REACH_PERIOD names another grade's
+SPARE_REACH_PERIOD ?= $(CORE_PERIOD)
 .PHONY: spare-reach
 spare-reach: $(FLOW_BUILD)/final.def scripts/spare_reach.py
 	python3 scripts/spare_reach.py --lib $(CELL_LIB_SLOW) --wire-rc $(WIRE_RC_FILE) --def $(FLOW_BUILD)/final.def \
-		--settings flow/settings.tcl --period $(CORE_PERIOD)
+		--settings flow/settings.tcl --period $(SPARE_REACH_PERIOD)
 
 # Picture of the routed block
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/picture.tcl
