@@ -568,7 +568,7 @@ Hold cells                                1,145        1,022        1,000 or les
 Repair buffers                            5,625        5,817        5,500 or less
 Clock tree cells                          1,766        1,678
 Placed cells without spares               50,237       50,682       51,500 or less
-Cell area (um2)                           850,643      851,240      870,000 or less
+Cell area with spares (um2)               850,643      863,954      870,000 or less
 ========================================= ============ ============ ===============
 
 The design's own cells are the logic, flip-flops, tie cells, clock gates

@@ -31,7 +31,7 @@ Clock tree cells                    1,766        1,678        1,369
 Hold cells                          1,145        1,022        1,048
 Repair buffers                      5,625        5,817        5,808
 Placed cells without spares         50,237       50,682       50,397
-Cell area (um2)                     850,643      851,240      851,723
+Cell area with spares (um2)         850,643      863,954      864,437
 =================================== ============ ============ ============
 
 P0 meets every target of the grade on its own: sign-off's slack,
