@@ -1559,6 +1559,13 @@ registers' spread of 0.341 ns, a skew of 0.427 ns and an insertion delay
 of 2.079 ns over all sinks, and SRAM clocks 0.160 to 0.273 ns ahead of
 the registers' mean (run r26).
 
+Release 1.7 keeps that tree and builds it again on the layout closed at
+6.666 ns: 1,678 cells and 393 trunk nets, with no trunk wire on Metal1
+to Metal3 beyond pin access, a registers' spread of 0.398 ns, a skew of
+0.482 ns and an insertion delay of 1.905 ns over all sinks, and SRAM
+clocks 0.102 to 0.286 ns ahead of the registers' mean (run r30). The
+spread keeps the budget of 0.4 ns (design review SG-8).
+
 Clock gates, all ``clock_gate`` wrappers with ``scan_en`` as their test
 enable, stand in front of each lane pair's product stages, each lane's
 operand registers, each SRAM macro and its pin registers, and every bank
