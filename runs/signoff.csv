@@ -6,17 +6,38 @@ rfi_slice,bench_floored_updates,22
 rfi_slice,bench_freeze_all_held,224
 rfi_slice,bench_recovery_samples,6
 rfi_slice,bench_update_cycles,12
-rfi_slice,cell_area_um2,850643
+rfi_slice,cell_area_um2,863954
 rfi_slice,channel_load,0.872727
 rfi_slice,core_area_um2,2.98533e+06
 rfi_slice,die_area_um2,3.06238e+06
 rfi_slice,excepted_endpoints,4224
 rfi_slice,exceptions,19
-rfi_slice,hold_slack_ns,0.111914
+rfi_slice,hold_slack_ns,0.100086
 rfi_slice,max_delays_ns,7.272
 rfi_slice,period_ns,7.272
-rfi_slice,power_mw,58.1107
-rfi_slice,setup_slack_ns,0.2452
-rfi_slice,synth_cells,42123
+rfi_slice,power_mw,58.0069
+rfi_slice,setup_slack_ns,0.795756
+rfi_slice,synth_cells,42716
 rfi_slice,timed_endpoints,32096
-rfi_slice,wire_length_um,4.0696e+06
+rfi_slice,wire_length_um,4.05132e+06
+rfi_slice_150,bench_cancellation_db,49.2
+rfi_slice_150,bench_channels,256
+rfi_slice_150,bench_clean_latency_cycles,20
+rfi_slice_150,bench_floored_updates,22
+rfi_slice_150,bench_freeze_all_held,224
+rfi_slice_150,bench_recovery_samples,6
+rfi_slice_150,bench_update_cycles,12
+rfi_slice_150,cell_area_um2,863954
+rfi_slice_150,channel_load,0.8
+rfi_slice_150,core_area_um2,2.98533e+06
+rfi_slice_150,die_area_um2,3.06238e+06
+rfi_slice_150,excepted_endpoints,4224
+rfi_slice_150,exceptions,19
+rfi_slice_150,hold_slack_ns,0.100086
+rfi_slice_150,max_delays_ns,6.666
+rfi_slice_150,period_ns,6.666
+rfi_slice_150,power_mw,63.2615
+rfi_slice_150,setup_slack_ns,0.189756
+rfi_slice_150,synth_cells,42716
+rfi_slice_150,timed_endpoints,32096
+rfi_slice_150,wire_length_um,4.05132e+06
