@@ -8,18 +8,83 @@ its supply pins on TopMetal1. This page tells you what the chip must
 provide around a slice, which views you place, route, time and test it
 with, and what the block leaves to you.
 
-Release 1.6 is a new layout of the block on the die, floorplan, pins
-and pin order of releases 1.2 to 1.5. Its RTL holds ``CONTROL[9]``
-``FREEZE_ALL``, which release 1.5 added by a metal-only ECO, and its back
-end has fewer cells and takes less power. The next section gives what changes
-for you from release 1.5, with the figures of run r26, the sign-off of
-release 1.6 (commit dbb0e20). The sections from Pins on hold for
-release 1.6, but their figures come from run r20, the sign-off of the
-release 1.4 layout, unless they name another source: where the next
-section gives a figure of 1.6, take that one.
+Release 1.7 is a 150 MHz speed grade of the same block: one layout,
+closed at a core clock of 150 MHz, signed off at 150 MHz and at 137.5
+MHz, so that the chip can run the slice at either frequency. Its RTL,
+function, registers, ports and cycle behavior are those of release 1.6,
+and it keeps the die, floorplan, pins and pin order of releases 1.2 to
+1.6. The next section gives what changes for you from release 1.6, with
+the figures of run r30, the sign-off of release 1.7 (commit bb36989).
+The sections after it hold for release 1.7 where no later section
+gives a figure of its own. Their figures come from the release that
+they name, most of them from run r20, the sign-off of the release 1.4
+layout.
 
-Changes from release 1.5
+Changes from release 1.6
 ------------------------
+
+For software nothing changes. The registers, the update schedule and the
+latencies in cycles are those of release 1.6.
+
+For the chip, release 1.7 is a full-mask release on the same place,
+outline, pins, pin order, supply straps and reserved tracks. Choose the
+grade that the chip's core clock runs at:
+
+=================================== ======================= =======================
+Figure                              137.5 MHz grade         150 MHz grade
+=================================== ======================= =======================
+``clk`` period                      7.272 ns                6.666 ns
+Sign-off configuration              ``rfi_slice``           ``rfi_slice_150``
+Constraints                         ``rfi_slice_137p5_*``   ``rfi_slice_150_*``
+Setup, worst (ns)                   +0.796                  +0.190
+Hold, worst (ns)                    +0.100                  +0.100
+Power at the workload               58.01 mW                63.26 mW
+Static IR drop, VDD and VSS         0.31%, 0.29%            0.33%, 0.31%
+Current density, share of limit     40% (VDD, Metal1)       44% (VDD, Metal1)
+Cleaned output latency              20 cycles, 145.4 ns     20 cycles, 133.3 ns
+Beamlet bus                         2 cycles, 14.5 ns       2 cycles, 13.3 ns
+Channel load                        0.873                   0.80
+=================================== ======================= =======================
+
+The samples' channel load in each grade is the 3,072 update cycles of a
+sample period over that period's cycles (3,520 or 3,840). ``hclk``
+stays at 50 MHz with its AHB-Lite budgets of 9 ns, and scan shift at 25
+MHz, in both grades. The port budgets are in ns and the same in both.
+
+Take every view from ``build/flow/views`` again:
+
+* the constraints of your grade. Each grade has its own files for each
+  mode and corner, written from the routed layout at that grade's core
+  period, with the port budgets as plain delays on the propagated clock.
+  The port delays are the same in both grades. The clock period and the
+  bounds of one core period (the bridge crossings, ``rst_n``,
+  ``scan_out`` and the lockup latch) differ;
+* the timing models (Liberty), SPEF and netlists. One set serves both
+  grades, because a timing model holds the block's arcs and checks and
+  no period. The models are written with the 150 MHz constraints. The
+  clock tree still ends on ``sg13g2_buf_2`` leaves, and the mean clock
+  arrival at the registers is now 1.71 ns at the slow corner, against
+  1.90 ns in release 1.6, so time the chip again against the new
+  models;
+* the abstract and the pin list. Pins, shapes and obstructions equal
+  release 1.6's, and the pin list is 1.6's byte for byte (``make
+  views-compare``). The antenna properties of 439 of the 493 signal pins
+  changed with the new routes to them. The largest area ratio is now
+  123.3 (``beam_chan[0]``), against 118.5 (``beam_chan[5]``) in release
+  1.6, and the largest partial metal area 99.0 um2 (``clk``), against
+  50.1 um2 (``scan_en``). Run the chip's antenna check at the block's
+  pins again;
+* the GDS and the scan patterns, since every cell is placed again;
+* the power and drop budget, at the grade that you run.
+
+The spare field is laid again on the new placement to the same plan: 77
+groups of the same 12 cells and names, every point of the standard-cell
+area within 140 um of a group. At 150 MHz the transition limit of a
+metal-only fix is 0.667 ns, and the weakest spare kind then reaches 121
+um (the specification, Spare cells, Reach).
+
+Changes from release 1.5 (release 1.6)
+--------------------------------------
 
 For software nothing changes from release 1.5. ``CONTROL[9]``
 ``FREEZE_ALL`` is now a register of the block's RTL, with the function
@@ -274,7 +339,8 @@ out of the abstract.
 Clocks
 ------
 
-Feed ``clk`` (137.5 MHz) and ``hclk`` (50 MHz) at their south pins. The
+Feed ``clk`` (137.5 or 150 MHz, the grade that you take) and ``hclk``
+(50 MHz) at their south pins. The
 two clocks are asynchronous, and the block carries its own
 synchronizers for every crossing between them. Each tree starts at its
 pin.
@@ -445,10 +511,16 @@ File                        View                                               C
 ``rfi_slice_slow.spef``     Parasitics, capacitance times 1.12                 slow
 ``rfi_slice_typ.spef``      Parasitics, nominal                                typical
 ``rfi_slice_fast.spef``     Parasitics, capacitance times 0.88                 fast
-``rfi_slice_func_*.sdc``    Constraints as signed off, port budgets as plain   slow, typical and
-                            delays on the propagated clocks                    fast, ``func``
-``rfi_slice_shift_*.sdc``   Constraints as signed off, port budgets as plain   slow, typical and
-                            delays on the propagated clocks                    fast, ``shift``
+``rfi_slice_150_func_*``    Constraints of the 150 MHz grade as signed off,    slow, typical and
+                            port budgets as plain delays on the propagated     fast, ``func``
+                            clocks
+``rfi_slice_150_shift_*``   The same for ``shift``                             slow, typical and
+                                                                               fast, ``shift``
+``rfi_slice_137p5_func_*``  Constraints of the 137.5 MHz grade as signed off,  slow, typical and
+                            port budgets as plain delays on the propagated     fast, ``func``
+                            clocks
+``rfi_slice_137p5_shift_*`` The same for ``shift``                             slow, typical and
+                                                                               fast, ``shift``
 ``manifest.txt``            Every file above with its size, checksum and use,  --
                             and the checksums of the layout it came from
 =========================== ================================================== ===================
@@ -488,7 +560,7 @@ Note the following when you use the views:
 * The models leave out the exceptions that end on a port or a clock (the
   bound on ``scan_out`` and the crossings' bounds), so they are tighter
   there than the sign-off. Time ``shift`` and the scan ports flat, with
-  ``rfi_slice.v``, the SPEF and ``rfi_slice_shift_*.sdc``.
+  ``rfi_slice.v``, the SPEF and the ``shift`` constraints of your grade.
 * The kit gives one set of extraction rules, the nominal one. The slow
   and fast SPEF files scale every capacitance through their unit line,
   as the sign-off does for its maximum and minimum RC corners.
