@@ -44,7 +44,7 @@ Port                    Dir   Bits   Edge  Clock     Function
 ``ahb_rdata``           out   32     south ``hclk``  HRDATA
 ``ahb_readyout``        out   1      south ``hclk``  HREADYOUT
 ``ahb_resp``            out   1      south ``hclk``  HRESP, 1 is ERROR
-``clk``                 in    1      south           Core clock, 137.5 MHz
+``clk``                 in    1      south           Core clock, 137.5 or 150 MHz by speed grade
 ``rst_n``               in    1      south           Core reset, active low, asynchronous assert
 ``hclk``                in    1      south           Fabric clock, 50 MHz
 ``scan_en``             in    1      south           Scan shift enable, 0 in functional mode
@@ -152,7 +152,8 @@ silicon a first stage that resolves late moves ``W`` one edge later.
 ``W`` is counted this way only while the bridge is idle. The bridge
 launches a request at an ``hclk`` edge only when the acknowledge of the
 previous core transfer has returned low through its two-stage
-synchronizer on ``hclk``. At 137.5 MHz and 50 MHz that takes about one
+synchronizer on ``hclk``. With ``clk`` at 137.5 or 150 MHz and ``hclk`` at
+50 MHz that takes about one
 ``hclk`` period after the previous core transfer completed. A core
 transfer whose data phase starts within that time is launched one
 ``hclk`` edge later, and its ``W`` follows one ``hclk`` period later

@@ -12,7 +12,8 @@ beamlet bus from the channelizer passes through the slice in exactly two
 cycles. Control and status are reached over AHB-Lite on the fabric clock.
 
 The design is one flat level, ``rfi_slice``, on IHP SG13G2, at 137.5 MHz
-at the slow corner. The ports, registers and the behaviour seen at them
+at the slow corner, and from release 1.7 also at 150 MHz, as two speed
+grades of one layout (150 MHz speed grade). The ports, registers and the behaviour seen at them
 are given in the interface description (``doc/interface.rst``). This
 document gives the arithmetic, the schedule, the memories, the clocks and
 the physical plan that you need to implement or verify the block.

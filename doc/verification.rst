@@ -369,6 +369,14 @@ the lines of ``FREEZE_ALL``. The proof's miter and the spacing property
 wire ``freeze_all`` from the register file into ``beam_in``, since a
 port left open gave each unit a value of its own.
 
+Release 1.7 keeps the RTL, bench and cases of release 1.6, and only the
+core period of the 150 MHz grade and its synthesis change. Under both
+configurations the sign-off run of release 1.7 (run r30) caught 29 of
+30 mutants over all modules, the one left being ``recent[3].live`` as
+above, and 20 of 20 in control logic. The bench runs the clock at each
+grade's period for the power workload, and its cycle counts (latency,
+update cycles, held samples) are the same in both grades.
+
 The netlists with ``FREEZE_ALL`` are proved equal to the RTL as every
 other netlist is (``make equiv`` in CI, and the sign-off's ``equiv`` and
 ``rtl`` checks). The ECO's own proofs, which matched the spare flip-flop
