@@ -31,7 +31,7 @@ help:
 # Run the landing checks
 ci: bench bench-alpha bench-control bench-control-selftest bench-cases-check signoff-ci hand-mutants xcheck-rtl place \
     check-targets check-targets-selftest equiv signoff-early layout-checks-selftest xcheck-selftest views-check-selftest \
-    views-compare-selftest reciprocal-sweep reciprocal-sweep-selftest proofs proofs-selftest census-selftest \
+    views-compare-selftest views-lib-summary-selftest reciprocal-sweep reciprocal-sweep-selftest proofs proofs-selftest census-selftest \
     unit-map-selftest eco-steps-check eco-steps-check-selftest power-classes-selftest repair-causes-selftest
 	@echo "ci: all steps passed"
 

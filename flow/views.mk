@@ -246,3 +246,21 @@ $(VIEWS_DIR)/reports/ports_%.rpt: export VIEWS_CORNER = $*
 $(VIEWS_DIR)/reports/ports_%.rpt: export VIEWS_LIBS = $(VIEWS_LIBS_$*)
 $(VIEWS_DIR)/reports/ports_%.rpt: $(VIEWS_DIR)/rfi_slice_%.spef flow/views_ports.tcl $(FUNC_SDC)
 	$(call pnr_run,flow/views_ports.tcl,views_ports_$*)
+
+# Port arcs of the timing models by port group, at the first point of each
+# table, beside those of another release's models in LIB_REFERENCE
+LIB_REFERENCE ?=
+
+.PHONY: views-lib-summary views-lib-summary-selftest
+
+views-lib-summary:
+	@for corner in $(VIEWS_CORNERS); do \
+		python3 scripts/lib_summary.py $(if $(LIB_REFERENCE),$(LIB_REFERENCE)/rfi_slice_$$corner.lib) \
+			$(VIEWS_DIR)/rfi_slice_$$corner.lib || exit 1; done
+
+# A model without a clocked arc must fail
+views-lib-summary-selftest:
+	@echo "views-lib-summary: bad input tests/cases/views/bad_model.lib"
+	@if python3 scripts/lib_summary.py tests/cases/views/bad_model.lib > /dev/null 2>&1; then \
+		echo "  FAIL the summary passed a model without a clocked arc"; exit 1; fi
+	@echo "  PASS model without a clocked arc reported"
