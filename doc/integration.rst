@@ -66,6 +66,30 @@ Take every view from ``build/flow/views`` again:
   arrival at the registers is now 1.71 ns at the slow corner, against
   1.90 ns in release 1.6, so time the chip again against the new
   models;
+* the timing at the block's ports, as the models give it. With the
+  shorter clock tree the outputs switch earlier, and most inputs need
+  their data a little earlier and hold it for less time:
+
+  =============== ================= ========== ========== ========== ==========
+  Ports           Arc               1.6 slow   1.7 slow   1.6 fast   1.7 fast
+  =============== ================= ========== ========== ========== ==========
+  ``beam_*``      setup             -0.556     -0.421     -0.190     -0.171
+  ``beam_*``      hold              1.090      0.924      0.393      0.353
+  ``beamlet_in``  setup             -0.584     -0.465     -0.200     -0.169
+  ``beamlet_in``  hold              1.097      0.914      0.394      0.349
+  ``beamlet_out`` clock to output   2.823      2.388      1.053      0.928
+  ``clean_*``     clock to output   2.520      2.343      0.975      0.936
+  ``epoch``       setup             -0.702     -0.352     -0.285     -0.160
+  ``epoch``       hold              1.072      0.702      0.430      0.297
+  ``ahb_*`` in    setup             2.939      2.566      1.149      0.989
+  ``ahb_*`` in    hold              0.117      0.195      0.051      0.084
+  ``ahb_*`` out   clock to output   1.789      1.523      0.715      0.614
+  =============== ================= ========== ========== ========== ==========
+
+  Each figure is the worst port of its group, in ns from the clock pin,
+  at the first point of its table (least transition and load), as
+  ``make views-lib-summary`` reads it from the models of release 1.7 and
+  of release 1.6 built from its layout at commit 8de2e79;
 * the abstract and the pin list. Pins, shapes and obstructions equal
   release 1.6's, and the pin list is 1.6's byte for byte (``make
   views-compare``). The antenna properties of 439 of the 493 signal pins
