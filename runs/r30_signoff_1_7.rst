@@ -36,6 +36,15 @@ first placement is 52.3%. The worst setup path at 6.666 ns runs from
 trial P0, and hold binds at ``ahb_addr[6]`` into the slave's core word
 at the fast corner in both grades.
 
+``make spare-reach`` on this layout, at both periods, gives the reach
+of the weakest spare kind, ``sg13g2_o21ai_1``, against a transition
+limit of a tenth of the period, with a sink spread of 82.7 um:
+
+.. code-block:: text
+
+   spare_reach: weakest kind sg13g2_o21ai_1, 229 um, distance to a group at most 146 um   (7.272 ns)
+   spare_reach: weakest kind sg13g2_o21ai_1, 204 um, distance to a group at most 121 um   (6.666 ns)
+
 The views step of this commit still wrote the constraints of one grade
 and compared with release 1.5's checksums. The views with a set of
 constraints for each grade, compared with release 1.6's checksums, were
