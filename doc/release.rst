@@ -1,6 +1,62 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 of ``rfi_slice`` is commit 1b887ca. It is a 150 MHz speed
+grade of the block: the same RTL, function, registers, ports, cycle behavior,
+outline and pins as release 1.6, laid out again at a core period of
+6.666 ns and signed off under two configurations, ``rfi_slice`` at
+137.5 MHz and ``rfi_slice_150`` at 150 MHz. The constraints take the
+core period and every bound that follows from it from the grade's
+configuration, and the views hold one set of constraint files for each
+grade. Release 1.6 still builds from commit 8de2e79.
+
+Release 1.6's layout was timed at 6.666 ns first (run r28): 308
+endpoints missed by up to 0.361 ns, all long update paths that the 1.6
+flow had sized to its margins at 7.272 ns. The plan in the
+specification (150 MHz speed grade) weighed RTL copies of the slot
+counter, the floorplan, release 1.5's clock tree and the flow's margins,
+and was reviewed (rows SG-1 to SG-9). The trials (run r29) showed that
+the 1.6 flow closes the same RTL, floorplan and clock tree at 6.666 ns,
+and that release 1.5's tree would take power over the grade's target,
+so release 1.7 changes neither the RTL nor the flow. Against release 1.6
+(run r26):
+
+=================================== ============ ============ ============ ===============
+Figure                              1.6 (r26)    1.7, 137.5   1.7, 150     Target of 1.7
+                                                 MHz (r30)    MHz (r30)
+=================================== ============ ============ ============ ===============
+Setup, worst mode and corner        +0.245 ns    +0.796 ns    +0.190 ns    +0.1 ns or more
+Hold, worst mode and corner         +0.112 ns    +0.100 ns    +0.100 ns    0 or more
+Clock skew, all sinks               0.427 ns     0.482 ns     0.482 ns     0.6 ns or less
+Insertion delay                     2.079 ns     1.905 ns     1.905 ns     2.7 ns or less
+Power at the workload               58.1 mW      58.0 mW      63.3 mW      64.0 mW or less
+                                                                           at 150 MHz
+Static IR drop, worst rail          0.31%        0.31%        0.33%        3% or less
+Current density, share of the limit 45%          40%          44%          100% or less
+Placed cells without spares         50,237       50,682       50,682       51,500 or less
+Cell area with spares (um2)         850,643      863,954      863,954      870,000 or less
+Hold cells                          1,145        1,022        1,022        1,000 or less
+Repair buffers                      5,625        5,817        5,817        5,500 or less
+Channel load                        0.873        0.873        0.80         1.0 or less
+Wirelength                          4.07 m       4.05 m       4.05 m
+=================================== ============ ============ ============ ===============
+
+A clean checkout of commit bb36989 gave SIGNOFF PASS under both
+configurations with every own check (run r30), and the release runs on
+1b887ca gave SIGNOFF PASS under both with every figure of the record
+(run r31). The views of that layout, with the constraints of each grade,
+were built at 1b887ca. Later commits change documents and records, and
+add a summary of the timing models' port arcs (``make
+views-lib-summary``) with its self-test. The hold cells and repair
+buffers of release 1.6's back-end plan and the placed cells against the
+requirement's 33,000 stay open in ``signoff/pending``. The abstract's
+pins, shapes and obstructions and the pin list equal release 1.6's, and
+the antenna properties of 439 pins follow the new routes (the
+integration notes, Changes from release 1.6).
+
 Release 1.6
 -----------
 

@@ -40,4 +40,5 @@ r27   8de2e79  release      +0.245   0        +0.112   0        0     850,643   
 r28   20a80aa  slack        -0.361   -36.73   +0.112   --       --    850,643      ``r28_release_1_6_at_150mhz``
 r29   20a80aa  power        +0.190   0        +0.100   0        --    863,954      ``r29_trials_150mhz``
 r30   bb36989  sign-off     +0.190   0        +0.100   0        0     863,954      ``r30_signoff_1_7``
+r31   1b887ca  release      +0.190   0        +0.100   0        0     863,954      ``r31_release_1_7``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
