@@ -25,7 +25,9 @@ byte-identical to trial P0 of run r29. The run took about 82 minutes,
    clock: every clock within skew 0.6 ns and insertion delay 2.7 ns
    signoff: sign-off runs, own checks and views passed
 
-Every own check passed: the rules report, the clock report, current
+Sign-off's ``equiv`` and ``rtl`` checks proved the netlists equal to
+the RTL under both configurations, as ``make equiv`` did for the placed
+netlist in CI. Every own check passed: the rules report, the clock report, current
 density (worst 43.5% of the kit's limit at 150 MHz, VDD on Metal1), the
 scan shift through all eight chains with the 77 spare flip-flops, the
 four-state check on the RTL and the routed netlist, and the target
@@ -80,6 +82,9 @@ Cell area with spares (um2)         850,643      863,954      863,954
 Wirelength (um)                     4,069,602    4,051,320    4,051,320
 Channel load                        0.873        0.873        0.80
 Utilization at first placement      52.1%        52.3%        52.3%
+Cleaned output latency (cycles)     20           20           20
+Rules report, three counts          0, 0, 0      0, 0, 0      0, 0, 0
+Spare cells, share of placed        1.81%        1.79%        1.79%
 =================================== ============ ============ ============
 
 The logic grows by 466 cells because synthesis now maps for 6.666 ns.
