@@ -508,9 +508,11 @@ from the period takes that whole band below zero.
 Plan
 ~~~~
 
-Each change below was weighed against the measured paths, and each was
-judged on a trial layout of the whole flow at 6.666 ns (run r29). The
-expected figures are those of trial P0. Sign-off's setup figure on P0
+Each area below was weighed against the measured paths. The flow as it
+is and release 1.5's clock tree were judged on trial layouts of the
+whole flow at 6.666 ns (run r29), and the expected figures are those of
+trial P0. The RTL and the floorplan were left as they are, since no
+measured path needs a change there. Sign-off's setup figure on P0
 is +0.190 ns, and the flow's own figure, on the kit's Liberty and the
 flow's extraction, is +0.259 ns. The routed stage's rounds stop when the
 flow's figure keeps 0.2 ns, which P0 did after one round. The grade's
