@@ -15,6 +15,9 @@ module operand_xbar #(
     input  wire [2:0]               lane_valid,
     input  wire [19:2]              og,
     input  wire                     capture,
+`ifdef RFI_SRAM512
+    input  wire                     capture_w,
+`endif
     input  wire [127:0]             hist_rdata,
     input  wire [119:0]             wgt_rdata,
     input  wire [215:0]             pmat_rdata,
@@ -263,11 +266,18 @@ module operand_xbar #(
     // Load offsets of the held copies: taps and P17, pi, k, then e
     localparam integer NLOAD = 15;
 
+    // The taps and P17 are copied once both words of the pair read at F are in
+`ifdef RFI_SRAM512
+    localparam integer TAP_LOAD = 4;
+`else
+    localparam integer TAP_LOAD = 3;
+`endif
+
     function automatic integer load_offset;
         input integer n;
         begin
             if (n == 0)
-                load_offset = 3;
+                load_offset = TAP_LOAD;
             else if (n <= 3)
                 load_offset = {26'd0, MERGE_TABLE[(n-1)*16+10 +: 6]};
             else if (n <= 6)
@@ -605,6 +615,30 @@ module operand_xbar #(
         .gclk        (capture_clk)
     );
 
+`ifdef RFI_SRAM512
+    // History and weights arrive in cycles of their own
+    wire capture_w_clk;
+
+    clock_gate u_capture_w_gate (
+        .clk         (clk),
+        .enable      (capture_w),
+        .test_enable (scan_en),
+        .gclk        (capture_w_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        cap_u <= cap_taps;
+        cap_c <= coarse;
+    end
+
+    always @(posedge capture_w_clk) begin : capture_weights
+        integer j;
+        for (j = 0; j < 3; j = j + 1) begin
+            cap_w[34*j +: 17] <= wgt_rdata[40*j+3 +: 17];
+            cap_w[34*j+17 +: 17] <= wgt_rdata[40*j+23 +: 17];
+        end
+    end
+`else
     always @(posedge capture_clk) begin : capture_taps
         integer j;
         cap_u <= cap_taps;
@@ -614,6 +648,7 @@ module operand_xbar #(
         end
         cap_c <= coarse;
     end
+`endif
 
     // Tap 0 is x' itself when the coarse delay is 0
     wire [31:0] fu0 = (cap_c == 2'd0) ? {rot_q, rot_i} : cap_u[31:0];

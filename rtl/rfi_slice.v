@@ -161,6 +161,26 @@ module rfi_slice #(
     wire [15:0]  res_q;
     wire         neg_alpha_event;
     wire         floor_event;
+`ifdef RFI_SRAM512
+    wire         hist_en;
+    wire         hist_we;
+    wire [8:0]   hist_addr;
+    wire [63:0]  hist_wdata;
+    wire [63:0]  hist_pin;
+    wire [63:0]  hist_first;
+    wire         wgt_en;
+    wire         wgt_we;
+    wire [8:0]   wgt_addr;
+    wire [63:0]  wgt_wdata;
+    wire [63:0]  wgt_pin;
+    wire [63:0]  wgt_first;
+    wire         pmat_en;
+    wire         pmat_we;
+    wire [8:0]   pmat_addr;
+    wire [127:0] pmat_wdata;
+    wire [127:0] pmat_pin;
+    wire [127:0] pmat_first;
+`else
     wire         hist_en;
     wire         hist_we;
     wire [7:0]   hist_addr;
@@ -176,6 +196,7 @@ module rfi_slice #(
     wire [7:0]   pmat_addr;
     wire [255:0] pmat_wdata;
     wire [255:0] pmat_rdata;
+`endif
 
     update_seq #(
         .LANES (LANES)
@@ -206,6 +227,26 @@ module rfi_slice #(
         .sweep_busy      (sweep_busy),
         .neg_alpha_event (neg_alpha_event),
         .floor_event     (floor_event),
+`ifdef RFI_SRAM512
+        .hist_en         (hist_en),
+        .hist_we         (hist_we),
+        .hist_addr       (hist_addr),
+        .hist_wdata      (hist_wdata),
+        .hist_pin        (hist_pin),
+        .hist_first      (hist_first),
+        .wgt_en          (wgt_en),
+        .wgt_we          (wgt_we),
+        .wgt_addr        (wgt_addr),
+        .wgt_wdata       (wgt_wdata),
+        .wgt_pin         (wgt_pin),
+        .wgt_first       (wgt_first),
+        .pmat_en         (pmat_en),
+        .pmat_we         (pmat_we),
+        .pmat_addr       (pmat_addr),
+        .pmat_wdata      (pmat_wdata),
+        .pmat_pin        (pmat_pin),
+        .pmat_first      (pmat_first)
+`else
         .hist_en         (hist_en),
         .hist_we         (hist_we),
         .hist_addr       (hist_addr),
@@ -221,8 +262,61 @@ module rfi_slice #(
         .pmat_addr       (pmat_addr),
         .pmat_wdata      (pmat_wdata),
         .pmat_rdata      (pmat_rdata)
+`endif
     );
 
+`ifdef RFI_SRAM512
+    // History, two words for each channel
+    sram_512x64 u_hist (
+        .clk         (clk),
+        .test_mode   (test_mode),
+        .scan_en     (scan_en),
+        .en          (hist_en),
+        .we          (hist_we),
+        .addr        (hist_addr),
+        .wdata       (hist_wdata),
+        .rdata       (hist_pin),
+        .rdata_first (hist_first)
+    );
+
+    // Matrix, two words for each channel in each half
+    sram_512x64 u_pmat0 (
+        .clk         (clk),
+        .test_mode   (test_mode),
+        .scan_en     (scan_en),
+        .en          (pmat_en),
+        .we          (pmat_we),
+        .addr        (pmat_addr),
+        .wdata       (pmat_wdata[63:0]),
+        .rdata       (pmat_pin[63:0]),
+        .rdata_first (pmat_first[63:0])
+    );
+
+    sram_512x64 u_pmat1 (
+        .clk         (clk),
+        .test_mode   (test_mode),
+        .scan_en     (scan_en),
+        .en          (pmat_en),
+        .we          (pmat_we),
+        .addr        (pmat_addr),
+        .wdata       (pmat_wdata[127:64]),
+        .rdata       (pmat_pin[127:64]),
+        .rdata_first (pmat_first[127:64])
+    );
+
+    // Weights and fill count, two words for each channel
+    sram_512x64 u_wgt (
+        .clk         (clk),
+        .test_mode   (test_mode),
+        .scan_en     (scan_en),
+        .en          (wgt_en),
+        .we          (wgt_we),
+        .addr        (wgt_addr),
+        .wdata       (wgt_wdata),
+        .rdata       (wgt_pin),
+        .rdata_first (wgt_first)
+    );
+`else
     // History memories
     sram_256x64 u_hist0 (
         .clk       (clk),
@@ -313,6 +407,8 @@ module rfi_slice #(
         .wdata     (wgt_wdata[127:64]),
         .rdata     (wgt_rdata[127:64])
     );
+
+`endif
 
     // Cleaned output
     clean_out u_clean_out (

@@ -29,6 +29,26 @@ module update_seq #(
     output wire         sweep_busy,
     output reg          neg_alpha_event,
     output reg          floor_event,
+`ifdef RFI_SRAM512
+    output reg          hist_en,
+    output reg          hist_we,
+    output reg  [8:0]   hist_addr,
+    output wire [63:0]  hist_wdata,
+    input  wire [63:0]  hist_pin,
+    input  wire [63:0]  hist_first,
+    output reg          wgt_en,
+    output reg          wgt_we,
+    output reg  [8:0]   wgt_addr,
+    output wire [63:0]  wgt_wdata,
+    input  wire [63:0]  wgt_pin,
+    input  wire [63:0]  wgt_first,
+    output reg          pmat_en,
+    output reg          pmat_we,
+    output reg  [8:0]   pmat_addr,
+    output wire [127:0] pmat_wdata,
+    input  wire [127:0] pmat_pin,
+    input  wire [127:0] pmat_first
+`else
     output reg          hist_en,
     output reg          hist_we,
     output reg  [7:0]   hist_addr,
@@ -44,6 +64,7 @@ module update_seq #(
     output reg  [7:0]   pmat_addr,
     output wire [255:0] pmat_wdata,
     input  wire [255:0] pmat_rdata
+`endif
 );
 
     // Stop elaboration for an unsupported lane count
@@ -52,6 +73,15 @@ module update_seq #(
             lanes_must_be_6_7_or_8 u_stop ();
         end
     endgenerate
+
+`ifdef RFI_SRAM512
+    // The port schedule of the 512-word memories is laid out for 8 lanes
+    generate
+        if (LANES != 8) begin : g_sram512_lanes_check
+            sram512_needs_8_lanes u_stop ();
+        end
+    endgenerate
+`endif
 
 
     // Lane count as built; an unsupported LANES has stopped elaboration above
@@ -75,6 +105,11 @@ module update_seq #(
             for (l = 0; l < 6; l = l + 1)
                 for (o = 0; o < OFFS; o = o + 1)
                     pack_ops[(l*OFFS+o)*16 +: 16] = lane_op(lanes, l, o);
+`ifdef RFI_SRAM512
+            // Products of offset 4 take the taps and P17 from the pin registers
+            for (l = 0; l < 6; l = l + 1)
+                pack_ops[(l*OFFS+4)*16+10] = 1'b0;
+`endif
         end
     endfunction
 
@@ -225,7 +260,11 @@ module update_seq #(
 
     // Sweep control
     wire       sweep_write;
+`ifdef RFI_SRAM512
+    wire [8:0] sweep_addr;
+`else
     wire [7:0] sweep_addr;
+`endif
 
     state_init u_state_init (
         .clk         (clk),
@@ -251,12 +290,126 @@ module update_seq #(
     reg  [2:0]  rec_update;
     reg  [2:0]  rec_neg;
     reg  [23:0] rec_chan;
+`ifdef RFI_SRAM512
+    reg  [8:0]  rec_fill;
+`else
     reg  [5:0]  rec_fill;
+`endif
 
     wire start = frame_end && pending && !cancel;
     wire [2:0] lane_valid = rec_valid & rec_update;
     wire [2:0] w_valid = lane_valid & ~rec_neg;
 
+`ifdef RFI_SRAM512
+    // Port bookings of the update on the 512-word memories, in cycles after F.
+    // Every access is a pair of words of one channel, word 0 and then word 1 in
+    // the next cycle.
+    localparam integer H_WRITE  = 6;
+    localparam integer P_REREAD = 20;
+    localparam integer W_REREAD = 23;
+    localparam integer W_WRITE  = 30;
+    localparam integer P_WRITE  = 34;
+    localparam integer P_XFER   = P_REREAD + 4;
+    localparam integer W_XFER   = W_REREAD + 4;
+    localparam integer SHIFT    = 4;
+
+    // Frame slots that the update books on the history and weight memories.
+    // They stay booked with no update in flight, so that the output path
+    // reads on the same cycles whatever the traffic.
+    localparam [11:0] H_BOOKED = (12'd1 << 0) | (12'd1 << 1) | (12'd1 << (H_WRITE % 12)) |
+                                 (12'd1 << ((H_WRITE + 1) % 12));
+    localparam [11:0] W_BOOKED = (12'd1 << (W_REREAD % 12)) | (12'd1 << ((W_REREAD + 1) % 12)) |
+                                 (12'd1 << (W_WRITE % 12)) | (12'd1 << ((W_WRITE + 1) % 12));
+
+    function automatic integer age;
+        input integer offset;
+        begin
+            age = (offset - 1) / II;
+        end
+    endfunction
+
+    // A pair may start in a slot when that slot and the next are free
+    function automatic pair_free;
+        input [11:0] booked;
+        input [3:0]  slot_now;
+        begin
+            pair_free = !booked[slot_now] && !booked[(slot_now == 4'd11) ? 4'd0 : slot_now + 4'd1];
+        end
+    endfunction
+
+    // Accesses of the update
+    wire h_read0   = start;
+    wire h_read1   = hit(slot, rec_valid, 1);
+    wire h_write0  = hit(slot, rec_valid, H_WRITE);
+    wire h_write1  = hit(slot, rec_valid, H_WRITE + 1);
+    wire p_read0   = start;
+    wire p_read1   = hit(slot, rec_valid, 1);
+    wire p_reread0 = hit(slot, rec_valid, P_REREAD) && rec_update[age(P_REREAD)];
+    wire p_reread1 = hit(slot, rec_valid, P_REREAD + 1) && rec_update[age(P_REREAD + 1)];
+    wire p_write0  = hit(slot, rec_valid, P_WRITE) && rec_update[age(P_WRITE)];
+    wire p_write1  = hit(slot, rec_valid, P_WRITE + 1) && rec_update[age(P_WRITE + 1)];
+    wire w_reread0 = hit(slot, rec_valid, W_REREAD);
+    wire w_reread1 = hit(slot, rec_valid, W_REREAD + 1);
+    wire w_write0  = hit(slot, rec_valid, W_WRITE);
+    wire w_write1  = hit(slot, rec_valid, W_WRITE + 1);
+
+    // Output path reads: a pair from the history and a pair from the weights,
+    // each starting in the first of cycles 2 to 5 of the sample whose slot and
+    // the next are free. No four consecutive slots are closed to a start.
+    reg        oh_wait;
+    reg        ow_wait;
+    reg  [4:1] oh_sent;
+    reg  [4:1] ow_sent;
+    wire       oh_want = og[2] | oh_wait;
+    wire       ow_want = og[2] | ow_wait;
+    wire       oh_issue0 = oh_want && pair_free(H_BOOKED, slot) && !sweep_write;
+    wire       ow_issue0 = ow_want && pair_free(W_BOOKED, slot) && !sweep_write;
+    wire       oh_issue1 = oh_sent[1];
+    wire       ow_issue1 = ow_sent[1];
+    wire       oread_late = og[5] && ((oh_want && !oh_issue0) || (ow_want && !ow_issue0));
+    wire       capture = oh_sent[4];
+    wire       capture_w = ow_sent[4];
+    wire       fill_take = ow_sent[3];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            oh_wait <= 1'b0;
+            ow_wait <= 1'b0;
+            oh_sent <= 4'd0;
+            ow_sent <= 4'd0;
+        end else begin
+            oh_wait <= oh_want && !oh_issue0 && !og[5];
+            ow_wait <= ow_want && !ow_issue0 && !og[5];
+            oh_sent <= {oh_sent[3:1], oh_issue0};
+            ow_sent <= {ow_sent[3:1], ow_issue0};
+        end
+    end
+
+    // Read data as the base's wide words, from the pin registers and the first
+    // words of the pairs. The matrix keeps its diagonal and P12 Q in word 1,
+    // which is written last, and the weights their fill count in word 0, which
+    // is read first.
+    wire [127:0] hist_rdata = {hist_pin, hist_first};
+    wire [127:0] wgt_rdata = {5'd0, wgt_first[42:40], wgt_pin[59:20], wgt_pin[19:0], wgt_first[62:43],
+                              wgt_first[39:0]};
+    wire [127:0] pmat_pair0 = {pmat_first[127:64], pmat_first[63:0]};
+    wire [127:0] pmat_pair1 = {pmat_pin[127:64], pmat_pin[63:0]};
+    wire [255:0] pmat_rdata = {40'd0, pmat_pair1[95:72], pmat_pair0[119:0], pmat_pair1[71:0]};
+
+    // Fill count of the weight word as read by the output path. Word 0 is in
+    // the pin register for one cycle, which may be the record's own.
+    reg  [2:0] cap_fill;
+    wire [2:0] fill_now = fill_take ? wgt_pin[42:40] : cap_fill;
+
+    always @(posedge clk) begin
+        if (fill_take)
+            cap_fill <= wgt_pin[42:40];
+    end
+
+    wire [2:0] eff_fill = s_gap ? 3'd0 : fill_now;
+    wire       filtered = (eff_fill == 3'd4) && !s_bypass;
+    wire [2:0] fill_next = (eff_fill >= 3'd4) ? 3'd4 : eff_fill + 3'd1;
+`else
     // Output path read of history and weights, in the first free cycle of 2, 3 and 4
     localparam integer WH_AGE = (WH - 1) / II;
     localparam integer WC_AGE = (WC - 1) / II;
@@ -301,6 +454,8 @@ module update_seq #(
     wire       filtered = (eff_fill == 3'd4) && !s_bypass;
     wire [2:0] fill_next = (eff_fill >= 3'd4) ? 3'd4 : eff_fill + 3'd1;
 
+`endif
+
     // Sample record for the update, taken at edge 8
     wire record_clk;
 
@@ -324,14 +479,19 @@ module update_seq #(
             wait_update <= filtered && !s_freeze;
     end
 
-    // x' and coarse delay for the update, taken at edge 11
+    // x' and coarse delay for the update, taken at edge 11 (edge 12 on the
+    // 512-word memories, since their copies load a cycle later, at F + 4)
     wire [15:0] rot_i;
     wire [15:0] rot_q;
     wire        rotated_clk;
 
     clock_gate u_rotated_gate (
         .clk         (clk),
+`ifdef RFI_SRAM512
+        .enable      (og[12]),
+`else
         .enable      (og[11]),
+`endif
         .test_enable (scan_en),
         .gclk        (rotated_clk)
     );
@@ -380,7 +540,11 @@ module update_seq #(
 
     always @(posedge frame_clk) begin
         rec_chan <= {rec_chan[15:0], wait_chan};
+`ifdef RFI_SRAM512
+        rec_fill <= {rec_fill[5:0], wait_fill};
+`else
         rec_fill <= {rec_fill[2:0], wait_fill};
+`endif
     end
 
     always @(posedge clk) begin
@@ -390,6 +554,255 @@ module update_seq #(
             rec_neg[NEG_AGE] <= recip_negative;
     end
 
+`ifdef RFI_SRAM512
+    // SRAM port requests
+    localparam integer H_WRITE_AGE  = age(H_WRITE);
+    localparam integer P_REREAD_AGE = age(P_REREAD);
+    localparam integer W_REREAD_AGE = age(W_REREAD);
+    localparam integer W_WRITE_AGE  = age(W_WRITE);
+    localparam integer P_WRITE_AGE  = age(P_WRITE);
+
+    wire [7:0] hw_chan = rec_chan[H_WRITE_AGE*8 +: 8];
+    wire [7:0] pr_chan = rec_chan[P_REREAD_AGE*8 +: 8];
+    wire [7:0] wr_chan = rec_chan[W_REREAD_AGE*8 +: 8];
+    wire [7:0] ww_chan = rec_chan[W_WRITE_AGE*8 +: 8];
+    wire [7:0] pw_chan = rec_chan[P_WRITE_AGE*8 +: 8];
+    wire [7:0] oread_chan = og[2] ? smp_chan : s_chan;
+
+    wire h_update = h_read0 | h_read1 | h_write0 | h_write1;
+    wire h_load = sweep_write | h_update | oh_issue0 | oh_issue1;
+    wire w_update = w_reread0 | w_reread1 | w_write0 | w_write1;
+    wire w_load_port = sweep_write | w_update | ow_issue0 | ow_issue1;
+    wire p_load = sweep_write | p_read0 | p_read1 | p_reread0 | p_reread1 | p_write0 | p_write1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hist_en <= 1'b0;
+            hist_we <= 1'b0;
+            wgt_en  <= 1'b0;
+            wgt_we  <= 1'b0;
+            pmat_en <= 1'b0;
+            pmat_we <= 1'b0;
+        end else begin
+            hist_en <= h_load;
+            hist_we <= sweep_write | h_write0 | h_write1;
+            wgt_en  <= w_load_port;
+            wgt_we  <= sweep_write | w_write0 | w_write1;
+            pmat_en <= p_load;
+            pmat_we <= sweep_write | p_write0 | p_write1;
+        end
+    end
+
+    // Addresses: the channel, and the word in bit 0
+    wire hist_addr_clk;
+    wire wgt_addr_clk;
+    wire pmat_addr_clk;
+
+    clock_gate u_hist_addr_gate (
+        .clk         (clk),
+        .enable      (h_load),
+        .test_enable (scan_en),
+        .gclk        (hist_addr_clk)
+    );
+
+    clock_gate u_wgt_addr_gate (
+        .clk         (clk),
+        .enable      (w_load_port),
+        .test_enable (scan_en),
+        .gclk        (wgt_addr_clk)
+    );
+
+    clock_gate u_pmat_addr_gate (
+        .clk         (clk),
+        .enable      (p_load),
+        .test_enable (scan_en),
+        .gclk        (pmat_addr_clk)
+    );
+
+    always @(posedge hist_addr_clk or negedge rst_n) begin
+        if (!rst_n)
+            hist_addr <= 9'd0;
+        else if (sweep_write)
+            hist_addr <= sweep_addr;
+        else if (h_read0)
+            hist_addr <= {wait_chan, 1'b0};
+        else if (h_read1)
+            hist_addr <= {rec_chan[7:0], 1'b1};
+        else if (h_write0 | h_write1)
+            hist_addr <= {hw_chan, h_write1};
+        else
+            hist_addr <= {oread_chan, oh_issue1};
+    end
+
+    always @(posedge wgt_addr_clk or negedge rst_n) begin
+        if (!rst_n)
+            wgt_addr <= 9'd0;
+        else if (sweep_write)
+            wgt_addr <= sweep_addr;
+        else if (w_reread0 | w_reread1)
+            wgt_addr <= {wr_chan, w_reread1};
+        else if (w_write0 | w_write1)
+            wgt_addr <= {ww_chan, w_write1};
+        else
+            wgt_addr <= {oread_chan, ow_issue1};
+    end
+
+    always @(posedge pmat_addr_clk or negedge rst_n) begin
+        if (!rst_n)
+            pmat_addr <= 9'd0;
+        else if (sweep_write)
+            pmat_addr <= sweep_addr;
+        else if (p_read0)
+            pmat_addr <= {wait_chan, 1'b0};
+        else if (p_read1)
+            pmat_addr <= {rec_chan[7:0], 1'b1};
+        else if (p_reread0 | p_reread1)
+            pmat_addr <= {pr_chan, p_reread1};
+        else
+            pmat_addr <= {pw_chan, p_write1};
+    end
+
+    // Old W and P for the write data
+    wire [119:0] w_new;
+    wire [2:0]   w_load;
+    wire [215:0] p_final;
+    wire [2:0]   p_floored;
+    wire [215:0] p_initial = {144'd0, 1'b0, cfg_delta, 1'b0, cfg_delta, 1'b0, cfg_delta};
+
+    // History word, cleared in the sweep and shifted once both words of the
+    // start read are in
+    wire hist_shift = hit(slot, rec_valid, SHIFT);
+    wire hist_data_clk;
+    reg  [127:0] hist_word;
+
+    clock_gate u_hist_data_gate (
+        .clk         (clk),
+        .enable      (sweep_write | hist_shift),
+        .test_enable (scan_en),
+        .gclk        (hist_data_clk)
+    );
+
+    always @(posedge hist_data_clk) begin
+        if (sweep_write)
+            hist_word <= 128'd0;
+        else
+            hist_word <= {hist_rdata[95:0], wait_xq, wait_xi};
+    end
+
+    // Write data. The old W and P are read again and taken four cycles after
+    // the first word of that read. The 64-cycle grant window keeps every
+    // write of the channel out of the interval between the two reads.
+    wire         w_xfer = hit(slot, rec_valid, W_XFER);
+    wire         p_xfer = hit(slot, lane_valid, P_XFER);
+    reg  [2:0]   wgt_fill;
+    wire [119:0] wgt_taps;
+    wire [122:0] wgt_word = {wgt_fill, wgt_taps};
+    reg  [119:0] pmat_low;
+    reg  [95:0]  pmat_high;
+    wire [215:0] pmat_word = {pmat_high[95:72], pmat_low, pmat_high[71:0]};
+
+    // Fill count of the weight word
+    always @(posedge clk) begin
+        if (sweep_write)
+            wgt_fill <= 3'd0;
+        else if (w_xfer)
+            wgt_fill <= rec_fill[((W_XFER - 1) / II)*3 +: 3];
+    end
+
+    // One gate for each tap, which also loads its new weight alone
+    genvar j;
+    generate
+        for (j = 0; j < 3; j = j + 1) begin : g_tap
+            reg  [39:0] tap;
+            wire        tap_clk;
+
+            clock_gate u_tap_gate (
+                .clk         (clk),
+                .enable      (sweep_write | w_xfer | w_load[j]),
+                .test_enable (scan_en),
+                .gclk        (tap_clk)
+            );
+
+            always @(posedge tap_clk) begin
+                if (sweep_write)
+                    tap <= 40'd0;
+                else if (w_xfer)
+                    tap <= wgt_rdata[40*j +: 40];
+                else
+                    tap <= w_new[40*j +: 40];
+            end
+
+            assign wgt_taps[40*j +: 40] = tap;
+        end
+    endgenerate
+
+    // Matrix word. The part in word 0 takes its final value at the first
+    // write, the diagonal and P12 Q at the second, so that the floor and
+    // DELTA are applied in the same cycle as in the eight-memory design.
+    wire pmat_low_clk;
+    wire pmat_high_clk;
+    wire [119:0] p_pair0_final = rec_neg[P_WRITE_AGE] ? p_initial[191:72] : p_final[191:72];
+    wire [95:0]  p_pair1_final = rec_neg[P_WRITE_AGE] ? {p_initial[215:192], p_initial[71:0]} :
+                                                        {p_final[215:192], p_final[71:0]};
+
+    clock_gate u_pmat_low_gate (
+        .clk         (clk),
+        .enable      (sweep_write | p_xfer | p_write0),
+        .test_enable (scan_en),
+        .gclk        (pmat_low_clk)
+    );
+
+    clock_gate u_pmat_high_gate (
+        .clk         (clk),
+        .enable      (sweep_write | p_xfer | p_write1),
+        .test_enable (scan_en),
+        .gclk        (pmat_high_clk)
+    );
+
+    always @(posedge pmat_low_clk) begin
+        if (sweep_write)
+            pmat_low <= p_initial[191:72];
+        else if (p_xfer)
+            pmat_low <= pmat_rdata[191:72];
+        else
+            pmat_low <= p_pair0_final;
+    end
+
+    always @(posedge pmat_high_clk) begin
+        if (sweep_write)
+            pmat_high <= {p_initial[215:192], p_initial[71:0]};
+        else if (p_xfer)
+            pmat_high <= {pmat_rdata[215:192], pmat_rdata[71:0]};
+        else
+            pmat_high <= p_pair1_final;
+    end
+
+    // Words on the data pins, chosen by the address's word bit
+    wire [63:0]  wgt_phys0 = {1'b0, wgt_word[59:40], wgt_word[122:120], wgt_word[39:0]};
+    wire [63:0]  wgt_phys1 = {4'd0, wgt_word[119:80], wgt_word[79:60]};
+    wire [127:0] pmat_phys0 = {8'd0, pmat_word[191:72]};
+    wire [127:0] pmat_phys1 = {32'd0, pmat_word[215:192], pmat_word[71:0]};
+
+    assign hist_wdata = hist_addr[0] ? hist_word[127:64] : hist_word[63:0];
+    assign wgt_wdata  = wgt_addr[0] ? wgt_phys1 : wgt_phys0;
+    assign pmat_wdata = pmat_addr[0] ? pmat_phys1 : pmat_phys0;
+
+    // Count a negative alpha and a floored diagonal with the matrix's second
+    // word, at F + 35 as in the eight-memory design
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            neg_alpha_event <= 1'b0;
+        else
+            neg_alpha_event <= p_write1 && rec_neg[P_WRITE_AGE];
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            floor_event <= 1'b0;
+        else
+            floor_event <= p_write1 && !rec_neg[P_WRITE_AGE] && (|p_floored);
+    end
+`else
     // SRAM port requests. The update reads its weight word at REREAD only.
     wire [7:0] wh_chan = rec_chan[WH_AGE*8 +: 8];
     wire [7:0] wc_chan = rec_chan[WC_AGE*8 +: 8];
@@ -592,6 +1005,8 @@ module update_seq #(
             floor_event <= pmat_write && !rec_neg[WC_AGE] && (|p_floored);
     end
 
+`endif
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             res_valid <= 1'b0;
@@ -628,6 +1043,9 @@ module update_seq #(
         .lane_valid (lane_valid),
         .og         (og),
         .capture    (capture),
+`ifdef RFI_SRAM512
+        .capture_w  (capture_w),
+`endif
         .hist_rdata (hist_rdata),
         .wgt_rdata  (wgt_rdata[119:0]),
         .pmat_rdata (pmat_rdata[215:0]),
@@ -715,6 +1133,46 @@ module update_seq #(
         .negative   (recip_negative)
     );
 
+`ifdef RFI_SRAM512
+    // No lane and no SRAM port is booked twice in a cycle
+    wire [3:0] hist_requests = {3'd0, sweep_write} + {3'd0, h_update} + {3'd0, oh_issue0} + {3'd0, oh_issue1};
+    wire [3:0] wgt_requests = {3'd0, sweep_write} + {3'd0, w_reread0} + {3'd0, w_reread1} + {3'd0, w_write0} +
+                              {3'd0, w_write1} + {3'd0, ow_issue0} + {3'd0, ow_issue1};
+    wire [3:0] pmat_requests = {3'd0, sweep_write} + {3'd0, p_read0} + {3'd0, p_read1} + {3'd0, p_reread0} +
+                               {3'd0, p_reread1} + {3'd0, p_write0} + {3'd0, p_write1};
+    wire h_twice = (h_read0 + h_read1 + h_write0 + h_write1) > 1;
+    wire port_clash = h_twice | (hist_requests > 4'd1) | (wgt_requests > 4'd1) | (pmat_requests > 4'd1);
+
+    // Write-back ends by F + 36. Each update notes its writes, and the oldest
+    // one must have made all of them when its record leaves at F + 36.
+    reg  [5:0] done0;
+    reg  [5:0] done1;
+    reg  [5:0] done2;
+    wire [5:0] writes_due = {rec_update[2], rec_update[2], 4'b1111};
+    wire       writes_late = frame_end && rec_valid[2] && !cancel && (done2 != writes_due);
+
+    // History writes fall in an update's first frame, weight and matrix writes in its third
+    generate
+        if (age(H_WRITE + 1) != 0 || age(W_WRITE) != 2 || age(P_WRITE + 1) != 2) begin : g_age_check
+            write_ages_do_not_match u_stop ();
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (frame_end) begin
+            done2 <= done1;
+            done1 <= done0;
+            done0 <= 6'd0;
+        end else begin
+            done0 <= done0 | {4'd0, h_write1, h_write0};
+            done2 <= done2 | {p_write1, p_write0, w_write1, w_write0, 2'd0};
+        end
+    end
+
+    // The youngest update reads its words again after this write-back
+    wire reread_stale = (w_write0 | p_write0) && rec_valid[0] && (rec_chan[7:0] == pw_chan);
+    wire double_booked = lane_clash | port_clash | oread_late | writes_late | reread_stale;
+`else
     // No lane and no SRAM port is booked twice in a cycle
     wire hist_clash = (sweep_write & (start | hist_write)) | (start & hist_write);
     wire wide_clash = (sweep_write & (start | wide_write | reread)) | (start & (wide_write | reread)) | (wide_write & reread);
@@ -722,6 +1180,8 @@ module update_seq #(
     // The youngest update reads its words again after this write-back
     wire reread_stale = wide_write && rec_valid[0] && (rec_chan[7:0] == wc_chan);
     wire double_booked = lane_clash | hist_clash | wide_clash | oread_late | reread_stale;
+
+`endif
 
     reg checking;
 

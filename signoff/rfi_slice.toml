@@ -1,6 +1,6 @@
 # RFI subtractor slice, 137.5 MHz speed grade
 
-include = ["signoff/rfi_slice.limits.toml", "signoff/rfi_slice_layout.toml"]
+include = ["signoff/rfi_slice.limits.toml", "signoff/rfi_slice_layout.toml", "signoff/rfi_slice_common.toml"]
 
 # Modes
 [[mode]]

@@ -1,6 +1,6 @@
 # RFI subtractor slice, 150 MHz speed grade
 
-include = ["signoff/rfi_slice_150.limits.toml", "signoff/rfi_slice_layout.toml"]
+include = ["signoff/rfi_slice_150.limits.toml", "signoff/rfi_slice_layout.toml", "signoff/rfi_slice_common.toml"]
 
 # Modes
 [[mode]]
