@@ -595,6 +595,318 @@ setup slack, the same hold and about 58 mW at the workload. In that
 grade the transition limit of a metal-only ECO is 0.727 ns, and in the
 150 MHz grade 0.667 ns (Spare cells, Reach).
 
+Derivative on four 512x64 SRAMs
+-------------------------------
+
+From release 1.8 the block also comes as a derivative for a chip that
+carries four slices and wants a smaller one. The derivative holds the
+state of the 256 channels in four ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+instances (784.48 x 191.34 um each) in place of eight
+``RM_IHPSG13_1P_256x64_c2_bm_bist``. It is the same module
+``rfi_slice`` from the same RTL files, with the same ports, function and
+cycle behavior at the ports, except the length of the initialization
+sweep (Sweep below). The define ``RFI_SRAM512``, which the derivative's
+design file ``designs/rfi_slice_sram512.json`` gives, picks the memory
+organization. The derivative is built with 8 lanes, and its RTL stops
+elaboration for any other lane count. It is laid out on its own outline
+and signed off at 137.5 MHz under ``signoff/rfi_slice_sram512.toml``.
+There is no 150 MHz grade of the derivative (Read path below).
+
+================================= ========================== ==========================
+Figure                            Base (releases 1.0 to 1.7) Derivative
+================================= ========================== ==========================
+SRAMs                             8 x 256x64                 4 x 512x64
+SRAM area                         745,444 um2                600,406 um2
+Words of one channel's state      1 in each SRAM             2 in each SRAM
+Clock to ``A_DOUT``, slow corner  5.15 to 5.29 ns            6.42 to 6.59 ns
+Initialization sweep              256 cycles                 512 cycles
+Speed grades                      137.5 MHz and 150 MHz      137.5 MHz
+Configuration                     ``rfi_slice``,             ``rfi_slice_sram512``
+                                  ``rfi_slice_150``
+================================= ========================== ==========================
+
+Memory map
+~~~~~~~~~~
+
+Word 0 of channel ``c`` is at address ``2c`` and word 1 at ``2c + 1``.
+The two matrix SRAMs are always accessed together at one address, so
+their words form 128-bit pair words (``u_pmat0`` gives bits 63:0,
+``u_pmat1`` bits 127:64). Every term keeps the bit order of the base's
+wide word (Memories), I below Q.
+
+========= ====== =============================================== =========
+Instance  Word   Contents (bit ranges)                           Bits used
+========= ====== =============================================== =========
+u_hist    0      ``x'(n-1)`` [31:0], ``x'(n-2)`` [63:32]         64
+u_hist    1      ``x'(n-3)`` [31:0], ``x'(n-4)`` [63:32]         64
+u_pmat0,1 0      P01 [47:0], P02 [95:48], P12 I [119:96]         120 of 128
+u_pmat0,1 1      P00 [23:0], P11 [47:24], P22 [71:48],           96 of 128
+                 P12 Q [95:72]
+u_wgt     0      W0 [39:0], fill count [42:40], W1 I [62:43]     63 of 64
+u_wgt     1      W1 Q [19:0], W2 [59:20]                         60 of 64
+========= ====== =============================================== =========
+
+The fill count is in the weight word that the output path reads first,
+so that it is in by the record at edge 8. The diagonal terms are in the
+matrix word that is written last, so that ``FLOOR`` and ``DELTA`` are
+applied at F + 35, as in the base. Unused bits are written as 0. Every
+write covers a whole word, so no write needs ``A_BM``, and the wrapper
+ties it high.
+
+``sram_512x64`` is the same kind of wrapper as ``sram_256x64``. It gates
+the macro clock with the enable, ties the BIST pins off and ``A_DLY``
+high, and ``test_mode`` holds ``A_MEN`` low. Every ``A_DOUT`` bit goes
+straight into a pin register, which loads after every read. A second
+register keeps word 0 of a pair when word 1 lands, so that from the
+second cycle after the pair ``update_seq`` reads the channel's whole
+state as the base's wide word.
+
+Port schedule
+~~~~~~~~~~~~~
+
+Every state access is a pair of words of one channel, word 0 in one
+cycle and word 1 in the next. Cycles count as in Throughput and the
+update schedule: an access at cycle t loads the port registers at edge
+t, and a read's word is in the pin register after edge t + 2. An update
+that starts at frame boundary F books these pairs:
+
+===================== ========== ============ ==========================================
+Access                Memory     Cycles       Use
+===================== ========== ============ ==========================================
+State read            History,   F, F + 1     Taps and P17 from the pins at F + 4, new
+                      matrix                  history word formed at F + 4
+History write         History    F + 6, 7     Every granted sample
+Matrix read again     Matrix     F + 20, 21   Old P taken at F + 24 (updated samples)
+Weights read again    Weights    F + 23, 24   Old W and fill taken at F + 27
+Weights write         Weights    F + 30, 31   Every granted sample
+Matrix write          Matrix     F + 34, 35   Updated samples; word 0 loads its data at
+                                              F + 34, word 1 at F + 35
+===================== ========== ============ ==========================================
+
+The output path of every granted sample reads a history pair and a
+weight pair, each in the first pair of free cycles that starts in cycles
+2 to 5 of the sample. A slot that the update books stays closed to the
+output path when no update is in flight, so its reads fall on the same
+cycles whatever the traffic. ``scripts/port_schedule.py`` reads the
+bookings from ``update_seq``, checks them and prints the table below
+(``make port-schedule``). Slots count cycles after F modulo 12, and the
+three updates in flight are A, B and C, started at F, F - 12 and F - 24:
+
+====  ================  ==================  ==================
+Slot  History           Matrix (both)       Weights
+====  ================  ==================  ==================
+0     A read w0 (F+0)   A read w0 (F+0)     C reread w1 (F+24)
+1     A read w1 (F+1)   A read w1 (F+1)     free
+2     free              free                free
+3     free              free                free
+4     free              free                free
+5     free              free                free
+6     A write w0 (F+6)  free                C write w0 (F+30)
+7     A write w1 (F+7)  free                C write w1 (F+31)
+8     free              B reread w0 (F+20)  free
+9     free              B reread w1 (F+21)  free
+10    free              C write w0 (F+34)   free
+11    free              C write w1 (F+35)   B reread w0 (F+23)
+====  ================  ==================  ==================
+
+=======  =  =  =  =  =  =  =  =  =  =  ==  ==
+Phase    0  1  2  3  4  5  6  7  8  9  10  11
+=======  =  =  =  =  =  =  =  =  =  =  ==  ==
+History  2  2  2  5  4  3  2  2  2  5  4   3
+Weights  2  2  2  5  4  3  2  2  5  4  3   2
+=======  =  =  =  =  =  =  =  =  =  =  ==  ==
+
+The second table gives, for a sample whose cycle 0 falls in slot p of
+the frame, the cycle of the sample in which each output pair starts. It
+meets the conditions below.
+
+* No port is booked twice in a cycle. Every update books the same slots
+  modulo 12, and the output path takes only slots that no update books.
+* The output path's reads fit the constant latency of 20 cycles. The
+  pairs start by cycle 5, so the taps and weights are captured by edge
+  9, two cycles before the first filter product, and the fill count by
+  edge 8, when the record takes it (from the pin register itself when
+  the weight pair starts at cycle 5).
+* Write-back ends by F + 36. The last write is loaded at F + 35, and the
+  macro writes it at edge F + 36.
+* No more than three channels are in flight. An update's accesses span
+  F to F + 35, 36 cycles, and updates start 12 or more cycles apart.
+* ``INIT`` cancels what it cancels in the base. An update keeps each
+  write whose port load falls at edge W + 1 or earlier, so a command can
+  cut a pair between its words. The sweep rewrites every word before any
+  is read again. ``NEGALPHA`` and ``FLOORED`` count with the matrix's
+  word 1 at F + 35, so they count exactly the updates that the base
+  counts.
+* The sweep writes 512 words of each SRAM.
+
+The copies of the taps and P17 load at F + 4, one cycle later than in
+the base, and the products of cycle 4 take their operands from the pin
+registers. The update takes ``x'`` and the coarse delay at edge 12 of
+the sample in place of edge 11, so that they are still there at F + 4
+for a sample that starts its update 20 cycles after it arrives. The lane
+schedule, the division schedule and every other timeline of the update
+are those of the base.
+
+``update_seq`` asserts in simulation that no port is booked twice, that
+each output pair starts by cycle 5, and that every write of an update is
+done when its record leaves at F + 36.
+
+Sweep
+~~~~~
+
+The sweep writes both words of every channel, 512 cycles with sole use
+of the ports. After ``INIT`` it drains for 10 cycles in place of 8,
+because the output path of a sample granted at W reads up to cycle 6.
+This is the one difference that the ports see: ``BRIDGE.core_ready``
+rises 512 cycles plus the reset synchronizer's two after ``rst_n``
+rises, and after an ``INIT`` written at edge W a sample taken at W + 523
+or later is granted, against W + 265 in the base. The locked bench's run
+``+test=init`` races samples against the base's sweep end and fails on
+the derivative (Verification, Known limits).
+
+Read path
+~~~~~~~~~
+
+At the slow corner (1.08 V, 125 C) the 512x64 gives ``A_DOUT`` 6.42 to
+6.59 ns after ``A_CLK`` for a clock transition of 0.01 to 0.2 ns and up
+to 0.034 pF on the pin, against 5.15 to 5.29 ns for the 256x64. With one
+flip-flop on each pin the clock to ``A_DOUT`` is about 6.47 ns. The
+budget of the path into the pin register:
+
+=============================================== ============ ============
+Item                                            Base         Derivative
+=============================================== ============ ============
+Period                                          7.272        7.272
+Setup uncertainty                               -0.220       -0.220
+Setup of ``sg13g2_sdfrbpq_1`` (data 0.02 ns)    -0.33        -0.33
+Clock to ``A_DOUT``, with the 5% derate         -5.49        -6.79
+Left for the wire, derates on the clock paths   1.23         -0.07
+and the SRAM lead
+=============================================== ============ ============
+
+Times are in ns. The derivative leaves no time at all unless its SRAMs
+are clocked ahead of their pin registers, and sign-off's derates take
+5% of each clock path beyond the point that the two share. The clock
+plan therefore does three things. Each pin register is clocked from the
+branch of its own SRAM, behind the wrapper's pin clock gate and its
+buffers, so that the two paths share everything down to that branch and
+the derates act only on the last 0.3 to 0.5 ns. The pin registers stand
+within the 24 um strip at the pins, so the wire takes under 0.05 ns.
+The SRAM clock leads the registers' mean by up to 0.4 ns. With the pin
+registers' own gate and buffers after the branch, the read path then
+gains about 0.55 ns over a clock with no lead, which leaves about +0.3
+ns. The skew budget of 0.6 ns then splits into 0.4 ns of SRAM lead and
+0.2 ns for half the registers' spread (0.4 ns), where the base planned
+0.2 ns and 0.4 ns with the registers' spread taken whole. The skew
+target stays 0.6 ns measured over all sinks, and the read paths keep
++0.1 ns of setup.
+
+At 150 MHz (6.666 ns) the same path would lack 0.55 ns more, which is
+more than any lead that the skew budget allows, so the derivative has no
+150 MHz grade.
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM lead makes hold at the SRAM inputs easier by the same amount,
+since the data are launched by registers that are clocked later. The
+512x64 needs the same hold as the 256x64 on ``A_DIN`` (0.41 to 1.22 ns
+at the slow corner, 0.07 to 0.48 ns at the fast corner, by transitions)
+and up to 1.38 ns (slow) and 0.67 ns (fast) on ``A_ADDR``. ``A_BM`` is
+tied high and has no path. The fast figures come from the kit's fast
+SRAM view, which is given at -55 C only. The derivative has 256 ``A_DIN``
+pins against 512 in the base, so hold repair needs about half the delay
+cells on them.
+
+Outline
+~~~~~~~
+
+The outline is found by the method of the Outline section: the cell
+area at the first placement with scan flip-flops, before the clock tree
+and repair, plus the SRAMs, at 52% of the core, with the base's core
+margins (10.08 um west and east, 11.34 um south and north), the core
+height a whole number of 3.78 um rows and the width a whole number of
+0.48 um tracks. The plan starts from release 1.7, whose first placement
+holds about 816,000 um2 of cells. The derivative keeps the same logic
+and as many pin registers, so the estimate is the same:
+
+===================================== ==================================
+Item                                  Plan
+===================================== ==================================
+Cells at first placement              816,000 um2 (release 1.7)
+Four SRAMs                            600,406 um2
+Core at 52%                           2,723,900 um2
+Core height, 356 rows of 3.78 um      1,345.68 um
+Core width, 4,234 tracks of 0.48 um   2,032.32 um
+Die                                   2,052.54 x 1,368.36 um
+Die area                              2,808,600 um2 (goal 2,720,000 to
+                                      2,860,000)
+===================================== ==================================
+
+The first placement of the derivative's RTL on this outline fixes it
+(run r32), and the target check holds the start utilization to 51.5% to
+52.5%.
+
+Floorplan
+~~~~~~~~~
+
+The SRAMs stand in two rows of two, pin edges facing the center band:
+``u_pmat0`` (west) and ``u_pmat1`` (east) on the north core edge in R0,
+``u_hist`` (west) and ``u_wgt`` (east) on the south core edge in MX.
+West SRAMs are flush with the west core edge and east ones with the east
+edge. The data flow decides the places. The history feeds the taps of
+the steering and filter path, which starts at the beam input on the west
+edge. The weights feed the filter, whose error leaves through
+``clean_out`` on the east edge. The two matrix SRAMs are read and
+written together by the update lanes, which fill the middle of the
+center band, and they face it from the north across their whole width.
+Between the rows a center band of about 963 um holds all the logic, and
+a spine of about 463 um runs between the west and east SRAMs of each
+row, where the clock root and the bus interface sit at the south end.
+
+Each SRAM has a halo of 4.8 um and its read registers, 128 of them, are
+fenced into a 24 um strip along its pin edge, so that the read path
+ends at the pin (Read path). With one row at each core edge there are no
+channels between SRAM rows, so the base's channel figures do not apply,
+and every SRAM's 139 signal nets reach the logic straight across its
+pin edge. The corners of each SRAM on the spine side keep the base's
+30 um partial blockages.
+
+The beamlet bus never crosses an SRAM. Its pins are at one height on the
+west and east edges of the center band, its first register stage is
+fenced within 100 um of the west pins and its second within 100 um of
+the east pins, and the hop between runs on Metal3 and Metal5 across the
+center band. The manufacturability rules apply unchanged: every fifth
+Metal5 track is a keep-out band 0.62 um wide across the die, and clock
+nets above the leaf buffers route on Metal4 and Metal5 only. The clock
+root is the south pin in the spine, and the trunks run up the spine and
+across the center band.
+
+Pins keep the base's names, edges and order. West pins (beam input and
+beamlet input, 204 bits) and east pins (cleaned output and beamlet
+output, 172 bits) are on Metal3 in the center band, 20 um clear of the
+SRAM rows. South pins (117 bits) are on Metal2 across the spine. The
+north edge has no pins. The pin list of the derivative is the base's
+list (``flow/pins.csv``) with the positions spread over the new edges,
+written by a script.
+
+The power grid is the base's: Metal1 followpins, TopMetal1 straps 2.2 um
+wide at 75.84 um, which carry the supply pins, and Metal5 straps 1.2 um
+wide over each SRAM in every sixth gap of the band grid, crossing its
+Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The 191.34 um SRAMs
+get 15 or 16 straps each. Every TopVia1 landing sits 0.84 um or more
+from a reserved track. The static drop is expected below the base's
+0.31%, since the same current flows on a smaller core with shorter
+rails.
+
+Scan has eight chains balanced within 2%, ordered by placement, with
+``scan_in`` and ``scan_out`` on the south edge, a lockup latch where a
+chain crosses from ``hclk`` to ``clk``, and no chain ending on a
+synchronizer's first stage. The spare field follows the base's plan
+(Spare cells): groups within 140 um of every point outside the SRAMs'
+pin strips, at most 2% of the placed cells, with the group count set by
+the outline.
+
 Number formats
 --------------
 

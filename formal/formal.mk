@@ -62,3 +62,15 @@ proofs-selftest:
 
 proofs-counterexamples:
 	$(call formal_run_list,$(FORMAL_COUNTEREXAMPLES),fail)
+
+# Port schedule of the derivative on four 512x64 SRAMs, read from update_seq
+.PHONY: port-schedule port-schedule-selftest
+
+port-schedule:
+	python3 scripts/port_schedule.py rtl/update_seq.v
+
+# A matrix write one cycle late meets the next update's state read
+port-schedule-selftest:
+	@if python3 scripts/port_schedule.py tests/cases/port_schedule/matrix_write_late.v > $(BUILD)/port_schedule_selftest.log 2>&1; then \
+		echo "port-schedule-selftest: FAIL the late matrix write passed"; exit 1; \
+	else grep FAIL $(BUILD)/port_schedule_selftest.log | sed 's/^/port-schedule-selftest: /'; echo "port-schedule-selftest: the late matrix write fails, as it must"; fi
