@@ -42,6 +42,19 @@ Liberty against +0.43 ns measured), the bridge crossings (5.75 ns left
 for the synchronizer's first stage, the held data read two periods after
 the request), shift mode, power, and the latency and update schedule,
 which no stage change touches, and found them sound.
+Rows D8-1 to D8-9 come from the review of the plan of the derivative
+(the specification, Derivative on four 512x64 SRAMs), by a reader who
+had only the requirements, that section with the sections of the
+specification that it builds on, and the interface description, before
+the derivative's layout was built. The RTL of the derivative was written
+before this review, and the review's faults were fixed in the
+specification and checked against it. The reader also worked one full
+frame with three channels in flight at every phase, the sweep and a core
+reset with an access in the first cycle after, hold at the fast corner
+(0.27 to 0.43 ns needed on A_DIN, up to 0.64 ns on A_ADDR), the outline
+(2,052.54 x 1,368.36 um, 2,808,612 um2, the pins fitting with room) and
+the current density over the SRAMs, and found them sound apart from the
+rows below.
 
 ============ ======== ================================================ ================================================ ================================================
 Case         Severity Failing case                                     Fix                                              Covered by
@@ -317,6 +330,53 @@ SG-8         low      The plan relied on the registers' spread and the Rows for 
 SG-9         low      The kit's fast SRAM view is at -55 C, the cells' None needed, as in row BR-7: the slow corner     Sign-off hold at both corners, run r30.
                       at -40 C, so the SRAM hold figures rest on a     binds the SRAM's hold. The plan says which view
                       colder model.                                    the fast figures rest on.
+D8-1         high     At frame phase 7 the weight pair of a sample S   The RTL takes the fill count from the pin        make port-schedule (register replay at all 12
+                      starts at its cycle 2 (F + 9, 10), and the       register into a register of its own one edge     phases); the bench's run sram512 (every phase
+                      reread of the update B started at F - 12 lands   after word 0 lands, and from the pin register    under 12-cycle traffic, channels of differing
+                      at F + 13 and 14. A fill count taken from the    itself when that edge is the record's. The       fill); the locked runs on the derivative.
+                      first-word register at S's edge 8 (F + 15) would specification now says so, and make port-
+                      be B's channel's.                                schedule replays every read at every phase and
+                                                                       checks what each consumer takes.
+D8-2         high     The locked bench's run init races samples        None in the design: the sweep of 512 words is    signoff/pending (rfi_slice_sram512:bench); the
+                      against the base's sweep end (W + 265). The      the derivative's requirement, and the bench and  bench's run sram512, seen to fail on the base.
+                      derivative sweeps 512 words and grants from W +  case are locked. The difference stands in the
+                      523, so that run fails and the derivative cannot interface description and in signoff/pending,
+                      reach SIGNOFF PASS.                              and the derivative's own run checks its sweep
+                                                                       end at W + 523.
+D8-3         medium   The read-path budget used 6.42 to 6.59 ns, a     The specification gives the corrected budget and Clock report and read-path slack at the first
+                      setup of 0.33 ns and an SRAM lead over the       asks for a lag of at least 0.45 ns of each       clock tree (run r33); sign-off setup with 5%
+                      registers' mean as the gain. The Liberty gives   SRAM's pin registers behind its A_CLK (+0.26 ns  derates and the skew check (run r34).
+                      6.31 to 6.56 ns and 0.28 to 0.36 ns, and the     expected), built by delay buffers ahead of their
+                      path gains only the pin registers' lag behind    gates, with the SRAM lead kept at the base's 0.2
+                      their own SRAM clock, less the derates on both   ns so that the skew stays about 0.45 to 0.5 ns.
+                      branches, about +0.06 ns with a 0.35 ns lag.
+D8-4         medium   The products of cycle 4 take P17 and the taps    The specification names the path. It is judged   Worst paths at placement and global route (runs
+                      straight from the pin registers, a path from the at the first placement, before the floorplan is  r32 and r33); sign-off setup (run r34).
+                      matrix SRAMs' pin strip to the lanes in one      fixed.
+                      cycle, which the base avoids at 8 lanes and
+                      which the plan did not budget.
+D8-5         low      The plan said that INIT cancels what it cancels  The specification states the rule (writes loaded The bench's run sram512 (INIT at W + 1 = F + 5
+                      in the base, but the derivative keeps some       at W + 1 or earlier are kept), the writes it     to 8, 29 to 32, 33 to 36, counters read after
+                      writes that the base drops (the history at F + 6 keeps, and why none can be seen at the ports.    each); the locked run init up to its sweep race.
+                      and 7, the weights at F + 30 and 31).            NEGALPHA and FLOORED count with the matrix's
+                                                                       word 1 at F + 35, as in the base.
+D8-6         low      The plan expected a lower IR drop because the    The claim is dropped. The specification gives    Sign-off IR drop and current density per rail
+                      same current flows on a smaller core, but the    the SRAM power, the straps of the new width, and (run r34).
+                      SRAMs take about a third more power (68.9        leaves the drop to the sign-off run per rail.
+                      against 49.6 pJ a read), each on fewer straps.
+D8-7         low      Figures of the plan were off: 139 signal nets    Corrected in the specification and the interface None needed.
+                      (140 with nine address bits), 600,406 um2 of     description.
+                      SRAM (600,410), an east margin of 10.08 um
+                      (10.14), and the interface's free cycles of the
+                      output path, which are an adjacent pair.
+D8-8         low      The plan did not say that the changes of the     The specification states that they apply only    Base flow at head against run r30's final DEF
+                      derivative leave the base alone.                 under RFI_SRAM512 and the derivative's settings. checksum (run r34).
+                                                                       The base's layout is rebuilt from this RTL and
+                                                                       compared with release 1.7's final DEF.
+D8-9         low      Word 0 of the weights is written at F + 30,      The specification gives the order (W0 at F + 28, Locked runs and the run sram512 on the
+                      which holds only if W1 is formed by F + 29.      W1 at 29, W2 at 30) that the lane schedule       derivative.
+                                                                       fixes, and the bench compares every stored
+                                                                       weight through the outputs.
 ============ ======== ================================================ ================================================ ================================================
 
 Changes after the review

@@ -372,8 +372,9 @@ Update write-back against an output-path read    The update owns two fixed frame
 of the same SRAM                                 path reads in the first free cycle of three.
 Derivative: update access against an output-     Each access is a pair of words in two cycles. The update
 path read of one SRAM                            owns fixed frame slots, and the output path reads each
-                                                 pair in the first two free cycles from cycle 2 to 5 of
-                                                 the sample. Neither waits, and the latency stays 20.
+                                                 pair in the first two adjacent free cycles that start
+                                                 in cycles 2 to 5 of the sample. Neither waits, and the
+                                                 latency stays 20.
 Derivative: ``INIT`` between the two words of    Word 0 is written and word 1 is not. The sweep rewrites
 an update's write                                both words of every channel before any is read again.
 Derivative: read and write of one channel's      Cannot meet. The 64-cycle window keeps every access of a

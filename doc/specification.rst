@@ -616,9 +616,9 @@ There is no 150 MHz grade of the derivative (Read path below).
 Figure                            Base (releases 1.0 to 1.7) Derivative
 ================================= ========================== ==========================
 SRAMs                             8 x 256x64                 4 x 512x64
-SRAM area                         745,444 um2                600,406 um2
+SRAM area                         745,444 um2                600,410 um2
 Words of one channel's state      1 in each SRAM             2 in each SRAM
-Clock to ``A_DOUT``, slow corner  5.15 to 5.29 ns            6.42 to 6.59 ns
+Clock to ``A_DOUT``, slow corner  5.04 to 5.29 ns            6.31 to 6.56 ns
 Initialization sweep              256 cycles                 512 cycles
 Speed grades                      137.5 MHz and 150 MHz      137.5 MHz
 Configuration                     ``rfi_slice``,             ``rfi_slice_sram512``
@@ -659,7 +659,10 @@ high, and ``test_mode`` holds ``A_MEN`` low. Every ``A_DOUT`` bit goes
 straight into a pin register, which loads after every read. A second
 register keeps word 0 of a pair when word 1 lands, so that from the
 second cycle after the pair ``update_seq`` reads the channel's whole
-state as the base's wide word.
+state as the base's wide word. Any reader's word 1 reloads that
+register, so a consumer takes the pair in the cycle after it lands, and
+the output path takes the fill count into a register of its own from
+the pin register, in the cycle after word 0 lands.
 
 Port schedule
 ~~~~~~~~~~~~~
@@ -724,28 +727,42 @@ meets the conditions below.
   modulo 12, and the output path takes only slots that no update books.
 * The output path's reads fit the constant latency of 20 cycles. The
   pairs start by cycle 5, so the taps and weights are captured by edge
-  9, two cycles before the first filter product, and the fill count by
-  edge 8, when the record takes it (from the pin register itself when
-  the weight pair starts at cycle 5).
+  9, two cycles before the first filter product. The fill count is
+  taken from the pin register into a register of its own one edge after
+  word 0 lands, by edge 8, when the record takes it (from the pin
+  register itself when the weight pair starts at cycle 5). The script
+  replays every read at every phase with an update started at every
+  frame boundary, and checks that each consumer takes its own words.
 * Write-back ends by F + 36. The last write is loaded at F + 35, and the
   macro writes it at edge F + 36.
 * No more than three channels are in flight. An update's accesses span
   F to F + 35, 36 cycles, and updates start 12 or more cycles apart.
-* ``INIT`` cancels what it cancels in the base. An update keeps each
-  write whose port load falls at edge W + 1 or earlier, so a command can
-  cut a pair between its words. The sweep rewrites every word before any
-  is read again. ``NEGALPHA`` and ``FLOORED`` count with the matrix's
-  word 1 at F + 35, so they count exactly the updates that the base
-  counts.
+* ``INIT`` cancels by the base's rule: an update keeps each write whose
+  port load falls at edge W + 1 or earlier. Because the writes fall on
+  other cycles (the history at F + 6 and 7 in place of F + 11, the
+  weights at F + 30 and 31 in place of F + 35), the derivative keeps some
+  writes that the base drops, and a command can cut a pair between its
+  words. Neither can be seen at the ports: the sweep rewrites every word
+  before any is read again, and the only reads before it are those of
+  samples granted up to W, which belong to other channels. ``NEGALPHA``
+  and ``FLOORED`` count with the matrix's word 1 at F + 35, so they count
+  exactly the updates that the base counts.
 * The sweep writes 512 words of each SRAM.
 
 The copies of the taps and P17 load at F + 4, one cycle later than in
 the base, and the products of cycle 4 take their operands from the pin
-registers. The update takes ``x'`` and the coarse delay at edge 12 of
+registers. That path crosses from the matrix SRAMs' pin strip to the
+lanes in one cycle, which the base avoids at 8 lanes. It is judged at
+the first placement (run r32). The weights' word 0 is written at F + 30
+from W0 and W1, which are formed at F + 28 and 29, and word 1 at F + 31
+from W2, formed last at F + 30. The update takes ``x'`` and the coarse delay at edge 12 of
 the sample in place of edge 11, so that they are still there at F + 4
 for a sample that starts its update 20 cycles after it arrives. The lane
 schedule, the division schedule and every other timeline of the update
-are those of the base.
+are those of the base. All of these changes, and the clock settings
+below, apply only under ``RFI_SRAM512`` and the derivative's flow
+settings. The base's RTL elaborates as before, and its layout is rebuilt
+byte for byte from this RTL (run r34).
 
 ``update_seq`` asserts in simulation that no port is booked twice, that
 each output pair starts by cycle 5, and that every write of an update is
@@ -767,50 +784,53 @@ the derivative (Verification, Known limits).
 Read path
 ~~~~~~~~~
 
-At the slow corner (1.08 V, 125 C) the 512x64 gives ``A_DOUT`` 6.42 to
-6.59 ns after ``A_CLK`` for a clock transition of 0.01 to 0.2 ns and up
-to 0.034 pF on the pin, against 5.15 to 5.29 ns for the 256x64. With one
-flip-flop on each pin the clock to ``A_DOUT`` is about 6.47 ns. The
-budget of the path into the pin register:
+At the slow corner (1.08 V, 125 C) the 512x64 gives ``A_DOUT`` 6.31 to
+6.56 ns after ``A_CLK`` (falling and rising data) for a clock transition
+of up to 0.19 ns and up to 0.034 pF on the pin, against 5.04 to 5.29 ns
+for the 256x64. With one flip-flop on each pin the worst is about 6.47
+ns, and ``A_DOUT`` switches in 0.05 to 0.08 ns. The budget of the path
+into the pin register:
 
 =============================================== ============ ============
 Item                                            Base         Derivative
 =============================================== ============ ============
 Period                                          7.272        7.272
 Setup uncertainty                               -0.220       -0.220
-Setup of ``sg13g2_sdfrbpq_1`` (data 0.02 ns)    -0.33        -0.33
+Setup of ``sg13g2_sdfrbpq_1``                   -0.36        -0.36
 Clock to ``A_DOUT``, with the 5% derate         -5.49        -6.79
-Left for the wire, derates on the clock paths   1.23         -0.07
-and the SRAM lead
+Wire into the pin register                      -0.05        -0.05
+Left for the clock                              1.15         -0.15
 =============================================== ============ ============
 
-Times are in ns. The derivative leaves no time at all unless its SRAMs
-are clocked ahead of their pin registers, and sign-off's derates take
-5% of each clock path beyond the point that the two share. The clock
-plan therefore does three things. Each pin register is clocked from the
-branch of its own SRAM, behind the wrapper's pin clock gate and its
-buffers, so that the two paths share everything down to that branch and
-the derates act only on the last 0.3 to 0.5 ns. The pin registers stand
-within the 24 um strip at the pins, so the wire takes under 0.05 ns.
-The SRAM clock leads the registers' mean by up to 0.4 ns. With the pin
-registers' own gate and buffers after the branch, the read path then
-gains about 0.55 ns over a clock with no lead, which leaves about +0.3
-ns. The skew budget of 0.6 ns then splits into 0.4 ns of SRAM lead and
-0.2 ns for half the registers' spread (0.4 ns), where the base planned
-0.2 ns and 0.4 ns with the registers' spread taken whole. The skew
-target stays 0.6 ns measured over all sinks, and the read paths keep
-+0.1 ns of setup.
+Times are in ns. What the clock can give is the delay of the pin
+registers' clock behind their own SRAM's ``A_CLK``, after the branch
+that the two share, less the derates on the two branches: 0.95 times the
+pin registers' branch less 1.05 times the SRAM's. The SRAM's branch is
+its clock gate, about 0.15 ns. The pin registers' branch is their own
+clock gate and the buffers behind it, which drive 128 flip-flops. The
+derivative therefore asks for a lag of at least 0.45 ns of each SRAM's
+pin registers behind its ``A_CLK``, which with a 0.6 ns branch gives
+0.95 x 0.6 - 1.05 x 0.15 = 0.41 ns and leaves +0.26 ns against the
++0.1 ns target. The flow builds it after the clock tree, by delay
+buffers ahead of the pin registers' gates where the tree leaves less.
+The SRAM clocks keep the base's lead over the registers' mean, 0.2 ns,
+which puts the pin registers at about the mean plus 0.25 ns, within the
+registers' spread. The skew over all sinks then stays about 0.45 to 0.5
+ns against 0.6 ns. The read registers stand in the 24 um strip at the
+pins, so the wire takes under 0.05 ns.
 
-At 150 MHz (6.666 ns) the same path would lack 0.55 ns more, which is
-more than any lead that the skew budget allows, so the derivative has no
-150 MHz grade.
+At 150 MHz (6.666 ns) the same path would lack 0.606 ns more, and the
+lag would have to reach about 0.9 ns, which is more than the skew
+budget allows once the SRAM lead and the registers' spread are counted.
+The derivative therefore has no 150 MHz grade.
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The SRAM lead makes hold at the SRAM inputs easier by the same amount,
-since the data are launched by registers that are clocked later. The
-512x64 needs the same hold as the 256x64 on ``A_DIN`` (0.41 to 1.22 ns
+The SRAM lead makes hold at the SRAM inputs easier, since the data are
+launched by registers that are clocked later, by about 0.2 ns at the
+slow corner and about half that at the fast corner, where the clock
+buffers are faster. The 512x64 needs the same hold as the 256x64 on ``A_DIN`` (0.41 to 1.22 ns
 at the slow corner, 0.07 to 0.48 ns at the fast corner, by transitions)
 and up to 1.38 ns (slow) and 0.67 ns (fast) on ``A_ADDR``. ``A_BM`` is
 tied high and has no path. The fast figures come from the kit's fast
@@ -824,7 +844,7 @@ Outline
 The outline is found by the method of the Outline section: the cell
 area at the first placement with scan flip-flops, before the clock tree
 and repair, plus the SRAMs, at 52% of the core, with the base's core
-margins (10.08 um west and east, 11.34 um south and north), the core
+margins (10.08 um west, 10.14 um east, 11.34 um south and north), the core
 height a whole number of 3.78 um rows and the width a whole number of
 0.48 um tracks. The plan starts from release 1.7, whose first placement
 holds about 816,000 um2 of cells. The derivative keeps the same logic
@@ -833,8 +853,8 @@ and as many pin registers, so the estimate is the same:
 ===================================== ==================================
 Item                                  Plan
 ===================================== ==================================
-Cells at first placement              816,000 um2 (release 1.7)
-Four SRAMs                            600,406 um2
+Cells at first placement              816,000 um2 (run r30)
+Four SRAMs                            600,410 um2
 Core at 52%                           2,723,900 um2
 Core height, 356 rows of 3.78 um      1,345.68 um
 Core width, 4,234 tracks of 0.48 um   2,032.32 um
@@ -868,7 +888,7 @@ Each SRAM has a halo of 4.8 um and its read registers, 128 of them, are
 fenced into a 24 um strip along its pin edge, so that the read path
 ends at the pin (Read path). With one row at each core edge there are no
 channels between SRAM rows, so the base's channel figures do not apply,
-and every SRAM's 139 signal nets reach the logic straight across its
+and every SRAM's 140 signal nets reach the logic straight across its
 pin edge. The corners of each SRAM on the spine side keep the base's
 30 um partial blockages.
 
@@ -895,9 +915,13 @@ wide at 75.84 um, which carry the supply pins, and Metal5 straps 1.2 um
 wide over each SRAM in every sixth gap of the band grid, crossing its
 Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The 191.34 um SRAMs
 get 15 or 16 straps each. Every TopVia1 landing sits 0.84 um or more
-from a reserved track. The static drop is expected below the base's
-0.31%, since the same current flows on a smaller core with shorter
-rails.
+from a reserved track. On the 2,032.32 um core, 27 straps of each net
+fit at the base's pitch. The SRAMs take about a third more power than
+the base's eight (a 512x64 access costs 68.9 pJ to read and 80.0 pJ to
+write at the typical corner, against 49.6 and 63.4 pJ, for the same 24
+accesses a frame), and each takes 2.7 times the power of one 256x64 on
+1.6 times the straps, while the cells sit denser. The static drop is
+judged per rail by the sign-off run against 3%.
 
 Scan has eight chains balanced within 2%, ordered by placement, with
 ``scan_in`` and ``scan_out`` on the south edge, a lockup latch where a

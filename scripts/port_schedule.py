@@ -86,11 +86,68 @@ def check(offsets):
             else:
                 errors.append('no free %s pair for a sample at frame phase %d' % (macro, phase))
     latest = max(starts.values()) if starts else 99
+
+    # Words in the pin and first-word registers at each consumer's edge, with an
+    # update started at every frame boundary and a sample at one phase every frame
+    if not errors:
+        for phase in range(II):
+            errors += register_contents(accesses, starts, phase)
     if latest + 4 > TAP_USE - 1:
         errors.append('output path data taken at %d' % (latest + 4))
     if latest + 3 > FILL_USE:
         errors.append('fill count taken at %d' % (latest + 3))
     return accesses, booked, starts, errors
+
+
+def register_contents(accesses, starts, phase):
+    """Replay the reads of each memory and check what every consumer takes."""
+    frames = range(-4, 5)
+    reads = {'H': {}, 'P': {}, 'W': {}}
+    for frame in frames:
+        start = frame * II
+        for offset, macro, kind, word in accesses:
+            if kind != 'write':
+                reads[macro][start + offset] = (('update', start), word)
+        sample = start + phase
+        for macro in ('H', 'W'):
+            c = starts[(phase, macro)]
+            reads[macro][sample + c] = (('sample', sample), 0)
+            reads[macro][sample + c + 1] = (('sample', sample), 1)
+
+    # The pin register takes a read's word two edges after it; the first-word
+    # register takes the pin register's word when a word 1 lands
+    state = {}
+    for macro, issued in reads.items():
+        pin = first = None
+        for edge in range(-80, 80):
+            landing = issued.get(edge - 2)
+            if landing is not None:
+                if landing[1] == 1:
+                    first = pin
+                pin = landing
+            state[(macro, edge)] = (pin, first)
+
+    def view(macro, edge):
+        return state[(macro, edge - 1)]
+
+    errors = []
+    for frame in (-1, 0, 1):
+        start = frame * II
+        owner = ('update', start)
+        for macro, edge, what in (('H', start + 4, 'state read'), ('P', start + 4, 'state read'),
+                                  ('P', start + 24, 'matrix transfer'), ('W', start + 27, 'weight transfer')):
+            if view(macro, edge) != ((owner, 1), (owner, 0)):
+                errors.append('phase %d: %s at F + %d takes %s' % (phase, what, edge - start, view(macro, edge)))
+        sample = start + phase
+        owner = ('sample', sample)
+        for macro in ('H', 'W'):
+            c = starts[(phase, macro)]
+            if view(macro, sample + c + 4) != ((owner, 1), (owner, 0)):
+                errors.append('phase %d: output capture of %s takes %s' % (phase, macro, view(macro, sample + c + 4)))
+        c = starts[(phase, 'W')]
+        if view('W', sample + c + 3)[0] != (owner, 0):
+            errors.append('phase %d: fill count taken from %s' % (phase, view('W', sample + c + 3)[0]))
+    return errors
 
 
 def table(accesses, booked, starts):
@@ -138,7 +195,8 @@ def main():
     if errors:
         return 1
     print(table(accesses, booked, starts))
-    print('port_schedule: PASS single booking, output reads by cycle %d, write-back by F + %d, %d in flight'
+    print('port_schedule: PASS single booking, output reads by cycle %d, write-back by F + %d, %d in flight,'
+          ' every consumer takes its own words at every phase'
           % (max(starts.values()) + 1, max(o for o, _, k, _ in accesses if k == 'write') + 1, IN_FLIGHT))
     return 0
 
