@@ -42,10 +42,10 @@ define equiv_run
 	test $$status -eq 0
 endef
 
-equiv: $(BUILD)/flow/synth_equiv.v $(BUILD)/flow/place_equiv.v
-	@set -e; work=$$(realpath -m $(BUILD)/flow/equiv); rm -rf $$work; mkdir -p $$work/synth/in $$work/place/in; \
+equiv: $(FLOW_BUILD)/synth_equiv.v $(FLOW_BUILD)/place_equiv.v
+	@set -e; work=$$(realpath -m $(FLOW_BUILD)/equiv); rm -rf $$work; mkdir -p $$work/synth/in $$work/place/in; \
 	echo "equiv: reference from the RTL without the scan outputs"; \
-	$(SYNTH_EXE) ref --top $(DESIGN_TOP) -G LANES=$(LANES) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+	$(SYNTH_EXE) ref --top $(DESIGN_TOP) -G LANES=$(LANES) $(addprefix -D ,$(RTL_DEFINES)) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
 		--remove-port scan_out --findings $$work/synth/in/findings.txt -o $$work/synth/in/golden.v $(RTL_FILES) \
 		> $$work/ref.log 2>&1 || { cat $$work/ref.log; exit 1; }; \
 	golden_x=free; \
@@ -55,10 +55,10 @@ equiv: $(BUILD)/flow/synth_equiv.v $(BUILD)/flow/place_equiv.v
 	fi; \
 	mv $$work/synth/in/golden.v.boxes $$work/synth/in/boxes; \
 	cp $$work/synth/in/boxes $$work/place/in/boxes; \
-	cp $(BUILD)/flow/synth_equiv.v $$work/synth/in/net.v; \
-	cp -r $(BUILD)/flow/stages $$work/synth/in/stages; \
-	cp $(BUILD)/flow/synth_equiv.v $$work/place/in/golden.v; \
-	cp $(BUILD)/flow/place_equiv.v $$work/place/in/net.v; \
+	cp $(FLOW_BUILD)/synth_equiv.v $$work/synth/in/net.v; \
+	cp -r $(FLOW_BUILD)/stages $$work/synth/in/stages; \
+	cp $(FLOW_BUILD)/synth_equiv.v $$work/place/in/golden.v; \
+	cp $(FLOW_BUILD)/place_equiv.v $$work/place/in/net.v; \
 	$(call equiv_job,$$golden_x,hints) > $$work/synth/job.yaml; \
 	$(call equiv_job,free,) > $$work/place/job.yaml; \
 	echo "equiv: $(EQUIV_EXE), the RTL against the synthesized netlist, scan_en held at 0"; \

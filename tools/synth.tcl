@@ -13,7 +13,11 @@ read_lef $tech_lef $cell_lef $sram_lef
 # Keep pads, physical-only, hold, scan and clock cells out of the logic
 set_dont_use -quiet $synth_dont_use
 
-read_rtl -top $design_top -parameter LANES=$lanes {*}$rtl_files
+set define_options {}
+foreach define $rtl_defines {
+    lappend define_options -define $define
+}
+read_rtl -top $design_top -parameter LANES=$lanes {*}$define_options {*}$rtl_files
 
 # Keep every register of the RTL under its own name and polarity, so that
 # the rules check and the equivalence check pair them one to one.

@@ -10,7 +10,11 @@ foreach lib $slow_libs {
 }
 read_lef $tech_lef $cell_lef $sram_lef
 set_dont_use -quiet $synth_dont_use
-read_rtl -top $design_top -parameter LANES=$lanes {*}$rtl_files
+set define_options {}
+foreach define $rtl_defines {
+    lappend define_options -define $define
+}
+read_rtl -top $design_top -parameter LANES=$lanes {*}$define_options {*}$rtl_files
 
 # Keep the registers as the flow does, and every module apart
 set_register_policy keep
