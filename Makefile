@@ -7,6 +7,13 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 4
 
+# Pick the design: rfi_slice, or rfi_slice_sram512 on four 512x64 SRAMs
+BLOCK ?= rfi_slice
+ifeq ($(wildcard flow/designs/$(BLOCK).mk),)
+$(error BLOCK $(BLOCK) has no flow/designs/$(BLOCK).mk)
+endif
+include flow/designs/$(BLOCK).mk
+
 include $(sort $(wildcard tools/*.mk))
 include flow/flow.mk
 include flow/eco.mk
@@ -27,12 +34,14 @@ help:
 	@echo "make gds       the whole layout flow to the GDS"
 	@echo "make views     the block's views for the chip from the routed layout"
 	@echo "make signoff   the layout from this checkout, its sign-off run, own checks and views"
+	@echo "BLOCK=rfi_slice_sram512 on any of these builds the derivative on four 512x64 SRAMs"
 
 # Run the landing checks
 ci: bench bench-alpha bench-control bench-control-selftest bench-cases-check signoff-ci hand-mutants xcheck-rtl place \
     check-targets check-targets-selftest equiv signoff-early layout-checks-selftest xcheck-selftest views-check-selftest \
     views-compare-selftest views-lib-summary-selftest reciprocal-sweep reciprocal-sweep-selftest proofs proofs-selftest census-selftest \
-    unit-map-selftest eco-steps-check eco-steps-check-selftest power-classes-selftest repair-causes-selftest
+    unit-map-selftest eco-steps-check eco-steps-check-selftest power-classes-selftest repair-causes-selftest \
+    pin-lists-check pin-list-check-selftest
 	@echo "ci: all steps passed"
 
 # Rebuild the routed layout from this checkout, sign it off under each

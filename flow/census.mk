@@ -21,10 +21,10 @@ CENSUS_CHANGES_DIR := $(CHECK_DIR)/census_changes
 census-selftest: $(FLOW_BUILD)/place.def
 	$(call expect_failure,census,tests/cases/cell_census/bad.def,$(call census_run,tests/cases/cell_census/bad.def,$(CHECK_DIR)/census_bad.rpt))
 	@mkdir -p $(CHECK_DIR)
-	@python3 tests/cases/spares/drop_group.py flow/settings.tcl $(FLOW_BUILD)/place.def $(CHECK_DIR)/census_missing_group.def
-	@cp tests/cases/spares/census.expect $(CHECK_DIR)/census_missing_group.expect
+	@python3 tests/cases/spares/drop_group.py $(FLOW_SETTINGS) $(FLOW_BUILD)/place.def $(CHECK_DIR)/census_missing_group.def
+	@cp $(SPARE_CASES)/census.expect $(CHECK_DIR)/census_missing_group.expect
 	$(call expect_failure,census-spares,$(CHECK_DIR)/census_missing_group.def,$(call census_run,$(CHECK_DIR)/census_missing_group.def,$(CHECK_DIR)/census_missing_group.rpt))
-	@python3 tests/cases/spares/change_logs.py flow/settings.tcl $(FLOW_BUILD)/place.def $(CENSUS_CHANGES_DIR)
+	@python3 tests/cases/spares/change_logs.py $(FLOW_SETTINGS) $(FLOW_BUILD)/place.def $(CENSUS_CHANGES_DIR)
 	@echo "census-changes: good input $(CENSUS_CHANGES_DIR)/changed.def with its change log"
 	@$(call census_run,$(CENSUS_CHANGES_DIR)/changed.def,$(CENSUS_CHANGES_DIR)/census.rpt,$(CENSUS_CHANGES_DIR)/good.rpt) \
 		> $(CENSUS_CHANGES_DIR)/census.log 2>&1 || { grep '^census:' $(CENSUS_CHANGES_DIR)/census.log; \
@@ -76,7 +76,7 @@ unit-map-selftest:
 
 # Power at the workload by class of cell, from the sign-off run's power of
 # each instance and the census's kind of each cell
-POWER_RUN ?= $(BUILD)/signoff/rfi_slice_150
+POWER_RUN ?= $(BUILD)/signoff/$(basename $(notdir $(FLOW_CONFIG)))
 POWER_DEF ?= $(FLOW_BUILD)/final.def
 POWER_REPORT ?= $(FLOW_BUILD)/reports/power_classes.rpt
 POWER_CLASSES_LIST ?= $(FLOW_BUILD)/reports/power_classes_kinds.txt
@@ -123,12 +123,12 @@ repair-causes-selftest: $(FLOW_BUILD)/place.def
 # below PATHS_SLACK_NS, by start unit, end unit and cause, on the parasitics of a sign-off run. The
 # Liberty is the one that sign-off reads, the flow platform's copy of the
 # kit's views, whose revision differs from the kit's own.
-PATHS_RUN ?= $(BUILD)/signoff/rfi_slice_150
+PATHS_RUN ?= $(BUILD)/signoff/$(basename $(notdir $(FLOW_CONFIG)))
 PATHS_DEF ?= $(FLOW_BUILD)/final.def
 PATHS_REPORT ?= $(FLOW_BUILD)/reports/path_groups.tsv
 PATHS_SLACK_NS ?= 0
 PATHS_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 
 .PHONY: path-groups
 

@@ -86,6 +86,76 @@ foreach clock_pin [lmap pin [get_pins */A_CLK] {get_full_name $pin}] {
 
 cell_log_step sram_clock
 
+# Hold each SRAM's pin registers the read lag behind its clock, so that a
+# slow read lands before they capture it. Buffers ahead of the registers'
+# clock gate make up what the tree leaves.
+proc sta_pin {iterm} {
+    return [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+proc read_lag {macro registers} {
+    set earliest [lindex [lsort -real [lmap register $registers {
+        get_property [sta_pin [$register findITerm CLK]] arrival_max_rise
+    }]] 0]
+    return [expr {$earliest - [get_property [sta_pin [$macro findITerm A_CLK]] arrival_max_rise]}]
+}
+if {$sram_read_lag > 0} {
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        set registers {}
+        foreach iterm [$macro getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+                    lappend registers [$load getInst]
+                }
+            }
+        }
+        set registers [lsort -unique $registers]
+
+        # Climb from the registers' clock pins through the tree to their gate
+        set gates {}
+        foreach register $registers {
+            set net [[$register findITerm CLK] getNet]
+            while {1} {
+                set driver NULL
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "NULL" || [$driver findITerm GCLK] ne "NULL" || [$driver findITerm A] eq "NULL"} {
+                    break
+                }
+                set net [[$driver findITerm A] getNet]
+            }
+            if {$driver eq "NULL" || [$driver findITerm GCLK] eq "NULL"} {
+                error "cts: [$register getName] reads [$macro getName] behind no clock gate"
+            }
+            lappend gates [$driver getName]
+        }
+        set gates [lsort -unique $gates]
+        if {[llength $gates] != 1} {
+            error "cts: the pin registers of [$macro getName] stand behind [llength $gates] clock gates"
+        }
+        set gate [lindex $gates 0]
+
+        set buffers 0
+        while {[read_lag $macro $registers] < $sram_read_lag && $buffers < 8} {
+            insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins $gate/CLK] \
+                -buffer_name sram_read_delay -net_name sram_read_delay
+            estimate_parasitics -placement
+            incr buffers
+        }
+        puts [format "cts: %d pin registers of %s behind %s with %d buffers, %.3f ns after its clock" \
+            [llength $registers] [$macro getName] $gate $buffers [read_lag $macro $registers]]
+    }
+    cell_log_step sram_read_lag
+}
+
 # Hold the trunk nets to the clock layers
 source flow/clock_trunks.tcl
 puts "cts: [hold_clock_trunks $clock_layers] trunk nets held to [join $clock_layers { and }]"

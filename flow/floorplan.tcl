@@ -107,18 +107,43 @@ for {set y [expr {$offset_y + $reserved_phase * $pitch_y}]} {$y <= $die_y1} {inc
 }
 puts "floorplan: $bands reserved $reserved_layer bands"
 
-# Place the SRAMs by instance name, flush with the core edges
-if {[llength $macros] != 8} {
-    error "floorplan: found [llength $macros] SRAMs, expected 8"
+# Place the SRAMs by instance name, flush with the core edges. Rows in R0
+# stack down from the north core edge and rows in MX up from the south
+# one, a channel apart, so that every pin edge faces the center band.
+set north_rows {}
+set south_rows {}
+set macro_count 0
+foreach {row names orientation} $macro_rows {
+    switch $orientation {
+        R0 {lappend north_rows $row}
+        MX {lappend south_rows $row}
+        default {error "floorplan: macro row $row is $orientation, neither R0 nor MX"}
+    }
+    incr macro_count [llength $names]
+}
+if {[llength $macros] != $macro_count} {
+    error "floorplan: found [llength $macros] SRAMs, expected $macro_count"
 }
 set macro_master_db [$db findMaster $macro_master]
 set macro_width [um [$macro_master_db getWidth]]
 set macro_height [um [$macro_master_db getHeight]]
-set row_y [dict create \
-    north [expr {$core_y1 - $macro_height}] \
-    second [expr {$core_y1 - 2 * $macro_height - $macro_channel}] \
-    third [expr {$core_y0 + $macro_height + $macro_channel}] \
-    south $core_y0]
+set row_y [dict create]
+set top $core_y1
+foreach row $north_rows {
+    if {$top < $core_y1} {
+        set top [expr {$top - $macro_channel}]
+    }
+    set top [expr {$top - $macro_height}]
+    dict set row_y $row $top
+}
+set bottom $core_y0
+foreach row [lreverse $south_rows] {
+    if {$bottom > $core_y0} {
+        set bottom [expr {$bottom + $macro_channel}]
+    }
+    dict set row_y $row $bottom
+    set bottom [expr {$bottom + $macro_height}]
+}
 set grid_step [expr {[$tech getManufacturingGrid] / double($dbu)}]
 foreach {row names orientation} $macro_rows {
     foreach name $names x [list $core_x0 [expr {$core_x1 - $macro_width}]] {
@@ -158,19 +183,24 @@ foreach macro $macros {
 }
 
 # Pins by edge, beam and beamlet ports at the height of the center band
-set band_bottom [expr {[dict get $row_y third] + $macro_height + $pin_band_margin}]
-set band_top [expr {[dict get $row_y second] - $pin_band_margin}]
+# between the innermost rows
+set center_bottom [expr {[dict get $row_y [lindex $south_rows 0]] + $macro_height}]
+set center_top [dict get $row_y [lindex $north_rows end]]
+set band_bottom [expr {$center_bottom + $pin_band_margin}]
+set band_top [expr {$center_top - $pin_band_margin}]
 set spine_left [expr {$core_x0 + $macro_width + $pin_band_margin}]
 set spine_right [expr {$core_x1 - $macro_width - $pin_band_margin}]
 
-# Put every pin where release 1.3 has it, since the chip keeps the pins.
-# The list is that release's pin list. Each pin must lie on its edge's
-# band, and every port must have one.
+# Put every pin where the design's pin list has it, since the chip keeps
+# the pins. Each pin must lie on its edge's band, and every port must
+# have one.
 set tech [ord::get_db_tech]
 set pin_file [open $pin_list]
-gets $pin_file
 set listed [dict create]
 while {[gets $pin_file line] >= 0} {
+    if {[string match #* $line] || [string match side,* $line]} {
+        continue
+    }
     lassign [split $line ,] side name direction layer_name x y
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -262,8 +292,8 @@ proc add_region {name x0 y0 x1 y1 members} {
     puts "floorplan: [llength $members] registers in $name"
 }
 set beamlet_depth [expr {$beamlet_reach - $core_x0 - $pin_band_margin}]
-set beamlet_bottom [expr {[dict get $row_y third] + $macro_height + $pin_register_depth}]
-set beamlet_top [expr {[dict get $row_y second] - $pin_register_depth}]
+set beamlet_bottom [expr {$center_bottom + $pin_register_depth}]
+set beamlet_top [expr {$center_top - $pin_register_depth}]
 add_region ports_west $core_x0 $beamlet_bottom [expr {$core_x0 + $beamlet_depth}] $beamlet_top \
     [lsort -unique [concat [port_registers beamlet_in* in] [port_registers beam_* in]]]
 add_region ports_east [expr {$core_x1 - $beamlet_depth}] $beamlet_bottom $core_x1 $beamlet_top \

@@ -1,6 +1,5 @@
 # Implementation flow through placement
 
-FLOW_BUILD := $(BUILD)/flow
 FLOW_THREADS := $(THREADS)
 DESIGN_TOP := rfi_slice
 LANES ?= 8
@@ -9,13 +8,20 @@ FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 SDC_HELPER_DIR := /opt/signoff
 
-# The layout is closed at the fastest speed grade, and each grade's
-# sign-off configuration gives the core period to the constraints
-FLOW_CONFIG := signoff/rfi_slice_150.toml
-grade_period = $(shell sed -n 's/^vars = { CORE_PERIOD = "\([0-9.]*\)" }$$/\1/p' $(1) | sort -u)
+# Shared settings, the design's own figures and its pin list
+FLOW_SETTINGS := flow/settings.tcl flow/designs/$(BLOCK).tcl
+pin_list_of = $(shell awk '$$1 == "set" && $$2 == "pin_list" {print $$3}' flow/designs/$(1).tcl)
+PIN_LIST := $(call pin_list_of,$(BLOCK))
+
+# The flow configuration of the design gives the core period to the
+# constraints. A configuration not yet written needs CORE_PERIOD on the
+# command line, except for the pin list, which has no period.
+grade_period = $(if $(wildcard $(1)),$(shell sed -n 's/^vars = { CORE_PERIOD = "\([0-9.]*\)" }$$/\1/p' $(1) | sort -u))
 CORE_PERIOD := $(call grade_period,$(FLOW_CONFIG))
 ifneq ($(words $(CORE_PERIOD)),1)
-$(error $(FLOW_CONFIG) gives no single core period)
+ifneq ($(filter-out pin-list pin-list-check,$(MAKECMDGOALS)),)
+$(error $(FLOW_CONFIG) gives no single core period$(if $(wildcard $(FLOW_CONFIG)),, and is not written: give CORE_PERIOD))
+endif
 endif
 
 # Kit views, read where they are installed
@@ -24,20 +30,20 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SRAM_LEF := $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+SRAM_LEF := $(KIT_DIR)/sg13g2_sram/lef/$(SRAM_MASTER).lef
 CELL_LIB_SLOW := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIB_SLOW := $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_LIB_SLOW := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 CELL_LIB_FAST := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-SRAM_LIB_FAST := $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+SRAM_LIB_FAST := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
 WIRE_RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 CELL_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-SRAM_GDS := $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+SRAM_GDS := $(KIT_DIR)/sg13g2_sram/gds/$(SRAM_MASTER).gds
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 CORNER_VIEWS := $(KIT_VIEWS) $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 
-export FLOW_BUILD FLOW_THREADS DESIGN_TOP LANES RTL_FILES FUNC_SDC SHIFT_SDC SDC_HELPER_DIR CORE_PERIOD
+export BLOCK FLOW_BUILD FLOW_THREADS DESIGN_TOP LANES RTL_FILES RTL_DEFINES FUNC_SDC SHIFT_SDC SDC_HELPER_DIR CORE_PERIOD
 export TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW CELL_LIB_FAST SRAM_LIB_FAST WIRE_RC_FILE EXTRACTION_RULES
 
 PICTURE_WIDTH := 1600
@@ -70,37 +76,37 @@ define input_stamp
 endef
 
 $(FLOW_BUILD)/stamps/rules.sum: FORCE
-	$(call input_stamp,flow/rules.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEF))
+	$(call input_stamp,flow/rules.tcl $(FLOW_SETTINGS) $(TECH_LEF) $(CELL_LEF))
 
 $(FLOW_BUILD)/stamps/synth.sum: FORCE
-	$(call input_stamp,$(RTL_FILES) $(wildcard rtl/*.vh) $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl $(KIT_VIEWS),$(LANES) $(CORE_PERIOD))
+	$(call input_stamp,$(RTL_FILES) $(wildcard rtl/*.vh) $(FUNC_SDC) $(SYNTH_SCRIPT) $(FLOW_SETTINGS) $(KIT_VIEWS),$(LANES) $(CORE_PERIOD) $(RTL_DEFINES))
 
 $(FLOW_BUILD)/stamps/floorplan.sum: FORCE
-	$(call input_stamp,flow/floorplan.tcl flow/settings.tcl flow/pins.csv $(KIT_VIEWS))
+	$(call input_stamp,flow/floorplan.tcl $(FLOW_SETTINGS) $(PIN_LIST) $(KIT_VIEWS))
 
 $(FLOW_BUILD)/stamps/scan.sum: FORCE
-	$(call input_stamp,flow/scan_insert.tcl flow/settings.tcl)
+	$(call input_stamp,flow/scan_insert.tcl $(FLOW_SETTINGS))
 
 $(FLOW_BUILD)/stamps/pdn.sum: FORCE
-	$(call input_stamp,flow/pdn.tcl flow/settings.tcl)
+	$(call input_stamp,flow/pdn.tcl $(FLOW_SETTINGS))
 
 $(FLOW_BUILD)/stamps/place.sum: FORCE
-	$(call input_stamp,flow/place.tcl flow/cell_log.tcl flow/timing.tcl $(PNR_HOOKS) flow/spares.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/load_trees.tcl flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS),$(CORE_PERIOD))
+	$(call input_stamp,flow/place.tcl flow/cell_log.tcl flow/timing.tcl $(PNR_HOOKS) flow/spares.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/load_trees.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(WIRE_RC_FILE) $(KIT_VIEWS),$(CORE_PERIOD))
 
 $(FLOW_BUILD)/stamps/cts.sum: FORCE
-	$(call input_stamp,flow/cts.tcl flow/cell_log.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS),$(CORE_PERIOD))
+	$(call input_stamp,flow/cts.tcl flow/cell_log.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) $(FLOW_SETTINGS) $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS),$(CORE_PERIOD))
 
 $(FLOW_BUILD)/stamps/grt.sum: FORCE
-	$(call input_stamp,flow/grt.tcl flow/cell_log.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS),$(CORE_PERIOD))
+	$(call input_stamp,flow/grt.tcl flow/cell_log.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) $(FLOW_SETTINGS) $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS),$(CORE_PERIOD))
 
 $(FLOW_BUILD)/stamps/route.sum: FORCE
-	$(call input_stamp,flow/route.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS),$(CORE_PERIOD))
+	$(call input_stamp,flow/route.tcl flow/timing.tcl $(SHIFT_SDC) flow/clock_trunks.tcl $(PNR_HOOKS) $(FLOW_SETTINGS) $(FUNC_SDC) $(WIRE_RC_FILE) $(CORNER_VIEWS),$(CORE_PERIOD))
 
 $(FLOW_BUILD)/stamps/finish.sum: FORCE
-	$(call input_stamp,flow/finish.tcl flow/timing.tcl $(SHIFT_SDC) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS),$(CORE_PERIOD))
+	$(call input_stamp,flow/finish.tcl flow/timing.tcl $(SHIFT_SDC) $(FLOW_SETTINGS) $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS),$(CORE_PERIOD))
 
 $(FLOW_BUILD)/stamps/eco.sum: FORCE
-	$(call input_stamp,flow/eco.tcl flow/cell_log.tcl flow/timing.tcl flow/clock_trunks.tcl $(PNR_HOOKS) $(SHIFT_SDC) flow/settings.tcl $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS) scripts/rules_report.py,$(CORE_PERIOD))
+	$(call input_stamp,flow/eco.tcl flow/cell_log.tcl flow/timing.tcl flow/clock_trunks.tcl $(PNR_HOOKS) $(SHIFT_SDC) $(FLOW_SETTINGS) $(FUNC_SDC) $(WIRE_RC_FILE) $(EXTRACTION_RULES) $(CORNER_VIEWS) scripts/rules_report.py,$(CORE_PERIOD))
 
 # Stages, each from the last one's database
 $(FLOW_BUILD)/rules/rules.tcl: $(FLOW_BUILD)/stamps/rules.sum
@@ -122,10 +128,10 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/reports/spare_sites
 	$(call pnr_run,flow/place.tcl,place)
 
 # Sites and cell places of the spare groups, from the floorplan and its grid
-$(FLOW_BUILD)/reports/spare_sites.tcl: $(FLOW_BUILD)/pdn.odb scripts/spare_sites.py flow/settings.tcl
+$(FLOW_BUILD)/reports/spare_sites.tcl: $(FLOW_BUILD)/pdn.odb scripts/spare_sites.py $(FLOW_SETTINGS)
 	@mkdir -p $(@D) $(FLOW_BUILD)/logs
 	@echo "flow: spare sites (log $(FLOW_BUILD)/logs/spare_sites.log)"
-	@set -o pipefail; python3 scripts/spare_sites.py --def $(FLOW_BUILD)/pdn.def --settings flow/settings.tcl \
+	@set -o pipefail; python3 scripts/spare_sites.py --def $(FLOW_BUILD)/pdn.def $(addprefix --settings ,$(FLOW_SETTINGS)) \
 		--lef $(CELL_LEF) --lef $(SRAM_LEF) --out $@ 2>&1 | tee $(FLOW_BUILD)/logs/spare_sites.log
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/stamps/cts.sum
@@ -154,6 +160,45 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py $(LAYER_MAP) $(CELL
 		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --cells $(CELL_GDS) --cells $(SRAM_GDS) \
 		--out $@ 2>&1 | tee $(FLOW_BUILD)/logs/gds.log; \
 		echo "flow: gds took $$(( $$(date +%s) - start )) s"
+
+# Write the design's pin list from another outline's, or check that the
+# written one is still what the script gives
+pin_list_run = python3 scripts/respace_pins.py --pins $(PIN_SOURCE) --from-design $(PIN_SOURCE_DESIGN) \
+	--to-design flow/designs/$(BLOCK).tcl --lef-dir $(KIT_DIR)/sg13g2_sram/lef --out $(1)
+pin_list_written = test -n "$(PIN_SOURCE)" || { echo "$@: FAIL $(PIN_LIST) of $(BLOCK) is written by no script"; exit 1; }
+
+.PHONY: pin-list pin-list-check
+pin-list:
+	@$(pin_list_written)
+	$(call pin_list_run,$(PIN_LIST))
+
+pin-list-check:
+	@$(pin_list_written)
+	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	@$(call pin_list_run,$(FLOW_BUILD)/reports/pin_list.csv) > $(FLOW_BUILD)/logs/pin_list.log 2>&1 \
+		|| { cat $(FLOW_BUILD)/logs/pin_list.log; exit 1; }
+	@if cmp -s <(grep -v '^#' $(PIN_LIST)) <(grep -v '^#' $(FLOW_BUILD)/reports/pin_list.csv); then \
+		echo "pin-list-check: $(PIN_LIST) is what scripts/respace_pins.py writes"; \
+	else \
+		echo "pin-list-check: FAIL $(PIN_LIST) differs from what scripts/respace_pins.py writes; run make pin-list"; \
+		exit 1; fi
+
+# Check every design's written pin list, and see the check fail on the
+# derivative's list with two pins swapped
+.PHONY: pin-lists-check pin-list-check-selftest
+pin-lists-check:
+	@$(MAKE) --no-print-directory pin-list-check BLOCK=rfi_slice_sram512
+
+pin-list-check-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@echo "pin-list-check: bad input, the derivative's pin list with its first two west pins swapped"
+	@awk -F, '$$1 == "west" && ++west <= 2 {held[west] = $$0; if (west == 2) {print held[2]; print held[1]}; next} \
+		{print}' $(call pin_list_of,rfi_slice_sram512) > $(CHECK_DIR)/pins_swapped.csv
+	@if $(MAKE) --no-print-directory pin-list-check BLOCK=rfi_slice_sram512 PIN_LIST=$(CHECK_DIR)/pins_swapped.csv \
+		> $(CHECK_DIR)/pins_swapped.log 2>&1; then echo "  FAIL pin-list-check passed a bad input"; exit 1; fi
+	@grep -q "FAIL $(CHECK_DIR)/pins_swapped.csv differs" $(CHECK_DIR)/pins_swapped.log \
+		&& echo "  PASS pin-list-check reported the swapped pins" \
+		|| { cat $(CHECK_DIR)/pins_swapped.log; echo "  FAIL pin-list-check failed for another reason"; exit 1; }
 
 # Reach of a spare cell, for the specification's spare field, at the
 # flow's core period unless SPARE_REACH_PERIOD names another grade's
@@ -246,7 +291,7 @@ clock-report-selftest:
 
 # Current density from the sign-off run's grid currents, which it writes
 # but does not judge
-IR_DIR ?= $(BUILD)/signoff/rfi_slice_150/ir
+IR_DIR ?= $(BUILD)/signoff/$(basename $(notdir $(FLOW_CONFIG)))/ir
 SUPPLY_CURRENTS = $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv
 
 current_density_run = openroad -python -no_init -no_splash -exit scripts/current_density.py \

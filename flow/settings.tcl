@@ -21,6 +21,7 @@ set dont_use_cells {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold
 
 # Synthesis
 set rtl_files $::env(RTL_FILES)
+set rtl_defines $::env(RTL_DEFINES)
 set lanes $::env(LANES)
 set synth_dont_use [concat $dont_use_cells {sg13g2_IOPad* sg13g2_dlygate4sd* sg13g2_sdf*}]
 set synth_keep_modules {sync_2ff reset_sync}
@@ -34,26 +35,11 @@ set reserved_phase 2
 set top_signal_layer Metal5
 set clock_layer_count 2
 
-# Floorplan. The outline was fixed at RTL freeze: 3:2, long side west to
-# east, 52% start utilization on the frozen RTL.
-set die_box {0 0 2143.26 1428.84}
-set core_box {10.08 11.34 2133.12 1417.50}
+# Floorplan. Each design's outline, SRAMs, pins and spare count stand in
+# its own file.
+source flow/designs/$::env(BLOCK).tcl
 set track_pitch_x 0.48
 set track_pitch_y 0.42
-set macro_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set macro_channel 64.0
-set macro_halo 4.8
-set pin_register_depth 24.0
-set corner_blockage_size 30.0
-set corner_blockage_density 40
-
-# Macro rows from north to south, pin edges toward the center line
-set macro_rows {
-    north  {u_pmat2 u_pmat3} R0
-    second {u_pmat0 u_pmat1} R0
-    third  {u_hist0 u_wgt0}  MX
-    south  {u_hist1 u_wgt1}  MX
-}
 
 # Pin layers and edges
 set side_pin_layer Metal3
@@ -61,21 +47,14 @@ set south_pin_layer Metal2
 set west_pins {beam_* beamlet_in*}
 set east_pins {clean_* beamlet_out*}
 set south_pins {ahb_* epoch clk rst_n hclk scan_en test_mode scan_in* scan_out*}
-set pin_band_margin 20.0
 
-# Pins as release 1.3 has them: its pin list, written by the views of
-# commit d3871b0, and the length of a pin along its edge
-set pin_list flow/pins.csv
+# Length of a pin along its edge
 set pin_length 0.72
-set beamlet_reach 100.0
 
 # Power grid
 set rail_width 0.44
 set top_strap_width 2.2
 set landing_clearance 0.84
-
-# Keep the top straps' pitch a whole number of 0.48 um tracks
-set top_strap_pitch 75.84
 
 # Cross the SRAMs in every sixth gap between bands
 set macro_strap_width 1.2
@@ -110,7 +89,6 @@ set spare_prefix spare_
 set spare_reach 140.0
 set spare_forbidden_fences {ports_*}
 set spare_tie_fanout 7
-set spare_groups 77
 set spare_lower_row {
     tielo0 sg13g2_tielo     0
     flop   sg13g2_sdfrbpq_1 1

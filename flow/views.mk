@@ -3,7 +3,7 @@
 VIEWS_DIR := $(FLOW_BUILD)/views
 VIEWS_CORNERS := slow typ fast
 CELL_LIB_TYP := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-SRAM_LIB_TYP := $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+SRAM_LIB_TYP := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 VIEWS_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 VIEWS_LIBS_typ := $(CELL_LIB_TYP) $(SRAM_LIB_TYP)
 VIEWS_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
@@ -49,18 +49,18 @@ $(VIEWS_DIR)/rfi_slice.gds: $(VIEWS_DIR)/stamps/layout.sum
 		echo "views: gds copied in $$(( $$(date +%s) - start )) s"
 
 # Abstract, with the obstructions rewritten for the reserved tracks
-$(VIEWS_DIR)/rfi_slice.lef: $(VIEWS_DIR)/stamps/layout.sum flow/views_lef.tcl flow/settings.tcl
+$(VIEWS_DIR)/rfi_slice.lef: $(VIEWS_DIR)/stamps/layout.sum flow/views_lef.tcl $(FLOW_SETTINGS)
 	$(call pnr_run,flow/views_lef.tcl,views_lef)
 
 $(VIEWS_DIR)/rfi_slice_pins.csv: $(VIEWS_DIR)/rfi_slice.lef ;
 
 # Netlists with and without the supplies
 $(VIEWS_DIR)/rfi_slice.v $(VIEWS_DIR)/rfi_slice_pg.v &: $(VIEWS_DIR)/stamps/layout.sum flow/views_netlist.tcl \
-		flow/settings.tcl $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+		$(FLOW_SETTINGS) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 	$(call pnr_run,flow/views_netlist.tcl,views_netlist)
 
 # Parasitics, one extraction for all corners
-$(VIEWS_SPEF) &: $(VIEWS_DIR)/stamps/layout.sum flow/views_spef.tcl flow/settings.tcl $(EXTRACTION_RULES)
+$(VIEWS_SPEF) &: $(VIEWS_DIR)/stamps/layout.sum flow/views_spef.tcl $(FLOW_SETTINGS) $(EXTRACTION_RULES)
 	$(call pnr_run,flow/views_spef.tcl,views_spef)
 
 # Functional constraints for the timing models, without the driving cells
@@ -77,7 +77,7 @@ $(VIEWS_DIR)/work/func_model.sdc: $(FUNC_SDC)
 $(VIEWS_DIR)/rfi_slice_%.lib: export VIEWS_CORNER = $*
 $(VIEWS_DIR)/rfi_slice_%.lib: export VIEWS_LIBS = $(VIEWS_LIBS_$*)
 $(VIEWS_DIR)/rfi_slice_%.lib: $(VIEWS_DIR)/rfi_slice_%.spef $(VIEWS_DIR)/work/func_model.sdc flow/views_timing.tcl \
-		flow/settings.tcl $(VIEWS_LIBS_slow) $(VIEWS_LIBS_typ) $(VIEWS_LIBS_fast)
+		$(FLOW_SETTINGS) $(VIEWS_LIBS_slow) $(VIEWS_LIBS_typ) $(VIEWS_LIBS_fast)
 	$(call pnr_run,flow/views_timing.tcl,views_lib_$*)
 
 # Constraints of each grade, mode and corner as the timer holds them on
@@ -92,7 +92,7 @@ $(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: export VIEWS_MODE = $(2)
 $(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: export VIEWS_CORNER = $(3)
 $(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: export VIEWS_LIBS = $(VIEWS_LIBS_$(3))
 $(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: $(VIEWS_DIR)/rfi_slice_$(3).spef $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_CONFIG_$(1)) \
-		flow/views_sdc.tcl flow/views_sdc_check.tcl flow/settings.tcl
+		flow/views_sdc.tcl flow/views_sdc_check.tcl $(FLOW_SETTINGS)
 	$$(call pnr_run,flow/views_sdc.tcl,views_sdc_$(1)_$(2)_$(3))
 	$$(call pnr_run,flow/views_sdc_check.tcl,views_sdc_check_$(1)_$(2)_$(3))
 endef

@@ -59,7 +59,7 @@ set stem_kinds {
     remap logic  clone logic
     hold hold
     scan_lockup_ lockup
-    clkbuf clock  clkload clock  sram_clock_delay clock
+    clkbuf clock  clkload clock  sram_clock_delay clock  sram_read_delay clock
 }
 
 proc name_stem {name} {

@@ -8,12 +8,8 @@ import os
 import re
 import sys
 
-UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.02
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
-FROZEN_DIE = (2143.26, 1428.84)
-SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 BAND_WIDTH = 0.62
 BAND_EVERY = 5
 CHAINS = 8
@@ -25,13 +21,35 @@ SPARE_GRID = 10.0
 TOP_SIGNAL_LAYER = "Metal5"
 CLOCK_LAYERS = ("Metal4", "Metal5")
 
-# Macro rows from north to south, each as (west, east, orientation)
-MACRO_ROWS = [
-    ("u_pmat2", "u_pmat3", "N"),
-    ("u_pmat0", "u_pmat1", "N"),
-    ("u_hist0", "u_wgt0", "FS"),
-    ("u_hist1", "u_wgt1", "FS"),
-]
+# Each design's own figures: start utilization and its tolerance, the
+# fixed die and core, the SRAM, and the macro rows from north to south,
+# each as (west, east, orientation)
+DESIGNS = {
+    "rfi_slice": {
+        "utilization": 0.52,
+        "tolerance": 0.02,
+        "die": (2143.26, 1428.84),
+        "core": (10.08, 11.34, 2133.12, 1417.50),
+        "sram": "RM_IHPSG13_1P_256x64_c2_bm_bist",
+        "macro_rows": [
+            ("u_pmat2", "u_pmat3", "N"),
+            ("u_pmat0", "u_pmat1", "N"),
+            ("u_hist0", "u_wgt0", "FS"),
+            ("u_hist1", "u_wgt1", "FS"),
+        ],
+    },
+    "rfi_slice_sram512": {
+        "utilization": 0.52,
+        "tolerance": 0.005,
+        "die": (2046.87, 1364.58),
+        "core": (10.08, 11.34, 2036.64, 1353.24),
+        "sram": "RM_IHPSG13_1P_512x64_c2_bm_bist",
+        "macro_rows": [
+            ("u_pmat0", "u_pmat1", "N"),
+            ("u_hist", "u_wgt", "FS"),
+        ],
+    },
+}
 
 # Pin edges and layers, first match wins
 PIN_RULES = [
@@ -438,7 +456,9 @@ class ChangeLog:
 
 
 class Checker:
-    def __init__(self, design, lef, settings, report):
+    def __init__(self, design, lef, settings, report, target):
+        self.target = target
+        self.sram_rows = target["macro_rows"]
         self.routed = False
         self.changes_path = None
         self.changes = None
@@ -491,29 +511,34 @@ class Checker:
             unplaced += component["at"] is None
         macro_area = sum(math.prod(self.lef.sizes[component["master"]]) for component in self.macros().values())
         value = (cell_area + macro_area) / core_area
-        ok = abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE and unplaced == 0
+        goal, tolerance = self.target["utilization"], self.target["tolerance"]
+        ok = abs(value - goal) <= tolerance and unplaced == 0
         self.report.result("utilization", ok,
                            f"{value:.1%} of a {core_area / 1e6:.3f} mm2 core (cells {cell_area:.0f} um2, "
                            f"macros {macro_area:.0f} um2, {unplaced} unplaced), "
-                           f"target {UTILIZATION:.0%} +/- {UTILIZATION_TOLERANCE:.0%}")
+                           f"target {goal:.0%} +/- {tolerance:.1%}")
 
     # Check the outline proportions
     def outline(self):
         x1, y1, x2, y2 = self.design.die
         width, height = x2 - x1, y2 - y1
         ratio = width / height if height else float("inf")
-        frozen = abs(width - FROZEN_DIE[0]) < 0.005 and abs(height - FROZEN_DIE[1]) < 0.005
-        ok = width > height and abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE and frozen
+        die = self.target["die"]
+        frozen = abs(width - die[0]) < 0.005 and abs(height - die[1]) < 0.005
+        core_ok = all(abs(have - want) < 0.005 for have, want in zip(self.core, self.target["core"]))
+        ok = width > height and abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE and frozen and core_ok
         self.report.result("outline", ok, f"die {width:.2f} x {height:.2f} um, west-east to south-north "
                            f"{ratio:.3f}, target {ASPECT} within {ASPECT_TOLERANCE:.0%}, frozen outline "
-                           f"{FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
+                           f"{die[0]:.2f} x {die[1]:.2f} um, core "
+                           f"{' '.join(f'{value:.2f}' for value in self.core)}"
+                           f"{'' if core_ok else ', not ' + ' '.join(f'{value:.2f}' for value in self.target['core'])}")
 
     # Check the macro rows, orientations and edges
     def macro_rows(self):
         macros = self.macros()
         found = {}
         ok = True
-        for row in MACRO_ROWS:
+        for row in self.sram_rows:
             for name in row[:2]:
                 matches = [instance for instance in macros
                            if instance == name or re.match(re.escape(name) + r"[./]", instance)]
@@ -522,16 +547,16 @@ class Checker:
                     ok = False
                     continue
                 component = macros[matches[0]]
-                if component["master"] != SRAM or component["at"] is None:
+                if component["master"] != self.target["sram"] or component["at"] is None:
                     self.report.result("macros", False, f"{name}: {component['master']} {component['status']}")
                     ok = False
                     continue
                 found[name] = component
-        if len(macros) != 2 * len(MACRO_ROWS):
-            self.report.result("macros", False, f"{len(macros)} macros, {2 * len(MACRO_ROWS)} expected")
+        if len(macros) != 2 * len(self.sram_rows):
+            self.report.result("macros", False, f"{len(macros)} macros, {2 * len(self.sram_rows)} expected")
             ok = False
         problems = []
-        for west, east, orient in MACRO_ROWS:
+        for west, east, orient in self.sram_rows:
             for name in (west, east):
                 if name in found and found[name]["orient"] != orient:
                     problems.append(f"{name} is {found[name]['orient']}, not {orient}")
@@ -541,7 +566,7 @@ class Checker:
             return
         tolerance = self.row_height
         tops = []
-        for west, east, orient in MACRO_ROWS:
+        for west, east, orient in self.sram_rows:
             west_box = component_box(found[west], self.lef)
             east_box = component_box(found[east], self.lef)
             if abs(west_box[0] - self.core[0]) > tolerance:
@@ -556,13 +581,21 @@ class Checker:
         if abs(tops[-1][0] - self.core[1]) > tolerance:
             problems.append(f"the south row is {tops[-1][0] - self.core[1]:.2f} um above the south core edge")
         gaps = [upper[0] - lower[1] for upper, lower in zip(tops, tops[1:])]
+        center = self.center_gap()
+        channels = gaps[:center] + gaps[center + 1:]
         if min(gaps) < 0:
             problems.append("rows overlap or are out of order")
-        elif gaps[1] <= max(gaps[0], gaps[2]):
-            problems.append(f"the center band ({gaps[1]:.1f} um) is not the widest gap")
+        elif channels and gaps[center] <= max(channels):
+            problems.append(f"the center band ({gaps[center]:.1f} um) is not the widest gap")
         self.report.result("macros", not problems, "; ".join(problems) or
-                           f"four rows in order, channels {gaps[0]:.1f} and {gaps[2]:.1f} um, "
-                           f"center band {gaps[1]:.1f} um")
+                           f"{len(tops)} rows in order, "
+                           f"{'channels ' + ' and '.join(f'{gap:.1f}' for gap in channels) + ' um, ' if channels else ''}"
+                           f"center band {gaps[center]:.1f} um")
+
+    # The center band lies between the last row with its pins south and
+    # the first with its pins north
+    def center_gap(self):
+        return sum(1 for _, _, orient in self.sram_rows if orient == "N") - 1
 
     # Check the macro keep-outs
     def macro_keepouts(self):
@@ -690,8 +723,9 @@ class Checker:
     def in_center_band(self, box):
         macros = self.macros()
         rows = []
-        for index in (1, 2):
-            name = MACRO_ROWS[index][0]
+        center = self.center_gap()
+        for index in (center, center + 1):
+            name = self.sram_rows[index][0]
             matches = [component for instance, component in macros.items()
                        if (instance == name or re.match(re.escape(name) + r"[./]", instance)) and component["at"]]
             if not matches:
@@ -833,9 +867,10 @@ class Checker:
         values = {}
         for _, text in self.settings:
             values.update(tcl_settings(text))
-        rows = " ".join(f"{west} {east} {'R0' if orient == 'N' else 'MX'}" for west, east, orient in MACRO_ROWS)
+        rows = " ".join(f"{west} {east} {'R0' if orient == 'N' else 'MX'}" for west, east, orient in self.sram_rows)
         expected = {
-            "die_box": lambda value: [float(number) for number in value.split()] == [0.0, 0.0, *FROZEN_DIE],
+            "die_box": lambda value: [float(number) for number in value.split()] == [0.0, 0.0, *self.target["die"]],
+            "core_box": lambda value: [float(number) for number in value.split()] == list(self.target["core"]),
             "reserved_layer": lambda value: value == TOP_SIGNAL_LAYER,
             "reserved_every": lambda value: int(value) == BAND_EVERY,
             "padding_sites": lambda value: int(value) >= 1,
@@ -1255,6 +1290,7 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan targets.")
     parser.add_argument("def_file")
+    parser.add_argument("--design", choices=sorted(DESIGNS), default="rfi_slice", help="design whose targets hold")
     parser.add_argument("settings", nargs="+", help="flow settings files")
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     parser.add_argument("--lef", action="append", default=None, help="LEF files, technology first")
@@ -1263,9 +1299,10 @@ def main():
     parser.add_argument("--changes", metavar="LOG", help="change log of an ECO on the DEF, whose used spares "
                         "are exempt from the tie rules")
     arguments = parser.parse_args()
+    target = DESIGNS[arguments.design]
     lefs = arguments.lef or [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
                              os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-                             os.path.join(kit, "sg13g2_sram", "lef", SRAM + ".lef")]
+                             os.path.join(kit, "sg13g2_sram", "lef", target["sram"] + ".lef")]
     report = Report(read_pending(arguments.pending) if arguments.pending else ())
     try:
         lef = Lef()
@@ -1279,7 +1316,8 @@ def main():
                 settings.append((path, handle.read()))
         print(f"reading {arguments.def_file}", flush=True)
         design = Def(arguments.def_file)
-        checker = Checker(design, lef, settings, report)
+        print(f"targets of {arguments.design}", flush=True)
+        checker = Checker(design, lef, settings, report, target)
         checker.routed = arguments.routed
         if arguments.changes:
             print(f"reading {arguments.changes}", flush=True)

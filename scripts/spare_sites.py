@@ -9,12 +9,13 @@ import sys
 import numpy
 
 
-def read_settings(path):
-    with open(path) as handle:
-        text = handle.read()
+def read_settings(paths):
     found = {}
-    for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)[ \t]*$", text, re.M):
-        found[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)[ \t]*$", text, re.M):
+            found[match.group(1)] = match.group(2).strip("{}")
     return found
 
 
@@ -199,7 +200,8 @@ def relocate(sites, demand_x, demand_y, centers_x, centers_y, reach):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the floorplan with its power grid")
-    parser.add_argument("--settings", required=True, help="the flow's settings")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="the flow's settings and the design's own, in that order")
     parser.add_argument("--lef", action="append", required=True, help="cell and SRAM LEFs")
     parser.add_argument("--step", type=float, default=10.0, help="grid of the covered points in um")
     parser.add_argument("--out", required=True, help="Tcl file of the plan")
@@ -211,9 +213,10 @@ def main():
         halo = float(settings["macro_halo"])
         reach = float(settings["spare_reach"])
         forbidden_fences = settings["spare_forbidden_fences"].split()
+        steps = int(settings["spare_lattice_steps"])
         rows_of_kinds = [settings["spare_lower_row"].split(), settings["spare_upper_row"].split()]
     except KeyError as missing:
-        sys.exit(f"spare_sites: FAIL no {missing} in {args.settings}")
+        sys.exit(f"spare_sites: FAIL no {missing} in {' '.join(args.settings)}")
     sizes = read_lef_sizes(args.lef)
     layout = []
     for words in rows_of_kinds:
@@ -288,10 +291,11 @@ def main():
     centers_y = site_y
     print(f"spare_sites: {len(demand_x)} points to cover, {len(candidates)} sites where a group may stand")
 
-    # Checkerboard lattice at each offset, then groups for what it leaves
+    # Checkerboard lattice at each offset, steps of them over a reach, then
+    # groups for what it leaves
     results = []
-    for offset_x in numpy.arange(0, 2 * reach, reach / 4):
-        for offset_y in numpy.arange(0, reach, reach / 4):
+    for offset_x in numpy.arange(0, 2 * reach, reach / steps):
+        for offset_y in numpy.arange(0, reach, reach / steps):
             sites = []
             row = 0
             y = core[1] + offset_y - reach

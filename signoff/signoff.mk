@@ -1,12 +1,11 @@
 # Sign-off and target checks
 
 SIGNOFF_CONFIG := $(FLOW_CONFIG)
-SIGNOFF_GRADES := signoff/rfi_slice.toml signoff/rfi_slice_150.toml
 SIGNOFF_JOBS ?= 4
-PLACED_DEF ?= $(BUILD)/flow/place.def
-ROUTED_DEF ?= $(BUILD)/flow/final.def
-FLOW_SETTINGS = $(sort $(wildcard flow/settings.*))
+PLACED_DEF ?= $(FLOW_BUILD)/place.def
+ROUTED_DEF ?= $(FLOW_BUILD)/final.def
 TARGET_CASES = $(sort $(wildcard tests/cases/targets/*.def))
+TARGET_CASES_SRAM512 = $(sort $(wildcard tests/cases/targets/sram512/*.def))
 
 .PHONY: signoff-ci signoff-early check-targets check-targets-selftest check-targets-routed check-targets-routed-selftest
 
@@ -24,11 +23,11 @@ signoff-early: $(PLACED_DEF)
 
 # Hold the placed design to the floorplan and scan targets
 check-targets: $(PLACED_DEF)
-	python3 scripts/check_targets.py --pending signoff/pending $(PLACED_DEF) $(FLOW_SETTINGS)
+	python3 scripts/check_targets.py --design $(BLOCK) --pending signoff/pending $(PLACED_DEF) $(FLOW_SETTINGS)
 
 # Hold the routed layout to the same targets after sign-off
 check-targets-routed: $(ROUTED_DEF)
-	python3 scripts/check_targets.py --routed --pending signoff/pending $(ROUTED_DEF) $(FLOW_SETTINGS)
+	python3 scripts/check_targets.py --design $(BLOCK) --routed --pending signoff/pending $(ROUTED_DEF) $(FLOW_SETTINGS)
 
 # Run the routed checks with the own checks after sign-off
 own-checks: check-targets-routed check-targets-routed-selftest
@@ -50,32 +49,55 @@ define targets_case
 	fi;
 endef
 
-# Run the hand-written bad cases, the placed layout with one spare group
-# removed, and that layout with one spare in use against bad copies of its
-# change log, after its own log has passed
+# Run the hand-written bad cases of each design, the placed layout with
+# one spare group removed, and that layout with one spare in use against
+# bad copies of its change log, after its own log has passed
 TARGETS_CHANGES := $(BUILD)/targets/changes
-targets_changes_run = python3 scripts/check_targets.py --changes $(TARGETS_CHANGES)/$(1).rpt --pending signoff/pending \
+targets_changes_run = python3 scripts/check_targets.py --design $(BLOCK) --changes $(TARGETS_CHANGES)/$(1).rpt --pending signoff/pending \
 	$(TARGETS_CHANGES)/changed.def $(FLOW_SETTINGS)
 
 check-targets-selftest: $(PLACED_DEF)
 	@mkdir -p $(BUILD)/targets
-	@python3 tests/cases/spares/drop_group.py flow/settings.tcl $(PLACED_DEF) $(BUILD)/targets/missing_group.def
-	@python3 tests/cases/spares/change_logs.py flow/settings.tcl $(PLACED_DEF) $(TARGETS_CHANGES)
+	@python3 tests/cases/spares/drop_group.py $(FLOW_SETTINGS) $(PLACED_DEF) $(BUILD)/targets/missing_group.def
+	@python3 tests/cases/spares/change_logs.py $(FLOW_SETTINGS) $(PLACED_DEF) $(TARGETS_CHANGES)
 	@echo "$@: changed layout with its own change log"
 	@$(call targets_changes_run,good) > $(TARGETS_CHANGES)/good.log 2>&1 \
 		|| { grep FAIL $(TARGETS_CHANGES)/good.log; echo "  FAIL the checker failed the change log of the layout"; exit 1; }
 	@passed=0; failed=0; \
 	$(foreach def,$(TARGET_CASES),$(call targets_case,$(basename $(notdir $(def))),$(def) tests/cases/targets/settings.tcl,$(def:.def=.expect))) \
-	$(call targets_case,missing_group,--pending signoff/pending $(BUILD)/targets/missing_group.def $(FLOW_SETTINGS),tests/cases/spares/targets.expect) \
-	$(foreach case,unlogged still_free unshown unknown_line,$(call targets_case,$(case),--changes $(TARGETS_CHANGES)/$(case).rpt --pending signoff/pending $(TARGETS_CHANGES)/changed.def $(FLOW_SETTINGS),$(TARGETS_CHANGES)/$(case).expect)) \
+	$(foreach def,$(TARGET_CASES_SRAM512),$(call targets_case,sram512_$(basename $(notdir $(def))),--design rfi_slice_sram512 $(def) tests/cases/targets/sram512/settings.tcl,$(def:.def=.expect))) \
+	$(call targets_case,missing_group,--design $(BLOCK) --pending signoff/pending $(BUILD)/targets/missing_group.def $(FLOW_SETTINGS),$(SPARE_CASES)/targets.expect) \
+	$(foreach case,unlogged still_free unshown unknown_line,$(call targets_case,$(case),--design $(BLOCK) --changes $(TARGETS_CHANGES)/$(case).rpt --pending signoff/pending $(TARGETS_CHANGES)/changed.def $(FLOW_SETTINGS),$(TARGETS_CHANGES)/$(case).expect)) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$passed -gt 0 -a $$failed -eq 0
 
 # Run the routed layout with one spare group removed
 check-targets-routed-selftest: $(ROUTED_DEF)
 	@mkdir -p $(BUILD)/targets
-	@python3 tests/cases/spares/drop_group.py flow/settings.tcl $(ROUTED_DEF) $(BUILD)/targets/missing_group_routed.def
+	@python3 tests/cases/spares/drop_group.py $(FLOW_SETTINGS) $(ROUTED_DEF) $(BUILD)/targets/missing_group_routed.def
 	@passed=0; failed=0; \
-	$(call targets_case,missing_group_routed,--routed --pending signoff/pending $(BUILD)/targets/missing_group_routed.def $(FLOW_SETTINGS),tests/cases/spares/targets.expect) \
+	$(call targets_case,missing_group_routed,--design $(BLOCK) --routed --pending signoff/pending $(BUILD)/targets/missing_group_routed.def $(FLOW_SETTINGS),$(SPARE_CASES)/targets.expect) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$passed -gt 0 -a $$failed -eq 0
+
+# Coverage and mutants of the derivative on the same benches without the
+# locked init run, whose case fails on the derivative's longer sweep alone
+# (signoff/pending). The configuration is written under build/ from the
+# derivative's own, so that nothing else differs.
+SRAM512_WITHOUT_INIT := $(BUILD)/signoff/sram512_without_init
+
+.PHONY: signoff-sram512-without-init
+
+signoff-sram512-without-init:
+	@mkdir -p $(SRAM512_WITHOUT_INIT)
+	python3 -c "import json; d = json.load(open('designs/rfi_slice_sram512.json')); \
+		d['bench']['plusargs'] = [p for p in d['bench']['plusargs'] if p != '+test=init']; \
+		json.dump(d, open('$(SRAM512_WITHOUT_INIT)/design.json', 'w'), indent=2)"
+	sed 's|^design = "designs/rfi_slice_sram512.json"$$|design = "$(SRAM512_WITHOUT_INIT)/design.json"|' \
+		signoff/rfi_slice_sram512_layout.toml > $(SRAM512_WITHOUT_INIT)/layout.toml
+	grep -q '^design = "$(SRAM512_WITHOUT_INIT)/design.json"$$' $(SRAM512_WITHOUT_INIT)/layout.toml
+	sed 's|"signoff/rfi_slice_sram512_layout.toml"|"$(SRAM512_WITHOUT_INIT)/layout.toml"|' \
+		signoff/rfi_slice_sram512.toml > $(SRAM512_WITHOUT_INIT)/rfi_slice_sram512_without_init.toml
+	grep -q '"$(SRAM512_WITHOUT_INIT)/layout.toml"' $(SRAM512_WITHOUT_INIT)/rfi_slice_sram512_without_init.toml
+	signoff run $(SRAM512_WITHOUT_INIT)/rfi_slice_sram512_without_init.toml -j $(SIGNOFF_JOBS) \
+		--only bench,coverage,mutants --out $(SRAM512_WITHOUT_INIT)/run

@@ -34,14 +34,17 @@ def main():
     parser = argparse.ArgumentParser(description="Moves the first input of one spare inverter onto a signal net "
                                      "in a copy of a DEF, as a metal-only change would, and writes its change log "
                                      "and bad copies of the log, each with the messages that its check must give.")
-    parser.add_argument("settings", help="the flow's settings, for the spare prefix and groups")
+    parser.add_argument("settings", nargs="+", help="the flow's settings and the design's own, for the spare "
+                        "prefix and groups")
     parser.add_argument("def_in")
     parser.add_argument("out", help="folder for the layout, the logs and the expected messages")
     arguments = parser.parse_args()
 
     # Read the settings and the layout
-    with open(arguments.settings) as handle:
-        text = handle.read()
+    text = ""
+    for path in arguments.settings:
+        with open(path) as handle:
+            text += handle.read()
     prefix = setting(text, "spare_prefix")[0]
     groups = int(setting(text, "spare_groups")[0])
     gates = setting(text, "spare_upper_row")[0::3]

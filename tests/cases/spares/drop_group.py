@@ -49,7 +49,7 @@ def connections(statement):
 
 def main():
     parser = argparse.ArgumentParser(description="Removes one spare group's cells and tie nets from a DEF.")
-    parser.add_argument("settings", help="the flow's settings, for the spare prefix")
+    parser.add_argument("settings", nargs="+", help="the flow's settings and the design's own, for the spare prefix")
     parser.add_argument("def_in")
     parser.add_argument("def_out")
     parser.add_argument("--chains", nargs=2, metavar=("IN", "OUT"), help="chain report to drop the flip-flop from")
@@ -57,10 +57,13 @@ def main():
     arguments = parser.parse_args()
 
     # Read the prefix and the layout
-    with open(arguments.settings) as handle:
-        match = re.search(r"^set spare_prefix (\S+)", handle.read(), re.M)
+    text = ""
+    for path in arguments.settings:
+        with open(path) as handle:
+            text += handle.read()
+    match = re.search(r"^set spare_prefix (\S+)", text, re.M)
     if match is None:
-        sys.exit(f"drop_group: no spare_prefix in {arguments.settings}")
+        sys.exit(f"drop_group: no spare_prefix in {' '.join(arguments.settings)}")
     prefix = match.group(1)
     print(f"drop_group: reading {arguments.def_in}", flush=True)
     with open(arguments.def_in) as handle:

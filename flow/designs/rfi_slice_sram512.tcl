@@ -1,0 +1,41 @@
+# Derivative on four 512x64 SRAMs
+
+# Outline: 3:2, long side west to east, 52% start utilization
+set die_box {0 0 2046.87 1364.58}
+set core_box {10.08 11.34 2036.64 1353.24}
+
+# SRAMs and their keep-outs. One row on each side leaves no channel.
+set macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_halo 4.8
+set pin_register_depth 24.0
+set corner_blockage_size 30.0
+set corner_blockage_density 40
+
+# The P matrix halves north, read by the update lanes in the center band.
+# History west, at the beam input and steering, and weights east, at the
+# filter output and cleaned output.
+set macro_rows {
+    north {u_pmat0 u_pmat1} R0
+    south {u_hist u_wgt}   MX
+}
+
+# Pins in release 1.3's order on each edge, spread over this outline
+set pin_list flow/designs/rfi_slice_sram512_pins.csv
+set pin_band_margin 20.0
+set beamlet_reach 100.0
+
+# Keep the top straps' pitch a whole number of 0.48 um tracks. At 74.88 um
+# 27 straps of each supply cross the core, and the last VSS strap stands
+# 23.5 um from the east core edge, where the base's 75.84 um would leave
+# 73.4 um of VSS rails fed from one side.
+set top_strap_pitch 74.88
+
+# Clock each SRAM's pin registers at least this long after the SRAM, since
+# the 512x64 read takes up to 6.56 ns of the 7.272 ns period
+set sram_read_lag 0.45
+
+# Spare groups that the field plan gives on this outline. With no channel
+# to leave out, 4 lattice offsets a reach gave 81 groups, over 2% of the
+# placed cells, and 8 give 79.
+set spare_groups 79
+set spare_lattice_steps 8
