@@ -382,6 +382,72 @@ other netlist is (``make equiv`` in CI, and the sign-off's ``equiv`` and
 ``rtl`` checks). The ECO's own proofs, which matched the spare flip-flop
 to the RTL's register by function, stand in the commit of release 1.5.
 
+Derivative on four 512x64 SRAMs
+-------------------------------
+
+The derivative (``BLOCK=rfi_slice_sram512``, the define ``RFI_SRAM512``)
+runs the same bench, model and cases. ``make bench BLOCK=rfi_slice_sram512``
+builds the bench on the derivative's files and runs the base's runs and
+the derivative's own case ``sram512``. ``make bench-alpha``, ``make
+bench-control``, ``make xcheck-rtl`` and the scan and netlist checks take
+``BLOCK`` the same way.
+
+Every run of the locked bench passes on the derivative except ``init``.
+That run races samples against the end of the sweep that an ``INIT``
+starts and expects the base's sweep end (``W`` + 265), where the
+derivative's 512-word sweep grants from ``W`` + 523. Six samples that
+the case expects granted are refused, and ``REFUSED`` reads six more.
+The rest of the run passes. This is the one difference at the ports
+(the specification, Derivative on four 512x64 SRAMs, Sweep), and the
+model, the bench and the case stay as they are. ``make bench`` reports
+the run as a listed miss and fails if it passes, so that the list stays
+true. ``signoff/pending`` holds the run under the derivative's
+configuration.
+
+The case ``sram512`` drives at the ports every meeting of accesses that
+the port schedule lists: bursts 12 cycles apart at every frame phase
+with three updates in flight, so that every start of the output path's
+pairs meets the update's bookings, arrivals 13 and 14 apart that walk
+the phase, 144 ``INIT`` commands that take effect before, between and
+after the words of every pair at every arrival phase (with ``NEGALPHA``
+read after each), a core reset in each of the 12 frame slots with an
+access in the first cycle after it, a sample at every edge around the
+derivative's sweep end, and every word of every channel read back after
+the last sweep. It checks every output and register read against the
+model, and it fails on the base, whose sweep ends 258 cycles earlier.
+``make bench-schedule-cover`` runs it with a monitor bound into
+``update_seq`` that counts the output pairs by phase and start cycle and
+the stages that ``INIT`` and the reset cut, and fails on an empty bin or
+on a start that differs from the specification's table. The monitor
+reads inside the design, so the sign-off does not run it.
+
+``update_seq`` asserts that no port of the four SRAMs is booked twice in
+a cycle, that each output pair starts by cycle 5, and that every write
+of an update is done when its record leaves at F + 36. ``make
+port-schedule`` checks the bookings themselves, with the register replay
+at every phase.
+
+Seventeen hand mutants of the derivative's own lines (a word bit, a word
+order, a pair or capture one cycle off, the fill count's bypass, the two
+matrix loads, the sweep's address width and others, in
+``tests/cases/mutants/sram512_*.patch``) are each caught by the
+derivative's runs, all of them by ``sram512``. The sign-off's coverage
+and mutant checks cannot run under the derivative's configuration,
+since they need every run to pass. ``make signoff-sram512-without-init``
+runs them on the same benches without the locked ``init`` run alone:
+100% of the lines (882) and branches (348) are reached, and 28 of 30
+mutants (27 by the main bench alone) and 19 of 20 in control logic are
+caught (run r32). Of the
+survivors, ``u_beam_in.recent[3].live`` never reset is one of the
+base's. ``u_wgt.we`` held at 0 in the read note lets the weights' pin
+register load after a write too, which the schedule makes harmless: no
+consumer takes that pin register within two edges of a weight write
+(write slots 6 and 7, reads that it could spoil land in slots 8 and 9,
+where nothing is taken). ``w_update`` held at 1 in ``update_seq`` reads the
+weights SRAM in every idle cycle. That costs power only, because every
+consumer takes a read's word one edge after it lands, which is the edge
+at which the next read can land.
+
 Checks in the RTL
 -----------------
 
@@ -419,6 +485,17 @@ Known limits
   is locked, so this is specified and tested as it is, and the interface
   description tells software to set ``FREEZE_ALL`` and wait 56 cycles
   before it changes ``k``.
+* On the derivative the locked ``init`` run fails by the sweep's length
+  alone, so the sign-off's bench, gate-level, coverage and mutant checks
+  cannot pass under its configuration. Coverage and mutants are measured
+  without that run (run r32), which a release would not accept.
+* The locked alpha bench polls ``BRIDGE`` at most 100 times for the end of
+  the sweep. On the derivative it saw the core ready after 95, so a
+  slower bus model would fail it there.
+* The derivative's survivor ``u_wgt.we`` held at 0 in the read note shows
+  only if a consumer takes the weights' pin register within two edges
+  of a weight write. No test can reach that with the schedule as it
+  stands, and ``make port-schedule`` holds the schedule.
 * In the sign-off bench ``floor`` and ``freeze_all`` share one run, so a
   miss in the floor part also hides the freeze-all figure. ``make
   bench`` and the extra bench play ``freeze_all`` alone, but an extra

@@ -81,6 +81,11 @@ WRITE_BACK = 35
 # an INIT written at W takes effect at W + 1, drains for 8 cycles and writes 256 words
 SWEEP_END = 1 + 8 + 256
 
+# on four 512x64 SRAMs it drains for 10 cycles and writes 512 words, and the sweep after the core reset
+# starts after the reset synchronizer's two edges
+SRAM512_SWEEP_END = 1 + 10 + 512
+SRAM512_RESET_SWEEP_END = 2 + 512
+
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 
@@ -288,12 +293,13 @@ class Stream:
     # register writes raced against samples
 
     @contextmanager
-    def race(self, addr, data, first, phase=ANY_PHASE, seen_from=0, sweep_end=None):
+    def race(self, addr, data, first, phase=ANY_PHASE, seen_from=0, sweep_end=None, settle=70):
         """Write a register at the core edge W while the samples of the block go at offsets from W.
 
         first is the lowest offset used, phase the wanted (W - F) mod II for a frame boundary F, and
         seen_from the first offset whose sample sees the write (0, or 1 for INIT). For INIT, sweep_end
-        is the first offset whose sample finds the sweep finished.
+        is the first offset whose sample finds the sweep finished. The block ends settle cycles after
+        the cycle that takes its last sample.
         """
         assert not self.in_background and self.race_state is None
         # keep the first sample 64 cycles or more from the last one, as the bench may start a cycle early
@@ -310,7 +316,7 @@ class Stream:
             self.cycle = self.race_state["base"] + self.race_state["last"]
             self.race_state = None
             self.join()
-            self.idle(70)
+            self.idle(settle)
 
     def _race_write(self):
         race = self.race_state
@@ -1249,9 +1255,9 @@ def case_init():
     return s
 
 
-def race_sweep_end(s):
+def race_sweep_end(s, sweep_end=SWEEP_END):
     """A sample at every edge around the end of the sweep that INIT starts, then REFUSED."""
-    offsets = range(SWEEP_END - 6, SWEEP_END + 6)
+    offsets = range(sweep_end - 6, sweep_end + 6)
     granted = []
 
     # clear REFUSED, which the INIT commands under traffic left unknown
@@ -1263,12 +1269,12 @@ def race_sweep_end(s):
     for offset in offsets:
         # let the answer to the last read clear the bridge, which would otherwise hold the write back
         s.idle(32)
-        with s.race(rm.REG_CONTROL, 0x100 | s.model.k, offset, seen_from=1, sweep_end=SWEEP_END):
+        with s.race(rm.REG_CONTROL, 0x100 | s.model.k, offset, seen_from=1, sweep_end=sweep_end):
             out = s.race_sample(offset, 60, s.random_pair(12000), s.random_pair(12000))
         granted.append(out.granted)
         s.wait_ready()
         s.read(rm.REG_REFUSED)
-    assert granted == [offset >= SWEEP_END for offset in offsets]
+    assert granted == [offset >= sweep_end for offset in offsets]
 
 
 def negative_next(model, chan, ast, ref):
@@ -1279,14 +1285,15 @@ def negative_next(model, chan, ast, ref):
     return trial.negalpha > before
 
 
-def race_init(s):
+def race_init(s, sweep_offsets=(), every=True):
     """INIT against negative-alpha updates at every stage and every arrival phase within the frame.
 
     With a tiny DELTA and a full-scale constant reference the sixth sample of a channel after a sweep
     stops on a negative alpha, so an update that completes leaves its count in NEGALPHA. Four such
     updates 12 cycles apart go with each command, and the first is placed so that the command takes
     effect sigma cycles after its frame boundary, for sigma 26 to 37, which with the other three covers
-    -10 to 37. The arrival phase alpha is F - t - 9 for a sample taken at t.
+    -10 to 37. The arrival phase alpha is F - t - 9 for a sample taken at t. Samples at sweep_offsets
+    from W fall in the sweep. Returns how many updates the command met at each W + 1 - F.
     """
     assert not s.write(rm.REG_DELTA, 0x100)
     assert not s.write(rm.REG_CONTROL, 8)
@@ -1296,6 +1303,7 @@ def race_init(s):
     completed = 0
     cancelled = 0
     refused = 0
+    stages = {}
     for arrival in range(s.model.ii):
         for sigma in range(26, 38):
             for _ in range(5):
@@ -1319,11 +1327,15 @@ def race_init(s):
                         completed += 1
                     else:
                         cancelled += 1
+                    if out.granted:
+                        stages[1 - frame] = stages.get(1 - frame, 0) + 1
                 # one sample in the cycle of the write, one in the cycle that takes the command, one after
                 s.race_sample(max(-1, offset + 1), channels[4], s.random_pair(20000), strong)
                 s.race_sample(max(0, offset + 2), channels[5], s.random_pair(20000), strong)
                 out = s.race_sample(max(1, offset + 3), 250, s.random_pair(20000), strong)
                 assert not out.granted
+                for late in sweep_offsets:
+                    assert not s.race_sample(late, 250, s.random_pair(20000), strong).granted
             s.wait_ready()
             assert s.model.negalpha - negalpha == sum(
                 1 for index in range(4) if s.frame_offset(first + 12 * index, phase) + WRITE_BACK <= 1)
@@ -1331,9 +1343,14 @@ def race_init(s):
     s.notes.append("INIT against %d negative-alpha samples: %d updates completed, %d cancelled, %d samples refused"
                    % (completed + cancelled + refused, completed, cancelled, refused))
     assert completed and cancelled
+    if every:
+        every_word(s)
+    return stages
 
-    # every word of every channel as the last sweep left it
-    assert not s.write(rm.REG_DELTA, rm.RESET_DELTA)
+
+def every_word(s, delta=rm.RESET_DELTA):
+    """Every word of every channel as the last sweep left it."""
+    assert not s.write(rm.REG_DELTA, delta)
     s.init_sweep()
     rounds(s, list(range(256)), 6, random_data=12000)
     s.check_counters()
@@ -1854,6 +1871,134 @@ def race_freeze_k(s, channels, carriers, before, after, phase):
     return edges
 
 
+# the derivative on four 512x64 SRAMs: every port collision of its schedule, INIT and core reset
+# at every stage of the word pairs, and its own sweep length
+
+# W + 1 - F of an INIT against an update started at F that cuts a write pair or falls between the
+# words of a read pair
+PAIR_STAGES = (1, 5, 6, 7, 8, 21, 24) + tuple(range(29, 37))
+
+
+def case_sram512():
+    s = Stream("sram512", seed=181)
+    start(s, delta=0x00060000, k=6)
+    filled = [1, 46, 93, 130, 171, 214, 255]
+    fresh = [17, 102, 201]
+    frozen = 130
+    carriers = {}
+    for chan in filled + fresh:
+        gain = cmath.rect(s.rng.uniform(0.4, 0.9), s.rng.uniform(-math.pi, math.pi))
+        carriers[chan] = Carrier(s.rng, s.rng.uniform(4000, 9000), gain, noise=8, modulation=0.3)
+
+    # coarse delay 2, so that the filter takes two of its taps from the second history word
+    steer(s, 1, [0x02300000, 0, 0, 0x01000000, 0x00800000, 0x100])
+    rounds(s, filled, 8, carriers)
+    assert not s.write(rm.REG_FREEZE + 4 * (frozen >> 5), 1 << (frozen & 31))
+    sram512_bursts(s, filled, fresh, carriers)
+    assert not s.write(rm.REG_FREEZE + 4 * (frozen >> 5), 0)
+
+    # coarse delay 1, and the phase walked by spacings of 13 and 14
+    steer(s, 0, [0x01500000, 0, 0, 0x20000000, 0x00400000, 0x80])
+    rounds(s, filled, 2, carriers)
+    sram512_walk(s, filled[:5], carriers)
+    rounds(s, filled, 3, carriers)
+    s.check_counters()
+
+    sram512_resets(s, filled[:6], carriers)
+
+    # INIT at every stage of every update, with samples in the sweep
+    stages = race_init(s, sweep_offsets=(24, 400), every=False)
+    assert all(stages.get(stage, 0) >= s.model.ii for stage in PAIR_STAGES)
+    s.notes.append("INIT against updates at W + 1 - F = %s, each %d times"
+                   % (", ".join(str(stage) for stage in PAIR_STAGES), min(stages[st] for st in PAIR_STAGES)))
+    race_sweep_end(s, SRAM512_SWEEP_END)
+
+    # every word of every channel holds state, then the last sweep rewrites it
+    assert not s.write(rm.REG_DELTA, 0x00080000)
+    s.init_sweep()
+    rounds(s, list(range(256)), 6, random_data=12000)
+    every_word(s, delta=0x00035555)
+    return s
+
+
+def sram512_bursts(s, filled, fresh, carriers):
+    """Bursts 12 cycles apart at every frame phase, so that three updates are in flight and the output
+    path's reads start in every cycle that the schedule leaves them. W falls on a frame boundary, so a
+    sample at offset o has the phase o mod 12. A fresh channel in the middle of each burst changes the
+    fill count from one output read to the next, and one filled channel is frozen."""
+    phases = {}
+    with s.race(rm.REG_FLOOR, s.model.floor, 0, phase=0):
+        offset = 0
+        turn = 0
+        for phase in range(s.model.ii):
+            for position in range(8):
+                if position == 3:
+                    chan = fresh[phase % len(fresh)]
+                else:
+                    chan = filled[turn % len(filled)]
+                    turn += 1
+                ast, ref = carriers[chan].next(s, chan)
+                out = s.race_sample(offset, chan, ast, ref)
+                assert out.granted and offset % s.model.ii == phase
+                phases.setdefault(phase, []).append(out)
+                offset += 12
+            offset += 1
+    updated = min(sum(1 for o in outs if o.updated) for outs in phases.values())
+    s.notes.append("bursts 12 apart: %d samples at each of the 12 phases, %d or more of them updated"
+                   % (min(len(outs) for outs in phases.values()), updated))
+    assert updated >= 5
+
+
+def sram512_walk(s, channels, carriers):
+    """Spacings of 13 and 14 walk the phase over five channels, which come back 65, exactly 64 and 70
+    cycles after their last grant."""
+    gaps = [13] * 24 + [13, 13, 13, 13, 12] * 3 + [14] * 12 + [13] + [14] * 12
+    phases = {}
+    with s.race(rm.REG_FLOOR, s.model.floor, 0, phase=0):
+        offset = 0
+        for index, gap in enumerate(gaps):
+            chan = channels[index % len(channels)]
+            ast, ref = carriers[chan].next(s, chan)
+            out = s.race_sample(offset, chan, ast, ref)
+            assert out.granted and out.updated
+            phases[offset % s.model.ii] = phases.get(offset % s.model.ii, 0) + 1
+            offset += gap
+    assert len(phases) == s.model.ii
+    s.notes.append("walk by 13 and 14: %d samples over all 12 phases" % len(gaps))
+
+
+def sram512_resets(s, channels, carriers):
+    """A core reset in every frame slot with three updates in flight, a sample and an AHB read in the
+    first cycle after it, samples in the sweep and at every edge around the sweep's end."""
+    end = SRAM512_RESET_SWEEP_END
+    for slot in range(s.model.ii):
+        rounds(s, channels, 5, carriers)
+        # the last update starts at W + 60, so the reset comes slot cycles after that boundary
+        with s.race(rm.REG_FLOOR, s.model.floor, 0, phase=0, settle=12 + slot):
+            for index, chan in enumerate(channels[:5]):
+                ast, ref = carriers[chan].next(s, chan)
+                assert s.race_sample(12 * index, chan, ast, ref).updated
+        s.core_reset(hold=6)
+        s.core_release()
+        with s.background():
+            s.read_expect(rm.REG_DELTA, RESP_ERROR, mask=0, wait=WAIT_ZERO)
+
+        # the first sample at edge 3 after rst_n rises, the first that the core takes
+        s.idle(1)
+        edge = 3
+        assert not s.sample(250, s.random_pair(), s.random_pair()).granted
+        granted = []
+        for target in [100, 300] + list(range(end - 6, end + 3)):
+            if target == end:
+                s.model.sweep_done()
+            out = s.sample(240 + target % 8, s.random_pair(), s.random_pair(), delay=target - edge - 1)
+            granted.append((target, out.granted))
+            edge = target
+        assert [target for target, ok in granted if ok] == [end]
+        s.wait_ready()
+        s.check_counters()
+
+
 # LANES = 6: 192 channels at spacing 16, then a 256-channel stream at spacing 13
 
 def case_lanes6():
@@ -1918,6 +2063,7 @@ CASES = {
     "freeze_all": case_freeze_all,
     "freeze_k": case_freeze_k,
     "lanes6": case_lanes6,
+    "sram512": case_sram512,
 }
 
 

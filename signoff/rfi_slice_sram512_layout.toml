@@ -15,3 +15,11 @@ gds = "$flow_build/final.gds"
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The main bench on the derivative's own case: every port collision of the
+# schedule on the word pairs, INIT and the core reset at every stage of
+# them, and the sweep of 512 words at the ports
+[[extra_bench]]
+top = "rfi_slice_tb"
+files = ["tb/rfi_slice_tb.sv"]
+plusargs = ["+test=sram512"]

@@ -1,13 +1,21 @@
 # Scan shift and unknown-output checks
 
-CHECKS_DIR := build/checks
+# The design is the bench's (BLOCK), and its netlist comes from that
+# design's layout flow folder
+CHECKS_DIR := build/checks$(if $(filter rfi_slice,$(BLOCK)),,_$(BLOCK:rfi_slice_%=%))
 CHECKS_TIMEOUT := 600
-SCAN_NETLIST ?= build/flow/final.v
-SCAN_REPORT ?= build/flow/reports/scan_chains.rpt
+SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
+SCAN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.rpt
 XCHECK_NETLIST ?= $(SCAN_NETLIST)
 
-CHECKS_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-CHECKS_LIBRARIES = +define+FUNCTIONAL $(BENCH_SRAM_MODELS) $(BENCH_CELL_MODELS)
+CHECKS_RTL = $(BENCH_RTL)
+CHECKS_LIBRARIES = +define+FUNCTIONAL $(BENCH_DEFINES:-D%=+define+%) $(BENCH_SRAM_MODELS) $(BENCH_CELL_MODELS)
+
+# The sweep after the core reset writes 256 words, or 512 on four 512x64
+# SRAMs, so the unknown-output check waits that much longer before it polls
+XCHECK_SWEEP_CYCLES_rfi_slice := 300
+XCHECK_SWEEP_CYCLES_rfi_slice_sram512 := 560
+XCHECK_SWEEP := +sweep_cycles=$(XCHECK_SWEEP_CYCLES_$(BLOCK))
 
 .PHONY: scan-shift scan-shift-selftest xcheck xcheck-rtl xcheck-netlist xcheck-selftest
 
@@ -25,12 +33,14 @@ endef
 checks_lengths = awk '$$2 !~ /^scan_lockup/ {count[$$1]++} END {for (chain in count) printf "+length%d=%d ", chain, count[chain]}' $(1)
 checks_longest = awk '$$2 !~ /^scan_lockup/ {count[$$1]++} END {longest = 0; for (chain in count) if (count[chain] > longest) longest = count[chain]; print longest}' $(1)
 
-# Count the spare flip-flops in a chain report against the stated groups
-CHECKS_SPARE_PREFIX := $(shell awk '$$1 == "set" && $$2 == "spare_prefix" {print $$3}' flow/settings.tcl)
-CHECKS_SPARE_GROUPS := $(shell awk '$$1 == "set" && $$2 == "spare_groups" {print $$3}' flow/settings.tcl)
+# Count the spare flip-flops in a chain report against the stated groups,
+# which the shared settings or the design's own give
+CHECKS_SETTINGS := flow/settings.tcl $(wildcard flow/designs/$(BLOCK).tcl)
+CHECKS_SPARE_PREFIX := $(shell awk '$$1 == "set" && $$2 == "spare_prefix" {value = $$3} END {print value}' $(CHECKS_SETTINGS))
+CHECKS_SPARE_GROUPS := $(shell awk '$$1 == "set" && $$2 == "spare_groups" {value = $$3} END {print value}' $(CHECKS_SETTINGS))
 checks_spares = awk -v prefix=$(CHECKS_SPARE_PREFIX) -v stated=$(CHECKS_SPARE_GROUPS) \
 	'index($$2, prefix) == 1 {count++; seen[substr($$2, length(prefix) + 2) + 0] = 1} \
-	END {if (prefix == "" || stated == "") {print "scan-shift: FAIL no spare_prefix or spare_groups in flow/settings.tcl"; exit 1} \
+	END {if (prefix == "" || stated == "") {print "scan-shift: FAIL no spare_prefix or spare_groups in $(CHECKS_SETTINGS)"; exit 1} \
 	printf "scan-shift: %d spare flip-flops in the chains\n", count; \
 	for (number = 0; number < stated; number++) if (!(number in seen) && ++missing <= 3) absent = absent " " prefix "g" number; \
 	if (missing > 3) absent = absent " and " missing - 3 " more"; \
@@ -95,11 +105,11 @@ scan-shift-selftest: $(CHECKS_DIR)/scan_shift_bad.f
 	@awk -v prefix=$(CHECKS_SPARE_PREFIX) 'index($$2, prefix) == 1 && !dropped {dropped = $$2; next} {print} \
 		END {print "scan-shift: dropped " dropped > "/dev/stderr"}' $(CHECKS_DIR)/scan_bad/scan_chains.rpt \
 		> $(CHECKS_DIR)/scan_bad/missing_group.rpt
-	$(call checks_expect_failure,scan-shift,$(CHECKS_DIR)/scan_bad/missing_group.log,$(call checks_spares,$(CHECKS_DIR)/scan_bad/missing_group.rpt),tests/cases/spares/scan.expect)
+	$(call checks_expect_failure,scan-shift,$(CHECKS_DIR)/scan_bad/missing_group.log,$(call checks_spares,$(CHECKS_DIR)/scan_bad/missing_group.rpt),$(SPARE_CASES)/scan.expect)
 
 # Unknown outputs, on the RTL and on the netlist
 
-$(CHECKS_DIR)/xcheck_rtl.f: tb/xcheck_tb.sv design.json
+$(CHECKS_DIR)/xcheck_rtl.f: tb/xcheck_tb.sv $(BENCH_DESIGN)
 	@mkdir -p $(CHECKS_DIR)
 	@echo tb/xcheck_tb.sv $(CHECKS_RTL) $(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
 
@@ -108,7 +118,7 @@ $(CHECKS_DIR)/xcheck_netlist.f: tb/xcheck_tb.sv
 	@echo tb/xcheck_tb.sv $(CHECKS_DIR)/xcheck/netlist.v $(CHECKS_LIBRARIES) | tr ' ' '\n' > $@
 
 # Patch a copy of the RTL with one bad case
-$(CHECKS_DIR)/xcheck_bad/%.f: tb/xcheck_tb.sv design.json $(CHECKS_RTL) tests/cases/xcheck/%.patch
+$(CHECKS_DIR)/xcheck_bad/%.f: tb/xcheck_tb.sv $(BENCH_DESIGN) $(CHECKS_RTL) tests/cases/xcheck/%.patch
 	@rm -rf $(CHECKS_DIR)/xcheck_bad/$*
 	@mkdir -p $(CHECKS_DIR)/xcheck_bad/$*
 	@cp --parents $(CHECKS_RTL) $(wildcard rtl/*.vh) $(CHECKS_DIR)/xcheck_bad/$*/
@@ -118,18 +128,18 @@ $(CHECKS_DIR)/xcheck_bad/%.f: tb/xcheck_tb.sv design.json $(CHECKS_RTL) tests/ca
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl: $(CHECKS_DIR)/xcheck_rtl.f
-	$(call checks_run,xcheck,$(CHECKS_DIR)/xcheck/rtl.log,$(call checks_sim,$(CHECKS_DIR)/xcheck_rtl.f,xcheck_tb,),XCHECK PASS)
+	$(call checks_run,xcheck,$(CHECKS_DIR)/xcheck/rtl.log,$(call checks_sim,$(CHECKS_DIR)/xcheck_rtl.f,xcheck_tb,$(XCHECK_SWEEP)),XCHECK PASS)
 
 # Flush the chains before scan_out is checked, since shift mode starts from
 # flip-flops that have no reset
 xcheck-netlist: $(CHECKS_DIR)/xcheck_netlist.f
 	$(call checks_snapshot,$(XCHECK_NETLIST),$(SCAN_REPORT),xcheck,$(CHECKS_DIR)/xcheck)
-	$(call checks_run,xcheck,$(CHECKS_DIR)/xcheck/netlist.log,$(call checks_sim,$(CHECKS_DIR)/xcheck_netlist.f,xcheck_tb,$(CHECKS_SIM_NETLIST) +flush=$$($(call checks_longest,$(CHECKS_DIR)/xcheck/scan_chains.rpt))),XCHECK PASS)
+	$(call checks_run,xcheck,$(CHECKS_DIR)/xcheck/netlist.log,$(call checks_sim,$(CHECKS_DIR)/xcheck_netlist.f,xcheck_tb,$(CHECKS_SIM_NETLIST) $(XCHECK_SWEEP) +flush=$$($(call checks_longest,$(CHECKS_DIR)/xcheck/scan_chains.rpt))),XCHECK PASS)
 
 # Take the reset off the sample valid line of the output port, then make
 # the freeze decision unknown while FREEZE_ALL is 1, each in a copy
 XCHECK_BAD_CASES := valid_line_reset freeze_all_unknown
-xcheck_bad_run = $(call checks_expect_failure,xcheck,$(CHECKS_DIR)/xcheck_bad/$(1).log,$(call checks_sim,$(CHECKS_DIR)/xcheck_bad/$(1).f,xcheck_tb,),tests/cases/xcheck/$(1).expect)
+xcheck_bad_run = $(call checks_expect_failure,xcheck,$(CHECKS_DIR)/xcheck_bad/$(1).log,$(call checks_sim,$(CHECKS_DIR)/xcheck_bad/$(1).f,xcheck_tb,$(XCHECK_SWEEP)),tests/cases/xcheck/$(1).expect)
 
 xcheck-selftest: $(foreach case,$(XCHECK_BAD_CASES),$(CHECKS_DIR)/xcheck_bad/$(case).f)
 	$(call xcheck_bad_run,valid_line_reset)

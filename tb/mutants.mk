@@ -1,10 +1,16 @@
 # Hand-written mutants on the bench
 
-MUTANTS_DIR := build/mutants
-HAND_MUTANTS := $(sort $(wildcard tests/cases/mutants/freeze_all_*.patch)) \
-                $(sort $(wildcard tests/cases/mutants/freeze_k_*.patch))
-HAND_MUTANT_FIRST := freeze_all freeze_k
-HAND_MUTANT_RUNS := $(HAND_MUTANT_FIRST) $(filter-out $(HAND_MUTANT_FIRST),$(BENCH_TESTS))
+# Each design has mutants of its own lines and plays the runs most likely to
+# fail first. A listed miss of the design is not played.
+MUTANTS_DIR := build/mutants$(if $(filter rfi_slice,$(BLOCK)),,_$(BLOCK:rfi_slice_%=%))
+HAND_MUTANTS_rfi_slice := $(sort $(wildcard tests/cases/mutants/freeze_all_*.patch)) \
+                          $(sort $(wildcard tests/cases/mutants/freeze_k_*.patch))
+HAND_MUTANTS_rfi_slice_sram512 := $(sort $(wildcard tests/cases/mutants/sram512_*.patch))
+HAND_MUTANT_FIRST_rfi_slice := freeze_all freeze_k
+HAND_MUTANT_FIRST_rfi_slice_sram512 := sram512
+HAND_MUTANTS := $(HAND_MUTANTS_$(BLOCK))
+HAND_MUTANT_FIRST := $(HAND_MUTANT_FIRST_$(BLOCK))
+HAND_MUTANT_RUNS := $(HAND_MUTANT_FIRST) $(filter-out $(HAND_MUTANT_FIRST) $(BENCH_MISSES),$(BENCH_RUNS))
 HAND_MUTANT_SECONDS := 120
 
 # A run passes with a zero exit and BENCH PASS as its last line, FIGURE lines aside
@@ -47,9 +53,9 @@ $(MUTANTS_DIR)/%/verdict: tests/cases/mutants/%.patch tb/rfi_slice_tb.sv $(BENCH
 	echo "hand-mutants: $$verdict"; echo "$$verdict" > $@
 
 # Run the mutants two at a time, after the bench without a mutant has
-# passed the FREEZE_ALL runs. A survivor fails the target.
+# passed the first runs. A survivor fails the target.
 hand-mutants: $(BENCH_DIR)/obj/Vrfi_slice_tb $(BENCH_CASES) $(addprefix tests/cases/,$(addsuffix .hex,$(HAND_MUTANT_FIRST)))
-	@test -n "$(HAND_MUTANTS)" || { echo "hand-mutants: FAIL no mutant in tests/cases/mutants"; exit 1; }
+	@test -n "$(HAND_MUTANTS)" || { echo "hand-mutants: FAIL no mutant of $(BLOCK) in tests/cases/mutants"; exit 1; }
 	@mkdir -p $(MUTANTS_DIR)
 	@echo "hand-mutants: the bench without a mutant on $(HAND_MUTANT_FIRST)"
 	@for run in $(HAND_MUTANT_FIRST); do \

@@ -263,9 +263,12 @@ module xcheck_tb;
     logic resp;
     int waited;
     int flush;
+    int sweep_cycles;
 
     if (!$value$plusargs("flush=%d", flush))
       flush = 0;
+    if (!$value$plusargs("sweep_cycles=%d", sweep_cycles))
+      sweep_cycles = SWEEP_CYCLES;
 
     // Drive every input to a defined value, both resets asserted
     rst_n = 1'b0;
@@ -301,7 +304,7 @@ module xcheck_tb;
     $display("xcheck: resets released, checking every cycle");
 
     // Wait out the sweep, polling core_ready
-    repeat (SWEEP_CYCLES) @(posedge clk);
+    repeat (sweep_cycles) @(posedge clk);
     waited = 0;
     do begin
       ahb_read(12'h004, rdata, resp);
