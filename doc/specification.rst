@@ -843,29 +843,30 @@ Outline
 
 The outline is found by the method of the Outline section: the cell
 area at the first placement with scan flip-flops, before the clock tree
-and repair, plus the SRAMs, at 52% of the core, with the base's core
-margins (10.08 um west, 10.14 um east, 11.34 um south and north), the core
-height a whole number of 3.78 um rows and the width a whole number of
-0.48 um tracks. The plan starts from release 1.7, whose first placement
-holds about 816,000 um2 of cells. The derivative keeps the same logic
-and as many pin registers, so the estimate is the same:
+and repair, plus the SRAMs, at 52% of the core, with the core height a
+whole number of 3.78 um rows and the width a whole number of 0.48 um
+tracks, and the base's margins. The plan started from release 1.7's
+816,000 um2 of cells, which gave 356 rows, and the derivative's first
+placement of 812,902 um2 on that outline came to 51.7%. The outline is
+fixed from that placement (run r32, ``scripts/outline.py``):
 
 ===================================== ==================================
-Item                                  Plan
+Item                                  Value
 ===================================== ==================================
-Cells at first placement              816,000 um2 (run r30)
+Cells at first placement (run r32)    812,902 um2
 Four SRAMs                            600,410 um2
-Core at 52%                           2,723,900 um2
-Core height, 356 rows of 3.78 um      1,345.68 um
-Core width, 4,234 tracks of 0.48 um   2,032.32 um
-Die                                   2,052.54 x 1,368.36 um
-Die area                              2,808,600 um2 (goal 2,720,000 to
+Core at 52%                           2,717,907 um2
+Core height, 355 rows of 3.78 um      1,341.90 um
+Core width, 4,222 tracks of 0.48 um   2,026.56 um
+Core area                             2,719,441 um2 (52.0% at r32)
+Margins west, east, south, north      10.08, 10.23, 11.34, 11.34 um
+Die                                   2,046.87 x 1,364.58 um
+Die area                              2,793,118 um2 (goal 2,720,000 to
                                       2,860,000)
 ===================================== ==================================
 
-The first placement of the derivative's RTL on this outline fixes it
-(run r32), and the target check holds the start utilization to 51.5% to
-52.5%.
+The die and core stand in ``flow/designs/rfi_slice_sram512.tcl``, and
+the target check holds the start utilization to 51.5% to 52.5%.
 
 Floorplan
 ~~~~~~~~~
@@ -880,8 +881,8 @@ edge. The weights feed the filter, whose error leaves through
 ``clean_out`` on the east edge. The two matrix SRAMs are read and
 written together by the update lanes, which fill the middle of the
 center band, and they face it from the north across their whole width.
-Between the rows a center band of about 963 um holds all the logic, and
-a spine of about 463 um runs between the west and east SRAMs of each
+Between the rows a center band of 959.2 um holds all the logic, and
+a spine of 457.6 um runs between the west and east SRAMs of each
 row, where the clock root and the bus interface sit at the south end.
 
 Each SRAM has a halo of 4.8 um and its read registers, 128 of them, are
@@ -906,17 +907,22 @@ Pins keep the base's names, edges and order. West pins (beam input and
 beamlet input, 204 bits) and east pins (cleaned output and beamlet
 output, 172 bits) are on Metal3 in the center band, 20 um clear of the
 SRAM rows. South pins (117 bits) are on Metal2 across the spine. The
-north edge has no pins. The pin list of the derivative is the base's
-list (``flow/pins.csv``) with the positions spread over the new edges,
-written by a script.
+north edge has no pins. The pin list of the derivative
+(``flow/designs/rfi_slice_sram512_pins.csv``) is the base's list
+(``flow/pins.csv``) with the positions spread over the new edges by
+``make pin-list``, and ``make pin-lists-check`` holds it to that. The
+west pins span y = 223.0 to 684.2 um, the east pins y = 226.8 to 850.1
+um and the south pins x = 814.6 to 1,230.7 um.
 
 The power grid is the base's: Metal1 followpins, TopMetal1 straps 2.2 um
-wide at 75.84 um, which carry the supply pins, and Metal5 straps 1.2 um
+wide, which carry the supply pins, and Metal5 straps 1.2 um
 wide over each SRAM in every sixth gap of the band grid, crossing its
 Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The 191.34 um SRAMs
-get 15 or 16 straps each. Every TopVia1 landing sits 0.84 um or more
-from a reserved track. On the 2,032.32 um core, 27 straps of each net
-fit at the base's pitch. The SRAMs take about a third more power than
+get 15 straps each. Every TopVia1 landing sits 0.84 um or more
+from a reserved track. The straps stand at 74.88 um (156 tracks), so that 27
+straps of each net cross the 2,026.56 um core and the last VSS strap
+stands 23.5 um from the east core edge, where the base's 75.84 um would
+leave 73.4 um of VSS rails fed from one side. The SRAMs take about a third more power than
 the base's eight (a 512x64 access costs 68.9 pJ to read and 80.0 pJ to
 write at the typical corner, against 49.6 and 63.4 pJ, for the same 24
 accesses a frame), and each takes 2.7 times the power of one 256x64 on
@@ -927,9 +933,11 @@ Scan has eight chains balanced within 2%, ordered by placement, with
 ``scan_in`` and ``scan_out`` on the south edge, a lockup latch where a
 chain crosses from ``hclk`` to ``clk``, and no chain ending on a
 synchronizer's first stage. The spare field follows the base's plan
-(Spare cells): groups within 140 um of every point outside the SRAMs'
-pin strips, at most 2% of the placed cells, with the group count set by
-the outline.
+(Spare cells): groups within 140 um of every point outside the SRAMs
+and their keep-outs, at most 2% of the placed cells. On this outline the
+field has 79 groups of 12 cells (948 cells, 1.98% at the first
+placement), found on a lattice of eight offsets a reach, since the
+base's four gave 81 groups, over 2%.
 
 Number formats
 --------------

@@ -41,4 +41,5 @@ r28   20a80aa  slack        -0.361   -36.73   +0.112   --       --    850,643   
 r29   20a80aa  power        +0.190   0        +0.100   0        --    863,954      ``r29_trials_150mhz``
 r30   bb36989  sign-off     +0.190   0        +0.100   0        0     863,954      ``r30_signoff_1_7``
 r31   1b887ca  release      +0.190   0        +0.100   0        0     863,954      ``r31_release_1_7``
+r32   45ae269  grt          +0.239   0        +0.049   0        --    812,902      ``r32_sram512_first_placement``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
