@@ -1,5 +1,8 @@
 # Block views for the chip
 
+# Each design's files carry its own name, so that the views of both
+# designs can stand side by side at the chip
+VIEWS_NAME := $(BLOCK)
 VIEWS_DIR := $(FLOW_BUILD)/views
 VIEWS_CORNERS := slow typ fast
 CELL_LIB_TYP := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -13,28 +16,39 @@ VIEWS_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 # flow's stages in a build folder that may be someone else's.
 VIEWS_LAYOUT := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/rules/rules.tcl
 
-# Speed grades, each with the core period of its sign-off configuration
-VIEWS_GRADES := 150 137p5
-VIEWS_CONFIG_150 := signoff/rfi_slice_150.toml
-VIEWS_CONFIG_137p5 := signoff/rfi_slice.toml
-VIEWS_PERIOD_150 := $(call grade_period,signoff/rfi_slice_150.toml)
-VIEWS_PERIOD_137p5 := $(call grade_period,signoff/rfi_slice.toml)
+# Speed grades of each design, each with the core period of its sign-off
+# configuration
+VIEWS_GRADES_rfi_slice := 150 137p5
+VIEWS_CONFIG_rfi_slice_150 := signoff/rfi_slice_150.toml
+VIEWS_CONFIG_rfi_slice_137p5 := signoff/rfi_slice.toml
+VIEWS_GRADES_rfi_slice_sram512 := 137p5
+VIEWS_CONFIG_rfi_slice_sram512_137p5 := signoff/rfi_slice_sram512.toml
+
+VIEWS_GRADES := $(VIEWS_GRADES_$(BLOCK))
+$(if $(VIEWS_GRADES),,$(error BLOCK $(BLOCK) has no speed grade in flow/views.mk))
+$(foreach grade,$(VIEWS_GRADES),$(eval VIEWS_CONFIG_$(grade) := $(VIEWS_CONFIG_$(BLOCK)_$(grade))))
+$(foreach grade,$(VIEWS_GRADES),$(eval VIEWS_PERIOD_$(grade) := $(call grade_period,$(VIEWS_CONFIG_$(grade)))))
 $(foreach grade,$(VIEWS_GRADES),$(if $(filter 1,$(words $(VIEWS_PERIOD_$(grade)))),,\
 	$(error $(VIEWS_CONFIG_$(grade)) gives no single core period)))
 
 VIEWS_MODES := func shift
 VIEWS_SDC_FILES := $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
-	$(VIEWS_DIR)/rfi_slice_$(grade)_$(mode)_$(corner).sdc)))
-VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rfi_slice_$(corner).spef)
-VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rfi_slice_$(corner).lib)
-VIEWS_FILES := $(VIEWS_DIR)/rfi_slice.gds $(VIEWS_DIR)/rfi_slice.lef $(VIEWS_DIR)/rfi_slice_pins.csv \
-	$(VIEWS_LIB) $(VIEWS_DIR)/rfi_slice.v $(VIEWS_DIR)/rfi_slice_pg.v $(VIEWS_SPEF) $(VIEWS_SDC_FILES)
+	$(VIEWS_DIR)/$(VIEWS_NAME)_$(grade)_$(mode)_$(corner).sdc)))
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).spef)
+VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib)
+VIEWS_FILES := $(VIEWS_DIR)/$(VIEWS_NAME).gds $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME)_pins.csv \
+	$(VIEWS_LIB) $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_pg.v $(VIEWS_SPEF) $(VIEWS_SDC_FILES)
 
-export VIEWS_DIR
+export VIEWS_DIR VIEWS_NAME
 
 .PHONY: views views-check views-check-selftest views-compare views-compare-selftest views-ports views-sdc-selftest
+.PHONY: views-pin-order views-pin-order-selftest
 
-views: $(VIEWS_DIR)/manifest.txt views-check views-sdc-selftest
+# The derivative's pins are placed anew on its own outline, so its views
+# are held to release 1.7's pin order rather than its checksums
+VIEWS_OWN_CHECKS_rfi_slice_sram512 := views-pin-order
+
+views: $(VIEWS_DIR)/manifest.txt views-check views-sdc-selftest $(VIEWS_OWN_CHECKS_$(BLOCK))
 	@echo "views: all views in $(VIEWS_DIR), listed in $(VIEWS_DIR)/manifest.txt"
 
 # Record the layout's content, so that the views follow a new layout
@@ -44,18 +58,18 @@ $(VIEWS_DIR)/stamps/layout.sum: FORCE
 	$(call input_stamp,$(VIEWS_LAYOUT))
 
 # GDS as signed off
-$(VIEWS_DIR)/rfi_slice.gds: $(VIEWS_DIR)/stamps/layout.sum
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(VIEWS_DIR)/stamps/layout.sum
 	@start=$$(date +%s); cp $(FLOW_BUILD)/final.gds $@; \
 		echo "views: gds copied in $$(( $$(date +%s) - start )) s"
 
 # Abstract, with the obstructions rewritten for the reserved tracks
-$(VIEWS_DIR)/rfi_slice.lef: $(VIEWS_DIR)/stamps/layout.sum flow/views_lef.tcl $(FLOW_SETTINGS)
+$(VIEWS_DIR)/$(VIEWS_NAME).lef: $(VIEWS_DIR)/stamps/layout.sum flow/views_lef.tcl $(FLOW_SETTINGS)
 	$(call pnr_run,flow/views_lef.tcl,views_lef)
 
-$(VIEWS_DIR)/rfi_slice_pins.csv: $(VIEWS_DIR)/rfi_slice.lef ;
+$(VIEWS_DIR)/$(VIEWS_NAME)_pins.csv: $(VIEWS_DIR)/$(VIEWS_NAME).lef ;
 
 # Netlists with and without the supplies
-$(VIEWS_DIR)/rfi_slice.v $(VIEWS_DIR)/rfi_slice_pg.v &: $(VIEWS_DIR)/stamps/layout.sum flow/views_netlist.tcl \
+$(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_pg.v &: $(VIEWS_DIR)/stamps/layout.sum flow/views_netlist.tcl \
 		$(FLOW_SETTINGS) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 	$(call pnr_run,flow/views_netlist.tcl,views_netlist)
 
@@ -74,9 +88,9 @@ $(VIEWS_DIR)/work/func_model.sdc: $(FUNC_SDC)
 
 # Timing models, each corner in a session of its own, under the flow's
 # core period
-$(VIEWS_DIR)/rfi_slice_%.lib: export VIEWS_CORNER = $*
-$(VIEWS_DIR)/rfi_slice_%.lib: export VIEWS_LIBS = $(VIEWS_LIBS_$*)
-$(VIEWS_DIR)/rfi_slice_%.lib: $(VIEWS_DIR)/rfi_slice_%.spef $(VIEWS_DIR)/work/func_model.sdc flow/views_timing.tcl \
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: export VIEWS_CORNER = $*
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: export VIEWS_LIBS = $(VIEWS_LIBS_$*)
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_DIR)/work/func_model.sdc flow/views_timing.tcl \
 		$(FLOW_SETTINGS) $(VIEWS_LIBS_slow) $(VIEWS_LIBS_typ) $(VIEWS_LIBS_fast)
 	$(call pnr_run,flow/views_timing.tcl,views_lib_$*)
 
@@ -86,12 +100,12 @@ $(VIEWS_DIR)/rfi_slice_%.lib: $(VIEWS_DIR)/rfi_slice_%.spef $(VIEWS_DIR)/work/fu
 # private to each file, so that no view built on the way takes it in place
 # of the flow's period.
 define views_sdc_rule
-$(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: private export CORE_PERIOD = $(VIEWS_PERIOD_$(1))
-$(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: export VIEWS_GRADE = $(1)
-$(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: export VIEWS_MODE = $(2)
-$(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: export VIEWS_CORNER = $(3)
-$(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: export VIEWS_LIBS = $(VIEWS_LIBS_$(3))
-$(VIEWS_DIR)/rfi_slice_$(1)_$(2)_$(3).sdc: $(VIEWS_DIR)/rfi_slice_$(3).spef $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_CONFIG_$(1)) \
+$(VIEWS_DIR)/$(VIEWS_NAME)_$(1)_$(2)_$(3).sdc: private export CORE_PERIOD = $(VIEWS_PERIOD_$(1))
+$(VIEWS_DIR)/$(VIEWS_NAME)_$(1)_$(2)_$(3).sdc: export VIEWS_GRADE = $(1)
+$(VIEWS_DIR)/$(VIEWS_NAME)_$(1)_$(2)_$(3).sdc: export VIEWS_MODE = $(2)
+$(VIEWS_DIR)/$(VIEWS_NAME)_$(1)_$(2)_$(3).sdc: export VIEWS_CORNER = $(3)
+$(VIEWS_DIR)/$(VIEWS_NAME)_$(1)_$(2)_$(3).sdc: export VIEWS_LIBS = $(VIEWS_LIBS_$(3))
+$(VIEWS_DIR)/$(VIEWS_NAME)_$(1)_$(2)_$(3).sdc: $(VIEWS_DIR)/$(VIEWS_NAME)_$(3).spef $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_CONFIG_$(1)) \
 		flow/views_sdc.tcl flow/views_sdc_check.tcl $(FLOW_SETTINGS)
 	$$(call pnr_run,flow/views_sdc.tcl,views_sdc_$(1)_$(2)_$(3))
 	$$(call pnr_run,flow/views_sdc_check.tcl,views_sdc_check_$(1)_$(2)_$(3))
@@ -101,9 +115,10 @@ $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$
 
 # Show the constraint check failing on a file of the 137.5 MHz grade with
 # a budget made optimistic, the sign-off helper sourced again, and the clk
-# period and path bounds of the 150 MHz grade
+# period and path bounds of the base's 150 MHz grade
 VIEWS_SELFTEST_DIR := $(VIEWS_DIR)/selftest
-VIEWS_SELFTEST_SDC := rfi_slice_137p5_func_slow.sdc
+VIEWS_SELFTEST_SDC := $(VIEWS_NAME)_137p5_func_slow.sdc
+VIEWS_SELFTEST_PERIOD := $(call grade_period,signoff/rfi_slice_150.toml)
 
 views-sdc-selftest: private export CORE_PERIOD = $(VIEWS_PERIOD_137p5)
 views-sdc-selftest: export VIEWS_GRADE = 137p5
@@ -112,9 +127,9 @@ views-sdc-selftest: export VIEWS_CORNER = slow
 views-sdc-selftest: export VIEWS_LIBS = $(VIEWS_LIBS_slow)
 views-sdc-selftest: $(VIEWS_DIR)/$(VIEWS_SELFTEST_SDC)
 	@rm -rf $(VIEWS_SELFTEST_DIR) && mkdir -p $(VIEWS_SELFTEST_DIR)/work
-	@cp $(VIEWS_DIR)/rfi_slice_slow.spef $(VIEWS_SELFTEST_DIR)/
+	@cp $(VIEWS_DIR)/$(VIEWS_NAME)_slow.spef $(VIEWS_SELFTEST_DIR)/
 	@cp $(VIEWS_DIR)/work/137p5_func_slow_slacks.txt $(VIEWS_SELFTEST_DIR)/work/
-	@awk -v period=$$(printf '%.4f' $(VIEWS_PERIOD_150)) 'BEGIN { done = 0 } \
+	@awk -v period=$$(printf '%.4f' $(VIEWS_SELFTEST_PERIOD)) 'BEGIN { done = 0 } \
 		!done && /^set_input_delay .* -max / { $$2 = sprintf("%.4f", $$2 - 0.5); done = 1 } \
 		/^create_clock -name clk / { $$5 = period } \
 		/^set_max_delay / { $$NF = period } { print }' \
@@ -138,38 +153,39 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS_FILES)
 	@if ! grep -v '^$$' $(VIEWS_DIR)/stamps/layout.sum | sha256sum --quiet -c - > /dev/null 2>&1; then \
 		echo "views: FAIL the layout in $(FLOW_BUILD) changed while the views were built; run make views again"; \
 		exit 1; fi
-	@rm -f $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rfi_slice_$(mode)_$(corner).sdc))
+	@rm -f $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(mode)_$(corner).sdc))
 	@declare -A period=( $(foreach grade,$(VIEWS_GRADES),[$(grade)]=$(VIEWS_PERIOD_$(grade))) ); \
-	{ echo "# Views of $(DESIGN_TOP), from the layout below"; \
+	{ echo "# Views of $(DESIGN_TOP) as $(VIEWS_NAME), from the layout below"; \
 	   grep -v '^$$' $(VIEWS_DIR)/stamps/layout.sum | sed 's/^/# /'; \
 	   $(foreach grade,$(VIEWS_GRADES),echo "# $(subst p,.,$(grade)) MHz grade: core period $(VIEWS_PERIOD_$(grade)) ns from $(VIEWS_CONFIG_$(grade))";) \
-	   printf '%-32s %11s  %-64s  %s\n' file bytes sha256 serves; \
+	   printf '%-40s %11s  %-64s  %s\n' file bytes sha256 serves; \
 	   for file in $(VIEWS_FILES); do \
 		name=$$(basename $$file); \
+		view=$${name#$(VIEWS_NAME)_}; \
 		case $$name in \
 			*.gds) serves="layout as signed off, SRAMs and cells merged";; \
 			*.lef) serves="abstract: pins, obstructions, reserved Metal5 tracks open";; \
 			*_pins.csv) serves="signal pins by side, layer and position";; \
 			*_pg.v) serves="netlist with supplies, for LVS";; \
 			*.v) serves="netlist without supplies, for timing and simulation";; \
-			*_slow.lib|*_typ.lib|*_fast.lib) corner=$${name#rfi_slice_}; \
-				serves="timing model, func mode at core period $(CORE_PERIOD) ns, $${corner%.lib} corner";; \
-			*.spef) corner=$${name#rfi_slice_}; serves="parasitics, $${corner%.spef} corner";; \
-			*.sdc) IFS=_ read -r grade mode corner <<< "$${name:10:-4}"; \
+			*_slow.lib|*_typ.lib|*_fast.lib) \
+				serves="timing model, func mode at core period $(CORE_PERIOD) ns, $${view%.lib} corner";; \
+			*.spef) serves="parasitics, $${view%.spef} corner";; \
+			*.sdc) IFS=_ read -r grade mode corner <<< "$${view%.sdc}"; \
 				if [ -z "$${period[$$grade]:-}" ]; then echo "views: FAIL no speed grade for $$name"; exit 1; fi; \
 				serves="constraints, $${grade/p/.} MHz grade at $${period[$$grade]} ns, $$mode mode, $$corner corner, plain port delays";; \
 			*) serves="unknown"; echo "views: FAIL no entry for $$name"; exit 1;; \
 		esac; \
-		printf '%-32s %11s  %-64s  %s\n' $$name $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) "$$serves"; \
+		printf '%-40s %11s  %-64s  %s\n' $$name $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) "$$serves"; \
 	   done; } > $@
 	@echo "views: manifest of $(words $(VIEWS_FILES)) files written"
 
 # Read the abstract back and hold it to the reserved tracks and the supply layer
-VIEWS_LIMITS := signoff/rfi_slice.limits.toml
+VIEWS_LIMITS := signoff/$(BLOCK).limits.toml
 abstract_check_run = openroad -python -no_init -no_splash -exit scripts/check_abstract.py --tech-lef $(TECH_LEF) \
 	--lef $(1) --macro $(2) --settings $(3) --rules $(4) --limits $(VIEWS_LIMITS)
 
-views-check: $(VIEWS_DIR)/rfi_slice.lef
+views-check: $(VIEWS_DIR)/$(VIEWS_NAME).lef
 	$(call check_run,views_check,$(call abstract_check_run,$<,$(DESIGN_TOP),flow/settings.tcl,$(FLOW_BUILD)/rules/rules.tcl))
 
 views-check-selftest:
@@ -197,7 +213,45 @@ VIEWS_COMPARE_DIR := $(BUILD)/views_compare
 views_compare = scripts/views_compare.sh $(1) $(2) $(VIEWS_RELEASE_NAME) $(3) $(4)
 
 views-compare:
+	@test "$(BLOCK)" = rfi_slice || { echo "views-compare: FAIL $(BLOCK) has pins of its own; make views-pin-order holds them"; exit 1; }
 	@$(call views_compare,$(VIEWS_DIR),$(VIEWS_RELEASE),signoff/pending,$(VIEWS_CHANGED))
+
+# Hold a pin list to release 1.7's in every pin's name, edge, direction and
+# layer and in the order of the pins along each edge. Release 1.7 kept
+# release 1.6's pin list (run r31), which is the base's flow/pins.csv, and
+# the check takes that file only while its checksum is the release's.
+PIN_ORDER_RELEASE := flow/pins.csv
+pin_order_run = python3 scripts/pin_order.py --release $(2) --sums $(VIEWS_RELEASE) --name rfi_slice_pins.csv \
+	--release-name 1.7 $(1)
+
+views-pin-order: $(VIEWS_DIR)/$(VIEWS_NAME)_pins.csv
+	@$(call pin_order_run,$<,$(PIN_ORDER_RELEASE))
+
+# The derivative's written pin list must pass. Two pins swapped on the
+# west edge, a pin turned around, and a release list that is not the
+# release's must fail.
+PIN_ORDER_DIR := $(CHECK_DIR)/pin_order
+PIN_ORDER_GOOD := $(call pin_list_of,rfi_slice_sram512)
+
+define pin_order_bad
+	@echo "views-pin-order: bad input, $(1)"
+	@if $(call pin_order_run,$(2),$(3)) > $(PIN_ORDER_DIR)/$(4).log 2>&1; then \
+		echo "  FAIL views-pin-order passed $(1)"; exit 1; fi
+	@grep FAIL $(PIN_ORDER_DIR)/$(4).log | grep -qF -- "$(5)" && echo "  PASS views-pin-order reported '$(5)'" \
+		|| { cat $(PIN_ORDER_DIR)/$(4).log; echo "  FAIL views-pin-order did not report '$(5)'"; exit 1; }
+endef
+
+views-pin-order-selftest:
+	@rm -rf $(PIN_ORDER_DIR) && mkdir -p $(PIN_ORDER_DIR)
+	@echo "views-pin-order: good input $(PIN_ORDER_GOOD)"
+	@$(call pin_order_run,$(PIN_ORDER_GOOD),$(PIN_ORDER_RELEASE)) > $(PIN_ORDER_DIR)/good.log 2>&1 \
+		&& echo "  PASS the derivative's pin list passes" || { cat $(PIN_ORDER_DIR)/good.log; exit 1; }
+	@awk -F, '$$1 == "west" && ++west <= 2 {held[west] = $$0; if (west == 2) {print held[2]; print held[1]}; next} \
+		{print}' $(PIN_ORDER_GOOD) > $(PIN_ORDER_DIR)/swapped.csv
+	$(call pin_order_bad,the first two west pins swapped,$(PIN_ORDER_DIR)/swapped.csv,$(PIN_ORDER_RELEASE),swapped,pin 1: pin)
+	@sed 's/^south,ahb_resp,output,/south,ahb_resp,input,/' $(PIN_ORDER_GOOD) > $(PIN_ORDER_DIR)/turned.csv
+	$(call pin_order_bad,ahb_resp an input,$(PIN_ORDER_DIR)/turned.csv,$(PIN_ORDER_RELEASE),turned,ahb_resp: direction input)
+	$(call pin_order_bad,the derivative's list as the release's,$(PIN_ORDER_GOOD),$(PIN_ORDER_GOOD),release,$(PIN_ORDER_GOOD) is not release 1.7's)
 
 # Run the comparison on copies: equal, a changed shape, a changed antenna
 # property with and without its pending row, and a missing pin list
@@ -244,7 +298,7 @@ views-ports: $(VIEWS_PORT_REPORTS)
 
 $(VIEWS_DIR)/reports/ports_%.rpt: export VIEWS_CORNER = $*
 $(VIEWS_DIR)/reports/ports_%.rpt: export VIEWS_LIBS = $(VIEWS_LIBS_$*)
-$(VIEWS_DIR)/reports/ports_%.rpt: $(VIEWS_DIR)/rfi_slice_%.spef flow/views_ports.tcl $(FUNC_SDC)
+$(VIEWS_DIR)/reports/ports_%.rpt: $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef flow/views_ports.tcl $(FUNC_SDC)
 	$(call pnr_run,flow/views_ports.tcl,views_ports_$*)
 
 # Port arcs of the timing models by port group, at the first point of each
@@ -256,7 +310,7 @@ LIB_REFERENCE ?=
 views-lib-summary:
 	@for corner in $(VIEWS_CORNERS); do \
 		python3 scripts/lib_summary.py $(if $(LIB_REFERENCE),$(LIB_REFERENCE)/rfi_slice_$$corner.lib) \
-			$(VIEWS_DIR)/rfi_slice_$$corner.lib || exit 1; done
+			$(VIEWS_DIR)/$(VIEWS_NAME)_$$corner.lib || exit 1; done
 
 # A model without a clocked arc must fail
 views-lib-summary-selftest:

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source $build_dir/rules/rules.tcl
 set views_dir $::env(VIEWS_DIR)
+set views_name $::env(VIEWS_NAME)
 file mkdir $views_dir/work
 
 read_db $build_dir/final.odb
@@ -209,14 +210,14 @@ foreach pin [lrange [split [string map [list "\n  PIN " "\x01  PIN "] [string ra
         lappend signal_pins $pin
     }
 }
-set file [open $views_dir/rfi_slice.lef w]
+set file [open $views_dir/$views_name.lef w]
 puts -nonewline $file [string range $text 0 $pins_start]
 puts -nonewline $file [join [concat $signal_pins $supply_pins] \n]
 puts -nonewline $file \n
 puts -nonewline $file [join $lines \n]
 puts -nonewline $file [string range $text $obs_end end]
 close $file
-puts "views: [llength $strips] $reserved_layer obstructions between the bands, written $views_dir/rfi_slice.lef"
+puts "views: [llength $strips] $reserved_layer obstructions between the bands, written $views_dir/$views_name.lef"
 
 # List the signal pins by side
 set pins {}
@@ -239,7 +240,7 @@ foreach bterm [$block getBTerms] {
     lappend pins [list $side [$bterm getName] [string tolower [$bterm getIoType]] \
         [[$box getTechLayer] getName] [um $x] [um $y]]
 }
-set file [open $views_dir/rfi_slice_pins.csv w]
+set file [open $views_dir/${views_name}_pins.csv w]
 puts $file "side,pin,direction,layer,x_um,y_um"
 foreach pin [lsort -index 0 [lsort -real -index 5 [lsort -real -index 4 $pins]]] {
     puts $file [join $pin ,]

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 set views_dir $::env(VIEWS_DIR)
+set views_name $::env(VIEWS_NAME)
 set corner $::env(VIEWS_CORNER)
 file mkdir $views_dir/reports
 
@@ -9,7 +10,7 @@ foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
 }
 read_db $build_dir/final.odb
-read_spef $views_dir/rfi_slice_$corner.spef
+read_spef $views_dir/${views_name}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
 

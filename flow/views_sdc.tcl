@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 set views_dir $::env(VIEWS_DIR)
+set views_name $::env(VIEWS_NAME)
 set grade $::env(VIEWS_GRADE)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
@@ -13,7 +14,7 @@ foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
 }
 read_db $build_dir/final.odb
-read_spef $views_dir/rfi_slice_$corner.spef
+read_spef $views_dir/${views_name}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $mode_sdc
 
@@ -77,8 +78,8 @@ if {$resolved == 0} {
 
 # Write the file of this grade
 set grade_mhz [string map {p .} $grade]
-set output [open $views_dir/rfi_slice_${grade}_${mode}_${corner}.sdc w]
-puts $output "# rfi_slice, $grade_mhz MHz grade (core period $::env(CORE_PERIOD) ns), $mode mode, $corner corner:"
+set output [open $views_dir/${views_name}_${grade}_${mode}_${corner}.sdc w]
+puts $output "# $views_name, $grade_mhz MHz grade (core period $::env(CORE_PERIOD) ns), $mode mode, $corner corner:"
 puts $output "# constraints as signed off, written by the timer from the routed layout, with every"
 puts $output "# port budget resolved to a plain delay on the propagated clock. Use it with the"
 puts $output "# $corner timing model and parasitics."

@@ -2,17 +2,18 @@
 
 source flow/settings.tcl
 set views_dir $::env(VIEWS_DIR)
+set views_name $::env(VIEWS_NAME)
 set grade $::env(VIEWS_GRADE)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
-set sdc_file $views_dir/rfi_slice_${grade}_${mode}_${corner}.sdc
+set sdc_file $views_dir/${views_name}_${grade}_${mode}_${corner}.sdc
 set slack_file $views_dir/work/${grade}_${mode}_${corner}_slacks.txt
 
 foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
 }
 read_db $build_dir/final.odb
-read_spef $views_dir/rfi_slice_$corner.spef
+read_spef $views_dir/${views_name}_$corner.spef
 read_sdc $sdc_file
 
 # Refuse a file that still reads anything from outside

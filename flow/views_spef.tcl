@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 set views_dir $::env(VIEWS_DIR)
+set views_name $::env(VIEWS_NAME)
 file mkdir $views_dir/work
 
 read_db $build_dir/final.odb
@@ -22,8 +23,8 @@ if {$unit_at < 0 || $unit_at > [string first "*D_NET" $text]} {
     error "views: the extraction wrote no nets or another capacitance unit"
 }
 foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
-    set file [open $views_dir/rfi_slice_$corner.spef w]
+    set file [open $views_dir/${views_name}_$corner.spef w]
     puts -nonewline $file [string replace $text $unit_at [expr {$unit_at + 11}] "*C_UNIT $scale PF"]
     close $file
-    puts "views: $corner parasitics, capacitance times $scale, written $views_dir/rfi_slice_$corner.spef"
+    puts "views: $corner parasitics, capacitance times $scale, written $views_dir/${views_name}_$corner.spef"
 }

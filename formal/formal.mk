@@ -71,6 +71,9 @@ port-schedule:
 
 # A matrix write one cycle late meets the next update's state read
 port-schedule-selftest:
+	@mkdir -p $(BUILD)
 	@if python3 scripts/port_schedule.py tests/cases/port_schedule/matrix_write_late.v > $(BUILD)/port_schedule_selftest.log 2>&1; then \
 		echo "port-schedule-selftest: FAIL the late matrix write passed"; exit 1; \
-	else grep FAIL $(BUILD)/port_schedule_selftest.log | sed 's/^/port-schedule-selftest: /'; echo "port-schedule-selftest: the late matrix write fails, as it must"; fi
+	else grep FAIL $(BUILD)/port_schedule_selftest.log | sed 's/^/port-schedule-selftest: /'; \
+		grep -q 'FAIL matrix write at F + 35' $(BUILD)/port_schedule_selftest.log; \
+		echo "port-schedule-selftest: the late matrix write fails, as it must"; fi

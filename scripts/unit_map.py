@@ -11,17 +11,18 @@ from pathlib import Path
 
 from openroad import Design, Tech
 
-SRAM_WRAPPERS = ["u_pmat0", "u_pmat1", "u_pmat2", "u_pmat3", "u_hist0", "u_hist1", "u_wgt0", "u_wgt1"]
+# SRAM wrappers by what they hold: P matrix, history, then weights
+SRAM_ROLES = ["pmat", "hist", "wgt"]
 
 # First match wins, so the update sequencer's own units come before the
-# sequencer itself
+# sequencer itself. The SRAM wrappers are taken from the layout.
 NAME_RULES = [
     (r"u_update_seq\.u_lane_array\.", "lanes"),
     (r"u_update_seq\.u_operand_xbar\.", "crossbar"),
     (r"u_update_seq\.u_sum_tree\.", "sum tree"),
     (r"u_update_seq\.u_reciprocal\.", "reciprocal"),
     (r"u_update_seq\.", "update control"),
-    (r"u_(pmat[0-3]|hist[01]|wgt[01])\.", "SRAM read"),
+    (None, "SRAM read"),
     (r"u_steering\.", "steering"),
     (r"u_beam_in\.", "beam input"),
     (r"u_clean_out\.", "clean output"),
@@ -29,7 +30,6 @@ NAME_RULES = [
     (r"(u_reg_file|u_ahb_slave|u_ahb_bridge|u_reset_sync)\.", "registers and bus"),
     (r".*_sync\.", "registers and bus"),
 ]
-NAME_PATTERNS = [(re.compile(pattern), group) for pattern, group in NAME_RULES]
 
 GROUP_COLORS = {
     "lanes": (230, 25, 75),
@@ -49,11 +49,11 @@ GROUP_COLORS = {
 }
 GROUPS = list(GROUP_COLORS)
 
-# Labels in the order that breaks ties, one per SRAM under SRAM read
+# Filled from the layout's SRAMs by take_sram_wrappers
+SRAM_WRAPPERS = []
+NAME_PATTERNS = []
 LABELS = []
-for group in GROUPS:
-    LABELS += [(group, wrapper) for wrapper in SRAM_WRAPPERS] if group == "SRAM read" else [(group, None)]
-LABEL_INDEX = {label: index for index, label in enumerate(LABELS)}
+LABEL_INDEX = {}
 
 CLOCK_PINS = {"CLK", "GATE_N", "A_CLK", "A_BIST_CLK"}
 SKIPPED_TYPES = {"CORE_SPACER", "CORE_ANTENNACELL", "CORE_WELLTAP"}
@@ -193,6 +193,28 @@ def build_netlist(block):
                     cell.inputs.append(net_id)
                     loads.setdefault(net_id, []).append(index)
     return cells, macros, drivers, loads, unplaced
+
+
+def wrapper_order(wrapper):
+    found = re.fullmatch(r"u_([a-z_]*?)(\d*)", wrapper)
+    role, number = (found.group(1), found.group(2)) if found else (wrapper, "")
+    rank = SRAM_ROLES.index(role) if role in SRAM_ROLES else len(SRAM_ROLES)
+    return rank, role, int(number) if number else -1, wrapper
+
+
+def take_sram_wrappers(macros):
+    # Name each SRAM by its wrapper, the first level of its instance name,
+    # and give the wrappers' cells to SRAM read
+    SRAM_WRAPPERS[:] = sorted({name.split(".")[0] for name, _ in macros}, key=wrapper_order)
+    wrappers = "|".join(re.escape(wrapper) for wrapper in SRAM_WRAPPERS)
+    NAME_PATTERNS[:] = [(re.compile(pattern if pattern else f"({wrappers})\\."), group) for pattern, group in NAME_RULES]
+
+    # Labels in the order that breaks ties, one per SRAM under SRAM read
+    LABELS[:] = []
+    for group in GROUPS:
+        LABELS.extend([(group, wrapper) for wrapper in SRAM_WRAPPERS] if group == "SRAM read" else [(group, None)])
+    LABEL_INDEX.clear()
+    LABEL_INDEX.update({label: index for index, label in enumerate(LABELS)})
 
 
 def label_by_name(cells):
@@ -631,6 +653,8 @@ def main():
     if faults:
         sys.exit(1)
 
+    take_sram_wrappers(macros)
+    progress(f"SRAM wrappers {', '.join(SRAM_WRAPPERS)}")
     counts = label_cells(cells, drivers, loads)
     progress("labels " + ", ".join(f"{method} {counts[method]}" for method in METHODS))
 

@@ -8,7 +8,7 @@ $(error BLOCK $(BLOCK) has no design file $(BENCH_DESIGN))
 endif
 
 # Keep each design's builds apart, since the defines change every object
-BENCH_DIR := build/bench$(if $(filter rfi_slice,$(BLOCK)),,_$(BLOCK:rfi_slice_%=%))
+BENCH_DIR := $(BUILD)/bench$(if $(filter rfi_slice,$(BLOCK)),,_$(BLOCK:rfi_slice_%=%))
 BENCH_THREADS := 4
 BENCH_PERIOD_NS := 7.272
 BENCH_TESTS := workload arrivals contract core_reset fabric_reset banks ceiling negalpha registers init forgetting floor \
@@ -136,7 +136,7 @@ bench-control: $(BENCH_DIR)/control/Vrfi_slice_control_tb
 # Sweep every mantissa through the reciprocal: the clamp of y1 must never
 # act, which the coverage exclusion of its branches rests on. The self-test
 # holds the sweep to a bound that every mantissa breaks.
-SWEEP_DIR := build/checks/sweep
+SWEEP_DIR := $(BUILD)/checks/sweep
 
 .PHONY: reciprocal-sweep reciprocal-sweep-selftest
 

@@ -2,7 +2,7 @@
 
 # The design is the bench's (BLOCK), and its netlist comes from that
 # design's layout flow folder
-CHECKS_DIR := build/checks$(if $(filter rfi_slice,$(BLOCK)),,_$(BLOCK:rfi_slice_%=%))
+CHECKS_DIR := $(BUILD)/checks$(if $(filter rfi_slice,$(BLOCK)),,_$(BLOCK:rfi_slice_%=%))
 CHECKS_TIMEOUT := 600
 SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
 SCAN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.rpt

@@ -2,7 +2,7 @@
 
 # Each design has mutants of its own lines and plays the runs most likely to
 # fail first. A listed miss of the design is not played.
-MUTANTS_DIR := build/mutants$(if $(filter rfi_slice,$(BLOCK)),,_$(BLOCK:rfi_slice_%=%))
+MUTANTS_DIR := $(BUILD)/mutants$(if $(filter rfi_slice,$(BLOCK)),,_$(BLOCK:rfi_slice_%=%))
 HAND_MUTANTS_rfi_slice := $(sort $(wildcard tests/cases/mutants/freeze_all_*.patch)) \
                           $(sort $(wildcard tests/cases/mutants/freeze_k_*.patch))
 HAND_MUTANTS_rfi_slice_sram512 := $(sort $(wildcard tests/cases/mutants/sram512_*.patch))
