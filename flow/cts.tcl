@@ -87,8 +87,11 @@ foreach clock_pin [lmap pin [get_pins */A_CLK] {get_full_name $pin}] {
 cell_log_step sram_clock
 
 # Hold each SRAM's pin registers the read lag behind its clock, so that a
-# slow read lands before they capture it. Buffers ahead of the registers'
-# clock gate make up what the tree leaves.
+# slow read lands before they capture it. Their clock gate hangs on the
+# SRAM's own branch of the tree, so that the derates of the read path fall
+# only on the two gates and what lies below them. It moves up the branch
+# while the lag stays over its target, and buffers ahead of it make up the
+# rest.
 proc sta_pin {iterm} {
     return [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
 }
@@ -98,11 +101,43 @@ proc read_lag {macro registers} {
     }]] 0]
     return [expr {$earliest - [get_property [sta_pin [$macro findITerm A_CLK]] arrival_max_rise]}]
 }
-if {$sram_read_lag > 0} {
-    foreach macro [$block getInsts] {
-        if {![[$macro getMaster] isBlock]} {
-            continue
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
+    }
+    return NULL
+}
+proc net_loads {net} {
+    return [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+}
+
+# Take out the tree buffers that a moved gate leaves without loads
+proc drop_idle_buffers {net} {
+    set dropped 0
+    while {[net_loads $net] == 0 && [llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+            break
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+        incr dropped
+    }
+    return $dropped
+}
+
+if {$sram_read_lag > 0} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach macro $macros {
         set registers {}
         foreach iterm [$macro getITerms] {
             if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
@@ -121,12 +156,7 @@ if {$sram_read_lag > 0} {
         foreach register $registers {
             set net [[$register findITerm CLK] getNet]
             while {1} {
-                set driver NULL
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set driver [$iterm getInst]
-                    }
-                }
+                set driver [net_driver $net]
                 if {$driver eq "NULL" || [$driver findITerm GCLK] ne "NULL" || [$driver findITerm A] eq "NULL"} {
                     break
                 }
@@ -142,6 +172,34 @@ if {$sram_read_lag > 0} {
             error "cts: the pin registers of [$macro getName] stand behind [llength $gates] clock gates"
         }
         set gate [lindex $gates 0]
+        set gate_clock [$block findITerm $gate/CLK]
+
+        # Hang the gate on the net of the SRAM's clock gate
+        set macro_gate [net_driver [[$macro findITerm A_CLK] getNet]]
+        set net [[$macro_gate findITerm CLK] getNet]
+        set dropped 0
+        if {[net_loads $net] < $clock_cluster_size} {
+            set left [$gate_clock getNet]
+            $gate_clock disconnect
+            $gate_clock connect $net
+            set dropped [drop_idle_buffers $left]
+            estimate_parasitics -placement
+        }
+
+        # Move it up the branch while the lag stays over the target
+        while {[read_lag $macro $registers] > $sram_read_lag + $tolerance} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+            if {[net_loads $net] < $clock_cluster_size} {
+                $gate_clock disconnect
+                $gate_clock connect $net
+                estimate_parasitics -placement
+            }
+        }
+        set chosen [$gate_clock getNet]
 
         set buffers 0
         while {[read_lag $macro $registers] < $sram_read_lag && $buffers < 8} {
@@ -150,8 +208,8 @@ if {$sram_read_lag > 0} {
             estimate_parasitics -placement
             incr buffers
         }
-        puts [format "cts: %d pin registers of %s behind %s with %d buffers, %.3f ns after its clock" \
-            [llength $registers] [$macro getName] $gate $buffers [read_lag $macro $registers]]
+        puts [format "cts: %d pin registers of %s behind %s on %s with %d buffers, %.3f ns after its clock, %d tree buffers dropped" \
+            [llength $registers] [$macro getName] $gate [$chosen getName] $buffers [read_lag $macro $registers] $dropped]
     }
     cell_log_step sram_read_lag
 }

@@ -145,7 +145,13 @@ set layer_adjustments {Metal1 0.1 Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set slew_margin 10
-set cap_margin 10
+
+# Sign-off takes 1.12 times the nominal capacitance at the slow corner, which
+# a 10% margin leaves short on a net at the limit. A design's own file may
+# set a larger margin ahead of this default.
+if {![info exists cap_margin]} {
+    set cap_margin 10
+}
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -23,7 +23,9 @@ CLOCK_LAYERS = ("Metal4", "Metal5")
 
 # Each design's own figures: start utilization and its tolerance, the
 # fixed die and core, the SRAM, and the macro rows from north to south,
-# each as (west, east, orientation)
+# each as (west, east, orientation). The clock tree and the repairs add
+# about a point and a half by routing, so a design whose start tolerance
+# is tighter than that holds its routed layout to a routed tolerance.
 DESIGNS = {
     "rfi_slice": {
         "utilization": 0.52,
@@ -41,6 +43,7 @@ DESIGNS = {
     "rfi_slice_sram512": {
         "utilization": 0.52,
         "tolerance": 0.005,
+        "routed_tolerance": 0.02,
         "die": (2046.87, 1364.58),
         "core": (10.08, 11.34, 2036.64, 1353.24),
         "sram": "RM_IHPSG13_1P_512x64_c2_bm_bist",
@@ -512,11 +515,13 @@ class Checker:
         macro_area = sum(math.prod(self.lef.sizes[component["master"]]) for component in self.macros().values())
         value = (cell_area + macro_area) / core_area
         goal, tolerance = self.target["utilization"], self.target["tolerance"]
+        if self.routed:
+            tolerance = self.target.get("routed_tolerance", tolerance)
         ok = abs(value - goal) <= tolerance and unplaced == 0
         self.report.result("utilization", ok,
                            f"{value:.1%} of a {core_area / 1e6:.3f} mm2 core (cells {cell_area:.0f} um2, "
                            f"macros {macro_area:.0f} um2, {unplaced} unplaced), "
-                           f"target {goal:.0%} +/- {tolerance:.1%}")
+                           f"target {goal:.0%} +/- {tolerance:.1%}{' on the routed layout' if self.routed else ''}")
 
     # Check the outline proportions
     def outline(self):

@@ -31,11 +31,20 @@ set beamlet_reach 100.0
 set top_strap_pitch 74.88
 
 # Clock each SRAM's pin registers at least this long after the SRAM, since
-# the 512x64 read takes up to 6.56 ns of the 7.272 ns period
-set sram_read_lag 0.45
+# the 512x64 read takes up to 6.56 ns of the 7.272 ns period. The lag is
+# judged on the tree's placement estimates, where whole buffers land it up
+# to 0.08 ns over this, and routing moves it by up to 0.05 ns. At 0.30 the
+# routed read paths kept +0.19 ns and the skew was 0.55 ns, and at 0.45
+# the skew was 0.67 ns.
+set sram_read_lag 0.30
 
 # Spare groups that the field plan gives on this outline. With no channel
 # to leave out, 4 lattice offsets a reach gave 81 groups, over 2% of the
 # placed cells, and 8 give 79.
 set spare_groups 79
 set spare_lattice_steps 8
+
+# Repair capacitance to the sign-off's maximum RC, 1.12 times the nominal.
+# At the flow's 10% the beamlet hop across the center band left its driver
+# 302 fF against 300 fF.
+set cap_margin 12
