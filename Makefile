@@ -149,7 +149,7 @@ signoff-all-checks:
 
 # Draw the README's layout picture from the routed design
 doc-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=480 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$(DOC_PICTURE) PICTURE_WIDTH=480 \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/doc_picture.log 2>&1
 
 # Draw the specification's picture of the unit groups from the first placement

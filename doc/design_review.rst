@@ -343,13 +343,14 @@ D8-2         high     The locked bench's run init races samples        None in t
                       523, so that run fails and the derivative cannot interface description and in signoff/pending,
                       reach SIGNOFF PASS.                              and the derivative's own run checks its sweep
                                                                        end at W + 523.
-D8-3         medium   The read-path budget used 6.42 to 6.59 ns, a     The specification gives the corrected budget and Clock report and read-path slack at the first
-                      setup of 0.33 ns and an SRAM lead over the       asks for a lag of at least 0.45 ns of each       clock tree (run r33); sign-off setup with 5%
-                      registers' mean as the gain. The Liberty gives   SRAM's pin registers behind its A_CLK (+0.26 ns  derates and the skew check (run r34).
-                      6.31 to 6.56 ns and 0.28 to 0.36 ns, and the     expected), built by delay buffers ahead of their
-                      path gains only the pin registers' lag behind    gates, with the SRAM lead kept at the base's 0.2
-                      their own SRAM clock, less the derates on both   ns so that the skew stays about 0.45 to 0.5 ns.
-                      branches, about +0.06 ns with a 0.35 ns lag.
+D8-3         medium   The read-path budget used 6.42 to 6.59 ns, a     The specification gives the corrected budget.    Lag trials on the routed layout (run r33); sign-
+                      setup of 0.33 ns and an SRAM lead over the       The flow hangs each SRAM's pin-register gate on  off setup with 5% derates and the clock report
+                      registers' mean as the gain. The Liberty gives   the SRAM's own clock branch and delays it there, (run r34).
+                      6.31 to 6.56 ns and 0.28 to 0.36 ns, and the     with the SRAM lead kept at the base's 0.2 ns. A
+                      path gains only the pin registers' lag behind    lag of 0.45 ns gave a skew of 0.674 ns on the
+                      their own SRAM clock, less the derates on both   routed layout, so the derivative asks 0.30 ns on
+                      branches, about +0.06 ns with a 0.35 ns lag.     the tree's estimates (0.36 to 0.46 ns routed):
+                                                                       read paths +0.19 ns and more, skew 0.545 ns.
 D8-4         medium   The products of cycle 4 take P17 and the taps    The specification names the path. It is judged   Worst paths at placement and global route (runs
                       straight from the pin registers, a path from the at the first placement, before the floorplan is  r32 and r33); sign-off setup (run r34).
                       matrix SRAMs' pin strip to the lanes in one      fixed.

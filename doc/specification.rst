@@ -804,24 +804,38 @@ Left for the clock                              1.15         -0.15
 
 Times are in ns. What the clock can give is the delay of the pin
 registers' clock behind their own SRAM's ``A_CLK``, after the branch
-that the two share, less the derates on the two branches: 0.95 times the
-pin registers' branch less 1.05 times the SRAM's. The SRAM's branch is
-its clock gate, about 0.15 ns. The pin registers' branch is their own
-clock gate and the buffers behind it, which drive 128 flip-flops. The
-derivative therefore asks for a lag of at least 0.45 ns of each SRAM's
-pin registers behind its ``A_CLK``, which with a 0.6 ns branch gives
-0.95 x 0.6 - 1.05 x 0.15 = 0.41 ns and leaves +0.26 ns against the
-+0.1 ns target. The flow builds it after the clock tree, by delay
-buffers ahead of the pin registers' gates where the tree leaves less.
-The SRAM clocks keep the base's lead over the registers' mean, 0.2 ns,
-which puts the pin registers at about the mean plus 0.25 ns, within the
-registers' spread. The skew over all sinks then stays about 0.45 to 0.5
-ns against 0.6 ns. The read registers stand in the 24 um strip at the
-pins, so the wire takes under 0.05 ns.
+that the two share, less the derates on the two branches. The flow
+therefore hangs each SRAM's pin-register gate on the SRAM's own clock
+branch, moves it up that branch while the lag stays above its target,
+and fills the rest with ``sg13g2_buf_1`` delay buffers (``sram_read_lag``
+in ``flow/designs/rfi_slice_sram512.tcl``, 0.30 ns on the tree's
+placement estimates). The two clocks then share all but their last
+stages, and the read path keeps about the lag less 0.16 ns. The
+first-word registers take their data from the pin registers, not from
+``A_DOUT``, so they stay on the normal tree. The SRAM clocks keep the
+base's lead over the registers' mean, 0.2 ns, and the read registers
+stand in the 24 um strip at the pins. Trials on the routed layout (run
+r33):
+
+=============================== ============= ============= =========== ===========
+Lag asked (on the estimates)    Routed lag    Read paths    Skew        Spread
+=============================== ============= ============= =========== ===========
+0.45, gate on the normal tree   0.46 to 0.61  +0.29         0.674       0.573
+0.30, gate on the SRAM branch   0.36 to 0.46  +0.19 to 0.26 0.545       0.433
+0.26, gate on the SRAM branch   0.30 to 0.41  +0.155        0.526       --
+=============================== ============= ============= =========== ===========
+
+Times are in ns, the read paths by the flow's routed extraction, which
+sign-off's figure matched within 0.01 ns. At 0.30 ns the read paths keep
+about 0.1 ns over their +0.1 ns target and the skew 0.05 ns under its
+0.6 ns. The skew is the latest read registers against the earliest SRAM
+clock pin, so it grows with the lag and with the spread of the four SRAM
+clocks (0.11 ns), which moving the SRAM gates on free tree nets did not
+narrow.
 
 At 150 MHz (6.666 ns) the same path would lack 0.606 ns more, and the
-lag would have to reach about 0.9 ns, which is more than the skew
-budget allows once the SRAM lead and the registers' spread are counted.
+lag would have to reach about 0.9 ns, which the skew budget of 0.6 ns
+cannot hold, since the skew grows with the lag.
 The derivative therefore has no 150 MHz grade.
 
 Hold at the SRAM inputs

@@ -9,3 +9,6 @@ RTL_DEFINES :=
 
 # Expected failures of the layout with one spare group removed
 SPARE_CASES := tests/cases/spares
+
+# README picture of the routed layout
+DOC_PICTURE := doc/layout.png

@@ -13,3 +13,6 @@ PIN_SOURCE_DESIGN := flow/designs/rfi_slice.tcl
 
 # Expected failures of the layout with one spare group removed
 SPARE_CASES := tests/cases/spares/sram512
+
+# README picture of the routed layout
+DOC_PICTURE := doc/layout_sram512.png
