@@ -3,7 +3,8 @@ Integration notes
 
 ``rfi_slice`` is one of four slices on the RFI-mitigation chip. Each
 slice cleans 256 channels of one polarization. The block is a hard macro
-of 2,143.26 x 1,428.84 um on IHP SG13G2, routed on Metal1 to Metal5, with
+of 2,143.26 x 1,428.84 um (the derivative of release 1.8: 2,046.87 x
+1,364.58 um) on IHP SG13G2, routed on Metal1 to Metal5, with
 its supply pins on TopMetal1. This page tells you what the chip must
 provide around a slice, which views you place, route, time and test it
 with, and what the block leaves to you.
@@ -19,6 +20,78 @@ The sections after it hold for release 1.7 where no later section
 gives a figure of its own. Their figures come from the release that
 they name, most of them from run r20, the sign-off of the release 1.4
 layout.
+
+Release 1.8 adds a derivative for a chip that wants a smaller slice: the
+same block on four 512x64 SRAMs, on its own outline, at 137.5 MHz only.
+Release 1.7 stays the block's base, and both are built from the same
+checkout. The section below gives what a chip sees that differs in the
+derivative. Everything else on this page holds for both.
+
+Derivative on four 512x64 SRAMs (release 1.8)
+----------------------------------------------
+
+The derivative is the same module ``rfi_slice`` with the same ports,
+registers, function and latencies in cycles. Build it with
+``BLOCK=rfi_slice_sram512``. Its figures come from run r34, the
+sign-off of commit 8766739.
+
+=================================== ======================= =======================
+Figure                              Base, 137.5 MHz         Derivative
+=================================== ======================= =======================
+Die (um)                            2,143.26 x 1,428.84     2,046.87 x 1,364.58
+Die area                            3,062,375 um2           2,793,118 um2
+SRAMs                               8 x 256x64              4 x 512x64
+Speed grades                        137.5 and 150 MHz       137.5 MHz
+Sign-off configuration              ``rfi_slice``           ``rfi_slice_sram512``
+Setup, worst (ns)                   +0.796                  +0.200
+Hold, worst (ns)                    +0.100                  +0.090
+Power at the workload               58.01 mW                64.60 mW
+Static IR drop, VDD and VSS         0.31%, 0.29%            0.27%, 0.30%
+Current density, share of limit     40% (VDD, Metal1)       37% (VSS, Metal1)
+TopMetal1 straps, each net          28 at 75.84 um          27 at 74.88 um
+Initialization sweep                256 cycles              512 cycles
+=================================== ======================= =======================
+
+What differs for the chip:
+
+* Outline. The die is 96.39 um narrower and 64.26 um lower. The core
+  margins are the base's (10.08 um west, 10.23 um east, 11.34 um south
+  and north), routing stays on Metal1 to Metal5, and the supply pins on
+  TopMetal1.
+* Pins. Every pin keeps its name, direction, layer, edge and order
+  along the edge, and ``make views-pin-order`` holds the derivative's
+  pin list to release 1.7's. The positions are spread over the new
+  edges: west pins from y = 223.0 to 684.2 um, east pins from 226.8 to
+  850.1 um, south pins from x = 814.6 to 1,230.7 um. Take them from
+  ``rfi_slice_sram512_pins.csv`` or the LEF, not from the base's.
+* Power. The derivative takes 64.60 mW at the workload, 6.6 mW more
+  than the base at the same clock, although its logic takes about the
+  same. The four 512x64 SRAMs take 8.83 mW by the kit's views, against
+  3.54 mW for the base's eight 256x64. Plan the chip's supply and drop
+  budget on this figure. The 27 straps of each net stand at a pitch of
+  74.88 um, where the base has 28 at 75.84 um.
+* Reserved tracks. The rule is the base's: every fifth Metal5 track is
+  kept free across the die (650 bands on the derivative), and the chip
+  may route on them.
+* Timing models. Take ``rfi_slice_sram512_slow.lib``, ``_typ.lib`` and
+  ``_fast.lib``, each written in a session of its own, and the
+  constraints ``rfi_slice_sram512_137p5_*``. The cell in every view is
+  still ``rfi_slice``, so a chip that places the base and the derivative
+  together must rename one. The derivative has no 150 MHz grade,
+  because the 512x64's read (up to 6.56 ns of the 7.272 ns period at the
+  slow corner) leaves no room at 6.666 ns.
+* SRAMs. The four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` are black boxes in
+  the block's DRC and LVS like the base's, with the kit's views. Their
+  BIST pins are tied off, ``A_DLY`` high and ``A_BM`` high. Merge the
+  kit's 512x64 GDS, not the 256x64's.
+* Sweep. After ``rst_n`` and after ``INIT``, the derivative sweeps 512
+  words, so ``BRIDGE.core_ready`` rises 514 cycles after ``rst_n``
+  rises, and after an ``INIT`` written at edge ``W`` the first sample
+  granted is the one taken at ``W + 523`` (the base: 258 and
+  ``W + 265``). Software that polls ``core_ready`` before it sends
+  samples sees no other difference (interface description, Resets).
+* Scan. Eight chains of 848 or 849 flip-flops, with the base's ports.
+  Generate the patterns for the derivative's netlist.
 
 Changes from release 1.6
 ------------------------

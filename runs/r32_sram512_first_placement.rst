@@ -76,5 +76,27 @@ Decisions
 * The matrix pin registers' path to the lanes keeps +0.61 ns, so the
   memory map stays as planned.
 
-Not run: the clock tree's own report after routing, the routed stages,
+Coverage and mutants
+--------------------
+
+The sign-off's coverage and mutant checks cannot run under the
+derivative's configuration, because the locked init run fails there by
+the sweep's length (``signoff/pending``). The same RTL was run through
+them on the derivative's benches without that run alone (the check that
+``make signoff-sram512-without-init`` makes):
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     5 of 5 items passed
+           lines 100 % (at least 90), 882 of 882 covered; branches 100 %, 348 of 348 covered
+   PASS  mutants      2 of 2 items passed
+           all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+           control: 95 % (at least 70), 19 of 20 caught
+           survivor 6 (all): rtl/beam_in.v:108: u_beam_in.recent[3].live is never reset
+           survivor 11 (all): rtl/sram_512x64.v:52: u_wgt.we stuck at 0 in '~we', in the logic of u_wgt.read_pending
+           survivor 107 (control): rtl/update_seq.v:574: u_update_seq.w_update stuck at 1
+
+The verification description gives why the two new survivors change no
+output. Not run: the clock tree's own report after routing, the routed stages,
 equivalence, sign-off.

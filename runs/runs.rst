@@ -42,4 +42,6 @@ r29   20a80aa  power        +0.190   0        +0.100   0        --    863,954   
 r30   bb36989  sign-off     +0.190   0        +0.100   0        0     863,954      ``r30_signoff_1_7``
 r31   1b887ca  release      +0.190   0        +0.100   0        0     863,954      ``r31_release_1_7``
 r32   45ae269  grt          +0.239   0        +0.049   0        --    812,902      ``r32_sram512_first_placement``
+r33   8766739  sign-off     +0.200   0        +0.090   0        0     850,438      ``r33_sram512_trials``
+r34   8766739  sign-off     +0.200   0        +0.090   0        0     850,438      ``r34_signoff_1_8``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
