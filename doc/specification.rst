@@ -1304,7 +1304,9 @@ Cycle 0 is the clock edge that samples ``beam_valid``. The cleaned
 output of every sample, filtered or bypassed, is on the east port after
 edge 20, so the latency is 20 cycles for every sample. The output path
 reads the history and weight SRAMs in the first of cycles 2, 3 and 4
-that the update does not use, and its timing holds for the last of them.
+that the update does not use, and its timing holds for the last of them. On the
+derivative it reads pairs of words that start in cycles 2 to 5 (Derivative
+on four 512x64 SRAMs, Port schedule), and the latency is also 20 cycles.
 
 Contract
 --------
@@ -1389,7 +1391,8 @@ Clocks, resets and modes
 Clock     Port      ``func``               ``shift`` Uncertainty setup / hold
 ========= ========= ====================== ========= ==============================
 ``clk``   ``clk``   7.272 ns (137.5 MHz)   40 ns     0.22 / 0.05 ns
-                    or 6.666 ns (150 MHz)
+                    or 6.666 ns (150 MHz,
+                    base only)
 ``hclk``  ``hclk``  20 ns (50 MHz)         40 ns     0.60 / 0.05 ns
 ========= ========= ====================== ========= ==============================
 

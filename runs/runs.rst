@@ -44,4 +44,5 @@ r31   1b887ca  release      +0.190   0        +0.100   0        0     863,954   
 r32   45ae269  grt          +0.239   0        +0.049   0        --    812,902      ``r32_sram512_first_placement``
 r33   8766739  sign-off     +0.200   0        +0.090   0        0     850,438      ``r33_sram512_trials``
 r34   8766739  sign-off     +0.200   0        +0.090   0        0     850,438      ``r34_signoff_1_8``
+r35   6c966d8  release      +0.200   0        +0.090   0        0     850,438      ``r35_release_1_8``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
