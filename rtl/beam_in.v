@@ -47,7 +47,11 @@ module beam_in #(
     reg [15:0] port_ref_q;
 
     reg [3:0]          hold_count;
+`ifdef RFI_SRAM512
+    wire [CHANNELS-1:0] gap_flags;
+`else
     reg [CHANNELS-1:0] gap_flags;
+`endif
     reg [2:0]          next_entry;
 
     wire [ENTRIES-1:0] recent_hit;
@@ -146,6 +150,47 @@ module beam_in #(
     end
 
     // Track the history gaps
+`ifdef RFI_SRAM512
+    // The derivative clocks the flags in banks of eight, each bank through
+    // its own gate, which opens for a sweep, for a write to one of its
+    // channels, and during the reset for the simulator's sake. Each bank
+    // takes the same next value as the flags of the line below.
+    genvar b;
+    generate
+        // Stop elaboration for a channel count that fills no whole bank
+        if (CHANNELS % 8 != 0) begin : bad_channels
+            channels_must_be_a_multiple_of_eight u_stop ();
+        end
+        for (b = 0; b < CHANNELS / 8; b = b + 1) begin : gap_bank
+            localparam [4:0] BANK = b;
+
+            reg [7:0] flags;
+            wire      bank_gclk;
+            wire      bank_hit = port_chan[7:3] == BANK;
+
+            clock_gate u_gap_gate (
+                .clk         (clk),
+                .enable      (sweep_busy | ((gap_set | grant) & bank_hit) | ~rst_n),
+                .test_enable (scan_en),
+                .gclk        (bank_gclk)
+            );
+
+            always @(posedge bank_gclk or negedge rst_n) begin
+                if (!rst_n) begin
+                    flags <= 8'd0;
+                end else if (sweep_busy) begin
+                    flags <= 8'd0;
+                end else if (gap_set & bank_hit) begin
+                    flags[port_chan[2:0]] <= 1'b1;
+                end else if (grant & bank_hit) begin
+                    flags[port_chan[2:0]] <= 1'b0;
+                end
+            end
+
+            assign gap_flags[8*b +: 8] = flags;
+        end
+    endgenerate
+`else
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gap_flags <= {CHANNELS{1'b0}};
@@ -157,6 +202,7 @@ module beam_in #(
             gap_flags[port_chan] <= 1'b0;
         end
     end
+`endif
 
     // Drive the cycle-1 record
     always @(posedge clk or negedge rst_n) begin

@@ -3,6 +3,9 @@
 module clean_out (
     input  wire        clk,
     input  wire        rst_n,
+`ifdef RFI_SRAM512
+    input  wire        scan_en,
+`endif
     input  wire        smp_valid,
     input  wire [7:0]  smp_chan,
     input  wire [15:0] smp_ast_i,
@@ -22,8 +25,10 @@ module clean_out (
     localparam DEPTH = 18;
 
     reg [DEPTH-1:0]    valid_line;
+`ifndef RFI_SRAM512
     reg [8*DEPTH-1:0]  chan_line;
     reg [32*DEPTH-1:0] ast_line;
+`endif
 
     // Delay the sample record
     always @(posedge clk or negedge rst_n) begin
@@ -34,6 +39,55 @@ module clean_out (
         end
     end
 
+`ifdef RFI_SRAM512
+    // The derivative keeps the records in a rotating buffer of DEPTH
+    // entries in place of the line. The one-hot slot names the entry that
+    // is read in this cycle and written at its end, so an entry is read
+    // DEPTH cycles after it was written, as the last stage of the line is.
+    // An entry is written only for a valid sample, through its own clock
+    // gate, and late_valid masks every other entry.
+    reg [DEPTH-1:0] slot;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot <= {{(DEPTH-1){1'b0}}, 1'b1};
+        end else begin
+            slot <= {slot[DEPTH-2:0], slot[DEPTH-1]};
+        end
+    end
+
+    wire [40*DEPTH-1:0] picked;
+
+    genvar n;
+    generate
+        for (n = 0; n < DEPTH; n = n + 1) begin : entry
+            reg [39:0] record;
+            wire       record_gclk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (slot[n] & smp_valid),
+                .test_enable (scan_en),
+                .gclk        (record_gclk)
+            );
+
+            always @(posedge record_gclk) begin
+                record <= {smp_chan, smp_ast_q, smp_ast_i};
+            end
+
+            if (n == 0) begin : first
+                assign picked[39:0] = record & {40{slot[0]}};
+            end else begin : more
+                assign picked[40*n +: 40] = picked[40*(n-1) +: 40] | (record & {40{slot[n]}});
+            end
+        end
+    endgenerate
+
+    wire        late_valid = valid_line[DEPTH-1];
+    wire [7:0]  late_chan = picked[40*DEPTH-1 -: 8];
+    wire [15:0] late_ast_i = picked[40*DEPTH-25 -: 16];
+    wire [15:0] late_ast_q = picked[40*DEPTH-9 -: 16];
+`else
     always @(posedge clk) begin
         chan_line <= {chan_line[8*DEPTH-9:0], smp_chan};
         ast_line <= {ast_line[32*DEPTH-33:0], smp_ast_q, smp_ast_i};
@@ -43,6 +97,7 @@ module clean_out (
     wire [7:0]  late_chan = chan_line[8*DEPTH-1 -: 8];
     wire [15:0] late_ast_i = ast_line[32*DEPTH-17 -: 16];
     wire [15:0] late_ast_q = ast_line[32*DEPTH-1 -: 16];
+`endif
 
     // Select the error or the bypassed sample
     wire filtered = late_valid & res_valid;

@@ -414,6 +414,9 @@ module rfi_slice #(
     clean_out u_clean_out (
         .clk         (clk),
         .rst_n       (core_rst_n),
+`ifdef RFI_SRAM512
+        .scan_en     (scan_en),
+`endif
         .smp_valid   (smp_valid),
         .smp_chan    (smp_chan),
         .smp_ast_i   (smp_ast_i),
