@@ -1917,6 +1917,7 @@ def case_sram512():
     assert not s.write(rm.REG_DELTA, 0x00080000)
     s.init_sweep()
     rounds(s, list(range(256)), 6, random_data=12000)
+    sram512_gap_banks(s)
     every_word(s, delta=0x00035555)
     return s
 
@@ -1947,6 +1948,29 @@ def sram512_bursts(s, filled, fresh, carriers):
     s.notes.append("bursts 12 apart: %d samples at each of the 12 phases, %d or more of them updated"
                    % (min(len(outs) for outs in phases.values()), updated))
     assert updated >= 5
+
+
+def sram512_gap_banks(s):
+    """A refused sample in half of the channels of every bank of eight gap flags, on filled channels. The
+    refused half alternates with the parity of the bank's number, so that of two banks whose numbers
+    differ in one bit, each has channels that are refused where the other's are not. A flag set in the
+    wrong bank, or never set or cleared, changes a fill count, which the five rounds after show."""
+    channels = list(range(256))
+    s.rng.shuffle(channels)
+    refused = {chan for chan in channels if bin(chan >> 3).count("1") % 2 == chan % 2}
+    for chan in channels:
+        out = s.sample(chan, s.random_pair(12000), s.random_pair(12000), delay=11)
+        assert out.granted and out.filtered
+        if chan in refused:
+            assert not s.sample(chan, s.random_pair(12000), s.random_pair(12000), delay=11).granted
+    outs = rounds(s, channels, 5, random_data=12000)
+    first, last = outs[:256], outs[-256:]
+    assert all(out.granted for out in outs)
+    assert all(out.filtered == (out.chan not in refused) for out in first)
+    assert all(out.filtered for out in last)
+    s.check_counters()
+    s.notes.append("gap flags: %d channels refused once, four in each of the 32 banks" % len(refused))
+    assert all(sum(1 for chan in refused if chan >> 3 == bank) == 4 for bank in range(32))
 
 
 def sram512_walk(s, channels, carriers):
