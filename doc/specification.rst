@@ -607,7 +607,8 @@ instances (784.48 x 191.34 um each) in place of eight
 cycle behavior at the ports, except the length of the initialization
 sweep (Sweep below). The define ``RFI_SRAM512``, which the derivative's
 design file ``designs/rfi_slice_sram512.json`` gives, picks the memory
-organization. The derivative is built with 8 lanes, and its RTL stops
+organization and two changes that hold the derivative's power to its
+target (Power below). The derivative is built with 8 lanes, and its RTL stops
 elaboration for any other lane count. It is laid out on its own outline
 and signed off at 137.5 MHz under ``signoff/rfi_slice_sram512.toml``.
 There is no 150 MHz grade of the derivative (Read path below).
@@ -620,6 +621,8 @@ SRAM area                         745,444 um2                600,410 um2
 Words of one channel's state      1 in each SRAM             2 in each SRAM
 Clock to ``A_DOUT``, slow corner  5.04 to 5.29 ns            6.31 to 6.56 ns
 Initialization sweep              256 cycles                 512 cycles
+Output records in ``clean_out``   18-stage line              18-entry rotating buffer
+Gap flags in ``beam_in``          256 enabled flip-flops     32 gated banks of 8
 Speed grades                      137.5 MHz and 150 MHz      137.5 MHz
 Configuration                     ``rfi_slice``,             ``rfi_slice_sram512``
                                   ``rfi_slice_150``
@@ -952,6 +955,51 @@ and their keep-outs, at most 2% of the placed cells. On this outline the
 field has 79 groups of 12 cells (948 cells, 1.98% at the first
 placement), found on a lattice of eight offsets a reach, since the
 base's four gave 81 groups, over 2%.
+
+Power
+~~~~~
+
+The four 512x64 SRAMs take 8.83 mW at the workload by the kit's views,
+against 3.54 mW for the base's eight 256x64, because a 512x64 access
+costs more and each macro leaks more. With the base's logic the
+derivative came to 64.60 mW against its target of 58.5 mW (run r34),
+and every class of cell besides the SRAMs lay within 1.1 mW of release
+1.7. No layout change reaches the SRAMs' own power, so the derivative
+saves the difference on flip-flop clock pins, which are the largest
+class (31.9 mW). Two groups of flip-flops were clocked in every cycle
+although few of their bits change:
+
+================================ ========== ================================ ===================
+Group                            Bits       Derivative                       Clock pins a cycle
+================================ ========== ================================ ===================
+Sample records in ``clean_out``  720        18 entries of 40 bits, each      40 for a valid
+                                            written through its own clock    sample, else 0
+                                            gate for a valid sample only
+Gap flags in ``beam_in``         256        32 banks of 8, each clocked      8, on a refusal,
+                                            through its own clock gate       grant or sweep
+================================ ========== ================================ ===================
+
+The rotating buffer keeps the line's timing. A one-hot slot of 18
+flip-flops names the entry that is read in a cycle and written at its
+end, so an entry is read 18 cycles after it was written, as the last
+stage of the line is. The entries have no reset, as the line had none,
+and ``late_valid``, which stays an 18-stage line with a reset, masks an
+entry that holds no valid record. A bank of gap flags takes the same
+next value as the single register of the base, and its gate opens for
+the sweep, for a refusal or grant of one of its eight channels and
+during the core reset. The sweep's clearing of the flags cannot be seen
+at the ports, since the sweep also writes a stored fill of 0. The 50
+clock gates are ``clock_gate`` wrappers with ``scan_en`` as their test
+enable, so every bit stays on its scan chain. Rule A7 of the area plan,
+which leaves bits with an enable of their own ungated, holds for the
+base alone.
+
+The changes cost about 800 cells (the buffer's read multiplexer, the
+write data's fanout and the gates) and save the clock pins of 976
+flip-flops in most cycles. The trial layout gave 57.74 mW at the
+workload (run r36, with its figures by class). The base is built
+without the define, its preprocessed RTL is unchanged, and its
+synthesized netlist is identical to release 1.7's.
 
 Number formats
 --------------
