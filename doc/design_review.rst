@@ -380,6 +380,33 @@ D8-9         low      Word 0 of the weights is written at F + 30,      The speci
                                                                        weight through the outputs.
 ============ ======== ================================================ ================================================ ================================================
 
+Rows PW-1 and PW-2 come from the review of the derivative's power
+changes (the specification, Derivative on four 512x64 SRAMs, Power), by
+a reader who had only the requirements, the specification, the
+interface description and the changed RTL, after the RTL was written
+and before the layout that is signed off was built. The reader ran the
+old and new ``clean_out`` and gap flags side by side on random traffic
+with asynchronous resets (200,000 and 400,000 cycles, also on a
+gate-level stand-in started from unknown states) without a mismatch,
+found the gated clocks free of glitches, every bit on its gate's scan
+enable, the base's preprocessed text unchanged, and estimated a saving
+of about 3.5 mW by the typical Liberty.
+
+============ ======== ================================================ ================================================ ================================================
+Case         Severity Failing case                                     Fix                                              Covered by
+============ ======== ================================================ ================================================ ================================================
+PW-1         medium   The gates' enables cannot be seen at the ports.  None in the design. The sign-off run's power     Sign-off power of the derivative (run r36);
+                      An entry's gate without ``smp_valid``, a bank's  check judges the saving, and the equivalent      doc/verification.rst lists the equivalent
+                      gate opened in every cycle, or another reset     mutants are listed as such in the verification   mutants and the weakness.
+                      value or direction of the slot gave no mismatch  description. A bench check that counts edges on
+                      in 200,000 to 400,000 cycles, and a bank gate    each gated clock would read inside the design,
+                      opened in every cycle would lose about 1.1 mW    like the schedule monitor, and is not added.
+                      unseen by any bench.
+PW-2         low      Rule A7 leaves the gap flags ungated, and the    The derivative's Power subsection states the     docutils check of the specification.
+                      derivative's section did not list the change.    changes, the 50 gates and the saving, and that
+                                                                       A7's exception holds for the base alone.
+============ ======== ================================================ ================================================ ================================================
+
 Changes after the review
 ------------------------
 

@@ -427,17 +427,33 @@ of an update is done when its record leaves at F + 36. ``make
 port-schedule`` checks the bookings themselves, with the register replay
 at every phase.
 
-Seventeen hand mutants of the derivative's own lines (a word bit, a word
+Twenty hand mutants of the derivative's own lines (a word bit, a word
 order, a pair or capture one cycle off, the fill count's bypass, the two
-matrix loads, the sweep's address width and others, in
+matrix loads, the sweep's address width, the rotating buffer's read
+slot, a gap flag set or cleared in the wrong bank and others, in
 ``tests/cases/mutants/sram512_*.patch``) are each caught by the
 derivative's runs, all of them by ``sram512``. The sign-off's coverage
 and mutant checks cannot run under the derivative's configuration,
 since they need every run to pass. ``make signoff-sram512-without-init``
-runs them on the same benches without the locked ``init`` run alone:
-100% of the lines (882) and branches (348) are reached, and 28 of 30
-mutants (27 by the main bench alone) and 19 of 20 in control logic are
-caught (run r32). Of the
+runs them on the same benches without the locked ``init`` run alone.
+On the RTL of release 1.8 (run r36) 100% of the lines (886) and 349 of
+350 branches are reached, and 30 of 30 mutants and 19 of 20 in control
+logic are caught. The branch not reached is the last ``else`` of a bank
+of gap flags, which the bank's gate lets through only when ``scan_en``
+opens it. The first run on the rotating buffer and the gated banks left
+three survivors in the banks (``port_chan[5]`` stuck at 0 in bank 2's
+hit, ``grant`` stuck at 0 in bank 3's gate, bank 22's hit inverted),
+since no case refused a filled channel in every bank. The case
+``sram512`` now refuses four filled channels in each of the 32 banks,
+chosen by the parity of the bank's number, and all three are caught.
+Some changes of the new lines cannot be seen at the ports and are not
+kept as hand mutants: a bank's gate shut during the sweep (the sweep
+also writes a stored fill of 0, so a stale gap flag changes nothing), a
+gate that opens more often than it must (an entry's gate without
+``smp_valid``, a bank's gate without its hit, which only cost power),
+and another reset value or direction of the one-hot slot. On the RTL
+before these changes (run r32) 882 lines and 348 branches were reached
+and 28 of 30 and 19 of 20 mutants caught. Of the
 survivors, ``u_beam_in.recent[3].live`` never reset is one of the
 base's. ``u_wgt.we`` held at 0 in the read note lets the weights' pin
 register load after a write too, which the schedule makes harmless: no
@@ -492,6 +508,9 @@ Known limits
 * The locked alpha bench polls ``BRIDGE`` at most 100 times for the end of
   the sweep. On the derivative it saw the core ready after 95, so a
   slower bus model would fail it there.
+* A clock gate of the derivative's rotating buffer or gap-flag banks
+  that opens too often changes no port, so no bench sees it. Only the
+  sign-off run's power figure would show it.
 * The derivative's survivor ``u_wgt.we`` held at 0 in the read note shows
   only if a consumer takes the weights' pin register within two edges
   of a weight write. No test can reach that with the schedule as it
