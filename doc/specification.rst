@@ -765,7 +765,7 @@ schedule, the division schedule and every other timeline of the update
 are those of the base. All of these changes, and the clock settings
 below, apply only under ``RFI_SRAM512`` and the derivative's flow
 settings. The base's RTL elaborates as before, and its layout is rebuilt
-byte for byte from this RTL (run r34).
+byte for byte from this RTL (runs r34 and r36).
 
 ``update_seq`` asserts in simulation that no port is booked twice, that
 each output pair starts by cycle 5, and that every write of an update is
@@ -994,10 +994,12 @@ enable, so every bit stays on its scan chain. Rule A7 of the area plan,
 which leaves bits with an enable of their own ungated, holds for the
 base alone.
 
-The changes cost about 800 cells (the buffer's read multiplexer, the
-write data's fanout and the gates) and save the clock pins of 976
-flip-flops in most cycles. The trial layout gave 57.74 mW at the
-workload (run r36, with its figures by class). The base is built
+The changes add 427 logic cells (mostly the buffer's read
+multiplexer), 18 flip-flops and 50 clock gates, and take the clock pins
+of 976 flip-flops off the free-running clock. The derivative's layout
+gives 57.74 mW at the workload, with 25.71 mW of sequential and 7.06 mW
+of clock power against 31.90 and 8.23 mW before (run r36, with its
+figures by class). The base is built
 without the define, its preprocessed RTL is unchanged, and its
 synthesized netlist is identical to release 1.7's.
 
