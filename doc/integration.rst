@@ -32,8 +32,8 @@ Derivative on four 512x64 SRAMs (release 1.8)
 
 The derivative is the same module ``rfi_slice`` with the same ports,
 registers, function and latencies in cycles. Build it with
-``BLOCK=rfi_slice_sram512``. Its figures come from run r34, the
-sign-off of commit 8766739.
+``BLOCK=rfi_slice_sram512``. Its figures come from run r36, the
+sign-off of commit 289e87f.
 
 =================================== ======================= =======================
 Figure                              Base, 137.5 MHz         Derivative
@@ -43,11 +43,11 @@ Die area                            3,062,375 um2           2,793,118 um2
 SRAMs                               8 x 256x64              4 x 512x64
 Speed grades                        137.5 and 150 MHz       137.5 MHz
 Sign-off configuration              ``rfi_slice``           ``rfi_slice_sram512``
-Setup, worst (ns)                   +0.796                  +0.200
-Hold, worst (ns)                    +0.100                  +0.090
-Power at the workload               58.01 mW                64.60 mW
-Static IR drop, VDD and VSS         0.31%, 0.29%            0.27%, 0.30%
-Current density, share of limit     40% (VDD, Metal1)       37% (VSS, Metal1)
+Setup, worst (ns)                   +0.796                  +0.181
+Hold, worst (ns)                    +0.100                  +0.108
+Power at the workload               58.01 mW                57.74 mW
+Static IR drop, VDD and VSS         0.31%, 0.29%            0.26%, 0.29%
+Current density, share of limit     40% (VDD, Metal1)       31% (VDD, Metal1)
 TopMetal1 straps, each net          28 at 75.84 um          27 at 74.88 um
 Initialization sweep                256 cycles              512 cycles
 =================================== ======================= =======================
@@ -64,12 +64,15 @@ What differs for the chip:
   edges: west pins from y = 223.0 to 684.2 um, east pins from 226.8 to
   850.1 um, south pins from x = 814.6 to 1,230.7 um. Take them from
   ``rfi_slice_sram512_pins.csv`` or the LEF, not from the base's.
-* Power. The derivative takes 64.60 mW at the workload, 6.6 mW more
-  than the base at the same clock, although its logic takes about the
-  same. The four 512x64 SRAMs take 8.83 mW by the kit's views, against
-  3.54 mW for the base's eight 256x64. Plan the chip's supply and drop
-  budget on this figure. The 27 straps of each net stand at a pitch of
-  74.88 um, where the base has 28 at 75.84 um.
+* Power. The derivative takes 57.74 mW at the workload, 0.27 mW less
+  than the base at the same clock. The four 512x64 SRAMs take 8.83 mW
+  by the kit's views, against 3.54 mW for the base's eight 256x64, and
+  the derivative's logic makes that up by clocking its output records
+  and gap flags through gates (specification, Derivative on four 512x64
+  SRAMs, Power). The SRAMs' share of the current is larger, so plan the
+  supply and drop budget on the derivative's own figures. The 27 straps
+  of each net stand at a pitch of 74.88 um, where the base has 28 at
+  75.84 um.
 * Reserved tracks. The rule is the base's: every fifth Metal5 track is
   kept free across the die (650 bands on the derivative), and the chip
   may route on them.
@@ -90,7 +93,7 @@ What differs for the chip:
   granted is the one taken at ``W + 523`` (the base: 258 and
   ``W + 265``). Software that polls ``core_ready`` before it sends
   samples sees no other difference (interface description, Resets).
-* Scan. Eight chains of 848 or 849 flip-flops, with the base's ports.
+* Scan. Eight chains of 850 or 851 flip-flops, with the base's ports.
   Generate the patterns for the derivative's netlist.
 
 Changes from release 1.6

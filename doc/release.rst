@@ -4,9 +4,9 @@ Releases
 Release 1.8
 -----------
 
-Release 1.8 adds a derivative of ``rfi_slice`` on four
-``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs in place of eight 256x64, for
-a chip that wants a smaller slice. It is the same module, ports,
+Release 1.8 is commit 4a67ba2. It adds a derivative of ``rfi_slice`` on
+four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs in place of eight 256x64,
+for a chip that wants a smaller slice. It is the same module, ports,
 registers, function and cycle behavior at the ports, from the same RTL
 files with the define ``RFI_SRAM512``, except the initialization sweep,
 which writes 512 words and so makes ``BRIDGE.core_ready`` rise 258
@@ -22,42 +22,47 @@ channels in flight, the read-path budget, the outline and the
 floorplan, and was reviewed (rows D8-1 to D8-9). The first placement
 fixed the outline (run r32), the trials set the read registers' clock
 lag on the SRAM's own branch and the capacitance margin (run r33), and
-run r34 signed off all three configurations from a clean checkout of
-commit 8766739:
+run r34 signed the derivative off at 64.60 mW, over its power target.
+The derivative then took two power changes of its own (the
+specification, Power, reviewed in rows PW-1 and PW-2): its output
+records stand in a rotating buffer whose entries are written through
+their own clock gates, and its gap flags are clocked in 32 gated banks.
+Run r36 signed off all three configurations from a clean checkout of
+commit 289e87f:
 
 =================================== ==================== ==================== ===============
-Figure                              1.7, 137.5 MHz (r34) Derivative (r34)     Target of the
+Figure                              1.7, 137.5 MHz (r36) Derivative (r36)     Target of the
                                                                               derivative
 =================================== ==================== ==================== ===============
 Sign-off                            PASS, 29 checks      OPEN, 25 passed,     SIGNOFF PASS
                                                          4 open
-Setup, worst mode and corner        +0.796 ns            +0.200 ns            +0.1 ns or more
-SRAM read paths                     --                   +0.200 ns            +0.1 ns or more
-Hold, worst mode and corner         +0.100 ns            +0.090 ns            0 or more
-Clock skew, all sinks               0.482 ns             0.545 ns             0.6 ns or less
-Insertion delay                     1.905 ns             1.922 ns             2.7 ns or less
-Static IR drop, worst rail          0.31%                0.30%                3% or less
-Current density, share of the limit 40%                  37%                  100% or less
+Setup, worst mode and corner        +0.796 ns            +0.181 ns            +0.1 ns or more
+SRAM read paths                     --                   +0.181 ns            +0.1 ns or more
+Hold, worst mode and corner         +0.100 ns            +0.108 ns            0 or more
+Clock skew, all sinks               0.482 ns             0.510 ns             0.6 ns or less
+Insertion delay                     1.905 ns             1.932 ns             2.7 ns or less
+Static IR drop, worst rail          0.31%                0.29%                3% or less
+Current density, share of the limit 40%                  31%                  100% or less
 Die area                            3,062,375 um2        2,793,118 um2        2.72 to 2.86
                                                                               mm2
-Utilization at first placement      52.3%                52.0%                51.5% to 52.5%
-Power at the workload               58.01 mW             64.60 mW             58.5 mW or less
-Placed cells without spares         50,682               49,930               51,500 or less
-Cell area with spares (um2)         863,954              850,438              870,000 or less
-Spares                              924 (1.79%)          948 (1.86%)          2% or less
+Utilization at first placement      52.3%                52.3%                51.5% to 52.5%
+Power at the workload               58.01 mW             57.74 mW             58.5 mW or less
+Placed cells without spares         50,682               50,742               51,500 or less
+Cell area with spares (um2)         863,954              855,749              870,000 or less
+Spares                              924 (1.79%)          948 (1.83%)          2% or less
 Latency, channel load               20, 0.873            20, 0.873            24, 1.0
 =================================== ==================== ==================== ===============
 
 What stays open: the locked run ``+test=init`` of the bench fails on the
 derivative by the sweep's length alone, and with it the derivative's
 gate-level runs of that case, coverage and mutants (which pass without
-that run), and its power, where the four 512x64 SRAMs alone take 5.3 mW
-more than the base's eight. Both stand in ``signoff/pending``, and the
-derivative is not signed off. The base's open rows are those of
-release 1.7. The derivative's views are named ``rfi_slice_sram512_*``,
-and its pin list keeps release 1.7's names, directions, edges and order
-(the integration notes, Derivative on four 512x64 SRAMs). The release
-runs of both designs are run r35.
+that run). These rows stand in ``signoff/pending``, and the derivative
+is not signed off. The base's open rows are those of release 1.7. The
+derivative's views are named ``rfi_slice_sram512_*``, and its pin list
+keeps release 1.7's names, directions, edges and order (the integration
+notes, Derivative on four 512x64 SRAMs). The release runs of both
+designs are run r37. Run r35 holds the release runs of the derivative
+before its power changes, on commit 6c966d8.
 
 Release 1.7
 -----------

@@ -45,4 +45,6 @@ r32   45ae269  grt          +0.239   0        +0.049   0        --    812,902   
 r33   8766739  sign-off     +0.200   0        +0.090   0        0     850,438      ``r33_sram512_trials``
 r34   8766739  sign-off     +0.200   0        +0.090   0        0     850,438      ``r34_signoff_1_8``
 r35   6c966d8  release      +0.200   0        +0.090   0        0     850,438      ``r35_release_1_8``
+r36   289e87f  sign-off     +0.181   0        +0.108   0        0     855,749      ``r36_sram512_power``
+r37   4a67ba2  release      +0.181   0        +0.108   0        0     855,749      ``r37_release_1_8``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
