@@ -333,13 +333,10 @@ after reset takes 256 cycles plus the reset synchronizer's two. After an
 path and then sweeps, so samples taken up to edge ``W + 264`` are refused
 and a sample taken at ``W + 265`` is granted.
 
-The derivative on four 512x64 SRAMs sweeps 512 words in place of 256.
-Its sweep after reset takes 512 cycles plus the reset synchronizer's
-two. After an ``INIT`` written at edge ``W`` it waits 10 cycles and then
-sweeps, so samples taken up to edge ``W + 522`` are refused and a sample
-taken at ``W + 523`` is granted. This is the only behavior at the ports
-in which the derivative differs from the base. Software that polls
-``BRIDGE.core_ready`` before it sends samples sees no other difference.
+The derivative on four 512x64 SRAMs keeps these cycles exactly. Its
+sweep writes one word of each channel's weights and matrix, marked so
+that the other word reads as its initial value (the specification,
+Derivative on four 512x64 SRAMs, Sweep).
 
 While ``ahb_resetn`` is 0, ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY,
 ``ahb_rdata`` is 0 and no transfer is taken. The fabric reset does not
@@ -375,8 +372,9 @@ path read of one SRAM                            owns fixed frame slots, and the
                                                  pair in the first two adjacent free cycles that start
                                                  in cycles 2 to 5 of the sample. Neither waits, and the
                                                  latency stays 20.
-Derivative: ``INIT`` between the two words of    Word 0 is written and word 1 is not. The sweep rewrites
-an update's write                                both words of every channel before any is read again.
+Derivative: ``INIT`` between the two words of    Word 0 is written and word 1 is not. The sweep then
+an update's write                                writes the marked word of every channel's weights and
+                                                 matrix, so the word written alone is never used.
 Derivative: read and write of one channel's      Cannot meet. The 64-cycle window keeps every access of a
 words                                            channel's update apart from the next sample's reads.
 Read of ``NEGALPHA`` or ``FLOORED`` at edge      The count includes a write-back whose SRAM write came at

@@ -604,11 +604,11 @@ state of the 256 channels in four ``RM_IHPSG13_1P_512x64_c2_bm_bist``
 instances (784.48 x 191.34 um each) in place of eight
 ``RM_IHPSG13_1P_256x64_c2_bm_bist``. It is the same module
 ``rfi_slice`` from the same RTL files, with the same ports, function and
-cycle behavior at the ports, except the length of the initialization
-sweep (Sweep below). The define ``RFI_SRAM512``, which the derivative's
-design file ``designs/rfi_slice_sram512.json`` gives, picks the memory
-organization and two changes that hold the derivative's power to its
-target (Power below). The derivative is built with 8 lanes, and its RTL stops
+cycle behavior at the ports. The define ``RFI_SRAM512``, which the
+derivative's design file ``designs/rfi_slice_sram512.json`` gives, picks
+the memory organization, an initialization sweep that ends at the base's
+cycles (Sweep below) and two changes that hold the derivative's power to
+its target (Power below). The derivative is built with 8 lanes, and its RTL stops
 elaboration for any other lane count. It is laid out on its own outline
 and signed off at 137.5 MHz under ``signoff/rfi_slice_sram512.toml``.
 There is no 150 MHz grade of the derivative (Read path below).
@@ -620,7 +620,8 @@ SRAMs                             8 x 256x64                 4 x 512x64
 SRAM area                         745,444 um2                600,410 um2
 Words of one channel's state      1 in each SRAM             2 in each SRAM
 Clock to ``A_DOUT``, slow corner  5.04 to 5.29 ns            6.31 to 6.56 ns
-Initialization sweep              256 cycles                 512 cycles
+Initialization sweep              256 cycles, every word     256 cycles, one marked word
+                                                             of the weights and matrix
 Output records in ``clean_out``   18-stage line              18-entry rotating buffer
 Gap flags in ``beam_in``          256 enabled flip-flops     32 gated banks of 8
 Speed grades                      137.5 MHz and 150 MHz      137.5 MHz
@@ -643,16 +644,18 @@ Instance  Word   Contents (bit ranges)                           Bits used
 u_hist    0      ``x'(n-1)`` [31:0], ``x'(n-2)`` [63:32]         64
 u_hist    1      ``x'(n-3)`` [31:0], ``x'(n-4)`` [63:32]         64
 u_pmat0,1 0      P01 [47:0], P02 [95:48], P12 I [119:96]         120 of 128
-u_pmat0,1 1      P00 [23:0], P11 [47:24], P22 [71:48],           96 of 128
-                 P12 Q [95:72]
-u_wgt     0      W0 [39:0], fill count [42:40], W1 I [62:43]     63 of 64
+u_pmat0,1 1      P00 [23:0], P11 [47:24], P22 [71:48],           97 of 128
+                 P12 Q [95:72], mark [127]
+u_wgt     0      W0 [39:0], fill count [42:40], W1 I [62:43],    64
+                 mark [63]
 u_wgt     1      W1 Q [19:0], W2 [59:20]                         60 of 64
 ========= ====== =============================================== =========
 
 The fill count is in the weight word that the output path reads first,
 so that it is in by the record at edge 8. The diagonal terms are in the
 matrix word that is written last, so that ``FLOOR`` and ``DELTA`` are
-applied at F + 35, as in the base. Unused bits are written as 0. Every
+applied at F + 35, as in the base. The marks are set by the sweep alone
+(Sweep below). Unused bits are written as 0. Every
 write covers a whole word, so no write needs ``A_BM``, and the wrapper
 ties it high.
 
@@ -682,11 +685,11 @@ Access                Memory     Cycles       Use
 State read            History,   F, F + 1     Taps and P17 from the pins at F + 4, new
                       matrix                  history word formed at F + 4
 History write         History    F + 6, 7     Every granted sample
-Matrix read again     Matrix     F + 20, 21   Old P taken at F + 24 (updated samples)
+Matrix read again     Matrix     F + 20, 21   Old P taken at F + 24
 Weights read again    Weights    F + 23, 24   Old W and fill taken at F + 27
 Weights write         Weights    F + 30, 31   Every granted sample
-Matrix write          Matrix     F + 34, 35   Updated samples; word 0 loads its data at
-                                              F + 34, word 1 at F + 35
+Matrix write          Matrix     F + 34, 35   Every granted sample; word 0 loads its
+                                              data at F + 34, word 1 at F + 35
 ===================== ========== ============ ==========================================
 
 The output path of every granted sample reads a history pair and a
@@ -745,12 +748,14 @@ meets the conditions below.
   other cycles (the history at F + 6 and 7 in place of F + 11, the
   weights at F + 30 and 31 in place of F + 35), the derivative keeps some
   writes that the base drops, and a command can cut a pair between its
-  words. Neither can be seen at the ports: the sweep rewrites every word
-  before any is read again, and the only reads before it are those of
+  words. Neither can be seen at the ports: every such write is made
+  before the sweep's first, the sweep then writes the word of each pair
+  that carries the mark, and the only reads before it are those of
   samples granted up to W, which belong to other channels. ``NEGALPHA``
   and ``FLOORED`` count with the matrix's word 1 at F + 35, so they count
   exactly the updates that the base counts.
-* The sweep writes 512 words of each SRAM.
+* The sweep writes one word of every channel in the weight and matrix
+  SRAMs, in the base's 256 cycles.
 
 The copies of the taps and P17 load at F + 4, one cycle later than in
 the base, and the products of cycle 4 take their operands from the pin
@@ -768,21 +773,139 @@ settings. The base's RTL elaborates as before, and its layout is rebuilt
 byte for byte from this RTL (runs r34 and r36).
 
 ``update_seq`` asserts in simulation that no port is booked twice, that
-each output pair starts by cycle 5, and that every write of an update is
-done when its record leaves at F + 36.
+each output pair starts by cycle 5, that every write of an update is
+done when its record leaves at F + 36, and that no consumer takes a
+word as state that has not been written since the last sweep began
+(Sweep below).
 
 Sweep
 ~~~~~
 
-The sweep writes both words of every channel, 512 cycles with sole use
-of the ports. After ``INIT`` it drains for 10 cycles in place of 8,
-because the output path of a sample granted at W reads up to cycle 6.
-This is the one difference that the ports see: ``BRIDGE.core_ready``
-rises 512 cycles plus the reset synchronizer's two after ``rst_n``
-rises, and after an ``INIT`` written at edge W a sample taken at W + 523
-or later is granted, against W + 265 in the base. The locked bench's run
-``+test=init`` races samples against the base's sweep end and fails on
-the derivative (Verification, Known limits).
+A 512x64 macro writes one word a cycle, so it cannot rewrite both words
+of 256 channels in the base's 256 cycles. The derivative's sweep
+therefore writes one word of each channel, and a mark in that word makes
+the other word of the pair read as its initial value. The sweep keeps
+the base's timing exactly. After ``INIT`` it drains for 8 cycles and
+then loads the ports for 256 cycles, channel ``c`` at edge W + 10 + c,
+so a sample taken at W + 265 is granted, and ``BRIDGE.core_ready`` rises
+258 cycles after ``rst_n``, as in the base. What an ``INIT`` cancels is
+the base's (Port schedule).
+
+========= ====== ============================================ ==============================
+SRAM      Word   The sweep writes                             The other word
+========= ====== ============================================ ==============================
+Weights   0      W0 = 0, fill 0, W1 I = 0, mark (bit 63) set  W1 Q and W2, read as 0 while
+                                                              the mark is set
+Matrix    1      P00 = P11 = P22 = ``DELTA``, P12 Q = 0,      P01, P02 and P12 I, read as 0
+                 mark (bit 127 of the pair) set               while the mark is set
+History   none                                                Both words stay as they were
+                                                              (see below)
+========= ====== ============================================ ==============================
+
+The sweep writes ``DELTA`` as the register holds it, which no AHB write
+can change during the sweep, so the matrix starts as the base's does.
+Every update write leaves the mark at 0, as an unused bit. The mark is
+read only where the old state is taken for the write data, so the read
+path and the output path are unchanged:
+
+* The matrix's second read, taken at F + 24, takes P01, P02 and P12 I
+  as 0 when the mark is set in word 1, which is then in the pin
+  register.
+* The weights' second read, taken at F + 27, takes W1 Q and W2 as 0
+  when the mark is set in word 0, which is then in the first-word
+  register.
+
+The substitution is an AND gate between those registers and the update's
+write-data registers, a register-to-register path of one cycle. No logic
+is added between ``A_DOUT`` and the pin registers.
+
+Every granted sample now reads its matrix again and writes it back (F +
+20 and 21, F + 34 and 35), as it does its weights. A sample that is not
+updated writes the old P that it took at F + 24, so its matrix keeps
+the value that the base holds, and the mark is cleared. ``NEGALPHA`` and
+``FLOORED`` still count updated samples only. Those slots of the matrix
+were already booked by every update and are never used by the output
+path, so the port schedule does not change.
+
+The other consumers need no substitution, because of the fill count.
+The sweep writes a fill of 0, and each granted sample writes its
+history at F + 6 and 7, its weights at F + 30 and 31 and now its matrix
+at F + 34 and 35. A sample is filtered only at an effective fill of 4,
+and updated only if it is filtered. By then four granted samples of the
+channel have completed their write-backs since the sweep, so:
+
+========================== ============================== ==================================
+Consumer                   Words                          Why it never takes a stale word
+========================== ============================== ==================================
+Output path, weight pair   Word 0 (fill), word 1          The fill comes from word 0, which
+                                                          the sweep wrote. The weights are
+                                                          used only at fill 4, after four
+                                                          weight write-backs.
+Output path, history pair  Both words                     Used only at fill 4. The four
+                                                          entries were then shifted in by
+                                                          four samples after the sweep.
+State read at F, F + 1     History and matrix, both       Taps and P17 are used only by an
+                           words                          updated sample, after four
+                                                          write-backs of both.
+New history word at F + 4  History, both words            Entries beyond the fill may be
+                                                          stale. They stay beyond the fill
+                                                          as they move, and leave the word
+                                                          before the fill reaches 4, as
+                                                          entries older than a gap do in
+                                                          the base.
+Matrix read again          Word 1; word 0 unless marked   Substituted (above)
+Weights read again         Word 0; word 1 unless marked   Substituted (above)
+========================== ============================== ==================================
+
+The SRAMs therefore hold other values than the base's in words that no
+consumer uses, which the ports cannot show. In simulation a history word
+that was never written since power-up is unknown, and the output path
+of a sample that is not filtered forms its error from it, but the
+cleaned output then takes the sample unchanged, so no unknown reaches a
+port.
+
+``INIT`` and the core reset:
+
+* An update write kept by ``INIT`` has its port load at W + 1 or
+  earlier, before the sweep's first at W + 10. If the command cuts a
+  pair, the sweep rewrites the word with the mark, so the word that was
+  written alone is read as initial (weights, matrix) or lies beyond a
+  fill of 0 (history).
+* A core reset at any frame slot clears the port registers at once, so
+  no write follows it, and the sweep after it writes every channel's
+  marked words before the first grant.
+* A second ``INIT`` while a sweep runs gets ERROR, as every core access
+  then does. One written after the sweep ends starts a new drain and
+  sweep, which cancels by the same rule.
+* The first sample after the sweep may be of channel 255, whose words
+  the sweep writes at edge W + 266. Its output path's reads start at W +
+  267 or later.
+
+Scan and test: the flip-flop that drives the mark is on the scan chains
+like every other, and ``test_mode`` still holds every ``A_MEN`` low. The
+sweep's address counter has 8 bits, as in the base.
+
+The candidates weighed were these. Per-channel flags in flip-flops, one
+for each kind of state since the history is written more often than the
+matrix, need 256 flags each with a 256-to-1 read at five consumers,
+about 700 to 1,000 cells against the 758 left under the cell target,
+and their substitution would sit on the state read's path into the
+lanes at F + 4, which has the least slack of the update. A sweep behind
+a frontier in the ports' free slots must skip channels that an update
+wrote ahead of it, which again needs a flag per channel. The mark costs
+one flip-flop and about 180 AND gates, and halves the sweep's SRAM
+writes. The extra matrix rereads and writes of samples that are not
+updated are few at the workload, where nearly every sample is updated.
+
+``update_seq`` checks the scheme in simulation. It keeps, for every
+word of the weight and matrix SRAMs, whether it has been written since
+the last sweep began, and for every channel how many history writes it
+has had since then. It asserts that the output path filters, and an
+update takes taps and P17, only with four history writes of the channel;
+that the weights are used by a filtered sample only when both words
+have been written; that the matrix's state read of an updated sample
+finds both words written; and that each second read takes word 1 or
+word 0 only when written, unless the mark substitutes it.
 
 Read path
 ~~~~~~~~~
