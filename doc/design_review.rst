@@ -407,6 +407,45 @@ PW-2         low      Rule A7 leaves the gap flags ungated, and the    The deriv
                                                                        A7's exception holds for the base alone.
 ============ ======== ================================================ ================================================ ================================================
 
+Rows SW-1 to SW-3 come from the review of the derivative's
+initialization at the base's cycles (the specification, Derivative on
+four 512x64 SRAMs, Sweep), by a reader who had only the requirements,
+that section with the sections of the specification that it builds on,
+and the interface description, before the RTL was written. The reader
+worked every consumer of a channel's state before its first write-back
+with three channels in flight, ``INIT`` at every frame phase against
+kept, cut and cancelled write pairs (the sweep's loads at W + 10 to
+W + 265 after every kept write), a second ``INIT`` during the sweep, a
+core reset in each frame slot, the first sample after the sweep of
+channel 0 and of channel 255 (its reads from W + 267, after the write
+at W + 266), scan, the substitution paths (about 3.8 ns of slack by
+estimate), the cells (about 205) and the counters, and found them sound
+apart from the rows below.
+
+============ ======== ================================================ ================================================ ================================================
+Case         Severity Failing case                                     Fix                                              Covered by
+============ ======== ================================================ ================================================ ================================================
+SW-1         medium   A sample that is not updated writes its matrix   The specification states that such a sample      Hand mutants sram512_final_not_updated and
+                      back. Had that write gone through the final      writes the old P exactly as taken at F + 24. Its sram512_floor_not_updated; the case sram512 with
+                      matrix, a FLOOR above DELTA (0x180000 against    write-data registers load the final matrix only  FLOOR above DELTA after a sweep and on a frozen
+                      0x100000) would raise the diagonal of a fresh    for an updated sample, and FLOORED counts only   channel; runs r38 and r39.
+                      channel at its first four samples, and the fifth those.
+                      would update from 0x3000 in place of 0x2000 in
+                      P17.
+SW-2         high     The SRAM power in the specification (8.83 mW) is None in the design. The figure is the sign-off   Sign-off power of the derivative with the by-
+                      half of a sum of the kit's typical access        run's own power analysis at the workload's       class table against release 1.8 (runs r38 and
+                      energies over 24 accesses a sample at 10.0 MS/s  activity, not a sum of energies. The extra       r39).
+                      (17.42 mW), so the headroom for the extra matrix accesses come only from samples that are not
+                      accesses is not shown.                           updated, and the sign-off run measures the
+                                                                       change against release 1.8.
+SW-3         low      The reasons for rejecting the other candidates   Reasons restated in the specification: the cost  docutils check of the specification.
+                      no longer held. With every sample writing its    in cells and clocked bits, and that the frontier
+                      matrix, one flag per channel read at the two     sweep gains nothing.
+                      second reads would do (about 430 to 770 cells),
+                      and a frontier sweep has nothing to skip while
+                      grants wait for W + 265.
+============ ======== ================================================ ================================================ ================================================
+
 Changes after the review
 ------------------------
 

@@ -821,9 +821,11 @@ is added between ``A_DOUT`` and the pin registers.
 
 Every granted sample now reads its matrix again and writes it back (F +
 20 and 21, F + 34 and 35), as it does its weights. A sample that is not
-updated writes the old P that it took at F + 24, so its matrix keeps
-the value that the base holds, and the mark is cleared. ``NEGALPHA`` and
-``FLOORED`` still count updated samples only. Those slots of the matrix
+updated writes the old P exactly as it took it at F + 24, so its matrix
+keeps the value that the base holds, and the mark is cleared. Its
+write-data registers do not load the datapath's final matrix, so no
+floor, saturation, ceiling rule or ``DELTA`` I applies to it, and neither
+``NEGALPHA`` nor ``FLOORED`` counts it. Those slots of the matrix
 were already booked by every update and are never used by the output
 path, so the port schedule does not change.
 
@@ -885,17 +887,17 @@ Scan and test: the flip-flop that drives the mark is on the scan chains
 like every other, and ``test_mode`` still holds every ``A_MEN`` low. The
 sweep's address counter has 8 bits, as in the base.
 
-The candidates weighed were these. Per-channel flags in flip-flops, one
-for each kind of state since the history is written more often than the
-matrix, need 256 flags each with a 256-to-1 read at five consumers,
-about 700 to 1,000 cells against the 758 left under the cell target,
-and their substitution would sit on the state read's path into the
-lanes at F + 4, which has the least slack of the update. A sweep behind
-a frontier in the ports' free slots must skip channels that an update
-wrote ahead of it, which again needs a flag per channel. The mark costs
-one flip-flop and about 180 AND gates, and halves the sweep's SRAM
-writes. The extra matrix rereads and writes of samples that are not
-updated are few at the workload, where nearly every sample is updated.
+The candidates weighed were these. Per-channel flags in flip-flops,
+with the matrix written by every sample as here, need 256 flags and a
+256-to-1 read at each of the two second reads, about 430 to 770 cells
+against the 758 left under the cell target, and 256 more clocked bits.
+A sweep behind a frontier in the ports' free slots gains nothing, since
+no sample may be granted before W + 265 in any case. The mark costs one
+flip-flop and about 180 AND gates, and halves the sweep's SRAM writes.
+The extra matrix rereads and writes come only from samples that are not
+updated, which at the workload are the first four of each channel after
+a sweep and the samples after a gap, so their power is measured by the
+sign-off run rather than estimated.
 
 ``update_seq`` checks the scheme in simulation. It keeps, for every
 word of the weight and matrix SRAMs, whether it has been written since
