@@ -204,6 +204,9 @@ module rfi_slice #(
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
+`ifdef RFI_SRAM512
+        .test_mode       (test_mode),
+`endif
         .smp_valid       (smp_valid),
         .smp_grant       (smp_grant),
         .smp_chan        (smp_chan),

@@ -6,6 +6,9 @@ module update_seq #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+`ifdef RFI_SRAM512
+    input  wire         test_mode,
+`endif
     input  wire         smp_valid,
     input  wire         smp_grant,
     input  wire [7:0]   smp_chan,
@@ -260,11 +263,7 @@ module update_seq #(
 
     // Sweep control
     wire       sweep_write;
-`ifdef RFI_SRAM512
-    wire [8:0] sweep_addr;
-`else
     wire [7:0] sweep_addr;
-`endif
 
     state_init u_state_init (
         .clk         (clk),
@@ -344,10 +343,10 @@ module update_seq #(
     wire h_write1  = hit(slot, rec_valid, H_WRITE + 1);
     wire p_read0   = start;
     wire p_read1   = hit(slot, rec_valid, 1);
-    wire p_reread0 = hit(slot, rec_valid, P_REREAD) && rec_update[age(P_REREAD)];
-    wire p_reread1 = hit(slot, rec_valid, P_REREAD + 1) && rec_update[age(P_REREAD + 1)];
-    wire p_write0  = hit(slot, rec_valid, P_WRITE) && rec_update[age(P_WRITE)];
-    wire p_write1  = hit(slot, rec_valid, P_WRITE + 1) && rec_update[age(P_WRITE + 1)];
+    wire p_reread0 = hit(slot, rec_valid, P_REREAD);
+    wire p_reread1 = hit(slot, rec_valid, P_REREAD + 1);
+    wire p_write0  = hit(slot, rec_valid, P_WRITE);
+    wire p_write1  = hit(slot, rec_valid, P_WRITE + 1);
     wire w_reread0 = hit(slot, rec_valid, W_REREAD);
     wire w_reread1 = hit(slot, rec_valid, W_REREAD + 1);
     wire w_write0  = hit(slot, rec_valid, W_WRITE);
@@ -362,7 +361,7 @@ module update_seq #(
     reg  [4:1] ow_sent;
     wire       oh_want = og[2] | oh_wait;
     wire       ow_want = og[2] | ow_wait;
-    wire       oh_issue0 = oh_want && pair_free(H_BOOKED, slot) && !sweep_write;
+    wire       oh_issue0 = oh_want && pair_free(H_BOOKED, slot);
     wire       ow_issue0 = ow_want && pair_free(W_BOOKED, slot) && !sweep_write;
     wire       oh_issue1 = oh_sent[1];
     wire       ow_issue1 = ow_sent[1];
@@ -570,7 +569,7 @@ module update_seq #(
     wire [7:0] oread_chan = og[2] ? smp_chan : s_chan;
 
     wire h_update = h_read0 | h_read1 | h_write0 | h_write1;
-    wire h_load = sweep_write | h_update | oh_issue0 | oh_issue1;
+    wire h_load = h_update | oh_issue0 | oh_issue1;
     wire w_update = w_reread0 | w_reread1 | w_write0 | w_write1;
     wire w_load_port = sweep_write | w_update | ow_issue0 | ow_issue1;
     wire p_load = sweep_write | p_read0 | p_read1 | p_reread0 | p_reread1 | p_write0 | p_write1;
@@ -585,7 +584,7 @@ module update_seq #(
             pmat_we <= 1'b0;
         end else begin
             hist_en <= h_load;
-            hist_we <= sweep_write | h_write0 | h_write1;
+            hist_we <= h_write0 | h_write1;
             wgt_en  <= w_load_port;
             wgt_we  <= sweep_write | w_write0 | w_write1;
             pmat_en <= p_load;
@@ -622,8 +621,6 @@ module update_seq #(
     always @(posedge hist_addr_clk or negedge rst_n) begin
         if (!rst_n)
             hist_addr <= 9'd0;
-        else if (sweep_write)
-            hist_addr <= sweep_addr;
         else if (h_read0)
             hist_addr <= {wait_chan, 1'b0};
         else if (h_read1)
@@ -638,7 +635,7 @@ module update_seq #(
         if (!rst_n)
             wgt_addr <= 9'd0;
         else if (sweep_write)
-            wgt_addr <= sweep_addr;
+            wgt_addr <= {sweep_addr, 1'b0};
         else if (w_reread0 | w_reread1)
             wgt_addr <= {wr_chan, w_reread1};
         else if (w_write0 | w_write1)
@@ -651,7 +648,7 @@ module update_seq #(
         if (!rst_n)
             pmat_addr <= 9'd0;
         else if (sweep_write)
-            pmat_addr <= sweep_addr;
+            pmat_addr <= {sweep_addr, 1'b1};
         else if (p_read0)
             pmat_addr <= {wait_chan, 1'b0};
         else if (p_read1)
@@ -669,31 +666,46 @@ module update_seq #(
     wire [2:0]   p_floored;
     wire [215:0] p_initial = {144'd0, 1'b0, cfg_delta, 1'b0, cfg_delta, 1'b0, cfg_delta};
 
-    // History word, cleared in the sweep and shifted once both words of the
-    // start read are in
+    // History word, shifted once both words of the start read are in. The
+    // sweep leaves the history alone, since the fill count of 0 that it
+    // writes keeps every old entry out of use until four samples have
+    // replaced it.
     wire hist_shift = hit(slot, rec_valid, SHIFT);
     wire hist_data_clk;
     reg  [127:0] hist_word;
 
     clock_gate u_hist_data_gate (
         .clk         (clk),
-        .enable      (sweep_write | hist_shift),
+        .enable      (hist_shift),
         .test_enable (scan_en),
         .gclk        (hist_data_clk)
     );
 
     always @(posedge hist_data_clk) begin
-        if (sweep_write)
-            hist_word <= 128'd0;
-        else
-            hist_word <= {hist_rdata[95:0], wait_xq, wait_xi};
+        hist_word <= {hist_rdata[95:0], wait_xq, wait_xi};
     end
+
+    // Mark the words that the sweep writes. A marked word makes the other
+    // word of its pair read as initial at the second reads.
+    reg sweep_mark;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            sweep_mark <= 1'b0;
+        else
+            sweep_mark <= sweep_write;
+    end
+
+    wire wgt_marked  = wgt_first[63];
+    wire pmat_marked = pmat_pin[127];
 
     // Write data. The old W and P are read again and taken four cycles after
     // the first word of that read. The 64-cycle grant window keeps every
     // write of the channel out of the interval between the two reads.
     wire         w_xfer = hit(slot, rec_valid, W_XFER);
-    wire         p_xfer = hit(slot, lane_valid, P_XFER);
+    wire         p_xfer = hit(slot, rec_valid, P_XFER);
+    wire         p_final0 = p_write0 && rec_update[P_WRITE_AGE];
+    wire         p_final1 = p_write1 && rec_update[P_WRITE_AGE];
     reg  [2:0]   wgt_fill;
     wire [119:0] wgt_taps;
     wire [122:0] wgt_word = {wgt_fill, wgt_taps};
@@ -708,6 +720,9 @@ module update_seq #(
         else if (w_xfer)
             wgt_fill <= rec_fill[((W_XFER - 1) / II)*3 +: 3];
     end
+
+    // Old weights, with word 1 taken as 0 under a mark
+    wire [119:0] wgt_old = {wgt_rdata[119:60] & {60{~wgt_marked}}, wgt_rdata[59:0]};
 
     // One gate for each tap, which also loads its new weight alone
     genvar j;
@@ -727,7 +742,7 @@ module update_seq #(
                 if (sweep_write)
                     tap <= 40'd0;
                 else if (w_xfer)
-                    tap <= wgt_rdata[40*j +: 40];
+                    tap <= wgt_old[40*j +: 40];
                 else
                     tap <= w_new[40*j +: 40];
             end
@@ -745,25 +760,25 @@ module update_seq #(
     wire [95:0]  p_pair1_final = rec_neg[P_WRITE_AGE] ? {p_initial[215:192], p_initial[71:0]} :
                                                         {p_final[215:192], p_final[71:0]};
 
+    // A sample that is not updated writes the old P back as it was taken,
+    // with word 0 taken as 0 under a mark, so that the mark is cleared.
     clock_gate u_pmat_low_gate (
         .clk         (clk),
-        .enable      (sweep_write | p_xfer | p_write0),
+        .enable      (p_xfer | p_final0),
         .test_enable (scan_en),
         .gclk        (pmat_low_clk)
     );
 
     clock_gate u_pmat_high_gate (
         .clk         (clk),
-        .enable      (sweep_write | p_xfer | p_write1),
+        .enable      (sweep_write | p_xfer | p_final1),
         .test_enable (scan_en),
         .gclk        (pmat_high_clk)
     );
 
     always @(posedge pmat_low_clk) begin
-        if (sweep_write)
-            pmat_low <= p_initial[191:72];
-        else if (p_xfer)
-            pmat_low <= pmat_rdata[191:72];
+        if (p_xfer)
+            pmat_low <= pmat_rdata[191:72] & {120{~pmat_marked}};
         else
             pmat_low <= p_pair0_final;
     end
@@ -778,10 +793,10 @@ module update_seq #(
     end
 
     // Words on the data pins, chosen by the address's word bit
-    wire [63:0]  wgt_phys0 = {1'b0, wgt_word[59:40], wgt_word[122:120], wgt_word[39:0]};
+    wire [63:0]  wgt_phys0 = {sweep_mark, wgt_word[59:40], wgt_word[122:120], wgt_word[39:0]};
     wire [63:0]  wgt_phys1 = {4'd0, wgt_word[119:80], wgt_word[79:60]};
     wire [127:0] pmat_phys0 = {8'd0, pmat_word[191:72]};
-    wire [127:0] pmat_phys1 = {32'd0, pmat_word[215:192], pmat_word[71:0]};
+    wire [127:0] pmat_phys1 = {sweep_mark, 31'd0, pmat_word[215:192], pmat_word[71:0]};
 
     assign hist_wdata = hist_addr[0] ? hist_word[127:64] : hist_word[63:0];
     assign wgt_wdata  = wgt_addr[0] ? wgt_phys1 : wgt_phys0;
@@ -800,7 +815,7 @@ module update_seq #(
         if (!rst_n)
             floor_event <= 1'b0;
         else
-            floor_event <= p_write1 && !rec_neg[P_WRITE_AGE] && (|p_floored);
+            floor_event <= p_final1 && !rec_neg[P_WRITE_AGE] && (|p_floored);
     end
 `else
     // SRAM port requests. The update reads its weight word at REREAD only.
@@ -1135,7 +1150,7 @@ module update_seq #(
 
 `ifdef RFI_SRAM512
     // No lane and no SRAM port is booked twice in a cycle
-    wire [3:0] hist_requests = {3'd0, sweep_write} + {3'd0, h_update} + {3'd0, oh_issue0} + {3'd0, oh_issue1};
+    wire [3:0] hist_requests = {3'd0, h_update} + {3'd0, oh_issue0} + {3'd0, oh_issue1};
     wire [3:0] wgt_requests = {3'd0, sweep_write} + {3'd0, w_reread0} + {3'd0, w_reread1} + {3'd0, w_write0} +
                               {3'd0, w_write1} + {3'd0, ow_issue0} + {3'd0, ow_issue1};
     wire [3:0] pmat_requests = {3'd0, sweep_write} + {3'd0, p_read0} + {3'd0, p_read1} + {3'd0, p_reread0} +
@@ -1148,7 +1163,7 @@ module update_seq #(
     reg  [5:0] done0;
     reg  [5:0] done1;
     reg  [5:0] done2;
-    wire [5:0] writes_due = {rec_update[2], rec_update[2], 4'b1111};
+    wire [5:0] writes_due = 6'b111111;
     wire       writes_late = frame_end && rec_valid[2] && !cancel && (done2 != writes_due);
 
     // History writes fall in an update's first frame, weight and matrix writes in its third
@@ -1196,6 +1211,54 @@ module update_seq #(
         if (checking)
             assert (!double_booked);
     end
+
+`ifdef RFI_SRAM512
+    // Words written since the last sweep began, and history pairs per
+    // channel, as the macros hold them. Writes that an INIT keeps land in
+    // the drain and are cleared. test_mode keeps the macros disabled, so a
+    // reset or sweep in test mode leaves them as they were.
+    reg  [511:0] wgt_written;
+    reg  [511:0] pmat_written;
+    reg  [767:0] hist_writes;
+    wire         shadow_clear = (!rst_n || (sweep_busy && !sweep_write)) && !test_mode;
+    wire [2:0]   hist_count = hist_writes[hist_addr[8:1]*3 +: 3];
+
+    always @(posedge clk) begin
+        if (shadow_clear) begin
+            wgt_written  <= 512'd0;
+            pmat_written <= 512'd0;
+            hist_writes  <= 768'd0;
+        end else if (!test_mode) begin
+            if (wgt_en && wgt_we)
+                wgt_written[wgt_addr] <= 1'b1;
+            if (pmat_en && pmat_we)
+                pmat_written[pmat_addr] <= 1'b1;
+            if (hist_en && hist_we && hist_addr[0])
+                hist_writes[hist_addr[8:1]*3 +: 3] <= (hist_count == 3'd4) ? 3'd4 : hist_count + 3'd1;
+        end
+    end
+
+    // No consumer takes a word as state that was not written since then.
+    // Samples taken before an INIT still use the old state, so the output
+    // path is checked only for records taken outside a sweep.
+    wire [7:0] xfer_p_chan = rec_chan[age(P_XFER)*8 +: 8];
+    wire [7:0] xfer_w_chan = rec_chan[age(W_XFER)*8 +: 8];
+    wire stale_output = og[8] && !sweep_busy &&
+                        (!wgt_written[{s_chan, 1'b0}] ||
+                         (filtered && (hist_writes[s_chan*3 +: 3] != 3'd4 || !wgt_written[{s_chan, 1'b1}])));
+    wire stale_start = start && wait_update &&
+                       (hist_writes[wait_chan*3 +: 3] != 3'd4 || !pmat_written[{wait_chan, 1'b0}] ||
+                        !pmat_written[{wait_chan, 1'b1}]);
+    wire stale_p_xfer = p_xfer && (!pmat_written[{xfer_p_chan, 1'b1}] ||
+                                   (!pmat_marked && !pmat_written[{xfer_p_chan, 1'b0}]));
+    wire stale_w_xfer = w_xfer && (!wgt_written[{xfer_w_chan, 1'b0}] ||
+                                   (!wgt_marked && !wgt_written[{xfer_w_chan, 1'b1}]));
+
+    always @(posedge clk) begin
+        if (checking)
+            assert (!(stale_output | stale_start | stale_p_xfer | stale_w_xfer));
+    end
+`endif
 
     // Read data bits outside the words' layout
     wire unused_rdata = &{1'b0, wgt_rdata[127:123], pmat_rdata[255:216]};
