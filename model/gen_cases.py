@@ -81,10 +81,8 @@ WRITE_BACK = 35
 # an INIT written at W takes effect at W + 1, drains for 8 cycles and writes 256 words
 SWEEP_END = 1 + 8 + 256
 
-# on four 512x64 SRAMs it drains for 10 cycles and writes 512 words, and the sweep after the core reset
-# starts after the reset synchronizer's two edges
-SRAM512_SWEEP_END = 1 + 10 + 512
-SRAM512_RESET_SWEEP_END = 2 + 512
+# the sweep after the core reset starts after the reset synchronizer's two edges
+RESET_SWEEP_END = 2 + 256
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -1285,7 +1283,7 @@ def negative_next(model, chan, ast, ref):
     return trial.negalpha > before
 
 
-def race_init(s, sweep_offsets=(), every=True):
+def race_init(s, sweep_offsets=(), every=True, sweep_end=None):
     """INIT against negative-alpha updates at every stage and every arrival phase within the frame.
 
     With a tiny DELTA and a full-scale constant reference the sixth sample of a channel after a sweep
@@ -1293,7 +1291,8 @@ def race_init(s, sweep_offsets=(), every=True):
     updates 12 cycles apart go with each command, and the first is placed so that the command takes
     effect sigma cycles after its frame boundary, for sigma 26 to 37, which with the other three covers
     -10 to 37. The arrival phase alpha is F - t - 9 for a sample taken at t. Samples at sweep_offsets
-    from W fall in the sweep. Returns how many updates the command met at each W + 1 - F.
+    from W fall in the sweep, and with sweep_end channel 255 takes the first sample that the sweep's end
+    lets in. Returns how many updates the command met at each W + 1 - F.
     """
     assert not s.write(rm.REG_DELTA, 0x100)
     assert not s.write(rm.REG_CONTROL, 8)
@@ -1312,7 +1311,8 @@ def race_init(s, sweep_offsets=(), every=True):
             first = -8 - arrival - sigma
             phase = (-arrival - first - FIRST_GRANT) % s.model.ii
             negalpha = s.model.negalpha
-            with s.race(rm.REG_CONTROL, 0x100 | s.model.k, first, phase=phase, seen_from=1):
+            with s.race(rm.REG_CONTROL, 0x100 | s.model.k, first, phase=phase, seen_from=1,
+                        sweep_end=sweep_end):
                 for index, chan in enumerate(channels[:4]):
                     offset = first + 12 * index
                     ast = s.random_pair(20000)
@@ -1336,6 +1336,8 @@ def race_init(s, sweep_offsets=(), every=True):
                 assert not out.granted
                 for late in sweep_offsets:
                     assert not s.race_sample(late, 250, s.random_pair(20000), strong).granted
+                if sweep_end is not None:
+                    assert s.race_sample(sweep_end, 255, s.random_pair(20000), strong).granted
             s.wait_ready()
             assert s.model.negalpha - negalpha == sum(
                 1 for index in range(4) if s.frame_offset(first + 12 * index, phase) + WRITE_BACK <= 1)
@@ -1872,11 +1874,19 @@ def race_freeze_k(s, channels, carriers, before, after, phase):
 
 
 # the derivative on four 512x64 SRAMs: every port collision of its schedule, INIT and core reset
-# at every stage of the word pairs, and its own sweep length
+# at every stage of the word pairs, and the first samples after its sweep of marked words
 
 # W + 1 - F of an INIT against an update started at F that cuts a write pair or falls between the
 # words of a read pair
 PAIR_STAGES = (1, 5, 6, 7, 8, 21, 24) + tuple(range(29, 37))
+
+# the bus side takes core_ready through a two-stage synchronizer on hclk, so a core access that
+# follows the first grant after a sweep waits two hclk cycles, the least that avoids an ERROR
+READY_HCLK = 2
+
+# channels that hold state when INIT comes, among them the sweep's first and last and both ends of
+# mask words
+RICH = (255, 0, 31, 32, 63, 64, 95, 127, 128, 160, 191, 224)
 
 
 def case_sram512():
@@ -1906,12 +1916,27 @@ def case_sram512():
 
     sram512_resets(s, filled[:6], carriers)
 
-    # INIT at every stage of every update, with samples in the sweep
-    stages = race_init(s, sweep_offsets=(24, 400), every=False)
+    # first samples and first updates after INIT on channels that held state
+    for chan in RICH:
+        if chan not in carriers:
+            gain = cmath.rect(s.rng.uniform(0.4, 0.9), s.rng.uniform(-math.pi, math.pi))
+            carriers[chan] = Carrier(s.rng, s.rng.uniform(4000, 9000), gain, noise=8, modulation=0.3)
+    sram512_first_samples(s, list(RICH), carriers)
+    sram512_held_fill(s, list(RICH), carriers)
+    sram512_second_init(s, list(RICH), carriers)
+    sram512_floor_above_delta(s, list(RICH), carriers)
+    s.check_counters()
+    errors = sum(1 for word in s.words if word >> 184 == OP_AHB and word >> 156 & 1
+                 and word >> 128 & 0xFFF == rm.REG_CONTROL and word >> 152 & 0xF == RESP_ERROR)
+    s.notes.append("%d INIT writes in a sweep answered ERROR" % errors)
+
+    # INIT at every stage of every update, with samples in the sweep and at its end
+    stages = race_init(s, sweep_offsets=(24, SWEEP_END - 1), every=False, sweep_end=SWEEP_END)
     assert all(stages.get(stage, 0) >= s.model.ii for stage in PAIR_STAGES)
-    s.notes.append("INIT against updates at W + 1 - F = %s, each %d times"
-                   % (", ".join(str(stage) for stage in PAIR_STAGES), min(stages[st] for st in PAIR_STAGES)))
-    race_sweep_end(s, SRAM512_SWEEP_END)
+    s.notes.append("INIT against updates at W + 1 - F = %s, each %d times, and channel 255 at W + %d"
+                   % (", ".join(str(stage) for stage in PAIR_STAGES), min(stages[st] for st in PAIR_STAGES),
+                      SWEEP_END))
+    race_sweep_end(s)
 
     # every word of every channel holds state, then the last sweep rewrites it
     assert not s.write(rm.REG_DELTA, 0x00080000)
@@ -1993,10 +2018,14 @@ def sram512_walk(s, channels, carriers):
 
 def sram512_resets(s, channels, carriers):
     """A core reset in every frame slot with three updates in flight, a sample and an AHB read in the
-    first cycle after it, samples in the sweep and at every edge around the sweep's end."""
-    end = SRAM512_RESET_SWEEP_END
+    first cycle after it, samples in the sweep and at every edge around the sweep's end. Channel 255,
+    whose words the sweep writes last, takes the first grant, and a read follows it. The channels then
+    start again from the sweep's words, filtered and updated from their fifth sample."""
+    end = RESET_SWEEP_END
     for slot in range(s.model.ii):
-        rounds(s, channels, 5, carriers)
+        outs = rounds(s, channels, 5, carriers)
+        if slot:
+            first_updates(outs, channels)
         # the last update starts at W + 60, so the reset comes slot cycles after that boundary
         with s.race(rm.REG_FLOOR, s.model.floor, 0, phase=0, settle=12 + slot):
             for index, chan in enumerate(channels[:5]):
@@ -2012,15 +2041,214 @@ def sram512_resets(s, channels, carriers):
         edge = 3
         assert not s.sample(250, s.random_pair(), s.random_pair()).granted
         granted = []
-        for target in [100, 300] + list(range(end - 6, end + 3)):
+        for target in [100] + list(range(end - 6, end + 3)):
             if target == end:
                 s.model.sweep_done()
-            out = s.sample(240 + target % 8, s.random_pair(), s.random_pair(), delay=target - edge - 1)
+                ast, ref = carriers[255].next(s, 255)
+                out = s.sample(255, ast, ref, delay=target - edge - 1)
+                with s.background():
+                    s.idle_hclk(READY_HCLK)
+                    s.read(rm.REG_DELTA)
+            else:
+                out = s.sample(240 + target % 8, s.random_pair(), s.random_pair(), delay=target - edge - 1)
             granted.append((target, out.granted))
             edge = target
         assert [target for target, ok in granted if ok] == [end]
         s.wait_ready()
         s.check_counters()
+    first_updates(rounds(s, channels + [255], 6, carriers), channels + [255], {255: 1})
+    s.notes.append("core reset in each of the %d frame slots, first grant at edge %d after rst_n rises"
+                   % (s.model.ii, end))
+
+
+def first_updates(outs, channels, fills=None):
+    """Check rounds over channels that start from the given fills (0 by default): every sample granted,
+    none filtered before the fill reaches 4, and every one updated from then on."""
+    for index, chan in enumerate(channels):
+        mine = outs[index::len(channels)]
+        lead = 4 - (fills or {}).get(chan, 0)
+        assert len(mine) > lead and all(out.granted for out in mine)
+        assert not any(out.filtered for out in mine[:lead])
+        assert all(out.updated for out in mine[lead:])
+
+
+def sram512_floor_above_delta(s, rich, carriers):
+    """FLOOR above DELTA after a sweep, so that a matrix written back through the floor by the first
+    samples, which are not updated, would give the first update another diagonal; then FLOOR raised
+    above the diagonal of trained channels while they are frozen, and the freeze released."""
+    delta, floor, before = s.model.delta, s.model.floor, s.model.floored
+    channels = rich[:6]
+    frozen = channels[:3]
+    assert not s.write(rm.REG_DELTA, 0x00100000)
+    assert not s.write(rm.REG_FLOOR, 0x00180000)
+    s.init_sweep()
+    first_updates(rounds(s, channels, 8, carriers), channels)
+    assert s.model.floored > before
+    masks = {}
+    for chan in frozen:
+        addr = rm.REG_FREEZE + 4 * (chan >> 5)
+        masks[addr] = masks.get(addr, 0) | 1 << (chan & 31)
+    for addr, value in masks.items():
+        assert not s.write(addr, value)
+    assert not s.write(rm.REG_FLOOR, 0x007FFFFF)
+    outs = rounds(s, channels, 3, carriers)
+    assert all(not out.updated for out in outs if out.chan in frozen)
+    for addr in masks:
+        assert not s.write(addr, 0)
+    assert not s.write(rm.REG_FLOOR, 0x00180000)
+    first_updates(rounds(s, channels, 3, carriers), channels, {chan: 4 for chan in channels})
+    s.read(rm.REG_FLOORED)
+    s.notes.append("FLOOR 0x180000 above DELTA 0x100000 after a sweep on %d channels, %d floored updates, "
+                   "FLOOR raised while %d of them were frozen" % (len(channels), s.model.floored - before, len(frozen)))
+    assert not s.write(rm.REG_DELTA, delta)
+    assert not s.write(rm.REG_FLOOR, floor)
+
+
+def stale_words(s, channels):
+    """The smallest, over channels, of the largest weight and matrix term that the sweep leaves unwritten
+    (W1 Q and W2, P01, P02 and P12 I)."""
+    weights = []
+    matrix = []
+    for chan in channels:
+        state = s.model.chan_state[chan]
+        weights.append(max(abs(value) for value in (state.weight[1][1],) + state.weight[2]))
+        terms = state.offd[(0, 1)] + state.offd[(0, 2)] + state.offd[(1, 2)][:1]
+        matrix.append(max(abs(value) for value in terms))
+    return min(weights), min(matrix)
+
+
+def sram512_init(s, carriers, before=(), after=(), data=None, second_hclk=None):
+    """INIT at W on a frame boundary, raced against carrier samples at offsets from W. Those before W
+    have their updates in flight. In the sweep a sample is refused, and a second INIT and a core read
+    get ERROR. The samples after it start at W + 265, the first edge that grants, and the first of them
+    is followed by a core read READY_HCLK cycles of hclk later, or by a second INIT second_hclk cycles
+    later. Returns the outputs of the samples after the sweep."""
+    data = 0x100 | s.model.k if data is None else data
+    outs = []
+    with s.race(rm.REG_CONTROL, data, before[0][0] if before else 120, phase=0, seen_from=1,
+                sweep_end=SWEEP_END):
+        for offset, chan in before:
+            ast, ref = carriers[chan].next(s, chan)
+            s.race_sample(offset, chan, ast, ref)
+
+        # accesses in the sweep
+        assert not s.race_sample(120, 250, s.random_pair(12000), s.random_pair(12000)).granted
+        with s.background():
+            assert s.write(rm.REG_CONTROL, data)
+            s.read(rm.REG_DELTA)
+
+        # samples from the sweep's end
+        assert after[0][0] == SWEEP_END
+        for offset, chan in after:
+            check = CHECK_INIT if outs and second_hclk is not None else CHECK_EXACT
+            ast, ref = carriers[chan].next(s, chan)
+            outs.append(s.race_sample(offset, chan, ast, ref, check=check))
+            if len(outs) > 1:
+                continue
+            assert outs[0].granted
+            if second_hclk is None:
+                with s.background():
+                    s.idle_hclk(READY_HCLK)
+                    s.read(rm.REG_DELTA)
+            else:
+                s.background_init(second_hclk)
+    return outs
+
+
+def sram512_first_samples(s, rich, carriers):
+    """First samples after INIT of twelve channels that held state, 13 cycles apart from W + 265, so that
+    each falls on its own frame phase, and eight rounds of them at the same phases. The fifth sample of
+    each makes its first update from the words that the sweep marked, with the stale words of the
+    weights and matrix far from 0."""
+    rounds(s, rich, 14, carriers)
+    weights, matrix = stale_words(s, rich)
+    assert weights > 1 << 10 and matrix > 1 << 12
+    before = [(-60 + 12 * index, chan) for index, chan in enumerate(rich[6:])]
+    after = [(SWEEP_END + 13 * index, rich[index % len(rich)]) for index in range(8 * len(rich))]
+    outs = sram512_init(s, carriers, before, after)
+    phases = [offset % s.model.ii for offset, _ in after[:len(rich)]]
+    assert sorted(phases) == list(range(s.model.ii))
+    first_updates(outs, rich)
+    s.notes.append("first samples after INIT at phases %s from W + %d, first updates at the fifth, "
+                   "stale terms of at least %d (weights) and %d (matrix)"
+                   % (" ".join(str(phase) for phase in phases), SWEEP_END, weights, matrix))
+
+
+def sram512_held_fill(s, rich, carriers):
+    """Channels whose fill reaches 4 after INIT while FREEZE or BYPASS keeps them from updating, and then
+    all twelve under FREEZE_ALL, so that each first update follows write-backs that did not update.
+    Between them, channels with one to three samples after INIT and then a refused sample, which sets
+    the gap flag, or a long idle."""
+    frozen = [31, 32, 160]
+    bypassed = [63, 64, 224]
+    short = [255, 0, 95, 127, 128, 191]
+    held = frozen + bypassed
+    assert set(held + short) == set(rich)
+    rounds(s, rich, 4, carriers)
+    masks = {}
+    for base, channels in ((rm.REG_FREEZE, frozen), (rm.REG_BYPASS, bypassed)):
+        for chan in channels:
+            addr = base + 4 * (chan >> 5)
+            masks[addr] = masks.get(addr, 0) | 1 << (chan & 31)
+    for addr, value in masks.items():
+        assert not s.write(addr, value)
+    sram512_init(s, carriers, after=[(SWEEP_END + 12 * index, chan) for index, chan in enumerate(held)])
+
+    # fill 4 on masked channels
+    outs = rounds(s, held, 6, carriers)
+    for index, chan in enumerate(held):
+        mine = outs[index::len(held)]
+        assert all(out.granted and not out.updated for out in mine)
+        assert [out.filtered for out in mine] == [chan in frozen and count >= 3 for count in range(6)]
+
+    # one to three samples, then a gap
+    fills = {}
+    for index, chan in enumerate(short):
+        fills[chan] = 1 + index % 3
+        for _ in range(fills[chan]):
+            ast, ref = carriers[chan].next(s, chan)
+            assert s.sample(chan, ast, ref, delay=63).granted
+        if index < 3:
+            ast, ref = carriers[chan].next(s, chan)
+            assert not s.sample(chan, ast, ref, delay=11).granted
+            fills[chan] = 0
+    s.idle(2000)
+
+    # masks released
+    for addr in masks:
+        assert not s.write(addr, 0)
+    fills.update({chan: 4 for chan in held})
+    first_updates(rounds(s, held + short, 6, carriers), held + short, fills)
+
+    # fill 4 while FREEZE_ALL holds every channel
+    weights, matrix = stale_words(s, rich)
+    start = s.held
+    after = [(SWEEP_END + 12 * index, chan) for index, chan in enumerate(rich)]
+    sram512_init(s, carriers, after=after, data=FREEZE_ALL | 0x100 | s.model.k)
+    outs = rounds(s, rich, 6, carriers)
+    assert [out.held for out in outs] == [index >= 3 * len(rich) for index in range(len(outs))]
+    assert not s.write(rm.REG_CONTROL, s.model.k)
+    first_updates(rounds(s, rich, 3, carriers), rich, {chan: 4 for chan in rich})
+    s.notes.append("fill 4 after INIT under FREEZE (%d channels), BYPASS (%d) and FREEZE_ALL (%d, %d samples "
+                   "held), %d channels with 1 to 3 samples before a refusal or an idle, stale terms of at "
+                   "least %d and %d" % (len(frozen), len(bypassed), len(rich), s.held - start, len(short),
+                                        weights, matrix))
+
+
+def sram512_second_init(s, rich, carriers):
+    """A second INIT written 2 to 18 cycles of hclk after the first sample that the first one's sweep
+    lets in, with the write-backs of four first samples in flight. The channels then start again from
+    the second sweep's words with state from before both."""
+    delays = range(READY_HCLK, READY_HCLK + 18, 2)
+    for turn, delay in enumerate(delays):
+        group = [rich[(4 * turn + index) % len(rich)] for index in range(4)]
+        after = [(SWEEP_END + 12 * index, chan) for index, chan in enumerate(group)]
+        sram512_init(s, carriers, after=after, second_hclk=delay)
+        s.wait_ready()
+        s.read(rm.REG_CONTROL)
+        first_updates(rounds(s, rich, 6, carriers), rich)
+    s.notes.append("second INIT %d to %d cycles of hclk after the first grant of a sweep, %d times"
+                   % (delays[0], delays[-1], len(delays)))
 
 
 # LANES = 6: 192 channels at spacing 16, then a 256-channel stream at spacing 13

@@ -16,9 +16,7 @@ BENCH_TESTS := workload arrivals contract core_reset fabric_reset banks ceiling 
 
 # Runs of each design beyond the shared cases, and the listed misses: runs
 # that fail on that design for a known reason and are reported as such.
-# The locked init case expects the sweep of 256 words after INIT.
 BENCH_OWN_TESTS_rfi_slice_sram512 := sram512
-BENCH_MISSES_rfi_slice_sram512 := init
 BENCH_RUNS := $(BENCH_TESTS) $(BENCH_OWN_TESTS_$(BLOCK))
 BENCH_MISSES := $(BENCH_MISSES_$(BLOCK))
 
