@@ -7,7 +7,6 @@ import sys
 
 II = 12
 CHANNELS = 256
-WORDS = 512
 IN_FLIGHT = 3
 WRITE_BACK_END = 36
 OUTPUT_WINDOW = (2, 5)
@@ -26,6 +25,33 @@ def read_offsets(path):
             raise SystemExit('port_schedule: FAIL %s not found in %s' % (name, path))
         offsets[name] = int(match.group(1))
     return offsets
+
+
+def read_sweep(path):
+    """Word of each channel that the sweep writes, per memory, and whether it carries the mark."""
+    text = pathlib.Path(path).read_text()
+    start = text.find('`ifdef RFI_SRAM512\n    // Port bookings')
+    block = text[start:] if start >= 0 else ''
+    sweep = {}
+    for port in ('hist', 'wgt', 'pmat'):
+        match = re.search(r"if \(sweep_write\)\s*\n\s*%s_addr <= \{sweep_addr, 1'b([01])\};" % port, block)
+        sweep[port] = int(match.group(1)) if match else None
+    sweep['wgt_mark'] = bool(re.search(r'wgt_phys0\s*=\s*\{sweep_mark,', block))
+    sweep['pmat_mark'] = bool(re.search(r'pmat_phys1\s*=\s*\{sweep_mark,', block))
+    return sweep
+
+
+def check_sweep(sweep):
+    """The sweep writes the weights' word 0, which holds the fill count, and the matrix's word 1, which
+    holds the diagonal, each with the mark, and leaves the history to the fill count."""
+    errors = []
+    if sweep['wgt'] != 0 or not sweep['wgt_mark']:
+        errors.append('sweep does not write word 0 of the weights with the mark')
+    if sweep['pmat'] != 1 or not sweep['pmat_mark']:
+        errors.append('sweep does not write word 1 of the matrix with the mark')
+    if sweep['hist'] is not None:
+        errors.append('sweep writes the history, which needs two words a channel')
+    return errors
 
 
 def update_accesses(offsets):
@@ -189,7 +215,9 @@ def main():
     offsets = read_offsets(path)
     print('port_schedule: offsets %s' % ', '.join('%s %d' % item for item in offsets.items()))
     accesses, booked, starts, errors = check(offsets)
-    print('port_schedule: sweep writes %d words of each memory, %d channels of two words' % (WORDS, CHANNELS))
+    errors += check_sweep(read_sweep(path))
+    print('port_schedule: sweep of %d channels checked: word 0 of the weights and word 1 of the matrix,'
+          ' each marked, and no history word' % CHANNELS)
     for error in errors:
         print('port_schedule: FAIL %s' % error)
     if errors:

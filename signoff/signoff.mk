@@ -14,13 +14,11 @@ TARGETS_DIR := $(BUILD)/targets$(SIGNOFF_SUFFIX)
 .PHONY: signoff-ci signoff-early check-targets check-targets-selftest check-targets-routed check-targets-routed-selftest
 
 # Run the landing checks of the sources under the grade that the layout is
-# closed at, and the lock and design checks under any other. The base runs
-# coverage and mutants from RTL freeze on. The derivative's coverage and
-# mutants are open while its locked init run fails (signoff/pending), so
-# they run in make signoff-sram512-without-init. A run passes with exit 0
+# closed at, and the lock and design checks under any other. Both designs
+# run coverage and mutants from RTL freeze on. A run passes with exit 0
 # and a verdict of PASS, PARTIAL or OPEN as its last line.
 SIGNOFF_CI_CHECKS_rfi_slice := lock,design,bench,coverage,mutants
-SIGNOFF_CI_CHECKS_rfi_slice_sram512 := lock,design,bench
+SIGNOFF_CI_CHECKS_rfi_slice_sram512 := lock,design,bench,coverage,mutants
 SIGNOFF_GRADE_CHECKS := lock,design
 SIGNOFF_CI_GRADES := $(filter-out $(SIGNOFF_CONFIG),$(SIGNOFF_GRADES))
 
@@ -106,24 +104,3 @@ check-targets-routed-selftest: $(ROUTED_DEF)
 	echo "$$passed passed, $$failed failed"; \
 	test $$passed -gt 0 -a $$failed -eq 0
 
-# Coverage and mutants of the derivative on the same benches without the
-# locked init run, whose case fails on the derivative's longer sweep alone
-# (signoff/pending). The configuration is written under build/ from the
-# derivative's own, so that nothing else differs.
-SRAM512_WITHOUT_INIT := $(BUILD)/signoff/sram512_without_init
-
-.PHONY: signoff-sram512-without-init
-
-signoff-sram512-without-init:
-	@mkdir -p $(SRAM512_WITHOUT_INIT)
-	python3 -c "import json; d = json.load(open('designs/rfi_slice_sram512.json')); \
-		d['bench']['plusargs'] = [p for p in d['bench']['plusargs'] if p != '+test=init']; \
-		json.dump(d, open('$(SRAM512_WITHOUT_INIT)/design.json', 'w'), indent=2)"
-	sed 's|^design = "designs/rfi_slice_sram512.json"$$|design = "$(SRAM512_WITHOUT_INIT)/design.json"|' \
-		signoff/rfi_slice_sram512_layout.toml > $(SRAM512_WITHOUT_INIT)/layout.toml
-	grep -q '^design = "$(SRAM512_WITHOUT_INIT)/design.json"$$' $(SRAM512_WITHOUT_INIT)/layout.toml
-	sed 's|"signoff/rfi_slice_sram512_layout.toml"|"$(SRAM512_WITHOUT_INIT)/layout.toml"|' \
-		signoff/rfi_slice_sram512.toml > $(SRAM512_WITHOUT_INIT)/rfi_slice_sram512_without_init.toml
-	grep -q '"$(SRAM512_WITHOUT_INIT)/layout.toml"' $(SRAM512_WITHOUT_INIT)/rfi_slice_sram512_without_init.toml
-	signoff run $(SRAM512_WITHOUT_INIT)/rfi_slice_sram512_without_init.toml -j $(SIGNOFF_JOBS) \
-		--only bench,coverage,mutants --out $(SRAM512_WITHOUT_INIT)/run
