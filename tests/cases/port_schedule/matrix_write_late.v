@@ -11,4 +11,12 @@
     localparam integer P_WRITE  = 35;
     localparam integer P_XFER   = P_REREAD + 4;
     localparam integer W_XFER   = W_REREAD + 4;
+
+    // Sweep words, as the design writes them
+        else if (sweep_write)
+            wgt_addr <= {sweep_addr, 1'b0};
+        else if (sweep_write)
+            pmat_addr <= {sweep_addr, 1'b1};
+    wire [63:0]  wgt_phys0 = {sweep_mark, wgt_word[59:40], wgt_word[122:120], wgt_word[39:0]};
+    wire [127:0] pmat_phys1 = {sweep_mark, 31'd0, pmat_word[215:192], pmat_word[71:0]};
 `endif
