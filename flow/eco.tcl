@@ -25,6 +25,25 @@ foreach inst [$block getInsts] {
     dict set first_state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Put a buffer in front of each SRAM input whose slew passes the design's
+# sram_input_slew. The SRAM's views measure slew between other thresholds
+# than the cells', and the sign-off reads such a pin about twice as slow
+# as the flow does, so a slow driver can pass here and fail there.
+proc buffer_sram_inputs {} {
+    if {![info exists ::sram_input_slew]} {
+        return
+    }
+    set pins [get_pins -of_objects [get_cells -filter "ref_name == $::macro_master" *] -filter "direction == input"]
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {[get_property $pin name] eq "A_CLK" || $slew eq "" || $slew <= $::sram_input_slew} {
+            continue
+        }
+        insert_buffer -buffer_cell $::sram_input_buffer -load_pins [list $pin] -buffer_name sram_input
+        puts [format "eco: buffer in front of %s, slew %.3f ns" [get_full_name $pin] $slew]
+    }
+}
+
 # One round: repair on the extracted wires, legalize, and route again the
 # nets of every cell that changed. Hold goes first and setup last, so that
 # setup has the last word, and a round that leaves either short is followed
@@ -38,6 +57,7 @@ proc eco_round {round} {
 
     # Repair slew and capacitance, hold, then setup, at both corners
     global_route -start_incremental
+    buffer_sram_inputs
     repair_nets -slew_margin $::slew_margin -cap_margin $::cap_margin
     cell_log_step eco_design
     hold_sram_margin

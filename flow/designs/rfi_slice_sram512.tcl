@@ -48,3 +48,10 @@ set spare_lattice_steps 8
 # At the flow's 10% the beamlet hop across the center band left its driver
 # 302 fF against 300 fF.
 set cap_margin 12
+
+# Buffer an SRAM input whose slew passes 0.25 ns on the flow's extraction.
+# The sign-off read u_pmat1's A_MEN at 0.675 ns against the 512x64's 0.595
+# ns where the flow saw 0.316 ns (run r38), a ratio of 2.14, so 0.25 ns
+# keeps about 10% in hand.
+set sram_input_slew 0.25
+set sram_input_buffer sg13g2_buf_4
