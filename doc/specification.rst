@@ -819,21 +819,25 @@ The substitution is an AND gate between those registers and the update's
 write-data registers, a register-to-register path of one cycle. No logic
 is added between ``A_DOUT`` and the pin registers.
 
-Every granted sample now reads its matrix again and writes it back (F +
-20 and 21, F + 34 and 35), as it does its weights. A sample that is not
-updated writes the old P exactly as it took it at F + 24, so its matrix
-keeps the value that the base holds, and the mark is cleared. Its
-write-data registers do not load the datapath's final matrix, so no
-floor, saturation, ceiling rule or ``DELTA`` I applies to it, and neither
-``NEGALPHA`` nor ``FLOORED`` counts it. Those slots of the matrix
-were already booked by every update and are never used by the output
-path, so the port schedule does not change.
+A granted sample that is not updated reads its matrix again and writes
+it back (F + 20 and 21, F + 34 and 35) when its state read found the
+mark, which ``update_seq`` notes with the sample's record at F + 4. It
+writes the old P exactly as it took it at F + 24, so its matrix keeps
+the value that the base holds, and the mark is cleared. Its write-data
+registers do not load the datapath's final matrix, so no floor,
+saturation, ceiling rule or ``DELTA`` I applies to it, and neither
+``NEGALPHA`` nor ``FLOORED`` counts it. A sample that is not updated and
+finds no mark leaves its matrix alone, as in the base, so after a sweep
+only each channel's first sample adds matrix accesses. Those slots of
+the matrix were already booked by every update and are never used by
+the output path, so the port schedule does not change.
 
 The other consumers need no substitution, because of the fill count.
 The sweep writes a fill of 0, and each granted sample writes its
-history at F + 6 and 7, its weights at F + 30 and 31 and now its matrix
-at F + 34 and 35. A sample is filtered only at an effective fill of 4,
-and updated only if it is filtered. By then four granted samples of the
+history at F + 6 and 7 and its weights at F + 30 and 31. The first
+granted sample after the sweep finds the mark and writes the matrix at
+F + 34 and 35. A sample is filtered only at an effective fill of 4, and
+updated only if it is filtered. By then four granted samples of the
 channel have completed their write-backs since the sweep, so:
 
 ========================== ============================== ==================================
@@ -848,7 +852,8 @@ Output path, history pair  Both words                     Used only at fill 4. T
                                                           four samples after the sweep.
 State read at F, F + 1     History and matrix, both       Taps and P17 are used only by an
                            words                          updated sample, after four
-                                                          write-backs of both.
+                                                          history write-backs and the
+                                                          first sample's matrix write.
 New history word at F + 4  History, both words            Entries beyond the fill may be
                                                           stale. They stay beyond the fill
                                                           as they move, and leave the word
@@ -894,10 +899,11 @@ against the 758 left under the cell target, and 256 more clocked bits.
 A sweep behind a frontier in the ports' free slots gains nothing, since
 no sample may be granted before W + 265 in any case. The mark costs one
 flip-flop and about 180 AND gates, and halves the sweep's SRAM writes.
-The extra matrix rereads and writes come only from samples that are not
-updated, which at the workload are the first four of each channel after
-a sweep and the samples after a gap, so their power is measured by the
-sign-off run rather than estimated.
+The extra matrix rereads and writes come only from the first sample of
+each channel after a sweep. In a first layout in which every sample
+that was not updated wrote its matrix back, the SRAMs took 0.42 mW more
+at the workload (run r39), which is why only a marked matrix is written
+back.
 
 ``update_seq`` checks the scheme in simulation. It keeps, for every
 word of the weight and matrix SRAMs, whether it has been written since

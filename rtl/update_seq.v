@@ -336,6 +336,10 @@ module update_seq #(
         end
     endfunction
 
+    // Updates that read and write their matrix again
+    reg  [2:0] rec_mark;
+    wire [2:0] p_needed = rec_valid & (rec_update | rec_mark);
+
     // Accesses of the update
     wire h_read0   = start;
     wire h_read1   = hit(slot, rec_valid, 1);
@@ -343,10 +347,10 @@ module update_seq #(
     wire h_write1  = hit(slot, rec_valid, H_WRITE + 1);
     wire p_read0   = start;
     wire p_read1   = hit(slot, rec_valid, 1);
-    wire p_reread0 = hit(slot, rec_valid, P_REREAD);
-    wire p_reread1 = hit(slot, rec_valid, P_REREAD + 1);
-    wire p_write0  = hit(slot, rec_valid, P_WRITE);
-    wire p_write1  = hit(slot, rec_valid, P_WRITE + 1);
+    wire p_reread0 = hit(slot, p_needed, P_REREAD);
+    wire p_reread1 = hit(slot, p_needed, P_REREAD + 1);
+    wire p_write0  = hit(slot, p_needed, P_WRITE);
+    wire p_write1  = hit(slot, p_needed, P_WRITE + 1);
     wire w_reread0 = hit(slot, rec_valid, W_REREAD);
     wire w_reread1 = hit(slot, rec_valid, W_REREAD + 1);
     wire w_write0  = hit(slot, rec_valid, W_WRITE);
@@ -699,11 +703,20 @@ module update_seq #(
     wire wgt_marked  = wgt_first[63];
     wire pmat_marked = pmat_pin[127];
 
+    // Note a mark that the state read finds. A sample that is not updated
+    // reads and writes its matrix again only to clear it.
+    always @(posedge clk) begin
+        if (frame_end)
+            rec_mark <= {rec_mark[1:0], 1'b0};
+        else if (hist_shift)
+            rec_mark[0] <= pmat_marked;
+    end
+
     // Write data. The old W and P are read again and taken four cycles after
     // the first word of that read. The 64-cycle grant window keeps every
     // write of the channel out of the interval between the two reads.
     wire         w_xfer = hit(slot, rec_valid, W_XFER);
-    wire         p_xfer = hit(slot, rec_valid, P_XFER);
+    wire         p_xfer = hit(slot, p_needed, P_XFER);
     wire         p_final0 = p_write0 && rec_update[P_WRITE_AGE];
     wire         p_final1 = p_write1 && rec_update[P_WRITE_AGE];
     reg  [2:0]   wgt_fill;
@@ -1163,7 +1176,7 @@ module update_seq #(
     reg  [5:0] done0;
     reg  [5:0] done1;
     reg  [5:0] done2;
-    wire [5:0] writes_due = 6'b111111;
+    wire [5:0] writes_due = {p_needed[2], p_needed[2], 4'b1111};
     wire       writes_late = frame_end && rec_valid[2] && !cancel && (done2 != writes_due);
 
     // History writes fall in an update's first frame, weight and matrix writes in its third
