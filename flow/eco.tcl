@@ -141,7 +141,7 @@ while {1} {
         set worst_hold [expr {min($worst_hold, [sta::worst_slack -min -scene $scene])}]
     }
     puts [format "eco: round %d leaves setup %.3f and hold %.3f ns" $round $worst_setup $worst_hold]
-    if {$violations > 0 || ($worst_setup >= $setup_margin && $worst_hold >= 0) || $round >= $eco_rounds} {
+    if {$violations > 0 || ($worst_setup >= $eco_stop_setup && $worst_hold >= 0) || $round >= $eco_rounds} {
         break
     }
 }

@@ -140,6 +140,12 @@ set tree_barred_cells {sg13g2_inv_*}
 set eco_setup_margin 0.3
 set eco_rounds 3
 
+# The ECO rounds stop once setup keeps this much. A design's own file may
+# set it ahead of this default.
+if {![info exists eco_stop_setup]} {
+    set eco_stop_setup $setup_margin
+}
+
 # Global route
 set layer_adjustments {Metal1 0.1 Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0}
 set antenna_diode sg13g2_antennanp

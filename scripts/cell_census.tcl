@@ -55,7 +55,7 @@ set dbu [$block getDbUnitsPerMicron]
 # a step that is not listed here fails the census.
 set stem_kinds {
     input repair  output repair  fanout repair  load_slew repair  max_cap repair
-    max_length repair  rebuffer repair  split repair  scan_enable_ repair
+    max_length repair  rebuffer repair  split repair  scan_enable_ repair  sram_input repair
     remap logic  clone logic
     hold hold
     scan_lockup_ lockup

@@ -38,7 +38,7 @@ proc ns {seconds} {
 
 # Cells that the layout flow adds to carry a net, as opposed to the logic
 proc is_repair_cell {name} {
-    regexp {^(load_slew|rebuffer|split|max_cap|max_length|wire|fanout|input|output|place|hold|scan_enable)[0-9]*} $name
+    regexp {^(load_slew|rebuffer|split|max_cap|max_length|wire|fanout|input|output|place|hold|scan_enable|sram_input)[0-9]*} $name
 }
 
 # Take the worst path into each endpoint below the slack limit, which is

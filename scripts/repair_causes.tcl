@@ -63,7 +63,7 @@ say "step logs: [dict size $step_of] added cells in [llength $log_files] files"
 read_def $def_file
 set block [ord::get_db_block]
 
-set repair_stems {input output fanout load_slew max_cap max_length rebuffer split scan_enable_}
+set repair_stems {input output fanout load_slew max_cap max_length rebuffer split scan_enable_ sram_input}
 proc is_repair {inst} {
     return [expr {[name_stem [$inst getName]] in $::repair_stems}]
 }

@@ -55,3 +55,10 @@ set cap_margin 12
 # keeps about 10% in hand.
 set sram_input_slew 0.25
 set sram_input_buffer sg13g2_buf_4
+
+# Stop the ECO rounds at 0.15 ns of setup. The derivative's target is
+# +0.1 ns, and the sign-off read 0.02 ns more than the flow (run r38). A
+# second round from 0.185 ns to the 0.3 ns repair margin added 1,578
+# cells and routed the clock nets of 3,363 cells again, which cost 1.3
+# mW, the cell and area targets and 0.14 ns of skew (run r39).
+set eco_stop_setup 0.15
