@@ -44,6 +44,74 @@ proc buffer_sram_inputs {} {
     }
 }
 
+# Take a read delay buffer out ahead of the pin registers that set the
+# skew, while the skew from the latest read register to the earliest SRAM
+# clock passes sram_skew_limit and their read lag would stay at
+# sram_read_lag. The clock tree stage set the lags on placement
+# estimates, and routing can leave one a whole buffer over its target.
+proc trim_sram_read_lags {} {
+    if {![info exists ::sram_skew_limit]} {
+        return
+    }
+    set earliest_sram {}
+    foreach pin [get_pins */A_CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$earliest_sram eq "" || $arrival < $earliest_sram} {
+            set earliest_sram $arrival
+        }
+    }
+    foreach pin [get_pins */A_CLK] {
+        set macro [get_full_name [get_property $pin instance]]
+        set prefix "[string map {.u_macro {}} $macro].rdata\["
+        set registers {}
+        foreach cell [get_cells *] {
+            if {[string first $prefix [get_full_name $cell]] == 0} {
+                lappend registers $cell
+            }
+        }
+        if {[llength $registers] == 0} {
+            continue
+        }
+        set earliest {}
+        set latest {}
+        foreach register $registers {
+            set arrival [get_property [get_pins [get_full_name $register]/CLK] arrival_max_rise]
+            if {$earliest eq "" || $arrival < $earliest} {
+                set earliest $arrival
+            }
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+        set lag [expr {$earliest - [get_property $pin arrival_max_rise]}]
+
+        # Climb from a pin register to its clock gate, and find what drives the gate
+        set net [get_nets -of_objects [get_pins [get_full_name [lindex $registers 0]]/CLK]]
+        set gate {}
+        for {set hop 0} {$hop < 20} {incr hop} {
+            set driver [get_property [get_pins -of_objects $net -filter "direction == output"] instance]
+            if {[llength [get_pins -quiet [get_full_name $driver]/GCLK]] > 0} {
+                set gate $driver
+                break
+            }
+            set net [get_nets -of_objects [get_pins [get_full_name $driver]/A]]
+        }
+        if {$gate eq ""} {
+            continue
+        }
+        set feed [get_property [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/CLK]] \
+            -filter "direction == output"] instance]
+        set removed 0
+        if {[string match sram_read_delay* [get_full_name $feed]] &&
+                $latest - $earliest_sram > $::sram_skew_limit && $lag - $::sram_clock_step >= $::sram_read_lag} {
+            remove_buffers [list $feed]
+            set removed 1
+        }
+        puts [format "eco: pin registers of %s %.3f ns after its clock, latest %.3f ns after the earliest SRAM clock, %d read delay buffer removed" \
+            $macro $lag [expr {$latest - $earliest_sram}] $removed]
+    }
+}
+
 # One round: repair on the extracted wires, legalize, and route again the
 # nets of every cell that changed. Hold goes first and setup last, so that
 # setup has the last word, and a round that leaves either short is followed
@@ -57,6 +125,9 @@ proc eco_round {round} {
 
     # Repair slew and capacitance, hold, then setup, at both corners
     global_route -start_incremental
+    if {$round == 1} {
+        trim_sram_read_lags
+    }
     buffer_sram_inputs
     repair_nets -slew_margin $::slew_margin -cap_margin $::cap_margin
     cell_log_step eco_design

@@ -62,3 +62,10 @@ set sram_input_buffer sg13g2_buf_4
 # cells and routed the clock nets of 3,363 cells again, which cost 1.3
 # mW, the cell and area targets and 0.14 ns of skew (run r39).
 set eco_stop_setup 0.15
+
+# Trim a read lag on the routed wires when the skew passes 0.55 ns, by
+# one sg13g2_buf_1 of 0.135 ns as routed (run r39). The tree stage set
+# u_pmat0's lag on estimates, and it came to 0.445 to 0.47 ns against its
+# 0.30 ns target, which made a skew of 0.677 ns (run r40).
+set sram_skew_limit 0.55
+set sram_clock_step 0.135
