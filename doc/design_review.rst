@@ -420,7 +420,9 @@ core reset in each frame slot, the first sample after the sweep of
 channel 0 and of channel 255 (its reads from W + 267, after the write
 at W + 266), scan, the substitution paths (about 3.8 ns of slack by
 estimate), the cells (about 205) and the counters, and found them sound
-apart from the rows below.
+apart from the rows below. The change removes the difference at the
+ports that row D8-2 left, and the locked run ``init`` passes on the
+derivative.
 
 ============ ======== ================================================ ================================================ ================================================
 Case         Severity Failing case                                     Fix                                              Covered by
@@ -444,7 +446,35 @@ SW-3         low      The reasons for rejecting the other candidates   Reasons r
                       second reads would do (about 430 to 770 cells),
                       and a frontier sweep has nothing to skip while
                       grants wait for W + 265.
+SW-4         medium   A marked matrix written back by a sample that is The specification says both counters count at    Hand mutant sram512_floor_not_updated; the case
+                      not updated goes through the write path at F +   the word-1 write of an updated sample only.      sram512 with FLOOR above DELTA after a sweep,
+                      35, where NEGALPHA and FLOORED count. With FLOOR FLOORED's enable carries the update bit, and     counters read; make xcheck-rtl on the
+                      above DELTA, or a negative alpha from stale      NEGALPHA's flag is set only for a record that    derivative; run r40.
+                      taps, an enable without the update bit would     the lanes update.
+                      count it, and in four-state simulation after
+                      power-up make both counters unknown.
+SW-5         low      Text left from before the refinement: the port   Table rows and text corrected: every granted     The assertion that an updated sample's state
+                      table gave the matrix write to every granted     sample reads the pair at F and F + 1, the mark   read finds both words written; hand mutants
+                      sample, the state read did not say that every    is noted at F + 4 for that record, and the       sram512_matrix_updated_only and
+                      sample reads the matrix pair, and the mark was   matrix is read and written again for updated     sram512_mark_word0; the case sram512 with first
+                      said to be read only for write data. RTL that    samples and marked matrices.                     samples 64 cycles apart.
+                      skipped the state read of a sample that is not
+                      updated would never see the mark, and the first
+                      update would take P17 from a stale word 0.
 ============ ======== ================================================ ================================================ ================================================
+
+Rows SW-4 and SW-5 come from a second review by another reader with the
+same documents, of the refinement that run r39 led to: a sample that is
+not updated reads and writes its matrix again only when its state read
+found the mark. The RTL of the refinement was written before this
+review, and its findings were fixed in the specification and checked
+against the RTL. The reader worked the first sample after a sweep at
+spacings of 12, 13, 14 and 64 cycles (the mark seen at F + 4, the
+matrix rewritten at F + 35 and 36, before the channel's next state read
+at t + 73 or later), ``INIT`` and a core reset at every offset of that
+update, fills reaching 4 under the masks, and the port schedule, and
+found no stale word 0 that a later update could take.
+
 
 Changes after the review
 ------------------------

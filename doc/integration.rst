@@ -87,12 +87,14 @@ What differs for the chip:
   the block's DRC and LVS like the base's, with the kit's views. Their
   BIST pins are tied off, ``A_DLY`` high and ``A_BM`` high. Merge the
   kit's 512x64 GDS, not the 256x64's.
-* Sweep. After ``rst_n`` and after ``INIT``, the derivative sweeps 512
-  words, so ``BRIDGE.core_ready`` rises 514 cycles after ``rst_n``
-  rises, and after an ``INIT`` written at edge ``W`` the first sample
-  granted is the one taken at ``W + 523`` (the base: 258 and
-  ``W + 265``). Software that polls ``core_ready`` before it sends
-  samples sees no other difference (interface description, Resets).
+* Sweep. From release 1.9 the derivative's initialization timing is the
+  base's. ``BRIDGE.core_ready`` rises 258 cycles after ``rst_n`` rises,
+  and after an ``INIT`` written at edge ``W`` the first sample granted
+  is the one taken at ``W + 265``. Release 1.8 swept 512 words and took
+  514 cycles and ``W + 523``. The sweep now writes one marked word of
+  each channel's weights and matrix (the specification, Derivative on
+  four 512x64 SRAMs, Sweep), so software sees no difference from the
+  base at all.
 * Scan. Eight chains of 850 or 851 flip-flops, with the base's ports.
   Generate the patterns for the derivative's netlist.
 

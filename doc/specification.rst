@@ -682,14 +682,17 @@ that starts at frame boundary F books these pairs:
 ===================== ========== ============ ==========================================
 Access                Memory     Cycles       Use
 ===================== ========== ============ ==========================================
-State read            History,   F, F + 1     Taps and P17 from the pins at F + 4, new
-                      matrix                  history word formed at F + 4
+State read            History,   F, F + 1     Every granted sample. Taps and P17 from
+                      matrix                  the pins at F + 4, new history word and
+                                              the matrix's mark noted at F + 4
 History write         History    F + 6, 7     Every granted sample
-Matrix read again     Matrix     F + 20, 21   Old P taken at F + 24
+Matrix read again     Matrix     F + 20, 21   Updated samples and marked matrices. Old
+                                              P taken at F + 24
 Weights read again    Weights    F + 23, 24   Old W and fill taken at F + 27
 Weights write         Weights    F + 30, 31   Every granted sample
-Matrix write          Matrix     F + 34, 35   Every granted sample; word 0 loads its
-                                              data at F + 34, word 1 at F + 35
+Matrix write          Matrix     F + 34, 35   Updated samples and marked matrices.
+                                              Word 0 loads its data at F + 34, word 1
+                                              at F + 35
 ===================== ========== ============ ==========================================
 
 The output path of every granted sample reads a history pair and a
@@ -752,8 +755,10 @@ meets the conditions below.
   before the sweep's first, the sweep then writes the word of each pair
   that carries the mark, and the only reads before it are those of
   samples granted up to W, which belong to other channels. ``NEGALPHA``
-  and ``FLOORED`` count with the matrix's word 1 at F + 35, so they count
-  exactly the updates that the base counts.
+  and ``FLOORED`` count with the matrix's word 1 at F + 35, and only for
+  an updated sample, so they count exactly the updates that the base
+  counts. A marked matrix written back by a sample that is not updated
+  counts in neither.
 * The sweep writes one word of every channel in the weight and matrix
   SRAMs, in the base's 256 cycles.
 
@@ -805,8 +810,9 @@ History   none                                                Both words stay as
 The sweep writes ``DELTA`` as the register holds it, which no AHB write
 can change during the sweep, so the matrix starts as the base's does.
 Every update write leaves the mark at 0, as an unused bit. The mark is
-read only where the old state is taken for the write data, so the read
-path and the output path are unchanged:
+read where the old state is taken for the write data, and noted at
+F + 4 for a record whose state read found it (below), so the read path
+and the output path are unchanged:
 
 * The matrix's second read, taken at F + 24, takes P01, P02 and P12 I
   as 0 when the mark is set in word 1, which is then in the pin
@@ -966,6 +972,27 @@ about 0.1 ns over their +0.1 ns target and the skew 0.05 ns under its
 clock pin, so it grows with the lag and with the spread of the four SRAM
 clocks (0.11 ns), which moving the SRAM gates on free tree nets did not
 narrow.
+
+The clock tree stage sets the lags on placement estimates, and routing
+can leave one a whole ``sg13g2_buf_1`` (0.135 ns as routed) over its
+target. From release 1.9 the ECO's first round therefore times the
+routed clocks on the extracted wires and takes a read delay buffer out
+ahead of the pin registers that set the skew, when the skew from the
+latest read register to the earliest SRAM clock passes 0.55 ns and the
+lag stays at 0.30 ns or more (``sram_skew_limit``). On the layout of
+release 1.9 this took ``u_pmat0``'s lag from 0.445 to about 0.31 ns and
+the skew from 0.677 to 0.556 ns (run r40). Delaying the earliest SRAM
+clock instead would have cost its read path the same 0.135 ns, and in a
+trial left it at +0.09 ns.
+
+The SRAM's views measure slew between 30% and 70% of the swing with a
+derate of 0.5, the cells' between 20% and 80%, and the sign-off converts
+between them where the flow's timing does not. The sign-off therefore
+reads an SRAM input about 2.14 times as slow as the flow (``A_MEN`` of
+``u_pmat1``: 0.675 against 0.316 ns, run r38), and the ECO puts a
+``sg13g2_buf_4`` in front of any SRAM input whose slew passes 0.25 ns on
+the flow's extraction (``sram_input_slew``), which keeps about 10% of
+the 512x64's 0.595 ns in hand.
 
 At 150 MHz (6.666 ns) the same path would lack 0.606 ns more, and the
 lag would have to reach about 0.9 ns, which the skew budget of 0.6 ns

@@ -392,17 +392,12 @@ the derivative's own case ``sram512``. ``make bench-alpha``, ``make
 bench-control``, ``make xcheck-rtl`` and the scan and netlist checks take
 ``BLOCK`` the same way.
 
-Every run of the locked bench passes on the derivative except ``init``.
-That run races samples against the end of the sweep that an ``INIT``
-starts and expects the base's sweep end (``W`` + 265), where the
-derivative's 512-word sweep grants from ``W`` + 523. Six samples that
-the case expects granted are refused, and ``REFUSED`` reads six more.
-The rest of the run passes. This is the one difference at the ports
-(the specification, Derivative on four 512x64 SRAMs, Sweep), and the
-model, the bench and the case stay as they are. ``make bench`` reports
-the run as a listed miss and fails if it passes, so that the list stays
-true. ``signoff/pending`` holds the run under the derivative's
-configuration.
+Every run of the locked bench passes on the derivative, ``init``
+among them, and so does the alpha bench, which now sees the core ready
+after 49 polls as on the base. From release 1.9 the derivative's sweep
+ends at the base's cycles (the specification, Derivative on four 512x64
+SRAMs, Sweep). Release 1.8 swept 512 words, granted from ``W`` + 523 in
+place of ``W`` + 265, and failed that run.
 
 The case ``sram512`` drives at the ports every meeting of accesses that
 the port schedule lists: bursts 12 cycles apart at every frame phase
@@ -410,11 +405,24 @@ with three updates in flight, so that every start of the output path's
 pairs meets the update's bookings, arrivals 13 and 14 apart that walk
 the phase, 144 ``INIT`` commands that take effect before, between and
 after the words of every pair at every arrival phase (with ``NEGALPHA``
-read after each), a core reset in each of the 12 frame slots with an
-access in the first cycle after it, a sample at every edge around the
-derivative's sweep end, and every word of every channel read back after
-the last sweep. It checks every output and register read against the
-model, and it fails on the base, whose sweep ends 258 cycles earlier.
+read after each, and channel 255 at ``W`` + 265 after each), a core
+reset in each of the 12 frame slots with a sample and a read in the
+first cycle after it and the first updates of channels that held state,
+and a sample at every edge around both sweep ends. For the marked sweep
+it sends the first samples after ``INIT`` of twelve channels whose old
+words differ from the initial state by at least 3,061 (weights) and
+28,659 (matrix), one on each frame phase from ``W`` + 265, through their
+first updates. Fills reach 4 under ``FREEZE``, ``BYPASS`` and
+``FREEZE_ALL`` before a first update, other channels take one to three
+samples before a refusal or an idle, a second ``INIT`` during a sweep
+gets ERROR (12 times) and one just after it cuts the first write-backs
+(9 times), and ``FLOOR`` is set above ``DELTA`` after a sweep and raised
+while trained channels are frozen. Every word of every channel is read
+back after the last sweep. The case checks every output and register
+read against the model. Since the ports now behave as the base's, it
+passes on the base as well. It fails with one expected output bit
+flipped, and a copy generated from a model that ignores the marks gives
+20 mismatches.
 ``make bench-schedule-cover`` runs it with a monitor bound into
 ``update_seq`` that counts the output pairs by phase and start cycle and
 the stages that ``INIT`` and the reset cut, and fails on an empty bin or
@@ -423,46 +431,56 @@ reads inside the design, so the sign-off does not run it.
 
 ``update_seq`` asserts that no port of the four SRAMs is booked twice in
 a cycle, that each output pair starts by cycle 5, and that every write
-of an update is done when its record leaves at F + 36. ``make
-port-schedule`` checks the bookings themselves, with the register replay
-at every phase.
+of an update is done when its record leaves at F + 36. It also keeps,
+in simulation only, which weight and matrix words and how many history
+pairs of each channel the macros have written since the last sweep
+began (a reset or sweep in test mode writes nothing), and asserts that
+no consumer takes a word as state that has not been written since then
+unless the mark substitutes it: the output path's fill and filtered
+samples, the state read of an updated sample, and both second reads.
+``make port-schedule`` checks the bookings themselves, with the register
+replay at every phase, and that the sweep writes the marked words.
 
-Twenty hand mutants of the derivative's own lines (a word bit, a word
-order, a pair or capture one cycle off, the fill count's bypass, the two
-matrix loads, the sweep's address width, the rotating buffer's read
-slot, a gap flag set or cleared in the wrong bank and others, in
-``tests/cases/mutants/sram512_*.patch``) are each caught by the
-derivative's runs, all of them by ``sram512``. The sign-off's coverage
-and mutant checks cannot run under the derivative's configuration,
-since they need every run to pass. ``make signoff-sram512-without-init``
-runs them on the same benches without the locked ``init`` run alone.
-On the RTL of release 1.8 (run r36) 100% of the lines (886) and 349 of
-350 branches are reached, and 30 of 30 mutants and 19 of 20 in control
-logic are caught. The branch not reached is the last ``else`` of a bank
-of gap flags, which the bank's gate lets through only when ``scan_en``
-opens it. The first run on the rotating buffer and the gated banks left
-three survivors in the banks (``port_chan[5]`` stuck at 0 in bank 2's
-hit, ``grant`` stuck at 0 in bank 3's gate, bank 22's hit inverted),
-since no case refused a filled channel in every bank. The case
-``sram512`` now refuses four filled channels in each of the 32 banks,
+Twenty-eight hand mutants of the derivative's own lines (a word bit, a
+word order, a pair or capture one cycle off, the fill count's bypass,
+the two matrix loads, the rotating buffer's read slot, a gap flag set or
+cleared in the wrong bank, and for the marked sweep the word that the
+sweep writes in each memory, a mark left out or late, a second read
+that ignores the mark, the matrix written back by updated samples alone,
+a sample that is not updated writing the datapath's matrix, and
+``FLOORED`` counting it, in ``tests/cases/mutants/sram512_*.patch``) are
+each caught by the derivative's runs, all of them by ``sram512``
+(``make hand-mutants BLOCK=rfi_slice_sram512``). The two mutants of the
+512-word sweep's drain and address width went with the lines they
+changed.
+
+From release 1.9 the sign-off's coverage and mutant checks run under
+the derivative's configuration with every locked run, in CI and in the
+sign-off run, and ``make signoff-sram512-without-init`` is retired. On
+the RTL of release 1.9 (run r39) COVERAGE_FIGURES. The branch not
+reached is the last ``else`` of a bank of gap flags, which the bank's
+gate lets through only when ``scan_en`` opens it. On the RTL of release
+1.8, without the ``init`` run, 886 lines and 349 of 350 branches were
+reached and 30 of 30 and 19 of 20 mutants caught (run r36). The first
+run on the rotating buffer and the gated banks had left three survivors
+in the banks, since no case refused a filled channel in every bank. The
+case ``sram512`` refuses four filled channels in each of the 32 banks,
 chosen by the parity of the bank's number, and all three are caught.
-Some changes of the new lines cannot be seen at the ports and are not
+Some changes of the power lines cannot be seen at the ports and are not
 kept as hand mutants: a bank's gate shut during the sweep (the sweep
 also writes a stored fill of 0, so a stale gap flag changes nothing), a
 gate that opens more often than it must (an entry's gate without
 ``smp_valid``, a bank's gate without its hit, which only cost power),
-and another reset value or direction of the one-hot slot. On the RTL
-before these changes (run r32) 882 lines and 348 branches were reached
-and 28 of 30 and 19 of 20 mutants caught. Of the
-survivors, ``u_beam_in.recent[3].live`` never reset is one of the
-base's. ``u_wgt.we`` held at 0 in the read note lets the weights' pin
-register load after a write too, which the schedule makes harmless: no
-consumer takes that pin register within two edges of a weight write
-(write slots 6 and 7, reads that it could spoil land in slots 8 and 9,
-where nothing is taken). ``w_update`` held at 1 in ``update_seq`` reads the
-weights SRAM in every idle cycle. That costs power only, because every
-consumer takes a read's word one edge after it lands, which is the edge
-at which the next read can land.
+and another reset value or direction of the one-hot slot. Earlier
+survivors are listed here because the mutant draw can meet them again.
+``u_wgt.we`` held at 0 in the read note lets the weights' pin register
+load after a write too, which the schedule makes harmless: no consumer
+takes that pin register within two edges of a weight write (write slots
+6 and 7, reads that it could spoil land in slots 8 and 9, where nothing
+is taken). ``w_update`` held at 1 in ``update_seq`` reads the weights
+SRAM in every idle cycle. That costs power only, because every consumer
+takes a read's word one edge after it lands, which is the edge at which
+the next read can land.
 
 Checks in the RTL
 -----------------
@@ -501,13 +519,16 @@ Known limits
   is locked, so this is specified and tested as it is, and the interface
   description tells software to set ``FREEZE_ALL`` and wait 56 cycles
   before it changes ``k``.
-* On the derivative the locked ``init`` run fails by the sweep's length
-  alone, so the sign-off's bench, gate-level, coverage and mutant checks
-  cannot pass under its configuration. Coverage and mutants are measured
-  without that run (run r32), which a release would not accept.
-* The locked alpha bench polls ``BRIDGE`` at most 100 times for the end of
-  the sweep. On the derivative it saw the core ready after 95, so a
-  slower bus model would fail it there.
+* The derivative's SRAMs hold other values than the base's in words
+  that no consumer uses: history entries beyond a channel's fill, and
+  the unmarked word of a pair under a mark. In simulation a history word
+  never written since power-up is unknown, and the output path of a
+  sample that is not filtered forms its error from it. The cleaned
+  output then takes the sample unchanged, so no port shows it, but a
+  bench that compared SRAM contents with the model would.
+* The assertion that no consumer takes an unwritten word keeps its
+  record from the port registers and ``test_mode``, not from inside the
+  macros, so a fault of the macro's own write would pass it.
 * A clock gate of the derivative's rotating buffer or gap-flag banks
   that opens too often changes no port, so no bench sees it. Only the
   sign-off run's power figure would show it.
