@@ -48,17 +48,17 @@ rfi_slice_sram512,bench_floored_updates,22
 rfi_slice_sram512,bench_freeze_all_held,224
 rfi_slice_sram512,bench_recovery_samples,6
 rfi_slice_sram512,bench_update_cycles,12
-rfi_slice_sram512,cell_area_um2,855749
+rfi_slice_sram512,cell_area_um2,858872
 rfi_slice_sram512,channel_load,0.872727
 rfi_slice_sram512,core_area_um2,2.71944e+06
 rfi_slice_sram512,die_area_um2,2.79312e+06
 rfi_slice_sram512,excepted_endpoints,4224
 rfi_slice_sram512,exceptions,19
-rfi_slice_sram512,hold_slack_ns,0.107997
+rfi_slice_sram512,hold_slack_ns,0.108727
 rfi_slice_sram512,max_delays_ns,7.272
 rfi_slice_sram512,period_ns,7.272
-rfi_slice_sram512,power_mw,57.7437
-rfi_slice_sram512,setup_slack_ns,0.181044
-rfi_slice_sram512,synth_cells,43687
-rfi_slice_sram512,timed_endpoints,32212
-rfi_slice_sram512,wire_length_um,3.82211e+06
+rfi_slice_sram512,power_mw,58.5879
+rfi_slice_sram512,setup_slack_ns,0.010416
+rfi_slice_sram512,synth_cells,43583
+rfi_slice_sram512,timed_endpoints,32238
+rfi_slice_sram512,wire_length_um,3.77718e+06
