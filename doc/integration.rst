@@ -27,13 +27,13 @@ Release 1.7 stays the block's base, and both are built from the same
 checkout. The section below gives what a chip sees that differs in the
 derivative. Everything else on this page holds for both.
 
-Derivative on four 512x64 SRAMs (release 1.8)
-----------------------------------------------
+Derivative on four 512x64 SRAMs (releases 1.8 and 1.9)
+-------------------------------------------------------
 
 The derivative is the same module ``rfi_slice`` with the same ports,
 registers, function and latencies in cycles. Build it with
-``BLOCK=rfi_slice_sram512``. Its figures come from run r36, the
-sign-off of commit 289e87f.
+``BLOCK=rfi_slice_sram512``. Its figures come from run r40, the
+sign-off of commit 611e1ab for release 1.9.
 
 =================================== ======================= =======================
 Figure                              Base, 137.5 MHz         Derivative
@@ -43,13 +43,13 @@ Die area                            3,062,375 um2           2,793,118 um2
 SRAMs                               8 x 256x64              4 x 512x64
 Speed grades                        137.5 and 150 MHz       137.5 MHz
 Sign-off configuration              ``rfi_slice``           ``rfi_slice_sram512``
-Setup, worst (ns)                   +0.796                  +0.181
-Hold, worst (ns)                    +0.100                  +0.108
-Power at the workload               58.01 mW                57.74 mW
-Static IR drop, VDD and VSS         0.31%, 0.29%            0.26%, 0.29%
-Current density, share of limit     40% (VDD, Metal1)       31% (VDD, Metal1)
+Setup, worst (ns)                   +0.796                  +0.010
+Hold, worst (ns)                    +0.100                  +0.109
+Power at the workload               58.01 mW                58.59 mW
+Static IR drop, VDD and VSS         0.31%, 0.29%            0.25%, 0.30%
+Current density, share of limit     40% (VDD, Metal1)       34% (VDD, Metal1)
 TopMetal1 straps, each net          28 at 75.84 um          27 at 74.88 um
-Initialization sweep                256 cycles              512 cycles
+Initialization sweep                256 cycles              256 cycles (1.8: 512)
 =================================== ======================= =======================
 
 What differs for the chip:
@@ -64,10 +64,10 @@ What differs for the chip:
   edges: west pins from y = 223.0 to 684.2 um, east pins from 226.8 to
   850.1 um, south pins from x = 814.6 to 1,230.7 um. Take them from
   ``rfi_slice_sram512_pins.csv`` or the LEF, not from the base's.
-* Power. The derivative takes 57.74 mW at the workload, 0.27 mW less
-  than the base at the same clock. The four 512x64 SRAMs take 8.83 mW
+* Power. The derivative takes 58.59 mW at the workload, 0.58 mW more
+  than the base at the same clock. The four 512x64 SRAMs take 8.84 mW
   by the kit's views, against 3.54 mW for the base's eight 256x64, and
-  the derivative's logic makes that up by clocking its output records
+  the derivative's logic makes most of that up by clocking its output records
   and gap flags through gates (specification, Derivative on four 512x64
   SRAMs, Power). The SRAMs' share of the current is larger, so plan the
   supply and drop budget on the derivative's own figures. The 27 straps

@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 1.9
+-----------
+
+Release 1.9 is commit 09ebb38. The derivative on four 512x64 SRAMs now
+initializes at the base's cycles: ``BRIDGE.core_ready`` rises 258 cycles
+after ``rst_n`` and the first sample after an ``INIT`` written at ``W``
+is granted at ``W + 265``, where release 1.8 took 514 cycles and
+``W + 523``. Its sweep writes one word of each channel's weights and
+matrix in the base's 256 cycles, with a mark that makes the other word
+read as initial at the update's second reads, and a sample that is not
+updated writes a marked matrix back (the specification, Derivative on
+four 512x64 SRAMs, Sweep, reviewed in rows SW-1 to SW-5). The history
+needs no sweep, because the fill count keeps its old entries out of use.
+Every port of the derivative now shows the base's cycles, and the locked
+bench passes on it in full. The base is unchanged, and release 1.8
+still builds from commit 4a67ba2.
+
+The flow's ECO gained two steps for the derivative, each set in its own
+design file and absent from the base's: a buffer in front of an SRAM
+input whose slew the sign-off, with the SRAM's slew thresholds, would
+read over its limit (run r38), and a read delay buffer taken out when
+routing leaves the skew over 0.55 ns (run r40). The derivative's ECO
+rounds stop at 0.15 ns of setup (run r39). Against release 1.8:
+
+=================================== ==================== ==================== ===============
+Figure                              1.8 derivative (r36) 1.9 derivative (r40) Target of 1.9
+=================================== ==================== ==================== ===============
+Sign-off                            OPEN, 25 passed,     PASS, 29 checks      SIGNOFF PASS
+                                    4 open
+Setup, worst mode and corner        +0.181 ns            +0.010 ns (open)     +0.1 ns or more
+SRAM read paths                     +0.181 ns            +0.178 ns            +0.1 ns or more
+Hold, worst mode and corner         +0.108 ns            +0.109 ns            0 or more
+Clock skew, all sinks               0.510 ns             0.556 ns             0.6 ns or less
+Insertion delay                     1.932 ns             2.043 ns             2.7 ns or less
+Static IR drop, worst rail          0.29%                0.30%                3% or less
+Current density, share of the limit 31%                  34%                  100% or less
+Utilization at first placement      52.3%                52.3%                51.5% to 52.5%
+Power at the workload               57.74 mW             58.59 mW (open)      58.5 mW or less
+Placed cells without spares         50,742               50,698               51,500 or less
+Cell area with spares (um2)         855,749              858,872              870,000 or less
+Spares                              948 (1.83%)          948 (1.84%)          2% or less
+Latency, channel load               20, 0.873            20, 0.873            24, 1.0
+=================================== ==================== ==================== ===============
+
+What stays open: the derivative's setup keeps +0.010 ns on one path of
+the sum tree against the +0.1 ns asked, and its power is 58.59 mW against
+58.5 mW (``signoff/pending``, run r40). The base's open rows are those
+of release 1.7. The release runs of all three configurations are run
+r41.
+
 Release 1.8
 -----------
 

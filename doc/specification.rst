@@ -1161,6 +1161,11 @@ figures by class). The base is built
 without the define, its preprocessed RTL is unchanged, and its
 synthesized netlist is identical to release 1.7's.
 
+Release 1.9's marked sweep leaves the SRAMs' power as it was (8.84 mW),
+and its layout gives 58.59 mW, 0.09 mW over the target, with the
+difference in the clock tree, repair buffers and logic of the new
+layout (run r40).
+
 Number formats
 --------------
 

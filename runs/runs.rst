@@ -47,4 +47,8 @@ r34   8766739  sign-off     +0.200   0        +0.090   0        0     850,438   
 r35   6c966d8  release      +0.200   0        +0.090   0        0     850,438      ``r35_release_1_8``
 r36   289e87f  sign-off     +0.181   0        +0.108   0        0     855,749      ``r36_sram512_power``
 r37   4a67ba2  release      +0.181   0        +0.108   0        0     855,749      ``r37_release_1_8``
+r38   65061e1  sign-off     +0.254   0        +0.084   0        0     --           ``r38_sram512_sweep_trial``
+r39   f3fc0bb  sign-off     +0.254   0        +0.086   0        0     879,681      ``r39_signoff_1_9_first``
+r40   611e1ab  sign-off     +0.010   0        +0.109   0        0     858,872      ``r40_signoff_1_9``
+r41   09ebb38  release      +0.010   0        +0.109   0        0     858,872      ``r41_release_1_9``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
