@@ -469,6 +469,8 @@ run on the rotating buffer and the gated banks had left three survivors
 in the banks, since no case refused a filled channel in every bank. The
 case ``sram512`` refuses four filled channels in each of the 32 banks,
 chosen by the parity of the bank's number, and all three are caught.
+The release bars play the locked bench alone, which refuses no filled
+channel in every bank, so there the three survive (run r41).
 Some changes of the power lines cannot be seen at the ports and are not
 kept as hand mutants: a bank's gate shut during the sweep (the sweep
 also writes a stored fill of 0, so a stale gap flag changes nothing), a
