@@ -278,6 +278,7 @@ rules-report: $(LAYOUT_DEF) $(FLOW_BUILD)/rules/rules.tcl
 
 rules-report-selftest:
 	$(call expect_failure,rules-report,tests/cases/rules_report/bad.def,$(call rules_report_run,tests/cases/rules_report/bad.def,tests/cases/rules_report/rules.tcl,tests/cases/rules_report/settings.tcl,$(CHECK_DIR)/rules_bad.rpt))
+	$(call expect_failure,rules-report-gate,tests/cases/rules_report/gate.def,$(call rules_report_run,tests/cases/rules_report/gate.def,tests/cases/rules_report/rules.tcl,tests/cases/rules_report/settings.tcl,$(CHECK_DIR)/rules_gate.rpt))
 
 clock_report_run = CLOCK_DEF=$(1) FUNC_SDC=$(2) CLOCK_REPORT=$(3) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) openroad -no_init -no_splash -threads $(FLOW_THREADS) \

@@ -98,11 +98,6 @@ def is_repeater(master):
     return inputs == 1 and outputs == 1
 
 
-def has_outputs(master):
-    return any(mterm.getIoType() == "OUTPUT" and mterm.getSigType() not in ("POWER", "GROUND")
-               for mterm in master.getMTerms())
-
-
 def uncovered_length(shape, boxes):
     x0, y0, x1, y1 = shape
     along_x = x1 - x0 >= y1 - y0
@@ -122,20 +117,21 @@ def uncovered_length(shape, boxes):
     return length + max(0, end - position)
 
 
+# Judge every clock net that drives a tree buffer, whatever else it drives
 def trunk_faults(block, dbu):
     reach = round(PIN_ACCESS_UM * dbu)
     trunk_nets = 0
+    mixed_nets = 0
     faults = []
     for net in block.getNets():
         if net.getSigType() != "CLOCK":
             continue
         loads = [iterm for iterm in net.getITerms() if iterm.getIoType() == "INPUT"]
-        masters = [iterm.getInst().getMaster() for iterm in loads]
-        if any(has_outputs(master) and not is_repeater(master) for master in masters):
-            continue
-        if not any(is_repeater(master) for master in masters):
+        if not any(is_repeater(iterm.getInst().getMaster()) for iterm in loads):
             continue
         trunk_nets += 1
+        if not all(is_repeater(iterm.getInst().getMaster()) for iterm in loads):
+            mixed_nets += 1
         access = [(x0 - reach, y0 - reach, x1 + reach, y1 + reach) for x0, y0, x1, y1 in pin_boxes(net)]
         for layer, x0, y0, x1, y1 in wire_boxes(net):
             if layer not in LOW_LAYERS:
@@ -143,7 +139,7 @@ def trunk_faults(block, dbu):
             beyond = uncovered_length((x0, y0, x1, y1), access)
             if beyond > 0:
                 faults.append((net.getName(), layer, x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu, beyond / dbu))
-    return trunk_nets, faults
+    return trunk_nets, mixed_nets, faults
 
 
 def padding_faults(block, padding_masters, fill_patterns, sites):
@@ -242,9 +238,10 @@ def main():
     dbu = block.getDbUnitsPerMicron()
 
     # Clock trunks on the low layers
-    trunk_nets, trunk = trunk_faults(block, dbu)
-    print(f"rules: {trunk_nets} clock trunk nets, {len(trunk)} shapes on Metal1 to Metal3 "
-          f"beyond {PIN_ACCESS_UM} um of a pin", flush=True)
+    trunk_nets, mixed_nets, trunk = trunk_faults(block, dbu)
+    print(f"rules: {trunk_nets} clock trunk nets, {mixed_nets} of them also driving a clock gate, "
+          f"register or SRAM, {len(trunk)} shapes on Metal1 to Metal3 beyond {PIN_ACCESS_UM} um of a pin",
+          flush=True)
     if trunk_nets == 0:
         sys.exit("rules: FAIL no clock trunk net found, so the clock rule cannot be judged")
 
@@ -264,6 +261,8 @@ def main():
           flush=True)
 
     with open(args.report, "w") as report:
+        report.write(f"clock_trunk_nets {trunk_nets}\n")
+        report.write(f"clock_trunk_nets_with_sinks {mixed_nets}\n")
         report.write(f"trunk_wire_low_layers {len(trunk)}\n")
         report.write(f"padding_violations {len(padding)}\n")
         report.write(f"reserved_track_wire {len(band)}\n")
@@ -276,6 +275,9 @@ def main():
             report.write(f"band {net} ({x0 / dbu:.3f} {y0 / dbu:.3f}) ({x1 / dbu:.3f} {y1 / dbu:.3f}) "
                          f"track {track / dbu:.3f}\n")
 
+    for net in sorted({fault[0] for fault in trunk}):
+        beyond = sum(fault[6] for fault in trunk if fault[0] == net)
+        print(f"rules: FAIL trunk net {net} has {beyond:.3f} um on Metal1 to Metal3 beyond pin access")
     failed = [name for name, items in (("trunk wire on Metal1 to Metal3", trunk),
                                         ("padding violations", padding),
                                         ("block wire on reserved tracks", band)) if items]
