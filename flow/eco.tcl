@@ -138,6 +138,9 @@ proc eco_round {round} {
     repair_setup $::eco_setup_margin
     cell_log_step eco_setup
 
+    # Hold the trunks again, since a removed read delay buffer joins two clock nets
+    hold_clock_trunks $::clock_layers
+
     # Legalize with the padding rule
     set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
     detailed_placement
