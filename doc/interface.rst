@@ -145,19 +145,22 @@ data phase. It changes only at the edge that ends the wait states.
 
 The core performs an access at one ``clk`` edge, called ``W`` in this
 document: the third rising edge of ``clk`` after the rising edge of
-``hclk`` that ends the first cycle of the data phase. A write takes
-effect at ``W``. The request crosses a two-stage synchronizer, so on
-silicon a first stage that resolves late moves ``W`` one edge later.
+``hclk`` at which the bridge launches the request. A write takes effect
+at ``W``. The request crosses a two-stage synchronizer, so on silicon a
+first stage that resolves late moves ``W`` one edge later.
 
-``W`` is counted this way only while the bridge is idle. The bridge
-launches a request at an ``hclk`` edge only when the acknowledge of the
-previous core transfer has returned low through its two-stage
-synchronizer on ``hclk``. With ``clk`` at 137.5 or 150 MHz and ``hclk`` at
-50 MHz that takes about one
-``hclk`` period after the previous core transfer completed. A core
-transfer whose data phase starts within that time is launched one
-``hclk`` edge later, and its ``W`` follows one ``hclk`` period later
-than counted above.
+The bridge launches a request at the ``hclk`` edge that ends the first
+cycle of the data phase, or at the third ``hclk`` edge after the
+acknowledge of the previous core transfer falls, whichever is later.
+That acknowledge falls at the third ``clk`` edge after the ``hclk`` edge
+at which the previous transfer's wait states ended, 14.5 to 21.8 ns
+later at 137.5 MHz and 13.3 to 20 ns later at 150 MHz. While the bridge
+is idle, the launch is therefore at the edge that ends the first cycle
+of the data phase. When the address phase is at the edge that completes
+a previous core transfer with OKAY, the launch is one ``hclk`` edge
+late, or two at 137.5 MHz when the acknowledge falls after that edge.
+With one idle ``hclk`` cycle between the two transfers, the launch is
+one edge late in that case and on time otherwise.
 
 ======= ============= ====== ============ =================================================
 Offset  Name          Access Reset        Contents
@@ -223,8 +226,11 @@ A write-back counts at the ``clk`` edge at which its matrix word is
 written to the SRAM, one cycle after the write-back cycle. That is the
 edge at which ``NEGALPHA`` counts an update stopped by a negative alpha.
 A read performed at edge ``W`` returns the count of the write-backs
-counted at ``W - 1`` and before. Releases 1.2 and earlier leave 0x040
-unmapped.
+counted at ``W - 1`` and before. The same read returns ``SAMPLES``,
+``REFUSED`` and ``SKIPPED`` as counted for the samples taken at
+``W - 3`` and before, and ``STATUS`` and the ``COMMIT`` registers as
+left by the epoch strobes and start-of-spectrum samples taken at
+``W - 2`` and before. Releases 1.2 and earlier leave 0x040 unmapped.
 
 A bypassed channel still stores its history and fill count. A frozen
 channel is filtered but its weights and matrix are not updated. The
@@ -233,7 +239,7 @@ it, so a mask write at edge ``W`` applies to samples taken at ``W`` or
 later, and a sample taken at ``W - 1`` uses the mask from before the
 write.
 
-``FREEZE_ALL`` holds adaptation on all 256 channels from one edge,
+``FREEZE_ALL`` holds adaptation on every channel from one edge,
 which eight ``FREEZE`` writes cannot do. While it is 1, every sample is
 handled as if its channel's ``FREEZE`` bit were 1: it is filtered and
 leaves as usual, its history and fill count are stored, and its weights
@@ -252,44 +258,66 @@ A new ``k`` takes effect at ``W`` for every step of an update that reads
 it from then on, and an update does not keep the ``k`` of its sample.
 The update of a sample taken at edge ``t`` starts at the frame boundary
 ``F``, the first at or after ``t + 9``. Frame boundaries fall on the
-third ``clk`` edge after ``rst_n`` rises and then every 12 edges. The
-update reads ``k`` in seven cycles, and each step (the specification,
-RLS update) uses the value that ``k`` holds after the edge given here:
+third ``clk`` edge after ``rst_n`` rises and then every ``II`` edges,
+the value in ``STATUS``. Each step of the update (the specification,
+RLS update) uses the value that ``k`` holds after the edge given here
+for the ``LANES`` of the build:
 
-========================================== ================
-Step of the update                         ``k`` after edge
-========================================== ================
-Sum ``v = alpha + lambda``                 ``F + 13``
-Sign test of ``alpha`` in the reciprocal   ``F + 14``
-Division of ``T_00``                       ``F + 27``
-Division of ``T_11`` and ``T_22``          ``F + 28``
-Division of ``T_01`` Q and ``T_02`` I      ``F + 29``
-Division of ``T_12`` I and Q               ``F + 30``
-Division of ``T_01`` I and ``T_02`` Q      ``F + 31``
-========================================== ================
+========================================== ========== ========== ==========
+Step of the update                         8 lanes    7 lanes    6 lanes
+========================================== ========== ========== ==========
+Sum ``v = alpha + lambda``                 ``F + 13`` ``F + 11`` ``F + 12``
+Sign test of ``alpha`` in the reciprocal   ``F + 14`` ``F + 13`` ``F + 14``
+Division of ``T_00``                       ``F + 27`` ``F + 27`` ``F + 31``
+Division of ``T_11``                       ``F + 28`` ``F + 28`` ``F + 31``
+Division of ``T_22``                       ``F + 28`` ``F + 28`` ``F + 33``
+Division of ``T_01`` I                     ``F + 31`` ``F + 31`` ``F + 34``
+Division of ``T_01`` Q                     ``F + 29`` ``F + 29`` ``F + 32``
+Division of ``T_02`` I                     ``F + 29`` ``F + 29`` ``F + 33``
+Division of ``T_02`` Q                     ``F + 31`` ``F + 31`` ``F + 33``
+Division of ``T_12`` I and Q               ``F + 30`` ``F + 30`` ``F + 34``
+========================================== ========== ========== ==========
 
-An update that starts at ``W - 13`` or later therefore uses the new
-``k`` throughout, one that starts at ``W - 32`` or earlier the old
-``k``, and one in between the old ``k`` in its earlier steps and the new
-one in its later steps. Such an update follows neither lambda exactly.
-When ``F = W - 14``, the sum is formed with the old lambda and tested
-against the new one, so a raised ``k`` stops an update whose ``alpha``
-is positive but below the difference of the two lambdas, as if
-``alpha`` were negative: the update counts in ``NEGALPHA`` and writes
-``DELTA`` times the identity. A lowered ``k`` lets a negative ``alpha``
-of that size through to the reciprocal.
+An update that starts late enough therefore uses the new ``k``
+throughout, one that starts early enough the old ``k``, and one in
+between the old ``k`` in its earlier steps and the new one in its later
+steps. Such an update follows neither lambda exactly. When ``F`` falls
+so that the sum reads the old ``k`` and the sign test the new one, the
+sum is formed with the old lambda and tested against the new one, so a
+raised ``k`` stops an update whose ``alpha`` is positive but below the
+difference of the two lambdas, as if ``alpha`` were negative: the
+update counts in ``NEGALPHA`` and writes ``DELTA`` times the identity.
+A lowered ``k`` lets a negative ``alpha`` of that size through to the
+reciprocal.
 
 A write that sets ``FREEZE_ALL`` and changes ``k`` together holds every
 sample taken at ``W`` or later, and the updates of samples taken before
-``W`` complete by the rule above. The update of a sample taken at
-``W - 22`` or later starts at ``W - 13`` or later and uses the new
-``k``, and one of a sample taken at ``W - 52`` or earlier uses the old
-``k``. A write that clears ``FREEZE_ALL`` and changes ``k`` together
-gives the new ``k`` to every update of a sample taken at ``W`` or later.
-No update is in flight at that write once the bit has been 1 for 56
-``clk`` cycles, because an update writes back within 55 cycles of its
-sample. To change ``k`` without a mixed update, set ``FREEZE_ALL``,
-wait those 56 cycles, and write the new ``k`` with the bit at 0 or 1.
+``W`` complete by the rule above. A sample's ``F`` lies between
+``t + 9`` and ``t + 8 + II``, which gives the samples whose updates use
+the new or the old ``k`` at any frame phase. A write that clears
+``FREEZE_ALL`` and changes ``k`` together gives the new ``k`` to every
+update of a sample taken at ``W`` or later. The write-back cycle of an
+update ends at ``F + 35`` (``F + 36`` at 6 lanes), so it comes at most
+``8 + II + 35`` cycles after the sample (``8 + II + 36`` at 6 lanes),
+and no update is in flight at that write once the bit has been 1 for
+one cycle more. The derivative, which is built with 8 lanes only, writes
+the second word of its matrix in that cycle and follows the 8-lane
+figures. To change ``k`` without a mixed update, set ``FREEZE_ALL``,
+wait those cycles, and write the new ``k`` with the bit at 0 or 1. For
+a ``k`` written at ``W``:
+
+=================================================== =========== =========== ===========
+Edge or count                                       8 lanes     7 lanes     6 lanes
+=================================================== =========== =========== ===========
+New ``k`` throughout, ``F`` at or after             ``W - 13``  ``W - 11``  ``W - 12``
+Old ``k`` throughout, ``F`` at or before            ``W - 32``  ``W - 32``  ``W - 35``
+Old lambda in the sum, new in the sign test, ``F``  ``W - 14``  ``W - 13``, ``W - 14``,
+                                                                ``W - 12``  ``W - 13``
+New ``k``, sample taken at or after                 ``W - 22``  ``W - 20``  ``W - 21``
+Old ``k``, sample taken at or before                ``W - 52``  ``W - 53``  ``W - 59``
+Cycles from a sample to its write-back, at most     55          56          60
+Cycles of ``FREEZE_ALL`` at 1 before ``k``          56          57          61
+=================================================== =========== =========== ===========
 
 An ``INIT`` written at edge ``W`` takes effect at edge ``W + 1``. A
 sample taken at ``W`` is still granted and leaves as usual, but it
@@ -297,6 +325,14 @@ updates nothing. Samples taken from ``W + 1`` on are refused until the
 sweep has finished. Updates still waiting or in flight are cancelled as
 the specification describes, so ``NEGALPHA`` and ``FLOORED`` count only
 an update whose write-back came before the command took effect.
+
+Besides the sweep itself, ``INIT`` changes only the stored state of the
+channels (history, fill count, weights and matrix), the gap flags and
+the updates that it cancels. It does not change the registers, masks,
+coefficient banks, ready bits, swap request or steering accumulators,
+and it does not clear the counters. A ``CONTROL`` write with ``INIT``
+sets ``k`` and ``FREEZE_ALL`` from its data, as every ``CONTROL`` write
+does.
 
 Resets
 ------
@@ -309,17 +345,23 @@ specified.
 While ``rst_n`` is 0, and until the initialization sweep after it has
 finished:
 
-* samples are not granted, ``epoch`` and ``beam_sof`` are ignored while
-  ``rst_n`` is 0, and the east outputs are 0 while ``rst_n`` is 0;
+* samples are not granted, and the east outputs are 0 while ``rst_n``
+  is 0. Samples, ``epoch`` and ``beam_sof`` are ignored while ``rst_n``
+  is 0 and at the first two ``clk`` edges after it rises (those of the
+  reset synchronizer), so such a sample gives no output and is not
+  counted;
 * the core registers take their reset values, the counters (``FLOORED``
   with them) are cleared, ``FREEZE_ALL`` is 0, bank 0 is active and
   neither bank is ready;
 * every AHB transfer that needs the core gets ERROR and is not
   performed. The ``hclk`` side sees the core reset through a two-stage
-  synchronizer. A core transfer still waiting when it does completes with
-  ERROR. One that the core answered in the last three ``hclk`` cycles
-  before that completes with its normal response, although the reset
-  then clears what it wrote.
+  synchronizer, and a core transfer still waiting for the core's answer
+  when it does completes with ERROR. The core's answer reaches the
+  ``hclk`` side at the first ``hclk`` edge after ``W``. A core reset
+  asserted before that edge clears the answer, so the transfer completes
+  with ERROR although it was performed at ``W``. A transfer whose answer
+  that edge took completes with its normal response. The reset then
+  clears what either wrote.
 
 A core transfer whose address phase falls in the first ``hclk`` cycle
 after ``rst_n`` rises, a read of ``FLOORED`` or another counter among
@@ -328,7 +370,9 @@ the first write-back that it counts.
 
 Samples taken during the sweep are refused (flagged, not counted as
 gaps). ``BRIDGE.core_ready`` rises when the sweep has finished. The sweep
-after reset takes 256 cycles plus the reset synchronizer's two. After an
+after reset takes 256 cycles plus the reset synchronizer's two, so the
+first sample granted after a core reset is the one taken at the 258th
+``clk`` edge after ``rst_n`` rises. After an
 ``INIT`` written at edge ``W``, the slice waits 8 cycles for the output
 path and then sweeps, so samples taken up to edge ``W + 264`` are refused
 and a sample taken at ``W + 265`` is granted.
@@ -390,9 +434,17 @@ that channel                                     taken at ``W - 1`` or earlier t
 ``INIT`` together                                the written value at ``W``. Samples granted after the
                                                  sweep are held if it was written as 1.
 ``CONTROL`` write of ``k`` at edge ``W``,        Each step of an update reads ``k`` in its own cycle. An
-with or without ``FREEZE_ALL``, against          update that starts at ``W - 13`` or later uses the new
-updates waiting or in flight                     ``k``, one that starts at ``W - 32`` or earlier the old
-                                                 ``k``, and one in between both (Registers).
+with or without ``FREEZE_ALL``, against          update that starts late enough uses the new ``k``, one
+updates waiting or in flight                     that starts early enough the old ``k``, and one in
+                                                 between both, at the edges that Registers gives for each
+                                                 lane count.
+``FLOOR`` or ``DELTA`` write at edge ``W``       The update takes ``FLOOR``, and ``DELTA`` for a negative
+against an update                                ``alpha``, as they stand after edge ``F + 34`` (``F + 35``
+                                                 at 6 lanes), the edge before its write-back cycle. The
+                                                 write applies to the updates that start at ``W - 34``
+                                                 or later (``W - 35`` at 6 lanes). The derivative, which
+                                                 writes the diagonal with the matrix's second word, takes
+                                                 them at the same edge.
 Core reset while ``FREEZE_ALL`` is 1             The bit is 0 after the reset, and samples granted after
                                                  the sweep update again.
 Fabric reset alone while ``FREEZE_ALL`` is 1     The bit stays 1 and reads as 1 once the fabric is out of

@@ -1589,12 +1589,14 @@ the first edge when ``test_mode`` bypasses the reset synchronizer). An
 A ``CONTROL`` write that changes ``k`` loads it at edge W, and an
 update holds no copy of ``k``. The sum ``v``, the reciprocal's sign test
 and each division unit read it in their own cycles: the sum in the cycle
-that forms ``v``, the sign test in the reciprocal's first cycle, and a
-division unit through a register one cycle before the cycle in which it
-finishes its term. An update in flight at W can therefore use both
-values, and one whose ``v`` is formed in the cycle that ends at W
-compares it, formed with the old lambda, against the new lambda in its
-sign test. The interface description (Registers) gives the edges, the rule
+in which the first ``alpha`` products reach its accumulator (the cycle
+that forms ``v`` at 8 lanes, the one before it at 7 and 6), the sign
+test in the reciprocal's first cycle, and a division unit through a
+register one cycle before the cycle in which it finishes its term. An
+update in flight at W can therefore use both values, and one whose sum
+reads the old ``k`` and whose sign test reads the new one compares ``v``,
+formed with the old lambda, against the new lambda. The interface
+description (Registers) gives the edges for each lane count, the rule
 with ``FREEZE_ALL`` and what software does to avoid a mixed update.
 
 Clocks, resets and modes

@@ -57,12 +57,12 @@ Run              What it shows                                                  
 ``core_reset``   Core reset in traffic, east port cleared within the cycle in     DR-4, resets
                  which the reset asserts, ERROR while resetting and sweeping,
                  an access in the first cycle after the sweep, reset at 12
-                 phases of a read and of a write (ERROR when the response
-                 comes after the second ``hclk`` edge that follows the reset,
-                 the normal response before it), a core read chained to one
-                 that the reset cut, a read of ``k`` = 15 with the reset at
-                 every edge up to its answer, a reset and sweep in test
-                 mode that leave every SRAM word as it was
+                 phases of a read and of a write (ERROR when the reset
+                 asserts before the first ``hclk`` edge after ``W``, the
+                 normal response when it asserts later), a core read
+                 chained to one that the reset cut, a read of ``k`` = 15
+                 with the reset at every edge up to its answer, a reset and
+                 sweep in test mode that leave every SRAM word as it was
 ``fabric_reset`` Fabric reset in traffic, a write in the first ``hclk`` cycle     DR-3, DR-4, resets
                  after it read back, reset at several phases of a read and a
                  write
@@ -315,9 +315,10 @@ Run                    What it shows                                            
 The ``freeze_k`` case holds the slice to the rule of the interface
 description (Registers) for an update that a change of ``k`` overtakes:
 each of its steps reads ``k`` in its own cycle. The model takes the
-edges of those steps from that description (``K_EDGES``), and for a
-sample raced before a ``CONTROL`` write that changes ``k`` the generator
-gives it the new ``k`` at every edge from ``W`` on. Of the 96 overtaken
+8-lane edges of those steps from that description (``K_EDGES``), so the
+case runs at 8 lanes only, and for a sample raced before a ``CONTROL``
+write that changes ``k`` the generator gives it the new ``k`` at every
+edge from ``W`` on. Of the 96 overtaken
 updates 36 use both values, from ``W - F`` = 14 to 31, and the one at
 ``W - F`` = 14 with ``k`` raised is stopped by the sign test and counted
 in ``NEGALPHA``. An update with a wrong ``k`` writes other weights,
@@ -515,7 +516,7 @@ Known limits
   holds the RTL to it at every ``W - F`` from 0 to 47. The read-back
   bench kills the mutant that lets a ``CONTROL`` read load the bit
   whatever the random data of the main bench's reads.
-* An update that a change of ``k`` overtakes with
+* At 8 lanes, an update that a change of ``k`` overtakes with
   ``W - 31 <= F <= W - 14`` uses both values of ``k``, and at
   ``F = W - 14`` its sign test compares a sum formed with the old lambda
   against the new one. A
@@ -523,7 +524,7 @@ Known limits
   and count it in ``NEGALPHA`` (once in the ``freeze_k`` case). The RTL
   is locked, so this is specified and tested as it is, and the interface
   description tells software to set ``FREEZE_ALL`` and wait 56 cycles
-  before it changes ``k``.
+  (at 8 lanes) before it changes ``k``.
 * The derivative's SRAMs hold other values than the base's in words
   that no consumer uses: history entries beyond a channel's fill, and
   the unmarked word of a pair under a mark. In simulation a history word
@@ -604,11 +605,12 @@ Known limits
   may not reach inside ``dut``, and its gate-level runs have a flat
   netlist in which that strobe has no name. The cases therefore also hold
   the bridge to its stated latency, and a late first synchronizer stage,
-  which only silicon shows, is not simulated. The stated edge ``W``
-  holds only when the bridge is idle: a core transfer that starts within
-  about one ``hclk`` period of the previous core answer is held back by
-  one ``hclk`` period, as the interface description states, so the
-  raced cases leave the bridge idle before each race.
+  which only silicon shows, is not simulated. The bridge launches a
+  request no earlier than the third ``hclk`` edge after the previous
+  core transfer's acknowledge falls, so a transfer right behind another
+  core transfer is launched one ``hclk`` edge late, or two at 137.5 MHz
+  in some clock phases, as the interface description states (Registers).
+  The raced cases therefore leave the bridge idle before each race.
 * The ``INIT`` race sees a cancelled update only through ``NEGALPHA`` and
   through the outputs after the sweep. It checks the stored words of the
   six channels that it uses by their outputs after each sweep and of all
@@ -755,8 +757,9 @@ Known limits
   synchronizer. A core read that was waiting then completes with OKAY and
   the data of the last performed access, although the interface
   description gives ERROR for every transfer that needs the core while
-  ``rst_n`` is 0. It gives no minimum width for ``rst_n``, so the two
-  bridge counterexamples assume two ``hclk`` periods. The proofs also
+  ``rst_n`` is 0. The interface description requires ``rst_n`` low for
+  two ``hclk`` periods (40 ns), the width that the two bridge
+  counterexamples assume. The proofs also
   start from equal registers (``sram_pins`` from a pin register equal to
   ``A_DOUT``), which power-up does not give, and the bridge proof takes
   the bus signals as free inputs, not as a bus with other slaves.
