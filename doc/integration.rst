@@ -27,13 +27,17 @@ Release 1.7 stays the block's base, and both are built from the same
 checkout. The section below gives what a chip sees that differs in the
 derivative. Everything else on this page holds for both.
 
+Release 1.10 routes both designs again with every clock trunk on Metal4
+and Metal5 (Changes from release 1.9). Where a figure below names the
+layout of release 1.7 or 1.9, release 1.10's is in that section.
+
 Derivative on four 512x64 SRAMs (releases 1.8 and 1.9)
 -------------------------------------------------------
 
 The derivative is the same module ``rfi_slice`` with the same ports,
 registers, function and latencies in cycles. Build it with
-``BLOCK=rfi_slice_sram512``. Its figures come from run r40, the
-sign-off of commit 611e1ab for release 1.9.
+``BLOCK=rfi_slice_sram512``. Its figures come from run r42, the
+sign-off of release 1.10.
 
 =================================== ======================= =======================
 Figure                              Base, 137.5 MHz         Derivative
@@ -43,11 +47,11 @@ Die area                            3,062,375 um2           2,793,118 um2
 SRAMs                               8 x 256x64              4 x 512x64
 Speed grades                        137.5 and 150 MHz       137.5 MHz
 Sign-off configuration              ``rfi_slice``           ``rfi_slice_sram512``
-Setup, worst (ns)                   +0.796                  +0.010
-Hold, worst (ns)                    +0.100                  +0.109
-Power at the workload               58.01 mW                58.59 mW
-Static IR drop, VDD and VSS         0.31%, 0.29%            0.25%, 0.30%
-Current density, share of limit     40% (VDD, Metal1)       34% (VDD, Metal1)
+Setup, worst (ns)                   +0.785                  +0.117
+Hold, worst (ns)                    +0.100                  +0.107
+Power at the workload               57.93 mW                58.55 mW
+Static IR drop, VDD and VSS         0.30%, 0.29%            0.25%, 0.30%
+Current density, share of limit     39% (VDD, Metal1)       34% (VDD, Metal1)
 TopMetal1 straps, each net          28 at 75.84 um          27 at 74.88 um
 Initialization sweep                256 cycles              256 cycles (1.8: 512)
 =================================== ======================= =======================
@@ -64,7 +68,7 @@ What differs for the chip:
   edges: west pins from y = 223.0 to 684.2 um, east pins from 226.8 to
   850.1 um, south pins from x = 814.6 to 1,230.7 um. Take them from
   ``rfi_slice_sram512_pins.csv`` or the LEF, not from the base's.
-* Power. The derivative takes 58.59 mW at the workload, 0.58 mW more
+* Power. The derivative takes 58.55 mW at the workload, 0.62 mW more
   than the base at the same clock. The four 512x64 SRAMs take 8.84 mW
   by the kit's views, against 3.54 mW for the base's eight 256x64, and
   the derivative's logic makes most of that up by clocking its output records
@@ -97,6 +101,61 @@ What differs for the chip:
   base at all.
 * Scan. Eight chains of 850 or 851 flip-flops, with the base's ports.
   Generate the patterns for the derivative's netlist.
+
+Changes from release 1.9 (release 1.10)
+---------------------------------------
+
+For software nothing changes. The RTL, registers, cycles, outline,
+placement, pins, pin order, supply straps and reserved tracks are those
+of release 1.7 for the base and of release 1.9 for the derivative.
+
+For the chip, release 1.10 is a new layout of both designs: the clock
+tree, every route and the ECO's cells are built again, with every clock
+net that drives a tree buffer on Metal4 and Metal5, clock-gate nets
+included. The rules report judges each of those nets (415 in the base,
+467 in the derivative) and finds no trunk wire on Metal1 to Metal3
+beyond 2 um of a pin. Take every view, the GDS and the scan patterns
+again. The figures of run r42, the sign-off of release 1.10:
+
+=================================== ===================== ===================== =====================
+Figure                              Base, 137.5 MHz       Base, 150 MHz         Derivative
+=================================== ===================== ===================== =====================
+Setup, worst (ns)                   +0.785                +0.179                +0.117
+Hold, worst (ns)                    +0.100                +0.100                +0.107
+Power at the workload               57.93 mW              63.18 mW              58.55 mW
+Static IR drop, VDD and VSS         0.30%, 0.29%          0.33%, 0.31%          0.25%, 0.30%
+Current density, share of limit     39% (VDD, Metal1)     43% (VDD, Metal1)     34% (VDD, Metal1)
+Mean clock arrival, slow corner     1.70 ns               1.70 ns               1.80 ns
+Clock skew, insertion delay         0.474, 1.899 ns       0.474, 1.899 ns       0.570, 2.064 ns
+=================================== ===================== ===================== =====================
+
+The base's port timing moves by 0.03 ns or less from release 1.7, as
+``make views-lib-summary`` reads it from the models of both layouts
+(worst port of each group at the first point of its table, ns):
+
+=============== ================= ========== ========== ========== ==========
+Ports           Arc               1.7 slow   1.10 slow  1.7 fast   1.10 fast
+=============== ================= ========== ========== ========== ==========
+``beam_*``      setup             -0.421     -0.436     -0.171     -0.176
+``beam_*``      hold              0.924      0.920      0.353      0.351
+``beamlet_in``  setup             -0.465     -0.482     -0.169     -0.178
+``beamlet_in``  hold              0.914      0.923      0.349      0.350
+``beamlet_out`` clock to output   2.388      2.368      0.928      0.912
+``clean_*``     clock to output   2.343      2.313      0.936      0.924
+``epoch``       setup             -0.352     -0.336     -0.160     -0.155
+``epoch``       hold              0.702      0.689      0.297      0.294
+``ahb_*`` in    setup             2.566      2.580      0.989      0.994
+``ahb_*`` in    hold              0.195      0.196      0.084      0.084
+``ahb_*`` out   clock to output   1.523      1.519      0.614      0.612
+=============== ================= ========== ========== ========== ==========
+
+Time the chip against the new models. The abstract keeps its pins,
+shapes and obstructions, and the pin list is unchanged (``make
+views-compare``). The antenna properties of 229 pins changed with the
+new routes. The largest area ratio is now 125.7 (``beam_sof``), against
+123.3 (``beam_chan[0]``), and the largest partial metal area stays 99.0
+um2 (``clk``), so run the chip's antenna check at the block's pins
+again.
 
 Changes from release 1.6
 ------------------------

@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 1.10
+------------
+
+Release 1.10 is commit 3e1bd26. It lays out the base and the
+derivative again with every clock net that drives a tree buffer held to
+Metal4 and Metal5, also where that net carries a clock gate, as
+manufacturability rule 1 asks. The tree builder takes each clock gate as
+a sink, so 22 nets in each layout drive tree buffers and clock gates
+together, the SRAM clock gates among them. The flow of earlier releases
+counted such a net as a leaf and left it unheld, and the rules report
+skipped it, so its 0 for rule 1 did not cover them. By the corrected
+report, the layout of releases 1.7 to 1.9 holds 1,276 um of trunk wire
+on Metal2 and Metal3 on 18 of these nets, and the derivative of release
+1.9 1,487 um on 17 (run r42). The rules report now judges every clock
+net that drives a tree buffer, and both layouts of release 1.10 have
+none beyond pin access.
+
+The RTL, function, registers, outline, placement, pins and pin order are
+those of releases 1.7 (base) and 1.9 (derivative). The clock tree,
+routes and ECO cells are built again, so every view changes:
+
+=================================== ============== ============== ============== ============== ============== ==============
+Figure                              1.7, 137.5 MHz 1.10, 137.5    1.7, 150 MHz   1.10, 150 MHz  1.9 derivative 1.10
+                                                   MHz                                                         derivative
+=================================== ============== ============== ============== ============== ============== ==============
+Sign-off                            PASS           PASS           PASS           PASS           PASS           PASS
+Trunk wire on Metal1 to Metal3      1,276 um       0              1,276 um       0              1,487 um       0
+Setup, worst (ns)                   +0.796         +0.785         +0.190         +0.179         +0.010 (open)  +0.117
+Hold, worst (ns)                    +0.100         +0.100         +0.100         +0.100         +0.109         +0.107
+Clock skew (ns)                     0.482          0.474          0.482          0.474          0.556          0.570
+Insertion delay (ns)                1.905          1.899          1.905          1.899          2.043          2.064
+Static IR drop, worst rail          0.31%          0.30%          0.33%          0.33%          0.30%          0.30%
+Power at the workload (mW)          58.01          57.93          63.26          63.18          58.59 (open)   58.55 (open)
+Placed cells without spares         50,682         50,677         50,682         50,677         50,698         50,653
+Hold cells                          1,022          1,011          1,022          1,011          888            861
+Repair buffers                      5,817          5,823          5,817          5,823          5,301          5,300
+=================================== ============== ============== ============== ============== ============== ==============
+
+The derivative's setup target of +0.1 ns is met with the new routes.
+What stays open: the derivative's power, 0.05 mW over its 58.5 mW, and
+the base's placed cells, hold cells and repair buffers
+(``signoff/pending``). The release runs of all three configurations
+gave SIGNOFF PASS with 30 checks and the record 23 of 23 each (run
+r43). Release 1.9 still builds from commit 09ebb38.
+
 Release 1.9
 -----------
 

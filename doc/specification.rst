@@ -2122,28 +2122,39 @@ Clock tree
 The ``clk`` root is the south pin in the spine. Leaf clusters hold at
 most 8 sinks. The SRAM clocks are taken 0.2 ns early, and the registers'
 spread is held within 0.4 ns, for a skew of 0.6 ns or less and an
-insertion delay of 2.7 ns or less. Every clock net above the leaf
-buffers is held to Metal4 and Metal5 for the router, so that the trunk
-runs up the spine on Metal4 and across the center band on Metal5. On
-the 1.2 layout that is 310 nets, with no trunk wire on Metal1 to Metal3
-beyond pin access, a skew of 0.384 ns and an insertion delay of 1.707
-ns over all sinks, and SRAM clocks 0.146 to 0.268 ns ahead of the
-registers' mean (run r12).
+insertion delay of 2.7 ns or less. The leaf buffers are
+``sg13g2_buf_2`` and the tree is built of ``sg13g2_buf_2`` to
+``sg13g2_buf_8`` (Back-end cells and power plan for release 1.6).
 
-From release 1.6 the leaf buffers are ``sg13g2_buf_2`` and the tree is
-built of ``sg13g2_buf_2`` to ``sg13g2_buf_8`` (Back-end cells and power
-plan for release 1.6). On the 1.6 layout that is 1,766 cells and 457
-trunk nets, with no trunk wire on Metal1 to Metal3 beyond pin access, a
-registers' spread of 0.341 ns, a skew of 0.427 ns and an insertion delay
-of 2.079 ns over all sinks, and SRAM clocks 0.160 to 0.273 ns ahead of
-the registers' mean (run r26).
+Every clock net above the leaf buffers is held to Metal4 and Metal5 for
+the router at the clock tree, global route, route and ECO stages, so
+that the trunk runs up the spine on Metal4 and across the center band
+on Metal5. A net is above the leaf buffers when it drives a tree buffer
+or inverter, whatever else it drives, or when it reaches no register,
+clock gate or SRAM. The tree builder takes each clock gate as a sink,
+so the nets that feed the gated subtrees carry clock gates beside tree
+buffers, and the SRAM clock gates and their pin registers' gates hang
+on such nets as well. These are trunk nets, and the router reaches
+their Metal1 clock pins through via stacks. The rules report judges
+every clock net that drives a tree buffer, with 2 um of pin access at
+each of its pins.
 
-Release 1.7 keeps that tree and builds it again on the layout closed at
-6.666 ns: 1,678 cells and 393 trunk nets, with no trunk wire on Metal1
-to Metal3 beyond pin access, a registers' spread of 0.398 ns, a skew of
-0.482 ns and an insertion delay of 1.905 ns over all sinks, and SRAM
-clocks 0.102 to 0.286 ns ahead of the registers' mean (run r30). The
-spread keeps the budget of 0.4 ns (design review SG-8).
+=================================== ================== ==================
+Clock tree (run r42)                Base               Derivative
+=================================== ================== ==================
+Cells                               1,678              1,636
+Trunk nets held to Metal4, Metal5   415                467
+Of them with clock gates            22                 22
+Trunk wire on Metal1 to Metal3      0                  0
+Registers' spread                   0.384 ns           0.431 ns
+Skew, all sinks                     0.474 ns           0.570 ns
+Insertion delay                     1.899 ns           2.064 ns
+SRAM clocks ahead of the registers  0.105 to 0.289 ns  0.122 to 0.344 ns
+=================================== ================== ==================
+
+The base's spread keeps the budget of 0.4 ns (design review SG-8). The
+derivative's pin registers trail their SRAM by the read lag, which
+widens its spread (Derivative on four 512x64 SRAMs).
 
 Clock gates, all ``clock_gate`` wrappers with ``scan_en`` as their test
 enable, stand in front of each lane pair's product stages, each lane's

@@ -51,4 +51,9 @@ r38   65061e1  sign-off     +0.254   0        +0.084   0        0     --        
 r39   f3fc0bb  sign-off     +0.254   0        +0.086   0        0     879,681      ``r39_signoff_1_9_first``
 r40   611e1ab  sign-off     +0.010   0        +0.109   0        0     858,872      ``r40_signoff_1_9``
 r41   09ebb38  release      +0.010   0        +0.109   0        0     858,872      ``r41_release_1_9``
+r42   89f4360  sign-off     +0.117   0        +0.107   0        0     858,126      ``r42_clock_trunks``
+r43   3e1bd26  release      +0.117   0        +0.107   0        0     858,126      ``r43_release_1_10``
 ===== ======== ============ ======== ======== ======== ======== ===== ============ ==========================
+
+Rows r32 to r43 give the derivative's figures. Runs r42 and r43 also
+signed off the base, whose figures their records give.
