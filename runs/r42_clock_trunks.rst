@@ -148,5 +148,5 @@ Open after this run: the derivative's power (``power_sram512``, 58.55 mW
 against 58.5 mW), and the base's placed cells, hold cells (1,011
 against 1,000) and repair buffers (5,823 against 5,500) in
 ``signoff/pending``. The derivative's setup margin is met and its
-pending row is removed. Not run here: a rebuild of both layouts on a
-clean checkout, which the release runs' record notes (run r43).
+pending row is removed. A rebuild of both layouts on a clean checkout
+is in run r43.

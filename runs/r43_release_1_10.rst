@@ -32,3 +32,17 @@ Record, each configuration          23 of 23             23 of 23
 Trunk wire on Metal1 to Metal3      not judged on 22     0 on every judged
                                     nets                 net
 =================================== ==================== ====================
+
+A clean checkout of commit 0b66d6a, which changes only documents and
+records after 3e1bd26, rebuilt both layouts from synthesis at four
+threads each (``make gds`` and ``make gds BLOCK=rfi_slice_sram512``).
+Both final DEFs came out byte for byte those of run r42:
+
+.. code-block:: text
+
+   855f46d8a5c3320b2005f72765d7c05f574247867d917430a1abaee83e44ef30  build/flow/final.def
+   79524b3829e04369bd8721c6e8e6a3a8d285c071223926ce9af049b9b18f1dca  build/flow_sram512/final.def
+
+CI (``.ci/run`` with an empty HOME) passed on commit 0b66d6a in 1,018
+s while the rebuild shared the machine, the base's lane in 846 s. Not
+run here: a new layout, since the release runs judge run r42's.
